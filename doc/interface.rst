@@ -1,0 +1,428 @@
+Cagayan interface
+=================
+
+This note gives what is seen at the chip's pins and registers. It is the
+reference for the testbench and for the board. Timing figures for the pins are
+in the SDC and in the integration notes.
+
+Pins
+----
+
+Every signal passes a pad of the IHP SG13G2 I/O library. Inputs use
+``sg13g2_IOPadIn``; outputs use ``sg13g2_IOPadOut30mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - (own)
+     - south, SW corner
+     - core clock, 137 MHz
+   * - ``clk_link``
+     - in
+     - (own)
+     - north, west end
+     - link clock, 50 MHz, also forwarded as ``out_clk``
+   * - ``port0_data[3:0]`` .. ``port7_data[3:0]``
+     - in
+     - ``clk_link``
+     - west (0-3), south (4-7)
+     - hit nibbles; ``portN_data[0]`` is scan input N in scan mode
+   * - ``port0_strobe`` .. ``port7_strobe``
+     - in
+     - ``clk_link``
+     - west (0-3), south (4-7)
+     - first nibble of a hit
+   * - ``out_data[15:0]``
+     - out
+     - ``out_clk``, both edges
+     - east
+     - link half-words; ``out_data[N]`` is scan output N in scan mode
+   * - ``out_valid``
+     - out
+     - ``out_clk``, both edges
+     - east
+     - the half-word carries a link word
+   * - ``out_clk``
+     - out
+     - forwarded ``clk_link``
+     - east, middle of the output group
+     - capture clock for the board
+   * - ``out_ready``
+     - in
+     - ``clk_link``
+     - east
+     - the board accepts words
+   * - ``spi_sclk``
+     - in
+     - (own)
+     - north
+     - SPI clock, 10 MHz at most
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - north
+     - SPI select, active low
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - north
+     - SPI data in
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - north
+     - SPI data out
+   * - ``rst_core_n``
+     - in
+     - asynchronous
+     - north
+     - core reset, active low
+   * - ``rst_link_n``
+     - in
+     - asynchronous
+     - north
+     - link reset, active low
+   * - ``test_mode``
+     - in
+     - static
+     - north
+     - scan mode
+   * - ``scan_en``
+     - in
+     - ``clk_core`` in scan mode
+     - north
+     - scan shift enable
+   * - ``bist_en``
+     - in
+     - asynchronous
+     - north
+     - memory BIST request
+   * - ``bist_done``
+     - out
+     - ``clk_core``
+     - north
+     - BIST finished
+   * - ``bist_fail``
+     - out
+     - ``clk_core``
+     - north
+     - BIST found a fault
+
+The supply pads are six ``VDD`` and six ``VSS`` for the core (two on each of
+the west, south and east edges, six on the north edge), and two ``IOVDD`` and
+two ``IOVSS`` for the pad ring, all four on the east edge beside the output
+group.
+
+Hits
+----
+
+A hit is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:16
+     - timestamp, in front-end ticks, modulo 2^16
+   * - 15:6
+     - pixel address
+   * - 5:0
+     - time over threshold (ToT)
+
+A front end sends a hit as eight nibbles on ``portN_data[3:0]``, most
+significant nibble first, one nibble per ``clk_link`` rising edge. The strobe is
+high with the first nibble and low with the other seven. A new hit may start on
+the edge after the eighth nibble, so a group sends at most one hit per eight
+link cycles.
+
+- A strobe that comes before the eighth nibble of a hit ends that hit, which
+  is discarded and counted as a framing error. The strobe's nibble starts a new
+  hit.
+- Nibbles with no strobe after a complete hit are ignored.
+- A group whose ``GROUP_ENABLE`` bit is low ignores its port entirely and
+  counts nothing.
+- While the link side is in reset (``rst_link_n`` low, ``rst_core_n`` low or
+  BIST active), every port ignores its strobes and counts nothing.
+
+A completed hit is accepted, dropped or counted as a framing error:
+
+- accepted: written to the group's queue and counted in ``HITS[N]``;
+- dropped, counted in ``DROPS[N]``: the queue is full, or the hit's timestamp
+  lies 2^14 ticks or more away from the last coded timestamp (the span guard,
+  see the specification).
+
+Output link
+-----------
+
+The chip sends link words of 32 bits, one per ``clk_link`` cycle at most.
+While ``out_clk`` is high, ``out_data`` carries word bits 31:16, and while it is
+low, bits 15:0 of the same word. ``out_valid`` is high in both halves of a word
+and low in both halves of an idle cycle; ``out_data`` is zero when
+``out_valid`` is low. The board captures the high half with the falling edge of
+``out_clk`` and the low half with the following rising edge. Each data output
+is delayed on chip against ``out_clk`` so that both edges fall inside the data
+eye (3 ns setup, 1.5 ns hold at the receiver, 10 pF per pin).
+
+``out_ready`` is sampled on the rising edge of ``clk_link``. A word is started
+only in a cycle that follows an edge at which ``out_ready`` was high, so after
+``out_ready`` is seen low at most one more word is sent. Words resume in the
+cycle after ``out_ready`` is seen high again.
+
+Records are packed into words most significant bit first and run on across
+word boundaries. A record may start at bit 31, 23, 15 or 7 of a word.
+
+.. list-table:: Records, 24 bits
+   :header-rows: 1
+
+   * - Record
+     - 23:19
+     - 18:16
+     - 15:0
+   * - delta
+     - time step ``d`` (0 to 30)
+     - group
+     - pixel address (15:6), ToT (5:0)
+   * - escape
+     - 31
+     - subtype
+     - full timestamp
+   * - fill
+     - 31
+     - 7
+     - all ones, up to the end of the word
+
+A delta record gives a hit whose timestamp is the previous hit's timestamp plus
+``d``. An escape record gives a timestamp and is always followed, in the same
+stream, by a delta record with ``d`` = 0 that carries the hit's group, pixel and
+ToT. Escape subtypes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subtype
+     - Cause
+   * - 0
+     - first hit after a reset, an idle flush or BIST
+   * - 1
+     - late hit: older than the previous hit sent (counted in ``LATE``)
+   * - 2
+     - step of more than 30 ticks
+   * - 7
+     - fill, not a hit
+
+A fill occupies all bits from a record boundary to the end of its word, so
+only its first 8 bits are fixed; the decoder skips to the next word. The chip
+fills a partial word only after the output FIFO has been empty for 16
+``clk_link`` cycles, so fill never takes link time while records wait.
+
+The link carries 32 bits a cycle, or 66.7 M records/s. A plain hit takes one
+record and an escaped hit two, so 50 Mhit/s holds while at most a third of the
+hits are escaped.
+
+Order
+-----
+
+Hits leave in time order of their timestamps, compared modulo 2^16, with these
+exceptions, each of which the chip counts:
+
+- a hit that arrives more than ``LATENESS`` ticks behind the newest timestamp
+  received may leave after later hits and is then escaped as late;
+- a forced release (a full window with a hit waiting in its queue) may put the
+  released hit ahead of older hits still in that queue, which then leave late.
+
+Hits with equal timestamps leave in any order, within one group too.
+
+SPI
+---
+
+The SPI port is a mode 0 slave: ``spi_mosi`` is sampled on the rising edge of
+``spi_sclk`` and ``spi_miso`` changes on the falling edge. A frame is 32 bits,
+most significant first, with ``spi_cs_n`` low throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - 1 for a write, 0 for a read
+   * - 30:24
+     - register address
+   * - 23:16
+     - ignored (turnaround)
+   * - 15:0
+     - write data; for a read, the register's value is on ``spi_miso``
+
+``spi_miso`` is low except in bits 15:0 of a read frame. A write takes effect
+within eight core cycles after ``spi_cs_n`` rises, and only if the frame had all
+32 bits. A read returns the value the register held at a core cycle after bit
+24 and before bit 16 was shifted out. ``spi_cs_n`` must rise at least 50 ns
+after the last rising edge of ``spi_sclk`` and stay high for at least 200 ns.
+While ``spi_cs_n`` is high the frame logic is cleared, so a frame cut short has
+no effect.
+
+While the core is in reset, a read returns zeros and a write has no effect.
+Registers keep their values through ``rst_link_n`` and BIST; ``rst_core_n``
+sets them to their reset values.
+
+Registers
+---------
+
+All registers are 16 bits; unused bits read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``CHIP_ID``
+     - RO
+     - 0xCA61
+     - chip identifier
+   * - 0x01
+     - ``GROUP_ENABLE``
+     - RW
+     - 0x00FF
+     - bit N enables group N
+   * - 0x02
+     - ``LATENESS``
+     - RW
+     - 0x0040
+     - 13:0, largest lateness of a hit in ticks (0 to 16383)
+   * - 0x03
+     - ``IDLE_TIMEOUT``
+     - RW
+     - 0x0400
+     - link cycles without a hit before an idle flush; 0 disables it
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``bist_done``, bit 1 ``bist_fail``, bit 2 BIST active, bit 3
+       hit path in reset
+   * - 0x05
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - bit K set: SRAM K failed (0-7 queues, 8-9 output FIFO banks)
+   * - 0x06
+     - ``LATENCY``
+     - RC
+     - 0
+     - 7:0, largest queue-read to FIFO-write latency in core cycles
+   * - 0x07
+     - ``FIFO_PEAK``
+     - RC
+     - 0
+     - 9:0, largest output FIFO level in records
+   * - 0x08
+     - ``LATE``
+     - RC
+     - 0
+     - hits escaped as late
+   * - 0x09
+     - ``ESCAPES``
+     - RC
+     - 0
+     - escape records of subtypes 0 to 2
+   * - 0x10 + N
+     - ``HITS[N]``
+     - RC
+     - 0
+     - hits accepted on group N
+   * - 0x18 + N
+     - ``DROPS[N]``
+     - RC
+     - 0
+     - hits dropped on group N
+   * - 0x20 + N
+     - ``FRAMING[N]``
+     - RC
+     - 0
+     - framing errors on group N
+   * - 0x28 + N
+     - ``FORCED[N]``
+     - RC
+     - 0
+     - forced releases of window N
+
+RC registers are read-only and cleared by any write. Counters saturate at
+0xFFFF. An address not listed reads as zero and ignores writes.
+
+Where two requests meet on one register:
+
+- a write that clears a counter and an event in the same core cycle leave the
+  counter at 1, so no event is lost;
+- a read and an event in the same cycle return the value either before or
+  after the event (the order is free);
+- ``LATENCY`` and ``FIFO_PEAK`` cleared in the cycle of a new figure hold the
+  new figure.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_link_n`` are asynchronous inputs. Each is taken into
+every clock domain by a synchronizer, and either of them empties the whole hit
+path: port receivers, queues, windows, merge tree, coder, output FIFO, packer
+and output link. Hits in flight are lost. The first hit afterwards is escaped
+(subtype 0) and starts a new link word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Hit path
+     - Registers
+     - SPI frame logic
+   * - ``rst_core_n`` low
+     - cleared
+     - reset values
+     - unaffected; reads give zeros
+   * - ``rst_link_n`` low
+     - cleared
+     - kept
+     - unaffected
+   * - ``spi_cs_n`` high
+     - unaffected
+     - unaffected
+     - cleared
+   * - ``bist_en`` high
+     - held cleared
+     - kept
+     - unaffected
+
+A reset must be held low for at least 10 ``clk_link`` cycles (200 ns) with
+both clocks running; both may be low together, in any order. The hit path
+leaves reset within 4 cycles of each clock after the later of the two rises.
+The ports accept hits from the fifth ``clk_link`` edge after that. While any
+part of the hit path is in reset, strobes are ignored and ``out_valid`` is low.
+
+Memory BIST
+-----------
+
+Raising ``bist_en`` holds the hit path in reset and starts a March C- test of
+all ten SRAMs at the core clock. ``bist_done`` rises when the test ends, with
+``bist_fail`` high if any SRAM failed; ``BIST_RESULT`` names the failing ones.
+The test takes about 6,000 core cycles. Both outputs fall when ``bist_en``
+falls, and the hit path restarts from reset. ``bist_en`` must stay high until
+``bist_done`` rises and low for at least 10 ``clk_link`` cycles.
+
+Scan
+----
+
+With ``test_mode`` high, ``clk_link`` and ``spi_sclk`` logic is clocked from
+``clk_core``, every reset comes from ``rst_core_n``, and eight scan chains run
+from ``portN_data[0]`` to ``out_data[N]``, shifted while ``scan_en`` is high at
+up to 25 MHz. ``test_mode`` is low in use.

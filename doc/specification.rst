@@ -1,0 +1,327 @@
+Cagayan specification
+=====================
+
+Cagayan is a time-sorting hit concentrator for hybrid timing pixel modules.
+Eight front-end column groups send 32-bit hits on 4-bit ports. The chip
+restores time order across all groups and sends the hits to the board as
+24-bit records on a 16-bit DDR link with a forwarded clock, under ``out_ready``
+backpressure. It sustains 50 Mhit/s. It is one flat IHP SG13G2 chip with 88
+pads; the pins and registers are in the interface note, and the floorplan,
+clocks and power are in the plan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``port_receiver`` x8
+     - link
+     - assembles a hit from eight nibbles
+   * - ``reference_tracker``
+     - link
+     - keeps the chip-wide reference R, applies the span guard, detects idle
+   * - ``hit_queue`` x8
+     - link / core
+     - 256 x 32 two-port SRAM; written on the link clock, read on the core clock
+   * - ``reorder_window`` x8
+     - core
+     - ``WINDOW_DEPTH`` hits kept sorted; decides when its head may leave
+   * - ``merge_node`` x7
+     - core
+     - three levels of compare-and-select over the eight window heads
+   * - ``delta_coder``
+     - core
+     - turns the sorted hits into 24-bit records
+   * - ``output_fifo``
+     - core / link
+     - two 256 x 32 SRAM banks holding 512 records, one record a word
+   * - ``record_packer``
+     - link
+     - packs records into 32-bit link words, fills idle partial words
+   * - ``output_link``
+     - link
+     - DDR launch, delay lines, forwarded clock
+   * - ``spi_port``, ``register_file``
+     - SPI / core
+     - configuration, counters and status
+   * - ``mbist``
+     - core
+     - March C- over all ten SRAMs
+
+A hit that passes straight through takes 7 core cycles from the queue's SRAM
+read to the output FIFO's SRAM write: read and capture (1), window insert (2),
+three merge levels (3 to 5), coder (6), FIFO write (7). The limit is 9. The
+count is the number of core clock edges from the one at which the queue SRAM
+samples the read to the one at which the FIFO SRAM samples the write. The
+``LATENCY`` register records the largest such count for hits that enter an
+otherwise empty core path.
+
+Time order
+----------
+
+Timestamps are 16 bits and wrap. Two timestamps ``a`` and ``b`` compare by the
+sign of ``a - b`` taken modulo 2^16 as a signed 16-bit number, which is right
+while they lie less than 2^15 apart. The rules below keep every pair of
+timestamps that the core compares within that span.
+
+Chip-wide reference R
+~~~~~~~~~~~~~~~~~~~~~
+
+All groups share one time base. R is the newest timestamp accepted on any
+enabled group, kept on the link side. An accepted hit with timestamp ``t``
+moves R to ``t`` when ``t - R`` is positive; of several hits accepted in one
+link cycle the newest counts. R is invalid after reset, BIST and an idle flush,
+and the next accepted hit loads it.
+
+A front end may send a hit at most ``LATENESS`` ticks behind R. ``LATENESS`` is
+0 to 16383 (2^14 - 1). A hit further behind is still sorted, but may come out
+late.
+
+R reaches the core through a handshake whose request passes three core
+flip-flops, one more than the queue pointers pass. A new value of R is
+therefore seen in the core no earlier than every hit accepted before it is seen
+in its queue.
+
+Span guard
+~~~~~~~~~~
+
+Under long backpressure, or when an idle flush meets a stalled output, new hits
+could move R more than 2^15 ticks away from hits still held in the chip, and
+modular compares would then misorder them. To avoid this, the coder's last
+coded timestamp B is carried back to the link side (valid while the coder holds
+a reference), and a completed hit with timestamp ``t`` is accepted only if
+``t - B`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14. Other hits are
+dropped and counted in ``DROPS[N]``. Every hit still held is at least
+``B - LATENESS``, so the held span stays below 2^14 + ``LATENESS``, which is
+less than 2^15. B is invalid after reset and after an idle flush has drained
+the core path, and the guard then accepts every hit.
+
+Releasable heads
+~~~~~~~~~~~~~~~~
+
+A window's head (its oldest hit) is releasable when all of the following hold:
+
+- R is valid in the core and ``R - head`` (signed, modulo 2^16) is at least
+  ``LATENESS``, or an idle flush is in progress;
+- the group's queue is empty and no queue read is in flight, or the window is
+  full.
+
+The second condition keeps a hit that is already in the queue, but not yet in
+the window, from leaving after a younger head of its own group.
+
+A full window whose queue holds a hit releases its head even when the first
+condition fails. This is a forced release, counted in ``FORCED[N]``.
+
+A group is clear when its window has no releasable head, its queue is empty, no
+read is in flight, and no forced release is pending; a disabled group is always
+clear. Everything a clear group can still deliver is at least ``R - LATENESS``.
+
+Merge tree
+~~~~~~~~~~
+
+Each node has two children, each giving an item (hit and 3-bit group, 35 bits),
+a valid flag and a clear flag. A node takes:
+
+- the older of two valid items (either one when their timestamps are equal);
+- a lone valid item when the other child is clear.
+
+Otherwise it waits. A node's own clear flag is high when its output buffer is
+empty and both children are clear; it is combinational, so no item is ever out
+of sight of the clear flags. Each node has a two-entry output buffer and
+registered ready, and takes one item per cycle. The root therefore gives one
+hit per core cycle while the coder accepts. Taken together, the tree emits hits
+in time order except for forced releases, late arrivals and flushes.
+
+Idle flush
+~~~~~~~~~~
+
+When no hit has been accepted on any group for ``IDLE_TIMEOUT`` link cycles,
+the link side makes R invalid. The core sees this as a flush: every head is
+releasable, so the windows drain in order. Once the windows, the queues and
+the tree are empty while R is still invalid, the coder drops its reference and
+B becomes invalid. The next accepted hit loads R and is escaped with subtype 0.
+
+Delta coder
+~~~~~~~~~~~
+
+For each hit the coder compares the timestamp ``t`` with its reference ``ref``
+(the previous hit's timestamp):
+
+- no reference: escape subtype 0 and a delta-0 record;
+- ``t - ref`` signed negative: escape subtype 1 and a delta-0 record, counted
+  as late;
+- ``t - ref`` from 0 to 30: one delta record;
+- otherwise: escape subtype 2 and a delta-0 record.
+
+``ref`` becomes ``t`` in every case. An escape and its delta-0 record are
+written to the two FIFO banks in the same cycle. The coder stalls while the
+FIFO has fewer than two free entries.
+
+Output FIFO and packer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds 512 records, one record a word, with record ``k`` in bank
+``k mod 2``. The packer reads up to two records a link cycle, keeps a bit buffer
+and sends a word when it holds 32 bits and ``out_ready`` allows. It fills a
+partial word after the FIFO has been empty for 16 link cycles. ``FIFO_PEAK``
+records the largest level seen by the core side.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - queue and FIFO pointers
+     - Gray code, two-flop synchronizers
+   * - R to the core; B and ``IDLE_TIMEOUT`` to the link side
+     - value held in a register, request and acknowledge toggles through
+       synchronizers (three flops for R)
+   * - link events (hit, drop, framing) to the counters
+     - toggle per event and group, two-flop synchronizer, edge detect
+   * - ``GROUP_ENABLE`` to the link side
+     - a two-flop synchronizer per bit
+   * - SPI to core
+     - address and data held in SPI-domain registers; the core acts on
+       synchronized frame-phase flags
+   * - core read data to SPI
+     - held in a core register; loaded when a synchronized valid flag is seen
+   * - resets, ``bist_en``
+     - synchronizers in each domain
+
+Resets
+------
+
+Each domain (core and link) has a reset controller. The hit path in a domain is
+held in reset while its own reset, the other domain's reset (taken through a
+synchronizer in this domain) or BIST is active. Registers that feed a crossing
+(Gray pointers and handshake toggles) are cleared later than the rest: 12 core
+cycles, or 4 link cycles, after the path reset asserts. The other domain's path
+is then already in reset, so a pointer never jumps while the far side reads it.
+All path and pointer resets release together, on a clock edge, when every
+request has gone. Register-file counters never see a partial update: their
+event inputs come from flip-flops that are cleared on core clock edges.
+
+This sequencing sets the minimum reset length: 3 link cycles to reach the link
+side, 12 core cycles (88 ns) and 4 link cycles (80 ns) of pointer delay, which
+with margin is 10 link cycles (200 ns).
+
+In scan mode the synchronizers are bypassed and every reset is ``rst_core_n``.
+
+Memory BIST
+-----------
+
+``bist_en`` passes a two-flop synchronizer into the core. The BIST controller
+then holds the hit path in reset, holds every SRAM's functional and BIST
+memory enables low for 4 core cycles (more than one cycle of both clocks) on
+each side of the change of ``BIST_EN``, and runs March C- with solid patterns:
+up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0. Writes go through
+port A's BIST pins and reads through port B's. In BIST the link-side clock pin
+of each SRAM (A of a queue, B of a FIFO bank) is switched to ``clk_core`` by a
+test clock mux selected by ``bist_en``, and every BIST clock pin is on
+``clk_core``, so all BIST accesses are timed at 137 MHz. The test clock mux
+switches while the memory enables are low.
+
+Size
+----
+
+The reorder window depth ``WINDOW_DEPTH`` sets most of the area. It is 8 in the
+plan, may be 4 to 12, and is chosen at the first synthesis to come nearest to
+31,000 instances. The runs record the count.
+
+Unit interfaces
+---------------
+
+Core-side hit path signals use ``clk_core``; link-side ones ``clk_link``.
+Resets are active low (``_n``) and asynchronous at the flip-flop. An item is
+``{hit[31:0], group[2:0]}``, so its timestamp is ``item[34:19]``.
+
+``hit_queue`` (one per group)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk_link``, ``link_rst_n``, ``link_ptr_rst_n``
+     - in
+     - link clock, path reset, pointer reset
+   * - ``wr_valid``, ``wr_data[31:0]``
+     - in
+     - write one hit
+   * - ``full``
+     - out
+     - link view, registered
+   * - ``clk_core``, ``core_rst_n``, ``core_ptr_rst_n``
+     - in
+     - core clock and resets
+   * - ``rd_en``
+     - in
+     - read one hit; only while ``empty`` is low
+   * - ``rd_valid``, ``rd_data[31:0]``
+     - out
+     - the hit, captured at the edge after the SRAM read
+   * - ``empty``
+     - out
+     - core view, registered
+   * - ``bist_*``
+     - in/out
+     - BIST bundle, see ``sram_2p_256x32``
+
+``reorder_window``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``q_empty``, ``q_rd_en``, ``q_rd_valid``, ``q_rd_data``
+     - in/out
+     - queue read side
+   * - ``enable``, ``lateness[13:0]``
+     - in
+     - configuration
+   * - ``r_time[15:0]``, ``r_valid``
+     - in
+     - R in the core; ``r_valid`` low means idle flush
+   * - ``head_valid``, ``head_item[34:0]``
+     - out
+     - releasable head
+   * - ``head_pop``
+     - in
+     - the parent takes the head
+   * - ``clear``, ``empty``
+     - out
+     - group clear; window and queue empty, nothing in flight
+   * - ``forced_event``
+     - out
+     - one-cycle pulse per forced release
+
+``merge_node``: ``a_valid``, ``a_item``, ``a_clear``, ``a_ready`` and the same
+for ``b``; ``out_valid``, ``out_item``, ``out_clear``, ``out_ready``.
+
+``delta_coder``: ``in_valid``, ``in_item``, ``in_ready``; ``rec_valid[1:0]``,
+``rec0[23:0]``, ``rec1[23:0]`` (``rec0`` is the earlier record);
+``fifo_room`` (two entries free); ``path_empty`` and ``r_valid`` (to drop the
+reference after a flush); ``ref_time``, ``ref_valid`` (B);
+``late_event``, ``escape_event``.
+
+``output_fifo``: core side ``wr_valid[1:0]``, ``wr_rec0``, ``wr_rec1``,
+``room``, ``level[9:0]``; link side as the packer needs; BIST bundles for its
+two banks.
+
+``sram_2p_256x32`` wraps ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with A_DLY and
+B_DLY tied to 1 and a test clock mux on the link-side clock pin. Its BIST
+bundle: ``bist_clock_select`` (from ``bist_en``), ``bist_hold`` (forces both
+functional memory enables low), ``bist_enable`` (both BIST_EN pins),
+``bist_men``, ``bist_wen`` and ``bist_addr[7:0]``, ``bist_din[31:0]`` on port
+A, ``bist_ren`` and ``bist_addr`` on port B, ``bist_dout[31:0]`` from B_DOUT.
+Both BIST clock pins are on ``clk_core``.
