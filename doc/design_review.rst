@@ -1,0 +1,115 @@
+Cagayan design review
+=====================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the
+plan and the specification, and the test or run that covers it. Rows R1 to R10
+come from the first review; rows S1 to S4 come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lateness judged per group: a group sending one hit per idle timeout keeps
+       its window unreleasable, the root fires once per timeout and the other
+       queues overflow in 41 us.
+     - serious
+     - Lateness is judged against the chip-wide reference R, crossed so that
+       the hits it covers are visible first; a clear group never blocks.
+     - ordering models; bench run ``sparse``
+   * - R2
+     - Padding a partial word whenever the tree idles sends one word per record
+       at 50 Mhit/s, the link's whole capacity; any escape leaves a backlog.
+     - serious
+     - Packing moves to the link side and fills only after the FIFO has been
+       empty for 16 link cycles.
+     - bench run ``fullrate`` (no drop, bounded ``FIFO_PEAK``)
+   * - R3
+     - A core-side packer made escaped hits take 10 cycles against the limit
+       of 9.
+     - serious
+     - One record a FIFO word in two banks; an escape and its delta-0 record
+       are written together; 7 cycles planned.
+     - bench run ``latency``
+   * - R4
+     - The DDR eye failed setup at the slow corner by about 0.5 ns once
+       uncertainty, pad rise/fall difference, clock duty-cycle distortion and
+       derate were counted.
+     - serious
+     - Delay line set from placed timing at both corners; DDR muxes on one
+       leaf; contiguous pads; sharp ``clk_link`` transition.
+     - output setup and hold at both corners from the first placement;
+       sign-off slack on ``out_*``
+   * - R5
+     - A link reset alone left the packer and coder running, so the board read
+       every later record 16 bits off.
+     - serious
+     - Either reset empties the whole hit path on both sides; the first hit
+       afterwards is escaped and starts a word.
+     - bench run ``resets``
+   * - R6
+     - BIST_EN switched between asynchronous clocks, and BIST reads of the
+       link-side ports were untimed.
+     - serious
+     - Test clock mux to ``clk_core`` in BIST; ``bist_en`` synchronized;
+       enables low around every BIST_EN change; hit path in reset during BIST.
+     - bench run ``bist`` on RTL and final netlist; ``bist``-mode timing
+   * - R7
+     - After more than 2^15 ticks of silence a returning hit compared as older
+       than the stale reference.
+     - serious
+     - Idle flush: R and the coder's reference reload from the next hit, which
+       is escaped.
+     - bench run ``silence``
+   * - R8
+     - VDD absent from the south edge.
+     - minor
+     - VDD and VSS on every edge.
+     - floorplan check in CI; IR map
+   * - R9
+     - 10 pF board load above the output pads' Liberty capacitance limit.
+     - minor
+     - Outside pad pins listed as macro pins, held to the tables' range.
+     - sign-off electrical check
+   * - R10
+     - A virus whose timestamps toggle most bits escapes every hit and
+       understates power.
+     - minor
+     - Escape share bound in the specification; virus steps within 30.
+     - bench run ``virus`` (prints escape share)
+   * - S1
+     - Under a long stall a held hit fell more than 2^15 ticks behind R, so it
+       compared as newer and was withheld; an idle reload could do the same.
+     - serious
+     - Span guard: a hit 2^14 ticks or more from the last coded timestamp is
+       dropped and counted, and ``LATENESS`` is below 2^14, so held hits stay
+       within 2^15.
+     - bench run ``review`` (a); message model
+   * - S2
+     - A head could leave while an older hit of its own group was still in
+       the queue, depending on the phase of the two clocks.
+     - serious
+     - A head is releasable by the R test only when its queue is empty and no
+       read is in flight, or when the window is full.
+     - bench run ``review`` (b), swept over clock phases; message model
+   * - S3
+     - All 17 data outputs switching 10 pF on one edge returned their current
+       through I/O ground pads on the north edge only, a bounce of about 0.5 V
+       against an eye of 0.1 to 0.2 ns.
+     - serious
+     - Both ``IOVSS`` and both ``IOVDD`` pads moved to the east edge among the
+       outputs; the ring grows to 25 pads a side.
+     - output noise estimate in CI
+   * - S4
+     - An asynchronous ``rst_link_n`` could clear the core-side hit path inside
+       a counter's setup window and leave a torn count.
+     - serious
+     - The link reset reaches the core through a synchronizer and clears the
+       core side on a clock edge; counters keep their own reset.
+     - bench run ``review`` (c) and ``resets``; crossing check

@@ -1,0 +1,217 @@
+Cagayan implementation plan
+===========================
+
+Cagayan is built as one flat IHP SG13G2 chip with its pad ring, at one
+sign-off level named ``cagayan``. There is no hardened partition: at about
+31,000 instances and ten SRAMs a flat layout takes minutes, and one database
+lets the clock trunk and the power-virus ECO work on the whole die. The
+function is in the specification and the pins and registers in the interface
+note. This note gives the sizes and margins that the floorplan, clocks and
+power grid are built from.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Core clock at the slow corner (1.08 V, 125 C)
+     - 137 MHz (7.299 ns), setup and hold met at slow and fast
+   * - ``clk_core`` insertion delay from its pad
+     - 3.5 ns at most
+   * - ``clk_core`` skew
+     - 0.6 ns at most
+   * - Static IR drop, VDD and VSS
+     - 2% at 1.25 times the power-virus power, so 1.6% at the virus's own
+   * - Latency, queue read to output-FIFO write
+     - 9 core cycles at most
+   * - Throughput
+     - 50 Mhit/s sustained
+   * - Starting utilization
+     - 52%, or lower where the pad ring sets the core
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+   * - ``clk_core``
+     - pad at the SW corner
+     - 7.299 ns
+     - 0.219 ns
+   * - ``clk_link``
+     - pad on the north edge, west end
+     - 20 ns
+     - 0.6 ns
+   * - ``out_clk``
+     - generated on the ``out_clk`` port from ``clk_link``
+     - 20 ns
+     - 0.6 ns
+   * - ``spi_sclk``
+     - pad on the north edge
+     - 100 ns
+     - 3.0 ns
+
+Hold uncertainty is 50 ps for every clock, and every cell and net carries a 5%
+early and late derate. The three input clocks are asynchronous; every crossing
+has a bound of one core period (7.299 ns) and no hold check.
+
+Modes are ``func``, ``scan`` (``test_mode`` = 1, one 25 MHz clock on
+``clk_core`` through the test clock muxes) and ``bist`` (``bist_en`` = 1, the
+SRAMs' link-side clock pins on ``clk_core``). ``bist`` keeps the functional
+port budgets.
+
+Pad ring and die
+----------------
+
+The pads are 80 um wide and 180 um deep, the corner cells 180 um square, and
+each side adds 70 um of bond pad and 70 um of seal ring offset. The east edge
+holds the most pads, 25, because the two ``IOVDD`` and two ``IOVSS`` pads sit
+among the DDR outputs to give their switching current a short return path.
+That edge sets the ring:
+
+- pad row: 25 x 80 um = 2,000 um, plus two corners of 180 um, is 2,360 um;
+- die: 2,360 + 2 x 140 = 2,640 um square (7.0 mm2);
+- inside the pad ring: 2,640 - 2 x (140 + 180) = 2,000 um square, of which the
+  core ring and its clearance take about 50 um on each side, so the core is
+  about 1,900 um square (3.6 mm2).
+
+The estimate for the logic is 31,000 instances, about 5,000 of them
+flip-flops. At 69 um2 for a scan flip-flop and about 12 um2 for the rest, the
+cells take about 0.65 mm2. The ten SRAMs are 702.83 x 136.97 um each, 0.963 mm2
+together. A 52% outline would be (0.65 + 0.963) / 0.52 = 3.1 mm2, smaller than
+the ring's core, so the ring sets the core and utilization starts near 45%.
+The measured figure is in the README.
+
+Floorplan
+---------
+
+The SRAMs have every signal pin on one long edge (Metal2) and their supplies
+on Metal4. They keep R0 or MX, since a rotated macro would put its Metal2 pins
+on a vertical edge, against the preferred direction, and they are a wall to
+vertical routing. Pairs face their pin edges across an 80 um channel that holds
+the interface logic of both; a 40 um halo is kept on the other sides.
+
+- West column, at the top of the core near the west pads: queues 0 and 1 as one
+  pair, queues 2 and 3 as another. The port receivers of groups 0 to 3 sit
+  between their pads and the channels.
+- South block, flush with the east end of the south edge: queues 4 to 7 in two
+  rows around one shared channel; read data leaves through the gap between the
+  two columns toward the center.
+- East, above the south block at the height of the output pads: the output FIFO
+  pair, with its write logic at the west end of its channel and the packer and
+  DDR output toward the east pads.
+- Center: windows, merge tree and delta coder, each on the line from its queues
+  to the FIFO.
+- North strip: SPI, register file and BIST controller.
+
+Read data is captured in flip-flops placed under each SRAM's ``B_DOUT`` pins.
+The SRAM's clock to output is 5.4 ns at the slow corner, which with 0.219 ns of
+uncertainty and 5% derate leaves about 1.3 ns for the wire and the capture
+flip-flop's setup. No logic stands between the pin and the capture flip-flop.
+
+Timing budgets
+--------------
+
+The two paths that set the period are the SRAM read above and the merge node.
+A node compares two 16-bit timestamps modulo 2^16 (a 16-bit subtraction),
+selects one of two 35-bit items, writes its two-entry buffer and updates its
+handshake, all in one cycle. At the slow corner a 16-bit carry chain takes
+about 1.8 ns and the select and buffer write about 1.2 ns, which leaves more
+than 2 ns of the 6.7 ns that remain after uncertainty and derate. The window
+keeps its "R test passed" flags in registers, so the head's valid flag that the
+node reads comes straight from a flip-flop.
+
+Clock tree
+----------
+
+``clk_core`` enters at the SW corner and must reach the center (about 1,300 um
+away in each axis) and all ten SRAMs. A placed trunk of large buffers on
+Metal4 and Metal5, at double width and spacing, runs from the pad toward the
+core center, with taps to the west column, the south block, the FIFO channel,
+the center and the north strip. Tree synthesis builds below the taps with
+bounded skew and a fanout of at most 8, the kit's limit.
+
+.. list-table:: Insertion budget
+   :header-rows: 1
+
+   * - Part
+     - ns
+   * - Pad
+     - 0.3
+   * - Trunk
+     - 1.0
+   * - Taps
+     - 0.6
+   * - Leaves
+     - 0.8
+   * - Clock gate
+     - 0.3
+   * - Total (limit 3.5)
+     - 3.0
+
+The skew budget is 0.4 ns against the limit of 0.6 ns. ``clk_link`` is
+balanced so that its port registers on the west, south and east edges lie
+within 0.6 ns of their mean arrival. The 18 DDR muxes hang on one ``clk_link``
+leaf.
+
+Output eye
+----------
+
+Data and ``out_valid`` change on both ``clk_link`` edges through a
+clock-selected mux, and ``out_clk`` comes through an identical mux, so the two
+are edge-aligned at the chip. Each data output passes a delay line so that the
+half-word sits across the ``out_clk`` edge that captures it at the board. The
+window is narrow because the line's delay spreads by a factor of about 2.2
+between the corners while the receiver needs 3 ns of setup and 1.5 ns of hold
+within a 10 ns half-period. Setup uncertainty (0.6 ns), the output pad's rise
+and fall difference at 10 pF (about 0.2 ns slow and 0.4 ns fast), the input
+pad's duty-cycle distortion on ``clk_link`` (one half-period is about 9.45 ns
+at slow) and 5% derate on the pads and the line leave about 0.1 to 0.2 ns on
+each side. The line is set from placed timing at both corners, about 2.35 ns
+fast and 5.2 ns slow, and the constraints give ``clk_link`` an input transition
+of 0.3 ns or less, which the board must provide.
+
+Power
+-----
+
+A core ring on TopMetal1 and TopMetal2 joins the twelve core supply pads.
+TopMetal1 straps run north-south and TopMetal2 straps east-west over the core,
+with via stacks to the Metal1 rails; Metal5 straps cross each SRAM's Metal4
+supply pins. The drop limit of 2% at 1.25 times the virus power is 1.6% at the
+virus's own power, because static drop is linear in current: 17 mV on the
+1.08 V slow supply, or 19 mV at the 1.2 V typical corner that sign-off uses for
+power. The virus puts its current at the center, farthest from the pads and
+among the densest clock buffers. Hot spots from the first full sign-off are
+cleared by an ECO on the frozen routed database (straps, vias and spread clock
+buffers), keeping every timing target.
+
+Test
+----
+
+Eight scan chains, balanced, are shifted at 25 MHz on ``clk_core`` through the
+test clock muxes, chain N from ``portN_data[0]`` to ``out_data[N]``. Flip-flops
+become scan flip-flops after the floorplan and are stitched by location after a
+first global placement; no chain ends on a synchronizer's first stage. Clock
+gates are ``sg13g2_slgcp_1``, enabled in shift. The memory BIST runs March C-
+on all ten SRAMs at 137 MHz.
+
+Throughput and sizes
+--------------------
+
+- The output link carries 32 bits per 20 ns, 66.7 M records/s. A plain hit is
+  one 24-bit record and an escaped hit two, so 50 Mhit/s holds while at most a
+  third of the hits are escaped.
+- The tree gives one hit per core cycle, 137 Mhit/s, so the core is never the
+  limit.
+- The output FIFO holds 512 records: 10 us of link time at 50 Mhit/s.
+- Each queue holds 256 hits: 41 us of one group at its full 6.25 Mhit/s.
+- The span guard keeps held timestamps within 2^14 + ``LATENESS`` of each
+  other, so ``LATENESS`` is at most 16,383 ticks.
