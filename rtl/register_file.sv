@@ -1,0 +1,217 @@
+// Register file: configuration, status and event counters behind the SPI port.
+module register_file (
+  input  logic        clk,            // clk_core
+  input  logic        rst_n,          // core register reset
+  input  logic        scan_en,
+
+  input  logic        reg_read,
+  input  logic        reg_write,
+  input  logic [6:0]  reg_addr,
+  input  logic [15:0] reg_wdata,
+  output logic [15:0] reg_rdata,      // held until the next reg_read
+
+  input  logic [7:0]  hit_event,
+  input  logic [7:0]  drop_event,
+  input  logic [7:0]  framing_event,
+  input  logic [7:0]  forced_event,
+  input  logic        late_event,
+  input  logic        escape_event,
+  input  logic [7:0]  latency_max,
+  output logic        latency_clear,
+  input  logic [9:0]  fifo_level,
+
+  input  logic        bist_done,
+  input  logic        bist_fail,
+  input  logic        bist_active,
+  input  logic [9:0]  bist_result,
+  input  logic        path_in_reset,
+
+  output logic [7:0]  group_enable,
+  output logic [13:0] lateness,
+  output logic [15:0] idle_timeout
+);
+
+  // ADDRESS MAP
+  localparam logic [6:0] ADDR_CHIP_ID      = 7'h00;
+  localparam logic [6:0] ADDR_GROUP_ENABLE = 7'h01;
+  localparam logic [6:0] ADDR_LATENESS     = 7'h02;
+  localparam logic [6:0] ADDR_IDLE_TIMEOUT = 7'h03;
+  localparam logic [6:0] ADDR_STATUS       = 7'h04;
+  localparam logic [6:0] ADDR_BIST_RESULT  = 7'h05;
+  localparam logic [6:0] ADDR_LATENCY      = 7'h06;
+  localparam logic [6:0] ADDR_FIFO_PEAK    = 7'h07;
+  localparam logic [6:0] ADDR_LATE         = 7'h08;
+  localparam logic [6:0] ADDR_ESCAPES      = 7'h09;
+
+  localparam logic [15:0] CHIP_ID = 16'hCA61;
+
+  logic write_group_enable;
+  logic write_lateness;
+  logic write_idle_timeout;
+  logic clear_latency;
+  logic clear_fifo_peak;
+  logic clear_late;
+  logic clear_escapes;
+
+  assign write_group_enable = reg_write && reg_addr == ADDR_GROUP_ENABLE;
+  assign write_lateness     = reg_write && reg_addr == ADDR_LATENESS;
+  assign write_idle_timeout = reg_write && reg_addr == ADDR_IDLE_TIMEOUT;
+  assign clear_latency      = reg_write && reg_addr == ADDR_LATENCY;
+  assign clear_fifo_peak    = reg_write && reg_addr == ADDR_FIFO_PEAK;
+  assign clear_late         = reg_write && reg_addr == ADDR_LATE;
+  assign clear_escapes      = reg_write && reg_addr == ADDR_ESCAPES;
+
+  assign latency_clear = clear_latency;
+
+  // CONFIGURATION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_enable <= 8'hFF;
+      lateness     <= 14'h0040;
+      idle_timeout <= 16'h0400;
+    end else begin
+      if (write_group_enable) begin
+        group_enable <= reg_wdata[7:0];
+      end
+      if (write_lateness) begin
+        lateness <= reg_wdata[13:0];
+      end
+      if (write_idle_timeout) begin
+        idle_timeout <= reg_wdata;
+      end
+    end
+  end
+
+  // LATENCY AND FIFO PEAK
+  // The sorter's own maximum is cleared by every hit-path reset, so LATENCY
+  // keeps a copy that survives rst_link_n and BIST. A figure above the copy in
+  // the clearing cycle is new and is kept; the sorter keeps a figure that
+  // arrives with latency_clear itself, and the copy takes it a cycle later.
+  logic [7:0] latency;
+  logic [9:0] fifo_peak;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency   <= '0;
+      fifo_peak <= '0;
+    end else begin
+      if (latency_max > latency) begin
+        latency <= latency_max;
+      end else if (clear_latency) begin
+        latency <= '0;
+      end
+
+      if (clear_fifo_peak || fifo_level > fifo_peak) begin
+        fifo_peak <= fifo_level;
+      end
+    end
+  end
+
+  // CORE EVENT COUNTERS
+  logic [15:0] late_count;
+  logic [15:0] escape_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_count   <= '0;
+      escape_count <= '0;
+    end else begin
+      if (clear_late) begin
+        late_count <= {15'd0, late_event};
+      end else if (late_event && late_count != 16'hFFFF) begin
+        late_count <= late_count + 16'd1;
+      end
+
+      if (clear_escapes) begin
+        escape_count <= {15'd0, escape_event};
+      end else if (escape_event && escape_count != 16'hFFFF) begin
+        escape_count <= escape_count + 16'd1;
+      end
+    end
+  end
+
+  // GROUP COUNTERS
+  // Each group's four counters share one clock gate that opens for the
+  // group's events and for any register write.
+  logic [3:0][7:0] group_event;
+  logic [15:0]     group_count [4][8];
+
+  assign group_event = {forced_event, framing_event, drop_event, hit_event};
+
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    logic group_clock;
+    logic group_active;
+
+    assign group_active = reg_write
+                          || hit_event[group]
+                          || drop_event[group]
+                          || framing_event[group]
+                          || forced_event[group];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_active),
+      .test_enable (scan_en),
+      .clk_out     (group_clock)
+    );
+
+    for (genvar kind = 0; kind < 4; kind++) begin : g_kind
+      localparam logic [6:0] ADDRESS = 7'(16 + 8 * kind + group);
+
+      logic        clear;
+      logic        event_in;
+      logic [15:0] count;
+
+      assign clear    = reg_write && reg_addr == ADDRESS;
+      assign event_in = group_event[kind][group];
+
+      always_ff @(posedge group_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          count <= '0;
+        end else if (clear) begin
+          count <= {15'd0, event_in};
+        end else if (event_in && count != 16'hFFFF) begin
+          count <= count + 16'd1;
+        end
+      end
+
+      assign group_count[kind][group] = count;
+    end
+  end
+
+  // READ
+  logic [15:0] read_value;
+  logic [1:0]  counter_kind;
+
+  assign counter_kind = 2'(reg_addr[5:3] - 3'd2);
+
+  always_comb begin
+    read_value = '0;
+    if (reg_addr[6:4] == 3'b001 || reg_addr[6:4] == 3'b010) begin
+      read_value = group_count[counter_kind][reg_addr[2:0]];
+    end else begin
+      case (reg_addr)
+        ADDR_CHIP_ID:      read_value = CHIP_ID;
+        ADDR_GROUP_ENABLE: read_value = {8'd0, group_enable};
+        ADDR_LATENESS:     read_value = {2'd0, lateness};
+        ADDR_IDLE_TIMEOUT: read_value = idle_timeout;
+        ADDR_STATUS:       read_value = {12'd0, path_in_reset, bist_active, bist_fail, bist_done};
+        ADDR_BIST_RESULT:  read_value = {6'd0, bist_result};
+        ADDR_LATENCY:      read_value = {8'd0, latency};
+        ADDR_FIFO_PEAK:    read_value = {6'd0, fifo_peak};
+        ADDR_LATE:         read_value = late_count;
+        ADDR_ESCAPES:      read_value = escape_count;
+        default:           read_value = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (reg_read) begin
+      reg_rdata <= read_value;
+    end
+  end
+
+endmodule
