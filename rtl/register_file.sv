@@ -132,7 +132,9 @@ module register_file (
 
   // GROUP COUNTERS
   // Each group's four counters share one clock gate that opens for the
-  // group's events and for any register write.
+  // group's events and for any register write. The gate is also open in
+  // reset, so the counters see clock edges with the reset low and start
+  // cleared even where the reset arrives without an edge.
   logic [3:0][7:0] group_event;
   logic [15:0]     group_count [4][8];
 
@@ -142,7 +144,8 @@ module register_file (
     logic group_clock;
     logic group_active;
 
-    assign group_active = reg_write
+    assign group_active = !rst_n
+                          || reg_write
                           || hit_event[group]
                           || drop_event[group]
                           || framing_event[group]
