@@ -1,0 +1,98 @@
+// Two-port 256 x 32 SRAM macro with its test clock mux and BIST hookup.
+module sram_2p_256x32 #(
+  parameter LINK_PORT = "A"
+) (
+  input  logic        clk_a,
+  input  logic        a_men,
+  input  logic        a_wen,
+  input  logic        a_ren,
+  input  logic [7:0]  a_addr,
+  input  logic [31:0] a_din,
+  output logic [31:0] a_dout,
+  input  logic        clk_b,
+  input  logic        b_men,
+  input  logic        b_wen,
+  input  logic        b_ren,
+  input  logic [7:0]  b_addr,
+  input  logic [31:0] b_din,
+  output logic [31:0] b_dout,
+  input  logic        clk_core,
+  input  logic        bist_clock_select,
+  input  logic        bist_hold,
+  input  logic        bist_enable,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [31:0] bist_din,
+  output logic [31:0] bist_dout
+);
+
+  // TEST CLOCK MUX
+  logic clock_a;
+  logic clock_b;
+
+  if (LINK_PORT == "A") begin : g_link_a
+    clock_mux u_clock_mux (
+      .clk0   (clk_a),
+      .clk1   (clk_core),
+      .select (bist_clock_select),
+      .clk_out(clock_a)
+    );
+    assign clock_b = clk_b;
+  end else begin : g_link_b
+    clock_mux u_clock_mux (
+      .clk0   (clk_b),
+      .clk1   (clk_core),
+      .select (bist_clock_select),
+      .clk_out(clock_b)
+    );
+    assign clock_a = clk_a;
+  end
+
+  // MACRO
+  logic [31:0] data_a;
+  logic [31:0] data_b;
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_memory (
+    .A_CLK      (clock_a),
+    .A_MEN      (a_men & ~bist_hold),
+    .A_WEN      (a_wen),
+    .A_REN      (a_ren),
+    .A_ADDR     (a_addr),
+    .A_DIN      (a_din),
+    .A_DLY      (1'b1),
+    .A_DOUT     (data_a),
+    .A_BM       ({32{1'b1}}),
+    .A_BIST_CLK (clk_core),
+    .A_BIST_EN  (bist_enable),
+    .A_BIST_MEN (bist_men),
+    .A_BIST_WEN (bist_wen),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN (bist_din),
+    .A_BIST_BM  ({32{1'b1}}),
+    .B_CLK      (clock_b),
+    .B_MEN      (b_men & ~bist_hold),
+    .B_WEN      (b_wen),
+    .B_REN      (b_ren),
+    .B_ADDR     (b_addr),
+    .B_DIN      (b_din),
+    .B_DLY      (1'b1),
+    .B_DOUT     (data_b),
+    .B_BM       ({32{1'b1}}),
+    .B_BIST_CLK (clk_core),
+    .B_BIST_EN  (bist_enable),
+    .B_BIST_MEN (bist_men),
+    .B_BIST_WEN (1'b0),
+    .B_BIST_REN (bist_ren),
+    .B_BIST_ADDR(bist_addr),
+    .B_BIST_DIN ({32{1'b0}}),
+    .B_BIST_BM  ({32{1'b1}})
+  );
+
+  assign a_dout = data_a;
+  assign b_dout = data_b;
+  assign bist_dout = data_b;
+
+endmodule
