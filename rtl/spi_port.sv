@@ -19,9 +19,25 @@ module spi_port (
   // FRAME RESET
   // spi_cs_n is timed against spi_sclk, so this is a timed asynchronous clear
   // rather than a crossing. Scan mode takes every reset from rst_core_n.
+  // The frame logic has no clock while spi_cs_n is high, so a level that was
+  // there from power-up clears nothing in an event-driven simulation. The core
+  // therefore lifts the clear for one cycle after its reset, and the clear
+  // returns with an edge. With no SPI clock running this changes nothing.
   logic frame_rst_n;
+  logic frame_restart;
+  logic frame_restarted;
 
-  assign frame_rst_n = test_mode ? scan_reset_n : !spi_cs_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_restart   <= 1'b0;
+      frame_restarted <= 1'b0;
+    end else begin
+      frame_restart   <= !frame_restarted;
+      frame_restarted <= 1'b1;
+    end
+  end
+
+  assign frame_rst_n = test_mode ? scan_reset_n : (!spi_cs_n || frame_restart);
 
   // BIT COUNTER AND PHASE FLAGS
   logic [4:0] bit_count;
