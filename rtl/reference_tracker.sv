@@ -1,0 +1,126 @@
+// Chip-wide reference R on the link side, with the span guard and idle detection.
+module reference_tracker (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [7:0]   hit_valid,
+  input  logic [255:0] hit_data,
+  input  logic [7:0]   queue_full,
+  input  logic [15:0]  b_time,
+  input  logic         b_valid,
+  input  logic [15:0]  idle_timeout,
+  output logic [7:0]   wr_valid,
+  output logic [255:0] wr_data,
+  output logic [7:0]   hit_event,
+  output logic [7:0]   drop_event,
+  output logic [15:0]  r_time,
+  output logic         r_valid
+);
+
+  // Candidates are {valid, timestamp}. Of two valid ones the later in modular
+  // order wins, and a tie keeps the second.
+  function automatic logic [16:0] newest(logic [16:0] first, logic [16:0] second);
+    logic [15:0] step;
+    step = second[15:0] - first[15:0];
+    if (!second[16]) begin
+      return first;
+    end else if (!first[16]) begin
+      return second;
+    end else begin
+      return step[15] ? first : second;
+    end
+  endfunction
+
+  // SPAN GUARD
+  logic [7:0] in_span;
+  logic [7:0] accept;
+
+  for (genvar group = 0; group < 8; group++) begin : g_guard
+    logic [15:0] distance;
+    assign distance = hit_data[32*group+16 +: 16] - b_time;
+    assign in_span[group] = ~b_valid | (distance[15] == distance[14]);
+  end
+
+  assign accept = hit_valid & ~queue_full & in_span;
+
+  // QUEUE WRITE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid   <= '0;
+      drop_event <= '0;
+    end else begin
+      wr_valid   <= accept;
+      drop_event <= hit_valid & ~accept;
+    end
+  end
+
+  for (genvar group = 0; group < 8; group++) begin : g_data
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wr_data[32*group +: 32] <= '0;
+      end else if (hit_valid[group]) begin
+        wr_data[32*group +: 32] <= hit_data[32*group +: 32];
+      end
+    end
+  end
+
+  assign hit_event = wr_valid;
+
+  // NEWEST OF THE CYCLE
+  // Two compare levels a cycle. R is loaded a cycle after the queue write
+  // pointers move, so it never reaches the core ahead of the hits it covers.
+  logic [7:0][16:0] written;
+  logic [3:0][16:0] pair;
+  logic [1:0][16:0] quad;
+  logic [1:0][16:0] quad_held;
+  logic [16:0]      latest;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      written[group] = {wr_valid[group], wr_data[32*group+16 +: 16]};
+    end
+    for (int index = 0; index < 4; index++) begin
+      pair[index] = newest(written[2*index], written[2*index+1]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      quad[index] = newest(pair[2*index], pair[2*index+1]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad_held <= '0;
+    end else begin
+      quad_held <= quad;
+    end
+  end
+
+  assign latest = newest(quad_held[0], quad_held[1]);
+
+  // REFERENCE
+  logic [15:0] advance;
+  logic [15:0] idle_count;   // link cycles since the last accepted hit
+  logic [15:0] idle_next;
+
+  assign advance = latest[15:0] - r_time;
+  assign idle_next = (idle_count == 16'hffff) ? idle_count : idle_count + 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r_time     <= '0;
+      r_valid    <= 1'b0;
+      idle_count <= '0;
+    end else if (latest[16]) begin
+      if (!r_valid || !advance[15]) begin
+        r_time <= latest[15:0];
+      end
+      r_valid    <= 1'b1;
+      idle_count <= '0;
+    end else begin
+      idle_count <= idle_next;
+      if (idle_timeout != 16'd0 && idle_next >= idle_timeout) begin
+        r_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
