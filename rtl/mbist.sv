@@ -137,9 +137,6 @@ module mbist (
           end
         end
 
-        default: begin
-          state <= IDLE;
-        end
       endcase
 
       // release, also an early one
