@@ -264,9 +264,9 @@ module cagayan #(
   );
 
   // PORT RECEIVERS
-  logic [7:0]       hit_valid;
-  logic [255:0]     hit_data;
-  logic [7:0]       framing_event;
+  logic [7:0]   hit_valid;
+  logic [255:0] hit_data;
+  logic [7:0]   framing_event;
 
   for (genvar group = 0; group < 8; group++) begin : g_port
     port_receiver u_receiver (
