@@ -1,0 +1,75 @@
+TOP := cagayan
+BUILD := build
+THREADS := 4
+
+# Chosen at the first synthesis to come nearest 31,000 placed instances.
+WINDOW_DEPTH := 5
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(firstword $(wildcard constraints/$(TOP).sdc) $(BUILD)/flow/scratch.sdc)
+FLOW_TCL := $(wildcard flow/*.tcl)
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
+GLOBAL_DEF := $(BUILD)/place/$(TOP)_global.def
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+PLACED_NETLIST := $(BUILD)/place/$(TOP).v
+PICTURE := doc/layout_placed.png
+
+-include tools/flow.mk
+-include tools/sim.mk
+-include tools/eqcheck.mk
+-include tb/bench.mk
+-include signoff/signoff.mk
+
+.PHONY: synth floorplan place picture model ci
+
+# Each stage keeps its log and its wall time beside its results.
+define run_stage
+	@mkdir -p $(1)
+	@start=$$(date +%s); \
+	if $(2) > $(1)/stage.log 2>&1; then \
+	  echo "$(notdir $(1)) $$(( $$(date +%s) - start )) s" | tee $(1)/stage_time.rpt; \
+	else \
+	  tail -40 $(1)/stage.log; echo "$(notdir $(1)) failed, see $(1)/stage.log"; exit 1; \
+	fi
+endef
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl
+	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) \
+	  WINDOW_DEPTH=$(WINDOW_DEPTH) RTL_FILES="$(RTL)" SDC_FILE=$(SDC) $(SYNTHESIZE))
+
+# FLOORPLAN
+floorplan: $(FLOORPLAN_DEF)
+
+$(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(SDC) $(FLOW_TCL)
+	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) \
+	  SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/floorplan.tcl)
+
+# PLACEMENT
+place: $(PLACED_DEF)
+
+$(GLOBAL_DEF) $(PLACED_NETLIST): $(PLACED_DEF)
+
+$(PLACED_DEF): $(FLOORPLAN_DEF) $(SDC) $(FLOW_TCL)
+	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
+	  SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/place.tcl)
+
+# PICTURE
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+model:
+	$(MAKE) -C model
+
+ci: check-quick place check-early check-floorplan check-noise check-equiv

@@ -1,0 +1,140 @@
+# SRAMs are found by master and told apart by instance path: the hit queue
+# of group N has the first number of its path, an output FIFO bank the last.
+proc find_srams {} {
+  global kit
+  set queues [dict create]
+  set banks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $kit(sram)} {
+      continue
+    }
+    set name [$inst getName]
+    if {[regexp -nocase {fifo} $name]} {
+      if {![regexp {(\d+)\D*$} [regsub -all {\.u_\w*sram\w*.*$} $name ""] -> bank]} {
+        fail "no bank number in $name"
+      }
+      dict set banks $bank $inst
+    } elseif {[regexp -nocase {queue} $name] && [regexp {(\d+)} $name -> group]} {
+      dict set queues $group $inst
+    } else {
+      fail "SRAM $name is neither a queue nor a FIFO bank"
+    }
+  }
+  if {[dict size $queues] != 8 || [dict size $banks] != 2} {
+    fail "expected 8 queue and 2 FIFO SRAMs, found [dict size $queues] and [dict size $banks]"
+  }
+  return [list $queues $banks]
+}
+
+proc snap {value step origin} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+# Places one SRAM with its lower left corner at x y, on the site and row grid.
+proc put_sram {inst x y orientation} {
+  global kit
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [find_site $kit(site)]
+  set x0 [ord::dbu_to_microns [$core xMin]]
+  set y0 [ord::dbu_to_microns [$core yMin]]
+  set x [snap $x [ord::dbu_to_microns [$site getWidth]] $x0]
+  set y [snap $y [ord::dbu_to_microns [$site getHeight]] $y0]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# MACRO FLOORPLAN
+# Pairs face their pin edges (R0 pins down, MX pins up) across a channel.
+proc place_srams {} {
+  global kit macros
+  lassign [find_srams] queues banks
+  set core [[ord::get_db_block] getCoreArea]
+  set left [ord::dbu_to_microns [$core xMin]]
+  set bottom [ord::dbu_to_microns [$core yMin]]
+  set right [ord::dbu_to_microns [$core xMax]]
+  set top [ord::dbu_to_microns [$core yMax]]
+  lassign [master_size $kit(sram)] width height
+  set halo $macros(halo)
+  set channel $macros(channel)
+
+  # West column, queues 0 to 3 from the top
+  set x [expr {$left + $halo}]
+  set y [expr {$top - $halo - $height}]
+  foreach {upper lower} {0 1 2 3} {
+    put_sram [dict get $queues $upper] $x $y R0
+    set y [expr {$y - $channel - $height}]
+    put_sram [dict get $queues $lower] $x $y MX
+    set y [expr {$y - $halo - $height}]
+  }
+
+  # South block, queues 4 and 5 in the west column, 6 and 7 in the east one
+  set x [expr {$right - $halo - $width}]
+  set lower_y [expr {$bottom + $halo}]
+  set upper_y [expr {$lower_y + $height + $channel}]
+  foreach {lower upper} {6 7 4 5} {
+    put_sram [dict get $queues $lower] $x $lower_y MX
+    put_sram [dict get $queues $upper] $x $upper_y R0
+    set x [expr {$x - $channel - $width}]
+  }
+
+  # Output FIFO pair at mid height, leaving a strip for the packer and the
+  # DDR output between it and the east pads
+  set x [expr {$right - $halo - $channel - $width}]
+  set middle [expr {($bottom + $top) / 2.0}]
+  put_sram [dict get $banks 0] $x [expr {$middle + $channel / 2.0}] R0
+  put_sram [dict get $banks 1] $x [expr {$middle - $channel / 2.0 - $height}] MX
+}
+
+# Halos keep cells off the SRAMs' back and side edges. The pin edge keeps no
+# halo, since the channel holds the logic that drives the pins.
+proc block_halos {} {
+  global kit macros
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $macros(halo)]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $kit(sram)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+    set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+    if {[$inst getOrient] eq "R0"} {
+      set y0 [$box yMin]
+      set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+    } else {
+      set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+      set y1 [$box yMax]
+    }
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  }
+}
+
+proc check_macros {} {
+  global kit
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $kit(sram)} {
+      if {[$inst getOrient] ni {R0 MX}} {
+        fail "[$inst getName] is turned to [$inst getOrient]"
+      }
+      lappend srams $inst
+    }
+  }
+  foreach inst $srams {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      fail "[$inst getName] leaves the die"
+    }
+    foreach other $srams {
+      set other_box [$other getBBox]
+      if {$inst ne $other && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        fail "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+}

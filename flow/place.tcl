@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/pdn.tcl
+source $flow_dir/macros.tcl
+source $flow_dir/scan.tcl
+
+set out $::env(STAGE_DIR)
+file mkdir $out
+
+read_views
+read_def $::env(FLOORPLAN_DEF)
+read_constraints $::env(SDC_FILE)
+set_layer_values
+
+# Synthesis buffers fan-out trees without places; repair builds them again
+# from the placement. The names are listed because remove_buffers without
+# any strips every buffer, the delay lines of the DDR outputs too.
+proc remove_synthesis_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isFixed]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "place: [llength $names] synthesis buffers removed"
+}
+
+# GLOBAL PLACEMENT
+# A first placement for wire length alone gives the scan flops their places.
+# The chains are stitched by those, and the timing-driven pass then starts
+# from there with the shift nets in view.
+set start [clock seconds]
+remove_synthesis_buffers
+global_placement -density $place(density) -random_seed $place(seed)
+stitch_scan_chains
+check_scan_chains
+check_constraints
+set timing [expr {$place(timing_driven) ? "-timing_driven" : ""}]
+global_placement -incremental {*}$timing -density $place(density) -random_seed $place(seed)
+connect_supplies
+write_def $out/${top}_global.def
+set global_seconds [expr {[clock seconds] - $start}]
+
+# REPAIR AND DETAILED PLACEMENT
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $place(max_displacement)
+improve_placement
+connect_supplies
+tee -variable legality "check_placement -verbose"
+if {[regexp {(?i)violat|overlap|illegal|not placed|unplaced} $legality]} {
+  fail "placement is not legal:\n$legality"
+}
+check_supplies
+check_macros
+set total_seconds [expr {[clock seconds] - $start}]
+
+# RESULTS
+estimate_parasitics -placement
+report_figures $out/figures.rpt
+report_timing $out
+report_scan_enable $out/scan_enable.rpt
+set times [open $out/times.rpt w]
+puts $times "global_placement_s $global_seconds"
+puts $times "placement_s $total_seconds"
+close $times
+write_def $out/$top.def
+write_verilog $out/$top.v

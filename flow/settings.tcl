@@ -1,0 +1,52 @@
+# KIT
+set kit(platform) $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit(sram_dir) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set kit(sram) RM_IHPSG13_2P_256x32_c2_bm_bist
+set kit(site) CoreSite
+set kit(corners) {slow slow_1p08V_125C slow_1p08V_3p0V_125C fast fast_1p32V_m40C fast_1p32V_3p6V_m40C}
+set kit(signal_layers) Metal1-Metal5
+
+# FLOORPLAN
+set floorplan(utilization) 0.52           ;# starting outline, cells and SRAMs
+set floorplan(seal_offset) 70.0           ;# room for the seal ring outside the bond pads
+set floorplan(bondpad) bondpad_70x70
+set floorplan(corner) sg13g2_Corner
+set floorplan(pad) sg13g2_IOPadIn
+set floorplan(io_fillers) {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set floorplan(supply_gap_filler) sg13g2_Filler200
+set floorplan(ring_clearance) 17.0        ;# core ring to the pads' inner edge
+set floorplan(tracks) {
+  Metal1 0.48 0.42 Metal2 0.48 0.42 Metal3 0.48 0.42 Metal4 0.48 0.42 Metal5 0.48 0.42
+  TopMetal1 2.28 2.28 TopMetal2 4.0 4.0
+}
+
+# MACROS
+set macros(halo) 40.0
+set macros(channel) 80.0                  ;# between the pin edges of a facing pair
+
+# POWER GRID
+set grid(ring_width) 10.0
+set grid(ring_spacing) 4.0
+set grid(ring_offset) 6.0
+set grid(rail_width) 0.44
+set grid(strap_width) 6.0
+set grid(strap_pitch) 75.6
+set grid(strap_offset) 13.6
+set grid(sram_strap_width) 2.0
+set grid(sram_strap_pitch) 10.0          ;# VDD straps stay clear of the ends of the short VDD! bars
+
+# SCAN
+set scan(chains) 8
+set scan(swap) {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan(synchronizer) {^(.*\.stage)\[\d+\]}  ;# flops of a synchronizer, by their name
+
+# PLACEMENT
+set place(density) 0.60
+set place(seed) 1
+set place(timing_driven) 1
+set place(max_displacement) 500
