@@ -1,0 +1,170 @@
+// Sort core: reorder windows, merge tree and delta coder of the core-side hit path.
+module sort_core #(parameter int WINDOW_DEPTH = 8) (
+  input  logic         clk,             // clk_core
+  input  logic         rst_n,           // core hit-path reset
+  input  logic [7:0]   q_empty,         // per group: queue empty (core view, registered)
+  output logic [7:0]   q_rd_en,         // per group: read one hit (only when q_empty is low)
+  input  logic [7:0]   q_rd_valid,      // per group: captured hit valid, the second cycle after q_rd_en
+  input  logic [255:0] q_rd_data,       // group g at [32*g +: 32]
+  input  logic [7:0]   group_enable,    // synchronized configuration
+  input  logic [13:0]  lateness,
+  input  logic [15:0]  r_time,          // chip-wide reference R in the core
+  input  logic         r_valid,         // low: R invalid, idle flush in progress
+  output logic [1:0]   fifo_wr_valid,   // bit 0: rec0 written, bit 1: rec1 written (rec1 only with rec0)
+  output logic [23:0]  fifo_wr_rec0,    // earlier record
+  output logic [23:0]  fifo_wr_rec1,
+  input  logic         fifo_room,       // the output FIFO has at least two free entries (registered)
+  output logic [15:0]  b_time,          // coder reference B, for the span guard on the link side
+  output logic         b_valid,
+  output logic [7:0]   forced_event,    // one-cycle pulses
+  output logic         late_event,
+  output logic         escape_event,    // an escape record of subtype 0, 1 or 2 was written
+  output logic [7:0]   latency_max,     // largest queue-read to FIFO-write latency seen
+  input  logic         latency_clear,   // one-cycle pulse; clears latency_max (a new figure in the same cycle is kept)
+  output logic         path_empty       // windows, in-flight reads, tree and coder all empty
+);
+
+  // IDLE FLUSH
+  // A flush lasts from R becoming invalid until the path has drained. Hits that
+  // arrive after that wait for the new R instead of leaving as part of the flush.
+  logic drained;
+  logic flush_done;
+  logic flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_done <= 1'b1;
+    end else begin
+      flush_done <= ~r_valid & (flush_done | drained);
+    end
+  end
+
+  assign flush = ~r_valid & ~flush_done;
+
+  // WINDOWS
+  logic [7:0]   head_valid;
+  logic [279:0] head_item;
+  logic [7:0]   head_pop;
+  logic [7:0]   group_clear;
+  logic [7:0]   window_empty;
+
+  for (genvar group = 0; group < 8; group++) begin : g_window
+    reorder_window #(
+      .WINDOW_DEPTH (WINDOW_DEPTH),
+      .GROUP        (3'(group))
+    ) u_window (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .q_empty      (q_empty[group]),
+      .q_rd_en      (q_rd_en[group]),
+      .q_rd_valid   (q_rd_valid[group]),
+      .q_rd_data    (q_rd_data[32*group +: 32]),
+      .enable       (group_enable[group]),
+      .lateness     (lateness),
+      .r_time       (r_time),
+      .r_valid      (r_valid),
+      .flush        (flush),
+      .head_valid   (head_valid[group]),
+      .head_item    (head_item[35*group +: 35]),
+      .head_pop     (head_pop[group]),
+      .clear        (group_clear[group]),
+      .empty        (window_empty[group]),
+      .forced_event (forced_event[group])
+    );
+  end
+
+  // MERGE TREE
+  logic        root_valid;
+  logic [34:0] root_item;
+  logic        root_ready;
+  logic        tree_empty;
+
+  merge_tree u_tree (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .leaf_valid (head_valid),
+    .leaf_item  (head_item),
+    .leaf_clear (group_clear),
+    .leaf_ready (head_pop),
+    .out_valid  (root_valid),
+    .out_item   (root_item),
+    .out_ready  (root_ready),
+    .empty      (tree_empty)
+  );
+
+  // CODER
+  // The reference is dropped only once the queues of enabled groups are empty
+  // too, because a hit still in a queue may have been accepted against B.
+  assign path_empty = &window_empty & tree_empty & ~|fifo_wr_valid;
+  assign drained    = path_empty & &(q_empty | ~group_enable);
+
+  delta_coder u_coder (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (root_valid),
+    .in_item      (root_item),
+    .in_ready     (root_ready),
+    .rec_valid    (fifo_wr_valid),
+    .rec0         (fifo_wr_rec0),
+    .rec1         (fifo_wr_rec1),
+    .fifo_room    (fifo_room),
+    .path_empty   (drained),
+    .r_valid      (r_valid),
+    .ref_time     (b_time),
+    .ref_valid    (b_valid),
+    .late_event   (late_event),
+    .escape_event (escape_event)
+  );
+
+  // LATENCY
+  latency_monitor u_latency (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .queue_read    (|q_rd_en),
+    .path_empty    (path_empty),
+    .fifo_write    (fifo_wr_valid[0]),
+    .latency_clear (latency_clear),
+    .latency_max   (latency_max)
+  );
+
+  // ORDER CHECK
+  // A late record is only allowed after an exception that may reorder hits: a
+  // forced release, a flush, a hit arriving behind R - LATENESS, a pop from a
+  // disabled group or a new LATENESS. The exception is forgotten when the coder
+  // drops its reference. This logic feeds nothing but the assertion.
+  function automatic logic older(input logic [15:0] first, input logic [15:0] second);
+    logic signed [15:0] difference;
+    difference = first - second;
+    return difference < 0;
+  endfunction
+
+  logic [15:0] threshold;
+  logic [7:0]  arrived_late;
+  logic        exception;
+  logic        exception_seen;
+  logic [13:0] lateness_before;
+
+  assign threshold = r_time - {2'b00, lateness};
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      arrived_late[group] = q_rd_valid[group] & older(q_rd_data[32*group+16 +: 16], threshold);
+    end
+  end
+
+  assign exception = |forced_event | flush | |arrived_late | |(head_pop & ~group_enable)
+                   | (lateness != lateness_before);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exception_seen  <= 1'b0;
+      lateness_before <= '0;
+    end else begin
+      exception_seen  <= (exception | exception_seen) & ~(drained & ~r_valid);
+      lateness_before <= lateness;
+
+      assert (!late_event || exception_seen) else $error("tree output out of order");
+    end
+  end
+
+endmodule
