@@ -60,7 +60,7 @@ module record_packer (
   logic [3:0] fill_next;
 
   assign empty = (rd_available == 2'b00) & (rd_valid == 2'b00);
-  assign pad = (idle_count == 5'(FILL_DELAY)) & (merged_fill[1:0] != 2'b00);
+  assign pad = empty & (idle_count == 5'(FILL_DELAY)) & (merged_fill[1:0] != 2'b00);
   assign fill_next = pad ? {merged_fill[3:2] + 2'd1, 2'b00} : merged_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
