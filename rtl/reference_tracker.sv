@@ -19,14 +19,12 @@ module reference_tracker (
   // Candidates are {valid, timestamp}. Of two valid ones the later in modular
   // order wins, and a tie keeps the second.
   function automatic logic [16:0] newest(logic [16:0] first, logic [16:0] second);
-    logic [15:0] step;
-    step = second[15:0] - first[15:0];
     if (!second[16]) begin
       return first;
     end else if (!first[16]) begin
       return second;
     end else begin
-      return step[15] ? first : second;
+      return ($signed(second[15:0] - first[15:0]) < 0) ? first : second;
     end
   endfunction
 
@@ -37,7 +35,7 @@ module reference_tracker (
   for (genvar group = 0; group < 8; group++) begin : g_guard
     logic [15:0] distance;
     assign distance = hit_data[32*group+16 +: 16] - b_time;
-    assign in_span[group] = ~b_valid | (distance[15] == distance[14]);
+    assign in_span[group] = ~b_valid | (distance < 16'd16384) | (distance >= 16'd49152);
   end
 
   assign accept = hit_valid & ~queue_full & in_span;
@@ -66,43 +64,38 @@ module reference_tracker (
   assign hit_event = wr_valid;
 
   // NEWEST OF THE CYCLE
-  // Two compare levels a cycle. R is loaded a cycle after the queue write
+  // One compare level a cycle. R is loaded three cycles after the queue write
   // pointers move, so it never reaches the core ahead of the hits it covers.
   logic [7:0][16:0] written;
   logic [3:0][16:0] pair;
   logic [1:0][16:0] quad;
-  logic [1:0][16:0] quad_held;
   logic [16:0]      latest;
 
   always_comb begin
     for (int group = 0; group < 8; group++) begin
       written[group] = {wr_valid[group], wr_data[32*group+16 +: 16]};
     end
-    for (int index = 0; index < 4; index++) begin
-      pair[index] = newest(written[2*index], written[2*index+1]);
-    end
-    for (int index = 0; index < 2; index++) begin
-      quad[index] = newest(pair[2*index], pair[2*index+1]);
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quad_held <= '0;
+      pair   <= '0;
+      quad   <= '0;
+      latest <= '0;
     end else begin
-      quad_held <= quad;
+      for (int index = 0; index < 4; index++) begin
+        pair[index] <= newest(written[2*index], written[2*index+1]);
+      end
+      for (int index = 0; index < 2; index++) begin
+        quad[index] <= newest(pair[2*index], pair[2*index+1]);
+      end
+      latest <= newest(quad[0], quad[1]);
     end
   end
 
-  assign latest = newest(quad_held[0], quad_held[1]);
-
   // REFERENCE
-  logic [15:0] advance;
-  logic [15:0] idle_count;   // link cycles since the last accepted hit
-  logic [15:0] idle_next;
-
-  assign advance = latest[15:0] - r_time;
-  assign idle_next = (idle_count == 16'hffff) ? idle_count : idle_count + 16'd1;
+  // The idle count includes the current cycle, so the compare needs no adder.
+  logic [15:0] idle_count;   // link cycles without an accepted hit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,14 +103,16 @@ module reference_tracker (
       r_valid    <= 1'b0;
       idle_count <= '0;
     end else if (latest[16]) begin
-      if (!r_valid || !advance[15]) begin
+      if (!r_valid || $signed(latest[15:0] - r_time) >= 0) begin
         r_time <= latest[15:0];
       end
       r_valid    <= 1'b1;
-      idle_count <= '0;
+      idle_count <= 16'd1;
     end else begin
-      idle_count <= idle_next;
-      if (idle_timeout != 16'd0 && idle_next >= idle_timeout) begin
+      if (idle_count != 16'hffff) begin
+        idle_count <= idle_count + 16'd1;
+      end
+      if (idle_timeout != 16'd0 && idle_count >= idle_timeout) begin
         r_valid <= 1'b0;
       end
     end
