@@ -1,4 +1,4 @@
-// Double data rate output select: high_data while clk is high, low_data while it is low.
+// Double data rate select that passes high_data while clk is high and low_data while it is low.
 module ddr_mux (
   input  logic clk,
   input  logic high_data,

@@ -1,4 +1,4 @@
-// Per-group hit queue: 256 hits in a two-port SRAM, written on the link clock and read on the core clock.
+// Hit queue of one group, a two-port SRAM between the link and core clocks.
 module hit_queue (
   input  logic        clk_link,
   input  logic        link_rst_n,

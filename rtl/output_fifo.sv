@@ -1,4 +1,4 @@
-// Output record FIFO: 512 records in two SRAM banks, written on the core clock and read on the link clock.
+// Output record FIFO in two SRAM banks between the core and link clocks.
 module output_fifo (
   input  logic        clk_core,
   input  logic        core_rst_n,

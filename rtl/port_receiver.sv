@@ -1,4 +1,4 @@
-// Front-end port receiver: assembles a 32-bit hit from eight nibbles.
+// Front-end port receiver that assembles a 32-bit hit from eight nibbles.
 module port_receiver (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,4 +1,4 @@
-// Record packer: packs 24-bit records into 32-bit link words and fills idle partial words.
+// Record packer that fills 32-bit link words with 24-bit records and pads idle partial words.
 module record_packer (
   input  logic        clk,
   input  logic        rst_n,

@@ -72,8 +72,9 @@ module reset_controller #(
   end
 
   // POINTER RESET
-  // No reset here: the pointer reset must follow the path reset by POINTER_DELAY
-  // cycles even for the own reset. The chain fills with known values in that time.
+  // These flops have no reset, because the pointer reset must trail the path
+  // reset by POINTER_DELAY cycles even for the own reset. The chain fills with
+  // known values in that time.
   logic [POINTER_DELAY-2:0] path_history;
 
   always_ff @(posedge clk) begin

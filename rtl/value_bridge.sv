@@ -18,7 +18,6 @@ module value_bridge #(
   logic             acknowledge_seen;
 
   // SOURCE
-
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       held    <= '0;
