@@ -70,8 +70,8 @@ counters, which suits recovering the link without losing the statistics.
 Memory BIST
 -----------
 
-Raise ``bist_en`` with the clocks running, wait for ``bist_done`` (about 6,000
-core cycles, under 50 us), read ``bist_fail`` or ``BIST_RESULT``, then lower
+Raise ``bist_en`` with the clocks running, wait for ``bist_done`` (2,575 core cycles,
+about 19 us), read ``bist_fail`` or ``BIST_RESULT``, then lower
 ``bist_en``. Hits in flight when BIST starts are lost, and the stream restarts
 with an escaped hit.
 

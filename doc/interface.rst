@@ -415,7 +415,7 @@ Memory BIST
 Raising ``bist_en`` holds the hit path in reset and starts a March C- test of
 all ten SRAMs at the core clock. ``bist_done`` rises when the test ends, with
 ``bist_fail`` high if any SRAM failed; ``BIST_RESULT`` names the failing ones.
-The test takes about 6,000 core cycles. Both outputs fall when ``bist_en``
+The test takes 2,575 core cycles (19 us). Both outputs fall when ``bist_en``
 falls, and the hit path restarts from reset. ``bist_en`` must stay high until
 ``bist_done`` rises and low for at least 10 ``clk_link`` cycles.
 
