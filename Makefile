@@ -11,6 +11,7 @@ export PDK_ROOT FLOW_HOME
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(firstword $(wildcard constraints/$(TOP).sdc) $(BUILD)/flow/scratch.sdc)
+SCAN_SDC := $(wildcard constraints/scan_paths.sdc)
 FLOW_TCL := $(wildcard flow/*.tcl)
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
@@ -58,9 +59,9 @@ place: $(PLACED_DEF)
 
 $(GLOBAL_DEF) $(PLACED_NETLIST): $(PLACED_DEF)
 
-$(PLACED_DEF): $(FLOORPLAN_DEF) $(SDC) $(FLOW_TCL)
+$(PLACED_DEF): $(FLOORPLAN_DEF) $(SDC) $(SCAN_SDC) $(FLOW_TCL)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
-	  SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/place.tcl)
+	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/place.tcl)
 
 # PICTURE
 picture: $(PICTURE)

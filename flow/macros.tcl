@@ -138,3 +138,154 @@ proc check_macros {} {
     }
   }
 }
+
+# READ CAPTURE
+# An SRAM's read data arrives late in the cycle, so the flops that take it,
+# and the gates between pin and flop, sit in the channel right in front of
+# their pin. They are set down before global placement and held there.
+proc capture_cells {net {levels 2}} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend cells $inst
+      continue
+    }
+    if {$levels == 0} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+        set behind [capture_cells [$output getNet] [expr {$levels - 1}]]
+        if {[llength $behind]} {
+          lappend cells $inst {*}$behind
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# Rows in front of the pin edge are filled from the pin outwards, each cell
+# on the first free sites at or beside its pin.
+proc place_read_capture {} {
+  global kit
+  set block [ord::get_db_block]
+  set site [find_site $kit(site)]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set origin [[$block getCoreArea] xMin]
+  set bottom [[$block getCoreArea] yMin]
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $kit(sram)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set facing_down [expr {[$inst getOrient] eq "R0"}]
+    set low [expr {([$box xMin] - $origin + $site_width - 1) / $site_width}]
+    set high [expr {([$box xMax] - $origin) / $site_width}]
+    array unset used
+    foreach iterm [$inst getITerms] {
+      if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      foreach cell [lsort -unique [capture_cells [$iterm getNet]]] {
+        if {[$cell getPlacementStatus] eq "FIRM"} {
+          continue
+        }
+        set sites [expr {[[$cell getMaster] getWidth] / $site_width}]
+        set first [expr {($pin_x - $origin) / $site_width - $sites / 2}]
+        for {set row 0} {$row < 8} {incr row} {
+          if {$facing_down} {
+            set index [expr {([$box yMin] - $bottom) / $row_height - $row - 1}]
+          } else {
+            set index [expr {([$box yMax] - $bottom + $row_height - 1) / $row_height + $row}]
+          }
+          set y [expr {$bottom + $index * $row_height}]
+          set start [free_sites used($row) $first $sites $low $high [row_spans $y $origin $site_width]]
+          if {$start >= 0} {
+            break
+          }
+        }
+        if {$row == 8} {
+          fail "no room in front of [$inst getName] for [$cell getName]"
+        }
+        $cell setOrient [expr {$index % 2 ? "MX" : "R0"}]
+        $cell setLocation [expr {$origin + $start * $site_width}] $y
+        $cell setPlacementStatus FIRM
+        incr held
+      }
+    }
+  }
+  puts "place: $held read capture cells set down in front of their SRAM pins"
+}
+
+# The site ranges of the rows that start at height y, after cut_rows.
+proc row_spans {y origin site_width} {
+  global row_spans
+  if {![info exists row_spans]} {
+    set row_spans [dict create]
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      dict lappend row_spans [$box yMin] [expr {([$box xMin] - $origin) / $site_width}] [expr {([$box xMax] - $origin) / $site_width}]
+    }
+  }
+  if {[dict exists $row_spans $y]} {
+    return [dict get $row_spans $y]
+  }
+  return {}
+}
+
+# Marks sites taken in one row and returns the first free run of the given
+# length near the wanted start, between low and high and inside the row, or -1.
+proc free_sites {row_var first count low high spans} {
+  upvar $row_var taken
+  if {![info exists taken]} {
+    set taken {}
+  }
+  foreach offset {0 -1 1 -2 2 -3 3 -4 4 -6 6 -8 8 -12 12 -16 16} {
+    set start [expr {$first + $offset * $count}]
+    if {$start < $low || $start + $count > $high} {
+      continue
+    }
+    set inside 0
+    foreach {from to} $spans {
+      if {$start >= $from && $start + $count <= $to} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    set clear 1
+    foreach {from to} $taken {
+      if {$start < $to && $from < $start + $count} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend taken $start [expr {$start + $count}]
+      return $start
+    }
+  }
+  return -1
+}
+
+proc release_read_capture {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}

@@ -28,14 +28,19 @@ proc remove_synthesis_buffers {} {
 }
 
 # GLOBAL PLACEMENT
-# A first placement for wire length alone gives the scan flops their places.
-# The chains are stitched by those, and the timing-driven pass then starts
-# from there with the shift nets in view.
+# A first placement gives the scan flops their places. The chains are
+# stitched by those, and a second pass then starts from there with the
+# shift nets in view.
 set start [clock seconds]
 remove_synthesis_buffers
+place_read_capture
 global_placement -density $place(density) -random_seed $place(seed)
 stitch_scan_chains
 check_scan_chains
+buffer_scan_enable
+foreach sdc $::env(SCAN_SDC) {
+  read_constraints $sdc
+}
 check_constraints
 set timing [expr {$place(timing_driven) ? "-timing_driven" : ""}]
 global_placement -incremental {*}$timing -density $place(density) -random_seed $place(seed)
@@ -48,23 +53,42 @@ estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $place(max_displacement)
 improve_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement -max_displacement $place(max_displacement)
 connect_supplies
 tee -variable legality "check_placement -verbose"
 if {[regexp {(?i)violat|overlap|illegal|not placed|unplaced} $legality]} {
   fail "placement is not legal:\n$legality"
 }
+release_read_capture
 check_supplies
 check_macros
-set total_seconds [expr {[clock seconds] - $start}]
 
 # RESULTS
 estimate_parasitics -placement
 report_figures $out/figures.rpt
 report_timing $out
 report_scan_enable $out/scan_enable.rpt
+write_def $out/$top.def
+write_verilog $out/$top.v
+
+# TRIAL ROUTE AND TREE
+# Neither is kept. Global routing shows whether the channels and the gap in
+# the south block take the wires. The DDR outputs are judged against the
+# forwarded clock, whose pad and mux delays ideal clocks leave out, so they
+# are timed behind a trial tree.
+file delete $out/congestion.rpt
+global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+set overflow [count_congestion $out/congestion.rpt]
+clock_tree_synthesis
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_ddr_window $out
+set total_seconds [expr {[clock seconds] - $start}]
+
 set times [open $out/times.rpt w]
 puts $times "global_placement_s $global_seconds"
 puts $times "placement_s $total_seconds"
+puts $times "route_overflow $overflow"
 close $times
-write_def $out/$top.def
-write_verilog $out/$top.v

@@ -54,9 +54,7 @@ proc report_figures {file} {
 proc report_timing {dir} {
   report_to $dir/setup.rpt "report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew capacitance fanout} -digits 3"
   report_to $dir/hold.rpt "report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew capacitance fanout} -digits 3"
-  foreach corner {slow fast} {
-    report_to $dir/ddr_$corner.rpt "report_ddr_outputs $corner"
-  }
+  report_to $dir/groups.rpt "report_group_slack"
   set summary [open $dir/timing.rpt w]
   foreach corner {slow fast} {
     puts $summary [format "%-5s setup_wns %8.3f setup_tns %10.3f hold_wns %8.3f hold_tns %10.3f" $corner \
@@ -67,10 +65,37 @@ proc report_timing {dir} {
   puts [exec cat $dir/timing.rpt]
 }
 
-proc report_ddr_outputs {corner} {
+# The worst end of each path group, setup at the slow corner and hold at
+# the fast one.
+proc report_group_slack {} {
+  report_checks -path_delay max -scenes slow -group_path_count 1 -format end -digits 3
+  report_checks -path_delay min -scenes fast -group_path_count 1 -format end -digits 3
+}
+
+proc report_ddr_window {dir} {
+  set summary [open $dir/ddr.rpt w]
+  foreach corner {slow fast} {
+    report_to $dir/ddr_$corner.rpt "report_ddr_paths $corner"
+    puts $summary [format "%-5s ddr_setup %8.3f ddr_hold %8.3f" $corner \
+      [ddr_slack max $corner] [ddr_slack min $corner]]
+  }
+  close $summary
+  puts [exec cat $dir/ddr.rpt]
+}
+
+proc ddr_slack {delay corner} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner \
+    -to [get_ports {out_data* out_valid}] -group_path_count 1]
+  if {![llength $paths]} {
+    fail "no timed path to the DDR outputs at $corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc report_ddr_paths {corner} {
   foreach delay {max min} {
     report_checks -path_delay $delay -scenes $corner -to [get_ports {out_data* out_valid}] \
-      -group_path_count 2 -fields {slew capacitance fanout} -digits 3
+      -group_path_count 3 -format full_clock_expanded -digits 3
   }
 }
 
@@ -114,4 +139,16 @@ proc report_scan_enable {file} {
   puts $out "scan_en_fanout  $widest"
   close $out
   puts [exec cat $file]
+}
+
+# The router writes one entry for each gcell edge left over capacity, and
+# no file when there is none.
+proc count_congestion {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set in [open $file]
+  set count [regexp -all -line {^violation type:} [read $in]]
+  close $in
+  return $count
 }

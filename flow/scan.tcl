@@ -240,6 +240,17 @@ proc connect_chain {index chain} {
 }
 
 proc check_scan_chains {} {
+  global scan
+  for {set index 0} {$index < $scan(chains)} {incr index} {
+    set mux [driver_behind_buffers [pad_net "out_data\[$index\]" c2p]]
+    set last [driver_behind_buffers [[$mux findITerm A1] getNet]]
+    if {$last eq "" || [[$last getMaster] getName] ni [scan_masters]} {
+      fail "chain $index does not end on a scan flop"
+    }
+    if {[first_stage $last]} {
+      fail "chain $index ends on the synchronizer stage [$last getName]"
+    }
+  }
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in [scan_masters] && [[$inst findITerm SCD] getNet] == "NULL"} {
@@ -248,5 +259,62 @@ proc check_scan_chains {} {
   }
   if {[llength $open]} {
     fail "[llength $open] scan flops have an open shift input, such as [lrange $open 0 4]"
+  }
+}
+
+# SCAN ENABLE TREE
+# Repair strings the shift enable's thousands of loads into long chains, so
+# it gets a buffer tree of its own: loads are cut into strips along the wider
+# side of their box, at most eight a level, each strip behind one buffer at
+# its centre. The strips are as few as keep every level within the fanout.
+proc buffer_scan_enable {} {
+  global scan
+  set net [pad_net scan_en p2c]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  foreach item $sinks {
+    [lindex $item 0] disconnect
+  }
+  set scan(enable_buffers) 0
+  set levels [expr {int(ceil(log([llength $sinks]) / log(8)))}]
+  enable_tree $net $sinks $levels
+  puts "scan: scan_en drives [llength $sinks] pins through $scan(enable_buffers) buffers"
+}
+
+proc enable_tree {net sinks levels} {
+  global scan
+  set fanout 8
+  set count [llength $sinks]
+  if {$count <= $fanout || $levels <= 1} {
+    foreach item $sinks {
+      [lindex $item 0] connect $net
+    }
+    return
+  }
+  set xs [lmap item $sinks {lindex $item 1}]
+  set ys [lmap item $sinks {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+  set below [expr {int(pow($fanout, $levels - 1))}]
+  set groups [expr {min($fanout, ($count + $below - 1) / $below)}]
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  for {set group 0} {$group < $groups} {incr group} {
+    set part [lrange $sinks [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set name "scan_enable_[incr scan(enable_buffers)]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]]] / [llength $part])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]]] / [llength $part])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    enable_tree $output $part [expr {$levels - 1}]
   }
 }

@@ -48,5 +48,5 @@ set scan(synchronizer) {^(.*\.stage)\[\d+\]}  ;# flops of a synchronizer, by the
 # PLACEMENT
 set place(density) 0.60
 set place(seed) 1
-set place(timing_driven) 1
+set place(timing_driven) 0               ;# its repairs chained buffers on the reset nets
 set place(max_displacement) 500
