@@ -66,9 +66,11 @@ $(PLACED_DEF): $(FLOORPLAN_DEF) $(SDC) $(SCAN_SDC) $(FLOW_TCL)
 # PICTURE
 picture: $(PICTURE)
 
+# The drawing is cut to 64 colours to keep the committed file small.
 $(PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/place/layout_full.png PICTURE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+	magick $(BUILD)/place/layout_full.png -colors 64 $@
 
 model:
 	$(MAKE) -C model

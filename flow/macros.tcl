@@ -289,3 +289,47 @@ proc release_read_capture {} {
     }
   }
 }
+
+# UNIT REGIONS
+# SPI, registers and BIST go to a strip along the north edge beside the
+# west column, and the packer and DDR output between the FIFO pair and the
+# east pads. Only their flops carry the unit's name; their logic follows.
+proc guide_units {} {
+  global kit macros place
+  set block [ord::get_db_block]
+  lassign [find_srams] queues banks
+  set core [$block getCoreArea]
+  set halo [ord::microns_to_dbu $macros(halo)]
+
+  set column_right 0
+  foreach group {0 1 2 3} {
+    set column_right [expr {max($column_right, [[[dict get $queues $group] getBBox] xMax])}]
+  }
+  set north [list [expr {$column_right + $halo}] [expr {[$core yMax] - [ord::microns_to_dbu $place(north_strip)]}] \
+    [$core xMax] [$core yMax]]
+
+  set fifo_box [[dict get $banks 0] getBBox]
+  set reach [ord::microns_to_dbu $place(east_reach)]
+  set middle [expr {([[[dict get $banks 0] getBBox] yMax] + [[[dict get $banks 1] getBBox] yMin]) / 2}]
+  set east [list [$fifo_box xMax] [expr {$middle - $reach}] [$core xMax] [expr {$middle + $reach}]]
+
+  foreach {name box patterns} [list north $north $place(north_units) east $east $place(east_units)] {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "FIRM" || [$inst isFixed]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+    }
+    puts "place: $members flops held to the $name region"
+  }
+}

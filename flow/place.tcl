@@ -34,6 +34,7 @@ proc remove_synthesis_buffers {} {
 set start [clock seconds]
 remove_synthesis_buffers
 place_read_capture
+guide_units
 global_placement -density $place(density) -random_seed $place(seed)
 stitch_scan_chains
 check_scan_chains

@@ -50,3 +50,7 @@ set place(density) 0.60
 set place(seed) 1
 set place(timing_driven) 0               ;# its repairs chained buffers on the reset nets
 set place(max_displacement) 500
+set place(north_strip) 250.0             ;# depth of the strip for SPI, registers and BIST
+set place(north_units) {u_spi_port.* u_register_file.* u_mbist.*}
+set place(east_reach) 300.0              ;# half height of the packer and DDR output region
+set place(east_units) {u_packer.* u_output_link.*}
