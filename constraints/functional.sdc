@@ -33,6 +33,11 @@ set_output_delay -clock out_clk -min -1.5 $ddr_outputs
 set_output_delay -clock out_clk -clock_fall -max 3.0 -add_delay $ddr_outputs
 set_output_delay -clock out_clk -clock_fall -min -1.5 -add_delay $ddr_outputs
 
+# out_clk needs only to follow clk_link, so its own port gets a budget that
+# never binds and keeps it from standing unconstrained.
+set_output_delay -clock clk_link -max 0.0 [get_ports out_clk]
+set_output_delay -clock clk_link -min 0.0 [get_ports out_clk]
+
 # SPI CLOCK
 # Mode 0: the master changes spi_mosi and spi_cs_n after the falling edge and
 # samples spi_miso on the rising edge.
@@ -69,8 +74,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 # ASYNCHRONOUS INPUTS
 # The resets and bist_en come from the board at any time and enter every
 # domain through synchronizers, so they are bounded to one core period with
-# no hold check.
+# no hold check. The zero input delay only gives the first synchronizer
+# stages a clocked start, which the bound then replaces.
 set async_inputs [get_ports {rst_core_n rst_link_n bist_en}]
+set_input_delay -clock clk_core 0.0 $async_inputs
 set_max_delay 7.299 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
