@@ -1,0 +1,13 @@
+run,flow,window_depth,constraints,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,instances,ddr_setup_slow_ns,ddr_hold_fast_ns,record
+depth8,9f25006,8,scratch,place,-,-,-,-,not run,-,35424,-,-,01_window_depth.rst
+depth7,9f25006,7,scratch,place,-,-,-,-,not run,-,33396,-,-,01_window_depth.rst
+depth6,9f25006,6,scratch,place,-,-,-,-,not run,-,32476,-,-,01_window_depth.rst
+depth5,9f25006,5,scratch,place,-,-,-,-,not run,-,30812,-,-,01_window_depth.rst
+base,9f25006,5,functional+2,place,0.078,0.00,-0.193,0,not run,564962,31392,-1.993,-0.306,02_placement_mode.rst
+timing_driven,e135e75+td,5,functional+2,place,-0.180,-0.31,-0.166,0,not run,561807,31537,-1.905,-0.288,02_placement_mode.rst
+plain,e135e75,5,functional+2,place,-0.176,-0.25,-0.185,0,not run,574519,31008,-1.285,-0.228,02_placement_mode.rst
+regions,d4c0c6f,5,functional+2,place,0.126,0.00,-0.208,0,not run,562789,31358,-0.723,-0.242,03_unit_regions.rst
+final4,d4c0c6f,4,functional+2,place,-,-,-,-,not run,-,29659,-,-,01_window_depth.rst
+final6,d4c0c6f,6,functional+2,place,-,-,-,-,not run,-,32980,-,-,01_window_depth.rst
+final8,d4c0c6f,8,functional+2,place,-,-,-,-,not run,-,36466,-,-,01_window_depth.rst
+committed,d4c0c6f,5,functional,floorplan (stopped),-,-,-,-,not run,-,-,-,-,04_placed_timing.rst
