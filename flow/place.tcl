@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/pdn.tcl
 source $flow_dir/macros.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/fanout.tcl
 
 set out $::env(STAGE_DIR)
 file mkdir $out
@@ -38,7 +39,7 @@ guide_units
 global_placement -density $place(density) -random_seed $place(seed)
 stitch_scan_chains
 check_scan_chains
-buffer_scan_enable
+buffer_wide_nets
 foreach sdc $::env(SCAN_SDC) {
   read_constraints $sdc
 }

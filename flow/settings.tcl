@@ -54,3 +54,6 @@ set place(north_strip) 250.0             ;# depth of the strip for SPI, register
 set place(north_units) {u_spi_port.* u_register_file.* u_mbist.*}
 set place(east_reach) 300.0              ;# half height of the packer and DDR output region
 set place(east_units) {u_packer.* u_output_link.*}
+set place(wide_net) 64                    ;# loads above which a net gets its own tree
+set place(fanout) 8                       ;# the cells' fanout limit
+set place(tree_buffer) sg13g2_buf_4
