@@ -1,0 +1,60 @@
+# SIGN-OFF
+SIGNOFF_CONFIG := signoff/cagayan.toml
+SIGNOFF_CORES := 4
+FLOW_SETTINGS := flow/settings.tcl
+PLACED_DEF ?= build/place/cagayan.def
+CHECKS_DIR := build/checks
+
+.PHONY: check-quick check-early check-crossings check-floorplan check-floorplan-fault \
+        check-noise check-noise-fault signoff
+
+check-quick:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-quick
+
+check-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff-early
+
+# The crossings check reads a layout, so it runs here on the placed chip.
+check-crossings: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only crossings \
+	  -D layout=$(basename $(PLACED_DEF)) --out $(CHECKS_DIR)/crossings
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(PLACED_DEF) check-floorplan-fault
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS)
+
+# The broken case plants one fault for each of these checks and none for the
+# others, so the first list must fail and the second must pass.
+FLOORPLAN_FAULTS := pin_sides supply_pads macro_orientation keepouts routing_layers scan_chains
+FLOORPLAN_CLEAN := pad_count pin_order utilization
+
+check-floorplan-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	  --settings tests/cases/floorplan_bad_settings.tcl > $(CHECKS_DIR)/floorplan_bad.log; \
+	status=$$?; cat $(CHECKS_DIR)/floorplan_bad.log; \
+	if [ $$status -ne 1 ]; then echo "check-floorplan-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	for item in $(FLOORPLAN_FAULTS); do \
+	  grep -q "^FAIL $$item:" $(CHECKS_DIR)/floorplan_bad.log || { echo "check-floorplan-fault: $$item was not caught"; exit 1; }; \
+	done; \
+	for item in $(FLOORPLAN_CLEAN); do \
+	  grep -q "^PASS $$item:" $(CHECKS_DIR)/floorplan_bad.log || { echo "check-floorplan-fault: $$item failed without a fault"; exit 1; }; \
+	done; \
+	echo "check-floorplan-fault: every planted fault was caught"
+
+# OUTPUT NOISE
+check-noise: $(PLACED_DEF) check-noise-fault
+	python3 scripts/check_output_noise.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS)
+
+# The earlier pad plan, with the I/O supply pads on the north edge, must fail.
+check-noise-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_output_noise.py --def tests/cases/output_noise_north.def \
+	  --settings $(FLOW_SETTINGS) > $(CHECKS_DIR)/output_noise_north.log; \
+	status=$$?; cat $(CHECKS_DIR)/output_noise_north.log; \
+	if [ $$status -ne 1 ]; then echo "check-noise-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q "^FAIL IOVSS:" $(CHECKS_DIR)/output_noise_north.log || { echo "check-noise-fault: the ground bounce was not caught"; exit 1; }; \
+	echo "check-noise-fault: the north-edge supply plan fails as it should"
