@@ -10,4 +10,6 @@ regions,d4c0c6f,5,functional+2,place,0.126,0.00,-0.208,0,not run,562789,31358,-0
 final4,d4c0c6f,4,functional+2,place,-,-,-,-,not run,-,29659,-,-,01_window_depth.rst
 final6,d4c0c6f,6,functional+2,place,-,-,-,-,not run,-,32980,-,-,01_window_depth.rst
 final8,d4c0c6f,8,functional+2,place,-,-,-,-,not run,-,36466,-,-,01_window_depth.rst
-committed,d4c0c6f,5,functional,floorplan (stopped),-,-,-,-,not run,-,-,-,-,04_placed_timing.rst
+committed,d4c0c6f,5,functional (first),floorplan (stopped),-,-,-,-,not run,-,-,-,-,04_placed_timing.rst
+clocked_start,d4c0c6f,5,functional,place,-0.019,-,-0.210,0,not run,-,31654,-0.678,-0.250,05_wide_nets.rst
+wide_trees,58dae07,5,functional,place,0.150,0.00,-0.185,0,not run,575277,31143,-0.670,-0.210,05_wide_nets.rst
