@@ -96,26 +96,15 @@ proc check_pad_lists {} {
   if {[llength [lsort -unique $listed]] != [llength $listed]} {
     fail "a pad is listed twice"
   }
-  set all {}
+  set missing {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-      lappend all [$inst getName]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && [$inst getName] ni $listed} {
+      lappend missing [$inst getName]
     }
   }
-  set missing [struct_difference $all $listed]
   if {[llength $missing]} {
     fail "pads on no edge: $missing"
   }
-}
-
-proc struct_difference {all listed} {
-  set result {}
-  foreach name $all {
-    if {$name ni $listed} {
-      lappend result $name
-    }
-  }
-  return $result
 }
 
 # RING SIZE
@@ -247,11 +236,13 @@ proc adopt_corners {} {
   }
 }
 
-# Two supply pads that abut break the kit's contact spacing.
+# Two supply pads closer than the narrowest filler break the kit's contact
+# spacing.
 proc check_supply_abutment {} {
-  global pads
+  global pads floorplan
   set block [ord::get_db_block]
   set supplies [dict values $pads(supplies)]
+  set gap [[[ord::get_db] findMaster $floorplan(supply_gap_filler)] getWidth]
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $supplies} {
@@ -261,9 +252,9 @@ proc check_supply_abutment {} {
   foreach {name box} $boxes {
     foreach {other other_box} $boxes {
       if {$name ne $other
-          && [$box xMin] <= [$other_box xMax] && [$other_box xMin] <= [$box xMax]
-          && [$box yMin] <= [$other_box yMax] && [$other_box yMin] <= [$box yMax]} {
-        fail "supply pads $name and $other abut"
+          && [$box xMin] < [$other_box xMax] + $gap && [$other_box xMin] < [$box xMax] + $gap
+          && [$box yMin] < [$other_box yMax] + $gap && [$other_box yMin] < [$box yMax] + $gap} {
+        fail "supply pads $name and $other stand closer than $floorplan(supply_gap_filler)"
       }
     }
   }

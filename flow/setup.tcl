@@ -27,7 +27,7 @@ proc read_views {} {
   }
 }
 
-# The SRAM is characterised at -55 C where the cells use -40 C.
+# The SRAM is characterized at -55 C where the cells use -40 C.
 proc sram_corner {name} {
   global kit
   set pattern [string map {m40C m55C} $name]
