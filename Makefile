@@ -10,7 +10,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := $(firstword $(wildcard constraints/$(TOP).sdc) $(BUILD)/flow/scratch.sdc)
+SDC := constraints/$(TOP).sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
 SCAN_SDC := $(wildcard constraints/scan_paths.sdc)
 FLOW_TCL := $(wildcard flow/*.tcl)
 
@@ -43,14 +44,14 @@ endef
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) $(SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL) $(SDC_FILES) tools/synth.tcl
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) \
 	  WINDOW_DEPTH=$(WINDOW_DEPTH) RTL_FILES="$(RTL)" SDC_FILE=$(SDC) $(SYNTHESIZE))
 
 # FLOORPLAN
 floorplan: $(FLOORPLAN_DEF)
 
-$(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(SDC) $(FLOW_TCL)
+$(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_TCL)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) \
 	  SDC_FILE=$(SDC) STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/floorplan.tcl)
 
@@ -59,14 +60,14 @@ place: $(PLACED_DEF)
 
 $(GLOBAL_DEF) $(PLACED_NETLIST): $(PLACED_DEF)
 
-$(PLACED_DEF): $(FLOORPLAN_DEF) $(SDC) $(SCAN_SDC) $(FLOW_TCL)
+$(PLACED_DEF): $(FLOORPLAN_DEF) $(SDC_FILES) $(FLOW_TCL)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/place.tcl)
 
 # PICTURE
 picture: $(PICTURE)
 
-# The drawing is cut to 64 colours to keep the committed file small.
+# The drawing is cut to 64 colors to keep the committed file small.
 $(PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/place/layout_full.png PICTURE_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
