@@ -27,6 +27,7 @@ PICTURE := doc/layout_placed.png
 -include tools/eqcheck.mk
 -include tb/bench.mk
 -include signoff/signoff.mk
+-include flow/*.mk
 
 .PHONY: synth floorplan place picture model ci
 
