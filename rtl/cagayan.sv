@@ -1,6 +1,6 @@
 // Cagayan chip top: pad ring, clocks, resets and the hit path between ports and output link.
 module cagayan #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 5
 ) (
   input  wire        clk_core,
   input  wire        clk_link,
