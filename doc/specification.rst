@@ -235,9 +235,11 @@ changes only while every enable is low.
 Size
 ----
 
-The reorder window depth ``WINDOW_DEPTH`` sets most of the area. It is 8 in the
-plan, may be 4 to 12, and is chosen at the first synthesis to come nearest to
-31,000 instances. The runs record the count.
+The reorder window depth ``WINDOW_DEPTH`` sets most of the area. The plan
+allowed 4 to 12; the first syntheses placed 29,659 instances at depth 4,
+31,143 at 5, 32,980 at 6 and 35,424 at 8, so the depth is 5, nearest to the
+planned 31,000 instances. A window of 5 orders hits that arrive up to four
+places out of order within their group, beyond which forced releases start.
 
 Unit interfaces
 ---------------
