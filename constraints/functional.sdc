@@ -39,8 +39,8 @@ set_output_delay -clock clk_link -max 0.0 [get_ports out_clk]
 set_output_delay -clock clk_link -min 0.0 [get_ports out_clk]
 
 # SPI CLOCK
-# Mode 0: the master changes spi_mosi and spi_cs_n after the falling edge and
-# samples spi_miso on the rising edge.
+# In mode 0 the master changes spi_mosi and spi_cs_n after the falling edge
+# and samples spi_miso on the rising edge.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sclk -clock_fall -max 40.0 $spi_inputs
 set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
