@@ -93,7 +93,10 @@ load_ff = 10000
 # The output pads' Liberty caps their pad pin at 2.6 pF, below the 10 pF board
 # load of the interface, while their delay tables reach 30 pF.
 [[timing.macro_pin]]
-name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
+name = [
+  "u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad",
+  "u_pad_spi_miso/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad",
+]
 reason = "the board load of 10 pF lies above the pad's 2.6 pF limit and inside its delay tables, which reach 30 pF"
 
 # POWER
