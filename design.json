@@ -8,6 +8,7 @@
     "rtl/ddr_mux.sv",
     "rtl/scan_port.sv",
     "rtl/sram_2p_256x32.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_controller.sv",
     "rtl/value_bridge.sv",
     "rtl/event_bridge.sv",

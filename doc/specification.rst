@@ -224,13 +224,10 @@ each side of the change of ``BIST_EN``, and runs March C- with solid patterns:
 up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0. Writes go through
 port A's BIST pins and reads through port B's. In BIST the link-side clock pin
 of each SRAM (A of a queue, B of a FIFO bank) is switched to ``clk_core`` by a
-test clock mux
-selected by the ``bist_en`` pin, and every BIST clock pin is on ``clk_core``,
-so all BIST accesses are timed at 137 MHz. Because the mux follows the pin, it
-can switch before the controller has forced the functional enables low; an
-access in flight at that moment may be lost, which is harmless because the
-hit path is being reset and the test rewrites every word. BIST_EN itself
-changes only while every enable is low.
+test clock mux, and every BIST clock pin is on ``clk_core``, so all BIST
+accesses are timed at 137 MHz. The controller drives the mux select from a
+register that changes halfway through the quiet time on each side, while every
+memory enable is low.
 
 Size
 ----

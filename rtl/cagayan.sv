@@ -341,6 +341,7 @@ module cagayan #(
   // BIST BUNDLE
   logic         bist_hold;
   logic         bist_enable;
+  logic         bist_clock_select;
   logic         bist_men;
   logic         bist_wen;
   logic         bist_ren;
@@ -369,7 +370,7 @@ module cagayan #(
       .rd_valid         (queue_read_valid[group]),
       .rd_data          (queue_read_data[32*group +: 32]),
       .empty            (queue_empty[group]),
-      .bist_clock_select(bist_en_p2c),
+      .bist_clock_select(bist_clock_select),
       .bist_hold        (bist_hold),
       .bist_enable      (bist_enable),
       .bist_men         (bist_men),
@@ -445,7 +446,7 @@ module cagayan #(
     .rd_valid         (records_valid),
     .rd_rec0          (record0),
     .rd_rec1          (record1),
-    .bist_clock_select(bist_en_p2c),
+    .bist_clock_select(bist_clock_select),
     .bist_hold        (bist_hold),
     .bist_enable      (bist_enable),
     .bist_men         (bist_men),
@@ -591,6 +592,7 @@ module cagayan #(
     .bist_fail  (bist_fail_core),
     .bist_result(bist_result),
     .bist_hold  (bist_hold),
+    .bist_clock_select(bist_clock_select),
     .bist_enable(bist_enable),
     .bist_men   (bist_men),
     .bist_wen   (bist_wen),

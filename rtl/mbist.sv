@@ -11,6 +11,7 @@ module mbist (
   output logic [9:0]   bist_result,   // bit k: SRAM k failed
 
   output logic         bist_hold,
+  output logic         bist_clock_select,
   output logic         bist_enable,
   output logic         bist_men,
   output logic         bist_wen,
@@ -77,6 +78,7 @@ module mbist (
       wait_count  <= '0;
       bist_active <= 1'b0;
       bist_hold   <= 1'b0;
+      bist_clock_select <= 1'b0;
       bist_enable <= 1'b0;
     end else begin
       wait_count <= wait_count + 2'd1;
@@ -91,7 +93,12 @@ module mbist (
           end
         end
 
+        // The SRAM test clock muxes switch halfway through the quiet time,
+        // while every memory enable is low.
         ENTER: begin
+          if (wait_count == 2'd1) begin
+            bist_clock_select <= 1'b1;
+          end
           if (wait_over) begin
             state       <= SETTLE;
             bist_enable <= 1'b1;
@@ -130,6 +137,9 @@ module mbist (
         end
 
         LEAVE: begin
+          if (wait_count == 2'd1) begin
+            bist_clock_select <= 1'b0;
+          end
           if (wait_over) begin
             state       <= IDLE;
             bist_active <= 1'b0;

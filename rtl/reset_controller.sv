@@ -19,8 +19,19 @@ module reset_controller #(
   logic own_clear_n;
   logic other_clear_n;
 
-  assign own_clear_n = test_mode ? scan_reset_n : own_reset_n;
-  assign other_clear_n = test_mode ? scan_reset_n : other_reset_n;
+  reset_mux u_own_clear_mux (
+    .reset0_n(own_reset_n),
+    .reset1_n(scan_reset_n),
+    .select  (test_mode),
+    .reset_n (own_clear_n)
+  );
+
+  reset_mux u_other_clear_mux (
+    .reset0_n(other_reset_n),
+    .reset1_n(scan_reset_n),
+    .select  (test_mode),
+    .reset_n (other_clear_n)
+  );
 
   // SYNCHRONIZERS
   logic own_released;
@@ -86,9 +97,32 @@ module reset_controller #(
   end
 
   // OUTPUTS
-  assign own_rst_n = test_mode ? scan_reset_n : own_released;
-  assign path_rst_n = test_mode ? scan_reset_n : path_flop;
-  assign ptr_rst_n = test_mode ? scan_reset_n : pointer_flop;
-  assign core_rst_n_sync = test_mode ? scan_reset_n : other_view;
+  reset_mux u_own_mux (
+    .reset0_n(own_released),
+    .reset1_n(scan_reset_n),
+    .select  (test_mode),
+    .reset_n (own_rst_n)
+  );
+
+  reset_mux u_path_mux (
+    .reset0_n(path_flop),
+    .reset1_n(scan_reset_n),
+    .select  (test_mode),
+    .reset_n (path_rst_n)
+  );
+
+  reset_mux u_pointer_mux (
+    .reset0_n(pointer_flop),
+    .reset1_n(scan_reset_n),
+    .select  (test_mode),
+    .reset_n (ptr_rst_n)
+  );
+
+  reset_mux u_core_view_mux (
+    .reset0_n(other_view),
+    .reset1_n(scan_reset_n),
+    .select  (test_mode),
+    .reset_n (core_rst_n_sync)
+  );
 
 endmodule

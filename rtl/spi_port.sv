@@ -37,7 +37,16 @@ module spi_port (
     end
   end
 
-  assign frame_rst_n = test_mode ? scan_reset_n : (!spi_cs_n || frame_restart);
+  logic frame_clear_n;
+
+  assign frame_clear_n = !spi_cs_n || frame_restart;
+
+  reset_mux u_frame_reset_mux (
+    .reset0_n(frame_clear_n),
+    .reset1_n(scan_reset_n),
+    .select  (test_mode),
+    .reset_n (frame_rst_n)
+  );
 
   // BIT COUNTER AND PHASE FLAGS
   logic [4:0] bit_count;
