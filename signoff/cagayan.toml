@@ -45,7 +45,7 @@ extra_lib = [
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/cagayan.sdc"]
+sdc = ["constraints/cagayan.sdc", "constraints/scan_paths.sdc"]
 
 [[mode]]
 name = "scan"
@@ -53,7 +53,7 @@ sdc = ["constraints/scan.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["constraints/bist.sdc", "constraints/scan_paths.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
