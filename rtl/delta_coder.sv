@@ -10,7 +10,7 @@ module delta_coder (
   output logic [23:0] rec1,
   input  logic        fifo_room,
   input  logic        path_empty,
-  input  logic        r_valid,
+  input  logic        flush,        // idle flush in progress
   output logic [15:0] ref_time,
   output logic        ref_valid,
   output logic        late_event,
@@ -72,7 +72,7 @@ module delta_coder (
         rec1      <= delta_record;
         ref_time  <= time_stamp;
         ref_valid <= 1'b1;
-      end else if (!r_valid && path_empty) begin
+      end else if (flush && path_empty) begin
         ref_valid <= 1'b0;
       end
 

@@ -26,7 +26,8 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
 
   // IDLE FLUSH
   // A flush lasts from R becoming invalid until the path has drained. Hits that
-  // arrive after that wait for the new R instead of leaving as part of the flush.
+  // arrive after that, or after a reset, wait for the new R instead of leaving
+  // unsorted, and the coder keeps the reference they set.
   logic drained;
   logic flush_done;
   logic flush;
@@ -109,7 +110,7 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
     .rec1         (fifo_wr_rec1),
     .fifo_room    (fifo_room),
     .path_empty   (drained),
-    .r_valid      (r_valid),
+    .flush        (flush),
     .ref_time     (b_time),
     .ref_valid    (b_valid),
     .late_event   (late_event),
@@ -129,9 +130,9 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
 
   // ORDER CHECK
   // A late record is only allowed after an exception that may reorder hits: a
-  // forced release, a flush, a hit arriving behind R - LATENESS, a pop from a
-  // disabled group or a new LATENESS. The exception is forgotten when the coder
-  // drops its reference. This logic feeds nothing but the assertion.
+  // forced release, a pop during a flush or from a disabled group, a hit arriving
+  // behind R - LATENESS, or a new LATENESS. The exception is forgotten when the
+  // coder drops its reference. This logic feeds nothing but the assertion.
   function automatic logic older(input logic [15:0] first, input logic [15:0] second);
     logic signed [15:0] difference;
     difference = first - second;
@@ -152,7 +153,7 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
     end
   end
 
-  assign exception = |forced_event | flush | |arrived_late | |(head_pop & ~group_enable)
+  assign exception = |forced_event | (|head_pop & flush) | |arrived_late | |(head_pop & ~group_enable)
                    | (lateness != lateness_before);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,7 +161,7 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
       exception_seen  <= 1'b0;
       lateness_before <= '0;
     end else begin
-      exception_seen  <= (exception | exception_seen) & ~(drained & ~r_valid);
+      exception_seen  <= (exception | exception_seen) & ~(drained & flush);
       lateness_before <= lateness;
 
       assert (!late_event || exception_seen) else $error("tree output out of order");
