@@ -1,0 +1,74 @@
+# Top-level testbench in Verilator: `make -f tb/bench.mk bench` from the repository root.
+
+BENCH_MK_INCLUDED := 1
+
+PDK_ROOT ?= /opt/pdk
+VERILATOR ?= verilator
+BENCH_DIR ?= build/bench
+BENCH_PERIOD_NS ?= 7.299
+BENCH_TIMEOUT ?= 300
+
+# SOURCES
+BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_KIT_MODELS = \
+	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_RTL = $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_SOURCES = tb/cagayan_model.sv tb/cagayan_tb.sv
+BENCH_TOP = cagayan_tb
+
+# RUNS
+# Each entry is one run; commas separate its plusargs.
+BENCH_RUNS = \
+	test=throughput \
+	test=fullrate \
+	test=latency \
+	test=virus \
+	test=sparse \
+	test=silence \
+	test=backpressure \
+	test=lateness \
+	test=registers \
+	test=bist \
+	test=resets,seed=1 \
+	test=review
+
+bench_plusargs = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERIOD_NS)
+comma := ,
+
+# BUILD
+BENCH_BIN = $(BENCH_DIR)/obj/V$(BENCH_TOP)
+BENCH_VFLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+	--top-module $(BENCH_TOP) --timescale 1ns/1ps -DFUNCTIONAL \
+	-j 4 --Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) $(BENCH_VFLAGS) $(BENCH_KIT_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+		> $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)
+
+.PHONY: bench bench-build
+bench-build: $(BENCH_BIN)
+
+# A run passes when its last line is BENCH PASS and no line reports a failure. Lines
+# that start with "- " are the simulator's own report after $finish.
+bench: $(BENCH_BIN)
+	@status=0; \
+	printf '%-24s %-6s %8s  %s\n' run result seconds figures; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '_-').log; \
+		args="$$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+		start=$$(date +%s.%N); \
+		timeout $(BENCH_TIMEOUT) $(BENCH_BIN) $$args > $$log 2>&1; \
+		end=$$(date +%s.%N); \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; \
+		then result=PASS; else result=FAIL; status=1; fi; \
+		figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ' -); \
+		printf '%-24s %-6s %8.2f  %s\n' $$run $$result $$(echo "$$end - $$start" | bc) "$$figures"; \
+	done; \
+	exit $$status

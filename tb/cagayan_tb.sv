@@ -1,0 +1,1501 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of the Cagayan hit concentrator.
+module cagayan_tb;
+  import cagayan_model::*;
+
+  // RUN SETTINGS
+  localparam real LINK_PERIOD = 20.0;
+  localparam real SPI_HALF = 50.0;
+  localparam int  MODEL_LAG = 4;            // link cycles between a port edge and its bookkeeping
+
+  string       test_name = "";
+  int unsigned seed = 1;
+  real         core_period = 7.299;
+  int          max_errors = 4;
+  bit          verbose = 1'b0;
+  real         watchdog_us = 4000.0;
+  bench_random rng;
+  chip_model   model;
+  register_model regs;
+  hit_scoreboard sb;
+  record_decoder dec;
+
+  // PINS
+  logic        clk_core = 1'b0;
+  logic        clk_link = 1'b0;
+  logic [3:0]  port_data [8] = '{default: 4'h0};
+  logic [7:0]  port_strobe = 8'h00;
+  wire  [15:0] out_data;
+  wire         out_valid;
+  wire         out_clk;
+  logic        out_ready = 1'b0;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  wire         spi_miso;
+  logic        rst_core_n = 1'b0;
+  logic        rst_link_n = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        bist_en = 1'b0;
+  wire         bist_done;
+  wire         bist_fail;
+
+  cagayan dut (
+    .clk_core     (clk_core),
+    .clk_link     (clk_link),
+    .port0_data   (port_data[0]),
+    .port0_strobe (port_strobe[0]),
+    .port1_data   (port_data[1]),
+    .port1_strobe (port_strobe[1]),
+    .port2_data   (port_data[2]),
+    .port2_strobe (port_strobe[2]),
+    .port3_data   (port_data[3]),
+    .port3_strobe (port_strobe[3]),
+    .port4_data   (port_data[4]),
+    .port4_strobe (port_strobe[4]),
+    .port5_data   (port_data[5]),
+    .port5_strobe (port_strobe[5]),
+    .port6_data   (port_data[6]),
+    .port6_strobe (port_strobe[6]),
+    .port7_data   (port_data[7]),
+    .port7_strobe (port_strobe[7]),
+    .out_data     (out_data),
+    .out_valid    (out_valid),
+    .out_clk      (out_clk),
+    .out_ready    (out_ready),
+    .spi_sclk     (spi_sclk),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .rst_core_n   (rst_core_n),
+    .rst_link_n   (rst_link_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .bist_en      (bist_en),
+    .bist_done    (bist_done),
+    .bist_fail    (bist_fail)
+  );
+
+  // CLOCKS
+  // Edges are placed on absolute times so that rounding to 1 ps does not drift the period.
+  initial begin : core_clock
+    real next_edge;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.299;
+    next_edge = 1.3;
+    forever begin
+      #(next_edge - $realtime);
+      clk_core = ~clk_core;
+      next_edge += core_period / 2.0;
+    end
+  end
+
+  always #(LINK_PERIOD / 2.0) clk_link = ~clk_link;
+
+  longint link_cycle = 0;
+  longint core_cycle = 0;
+  bit     ready_hist [256];
+  longint last_ready_low = 0;
+
+  always @(posedge clk_link) begin
+    link_cycle++;
+    ready_hist[link_cycle[7:0]] = out_ready;
+    if (out_ready !== 1'b1) last_ready_low = link_cycle;
+  end
+
+  always @(posedge clk_core) core_cycle++;
+
+  task automatic link_wait(int cycles);
+    repeat (cycles) @(negedge clk_link);
+  endtask
+
+  // ERRORS AND END OF RUN
+  int error_count = 0;
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+      $fatal(1, "run %s failed", test_name);
+    end
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL: %s (%0t ps, link cycle %0d)", message, $time, link_cycle);
+    if (error_count >= max_errors) finish_run();
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t ps] %s", $time, message);
+  endfunction
+
+  function automatic void model_errors();
+    while (model.errors.size() > 0) fail(model.errors.pop_front());
+    while (dec.errors.size() > 0) fail($sformatf("record stream: %s", dec.errors.pop_front()));
+  endfunction
+
+  // PORT DRIVER
+  // The model reads the nibbles placed on each port MODEL_LAG cycles late, so that a
+  // reset asserted just after an edge is already known when that edge is judged.
+  typedef struct packed {
+    longint    cycle;
+    bit [7:0]  strobe;
+    bit [31:0] nibbles;
+  } port_edge_t;
+
+  port_lanes  lanes;
+  port_edge_t port_history [$];
+  bit [15:0]  payload_count [8];
+  bit [7:0]   flood = '0;                 // groups that strobe every cycle
+
+  always @(negedge clk_link) begin : port_driver
+    port_edge_t e;
+    bit [4:0]   slot;
+    e.cycle = link_cycle + 1;
+    e.strobe = '0;
+    e.nibbles = '0;
+    for (int g = 0; g < 8; g++) begin
+      slot = flood[g] ? {1'b1, 4'(rng.next())} : lanes.pop(g);
+      port_strobe[g] = slot[4];
+      port_data[g] = slot[3:0];
+      e.strobe[g] = slot[4];
+      e.nibbles[4*g +: 4] = slot[3:0];
+    end
+    port_history.push_back(e);
+    while (port_history.size() > 0 && port_history[0].cycle <= link_cycle + 1 - MODEL_LAG) begin
+      e = port_history.pop_front();
+      model.port_edge(e.cycle, e.strobe, e.nibbles);
+    end
+    model_errors();
+  end
+
+  function automatic void queue_hit(int g, bit [31:0] hit);
+    lanes.hit(g, hit);
+  endfunction
+
+  function automatic void queue_partial(int g, bit [31:0] hit, int nibbles);
+    lanes.partial(g, hit, nibbles);
+  endfunction
+
+  function automatic void queue_idle(int g, int cycles);
+    lanes.idle(g, cycles);
+  endfunction
+
+  function automatic bit [15:0] next_payload(int g);
+    payload_count[g]++;
+    return payload_count[g] * 16'h9E37 + 16'(g * 16'h1111);
+  endfunction
+
+  function automatic bit ports_busy();
+    return lanes.busy();
+  endfunction
+
+  task automatic wait_ports_idle();
+    while (ports_busy()) @(negedge clk_link);
+    link_wait(MODEL_LAG + 1);
+  endtask
+
+  // TRAFFIC
+  // Group g strobes first at schedule slot traffic_offset[g], then every period cycles
+  // plus up to jitter more. The tick count runs at rate ticks a link cycle from t0, and
+  // each hit lags it by 0 to lag_max ticks.
+  int traffic_offset [8];
+
+  function automatic bit [15:0] queue_traffic(bit [7:0] groups, int hits, int period, real rate,
+                                              int lag_max, bit [15:0] t0, int jitter);
+    int slot;
+    int queued;
+    int last_slot;
+    bit [15:0] t;
+    last_slot = 0;
+    for (int g = 0; g < 8; g++) begin
+      if (!groups[g]) continue;
+      slot = traffic_offset[g];
+      queued = lanes.size(g);
+      for (int k = 0; k < hits; k++) begin
+        if (slot < queued) slot = queued;
+        if (slot > queued) begin
+          queue_idle(g, slot - queued);
+          queued = slot;
+        end
+        t = t0 + 16'(longint'(slot * rate)) - 16'(rng.range(0, lag_max));
+        queue_hit(g, {t, next_payload(g)});
+        queued += 8;
+        slot += period + rng.range(0, jitter);
+      end
+      if (slot > last_slot) last_slot = slot;
+    end
+    return t0 + 16'(longint'(last_slot * rate));
+  endfunction
+
+  function automatic void stagger_offsets(int spacing);
+    for (int g = 0; g < 8; g++) traffic_offset[g] = g * spacing;
+  endfunction
+
+  // OUTPUT MONITOR
+  bit       monitor_on = 1'b0;
+  bit       busy_expected = 1'b0;
+  longint   last_word_cycle = 0;
+  longint   words_out = 0;
+  longint   hits_out = 0;
+  int       escaped_out = 0;
+  bit       log_on = 1'b0;
+  out_hit_t out_log [$];
+  longint   rate_from = 0;
+  longint   rate_to = 0;
+  longint   rate_hits = 0;
+  longint   fill_gap_last = 0;
+
+  initial begin : output_monitor
+    longint      cycle;
+    logic        valid_high;
+    logic        valid_low;
+    logic [15:0] data_high;
+    logic [15:0] data_low;
+    forever begin
+      @(posedge out_clk);
+      #(LINK_PERIOD / 4.0);
+      cycle = link_cycle;
+      valid_high = out_valid;
+      data_high = out_data;
+      @(negedge out_clk);
+      #(LINK_PERIOD / 4.0);
+      valid_low = out_valid;
+      data_low = out_data;
+      if (monitor_on) take_word(cycle, valid_high, valid_low, data_high, data_low);
+    end
+  end
+
+  function automatic void take_word(longint cycle, logic valid_high, logic valid_low,
+                                    logic [15:0] data_high, logic [15:0] data_low);
+    bit grace;
+    bit in_reset;
+    int fills;
+    out_hit_t h;
+    in_reset = model.in_reset && cycle > model.reset_start + model.reset_grace;
+    grace = cycle >= model.reset_start && cycle <= model.reset_start + model.reset_grace + 1;
+    if ($isunknown({valid_high, valid_low})) begin
+      fail($sformatf("out_valid unknown in cycle %0d", cycle));
+      return;
+    end
+    if (valid_high !== valid_low) begin
+      if (!grace) fail($sformatf("out_valid differs between the halves of cycle %0d", cycle));
+      return;
+    end
+    if (!valid_high) begin
+      if (data_high !== 16'h0 || data_low !== 16'h0)
+        fail($sformatf("out_data %04h %04h while out_valid is low", data_high, data_low));
+      if (busy_expected && ready_hist[8'(cycle - 1)])
+        fail($sformatf("no word in cycle %0d although out_ready was high and records wait", cycle));
+      return;
+    end
+    if (in_reset) fail($sformatf("word in cycle %0d while the hit path is in reset", cycle));
+    if (!ready_hist[8'(cycle - 1)])
+      fail($sformatf("word in cycle %0d although out_ready was low at the edge before", cycle));
+    if ($isunknown({data_high, data_low})) begin
+      fail($sformatf("out_data unknown in cycle %0d", cycle));
+      return;
+    end
+
+    // a fill follows at least 16 cycles of an empty FIFO
+    fills = dec.fill_count;
+    dec.push_word({data_high, data_low}, cycle);
+    if (dec.fill_count != fills) begin
+      fill_gap_last = cycle - last_word_cycle;
+      if (last_word_cycle > model.reset_end && last_ready_low < last_word_cycle - 2 &&
+          fill_gap_last < FILL_IDLE - 2)
+        fail($sformatf("fill in cycle %0d only %0d cycles after the previous word", cycle, fill_gap_last));
+    end
+    last_word_cycle = cycle;
+    words_out++;
+
+    while (dec.hits.size() > 0) begin
+      h = dec.hits.pop_front();
+      hits_out++;
+      if (h.escaped) escaped_out++;
+      if (h.cycle >= rate_from && h.cycle < rate_to) rate_hits++;
+      if (log_on) out_log.push_back(h);
+      void'(model.check_hit(h));
+    end
+    model_errors();
+  endfunction
+
+  // SPI MASTER
+  // One process drives every frame and checks its reply; tasks hand it a request and wait.
+  typedef enum int {SPI_READ, SPI_WRITE, SPI_CUT} spi_kind_t;
+
+  bit        spi_request = 1'b0;
+  spi_kind_t spi_kind = SPI_READ;
+  bit [31:0] spi_command_word = '0;
+  int        spi_bits = 32;
+  int        spi_lo = 0;
+  int        spi_hi = 65535;
+  string     spi_when = "";
+  bit [31:0] spi_reply = '0;
+  longint    spi_rise_cycle = 0;
+  bit        core_in_reset = 1'b1;
+
+  initial begin : spi_master
+    string name;
+    forever begin
+      wait (spi_request);
+      spi_reply = '0;
+      if (spi_miso !== 1'b0) fail("spi_miso is not low between frames");
+      spi_cs_n = 1'b0;
+      spi_mosi = spi_command_word[31];
+      #(SPI_HALF);
+      for (int i = 0; i < spi_bits; i++) begin
+        spi_reply[31 - i] = spi_miso;
+        if ($isunknown(spi_miso)) fail($sformatf("spi_miso unknown in bit %0d", 31 - i));
+        spi_sclk = 1'b1;
+        #(SPI_HALF);
+        spi_sclk = 1'b0;
+        if (i < 31) spi_mosi = spi_command_word[30 - i];
+        #(SPI_HALF);
+      end
+      spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      spi_rise_cycle = link_cycle;
+
+      // reply
+      name = register_model::name(spi_command_word[30:24]);
+      case (spi_kind)
+        SPI_READ: begin
+          if (spi_reply[31:16] != 16'h0)
+            fail($sformatf("spi_miso high in bits 31:16 (%04h) of a read of %s", spi_reply[31:16], name));
+          if (int'(spi_reply[15:0]) < spi_lo || int'(spi_reply[15:0]) > spi_hi) begin
+            if (spi_lo == spi_hi)
+              fail($sformatf("%s: %s reads %04h, expected %04h", spi_when, name, spi_reply[15:0], spi_lo));
+            else
+              fail($sformatf("%s: %s reads %0d, expected %0d to %0d", spi_when, name, spi_reply[15:0], spi_lo, spi_hi));
+          end
+        end
+        SPI_WRITE: begin
+          if (spi_reply != 32'h0) fail($sformatf("spi_miso high (%08h) in a write frame", spi_reply));
+          if (!core_in_reset) model.write(spi_command_word[30:24], spi_command_word[15:0], spi_rise_cycle);
+        end
+        default: ;
+      endcase
+      #(250);
+      spi_request = 1'b0;
+    end
+  end
+
+  task automatic spi_do(spi_kind_t kind, bit [31:0] command, int bits, int lo, int hi, string when,
+                        output bit [15:0] value);
+    while (spi_request) #(SPI_HALF);
+    spi_kind = kind;
+    spi_command_word = command;
+    spi_bits = bits;
+    spi_lo = lo;
+    spi_hi = hi;
+    spi_when = when;
+    spi_request = 1'b1;
+    wait (!spi_request);
+    value = spi_reply[15:0];
+  endtask
+
+  // The turnaround bits and a read's data bits carry noise that the chip must ignore.
+  task automatic reg_read(input bit [6:0] addr, output bit [15:0] value);
+    spi_do(SPI_READ, {1'b0, addr, 8'(rng.next()), 16'(rng.next())}, 32, 0, 65535, "", value);
+  endtask
+
+  task automatic expect_reg(bit [6:0] addr, int lo, int hi, string when);
+    bit [15:0] value;
+    spi_do(SPI_READ, {1'b0, addr, 8'(rng.next()), 16'(rng.next())}, 32, lo, hi, when, value);
+  endtask
+
+  task automatic reg_write(input bit [6:0] addr, input bit [15:0] value);
+    bit [15:0] reply;
+    spi_do(SPI_WRITE, {1'b1, addr, 8'(rng.next()), value}, 32, 0, 0, "", reply);
+  endtask
+
+  task automatic expect_counter(bit [6:0] addr, string when);
+    int lo;
+    int hi;
+    regs.range(addr, lo, hi);
+    expect_reg(addr, lo, hi, when);
+  endtask
+
+  task automatic check_counters(string when);
+    bit [6:0] addr;
+    for (int i = 0; i < 34; i++) begin
+      addr = i < 32 ? 7'(ADDR_HITS + i) : (i == 32 ? ADDR_LATE : ADDR_ESCAPES);
+      expect_counter(addr, when);
+    end
+  endtask
+
+  task automatic check_config(string when);
+    for (int a = 1; a <= 3; a++)
+      expect_reg(7'(a), regs.config_value(7'(a)), regs.config_value(7'(a)), when);
+  endtask
+
+  // RESETS
+  // Holds the given resets low for cycles link edges, asserted phase ns after a link edge.
+  task automatic pulse_reset(bit core, bit link, int cycles, real phase);
+    @(posedge clk_link);
+    #(phase);
+    model.reset_begin(link_cycle, 6);
+    if (core) begin
+      rst_core_n = 1'b0;
+      core_in_reset = 1'b1;
+    end
+    if (link) rst_link_n = 1'b0;
+    repeat (cycles) @(posedge clk_link);
+    #(1.0);
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    model.reset_finish(link_cycle, core, 4);
+    if (core) core_release();
+    if (verbose) note($sformatf("reset of core %0d link %0d from link cycle %0d to %0d", core, link,
+                                model.reset_start, model.reset_end));
+  endtask
+
+  task automatic core_release();
+    fork
+      begin
+        link_wait(2);
+        core_in_reset = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic power_up();
+    out_ready = 1'b1;
+    link_wait(12);
+    #(3.0);
+    rst_core_n = 1'b1;
+    rst_link_n = 1'b1;
+    model.reset_finish(link_cycle, 1'b1, 4);
+    core_in_reset = 1'b0;
+    monitor_on = 1'b1;
+    link_wait(6);
+  endtask
+
+  // DRAIN AND FINAL CHECKS
+  // Waits for every accepted hit and for the last partial word to be filled.
+  task automatic drain(int max_cycles, string when);
+    longint limit;
+    wait_ports_idle();
+    limit = link_cycle + max_cycles;
+    while ((sb.required() > 0 || dec.partial() || link_cycle - last_word_cycle < 2 * FILL_IDLE + 8)
+           && link_cycle < limit)
+      @(negedge clk_link);
+    if (sb.required() > 0)
+      fail($sformatf("%s: %0d hits never came out, first %s", when, sb.required(), sb.first_missing()));
+    if (dec.partial()) fail($sformatf("%s: the record stream ends inside a record", when));
+    model.settle_drops();
+  endtask
+
+  task automatic set_config(bit [15:0] lateness, bit [15:0] idle_timeout);
+    reg_write(ADDR_LATENESS, lateness);
+    reg_write(ADDR_IDLE_TIMEOUT, idle_timeout);
+  endtask
+
+  function automatic void send_hit(int g, bit [15:0] t);
+    queue_hit(g, {t, next_payload(g)});
+  endfunction
+
+  // Sends one hit and waits until it has been judged by the model.
+  task automatic send_and_wait(int g, bit [15:0] t, int cycles);
+    send_hit(g, t);
+    wait_ports_idle();
+    link_wait(cycles);
+  endtask
+
+  function automatic int output_index(int g, bit [15:0] t);
+    foreach (out_log[i])
+      if (out_log[i].group == 3'(g) && out_log[i].timestamp == t) return i;
+    return -1;
+  endfunction
+
+  function automatic bit was_output(int g, bit [15:0] t);
+    return output_index(g, t) >= 0;
+  endfunction
+
+  // Waits until the model has no hit waiting, or gives up after cycles.
+  task automatic wait_output(int cycles);
+    longint limit;
+    limit = link_cycle + cycles;
+    wait_ports_idle();
+    while ((sb.total() > 0 || dec.partial()) && link_cycle < limit) @(negedge clk_link);
+  endtask
+
+  function automatic void expect_out(int g, bit [15:0] t, bit escaped, int subtype, string what);
+    int i;
+    i = output_index(g, t);
+    if (i < 0) begin
+      fail($sformatf("%s: hit %04h on group %0d did not come out", what, t, g));
+      return;
+    end
+    if (out_log[i].escaped != escaped || (escaped && int'(out_log[i].subtype) != subtype))
+      fail($sformatf("%s: hit %04h on group %0d came out with escape %0d subtype %0d, expected %0d %0d",
+                     what, t, g, out_log[i].escaped, out_log[i].subtype, escaped, subtype));
+  endfunction
+
+  // Waits for the first word after words_before and returns its cycle, or -1.
+  task automatic first_word_after(longint words_before, int cycles, output longint cycle);
+    longint limit;
+    limit = link_cycle + cycles;
+    cycle = -1;
+    while (words_out == words_before && link_cycle < limit) @(negedge clk_link);
+    if (words_out > words_before) cycle = last_word_cycle;
+  endtask
+
+  // BACKGROUND TRAFFIC
+  // Every group in groups at full rate, the tick count running at four ticks a cycle.
+  bit background_on = 1'b0;
+
+  task automatic background_traffic(bit [7:0] groups, bit [15:0] t_base, int lag_max);
+    longint start;
+    int     low;
+    start = link_cycle;
+    background_on = 1'b1;
+    fork
+      begin
+        while (background_on) begin
+          low = 1000;
+          for (int g = 0; g < 8; g++)
+            if (groups[g] && lanes.size(g) < low) low = lanes.size(g);
+          if (low < 40)
+            void'(queue_traffic(groups, 4, 8, 4.0, lag_max, t_base + 16'(4 * (link_cycle + 1 - start)), 0));
+          @(negedge clk_link);
+        end
+      end
+    join_none
+  endtask
+
+  // RUN: THROUGHPUT
+  task automatic test_throughput();
+    longint rise;
+    real    mhits;
+    set_config(16'd16, 16'd64);
+    @(negedge clk_link);
+    out_ready = 1'b0;
+    stagger_offsets(1);
+    void'(queue_traffic(8'hFF, 470, 8, 1.0, 16, 16'hF000, 0));
+
+    // fill the queues and the FIFO behind a low out_ready
+    link_wait(1800);
+    if (words_out != 0) fail("words came out while out_ready was low from the start");
+    out_ready = 1'b1;
+    rise = link_cycle + 1;
+    rate_from = rise + 1;
+    rate_to = rise + 1001;
+    busy_expected = 1'b1;
+    link_wait(1003);
+    busy_expected = 1'b0;
+
+    mhits = real'(rate_hits) / (1000.0 * LINK_PERIOD / 1000.0);
+    $display("FIGURE mhits_per_s %0.2f", mhits);
+    if (mhits < 50.0) fail($sformatf("throughput %0.2f Mhit/s is below 50", mhits));
+
+    drain(4000, "throughput");
+    expect_reg(ADDR_FIFO_PEAK, FIFO_RECORDS - 1, FIFO_RECORDS, "after filling the FIFO");
+    reg_write(ADDR_FIFO_PEAK, 16'h0);
+    expect_reg(ADDR_FIFO_PEAK, 0, 0, "FIFO_PEAK cleared while the FIFO is empty");
+    check_counters("throughput");
+  endtask
+
+  // RUN: FULL RATE
+  task automatic test_fullrate();
+    bit [15:0] t;
+    set_config(16'd16, 16'd64);
+    model.pin_latency_limit = 120;
+    stagger_offsets(1);
+    t = queue_traffic(8'hFF, 500, 8, 1.0, 16, 16'h7F00, 0);
+    drain(2000, "staggered strobes");
+
+    // every strobe in the same cycle
+    stagger_offsets(0);
+    t = queue_traffic(8'hFF, 200, 8, 1.0, 16, t + 16'd40, 0);
+    drain(2000, "aligned strobes");
+
+    expect_reg(ADDR_FIFO_PEAK, 1, 64, "full rate");
+    check_counters("full rate");
+  endtask
+
+  // RUN: LATENCY
+  task automatic read_latency(string what, ref int worst);
+    bit [15:0] value;
+    reg_read(ADDR_LATENCY, value);
+    $display("latency after %s: %0d core cycles", what, value);
+    if (value < LATENCY_PLAN || value > LATENCY_LIMIT)
+      fail($sformatf("LATENCY after %s is %0d, expected %0d to %0d", what, value, LATENCY_PLAN, LATENCY_LIMIT));
+    if (int'(value) > worst) worst = value;
+    reg_write(ADDR_LATENCY, 16'hFFFF);
+    expect_reg(ADDR_LATENCY, 0, 0, $sformatf("LATENCY cleared after %s", what));
+  endtask
+
+  task automatic check_fill_gap(string what);
+    if (fill_gap_last < FILL_IDLE - 2 || fill_gap_last > FILL_IDLE + 2)
+      fail($sformatf("%s: fill word came %0d cycles after the previous word, expected %0d to %0d",
+                     what, fill_gap_last, FILL_IDLE - 2, FILL_IDLE + 2));
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    worst = 0;
+    set_config(16'd0, 16'd0);
+    expect_reg(ADDR_LATENCY, 0, 0, "no hit yet");
+    log_on = 1'b1;
+
+    send_and_wait(0, 16'd1000, 80);
+    expect_out(0, 16'd1000, 1'b1, 0, "first hit after reset");
+    check_fill_gap("first hit after reset");
+    read_latency("the first hit after reset", worst);
+
+    send_and_wait(1, 16'd2000, 80);
+    expect_out(1, 16'd2000, 1'b1, 2, "step of 1000");
+    check_fill_gap("step of 1000");
+    read_latency("a hit that moves R", worst);
+
+    send_and_wait(2, 16'd1960, 80);
+    expect_out(2, 16'd1960, 1'b1, 1, "late hit");
+    check_fill_gap("late hit");
+    read_latency("a late hit", worst);
+
+    send_and_wait(3, 16'd2000, 80);
+    expect_out(3, 16'd2000, 1'b1, 2, "step of 40");
+    read_latency("an escaped hit", worst);
+
+    for (int i = 0; i < 8; i++) send_and_wait((i + 4) % 8, 16'd2000, 60);
+    read_latency("plain hits", worst);
+
+    send_and_wait(4, 16'd1990, 80);
+    send_and_wait(5, 16'd2000, 80);
+    if (output_index(5, 16'd2000) >= 0 && out_log[out_log.size() - 1].escaped)
+      fail("hit 2000 ten ticks after 1990 was escaped");
+    read_latency("a plain step of 10", worst);
+
+    $display("FIGURE latency_cycles %0d", worst);
+    drain(200, "latency");
+    expect_reg(ADDR_LATE, 2, 2, "latency");
+    expect_reg(ADDR_ESCAPES, 5, 5, "latency");
+    check_counters("latency");
+  endtask
+
+  // RUN: POWER VIRUS
+  // Each frame of eight link cycles carries one hit from every group, newest first and
+  // in bit-reversed group order, so that the next frame releases all eight together and
+  // every merge node alternates between its children.
+  task automatic test_virus();
+    bit [15:0] base;
+    bit [15:0] t;
+    int        frames;
+    int        g;
+    real       share;
+    real       mhits;
+    longint    start;
+    frames = 300;
+    base = 16'hF800;
+    set_config(16'd32, 16'd32);
+    for (int s = 0; s < 8; s++) begin
+      g = {s[0], s[1], s[2]};
+      if (s > 0) queue_idle(g, s);
+    end
+    for (int f = 0; f < frames; f++) begin
+      for (int s = 0; s < 8; s++) begin
+        g = {s[0], s[1], s[2]};
+        t = base + 16'(60 * f + 3 * (7 - s));
+        queue_hit(g, {t, s[0] ? 16'hAAAA : 16'h5555});
+      end
+    end
+    start = link_cycle;
+    rate_from = start + 200;
+    rate_to = start + 2200;
+    drain(2000, "virus");
+
+    share = real'(escaped_out) / real'(hits_out);
+    mhits = real'(rate_hits) / (2000.0 * LINK_PERIOD / 1000.0);
+    $display("FIGURE escape_share %0.3f", share);
+    $display("FIGURE virus_mhits_per_s %0.2f", mhits);
+    if (hits_out != 8 * frames) fail($sformatf("virus sent %0d hits, %0d came out", 8 * frames, hits_out));
+    if (share > 1.0 / 3.0) fail($sformatf("escape share %0.3f is above a third", share));
+    if (mhits < 49.0) fail($sformatf("virus throughput %0.2f Mhit/s", mhits));
+    for (int i = 0; i < 8; i++) expect_counter(ADDR_HITS + 7'(i), "virus");
+    expect_counter(ADDR_ESCAPES, "virus");
+    expect_counter(ADDR_LATE, "virus");
+    expect_reg(ADDR_FIFO_PEAK, 1, 64, "virus");
+    if (core_cycle >= 20000) fail($sformatf("virus run took %0d core cycles, limit 20000", core_cycle));
+  endtask
+
+  // RUN: SPARSE GROUP
+  task automatic test_sparse();
+    bit [15:0] t0;
+    longint    expected;
+    t0 = 16'h2000;
+    set_config(16'd16, 16'd64);
+    model.pin_latency_limit = 120;
+    stagger_offsets(1);
+    void'(queue_traffic(8'hDF, 500, 8, 1.0, 16, t0, 0));
+    traffic_offset[5] = 300;
+    void'(queue_traffic(8'h20, 4, 900, 1.0, 16, t0, 200));
+    rate_from = link_cycle + 400;
+    rate_to = rate_from + 3000;
+    drain(2000, "sparse");
+
+    // seven groups at one hit per eight cycles keep their pace at the pins
+    expected = 7 * 3000 / 8;
+    if (rate_hits < expected - 60 || rate_hits > expected + 60)
+      fail($sformatf("%0d hits in 3000 cycles beside a sparse group, expected about %0d", rate_hits, expected));
+    expect_reg(ADDR_FIFO_PEAK, 1, 64, "sparse");
+    check_counters("sparse");
+  endtask
+
+  // RUN: SILENCE AND GROUP ENABLE
+  task automatic test_silence();
+    bit [15:0] t;
+    longint    words_before;
+    longint    word_cycle;
+    longint    delay [2];
+    int        idle_values [2];
+    idle_values[0] = 32;
+    idle_values[1] = 96;
+    set_config(16'd64, 16'd32);
+    log_on = 1'b1;
+    stagger_offsets(1);
+    t = queue_traffic(8'hFF, 100, 8, 4.0, 16, 16'h0100, 0);
+    drain(1000, "before the silence");
+    link_wait(200);
+
+    // timestamps return more than 2^15 ticks later
+    t = t + 16'd40000;
+    t = queue_traffic(8'hFF, 100, 8, 4.0, 16, t, 0);
+    drain(1000, "after the silence");
+
+    // a held hit leaves IDLE_TIMEOUT link cycles after it arrived
+    for (int i = 0; i < 2; i++) begin
+      reg_write(ADDR_IDLE_TIMEOUT, 16'(idle_values[i]));
+      link_wait(300);
+      words_before = words_out;
+      send_hit(2 + i, t + 16'(500 * (i + 1)));
+      wait_ports_idle();
+      first_word_after(words_before, 400, word_cycle);
+      delay[i] = word_cycle - model.last_accept;
+      $display("IDLE_TIMEOUT %0d: held hit reached the pins %0d link cycles after it was accepted",
+               idle_values[i], delay[i]);
+      if (word_cycle < 0) fail($sformatf("held hit never left with IDLE_TIMEOUT %0d", idle_values[i]));
+      else if (delay[i] < idle_values[i])
+        fail($sformatf("held hit left %0d cycles after it arrived, before IDLE_TIMEOUT %0d", delay[i], idle_values[i]));
+      wait_output(200);
+    end
+    if (delay[1] - delay[0] < 63 || delay[1] - delay[0] > 65)
+      fail($sformatf("IDLE_TIMEOUT 96 holds a hit %0d cycles longer than 32, expected 64", delay[1] - delay[0]));
+
+    // IDLE_TIMEOUT 0 never flushes
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd0);
+    link_wait(200);
+    words_before = words_out;
+    send_hit(4, t + 16'd3000);
+    wait_ports_idle();
+    link_wait(1500);
+    if (words_out != words_before) fail("a held hit left although IDLE_TIMEOUT is 0");
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    wait_output(200);
+    if (sb.total() != 0) fail("held hit did not leave after IDLE_TIMEOUT was set to 16");
+    t = t + 16'd3100;
+
+    // a disabled group ignores its port
+    reg_write(ADDR_GROUP_ENABLE, 16'h00FE);
+    link_wait(20);
+    for (int k = 0; k < 20; k++) begin
+      queue_partial(0, 32'hFFFF_0000, 3);
+      queue_hit(0, {t + 16'd5000 + 16'(k), next_payload(0)});
+      queue_idle(0, 5);
+    end
+    t = queue_traffic(8'hFE, 80, 8, 8.0, 60, t + 16'd100, 0);
+    drain(1000, "group 0 disabled");
+    expect_counter(ADDR_HITS, "group 0 disabled");
+    expect_counter(ADDR_FRAMING, "group 0 disabled");
+
+    reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
+    link_wait(20);
+    queue_partial(0, 32'h1234_5678, 5);
+    t = queue_traffic(8'hFF, 40, 8, 8.0, 60, t + 16'd100, 0);
+    drain(1000, "group 0 enabled again");
+    check_counters("silence");
+  endtask
+
+  // RUN: BACKPRESSURE
+  task automatic test_backpressure();
+    bit [15:0] t;
+    bit [15:0] base;
+    int        depth;
+    int        accepted [8];
+    int        total;
+    int        first_index [8];
+    int        index;
+    int        seen;
+    bit        found;
+    set_config(16'd16, 16'd64);
+    log_on = 1'b1;
+
+    // out_ready toggled under full-rate traffic
+    stagger_offsets(1);
+    t = queue_traffic(8'hFF, 300, 8, 1.0, 16, 16'h4000, 0);
+    while (ports_busy()) begin
+      out_ready = 1'b0;
+      repeat (rng.range(1, 60)) begin
+        @(negedge clk_link);
+        busy_expected = sb.total() >= 300;
+      end
+      out_ready = 1'b1;
+      repeat (rng.range(1, 40)) begin
+        @(negedge clk_link);
+        busy_expected = sb.total() >= 300;
+      end
+    end
+    busy_expected = 1'b0;
+    out_ready = 1'b1;
+    drain(3000, "out_ready toggling");
+    check_counters("out_ready toggling");
+
+    // a full window releases its head by force
+    set_config(16'd16383, 16'd0);
+    model.forced_ok[0] = 1'b1;
+    out_log.delete();
+    base = 16'h3000;
+    depth = 0;
+    for (int k = 0; k < 16; k++) begin
+      send_and_wait(0, base + 16'(2 * k), 60);
+      if (out_log.size() > 0) break;
+      depth++;
+    end
+    $display("window depth %0d: the first forced release came with hit %0d", depth, depth + 1);
+    if (depth < 4 || depth > 12) fail($sformatf("window holds %0d hits, expected 4 to 12", depth));
+    if (out_log.size() != 1 || out_log[0].timestamp != base)
+      fail("the forced release did not give exactly the oldest hit");
+    regs.forced_exp[0] = 1;
+    expect_counter(ADDR_FORCED, "first forced release");
+
+    send_and_wait(0, base + 16'(2 * (depth + 1)), 60);
+    if (out_log.size() != 2 || out_log[1].timestamp != base + 16'd2)
+      fail("the second forced release did not give the next oldest hit");
+    regs.forced_exp[0] = 2;
+
+    // an older hit behind a full window leaves late
+    send_and_wait(0, base - 16'd100, 60);
+    if (out_log.size() != 3 || out_log[2].timestamp != base + 16'd4)
+      fail("an old hit in the queue did not force out the window's head");
+    regs.forced_exp[0] = 3;
+    expect_counter(ADDR_FORCED, "forced release ahead of an older hit");
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    wait_output(300);
+    if (out_log.size() < 4 || out_log[3].timestamp != base - 16'd100)
+      fail("the old hit was not the first to leave in the flush");
+    expect_out(0, base - 16'd100, 1'b1, 1, "hit behind a forced release");
+    model.forced_ok[0] = 1'b0;
+    check_counters("forced releases");
+
+    // full queues drop the rest
+    set_config(16'd0, 16'd64);
+    drain(500, "before the full queues");
+    link_wait(100);
+    model.drop_ok = 8'hFF;
+    for (int g = 0; g < 8; g++) first_index[g] = payload_count[g];
+    @(negedge clk_link);
+    out_ready = 1'b0;
+    t = queue_traffic(8'hFF, 400, 8, 1.0, 0, t + 16'd200, 0);
+    wait_ports_idle();
+    link_wait(100);
+    out_log.delete();
+    out_ready = 1'b1;
+    busy_expected = 1'b1;
+    link_wait(300);
+    busy_expected = 1'b0;
+    drain(3000, "full queues");
+    model.drop_ok = 8'h00;
+
+    // each group kept the first hits it was sent
+    total = 0;
+    for (int g = 0; g < 8; g++) begin
+      accepted[g] = 0;
+      seen = 0;
+      for (int k = 1; k <= 400; k++) begin
+        found = 1'b0;
+        foreach (out_log[i])
+          if (out_log[i].group == 3'(g) &&
+              out_log[i].payload == 16'(first_index[g] + k) * 16'h9E37 + 16'(g * 16'h1111)) found = 1'b1;
+        if (found) begin
+          seen++;
+          if (seen != k) fail($sformatf("group %0d kept hit %0d after dropping an earlier one", g, k));
+        end
+      end
+      accepted[g] = seen;
+      total += seen;
+      if (seen < QUEUE_DEPTH + 4 || seen == 400)
+        fail($sformatf("group %0d accepted %0d of 400 hits behind a stalled output", g, seen));
+    end
+    $display("full queues: %0d hits accepted, %0d dropped", total, 3200 - total);
+    if (total < 8 * QUEUE_DEPTH + FIFO_RECORDS - 12 || total > 8 * QUEUE_DEPTH + FIFO_RECORDS + 8 * 12 + 40)
+      fail($sformatf("%0d hits held behind a stalled output", total));
+    check_counters("full queues");
+  endtask
+
+  // RUN: LATENESS
+  task automatic test_lateness();
+    bit [15:0] t;
+    set_config(16'd0, 16'd0);
+    log_on = 1'b1;
+
+    // LATENESS 0: anything older than R is late
+    send_and_wait(0, 16'd5000, 60);
+    send_and_wait(1, 16'd4990, 60);
+    expect_out(1, 16'd4990, 1'b1, 1, "ten ticks behind R with LATENESS 0");
+    send_and_wait(2, 16'd5000, 60);
+    expect_out(2, 16'd5000, 1'b0, 0, "equal to R with LATENESS 0");
+    stagger_offsets(1);
+    t = queue_traffic(8'hFF, 100, 8, 1.0, 12, 16'd5100, 0);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    drain(1000, "LATENESS 0");
+    link_wait(100);
+
+    // LATENESS 16383 at its edge
+    reg_write(ADDR_LATENESS, 16'd16383);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd0);
+    send_and_wait(0, 16'd20000, 40);
+    send_and_wait(1, 16'd3617, 60);
+    if (!was_output(1, 16'd3617)) fail("hit exactly LATENESS 16383 behind R did not leave");
+    if (was_output(0, 16'd20000)) fail("hit equal to R left with LATENESS 16383");
+    send_and_wait(2, 16'd3618, 60);
+    if (was_output(2, 16'd3618)) fail("hit 16382 behind R left with LATENESS 16383");
+    send_and_wait(3, 16'd3616, 60);
+    expect_out(3, 16'd3616, 1'b1, 1, "16384 behind R with LATENESS 16383");
+    link_wait(200);
+    if (was_output(2, 16'd3618) || was_output(0, 16'd20000)) fail("a held hit left without a flush");
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    drain(500, "LATENESS 16383");
+    expect_out(2, 16'd3618, 1'b0, 0, "held hit two ticks after a late one");
+    expect_out(0, 16'd20000, 1'b1, 2, "held hit far ahead");
+    link_wait(100);
+
+    // LATENESS 40 with hits up to 60 behind
+    reg_write(ADDR_LATENESS, 16'd40);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd48);
+    t = queue_traffic(8'hFF, 200, 8, 8.0, 60, 16'd30000, 0);
+    drain(1000, "LATENESS 40");
+    $display("late hits: %0d", dec.escape_count[1]);
+    check_counters("lateness");
+  endtask
+
+  // RUN: REGISTERS
+  task automatic check_listed(string when);
+    check_counters(when);
+    check_config(when);
+    expect_reg(ADDR_CHIP_ID, CHIP_ID_VALUE, CHIP_ID_VALUE, when);
+    expect_reg(ADDR_STATUS, 0, 0, when);
+    expect_reg(ADDR_BIST_RESULT, 0, 0, when);
+  endtask
+
+  // Hits, framing errors, span-guard drops, late and escaped hits and forced releases,
+  // a different number on every group.
+  task automatic make_counter_events();
+    bit [15:0] t;
+    bit [15:0] newest;
+    longint    hits_before;
+    set_config(16'd0, 16'd0);
+    t = 16'h0800;
+    newest = t;
+    for (int g = 0; g < 8; g++) begin
+      for (int k = 0; k < 3 + g; k++) begin
+        if (k < (g % 4) + 1) queue_partial(g, 32'hA5A5_5A5A, 2 + k);
+        send_hit(g, t);
+        queue_idle(g, 2);
+        newest = t;
+        t += 16'(3 + 7 * (k % 2) + 40 * (k / 4));
+      end
+      wait_ports_idle();
+      link_wait(20);
+    end
+    wait_output(200);
+
+    // late hits
+    send_and_wait(1, newest - 16'd20, 40);
+    send_and_wait(5, newest - 16'd7, 40);
+    send_and_wait(6, newest, 40);
+    wait_output(200);
+
+    // drops by the span guard: every hit is coded, so the last coded timestamp is newest
+    model.span_b = newest;
+    model.span_b_valid = 1'b1;
+    for (int g = 0; g < 8; g++)
+      for (int k = 0; k < (g % 3) + 1; k++) begin
+        send_hit(g, newest + 16'd20000 + 16'(k));
+        queue_idle(g, 4);
+      end
+    wait_ports_idle();
+    link_wait(40);
+    model.span_b_valid = 1'b0;
+
+    // forced releases on groups 2 and 6
+    reg_write(ADDR_LATENESS, 16'd16383);
+    for (int i = 0; i < 2; i++) begin
+      hits_before = hits_out;
+      for (int k = 0; k < 14 + 2 * i; k++) send_and_wait(2 + 4 * i, newest + 16'(20 * i + k + 1), 30);
+      link_wait(80);
+      regs.forced_exp[2 + 4 * i] = int'(hits_out - hits_before);
+      $display("group %0d: %0d forced releases", 2 + 4 * i, regs.forced_exp[2 + 4 * i]);
+      reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+      wait_output(200);
+      reg_write(ADDR_IDLE_TIMEOUT, 16'd0);
+    end
+    drain(400, "counter events");
+    set_config(16'h0040, 16'h0400);
+  endtask
+
+  task automatic cut_frame(bit write, bit [6:0] addr, bit [15:0] data, int bits);
+    bit [15:0] reply;
+    spi_do(SPI_CUT, spi_command(write, addr, data), bits, 0, 0, "", reply);
+  endtask
+
+  task automatic test_registers();
+    bit [15:0] value;
+    longint    clear_cycle;
+    longint    stop_cycle;
+
+    // reset values at every address
+    for (int a = 0; a < 128; a++)
+      expect_reg(7'(a), register_model::reset_value(7'(a)), register_model::reset_value(7'(a)), "after reset");
+
+    // writable bits
+    reg_write(ADDR_GROUP_ENABLE, 16'hFF5A);
+    expect_reg(ADDR_GROUP_ENABLE, 16'h005A, 16'h005A, "GROUP_ENABLE written with FF5A");
+    reg_write(ADDR_LATENESS, 16'hFFFF);
+    expect_reg(ADDR_LATENESS, 16'h3FFF, 16'h3FFF, "LATENESS written with FFFF");
+    reg_write(ADDR_LATENESS, 16'hC001);
+    expect_reg(ADDR_LATENESS, 16'h0001, 16'h0001, "LATENESS written with C001");
+    reg_write(ADDR_IDLE_TIMEOUT, 16'hFFFF);
+    expect_reg(ADDR_IDLE_TIMEOUT, 16'hFFFF, 16'hFFFF, "IDLE_TIMEOUT written with FFFF");
+    reg_write(ADDR_IDLE_TIMEOUT, 16'h5AA5);
+    expect_reg(ADDR_IDLE_TIMEOUT, 16'h5AA5, 16'h5AA5, "IDLE_TIMEOUT written with 5AA5");
+
+    // every other address leaves the configuration alone
+    reg_write(ADDR_GROUP_ENABLE, 16'h00A5);
+    reg_write(ADDR_LATENESS, 16'h2A5A);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'h1234);
+    for (int a = 0; a < 128; a++)
+      if (a < 1 || a > 3) reg_write(7'(a), 16'hFFFF);
+    check_config("after writes to every other address");
+    expect_reg(ADDR_CHIP_ID, CHIP_ID_VALUE, CHIP_ID_VALUE, "CHIP_ID after a write");
+    reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
+    link_wait(20);
+
+    // counters against the model
+    make_counter_events();
+    check_listed("counters");
+
+    // unlisted addresses read zero and leave the counters alone
+    for (int a = 0; a < 128; a++)
+      if (!is_listed(7'(a))) reg_write(7'(a), 16'hFFFF);
+    check_listed("after writes to unlisted addresses");
+    for (int a = 10; a < 128; a += 7)
+      if (!is_listed(7'(a))) expect_reg(7'(a), 0, 0, "unlisted address");
+
+    // a write clears only its own counter
+    for (int a = 8; a < 48; a++)
+      if (is_counter(7'(a)) && a[0]) reg_write(7'(a), 16'h0000);
+    check_listed("after clearing the odd counters");
+    for (int a = 8; a < 48; a++)
+      if (is_counter(7'(a)) && !a[0]) reg_write(7'(a), 16'h5555);
+    check_listed("after clearing every counter");
+
+    // frames cut short have no effect
+    make_counter_events();
+    for (int bits = 1; bits < 32; bits += 6) begin
+      cut_frame(1'b1, ADDR_GROUP_ENABLE, 16'h0000, bits);
+      cut_frame(1'b1, ADDR_HITS + 7'd3, 16'h0000, bits);
+    end
+    cut_frame(1'b1, ADDR_LATENESS, 16'h0000, 31);
+    cut_frame(1'b0, ADDR_CHIP_ID, 16'h0000, 20);
+    check_listed("after frames cut short");
+
+    // saturation and a clear meeting a stream of events
+    flood = 8'hFF;
+    link_wait(65540);
+    for (int g = 0; g < 8; g++) expect_counter(ADDR_FRAMING + 7'(g), "framing errors past 65535");
+    reg_write(ADDR_FRAMING + 7'd3, 16'h0000);
+    clear_cycle = spi_rise_cycle;
+    link_wait(50);
+    flood = 8'h00;
+    stop_cycle = link_cycle;
+    link_wait(20);
+    reg_read(ADDR_FRAMING + 7'd3, value);
+    if (longint'(value) < stop_cycle - clear_cycle - 4 || longint'(value) > stop_cycle - clear_cycle + 12)
+      fail($sformatf("FRAMING[3] cleared under a stream of errors reads %0d, expected about %0d",
+                     value, stop_cycle - clear_cycle));
+    regs.framing_def[3] = value;
+    regs.framing_unc[3] = 0;
+    for (int g = 0; g < 8; g++) expect_counter(ADDR_FRAMING + 7'(g), "after the framing stream");
+    check_listed("registers");
+  endtask
+
+  // RUN: MEMORY BIST
+  task automatic run_bist(bit check_status);
+    longint    start;
+    longint    limit;
+    bit [15:0] value;
+    @(posedge clk_link);
+    #(real'(rng.range(1, 19)));
+    model.reset_begin(link_cycle, 8);
+    bist_en = 1'b1;
+    start = core_cycle;
+    if (check_status) begin
+      link_wait(40);
+      expect_reg(ADDR_STATUS, 16'h000C, 16'h000C, "while BIST runs");
+      if (bist_done !== 1'b0) fail("bist_done high while BIST runs");
+    end
+    limit = start + 40000;
+    while (bist_done !== 1'b1 && core_cycle < limit) @(posedge clk_core);
+    $display("BIST took %0d core cycles", core_cycle - start);
+    if (bist_done !== 1'b1) fail("bist_done did not rise");
+    else if (core_cycle - start < 2560 || core_cycle - start > 12000)
+      fail($sformatf("BIST took %0d core cycles, expected 2560 to 12000", core_cycle - start));
+    if (bist_fail !== 1'b0) fail("bist_fail high after BIST of good memories");
+    reg_read(ADDR_STATUS, value);
+    if ((value & 16'hFFFB) != 16'h0009) fail($sformatf("STATUS after BIST reads %04h", value));
+    expect_reg(ADDR_BIST_RESULT, 0, 0, "after BIST");
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0) fail("bist_done or bist_fail changed while bist_en stayed high");
+
+    @(posedge clk_link);
+    #(real'(rng.range(1, 19)));
+    bist_en = 1'b0;
+    model.reset_finish(link_cycle, 1'b0, 12);
+    repeat (8) @(posedge clk_core);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail still high after bist_en fell");
+    link_wait(20);
+  endtask
+
+  task automatic test_bist();
+    bit [15:0] t;
+    set_config(16'h0023, 16'h0245);
+    reg_write(ADDR_GROUP_ENABLE, 16'h00F7);
+    link_wait(20);
+    stagger_offsets(1);
+    t = queue_traffic(8'hF7, 40, 8, 4.0, 16, 16'h0100, 0);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd32);
+    drain(1000, "before BIST");
+
+    // a whole BIST while idle
+    run_bist(1'b1);
+    expect_reg(ADDR_STATUS, 0, 0, "after BIST");
+    check_config("after BIST");
+    check_counters("after BIST");
+
+    // BIST entered and left under traffic
+    reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
+    reg_write(ADDR_LATENESS, 16'd16);
+    link_wait(20);
+    background_traffic(8'hFF, 16'h2000, 16);
+    link_wait(400);
+    run_bist(1'b0);
+    link_wait(400);
+    background_on = 1'b0;
+    drain(2000, "after BIST under traffic");
+    check_config("after BIST under traffic");
+    check_counters("after BIST under traffic");
+  endtask
+
+  // RUN: RESETS
+  // After the release a read and a write start at once, and group 7 strobes at the
+  // fifth link edge, the first at which the ports must accept hits.
+  task automatic reset_with_access(bit core, bit link, int cycles, real phase, bit spi_access,
+                                   bit [15:0] t);
+    bit [15:0] value;
+    bit [15:0] expected;
+    pulse_reset(core, link, cycles, phase);
+    queue_idle(7, 4);
+    queue_hit(7, {t, next_payload(7)});
+    if (spi_access) begin
+      expected = regs.lateness;
+      reg_read(ADDR_LATENESS, value);
+      if (value != expected)
+        fail($sformatf("LATENESS read at once after a reset gives %04h, expected %04h", value, expected));
+      reg_write(ADDR_LATENESS, 16'd24);
+      expect_reg(ADDR_LATENESS, 24, 24, "LATENESS written at once after a reset");
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [15:0] t;
+    bit [15:0] value;
+    int        kind;
+    set_config(16'd24, 16'd64);
+    reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
+    background_traffic(8'h7F, 16'h1000, 16);
+    t = 16'h1000;
+    link_wait(300);
+
+    // core reset alone: registers back to their reset values
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd80);
+    reset_with_access(1'b1, 1'b0, 10, 7.0, 1'b1, t + 16'(link_cycle));
+    check_config("after rst_core_n");
+    link_wait(200);
+
+    // link reset alone: registers kept
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd72);
+    reset_with_access(1'b0, 1'b1, 10, 13.0, 1'b1, t + 16'(link_cycle));
+    check_config("after rst_link_n");
+    link_wait(200);
+
+    // both together, and overlapping in either order
+    reset_with_access(1'b1, 1'b1, 10, 3.0, 1'b1, t + 16'(link_cycle));
+    link_wait(200);
+    @(posedge clk_link);
+    #(4.0);
+    model.reset_begin(link_cycle, 6);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    link_wait(3);
+    rst_link_n = 1'b0;
+    link_wait(10);
+    rst_core_n = 1'b1;
+    link_wait(2);
+    #(5.0);
+    rst_link_n = 1'b1;
+    model.reset_finish(link_cycle, 1'b1, 4);
+    core_release();
+    queue_idle(7, 4);
+    queue_hit(7, {t + 16'(link_cycle), next_payload(7)});
+    link_wait(200);
+    @(posedge clk_link);
+    #(11.0);
+    model.reset_begin(link_cycle, 6);
+    rst_link_n = 1'b0;
+    link_wait(4);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    link_wait(10);
+    #(2.0);
+    rst_link_n = 1'b1;
+    link_wait(1);
+    rst_core_n = 1'b1;
+    model.reset_finish(link_cycle, 1'b1, 4);
+    core_release();
+    queue_idle(7, 4);
+    queue_hit(7, {t + 16'(link_cycle), next_payload(7)});
+    link_wait(200);
+
+    // assertion swept over the cycles of a crossing and over the phase of the edge
+    for (int k = 0; k < 48; k++) begin
+      kind = k % 3;
+      queue_hit(7, {t + 16'(link_cycle), next_payload(7)});
+      repeat (8 + k / 4) @(posedge clk_link);
+      reset_with_access(kind != 1, kind != 0, 10, 1.0 + 4.7 * (k % 4), k % 8 == 0,
+                        t + 16'(link_cycle));
+      link_wait(60);
+    end
+
+    // a core in reset reads zeros and ignores writes
+    @(posedge clk_link);
+    model.reset_begin(link_cycle, 6);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    link_wait(12);
+    reg_read(ADDR_CHIP_ID, value);
+    if (value != 16'h0) fail($sformatf("CHIP_ID reads %04h while the core is in reset", value));
+    reg_write(ADDR_LATENESS, 16'h0123);
+    link_wait(4);
+    rst_core_n = 1'b1;
+    model.reset_finish(link_cycle, 1'b1, 4);
+    core_release();
+    link_wait(4);
+    check_config("after a write during rst_core_n");
+
+    // the link reset shows in STATUS
+    @(posedge clk_link);
+    model.reset_begin(link_cycle, 6);
+    rst_link_n = 1'b0;
+    link_wait(12);
+    expect_reg(ADDR_STATUS, 16'h0008, 16'h0008, "during rst_link_n");
+    rst_link_n = 1'b1;
+    model.reset_finish(link_cycle, 1'b0, 4);
+    link_wait(20);
+    expect_reg(ADDR_STATUS, 0, 0, "after rst_link_n");
+
+    background_on = 1'b0;
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd64);
+    drain(2000, "resets");
+    check_config("resets");
+    check_counters("resets");
+  endtask
+
+  // RUN: REVIEW CASES
+  // (a) a hit held through a long stall leaves before the hits that arrived after it,
+  // and hits beyond the span guard are dropped.
+  task automatic review_long_stall();
+    int i1000;
+    int kept;
+    set_config(16'd64, 16'd0);
+    log_on = 1'b1;
+    out_log.delete();
+    @(negedge clk_link);
+    out_ready = 1'b0;
+
+    // fill the FIFO and the tree; the last 150 hits all carry 936
+    stagger_offsets(1);
+    for (int g = 2; g < 8; g++) begin
+      queue_idle(g, g);
+      for (int j = 0; j < 75; j++) queue_hit(g, {16'(920 - 16 * (74 - j)), next_payload(g)});
+    end
+    wait_ports_idle();
+    send_and_wait(0, 16'd1000, 20);
+    for (int g = 2; g < 8; g++) begin
+      queue_idle(g, g);
+      for (int j = 0; j < 25; j++) queue_hit(g, {16'd936, next_payload(g)});
+    end
+    wait_ports_idle();
+    link_wait(50);
+
+    // group 1 runs R more than 2^15 ticks ahead of the held hit
+    model.span_b = 16'd936;
+    model.span_b_valid = 1'b1;
+    for (int k = 0; k < 264; k++) queue_hit(1, {16'(1100 + 130 * k), next_payload(1)});
+    wait_ports_idle();
+    link_wait(50);
+    model.span_b_valid = 1'b0;
+    out_ready = 1'b1;
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd32);
+    drain(3000, "long stall");
+
+    i1000 = output_index(0, 16'd1000);
+    kept = 0;
+    foreach (out_log[i]) begin
+      if (out_log[i].group == 3'd1) kept++;
+      if (i < i1000 && out_log[i].timestamp != 16'd936 && ts_diff(out_log[i].timestamp, 16'd936) > 0)
+        fail($sformatf("hit %04h left before the held hit 1000", out_log[i].timestamp));
+      if (i > i1000 && out_log[i].group != 3'd1)
+        fail($sformatf("hit %04h of group %0d left after the held hit 1000", out_log[i].timestamp, out_log[i].group));
+    end
+    if (i1000 < 0) fail("held hit 1000 never came out");
+    if (kept != 125) fail($sformatf("group 1 kept %0d hits within the span guard, expected 125", kept));
+    expect_reg(ADDR_DROPS + 7'd1, 139, 139, "hits beyond the span guard");
+    check_counters("long stall");
+  endtask
+
+  // (b) a head waits for an older hit of its own group that is still in the queue.
+  function automatic real edge_phase(longint edge_number);
+    real at;
+    at = LINK_PERIOD * real'(edge_number) - LINK_PERIOD / 2.0 - 1.3;
+    return (at - core_period * $floor(at / core_period)) / core_period;
+  endfunction
+
+  task automatic review_own_queue();
+    bit [15:0] base;
+    int        lead;
+    int        i100;
+    int        i110;
+    longint    edge_number;
+    set_config(16'd64, 16'd150);
+    link_wait(100);
+    for (int rep = 0; rep < 12; rep++) begin
+      base = 16'(rep * 4000 + 7000);
+      out_log.delete();
+      send_and_wait(0, base + 16'd110, 30);
+
+      // pick the idle lead that puts the later hit's edge in phase bin rep mod 8
+      lead = 0;
+      for (int l = 0; l < 40; l++) begin
+        edge_number = link_cycle + 1 + l + 8;
+        if (int'($floor(edge_phase(edge_number) * 8.0)) == rep % 8) begin
+          lead = l;
+          break;
+        end
+      end
+      queue_idle(0, lead);
+      queue_hit(0, {base + 16'd100, next_payload(0)});
+      queue_idle(1, lead + 1);
+      queue_hit(1, {base + 16'd180, next_payload(1)});
+      wait_output(300);
+      i100 = output_index(0, base + 16'd100);
+      i110 = output_index(0, base + 16'd110);
+      if (i100 < 0 || i110 < 0 || i100 > i110) begin
+        foreach (out_log[i])
+          note($sformatf("out %0d: group %0d t %04h escape %0d subtype %0d cycle %0d", i, out_log[i].group,
+                         out_log[i].timestamp - base, out_log[i].escaped, out_log[i].subtype, out_log[i].cycle));
+        fail($sformatf("repeat %0d: hit 100 left after hit 110 of its own group (phase bin %0d)", rep, rep % 8));
+      end
+      link_wait(60);
+    end
+    check_counters("own queue");
+  endtask
+
+  // (c) counters stay whole through link resets while events stream in.
+  task automatic review_link_reset_counts();
+    set_config(16'd16, 16'd64);
+    background_traffic(8'h0F, 16'h6000, 16);
+    for (int g = 4; g < 8; g++) begin
+      for (int k = 0; k < 300; k++) queue_partial(g, 32'h0F0F_0F0F, 3);
+      queue_hit(g, {16'h6000 + 16'd3600, next_payload(g)});
+    end
+    for (int i = 0; i < 6; i++) begin
+      link_wait(rng.range(60, 140));
+      pulse_reset(1'b0, 1'b1, 10 + rng.range(0, 5), real'(rng.range(0, 19)));
+    end
+    while (lanes.size(4) > 0) @(negedge clk_link);
+    background_on = 1'b0;
+    drain(2000, "link resets under events");
+    check_counters("link resets under events");
+  endtask
+
+  task automatic test_review();
+    note("review (a): a held hit through a long stall");
+    review_long_stall();
+    note("review (b): a head and an older hit in its own queue");
+    review_own_queue();
+    note("review (c): link resets while events are counted");
+    review_link_reset_counts();
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    verbose = $test$plusargs("verbose");
+    rng = new(seed);
+    lanes = new(rng);
+    model = new();
+    regs = model.regs;
+    sb = model.sb;
+    dec = model.dec;
+    for (int g = 0; g < 8; g++) begin
+      payload_count[g] = 16'(g * 1000);
+      traffic_offset[g] = g;
+    end
+    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    power_up();
+
+    case (test_name)
+      "throughput":   test_throughput();
+      "fullrate":     test_fullrate();
+      "latency":      test_latency();
+      "virus":        test_virus();
+      "sparse":       test_sparse();
+      "silence":      test_silence();
+      "backpressure": test_backpressure();
+      "lateness":     test_lateness();
+      "registers":    test_registers();
+      "bist":         test_bist();
+      "resets":       test_resets();
+      "review":       test_review();
+      default:        fail($sformatf("unknown run '%s'", test_name));
+    endcase
+
+    $display("run %s: %0d hits out, %0d words, largest pin latency %0d link cycles, %0d core cycles",
+             test_name, hits_out, words_out, model.pin_latency_max, core_cycle);
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+endmodule
