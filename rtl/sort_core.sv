@@ -42,6 +42,67 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
 
   assign flush = ~r_valid & ~flush_done;
 
+  // CORE REFERENCE
+  // R from the link side trails the queue pointers by several link cycles. The
+  // core therefore also advances its own copy with the timestamp of a hit that
+  // has just been read: that hit was accepted, so R on the link side is at least
+  // as new, and every hit accepted in the same or an earlier link cycle is
+  // already visible in its queue. One read a cycle is taken (the lowest group);
+  // the others are covered when the crossed R arrives. Every window judges
+  // against this one value, as the clear rule needs. The three compares run side
+  // by side to keep the path one adder deep.
+  function automatic logic older(input logic [15:0] first, input logic [15:0] second);
+    logic signed [15:0] difference;
+    difference = first - second;
+    return difference < 0;
+  endfunction
+
+  logic        read_any;
+  logic [15:0] read_time;
+  logic [15:0] reference_time;
+  logic        reference_valid;
+  logic        held_valid;
+  logic        held_older_than_link;
+  logic        held_older_than_read;
+  logic        link_older_than_read;
+  logic        take_link;
+  logic        take_read;
+
+  always_comb begin
+    read_any  = 1'b0;
+    read_time = '0;
+    for (int group = 7; group >= 0; group--) begin
+      if (q_rd_valid[group]) begin
+        read_any  = 1'b1;
+        read_time = q_rd_data[32*group+16 +: 16];
+      end
+    end
+  end
+
+  assign held_valid           = reference_valid & ~flush;
+  assign held_older_than_link = older(reference_time, r_time);
+  assign held_older_than_read = older(reference_time, read_time);
+  assign link_older_than_read = older(r_time, read_time);
+
+  assign take_read = read_any & ~flush
+                   & (~held_valid | held_older_than_read)
+                   & (~r_valid | link_older_than_read);
+  assign take_link = r_valid & ~take_read & (~held_valid | held_older_than_link);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_time  <= '0;
+      reference_valid <= 1'b0;
+    end else begin
+      reference_valid <= held_valid | r_valid | (read_any & ~flush);
+      if (take_read) begin
+        reference_time <= read_time;
+      end else if (take_link) begin
+        reference_time <= r_time;
+      end
+    end
+  end
+
   // WINDOWS
   logic [7:0]   head_valid;
   logic [279:0] head_item;
@@ -62,8 +123,8 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
       .q_rd_data    (q_rd_data[32*group +: 32]),
       .enable       (group_enable[group]),
       .lateness     (lateness),
-      .r_time       (r_time),
-      .r_valid      (r_valid),
+      .r_time       (reference_time),
+      .r_valid      (reference_valid),
       .flush        (flush),
       .head_valid   (head_valid[group]),
       .head_item    (head_item[35*group +: 35]),
@@ -133,11 +194,6 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   // forced release, a pop during a flush or from a disabled group, a hit arriving
   // behind R - LATENESS, or a new LATENESS. The exception is forgotten when the
   // coder drops its reference. This logic feeds nothing but the assertion.
-  function automatic logic older(input logic [15:0] first, input logic [15:0] second);
-    logic signed [15:0] difference;
-    difference = first - second;
-    return difference < 0;
-  endfunction
 
   logic [15:0] threshold;
   logic [7:0]  arrived_late;
@@ -145,7 +201,7 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   logic        exception_seen;
   logic [13:0] lateness_before;
 
-  assign threshold = r_time - {2'b00, lateness};
+  assign threshold = reference_time - {2'b00, lateness};
 
   always_comb begin
     for (int group = 0; group < 8; group++) begin
