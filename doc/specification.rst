@@ -84,7 +84,14 @@ late.
 R reaches the core through a handshake whose request passes three core
 flip-flops, one more than the queue pointers pass. A new value of R is
 therefore seen in the core no earlier than every hit accepted before it is seen
-in its queue.
+in its queue. The handshake and the tracker's pipeline make the crossed value
+trail the queues by up to about 20 core cycles, so the core keeps its own
+reference: the newer of the crossed R and the timestamp of a hit just read from
+a queue (one read a cycle, the lowest group). That hit was accepted, so R on
+the link side is at least as new, and every hit accepted in the same or an
+earlier link cycle is visible in its queue by the time the read data arrives.
+All windows judge against this one core reference; the clear rule below needs
+them to share it.
 
 Span guard
 ~~~~~~~~~~
@@ -114,7 +121,10 @@ The second condition keeps a hit that is already in the queue, but not yet in
 the window, from leaving after a younger head of its own group.
 
 A full window whose queue holds a hit releases its head even when the first
-condition fails. This is a forced release, counted in ``FORCED[N]``.
+condition fails. This is a forced release, counted in ``FORCED[N]`` when the
+head leaves while the R test fails. A full window whose head passes the R test
+releases it without a count, although older hits still in the queue may then
+leave late (and are counted in ``LATE``).
 
 A group is clear when its window has no releasable head, its queue is empty, no
 read is in flight, and no forced release is pending; a disabled group is always
@@ -141,9 +151,11 @@ Idle flush
 
 When no hit has been accepted on any group for ``IDLE_TIMEOUT`` link cycles,
 the link side makes R invalid. The core sees this as a flush: every head is
-releasable, so the windows drain in order. Once the windows, the queues and
-the tree are empty while R is still invalid, the coder drops its reference and
-B becomes invalid. The next accepted hit loads R and is escaped with subtype 0.
+releasable, so the windows drain in order. The flush ends once the windows,
+the queues of enabled groups and the tree are empty while R is still invalid;
+the coder then drops its reference and B becomes invalid. Hits that arrive
+after that wait for the new R as after a reset: the next accepted hit loads R
+and is escaped with subtype 0.
 
 Delta coder
 ~~~~~~~~~~~
@@ -165,7 +177,8 @@ Output FIFO and packer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The FIFO holds 512 records, one record a word, with record ``k`` in bank
-``k mod 2``. The packer reads up to two records a link cycle, keeps a bit buffer
+``k mod 2``. The coder sees room while each bank has at least two free words,
+so under backpressure the level stops between 508 and 512. The packer reads up to two records a link cycle, keeps a bit buffer
 and sends a word when it holds 32 bits and ``out_ready`` allows. It fills a
 partial word after the FIFO has been empty for 16 link cycles. ``FIFO_PEAK``
 records the largest level seen by the core side.
