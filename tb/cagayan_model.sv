@@ -21,6 +21,8 @@ package cagayan_model;
 
   // CHIP CONSTANTS
   localparam int QUEUE_DEPTH   = 256;
+  localparam int WINDOW_DEPTH  = 5;
+  localparam int BIST_CYCLES   = 2575;
   localparam int FIFO_RECORDS  = 512;
   localparam int SPAN_GUARD    = 16384;
   localparam int MAX_DELTA     = 30;
@@ -396,6 +398,15 @@ package cagayan_model;
       foreach (optional[g]) optional[g] = 0;
     endfunction
 
+    // Hits of a group still on the board that are younger than t
+    function int younger_pending(int group, bit [15:0] t);
+      int n;
+      n = 0;
+      foreach (pending[key])
+        if (int'(key[34:32]) == group && ts_diff(key[31:16], t) > 0) n += pending[key].count;
+      return n;
+    endfunction
+
     function string first_missing();
       foreach (pending[key])
         if (!pending[key].drop_ok && !pending[key].unsure)
@@ -744,12 +755,15 @@ package cagayan_model;
       last_accept = cycle;
       if (flush_r_valid && ts_diff(r_time, flush_r) > lateness) flush_r_valid = 1'b0;
 
+      // A hit may leave late if it came beyond LATENESS, if a forced release or a flush
+      // can pass it, or if a full window of younger hits of its group can release its head.
       foreach (hits[i]) begin
         if (!kept[i]) continue;
         g = groups[i];
         t = hits[i][31:16];
         late = ts_diff(r_time, t) > lateness || forced_ok[g] ||
-               (flush_r_valid && ts_diff(flush_r, t) > 0 && ts_diff(flush_r, t) < SPAN_GUARD);
+               (flush_r_valid && ts_diff(flush_r, t) > 0 && ts_diff(flush_r, t) < SPAN_GUARD) ||
+               sb.younger_pending(g, t) >= WINDOW_DEPTH;
         sb.add(g, hits[i], late, drop_ok[g], unsure[i], epoch, cycle);
         if (unsure[i]) regs.hits_unc[g]++;
         else regs.hits_def[g]++;
@@ -812,7 +826,8 @@ package cagayan_model;
         errors.push_back($sformatf("hit %08h on group %0d left late though it came within LATENESS", hit, h.group));
       if (h.escaped && h.subtype == 3'd0 && h.had_reference && e.epoch <= out_epoch)
         errors.push_back($sformatf("hit %08h escaped with subtype 0 without a reset or idle flush", hit));
-      if (e.epoch > out_epoch && epoch_required[e.epoch] && !(h.escaped && h.subtype == 3'd0))
+      if (e.epoch > out_epoch && epoch_required.exists(e.epoch) && epoch_required[e.epoch] &&
+          !(h.escaped && h.subtype == 3'd0))
         errors.push_back($sformatf("first hit %08h after an idle flush is not escaped with subtype 0", hit));
       if (e.epoch > out_epoch) out_epoch = e.epoch;
 

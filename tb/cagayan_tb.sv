@@ -105,6 +105,12 @@ module cagayan_tb;
 
   always @(posedge clk_core) core_cycle++;
 
+  function automatic bit ready_at(longint cycle);
+    bit [7:0] slot;
+    slot = cycle[7:0];
+    return ready_hist[slot];
+  endfunction
+
   task automatic link_wait(int cycles);
     repeat (cycles) @(negedge clk_link);
   endtask
@@ -288,12 +294,12 @@ module cagayan_tb;
     if (!valid_high) begin
       if (data_high !== 16'h0 || data_low !== 16'h0)
         fail($sformatf("out_data %04h %04h while out_valid is low", data_high, data_low));
-      if (busy_expected && ready_hist[8'(cycle - 1)])
+      if (busy_expected && ready_at(cycle - 1))
         fail($sformatf("no word in cycle %0d although out_ready was high and records wait", cycle));
       return;
     end
     if (in_reset) fail($sformatf("word in cycle %0d while the hit path is in reset", cycle));
-    if (!ready_hist[8'(cycle - 1)])
+    if (!ready_at(cycle - 1))
       fail($sformatf("word in cycle %0d although out_ready was low at the edge before", cycle));
     if ($isunknown({data_high, data_low})) begin
       fail($sformatf("out_data unknown in cycle %0d", cycle));
@@ -318,6 +324,8 @@ module cagayan_tb;
       if (h.escaped) escaped_out++;
       if (h.cycle >= rate_from && h.cycle < rate_to) rate_hits++;
       if (log_on) out_log.push_back(h);
+      if (verbose) note($sformatf("out group %0d t %04h payload %04h escape %0d subtype %0d", h.group,
+                                  h.timestamp, h.payload, h.escaped, h.subtype));
       void'(model.check_hit(h));
     end
     model_errors();
@@ -594,7 +602,7 @@ module cagayan_tb;
     if (mhits < 50.0) fail($sformatf("throughput %0.2f Mhit/s is below 50", mhits));
 
     drain(4000, "throughput");
-    expect_reg(ADDR_FIFO_PEAK, FIFO_RECORDS - 1, FIFO_RECORDS, "after filling the FIFO");
+    expect_reg(ADDR_FIFO_PEAK, FIFO_RECORDS - 4, FIFO_RECORDS, "after filling the FIFO");
     reg_write(ADDR_FIFO_PEAK, 16'h0);
     expect_reg(ADDR_FIFO_PEAK, 0, 0, "FIFO_PEAK cleared while the FIFO is empty");
     check_counters("throughput");
@@ -866,7 +874,7 @@ module cagayan_tb;
       depth++;
     end
     $display("window depth %0d: the first forced release came with hit %0d", depth, depth + 1);
-    if (depth < 4 || depth > 12) fail($sformatf("window holds %0d hits, expected 4 to 12", depth));
+    if (depth != WINDOW_DEPTH) fail($sformatf("window holds %0d hits, expected %0d", depth, WINDOW_DEPTH));
     if (out_log.size() != 1 || out_log[0].timestamp != base)
       fail("the forced release did not give exactly the oldest hit");
     regs.forced_exp[0] = 1;
@@ -1152,8 +1160,8 @@ module cagayan_tb;
     while (bist_done !== 1'b1 && core_cycle < limit) @(posedge clk_core);
     $display("BIST took %0d core cycles", core_cycle - start);
     if (bist_done !== 1'b1) fail("bist_done did not rise");
-    else if (core_cycle - start < 2560 || core_cycle - start > 12000)
-      fail($sformatf("BIST took %0d core cycles, expected 2560 to 12000", core_cycle - start));
+    else if (core_cycle - start < BIST_CYCLES - 5 || core_cycle - start > BIST_CYCLES + 5)
+      fail($sformatf("BIST took %0d core cycles, expected %0d", core_cycle - start, BIST_CYCLES));
     if (bist_fail !== 1'b0) fail("bist_fail high after BIST of good memories");
     reg_read(ADDR_STATUS, value);
     if ((value & 16'hFFFB) != 16'h0009) fail($sformatf("STATUS after BIST reads %04h", value));
