@@ -57,3 +57,19 @@ set place(east_units) {u_packer.* u_output_link.*}
 set place(wide_net) 64                    ;# loads above which a net gets its own tree
 set place(fanout) 8                       ;# the cells' fanout limit
 set place(tree_buffer) sg13g2_buf_4
+
+# CLOCK TREE
+set clock(trunk_buffer) sg13g2_buf_16
+set clock(tap_buffer) sg13g2_buf_16
+set clock(leaf_buffer) sg13g2_buf_8
+set clock(delay_buffer) sg13g2_buf_4
+set clock(delay_step) 0.13              ;# one delay buffer at the slow corner, ns
+set clock(trunk_step) 600.0             ;# longest wire between two trunk or tap buffers
+set clock(fanout) 8
+set clock(hold_margin) 0.1              ;# hold slack kept at every end, the SRAM pins' too
+set clock(trunk_width) *2               ;# times the layer's own
+set clock(trunk_spacing) *2
+set clock(trunk_layers) Metal4-Metal5
+set clock(test_muxes) {u_link_clock_mux.u_mux u_spi_clock_mux.u_mux}
+set clock(ddr_muxes) u_output_link.*.u_mux
+set clock(early_outputs) spi_miso       ;# 7 ns from the falling edge to the pad

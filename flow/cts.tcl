@@ -1,0 +1,110 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/pdn.tcl
+source $flow_dir/macros.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/clock_tree.tcl
+source $flow_dir/modes.tcl
+
+set out $::env(STAGE_DIR)
+file mkdir $out
+
+read_views
+read_def $::env(PLACED_DEF)
+set_mode func
+read_constraints $::env(SDC_FILE)
+set_layer_values
+set start [clock seconds]
+
+# CLOCK TRUNK
+# Falling-edge registers get inverters of their own, so that each is a
+# plain sink of its tree.
+set block [ord::get_db_block]
+repair_clock_inverters
+lassign [build_trunk] trunk roots
+build_ddr_leaf [driven_net [$block findInst [lindex $clock(test_muxes) 0]]]
+connect_supplies
+detailed_placement
+
+# TREES
+# The builder works below the taps, below the clock gates and below the
+# test clock muxes, and keeps the trunk as it stands.
+set tree_nets {}
+foreach {tap ends} $roots {
+  set net [driven_net [lindex $ends 1]]
+  set gates [lmap iterm [loads $net] {expr {[clock_gate [$iterm getInst]] ? [$iterm getInst] : [continue]}}]
+  if {[llength $gates] == [llength [loads $net]]} {
+    foreach gate $gates {
+      lappend tree_nets [driven_net $gate]
+    }
+  } else {
+    lappend tree_nets $net
+  }
+}
+foreach name $clock(test_muxes) {
+  set mux [$block findInst $name]
+  if {$mux == "NULL"} {
+    fail "no test clock mux $name"
+  }
+  lappend tree_nets [driven_net $mux]
+}
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+  -sink_clustering_size $clock(fanout) -apply_ndr none {*}$::env(CTS_ARGS)
+foreach port $clock(early_outputs) {
+  clock_early $port
+}
+connect_supplies
+
+# TAP BALANCE
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+balance_taps $roots
+connect_supplies
+
+# TRUNK WIRES
+# The trunk, the taps and the delay buffers in front of them get twice the
+# width and spacing, and later repairs leave their buffers alone. Clock nets
+# that reach no register, the trunk's among them, are routed on Metal4 and
+# Metal5.
+create_ndr -name clock_trunk -width $clock(trunk_width) -spacing $clock(trunk_spacing)
+set trunk_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|tap|gate|gates|mux|delay|ddr)_} [$inst getName]]} {
+    assign_ndr -ndr clock_trunk -net [[driven_net $inst] getName]
+    set_dont_touch [$inst getName]
+    incr trunk_count
+  }
+}
+set_routing_layers -signal $kit(signal_layers) -clock $clock(trunk_layers)
+puts "clock: $trunk_count trunk, tap and delay nets at twice the width and spacing"
+set cts_seconds [expr {[clock seconds] - $start}]
+
+# TIMING REPAIR
+# Hold repair may spend setup slack. Where that binds, the ends are scan
+# inputs (SCD), whose setup the functional mode times too, although only
+# shift uses them.
+read_modes $::env(MODE_SDC)
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $clock(hold_margin) -allow_setup_violations
+detailed_placement -max_displacement $place(max_displacement)
+connect_supplies
+tee -variable legality "check_placement -verbose"
+if {[regexp {(?i)violat|overlap|illegal|not placed|unplaced} $legality]} {
+  fail "placement is not legal:\n$legality"
+}
+check_supplies
+
+# RESULTS
+estimate_parasitics -placement
+report_figures $out/figures.rpt
+report_timing $out
+report_ddr_window $out
+report_modes $out/modes.rpt $::env(MODE_SDC)
+report_to $out/clock_tree.rpt "report_clock_latency -digits 3"
+write_def $out/$top.def
+write_verilog $out/$top.v
+
+set times [open $out/times.rpt w]
+puts $times "cts_s $cts_seconds"
+puts $times "repair_s [expr {[clock seconds] - $start - $cts_seconds}]"
+close $times
