@@ -73,3 +73,11 @@ set clock(trunk_layers) Metal4-Metal5
 set clock(test_muxes) {u_link_clock_mux.u_mux u_spi_clock_mux.u_mux}
 set clock(ddr_muxes) u_output_link.*.u_mux
 set clock(early_outputs) spi_miso       ;# 7 ns from the falling edge to the pad
+set clock(insertion_limit) 3.5
+set clock(skew_limit) 0.6
+set clock(report_corners) {
+  slow slow_1p08V_125C slow_1p08V_3p0V_125C
+  typical typ_1p20V_25C typ_1p2V_3p3V_25C
+  fast fast_1p32V_m40C fast_1p32V_3p6V_m40C
+}
+
