@@ -42,11 +42,11 @@ comma := ,
 
 # BUILD
 BENCH_BIN = $(BENCH_DIR)/obj/V$(BENCH_TOP)
-BENCH_VFLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+BENCH_VFLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
 	--top-module $(BENCH_TOP) --timescale 1ns/1ps -DFUNCTIONAL \
 	-j 4 --Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES)
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(BENCH_VFLAGS) $(BENCH_KIT_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
 		> $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)

@@ -33,8 +33,8 @@ module cagayan_tb;
   logic        spi_cs_n = 1'b1;
   logic        spi_mosi = 1'b0;
   wire         spi_miso;
-  logic        rst_core_n = 1'b0;
-  logic        rst_link_n = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_link_n = 1'b1;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic        bist_en = 1'b0;
@@ -470,6 +470,14 @@ module cagayan_tb;
       end
     join_none
   endtask
+
+  // The resets fall before the first clock edge, so that flip-flops with an
+  // asynchronous reset see an edge and no clock finds the hit path unknown.
+  initial begin : power_on_reset
+    #(0.5);
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+  end
 
   task automatic power_up();
     out_ready = 1'b1;
