@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import math
+import re
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+NETS = ("VDD", "VSS")
+BINS = 264                     # map cells per die side
+SCALE = 2                      # pixels per map cell
+MARGIN = 30
+TITLE = 70
+FOOT = 150
+LEGEND = 110
+HOT_SPOTS = 5
+HOT_SPOT_SPACING_UM = 250.0
+EMPTY = (235, 235, 235)
+# Dark blue through cyan, green and orange to dark red.
+COLORS = [(0.0, (48, 18, 59)), (0.2, (65, 120, 235)), (0.4, (30, 205, 210)), (0.6, (100, 250, 110)),
+          (0.8, (250, 185, 55)), (1.0, (125, 5, 5))]
+PAD_RING = re.compile(r"^(sg13g2_IOPad|sg13g2_Filler|sg13g2_Corner|bondpad_)")
+
+
+def fail(message):
+    print(f"FAIL ir_picture: {message}")
+    sys.exit(1)
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Draws the static IR drop map of VDD and VSS from a sign-off run.")
+    parser.add_argument("--ir", required=True, help="folder with VDD.voltage.csv and VSS.voltage.csv")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="*", default=[], help="LEFs that give the macros' sizes")
+    parser.add_argument("--limits", required=True, help="TOML file whose [limits] hold ir_drop_pct")
+    parser.add_argument("--supply", type=float, required=True, help="VDD of the power corner, in volts")
+    parser.add_argument("--title", default="Static IR drop")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+# INPUTS
+def read_layout(def_file, lefs):
+    text = Path(def_file).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    sizes = {}
+    for lef in lefs:
+        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?^\s*SIZE (\S+) BY (\S+) ;", Path(lef).read_text(), re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    masters, macros = {}, []
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    for name, master, x, y, orient in re.findall(r"^\s*- (\S+) (\S+)(?:\s|\n)+.*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", components, re.M):
+        plain = name.replace("\\", "")
+        masters[plain] = master
+        if master in sizes and not PAD_RING.match(master):
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macros.append((int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
+    return die, masters, macros
+
+
+def read_voltages(path, net, supply, masters):
+    if not path.is_file():
+        fail(f"missing {path}")
+    points = []
+    with open(path, newline="") as stream:
+        reader = csv.DictReader(stream)
+        wanted = {"Instance", "X location", "Y location", "Voltage"}
+        if not reader.fieldnames or not wanted <= set(reader.fieldnames):
+            fail(f"{path} lacks the columns {', '.join(sorted(wanted - set(reader.fieldnames or [])))}")
+        for row in reader:
+            try:
+                x, y, volts = float(row["X location"]), float(row["Y location"]), float(row["Voltage"])
+            except ValueError:
+                fail(f"{path} has a row that is not a number: {row}")
+            if not all(map(math.isfinite, (x, y, volts))):
+                fail(f"{path} has a row that is not finite: {row}")
+            instance = row["Instance"].replace("\\", "")
+            # The pads' own current is not in the analysis; their supply pins are sources.
+            if PAD_RING.match(masters.get(instance, "")):
+                continue
+            drop = supply - volts if net == "VDD" else volts
+            points.append((x, y, drop, instance))
+    if not points:
+        fail(f"{path} holds no voltage of a cell or macro")
+    return points
+
+
+def ir_limit(path):
+    try:
+        limits = tomllib.loads(Path(path).read_text())["limits"]
+        return float(limits["ir_drop_pct"])
+    except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        fail(f"no limits.ir_drop_pct in {path}: {error}")
+
+
+# DRAWING
+def color(share):
+    share = min(max(share, 0.0), 1.0)
+    for (low, first), (high, second) in zip(COLORS, COLORS[1:]):
+        if share <= high:
+            part = (share - low) / (high - low)
+            return tuple(round(a + (b - a) * part) for a, b in zip(first, second))
+    return COLORS[-1][1]
+
+
+def hot_spots(points):
+    spots = []
+    for x, y, drop, instance in sorted(points, key=lambda point: -point[2]):
+        if all(math.hypot(x - other[0], y - other[1]) >= HOT_SPOT_SPACING_UM for other in spots):
+            spots.append((x, y, drop, instance))
+        if len(spots) == HOT_SPOTS:
+            break
+    return spots
+
+
+def raster(points, die, top_mv, path):
+    cells = [[None] * BINS for _ in range(BINS)]
+    width, height = die[2] - die[0], die[3] - die[1]
+    for x, y, drop, _ in points:
+        column = min(int((x - die[0]) / width * BINS), BINS - 1)
+        row = min(int((die[3] - y) / height * BINS), BINS - 1)
+        if cells[row][column] is None or drop > cells[row][column]:
+            cells[row][column] = drop
+    data = bytearray()
+    for row in cells:
+        for value in row:
+            data.extend(EMPTY if value is None else color(value * 1e3 / top_mv))
+    path.write_bytes(f"P6 {BINS} {BINS} 255\n".encode() + bytes(data))
+
+
+def main():
+    arguments = parse_arguments()
+    die, masters, macros = read_layout(arguments.def_file, arguments.lef)
+    limit_pct = ir_limit(arguments.limits)
+    limit_mv = arguments.supply * limit_pct * 10
+    folder = Path(arguments.ir)
+    nets = {net: read_voltages(folder / f"{net}.voltage.csv", net, arguments.supply, masters) for net in NETS}
+    worst = {net: max(points, key=lambda point: point[2]) for net, points in nets.items()}
+    top_mv = max(limit_mv, *(1e3 * point[2] for point in worst.values())) * 1.05
+
+    out = Path(arguments.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    panel = BINS * SCALE
+    width = MARGIN * 3 + panel * 2 + LEGEND
+    height = TITLE + panel + FOOT
+    to_x = lambda x, left: left + (x - die[0]) / (die[2] - die[0]) * panel
+    to_y = lambda y: TITLE + (die[3] - y) / (die[3] - die[1]) * panel
+    draw = ["font-size 15", "fill black",
+            f"text {MARGIN},26 '{arguments.title}: worst VDD drop {1e3 * worst['VDD'][2]:.1f} mV "
+            f"({100 * worst['VDD'][2] / arguments.supply:.2f}%), worst VSS rise {1e3 * worst['VSS'][2]:.1f} mV "
+            f"({100 * worst['VSS'][2] / arguments.supply:.2f}%), limit {limit_pct:g}% ({limit_mv:.1f} mV) at {arguments.supply:g} V'"]
+    command = ["magick", "-size", f"{width}x{height}", "xc:white"]
+    lines = []
+    for index, net in enumerate(NETS):
+        left = MARGIN + index * (panel + MARGIN)
+        picture = out.with_name(f"{out.stem}_{net}.ppm")
+        raster(nets[net], die, top_mv, picture)
+        command += ["(", str(picture), "-filter", "point", "-resize", f"{panel}x{panel}!", ")",
+                    "-geometry", f"+{left}+{TITLE}", "-composite"]
+        draw += ["font-size 14", f"text {left},{TITLE - 8} '{net}'", "fill none", "stroke black", "stroke-width 1",
+                 f"rectangle {left},{TITLE} {left + panel},{TITLE + panel}"]
+        for box in macros:
+            draw.append(f"rectangle {to_x(box[0], left):.1f},{to_y(box[3]):.1f} {to_x(box[2], left):.1f},{to_y(box[1]):.1f}")
+        draw += ["stroke none", "fill black"]
+        for number, (x, y, drop, instance) in enumerate(hot_spots(nets[net]), 1):
+            px, py = to_x(x, left), to_y(y)
+            draw += ["fill none", "stroke black", "stroke-width 1.5", f"circle {px:.1f},{py:.1f} {px + 6:.1f},{py:.1f}",
+                     "stroke none", "fill black", "font-size 13", f"text {px + 7:.1f},{py - 6:.1f} '{number}'"]
+            lines.append(f"{net} {number}: {1e3 * drop:.2f} mV ({100 * drop / arguments.supply:.2f}%) at ({x:.0f}, {y:.0f}) um, {instance}")
+
+    # Legend: a bar from no drop to the top of the scale, with the limit marked.
+    bar_left, bar_top, bar_height = MARGIN * 3 + panel * 2, TITLE, panel
+    for step in range(bar_height):
+        share = 1 - step / (bar_height - 1)
+        draw.append(f"fill rgb{color(share)} rectangle {bar_left},{bar_top + step} {bar_left + 20},{bar_top + step + 1}")
+    limit_y = bar_top + (1 - limit_mv / top_mv) * (bar_height - 1)
+    draw += ["fill black", "font-size 12", f"text {bar_left + 26},{bar_top + 10} '{top_mv:.1f} mV'",
+             f"text {bar_left + 26},{bar_top + bar_height} '0 mV'", "stroke black", "stroke-width 2",
+             f"line {bar_left - 4},{limit_y:.1f} {bar_left + 24},{limit_y:.1f}", "stroke none",
+             f"text {bar_left + 26},{limit_y + 4:.1f} 'limit {limit_mv:.1f}'"]
+    draw += ["font-size 12", "fill black"]
+    for row, line in enumerate(lines):
+        column = row // HOT_SPOTS
+        draw.append(f"text {MARGIN + column * (panel + MARGIN)},{TITLE + panel + 24 + (row % HOT_SPOTS) * 18} '{line[:95]}'")
+    draw.append(f"text {MARGIN},{height - 12} 'Gray: no cell pin. Boxes: SRAMs. Numbers: the worst points, at least "
+                f"{HOT_SPOT_SPACING_UM:.0f} um apart.'")
+    command += ["-font", "DejaVu-Sans", "-draw", "\n".join(draw), str(out)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0 or not out.is_file():
+        fail(f"magick could not draw the picture: {result.stderr[-300:]}")
+    for net, (x, y, drop, instance) in worst.items():
+        print(f"{net}: worst {1e3 * drop:.2f} mV ({100 * drop / arguments.supply:.3f}%) at {instance} ({x:.1f}, {y:.1f}); "
+              f"limit {limit_pct:g}%")
+    for line in lines:
+        print(f"  {line}")
+    print(f"PASS ir_picture: {out}")
+
+
+if __name__ == "__main__":
+    main()
