@@ -77,4 +77,4 @@ $(PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 model:
 	$(MAKE) -C model
 
-ci: check-quick place check-early check-floorplan check-noise check-equiv
+ci: check-tools check-quick place check-early check-floorplan check-noise check-equiv
