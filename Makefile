@@ -22,9 +22,8 @@ PLACED_DEF := $(BUILD)/place/$(TOP).def
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 PICTURE := doc/layout_placed.png
 
--include tools/flow.mk
--include tools/sim.mk
--include tools/eqcheck.mk
+# The tools' own commands live in their make fragments under tools/.
+-include tools/*.mk
 -include tb/bench.mk
 -include signoff/signoff.mk
 -include flow/*.mk
