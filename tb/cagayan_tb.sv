@@ -248,7 +248,6 @@ module cagayan_tb;
   longint   words_out = 0;
   longint   hits_out = 0;
   int       escaped_out = 0;
-  bit       log_on = 1'b0;
   out_hit_t out_log [$];
   longint   rate_from = 0;
   longint   rate_to = 0;
@@ -323,7 +322,7 @@ module cagayan_tb;
       hits_out++;
       if (h.escaped) escaped_out++;
       if (h.cycle >= rate_from && h.cycle < rate_to) rate_hits++;
-      if (log_on) out_log.push_back(h);
+      out_log.push_back(h);
       if (verbose) note($sformatf("out group %0d t %04h payload %04h escape %0d subtype %0d", h.group,
                                   h.timestamp, h.payload, h.escaped, h.subtype));
       void'(model.check_hit(h));
@@ -344,6 +343,8 @@ module cagayan_tb;
   string     spi_when = "";
   bit [31:0] spi_reply = '0;
   longint    spi_rise_cycle = 0;
+  longint    spi_bit24_cycle = 0;
+  longint    spi_bit16_cycle = 0;
   bit        core_in_reset = 1'b1;
 
   initial begin : spi_master
@@ -359,6 +360,8 @@ module cagayan_tb;
         spi_reply[31 - i] = spi_miso;
         if ($isunknown(spi_miso)) fail($sformatf("spi_miso unknown in bit %0d", 31 - i));
         spi_sclk = 1'b1;
+        if (i == 7) spi_bit24_cycle = link_cycle;
+        if (i == 15) spi_bit16_cycle = link_cycle;
         #(SPI_HALF);
         spi_sclk = 1'b0;
         if (i < 31) spi_mosi = spi_command_word[30 - i];
@@ -657,7 +660,6 @@ module cagayan_tb;
     worst = 0;
     set_config(16'd0, 16'd0);
     expect_reg(ADDR_LATENCY, 0, 0, "no hit yet");
-    log_on = 1'b1;
 
     send_and_wait(0, 16'd1000, 80);
     expect_out(0, 16'd1000, 1'b1, 0, "first hit after reset");
@@ -772,7 +774,6 @@ module cagayan_tb;
     idle_values[0] = 32;
     idle_values[1] = 96;
     set_config(16'd64, 16'd32);
-    log_on = 1'b1;
     stagger_offsets(1);
     t = queue_traffic(8'hFF, 100, 8, 4.0, 16, 16'h0100, 0);
     drain(1000, "before the silence");
@@ -848,7 +849,6 @@ module cagayan_tb;
     int        seen;
     bit        found;
     set_config(16'd16, 16'd64);
-    log_on = 1'b1;
 
     // out_ready toggled under full-rate traffic
     stagger_offsets(1);
@@ -956,7 +956,6 @@ module cagayan_tb;
   task automatic test_lateness();
     bit [15:0] t;
     set_config(16'd0, 16'd0);
-    log_on = 1'b1;
 
     // LATENESS 0: anything older than R is late
     send_and_wait(0, 16'd5000, 60);
@@ -1045,6 +1044,17 @@ module cagayan_tb;
       end
     wait_ports_idle();
     link_wait(40);
+
+    // the guard's edges: 2^14 ahead is dropped, 2^14 behind is kept
+    send_and_wait(0, newest + 16'd16384, 40);
+    send_and_wait(1, newest - 16'd16385, 40);
+    send_and_wait(2, newest + 16'd16383, 60);
+    expect_out(2, newest + 16'd16383, 1'b1, 2, "hit 16383 ticks after the last coded one");
+    model.span_b = newest + 16'd16383;
+    send_and_wait(3, newest - 16'd1, 60);
+    expect_out(3, newest - 16'd1, 1'b1, 1, "hit 16384 ticks before the last coded one");
+    model.span_b = newest - 16'd1;
+    send_and_wait(4, newest - 16'd16386, 40);
     model.span_b_valid = 1'b0;
 
     // forced releases on groups 2 and 6
@@ -1135,7 +1145,14 @@ module cagayan_tb;
     for (int g = 0; g < 8; g++) expect_counter(ADDR_FRAMING + 7'(g), "framing errors past 65535");
     reg_write(ADDR_FRAMING + 7'd3, 16'h0000);
     clear_cycle = spi_rise_cycle;
-    link_wait(50);
+
+    // a read in the stream returns the count between bits 24 and 16
+    link_wait(20);
+    reg_read(ADDR_FRAMING + 7'd3, value);
+    if (longint'(value) < spi_bit24_cycle - clear_cycle - 9 || longint'(value) > spi_bit16_cycle - clear_cycle + 5)
+      fail($sformatf("FRAMING[3] read under a stream of errors gives %0d, expected %0d to %0d", value,
+                     spi_bit24_cycle - clear_cycle - 9, spi_bit16_cycle - clear_cycle + 5));
+    link_wait(20);
     flood = 8'h00;
     stop_cycle = link_cycle;
     link_wait(20);
@@ -1346,7 +1363,6 @@ module cagayan_tb;
     int i1000;
     int kept;
     set_config(16'd64, 16'd0);
-    log_on = 1'b1;
     out_log.delete();
     @(negedge clk_link);
     out_ready = 1'b0;
