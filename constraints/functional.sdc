@@ -33,6 +33,15 @@ set_output_delay -clock out_clk -min -1.5 $ddr_outputs
 set_output_delay -clock out_clk -clock_fall -max 3.0 -add_delay $ddr_outputs
 set_output_delay -clock out_clk -clock_fall -min -1.5 -add_delay $ddr_outputs
 
+# A half-word reaches the pins only while the DDR mux selects it: the high half,
+# launched on the falling edge, while clk_link is high, and the low half,
+# launched on the rising edge, while it is low. The board takes the high half
+# on the falling edge of out_clk and the low half on the rising edge, so each
+# register is checked only against the edge that captures it. The mux's select
+# arc times when each half appears at the pin, against both edges.
+set_false_path -from [get_cells {u_output_link.high_half*}] -rise_to [get_clocks out_clk]
+set_false_path -from [get_cells {u_output_link.low_half*}] -fall_to [get_clocks out_clk]
+
 # out_clk needs only to follow clk_link, so its own port gets a budget that
 # never binds and keeps it from standing unconstrained.
 set_output_delay -clock clk_link -max 0.0 [get_ports out_clk]
