@@ -11,7 +11,9 @@ file mkdir $out
 read_views
 read_def $::env(PLACED_DEF)
 set_mode func
-read_constraints $::env(SDC_FILE)
+foreach sdc [concat $::env(SDC_FILE) $::env(SCAN_SDC)] {
+  read_constraints $sdc
+}
 set_layer_values
 set start [clock seconds]
 
@@ -56,7 +58,9 @@ connect_supplies
 
 # TAP BALANCE
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+foreach sdc [concat $::env(SDC_FILE) $::env(SCAN_SDC)] {
+  read_constraints $sdc
+}
 balance_taps $roots
 connect_supplies
 
@@ -79,13 +83,14 @@ puts "clock: $trunk_count trunk, tap and delay nets at twice the width and spaci
 set cts_seconds [expr {[clock seconds] - $start}]
 
 # TIMING REPAIR
-# Hold repair may spend setup slack. Where that binds, the ends are scan
-# inputs (SCD), whose setup the functional mode times too, although only
-# shift uses them.
+# Setup repair runs again behind hold repair. In scan mode hold repair pads
+# the scan enable near its root, which costs the falling-edge registers the
+# half period that they have.
 read_modes $::env(MODE_SDC)
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $clock(hold_margin) -allow_setup_violations
+repair_timing -hold -hold_margin $clock(hold_margin)
+repair_timing -setup -skip_pin_swap
 detailed_placement -max_displacement $place(max_displacement)
 connect_supplies
 tee -variable legality "check_placement -verbose"
@@ -100,6 +105,7 @@ report_figures $out/figures.rpt
 report_timing $out
 report_ddr_window $out
 report_modes $out/modes.rpt $::env(MODE_SDC)
+report_failing_ends $out/failing.rpt $::env(MODE_SDC)
 report_to $out/clock_tree.rpt "report_clock_latency -digits 3"
 write_def $out/$top.def
 write_verilog $out/$top.v

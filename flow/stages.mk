@@ -1,10 +1,10 @@
 CTS_DEF := $(BUILD)/cts/$(TOP).def
 FINAL_DEF := $(BUILD)/final/$(TOP).def
-MODE_SDC := scan constraints/scan.sdc bist constraints/bist.sdc
-CTS_ARGS ?=
+MODE_SDC := scan {constraints/scan.sdc} bist {constraints/bist.sdc $(SCAN_SDC)}
 CLOCK_DIR := $(BUILD)/clock
 CLOCK_LAYOUT ?= $(FINAL_DEF)
 CLOCK_CORNERS := slow typical fast
+CTS_ARGS ?=
 
 .PHONY: cts clock-report clock-report-fault
 
@@ -13,7 +13,7 @@ cts: $(CTS_DEF)
 
 $(CTS_DEF): $(PLACED_DEF) $(SDC_FILES) $(FLOW_TCL)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) PLACED_DEF=$(PLACED_DEF) \
-	  SDC_FILE=$(SDC) MODE_SDC="$(MODE_SDC)" CTS_ARGS="$(CTS_ARGS)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/cts.tcl)
+	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" CTS_ARGS="$(CTS_ARGS)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/cts.tcl)
 
 # CLOCK MEASUREMENT
 # Insertion and skew of clk_core at each corner, one session a corner.
@@ -22,7 +22,7 @@ clock-report: $(CLOCK_LAYOUT) clock-report-fault
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
-	  DESIGN_TOP=$(TOP) THREADS=$(THREADS) CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SDC=$(SDC) CLOCK_CORNER=$$corner \
+	  DESIGN_TOP=$(TOP) THREADS=$(THREADS) CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SDC="$(SDC) $(SCAN_SDC)" CLOCK_CORNER=$$corner CLOCK_DIR=$(CLOCK_DIR) \
 	    $(PLACE_ROUTE) scripts/clock_report.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clock:|FIGURE|PASS|FAIL|ERROR)' $(CLOCK_DIR)/$$corner.log \
 	    || { echo "clock-report: no result at $$corner, see $(CLOCK_DIR)/$$corner.log"; status=1; }; \
@@ -34,7 +34,7 @@ clock-report: $(CLOCK_LAYOUT) clock-report-fault
 # insertion and skew must both fail at the slow corner.
 clock-report-fault:
 	@mkdir -p $(CLOCK_DIR)
-	@DESIGN_TOP=clock_bad THREADS=$(THREADS) CLOCK_DEF=tests/cases/clock_bad.def CLOCK_SDC=tests/cases/clock_bad.sdc \
+	@DESIGN_TOP=clock_bad THREADS=$(THREADS) CLOCK_DEF=tests/cases/clock_bad.def CLOCK_SDC=tests/cases/clock_bad.sdc CLOCK_DIR=$(CLOCK_DIR) \
 	  CLOCK_CORNER=slow $(PLACE_ROUTE) scripts/clock_report.tcl > $(CLOCK_DIR)/bad.log 2>&1; \
 	status=$$?; grep -E '^(FIGURE|PASS|FAIL|ERROR)' $(CLOCK_DIR)/bad.log; \
 	if [ $$status -ne 1 ]; then echo "clock-report-fault: exit $$status where 1 was expected"; exit 1; fi; \

@@ -2,7 +2,6 @@ set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/setup.tcl
 
 set layout $::env(CLOCK_DEF)
-set sdc $::env(CLOCK_SDC)
 set corner $::env(CLOCK_CORNER)
 set clock_name clk_core
 
@@ -16,7 +15,9 @@ set kit(corners) $views
 read_views
 read_def $layout
 set ::clock_tree_built 1
-read_constraints $sdc
+foreach sdc $::env(CLOCK_SDC) {
+  read_constraints $sdc
+}
 set_layer_values
 
 # PARASITICS
@@ -28,7 +29,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  set spef [file join $::env(CLOCK_DIR) clock_$corner.spef]
   extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement
