@@ -1,12 +1,15 @@
 CTS_DEF := $(BUILD)/cts/$(TOP).def
+ROUTED_DEF := $(BUILD)/route/$(TOP).def
+ROUTED_NETLIST := $(BUILD)/route/$(TOP).v
 FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 MODE_SDC := scan {constraints/scan.sdc} bist {constraints/bist.sdc $(SCAN_SDC)}
 CLOCK_DIR := $(BUILD)/clock
 CLOCK_LAYOUT ?= $(FINAL_DEF)
 CLOCK_CORNERS := slow typical fast
 CTS_ARGS ?=
 
-.PHONY: cts clock-report clock-report-fault
+.PHONY: cts route final clock-report clock-report-fault
 
 # CLOCK TREE AND REPAIR
 cts: $(CTS_DEF)
@@ -14,6 +17,26 @@ cts: $(CTS_DEF)
 $(CTS_DEF): $(PLACED_DEF) $(SDC_FILES) $(FLOW_TCL)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) PLACED_DEF=$(PLACED_DEF) \
 	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" CTS_ARGS="$(CTS_ARGS)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/cts.tcl)
+
+# ROUTING
+route: $(ROUTED_DEF)
+
+$(ROUTED_NETLIST): $(ROUTED_DEF)
+
+$(ROUTED_DEF): $(CTS_DEF) $(SDC_FILES) $(FLOW_TCL)
+	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) CTS_DEF=$(CTS_DEF) \
+	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/route.tcl)
+
+# FINAL LAYOUT
+# The sign-off configuration reads the layout from here.
+final: $(FINAL_DEF) $(FINAL_NETLIST)
+
+$(FINAL_NETLIST): $(FINAL_DEF)
+
+$(FINAL_DEF): $(ROUTED_DEF) $(ROUTED_NETLIST)
+	@mkdir -p $(@D)
+	cp $(ROUTED_DEF) $(FINAL_DEF)
+	cp $(ROUTED_NETLIST) $(FINAL_NETLIST)
 
 # CLOCK MEASUREMENT
 # Insertion and skew of clk_core at each corner, one session a corner.
