@@ -13,7 +13,7 @@ module cagayan_tb;
   real         core_period = 7.299;
   int          max_errors = 4;
   bit          verbose = 1'b0;
-  real         watchdog_us = 4000.0;
+  real         watchdog_us = 10000.0;
   bench_random rng;
   chip_model   model;
   register_model regs;
@@ -345,6 +345,7 @@ module cagayan_tb;
   longint    spi_rise_cycle = 0;
   longint    spi_bit24_cycle = 0;
   longint    spi_bit16_cycle = 0;
+  int        spi_bit_now = 32;
   bit        core_in_reset = 1'b1;
 
   initial begin : spi_master
@@ -360,6 +361,7 @@ module cagayan_tb;
         spi_reply[31 - i] = spi_miso;
         if ($isunknown(spi_miso)) fail($sformatf("spi_miso unknown in bit %0d", 31 - i));
         spi_sclk = 1'b1;
+        spi_bit_now = 31 - i;
         if (i == 7) spi_bit24_cycle = link_cycle;
         if (i == 15) spi_bit16_cycle = link_cycle;
         #(SPI_HALF);
@@ -369,6 +371,7 @@ module cagayan_tb;
       end
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
+      spi_bit_now = 32;
       spi_rise_cycle = link_cycle;
 
       // reply
@@ -690,9 +693,16 @@ module cagayan_tb;
     read_latency("a plain step of 10", worst);
 
     $display("FIGURE latency_cycles %0d", worst);
+
+    // a hit held in its window until an idle flush counts the whole wait
+    set_config(16'd64, 16'd40);
+    link_wait(100);
+    send_and_wait(6, 16'd2500, 150);
+    expect_out(6, 16'd2500, 1'b1, 0, "held hit after an idle flush");
+    expect_reg(ADDR_LATENCY, 40 * 20 / 8, 40 * 20 / 7 + 40, "hit held for IDLE_TIMEOUT 40");
     drain(200, "latency");
     expect_reg(ADDR_LATE, 2, 2, "latency");
-    expect_reg(ADDR_ESCAPES, 5, 5, "latency");
+    expect_reg(ADDR_ESCAPES, 6, 6, "latency");
     check_counters("latency");
   endtask
 
@@ -842,12 +852,9 @@ module cagayan_tb;
     bit [15:0] t;
     bit [15:0] base;
     int        depth;
-    int        accepted [8];
-    int        total;
     int        first_index [8];
-    int        index;
     int        seen;
-    bit        found;
+    bit        kept [bit [15:0]];
     set_config(16'd16, 16'd64);
 
     // out_ready toggled under full-rate traffic
@@ -911,44 +918,44 @@ module cagayan_tb;
     set_config(16'd0, 16'd64);
     drain(500, "before the full queues");
     link_wait(100);
-    model.drop_ok = 8'hFF;
+    model.drop_ok = 8'hFE;
     for (int g = 0; g < 8; g++) first_index[g] = payload_count[g];
     @(negedge clk_link);
     out_ready = 1'b0;
-    t = queue_traffic(8'hFF, 400, 8, 1.0, 0, t + 16'd200, 0);
+    out_log.delete();
+
+    // group 0 fills the FIFO, the tree and its window, then the others fill their queues
+    stagger_offsets(1);
+    t = queue_traffic(8'h01, 640, 8, 1.0, 0, t + 16'd200, 0);
+    wait_ports_idle();
+    t = queue_traffic(8'hFE, 300, 8, 1.0, 0, t + 16'd10, 0);
     wait_ports_idle();
     link_wait(100);
-    out_log.delete();
     out_ready = 1'b1;
     busy_expected = 1'b1;
     link_wait(300);
     busy_expected = 1'b0;
-    drain(3000, "full queues");
+    drain(4000, "full queues");
     model.drop_ok = 8'h00;
 
-    // each group kept the first hits it was sent
-    total = 0;
-    for (int g = 0; g < 8; g++) begin
-      accepted[g] = 0;
+    // each group kept the first hits it was sent: group 1, beside group 0 at the
+    // first merge node, holds exactly a queue and a window, the others up to six
+    // more in the tree
+    for (int g = 1; g < 8; g++) begin
+      kept.delete();
+      foreach (out_log[i])
+        if (out_log[i].group == 3'(g)) kept[out_log[i].payload] = 1'b1;
       seen = 0;
-      for (int k = 1; k <= 400; k++) begin
-        found = 1'b0;
-        foreach (out_log[i])
-          if (out_log[i].group == 3'(g) &&
-              out_log[i].payload == 16'(first_index[g] + k) * 16'h9E37 + 16'(g * 16'h1111)) found = 1'b1;
-        if (found) begin
-          seen++;
-          if (seen != k) fail($sformatf("group %0d kept hit %0d after dropping an earlier one", g, k));
-        end
+      for (int k = 1; k <= 300; k++) begin
+        if (!kept.exists(16'(first_index[g] + k) * 16'h9E37 + 16'(g * 16'h1111))) continue;
+        seen++;
+        if (seen != k) fail($sformatf("group %0d kept hit %0d after dropping an earlier one", g, k));
       end
-      accepted[g] = seen;
-      total += seen;
-      if (seen < QUEUE_DEPTH + 4 || seen == 400)
-        fail($sformatf("group %0d accepted %0d of 400 hits behind a stalled output", g, seen));
+      $display("full queue on group %0d: %0d of 300 hits accepted", g, seen);
+      if (seen < QUEUE_DEPTH - 1 + WINDOW_DEPTH || seen > QUEUE_DEPTH + WINDOW_DEPTH + (g == 1 ? 1 : 7))
+        fail($sformatf("group %0d accepted %0d hits behind a stalled output, expected a queue and a window",
+                       g, seen));
     end
-    $display("full queues: %0d hits accepted, %0d dropped", total, 3200 - total);
-    if (total < 8 * QUEUE_DEPTH + FIFO_RECORDS - 12 || total > 8 * QUEUE_DEPTH + FIFO_RECORDS + 8 * 12 + 40)
-      fail($sformatf("%0d hits held behind a stalled output", total));
     check_counters("full queues");
   endtask
 
@@ -1331,10 +1338,19 @@ module cagayan_tb;
     reg_read(ADDR_CHIP_ID, value);
     if (value != 16'h0) fail($sformatf("CHIP_ID reads %04h while the core is in reset", value));
     reg_write(ADDR_LATENESS, 16'h0123);
-    link_wait(4);
-    rst_core_n = 1'b1;
-    model.reset_finish(link_cycle, 1'b1, 4);
-    core_release();
+
+    // a read whose bits 24 to 16 all pass in reset still gives zeros when the core
+    // leaves reset before the frame ends
+    fork
+      reg_read(ADDR_CHIP_ID, value);
+      begin
+        wait (spi_request && spi_bit_now == 10);
+        rst_core_n = 1'b1;
+        model.reset_finish(link_cycle, 1'b1, 4);
+        core_release();
+      end
+    join
+    if (value != 16'h0) fail($sformatf("CHIP_ID read in reset reads %04h once the core left reset", value));
     link_wait(4);
     check_config("after a write during rst_core_n");
 
