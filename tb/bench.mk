@@ -1,5 +1,3 @@
-# Top-level testbench in Verilator: `make -f tb/bench.mk bench` from the repository root.
-
 BENCH_MK_INCLUDED := 1
 
 PDK_ROOT ?= /opt/pdk

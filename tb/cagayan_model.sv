@@ -60,7 +60,7 @@ package cagayan_model;
     return addr <= 7'h09 || (addr >= 7'h10 && addr <= 7'h2F);
   endfunction
 
-  // Writable bits of each register; RO, RC and unlisted addresses keep nothing.
+  // Writable bits of each register, none for RO, RC and unlisted addresses
   function automatic bit [15:0] write_mask(bit [6:0] addr);
     case (addr)
       ADDR_GROUP_ENABLE: return 16'h00FF;
@@ -93,14 +93,10 @@ package cagayan_model;
       if (hi <= lo) return lo;
       return lo + int'(next() % (hi - lo + 1));
     endfunction
-
-    function bit chance(int percent);
-      return int'(next() % 100) < percent;
-    endfunction
   endclass
 
   // PORT LANES
-  // Nibbles waiting to be driven on each port, one entry a link cycle: {strobe, nibble}.
+  // Nibbles waiting for each port, one {strobe, nibble} entry a link cycle
   class port_lanes;
     bit [4:0]    slots [8][$];
     bench_random rng;
@@ -161,7 +157,6 @@ package cagayan_model;
     bit [15:0] escape_time;
     int        escape_count [3];
     int        fill_count;
-    int        record_count;
     out_hit_t  hits [$];
     string     errors [$];
 
@@ -169,7 +164,6 @@ package cagayan_model;
       restart();
       foreach (escape_count[i]) escape_count[i] = 0;
       fill_count = 0;
-      record_count = 0;
     endfunction
 
     // The stream restarts at a word boundary with an escape of subtype 0.
@@ -225,7 +219,6 @@ package cagayan_model;
       out_hit_t h;
       int diff;
 
-      record_count++;
       step = r[23:19];
       field = r[18:16];
 
@@ -299,7 +292,6 @@ package cagayan_model;
     expect_t pending [bit [34:0]];
     int      outstanding [8];
     int      optional [8];
-    int      matched [8];
     int      lost [8];
     int      lost_late;
 
@@ -307,7 +299,6 @@ package cagayan_model;
       foreach (outstanding[g]) begin
         outstanding[g] = 0;
         optional[g] = 0;
-        matched[g] = 0;
         lost[g] = 0;
       end
       lost_late = 0;
@@ -337,7 +328,7 @@ package cagayan_model;
       else outstanding[group]++;
     endfunction
 
-    // Takes one copy of an expected hit; found is 0 for a hit never sent.
+    // Takes one copy of an expected hit, or returns 0 for a hit never accepted
     function bit take(int group, bit [31:0] hit, output expect_t e);
       bit [34:0] key;
       key = {3'(group), hit};
@@ -350,7 +341,6 @@ package cagayan_model;
       end else begin
         pending.delete(key);
       end
-      matched[group]++;
       return 1;
     endfunction
 
@@ -381,19 +371,14 @@ package cagayan_model;
       end
     endfunction
 
-    // Hits that may be dropped and never came out were dropped; returns them per group.
-    function void settle_drops(ref int dropped [8], ref int unsure_left [8]);
+    // Hits that may be dropped and never came out were dropped
+    function void settle_drops(ref int dropped [8]);
       bit [34:0] settled [$];
-      foreach (dropped[g]) begin
-        dropped[g] = 0;
-        unsure_left[g] = 0;
-      end
+      foreach (dropped[g]) dropped[g] = 0;
       foreach (pending[key]) begin
         if (pending[key].drop_ok) dropped[int'(key[34:32])] += pending[key].count;
-        else if (pending[key].unsure) unsure_left[int'(key[34:32])] += pending[key].count;
-      end
-      foreach (pending[key])
         if (pending[key].drop_ok || pending[key].unsure) settled.push_back(key);
+      end
       foreach (settled[i]) pending.delete(settled[i]);
       foreach (optional[g]) optional[g] = 0;
     endfunction
@@ -484,7 +469,7 @@ package cagayan_model;
       endcase
     endfunction
 
-    // rst_core_n: reset values and cleared counters
+    // reset values and cleared counters after rst_core_n
     function void restore();
       group_enable = reset_value(ADDR_GROUP_ENABLE);
       lateness = reset_value(ADDR_LATENESS);
@@ -523,7 +508,7 @@ package cagayan_model;
       end
     endfunction
 
-    // Counters read lo to hi; events near a reset may or may not have counted.
+    // Counters read lo to hi, because events near a reset may or may not count.
     function void range(bit [6:0] addr, output int lo, output int hi);
       int g;
       g = int'(addr[2:0]);
@@ -633,7 +618,7 @@ package cagayan_model;
       last_match_accept = 0;
     endfunction
 
-    // A register write as the chip takes it when spi_cs_n rises in link cycle cycle.
+    // A register write as the chip takes it when spi_cs_n rises in link cycle cycle
     function void write(bit [6:0] addr, bit [15:0] value, longint cycle);
       bit [15:0] old_enable;
       case (addr)
@@ -777,7 +762,7 @@ package cagayan_model;
       reset_grace = grace;
     endfunction
 
-    // Everything in flight is lost; the stream restarts with an escape of subtype 0.
+    // Everything in flight is lost, and the stream restarts with an escape of subtype 0.
     function void reset_finish(longint cycle, bit registers_cleared, int grace);
       int lost_before;
       int lost_after;
@@ -840,11 +825,10 @@ package cagayan_model;
       return 1'b1;
     endfunction
 
-    // After a drain: hits that could be dropped and never came out were dropped.
+    // after a drain
     function void settle_drops();
       int dropped [8];
-      int unsure_left [8];
-      sb.settle_drops(dropped, unsure_left);
+      sb.settle_drops(dropped);
       for (int g = 0; g < 8; g++) begin
         regs.hits_def[g] -= dropped[g];
         regs.drops_def[g] += dropped[g];

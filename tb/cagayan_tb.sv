@@ -331,7 +331,7 @@ module cagayan_tb;
   endfunction
 
   // SPI MASTER
-  // One process drives every frame and checks its reply; tasks hand it a request and wait.
+  // One process drives every frame and checks its reply, and tasks hand it a request and wait.
   typedef enum int {SPI_READ, SPI_WRITE, SPI_CUT} spi_kind_t;
 
   bit        spi_request = 1'b0;
@@ -590,7 +590,7 @@ module cagayan_tb;
     join_none
   endtask
 
-  // RUN: THROUGHPUT
+  // THROUGHPUT RUN
   task automatic test_throughput();
     longint rise;
     real    mhits;
@@ -622,7 +622,7 @@ module cagayan_tb;
     check_counters("throughput");
   endtask
 
-  // RUN: FULL RATE
+  // FULL RATE RUN
   task automatic test_fullrate();
     bit [15:0] t;
     set_config(16'd16, 16'd64);
@@ -640,7 +640,7 @@ module cagayan_tb;
     check_counters("full rate");
   endtask
 
-  // RUN: LATENCY
+  // LATENCY RUN
   task automatic read_latency(string what, ref int worst);
     bit [15:0] value;
     reg_read(ADDR_LATENCY, value);
@@ -706,7 +706,7 @@ module cagayan_tb;
     check_counters("latency");
   endtask
 
-  // RUN: POWER VIRUS
+  // POWER VIRUS RUN
   // Each frame of eight link cycles carries one hit from every group, newest first and
   // in bit-reversed group order, so that the next frame releases all eight together and
   // every merge node alternates between its children.
@@ -751,7 +751,7 @@ module cagayan_tb;
     if (core_cycle >= 20000) fail($sformatf("virus run took %0d core cycles, limit 20000", core_cycle));
   endtask
 
-  // RUN: SPARSE GROUP
+  // SPARSE GROUP RUN
   task automatic test_sparse();
     bit [15:0] t0;
     longint    expected;
@@ -774,7 +774,7 @@ module cagayan_tb;
     check_counters("sparse");
   endtask
 
-  // RUN: SILENCE AND GROUP ENABLE
+  // SILENCE AND GROUP ENABLE RUN
   task automatic test_silence();
     bit [15:0] t;
     longint    words_before;
@@ -847,7 +847,7 @@ module cagayan_tb;
     check_counters("silence");
   endtask
 
-  // RUN: BACKPRESSURE
+  // BACKPRESSURE RUN
   task automatic test_backpressure();
     bit [15:0] t;
     bit [15:0] base;
@@ -938,9 +938,9 @@ module cagayan_tb;
     drain(4000, "full queues");
     model.drop_ok = 8'h00;
 
-    // each group kept the first hits it was sent: group 1, beside group 0 at the
-    // first merge node, holds exactly a queue and a window, the others up to six
-    // more in the tree
+    // Each group keeps the first hits it was sent. Group 1 shares its first merge
+    // node with group 0, so it holds exactly a queue and a window, and the others
+    // may hold up to six more in the tree.
     for (int g = 1; g < 8; g++) begin
       kept.delete();
       foreach (out_log[i])
@@ -959,12 +959,12 @@ module cagayan_tb;
     check_counters("full queues");
   endtask
 
-  // RUN: LATENESS
+  // LATENESS RUN
   task automatic test_lateness();
     bit [15:0] t;
     set_config(16'd0, 16'd0);
 
-    // LATENESS 0: anything older than R is late
+    // with LATENESS 0 anything older than R is late
     send_and_wait(0, 16'd5000, 60);
     send_and_wait(1, 16'd4990, 60);
     expect_out(1, 16'd4990, 1'b1, 1, "ten ticks behind R with LATENESS 0");
@@ -1004,7 +1004,7 @@ module cagayan_tb;
     check_counters("lateness");
   endtask
 
-  // RUN: REGISTERS
+  // REGISTERS RUN
   task automatic check_listed(string when);
     check_counters(when);
     check_config(when);
@@ -1041,7 +1041,7 @@ module cagayan_tb;
     send_and_wait(6, newest, 40);
     wait_output(200);
 
-    // drops by the span guard: every hit is coded, so the last coded timestamp is newest
+    // span-guard drops, with every hit coded so that the last coded timestamp is newest
     model.span_b = newest;
     model.span_b_valid = 1'b1;
     for (int g = 0; g < 8; g++)
@@ -1052,7 +1052,7 @@ module cagayan_tb;
     wait_ports_idle();
     link_wait(40);
 
-    // the guard's edges: 2^14 ahead is dropped, 2^14 behind is kept
+    // the guard drops 2^14 ahead and keeps 2^14 behind
     send_and_wait(0, newest + 16'd16384, 40);
     send_and_wait(1, newest - 16'd16385, 40);
     send_and_wait(2, newest + 16'd16383, 60);
@@ -1173,7 +1173,7 @@ module cagayan_tb;
     check_listed("registers");
   endtask
 
-  // RUN: MEMORY BIST
+  // MEMORY BIST RUN
   task automatic run_bist(bit check_status);
     longint    start;
     longint    limit;
@@ -1239,7 +1239,7 @@ module cagayan_tb;
     check_counters("after BIST under traffic");
   endtask
 
-  // RUN: RESETS
+  // RESETS RUN
   // After the release a read and a write start at once, and group 7 strobes at the
   // fifth link edge, the first at which the ports must accept hits.
   task automatic reset_with_access(bit core, bit link, int cycles, real phase, bit spi_access,
@@ -1269,13 +1269,13 @@ module cagayan_tb;
     t = 16'h1000;
     link_wait(300);
 
-    // core reset alone: registers back to their reset values
+    // a core reset alone restores the reset values
     reg_write(ADDR_IDLE_TIMEOUT, 16'd80);
     reset_with_access(1'b1, 1'b0, 10, 7.0, 1'b1, t + 16'(link_cycle));
     check_config("after rst_core_n");
     link_wait(200);
 
-    // link reset alone: registers kept
+    // a link reset alone keeps the registers
     reg_write(ADDR_IDLE_TIMEOUT, 16'd72);
     reset_with_access(1'b0, 1'b1, 10, 13.0, 1'b1, t + 16'(link_cycle));
     check_config("after rst_link_n");
@@ -1372,7 +1372,7 @@ module cagayan_tb;
     check_counters("resets");
   endtask
 
-  // RUN: REVIEW CASES
+  // REVIEW CASES RUN
   // (a) a hit held through a long stall leaves before the hits that arrived after it,
   // and hits beyond the span guard are dropped.
   task automatic review_long_stall();
@@ -1383,7 +1383,7 @@ module cagayan_tb;
     @(negedge clk_link);
     out_ready = 1'b0;
 
-    // fill the FIFO and the tree; the last 150 hits all carry 936
+    // fill the FIFO and the tree, the last 150 hits all at 936
     stagger_offsets(1);
     for (int g = 2; g < 8; g++) begin
       queue_idle(g, g);
