@@ -1,5 +1,3 @@
-# The bench runs of tb/bench.mk in Poppy: `make -f tools/sim.mk sim` from the repository root.
-
 ifndef BENCH_MK_INCLUDED
 include tb/bench.mk
 endif
