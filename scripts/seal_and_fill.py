@@ -38,13 +38,18 @@ ACTIV_SQUARE = 3.6
 POLY_BAR = 0.8
 POLY_BARS = (0.4, 2.4)         # across the Activ square, as the kit's own fill does
 POLY_END = 0.4                 # beyond the Activ square, above GFil.j
-METAL_SPACE = {"Metal1": 0.5}  # fill to drawn metal, above MFil.c; Metal1 leaves room between the rails
-METAL_SPACE_DEFAULT = 1.0
-METAL_GAP = 1.2                # between fill squares, above MFil.b
-METAL_TARGET = 0.46            # global density aimed at, between Mn.j and Mn.k
+METAL_SPACE = 0.6              # fill to drawn metal, above MFil.c
+# Metal1 leaves room for a bar between the rails of a row of fill cells, and
+# Metal2 between the short vertical wires of pin access.
+METAL_SPACE_LOWER = {"Metal1": 0.5, "Metal2": 0.5}
+METAL_GAP = 1.0                # between fill squares, above MFil.b
+METAL_TARGET = 0.5             # global density aimed at, between Mn.j and Mn.k
+METAL_CEILING = 0.56           # global density that the first pass must not pass
+METAL_SHARE = (0.45, 0.7)      # first-pass density within the free area
+METAL_SHARE_M1 = 0.6           # larger squares leave Metal1 fill fewer places in the rows
 # Passes after the first, into what is left: a bar that fits between the rails
 # of a row of fill cells, then small squares.
-METAL_LEFTOVERS = [(3.0, 2.0, 0.8), (1.2, 1.2, 0.8)]
+METAL_LEFTOVERS = [(3.0, 2.0, 0.8), (2.0, 3.0, 0.8), (1.2, 1.2, 0.8), (1.0, 1.0, 0.6)]
 
 WINDOW, STEP, BIN = 800.0, 400.0, 40.0
 
@@ -82,11 +87,11 @@ def density_limits():
     rules = json.loads(default.read_text())["drc_rules"] | json.loads(tech.read_text()).get("drc_rules", {})
     limits = {"Activ": (rules["AFil_g"], rules["AFil_g1"], rules["AFil_g2"], rules["AFil_g3"]),
               "GatPoly": (rules["GFil_g"], 1.0, None, None),
-              "Metal1": (rules["M1_j"], rules["M1_k"], rules["MFil_h"], rules["MFil_k"]),
-              "TopMetal1": (rules["TM1_c"], rules["TM1_d"], None, None),
-              "TopMetal2": (rules["TM2_c"], rules["TM2_d"], None, None)}
+              "Metal1": (rules["M1_j"], rules["M1_k"], rules["MFil_h"], rules["MFil_k"])}
     for name in FILLED_METALS[1:]:
         limits[name] = (rules["Mn_j"], rules["Mn_k"], rules["MFil_h"], rules["MFil_k"])
+    limits["TopMetal1"] = (rules["TM1_c"], rules["TM1_d"], None, None)
+    limits["TopMetal2"] = (rules["TM2_c"], rules["TM2_d"], None, None)
     if rules["AFil_g_w"] != WINDOW or rules["MFil_h_w"] != WINDOW:
         fail("the kit's density window is no longer 800 um")
     return limits
@@ -171,10 +176,11 @@ def metal_cell(layout, name, layer, width, height):
     return cell, box
 
 
-def fill(top, region, cell, box, pitch_x, pitch_y, origin):
+def fill(top, region, cell, box, pitch_x, pitch_y, origin, margin=0.0):
+    """Places fill cells, and returns what is left at least margin away from them."""
     left = db.Region()
     top.fill_region(region, cell.cell_index(), box, db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)),
-                    origin, left, db.Vector(), None)
+                    origin, left, db.Vector(um(margin), um(margin)), None)
     return left
 
 
@@ -210,7 +216,7 @@ def add_fill(layout, top, die, threads):
     for name in FILLED_METALS:
         start = time.time()
         layer = METALS[name]
-        space = um(METAL_SPACE.get(name, METAL_SPACE_DEFAULT))
+        space = um(METAL_SPACE_LOWER.get(name, METAL_SPACE))
         drawn = flat(layout, top, layer) + flat(layout, top, (layer[0], 2))
         slits = flat(layout, top, (layer[0], 24)) + flat(layout, top, (layer[0], 23))
         allowed = inside - large.sized(um(MACRO_CLEARANCE)) - drawn.sized(space) - trans - blocked - slits.sized(space)
@@ -219,18 +225,20 @@ def add_fill(layout, top, die, threads):
         if needed <= 0 or free <= 0:
             print(f"fill: {name} needs none", flush=True)
             continue
-        # The square is sized so that the free area comes out near the target density.
-        share = min(max(needed / free, 0.15), 0.6)
+        # The square is sized for the target, but dense enough to lift the windows
+        # where routing leaves little room, unless the layer would pass its ceiling.
+        floor = min(METAL_SHARE[0], max((METAL_CEILING * die_area - area(drawn.merged())) / free, 0.15))
+        share = min(max(needed / free, floor), METAL_SHARE_M1 if name == "Metal1" else METAL_SHARE[1])
         root = math.sqrt(share)
         side = min(max(round(METAL_GAP * root / (1 - root) * 10) / 10, 1.2), 4.8)
         cell, box = metal_cell(layout, name, layer, side, side)
-        left = fill(top, allowed, cell, box, side + METAL_GAP, side + METAL_GAP, corner)
+        left = fill(top, allowed, cell, box, side + METAL_GAP, side + METAL_GAP, corner, METAL_GAP)
         added = placed_area(top, cell)
         for width, height, gap in METAL_LEFTOVERS:
             if added >= needed:
                 break
             cell, box = metal_cell(layout, name, layer, width, height)
-            left = fill(top, left, cell, box, width + gap, height + gap, None)
+            left = fill(top, left, cell, box, width + gap, height + gap, None, gap)
             added += placed_area(top, cell)
         print(f"fill: {name} squares of {side:.1f} um over {free:.0f} um2, {added:.0f} of {needed:.0f} um2 wanted, "
               f"{time.time() - start:.0f} s", flush=True)
@@ -282,16 +290,17 @@ def measure(layout, top, die, threads):
                 window_area = sum(grid[ix][iy] for ix in range(x, min(x + span, bins_x)) for iy in range(y, min(y + span, bins_y)))
                 width = min(WINDOW, die.width() * layout.dbu - x * BIN)
                 height = min(WINDOW, die.height() * layout.dbu - y * BIN)
-                windows.append(window_area * layout.dbu ** 2 / (width * height))
+                windows.append((window_area * layout.dbu ** 2 / (width * height), x * BIN, y * BIN))
         results[name] = (total / (die.width() * die.height() * layout.dbu ** 2), min(windows), max(windows))
     return results
 
 
 def judge(results, limits, report):
-    lines = [f"{'layer':10s} {'global %':>9s} {'limits %':>13s} {'window min %':>13s} {'window max %':>13s} {'window limits %':>16s}  result"]
+    lines = [f"{'layer':10s} {'global %':>9s} {'limits %':>13s} {'window min %':>13s} {'window max %':>13s} "
+             f"{'window limits %':>16s}  result  {'emptiest window':>16s}"]
     failed = []
     for name, (low, high, window_low, window_high) in limits.items():
-        overall, least, most = results[name]
+        overall, (least, left, bottom), (most, _, _) = results[name]
         bad = overall < low or overall > high
         if window_low is not None:
             bad = bad or least < window_low or most > window_high
@@ -299,7 +308,7 @@ def judge(results, limits, report):
         else:
             windows = "none"
         lines.append(f"{name:10s} {100 * overall:9.2f} {100 * low:6.0f} to {100 * high:3.0f} {100 * least:13.2f} {100 * most:13.2f} "
-                     f"{windows:>16s}  {'FAIL' if bad else 'pass'}")
+                     f"{windows:>16s}  {'FAIL' if bad else 'pass'}    at {left:.0f}, {bottom:.0f} um")
         if bad:
             failed.append(name)
     text = "\n".join(lines)
