@@ -442,3 +442,41 @@ proc clock_early {port} {
   [$own findITerm A] connect $root
   puts "clock: [$register getName] clocked from [$root getName]"
 }
+
+# SRAM CLOCKS
+# SRAM read data leaves about 5.6 ns into the 7.3 ns cycle at the slow
+# corner. Each SRAM clock pin on a tree therefore moves up past its leaf,
+# to the first net above of the same polarity, where that has room under
+# the fanout limit. The read capture gains the leaf's delay, and so does
+# hold into the SRAM pins; setup into them has ns to spare.
+proc early_sram_clocks {} {
+  global clock kit
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $kit(sram)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match *CLK [[$iterm getMTerm] getName]] || $net == "NULL"} {
+        continue
+      }
+      set leaf [[output_iterm_of_net $net] getInst]
+      set inverted 0
+      while {[regexp {^sg13g2_(buf|inv)_} [[$leaf getMaster] getName] -> kind]} {
+        set inverted [expr {$inverted ^ ($kind eq "inv")}]
+        set above [[$leaf findITerm A] getNet]
+        if {!$inverted} {
+          if {[llength [loads $above]] < $clock(fanout)} {
+            $iterm disconnect
+            $iterm connect $above
+            incr moved
+          }
+          break
+        }
+        set leaf [[output_iterm_of_net $above] getInst]
+      }
+    }
+  }
+  puts "clock: $moved SRAM clock pins moved above their leaves"
+}

@@ -54,6 +54,7 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
 foreach port $clock(early_outputs) {
   clock_early $port
 }
+early_sram_clocks
 connect_supplies
 
 # TAP BALANCE
@@ -87,6 +88,9 @@ set cts_seconds [expr {[clock seconds] - $start}]
 # the scan enable near its root, which costs the falling-edge registers the
 # half period that they have.
 read_modes $::env(MODE_SDC)
+foreach hook $::env(REPAIR_HOOK) {
+  source $hook
+}
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $clock(hold_margin)
