@@ -15,6 +15,9 @@ foreach sdc [concat $::env(SDC_FILE) $::env(SCAN_SDC)] {
 }
 read_modes $::env(MODE_SDC)
 set_layer_values
+foreach hook $::env(REPAIR_HOOK) {
+  source $hook
+}
 
 # Clock nets that reach no register, the trunk's among them, stay on the
 # upper layers; the DEF keeps their wide rule, not this.

@@ -83,7 +83,7 @@ set clock(report_corners) {
 
 # ROUTING
 set route(layer_adjustment) 0.0         ;# the channel mouths overflow with any margin
-set route(setup_margin) 0.05            ;# kept at global route for the detailed wires
+set route(setup_margin) 0.2             ;# detailed wiring took up to 0.14 ns from global-route slack
 set route(diode) sg13g2_antennanp
 set route(antenna_margin) 30            ;# percent kept below the antenna ratios
 set route(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

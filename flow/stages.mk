@@ -8,15 +8,18 @@ CLOCK_DIR := $(BUILD)/clock
 CLOCK_LAYOUT ?= $(FINAL_DEF)
 CLOCK_CORNERS := slow typical fast
 CTS_ARGS ?=
+REPAIR_HOOK ?= $(wildcard tools/repair.tcl)
 
 .PHONY: cts route final clock-report clock-report-fault
 
 # CLOCK TREE AND REPAIR
+# CTS_ARGS and REPAIR_HOOK (a Tcl file sourced before each repair) carry the
+# tool's own options, which stay with the tools.
 cts: $(CTS_DEF)
 
 $(CTS_DEF): $(PLACED_DEF) $(SDC_FILES) $(FLOW_TCL)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) PLACED_DEF=$(PLACED_DEF) \
-	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" CTS_ARGS="$(CTS_ARGS)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/cts.tcl)
+	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" CTS_ARGS="$(CTS_ARGS)" REPAIR_HOOK="$(REPAIR_HOOK)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/cts.tcl)
 
 # ROUTING
 route: $(ROUTED_DEF)
@@ -25,7 +28,7 @@ $(ROUTED_NETLIST): $(ROUTED_DEF)
 
 $(ROUTED_DEF): $(CTS_DEF) $(SDC_FILES) $(FLOW_TCL)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) CTS_DEF=$(CTS_DEF) \
-	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/route.tcl)
+	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" REPAIR_HOOK="$(REPAIR_HOOK)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/route.tcl)
 
 # FINAL LAYOUT
 # The sign-off configuration reads the layout from here.
