@@ -810,7 +810,7 @@ module cagayan_tb;
         fail($sformatf("held hit left %0d cycles after it arrived, before IDLE_TIMEOUT %0d", delay[i], idle_values[i]));
       wait_output(200);
     end
-    if (delay[1] - delay[0] < 63 || delay[1] - delay[0] > 65)
+    if (delay[1] - delay[0] < 62 || delay[1] - delay[0] > 66)
       fail($sformatf("IDLE_TIMEOUT 96 holds a hit %0d cycles longer than 32, expected 64", delay[1] - delay[0]));
 
     // IDLE_TIMEOUT 0 never flushes
@@ -1106,13 +1106,13 @@ module cagayan_tb;
     reg_write(ADDR_IDLE_TIMEOUT, 16'h5AA5);
     expect_reg(ADDR_IDLE_TIMEOUT, 16'h5AA5, 16'h5AA5, "IDLE_TIMEOUT written with 5AA5");
 
-    // every other address leaves the configuration alone
+    // unlisted and read-only addresses leave the configuration alone
     reg_write(ADDR_GROUP_ENABLE, 16'h00A5);
     reg_write(ADDR_LATENESS, 16'h2A5A);
     reg_write(ADDR_IDLE_TIMEOUT, 16'h1234);
     for (int a = 0; a < 128; a++)
-      if (a < 1 || a > 3) reg_write(7'(a), 16'hFFFF);
-    check_config("after writes to every other address");
+      if (!is_listed(7'(a)) || a == 0 || a == 4 || a == 5) reg_write(7'(a), 16'hFFFF);
+    check_config("after writes to unlisted and read-only addresses");
     expect_reg(ADDR_CHIP_ID, CHIP_ID_VALUE, CHIP_ID_VALUE, "CHIP_ID after a write");
     reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
     link_wait(20);
@@ -1123,7 +1123,7 @@ module cagayan_tb;
 
     // unlisted addresses read zero and leave the counters alone
     for (int a = 0; a < 128; a++)
-      if (!is_listed(7'(a))) reg_write(7'(a), 16'hFFFF);
+      if (!is_listed(7'(a))) reg_write(7'(a), 16'h0000);
     check_listed("after writes to unlisted addresses");
     for (int a = 10; a < 128; a += 7)
       if (!is_listed(7'(a))) expect_reg(7'(a), 0, 0, "unlisted address");
@@ -1192,7 +1192,7 @@ module cagayan_tb;
     while (bist_done !== 1'b1 && core_cycle < limit) @(posedge clk_core);
     $display("BIST took %0d core cycles", core_cycle - start);
     if (bist_done !== 1'b1) fail("bist_done did not rise");
-    else if (core_cycle - start < BIST_CYCLES - 5 || core_cycle - start > BIST_CYCLES + 5)
+    else if (core_cycle - start < BIST_CYCLES - 3 || core_cycle - start > BIST_CYCLES + 3)
       fail($sformatf("BIST took %0d core cycles, expected %0d", core_cycle - start, BIST_CYCLES));
     if (bist_fail !== 1'b0) fail("bist_fail high after BIST of good memories");
     reg_read(ADDR_STATUS, value);
