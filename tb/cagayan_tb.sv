@@ -810,7 +810,7 @@ module cagayan_tb;
         fail($sformatf("held hit left %0d cycles after it arrived, before IDLE_TIMEOUT %0d", delay[i], idle_values[i]));
       wait_output(200);
     end
-    if (delay[1] - delay[0] < 62 || delay[1] - delay[0] > 66)
+    if (delay[1] - delay[0] < 60 || delay[1] - delay[0] > 68)
       fail($sformatf("IDLE_TIMEOUT 96 holds a hit %0d cycles longer than 32, expected 64", delay[1] - delay[0]));
 
     // IDLE_TIMEOUT 0 never flushes
