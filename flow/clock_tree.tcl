@@ -480,3 +480,74 @@ proc early_sram_clocks {} {
   }
   puts "clock: $moved SRAM clock pins moved above their leaves"
 }
+
+# WIDE CLOCK NETS
+# The builder keeps its leaves within the fanout limit but may hang more
+# than that on the root of a tap's tree. Such a net gets one more level:
+# its loads are cut into groups along the wider side of their box, each
+# group behind a buffer at its middle. Balancing then sees the new level.
+proc split_wide_clock_nets {nets} {
+  global clock
+  set split 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set items [lmap iterm [loads $net] {list $iterm {*}[iterm_point $iterm]}]
+    set count [llength $items]
+    if {$count <= $clock(fanout)} {
+      continue
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items [lsort -real -index [expr {$wide ? 1 : 2}] $items]
+    set groups [expr {min($clock(fanout), ($count + $clock(fanout) - 1) / $clock(fanout))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set part [lmap item [lrange $items [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]] {lindex $item 0}]
+      set buffer [add_buffer $clock(tap_buffer) clock_split_[incr ::split_count] [centroid $part] $net]
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect [driven_net $buffer]
+      }
+      lappend nets [driven_net $buffer]
+    }
+    incr split
+  }
+  puts "clock: $split clock nets over the fanout limit split"
+}
+
+# The nets of the clock networks from the given roots, through buffers,
+# inverters, clock gates and test clock muxes.
+proc clock_tree_nets {roots} {
+  global clock
+  set result {}
+  set nets $roots
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend result $net
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+          || ([clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")
+          || ([$inst getName] in $clock(test_muxes) && [[$iterm getMTerm] getName] ne "S")} {
+        lappend nets [driven_net $inst]
+      }
+    }
+  }
+  return [lsort -unique $result]
+}
+
+# Every buffer and inverter of the clock trees is kept from the repairs,
+# which would otherwise take tree buffers out on their way.
+proc keep_clock_trees {roots} {
+  set kept 0
+  foreach net [clock_tree_nets $roots] {
+    set inst [[output_iterm_of_net $net] getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      set_dont_touch [$inst getName]
+      incr kept
+    }
+  }
+  puts "clock: $kept tree buffers and inverters kept from the repairs"
+}

@@ -55,6 +55,8 @@ foreach port $clock(early_outputs) {
   clock_early $port
 }
 early_sram_clocks
+set clock_roots [list [pad_net clk_core p2c] [pad_net clk_link p2c] [pad_net spi_sclk p2c]]
+split_wide_clock_nets [clock_tree_nets $clock_roots]
 connect_supplies
 
 # TAP BALANCE
@@ -81,6 +83,7 @@ foreach inst [$block getInsts] {
 }
 set_routing_layers -signal $kit(signal_layers) -clock $clock(trunk_layers)
 puts "clock: $trunk_count trunk, tap and delay nets at twice the width and spacing"
+keep_clock_trees $clock_roots
 set cts_seconds [expr {[clock seconds] - $start}]
 
 # TIMING REPAIR
