@@ -10,7 +10,8 @@ with estimated wires unless a row says otherwise.
 Tree from the pads
 ------------------
 
-Given the three pad nets, the tree builder built clk_core to a depth of 109,
+Given the clock pad's net and the two test clock mux outputs, the tree builder
+built clk_core to a depth of 109,
 with 11.8 to 16.3 ns of latency. It leaves nets behind clock gates as they
 stand when it is given nets, so the BIST capture gate drove its 320 flops and
 each register-file gate its 64 flops on one net each:
@@ -41,9 +42,14 @@ set the latest:
 - The west column's tap reached both SRAM channels and took 0.7 ns of tree.
   Each pair now has its own tap (0.29 and 0.27 ns of tree).
 
-Every tap whose latest sink comes early then gets sg13g2_buf_4 delay
-buffers in front of it, 0.12 to 0.13 ns each, in two passes, the second
-from the delay each buffer actually gave in the first.
+The builder keeps its leaves within the fanout limit of 8 but hung 15
+leaves and two SRAM test clock muxes on the root of the lower west tap, and
+setup repair later took tree buffers out. Nets over the limit now get one
+more level before balancing (three in the final build), and every buffer
+and inverter of the clock networks is kept from the repairs. Every tap whose
+latest sink comes early then gets sg13g2_buf_4 delay buffers in front of
+it, 0.12 to 0.13 ns each, in two passes, the second from the delay each
+buffer actually gave in the first.
 
 .. list-table:: Latest sink of each tap, slow corner, estimated wires, final build
    :header-rows: 1
@@ -53,31 +59,31 @@ from the delay each buffer actually gave in the first.
      - After (ns)
    * - west, upper pair
      - 1.98
-     - 2.45
+     - 2.58
    * - west, lower pair
-     - 1.72
-     - 2.45
+     - 1.78
+     - 2.52
    * - south block
      - 1.87
-     - 2.48
+     - 2.61
    * - FIFO channel
      - 1.58
-     - 2.44
+     - 2.57
    * - north strip
      - 1.84
-     - 2.45
+     - 2.57
    * - centre
      - 1.88
-     - 2.49
+     - 2.62
    * - BIST capture gate, four region taps
-     - 2.22 to 2.48
-     - 2.41 to 2.54
+     - 2.22 to 2.57
+     - 2.54 to 2.63
    * - register-file gates
      - 2.08
-     - 2.43
+     - 2.56
    * - SPI test clock mux, scan mode
      - 2.23
-     - 2.49
+     - 2.62
    * - link test clock mux, scan mode
      - 3.16
      - 3.13
@@ -92,7 +98,7 @@ now take clk_core from the pad by chains of their own. The link tree behind
 its mux still takes 1.3 to 1.9 ns, so its scan-mode time is 2.8 to 3.2 ns.
 Balancing every other tap to it would have put clk_core at 3.2 ns, so a late
 mux tap is left late, and scan hold repair closes the crossings. Hold repair
-of all three modes added 1,377 buffers at this stage, most of them on scan_en
+of all three modes added 1,363 buffers at this stage, most of them on scan_en
 and on the scan-mode resets, whose tester inputs come with no delay.
 
 A limit on the builder's own skew (-max_skew 0.2) changed nothing within a
@@ -113,25 +119,25 @@ on the routed chip, with extracted wires and without derates:
      - Insertion (ns)
      - Skew (ns)
    * - slow
-     - 2.257
-     - 0.219
+     - 2.364
+     - 0.210
    * - typical
-     - 1.453
-     - 0.152
+     - 1.514
+     - 0.141
    * - fast
-     - 0.994
-     - 0.104
+     - 1.031
+     - 0.093
 
 The budget is 3.5 ns of insertion (plan 3.0) and 0.6 ns of skew (plan 0.4).
 clk_link's 75 port registers (port receivers, out_ready and the DDR
-half-word registers) lie within 0.095 ns of their mean at the slow corner
-and 0.034 ns at the fast one. The 18 DDR mux selects share one branch of
+half-word registers) lie within 0.070 ns of their mean at the slow corner
+and 0.030 ns at the fast one. The 18 DDR mux selects share one branch of
 three equal leaves.
 
 Unchecked
 ---------
 
 The clock report times at the RC of the rules file, one set for all
-corners; sign-off's max and min RC are not used here. Clock-pin slew at the
-typical corner was not measured separately; the builder aims at 84 ps at
-the slow corner.
+corners; sign-off's max and min RC are not used here. The largest slew at a
+register or SRAM clock pin is 68 ps at the typical corner, against sign-off's
+150 ps, measured once by hand and not by the report.

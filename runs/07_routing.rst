@@ -89,29 +89,29 @@ Results
      - Setup TNS (ns)
      - Hold WNS (ns)
    * - func, slow
-     - -0.199
-     - -0.636
-     - +0.357
+     - -0.197
+     - -0.621
+     - +0.362
    * - func, fast
      - +3.442
      - 0
-     - -0.295
+     - -0.296
    * - scan, slow
-     - -5.176
-     - -5.176
-     - +0.289
+     - -5.266
+     - -5.266
+     - +0.300
    * - scan, fast
-     - -1.108
-     - -1.108
-     - +0.139
+     - -1.144
+     - -1.144
+     - +0.115
    * - bist, slow
-     - -0.252
-     - -6.362
-     - +0.357
+     - -0.209
+     - -5.908
+     - +0.362
    * - bist, fast
      - +3.442
      - 0
-     - -0.295
+     - -0.296
 
 Every register-to-register path of clk_core, clk_link and spi_sclk meets
 setup and hold. What fails are ends that the layout cannot close:
@@ -123,8 +123,8 @@ setup and hold. What fails are ends that the layout cannot close:
   5.8 of the 7 ns that the functional budget leaves (1.42 ns into the core
   with the 1 ns input transition of the constraints, 4.38 ns out at 10 pF).
   In scan mode the falling edge leaves 2.8 ns before the 16 ns output delay;
-- in BIST mode, 61 paths from the FIFO banks' B_DOUT to the packer, at
-  -0.25 ns. B_CLK runs on clk_core in BIST, so these are timed as crossings
+- in BIST mode, 62 paths from the FIFO banks' B_DOUT to the packer, at
+  -0.21 ns. B_CLK runs on clk_core in BIST, so these are timed as crossings
   of one core period, though the packer takes no read data in BIST.
 
 .. list-table:: Layout
@@ -139,9 +139,11 @@ setup and hold. What fails are ends that the layout cannot close:
    * - Signal wire
      - 2.51 m (Metal1 2%, Metal2 20%, Metal3 38%, Metal4 22%, Metal5 15%)
    * - Cells without fill
-     - 36,184 (637,509 um2)
+     - 36,545 (634,949 um2)
    * - Utilization, cells and SRAMs
-     - 44.3%
+     - 44.2%
+   * - Clock nets over the fanout limit of 8
+     - 0
 
 .. list-table:: Stage times, four threads, shared machine
    :header-rows: 1
@@ -149,15 +151,15 @@ setup and hold. What fails are ends that the layout cannot close:
    * - Stage
      - Wall time
    * - Tree, taps and balance
-     - 7 s
+     - 5 s
    * - Repair in three modes behind the tree
-     - 295 s
+     - 175 s
    * - Global route, antennas and repair
-     - 80 s
+     - 55 s
    * - Detailed route
-     - 24 s
+     - 22 s
    * - Repair on extracted wires and second route
-     - 28 s
+     - 23 s
 
 Unchecked
 ---------

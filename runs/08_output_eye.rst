@@ -22,12 +22,12 @@ With 8 stages
      - Hold, fast (ns)
    * - high
      - clk_link rising
-     - +1.016
-     - -0.295 at out_data[2]
+     - +1.015
+     - -0.296 at out_data[3]
    * - low
      - clk_link falling
-     - -0.199 at out_data[15]
-     - +0.031
+     - -0.197 at out_data[15]
+     - +0.030
 
 .. list-table:: Arrival at the pins after the launching edge
    :header-rows: 1
@@ -38,15 +38,15 @@ With 8 stages
      - out_clk, rising (ns)
      - out_clk, falling (ns)
    * - slow, late
-     - 12.11 to 12.42
-     - 12.80 to 13.13
-     - 6.53
-     - 7.79
+     - 12.12 to 12.43
+     - 12.80 to 13.14
+     - 6.54
+     - 7.80
    * - fast, early
      - 4.45 to 4.56
-     - 4.83 to 4.95
+     - 4.84 to 4.95
      - 2.88
-     - 3.25
+     - 3.26
 
 The data thus trail out_clk by 5.0 to 5.9 ns at the slow corner and 1.6 to
 1.7 ns at the fast one. The pins of one corner spread by 0.3 ns (slow) and
@@ -72,20 +72,20 @@ the fast one (0.255 to 0.299), a ratio of 2.44. Each stage more gives hold
      - Setup, low half, slow (ns)
      - Hold, high half, fast (ns)
    * - 6
-     - +1.081
-     - -0.819
+     - +1.083
+     - -0.820
    * - 7
-     - +0.441
-     - -0.557
+     - +0.443
+     - -0.558
    * - 8
-     - -0.199
-     - -0.295
+     - -0.197
+     - -0.296
    * - 9
-     - -0.839
-     - -0.033
+     - -0.837
+     - -0.034
    * - 10
-     - -1.479
-     - +0.229
+     - -1.477
+     - +0.228
 
 No count opens both. Setup at the slow corner needs 0.2 ns less line delay
 and hold at the fast corner 0.3 ns more, so the line must lose 0.5 ns of
