@@ -60,6 +60,8 @@ split_wide_clock_nets [clock_tree_nets $clock_roots]
 connect_supplies
 
 # TAP BALANCE
+# The constraints are read again with the tree built, so that the clocks
+# are propagated and the port budgets follow the tree.
 set ::clock_tree_built 1
 foreach sdc [concat $::env(SDC_FILE) $::env(SCAN_SDC)] {
   read_constraints $sdc

@@ -10,11 +10,11 @@ with estimated wires unless a row says otherwise.
 Tree from the pads
 ------------------
 
-Given the clock pad's net and the two test clock mux outputs, the tree builder
-built clk_core to a depth of 109,
-with 11.8 to 16.3 ns of latency. It leaves nets behind clock gates as they
-stand when it is given nets, so the BIST capture gate drove its 320 flops and
-each register-file gate its 64 flops on one net each:
+Given the clock pad's net and the two test clock mux outputs, the tree
+builder built clk_core to a depth of 109, with 11.8 to 16.3 ns of latency.
+It leaves nets behind clock gates as they stand when it is given nets, so
+the BIST capture gate drove its 320 flops and each register-file gate its
+64 flops on one net each:
 
 ::
 
