@@ -17,3 +17,5 @@ tree_from_pads,scratch,5,functional,cts (trial),-,-,-,-,not run,-,-,-,-,06_clock
 trunk_balanced,351453e,5,functional+scan_paths,cts,-0.581,-3.16,-0.266,-,not run,624007,35526,-0.581,-0.266,06_clock_trunk.rst
 margin_0.3,ba86d21+0.3,5,functional,global route,-,-,-,1350,not run,-,-,-,-,07_routing.rst
 routed,351453e,5,functional+scan_paths,route,-0.197,-0.62,-0.296,0,0,634949,159318,-0.197,-0.296,07_routing.rst
+gds_place_trial,f9a8a31,5,functional,place+fillers GDS,-,-,-,-,20086 fill + 1282 kit,-,159036,-,-,09_finishing.rst
+gds_route_snapshot,08e26ac,5,functional,route GDS,-,-,-,-,1282 kit,-,159710,-,-,09_finishing.rst

@@ -1,0 +1,153 @@
+Stream-out and fill
+===================
+
+We streamed two layouts to GDS with the seal ring and fill, ran the kit's
+density deck and its main DRC deck on them, and shifted and reset the routed
+netlist in four states. The first was the placed chip with filler cells added
+in a scratch session, since no routed chip existed yet. The second was the
+first routed chip, taken as a snapshot of ``build/final`` so that the GDS and
+the netlist stay the DEF's while routing goes on.
+
+Fill shapes merged
+------------------
+
+On the placed trial the kit's DRC found the fill itself at fault. The later
+passes of the metal fill took what the first pass had left, right up to the
+edge of its squares, so small bars touched large squares and merged into
+shapes wider than 5 um::
+
+     14422 M2Fil.a2
+      2878 M1Fil.a2
+      1146 M5Fil.a2
+       828 M4Fil.a2
+       812 M3Fil.a2
+
+Each pass now leaves its own spacing around what it has placed before the
+next pass starts.
+
+Routing took the room
+---------------------
+
+On the routed chip the same fill missed Metal2, whose short vertical wires
+for pin access leave only narrow gaps. The fill kept 1.0 um from drawn metal
+and sized its squares for a global 46%, which also left the 800 um windows in
+the middle of the core thin on Metal3 and Metal4::
+
+    Metal2   34.24  35 to 60   window 23.35  FAIL
+    Metal3   44.61  35 to 60   window 24.47  FAIL
+    Metal4   43.96  35 to 60   window 23.74  FAIL
+
+The fill now keeps 0.6 um from drawn metal and 0.5 um on Metal1 and Metal2.
+Its first pass is dense enough (45% of the free area at least) to lift the
+windows where routing leaves little room, unless the layer would then pass
+56% globally, and the later passes add bars of both directions and 1 um
+squares.
+
+Results
+-------
+
+.. list-table:: Global density (%), and the emptiest 800 um window
+   :header-rows: 1
+
+   * - Layer
+     - Limits
+     - Placed trial, first fill
+     - Routed, 1.0 um clearance
+     - Routed snapshot, final fill
+   * - Activ
+     - 35 to 55
+     - 38.04
+     - 38.17
+     - 38.15 (32.34)
+   * - GatPoly
+     - 15 or more
+     - 16.84
+     - 16.70
+     - 16.70
+   * - Metal1
+     - 35 to 60
+     - 38.24
+     - 38.63
+     - 38.44 (31.24)
+   * - Metal2
+     - 35 to 60
+     - 41.96
+     - 34.24
+     - 38.25 (28.98)
+   * - Metal3
+     - 35 to 60
+     - 46.39
+     - 44.61
+     - 47.61 (27.05)
+   * - Metal4
+     - 35 to 60
+     - 46.50
+     - 43.96
+     - 47.63 (28.77)
+   * - Metal5
+     - 35 to 60
+     - 46.45
+     - 44.90
+     - 47.78 (33.65)
+   * - TopMetal1
+     - 25 to 70
+     - 34.89
+     - 34.89
+     - 34.89
+   * - TopMetal2
+     - 25 to 70
+     - 29.87
+     - 29.87
+     - 29.87
+
+The kit's density deck agreed with the fill's own figures to the second
+decimal and found no marker on the placed trial or the routed snapshot.
+
+.. list-table:: Kit DRC, main deck without the extra rules, four parts
+   :header-rows: 1
+
+   * - Rule
+     - Placed trial, first fill
+     - Routed snapshot, final fill
+   * - MnFil.a2, Metal1 to Metal5
+     - 20,086
+     - 0
+   * - Pad.fR, Metal2 to TopMetal2
+     - 1,030
+     - 1,030
+   * - metal1_pin_Offgrid
+     - 252
+     - 252
+   * - Time
+     - 18 min
+     - 22 min
+
+The Pad.fR markers are the kit's bond pad on the kit's own I/O cells, which
+sign-off notes and does not count, and the off-grid Metal1 pins are inside two
+of the pads' ESD clamp cells (``sg13g2_Clamp_P15N15D`` and
+``sg13g2_Clamp_N15N15D``), so the fill, the seal ring and the routed chip
+added no marker of their own. The stream takes 6 s, the seal ring and fill
+3.5 min and the density deck 3 min.
+
+The scan shift passed on all eight chains of the routed snapshot, 659 or 660
+flops each (5,276 in all). The chains that start on the falling-edge flops of
+the SPI and DDR outputs came out one cycle sooner than their flop count, as
+the trace of their clocks expected. After 15 link cycles of reset every one of
+``out_valid``, ``out_clk``, ``spi_miso``, ``bist_done``, ``bist_fail`` and
+``out_data[15:0]`` stayed known to the end of the run. Each simulation took
+under 5 s.
+
+Not run or not checked
+----------------------
+
+- The kit's extra rules and its LVS deck were not run by us; sign-off runs
+  both on the final GDS.
+- No IR map from sign-off exists yet. Its power check stopped on the routed
+  snapshot, where Yosys could not read the net
+  ``\u_mbist.element[0]_tree_5_6`` of the final netlist, one of 160 buffer
+  tree nets named after a bus bit. The picture script was tried only on a
+  drop that we worked out ourselves on the placed grid.
+- The DRC counts are from a snapshot of the first routed chip. Every new
+  route needs the GDS streamed again.
+- The fill's figures and the density deck judge the global and 800 um window
+  densities only, and no timing was run with the fill in place.
