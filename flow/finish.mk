@@ -138,6 +138,10 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 finish-faults: gds-fault fill-fault scan-sim-fault x-sim-fault ir-picture-fault
 	@echo "finish-faults: every planted fault was caught"
 
+# The broken cases take seconds, so CI shows on every run that the checks
+# still fail them.
+ci: finish-faults
+
 define expect_failure
 	@mkdir -p $(FAULT_DIR); \
 	$(2) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
@@ -156,7 +160,7 @@ gds-fault:
 # deck must agree.
 fill-fault:
 	$(call expect_failure,$@,python3 scripts/seal_and_fill.py --input tests/cases/fill_solid_metal1.gds --top $(TOP) \
-	  --output $(FAULT_DIR)/solid_metal1.gds --threads $(GDS_THREADS),"^Metal1 .* FAIL$$")
+	  --output $(FAULT_DIR)/solid_metal1.gds --threads $(GDS_THREADS),"^Metal1 .* FAIL ")
 	$(call expect_failure,fill-fault-deck,python3 $(KIT_DRC) --path=$(FAULT_DIR)/solid_metal1.gds --topcell=$(TOP) \
 	  --density_only --density_thr=$(GDS_THREADS) --run_dir=$(FAULT_DIR)/solid_metal1_density,"Violated rules are.*'M1.k'")
 
