@@ -779,10 +779,11 @@ module cagayan_tb;
     bit [15:0] t;
     longint    words_before;
     longint    word_cycle;
-    longint    delay [2];
-    int        idle_values [2];
+    longint    delay [3];
+    int        idle_values [3];
     idle_values[0] = 32;
     idle_values[1] = 96;
+    idle_values[2] = 933;                 // 0x03A5, bits 8 and 9 set
     set_config(16'd64, 16'd32);
     stagger_offsets(1);
     t = queue_traffic(8'hFF, 100, 8, 4.0, 16, 16'h0100, 0);
@@ -795,13 +796,13 @@ module cagayan_tb;
     drain(1000, "after the silence");
 
     // a held hit leaves IDLE_TIMEOUT link cycles after it arrived
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       reg_write(ADDR_IDLE_TIMEOUT, 16'(idle_values[i]));
       link_wait(300);
       words_before = words_out;
       send_hit(2 + i, t + 16'(500 * (i + 1)));
       wait_ports_idle();
-      first_word_after(words_before, 400, word_cycle);
+      first_word_after(words_before, idle_values[i] + 400, word_cycle);
       delay[i] = word_cycle - model.last_accept;
       $display("IDLE_TIMEOUT %0d: held hit reached the pins %0d link cycles after it was accepted",
                idle_values[i], delay[i]);
@@ -810,8 +811,11 @@ module cagayan_tb;
         fail($sformatf("held hit left %0d cycles after it arrived, before IDLE_TIMEOUT %0d", delay[i], idle_values[i]));
       wait_output(200);
     end
-    if (delay[1] - delay[0] < 60 || delay[1] - delay[0] > 68)
-      fail($sformatf("IDLE_TIMEOUT 96 holds a hit %0d cycles longer than 32, expected 64", delay[1] - delay[0]));
+    for (int i = 1; i < 3; i++)
+      if (delay[i] - delay[0] < idle_values[i] - idle_values[0] - 4 ||
+          delay[i] - delay[0] > idle_values[i] - idle_values[0] + 4)
+        fail($sformatf("IDLE_TIMEOUT %0d holds a hit %0d cycles longer than %0d, expected %0d", idle_values[i],
+                       delay[i] - delay[0], idle_values[0], idle_values[i] - idle_values[0]));
 
     // IDLE_TIMEOUT 0 never flushes
     reg_write(ADDR_IDLE_TIMEOUT, 16'd0);
