@@ -692,6 +692,13 @@ module cagayan_tb;
       fail("hit 2000 ten ticks after 1990 was escaped");
     read_latency("a plain step of 10", worst);
 
+    // the newest hit on every group
+    for (int g = 0; g < 8; g++) begin
+      send_and_wait(g, 16'(2010 + 5 * g), 60);
+      expect_out(g, 16'(2010 + 5 * g), 1'b0, 0, $sformatf("newest hit on group %0d", g));
+      read_latency($sformatf("the newest hit on group %0d", g), worst);
+    end
+
     $display("FIGURE latency_cycles %0d", worst);
 
     // a hit held in its window until an idle flush counts the whole wait
