@@ -837,6 +837,19 @@ module cagayan_tb;
     if (sb.total() != 0) fail("held hit did not leave after IDLE_TIMEOUT was set to 16");
     t = t + 16'd3100;
 
+    // a hit held alone until a flush is coded against the hit before it
+    set_config(16'd20, 16'd120);
+    link_wait(300);
+    for (int g = 0; g < 8; g++) begin
+      t = t + 16'd1000;
+      send_hit((g + 3) % 8, t);
+      send_hit(g, t + 16'd20);
+      wait_ports_idle();
+      link_wait(300);
+      expect_out((g + 3) % 8, t, 1'b1, 0, "first hit after a drained flush");
+      expect_out(g, t + 16'd20, 1'b0, 0, $sformatf("hit held alone on group %0d until a flush", g));
+    end
+
     // a disabled group ignores its port
     reg_write(ADDR_GROUP_ENABLE, 16'h00FE);
     link_wait(20);
