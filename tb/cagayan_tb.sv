@@ -274,6 +274,16 @@ module cagayan_tb;
     end
   end
 
+  // The link side's own reset acts at the flip-flops, so the pins drop at once.
+  initial begin : link_reset_monitor
+    forever begin
+      @(negedge rst_link_n);
+      #(1.0);
+      if (monitor_on && rst_link_n === 1'b0 && (out_valid !== 1'b0 || out_data !== 16'h0))
+        fail($sformatf("out_valid %b, out_data %04h 1 ns after rst_link_n fell", out_valid, out_data));
+    end
+  end
+
   function automatic void take_word(longint cycle, logic valid_high, logic valid_low,
                                     logic [15:0] data_high, logic [15:0] data_low);
     bit grace;
