@@ -193,7 +193,7 @@ def area(region):
     return region.area() / 1e6
 
 
-def add_fill(layout, top, die, threads):
+def add_fill(layout, top, die):
     inside = seal_inside(layout, top)
     every, large = outlines(layout, top)
     die_area = die.width() * die.height() / 1e6
@@ -340,7 +340,7 @@ def main():
     if not arguments.check_only:
         add_seal_ring(layout, top, die)
         print(f"seal ring: {die.width() / 1000:.1f} x {die.height() / 1000:.1f} um, {time.time() - start:.0f} s", flush=True)
-        add_fill(layout, top, die, arguments.threads)
+        add_fill(layout, top, die)
 
     results = measure(layout, top, die, arguments.threads)
     failed = judge(results, limits, arguments.report)
