@@ -42,7 +42,10 @@ proc buffer_wide_nets {} {
       [lindex $item 0] disconnect
     }
     set levels [expr {int(ceil(log([llength $sinks]) / log($place(fanout))))}]
-    incr buffers [buffer_tree $net $sinks $levels "[$net getName]_tree"]
+    # A bracket inside a name (bus[3]_tree_0) is not read back by every
+    # netlist reader, so the new names take the bus index as plain text.
+    set base [string map {[ _ ] _} [$net getName]]
+    incr buffers [buffer_tree $net $sinks $levels "${base}_tree"]
     incr count
   }
   puts "place: $count wide nets given trees of $buffers buffers"
