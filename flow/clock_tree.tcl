@@ -448,7 +448,17 @@ proc clock_early {port} {
 # corner. Each SRAM clock pin on a tree therefore moves up past its leaf,
 # to the first net above of the same polarity, where that has room under
 # the fanout limit. The read capture gains the leaf's delay, and so does
-# hold into the SRAM pins; setup into them has ns to spare.
+# hold into the SRAM pins; setup into them has ns to spare. The SRAM clock
+# pins load a net more than a leaf does, so a small driver there becomes a
+# large one, which keeps their edges sharp.
+proc strengthen {inst} {
+  global clock
+  set name [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)_[124]$} $name -> kind]} {
+    $inst swapMaster [[ord::get_db] findMaster [expr {$kind eq "buf" ? $clock(leaf_buffer) : "sg13g2_inv_8"}]]
+  }
+}
+
 proc early_sram_clocks {} {
   global clock kit
   set moved 0
@@ -470,6 +480,7 @@ proc early_sram_clocks {} {
           if {[llength [loads $above]] < $clock(fanout)} {
             $iterm disconnect
             $iterm connect $above
+            strengthen [[output_iterm_of_net $above] getInst]
             incr moved
           }
           break

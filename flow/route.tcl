@@ -60,16 +60,37 @@ set detail_seconds [expr {[clock seconds] - $start}]
 # TIMING ON THE ROUTED WIRES
 # Long nets read slower once extracted than at global route, so one more
 # round of repair runs on the extracted wires, and the router then mends
-# the nets that it touched.
+# the nets that it touched. Extraction takes each cut at the resistance that
+# sign-off uses; the platform's RC script gives 2 ohm. Sign-off also times
+# the slow corner with more wire capacitance and the fast one with less, so
+# setup is repaired on the first and hold on the second.
+proc read_scaled_spef {file scale} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set scaled [file rootname $file]_$scale.spef
+  set out [open $scaled w]
+  puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  close $out
+  read_spef $scaled
+}
+
 set start [clock seconds]
+foreach {layer ohms} $route(cut_ohms) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $out/${top}_routed.spef
 read_spef $out/${top}_routed.spef
 file mkdir $out/routed
 report_timing $out/routed
+lassign $route(wire_scale) slow_scale fast_scale
 global_route -start_incremental
+read_scaled_spef $out/${top}_routed.spef $slow_scale
 repair_timing -setup -skip_pin_swap
+read_scaled_spef $out/${top}_routed.spef $fast_scale
 repair_timing -hold -hold_margin $clock(hold_margin)
+read_scaled_spef $out/${top}_routed.spef $slow_scale
 repair_timing -setup -skip_pin_swap
 detailed_placement -max_displacement $place(max_displacement)
 connect_supplies

@@ -84,6 +84,8 @@ set clock(report_corners) {
 # ROUTING
 set route(layer_adjustment) 0.0         ;# the channel mouths overflow with any margin
 set route(setup_margin) 0.2             ;# detailed wiring took up to 0.14 ns from global-route slack
+set route(wire_scale) {1.12 0.88}       ;# wire capacitance at the slow and fast corners, as sign-off reads it
+set route(cut_ohms) {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set route(diode) sg13g2_antennanp
 set route(antenna_margin) 30            ;# percent kept below the antenna ratios
 set route(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

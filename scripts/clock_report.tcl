@@ -30,6 +30,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   set spef [file join $::env(CLOCK_DIR) clock_$corner.spef]
+  foreach {layer ohms} $route(cut_ohms) {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
