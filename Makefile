@@ -24,7 +24,9 @@ PICTURE := doc/layout_placed.png
 
 # The tools' own commands live in their make fragments under tools/.
 -include tools/*.mk
+ifndef BENCH_MK_INCLUDED
 -include tb/bench.mk
+endif
 -include signoff/signoff.mk
 -include flow/*.mk
 

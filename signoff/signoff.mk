@@ -6,7 +6,7 @@ PLACED_DEF ?= build/place/cagayan.def
 CHECKS_DIR := build/checks
 
 .PHONY: check-quick check-early check-crossings check-floorplan check-floorplan-fault \
-        check-noise check-noise-fault signoff
+        check-noise check-noise-fault
 
 check-quick:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-quick
@@ -18,9 +18,6 @@ check-early: $(PLACED_DEF)
 check-crossings: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only crossings \
 	  -D layout=$(basename $(PLACED_DEF)) --out $(CHECKS_DIR)/crossings
-
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(PLACED_DEF) check-floorplan-fault
