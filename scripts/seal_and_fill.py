@@ -48,8 +48,11 @@ METAL_CEILING = 0.56           # global density that the first pass must not pas
 METAL_SHARE = (0.45, 0.7)      # first-pass density within the free area
 METAL_SHARE_M1 = 0.6           # larger squares leave Metal1 fill fewer places in the rows
 # Passes after the first, into what is left: a bar that fits between the rails
-# of a row of fill cells, then small squares.
+# of a row of fill cells, then small squares. These follow the local shape of
+# what is left, not one grid, so two of them can come closer than MFil.b; the
+# smaller of each such pair is removed afterwards.
 METAL_LEFTOVERS = [(3.0, 2.0, 0.8), (2.0, 3.0, 0.8), (1.2, 1.2, 0.8), (1.0, 1.0, 0.6)]
+FILL_SPACE = 0.42              # MFil.b
 
 WINDOW, STEP, BIN = 800.0, 400.0, 40.0
 
@@ -184,6 +187,28 @@ def fill(top, region, cell, box, pitch_x, pitch_y, origin, margin=0.0):
     return left
 
 
+def remove_close_fill(layout, top, layer):
+    """Deletes the smaller fill cell of each pair that stands closer than FILL_SPACE."""
+    index = layout.layer(*layer)
+    removed = 0
+    for _ in range(4):
+        close = db.Region(top.begin_shapes_rec(index)).space_check(um(FILL_SPACE))
+        if close.is_empty():
+            return removed
+        for pair in close.each():
+            spot = pair.bbox().enlarged(1)
+            found = [instance for instance in top.each_overlapping_inst(spot) if instance.cell.name.startswith("cagayan_fill_")]
+            for instance in found:
+                if instance.is_regular_array():
+                    instance.explode()
+            found = [instance for instance in top.each_overlapping_inst(spot)
+                     if instance.cell.name.startswith("cagayan_fill_") and not instance.cell.bbox(index).empty()]
+            if found:
+                min(found, key=lambda instance: instance.cell.bbox().area()).delete()
+                removed += 1
+    fail(f"fill on layer {layer[0]}/{layer[1]} still breaks its spacing")
+
+
 def placed_area(top, cell):
     count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
     return count * cell.bbox().area() / 1e6
@@ -240,8 +265,9 @@ def add_fill(layout, top, die):
             cell, box = metal_cell(layout, name, layer, width, height)
             left = fill(top, left, cell, box, width + gap, height + gap, None, gap)
             added += placed_area(top, cell)
+        removed = remove_close_fill(layout, top, (layer[0], 22))
         print(f"fill: {name} squares of {side:.1f} um over {free:.0f} um2, {added:.0f} of {needed:.0f} um2 wanted, "
-              f"{time.time() - start:.0f} s", flush=True)
+              f"{removed} too close removed, {time.time() - start:.0f} s", flush=True)
 
 
 # DENSITY
