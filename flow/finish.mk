@@ -1,5 +1,4 @@
 # FINISHING: GDS, SIGN-OFF AND NETLIST CHECKS
--include tools/netlist_sim.mk
 
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
