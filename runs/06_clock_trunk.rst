@@ -45,7 +45,7 @@ set the latest:
 The builder keeps its leaves within the fanout limit of 8 but hung 15
 leaves and two SRAM test clock muxes on the root of the lower west tap, and
 setup repair later took tree buffers out. Nets over the limit now get one
-more level before balancing (three in the final build), and every buffer
+more level before balancing (six in the final build), and every buffer
 and inverter of the clock networks is kept from the repairs. Every tap whose
 latest sink comes early then gets sg13g2_buf_4 delay buffers in front of
 it, 0.12 to 0.13 ns each, in two passes, the second from the delay each
@@ -58,35 +58,35 @@ buffer actually gave in the first.
      - Before balancing (ns)
      - After (ns)
    * - west, upper pair
-     - 1.98
-     - 2.58
+     - 2.07
+     - 2.55
    * - west, lower pair
-     - 1.78
-     - 2.52
+     - 1.77
+     - 2.65
    * - south block
-     - 1.87
-     - 2.61
+     - 1.98
+     - 2.59
    * - FIFO channel
      - 1.58
-     - 2.57
+     - 2.60
    * - north strip
-     - 1.84
-     - 2.57
+     - 1.71
+     - 2.59
    * - centre
-     - 1.88
-     - 2.62
+     - 1.85
+     - 2.58
    * - BIST capture gate, four region taps
-     - 2.22 to 2.57
-     - 2.54 to 2.63
+     - 2.22 to 2.58
+     - 2.54 to 2.64
    * - register-file gates
-     - 2.08
-     - 2.56
+     - 2.06
+     - 2.54
    * - SPI test clock mux, scan mode
-     - 2.23
-     - 2.62
+     - 2.20
+     - 2.59
    * - link test clock mux, scan mode
-     - 3.16
-     - 3.13
+     - 3.11
+     - 3.08
 
 Test clock muxes
 ----------------
@@ -98,8 +98,8 @@ now take clk_core from the pad by chains of their own. The link tree behind
 its mux still takes 1.3 to 1.9 ns, so its scan-mode time is 2.8 to 3.2 ns.
 Balancing every other tap to it would have put clk_core at 3.2 ns, so a late
 mux tap is left late, and scan hold repair closes the crossings. Hold repair
-of all three modes added 1,363 buffers at this stage, most of them on scan_en
-and on the scan-mode resets, whose tester inputs come with no delay.
+of all three modes added about 1,280 buffers at this stage, most of them on
+scan_en and on the scan-mode resets, whose tester inputs come with no delay.
 
 A limit on the builder's own skew (-max_skew 0.2) changed nothing within a
 tap and made the link tree slower (mux tap 3.19 ns against 2.80 ns), so the
@@ -119,25 +119,30 @@ on the routed chip, with extracted wires and without derates:
      - Insertion (ns)
      - Skew (ns)
    * - slow
-     - 2.364
-     - 0.210
+     - 2.536
+     - 0.285
    * - typical
-     - 1.514
-     - 0.141
+     - 1.675
+     - 0.202
    * - fast
-     - 1.031
-     - 0.093
+     - 1.197
+     - 0.159
 
-The budget is 3.5 ns of insertion (plan 3.0) and 0.6 ns of skew (plan 0.4).
+The extraction takes sign-off's 20 ohm cuts, which added about 0.1 ns of
+insertion at the slow corner against the platform's 2 ohm. The budget is
+3.5 ns of insertion (plan 3.0) and 0.6 ns of skew (plan 0.4).
 clk_link's 75 port registers (port receivers, out_ready and the DDR
-half-word registers) lie within 0.070 ns of their mean at the slow corner
-and 0.030 ns at the fast one. The 18 DDR mux selects share one branch of
+half-word registers) lie within 0.106 ns of their mean at the slow corner
+and 0.037 ns at the fast one. The 18 DDR mux selects share one branch of
 three equal leaves.
 
 Unchecked
 ---------
 
 The clock report times at the RC of the rules file, one set for all
-corners; sign-off's max and min RC are not used here. The largest slew at a
-register or SRAM clock pin is 68 ps at the typical corner, against sign-off's
-150 ps, measured once by hand and not by the report.
+corners; sign-off's max and min RC are not used here. No register or SRAM
+clock pin has an edge slower than 120 ps at the typical corner, against
+sign-off's 150 ps; this was measured once by hand, not by the report. Six
+SRAM clock pins behind a small leaf buffer had 178 ps before their net got
+a strong driver. On the build before last, sign-off's clock check passed
+all 27 of its items.

@@ -63,6 +63,13 @@ mends the nets it touched. This round can only close what is within reach
 when the DDR outputs and spi_miso, which no repair closes, stand behind it;
 the flow sources a repair hook for that setting of the tool.
 
+Sign-off still read the register-file read path at -0.32 ns where the
+flow read it as met. Its extraction takes 20 ohm for each via cut, where the
+platform's RC script gives 2, and times the slow corner with 12% more wire
+capacitance and the fast one with 12% less. The flow now extracts with the
+same cuts, and repairs setup on a copy of the extraction scaled by 1.12 and
+hold on one scaled by 0.88. The path still fails there (see below).
+
 A queue's read capture missed setup after routing:
 
 ::
@@ -81,7 +88,7 @@ meets, and hold into them gains.
 Results
 -------
 
-.. list-table:: Routed chip, extracted wires
+.. list-table:: Routed chip, extracted wires at nominal capacitance
    :header-rows: 1
 
    * - Mode and corner
@@ -89,43 +96,57 @@ Results
      - Setup TNS (ns)
      - Hold WNS (ns)
    * - func, slow
-     - -0.197
-     - -0.621
-     - +0.362
+     - -0.266
+     - -1.467
+     - +0.398
    * - func, fast
-     - +3.442
+     - +3.335
      - 0
-     - -0.296
+     - -0.303
    * - scan, slow
-     - -5.266
-     - -5.266
-     - +0.300
+     - -5.472
+     - -5.472
+     - +0.329
    * - scan, fast
-     - -1.144
-     - -1.144
-     - +0.115
+     - -1.359
+     - -1.359
+     - +0.119
    * - bist, slow
-     - -0.209
-     - -5.908
-     - +0.362
+     - -0.266
+     - -7.674
+     - +0.398
    * - bist, fast
-     - +3.442
+     - +3.335
      - 0
-     - -0.296
+     - -0.303
 
-Every register-to-register path of clk_core, clk_link and spi_sclk meets
-setup and hold. What fails are ends that the layout cannot close:
+At nominal capacitance every register-to-register path of clk_core,
+clk_link and spi_sclk meets setup and hold. What fails are ends that the
+layout cannot close:
 
 - the DDR outputs, setup at the slow corner and hold at the fast one (see
   the output eye record);
-- spi_miso, by 0.15 to 0.2 ns in the functional mode and by 5.2 ns in scan
+- spi_miso, by 0.15 to 0.27 ns in the functional mode and by 5.5 ns in scan
   mode. Its register launches on the falling edge, and the two pads take
   5.8 of the 7 ns that the functional budget leaves (1.42 ns into the core
   with the 1 ns input transition of the constraints, 4.38 ns out at 10 pF).
   In scan mode the falling edge leaves 2.8 ns before the 16 ns output delay;
-- in BIST mode, 62 paths from the FIFO banks' B_DOUT to the packer, at
-  -0.21 ns. B_CLK runs on clk_core in BIST, so these are timed as crossings
+- in BIST mode, 69 paths from the FIFO banks' B_DOUT to the packer, at
+  -0.19 ns. B_CLK runs on clk_core in BIST, so these are timed as crossings
   of one core period, though the packer takes no read data in BIST.
+
+Sign-off's own timing of the build before last (its RC, one corner a
+session) adds two more:
+
+- u_spi_port.reg_addr to u_register_file.reg_rdata, -0.30 ns at the slow
+  corner, six ends. The read mux runs through sg13g2_nand4_1 and
+  sg13g2_nor4_1 gates that drive 45 to 151 fF of wire across the north
+  strip, with 1.3 to 1.4 ns edges, and no repair closed it. The read value
+  is needed eight SPI bits after the address is complete, so the path can
+  take more than one core cycle if the register file is built for it;
+- recovery at the falling-edge output link registers in scan mode, from
+  rst_core_n, -0.62 ns: the tester's 16 ns input delay leaves them half a
+  period, as for spi_miso.
 
 .. list-table:: Layout
    :header-rows: 1
@@ -137,11 +158,11 @@ setup and hold. What fails are ends that the layout cannot close:
    * - Antenna violations
      - 0
    * - Signal wire
-     - 2.51 m (Metal1 2%, Metal2 20%, Metal3 38%, Metal4 22%, Metal5 15%)
+     - 2.52 m (Metal1 2%, Metal2 21%, Metal3 38%, Metal4 23%, Metal5 16%)
    * - Cells without fill
-     - 36,545 (634,949 um2)
+     - 38,160 (649,971 um2)
    * - Utilization, cells and SRAMs
-     - 44.2%
+     - 44.6%
    * - Clock nets over the fanout limit of 8
      - 0
 
@@ -150,20 +171,24 @@ setup and hold. What fails are ends that the layout cannot close:
 
    * - Stage
      - Wall time
+   * - Placement, for reference
+     - 25 s
    * - Tree, taps and balance
-     - 5 s
+     - 6 s
    * - Repair in three modes behind the tree
-     - 175 s
+     - 362 s
    * - Global route, antennas and repair
-     - 55 s
+     - 102 s
    * - Detailed route
-     - 22 s
+     - 20 s
    * - Repair on extracted wires and second route
-     - 23 s
+     - 42 s
 
 Unchecked
 ---------
 
-Timing here uses the rules file's one RC set at both corners; sign-off's
-max and min RC, crosstalk and the GDS checks were not run in this stage.
-The routed netlist has not been through the equivalence check.
+The final build was not timed by sign-off: its parasitic files stop at the
+names of the new wide-net tree buffers (``u_mbist\.element\_0\__tree_0_4``),
+which keep a backslash before each former bracket. Crosstalk and the GDS
+checks were not run here, and the routed netlist has not been through the
+equivalence check.

@@ -22,12 +22,12 @@ With 8 stages
      - Hold, fast (ns)
    * - high
      - clk_link rising
-     - +1.015
-     - -0.296 at out_data[3]
+     - +1.025
+     - -0.303 at out_data[2]
    * - low
      - clk_link falling
-     - -0.197 at out_data[15]
-     - +0.030
+     - -0.266 at out_data[15]
+     - +0.015
 
 .. list-table:: Arrival at the pins after the launching edge
    :header-rows: 1
@@ -38,15 +38,15 @@ With 8 stages
      - out_clk, rising (ns)
      - out_clk, falling (ns)
    * - slow, late
-     - 12.12 to 12.43
-     - 12.80 to 13.14
-     - 6.54
-     - 7.80
+     - 12.27 to 12.58
+     - 12.99 to 13.33
+     - 6.66
+     - 7.98
    * - fast, early
-     - 4.45 to 4.56
-     - 4.84 to 4.95
-     - 2.88
-     - 3.26
+     - 4.56 to 4.68
+     - 5.03 to 5.14
+     - 2.99
+     - 3.46
 
 The data thus trail out_clk by 5.0 to 5.9 ns at the slow corner and 1.6 to
 1.7 ns at the fast one. The pins of one corner spread by 0.3 ns (slow) and
@@ -54,7 +54,7 @@ The data thus trail out_clk by 5.0 to 5.9 ns at the slow corner and 1.6 to
 comes from the wires and the pads. At the slow corner the low half leaves
 0.7 ns after the high half, since the clk_link input pad takes that much
 longer on a falling edge, and the rising out_clk edge that captures it
-reaches its pin 1.26 ns before the falling one. The high half therefore
+reaches its pin 1.32 ns before the falling one. The high half therefore
 keeps 1.0 ns of setup that the low half lacks, and at the fast corner the
 low half keeps 0.3 ns of hold that the high half lacks.
 
@@ -62,7 +62,7 @@ Stage count
 -----------
 
 A stage takes 0.640 ns at the slow corner (0.62 to 0.73) and 0.262 ns at
-the fast one (0.255 to 0.299), a ratio of 2.44. Each stage more gives hold
+the fast one (0.255 to 0.296), a ratio of 2.44. Each stage more gives hold
 0.262 ns at the fast corner and takes 0.640 ns of setup at the slow one.
 
 .. list-table:: Worst slack by stage count, from the measured stage delays
@@ -72,30 +72,30 @@ the fast one (0.255 to 0.299), a ratio of 2.44. Each stage more gives hold
      - Setup, low half, slow (ns)
      - Hold, high half, fast (ns)
    * - 6
-     - +1.083
-     - -0.820
+     - +1.014
+     - -0.827
    * - 7
-     - +0.443
-     - -0.558
+     - +0.374
+     - -0.565
    * - 8
-     - -0.197
-     - -0.296
+     - -0.266
+     - -0.303
    * - 9
-     - -0.837
-     - -0.034
+     - -0.906
+     - -0.041
    * - 10
-     - -1.477
-     - +0.228
+     - -1.546
+     - +0.221
 
-No count opens both. Setup at the slow corner needs 0.2 ns less line delay
-and hold at the fast corner 0.3 ns more, so the line must lose 0.5 ns of
-spread between its slow and fast delays: about 4.9 ns slow against 2.4 ns
-fast, a ratio near 2.0 in place of 2.44. The clock tree cannot help, since
+No count opens both. Setup at the slow corner needs 0.27 ns less line delay
+and hold at the fast corner 0.3 ns more, so the line must lose about 0.57 ns
+of spread between its slow and fast delays: about 4.85 ns slow against
+2.4 ns fast, a ratio near 2.0 in place of 2.44. The clock tree cannot help, since
 out_clk and the data turn on the same leaf and every change of the tree
 moves both. We left the count at 8, the nearest to a balanced miss, and the
 output link needs a new line, for example trim cells of smaller spread in
 place of part of the sg13g2_dlygate4sd3_1 chain, or a launch that gives the
-two halves delays of their own, since their margins differ by 1.2 ns of
+two halves delays of their own, since their margins differ by 1.3 ns of
 setup at the slow corner and 0.3 ns of hold at the fast one.
 
 Unchecked
@@ -103,4 +103,7 @@ Unchecked
 
 The stage-count rows are computed from the measured stage delays, not from
 layouts with 6, 7, 9 or 10 stages; the wire of one stage changes little.
-Sign-off's max and min RC would widen both misses a little.
+Sign-off's max and min RC would widen both misses a little; on the build
+before last it read the worst DDR hold at -0.055 ns by its own handling of
+the forwarded clock, against -0.295 ns here, and its output setup at the slow
+corner passed.

@@ -14,8 +14,8 @@ committed,d4c0c6f,5,functional (first),floorplan (stopped),-,-,-,-,not run,-,-,-
 clocked_start,d4c0c6f,5,functional,place,-0.019,-,-0.210,0,not run,-,31654,-0.678,-0.250,05_wide_nets.rst
 wide_trees,58dae07,5,functional,place,0.150,0.00,-0.185,0,not run,575277,31143,-0.670,-0.210,05_wide_nets.rst
 tree_from_pads,scratch,5,functional,cts (trial),-,-,-,-,not run,-,-,-,-,06_clock_trunk.rst
-trunk_balanced,351453e,5,functional+scan_paths,cts,-0.581,-3.16,-0.266,-,not run,624007,35526,-0.581,-0.266,06_clock_trunk.rst
+trunk_balanced,3bc11e0,5,functional+scan_paths,cts,-0.571,-3.08,-0.259,-,not run,623869,35509,-0.571,-0.259,06_clock_trunk.rst
 margin_0.3,ba86d21+0.3,5,functional,global route,-,-,-,1350,not run,-,-,-,-,07_routing.rst
-routed,351453e,5,functional+scan_paths,route,-0.197,-0.62,-0.296,0,0,634949,159318,-0.197,-0.296,07_routing.rst
+routed,3bc11e0,5,functional+scan_paths,route,-0.266,-1.47,-0.303,0,0,649971,159860,-0.266,-0.303,07_routing.rst
 gds_place_trial,f9a8a31,5,functional,place+fillers GDS,-,-,-,-,20086 fill + 1282 kit,-,159036,-,-,09_finishing.rst
 gds_route_snapshot,08e26ac,5,functional,route GDS,-,-,-,-,1282 kit,-,159710,-,-,09_finishing.rst
