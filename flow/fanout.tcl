@@ -44,7 +44,7 @@ proc buffer_wide_nets {} {
     set levels [expr {int(ceil(log([llength $sinks]) / log($place(fanout))))}]
     # A bracket inside a name (bus[3]_tree_0) is not read back by every
     # netlist reader, so the new names take the bus index as plain text.
-    set base [string map {[ _ ] _} [$net getName]]
+    set base [regsub -all {\\?[][]} [$net getName] _]
     incr buffers [buffer_tree $net $sinks $levels "${base}_tree"]
     incr count
   }
