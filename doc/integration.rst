@@ -50,8 +50,9 @@ SPI
 ---
 
 Mode 0, 10 MHz at most. ``spi_mosi`` and ``spi_cs_n`` are sampled within 40%
-of the period after the driving edge, and ``spi_miso`` is valid 40 ns after the
-falling edge. Keep ``spi_cs_n`` high for 200 ns between frames and raise it at
+of the period after the driving edge. ``spi_miso`` changes after each rising
+edge and is valid 40 ns before the next one, which is where the master samples
+it. Keep ``spi_cs_n`` high for 200 ns between frames and raise it at
 least 50 ns after the last rising edge of ``spi_sclk``.
 
 Resets and start-up

@@ -244,7 +244,10 @@ SPI
 ---
 
 The SPI port is a mode 0 slave: ``spi_mosi`` is sampled on the rising edge of
-``spi_sclk`` and ``spi_miso`` changes on the falling edge. A frame is 32 bits,
+``spi_sclk``. ``spi_miso`` changes shortly after a rising edge, so each bit is
+valid from the rising edge before the one at which the master samples it until
+just after that edge; a mode 0 master that samples on the rising edge reads it
+as usual. A frame is 32 bits,
 most significant first, with ``spi_cs_n`` low throughout.
 
 .. list-table::

@@ -104,15 +104,18 @@ module spi_port (
   );
 
   // MISO
-  // Bit 15 goes out on the falling edge after the 16th rising edge. Zeros are
-  // loaded unless the core acknowledged the read, and the register is cleared
-  // with the frame, so spi_miso is known even before the first frame.
+  // Bit 15 goes out after the 16th rising edge and each later bit after the
+  // rising edge at which the master samples the one before, so every bit is
+  // held for a whole SPI period. Launching on the falling edge left only the
+  // 10 ns between the master's 40% windows for two pads. Zeros are loaded
+  // unless the core acknowledged the read, and the register is cleared with
+  // the frame, so spi_miso is known even before the first frame.
   logic [15:0] miso_shift;
 
-  always_ff @(negedge spi_clk or negedge frame_rst_n) begin
+  always_ff @(posedge spi_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       miso_shift <= '0;
-    end else if (bit_count == 5'd16 && !frame_full) begin
+    end else if (bit_count == 5'd15 && !frame_full) begin
       miso_shift <= (read_valid_spi && !command[7]) ? reg_rdata : 16'h0000;
     end else begin
       miso_shift <= {miso_shift[14:0], 1'b0};
