@@ -20,9 +20,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
-set tester_inputs [get_ports {port*_data* port*_strobe out_ready spi_cs_n spi_mosi rst_core_n rst_link_n scan_en bist_en}]
+set tester_inputs [get_ports {port*_data* port*_strobe out_ready spi_cs_n spi_mosi rst_link_n bist_en}]
 set_input_delay -clock clk_core -max 16.0 $tester_inputs
 set_input_delay -clock clk_core -min 0.0 $tester_inputs
+
+# scan_en and rst_core_n change once per pattern and reach the falling-edge
+# registers of the output link within half a test period, so the tester sets
+# them 4 ns after the edge.
+set pattern_inputs [get_ports {scan_en rst_core_n}]
+set_input_delay -clock clk_core -max 4.0 $pattern_inputs
+set_input_delay -clock clk_core -min 0.0 $pattern_inputs
 set_output_delay -clock clk_core -max 16.0 [all_outputs]
 set_output_delay -clock clk_core -min 0.0 [all_outputs]
 

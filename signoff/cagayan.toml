@@ -81,6 +81,14 @@ name = ["bist_done", "bist_fail"]
 modes = ["func", "bist"]
 output_ns = [0.0, 1.5]
 
+# scan_en and rst_core_n change once per pattern and must reach the
+# falling-edge registers of the output link within half a test period, so the
+# tester sets them 4 ns after the edge.
+[[timing.port]]
+name = ["scan_en", "rst_core_n"]
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+
 # In scan mode the tester drives and strobes every pin on the 40 ns test clock
 # and keeps 40% of the period outside the chip each way, as for SPI.
 [[timing.port]]
