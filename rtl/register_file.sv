@@ -183,37 +183,52 @@ module register_file (
   end
 
   // READ
-  logic [15:0] read_value;
+  // The read takes two core cycles: the counter select and the select of the
+  // other registers are registered first, and one 2:1 select follows, so the
+  // 7-bit address, which fans out to every register, has a cycle of its own.
+  // The SPI side loads the value more than one SPI period later.
+  logic [15:0] counter_value;
+  logic [15:0] other_value;
+  logic        counter_read;
+  logic        read_stage;
+  logic [15:0] other_next;
   logic [1:0]  counter_kind;
 
   assign counter_kind = 2'(reg_addr[5:3] - 3'd2);
 
   always_comb begin
-    read_value = '0;
-    if (reg_addr[6:4] == 3'b001 || reg_addr[6:4] == 3'b010) begin
-      read_value = group_count[counter_kind][reg_addr[2:0]];
-    end else begin
-      case (reg_addr)
-        ADDR_CHIP_ID:      read_value = CHIP_ID;
-        ADDR_GROUP_ENABLE: read_value = {8'd0, group_enable};
-        ADDR_LATENESS:     read_value = {2'd0, lateness};
-        ADDR_IDLE_TIMEOUT: read_value = idle_timeout;
-        ADDR_STATUS:       read_value = {12'd0, path_in_reset, bist_active, bist_fail, bist_done};
-        ADDR_BIST_RESULT:  read_value = {6'd0, bist_result};
-        ADDR_LATENCY:      read_value = {8'd0, latency};
-        ADDR_FIFO_PEAK:    read_value = {6'd0, fifo_peak};
-        ADDR_LATE:         read_value = late_count;
-        ADDR_ESCAPES:      read_value = escape_count;
-        default:           read_value = '0;
-      endcase
-    end
+    case (reg_addr)
+      ADDR_CHIP_ID:      other_next = CHIP_ID;
+      ADDR_GROUP_ENABLE: other_next = {8'd0, group_enable};
+      ADDR_LATENESS:     other_next = {2'd0, lateness};
+      ADDR_IDLE_TIMEOUT: other_next = idle_timeout;
+      ADDR_STATUS:       other_next = {12'd0, path_in_reset, bist_active, bist_fail, bist_done};
+      ADDR_BIST_RESULT:  other_next = {6'd0, bist_result};
+      ADDR_LATENCY:      other_next = {8'd0, latency};
+      ADDR_FIFO_PEAK:    other_next = {6'd0, fifo_peak};
+      ADDR_LATE:         other_next = late_count;
+      ADDR_ESCAPES:      other_next = escape_count;
+      default:           other_next = '0;
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_rdata <= '0;
-    end else if (reg_read) begin
-      reg_rdata <= read_value;
+      counter_value <= '0;
+      other_value   <= '0;
+      counter_read  <= 1'b0;
+      read_stage    <= 1'b0;
+      reg_rdata     <= '0;
+    end else begin
+      read_stage <= reg_read;
+      if (reg_read) begin
+        counter_value <= group_count[counter_kind][reg_addr[2:0]];
+        other_value   <= other_next;
+        counter_read  <= reg_addr[6:4] == 3'b001 || reg_addr[6:4] == 3'b010;
+      end
+      if (read_stage) begin
+        reg_rdata <= counter_read ? counter_value : other_value;
+      end
     end
   end
 
