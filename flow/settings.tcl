@@ -72,7 +72,7 @@ set clock(trunk_spacing) *2
 set clock(trunk_layers) Metal4-Metal5
 set clock(test_muxes) {u_link_clock_mux.u_mux u_spi_clock_mux.u_mux}
 set clock(ddr_muxes) u_output_link.*.u_mux
-set clock(early_outputs) spi_miso       ;# 7 ns from the falling edge to the pad
+set clock(early_outputs) {}             ;# none since spi_miso launches on the rising edge
 set clock(insertion_limit) 3.5
 set clock(skew_limit) 0.6
 set clock(report_corners) {
