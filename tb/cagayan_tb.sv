@@ -105,6 +105,22 @@ module cagayan_tb;
 
   always @(posedge clk_core) core_cycle++;
 
+  // BIST STATUS HOLD
+  // The constraints give bist_done and bist_fail two core cycles to reach
+  // their pads, which holds while each new value stays for two cycles or more.
+  logic [1:0] bist_status_before;
+  longint     bist_status_changed;
+
+  always @(posedge clk_core) begin
+    if ({bist_done, bist_fail} !== bist_status_before) begin
+      if (core_cycle > 4 && core_cycle - bist_status_changed < 2) begin
+        $error("bist_done or bist_fail changed again after one core cycle");
+      end
+      bist_status_changed = core_cycle;
+    end
+    bist_status_before = {bist_done, bist_fail};
+  end
+
   function automatic bit ready_at(longint cycle);
     bit [7:0] slot;
     slot = cycle[7:0];
