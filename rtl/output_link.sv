@@ -1,6 +1,13 @@
 // DDR output stage: half-word registers, DDR multiplexers, delay lines and the forwarded clock.
 module output_link #(
-  parameter int DATA_DELAY_STAGES = 8
+  parameter int DATA_DELAY_STAGES = 6,
+  parameter int DATA_HALF_STAGES = 2,
+  parameter int DATA_FINE_STAGES = 0,
+  parameter int SELECT_PAIRS = 3,
+  parameter int SELECT_SHORT_PAIRS = 1,
+  parameter int CLOCK_SHORT_PAIRS = 1,
+  parameter int HIGH_HOLD_STAGES = 1,
+  parameter int LOW_HOLD_STAGES = 6
 ) (
   input  logic        clk_link,
   input  logic        rst_n,
@@ -34,20 +41,55 @@ module output_link #(
   end
 
   // DDR LANES
+  // The clk_link input pad is slower on its falling edge, which shortens
+  // the low phase. Each lane's select therefore rises late and falls early,
+  // so that the high half appears later against the low half than the
+  // clock edges alone would place it. Both halves also pass a short line
+  // from their registers, so that a new value reaches the multiplexer only
+  // after its select has turned away and the hold at the board is kept.
   logic [16:0] lane;
 
   for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : g_lane
+    logic select;
+    logic high_late;
+    logic low_late;
     logic muxed;
 
+    rise_delay #(
+      .PAIRS      (SELECT_PAIRS),
+      .SHORT_PAIRS(SELECT_SHORT_PAIRS)
+    ) u_select (
+      .clk(clk_link),
+      .out(select)
+    );
+
+    delay_line #(
+      .STAGES     (0),
+      .GATE_STAGES(HIGH_HOLD_STAGES)
+    ) u_high_delay (
+      .in (high_half[bit_index]),
+      .out(high_late)
+    );
+
+    delay_line #(
+      .STAGES     (0),
+      .GATE_STAGES(LOW_HOLD_STAGES)
+    ) u_low_delay (
+      .in (low_half[bit_index]),
+      .out(low_late)
+    );
+
     ddr_mux u_ddr (
-      .clk      (clk_link),
-      .high_data(high_half[bit_index]),
-      .low_data (low_half[bit_index]),
+      .clk      (select),
+      .high_data(high_late),
+      .low_data (low_late),
       .out      (muxed)
     );
 
     delay_line #(
-      .STAGES(DATA_DELAY_STAGES)
+      .STAGES     (DATA_DELAY_STAGES),
+      .HALF_STAGES(DATA_HALF_STAGES),
+      .FINE_STAGES(DATA_FINE_STAGES)
     ) u_delay (
       .in (muxed),
       .out(lane[bit_index])
@@ -58,11 +100,13 @@ module output_link #(
   assign out_valid_pad = lane[16];
 
   // FORWARDED CLOCK
-  ddr_mux u_clock_ddr (
-    .clk      (clk_link),
-    .high_data(1'b1),
-    .low_data (1'b0),
-    .out      (out_clk_pad)
+  // One short pair holds back the rising edge of out_clk a little, which
+  // moves the capture of the low half later against its launch.
+  rise_delay #(
+    .SHORT_PAIRS(CLOCK_SHORT_PAIRS)
+  ) u_clock_select (
+    .clk(clk_link),
+    .out(out_clk_pad)
   );
 
 endmodule
