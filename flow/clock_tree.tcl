@@ -391,6 +391,11 @@ proc balance_taps {roots} {
 # DDR LEAF
 # The select pins of the DDR muxes, the forwarded clock's among them, hang
 # on one branch of equal leaves, so that data and out_clk switch together.
+# The branch is a trunk of its own from the clock mux, with buffers at
+# twice the usual step since nothing hangs along it. Its head stays off the
+# clock net while the tree is built and joins it afterwards, beside the
+# tree's root. Delay that data and out_clk share earns no reconvergence
+# credit at sign-off, so each level of the tree would cost the eye.
 proc build_ddr_leaf {net} {
   global clock
   set selects {}
@@ -402,7 +407,9 @@ proc build_ddr_leaf {net} {
   if {![llength $selects]} {
     fail "no DDR mux select on [$net getName]"
   }
-  set root [add_buffer $clock(tap_buffer) clock_ddr_root [centroid $selects] $net]
+  set start [iterm_point [output_iterm_of_net $net]]
+  set trunk [buffer_chain $clock(tap_buffer) clock_ddr_trunk $start [centroid $selects] $net [expr {2 * $clock(trunk_step)}]]
+  set root [lindex $trunk end]
   set selects [lsort -real -index 1 [lmap iterm $selects {list $iterm [lindex [iterm_point $iterm] 1]}]]
   set count [llength $selects]
   set groups [expr {($count + $clock(fanout) - 1) / $clock(fanout)}]
@@ -414,7 +421,9 @@ proc build_ddr_leaf {net} {
       $iterm connect [driven_net $leaf]
     }
   }
-  puts "clock: $count DDR mux selects on $groups leaves"
+  [[lindex $trunk 0] findITerm A] disconnect
+  puts "clock: $count DDR mux selects on $groups leaves behind [llength $trunk] trunk buffers"
+  return [lindex $trunk 0]
 }
 
 # An output register whose path to its pad needs most of the budget takes

@@ -23,7 +23,8 @@ set start [clock seconds]
 set block [ord::get_db_block]
 repair_clock_inverters
 lassign [build_trunk] trunk roots
-build_ddr_leaf [driven_net [$block findInst [lindex $clock(test_muxes) 0]]]
+set link_mux [$block findInst [lindex $clock(test_muxes) 0]]
+set ddr_head [build_ddr_leaf [driven_net $link_mux]]
 connect_supplies
 detailed_placement
 
@@ -51,6 +52,7 @@ foreach name $clock(test_muxes) {
 }
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
   -sink_clustering_size $clock(fanout) -apply_ndr none {*}$::env(CTS_ARGS)
+[$ddr_head findITerm A] connect [driven_net $link_mux]   ;# DDR trunk beside the tree's root
 foreach port $clock(early_outputs) {
   clock_early $port
 }
