@@ -72,7 +72,9 @@ proc buffer_tree {net sinks levels name} {
   for {set group 0} {$group < $groups} {incr group} {
     set part [lrange $sinks [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
     set buffer [odb::dbInst_create $block $master "${name}_$group"]
-    set output [odb::dbNet_create $block "${name}_$group"]
+    # The net takes a name apart from its buffer's, since a netlist keeps
+    # instances and nets in one name space.
+    set output [odb::dbNet_create $block "${name}_${group}_out"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     set x [expr {round([::tcl::mathop::+ {*}[lmap item $part {lindex $item 1}]] / double([llength $part]))}]
