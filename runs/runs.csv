@@ -19,3 +19,4 @@ margin_0.3,ba86d21+0.3,5,functional,global route,-,-,-,1350,not run,-,-,-,-,07_r
 routed,3bc11e0,5,functional+scan_paths,route,-0.266,-1.47,-0.303,0,0,649971,159860,-0.266,-0.303,07_routing.rst
 gds_place_trial,f9a8a31,5,functional,place+fillers GDS,-,-,-,-,20086 fill + 1282 kit,-,159036,-,-,09_finishing.rst
 gds_route_snapshot,08e26ac,5,functional,route GDS,-,-,-,-,1282 kit,-,159710,-,-,09_finishing.rst
+ddr_edges,b144dac,5,functional+scan_paths,route,-0.346,-0.346,0.046,0,0,637464,160226,0.016,0.052,10_output_edges.rst
