@@ -29,9 +29,11 @@ set_global_routing_layer_adjustment $kit(signal_layers) $route(layer_adjustment)
 file delete $out/congestion.rpt
 global_route -congestion_report_file $out/congestion.rpt
 set overflow [count_congestion $out/congestion.rpt]
-if {$overflow} {
+if {$overflow > $route(crowded_edges)} {
   fail "global routing left $overflow crowded edges, see $out/congestion.rpt"
 }
+puts "route: $overflow crowded edges after global routing"
+
 
 # ANTENNAS
 repair_antennas $route(diode) -ratio_margin $route(antenna_margin)

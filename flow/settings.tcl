@@ -83,6 +83,10 @@ set clock(report_corners) {
 
 # ROUTING
 set route(layer_adjustment) 0.0         ;# the channel mouths overflow with any margin
+# A few gcells at the SRAM edges have no vertical track, and one net or one
+# track too many there is left to the detailed router, whose markers fail the
+# stage. More than this points at a floorplan fault.
+set route(crowded_edges) 8
 set route(setup_margin) 0.2             ;# detailed wiring took up to 0.14 ns from global-route slack
 set route(wire_scale) {1.12 0.88}       ;# wire capacitance at the slow and fast corners, as sign-off reads it
 set route(cut_ohms) {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
