@@ -5,8 +5,10 @@ The routed chip missed the output eye at both corners, and a delay line
 common to both half-words could not open it. We changed the output stage so
 that the rising and falling edges of clk_link reach the pins with delays of
 their own, and gave the DDR selects a clock trunk of their own. All four
-edge pairs now meet at both corners on the routed layout, though the low
-half's setup at the slow corner keeps only 16 ps.
+edge pairs met at both corners on the trial layout, by 16 ps at worst. A
+second build of the committed sources misses the low half's setup at the
+slow corner by 21 ps, so the eye is open only to within the scatter between
+layouts.
 
 We timed every layout one corner a session, on the routed DEF and the
 extracted SPEF with wire capacitance scaled by 1.12 at the slow corner and
@@ -222,13 +224,50 @@ was not timed.
 The flow's own reports on the same layout show no failing DDR output in any
 mode, and the functional hold at the fast corner is +0.046 ns.
 
+Second build
+------------
+
+We then built the committed sources through the whole flow once more. The
+netlist is that of trial H, and the placement and the repairs differ.
+
+.. list-table:: Committed sources, routed (ns)
+   :header-rows: 1
+
+   * - Check
+     - Slow
+     - Fast
+   * - high half setup
+     - +0.143
+     - +3.691
+   * - high half hold
+     - +2.698
+     - +0.002
+   * - low half setup
+     - -0.021
+     - +3.485
+   * - low half hold
+     - +2.141
+     - +0.032
+   * - low register to pin, hold
+     - +2.855
+     - +0.180
+   * - high register to pin, hold
+     - +2.596
+     - +0.300
+
+The four binding slacks add up to 0.156 ns here and to 0.333 ns on trial H.
+Retuning the skew and the line moves slack between the four and adds
+little to their sum, so no count of pairs and stages can give every pair
+much more than a quarter of it, 39 ps on this layout. The scatter between
+layouts is larger than that.
+
 Unchecked
 ---------
 
-- The low half's setup at the slow corner keeps 16 ps, short of the 30 ps
-  we aimed for. The select slacks moved by up to 0.4 ns between placement
-  and routing (trial D), and the worst lane changed from trial to trial,
-  so a later build can miss again.
+- The low half's setup at the slow corner keeps 16 ps on trial H and
+  misses by 21 ps on the second build, short of the 30 ps we aimed for.
+  The select slacks moved by up to 0.4 ns between placement and routing
+  (trial D), and the worst lane changed from trial to trial.
 - Sign-off was not run on this layout.
 - Trial H was built with the SPI port as it stood before its output moved
   to the rising edge, because that commit and the flow's early SPI clock

@@ -20,3 +20,4 @@ routed,3bc11e0,5,functional+scan_paths,route,-0.266,-1.47,-0.303,0,0,649971,1598
 gds_place_trial,f9a8a31,5,functional,place+fillers GDS,-,-,-,-,20086 fill + 1282 kit,-,159036,-,-,09_finishing.rst
 gds_route_snapshot,08e26ac,5,functional,route GDS,-,-,-,-,1282 kit,-,159710,-,-,09_finishing.rst
 ddr_edges,b144dac,5,functional+scan_paths,route,-0.346,-0.346,0.046,0,0,637464,160226,0.016,0.052,10_output_edges.rst
+ddr_edges_rebuild,b144dac,5,functional+scan_paths,route,0.013,0.000,-0.010,0,0,649005,160493,-0.021,0.002,10_output_edges.rst
