@@ -5,6 +5,7 @@
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/delay_line.sv",
+    "rtl/rise_delay.sv",
     "rtl/ddr_mux.sv",
     "rtl/scan_port.sv",
     "rtl/sram_2p_256x32.sv",
