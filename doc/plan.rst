@@ -167,17 +167,28 @@ Output eye
 
 Data and ``out_valid`` change on both ``clk_link`` edges through a
 clock-selected mux, and ``out_clk`` comes through an identical mux, so the two
-are edge-aligned at the chip. Each data output passes a delay line so that the
-half-word sits across the ``out_clk`` edge that captures it at the board. The
-window is narrow because the line's delay spreads by a factor of about 2.2
-between the corners while the receiver needs 3 ns of setup and 1.5 ns of hold
-within a 10 ns half-period. Setup uncertainty (0.6 ns), the output pad's rise
-and fall difference at 10 pF (about 0.2 ns slow and 0.4 ns fast), the input
-pad's duty-cycle distortion on ``clk_link`` (one half-period is about 9.45 ns
-at slow) and 5% derate on the pads and the line leave about 0.1 to 0.2 ns on
-each side. The line is set from placed timing at both corners, about 2.35 ns
-fast and 5.2 ns slow, and the constraints give ``clk_link`` an input transition
-of 0.3 ns or less, which the board must provide.
+are edge-aligned at the chip. The board needs each half-word delayed against
+the ``out_clk`` edge that captures it, with 3 ns of setup and 1.5 ns of hold
+inside a 10 ns half-period. The window is narrow because every delay on chip
+spreads by a factor of 2.15 to 2.41 between the corners, and because setup
+uncertainty (0.6 ns), the output pads' rise and fall difference at 10 pF, the
+input pad's duty-cycle distortion on ``clk_link`` and 5% derate on the pads,
+with no reconvergence credit for a clock used as data, all come off it.
+
+The routed layout showed that the duty-cycle distortion decides the split:
+the ``clk_link`` pad is 0.78 ns slower on a falling edge, so the low
+half-word (launched on the falling edge) lacks setup at the slow corner while
+the high half lacks hold at the fast one. One delay line shared by both halves
+cannot serve both, so the delay is placed in each lane's mux select instead,
+as a chain of NAND and NOR pairs with one switching input each, which delays
+the rising select by 1.62 ns and the falling one by 0.55 ns at the slow corner
+(0.58 and 0.20 ns fast), followed by a short common data line. The 18 DDR
+selects hang on a trunk of their own from the link clock mux, which cuts the
+shared, derated delay from 2.32 to 1.33 ns at the slow corner. The four edge
+pairs then add up to only 0.16 to 0.33 ns of slack between them, so the eye is
+open only within the scatter between layouts (runs 08 and 10). The
+constraints give ``clk_link`` an input transition of 0.3 ns or less, which the
+board must provide.
 
 Power
 -----
