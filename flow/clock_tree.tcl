@@ -148,7 +148,9 @@ proc add_buffer {master name point input} {
     fail "no cell $master"
   }
   set inst [odb::dbInst_create $block $cell $name]
-  set output [odb::dbNet_create $block $name]
+  # The net takes a name apart from its buffer's, since a netlist keeps
+  # instances and nets in one name space.
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
