@@ -14,7 +14,7 @@ SCALE = 2                      # pixels per map cell
 MARGIN = 30
 TITLE = 70
 FOOT = 150
-LEGEND = 110
+LEGEND = 120
 HOT_SPOTS = 5
 HOT_SPOT_SPACING_UM = 250.0
 EMPTY = (235, 235, 235)
@@ -22,6 +22,9 @@ EMPTY = (235, 235, 235)
 COLORS = [(0.0, (48, 18, 59)), (0.2, (65, 120, 235)), (0.4, (30, 205, 210)), (0.6, (100, 250, 110)),
           (0.8, (250, 185, 55)), (1.0, (125, 5, 5))]
 PAD_RING = re.compile(r"^(sg13g2_IOPad|sg13g2_Filler|sg13g2_Corner|bondpad_)")
+# Fill and decap cells draw no current: they show the grid on the map, but the
+# worst points are taken among the cells that load it.
+PASSIVE = re.compile(r"^sg13g2_(fill|decap)_")
 
 
 def fail(message):
@@ -84,8 +87,8 @@ def read_voltages(path, net, supply, masters):
             if PAD_RING.match(masters.get(instance, "")):
                 continue
             drop = supply - volts if net == "VDD" else volts
-            points.append((x, y, drop, instance))
-    if not points:
+            points.append((x, y, drop, instance, not PASSIVE.match(masters.get(instance, ""))))
+    if not any(point[4] for point in points):
         fail(f"{path} holds no voltage of a cell or macro")
     return points
 
@@ -110,7 +113,7 @@ def color(share):
 
 def hot_spots(points):
     spots = []
-    for x, y, drop, instance in sorted(points, key=lambda point: -point[2]):
+    for x, y, drop, instance, _ in sorted((point for point in points if point[4]), key=lambda point: -point[2]):
         if all(math.hypot(x - other[0], y - other[1]) >= HOT_SPOT_SPACING_UM for other in spots):
             spots.append((x, y, drop, instance))
         if len(spots) == HOT_SPOTS:
@@ -121,7 +124,7 @@ def hot_spots(points):
 def raster(points, die, top_mv, path):
     cells = [[None] * BINS for _ in range(BINS)]
     width, height = die[2] - die[0], die[3] - die[1]
-    for x, y, drop, _ in points:
+    for x, y, drop, _, _ in points:
         column = min(int((x - die[0]) / width * BINS), BINS - 1)
         row = min(int((die[3] - y) / height * BINS), BINS - 1)
         if cells[row][column] is None or drop > cells[row][column]:
@@ -140,8 +143,9 @@ def main():
     limit_mv = arguments.supply * limit_pct * 10
     folder = Path(arguments.ir)
     nets = {net: read_voltages(folder / f"{net}.voltage.csv", net, arguments.supply, masters) for net in NETS}
-    worst = {net: max(points, key=lambda point: point[2]) for net, points in nets.items()}
-    top_mv = max(limit_mv, *(1e3 * point[2] for point in worst.values())) * 1.05
+    worst = {net: max((point for point in points if point[4]), key=lambda point: point[2]) for net, points in nets.items()}
+    # The scale ends just above the worst drop, so a drop far below the limit still shows its shape.
+    top_mv = max(1e3 * point[2] for point in worst.values()) * 1.05
 
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
@@ -178,11 +182,15 @@ def main():
     for step in range(bar_height):
         share = 1 - step / (bar_height - 1)
         draw.append(f"fill rgb{color(share)} rectangle {bar_left},{bar_top + step} {bar_left + 20},{bar_top + step + 1}")
-    limit_y = bar_top + (1 - limit_mv / top_mv) * (bar_height - 1)
-    draw += ["fill black", "font-size 12", f"text {bar_left + 26},{bar_top + 10} '{top_mv:.1f} mV'",
-             f"text {bar_left + 26},{bar_top + bar_height} '0 mV'", "stroke black", "stroke-width 2",
-             f"line {bar_left - 4},{limit_y:.1f} {bar_left + 24},{limit_y:.1f}", "stroke none",
-             f"text {bar_left + 26},{limit_y + 4:.1f} 'limit {limit_mv:.1f}'"]
+    draw += ["fill black", "font-size 12", f"text {bar_left + 26},{bar_top + 10} '{top_mv:.2f} mV'",
+             f"text {bar_left + 26},{bar_top + bar_height} '0 mV'"]
+    if limit_mv <= top_mv:
+        limit_y = bar_top + (1 - limit_mv / top_mv) * (bar_height - 1)
+        draw += ["stroke black", "stroke-width 2", f"line {bar_left - 4},{limit_y:.1f} {bar_left + 24},{limit_y:.1f}",
+                 "stroke none", f"text {bar_left + 26},{limit_y + 4:.1f} 'limit {limit_mv:.1f}'"]
+    else:
+        draw += [f"text {bar_left - 6},{bar_top + bar_height + 18} 'limit {limit_mv:.1f} mV,'",
+                 f"text {bar_left - 6},{bar_top + bar_height + 34} 'above the scale'"]
     draw += ["font-size 12", "fill black"]
     for row, line in enumerate(lines):
         column = row // HOT_SPOTS
@@ -193,7 +201,7 @@ def main():
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not out.is_file():
         fail(f"magick could not draw the picture: {result.stderr[-300:]}")
-    for net, (x, y, drop, instance) in worst.items():
+    for net, (x, y, drop, instance, _) in worst.items():
         print(f"{net}: worst {1e3 * drop:.2f} mV ({100 * drop / arguments.supply:.3f}%) at {instance} ({x:.1f}, {y:.1f}); "
               f"limit {limit_pct:g}%")
     for line in lines:
