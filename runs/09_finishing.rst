@@ -1,12 +1,13 @@
 Stream-out and fill
 ===================
 
-We streamed two layouts to GDS with the seal ring and fill, ran the kit's
-density deck and its main DRC deck on them, and shifted and reset the routed
-netlist in four states. The first was the placed chip with filler cells added
-in a scratch session, since no routed chip existed yet. The second was the
-first routed chip, taken as a snapshot of ``build/final`` so that the GDS and
-the netlist stay the DEF's while routing goes on.
+We streamed three layouts to GDS with the seal ring and fill, ran the kit's
+density deck and its main DRC deck on them, ran sign-off's decks on the routed
+ones, and shifted and reset the routed netlist in four states. The first was
+the placed chip with filler cells added in a scratch session, since no routed
+chip existed yet. The other two were routed chips, each taken as a snapshot of
+``build/final`` so that the GDS and the netlist stay the DEF's while routing
+goes on.
 
 Fill shapes merged
 ------------------
@@ -53,7 +54,7 @@ Results
      - Limits
      - Placed trial, first fill
      - Routed, 1.0 um clearance
-     - Routed snapshot, final fill
+     - First routed snapshot
    * - Activ
      - 35 to 55
      - 38.04
@@ -101,14 +102,15 @@ Results
      - 29.87
 
 The kit's density deck agreed with the fill's own figures to the second
-decimal and found no marker on the placed trial or the routed snapshot.
+decimal and found no marker on the placed trial or either routed snapshot. The
+second snapshot's figures are within 0.1 of the first's.
 
 .. list-table:: Kit DRC, main deck without the extra rules, four parts
    :header-rows: 1
 
    * - Rule
      - Placed trial, first fill
-     - Routed snapshot, final fill
+     - First routed snapshot
    * - MnFil.a2, Metal1 to Metal5
      - 20,086
      - 0
@@ -129,7 +131,7 @@ of the pads' ESD clamp cells (``sg13g2_Clamp_P15N15D`` and
 added no marker of their own. The stream takes 6 s, the seal ring and fill
 3.5 min and the density deck 3 min.
 
-The scan shift passed on all eight chains of the routed snapshot, 659 or 660
+The scan shift passed on all eight chains of both routed snapshots, 659 or 660
 flops each (5,276 in all). The chains that start on the falling-edge flops of
 the SPI and DDR outputs came out one cycle sooner than their flop count, as
 the trace of their clocks expected. After 15 link cycles of reset every one of
@@ -137,16 +139,71 @@ the trace of their clocks expected. After 15 link cycles of reset every one of
 ``out_data[15:0]`` stayed known to the end of the run. Each simulation took
 under 5 s.
 
+Sign-off's decks
+----------------
+
+We then ran sign-off's own ``drc`` and ``lvs`` checks, with the kit's extra
+rules, on the first routed snapshot (``-D layout=`` the snapshot). LVS passed
+at once: every pin and port of the 159,710 instances is on its database net, with
+the SRAMs, pads, corners and I/O fillers as the kit's black boxes. The extra
+rules found what the main deck does not read, fill shapes closer together
+than 0.42 um::
+
+    fail rule/M2Fil.b: 44 of 'Min. Metal2:filler space = 0.42' at (1136.58, 819.48) ...
+    fail rule/M3Fil.b: 4 of 'Min. Metal3:filler space = 0.42' ...
+    fail rule/M4Fil.b: 1 of 'Min. Metal4:filler space = 0.42' ...
+    fail rule/M5Fil.b: 1 of 'Min. Metal5:filler space = 0.42' ...
+
+The later fill passes place their shapes on the local shape of what is left,
+not on one grid, and two such pieces met across a narrow gap. The fill now
+deletes the smaller shape of each pair closer than 0.42 um, exactly the 50
+that sign-off had marked, and fails if any pair is left. On a second routed
+snapshot, streamed with that fill, both checks passed their rules; each
+failed only on its pending row, which no longer has anything to cover.
+
+.. list-table:: Sign-off's decks on the routed snapshots
+   :header-rows: 1
+
+   * - Check
+     - First snapshot
+     - Second snapshot, final fill
+   * - drc, main and extra rules
+     - 50 MnFil.b
+     - clean, 1,030 Pad.fR noted and not counted
+   * - lvs
+     - clean
+     - clean
+   * - Time, drc and lvs together
+     - 32 min
+     - 35 min
+
+IR map
+------
+
+Sign-off's power check could not read the final netlist of either snapshot.
+Yosys stops at the first buffer of the wide-net trees, whose instance has the
+same name as the net it drives::
+
+    ERROR: Failed to detect width for identifier \u_mbist.element_0__tree_5_4!
+
+There are 1,708 such pairs. To see the drop at all, we renamed the clashing
+instances (and took out the ``\_`` escapes that the DEF writer had put into
+the same names, which the SPEF reader also rejects) in a copy of the second
+snapshot, and ran sign-off's ``ir`` check on that copy from a clean export of
+the committed sources. At the power virus (62 mW over all instances) the
+worst static drop is 1.97 mV (0.16%) on VDD and 2.58 mV (0.22%) on VSS,
+against the limit of 1.6%, both at the clock taps in the middle of the core.
+
+.. image:: 09_ir_snapshot.png
+
 Not run or not checked
 ----------------------
 
-- The kit's extra rules and its LVS deck were not run by us; sign-off runs
-  both on the final GDS.
-- No IR map from sign-off exists yet. Its power check stopped on the routed
-  snapshot, where Yosys could not read the net
-  ``\u_mbist.element[0]_tree_5_6`` of the final netlist, one of 160 buffer
-  tree nets named after a bus bit. The picture script was tried only on a
-  drop that we worked out ourselves on the placed grid.
+- The IR figures above come from a renamed copy. Sign-off cannot read the
+  final netlist itself until the tree buffers and their nets have names of
+  their own, and the same stops its gate-level simulation.
+- Our own run of the kit's deck left out the extra rules, which only
+  sign-off's run covered.
 - The DRC counts are from a snapshot of the first routed chip. Every new
   route needs the GDS streamed again.
 - The fill's figures and the density deck judge the global and 800 um window
