@@ -9,7 +9,7 @@ CHECKS_DIR := build/checks
         check-noise check-noise-fault
 
 check-quick:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-quick
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-quick
 
 check-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DEF) --out build/signoff-early
