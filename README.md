@@ -2,30 +2,105 @@
 
 Cagayan is a time-sorting hit concentrator for hybrid timing pixel modules.
 Eight front-end column groups send 32-bit hits on 4-bit ports; the chip puts
-every hit in time order and sends it to the board as 24-bit records on a
-16-bit DDR link with a forwarded clock, at 50 Mhit/s sustained. It is one flat
-IHP SG13G2 chip with 88 pads, ten two-port SRAMs and a 137 MHz core clock.
+every hit in time order across the groups and sends it to the board as 24-bit
+records on a 16-bit DDR link with a forwarded clock, at 50 Mhit/s sustained.
+It is one flat IHP SG13G2 chip of 2.64 mm square with 88 pads, ten two-port
+SRAMs and a 137 MHz core clock.
 
-Status: trial netlist in progress. Not signed off.
+![Routed chip](doc/layout.png)
+
+**Status: not signed off.** The RTL, bench, constraints and the flow to a
+filled, sealed GDS are complete and rebuild with `make signoff`. The release
+run of commit d5ee902 had not finished its `drc`, `gatesim` and `mutants`
+checks when these figures were taken (runs/13_release.rst); every check it
+had finished passes except the open items below, which stand in
+`signoff/pending`. No run has yet given a verdict.
+
+## Targets
+
+Figures come from the release run of commit d5ee902 (`make signoff` on a
+clean checkout), except where the run column names another.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at the slow corner, register to register | 137 MHz (7.299 ns), setup and hold at slow and fast, every mode | met in func, scan and bist; the misses are at the DDR outputs and one BIST crossing (below) | release, `slack` |
+| DDR output eye, `out_data` and `out_valid` | 3 ns setup, 1.5 ns hold at the receiver, 10 pF | setup -0.314 ns (slow), hold -0.071 ns (fast): **open** | release, `slack` |
+| `clk_core` insertion delay from its pad | 3.5 ns | 2.471 ns slow, 1.647 typical, 1.174 fast | release, `make clock-report` |
+| `clk_core` skew | 0.6 ns | 0.178 ns slow, 0.137 typical, 0.101 fast | release, `make clock-report` |
+| Static IR drop at the power-virus power | 1.6% (2% at 1.25 times) | 0.17% on VDD, 0.18% on VSS (2.1 mV at the typical corner) | release, `ir` |
+| Latency, queue read to FIFO write | 9 core cycles | 8 (7 for a hit that passes straight through) | release, `bench` |
+| Throughput, every queue backlogged | 50 Mhit/s | 66.6 Mhit/s; the power virus runs at 50.0 Mhit/s with 12.5% escapes | release, `bench` |
+| Starting utilization | 52%, or the pad ring's minimum | 42.8% placed (the ring sets the core), 44.6% routed | release, `make clock-report` and floorplan check |
+| Size | about 31,000 instances | 31,143 placed at `WINDOW_DEPTH` 5 | runs/01_window_depth.rst |
+| Router DRC and antennas | none | 0 markers, 0 antenna violations | release, `routing`, `antenna` |
+| Mutants | 26 of 30, 14 of 20 in control | pass | CI, `mutants` |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface, plan, integration notes and the review table,
+  with both reviews' cases (`doc/design_review.rst`).
+- RTL of every unit at full size, `WINDOW_DEPTH` 5. **RTL freeze** at commit
+  d5ee902 (the release commit's RTL); later RTL changes need a reason from a
+  report, a review or a failing test.
+- Bench: 12 runs, all passing in Verilator (about 6 s) and in the simulator;
+  sign-off's bench, mutants (28 of 30 caught in the last full draw) and
+  coverage pass. Gate-level runs of the synthesized netlist pass.
+- Flow: synthesis, pad ring and floorplan by query, power grid, scan (8
+  chains of 663 to 664 flip-flops), placement, the `clk_core` trunk and trees,
+  routing with antenna repair, fill cells, seal ring and metal fill, GDS.
+  Router DRC 0, antennas 0, LVS and equivalence of the routed netlist pass.
+- CI (`make ci`) passes on a clean checkout in about 6 minutes.
+
+Open (each in `signoff/pending` with its figure):
+
+- DDR output eye: -0.314 ns setup at slow (low half-word) and -0.071 ns hold
+  at fast (high half-word). Three designs of the output stage were tried
+  (runs 08, 10 and 11); the four edge pairs add up to 0.16 to 0.33 ns of slack
+  between them and move by up to 0.4 ns between layouts, so the eye is at the
+  edge of closing and needs a further design step.
+- BIST-mode crossing from the output FIFO's read data to the link-side packer,
+  -0.231 ns at slow (run 11).
+- Input pad slew: sign-off holds the 66 input pad pins to the 0.2 ns limit of
+  the pads' dummy library, which the corners read for the corner cells.
+- Top routing layer: the check counts the 72 signal ports, which are the
+  kit's bond pads on TopMetal2; no routed signal wire is above Metal5. This
+  row's reason starts with 'tool:'.
+- The release run's `drc`, `gatesim` and `mutants` had not reported. DRC with
+  the kit's main and extra rules was clean on the second routed snapshot with
+  the final fill (runs/09_finishing.rst), and mutants pass in CI.
+
+The power-virus IR map before any ECO is `runs/09_ir_snapshot.png` (0.16% on
+VDD and 0.22% on VSS on a routed snapshot; the release run gives 0.17% and
+0.18%). With the drop a tenth of the limit, the map names no hot spot that
+needs straps; the IR-drop ECO on the frozen database has not been started.
 
 ## Documents
 
 - `doc/specification.rst`: function, ordering rules, resets, BIST, unit interfaces
-- `doc/interface.rst`: pins, records, SPI and registers
-- `doc/plan.rst`: floorplan, clocks, power, budgets
-- `doc/design_review.rst`: review cases, fixes and covering runs
-- `doc/integration.rst`: board-level notes
-- `tools/README.rst`: the tools that run each step
+- `doc/interface.rst`: pins, records, SPI and registers, where requests meet
+- `doc/plan.rst`: die, floorplan, clocks, output eye, power, budgets
+- `doc/design_review.rst`: review cases, their fixes and covering runs
+- `doc/integration.rst`: what the board and the system must provide
+- `doc/ordering_model.rst`: the Murphi models of the ordering rules
+- `runs/`: the run table (`runs/runs.csv`) and a record of each run that decided something
+- `tools/README.rst`: which tool runs each step, and their versions
 
 ## Tools needed
 
-The sign-off command `signoff` judges the design; only SIGNOFF PASS is signed
-off. Synthesis, place and route, simulation and equivalence use the tools
-listed in `tools/README.rst`, with Verilator, OpenROAD, KLayout and the IHP
-SG13G2 kit.
+The machine's sign-off command `signoff` judges the design; only SIGNOFF
+PASS is signed off. Synthesis, place and route, simulation and equivalence
+use the tools named in `tools/README.rst`, together with Verilator, OpenROAD,
+Yosys, KLayout, Magic, Netgen and the IHP SG13G2 kit under `$PDK_ROOT`.
+`make model` also needs Debian's `rumur`.
 
-## Test command
+## Commands
 
-```
-make ci
-```
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: bench and mutants, the flow through placement, the early sign-off run, floorplan and output-noise checks, equivalence of the placed netlist, and the own checks' fault cases |
+| `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, runs the sign-off command, the scan-shift and four-state simulations of the final netlist and the IR picture |
+| `make bench` | the twelve bench runs in Verilator |
+| `make model` | the Murphi models (outside CI) |
+| `make clock-report` | `clk_core` insertion delay and skew at every corner |
