@@ -1,0 +1,49 @@
+ROOT := $(abspath $(CURDIR)/..)
+BUILD ?= $(ROOT)/build/model
+RESULTS := $(BUILD)/results.txt
+
+# Each check runs past a failure of the one before, and the target fails at
+# the end if any of them missed its expected result.
+check = @$(CURDIR)/run_model.sh $(BUILD) $(1) | tee -a $(RESULTS); \
+	[ $${PIPESTATUS[0]} -eq 0 ] || echo "$(word 1,$(1))" >> $(RESULTS).failed
+
+SHELL := /bin/bash
+
+.PHONY: all ordering merge_tree summary clean
+
+all: start ordering merge_tree summary
+
+start:
+	@mkdir -p $(BUILD)
+	@rm -f $(RESULTS) $(RESULTS).failed
+
+# MESSAGE-LEVEL MODEL
+
+# The rules as the specification writes them, then with the proposed
+# guard and flush, then the readings that the proposal rules out.
+ordering: start
+	$(call check,ordering-written ordering pass)
+	$(call check,ordering-stall ordering "timely hits and references stay within the span" QUICK_CODER=true)
+	$(call check,ordering ordering pass GUARD_FIX=true FLUSH_FIX=true)
+	$(call check,ordering-late ordering pass GUARD_FIX=true FLUSH_FIX=true LATE_SENDERS=true IDLE_FLUSH=false CHECK_DRAIN=false)
+	$(call check,ordering-narrow ordering "hit left after a newer one" GUARD_FIX=true FLUSH_FIX=true FORCED_BROAD=false IDLE_FLUSH=false CHECK_DRAIN=false MAX_HELD=4)
+	$(call check,ordering-interface ordering "hit left after a newer one" GUARD_FIX=true FLUSH_FIX=true INTERFACE_ORDER=true)
+
+# PIPELINE MODEL
+
+merge_tree: start
+	$(call check,merge-tree merge_tree pass)
+	$(call check,merge-tree-throughput merge_tree pass LEAVES=3 MAX_ITEMS=5 AHEAD=1 R_KEEPS_UP=true)
+	$(call check,merge-tree-throughput-cover merge_tree "a full run reached the root" LEAVES=3 MAX_ITEMS=5 AHEAD=1 R_KEEPS_UP=true COVER_THROUGHPUT=true)
+	$(call check,merge-tree-registered merge_tree "item left after a newer one" REGISTERED_CLEAR=1 LEAVES=3 CHECK_DRAIN=false)
+	$(call check,merge-tree-registered-window merge_tree "item left after a newer one" REGISTERED_CLEAR=2 CHECK_DRAIN=false)
+	$(call check,merge-tree-forced merge_tree "item left after a newer one" FORCED_RELEASES=true LEAVES=3 MAX_ITEMS=5 AHEAD=1)
+
+summary: ordering merge_tree
+	@passed=$$(grep -c ' PASS' $(RESULTS) || true); \
+	failed=$$(cat $(RESULTS).failed 2>/dev/null | wc -l); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)
