@@ -3,10 +3,14 @@ Release run
 
 ``make signoff`` on a clean checkout of commit d5ee902 rebuilt every stage
 from synthesis to the filled and sealed GDS and then ran the sign-off command
-whole, in all three modes at the slow, typical and fast corners. The session
-ended before the whole run had finished, so the lines below are those that it
-printed by then; ``drc``, ``gatesim``, ``mutants``, ``goals``, ``faults`` and
-the project's own netlist simulations after it had not reported.
+whole, in all three modes at the slow, typical and fast corners, then the
+project's scan-shift and four-state simulations of the final netlist and the
+IR picture. It took 48 minutes and ended::
+
+    SIGNOFF FAIL cagayan (not signed off): 5 passed; failed: coverage, gatesim, equiv, rtl, structure, ...; open: routing, slack, electrical, record
+    PASS scan_shift_sim: 8 chains
+    PASS x_sim: 21 outputs known from 100 ns to the end
+    PASS ir_picture: build/ir/cagayan_ir.png
 
 Each check that failed only on a pending row, written before the layout
 existed, passed its own items, and those rows are gone from the list::
@@ -32,6 +36,10 @@ existed, passed its own items, and those rows are gone from the list::
     FAIL  clocks       27 of 28 items passed   (only the stale pending row)
     FAIL  exceptions   3 of 4 items passed     (only the stale pending row)
     FAIL  sdc          34 of 35 items passed   (only the stale pending row)
+    FAIL  gatesim      24 of 25 items passed   (only the stale pending row)
+    FAIL  drc          3 of 4 items passed     (only the stale pending row; 1030 Pad.fR markers of the kit's pads noted)
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        2 of 2 items passed
 
 The real misses, now in the pending list::
 

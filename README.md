@@ -10,11 +10,14 @@ SRAMs and a 137 MHz core clock.
 ![Routed chip](doc/layout.png)
 
 **Status: not signed off.** The RTL, bench, constraints and the flow to a
-filled, sealed GDS are complete and rebuild with `make signoff`. The release
-run of commit d5ee902 had not finished its `drc`, `gatesim` and `mutants`
-checks when these figures were taken (runs/13_release.rst); every check it
-had finished passes except the open items below, which stand in
-`signoff/pending`. No run has yet given a verdict.
+filled, sealed GDS are complete, and `make signoff` rebuilt every stage from a
+clean checkout of commit d5ee902 and ran the sign-off command and the own
+scripts end to end in 48 minutes (runs/13_release.rst). It printed SIGNOFF
+FAIL, and every check that failed did so only on a pending row written before
+the layout existed, except the four open items below. Those rows are removed
+in this commit, so the next whole run should end in SIGNOFF OPEN; that run has
+not been made. The scan-shift simulation (8 chains), the four-state reset
+simulation (21 outputs known) and the IR picture passed.
 
 ## Targets
 
@@ -32,8 +35,8 @@ clean checkout), except where the run column names another.
 | Throughput, every queue backlogged | 50 Mhit/s | 66.6 Mhit/s; the power virus runs at 50.0 Mhit/s with 12.5% escapes | release, `bench` |
 | Starting utilization | 52%, or the pad ring's minimum | 42.8% placed (the ring sets the core), 44.6% routed | release, `make clock-report` and floorplan check |
 | Size | about 31,000 instances | 31,143 placed at `WINDOW_DEPTH` 5 | runs/01_window_depth.rst |
-| Router DRC and antennas | none | 0 markers, 0 antenna violations | release, `routing`, `antenna` |
-| Mutants | 26 of 30, 14 of 20 in control | pass | CI, `mutants` |
+| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC with extra rules clean (1,030 Pad.fR markers of the kit's own pads noted); LVS clean | release, `routing`, `antenna`, `drc`, `lvs` |
+| Mutants, coverage, gate-level bench incl. BIST on the final netlist | 26 of 30 and 14 of 20; 90% lines and branches | pass, pass, pass | release, `mutants`, `coverage`, `gatesim` |
 
 ## Closed and open
 
@@ -67,14 +70,14 @@ Open (each in `signoff/pending` with its figure):
 - Top routing layer: the check counts the 72 signal ports, which are the
   kit's bond pads on TopMetal2; no routed signal wire is above Metal5. This
   row's reason starts with 'tool:'.
-- The release run's `drc`, `gatesim` and `mutants` had not reported. DRC with
-  the kit's main and extra rules was clean on the second routed snapshot with
-  the final fill (runs/09_finishing.rst), and mutants pass in CI.
+- `record`: runs/signoff.csv is written by the first whole run with
+  `--record`, which has not been made.
 
-The power-virus IR map before any ECO is `runs/09_ir_snapshot.png` (0.16% on
-VDD and 0.22% on VSS on a routed snapshot; the release run gives 0.17% and
-0.18%). With the drop a tenth of the limit, the map names no hot spot that
-needs straps; the IR-drop ECO on the frozen database has not been started.
+The power-virus IR map before any ECO is `doc/ir_virus.png`, made by
+`make signoff` from the release run (62.4 mW; worst drop 2.07 mV, 0.17%, on
+VDD near the FIFO tap, 2.14 mV, 0.18%, on VSS at a clock-gate tap delay). With
+the drop a tenth of the limit, no hot spot needs straps; the IR-drop ECO on
+the frozen database has not been started.
 
 ## Documents
 
