@@ -181,30 +181,59 @@ IR map
 ------
 
 Sign-off's power check could not read the final netlist of either snapshot.
-Yosys stops at the first buffer of the wide-net trees, whose instance has the
-same name as the net it drives::
+Yosys stopped at the first buffer of the wide-net trees, whose instance had
+the same name as the net it drives::
 
     ERROR: Failed to detect width for identifier \u_mbist.element_0__tree_5_4!
 
-There are 1,708 such pairs. To see the drop at all, we renamed the clashing
-instances (and took out the ``\_`` escapes that the DEF writer had put into
-the same names, which the SPEF reader also rejects) in a copy of the second
-snapshot, and ran sign-off's ``ir`` check on that copy from a clean export of
-the committed sources. At the power virus (62 mW over all instances) the
-worst static drop is 1.97 mV (0.16%) on VDD and 2.58 mV (0.22%) on VSS,
-against the limit of 1.6%, both at the clock taps in the middle of the core.
+A renamed copy of the second snapshot gave a drop of 0.16% on VDD and 0.22% on
+VSS. The tree names have since been given their own nets, so the map below
+comes from the whole sign-off run that follows.
 
-.. image:: 09_ir_snapshot.png
+Whole sign-off from a clean checkout
+------------------------------------
+
+``make signoff`` ran in a clean export of commit 802ae9c with an empty build
+folder, and took 49 min: synthesis to the final DEF in 7 min, the GDS in
+6 min, sign-off in 35 min and the three own checks in seconds. The target
+failed, as it should while sign-off fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - drc
+     - 863 rules with density, no marker; 1,030 Pad.fR noted and not counted
+   * - lvs
+     - 160,445 instances, 38,113 nets and 76 ports, no open, short or port fault
+   * - ir
+     - 2.07 mV (0.17%) on VDD at ``_23182_``, 2.14 mV (0.18%) on VSS, at
+       62.4 mW
+   * - scan shift
+     - 8 chains of 663 or 664 flops, all pass
+   * - X after reset
+     - 21 outputs known
+   * - IR picture
+     - drawn
+
+Sign-off itself ended in FAIL. Every failed check failed only on a pending
+row that no longer covers a failure. The checks still open are slack (the DDR
+outputs by 0.31 ns setup and 0.07 ns hold in the functional and BIST modes,
+and 77 BIST read ends), electrical (pad pin slews), routing (the pad pins on
+TopMetal2 read as nets above Metal5) and record, which waits for the first
+kept run.
+
+.. image:: 09_ir_map.png
 
 Not run or not checked
 ----------------------
 
-- The IR figures above come from a renamed copy. Sign-off cannot read the
-  final netlist itself until the tree buffers and their nets have names of
-  their own, and the same stops its gate-level simulation.
-- Our own run of the kit's deck left out the extra rules, which only
-  sign-off's run covered.
-- The DRC counts are from a snapshot of the first routed chip. Every new
-  route needs the GDS streamed again.
+- Our own runs of the kit's deck left out the extra rules, which only
+  sign-off's runs covered.
+- The whole run used a clean export in a scratch folder, not the shared
+  build folder, and was not kept with ``--record``.
+- Our own DRC counts are from the first routed snapshot. Every new route
+  needs the GDS streamed again, which ``make gds`` does when the DEF is newer.
 - The fill's figures and the density deck judge the global and 800 um window
   densities only, and no timing was run with the fill in place.
