@@ -9,7 +9,7 @@ check = @$(CURDIR)/run_model.sh $(BUILD) $(1) | tee -a $(RESULTS); \
 
 SHELL := /bin/bash
 
-.PHONY: all ordering merge_tree summary clean
+.PHONY: all start ordering merge_tree summary clean
 
 all: start ordering merge_tree summary
 
@@ -35,8 +35,7 @@ merge_tree: start
 	$(call check,merge-tree merge_tree pass)
 	$(call check,merge-tree-throughput merge_tree pass LEAVES=3 MAX_ITEMS=5 AHEAD=1 R_KEEPS_UP=true)
 	$(call check,merge-tree-throughput-cover merge_tree "a full run reached the root" LEAVES=3 MAX_ITEMS=5 AHEAD=1 R_KEEPS_UP=true COVER_THROUGHPUT=true)
-	$(call check,merge-tree-registered merge_tree "item left after a newer one" REGISTERED_CLEAR=1 LEAVES=3 CHECK_DRAIN=false)
-	$(call check,merge-tree-registered-window merge_tree "item left after a newer one" REGISTERED_CLEAR=2 CHECK_DRAIN=false)
+	$(call check,merge-tree-registered merge_tree "item left after a newer one" REGISTERED_CLEAR=true LEAVES=3 CHECK_DRAIN=false)
 	$(call check,merge-tree-forced merge_tree "item left after a newer one" FORCED_RELEASES=true LEAVES=3 MAX_ITEMS=5 AHEAD=1)
 
 summary: ordering merge_tree

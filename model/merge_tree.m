@@ -13,7 +13,7 @@ const
   CHECK_DRAIN: true;        -- every state drains once inputs stop
   DRAIN_LIMIT: 40;          -- cycles allowed for the drain
 
-  REGISTERED_CLEAR: 0;      -- clear outputs from flops: 1 the nodes', 2 the windows' too
+  REGISTERED_CLEAR: false;  -- a node's clear output taken from a flop
   FORCED_RELEASES: false;   -- a queue may take a hit while its window fills
   COVER_THROUGHPUT: false;  -- fail once the throughput check has had a full run
   R_KEEPS_UP: false;        -- R follows the newest hit in every cycle
@@ -48,7 +48,6 @@ var
   buffer: array [node_id] of array [0..BUFFER_DEPTH-1] of item;
   b_count: array [node_id] of 0..BUFFER_DEPTH;
   clear_q: array [node_id] of boolean;
-  leaf_clear_q: array [leaf_id] of boolean;
 
   -- TIME
   r_core: stamp;            -- R as the windows see it
@@ -151,15 +150,6 @@ begin
   return buffer[s - LEAVES][0];
 end;
 
--- The clear flag of a window as its parent sees it.
-function leaf_clear_out(l: leaf_id): boolean;
-begin
-  if REGISTERED_CLEAR >= 2 then
-    return leaf_clear_q[l];
-  end;
-  return leaf_clear(l);
-end;
-
 -- The combinational clear of a node follows the live clears of its
 -- children, so no item is out of its sight.
 function comb_clear(n: node_id): boolean;
@@ -174,8 +164,8 @@ begin
   for right: boolean do
     c := child(n, right);
     if is_leaf(c) then
-      seen := seen & leaf_clear_out(c);
-    elsif REGISTERED_CLEAR >= 1 then
+      seen := seen & leaf_clear(c);
+    elsif REGISTERED_CLEAR then
       seen := seen & clear_q[c - LEAVES];
     else
       seen := seen & comb_clear(c - LEAVES);
@@ -188,9 +178,9 @@ end;
 function src_clear(s: source): boolean;
 begin
   if is_leaf(s) then
-    return leaf_clear_out(s);
+    return leaf_clear(s);
   end;
-  if REGISTERED_CLEAR >= 1 then
+  if REGISTERED_CLEAR then
     return clear_q[s - LEAVES];
   end;
   return comb_clear(s - LEAVES);
@@ -349,9 +339,6 @@ begin
     b_count[n] := 0;
     clear_q[n] := true;
   end;
-  for l: leaf_id do
-    leaf_clear_q[l] := true;
-  end;
   r_core := 0;
   newest := 0;
   flush := false;
@@ -375,7 +362,6 @@ var
   leaf_popped: array [leaf_id] of boolean;
   node_popped: array [node_id] of boolean;
   next_clear: array [node_id] of boolean;
-  next_leaf_clear: array [leaf_id] of boolean;
   from: source;
   x: item;
   k: 0..WINDOW_DEPTH;
@@ -410,9 +396,6 @@ begin
     end;
   end;
   out := coder_ready & b_count[0] > 0;
-  for l: leaf_id do
-    next_leaf_clear[l] := leaf_clear(l);
-  end;
 
   -- THROUGHPUT
   all_valid := true;
@@ -467,7 +450,7 @@ begin
       buffer[n][b_count[n]] := incoming[n];
       b_count[n] := b_count[n] + 1;
     end;
-    if REGISTERED_CLEAR >= 1 then
+    if REGISTERED_CLEAR then
       clear_q[n] := next_clear[n];
     end;
   end;
@@ -503,12 +486,6 @@ begin
       in_flight[l] := true;
       queued[l] := false;
       undefine queue[l];
-    end;
-  end;
-
-  if REGISTERED_CLEAR >= 2 then
-    for l: leaf_id do
-      leaf_clear_q[l] := next_leaf_clear[l];
     end;
   end;
 

@@ -1,0 +1,340 @@
+Ordering model
+==============
+
+We check the time-order protocol of the specification ("Time order" and its
+subsections) against the promise of the interface note ("Order") with two
+Murphi models, explored exhaustively by the rumur model checker. The first
+follows hits as messages from the ports to the coder. The second steps the
+merge tree cycle by cycle. Both run at the smallest sizes at which requests
+collide, with 4-bit timestamps in which 8 stands for 2^15 and 4 for 2^14.
+
+The models are in ``model/`` and run with ``make model`` (or ``make -C
+model``). Each run has a five-minute limit and an expected result: either no
+error, or a named counterexample that the run must find. The target fails if
+any run misses its result. Rumur comes from Debian's ``rumur`` package, and
+the generated verifiers are compiled with ``-O2 -mcx16``.
+
+Message-level model
+-------------------
+
+The message-level model holds three groups, each with a queue of two hits, a
+read in flight and a window of two hits, an atomic merge of the window heads,
+one item between the merge and the coder, and an output FIFO of two records.
+``LATENESS`` is 1, and at most three hits are in the chip at once (four in one
+run, noted below).
+
+It covers:
+
+- front ends that send a hit at any step ahead of the newest one, or up to
+  ``LATENESS`` behind it, and late senders that lag by more, marked on the hit
+- R on the link side, its request and hold register, and R in the core, which
+  arrives only after every queue write it covers is visible
+- queue writes that the core sees after any delay, the queue read and the
+  sorted window insert
+- the releasable rule, forced release and the clear status as the
+  specification writes them, with the merge taking a head when every other
+  group is clear or shows a head that is not older
+- the coder's reference B, its crossing to the link side after any delay, and
+  the span guard
+- the idle timeout at any time, the flush, the coder dropping B after the
+  drain, and a silence long enough for timestamps to wrap
+- a stalled output, since records leave the FIFO only when the link takes
+  them, and sparse groups, since any group may stay silent
+
+The properties are:
+
+- A hit leaves after a newer one only if it was sent late, or was in the queue
+  when its window made a forced release. The newest hit that sets the order is
+  taken from normal releases only, which allows for the specification's
+  exceptions for forced releases and flushes.
+- No hit is lost or duplicated.
+- Every held timestamp and every valid R and B lie on one arc shorter than
+  2^15, so every modular compare is right. This is checked with and without
+  the late senders' hits.
+- From every state, once the inputs stop, the chip drains completely (hits,
+  records, R and B) under a fixed order of events, which also rules out
+  deadlock.
+
+Two timing facts from the specification are modelled. An R request starts on
+the edge after R changes, and R reaches the core before the window can insert
+the hit whose write started the request (three flops against two, plus the
+read and capture cycle). A group sends at most one hit while an R update is on
+its way, because a hit takes eight link cycles and the handshake round trip
+about four.
+
+Pipeline model
+--------------
+
+The pipeline model has four leaves under two level-1 nodes and the root, or
+three leaves with the root over one node and one leaf. Every node has a
+two-entry output buffer, ready from its registered count and the
+combinational clear flag. Each leaf is a window of two hits with a one-entry
+queue and a read in flight, releasing and reporting clear by the
+specification's rules against R in the core. In every cycle a hit may become
+visible in one queue, R may move up to the newest hit, and the coder may or may
+not take the root's item. At most three items are held (five in the
+throughput runs).
+
+The properties are the output order, no loss or duplication (a sequence bit
+per leaf and a count), one item per cycle at the root once every leaf has held
+a releasable head for two cycles with the coder ready, and a complete drain
+after the inputs stop and the idle flush releases every head.
+
+Forced releases are left out of the main runs (a queue takes a hit only while
+its window has room), because their effect on order is the subject of a run of
+their own.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rules
+     - Expected
+     - Result
+     - States
+     - Time
+   * - ``ordering-written``
+     - as written
+     - no error
+     - span broken
+     - 115
+     - 0 s
+   * - ``ordering-stall``
+     - as written, hits one at a time while B is invalid and the FIFO has room
+     - span broken
+     - found
+     - 35
+     - 0 s
+   * - ``ordering``
+     - proposed guard and flush
+     - no error
+     - no error
+     - 2,033,559
+     - 122 s
+   * - ``ordering-late``
+     - proposed, late senders, no idle flush
+     - no error
+     - no error
+     - 3,773,366
+     - 94 s
+   * - ``ordering-narrow``
+     - proposed, forced counted only when the R test fails, four hits
+     - late hit not excused
+     - found
+     - 2,094,003
+     - 221 s
+   * - ``ordering-interface``
+     - proposed, only the interface's two exceptions
+     - late hit not excused
+     - found
+     - 61,507
+     - 12 s
+   * - ``merge-tree``
+     - four leaves
+     - no error
+     - no error
+     - 1,193,936
+     - 190 s
+   * - ``merge-tree-throughput``
+     - three leaves, five items, R follows the newest hit
+     - no error
+     - no error
+     - 1,986,592
+     - 155 s
+   * - ``merge-tree-throughput-cover``
+     - as above, stops at the first full run
+     - full run reached
+     - found
+     - 8,650
+     - 1 s
+   * - ``merge-tree-registered``
+     - three leaves, registered node clear
+     - item out of order
+     - found
+     - 55,374
+     - 16 s
+   * - ``merge-tree-forced``
+     - three leaves, five items, forced releases
+     - item out of order
+     - found
+     - 609,645
+     - 159 s
+
+The counterexample runs search on one thread so that their traces repeat. The
+runs without error use four, and their counts do not depend on it. The as
+written run fails, so ``make model`` fails until the specification takes the
+guard and flush changes below. The throughput cover shows that the throughput
+check is reached, not only vacuously true.
+
+What the models leave out
+-------------------------
+
+- Eight groups, windows of 8 and queues of 256. The message model holds at
+  most three hits (four in ``ordering-narrow``), and the tree model at most
+  three items (five in the throughput runs), with a window of two. Scenarios
+  that need more hits in flight at once are not covered.
+- The message model merges atomically. Items that leave their windows early
+  into node buffers are covered only by the pipeline model, which in turn has
+  no crossings and no late senders.
+- The late-sender run has no idle flush, and late senders lag by less than
+  2^14. A hit that lags by 2^14 or more and comes first after a flush sets R
+  and the guard's reference on its own, and no rule on the chip can place it.
+- Drops by a full queue, framing errors, disabled groups, reset in mid-run and
+  BIST are not modelled. A disabled group would act as a group that never
+  sends.
+- The coder's record count is kept only to fill the FIFO. Record contents, the
+  packer and the link are not checked.
+- The drain is checked under one fixed order of events, which proves that a
+  drain exists from every state, not that every order drains.
+- A registered clear on the nodes of the balanced four-leaf tree was not run
+  to the end within the time limit.
+
+Findings
+--------
+
+Span guard while B is invalid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While B is invalid the guard accepts every hit, so nothing bounds how far R
+moves from a hit still held. After reset the model accepts, before the core
+codes anything, a hit at T, one at T - 1 and one at T + 2^15 - 2^12. R moves to
+the last, and T - 1 then lies 2^15 behind it (``ordering-written``). On the
+chip the first hit after reset is coded within a few cycles, so this needs a
+burst that the front ends do not send.
+
+The same gap is real after an idle flush that meets a stalled output
+(``ordering-stall``). The flush drains the last hits into a full FIFO, the
+coder drops B, and hits keep arriving while ``out_ready`` stays low. They pass
+the open guard as time runs on, and once they span 2^15 ticks the windows and
+the merge compare them the wrong way round.
+
+Proposed change, which ``ordering`` checks with everything else unchanged:
+
+- The link side keeps its own guard reference G. A valid B that arrives and is
+  newer than G replaces it, so a late hit never moves the guard back. While G is
+  invalid, the first accepted hit loads it. A hit is accepted when G is invalid
+  or ``t - G`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14.
+- An idle flush lasts from the core's receipt of the invalid R until the core
+  acknowledges it, which it does once the windows, queues and tree are empty
+  and B, now invalid, has reached the link side. The link side drops completed
+  hits (counted in ``DROPS``) until the acknowledgement, and then clears G.
+  Outside a flush an invalid R does not make heads releasable.
+
+The acknowledgement is needed because G may only be cleared when no hit taken
+under the old reference is still held. In our first attempts, which reopened
+the guard as soon as the link side saw R and B both invalid, hits accepted
+during the drain were held next to hits of the new reference and the span broke
+again.
+
+Which releases count as forced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification counts a release as forced when the window is full, its
+queue holds a hit and the R test fails. A full window whose queue holds a hit
+can also release its head after R has moved far enough, and older hits of that
+queue then leave late with nothing counted in ``FORCED[N]``
+(``ordering-narrow``). The interface describes a forced release as "a full
+window with a hit waiting in its queue", so we read every such release as
+forced, and the models count it that way.
+
+Forced releases reach other groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A forced head can be newer than hits of other groups that are less than
+``LATENESS`` behind R and not yet releasable. Those hits leave after it, late
+(``ordering-interface``). In the tree the forced hit also waits in a node
+buffer in front of older hits of its neighbour group that become releasable
+behind it, and the root lets hits of the other subtree pass that are older than
+the forced one but newer than those (``merge-tree-forced``). The chip counts
+all of these in ``LATE``, but the interface ("Order") says only that a forced
+release may put the released hit ahead of older hits still in its own queue.
+It should say that hits of any group that are within ``LATENESS`` of R at the
+time may then leave late.
+
+Registered clear
+~~~~~~~~~~~~~~~~
+
+With the node's clear flag taken from a flop, a node whose child has just
+become non-clear still reports clear for one cycle. In the three-leaf tree the
+root then takes a hit of its own leaf ahead of an older hit that has just
+become releasable under the other node (``merge-tree-registered``). The
+combinational flag of the specification has no such case in any run.
+
+Decisions
+---------
+
+Where the specification is silent, the models take these choices:
+
+- Every release from a full window whose queue holds a hit is forced and
+  counted, whether or not the R test holds.
+- Equal timestamps leave in either order between groups, and in arrival order
+  within a window.
+- A hit is late when it lags the newest accepted timestamp by more than
+  ``LATENESS``, even while R itself is invalid after an idle timeout.
+- Order is not checked across a flush that has dropped B, since the next hit
+  starts a new reference, nor across a silence of 2^15 ticks or more.
+- The idle timeout may come at any time after the last accepted hit, because
+  ``IDLE_TIMEOUT`` may be as small as 1.
+
+Testbench scenarios
+-------------------
+
+Each counterexample is given here with the chip's defaults (``LATENESS`` =
+64, eight-deep windows) where these differ from the model. Timestamps are in
+ticks, and T is any starting value.
+
+S1, guard open after a stalled flush (``ordering-stall``):
+
+#. Set ``IDLE_TIMEOUT`` = 16 and hold ``out_ready`` low. Send 600 hits on port
+   0 at one-tick steps, so that the output FIFO fills while the last 64 hits
+   wait in the window.
+#. The idle flush starts 16 link cycles after the last hit. Let ``out_ready``
+   take one word at a time until the last held hit has been coded, so that
+   the FIFO keeps fewer than two free entries, then hold it low. B becomes
+   invalid.
+#. With ``out_ready`` still low, send T on port 1, T + 12,000 on port 2 and
+   T + 24,000 and T + 36,000 on port 3, one every 64 link cycles.
+#. Raise ``out_ready``. The four hits must leave in the order sent. As
+   written, all four are accepted, T + 36,000 lies more than 2^15 from T, and
+   T leaves after it or stays in its window until the next flush.
+
+S2, uncounted late hit under backpressure (``ordering-narrow``):
+
+#. With ``out_ready`` low, fill the output FIFO and the tree's buffers on
+   group 0's path with earlier hits, so that the merge cannot take a head.
+#. Send eight hits at T on port 0 and then T - 10 on port 0. The window is
+   full and its queue holds a hit, but the release waits for room.
+#. Send T + 70 on port 1, so that R - T reaches ``LATENESS``.
+#. Raise ``out_ready``. T leaves before T - 10, which is escaped as late.
+   ``FORCED[0]`` must count the release, which the narrow reading does not.
+
+S3, forced release ahead of another group (``ordering-interface``):
+
+#. Send T - 5 on port 1, then eight hits at T on port 0, then T - 1 on port 0.
+#. The window of group 0 is full with a hit queued and R - T is below
+   ``LATENESS``, so T is released by force while T - 5 is not yet releasable.
+#. Expected: T, then T - 5 escaped as late, with ``FORCED[0]`` = 1 and
+   ``LATE`` = 1. The interface's list of exceptions does not cover T - 5.
+
+S4, forced hit in a node buffer (``merge-tree-forced``):
+
+#. Send T - 10 on port 1 and T - 5 on port 4.
+#. With ``out_ready`` low and the buffers above the level-1 node over groups
+   0 and 1 full, send eight hits at T and then T + 1 on port 0. T is released
+   by force into that node's buffer.
+#. Send T + 60 on port 2, so that T - 10 and T - 5 become releasable. T - 10
+   enters the same node buffer behind T.
+#. Raise ``out_ready``. The chip sends T - 5, then T, then T - 10 escaped as
+   late, with ``FORCED[0]`` counting one release. T - 10 was never in group
+   0's queue.
+
+S5, registered clear (``merge-tree-registered``, three leaves, ``LATENESS`` =
+1): visible in cycles 0, 1 and 2 are hits 0 on leaf 0, 2 on leaf 1 and 1 on
+leaf 2. R moves from 0 to 2 at the edge into cycle 5. In cycle 5 the root takes
+1 from leaf 2 while the node over leaves 0 and 1 still shows its registered
+clear, and the node takes 0. The coder receives 1 in cycle 6 and 0 in cycle 7.
+This is a unit-level case for the merge tree, since the chip's tree is
+balanced.
