@@ -216,7 +216,7 @@ begin
 end;
 
 
--- CHECK HELPERS
+-- CHECK FUNCTIONS
 
 function held_items(): 0..32;
 var n: 0..32;
