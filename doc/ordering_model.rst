@@ -313,11 +313,13 @@ S2, uncounted late hit under backpressure (``ordering-narrow``):
 
 S3, forced release ahead of another group (``ordering-interface``):
 
-#. Send T - 5 on port 1, then eight hits at T on port 0, then T - 1 on port 0.
-#. The window of group 0 is full with a hit queued and R - T is below
-   ``LATENESS``, so T is released by force while T - 5 is not yet releasable.
-#. Expected: T, then T - 5 escaped as late, with ``FORCED[0]`` = 1 and
-   ``LATE`` = 1. The interface's list of exceptions does not cover T - 5.
+#. Send eight hits at T on port 0, then T - 1 on port 0. The window of group 0
+   is full with a hit queued and R - T is below ``LATENESS``, so T is released
+   by force.
+#. Send T - 5 on port 1, which lies within ``LATENESS`` of R.
+#. Expected: T, then T - 1 and T - 5 escaped as late, with ``FORCED[0]``
+   counting one release and ``LATE`` = 2. The interface's list of exceptions
+   covers T - 1 but not T - 5.
 
 S4, forced hit in a node buffer (``merge-tree-forced``):
 
