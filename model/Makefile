@@ -36,6 +36,7 @@ merge_tree: start
 	$(call check,merge-tree-throughput merge_tree pass LEAVES=3 MAX_ITEMS=5 AHEAD=1 R_KEEPS_UP=true)
 	$(call check,merge-tree-throughput-cover merge_tree "a full run reached the root" LEAVES=3 MAX_ITEMS=5 AHEAD=1 R_KEEPS_UP=true COVER_THROUGHPUT=true)
 	$(call check,merge-tree-registered merge_tree "item left after a newer one" REGISTERED_CLEAR=true LEAVES=3 CHECK_DRAIN=false)
+	$(call check,merge-tree-registered-balanced merge_tree pass REGISTERED_CLEAR=true CHECK_DRAIN=false)
 	$(call check,merge-tree-forced merge_tree "item left after a newer one" FORCED_RELEASES=true LEAVES=3 MAX_ITEMS=5 AHEAD=1)
 
 summary: ordering merge_tree

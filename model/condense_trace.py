@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Print a rumur counterexample with each step's changed fields, leaving out
-cleared flags and undefined values."""
 
 import re
 import sys
 
+# cleared flags, undefined values and bookkeeping fields
 QUIET = re.compile(r'(:false$)|(:Undefined$)|(\.leaf:)|(r_cover)|(r_sent)|(_seq)')
 
 def main(path):

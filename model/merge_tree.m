@@ -1,5 +1,3 @@
--- Merge tree of Cagayan cycle by cycle, over reorder windows that follow the release rules.
-
 const
   LEAVES: 4;                -- 4 leaves in two levels, or 3 leaves (root over a node and a leaf)
   WINDOW_DEPTH: 2;
@@ -9,7 +7,6 @@ const
   LATENESS: 1;
   AHEAD: 2;                 -- largest step of a new hit past the newest one
   MAX_ITEMS: 3;             -- traffic bound: items in the leaves and the tree at once
-  NORMALIZE: true;
   CHECK_DRAIN: true;        -- every state drains once inputs stop
   DRAIN_LIMIT: 40;          -- cycles allowed for the drain
 
@@ -227,8 +224,8 @@ begin
     if queued[l] then n := n + 1; end;
     if in_flight[l] then n := n + 1; end;
   end;
-  for n2: node_id do
-    if n2 < nodes() then n := n + b_count[n2]; end;
+  for node: node_id do
+    if node < nodes() then n := n + b_count[node]; end;
   end;
   return n;
 end;
@@ -298,7 +295,6 @@ end;
 procedure normalize();
 var k: stamp;
 begin
-  if !NORMALIZE then return; end;
   k := r_core;
   for l: leaf_id do
     for i: 0..WINDOW_DEPTH-1 do

@@ -1,5 +1,3 @@
--- Time-order protocol of Cagayan at message level, from the ports to the coder.
-
 const
   GROUPS: 3;
   QUEUE_DEPTH: 2;
@@ -12,7 +10,6 @@ const
   DELTA_MAX: 1;             -- stands for the 30-tick delta record
   LATENESS: 1;
   MAX_HELD: 3;              -- traffic bound: hits in the chip at once
-  NORMALIZE: true;          -- fold the 16 rotations of each state into one
 
   -- Environment
   LATE_SENDERS: false;      -- front ends may break LATENESS, by less than 2^14
@@ -344,7 +341,6 @@ end;
 
 procedure normalize();
 begin
-  if !NORMALIZE then return; end;
   if r_link.valid then turn_all(r_link.v); return; end;
   if r_front.valid then turn_all(r_front.v); return; end;
   if r_core.valid then turn_all(r_core.v); return; end;
@@ -647,7 +643,7 @@ var x: hit;
 begin
   x := window[g][0];
   x.forced := forced(g);
-  x.flushed := !r_core.valid;
+  x.flushed := flushing();
   if x.forced then
     for i: 0..QUEUE_DEPTH-1 do
       if i < q_count[g] & diff(queue[g][i].ts, x.ts) < 0 then

@@ -1,7 +1,10 @@
 #!/bin/bash
-# usage: run_model.sh BUILD NAME MODEL EXPECT [CONSTANT=VALUE ...]
-# EXPECT is "pass" or the message of the counterexample the run must find.
 set -u
+
+if [ $# -lt 4 ]; then
+  echo "usage: $0 BUILD NAME MODEL pass|MESSAGE [CONSTANT=VALUE ...]"
+  exit 2
+fi
 
 build=$1
 name=$2
