@@ -11,8 +11,9 @@ collide, with 4-bit timestamps in which 8 stands for 2^15 and 4 for 2^14.
 The models are in ``model/`` and run with ``make model`` (or ``make -C
 model``). Each run has a five-minute limit and an expected result: either no
 error, or a named counterexample that the run must find. The target fails if
-any run misses its result. Rumur comes from Debian's ``rumur`` package, and
-the generated verifiers are compiled with ``-O2 -mcx16``.
+any run misses its result, and the whole set takes about 20 minutes. Rumur
+comes from Debian's ``rumur`` package, and the generated verifiers are compiled
+with ``-O2 -mcx16``.
 
 Message-level model
 -------------------
@@ -25,8 +26,9 @@ run, noted below).
 
 It covers:
 
-- front ends that send a hit at any step ahead of the newest one, or up to
-  ``LATENESS`` behind it, and late senders that lag by more, marked on the hit
+- front ends that send a hit at any step short of 2^15 ahead of the newest
+  one, or up to ``LATENESS`` behind it, and late senders that lag by more,
+  marked on the hit
 - R on the link side, its request and hold register, and R in the core, which
   arrives only after every queue write it covers is visible
 - queue writes that the core sees after any delay, the queue read and the
@@ -73,7 +75,7 @@ queue and a read in flight, releasing and reporting clear by the
 specification's rules against R in the core. In every cycle a hit may become
 visible in one queue, R may move up to the newest hit, and the coder may or may
 not take the root's item. At most three items are held (five in the
-throughput runs).
+throughput and forced-release runs).
 
 The properties are the output order, no loss or duplication (a sequence bit
 per leaf and a count), one item per cycle at the root once every leaf has held
@@ -100,7 +102,7 @@ Results
      - as written
      - no error
      - span broken
-     - 115
+     - 57
      - 0 s
    * - ``ordering-stall``
      - as written, hits one at a time while B is invalid and the FIFO has room
@@ -113,19 +115,19 @@ Results
      - no error
      - no error
      - 2,033,559
-     - 122 s
+     - 131 s
    * - ``ordering-late``
      - proposed, late senders, no idle flush
      - no error
      - no error
      - 3,773,366
-     - 94 s
+     - 102 s
    * - ``ordering-narrow``
      - proposed, forced counted only when the R test fails, four hits
      - late hit not excused
      - found
      - 2,094,003
-     - 221 s
+     - 237 s
    * - ``ordering-interface``
      - proposed, only the interface's two exceptions
      - late hit not excused
@@ -137,13 +139,13 @@ Results
      - no error
      - no error
      - 1,193,936
-     - 190 s
+     - 173 s
    * - ``merge-tree-throughput``
      - three leaves, five items, R follows the newest hit
      - no error
      - no error
      - 1,986,592
-     - 155 s
+     - 148 s
    * - ``merge-tree-throughput-cover``
      - as above, stops at the first full run
      - full run reached
@@ -156,29 +158,41 @@ Results
      - found
      - 55,374
      - 16 s
+   * - ``merge-tree-registered-balanced``
+     - four leaves, registered node clear, no drain check
+     - no error
+     - no error
+     - 1,205,869
+     - 153 s
    * - ``merge-tree-forced``
      - three leaves, five items, forced releases
      - item out of order
      - found
      - 609,645
-     - 159 s
+     - 155 s
 
-The counterexample runs search on one thread so that their traces repeat. The
-runs without error use four, and their counts do not depend on it. The as
-written run fails, so ``make model`` fails until the specification takes the
-guard and flush changes below. The throughput cover shows that the throughput
-check is reached, not only vacuously true.
+The runs without an idle flush leave out the drain check, since a hit may then
+wait for R for ever. The registered-clear runs leave it out too, which keeps
+their traces at the level of single cycles. The counterexample runs search on
+one thread so that their traces repeat. The other runs use four, which gives
+the same counts when no error is found. The as written run stops at its first
+error, so its count varies from run to run. It fails, so ``make model`` fails
+until the specification takes the guard and flush changes below. The throughput
+cover shows that the throughput check is reached, not only vacuously true.
 
 What the models leave out
 -------------------------
 
 - Eight groups, windows of 8 and queues of 256. The message model holds at
   most three hits (four in ``ordering-narrow``), and the tree model at most
-  three items (five in the throughput runs), with a window of two. Scenarios
+  three items (five in the throughput and forced-release runs), with a window
+  of two. Scenarios
   that need more hits in flight at once are not covered.
 - The message model merges atomically. Items that leave their windows early
   into node buffers are covered only by the pipeline model, which in turn has
   no crossings and no late senders.
+- In the pipeline model at most one queue sees a new hit in a cycle, and R
+  may move in any cycle up to the newest hit, without the crossing's lag.
 - The late-sender run has no idle flush, and late senders lag by less than
   2^14. A hit that lags by 2^14 or more and comes first after a flush sets R
   and the guard's reference on its own, and no rule on the chip can place it.
@@ -189,8 +203,6 @@ What the models leave out
   packer and the link are not checked.
 - The drain is checked under one fixed order of events, which proves that a
   drain exists from every state, not that every order drains.
-- A registered clear on the nodes of the balanced four-leaf tree was not run
-  to the end within the time limit.
 
 Findings
 --------
@@ -213,21 +225,22 @@ the merge compare them the wrong way round.
 
 Proposed change, which ``ordering`` checks with everything else unchanged:
 
-- The link side keeps its own guard reference G. A valid B that arrives and is
-  newer than G replaces it, so a late hit never moves the guard back. While G is
-  invalid, the first accepted hit loads it. A hit is accepted when G is invalid
-  or ``t - G`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14.
+- The link side keeps its own guard reference G. A valid B that arrives and
+  is newer than G replaces it, so a late hit never moves the guard back. While
+  G is invalid, the first accepted hit loads it. A hit is accepted when G is
+  invalid or ``t - G`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14.
 - An idle flush lasts from the core's receipt of the invalid R until the core
   acknowledges it, which it does once the windows, queues and tree are empty
-  and B, now invalid, has reached the link side. The link side drops completed
-  hits (counted in ``DROPS``) until the acknowledgement, and then clears G.
-  Outside a flush an invalid R does not make heads releasable.
+  and B, now invalid, has reached the link side. While its invalid R is on its
+  way or not yet acknowledged, the link side drops completed hits (counted in
+  ``DROPS``), and at the acknowledgement it clears G. Outside a flush an
+  invalid R does not make heads releasable.
 
 The acknowledgement is needed because G may only be cleared when no hit taken
-under the old reference is still held. In our first attempts, which reopened
-the guard as soon as the link side saw R and B both invalid, hits accepted
-during the drain were held next to hits of the new reference and the span broke
-again.
+under the old reference is still held. A variant that reopened the guard as
+soon as the link side saw R and B both invalid broke the span again, because
+hits taken before the drain had finished were still held when the guard
+accepted hits far from them.
 
 Which releases count as forced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,8 +273,13 @@ Registered clear
 With the node's clear flag taken from a flop, a node whose child has just
 become non-clear still reports clear for one cycle. In the three-leaf tree the
 root then takes a hit of its own leaf ahead of an older hit that has just
-become releasable under the other node (``merge-tree-registered``). The
-combinational flag of the specification has no such case in any run.
+become releasable under the other node (``merge-tree-registered``). In the
+balanced four-leaf tree both inputs of every node pass the same number of
+buffers, so a hit that becomes releasable reaches the root's compare no later
+than its rival, and that run shows no error
+(``merge-tree-registered-balanced``, without the drain check). The chip's tree
+is balanced, but we keep the combinational flag of the specification, which
+has no such case in any run and does not depend on the shape of the tree.
 
 Decisions
 ---------
@@ -289,8 +307,8 @@ ticks, and T is any starting value.
 S1, guard open after a stalled flush (``ordering-stall``):
 
 #. Set ``IDLE_TIMEOUT`` = 16 and hold ``out_ready`` low. Send 600 hits on port
-   0 at one-tick steps, so that the output FIFO fills while the last 64 hits
-   wait in the window.
+   0 at one-tick steps, so that the output FIFO fills while the newest hits
+   wait in the window and the queue.
 #. The idle flush starts 16 link cycles after the last hit. Let ``out_ready``
    take one word at a time until the last held hit has been coded, so that
    the FIFO keeps fewer than two free entries, then hold it low. B becomes
@@ -317,9 +335,10 @@ S3, forced release ahead of another group (``ordering-interface``):
    is full with a hit queued and R - T is below ``LATENESS``, so T is released
    by force.
 #. Send T - 5 on port 1, which lies within ``LATENESS`` of R.
-#. Expected: T, then T - 1 and T - 5 escaped as late, with ``FORCED[0]``
-   counting one release and ``LATE`` = 2. The interface's list of exceptions
-   covers T - 1 but not T - 5.
+#. Expected once R moves on (or the idle flush comes): T, then T - 5 escaped
+   as late, T - 1 and the second T. ``FORCED[0]`` counts one release and
+   ``LATE`` one hit. T - 1 was in group 0's queue and is covered by the
+   interface's exceptions, but T - 5 is not.
 
 S4, forced hit in a node buffer (``merge-tree-forced``):
 
@@ -334,9 +353,9 @@ S4, forced hit in a node buffer (``merge-tree-forced``):
    0's queue.
 
 S5, registered clear (``merge-tree-registered``, three leaves, ``LATENESS`` =
-1): visible in cycles 0, 1 and 2 are hits 0 on leaf 0, 2 on leaf 1 and 1 on
-leaf 2. R moves from 0 to 2 at the edge into cycle 5. In cycle 5 the root takes
-1 from leaf 2 while the node over leaves 0 and 1 still shows its registered
-clear, and the node takes 0. The coder receives 1 in cycle 6 and 0 in cycle 7.
-This is a unit-level case for the merge tree, since the chip's tree is
-balanced.
+1): hits 0, 2 and 1 become visible on leaves 0, 1 and 2 in cycles 1, 2 and 3,
+and R moves from 0 to 2 at the edge that ends cycle 5. In cycle 6 the root
+takes 1 from leaf 2, because the node over leaves 0 and 1 still shows the clear
+flag it registered in cycle 5, and the node takes 0. The coder takes 1 in cycle
+7 and 0 in cycle 8. This is a unit-level case for the merge tree, since the
+chip's tree is balanced.
