@@ -174,11 +174,12 @@ Results
 The runs without an idle flush leave out the drain check, since a hit may then
 wait for R for ever. The registered-clear runs leave it out too, which keeps
 their traces at the level of single cycles. The counterexample runs search on
-one thread so that their traces repeat. The other runs use four, which gives
-the same counts when no error is found. The as written run stops at its first
-error, so its count varies from run to run. It fails, so ``make model`` fails
-until the specification takes the guard and flush changes below. The throughput
-cover shows that the throughput check is reached, not only vacuously true.
+one thread so that their traces repeat, and the traces found are kept in
+``model/counterexamples/``. The other runs use four, which gives the same
+counts when no error is found. The as written run stops at its first error, so
+its count varies from run to run. It fails, so ``make model`` fails until the
+specification takes the guard and flush changes below. The throughput cover
+shows that the throughput check is reached, not only vacuously true.
 
 What the models leave out
 -------------------------
