@@ -85,3 +85,9 @@ min = 50.0
 [[goal]]
 figure = "bench_latency_cycles" # FIGURE latency_cycles, queue read to output-FIFO write
 max = 9
+
+# Outline at RTL freeze: the pad ring sets the die (25 pads on the east edge,
+# 2,640 um square), since a 52% core would fit inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 6969600
