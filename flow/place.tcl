@@ -3,6 +3,7 @@ source $flow_dir/pdn.tcl
 source $flow_dir/macros.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/fanout.tcl
+source $flow_dir/output_stage.tcl
 
 set out $::env(STAGE_DIR)
 file mkdir $out
@@ -35,10 +36,12 @@ proc remove_synthesis_buffers {} {
 set start [clock seconds]
 remove_synthesis_buffers
 place_read_capture
+place_output_stage
 guide_units
 global_placement -density $place(density) -random_seed $place(seed)
 stitch_scan_chains
 check_scan_chains
+hold_output_stage
 buffer_wide_nets
 foreach sdc $::env(SCAN_SDC) {
   read_constraints $sdc

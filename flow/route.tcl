@@ -66,16 +66,6 @@ set detail_seconds [expr {[clock seconds] - $start}]
 # sign-off uses; the platform's RC script gives 2 ohm. Sign-off also times
 # the slow corner with more wire capacitance and the fast one with less, so
 # setup is repaired on the first and hold on the second.
-proc read_scaled_spef {file scale} {
-  set in [open $file]
-  set text [read $in]
-  close $in
-  set scaled [file rootname $file]_$scale.spef
-  set out [open $scaled w]
-  puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-  close $out
-  read_spef $scaled
-}
 
 set start [clock seconds]
 foreach {layer ohms} $route(cut_ohms) {

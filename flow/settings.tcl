@@ -52,8 +52,17 @@ set place(timing_driven) 0               ;# its repairs chained buffers on the r
 set place(max_displacement) 500
 set place(north_strip) 250.0             ;# depth of the strip for SPI, registers and BIST
 set place(north_units) {u_spi_port.* u_register_file.* u_mbist.*}
-set place(east_reach) 300.0              ;# half height of the packer and DDR output region
-set place(east_units) {u_packer.* u_output_link.*}
+set place(east_reach) 300.0              ;# half height of the packer region
+set place(east_units) {u_packer.*}
+set output(lane_ports) {
+  out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6] out_data[7]
+  out_clk out_valid
+  out_data[8] out_data[9] out_data[10] out_data[11] out_data[12] out_data[13] out_data[14] out_data[15]
+}
+set output(lane_reach) 36.0              ;# depth of a lane from the core's east edge, the strip beside the SRAMs
+set output(lane_cells_min) 4              ;# the forwarded clock's lane: scan mux, one pair and the copy
+set output(trim_cells) {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set output(trim_step) {0.079 0.041}        ;# one step's delay at the slow and fast corners, ns, at the lane's load
 set place(wide_net) 64                    ;# loads above which a net gets its own tree
 set place(fanout) 8                       ;# the cells' fanout limit
 set place(tree_buffer) sg13g2_buf_4

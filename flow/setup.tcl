@@ -11,7 +11,7 @@ proc fail {message} {
 }
 
 # VIEWS
-proc read_views {} {
+proc read_views {{only {}}} {
   global kit
   read_lef $kit(platform)/lef/sg13g2_tech.lef
   read_lef $kit(platform)/lef/sg13g2_stdcell.lef
@@ -19,8 +19,15 @@ proc read_views {} {
   read_lef $kit(platform)/lef/bondpad_70x70.lef
   read_lef $kit(sram_dir)/lef/$kit(sram).lef
 
-  define_corners {*}[lmap {corner cells pads} $kit(corners) {set corner}]
+  set corners [lmap {corner cells pads} $kit(corners) {set corner}]
+  if {$only ne ""} {
+    set corners [list $only]
+  }
+  define_corners {*}$corners
   foreach {corner cells pads} $kit(corners) {
+    if {$corner ni $corners} {
+      continue
+    }
     read_liberty -corner $corner $kit(platform)/lib/sg13g2_stdcell_$cells.lib
     read_liberty -corner $corner $kit(platform)/lib/sg13g2_io_$pads.lib
     read_liberty -corner $corner $kit(sram_dir)/lib/$kit(sram)_[sram_corner $cells].lib
@@ -35,6 +42,19 @@ proc sram_corner {name} {
     fail "no SRAM view for corner $name"
   }
   return $pattern
+}
+
+# Sign-off reads one extraction with its wire capacitance scaled for each
+# corner, through the SPEF's unit.
+proc read_scaled_spef {file scale} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set scaled [file rootname $file]_$scale.spef
+  set out [open $scaled w]
+  puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  close $out
+  read_spef $scaled
 }
 
 proc find_site {name} {

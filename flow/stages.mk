@@ -30,16 +30,43 @@ $(ROUTED_DEF): $(CTS_DEF) $(SDC_FILES) $(FLOW_TCL)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) CTS_DEF=$(CTS_DEF) \
 	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" REPAIR_HOOK="$(REPAIR_HOOK)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/route.tcl)
 
+# OUTPUT LANE TRIM
+# Each DDR lane's windows are read one corner a session, before and after
+# its delay line is trimmed on the routed layout.
+TRIM_DIR := $(BUILD)/trim
+TRIM_DEF := $(TRIM_DIR)/$(TOP).def
+TRIM_NETLIST := $(TRIM_DIR)/$(TOP).v
+LANE_SDC := $(SDC) $(SCAN_SDC)
+lane_slack = DESIGN_TOP=$(TOP) THREADS=1 LANE_CORNER=$(1) LANE_DEF=$(2) LANE_SPEF=$(3) LANE_SDC="$(LANE_SDC)" \
+  LANE_REPORT=$(4) $(PLACE_ROUTE) flow/lane_slack.tcl > $(4:.rpt=.log) 2>&1 || { tail -20 $(4:.rpt=.log); exit 1; }
+
+.PHONY: trim
+trim: $(TRIM_DEF) $(TRIM_DIR)/lanes_after_slow.rpt $(TRIM_DIR)/lanes_after_fast.rpt
+
+$(TRIM_DIR)/lanes_before_%.rpt: $(ROUTED_DEF) $(SDC_FILES) $(FLOW_TCL)
+	@mkdir -p $(@D)
+	$(call lane_slack,$*,$(ROUTED_DEF),$(BUILD)/route/$(TOP).spef,$@)
+
+$(TRIM_NETLIST): $(TRIM_DEF)
+
+$(TRIM_DEF): $(TRIM_DIR)/lanes_before_slow.rpt $(TRIM_DIR)/lanes_before_fast.rpt
+	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) ROUTED_DEF=$(ROUTED_DEF) \
+	  LANE_SLOW=$(TRIM_DIR)/lanes_before_slow.rpt LANE_FAST=$(TRIM_DIR)/lanes_before_fast.rpt \
+	  STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/trim.tcl)
+
+$(TRIM_DIR)/lanes_after_%.rpt: $(TRIM_DEF)
+	$(call lane_slack,$*,$(TRIM_DEF),$(TRIM_DIR)/$(TOP).spef,$@)
+
 # FINAL LAYOUT
 # The sign-off configuration reads the layout from here.
 final: $(FINAL_DEF) $(FINAL_NETLIST)
 
 $(FINAL_NETLIST): $(FINAL_DEF)
 
-$(FINAL_DEF): $(ROUTED_DEF) $(ROUTED_NETLIST)
+$(FINAL_DEF): $(TRIM_DEF) $(TRIM_NETLIST) $(TRIM_DIR)/lanes_after_slow.rpt $(TRIM_DIR)/lanes_after_fast.rpt
 	@mkdir -p $(@D)
-	cp $(ROUTED_DEF) $(FINAL_DEF)
-	cp $(ROUTED_NETLIST) $(FINAL_NETLIST)
+	cp $(TRIM_DEF) $(FINAL_DEF)
+	cp $(TRIM_NETLIST) $(FINAL_NETLIST)
 
 # CLOCK MEASUREMENT
 # Insertion and skew of clk_core at each corner, one session a corner.

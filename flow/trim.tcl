@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/pdn.tcl
+source $flow_dir/scan.tcl
+source $flow_dir/output_stage.tcl
+
+set out $::env(STAGE_DIR)
+file mkdir $out
+
+read_views
+read_def $::env(ROUTED_DEF)
+set_layer_values
+set_routing_layers -signal $kit(signal_layers) -clock $clock(trunk_layers)
+
+# LANE TRIM
+# Each lane's delay line ends in cells of two lengths on one footprint. A
+# step turns one short cell into a long one, or back, and moves both of the
+# lane's windows later by the step's delay at each corner. The step count
+# that leaves the larger of the two least margins is taken, within what the
+# line holds. Setup is read at the slow corner and hold at the fast one.
+set slow [read_lane_slacks $::env(LANE_SLOW)]
+set fast [read_lane_slacks $::env(LANE_FAST)]
+lassign $output(trim_cells) short long
+set short_master [[ord::get_db] findMaster $short]
+set long_master [[ord::get_db] findMaster $long]
+lassign $output(trim_step) slow_step fast_step
+
+set plan [open $out/trim.rpt w]
+puts $plan "port setup_before hold_before steps setup_expected hold_expected"
+set touched {}
+foreach port [dict keys $slow] {
+  lassign [dict get $slow $port] high_setup low_setup
+  lassign [lrange [dict get $fast $port] 2 3] low_hold high_hold
+  set setup [expr {min($high_setup, $low_setup)}]
+  set hold [expr {min($low_hold, $high_hold)}]
+
+  set shorts {}
+  set longs {}
+  foreach inst [lane_cells $port] {
+    switch [[$inst getMaster] getName] \
+      $short {lappend shorts $inst} \
+      $long {lappend longs $inst}
+  }
+  set best 0
+  set best_margin -1e9
+  for {set steps -[llength $longs]} {$steps <= [llength $shorts]} {incr steps} {
+    set margin [expr {min($setup - $steps * $slow_step, $hold + $steps * $fast_step)}]
+    if {$margin > $best_margin + 1e-6} {
+      set best $steps
+      set best_margin $margin
+    }
+  }
+
+  if {$best > 0} {
+    set swapped [lrange $shorts 0 [expr {$best - 1}]]
+    set master $long_master
+  } else {
+    set swapped [lrange $longs 0 [expr {-$best - 1}]]
+    set master $short_master
+  }
+  foreach inst $swapped {
+    $inst swapMaster $master
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+  puts $plan [format "%-12s %7.3f %7.3f %3d %7.3f %7.3f" $port $setup $hold $best \
+    [expr {$setup - $best * $slow_step}] [expr {$hold + $best * $fast_step}]]
+}
+close $plan
+puts [exec cat $out/trim.rpt]
+set touched [lsort -unique $touched]
+puts "trim: [llength $touched] nets to route again"
+
+# ROUTING OF THE TOUCHED NETS
+# The two footprints differ slightly in their pin shapes, so the nets on a
+# swapped cell lose their wires and are routed again.
+if {[llength $touched]} {
+  global_route -start_incremental
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc.rpt -or_seed $route(seed)
+}
+connect_supplies
+
+# CHECKS
+tee -variable legality "check_placement -verbose"
+if {[regexp {(?i)violat|overlap|illegal|not placed|unplaced} $legality]} {
+  fail "placement is not legal:\n$legality"
+}
+set antennas [check_antennas -report_file $out/antenna.rpt]
+drt::check_drc -output_file $out/drc.rpt
+set markers [count_congestion $out/drc.rpt]
+
+# RESULTS
+write_def $out/$top.def
+write_verilog $out/$top.v
+foreach {layer ohms} $route(cut_ohms) {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+write_spef $out/$top.spef
+
+set times [open $out/times.rpt w]
+puts $times "trimmed_nets [llength $touched]"
+puts $times "route_drc $markers"
+puts $times "antenna_violations $antennas"
+close $times
+puts [exec cat $out/times.rpt]
+if {$markers || $antennas} {
+  fail "the trimmed layout has $markers router markers and $antennas antenna violations"
+}
