@@ -66,7 +66,7 @@ set detail_seconds [expr {[clock seconds] - $start}]
 # sign-off uses; the platform's RC script gives 2 ohm. Sign-off also times
 # the slow corner with more wire capacitance and the fast one with less, so
 # setup is repaired on the first and hold on the second.
-proc read_scaled_spef {file scale} {
+proc read_scaled_spef {file scale {scene ""}} {
   set in [open $file]
   set text [read $in]
   close $in
@@ -74,7 +74,11 @@ proc read_scaled_spef {file scale} {
   set out [open $scaled w]
   puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
   close $out
-  read_spef $scaled
+  if {$scene eq ""} {
+    read_spef $scaled
+  } else {
+    read_spef -corner $scene $scaled
+  }
 }
 
 set start [clock seconds]
@@ -121,7 +125,14 @@ write_def $out/$top.def
 write_verilog $out/$top.v
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $out/$top.spef
-read_spef $out/$top.spef
+# Each scene reads its own corner's wire capacitance. These figures still
+# mix the corners' clock latencies and time the pads by their load tables;
+# the per-corner sessions of the final timing report give sign-off's.
+foreach mode [concat func [dict keys $::env(MODE_SDC)]] {
+  foreach corner {slow fast} scale $route(wire_scale) {
+    read_scaled_spef $out/$top.spef $scale [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+  }
+}
 report_figures $out/figures.rpt
 report_timing $out
 report_ddr_window $out
