@@ -69,3 +69,6 @@ timing-report-fault: $(TIMING_SPEF)
 	grep -q '^ERROR: no setup paths in section ddr' $(TIMING_DIR)/fault/timing.log \
 	  || { echo "timing-report-fault: failed, but not on the missing DDR section"; exit 1; }; \
 	echo "timing-report-fault: the missing DDR section fails as it should"
+
+# The final layout is not complete without its timing.
+final: $(TIMING_DIR)/summary.rpt $(TIMING_DIR)/ddr_lanes.tsv
