@@ -126,8 +126,8 @@ write_verilog $out/$top.v
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $out/$top.spef
 # Each scene reads its own corner's wire capacitance. These figures still
-# mix the corners' clock latencies and time the pads by their load tables;
-# the per-corner sessions of the final timing report give sign-off's.
+# load both corners in one session and time the pads by their load tables,
+# so the final timing report, one corner a session, gives sign-off's.
 foreach mode [concat func [dict keys $::env(MODE_SDC)]] {
   foreach corner {slow fast} scale $route(wire_scale) {
     read_scaled_spef $out/$top.spef $scale [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]

@@ -46,6 +46,7 @@ if {![regexp -line "^\\*C_UNIT $scale PF\$" [exec head -20 $spef]]} {
   fail "$spef is not scaled by $scale for the $corner corner"
 }
 read_spef $spef
+
 # Read-data bits that drive nothing have no net to annotate, and the nets
 # between the pads and the bond pads have no routed wire.
 tee -variable annotation "report_parasitic_annotation -report_unannotated"
@@ -69,9 +70,8 @@ if {[llength $bare]} {
 
 # SECTIONS
 # Each section must find paths: an empty one means a name or a mode that no
-# longer matches the layout.
-# The core section leaves the SRAMs out at both ends, since their read
-# paths have a section of their own.
+# longer matches the layout. The core section leaves the SRAMs out at both
+# ends, since their read paths have a section of their own.
 set sram_pins [get_pins $timing(sram_outputs)]
 set ddr_ports [get_ports $timing(ddr_outputs)]
 set flops [get_cells -filter "ref_name != $kit(sram)" [all_registers -cells]]

@@ -107,3 +107,4 @@ Yosys, KLayout, Magic, Netgen and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make bench` | the twelve bench runs in Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make clock-report` | `clk_core` insertion delay and skew at every corner |
+| `make -j 2 timing-report` | the final layout's timing, one session for each mode and corner as sign-off reads it, with each DDR lane's slack by clock edge (also run by `make final`) |
