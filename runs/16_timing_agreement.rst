@@ -108,10 +108,10 @@ pad stubs read last, CRPR was left at the timer's default, as in sign-off.
 Agreement
 ---------
 
-``make -j 2 timing-report`` at commit 25b37a2 on the release layout
-(``release4_build/final/cagayan.def``, 160,445 components, the layout that
-sign-off read; the later ``build/final`` has 159,860 and was not used) ran
-in 2.5 minutes and ended with ``timing-report-fault: the missing DDR section
+``make -j 2 timing-report`` at commit 25b37a2, with ``TIMING_LAYOUT`` set to
+the final DEF of the release run (160,445 components, the layout that
+sign-off read; a later build's layout has 159,860 and was not used), ran in
+2.5 minutes and ended with ``timing-report-fault: the missing DDR section
 fails as it should``. The worst slack of each section, before (routed
 results of run 13) and after (new step), against sign-off's reports of the
 same ends:
