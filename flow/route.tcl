@@ -111,7 +111,14 @@ write_def $out/$top.def
 write_verilog $out/$top.v
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $out/$top.spef
-read_spef $out/$top.spef
+# Each scene reads its own corner's wire capacitance. These figures still
+# load both corners in one session and time the pads by their load tables,
+# so the final timing report, one corner a session, gives sign-off's.
+foreach mode [concat func [dict keys $::env(MODE_SDC)]] {
+  foreach corner {slow fast} scale $route(wire_scale) {
+    read_scaled_spef $out/$top.spef $scale [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+  }
+}
 report_figures $out/figures.rpt
 report_timing $out
 report_ddr_window $out

@@ -46,7 +46,7 @@ proc sram_corner {name} {
 
 # Sign-off reads one extraction with its wire capacitance scaled for each
 # corner, through the SPEF's unit.
-proc read_scaled_spef {file scale} {
+proc read_scaled_spef {file scale {scene ""}} {
   set in [open $file]
   set text [read $in]
   close $in
@@ -54,7 +54,11 @@ proc read_scaled_spef {file scale} {
   set out [open $scaled w]
   puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
   close $out
-  read_spef $scaled
+  if {$scene eq ""} {
+    read_spef $scaled
+  } else {
+    read_spef -corner $scene $scaled
+  }
 }
 
 proc find_site {name} {
