@@ -6,7 +6,7 @@ PLACED_DEF ?= build/place/cagayan.def
 CHECKS_DIR := build/checks
 
 .PHONY: check-quick check-early check-crossings check-floorplan check-floorplan-fault \
-        check-noise check-noise-fault
+        check-noise check-noise-fault check-pinout check-pinout-fault
 
 check-quick:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-quick
@@ -55,3 +55,20 @@ check-noise-fault:
 	if [ $$status -ne 1 ]; then echo "check-noise-fault: exit $$status where 1 was expected"; exit 1; fi; \
 	grep -q "^FAIL IOVSS:" $(CHECKS_DIR)/output_noise_north.log || { echo "check-noise-fault: the ground bounce was not caught"; exit 1; }; \
 	echo "check-noise-fault: the north-edge supply plan fails as it should"
+
+# PINOUT
+# The pads are fixed at the floorplan, so the placed chip must give the
+# committed pinout exactly.
+check-pinout: $(PLACED_DEF) check-pinout-fault
+	python3 scripts/pinout.py --def $(PLACED_DEF) $(PINOUT_ARGS) --expected doc/pinout.rst
+
+# The bad pinout has out_data[0] and out_data[1] swapped.
+check-pinout-fault: $(PLACED_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/pinout.py --def $(PLACED_DEF) $(PINOUT_ARGS) --expected tests/cases/pinout_swapped.rst \
+	  > $(CHECKS_DIR)/pinout_swapped.log; \
+	status=$$?; tail -n 1 $(CHECKS_DIR)/pinout_swapped.log; \
+	if [ $$status -ne 1 ]; then echo "check-pinout-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q '^FAIL pinout: .* differs from the layout in 2 pads: out_data\[0\], out_data\[1\]$$' $(CHECKS_DIR)/pinout_swapped.log \
+	  || { echo "check-pinout-fault: the swapped pads were not caught"; exit 1; }; \
+	echo "check-pinout-fault: the swapped pinout fails as it should"
