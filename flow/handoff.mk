@@ -11,3 +11,65 @@ PINOUT_ARGS = --settings $(FLOW_SETTINGS) --pads flow/pads.tcl --lef $(KIT_PLATF
 .PHONY: pinout
 pinout: $(HANDOFF_LAYOUT).def
 	python3 scripts/pinout.py --def $< $(PINOUT_ARGS) --out doc/pinout.rst
+
+# HAND-OFF VIEWS
+VIEWS_DIR := $(BUILD)/views
+VIEWS_CORNERS := slow typical fast
+VIEWS_WIRE_SCALE := slow 1.12 typical 1.0 fast 0.88
+VIEWS_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEWS_MODES := func scan bist
+VIEWS_SDC_func := $(SDC) $(SCAN_SDC)
+VIEWS_SDC_scan := constraints/scan.sdc
+VIEWS_SDC_bist := constraints/bist.sdc $(SCAN_SDC)
+
+VIEWS_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_DIR)/$(TOP)_$(corner).sdf) \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+
+views_session = DESIGN_TOP=$(TOP) THREADS=$(1) VIEWS_LAYOUT=$(HANDOFF_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_STEP=$(2) VIEWS_CORNER=$(3) VIEWS_RCX_RULES=$(VIEWS_RCX_RULES) VIEWS_WIRE_SCALE="$(VIEWS_WIRE_SCALE)"
+
+.PHONY: views
+views: $(VIEWS_FILES)
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --top $(TOP) --def $(HANDOFF_LAYOUT).def $(VIEWS_CHECK_ARGS) \
+	  --corners $(VIEWS_CORNERS) --wire-scale $(VIEWS_WIRE_SCALE) --modes $(VIEWS_MODES)
+
+VIEWS_CHECK_ARGS = --tech-lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --reader '$(PLACE_ROUTE) {script}'
+
+$(VIEWS_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(HANDOFF_LAYOUT).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Extraction and the abstract
+$(VIEWS_DIR)/work/$(TOP).spef $(VIEWS_DIR)/$(TOP).lef &: $(HANDOFF_LAYOUT).def flow/views.tcl $(FLOW_TCL)
+	@mkdir -p $(VIEWS_DIR)/work
+	$(call views_session,$(THREADS),extract,typical) $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_DIR)/work/extract.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/work/extract.log; exit 1; }
+
+# Timing model, SPEF and SDF of one corner
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_%.sdf &: $(VIEWS_DIR)/work/$(TOP).spef $(SDC_FILES) flow/views.tcl
+	$(call views_session,1,corner,$*) VIEWS_SDC="$(VIEWS_SDC_func)" $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_DIR)/work/corner_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/work/corner_$*.log; exit 1; }
+
+# Constraints of one mode
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(HANDOFF_LAYOUT).v $(SDC_FILES) flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)/work
+	$(call views_session,1,mode,typical) VIEWS_MODE=$* VIEWS_SDC="$(VIEWS_SDC_$*)" $(PLACE_ROUTE) flow/views.tcl > $(VIEWS_DIR)/work/mode_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/work/mode_$*.log; exit 1; }
+
+# An abstract that lacks the port of one VSS bond pad must fail. The placed
+# chip gives the bond pads, so this runs in CI.
+.PHONY: views-fault
+views-fault: $(PLACED_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_views.py --views $(CHECKS_DIR)/views_bad --top $(TOP) --def $(PLACED_DEF) $(VIEWS_CHECK_ARGS) \
+	  --only lef --lef tests/cases/abstract_missing_pad.lef > $(CHECKS_DIR)/views_bad.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS_DIR)/views_bad.log; \
+	if [ $$status -ne 1 ]; then echo "views-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q "^FAIL lef: 87 bond-pad ports on TopMetal2 for 88 bond pads" $(CHECKS_DIR)/views_bad.log \
+	  || { echo "views-fault: the missing pad port was not caught"; exit 1; }; \
+	echo "views-fault: the abstract without one pad port fails as it should"
