@@ -106,3 +106,21 @@ view is there and reads back:
 
 ``make views-fault``, which CI runs, shows that an abstract without the port
 of one bond pad fails.
+
+BIST on the delivered netlist
+-----------------------------
+
+``make bist-sim`` runs the memory BIST on the delivered netlist with the
+kit's cell, pad and SRAM models and each corner's SDF (maximum delays at the
+slow and typical corners, minimum at the fast one). Each corner runs twice:
+
+- on good memories, where ``bist_done`` must rise after 2,575 core cycles
+  with ``bist_fail`` low and ``BIST_RESULT`` zero;
+- with bit 5 of SRAM 3's port B read data stuck at 0, where ``bist_fail``
+  must be high and ``BIST_RESULT`` must read 0x0008.
+
+In both runs ``bist_done`` and ``bist_fail`` must fall again with ``bist_en``.
+A run with any other answer fails the target. Timing checks are reported but
+leave the flip-flops alone. Violations before the resets rise and at the
+first stage of a synchronizer are expected, and any other violation fails the
+run. The results of the first run are in the final-netlist BIST run record.
