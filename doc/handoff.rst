@@ -7,7 +7,10 @@ of them is committed. The delivered layout is named by ``HANDOFF_LAYOUT``
 (a path without its ending, for example ``build/final/cagayan``). It defaults
 to the ECO layout ``build/eco/cagayan`` once that exists, and to the final
 layout otherwise. Every view is made from that one layout, so the views always
-belong together.
+belong together. The GDS is taken from beside the layout's DEF, or for a
+layout other than the final one from its GDS stage (``make gds
+GDS_LAYOUT=build/eco/cagayan`` writes ``build/gds/eco/cagayan.gds``), unless
+``HANDOFF_GDS`` names it.
 
 Views
 -----

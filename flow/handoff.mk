@@ -3,6 +3,13 @@
 # .gds). The ECO layout takes over from the final one once it exists.
 HANDOFF_LAYOUT ?= $(if $(wildcard $(BUILD)/eco/$(TOP).def),$(BUILD)/eco/$(TOP),$(BUILD)/final/$(TOP))
 
+# The final GDS lies beside the final DEF. Another layout's GDS is taken from
+# beside its DEF if it is there, else from its own GDS stage folder, which
+# `make gds GDS_LAYOUT=...` fills.
+HANDOFF_STAGE = $(notdir $(patsubst %/,%,$(dir $(HANDOFF_LAYOUT))))
+HANDOFF_GDS ?= $(firstword $(wildcard $(HANDOFF_LAYOUT).gds) \
+  $(if $(filter $(BUILD)/final/$(TOP),$(HANDOFF_LAYOUT)),$(FINAL_GDS),$(GDS_DIR)/$(HANDOFF_STAGE)/$(TOP).gds))
+
 # PINOUT
 # Written from the delivered layout. check-pinout compares it with the placed
 # chip in CI, since the pads are fixed at the floorplan.
@@ -36,7 +43,7 @@ views: $(VIEWS_FILES)
 
 VIEWS_CHECK_ARGS = --tech-lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef --reader '$(PLACE_ROUTE) {script}'
 
-$(VIEWS_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds
+$(VIEWS_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
