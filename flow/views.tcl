@@ -122,6 +122,7 @@ close $extracted
 close $scaled
 read_spef $views_dir/${top}_$corner.spef
 
+puts [format "views %s: setup wns %.3f ns, hold wns %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
 report_checks -path_delay max -digits 3 -format end -group_path_count 5
 write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
 write_sdf -digits 4 -compute_unused_arcs $views_dir/${top}_$corner.sdf
