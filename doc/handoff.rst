@@ -91,10 +91,9 @@ Points for the user of the views:
   the final layout of the release run (commit d5ee902) the corner sessions
   read the functional mode's worst setup slack as +0.028 ns at the slow
   corner and its worst hold slack as -0.012 ns at the fast one, both at DDR
-  outputs, where sign-off read -0.314 and -0.071 ns. The flow's routed
-  reports differ from sign-off by the same amount (the release run record),
-  so the output eye must be judged from sign-off's figures, not from the
-  models.
+  outputs, where sign-off read -0.314 and -0.071 ns and the flow's routed
+  reports +0.060 and -0.026 ns (the release run record). The output eye
+  must therefore be judged from sign-off's figures, not from the models.
 - The layout gives the west edge's ``VDD`` and ``VSS`` bond pads no port
   shape of their own, unlike the other ten core supply pads. The abstract
   adds them, so that it shows all 88 pads.
