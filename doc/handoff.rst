@@ -130,7 +130,10 @@ slow and typical corners, minimum at the fast one). Each corner runs twice:
   must be high and ``BIST_RESULT`` must read 0x0008.
 
 In both runs ``bist_done`` and ``bist_fail`` must fall again with ``bist_en``.
-A run with any other answer fails the target. Timing checks are reported but
+A run with any other answer fails the target. Before these runs,
+``bist-sim-fault`` shows that the check fails a run that expects good
+memories when bit 17 of SRAM 6's read data is stuck at 1 without its
+knowledge. Timing checks are reported but
 leave the flip-flops alone. Violations before the resets rise and at the
 first stage of a synchronizer are expected, and any other violation fails the
 run. The results of the first run are in the final-netlist BIST run record.

@@ -93,8 +93,8 @@ BIST_DELAYS_typical := max
 BIST_DELAYS_fast := min
 BIST_FAULT := 3
 
-.PHONY: bist-sim
-bist-sim: $(HANDOFF_LAYOUT).v $(foreach corner,$(BIST_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf)
+.PHONY: bist-sim bist-sim-fault
+bist-sim: $(HANDOFF_LAYOUT).v $(foreach corner,$(BIST_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf) bist-sim-fault
 	@mkdir -p $(BIST_DIR)
 	@status=0; \
 	for corner in $(BIST_CORNERS); do \
@@ -108,3 +108,17 @@ bist-sim: $(HANDOFF_LAYOUT).v $(foreach corner,$(BIST_CORNERS),$(VIEWS_DIR)/$(TO
 	  done; \
 	done; \
 	exit $$status
+
+# A run on memories that it takes for good, with a read bit of SRAM 6 stuck
+# at 1 that it is not told of, must fail. It runs without delays, since only
+# the verdict is tested.
+bist-sim-fault: $(HANDOFF_LAYOUT).v
+	@mkdir -p $(BIST_DIR)
+	@python3 scripts/bist_sim --netlist $(HANDOFF_LAYOUT).v --top $(TOP) --models $(SIM_MODELS) \
+	  --simulator '$(NETLIST_SIMULATOR)' --forces tests/cases/bist_hidden_stuck_bit.txt \
+	  --work $(BIST_DIR)/hidden_fault > $(BIST_DIR)/hidden_fault.log 2>&1; \
+	status=$$?; tail -n 1 $(BIST_DIR)/hidden_fault.log; \
+	if [ $$status -ne 1 ]; then echo "bist-sim-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q "^FAIL bist_sim: BIST_RESULT reads 0040, expected 0000$$" $(BIST_DIR)/hidden_fault.log \
+	  || { echo "bist-sim-fault: the hidden stuck bit was not caught"; exit 1; }; \
+	echo "bist-sim-fault: the hidden stuck bit fails the good run as it should"

@@ -111,7 +111,12 @@ Not covered
   fault inside the array. It shows that the comparison, the result register
   and ``bist_fail`` work through the layout. The March C- coverage of cell
   faults is the RTL's and was not measured here.
-- Only SRAM 3 and one bit were faulted in the make target. By hand, the
-  same runs with zero delay (the kit's models without their specify blocks)
-  also passed on good memories and caught the stuck bit.
+- The make target faults only bit 5 of SRAM 3, stuck at 0. Its own fault
+  case, ``bist-sim-fault``, sticks bit 17 of SRAM 6 at 1 in a run that
+  expects good memories, which then fails as it should::
+
+      FAIL bist_sim: BIST_RESULT reads 0040, expected 0000
+
+  By hand, the good and the SRAM 3 runs with zero delay (the kit's models
+  without their specify blocks) also passed and caught the stuck bit.
 - The ECO layout did not exist yet. The target takes it once it is written.
