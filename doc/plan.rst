@@ -112,7 +112,11 @@ the interface logic of both; a 40 um halo is kept on the other sides.
   to the FIFO.
 - North strip: SPI, register file and BIST controller.
 
-Read data is captured in flip-flops placed under each SRAM's ``B_DOUT`` pins.
+Read data is captured in flip-flops placed under each SRAM's ``B_DOUT`` pins,
+in the queues on ``clk_core`` and in the output FIFO on the B port's own clock
+after its test clock mux. The FIFO's capture thus stays inside one clock in
+every mode, and in BIST only a flip-flop's clock to output and the packer's
+merge logic are left in the crossing to ``clk_link``.
 The SRAM's clock to output is 5.4 ns at the slow corner, which with 0.219 ns of
 uncertainty and 5% derate leaves about 1.3 ns for the wire and the capture
 flip-flop's setup. No logic stands between the pin and the capture flip-flop.

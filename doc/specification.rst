@@ -183,6 +183,13 @@ and sends a word when it holds 32 bits and ``out_ready`` allows. It fills a
 partial word after the FIFO has been empty for 16 link cycles. ``FIFO_PEAK``
 records the largest level seen by the core side.
 
+The FIFO's read latency is two link cycles. Records taken in cycle n are read
+by the SRAMs at the end of that cycle, held in capture registers at the
+``B_DOUT`` pins at the end of cycle n+1 and marked by ``rd_valid`` in cycle
+n+2. The packer takes records only while its level after this cycle, plus the
+records still on their way and the new ones, fits in its 16-byte buffer, so it
+sends one word every link cycle while ``out_ready`` is high.
+
 Clock-domain crossings
 ----------------------
 
@@ -340,4 +347,7 @@ bundle: ``bist_clock_select`` (from ``bist_en``), ``bist_hold`` (forces both
 functional memory enables low), ``bist_enable`` (both BIST_EN pins),
 ``bist_men``, ``bist_wen`` and ``bist_addr[7:0]``, ``bist_din[31:0]`` on port
 A, ``bist_ren`` and ``bist_addr`` on port B, ``bist_dout[31:0]`` from B_DOUT.
-Both BIST clock pins are on ``clk_core``.
+Both BIST clock pins are on ``clk_core``. When the link-side port is B (the
+output FIFO banks), ``b_dout`` comes from capture registers on the port's own
+clock after the test clock mux, and ``bist_dout`` still comes straight from
+B_DOUT.

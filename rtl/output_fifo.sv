@@ -14,7 +14,7 @@ module output_fifo (
   input  logic        link_ptr_rst_n,
   output logic [1:0]  rd_available,    // bit 0: one record can be taken, bit 1: two
   input  logic [1:0]  rd_take,         // bit 1 only with bit 0
-  output logic [1:0]  rd_valid,        // records taken in the previous cycle
+  output logic [1:0]  rd_valid,        // records taken two cycles before
   output logic [23:0] rd_rec0,
   output logic [23:0] rd_rec1,
   input  logic        bist_clock_select,
@@ -170,13 +170,21 @@ module output_fifo (
     end
   end
 
+  // Read data leaves the banks' capture registers two edges after the take.
+  logic [1:0] read_issued;
+  logic       read_issued_bank;
+
   always_ff @(posedge clk_link or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      rd_valid   <= '0;
-      first_bank <= 1'b0;
+      read_issued      <= '0;
+      read_issued_bank <= 1'b0;
+      rd_valid         <= '0;
+      first_bank       <= 1'b0;
     end else begin
-      rd_valid   <= take;
-      first_bank <= read_bank;
+      read_issued      <= take;
+      read_issued_bank <= read_bank;
+      rd_valid         <= read_issued;
+      first_bank       <= read_issued_bank;
     end
   end
 

@@ -91,8 +91,23 @@ module sram_2p_256x32 #(
     .B_BIST_BM  ({32{1'b1}})
   );
 
+  // READ CAPTURE
+  // A link-side B port registers its read data at the pins on its own clock,
+  // so the clock to output stays inside one domain when BIST moves the port
+  // onto clk_core. The BIST controller still takes B_DOUT straight.
+  if (LINK_PORT == "B") begin : g_capture_b
+    logic [31:0] read_data;
+
+    always_ff @(posedge clock_b) begin
+      read_data <= data_b;
+    end
+
+    assign b_dout = read_data;
+  end else begin : g_direct_b
+    assign b_dout = data_b;
+  end
+
   assign a_dout = data_a;
-  assign b_dout = data_b;
   assign bist_dout = data_b;
 
 endmodule
