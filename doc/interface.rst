@@ -273,6 +273,8 @@ While ``spi_cs_n`` is high the frame logic is cleared, so a frame cut short has
 no effect.
 
 While the core is in reset, a read returns zeros and a write has no effect.
+A frame whose first eight bits (write bit and address) end while the core is
+in reset is ignored as a whole, even if the core leaves reset before bit 16.
 Registers keep their values through ``rst_link_n`` and BIST; ``rst_core_n``
 sets them to their reset values.
 

@@ -1404,6 +1404,30 @@ module cagayan_tb;
     link_wait(4);
     check_config("after a write during rst_core_n");
 
+    // a frame whose address bits end in reset is ignored even when the core
+    // leaves reset in time to serve it, both as a read and as a write
+    for (int write = 0; write < 2; write++) begin
+      @(posedge clk_link);
+      model.reset_begin(link_cycle, 6);
+      rst_core_n = 1'b0;
+      core_in_reset = 1'b1;
+      link_wait(12);
+      fork
+        if (write) cut_frame(1'b1, ADDR_LATENESS, 16'h0321, 32);
+        else reg_read(ADDR_CHIP_ID, value);
+        begin
+          wait (spi_request && spi_bit_now == 22);
+          rst_core_n = 1'b1;
+          model.reset_finish(link_cycle, 1'b1, 4);
+          core_release();
+        end
+      join
+      if (!write && value != 16'h0)
+        fail($sformatf("CHIP_ID read with its address bits in reset reads %04h", value));
+      link_wait(4);
+      check_config(write ? "after a write with its address bits in reset" : "after a read with its address bits in reset");
+    end
+
     // the link reset shows in STATUS
     @(posedge clk_link);
     model.reset_begin(link_cycle, 6);
