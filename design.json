@@ -42,7 +42,7 @@
   ],
   "bench": {
     "top": "cagayan_tb",
-    "files": ["tb/cagayan_model.sv", "tb/cagayan_tb.sv"],
+    "files": ["tb/cagayan_model.sv", "tb/activity_monitor.sv", "tb/cagayan_tb.sv"],
     "inc": [],
     "data": [],
     "plusargs": [

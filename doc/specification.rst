@@ -249,6 +249,46 @@ accesses are timed at 137 MHz. The controller drives the mux select from a
 register that changes halfway through the quiet time on each side, while every
 memory enable is low.
 
+Power-virus workload
+--------------------
+
+The power figures and the IR map come from the bench's ``virus`` run. All
+eight ports send at full rate with ``out_ready`` held high, for 300 frames of
+one hit per group, which ends in under 20,000 core cycles. The groups are sent
+in bit-reversed order, so every merge node takes from its two children in turn,
+and the payload is AAAA or 5555 (hex) by bits 2 and 0 of the hit's place in
+time order. No bit can change in every load at more than one merge level, so this
+pattern spreads the changes over the three levels and the coder.
+
+The run works out the switching from the records that leave in the 2,000 link
+cycles in which the throughput is measured, and fails below the bounds in the
+table. Each merge node passes the hits of its own groups in the order in which
+they leave the chip, so the stream gives every node's sequence of takes and the
+items that its buffer loads, and the coder's ``rec0``, ``rec1`` and
+``ref_time`` after each hit. The bench does not look inside the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Counted as
+     - Bound
+   * - ``swap_share_<node>``
+     - takes from the other child than the node's previous take, per take
+     - at least 0.95 at each of the seven nodes
+   * - ``tree_toggle_share``
+     - bits of a 35-bit item that differ from the item the same node passed
+       before it, per bit loaded
+     - at least 0.45
+   * - ``coder_toggle_share``
+     - bits of ``rec0``, ``rec1`` and ``ref_time`` that change when a hit is
+       accepted, per bit loaded
+     - at least 0.45
+
+Timestamps step by 3 in a frame, so few of their bits change. The shares are
+counted per load. At 50 Mhit/s and 137 MHz a leaf node loads an item in about
+one core cycle in eleven, so its share per core cycle is far lower.
+
 Size
 ----
 

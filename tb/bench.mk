@@ -16,7 +16,7 @@ BENCH_KIT_MODELS = \
 	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_RTL = $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_SOURCES = tb/cagayan_model.sv tb/cagayan_tb.sv
+BENCH_SOURCES = tb/cagayan_model.sv tb/activity_monitor.sv tb/cagayan_tb.sv
 BENCH_TOP = cagayan_tb
 
 # RUNS
@@ -70,3 +70,14 @@ bench: $(BENCH_BIN)
 		printf '%-24s %-6s %8.2f  %s\n' $$run $$result $$(echo "$$end - $$start" | bc) "$$figures"; \
 	done; \
 	exit $$status
+
+# ACTIVITY MONITOR FAULT CASE
+# The virus run with groups in order and a fixed payload must fail on its
+# activity bounds.
+.PHONY: bench-activity-fault
+bench-activity-fault: $(BENCH_BIN)
+	@log=$(BENCH_DIR)/virus_quiet.log; \
+	timeout $(BENCH_TIMEOUT) $(BENCH_BIN) $$(cat tests/cases/virus_quiet.args) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: .* swaps in' $$log && grep -q 'BENCH FAIL: merge tree loads toggle' $$log; \
+	then echo "activity fault case: failed as expected"; grep '^BENCH FAIL' $$log; \
+	else echo "activity fault case: not rejected, see $$log"; exit 1; fi

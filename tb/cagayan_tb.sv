@@ -742,33 +742,42 @@ module cagayan_tb;
   // POWER VIRUS RUN
   // Each frame of eight link cycles carries one hit from every group, newest first and
   // in bit-reversed group order, so that the next frame releases all eight together and
-  // every merge node alternates between its children.
+  // every merge node alternates between its children. Hit k in time order carries
+  // AAAA or 5555 by bits 2 and 0 of k, which flips the payload in three of four loads
+  // at the root and the coder, in every other load at the middle nodes and in every
+  // load at the leaf nodes. +virus_quiet keeps the groups in order and the payload
+  // fixed, which the activity monitor must reject.
   task automatic test_virus();
     bit [15:0] base;
     bit [15:0] t;
     int        frames;
     int        g;
+    bit        quiet;
     real       share;
     real       mhits;
     longint    start;
+    string     activity_misses [$];
     frames = 300;
     base = 16'hF800;
+    quiet = $test$plusargs("virus_quiet");
     set_config(16'd32, 16'd32);
     for (int s = 0; s < 8; s++) begin
-      g = {s[0], s[1], s[2]};
+      g = quiet ? s : {s[0], s[1], s[2]};
       if (s > 0) queue_idle(g, s);
     end
     for (int f = 0; f < frames; f++) begin
       for (int s = 0; s < 8; s++) begin
-        g = {s[0], s[1], s[2]};
+        g = quiet ? s : {s[0], s[1], s[2]};
         t = base + 16'(60 * f + 3 * (7 - s));
-        queue_hit(g, {t, s[0] ? 16'hAAAA : 16'h5555});
+        queue_hit(g, {t, (s[0] ^ s[2]) && !quiet ? 16'hAAAA : 16'h5555});
       end
     end
     start = link_cycle;
     rate_from = start + 200;
     rate_to = start + 2200;
     drain(2000, "virus");
+    activity_monitor::report(out_log, rate_from, rate_to, activity_misses);
+    foreach (activity_misses[i]) fail(activity_misses[i]);
 
     share = real'(escaped_out) / real'(hits_out);
     mhits = real'(rate_hits) / (2000.0 * LINK_PERIOD / 1000.0);
