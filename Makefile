@@ -78,4 +78,4 @@ $(PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 model:
 	$(MAKE) -C model
 
-ci: check-tools check-quick place check-early check-floorplan check-noise check-equiv
+ci: check-tools check-quick place check-early check-floorplan check-noise check-equiv bench-activity-fault

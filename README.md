@@ -64,7 +64,9 @@ Open (each in `signoff/pending` with its figure):
   between them and move by up to 0.4 ns between layouts, so the eye is at the
   edge of closing and needs a further design step.
 - BIST-mode crossing from the output FIFO's read data to the link-side packer,
-  -0.231 ns at slow (run 11).
+  -0.231 ns at slow (run 11). Capture registers at the SRAM pins have been
+  added since (runs/15_fifo_capture.rst); the layout has not been rebuilt
+  with them.
 - Input pad slew: sign-off holds the 66 input pad pins to the 0.2 ns limit of
   the pads' dummy library, which the corners read for the corner cells.
 - Top routing layer: the check counts the 72 signal ports, which are the
@@ -105,5 +107,6 @@ Yosys, KLayout, Magic, Netgen and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make ci` | the test command: bench and mutants, the flow through placement, the early sign-off run, floorplan and output-noise checks, equivalence of the placed netlist, and the own checks' fault cases |
 | `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, runs the sign-off command, the scan-shift and four-state simulations of the final netlist and the IR picture |
 | `make bench` | the twelve bench runs in Verilator |
+| `make bench-activity-fault` | the power-virus run on a pattern that must fail its activity bounds |
 | `make model` | the Murphi models (outside CI) |
 | `make clock-report` | `clk_core` insertion delay and skew at every corner |
