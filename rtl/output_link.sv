@@ -1,11 +1,11 @@
 // DDR output stage: half-word registers, DDR multiplexers, delay lines and the forwarded clock.
 module output_link #(
-  parameter int DATA_DELAY_STAGES = 6,
+  parameter int DATA_DELAY_STAGES = 5,
   parameter int DATA_HALF_STAGES = 2,
-  parameter int DATA_FINE_STAGES = 0,
+  parameter int DATA_FINE_STAGES = 3,
   parameter int SELECT_PAIRS = 3,
   parameter int SELECT_SHORT_PAIRS = 1,
-  parameter int CLOCK_SHORT_PAIRS = 1,
+  parameter int CLOCK_SHORT_PAIRS = 2,
   parameter int HIGH_HOLD_STAGES = 1,
   parameter int LOW_HOLD_STAGES = 6
 ) (
@@ -100,8 +100,10 @@ module output_link #(
   assign out_valid_pad = lane[16];
 
   // FORWARDED CLOCK
-  // One short pair holds back the rising edge of out_clk a little, which
-  // moves the capture of the low half later against its launch.
+  // Two short pairs hold back the rising edge of out_clk, which moves the
+  // capture of the low half later against its launch. They also delay the
+  // falling edge a little, by a third as much at the fast corner as at the
+  // slow one.
   rise_delay #(
     .SHORT_PAIRS(CLOCK_SHORT_PAIRS)
   ) u_clock_select (
