@@ -10,6 +10,5 @@ set ::clock_tree_built 1
 foreach sdc $::env(LANE_SDC) {
   read_constraints $sdc
 }
-set scale [dict get [list slow [lindex $route(wire_scale) 0] fast [lindex $route(wire_scale) 1]] $corner]
-read_scaled_spef $::env(LANE_SPEF) $scale
+read_spef $::env(LANE_SPEF)
 write_lane_slacks $::env(LANE_REPORT)

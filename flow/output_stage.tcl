@@ -171,7 +171,7 @@ proc place_output_stage {} {
 }
 
 # Repair would take the delay cells for buffers. The scan muxes take their
-# chain ends first, so this comes after stitching.
+# chain ends and the test mode's tree first, so this comes after both.
 proc hold_output_stage {} {
   global output
   foreach inst $output(lane_insts) {

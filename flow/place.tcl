@@ -41,14 +41,14 @@ guide_units
 global_placement -density $place(density) -random_seed $place(seed)
 stitch_scan_chains
 check_scan_chains
-hold_output_stage
 buffer_wide_nets
+hold_output_stage
 foreach sdc $::env(SCAN_SDC) {
   read_constraints $sdc
 }
 check_constraints
-set timing [expr {$place(timing_driven) ? "-timing_driven" : ""}]
-global_placement -incremental {*}$timing -density $place(density) -random_seed $place(seed)
+set driven [expr {$place(timing_driven) ? "-timing_driven" : ""}]
+global_placement -incremental {*}$driven -density $place(density) -random_seed $place(seed)
 connect_supplies
 write_def $out/${top}_global.def
 set global_seconds [expr {[clock seconds] - $start}]

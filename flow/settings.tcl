@@ -62,7 +62,7 @@ set output(lane_ports) {
 set output(lane_reach) 36.0              ;# depth of a lane from the core's east edge, the strip beside the SRAMs
 set output(lane_cells_min) 4              ;# the forwarded clock's lane: scan mux, one pair and the copy
 set output(trim_cells) {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set output(trim_step) {0.079 0.041}        ;# one step's delay at the slow and fast corners, ns, at the lane's load
+set output(trim_step) {0.090 0.037}        ;# one step's delay at the slow and fast corners, ns, as measured on a lane
 set place(wide_net) 64                    ;# loads above which a net gets its own tree
 set place(fanout) 8                       ;# the cells' fanout limit
 set place(tree_buffer) sg13g2_buf_4

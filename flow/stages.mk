@@ -31,21 +31,26 @@ $(ROUTED_DEF): $(CTS_DEF) $(SDC_FILES) $(FLOW_TCL)
 	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" REPAIR_HOOK="$(REPAIR_HOOK)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/route.tcl)
 
 # OUTPUT LANE TRIM
-# Each DDR lane's windows are read one corner a session, before and after
-# its delay line is trimmed on the routed layout.
+# Each DDR lane's windows are read one corner a session on a fresh
+# extraction, as sign-off reads them, before and after its delay line is
+# trimmed on the routed layout.
 TRIM_DIR := $(BUILD)/trim
 TRIM_DEF := $(TRIM_DIR)/$(TOP).def
 TRIM_NETLIST := $(TRIM_DIR)/$(TOP).v
 LANE_SDC := $(SDC) $(SCAN_SDC)
+extract_layout = @mkdir -p $(2); DESIGN_TOP=$(TOP) THREADS=$(THREADS) TIMING_DEF=$(1) TIMING_DIR=$(2) \
+  $(TIMING_ANALYSIS) flow/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
 lane_slack = DESIGN_TOP=$(TOP) THREADS=1 LANE_CORNER=$(1) LANE_DEF=$(2) LANE_SPEF=$(3) LANE_SDC="$(LANE_SDC)" \
-  LANE_REPORT=$(4) $(PLACE_ROUTE) flow/lane_slack.tcl > $(4:.rpt=.log) 2>&1 || { tail -20 $(4:.rpt=.log); exit 1; }
+  LANE_REPORT=$(4) $(TIMING_ANALYSIS) flow/lane_slack.tcl > $(4:.rpt=.log) 2>&1 || { tail -20 $(4:.rpt=.log); exit 1; }
 
 .PHONY: trim
 trim: $(TRIM_DEF) $(TRIM_DIR)/lanes_after_slow.rpt $(TRIM_DIR)/lanes_after_fast.rpt
 
-$(TRIM_DIR)/lanes_before_%.rpt: $(ROUTED_DEF) $(SDC_FILES) $(FLOW_TCL)
-	@mkdir -p $(@D)
-	$(call lane_slack,$*,$(ROUTED_DEF),$(BUILD)/route/$(TOP).spef,$@)
+$(TRIM_DIR)/before/$(TOP)_slow.spef $(TRIM_DIR)/before/$(TOP)_fast.spef &: $(ROUTED_DEF) flow/extract.tcl
+	$(call extract_layout,$(ROUTED_DEF),$(TRIM_DIR)/before)
+
+$(TRIM_DIR)/lanes_before_%.rpt: $(TRIM_DIR)/before/$(TOP)_%.spef $(SDC_FILES) flow/lane_slack.tcl flow/output_stage.tcl
+	$(call lane_slack,$*,$(ROUTED_DEF),$<,$@)
 
 $(TRIM_NETLIST): $(TRIM_DEF)
 
@@ -54,8 +59,11 @@ $(TRIM_DEF): $(TRIM_DIR)/lanes_before_slow.rpt $(TRIM_DIR)/lanes_before_fast.rpt
 	  LANE_SLOW=$(TRIM_DIR)/lanes_before_slow.rpt LANE_FAST=$(TRIM_DIR)/lanes_before_fast.rpt \
 	  STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/trim.tcl)
 
-$(TRIM_DIR)/lanes_after_%.rpt: $(TRIM_DEF)
-	$(call lane_slack,$*,$(TRIM_DEF),$(TRIM_DIR)/$(TOP).spef,$@)
+$(TRIM_DIR)/after/$(TOP)_slow.spef $(TRIM_DIR)/after/$(TOP)_fast.spef &: $(TRIM_DEF) flow/extract.tcl
+	$(call extract_layout,$(TRIM_DEF),$(TRIM_DIR)/after)
+
+$(TRIM_DIR)/lanes_after_%.rpt: $(TRIM_DIR)/after/$(TOP)_%.spef
+	$(call lane_slack,$*,$(TRIM_DEF),$<,$@)
 
 # FINAL LAYOUT
 # The sign-off configuration reads the layout from here.

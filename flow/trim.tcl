@@ -101,11 +101,6 @@ set markers [count_congestion $out/drc.rpt]
 # RESULTS
 write_def $out/$top.def
 write_verilog $out/$top.v
-foreach {layer ohms} $route(cut_ohms) {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
-write_spef $out/$top.spef
 
 set times [open $out/times.rpt w]
 puts $times "trimmed_nets [llength $touched]"
