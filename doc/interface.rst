@@ -9,7 +9,10 @@ Pins
 ----
 
 Every signal passes a pad of the IHP SG13G2 I/O library. Inputs use
-``sg13g2_IOPadIn``; outputs use ``sg13g2_IOPadOut30mA``.
+``sg13g2_IOPadIn``; outputs use ``sg13g2_IOPadOut30mA``. The board must drive
+every input with edges of 1 ns or less (10% to 90%), and ``clk_link`` with
+edges of 0.3 ns or less, and must load no output with more than 10 pF. The
+timing at the pins holds only under these conditions.
 
 .. list-table::
    :header-rows: 1

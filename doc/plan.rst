@@ -170,29 +170,46 @@ Output eye
 ----------
 
 Data and ``out_valid`` change on both ``clk_link`` edges through a
-clock-selected mux, and ``out_clk`` comes through an identical mux, so the two
-are edge-aligned at the chip. The board needs each half-word delayed against
-the ``out_clk`` edge that captures it, with 3 ns of setup and 1.5 ns of hold
-inside a 10 ns half-period. The window is narrow because every delay on chip
-spreads by a factor of 2.15 to 2.41 between the corners, and because setup
-uncertainty (0.6 ns), the output pads' rise and fall difference at 10 pF, the
-input pad's duty-cycle distortion on ``clk_link`` and 5% derate on the pads,
-with no reconvergence credit for a clock used as data, all come off it.
+clock-selected mux, and ``out_clk`` comes through a copy of that mux, so the
+two are edge-aligned at the chip. The board needs each half-word delayed
+against the ``out_clk`` edge that captures it, with 3 ns of setup and 1.5 ns
+of hold inside a 10 ns half-period. Each lane therefore has four edges to
+keep: the high half-word starts on the select's rising edge (setup, slow
+corner) and ends on its falling edge (hold, fast corner), and the low
+half-word the other way round. The window is narrow because every delay on
+chip spreads by a factor of about 2.5 between the corners, and because the
+setup uncertainty (0.6 ns), 5% derate on both 10 pF output pads (about
+4.1 ns slow) and the ``clk_link`` input pad's falling edge, which is 0.6 ns
+slower than its rising one at the slow corner, all come off it.
 
-The routed layout showed that the duty-cycle distortion decides the split:
-the ``clk_link`` pad is 0.78 ns slower on a falling edge, so the low
-half-word (launched on the falling edge) lacks setup at the slow corner while
-the high half lacks hold at the fast one. One delay line shared by both halves
-cannot serve both, so the delay is placed in each lane's mux select instead,
-as a chain of NAND and NOR pairs with one switching input each, which delays
-the rising select by 1.62 ns and the falling one by 0.55 ns at the slow corner
-(0.58 and 0.20 ns fast), followed by a short common data line. The 18 DDR
-selects hang on a trunk of their own from the link clock mux, which cuts the
-shared, derated delay from 2.32 to 1.33 ns at the slow corner. The four edge
-pairs then add up to only 0.16 to 0.33 ns of slack between them, so the eye is
-open only within the scatter between layouts (runs 08 and 10). The
-constraints give ``clk_link`` an input transition of 0.3 ns or less, which the
-board must provide.
+We weighed two launch structures:
+
+- Registers on both edges, joined by an XOR in front of the pad. The clock
+  path then ends at flip-flops, so the shared part of the ``clk_link`` tree
+  gets reconvergence credit (0.11 ns at the slow corner, measured on the
+  release layout), but the path gains a clock-to-output and an XOR, and the
+  scan chains and the bench's view of the pins change.
+- The present clock-selected mux. A clock used as data gets no credit, but
+  the structure is proven in the bench, scan and equivalence, and its four
+  edges can be moved separately: pairs of NAND and NOR gates in the select
+  delay the rising edge more than the falling one, two such pairs in the
+  ``out_clk`` lane hold back that clock's rise, and the common delay line
+  moves all four.
+
+We kept the mux. With the pads timed from their own tables, the release
+layout already read +0.094 ns setup and -0.001 ns hold at its worst lanes,
+so the 0.11 ns of credit was not what decided it; the scatter between lanes
+(0.3 ns there) was. Each lane's cells (scan mux, delay line, DDR mux, select
+pairs and hold gates, found from the pad through nets of one load) are now
+set down in the rows in front of the pad and locked before global placement,
+which brings the lanes within 0.05 ns of each other. After routing, a trim
+stage reads each lane's four edges at the slow and fast corners, one corner a
+session on a fresh extraction as sign-off reads them, and turns the delay
+line's two half cells and three fine cells (one footprint) into each other to
+centre the lane, at 0.090 ns slow and 0.037 ns fast a step. The margin left is
+about 0.05 ns on each side, because a step moves setup 2.4 times as far as
+hold. The constraints give ``clk_link`` an input transition of 0.3 ns or less
+and the other inputs 1 ns or less, which the board must provide.
 
 Power
 -----
