@@ -552,7 +552,7 @@ proc clock_tree_nets {roots} {
       set inst [$iterm getInst]
       if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
           || ([clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")
-          || ([$inst getName] in $clock(test_muxes) && [[$iterm getMTerm] getName] ne "S")} {
+          || ([$inst getName] in [concat $clock(test_muxes) $clock(memory_muxes)] && [[$iterm getMTerm] getName] ne "S")} {
         lappend nets [driven_net $inst]
       }
     }

@@ -29,8 +29,9 @@ connect_supplies
 detailed_placement
 
 # TREES
-# The builder works below the taps, below the clock gates and below the
-# test clock muxes, and keeps the trunk as it stands.
+# The builder works below the taps, below the clock gates, below the test
+# clock muxes and below the FIFO banks' read clock muxes, which also clock
+# the read capture, and keeps the trunk as it stands.
 set tree_nets {}
 foreach {tap ends} $roots {
   set net [driven_net [lindex $ends 1]]
@@ -43,10 +44,10 @@ foreach {tap ends} $roots {
     lappend tree_nets $net
   }
 }
-foreach name $clock(test_muxes) {
+foreach name [concat $clock(test_muxes) $clock(memory_muxes)] {
   set mux [$block findInst $name]
   if {$mux == "NULL"} {
-    fail "no test clock mux $name"
+    fail "no clock mux $name"
   }
   lappend tree_nets [driven_net $mux]
 }

@@ -25,15 +25,22 @@ proc pad_net {port pin} {
 
 # Each flop is rebuilt as its scan twin under the same name, on the same
 # nets, with the shift enable on scan_en and the shift input left open.
+# Flops whose clock passes a mux that a functional register selects stay
+# out of the chains, since that select toggles while the chains shift.
 proc swap_scan_flops {} {
   global scan
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable [pad_net scan_en p2c]
   set swapped 0
+  set kept 0
   foreach inst [$block getInsts] {
     set plain [[$inst getMaster] getName]
     if {![dict exists $scan(swap) $plain]} {
+      continue
+    }
+    if {[regexp $scan(plain) [$inst getName]]} {
+      incr kept
       continue
     }
     set master [$db findMaster [dict get $scan(swap) $plain]]
@@ -52,7 +59,7 @@ proc swap_scan_flops {} {
     [$twin findITerm SCE] connect $enable
     incr swapped
   }
-  puts "scan: $swapped flops swapped for scan flops"
+  puts "scan: $swapped flops swapped for scan flops, $kept kept plain"
   if {$swapped == 0} {
     fail "no flop was swapped"
   }

@@ -44,6 +44,7 @@ set scan(swap) {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan(synchronizer) {^(.*\.stage)\[\d+\]}  ;# flops of a synchronizer, by their name
+set scan(plain) {^u_output_fifo\.u_bank\d\.g_capture_b\.}  ;# the FIFO's read capture, behind the BIST clock mux
 
 # PLACEMENT
 set place(density) 0.60
@@ -80,6 +81,7 @@ set clock(trunk_width) *2               ;# times the layer's own
 set clock(trunk_spacing) *2
 set clock(trunk_layers) Metal4-Metal5
 set clock(test_muxes) {u_link_clock_mux.u_mux u_spi_clock_mux.u_mux}
+set clock(memory_muxes) {u_output_fifo.u_bank0.g_link_b.u_clock_mux.u_mux u_output_fifo.u_bank1.g_link_b.u_clock_mux.u_mux}
 set clock(ddr_muxes) u_output_link.*.u_mux
 set clock(early_outputs) {}             ;# none since spi_miso launches on the rising edge
 set clock(insertion_limit) 3.5
