@@ -33,7 +33,12 @@ BENCH_RUNS = \
 	test=registers \
 	test=bist \
 	test=resets,seed=1 \
-	test=review
+	test=review \
+	test=guard_stall \
+	test=forced_count \
+	test=forced_other \
+	test=forced_node \
+	test=merge_clear
 
 bench_plusargs = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERIOD_NS)
 comma := ,

@@ -383,6 +383,10 @@ package cagayan_model;
       foreach (optional[g]) optional[g] = 0;
     endfunction
 
+    function int group_total(int group);
+      return outstanding[group] + optional[group];
+    endfunction
+
     // Hits of a group still on the board that are younger than t
     function int younger_pending(int group, bit [15:0] t);
       int n;
@@ -566,12 +570,19 @@ package cagayan_model;
     longint    flush_cycle;
     bit        flush_r_valid;
     bit [15:0] flush_r;
+    bit        flush_open;          // idle flush not yet known to be acknowledged
+    longint    last_out_cycle;
+
+    // span guard G, known to lie between guard_time and R
+    bit        guard_valid;
+    bit [15:0] guard_time;
+
+    // a group with a full window and a queued hit, which may release by force
+    longint    crowded_last;
 
     // exceptions that a run announces
     bit [7:0]  forced_ok;
     bit [7:0]  drop_ok;
-    bit        span_b_valid;
-    bit [15:0] span_b;
 
     // port receivers
     int        rx_count [8];
@@ -609,10 +620,13 @@ package cagayan_model;
       flush_cycle = 0;
       flush_r_valid = 1'b0;
       flush_r = '0;
+      flush_open = 1'b0;
+      last_out_cycle = 0;
+      guard_valid = 1'b0;
+      guard_time = '0;
+      crowded_last = -1;
       forced_ok = '0;
       drop_ok = '0;
-      span_b_valid = 1'b0;
-      span_b = '0;
       pin_latency_limit = 0;
       pin_latency_max = 0;
       last_match_accept = 0;
@@ -691,6 +705,8 @@ package cagayan_model;
     endfunction
 
     // R becomes invalid after IDLE_TIMEOUT link cycles without an accepted hit.
+    // The flush is acknowledged once the path has drained, which the pins show
+    // only once every hit has left; G is cleared then.
     function void idle_check(longint cycle);
       if (r_valid && regs.idle_timeout != 0 && cycle - last_accept >= longint'(regs.idle_timeout) - 2) begin
         epoch++;
@@ -699,8 +715,32 @@ package cagayan_model;
         flush_cycle = cycle;
         flush_r = r_time;
         flush_r_valid = 1'b1;
+        flush_open = 1'b1;
         r_valid = 1'b0;
       end
+      if (flush_open && sb.total() == 0 && cycle - last_out_cycle > 40 && cycle - flush_cycle > 40) begin
+        flush_open = 1'b0;
+        guard_valid = 1'b0;
+      end
+    endfunction
+
+    // A run announces that every hit up to t has been coded and that B = t has
+    // reached the link side. G takes it only if it is newer.
+    function void coded(bit [15:0] t);
+      if (!guard_valid || ts_diff(t, guard_time) > 0) guard_time = t;
+      guard_valid = 1'b1;
+    endfunction
+
+    function bit crowded();
+      for (int g = 0; g < 8; g++)
+        if (sb.group_total(g) > WINDOW_DEPTH) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit full_window_younger(bit [15:0] t);
+      for (int g = 0; g < 8; g++)
+        if (sb.younger_pending(g, t) >= WINDOW_DEPTH) return 1'b1;
+      return 1'b0;
     endfunction
 
     // Hits completed at one edge: R follows the newest, then each hit is judged against it.
@@ -711,15 +751,30 @@ package cagayan_model;
       bit        late;
       int        g;
       bit        kept [$];
+      bit        maybe [$];
+      bit        inside_low;
+      bit        inside_high;
       int        lateness;
       lateness = int'(regs.lateness[13:0]);
 
       // span guard
+      // While G is invalid the lowest group's hit loads it and the others of the
+      // edge are judged against that hit. A valid G lies between guard_time and
+      // R, so a hit inside the guard of both is kept and one outside both is
+      // dropped. During a flush every hit may be dropped.
+      if (!guard_valid && !flush_open) begin
+        guard_time = hits[0][31:16];
+        guard_valid = 1'b1;
+        if (!r_valid) r_time = guard_time;
+      end
       found = 1'b0;
       newest = '0;
       foreach (hits[i]) begin
         t = hits[i][31:16];
-        kept.push_back(!span_b_valid || in_span_guard(t, span_b));
+        inside_low = !guard_valid || in_span_guard(t, guard_time);
+        inside_high = !guard_valid || in_span_guard(t, r_time);
+        kept.push_back(inside_low || inside_high);
+        maybe.push_back(flush_open || inside_low != inside_high);
         if (!kept[i]) begin
           if (unsure[i]) regs.drops_unc[groups[i]]++;
           else regs.drops_def[groups[i]]++;
@@ -729,6 +784,14 @@ package cagayan_model;
         found = 1'b1;
       end
       if (!found) return;
+      if (flush_open) begin
+        foreach (hits[i]) begin
+          if (kept[i]) sb.add(groups[i], hits[i], 1'b1, 1'b1, unsure[i], epoch, cycle);
+          if (kept[i] && unsure[i]) regs.hits_unc[groups[i]]++;
+          else if (kept[i]) regs.hits_def[groups[i]]++;
+        end
+        return;
+      end
 
       // the first hit after an idle flush finds an empty path if everything has left
       if (epoch_fresh) begin
@@ -748,11 +811,13 @@ package cagayan_model;
         t = hits[i][31:16];
         late = ts_diff(r_time, t) > lateness || forced_ok[g] ||
                (flush_r_valid && ts_diff(flush_r, t) > 0 && ts_diff(flush_r, t) < SPAN_GUARD) ||
-               sb.younger_pending(g, t) >= WINDOW_DEPTH;
-        sb.add(g, hits[i], late, drop_ok[g], unsure[i], epoch, cycle);
+               full_window_younger(t);
+        if (sb.group_total(g) >= WINDOW_DEPTH) regs.forced_unc[g]++;
+        sb.add(g, hits[i], late, drop_ok[g] | maybe[i], unsure[i], epoch, cycle);
         if (unsure[i]) regs.hits_unc[g]++;
         else regs.hits_def[g]++;
       end
+      if (crowded()) crowded_last = cycle;
     endfunction
 
     function void reset_begin(longint cycle, int grace);
@@ -784,6 +849,9 @@ package cagayan_model;
       epoch_fresh = 1'b0;
       r_valid = 1'b0;
       flush_r_valid = 1'b0;
+      flush_open = 1'b0;
+      guard_valid = 1'b0;
+      crowded_last = -1;
       if (registers_cleared) begin
         regs.restore();
         for (int g = 0; g < 8; g++) begin
@@ -799,15 +867,19 @@ package cagayan_model;
       bit [31:0] hit;
       longint    latency;
       hit = {h.timestamp, h.payload};
+      if (crowded()) crowded_last = h.cycle;
       if (!sb.take(h.group, hit, e)) begin
         errors.push_back($sformatf("hit %08h on group %0d was never accepted (escape %0d, subtype %0d)",
                                    hit, h.group, h.escaped, h.subtype));
         return 1'b0;
       end
       last_match_accept = e.accept_cycle;
+      last_out_cycle = h.cycle;
 
       // order
-      if (h.escaped && h.subtype == 3'd1 && !e.late_ok)
+      // A forced release can make hits of any group late that were in the chip
+      // while some group's window was full with a hit queued.
+      if (h.escaped && h.subtype == 3'd1 && !e.late_ok && crowded_last < e.accept_cycle)
         errors.push_back($sformatf("hit %08h on group %0d left late though it came within LATENESS", hit, h.group));
       if (h.escaped && h.subtype == 3'd0 && h.had_reference && e.epoch <= out_epoch)
         errors.push_back($sformatf("hit %08h escaped with subtype 0 without a reset or idle flush", hit));

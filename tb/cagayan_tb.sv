@@ -1092,8 +1092,7 @@ module cagayan_tb;
     wait_output(200);
 
     // span-guard drops, with every hit coded so that the last coded timestamp is newest
-    model.span_b = newest;
-    model.span_b_valid = 1'b1;
+    model.coded(newest);
     for (int g = 0; g < 8; g++)
       for (int k = 0; k < (g % 3) + 1; k++) begin
         send_hit(g, newest + 16'd20000 + 16'(k));
@@ -1107,12 +1106,12 @@ module cagayan_tb;
     send_and_wait(1, newest - 16'd16385, 40);
     send_and_wait(2, newest + 16'd16383, 60);
     expect_out(2, newest + 16'd16383, 1'b1, 2, "hit 16383 ticks after the last coded one");
-    model.span_b = newest + 16'd16383;
+    model.coded(newest + 16'd16383);
     send_and_wait(3, newest - 16'd1, 60);
     expect_out(3, newest - 16'd1, 1'b1, 1, "hit 16384 ticks before the last coded one");
-    model.span_b = newest - 16'd1;
+    // a late hit coded last leaves G where it was
+    model.coded(newest - 16'd1);
     send_and_wait(4, newest - 16'd16386, 40);
-    model.span_b_valid = 1'b0;
 
     // forced releases on groups 2 and 6
     reg_write(ADDR_LATENESS, 16'd16383);
@@ -1449,12 +1448,10 @@ module cagayan_tb;
     link_wait(50);
 
     // group 1 runs R more than 2^15 ticks ahead of the held hit
-    model.span_b = 16'd936;
-    model.span_b_valid = 1'b1;
+    model.coded(16'd936);
     for (int k = 0; k < 264; k++) queue_hit(1, {16'(1100 + 130 * k), next_payload(1)});
     wait_ports_idle();
     link_wait(50);
-    model.span_b_valid = 1'b0;
     out_ready = 1'b1;
     reg_write(ADDR_IDLE_TIMEOUT, 16'd32);
     drain(3000, "long stall");
@@ -1548,6 +1545,202 @@ module cagayan_tb;
     review_link_reset_counts();
   endtask
 
+  // ORDERING RUNS
+  // Replays of the ordering model's counterexamples at the chip's defaults.
+  function automatic void expect_order(bit [2:0] groups [], bit [15:0] times [], string what);
+    int index;
+    int previous;
+    previous = -1;
+    foreach (times[i]) begin
+      index = output_index(groups[i], times[i]);
+      if (index < 0) begin
+        fail($sformatf("%s: hit %04h on group %0d did not come out", what, times[i], groups[i]));
+        continue;
+      end
+      if (index < previous)
+        fail($sformatf("%s: hit %04h on group %0d left before the hit listed ahead of it", what, times[i],
+                       groups[i]));
+      previous = index;
+    end
+  endfunction
+
+  task automatic list_output(bit [15:0] base);
+    foreach (out_log[i])
+      note($sformatf("out %0d: group %0d t %04h (base plus %0d) escape %0d subtype %0d", i, out_log[i].group,
+                     out_log[i].timestamp, ts_diff(out_log[i].timestamp, base), out_log[i].escaped,
+                     out_log[i].subtype));
+  endtask
+
+  // S1: hits after an idle flush that meets a stalled output. The four hits come
+  // in one link cycle, so that R covers the last previous the core codes any.
+  task automatic test_guard_stall();
+    bit [15:0] t;
+    longint    limit;
+    int        index;
+    int        previous;
+    set_config(16'd64, 16'd16);
+    @(negedge clk_link);
+    out_ready = 1'b0;
+    for (int k = 0; k < 600; k++) send_hit(0, 16'h1000 + 16'(k));
+    wait_ports_idle();
+    link_wait(40);
+
+    // one word at a time until every held hit has been coded
+    limit = link_cycle + 4000;
+    while (hits_out < 600 - FIFO_RECORDS + 8 && link_cycle < limit) begin
+      out_ready = 1'b1;
+      @(negedge clk_link);
+      out_ready = 1'b0;
+      link_wait(3);
+    end
+    link_wait(200);
+    out_log.delete();
+
+    t = 16'h2000;
+    queue_hit(1, {t, next_payload(1)});
+    queue_hit(2, {t + 16'd12000, next_payload(2)});
+    queue_hit(3, {t + 16'd24000, next_payload(3)});
+    queue_hit(4, {t + 16'd36000, next_payload(4)});
+    wait_ports_idle();
+    link_wait(200);
+    out_ready = 1'b1;
+    wait_output(3000);
+    if (verbose) list_output(t);
+
+    // G is loaded by T, so the two hits 2^14 or more ahead of it are dropped
+    expect_order('{3'd1, 3'd2}, '{t, t + 16'd12000}, "hits after a stalled flush");
+    if (was_output(3, t + 16'd24000) || was_output(4, t + 16'd36000))
+      fail("a hit 2^14 or more ahead of the hit that loaded the guard was accepted");
+    previous = -1;
+    for (int i = 0; i < 4; i++) begin
+      index = output_index(i == 3 ? 4 : i + 1, t + 16'(12000 * i));
+      if (index < 0) continue;
+      if (index < previous)
+        fail($sformatf("hit %04h left ahead of a hit sent before it", t + 16'(12000 * i)));
+      previous = index;
+    end
+    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "hit 24000 ahead of G");
+    expect_reg(ADDR_DROPS + 7'd4, 1, 1, "hit 36000 ahead of G");
+    drain(1000, "guard after a stalled flush");
+    check_counters("guard after a stalled flush");
+  endtask
+
+  // S2: a full window whose head passes the R test while its queue holds an older
+  // hit. The release counts as forced.
+  task automatic test_forced_count();
+    bit [15:0] t;
+    set_config(16'd64, 16'd0);
+    @(negedge clk_link);
+    out_ready = 1'b0;
+    t = 16'h3000;
+
+    // group 1 fills the FIFO and the buffers above group 0
+    for (int k = 0; k < 560; k++) send_hit(1, t - 16'd700 + 16'(k));
+    wait_ports_idle();
+    link_wait(50);
+    for (int k = 0; k < WINDOW_DEPTH; k++) send_hit(0, t);
+    wait_ports_idle();
+    link_wait(20);
+    send_and_wait(0, t - 16'd10, 40);
+    send_and_wait(1, t + 16'd70, 60);
+    out_ready = 1'b1;
+    wait_output(3000);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd64);
+    wait_output(1000);
+    if (verbose) list_output(t);
+
+    expect_order('{3'd0, 3'd0}, '{t, t - 16'd10}, "head ahead of an older queued hit");
+    expect_out(0, t - 16'd10, 1'b1, 1, "queued hit behind a released head");
+    expect_reg(ADDR_FORCED, 1, 1, "release from a full window with a queued hit");
+    regs.forced_exp[0] = 1;
+    drain(1000, "forced count");
+    check_counters("forced count");
+  endtask
+
+  // S3: a forced release makes a hit of another group late.
+  task automatic test_forced_other();
+    bit [15:0] t;
+    set_config(16'd64, 16'd0);
+    t = 16'h5000;
+    for (int k = 0; k < WINDOW_DEPTH; k++) send_hit(0, t);
+    wait_ports_idle();
+    link_wait(20);
+    send_and_wait(0, t - 16'd1, 60);
+    send_and_wait(1, t - 16'd5, 60);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    wait_output(1000);
+    if (verbose) list_output(t);
+
+    expect_order('{3'd0, 3'd1, 3'd0}, '{t, t - 16'd5, t - 16'd1}, "forced release ahead of another group");
+    expect_out(1, t - 16'd5, 1'b1, 1, "hit of another group behind a forced release");
+    expect_out(0, t - 16'd1, 1'b0, 0, "queued hit after the late one");
+    expect_reg(ADDR_FORCED, 1, 1, "one forced release");
+    expect_reg(ADDR_LATE, 1, 1, "one late hit");
+    regs.forced_exp[0] = 1;
+    drain(1000, "forced release and another group");
+    check_counters("forced release and another group");
+  endtask
+
+  // S4: a forced hit waits in the buffer of the node over groups 0 and 1, and an
+  // older hit of group 1 queues behind it.
+  task automatic test_forced_node();
+    bit [15:0] t;
+    set_config(16'd64, 16'd0);
+    @(negedge clk_link);
+    out_ready = 1'b0;
+    t = 16'h6000;
+
+    // group 2 fills the FIFO and the buffers above the node
+    for (int k = 0; k < 560; k++) send_hit(2, t - 16'd800 + 16'(k));
+    wait_ports_idle();
+    send_and_wait(1, t - 16'd10, 20);
+    send_and_wait(4, t - 16'd5, 40);
+    for (int k = 0; k < WINDOW_DEPTH; k++) send_hit(0, t);
+    send_hit(0, t + 16'd1);
+    wait_ports_idle();
+    link_wait(40);
+    send_and_wait(2, t + 16'd60, 60);
+    out_ready = 1'b1;
+    wait_output(3000);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    wait_output(1000);
+    if (verbose) list_output(t);
+
+    expect_order('{3'd4, 3'd0, 3'd1}, '{t - 16'd5, t, t - 16'd10}, "forced hit in a node buffer");
+    expect_out(1, t - 16'd10, 1'b1, 1, "hit behind a forced one in the node buffer");
+    expect_reg(ADDR_FORCED, 1, 1, "one forced release on group 0");
+    regs.forced_exp[0] = 1;
+    drain(1000, "forced hit in a node buffer");
+    check_counters("forced hit in a node buffer");
+  endtask
+
+  // S5: hits become visible on three groups in consecutive cycles, the newest
+  // in the middle, and R moves while the oldest is taken.
+  task automatic test_merge_clear();
+    bit [15:0] t;
+    int        lead [3];
+    set_config(16'd1, 16'd16);
+    link_wait(60);
+    for (int rep = 0; rep < 8; rep++) begin
+      t = 16'(rep * 3000 + 1000);
+      out_log.delete();
+      lead[0] = rep % 2;
+      lead[1] = lead[0] + 1 + rep / 4;
+      lead[2] = lead[1] + 1 + (rep / 2) % 2;
+      queue_idle(0, lead[0]);
+      queue_hit(0, {t, next_payload(0)});
+      queue_idle(1, lead[1]);
+      queue_hit(1, {t + 16'd2, next_payload(1)});
+      queue_idle(4, lead[2]);
+      queue_hit(4, {t + 16'd1, next_payload(4)});
+      wait_output(400);
+      if (verbose) list_output(t);
+      expect_order('{3'd0, 3'd4, 3'd1}, '{t, t + 16'd1, t + 16'd2}, $sformatf("repeat %0d", rep));
+      link_wait(80);
+    end
+    check_counters("registered clear");
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1580,6 +1773,11 @@ module cagayan_tb;
       "bist":         test_bist();
       "resets":       test_resets();
       "review":       test_review();
+      "guard_stall":  test_guard_stall();
+      "forced_count": test_forced_count();
+      "forced_other": test_forced_other();
+      "forced_node":  test_forced_node();
+      "merge_clear":  test_merge_clear();
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
 
