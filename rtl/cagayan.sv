@@ -287,6 +287,10 @@ module cagayan #(
   logic         b_valid;
   logic [15:0]  b_time_link;
   logic         b_valid_link;
+  logic         flush_request_link;
+  logic         flush_request;
+  logic         flush_acknowledge;
+  logic         flush_acknowledge_link;
   logic [7:0]   queue_write;
   logic [255:0] queue_data;
   logic [7:0]   hit_event;
@@ -297,45 +301,47 @@ module cagayan #(
   logic         r_valid;
 
   reference_tracker u_reference (
-    .clk         (link_clock),
-    .rst_n       (link_path_rst_n),
-    .hit_valid   (hit_valid),
-    .hit_data    (hit_data),
-    .queue_full  (queue_full),
-    .b_time      (b_time_link),
-    .b_valid     (b_valid_link),
-    .idle_timeout(idle_timeout_link),
-    .wr_valid    (queue_write),
-    .wr_data     (queue_data),
-    .hit_event   (hit_event),
-    .drop_event  (drop_event),
-    .r_time      (r_time_link),
-    .r_valid     (r_valid_link)
+    .clk              (link_clock),
+    .rst_n            (link_path_rst_n),
+    .hit_valid        (hit_valid),
+    .hit_data         (hit_data),
+    .queue_full       (queue_full),
+    .b_time           (b_time_link),
+    .b_valid          (b_valid_link),
+    .flush_acknowledge(flush_acknowledge_link),
+    .idle_timeout     (idle_timeout_link),
+    .wr_valid         (queue_write),
+    .wr_data          (queue_data),
+    .hit_event        (hit_event),
+    .drop_event       (drop_event),
+    .r_time           (r_time_link),
+    .r_valid          (r_valid_link),
+    .flush_request    (flush_request_link)
   );
 
   // R passes one more flip-flop than the queue pointers, so the core sees a
   // new R no earlier than the hits it covers.
   value_bridge #(
-    .WIDTH     (17),
+    .WIDTH     (18),
     .DST_STAGES(3)
   ) u_r_bridge (
     .src_clk  (link_clock),
     .src_rst_n(link_path_rst_n),
-    .src_value({r_valid_link, r_time_link}),
+    .src_value({flush_request_link, r_valid_link, r_time_link}),
     .dst_clk  (core_clock),
     .dst_rst_n(core_path_rst_n),
-    .dst_value({r_valid, r_time})
+    .dst_value({flush_request, r_valid, r_time})
   );
 
   value_bridge #(
-    .WIDTH(17)
+    .WIDTH(18)
   ) u_b_bridge (
     .src_clk  (core_clock),
     .src_rst_n(core_path_rst_n),
-    .src_value({b_valid, b_time}),
+    .src_value({flush_acknowledge, b_valid, b_time}),
     .dst_clk  (link_clock),
     .dst_rst_n(link_path_rst_n),
-    .dst_value({b_valid_link, b_time_link})
+    .dst_value({flush_acknowledge_link, b_valid_link, b_time_link})
   );
 
   // BIST BUNDLE
@@ -397,28 +403,30 @@ module cagayan #(
   sort_core #(
     .WINDOW_DEPTH(WINDOW_DEPTH)
   ) u_sort_core (
-    .clk          (core_clock),
-    .rst_n        (core_path_rst_n),
-    .q_empty      (queue_empty),
-    .q_rd_en      (queue_read),
-    .q_rd_valid   (queue_read_valid),
-    .q_rd_data    (queue_read_data),
-    .group_enable (group_enable),
-    .lateness     (lateness),
-    .r_time       (r_time),
-    .r_valid      (r_valid),
-    .fifo_wr_valid(fifo_write),
-    .fifo_wr_rec0 (fifo_record0),
-    .fifo_wr_rec1 (fifo_record1),
-    .fifo_room    (fifo_room),
-    .b_time       (b_time),
-    .b_valid      (b_valid),
-    .forced_event (forced_event),
-    .late_event   (late_event),
-    .escape_event (escape_event),
-    .latency_max  (latency_max),
-    .latency_clear(latency_clear),
-    .path_empty   ()
+    .clk              (core_clock),
+    .rst_n            (core_path_rst_n),
+    .q_empty          (queue_empty),
+    .q_rd_en          (queue_read),
+    .q_rd_valid       (queue_read_valid),
+    .q_rd_data        (queue_read_data),
+    .group_enable     (group_enable),
+    .lateness         (lateness),
+    .r_time           (r_time),
+    .r_valid          (r_valid),
+    .flush_request    (flush_request),
+    .fifo_wr_valid    (fifo_write),
+    .fifo_wr_rec0     (fifo_record0),
+    .fifo_wr_rec1     (fifo_record1),
+    .fifo_room        (fifo_room),
+    .b_time           (b_time),
+    .b_valid          (b_valid),
+    .flush_acknowledge(flush_acknowledge),
+    .forced_event     (forced_event),
+    .late_event       (late_event),
+    .escape_event     (escape_event),
+    .latency_max      (latency_max),
+    .latency_clear    (latency_clear),
+    .path_empty       ()
   );
 
   // OUTPUT FIFO

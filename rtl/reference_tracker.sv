@@ -7,13 +7,15 @@ module reference_tracker (
   input  logic [7:0]   queue_full,
   input  logic [15:0]  b_time,
   input  logic         b_valid,
+  input  logic         flush_acknowledge,    // toggle from the core, crossed with B
   input  logic [15:0]  idle_timeout,
   output logic [7:0]   wr_valid,
   output logic [255:0] wr_data,
   output logic [7:0]   hit_event,
   output logic [7:0]   drop_event,
   output logic [15:0]  r_time,
-  output logic         r_valid
+  output logic         r_valid,
+  output logic         flush_request         // toggle to the core, crossed with R
 );
 
   // Candidates are {valid, timestamp}. Of two valid ones the later in modular
@@ -28,17 +30,61 @@ module reference_tracker (
     end
   endfunction
 
+  // IDLE FLUSH
+  // A flush lasts from the idle timeout until the core has drained and its
+  // acknowledge, which travels with the dropped B, is back.
+  logic flush_pending;
+
+  assign flush_pending = flush_request ^ flush_acknowledge;
+
   // SPAN GUARD
-  logic [7:0] in_span;
-  logic [7:0] accept;
+  // G never moves back, so a late hit coded last cannot reopen the span. While
+  // G is invalid the first hit that can be written (lowest group) stands in for
+  // it, and hits of the same cycle are judged against that hit.
+  logic [7:0]  writable;
+  logic [15:0] first_time;
+  logic [15:0] guard_time;
+  logic        guard_valid;
+  logic [15:0] guard_base;
+  logic [7:0]  in_span;
+  logic [7:0]  accept;
+
+  assign writable = hit_valid & ~queue_full;
+
+  always_comb begin
+    first_time = '0;
+    for (int group = 7; group >= 0; group--) begin
+      if (writable[group]) begin
+        first_time = hit_data[32*group+16 +: 16];
+      end
+    end
+  end
+
+  assign guard_base = guard_valid ? guard_time : first_time;
 
   for (genvar group = 0; group < 8; group++) begin : g_guard
     logic [15:0] distance;
-    assign distance = hit_data[32*group+16 +: 16] - b_time;
-    assign in_span[group] = ~b_valid | (distance < 16'd16384) | (distance >= 16'd49152);
+    assign distance = hit_data[32*group+16 +: 16] - guard_base;
+    assign in_span[group] = (distance < 16'd16384) | (distance >= 16'd49152);
   end
 
-  assign accept = hit_valid & ~queue_full & in_span;
+  assign accept = writable & in_span & {8{~flush_pending}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_time  <= '0;
+      guard_valid <= 1'b0;
+    end else if (flush_pending) begin
+      guard_valid <= 1'b0;
+    end else if (!guard_valid) begin
+      if (|accept) begin
+        guard_time  <= first_time;
+        guard_valid <= 1'b1;
+      end
+    end else if (b_valid && $signed(b_time - guard_time) > 0) begin
+      guard_time <= b_time;
+    end
+  end
 
   // QUEUE WRITE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,14 +141,17 @@ module reference_tracker (
 
   // REFERENCE
   // The idle count includes the current cycle, so the compare needs no adder.
+  // A hit written just before the timeout may reach the compare tree during the
+  // flush, and then leaves with the flush without moving R.
   logic [15:0] idle_count;   // link cycles without an accepted hit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r_time     <= '0;
-      r_valid    <= 1'b0;
-      idle_count <= '0;
-    end else if (latest[16]) begin
+      r_time        <= '0;
+      r_valid       <= 1'b0;
+      idle_count    <= '0;
+      flush_request <= 1'b0;
+    end else if (latest[16] && !flush_pending) begin
       if (!r_valid || $signed(latest[15:0] - r_time) >= 0) begin
         r_time <= latest[15:0];
       end
@@ -112,8 +161,9 @@ module reference_tracker (
       if (idle_count != 16'hffff) begin
         idle_count <= idle_count + 16'd1;
       end
-      if (idle_timeout != 16'd0 && idle_count >= idle_timeout) begin
-        r_valid <= 1'b0;
+      if (r_valid && idle_timeout != 16'd0 && idle_count >= idle_timeout) begin
+        r_valid       <= 1'b0;
+        flush_request <= ~flush_request;
       end
     end
   end

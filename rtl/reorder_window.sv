@@ -182,7 +182,7 @@ module reorder_window #(
       head_passed   <= head_passed_next;
       read_issued   <= q_rd_en;
       read_arriving <= read_issued;
-      forced_event  <= head_pop & enable & full & ~q_empty & ~head_in_time;
+      forced_event  <= head_pop & enable & full & ~q_empty;
 
       assert (&sorted) else $error("window out of order");
       assert (occupied == (occupied & {occupied[DEPTH-2:0], 1'b1})) else $error("window has a gap");

@@ -9,13 +9,15 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   input  logic [7:0]   group_enable,    // synchronized configuration
   input  logic [13:0]  lateness,
   input  logic [15:0]  r_time,          // chip-wide reference R in the core
-  input  logic         r_valid,         // low: R invalid, idle flush in progress
+  input  logic         r_valid,
+  input  logic         flush_request,   // toggle from the link side: idle flush
   output logic [1:0]   fifo_wr_valid,   // bit 0: rec0 written, bit 1: rec1 written (rec1 only with rec0)
   output logic [23:0]  fifo_wr_rec0,    // earlier record
   output logic [23:0]  fifo_wr_rec1,
   input  logic         fifo_room,       // the output FIFO has at least two free entries (registered)
   output logic [15:0]  b_time,          // coder reference B, for the span guard on the link side
   output logic         b_valid,
+  output logic         flush_acknowledge, // toggle back with B once the path has drained
   output logic [7:0]   forced_event,    // one-cycle pulses
   output logic         late_event,
   output logic         escape_event,    // an escape record of subtype 0, 1 or 2 was written
@@ -25,22 +27,22 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
 );
 
   // IDLE FLUSH
-  // A flush lasts from R becoming invalid until the path has drained. Hits that
-  // arrive after that, or after a reset, wait for the new R instead of leaving
-  // unsorted, and the coder keeps the reference they set.
+  // A flush lasts from the request until the path has drained. The acknowledge
+  // changes on the same edge as the coder drops B and crosses in the same
+  // bundle, so the link side never sees it ahead of the invalid B. Outside a
+  // flush an invalid R holds every head, as after a reset.
   logic drained;
-  logic flush_done;
   logic flush;
+
+  assign flush = flush_request ^ flush_acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_done <= 1'b1;
-    end else begin
-      flush_done <= ~r_valid & (flush_done | drained);
+      flush_acknowledge <= 1'b0;
+    end else if (flush && drained) begin
+      flush_acknowledge <= flush_request;
     end
   end
-
-  assign flush = ~r_valid & ~flush_done;
 
   // CORE REFERENCE
   // R from the link side trails the queue pointers by several link cycles. The
