@@ -98,14 +98,21 @@ Span guard
 
 Under long backpressure, or when an idle flush meets a stalled output, new hits
 could move R more than 2^15 ticks away from hits still held in the chip, and
-modular compares would then misorder them. To avoid this, the coder's last
-coded timestamp B is carried back to the link side (valid while the coder holds
-a reference), and a completed hit with timestamp ``t`` is accepted only if
-``t - B`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14. Other hits are
-dropped and counted in ``DROPS[N]``. Every hit still held is at least
-``B - LATENESS``, so the held span stays below 2^14 + ``LATENESS``, which is
-less than 2^15. B is invalid after reset and after an idle flush has drained
-the core path, and the guard then accepts every hit.
+modular compares would then misorder them. To avoid this, the link side keeps a
+guard reference G, and a completed hit with timestamp ``t`` is accepted only if
+``t - G`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14. Other hits are
+dropped and counted in ``DROPS[N]``.
+
+G follows the coder's last coded timestamp B, which is carried back to the link
+side (valid while the coder holds a reference). A valid B that is newer than G
+replaces it, and an older one is ignored, so a late hit coded last never moves
+the guard back. G is invalid after reset and BIST and during an idle flush.
+While it is invalid, the first hit that can be written (the lowest group whose
+queue is not full) loads it, and the other hits completed in the same link
+cycle are judged against that hit.
+
+Every hit still held is at least ``G - LATENESS`` and less than ``G + 2^14``, so
+the held span stays below 2^14 + ``LATENESS``, which is less than 2^15.
 
 Releasable heads
 ~~~~~~~~~~~~~~~~
@@ -113,7 +120,8 @@ Releasable heads
 A window's head (its oldest hit) is releasable when all of the following hold:
 
 - R is valid in the core and ``R - head`` (signed, modulo 2^16) is at least
-  ``LATENESS``, or an idle flush is in progress;
+  ``LATENESS``, or an idle flush is in progress in the core (an invalid R
+  outside a flush, after reset or BIST, releases nothing);
 - the group's queue is empty and no queue read is in flight, or the window is
   full.
 
@@ -121,10 +129,12 @@ The second condition keeps a hit that is already in the queue, but not yet in
 the window, from leaving after a younger head of its own group.
 
 A full window whose queue holds a hit releases its head even when the first
-condition fails. This is a forced release, counted in ``FORCED[N]`` when the
-head leaves while the R test fails. A full window whose head passes the R test
-releases it without a count, although older hits still in the queue may then
-leave late (and are counted in ``LATE``).
+condition fails. Every release from a full window whose queue holds a hit is a
+forced release and is counted in ``FORCED[N]``, whether or not the head passes
+the R test, because in both cases older hits still in the queue may leave after
+it. A forced head can also be newer than hits of other groups that are within
+``LATENESS`` of R and not yet releasable, and those hits then leave after it.
+Every such hit is escaped as late and counted in ``LATE``.
 
 A group is clear when its window has no releasable head, its queue is empty, no
 read is in flight, and no forced release is pending; a disabled group is always
@@ -150,12 +160,22 @@ Idle flush
 ~~~~~~~~~~
 
 When no hit has been accepted on any group for ``IDLE_TIMEOUT`` link cycles,
-the link side makes R invalid. The core sees this as a flush: every head is
-releasable, so the windows drain in order. The flush ends once the windows,
-the queues of enabled groups and the tree are empty while R is still invalid;
-the coder then drops its reference and B becomes invalid. Hits that arrive
-after that wait for the new R as after a reset: the next accepted hit loads R
-and is escaped with subtype 0.
+the link side makes R invalid and starts an idle flush by changing a request
+toggle that crosses with R. From then until the flush is acknowledged, the link
+side drops every completed hit (counted in ``DROPS[N]``) and keeps R invalid.
+
+The flush is in progress in the core from the arrival of the request until the
+core acknowledges it. Every head is releasable, so the windows drain in order.
+Once the windows, the queues of enabled groups and the tree are empty, the
+coder drops its reference, and the acknowledge toggle changes on the same edge.
+It crosses in the same bundle as B, so the link side sees it together with the
+invalid B, and then clears G. Hits that arrive after that wait for the new R as
+after a reset: the next accepted hit loads R and G and is escaped with subtype
+0.
+
+The acknowledgement is needed because G may be cleared only when no hit
+accepted under it is still held. While the output is stalled the flush cannot
+end, so every hit that arrives in that time is dropped.
 
 Delta coder
 ~~~~~~~~~~~
@@ -193,7 +213,8 @@ Clock-domain crossings
      - Scheme
    * - queue and FIFO pointers
      - Gray code, two-flop synchronizers
-   * - R to the core; B and ``IDLE_TIMEOUT`` to the link side
+   * - R and the flush request to the core; B, the flush acknowledge and
+       ``IDLE_TIMEOUT`` to the link side
      - value held in a register, request and acknowledge toggles through
        synchronizers (three flops for R)
    * - link events (hit, drop, framing) to the counters
@@ -307,7 +328,10 @@ Resets are active low (``_n``) and asynchronous at the flip-flop. An item is
      - configuration
    * - ``r_time[15:0]``, ``r_valid``
      - in
-     - R in the core; ``r_valid`` low means idle flush
+     - R in the core
+   * - ``flush``
+     - in
+     - idle flush in progress; every head is releasable
    * - ``head_valid``, ``head_item[34:0]``
      - out
      - releasable head
@@ -319,14 +343,14 @@ Resets are active low (``_n``) and asynchronous at the flip-flop. An item is
      - group clear; window and queue empty, nothing in flight
    * - ``forced_event``
      - out
-     - one-cycle pulse per forced release
+     - one-cycle pulse per release from a full window with a queued hit
 
 ``merge_node``: ``a_valid``, ``a_item``, ``a_clear``, ``a_ready`` and the same
 for ``b``; ``out_valid``, ``out_item``, ``out_clear``, ``out_ready``.
 
 ``delta_coder``: ``in_valid``, ``in_item``, ``in_ready``; ``rec_valid[1:0]``,
 ``rec0[23:0]``, ``rec1[23:0]`` (``rec0`` is the earlier record);
-``fifo_room`` (two entries free); ``path_empty`` and ``r_valid`` (to drop the
+``fifo_room`` (two entries free); ``path_empty`` and ``flush`` (to drop the
 reference after a flush); ``ref_time``, ``ref_valid`` (B);
 ``late_event``, ``escape_event``.
 
