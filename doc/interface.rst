@@ -155,9 +155,10 @@ link cycles.
 A completed hit is accepted, dropped or counted as a framing error:
 
 - accepted: written to the group's queue and counted in ``HITS[N]``;
-- dropped, counted in ``DROPS[N]``: the queue is full, or the hit's timestamp
-  lies 2^14 ticks or more away from the last coded timestamp (the span guard,
-  see the specification).
+- dropped, counted in ``DROPS[N]``: the queue is full, the hit's timestamp
+  lies 2^14 ticks or more away from the span guard's reference (the newest
+  timestamp coded, or after an idle flush the first hit accepted, see the
+  specification), or an idle flush has started and not yet ended.
 
 Output link
 -----------
@@ -236,9 +237,23 @@ exceptions, each of which the chip counts:
 - a hit that arrives more than ``LATENESS`` ticks behind the newest timestamp
   received may leave after later hits and is then escaped as late;
 - a forced release (a full window with a hit waiting in its queue) may put the
-  released hit ahead of older hits still in that queue, which then leave late.
+  released hit ahead of older hits still in that queue, which then leave late;
+- a forced release may also put the released hit ahead of older hits of any
+  other group that are within ``LATENESS`` of the newest timestamp at the time,
+  which then leave late as well.
+
+Every late hit is escaped with subtype 1 and counted in ``LATE``, and every
+forced release is counted in ``FORCED[N]`` of its group, whether or not R would
+have let the head go on its own. Under a backlog a group's window is full with
+hits queued most of the time, so ``FORCED[N]`` then counts most of its
+releases.
 
 Hits with equal timestamps leave in any order, within one group too.
+
+After an idle flush starts, hits are dropped until the chip has drained, which
+cannot happen while ``out_ready`` stays low. A front end that resumes sending
+after a silence should therefore expect the first hits to be dropped (counted
+in ``DROPS[N]``) if the board is not taking words.
 
 SPI
 ---
@@ -359,7 +374,7 @@ All registers are 16 bits; unused bits read as zero and ignore writes.
      - ``FORCED[N]``
      - RC
      - 0
-     - forced releases of window N
+     - releases of window N while full with a hit in its queue
 
 RC registers are read-only and cleared by any write. Counters saturate at
 0xFFFF. An address not listed reads as zero and ignores writes.
