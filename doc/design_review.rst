@@ -5,6 +5,7 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. Rows R1 to R10
 come from the first review; rows S1 to S4 come from a second review of the plan.
+Rows M1 to M3 come from the ordering models, after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +114,28 @@ come from the first review; rows S1 to S4 come from a second review of the plan.
      - The link reset reaches the core through a synchronizer and clears the
        core side on a clock edge; counters keep their own reset.
      - bench run ``review`` (c) and ``resets``; crossing check
+   * - M1
+     - After an idle flush that met a stalled output, B was invalid and the
+       guard accepted every hit, so hits taken while the output stood could
+       span 2^15 ticks and compare the wrong way round; the same after reset.
+     - serious
+     - The guard keeps its own reference G, which never moves back and is
+       loaded by the first hit while invalid. The core acknowledges a flush
+       only after draining, hits are dropped and counted until then, and G is
+       cleared at the acknowledgement.
+     - bench run ``guard_stall``; model runs ``ordering-written``,
+       ``ordering-stall``, ``ordering-open``
+   * - M2
+     - A full window whose queue held an older hit released its head once R
+       had moved far enough, and the late hit was not counted in ``FORCED``.
+     - minor
+     - Every release from a full window with a queued hit counts as forced.
+     - bench run ``forced_count``; model run ``ordering-narrow``
+   * - M3
+     - A forced release made hits of other groups late, directly or from a
+       node buffer, which the interface did not allow for.
+     - minor
+     - The interface lists the case as a third exception; such hits are
+       escaped and counted in ``LATE``.
+     - bench runs ``forced_other``, ``forced_node``; model runs
+       ``ordering-interface``, ``merge-tree-forced``
