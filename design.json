@@ -57,7 +57,12 @@
       "+test=registers",
       "+test=bist",
       "+test=resets +seed=1",
-      "+test=review"
+      "+test=review",
+      "+test=guard_stall",
+      "+test=forced_count",
+      "+test=forced_other",
+      "+test=forced_node",
+      "+test=merge_clear"
     ]
   },
   "spec": "doc/specification.rst",
