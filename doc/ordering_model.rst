@@ -37,9 +37,10 @@ It covers:
   specification writes them, with the merge taking a head when every other
   group is clear or shows a head that is not older
 - the coder's reference B, its crossing to the link side after any delay, and
-  the span guard
-- the idle timeout at any time, the flush, the coder dropping B after the
-  drain, and a silence long enough for timestamps to wrap
+  the span guard with its own reference G
+- the idle timeout at any time, the flush and its acknowledgement, the coder
+  dropping B after the drain, and a silence long enough for timestamps to
+  wrap
 - a stalled output, since records leave the FIFO only when the link takes
   them, and sparse groups, since any group may stay silent
 
@@ -101,39 +102,40 @@ Results
    * - ``ordering-written``
      - as written
      - no error
-     - span broken
-     - 57
-     - 0 s
+     - no error
+     - 704,405
+     - 64 s
    * - ``ordering-stall``
-     - as written, hits one at a time while B is invalid and the FIFO has room
+     - guard and flush before the change, hits one at a time while B is
+       invalid and the FIFO has room
      - span broken
      - found
      - 35
      - 0 s
-   * - ``ordering``
-     - proposed guard and flush
-     - no error
-     - no error
-     - 2,033,559
-     - 131 s
+   * - ``ordering-open``
+     - guard and flush before the change
+     - span broken
+     - found
+     - 30
+     - 0 s
    * - ``ordering-late``
-     - proposed, late senders, no idle flush
+     - as written, late senders, no idle flush
      - no error
      - no error
      - 3,773,366
-     - 102 s
+     - 134 s
    * - ``ordering-narrow``
-     - proposed, forced counted only when the R test fails, four hits
+     - as written, forced counted only when the R test fails, four hits
      - late hit not excused
      - found
      - 2,094,003
-     - 237 s
+     - 233 s
    * - ``ordering-interface``
-     - proposed, only the interface's two exceptions
+     - as written, a forced release excuses only its own group's queued hits
      - late hit not excused
      - found
-     - 61,507
-     - 12 s
+     - 46,855
+     - 9 s
    * - ``merge-tree``
      - four leaves
      - no error
@@ -175,11 +177,11 @@ The runs without an idle flush leave out the drain check, since a hit may then
 wait for R for ever. The registered-clear runs leave it out too, which keeps
 their traces at the level of single cycles. The counterexample runs search on
 one thread so that their traces repeat, and the traces found are kept in
-``model/counterexamples/``. The other runs use four, which gives the same
-counts when no error is found. The as written run stops at its first error, so
-its count varies from run to run. It fails, so ``make model`` fails until the
-specification takes the guard and flush changes below. The throughput cover
-shows that the throughput check is reached, not only vacuously true.
+``model/counterexamples/``. The other runs use four (``MODEL_THREADS`` sets
+the number), which gives the same counts when no error is found. The figures
+above come from ``MODEL_THREADS=3 make model`` on the commit that adopted the
+guard and flush changes below, which passed all twelve runs. The throughput
+cover shows that the throughput check is reached, not only vacuously true.
 
 What the models leave out
 -------------------------
@@ -211,12 +213,13 @@ Findings
 Span guard while B is invalid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While B is invalid the guard accepts every hit, so nothing bounds how far R
-moves from a hit still held. After reset the model accepts, before the core
-codes anything, a hit at T, one at T - 1 and one at T + 2^15 - 2^12. R moves to
-the last, and T - 1 then lies 2^15 behind it (``ordering-written``). On the
-chip the first hit after reset is coded within a few cycles, so this needs a
-burst that the front ends do not send.
+With the guard of the frozen RTL, which judged hits against B and accepted
+every hit while B was invalid, nothing bounded how far R moved from a hit
+still held. After reset the model accepts, before the core codes anything, a
+hit at T, one at T - 1 and one at T + 2^15 - 2^12. R moves to the last, and
+T - 1 then lies 2^15 behind it (``ordering-open``). On the chip the first hit
+after reset is coded within a few cycles, so this needs a burst that the front
+ends do not send.
 
 The same gap is real after an idle flush that meets a stalled output
 (``ordering-stall``). The flush drains the last hits into a full FIFO, the
@@ -224,16 +227,18 @@ coder drops B, and hits keep arriving while ``out_ready`` stays low. They pass
 the open guard as time runs on, and once they span 2^15 ticks the windows and
 the merge compare them the wrong way round.
 
-Proposed change, which ``ordering`` checks with everything else unchanged:
+The change below is adopted in the specification ("Span guard" and "Idle
+flush"), the RTL and the bench's reference model, and ``ordering-written``
+checks it:
 
 - The link side keeps its own guard reference G. A valid B that arrives and
   is newer than G replaces it, so a late hit never moves the guard back. While
   G is invalid, the first accepted hit loads it. A hit is accepted when G is
   invalid or ``t - G`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14.
-- An idle flush lasts from the core's receipt of the invalid R until the core
+- An idle flush lasts in the core from its receipt of the invalid R until it
   acknowledges it, which it does once the windows, queues and tree are empty
-  and B, now invalid, has reached the link side. While its invalid R is on its
-  way or not yet acknowledged, the link side drops completed hits (counted in
+  and B, now invalid, has reached the link side. From the idle timeout until
+  the acknowledgement the link side drops completed hits (counted in
   ``DROPS``), and at the acknowledgement it clears G. Outside a flush an
   invalid R does not make heads releasable.
 
@@ -252,7 +257,8 @@ can also release its head after R has moved far enough, and older hits of that
 queue then leave late with nothing counted in ``FORCED[N]``
 (``ordering-narrow``). The interface describes a forced release as "a full
 window with a hit waiting in its queue", so we read every such release as
-forced, and the models count it that way.
+forced. The models, the specification, the RTL and the bench's reference
+model now count it that way.
 
 Forced releases reach other groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +271,8 @@ behind it, and the root lets hits of the other subtree pass that are older than
 the forced one but newer than those (``merge-tree-forced``). The chip counts
 all of these in ``LATE``, but the interface ("Order") says only that a forced
 release may put the released hit ahead of older hits still in its own queue.
-It should say that hits of any group that are within ``LATENESS`` of R at the
-time may then leave late.
+The interface now lists this as a third exception: hits of any group that are
+within ``LATENESS`` of R at the time may then leave late.
 
 Registered clear
 ~~~~~~~~~~~~~~~~
@@ -301,62 +307,72 @@ Where the specification is silent, the models take these choices:
 Testbench scenarios
 -------------------
 
-Each counterexample is given here with the chip's defaults (``LATENESS`` =
-64, eight-deep windows) where these differ from the model. Timestamps are in
-ticks, and T is any starting value.
+Each counterexample is replayed by a bench run at the chip's defaults
+(``LATENESS`` = 64, windows of five hits). Timestamps are in ticks, and T is
+the run's starting value. Every run passes on the RTL with the guard and flush
+changes, and ``guard_stall`` and ``forced_count`` fail on the frozen RTL
+(run record "Span guard after a stalled flush").
 
-S1, guard open after a stalled flush (``ordering-stall``):
+S1, guard open after a stalled flush (``ordering-stall``, bench run
+``guard_stall``):
 
 #. Set ``IDLE_TIMEOUT`` = 16 and hold ``out_ready`` low. Send 600 hits on port
    0 at one-tick steps, so that the output FIFO fills while the newest hits
-   wait in the window and the queue.
+   wait in the tree, the window and the queue.
 #. The idle flush starts 16 link cycles after the last hit. Let ``out_ready``
-   take one word at a time until the last held hit has been coded, so that
-   the FIFO keeps fewer than two free entries, then hold it low. B becomes
-   invalid.
-#. With ``out_ready`` still low, send T on port 1, T + 12,000 on port 2 and
-   T + 24,000 and T + 36,000 on port 3, one every 64 link cycles.
-#. Raise ``out_ready``. The four hits must leave in the order sent. As
-   written, all four are accepted, T + 36,000 lies more than 2^15 from T, and
-   T leaves after it or stays in its window until the next flush.
+   take one word at a time until every held hit has been coded, then hold it
+   low. The path drains and B becomes invalid.
+#. With ``out_ready`` still low, send T on port 1, T + 12,000 on port 2,
+   T + 24,000 on port 3 and T + 36,000 on port 4, all in one link cycle, so
+   that R reaches T + 36,000 before the core has coded any of them.
+#. Raise ``out_ready``. As written, T loads G, T and T + 12,000 leave in that
+   order, and the other two are dropped (one each in ``DROPS[3]`` and
+   ``DROPS[4]``). With the frozen guard all four are accepted, the core
+   reference stays at T, and T + 36,000 leaves first.
 
-S2, uncounted late hit under backpressure (``ordering-narrow``):
+S2, uncounted late hit under backpressure (``ordering-narrow``, bench run
+``forced_count``):
 
-#. With ``out_ready`` low, fill the output FIFO and the tree's buffers on
-   group 0's path with earlier hits, so that the merge cannot take a head.
-#. Send eight hits at T on port 0 and then T - 10 on port 0. The window is
-   full and its queue holds a hit, but the release waits for room.
+#. With ``out_ready`` low, send 560 hits at one-tick steps up to T - 141 on
+   port 1, which fill the output FIFO and the tree's buffers on group 0's
+   path, so that the merge cannot take a head of group 0.
+#. Send five hits at T on port 0 and then T - 10 on port 0. The window is full
+   and its queue holds a hit, but the release waits for room.
 #. Send T + 70 on port 1, so that R - T reaches ``LATENESS``.
-#. Raise ``out_ready``. T leaves before T - 10, which is escaped as late.
-   ``FORCED[0]`` must count the release, which the narrow reading does not.
+#. Raise ``out_ready``. T leaves before T - 10, which is escaped as late, and
+   ``FORCED[0]`` reads 1. The narrow reading leaves it at 0.
 
-S3, forced release ahead of another group (``ordering-interface``):
+S3, forced release ahead of another group (``ordering-interface``, bench run
+``forced_other``):
 
-#. Send eight hits at T on port 0, then T - 1 on port 0. The window of group 0
+#. Send five hits at T on port 0, then T - 1 on port 0. The window of group 0
    is full with a hit queued and R - T is below ``LATENESS``, so T is released
    by force.
 #. Send T - 5 on port 1, which lies within ``LATENESS`` of R.
-#. Expected once R moves on (or the idle flush comes): T, then T - 5 escaped
-   as late, T - 1 and the second T. ``FORCED[0]`` counts one release and
-   ``LATE`` one hit. T - 1 was in group 0's queue and is covered by the
-   interface's exceptions, but T - 5 is not.
+#. After the idle flush the order is T, then T - 5 escaped as late, T - 1 and
+   the other hits at T. ``FORCED[0]`` and ``LATE`` read 1. T - 1 was in group
+   0's queue, but T - 5 is excused only by the third exception of the
+   interface.
 
-S4, forced hit in a node buffer (``merge-tree-forced``):
+S4, forced hit in a node buffer (``merge-tree-forced``, bench run
+``forced_node``):
 
-#. Send T - 10 on port 1 and T - 5 on port 4.
-#. With ``out_ready`` low and the buffers above the level-1 node over groups
-   0 and 1 full, send eight hits at T and then T + 1 on port 0. T is released
-   by force into that node's buffer.
+#. With ``out_ready`` low, send 560 hits up to T - 241 on port 2, which fill
+   the FIFO and the buffers above the level-1 node over groups 0 and 1. Send
+   T - 10 on port 1 and T - 5 on port 4.
+#. Send five hits at T and then T + 1 on port 0. T is released by force into
+   the node's buffer.
 #. Send T + 60 on port 2, so that T - 10 and T - 5 become releasable. T - 10
    enters the same node buffer behind T.
 #. Raise ``out_ready``. The chip sends T - 5, then T, then T - 10 escaped as
-   late, with ``FORCED[0]`` counting one release. T - 10 was never in group
-   0's queue.
+   late, with ``FORCED[0]`` at 1. T - 10 was never in group 0's queue.
 
-S5, registered clear (``merge-tree-registered``, three leaves, ``LATENESS`` =
-1): hits 0, 2 and 1 become visible on leaves 0, 1 and 2 in cycles 1, 2 and 3,
-and R moves from 0 to 2 at the edge that ends cycle 5. In cycle 6 the root
-takes 1 from leaf 2, because the node over leaves 0 and 1 still shows the clear
-flag it registered in cycle 5, and the node takes 0. The coder takes 1 in cycle
-7 and 0 in cycle 8. This is a unit-level case for the merge tree, since the
-chip's tree is balanced.
+S5, registered clear (``merge-tree-registered``, bench run ``merge_clear``):
+in the three-leaf model hits 0, 2 and 1 become visible on leaves 0, 1 and 2 in
+cycles 1, 2 and 3, and R moves from 0 to 2 at the edge that ends cycle 5. In
+cycle 6 the root takes 1 from leaf 2, because the node over leaves 0 and 1
+still shows the clear flag it registered in cycle 5, and the node takes 0. The
+chip's tree is balanced and its clear flag combinational, so the bench run
+sends T, T + 2 and T + 1 on ports 0, 1 and 4 with ``LATENESS`` = 1, one to
+three link cycles apart in eight repeats, and checks that they leave in time
+order.

@@ -19,15 +19,16 @@ start:
 
 # MESSAGE-LEVEL MODEL
 
-# The rules as the specification writes them, then with the proposed
-# guard and flush, then the readings that the proposal rules out.
+# The rules as the specification writes them, then the rules before the
+# guard reference and the flush acknowledge, then the readings that the
+# written rules rule out.
 ordering: start
 	$(call check,ordering-written ordering pass)
-	$(call check,ordering-stall ordering "timely hits and references stay within the span" QUICK_CODER=true)
-	$(call check,ordering ordering pass GUARD_FIX=true FLUSH_FIX=true)
-	$(call check,ordering-late ordering pass GUARD_FIX=true FLUSH_FIX=true LATE_SENDERS=true IDLE_FLUSH=false CHECK_DRAIN=false)
-	$(call check,ordering-narrow ordering "hit left after a newer one" GUARD_FIX=true FLUSH_FIX=true FORCED_BROAD=false IDLE_FLUSH=false CHECK_DRAIN=false MAX_HELD=4)
-	$(call check,ordering-interface ordering "hit left after a newer one" GUARD_FIX=true FLUSH_FIX=true INTERFACE_ORDER=true)
+	$(call check,ordering-stall ordering "timely hits and references stay within the span" GUARD_REFERENCE=false FLUSH_ACKNOWLEDGE=false QUICK_CODER=true)
+	$(call check,ordering-open ordering "timely hits and references stay within the span" GUARD_REFERENCE=false FLUSH_ACKNOWLEDGE=false)
+	$(call check,ordering-late ordering pass LATE_SENDERS=true IDLE_FLUSH=false CHECK_DRAIN=false)
+	$(call check,ordering-narrow ordering "hit left after a newer one" FORCED_BROAD=false IDLE_FLUSH=false CHECK_DRAIN=false MAX_HELD=4)
+	$(call check,ordering-interface ordering "hit left after a newer one" INTERFACE_ORDER=true)
 
 # PIPELINE MODEL
 

@@ -21,11 +21,11 @@ const
   CHECK_DRAIN: true;        -- every state drains once inputs stop
   DRAIN_LIMIT: 60;          -- events allowed for the drain
 
-  -- Rule readings and proposed changes
+  -- Rule readings, as written unless a run says otherwise
   FORCED_BROAD: true;       -- every release from a full window whose queue holds a hit is forced
-  INTERFACE_ORDER: false;   -- only the interface's two exceptions excuse a late hit
-  GUARD_FIX: false;         -- the guard keeps its own reference, which never moves back (needs FLUSH_FIX)
-  FLUSH_FIX: false;         -- the core acknowledges an invalid R only after draining
+  INTERFACE_ORDER: false;   -- a forced release excuses only the queued hits of its own group
+  GUARD_REFERENCE: true;    -- the guard keeps its own reference, which never moves back (needs FLUSH_ACKNOWLEDGE)
+  FLUSH_ACKNOWLEDGE: true;  -- the core acknowledges an invalid R only after draining
 
 type
   stamp: 0..STAMPS-1;
@@ -59,6 +59,7 @@ var
   r_link: reference;
   b_link: reference;
   guard_ref: reference;
+  l_flush: boolean;         -- idle flush not yet acknowledged
 
   -- CROSSINGS
   r_busy: boolean;
@@ -142,7 +143,7 @@ end;
 
 function flushing(): boolean;
 begin
-  if FLUSH_FIX then
+  if FLUSH_ACKNOWLEDGE then
     return r_flush;
   end;
   return !r_core.valid;
@@ -197,7 +198,7 @@ end;
 function drained(): boolean;
 begin
   return held = 0 & fifo = 0 & !r_front.valid & !r_link.valid & !r_core.valid & !b_core.valid
-         & !b_link.valid & !guard_ref.valid & !r_busy & !r_flush;
+         & !b_link.valid & !guard_ref.valid & !l_flush & !r_busy & !r_flush;
 end;
 
 
@@ -387,6 +388,7 @@ begin
   clear_reference(r_link);
   clear_reference(b_link);
   clear_reference(guard_ref);
+  l_flush := false;
   r_busy := false;
   r_flush := false;
   clear_reference(r_hold);
@@ -436,12 +438,12 @@ ruleset g: group_id; d: offset do
     end;
 
     -- span guard
-    if GUARD_FIX then
+    if GUARD_REFERENCE then
       accept := !guard_ref.valid | in_guard(t, guard_ref.v);
     else
       accept := !b_link.valid | in_guard(t, b_link.v);
     end;
-    if FLUSH_FIX & r_busy & !r_hold.valid then
+    if l_flush then
       accept := false;
     end;
 
@@ -458,7 +460,7 @@ ruleset g: group_id; d: offset do
       if !r_front.valid | diff(t, r_front.v) > 0 then
         set_reference(r_front, t);
       end;
-      if GUARD_FIX & !guard_ref.valid then
+      if GUARD_REFERENCE & !guard_ref.valid then
         set_reference(guard_ref, t);
       end;
       queue[g][q_count[g]].ts := t;
@@ -484,6 +486,9 @@ end;
 procedure do_idle();
 begin
   clear_reference(r_link);
+  if FLUSH_ACKNOWLEDGE then
+    l_flush := true;
+  end;
 end;
 
 -- A silence long enough for timestamps to wrap outlasts every handshake,
@@ -544,7 +549,7 @@ begin
     end;
     if in_flight[g] then flight[g].pinned := false; end;
   end;
-  if FLUSH_FIX & !r_hold.valid then
+  if FLUSH_ACKNOWLEDGE & !r_hold.valid then
     r_flush := true;
   else
     clear_reference(r_hold);
@@ -564,6 +569,7 @@ begin
   clear_reference(r_hold);
   r_busy := false;
   clear_reference(guard_ref);
+  l_flush := false;
 end;
 
 -- B is taken as it stands whenever the handshake delivers, so the link
@@ -576,7 +582,7 @@ end;
 procedure do_b_arrive();
 begin
   b_link := b_core;
-  if GUARD_FIX & b_link.valid then
+  if GUARD_REFERENCE & b_link.valid then
     if !guard_ref.valid | diff(b_link.v, guard_ref.v) > 0 then
       guard_ref := b_link;
     end;

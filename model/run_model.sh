@@ -31,7 +31,7 @@ done
 
 # A run that must find a counterexample searches on one thread, so that
 # breadth-first order and the trace repeat exactly.
-threads=4
+threads=${MODEL_THREADS:-4}
 deadlock=stuck
 [ "$expect" = pass ] || threads=1
 grep -q "^  IDLE_FLUSH: false;" "$name.m" && deadlock=off
