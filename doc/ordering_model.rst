@@ -141,13 +141,13 @@ Results
      - no error
      - no error
      - 1,193,936
-     - 173 s
+     - 243 s
    * - ``merge-tree-throughput``
      - three leaves, five items, R follows the newest hit
      - no error
      - no error
      - 1,986,592
-     - 148 s
+     - 201 s
    * - ``merge-tree-throughput-cover``
      - as above, stops at the first full run
      - full run reached
@@ -165,7 +165,7 @@ Results
      - no error
      - no error
      - 1,205,869
-     - 153 s
+     - 208 s
    * - ``merge-tree-forced``
      - three leaves, five items, forced releases
      - item out of order
