@@ -57,12 +57,7 @@
       "+test=registers",
       "+test=bist",
       "+test=resets +seed=1",
-      "+test=review",
-      "+test=guard_stall",
-      "+test=forced_count",
-      "+test=forced_other",
-      "+test=forced_node",
-      "+test=merge_clear"
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -784,12 +784,17 @@ package cagayan_model;
         found = 1'b1;
       end
       if (!found) return;
+      // Hits that the chip takes after an unseen acknowledgement start a new R,
+      // and their own idle flush must count as one.
       if (flush_open) begin
         foreach (hits[i]) begin
           if (kept[i]) sb.add(groups[i], hits[i], 1'b1, 1'b1, unsure[i], epoch, cycle);
           if (kept[i] && unsure[i]) regs.hits_unc[groups[i]]++;
           else if (kept[i]) regs.hits_def[groups[i]]++;
         end
+        if (!r_valid || ts_diff(newest, r_time) > 0) r_time = newest;
+        r_valid = 1'b1;
+        last_accept = cycle;
         return;
       end
 

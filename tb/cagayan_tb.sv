@@ -1543,6 +1543,18 @@ module cagayan_tb;
     review_own_queue();
     note("review (c): link resets while events are counted");
     review_link_reset_counts();
+
+    // The ordering cases run here too, since sign-off takes twelve runs at most.
+    note("review (d): hits after a stalled flush");
+    test_guard_stall();
+    note("review (e): a forced release that passes the R test");
+    test_forced_count();
+    note("review (f): a forced release ahead of another group");
+    test_forced_other();
+    note("review (g): a forced hit in a node buffer");
+    test_forced_node();
+    note("review (h): hits that become releasable one cycle apart");
+    test_merge_clear();
   endtask
 
   // ORDERING RUNS
@@ -1564,6 +1576,18 @@ module cagayan_tb;
     end
   endfunction
 
+  // Each case starts after any flush has ended, with the counters it reads at zero,
+  // so that it can also run after the review cases.
+  task automatic ordering_start();
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    link_wait(200);
+    reg_write(ADDR_FORCED, 16'h0000);
+    reg_write(ADDR_DROPS + 7'd3, 16'h0000);
+    reg_write(ADDR_DROPS + 7'd4, 16'h0000);
+    reg_write(ADDR_LATE, 16'h0000);
+    out_log.delete();
+  endtask
+
   task automatic list_output(bit [15:0] base);
     foreach (out_log[i])
       note($sformatf("out %0d: group %0d t %04h (base plus %0d) escape %0d subtype %0d", i, out_log[i].group,
@@ -1576,8 +1600,10 @@ module cagayan_tb;
   task automatic test_guard_stall();
     bit [15:0] t;
     longint    limit;
+    longint    hits_before;
     int        index;
     int        previous;
+    ordering_start();
     set_config(16'd64, 16'd16);
     @(negedge clk_link);
     out_ready = 1'b0;
@@ -1587,7 +1613,8 @@ module cagayan_tb;
 
     // one word at a time until every held hit has been coded
     limit = link_cycle + 4000;
-    while (hits_out < 600 - FIFO_RECORDS + 8 && link_cycle < limit) begin
+    hits_before = hits_out;
+    while (hits_out - hits_before < 600 - FIFO_RECORDS + 8 && link_cycle < limit) begin
       out_ready = 1'b1;
       @(negedge clk_link);
       out_ready = 1'b0;
@@ -1629,6 +1656,7 @@ module cagayan_tb;
   // hit. The release counts as forced.
   task automatic test_forced_count();
     bit [15:0] t;
+    ordering_start();
     set_config(16'd64, 16'd0);
     @(negedge clk_link);
     out_ready = 1'b0;
@@ -1660,6 +1688,7 @@ module cagayan_tb;
   // S3: a forced release makes a hit of another group late.
   task automatic test_forced_other();
     bit [15:0] t;
+    ordering_start();
     set_config(16'd64, 16'd0);
     t = 16'h5000;
     for (int k = 0; k < WINDOW_DEPTH; k++) send_hit(0, t);
@@ -1685,6 +1714,7 @@ module cagayan_tb;
   // older hit of group 1 queues behind it.
   task automatic test_forced_node();
     bit [15:0] t;
+    ordering_start();
     set_config(16'd64, 16'd0);
     @(negedge clk_link);
     out_ready = 1'b0;
@@ -1719,6 +1749,7 @@ module cagayan_tb;
   task automatic test_merge_clear();
     bit [15:0] t;
     int        lead [3];
+    ordering_start();
     set_config(16'd1, 16'd16);
     link_wait(60);
     for (int rep = 0; rep < 8; rep++) begin
