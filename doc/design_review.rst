@@ -123,19 +123,21 @@ Rows M1 to M3 come from the ordering models, after the RTL freeze.
        loaded by the first hit while invalid. The core acknowledges a flush
        only after draining, hits are dropped and counted until then, and G is
        cleared at the acknowledgement.
-     - bench run ``guard_stall``; model runs ``ordering-written``,
+     - bench runs ``guard_stall`` and ``review`` (d); model runs ``ordering-written``,
        ``ordering-stall``, ``ordering-open``
    * - M2
      - A full window whose queue held an older hit released its head once R
        had moved far enough, and the late hit was not counted in ``FORCED``.
      - minor
      - Every release from a full window with a queued hit counts as forced.
-     - bench run ``forced_count``; model run ``ordering-narrow``
+     - bench runs ``forced_count`` and ``review`` (e); model run
+       ``ordering-narrow``
    * - M3
      - A forced release made hits of other groups late, directly or from a
        node buffer, which the interface did not allow for.
      - minor
      - The interface lists the case as a third exception; such hits are
        escaped and counted in ``LATE``.
-     - bench runs ``forced_other``, ``forced_node``; model runs
+     - bench runs ``forced_other``, ``forced_node`` and ``review`` (f, g);
+       model runs
        ``ordering-interface``, ``merge-tree-forced``

@@ -46,8 +46,12 @@ Closed:
   with both reviews' cases (`doc/design_review.rst`).
 - RTL of every unit at full size, `WINDOW_DEPTH` 5. **RTL freeze** at commit
   d5ee902 (the release commit's RTL); later RTL changes need a reason from a
-  report, a review or a failing test.
-- Bench: 12 runs, all passing in Verilator (about 6 s) and in the simulator;
+  report, a review or a failing test. One change since: the span guard keeps
+  its own reference and the core acknowledges an idle flush, for the failing
+  bench run `guard_stall` from the ordering model (runs/14_span_guard.rst).
+  The layout has not been rebuilt with it.
+- Bench: 17 runs, all passing in Verilator (about 10 s) and in the simulator
+  (sign-off takes the first 12, and `review` also runs the five ordering cases);
   sign-off's bench, mutants (28 of 30 caught in the last full draw) and
   coverage pass. Gate-level runs of the synthesized netlist pass.
 - Flow: synthesis, pad ring and floorplan by query, power grid, scan (8
