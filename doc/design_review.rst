@@ -123,8 +123,8 @@ Rows M1 to M3 come from the ordering models, after the RTL freeze.
        loaded by the first hit while invalid. The core acknowledges a flush
        only after draining, hits are dropped and counted until then, and G is
        cleared at the acknowledgement.
-     - bench runs ``guard_stall`` and ``review`` (d); model runs ``ordering-written``,
-       ``ordering-stall``, ``ordering-open``
+     - bench runs ``guard_stall`` and ``review`` (d); model runs
+       ``ordering-written``, ``ordering-stall``, ``ordering-open``
    * - M2
      - A full window whose queue held an older hit released its head once R
        had moved far enough, and the late hit was not counted in ``FORCED``.
@@ -139,5 +139,4 @@ Rows M1 to M3 come from the ordering models, after the RTL freeze.
      - The interface lists the case as a third exception; such hits are
        escaped and counted in ``LATE``.
      - bench runs ``forced_other``, ``forced_node`` and ``review`` (f, g);
-       model runs
-       ``ordering-interface``, ``merge-tree-forced``
+       model runs ``ordering-interface``, ``merge-tree-forced``
