@@ -9,7 +9,10 @@ Pins
 ----
 
 Every signal passes a pad of the IHP SG13G2 I/O library. Inputs use
-``sg13g2_IOPadIn``; outputs use ``sg13g2_IOPadOut30mA``.
+``sg13g2_IOPadIn``; outputs use ``sg13g2_IOPadOut30mA``. The board must drive
+every input with edges of 1 ns or less (10% to 90%), and ``clk_link`` with
+edges of 0.3 ns or less, and must load no output with more than 10 pF. The
+timing at the pins holds only under these conditions.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +291,8 @@ While ``spi_cs_n`` is high the frame logic is cleared, so a frame cut short has
 no effect.
 
 While the core is in reset, a read returns zeros and a write has no effect.
+A frame whose first eight bits (write bit and address) end while the core is
+in reset is ignored as a whole, even if the core leaves reset before bit 16.
 Registers keep their values through ``rst_link_n`` and BIST; ``rst_core_n``
 sets them to their reset values.
 

@@ -3,6 +3,7 @@ source $flow_dir/pdn.tcl
 source $flow_dir/macros.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/fanout.tcl
+source $flow_dir/output_stage.tcl
 
 set out $::env(STAGE_DIR)
 file mkdir $out
@@ -35,17 +36,19 @@ proc remove_synthesis_buffers {} {
 set start [clock seconds]
 remove_synthesis_buffers
 place_read_capture
+place_output_stage
 guide_units
 global_placement -density $place(density) -random_seed $place(seed)
 stitch_scan_chains
 check_scan_chains
 buffer_wide_nets
+hold_output_stage
 foreach sdc $::env(SCAN_SDC) {
   read_constraints $sdc
 }
 check_constraints
-set timing [expr {$place(timing_driven) ? "-timing_driven" : ""}]
-global_placement -incremental {*}$timing -density $place(density) -random_seed $place(seed)
+set driven [expr {$place(timing_driven) ? "-timing_driven" : ""}]
+global_placement -incremental {*}$driven -density $place(density) -random_seed $place(seed)
 connect_supplies
 write_def $out/${top}_global.def
 set global_seconds [expr {[clock seconds] - $start}]

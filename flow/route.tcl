@@ -66,16 +66,6 @@ set detail_seconds [expr {[clock seconds] - $start}]
 # sign-off uses; the platform's RC script gives 2 ohm. Sign-off also times
 # the slow corner with more wire capacitance and the fast one with less, so
 # setup is repaired on the first and hold on the second.
-proc read_scaled_spef {file scale} {
-  set in [open $file]
-  set text [read $in]
-  close $in
-  set scaled [file rootname $file]_$scale.spef
-  set out [open $scaled w]
-  puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-  close $out
-  read_spef $scaled
-}
 
 set start [clock seconds]
 foreach {layer ohms} $route(cut_ohms) {
@@ -121,7 +111,14 @@ write_def $out/$top.def
 write_verilog $out/$top.v
 extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
 write_spef $out/$top.spef
-read_spef $out/$top.spef
+# Each scene reads its own corner's wire capacitance. These figures still
+# load both corners in one session and time the pads by their load tables,
+# so the final timing report, one corner a session, gives sign-off's.
+foreach mode [concat func [dict keys $::env(MODE_SDC)]] {
+  foreach corner {slow fast} scale $route(wire_scale) {
+    read_scaled_spef $out/$top.spef $scale [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+  }
+}
 report_figures $out/figures.rpt
 report_timing $out
 report_ddr_window $out

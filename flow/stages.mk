@@ -30,16 +30,51 @@ $(ROUTED_DEF): $(CTS_DEF) $(SDC_FILES) $(FLOW_TCL)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) CTS_DEF=$(CTS_DEF) \
 	  SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" REPAIR_HOOK="$(REPAIR_HOOK)" STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/route.tcl)
 
+# OUTPUT LANE TRIM
+# Each DDR lane's windows are read one corner a session on a fresh
+# extraction, as sign-off reads them, before and after its delay line is
+# trimmed on the routed layout.
+TRIM_DIR := $(BUILD)/trim
+TRIM_DEF := $(TRIM_DIR)/$(TOP).def
+TRIM_NETLIST := $(TRIM_DIR)/$(TOP).v
+LANE_SDC := $(SDC) $(SCAN_SDC)
+extract_layout = @mkdir -p $(2); DESIGN_TOP=$(TOP) THREADS=$(THREADS) TIMING_DEF=$(1) TIMING_DIR=$(2) \
+  $(TIMING_ANALYSIS) flow/extract.tcl > $(2)/extract.log 2>&1 || { tail -20 $(2)/extract.log; exit 1; }
+lane_slack = DESIGN_TOP=$(TOP) THREADS=1 LANE_CORNER=$(1) LANE_DEF=$(2) LANE_SPEF=$(3) LANE_SDC="$(LANE_SDC)" \
+  LANE_REPORT=$(4) $(TIMING_ANALYSIS) flow/lane_slack.tcl > $(4:.rpt=.log) 2>&1 || { tail -20 $(4:.rpt=.log); exit 1; }
+
+.PHONY: trim
+trim: $(TRIM_DEF) $(TRIM_DIR)/lanes_after_slow.rpt $(TRIM_DIR)/lanes_after_fast.rpt
+
+$(TRIM_DIR)/before/$(TOP)_slow.spef $(TRIM_DIR)/before/$(TOP)_fast.spef &: $(ROUTED_DEF) flow/extract.tcl
+	$(call extract_layout,$(ROUTED_DEF),$(TRIM_DIR)/before)
+
+$(TRIM_DIR)/lanes_before_%.rpt: $(TRIM_DIR)/before/$(TOP)_%.spef $(SDC_FILES) flow/lane_slack.tcl flow/output_stage.tcl
+	$(call lane_slack,$*,$(ROUTED_DEF),$<,$@)
+
+$(TRIM_NETLIST): $(TRIM_DEF)
+
+$(TRIM_DEF): $(TRIM_DIR)/lanes_before_slow.rpt $(TRIM_DIR)/lanes_before_fast.rpt
+	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) ROUTED_DEF=$(ROUTED_DEF) \
+	  LANE_SLOW=$(TRIM_DIR)/lanes_before_slow.rpt LANE_FAST=$(TRIM_DIR)/lanes_before_fast.rpt \
+	  STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/trim.tcl)
+
+$(TRIM_DIR)/after/$(TOP)_slow.spef $(TRIM_DIR)/after/$(TOP)_fast.spef &: $(TRIM_DEF) flow/extract.tcl
+	$(call extract_layout,$(TRIM_DEF),$(TRIM_DIR)/after)
+
+$(TRIM_DIR)/lanes_after_%.rpt: $(TRIM_DIR)/after/$(TOP)_%.spef
+	$(call lane_slack,$*,$(TRIM_DEF),$<,$@)
+
 # FINAL LAYOUT
 # The sign-off configuration reads the layout from here.
 final: $(FINAL_DEF) $(FINAL_NETLIST)
 
 $(FINAL_NETLIST): $(FINAL_DEF)
 
-$(FINAL_DEF): $(ROUTED_DEF) $(ROUTED_NETLIST)
+$(FINAL_DEF): $(TRIM_DEF) $(TRIM_NETLIST) $(TRIM_DIR)/lanes_after_slow.rpt $(TRIM_DIR)/lanes_after_fast.rpt
 	@mkdir -p $(@D)
-	cp $(ROUTED_DEF) $(FINAL_DEF)
-	cp $(ROUTED_NETLIST) $(FINAL_NETLIST)
+	cp $(TRIM_DEF) $(FINAL_DEF)
+	cp $(TRIM_NETLIST) $(FINAL_NETLIST)
 
 # CLOCK MEASUREMENT
 # Insertion and skew of clk_core at each corner, one session a corner.

@@ -26,3 +26,5 @@ release_d5ee902,d5ee902,5,functional+scan_paths,route+GDS+sign-off,-0.314 (DDR; 
 signoff_clean,802ae9c,5,functional+scan_paths,signoff from clean,-0.314,-,-0.071,-,0 (sign-off),649830,160445,-0.314,-0.071,09_finishing.rst
 span_guard_base,d5ee902,5,functional,synth,-,-,-,-,not run,-,27026 cells,-,-,14_span_guard.rst
 span_guard,7836f25,5,functional,synth,-,-,-,-,not run,-,26218 cells,-,-,14_span_guard.rst
+timing_agreement,25b37a2,5,functional+scan_paths,final timing per mode and corner (release layout),-0.314,-1.803,-0.071,-,-,-,160445,-0.314,-0.071,16_timing_agreement.rst
+fifo_capture_synth,03391cc,5,bist,synth (STA without wires),+1.35 (B_CLK to capture; crossing +5.76),-,-,-,not run,2815703,26135 (cells),-,-,15_fifo_capture.rst

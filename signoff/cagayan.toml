@@ -20,26 +20,29 @@ lef = [
 
 # CORNERS
 # The kit's three, each with the pads' Liberty of the same corner. The pads'
-# dummy library follows for the corner cells, which the timed one lacks.
+# dummy library comes first, for the corner and filler cells that the timed
+# one lacks. It also holds every pad cell, with a flat 1 ns delay and a
+# 0.2 ns slew limit, and the library read last defines a cell, so the timed
+# library must follow it.
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = [
-  "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
   "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_dummy.lib",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
 ]
 
 [[corner]]
 name = "typ_1p20V_25C"
 extra_lib = [
-  "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
   "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_dummy.lib",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
 ]
 
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = [
-  "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
   "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_dummy.lib",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
 ]
 
 # MODES
@@ -225,8 +228,8 @@ modes = ["bist"]
 from = [
   "u_reference.wr_valid", "u_reference.wr_data", "g_queue[*].u_queue.write_pointer",
   "u_output_fifo.read_pointer", "u_output_fifo.read_gray", "u_output_fifo.rd_valid", "u_output_fifo.read_bank",
-  "u_output_fifo.u_write_sync.stage", "u_packer.fill", "u_packer.idle_count", "u_packer.ready_sample",
-  "u_output_fifo.u_bank*.u_memory.B_DOUT",
+  "u_output_fifo.u_write_sync.stage", "u_packer.fill", "u_packer.taken", "u_packer.idle_count", "u_packer.ready_sample",
+  "u_output_fifo.u_bank*.g_capture_b.read_data",
 ]
 to = ["g_queue[*].u_queue.u_sram.u_memory.A_*", "u_output_fifo.u_bank*.u_memory.B_*", "u_packer.buffer"]
 reason = "in BIST the hit path is held in reset, so the link-side pins of the SRAMs stand still while they run on clk_core, and the packer takes no read data"
