@@ -100,7 +100,6 @@ set timing(corners) {
   typ typ_1p20V_25C typ_1p2V_3p3V_25C 1.0
   fast fast_1p32V_m40C fast_1p32V_3p6V_m40C 0.88
 }
-set timing(pad_stubs) sg13g2_io_dummy       ;# corner and filler pads, which the timed pad Liberty lacks
 set timing(ddr_outputs) {out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6] out_data[7]
   out_data[8] out_data[9] out_data[10] out_data[11] out_data[12] out_data[13] out_data[14] out_data[15] out_valid}
 set timing(ddr_clock) out_clk

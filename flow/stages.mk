@@ -57,6 +57,7 @@ $(TRIM_NETLIST): $(TRIM_DEF)
 $(TRIM_DEF): $(TRIM_DIR)/lanes_before_slow.rpt $(TRIM_DIR)/lanes_before_fast.rpt
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) ROUTED_DEF=$(ROUTED_DEF) \
 	  LANE_SLOW=$(TRIM_DIR)/lanes_before_slow.rpt LANE_FAST=$(TRIM_DIR)/lanes_before_fast.rpt \
+	  LANE_SPLIT=$(TRIM_DIR)/lanes_before_slow_split.txt \
 	  STAGE_DIR=$(@D) $(PLACE_ROUTE) flow/trim.tcl)
 
 $(TRIM_DIR)/after/$(TOP)_slow.spef $(TRIM_DIR)/after/$(TOP)_fast.spef &: $(TRIM_DEF) flow/extract.tcl

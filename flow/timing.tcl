@@ -8,9 +8,8 @@ file mkdir $out
 
 # VIEWS
 # One corner only: with several in a session the forwarded clock's latency
-# mixes them. The pad stubs come before the timed pad Liberty, as sign-off
-# reads them: the later library defines a cell, and the stubs give every pad
-# a flat 1 ns and 0.2 ns edges in place of the load tables.
+# mixes them. The pads come from their timed Liberty alone, as sign-off
+# reads them.
 set views [lsearch -inline -exact -index 0 [lmap {name cells pads scale} $timing(corners) {list $name $cells $pads $scale}] $corner]
 if {$views eq ""} {
   fail "no corner $corner in [lmap {name cells pads scale} $timing(corners) {set name}]"
@@ -23,7 +22,6 @@ read_lef $kit(platform)/lef/sg13g2_io.lef
 read_lef $kit(platform)/lef/bondpad_70x70.lef
 read_lef $kit(sram_dir)/lef/$kit(sram).lef
 read_liberty $kit(platform)/lib/sg13g2_stdcell_$cells.lib
-read_liberty $kit(platform)/lib/$timing(pad_stubs).lib
 read_liberty $kit(platform)/lib/sg13g2_io_$pads.lib
 read_liberty $kit(sram_dir)/lib/$kit(sram)_[sram_corner $cells].lib
 read_def $::env(TIMING_DEF)

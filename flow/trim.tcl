@@ -70,6 +70,18 @@ foreach port [dict keys $slow] {
 }
 close $plan
 puts [exec cat $out/trim.rpt]
+
+# Nets that the extraction found in two pieces are routed again as well.
+set in [open $::env(LANE_SPLIT)]
+foreach name [split [string trim [read $in]] \n] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net != "NULL"} {
+    lappend touched $net
+  } elseif {$name ne ""} {
+    fail "no net $name of the split list"
+  }
+}
+close $in
 set touched [lsort -unique $touched]
 puts "trim: [llength $touched] nets to route again"
 
