@@ -29,6 +29,7 @@ ifndef BENCH_MK_INCLUDED
 endif
 -include signoff/signoff.mk
 -include flow/*.mk
+-include eco/*.mk
 
 .PHONY: synth floorplan place picture model ci
 

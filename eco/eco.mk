@@ -1,0 +1,39 @@
+# IR ECO
+# Clears the power virus's hot spots on the frozen routed layout, from the IR
+# map of a whole sign-off run on that layout: straps and via stacks over each
+# spot, clock cells there spread apart, and only the cut or moved nets routed
+# again. The stage never rebuilds what it starts from.
+ECO_DIR := $(BUILD)/eco
+ECO_DEF := $(ECO_DIR)/$(TOP).def
+ECO_START ?= $(FINAL_DEF)
+ECO_IR ?= $(SIGNOFF_OUT)/ir
+ECO_SIGNOFF := signoff/$(TOP)_eco.toml
+
+.PHONY: eco eco-layout eco-gds eco-clock eco-signoff
+
+eco: eco-layout eco-gds eco-clock
+
+eco-layout: $(ECO_DEF)
+
+$(ECO_DIR)/$(TOP).v: $(ECO_DEF)
+
+$(ECO_DEF): | $(ECO_START)
+$(ECO_DEF): eco/ir_eco.tcl $(ECO_IR)/VDD.voltage.csv $(ECO_IR)/VSS.voltage.csv
+	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) ECO_START=$(ECO_START) ECO_IR=$(ECO_IR) \
+	  ECO_SUPPLY=$(IR_SUPPLY) SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" STAGE_DIR=$(@D) \
+	  $(PLACE_ROUTE) eco/ir_eco.tcl)
+
+# The streamed and filled chip lands in build/gds/eco and is copied beside
+# the DEF, where the sign-off configuration reads it.
+eco-gds: $(ECO_DEF)
+	$(MAKE) gds GDS_LAYOUT=$(ECO_DIR)/$(TOP)
+	cp $(GDS_DIR)/eco/$(TOP).gds $(ECO_DIR)/$(TOP).gds
+
+eco-clock: $(ECO_DEF)
+	$(MAKE) clock-report CLOCK_LAYOUT=$(ECO_DEF) CLOCK_DIR=$(ECO_DIR)/clock
+
+# The layout checks of the ECO; logic, timing and the decks run in the
+# whole sign-off of the same configuration.
+ECO_CHECKS := grid,antenna,placement,routing,macros,power,ir,frozen,goals
+eco-signoff: $(ECO_DEF)
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out $(ECO_DIR)/signoff
