@@ -37,3 +37,25 @@ eco-clock: $(ECO_DEF)
 ECO_CHECKS := grid,antenna,placement,routing,macros,power,ir,frozen,goals
 eco-signoff: $(ECO_DEF)
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out $(ECO_DIR)/signoff
+
+# IR MAPS
+# Before and after on one colour scale, with the patches drawn. The after
+# map also fails unless the drop on each net in each patch is below the one
+# recorded before the ECO.
+ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
+ECO_IR_SCALE_MV ?= 2.4
+ECO_PICTURE = python3 scripts/ir_picture.py --lef $(KIT_SRAM)/lef/$(SRAM_MACRO).lef --limits signoff/cagayan.limits.toml \
+  --supply $(IR_SUPPLY) --scale-mv $(ECO_IR_SCALE_MV) --patches $(ECO_DIR)/hot_spots.rpt
+
+.PHONY: eco-ir-picture eco-ir-fault
+eco-ir-picture: eco-ir-fault
+	$(ECO_PICTURE) --ir $(ECO_IR) --def $(ECO_START) --title "Power virus before the ECO" \
+	  --out $(ECO_DIR)/ir_before.png
+	$(ECO_PICTURE) --ir $(ECO_SIGNOFF_OUT)/ir --def $(ECO_DEF) --title "Power virus after the ECO" \
+	  --below --out $(ECO_DIR)/ir_after.png
+
+# The drop at the single patch of the bad case rises on VDD and falls on VSS.
+eco-ir-fault:
+	$(call expect_failure,$@,python3 scripts/ir_picture.py --ir tests/cases/ir_patch_rise \
+	  --def tests/cases/gds_memory_without_layout.def --limits signoff/cagayan.limits.toml --supply $(IR_SUPPLY) \
+	  --patches tests/cases/ir_patch_rise/hot_spots.rpt --below --out $(FAULT_DIR)/ir_patch.png,"did not fall at hot1 VDD$$")

@@ -22,9 +22,9 @@ EMPTY = (235, 235, 235)
 COLORS = [(0.0, (48, 18, 59)), (0.2, (65, 120, 235)), (0.4, (30, 205, 210)), (0.6, (100, 250, 110)),
           (0.8, (250, 185, 55)), (1.0, (125, 5, 5))]
 PAD_RING = re.compile(r"^(sg13g2_IOPad|sg13g2_Filler|sg13g2_Corner|bondpad_)")
-# Fill and decap cells draw no current: they show the grid on the map, but the
-# worst points are taken among the cells that load it.
-PASSIVE = re.compile(r"^sg13g2_(fill|decap)_")
+# Fill, decap, antenna diode and tap cells draw no current: they show the grid
+# on the map, but the worst points are taken among the cells that load it.
+PASSIVE = re.compile(r"^sg13g2_(fill|decap|antenna)|tap", re.I)
 
 
 def fail(message):
@@ -40,6 +40,11 @@ def parse_arguments():
     parser.add_argument("--limits", required=True, help="TOML file whose [limits] hold ir_drop_pct")
     parser.add_argument("--supply", type=float, required=True, help="VDD of the power corner, in volts")
     parser.add_argument("--title", default="Static IR drop")
+    parser.add_argument("--scale-mv", type=float, help="top of the colour scale in mV, so that two maps compare")
+    parser.add_argument("--patches", help="hot_spots.rpt of the IR ECO: its boxes are drawn, and the worst drop "
+                        "inside each is printed")
+    parser.add_argument("--below", action="store_true",
+                        help="fail unless each patch's drop on each net is below the one that --patches records")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -136,6 +141,46 @@ def raster(points, die, top_mv, path):
     path.write_bytes(f"P6 {BINS} {BINS} 255\n".encode() + bytes(data))
 
 
+# A patch line: name, net, drop in mV, then more columns and the box in braces.
+def read_patches(path):
+    patches, before = {}, {}
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for line in text.splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        match = re.match(r"^(\S+)\s+(VDD|VSS)\s+(\S+)\s.*\{(\S+) (\S+) (\S+) (\S+)\}\s*$", line)
+        if not match:
+            fail(f"{path} has a line that is not a patch: {line}")
+        try:
+            patches[match[1]] = tuple(float(value) for value in match.groups()[3:])
+            before[match[1], match[2]] = float(match[3])
+        except ValueError:
+            fail(f"{path} has a patch line that is not a number: {line}")
+    if not patches:
+        fail(f"{path} names no patch")
+    return patches, before
+
+
+def patch_drops(nets, patches, before, supply, below):
+    lines, risen = [], []
+    for name, (x0, y0, x1, y1) in patches.items():
+        for net, points in nets.items():
+            inside = [point for point in points if point[4] and x0 <= point[0] <= x1 and y0 <= point[1] <= y1]
+            if not inside:
+                fail(f"patch {name} holds no {net} pin of a cell that loads the grid")
+            x, y, drop, instance, _ = max(inside, key=lambda point: point[2])
+            was = before.get((name, net))
+            change = "" if was is None else f", {was:.3f} mV before"
+            lines.append(f"PATCH {name} {net} {1e3 * drop:.3f} mV ({100 * drop / supply:.4f}%) at ({x:.1f}, {y:.1f}) "
+                         f"{instance}{change}")
+            if below and (was is None or 1e3 * drop >= was):
+                risen.append(f"{name} {net}")
+    return lines, risen
+
+
 def main():
     arguments = parse_arguments()
     die, masters, macros = read_layout(arguments.def_file, arguments.lef)
@@ -144,8 +189,15 @@ def main():
     folder = Path(arguments.ir)
     nets = {net: read_voltages(folder / f"{net}.voltage.csv", net, arguments.supply, masters) for net in NETS}
     worst = {net: max((point for point in points if point[4]), key=lambda point: point[2]) for net, points in nets.items()}
-    # The scale ends just above the worst drop, so a drop far below the limit still shows its shape.
-    top_mv = max(1e3 * point[2] for point in worst.values()) * 1.05
+    # The scale ends just above the worst drop, so a drop far below the limit
+    # still shows its shape, unless a fixed top is given to compare two maps.
+    worst_mv = max(1e3 * point[2] for point in worst.values())
+    top_mv = arguments.scale_mv or worst_mv * 1.05
+    if top_mv <= 0:
+        fail(f"the colour scale must end above 0 mV, not at {top_mv}")
+    if arguments.below and not arguments.patches:
+        fail("--below needs --patches")
+    patches, before = read_patches(arguments.patches) if arguments.patches else ({}, {})
 
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
@@ -170,6 +222,10 @@ def main():
                  f"rectangle {left},{TITLE} {left + panel},{TITLE + panel}"]
         for box in macros:
             draw.append(f"rectangle {to_x(box[0], left):.1f},{to_y(box[3]):.1f} {to_x(box[2], left):.1f},{to_y(box[1]):.1f}")
+        for name, (x0, y0, x1, y1) in patches.items():
+            draw += [f"rectangle {to_x(x0, left):.1f},{to_y(y1):.1f} {to_x(x1, left):.1f},{to_y(y0):.1f}",
+                     "stroke none", "fill black", "font-size 11",
+                     f"text {to_x(x0, left) + 2:.1f},{to_y(y0) - 3:.1f} '{name}'", "fill none", "stroke black"]
         draw += ["stroke none", "fill black"]
         for number, (x, y, drop, instance) in enumerate(hot_spots(nets[net]), 1):
             px, py = to_x(x, left), to_y(y)
@@ -195,8 +251,8 @@ def main():
     for row, line in enumerate(lines):
         column = row // HOT_SPOTS
         draw.append(f"text {MARGIN + column * (panel + MARGIN)},{TITLE + panel + 24 + (row % HOT_SPOTS) * 18} '{line[:95]}'")
-    draw.append(f"text {MARGIN},{height - 12} 'Gray: no cell pin. Boxes: SRAMs. Numbers: the worst points, at least "
-                f"{HOT_SPOT_SPACING_UM:.0f} um apart.'")
+    draw.append(f"text {MARGIN},{height - 12} 'Gray: no cell pin. Boxes: SRAMs{', and the ECO patches by name' if patches else ''}. "
+                f"Numbers: the worst points, at least {HOT_SPOT_SPACING_UM:.0f} um apart.'")
     command += ["-font", "DejaVu-Sans", "-draw", "\n".join(draw), str(out)]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not out.is_file():
@@ -206,6 +262,13 @@ def main():
               f"limit {limit_pct:g}%")
     for line in lines:
         print(f"  {line}")
+    if worst_mv > top_mv:
+        print(f"note: the worst drop, {worst_mv:.2f} mV, lies above the scale's top of {top_mv:.2f} mV")
+    lines, risen = patch_drops(nets, patches, before, arguments.supply, arguments.below)
+    for line in lines:
+        print(line)
+    if risen:
+        fail(f"the drop did not fall at {', '.join(risen)}")
     print(f"PASS ir_picture: {out}")
 
 
