@@ -656,6 +656,16 @@ foreach item $moved {
 close $moves
 puts "eco: [llength $moved] clock cells spread"
 
+# The sign-off configuration of the ECO must list the moved cells under
+# [frozen] except; this is that list, to paste.
+set frozen [open $out/frozen_except.toml w]
+puts $frozen "except = \["
+foreach name [lsort [lmap item $moved {[lindex $item 1] getName}]] {
+  puts $frozen "  \"$name\","
+}
+puts $frozen "\]"
+close $frozen
+
 # NETS TO REROUTE
 # Every signal net with a wire or via on a layer where a new via stack or
 # strap now lies, and every net of a moved cell, loses its wires.
