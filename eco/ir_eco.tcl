@@ -534,11 +534,14 @@ foreach addition $additions {
   foreach layer $signal_layers {
     set count 0
     set length 0.0
-    foreach item $boxes {
-      lassign $item box_layer box
-      if {$box_layer ne $layer} {
-        continue
-      }
+    # The two vias that meet on a layer give one pad: their outline.
+    set pads [lmap item $boxes {if {[lindex $item 0] ne $layer} continue; lindex $item 1}]
+    if {[llength $pads]} {
+      set pads [list [list \
+        [tcl::mathfunc::min {*}[lmap pad $pads {lindex $pad 0}]] [tcl::mathfunc::min {*}[lmap pad $pads {lindex $pad 1}]] \
+        [tcl::mathfunc::max {*}[lmap pad $pads {lindex $pad 2}]] [tcl::mathfunc::max {*}[lmap pad $pads {lindex $pad 3}]]]]
+    }
+    foreach box $pads {
       lassign $box bx0 by0 bx1 by1
       set reach [expr {$spacing($layer) + $width($layer) / 2.0}]
       if {$vertical($layer)} {
@@ -560,11 +563,24 @@ foreach addition $additions {
   }
   puts $cost [format "%-6s %-4s %-5s %-19s {%.2f %.2f} %s  %s" $name $net $kind $layers {*}$where [join $counts] [join $lengths]]
 }
-puts $cost "# totals by patch: layer tracks length_um"
-dict for {name layers} $totals {
+puts $cost "# totals by patch: layer tracks length_um share_of_the_patch's_track_length_pct"
+foreach patch $patches {
+  set name [dict get $patch name]
+  if {![dict exists $totals $name]} {
+    continue
+  }
+  lassign [dict get $patch box] x0 y0 x1 y1
   set line $name
-  dict for {layer figures} $layers {
-    append line [format "  %s %d %.1f" $layer [dict get $figures tracks] [dict get $figures length]]
+  dict for {layer figures} [dict get $totals $name] {
+    if {$vertical($layer)} {
+      set inside [llength [lmap track $track_at($layer) {if {$track < $x0 || $track > $x1} continue; set track}]]
+      set available [expr {$inside * ($y1 - $y0)}]
+    } else {
+      set inside [llength [lmap track $track_at($layer) {if {$track < $y0 || $track > $y1} continue; set track}]]
+      set available [expr {$inside * ($x1 - $x0)}]
+    }
+    append line [format "  %s %d %.1f %.2f" $layer [dict get $figures tracks] [dict get $figures length] \
+      [expr {100.0 * [dict get $figures length] / $available}]]
   }
   puts $cost $line
 }
