@@ -33,8 +33,9 @@ eco-clock: $(ECO_DEF)
 	$(MAKE) clock-report CLOCK_LAYOUT=$(ECO_DEF) CLOCK_DIR=$(ECO_DIR)/clock
 
 # The layout checks of the ECO; logic, timing and the decks run in the
-# whole sign-off of the same configuration.
-ECO_CHECKS := grid,antenna,placement,routing,macros,power,ir,frozen,goals
+# whole sign-off of the same configuration. Goals wait for that run too,
+# since the locked ones need the bench's figures.
+ECO_CHECKS := grid,antenna,placement,routing,macros,power,ir,frozen
 eco-signoff: $(ECO_DEF)
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) --only $(ECO_CHECKS) --out $(ECO_DIR)/signoff
 

@@ -24,3 +24,4 @@ ddr_edges_rebuild,b144dac,5,functional+scan_paths,route,0.013,0.000,-0.010,0,0,6
 gds_route_snapshot2,9770ad9,5,functional,route GDS,-,-,-,-,0 (sign-off with extra rules),-,159860,-,-,09_finishing.rst
 release_d5ee902,d5ee902,5,functional+scan_paths,route+GDS+sign-off,-0.314 (DDR; core +0.06),-,-0.071 (DDR),3 edges,0,649831,160445,-0.314,-0.071,13_release.rst
 signoff_clean,802ae9c,5,functional+scan_paths,signoff from clean,-0.314,-,-0.071,-,0 (sign-off),649830,160445,-0.314,-0.071,09_finishing.rst
+ir_eco,ce51dcf,5,functional+scan_paths,IR ECO on route,-0.314 (DDR; core +0.193),-,-0.071 (DDR),-,0 (router),649831,160470,-0.314,-0.071,17_ir_eco.rst

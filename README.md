@@ -107,3 +107,4 @@ Yosys, KLayout, Magic, Netgen and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make bench` | the twelve bench runs in Verilator |
 | `make model` | the Murphi models (outside CI) |
 | `make clock-report` | `clk_core` insertion delay and skew at every corner |
+| `make eco` | the power-virus IR ECO on the routed layout (it needs the IR map of a whole sign-off run on that layout), then its GDS and clock report; `make eco-signoff` and `make eco-ir-picture` judge it |
