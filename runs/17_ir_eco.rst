@@ -355,7 +355,11 @@ misses, carried over), ``make eco-signoff`` ended::
     SIGNOFF PARTIAL cagayan_eco (not signed off): 7 passed; open: routing
 
 Its routing items found 0 rule violations, 0 of 38109 signal nets open and
-no short. The filled GDS passed the kit's density deck with no marker. The goal ``ir_drop_mv`` at most 2.13 passed (2.021),
+no short. The filled GDS passed the kit's density deck with no marker, and
+sign-off's drc check on it passed::
+
+    PASS  drc          3 of 3 items passed, 1869 s
+        note: not counted: 1030 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...) The goal ``ir_drop_mv`` at most 2.13 passed (2.021),
 but the goals check as a whole needs the bench's figures for the locked
 goals, so it belongs to a whole run.
 
