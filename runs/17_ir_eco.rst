@@ -359,14 +359,14 @@ no short. The filled GDS passed the kit's density deck with no marker, and
 sign-off's drc check on it passed::
 
     PASS  drc          3 of 3 items passed, 1869 s
-        note: not counted: 1030 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...) The goal ``ir_drop_mv`` at most 2.13 passed (2.021),
+        note: not counted: 1030 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    PASS  lvs          23 of 23 items passed, 1139 s The goal ``ir_drop_mv`` at most 2.13 passed (2.021),
 but the goals check as a whole needs the bench's figures for the locked
 goals, so it belongs to a whole run.
 
 Not run
 -------
 
-- lvs on the ECO GDS.
 - The logic and function groups (bench, gatesim, equiv, rtl, structure,
   crossings), sdc, constrained and exceptions, and a whole run of the ECO
   configuration with ``--record``.
