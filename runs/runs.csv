@@ -28,3 +28,4 @@ span_guard_base,d5ee902,5,functional,synth,-,-,-,-,not run,-,27026 cells,-,-,14_
 span_guard,7836f25,5,functional,synth,-,-,-,-,not run,-,26218 cells,-,-,14_span_guard.rst
 timing_agreement,25b37a2,5,functional+scan_paths,final timing per mode and corner (release layout),-0.314,-1.803,-0.071,-,-,-,160445,-0.314,-0.071,16_timing_agreement.rst
 fifo_capture_synth,03391cc,5,bist,synth (STA without wires),+1.35 (B_CLK to capture; crossing +5.76),-,-,-,not run,2815703,26135 (cells),-,-,15_fifo_capture.rst
+ir_eco,ce51dcf,5,functional+scan_paths,IR ECO on route,-0.314 (DDR; core +0.193),-,-0.071 (DDR),-,0 (router),649831,160470,-0.314,-0.071,17_ir_eco.rst
