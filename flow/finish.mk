@@ -120,15 +120,25 @@ ir-picture:
 
 # SIGN-OFF
 # Every stage is rebuilt as far as it is out of date, from synthesis to the
-# filled GDS. The own checks run even when sign-off fails, and the target then
-# fails with it. SIGNOFF_FLAGS takes --record for the run that is kept.
+# filled GDS, and sign-off judges the routed chip. Its power-virus IR map
+# feeds the ECO, whose layout is judged by a whole run of its own and is the
+# one delivered: the own simulations, the clock report, the maps before and
+# after, the BIST run and the views are made from it. Everything runs even
+# when a step fails, and the target then fails with it. SIGNOFF_FLAGS takes
+# --record for the runs that are kept.
 SIGNOFF_FLAGS ?=
+ECO_LAYOUT := $(BUILD)/eco/$(TOP)
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SCAN_SIM) || status=1; \
-	$(X_SIM) || status=1; \
 	$(IR_PICTURE) || status=1; \
+	$(MAKE) eco THREADS=$(THREADS) || status=1; \
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-ir-picture ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)_eco || status=1; \
+	$(MAKE) scan-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
+	$(MAKE) x-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
+	$(MAKE) clock-report CLOCK_LAYOUT=$(ECO_LAYOUT).def || status=1; \
+	$(MAKE) bist-sim views HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
 	exit $$status
 
 # FAULT CASES
