@@ -110,10 +110,11 @@ module cagayan_tb;
   // their pads, which holds while each new value stays for two cycles or more.
   logic [1:0] bist_status_before;
   longint     bist_status_changed;
+  bit         scan_check_on = 1'b0;
 
   always @(posedge clk_core) begin
     if ({bist_done, bist_fail} !== bist_status_before) begin
-      if (core_cycle > 4 && core_cycle - bist_status_changed < 2) begin
+      if (core_cycle > 4 && !scan_check_on && core_cycle - bist_status_changed < 2) begin
         $error("bist_done or bist_fail changed again after one core cycle");
       end
       bist_status_changed = core_cycle;
@@ -181,6 +182,7 @@ module cagayan_tb;
     e.nibbles = '0;
     for (int g = 0; g < 8; g++) begin
       slot = flood[g] ? {1'b1, 4'(rng.next())} : lanes.pop(g);
+      if (scan_check_on) slot = '0;
       port_strobe[g] = slot[4];
       port_data[g] = slot[3:0];
       e.strobe[g] = slot[4];
@@ -523,6 +525,36 @@ module cagayan_tb;
     link_wait(6);
   endtask
 
+  // SCAN CHAIN ENDS
+  // With test_mode high every DDR output is switched to its scan source: the end
+  // of chain N on out_data[N], a low tie on the other ten. The chains are flushed
+  // with zeros on portN_data[0] first, so that all 18 outputs must be low both in
+  // the RTL, where a tie cell stands in for each chain end, and in a netlist with
+  // the chains stitched. The core reset falls again before test_mode does.
+  localparam int SCAN_FLUSH = 800;          // core cycles, above the longest chain
+
+  task automatic check_scan_ends();
+    scan_check_on = 1'b1;
+    link_wait(4);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    link_wait(2);
+    rst_core_n = 1'b1;
+    repeat (SCAN_FLUSH) @(posedge clk_core);
+    repeat (4) begin
+      @(negedge clk_core);
+      if (out_data !== 16'h0 || out_valid !== 1'b0 || out_clk !== 1'b0)
+        fail($sformatf("scan mode after a flush with zeros: out_data %04h, out_valid %b, out_clk %b",
+                       out_data, out_valid, out_clk));
+    end
+    rst_core_n = 1'b0;
+    link_wait(2);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    link_wait(2);
+    scan_check_on = 1'b0;
+  endtask
+
   // DRAIN AND FINAL CHECKS
   // Waits for every accepted hit and for the last partial word to be filled.
   task automatic drain(int max_cycles, string when);
@@ -684,6 +716,56 @@ module cagayan_tb;
                      what, fill_gap_last, FILL_IDLE - 2, FILL_IDLE + 2));
   endtask
 
+  // Two late hits pass straight through, two link cycles apart, and a held hit
+  // strobes two link cycles after the second. The first late hit is measured. The
+  // second is not, since it is read before the first is written. The held hit is
+  // 40 ns, less than 7 core cycles, behind the second, so it is read at the
+  // latest on the edge at which the second is written and never enters an empty
+  // path. LATENCY must keep the first late hit's figure, and not count the held
+  // hit's wait for the flush. Closer strobes would hold the first late hit at the
+  // root while the second is read, which is allowed and lengthens its figure.
+  task automatic latency_behind_write();
+    bit [15:0] t;
+    bit [15:0] value;
+    int        lead;
+    longint    edge_number;
+    for (int rep = 0; rep < 8; rep++) begin
+      t = 16'(rep * 1000 + 4000);
+      set_config(16'd0, 16'd0);
+      send_and_wait(2, t, 40);
+      reg_write(ADDR_LATENESS, 16'd64);
+      reg_write(ADDR_LATENCY, 16'h0000);
+
+      // the second late hit's strobe edge in phase bin rep
+      lead = 0;
+      for (int l = 0; l < 40; l++) begin
+        edge_number = link_cycle + 3 + l;
+        if (int'($floor(edge_phase(edge_number) * 8.0)) == rep) begin
+          lead = l;
+          break;
+        end
+      end
+      queue_idle(0, lead);
+      queue_hit(0, {t - 16'd100, next_payload(0)});
+      queue_idle(3, lead + 2);
+      queue_hit(3, {t - 16'd90, next_payload(3)});
+      queue_idle(7, lead + 4);
+      queue_hit(7, {t + 16'd5, next_payload(7)});
+      wait_ports_idle();
+      link_wait(40);
+      expect_out(0, t - 16'd100, 1'b1, 1, "first late hit ahead of a held one");
+      expect_out(3, t - 16'd90, 1'b0, 0, "second late hit ahead of a held one");
+      if (was_output(7, t + 16'd5)) fail("a hit inside LATENESS left without a flush");
+      reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+      wait_output(200);
+      reg_read(ADDR_LATENCY, value);
+      $display("latency with a held hit read behind two late ones (phase bin %0d): %0d core cycles", rep, value);
+      if (value < LATENCY_PLAN || value > LATENCY_LIMIT)
+        fail($sformatf("LATENCY with a held hit read behind two late ones (phase bin %0d) is %0d, expected %0d to %0d",
+                       rep, value, LATENCY_PLAN, LATENCY_LIMIT));
+    end
+  endtask
+
   task automatic test_latency();
     int worst;
     worst = 0;
@@ -737,6 +819,11 @@ module cagayan_tb;
     expect_reg(ADDR_LATE, 2, 2, "latency");
     expect_reg(ADDR_ESCAPES, 6, 6, "latency");
     check_counters("latency");
+
+    // a held hit read as a late one is written
+    latency_behind_write();
+    drain(200, "held hits behind late ones");
+    check_counters("held hits behind late ones");
   endtask
 
   // POWER VIRUS RUN
@@ -1267,6 +1354,48 @@ module cagayan_tb;
     link_wait(20);
   endtask
 
+  // A core reset in the march stops the test and clears bist_done. With bist_en
+  // still high the test then starts over from the release. The release passes
+  // the core's own reset synchronizer before bist_en is sampled, so the count
+  // from it is the usual one plus up to two cycles.
+  task automatic bist_core_reset();
+    longint    released;
+    longint    limit;
+    bit [15:0] value;
+    @(posedge clk_link);
+    #(real'(rng.range(1, 19)));
+    model.reset_begin(link_cycle, 8);
+    bist_en = 1'b1;
+    repeat (BIST_CYCLES / 3) @(posedge clk_core);
+    #(real'(rng.range(1, 7)));
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    link_wait(10);
+    if (bist_done !== 1'b0) fail("bist_done high while rst_core_n is low");
+    #(real'(rng.range(1, 19)));
+    rst_core_n = 1'b1;
+    released = core_cycle;
+    core_release();
+    limit = released + 40000;
+    while (bist_done !== 1'b1 && core_cycle < limit) @(posedge clk_core);
+    $display("BIST after a core reset took %0d core cycles from the release", core_cycle - released);
+    if (bist_done !== 1'b1) fail("bist_done did not rise after a core reset in BIST");
+    else if (core_cycle - released < BIST_CYCLES - 1 || core_cycle - released > BIST_CYCLES + 3)
+      fail($sformatf("BIST after a core reset took %0d core cycles from the release, expected %0d to %0d",
+                     core_cycle - released, BIST_CYCLES - 1, BIST_CYCLES + 3));
+    if (bist_fail !== 1'b0) fail("bist_fail high after BIST restarted by a core reset");
+    reg_read(ADDR_STATUS, value);
+    if ((value & 16'hFFFB) != 16'h0009) fail($sformatf("STATUS after BIST restarted by a core reset reads %04h", value));
+
+    @(posedge clk_link);
+    #(real'(rng.range(1, 19)));
+    bist_en = 1'b0;
+    model.reset_finish(link_cycle, 1'b1, 12);
+    repeat (8) @(posedge clk_core);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail still high after bist_en fell");
+    link_wait(20);
+  endtask
+
   task automatic test_bist();
     bit [15:0] t;
     set_config(16'h0023, 16'h0245);
@@ -1282,6 +1411,13 @@ module cagayan_tb;
     expect_reg(ADDR_STATUS, 0, 0, "after BIST");
     check_config("after BIST");
     check_counters("after BIST");
+
+    // a core reset in the march, then the reset values
+    bist_core_reset();
+    expect_reg(ADDR_STATUS, 0, 0, "after BIST restarted by a core reset");
+    check_config("after BIST restarted by a core reset");
+    check_counters("after BIST restarted by a core reset");
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd32);
 
     // BIST entered and left under traffic
     reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
@@ -1822,6 +1958,7 @@ module cagayan_tb;
       traffic_offset[g] = g;
     end
     $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    if (test_name == "resets") check_scan_ends();
     power_up();
 
     case (test_name)
