@@ -53,8 +53,8 @@ set place(timing_driven) 0               ;# its repairs chained buffers on the r
 set place(max_displacement) 500
 set place(north_strip) 250.0             ;# depth of the strip for SPI, registers and BIST
 set place(north_units) {u_spi_port.* u_register_file.* u_mbist.*}
-set place(east_reach) 300.0              ;# half height of the packer region
-set place(east_units) {u_packer.*}
+set place(east_reach) 300.0              ;# half height of the packer and output register region
+set place(east_units) {u_packer.* u_output_link.*}
 set output(lane_ports) {
   out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6] out_data[7]
   out_clk out_valid

@@ -71,17 +71,72 @@ foreach port [dict keys $slow] {
 close $plan
 puts [exec cat $out/trim.rpt]
 
-# Nets that the extraction found in two pieces are routed again as well.
+# SPLIT NETS
+# A net whose written parasitics come back in two pieces is routed again
+# after its driver moves by one site onto free fill, so that the router
+# draws it afresh; the same wires would come back the same.
+proc free_site_beside {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  foreach shift [list [expr {-$width}] $width] {
+    set x0 [expr {[$box xMin] + $shift}]
+    set x1 [expr {[$box xMax] + $shift}]
+    set clear 1
+    set fillers {}
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other eq $inst || [$other_box yMin] != [$box yMin]
+          || [$other_box xMax] <= $x0 || [$other_box xMin] >= $x1} {
+        continue
+      }
+      if {[[$other getMaster] getType] ne "CORE_SPACER"} {
+        set clear 0
+        break
+      }
+      lappend fillers $other
+    }
+    if {$clear && [llength $fillers]} {
+      return [list $shift $fillers]
+    }
+  }
+  return {}
+}
+
 set in [open $::env(LANE_SPLIT)]
+set moved 0
 foreach name [split [string trim [read $in]] \n] {
+  if {$name eq ""} {
+    continue
+  }
   set net [[ord::get_db_block] findNet $name]
-  if {$net != "NULL"} {
-    lappend touched $net
-  } elseif {$name ne ""} {
+  if {$net == "NULL"} {
     fail "no net $name of the split list"
   }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set place [expr {$driver eq "" ? {} : [free_site_beside $driver]}]
+  if {![llength $place]} {
+    fail "no free site beside the driver of split net $name"
+  }
+  lassign $place shift fillers
+  foreach filler $fillers {
+    odb::dbInst_destroy $filler
+  }
+  $driver setLocation [expr {[[$driver getBBox] xMin] + $shift}] [[$driver getBBox] yMin]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  incr moved
 }
 close $in
+puts "trim: $moved drivers of split nets moved by one site"
 set touched [lsort -unique $touched]
 puts "trim: [llength $touched] nets to route again"
 
@@ -99,6 +154,7 @@ if {[llength $touched]} {
   global_route -end_incremental
   detailed_route -output_drc $out/route_drc.rpt -or_seed $route(seed)
 }
+filler_placement $route(fillers)
 connect_supplies
 
 # CHECKS

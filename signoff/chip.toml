@@ -8,26 +8,30 @@ lef = [
 ]
 
 # CORNERS
-# The kit's three, each with the pads' Liberty of the same corner. The pads'
-# dummy library is not read: it defines every pad cell again with a flat
-# 1 ns delay and a 0.2 ns slew limit, the same at every corner, and the
-# corner and filler cells that only it holds have no signal pins.
+# The kit's three, each with the pads' Liberty of the same corner. The
+# pads' dummy library is not read: it defines every pad cell again with a
+# flat 1 ns delay and a 0.2 ns slew limit, the same at every corner. The
+# corner cell, which only that library holds and the RTL places, comes from
+# a Liberty of its own with the cell's area and supply pins alone.
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
+  "signoff/pad_ring_corner.lib",
 ]
 
 [[corner]]
 name = "typ_1p20V_25C"
 extra_lib = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
+  "signoff/pad_ring_corner.lib",
 ]
 
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib",
+  "signoff/pad_ring_corner.lib",
 ]
 
 # MODES
