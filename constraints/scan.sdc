@@ -18,6 +18,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # period outside the chip each way. clk_link and spi_sclk reach only the
 # test clock muxes and take no delay.
 set_input_transition 1.0 [all_inputs]
+set_input_transition 0.3 [get_ports clk_core]   ;# the pad's slow falling edge would otherwise put the falling-edge port registers 1.3 ns after the rest
 set_load 10.0 [all_outputs]
 
 set tester_inputs [get_ports {port*_data* port*_strobe out_ready spi_cs_n spi_mosi rst_link_n bist_en}]

@@ -129,7 +129,14 @@ Scan test
 - The tester drives every input and strobes every output on ``clk_core`` and
   keeps 40% of the period (16 ns) outside the chip each way. ``scan_en`` and
   ``rst_core_n`` change once per pattern, 4 ns after the clock edge at most.
-- Inputs have the same 1 ns edges and outputs the same 10 pF as in use.
+- Inputs have the same 1 ns edges and outputs the same 10 pF as in use,
+  except ``clk_core``, whose edges must be 0.3 ns or less. The input pad is
+  slower on a falling edge, by 1.2 ns at the slow corner with 1 ns edges,
+  and the falling-edge registers that launch the outputs would otherwise be
+  clocked too late against the others.
+- 48 flip-flops, the output FIFO's read capture, are not in the chains,
+  since their clock passes the BIST clock mux, whose select is itself in a
+  chain.
 
 Supplies
 --------

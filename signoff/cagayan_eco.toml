@@ -3,7 +3,10 @@ name = "cagayan_eco"
 design = "design.json"
 
 # The power-virus ECO of the frozen routed chip. Every part of the chip's
-# configuration but the layout comes from the shared file.
+# configuration but the layout comes from the shared file. The drop at each
+# hot spot must fall below its figure before the ECO, which comes from the
+# whole run of the same build; make signoff compares the two maps patch by
+# patch (eco-ir-picture) and fails otherwise.
 [vars]
 layout = "build/eco/cagayan"
 
@@ -23,10 +26,3 @@ start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["clock_*", "clkbuf_*"]
 reason = "the IR ECO spreads the clock cells that stood in a hot spot by a few rows and legalizes them"
-
-# IR GOALS
-# The worst drop of the start layout, 2.135 mV on VSS at the centre's clock
-# delay line, must fall.
-[[goal]]
-figure = "ir_drop_mv"
-max = 2.13
