@@ -29,3 +29,8 @@ span_guard,7836f25,5,functional,synth,-,-,-,-,not run,-,26218 cells,-,-,14_span_
 timing_agreement,25b37a2,5,functional+scan_paths,final timing per mode and corner (release layout),-0.314,-1.803,-0.071,-,-,-,160445,-0.314,-0.071,16_timing_agreement.rst
 fifo_capture_synth,03391cc,5,bist,synth (STA without wires),+1.35 (B_CLK to capture; crossing +5.76),-,-,-,not run,2815703,26135 (cells),-,-,15_fifo_capture.rst
 ir_eco,ce51dcf,5,functional+scan_paths,IR ECO on route,-0.314 (DDR; core +0.193),-,-0.071 (DDR),-,0 (router),649831,160470,-0.314,-0.071,17_ir_eco.rst
+pad_timing_release,d78bb8b,5,functional+scan_paths,own STA of the release layout with the timed pad library,+0.094 (DDR),-,-0.001 (DDR),-,-,-,160445,0.094,-0.001,20_output_lanes.rst
+locked_lanes,2ff901e,5,functional+scan_paths,lane table after route (own STA),-0.130 (DDR low half),-,+0.103 (DDR),0,0 (router),-,-,-0.130,0.103,20_output_lanes.rst
+clock_pairs_trim,fd8991e,5,functional+scan_paths,final timing per mode and corner,+0.044 (DDR; core +0.208),0,+0.071 (DDR),0,0 (router),-,-,0.044,0.071,20_output_lanes.rst
+merged_rtl,dd559db,5,functional+scan_paths,final timing per mode and corner,+0.097 (DDR; core +0.492),0,+0.067 (DDR),0,0 (router),-,160169,0.097,0.067,20_output_lanes.rst
+release_candidate,491bec4,5,functional+scan_paths,final timing per mode and corner,+0.028 (core; DDR +0.099),0,+0.059 (DDR),0,0 (router),-,-,0.099,0.059,20_output_lanes.rst
