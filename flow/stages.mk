@@ -89,7 +89,7 @@ clock-report: $(CLOCK_LAYOUT) clock-report-fault
 	  grep -E '^(clock:|FIGURE|PASS|FAIL|ERROR)' $(CLOCK_DIR)/$$corner.log \
 	    || { echo "clock-report: no result at $$corner, see $(CLOCK_DIR)/$$corner.log"; status=1; }; \
 	done; \
-	grep -h '^FIGURE' $(CLOCK_DIR)/*.log | sort -u > $(CLOCK_DIR)/figures.rpt; \
+	grep -h '^FIGURE' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).log) | sort -u > $(CLOCK_DIR)/figures.rpt; \
 	exit $$status
 
 # The bad case puts eight delay cells in front of one of two registers, so
