@@ -1,0 +1,28 @@
+name,figure,value
+cagayan,bench_coder_toggle_share,0.495
+cagayan,bench_escape_share,0.125
+cagayan,bench_latency_cycles,8
+cagayan,bench_mhits_per_s,66.6
+cagayan,bench_swap_share_pair0,1
+cagayan,bench_swap_share_pair1,1
+cagayan,bench_swap_share_pair2,1
+cagayan,bench_swap_share_pair3,1
+cagayan,bench_swap_share_quad0,1
+cagayan,bench_swap_share_quad1,1
+cagayan,bench_swap_share_root,1
+cagayan,bench_tree_toggle_share,0.475
+cagayan,bench_virus_mhits_per_s,50.02
+cagayan,cell_area_um2,659113
+cagayan,core_area_um2,3.61599e+06
+cagayan,die_area_um2,6.9696e+06
+cagayan,excepted_endpoints,2692
+cagayan,exceptions,23
+cagayan,hold_slack_ns,0.058761
+cagayan,max_delays_ns,7.299
+cagayan,multicycles,3
+cagayan,period_ns,7.299
+cagayan,power_mw,74.2849
+cagayan,setup_slack_ns,0.027805
+cagayan,synth_cells,26553
+cagayan,timed_endpoints,46155
+cagayan,wire_length_um,2.65369e+06
