@@ -174,5 +174,14 @@ pinout, which CI keeps equal to the layout.
 Open items
 ----------
 
-This section is filled in from the release run of the delivered layout.
-No open item is listed yet.
+The release run of commit 491bec4 (runs/21_release.rst) left these open:
+
+- The routed chip ends SIGNOFF OPEN on one row: the sign-off command counts
+  the 72 bond pads on TopMetal2 as signal routing above Metal5. No routed
+  signal wire lies above Metal5.
+- The ECO layout, which is delivered, passed the timing, IR, grid, frozen
+  and logic checks that were run on it, but its whole sign-off with the
+  decks had not finished.
+- The output eye is met with about 0.06 ns of hold and 0.1 ns of setup, and
+  the core's worst setup path with 0.028 ns, at the corners of the kit.
+
