@@ -60,6 +60,15 @@ samples the read to the one at which the FIFO SRAM samples the write. The
 ``LATENCY`` register records the largest such count for hits that enter an
 otherwise empty core path.
 
+The limit of 9 cycles applies while every window holds a releasable hit and
+the output is not stalled, so that no merge node waits. A hit that enters an
+empty path can still wait at a node whose other side is not clear, for
+example while another group's queue read is in flight. ``LATENCY`` counts
+that wait too. With two late hits on groups 0 and 3 sent one link cycle
+apart, the first waits at the root for the second's read, and the register
+read 9 to 13 cycles over the phases of the link clock (run record "Mutants
+that survived the draw", section "Latency behind a write").
+
 Time order
 ----------
 
