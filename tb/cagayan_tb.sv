@@ -710,7 +710,17 @@ module cagayan_tb;
     expect_reg(ADDR_LATENCY, 0, 0, $sformatf("LATENCY cleared after %s", what));
   endtask
 
+  // The idle count starts in the cycle the last full word leaves, and the padded
+  // word leaves one cycle after the count reaches 16, so the RTL gives 17.
+  int fills_checked = 0;
+
   task automatic check_fill_gap(string what);
+    if (dec.fill_count == fills_checked) begin
+      fail($sformatf("%s: no fill word came after the partial word", what));
+      return;
+    end
+    fills_checked = dec.fill_count;
+    $display("fill word after %s: %0d link cycles after the previous word", what, fill_gap_last);
     if (fill_gap_last < FILL_IDLE - 2 || fill_gap_last > FILL_IDLE + 2)
       fail($sformatf("%s: fill word came %0d cycles after the previous word, expected %0d to %0d",
                      what, fill_gap_last, FILL_IDLE - 2, FILL_IDLE + 2));
