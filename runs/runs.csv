@@ -35,3 +35,4 @@ clock_pairs_trim,fd8991e,5,functional+scan_paths,final timing per mode and corne
 merged_rtl,dd559db,5,functional+scan_paths,final timing per mode and corner,+0.097 (DDR; core +0.492),0,+0.067 (DDR),0,0 (router),-,160169,0.097,0.067,20_output_lanes.rst
 release_candidate,491bec4,5,functional+scan_paths,final timing per mode and corner,+0.028 (core; DDR +0.099),0,+0.059 (DDR),0,0 (router),-,-,0.099,0.059,20_output_lanes.rst
 release_1.0,491bec4,5,functional+scan_paths,route+GDS+sign-off (cagayan),+0.028,0,+0.059,0,0 (sign-off),659113,160378,0.099,0.059,21_release.rst
+mutants_after_release,eeb53ae,5,-,mutant draw (sign-off design+bench+mutants),-,-,-,-,not run,-,-,-,-,22_mutants.rst

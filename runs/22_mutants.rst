@@ -1,0 +1,205 @@
+Mutants left after the release
+==============================
+
+Sign-off's mutants check (``signoff run signoff/cagayan.toml -j 3 --only
+design,bench,mutants --out build/so_mutants``) on commit 77c32e9 passed both bars and left the same
+four survivors as the draw in 19_mutants.rst::
+
+    PASS  mutants      2 of 2 items passed, 410 s
+            note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 16 (all): rtl/event_bridge.sv:38: u_event_bridge.history is never reset
+            note: survivor 102 (control): rtl/sort_core.sv:59: u_sort_core.link_older_than_read stuck at 1
+            note: survivor 104 (control): rtl/sort_core.sv:162: '~|fifo_wr_valid' stuck at 0 in '~|fifo_wr_valid', in the logic of u_sort_core.u_latency.path_empty
+            note: survivor 105 (control): rtl/record_packer.sv:80: u_packer.idle_count[0] stuck at 1 in 'idle_count <= idle_count + 5'd1;', in the logic of u_packer.idle_count (Yosys's $mux, pin A, bit 0 of 5)
+
+We looked at 105 and 102. No bench can catch 105, since it changes no output
+of the packer, which a proof now shows. 102 needs a queue read and a new R on
+the same core edge, and at the specified clocks our sweep never produced one.
+No RTL was changed and the draw was not reseeded.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Check
+     - By hand
+   * - 105
+     - ``record_packer.sv:80``, bit 0 of the held idle count stuck at 1
+     - none possible, equivalent (proof below); the latency run's fill
+       check now also fails when no fill word comes
+     - not caught, the fill word still comes 17 link cycles after the
+       previous word
+   * - 102
+     - ``sort_core.sv:59``, ``link_older_than_read`` stuck at 1
+     - none, not reached at 7.299 ns and 20 ns (below)
+     - not caught, LATENCY equal to the RTL's in 144 trials
+   * - 104
+     - ``sort_core.sv:162``, ``~|fifo_wr_valid`` stuck at 0
+     - not revisited, see 19_mutants.rst
+     - not run
+   * - 16
+     - ``event_bridge.sv:38``, ``history`` never reset
+     - not revisited, equivalent under the specified reset
+     - not run
+
+Packer idle count (105)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation is not on the count register itself but on the hold arm of its
+next-state mux, the value loaded while the count already equals
+``FILL_DELAY``. Counting from 0 to 16 is unchanged, so a partial word is
+still padded after 16 empty cycles. Once at 16, the mutant loads 17 instead
+of holding, runs through 31 and 0 and reaches 16 again 32 cycles later. By
+then the pad has been done: while the FIFO stays empty no record arrives,
+sends take whole words, and the fill level stays a multiple of four, so
+``pad`` is low in both designs. Any record resets the count to 0 in both.
+
+``tb/formal/packer_idle_hold.sby`` compares ``record_packer`` with a copy
+carrying the mutation, all inputs free after a reset, on every output. It
+passes with abc pdr in 4 s. The same miter fails in 22 steps against a copy
+with bit 0 stuck at the register output, so it does see a change that
+matters::
+
+    cd tb/formal && sby -f -d ../../build/formal/packer_idle_hold packer_idle_hold.sby
+    ... engine_0 (abc pdr) returned PASS
+    ... DONE (PASS, rc=0)
+    (bit 0 stuck at the register output)
+    ... failed assertion packer_miter._witness_... at packer_miter.sv:33.16-33.104 step 22
+    ... DONE (FAIL, rc=2)
+
+The latency run already measured the fill against 16 link cycles
+(``check_fill_gap``, 14 to 18), but compared a stale gap when no fill came.
+It now fails by name when the fill count has not moved since the last check,
+and prints the gap. The RTL gives 17 after every hit: the count starts in the
+cycle the last full word leaves, and the padded word leaves one cycle after
+the count reaches 16.
+
+.. list-table:: Latency run, fill checks
+   :header-rows: 1
+
+   * - RTL copy
+     - Result
+   * - real RTL
+     - PASS, ``fill word after first hit after reset: 17 link cycles after
+       the previous word`` (and 17, 17 for the next two)
+   * - mutant 105 (hold arm)
+     - PASS, 17, 17, 17; silence and sparse runs pass too
+   * - bit 0 stuck at the register output
+     - FAIL, ``first hit after reset: no fill word came after the partial
+       word`` and ``step of 1000: no fill word came after the partial word``
+
+Core reference behind a new R (102)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant lets a queue read load the core reference even when the crossed
+R is newer, so it needs a read hit and a new R on the same core edge. We
+tried the case of 19_mutants.rst as a sweep in the latency run, on the RTL
+and on a copy with ``link_older_than_read`` tied high. A hit Y on group 0
+(t + 10) and a hit N on group 6 (t + 74) strobe in the same link cycle, with
+LATENESS 64, so that Y opens the measurement and waits for the R that N
+brings. A read hit H on group 4 (t + 42) strobes 2 link cycles before to 6
+after them. Each of the 8 phase bins and 9 delays ran once with H and once
+without, and LATENCY was read after each (18 to 32 core cycles). All 144
+readings were the same on the RTL and on the mutant.
+
+A probe on the RTL's ``q_rd_valid`` and ``r_time`` shows why. In the 54
+trials where H was read on its own edge, the new R came 1 to 24 core edges
+after that read, never on it::
+
+    offset (core edges)  1  2  4  5   7  8  10  12  13  15  16  18  21  23  24
+    trials               3  9  2  2  10  2   3   4   5   2   1   6   2   1   2
+
+A hit is read a fixed number of core edges after the first core edge past its
+queue write, and a new R reaches the core a fixed number of edges after the
+first core edge past the value bridge's load, both of which happen on link
+edges. Two different link edges lie at least two core edges apart (20 ns
+against 7.299 ns), and the offsets above fit fixed counts one edge apart, so
+the read and the new R never fall on the same edge. Only a read that the core
+itself delays, for example behind a full window, could close that gap, and we
+found no such case that also starts a measurement in an empty path. We did
+not write a check for 102, and the sweep was taken out of the bench again.
+The probe was a copy of the bench, built only in build/hand, since the bench
+does not reach inside the design.
+
+Runs
+----
+
+Each copy of ``rtl/`` was built with the bench's Verilator command from
+tb/bench.mk, with ``-j 3``, in build/hand, and run with ``+test=latency
++period_ns=7.299``.
+
+``make bench`` on commit eeb53ae (Verilator ``-j 3``) passed all 17 runs.
+The twelve runs of design.json took 14.5 s together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seconds
+   * - throughput
+     - 1.75
+   * - fullrate
+     - 0.44
+   * - latency
+     - 0.59
+   * - virus
+     - 0.11
+   * - sparse
+     - 0.25
+   * - silence
+     - 0.54
+   * - backpressure
+     - 2.41
+   * - lateness
+     - 0.37
+   * - registers
+     - 4.09
+   * - bist
+     - 0.56
+   * - resets, seed 1
+     - 0.61
+   * - review
+     - 2.79
+   * - guard_stall, forced_count, forced_other, forced_node, merge_clear
+     - 0.35, 0.48, 0.25, 0.49, 0.29
+
+Sign-off's draw then ran once on commit eeb53ae with the command above
+(``--out build/so_mutants_final``), and design, bench (17 of 17, 167 s) and
+mutants passed with the same survivors::
+
+    PASS  mutants      2 of 2 items passed, 368 s
+            note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 16 (all): rtl/event_bridge.sv:38: u_event_bridge.history is never reset
+            note: survivor 102 (control): rtl/sort_core.sv:59: u_sort_core.link_older_than_read stuck at 1
+            note: survivor 104 (control): rtl/sort_core.sv:162: '~|fifo_wr_valid' stuck at 0 in '~|fifo_wr_valid', in the logic of u_sort_core.u_latency.path_empty
+            note: survivor 105 (control): rtl/record_packer.sv:80: u_packer.idle_count[0] stuck at 1 in 'idle_count <= idle_count + 5'd1;', in the logic of u_packer.idle_count (Yosys's $mux, pin A, bit 0 of 5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (77c32e9)
+     - After (eeb53ae)
+     - Survivors
+     - Bar
+   * - all
+     - 29 of 30
+     - 29 of 30
+     - 16
+     - 26 of 30
+   * - control
+     - 17 of 20
+     - 17 of 20
+     - 102, 104, 105
+     - 14 of 20
+
+The draw's own proof of 105 stopped at its limit of 8 time frames over the
+whole chip (``No output failed in 7 frames``), so the draw still counts it as
+a survivor. The packer-level proof above is not fed to it.
+
+Not run: gatesim, coverage and the layout checks. The proof covers the
+packer alone, with free inputs, and is not part of sign-off.
