@@ -43,7 +43,8 @@ Survivors
      - not run
    * - 16
      - ``event_bridge.sv:38``, ``history`` never reset
-     - not revisited, equivalent under the specified reset
+     - none possible, equivalent under the core reset controller (proof
+       below)
      - not run
 
 Packer idle count (105)
@@ -125,6 +126,78 @@ not write a check for 102, and the sweep was taken out of the bench again.
 The probe was a copy of the bench, built only in build/hand, since the bench
 does not reach inside the design.
 
+Event bridge history (16)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_event_bridge`` crosses the 24 link events into the core. Its
+``dst_rst_n`` is ``core_rst_n``, the own reset of ``u_core_reset``, which
+leaves a two-stage synchronizer clocked by ``clk_core`` and cleared
+asynchronously by ``rst_core_n``. Outside scan mode it therefore stays low
+through the first two core edges after ``rst_core_n`` rises, however short
+the pad reset was. The mutant's ``history`` loses its reset but still loads
+``toggle_seen`` on every core edge, and ``toggle_seen`` is held at zero by the
+same reset, so the first of those edges clears it. The only reader is the
+register file's counters, which are reset by ``core_rst_n`` too.
+
+``tb/formal/event_bridge_history.sby`` compares ``event_bridge`` with a copy
+without the reset (``event_bridge_history_free.sv``). Both reset controllers
+are included as the chip connects them, so ``core_rst_n`` and the source's
+``link_core_rst_n`` come from the RTL. The proof assumes:
+
+- ``rst_core_n`` is low in the first step,
+- ``test_mode`` is low in every step,
+- ``clk_core``, ``clk_link``, ``rst_link_n``, both BIST holds and the 24
+  events are free in every step.
+
+The clocks are free inputs under ``multiclock on``, so every step is a tick of
+a global clock and either clock may rise in any step, or stop. Every register
+starts in an arbitrary state, the mutant's ``history`` included. The kit's
+mux cell in ``reset_mux`` is read as its function (``sg13g2_mux2_2.sv``),
+since the prover cannot read the kit's model. The assertion compares
+``dst_event`` of both copies in every step with ``core_rst_n`` high.
+
+Two tasks of the same file are the bad inputs. ``scan`` holds ``test_mode``
+high, so ``core_rst_n`` follows the pad and can rise with no core edge inside
+the reset. ``hold`` swaps in a copy whose ``history`` also keeps its value
+while the reset is low (``event_bridge_history_hold.sv``). All three ran on
+commit aaf4030::
+
+    cd tb/formal
+    sby -f -d ../../build/formal/event_bridge_history_proof event_bridge_history.sby proof
+    sby -f -d ../../build/formal/event_bridge_history_scan event_bridge_history.sby scan
+    sby -f -d ../../build/formal/event_bridge_history_hold event_bridge_history.sby hold
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result
+     - Seconds
+   * - proof
+     - ``engine_0 (abc pdr) returned PASS``, ``DONE (PASS, rc=0)``, proved
+       in frame 11
+     - 1.6
+   * - scan
+     - ``failed assertion bridge_miter._witness_.check_assert_bridge_miter_sv_90_10
+       at bridge_miter.sv:90.21-90.55 step 1``, ``DONE (FAIL, rc=2)``
+     - 1.0
+   * - hold
+     - ``failed assertion bridge_miter._witness_.check_assert_bridge_miter_sv_90_11
+       at bridge_miter.sv:90.21-90.55 step 4``, ``DONE (FAIL, rc=2)``
+     - 1.0
+
+In the ``scan`` trace the pad reset is low in step 0 and high in step 1, with
+no core edge, and the copy's ``history`` keeps its initial ``0x000001``. In
+the ``hold`` trace the core clock rises in steps 2 and 4, ``core_rst_n``
+rises at the second edge, and ``history`` still holds ``0x800000``.
+
+The model has no metastability. If ``rst_core_n`` is released at a core edge,
+the first stage of the synchronizer may resolve either way, but the second
+stage still loads a zero at that edge, so ``core_rst_n`` is low at it and
+``history`` is cleared. This is argued, not proved. Scan mode, where a pad
+pulse between two edges leaves ``history`` as it was, is outside the specified
+reset and is not covered.
+
 Runs
 ----
 
@@ -201,5 +274,6 @@ The draw's own proof of 105 stopped at its limit of 8 time frames over the
 whole chip (``No output failed in 7 frames``), so the draw still counts it as
 a survivor. The packer-level proof above is not fed to it.
 
-Not run: gatesim, coverage and the layout checks. The proof covers the
-packer alone, with free inputs, and is not part of sign-off.
+Not run: gatesim, coverage and the layout checks. The proof of 105 covers the
+packer alone, with free inputs, and that of 16 the event bridge with the two
+reset controllers. Neither is part of sign-off or fed to its draw.
