@@ -167,6 +167,10 @@ commit aaf4030::
     sby -f -d ../../build/formal/event_bridge_history_scan event_bridge_history.sby scan
     sby -f -d ../../build/formal/event_bridge_history_hold event_bridge_history.sby hold
 
+``make mutant-proofs`` runs both proofs and both broken cases, and fails if
+a proof fails or a broken case passes; it passed on commit cbbee06. It is
+not part of ``make ci``.
+
 .. list-table::
    :header-rows: 1
 

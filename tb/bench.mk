@@ -86,3 +86,21 @@ bench-activity-fault: $(BENCH_BIN)
 	if grep -q 'BENCH FAIL: .* swaps in' $$log && grep -q 'BENCH FAIL: merge tree loads toggle' $$log; \
 	then echo "activity fault case: failed as expected"; grep '^BENCH FAIL' $$log; \
 	else echo "activity fault case: not rejected, see $$log"; exit 1; fi
+
+# MUTANT PROOFS
+.PHONY: mutant-proofs
+# Survivors that a proof shows equivalent. The scan and hold tasks are the
+# proof's broken inputs and must fail.
+PROOF_DIR := $(abspath build/formal)
+
+mutant-proofs:
+	@mkdir -p $(PROOF_DIR)
+	cd tb/formal && sby -f -d $(PROOF_DIR)/packer_idle_hold packer_idle_hold.sby > /dev/null
+	cd tb/formal && sby -f -d $(PROOF_DIR)/event_bridge_history_proof event_bridge_history.sby proof > /dev/null
+	@for task in scan hold; do \
+	  if (cd tb/formal && sby -f -d $(PROOF_DIR)/event_bridge_history_$$task event_bridge_history.sby $$task > /dev/null); then \
+	    echo "mutant-proofs: the $$task case passed"; exit 1; \
+	  fi; \
+	  grep -q "DONE (FAIL" $(PROOF_DIR)/event_bridge_history_$$task/logfile.txt || { echo "mutant-proofs: the $$task case did not fail its assertion"; exit 1; }; \
+	done
+	@echo "mutant-proofs: 105 and 16 proved, both broken cases fail"
