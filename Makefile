@@ -31,7 +31,7 @@ endif
 -include flow/*.mk
 -include eco/*.mk
 
-.PHONY: synth floorplan place picture model ci
+.PHONY: synth floorplan place picture eco-picture model ci
 
 # Each stage keeps its log and its wall time beside its results.
 define run_stage
@@ -75,6 +75,12 @@ $(PICTURE): $(PLACED_DEF) scripts/layout_picture.tcl
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(BUILD)/place/layout_full.png PICTURE_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
 	magick $(BUILD)/place/layout_full.png -colors 64 $@
+
+# The delivered layout, drawn after make signoff has built the ECO.
+eco-picture: $(BUILD)/eco/$(TOP).def scripts/layout_picture.tcl
+	PICTURE_DEF=$(BUILD)/eco/$(TOP).def PICTURE_PNG=$(BUILD)/eco/layout_full.png PICTURE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(BUILD)/eco/picture.log 2>&1
+	magick $(BUILD)/eco/layout_full.png -colors 64 doc/layout.png
 
 model:
 	$(MAKE) -C model
