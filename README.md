@@ -9,40 +9,44 @@ SRAMs and a 137 MHz core clock.
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.0, commit 491bec4 (tag v1.0).** The routed chip ends **SIGNOFF OPEN** in the release run: 27 checks pass
-and the only open row is the top-layer count of the bond pads, a 'tool:'
-row (below). It is therefore not signed off (only SIGNOFF PASS is). The IR
-ECO layout, which is the delivered one, passed 14 of the checks in a
-development run of the same build; its whole sign-off in the release run had
-not finished when this commit was made, so the delivered layout is not
-signed off either.
+**Release 1.0 is commit c18c634 (tag v1.0).** `make signoff` ran whole on a
+clean checkout of b5691a8, which differs from c18c634 only in the figures
+that run recorded (runs/23_release.rst). Both levels end **SIGNOFF OPEN**:
+the routed chip with 28 checks passed and the IR ECO layout, which is the
+delivered one, with 29. The only open row at either level is the top-layer
+count of the bond pads, a 'tool:' row (below). The release bars on the ECO
+layout (`signoff run signoff/cagayan_eco.toml --release`) give SIGNOFF FAIL
+on that row alone, with 30 checks passed. The chip is therefore not signed
+off, since only SIGNOFF PASS is.
 
 ## Targets
 
 Figures come from the release run: `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of 491bec4 (runs/21_release.rst), which judged the routed chip
+clean checkout of b5691a8 (runs/23_release.rst), which judged the routed chip
 (level `cagayan`) and the ECO layout built from it (level `cagayan_eco`, the
-delivered one). Timing by mode and corner is sign-off's; the flow's own
-final timing of the same layout (`make timing-report`, identical DEF) agrees
-with it (runs/16_timing_agreement.rst).
+delivered one). Timing by mode and corner is sign-off's. The flow's own final
+timing (`make timing-report`) and clock report were run on the same build's
+DEFs after the target. The flow's timing agrees with sign-off's
+(runs/16_timing_agreement.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup and hold, every mode, slow and fast | 137 MHz (7.299 ns) | setup +0.028 ns slow (func, bist), hold +0.059 ns fast; ECO layout the same | release `slack`; ECO: development run |
-| DDR output eye, `out_data` and `out_valid` | 3 ns setup, 1.5 ns hold at the receiver, 10 pF | setup +0.099 ns slow, hold +0.059 ns fast | `make timing-report`, release layout (same DEF) |
-| `clk_core` insertion delay from its pad | 3.5 ns | 2.480 / 1.645 / 1.174 ns (slow / typ / fast); after the ECO 2.503 / 1.659 / 1.184 | `make clock-report` |
-| `clk_core` skew | 0.6 ns | 0.307 / 0.231 / 0.179 ns; after the ECO 0.302 / 0.228 / 0.179 | `make clock-report` |
-| Static IR drop at the power-virus power (74.3 mW) | 1.6% (2% at 1.25 times) | before the ECO 2.113 mV (0.176%), after 1.965 mV (0.164%) | release `ir`; ECO: development run |
+| Core clock, setup and hold, every mode, slow and fast | 137 MHz (7.299 ns) | setup +0.028 ns slow (func, bist), hold +0.059 ns fast; ECO layout +0.028 / +0.059 ns | release `slack`, both levels |
+| DDR output eye, `out_data` and `out_valid` | 3 ns setup, 1.5 ns hold at the receiver, 10 pF | setup +0.099 ns slow, hold +0.059 ns fast, both layouts | release `slack`; ends from `make timing-report` |
+| `clk_core` insertion delay from its pad | 3.5 ns | 2.480 / 1.645 / 1.174 ns (slow / typ / fast); after the ECO 2.503 / 1.659 / 1.184 | `make clock-report`, release build |
+| `clk_core` skew | 0.6 ns | 0.307 / 0.231 / 0.179 ns; after the ECO 0.302 / 0.228 / 0.179 | `make clock-report`, release build |
+| Static IR drop at the power-virus power (74.3 mW) | 1.6% (2% at 1.25 times) | before the ECO 2.113 mV (0.176%), after 1.965 mV (0.164%); every patch fell | release `ir`, both levels; `make eco-ir-picture` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | release `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s, every node swapping, 0.475 / 0.495 of tree / coder bits toggling a load | release `bench` |
 | Starting utilization | 52%, or the pad ring's minimum | 43.2% placed, 44.9% routed (the ring sets the 2.64 mm die) | release flow |
 | Size | about 31,000 instances | 33,110 placed at `WINDOW_DEPTH` 5 (31,143 at the freeze; the FIFO capture, span guard and lanes added the rest) | release flow |
-| Router DRC, antennas, kit DRC, LVS | none | 0, 0; DRC and LVS pass | release `routing`, `antenna`, `drc`, `lvs` |
-| Mutants, coverage, gate-level bench incl. BIST | the lock's bars | pass | release `mutants`, `coverage`, `gatesim` |
+| Router DRC, antennas, kit DRC, LVS | none | 0, 0; DRC and LVS pass at both levels | release `routing`, `antenna`, `drc`, `lvs` |
+| Mutants, coverage, gate-level bench incl. BIST | the lock's bars | pass at both levels | release `mutants`, `coverage`, `gatesim` |
+| Own scripts on the ECO layout | pass | scan shift (8 chains), four-state (21 outputs), BIST at three corners with SDF, views | release `make signoff` |
 
 ## Closed and open
 
-Closed in this release (runs/14 to runs/21):
+Closed in this release (runs/14 to runs/23):
 
 - Input pad slew and the pad timing: the pads' dummy Liberty, which defined
   every pad with a flat 1 ns delay, is no longer read; a Liberty of the corner
@@ -63,22 +67,29 @@ Closed in this release (runs/14 to runs/21):
   test: the FIFO read capture (sign-off's BIST crossing), the span guard and
   FORCED count (the model's counterexample run), the DDR lane trim cells and
   `out_clk` pairs (the release run's DDR ends).
+- Whole sign-off of the ECO layout, the release bars and the own scripts on
+  it, all in the release run (runs/23).
+- Latency beyond 9 cycles: the specification ("Data flow") now states that
+  the 9-cycle limit holds while every window holds a releasable hit, and
+  that a hit waiting at a node for another group's read in flight can read
+  9 to 13 cycles (runs/19).
+- Mutants 16 and 105 are proved equivalent by `make mutant-proofs`
+  (tb/formal, runs/22), and each proof fails on a broken input.
 
 Open:
 
-- `routing:top_layer` (both levels): 'tool:' row. The check counts the 72
-  signal ports, which are the kit's bond pads on TopMetal2; no routed signal
-  wire is above Metal5 (wire-length figures), which the floorplan check holds.
-- The ECO layout's whole sign-off, and the release bars
-  (`signoff run signoff/cagayan_eco.toml --release`), were not finished or
-  run in this session; drc, lvs, routing, gatesim, rtl and crossings are
-  unjudged on that layout.
-- Mutants that still survive the draw: 16 (event bridge history reset,
-  equivalent under the reset rules), 102, 104 and 105 (runs/19).
-- A hit held at the root behind a late one can take 9 to 13 cycles of
-  LATENCY (runs/19); the 9-cycle target is stated for a hit with every
-  window releasable, which the bench's latency run meets at 8.
-- Thin margins: core setup +0.028 ns and DDR hold +0.059 ns.
+- `routing:top_layer` (both levels): 'tool:' row, tried again with signoff
+  1.6d in the release run and unchanged. The check counts the 72 signal
+  ports, which are the kit's bond pads on TopMetal2. No routed signal wire
+  is above Metal5 (wire-length figures), which the floorplan check holds.
+  Because of this row the release bars fail and neither level is signed off.
+- Mutants that still survive sign-off's draw (both bars are met, 29 of 30
+  and 17 of 20): 16 and 105, which sign-off's own proof does not decide but
+  `make mutant-proofs` proves equivalent; 102, which needs a queue read and
+  a new R on one core edge, and a sweep of 144 trials at the specified clocks
+  never produced one (runs/22); 104, which the latency run does not reach
+  (runs/19).
+- Thin margins: core setup +0.028 ns and DDR hold +0.059 ns. Both are met.
 
 ## Documents
 
@@ -100,7 +111,8 @@ The machine's sign-off command `signoff` judges the design; only SIGNOFF
 PASS is signed off. Synthesis, place and route, simulation and equivalence
 use the tools named in `tools/README.rst`, together with Verilator, OpenROAD,
 Yosys, KLayout, Magic, Netgen and the IHP SG13G2 kit under `$PDK_ROOT`.
-`make model` also needs Debian's `rumur`.
+`make model` also needs Debian's `rumur`, and `make mutant-proofs` needs
+SymbiYosys (`sby`).
 
 ## Commands
 
@@ -114,5 +126,7 @@ Yosys, KLayout, Magic, Netgen and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make bist-sim` | BIST on the delivered netlist with layout delays, with and without a planted memory fault |
 | `make bench` | the bench runs in Verilator (`make sim` in the simulator) |
 | `make model` | the Murphi models (outside CI) |
+| `make mutant-proofs` | the equivalence proofs of mutants 16 and 105 and their broken cases (outside CI) |
+| `make eco-picture` | draws doc/layout.png from the ECO layout |
 | `make clock-report` | `clk_core` insertion delay and skew at every corner |
 | `make pinout` | writes doc/pinout.rst from the layout |
