@@ -174,14 +174,12 @@ pinout, which CI keeps equal to the layout.
 Open items
 ----------
 
-The release run of commit 491bec4 (runs/21_release.rst) left these open:
+The release run of commit b5691a8 (runs/23_release.rst) left these open:
 
-- The routed chip ends SIGNOFF OPEN on one row: the sign-off command counts
-  the 72 bond pads on TopMetal2 as signal routing above Metal5. No routed
-  signal wire lies above Metal5.
-- The ECO layout, which is delivered, passed the timing, IR, grid, frozen
-  and logic checks that were run on it, but its whole sign-off with the
-  decks had not finished.
+- Both the routed chip and the delivered ECO layout end SIGNOFF OPEN on one
+  row: the sign-off command counts the 72 bond pads on TopMetal2 as signal
+  routing above Metal5. No routed signal wire lies above Metal5. The release
+  bars fail on that row alone.
 - The output eye is met with about 0.06 ns of hold and 0.1 ns of setup, and
   the core's worst setup path with 0.028 ns, at the corners of the kit.
 
