@@ -776,6 +776,58 @@ module cagayan_tb;
     end
   endtask
 
+  // Out_ready held low fills the FIFO and leaves the last hits in the core. A hit
+  // on group 7 strobes 5 link cycles before out_ready rises, so that its queue
+  // read falls within an edge of the last of those hits' FIFO write. With the rise
+  // in phase bins 4 to 7 the read comes on or before that edge and the hit is not
+  // measured, so LATENCY stays cleared. In bins 0 to 3 it comes after it and
+  // enters an empty path.
+  task automatic latency_after_stall();
+    bit [15:0] t;
+    bit [15:0] value;
+    int        lead;
+    t = 16'h6000;
+    set_config(16'd0, 16'd0);
+    for (int rep = 0; rep < 8; rep++) begin
+      @(negedge clk_link);
+      out_ready = 1'b0;
+      stagger_offsets(1);
+      t = queue_traffic(8'h7F, 74, 8, 1.0, 0, t, 0);
+      wait_ports_idle();
+      link_wait(20);
+      reg_write(ADDR_LATENCY, 16'h0000);
+
+      // the rise of out_ready in phase bin rep
+      lead = 0;
+      for (int l = 0; l < 40; l++) begin
+        if (int'($floor(edge_phase(link_cycle + 1 + 20 + l) * 8.0)) == rep) begin
+          lead = l;
+          break;
+        end
+      end
+      queue_idle(7, 20 + lead - 5);
+      queue_hit(7, {t + 16'd20, next_payload(7)});
+      link_wait(20 + lead);
+      out_ready = 1'b1;
+      wait_output(1000);
+      expect_out(7, t + 16'd20, 1'b0, 0, $sformatf("hit behind a full FIFO (phase bin %0d)", rep));
+
+      expect_reg(ADDR_FIFO_PEAK, FIFO_RECORDS - 4, FIFO_RECORDS, $sformatf("FIFO filled (phase bin %0d)", rep));
+      reg_write(ADDR_FIFO_PEAK, 16'h0);
+      reg_read(ADDR_LATENCY, value);
+      $display("latency with a hit read behind a full FIFO (phase bin %0d): %0d core cycles", rep, value);
+      if (rep >= 4 && value != 0)
+        fail($sformatf("LATENCY with a hit read on the last write after a full FIFO (phase bin %0d) is %0d, expected 0",
+                       rep, value));
+      if (rep < 4 && (value < LATENCY_PLAN || value > LATENCY_LIMIT))
+        fail($sformatf("LATENCY with a hit read after the last write after a full FIFO (phase bin %0d) is %0d, expected %0d to %0d",
+                       rep, value, LATENCY_PLAN, LATENCY_LIMIT));
+      t = t + 16'd100;
+    end
+    drain(200, "hits behind a full FIFO");
+    check_counters("hits behind a full FIFO");
+  endtask
+
   task automatic test_latency();
     int worst;
     worst = 0;
@@ -834,6 +886,7 @@ module cagayan_tb;
     latency_behind_write();
     drain(200, "held hits behind late ones");
     check_counters("held hits behind late ones");
+    latency_after_stall();
   endtask
 
   // POWER VIRUS RUN
