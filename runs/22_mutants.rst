@@ -39,8 +39,9 @@ Survivors
      - not caught, LATENCY equal to the RTL's in 144 trials
    * - 104
      - ``sort_core.sv:162``, ``~|fifo_wr_valid`` stuck at 0
-     - not revisited, see 19_mutants.rst
-     - not run
+     - latency run: a hit read on the write of the last hit held by a full
+       FIFO is not measured (below)
+     - caught: LATENCY 8 in phase bins 4 to 7, 0 on the RTL
    * - 16
      - ``event_bridge.sv:38``, ``history`` never reset
      - none possible, equivalent under the core reset controller (proof
@@ -125,6 +126,73 @@ found no such case that also starts a measurement in an empty path. We did
 not write a check for 102, and the sweep was taken out of the bench again.
 The probe was a copy of the bench, built only in build/hand, since the bench
 does not reach inside the design.
+
+Latency behind a full FIFO (104)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the draw's netlist the mutation holds the OR of ``fifo_wr_valid`` at 0, so
+``path_empty`` and ``drained`` both lose the FIFO write. The copy in
+build/hand/rtl104 drops ``& ~|fifo_wr_valid`` from line 162, which does the
+same. The latency monitor starts a measurement only while it is idle, so the
+hit being written must itself be unmeasured, and the read of the next hit must
+fall on the edge of that write.
+
+19_mutants.rst found no port timing for this, since both the read and the
+write follow link edges through fixed pipelines. A full FIFO lets the output
+side set the write instead. The coder accepts from the root only while the
+FIFO has room, and room returns a fixed number of core edges after the link
+side starts reading again, which the rise of ``out_ready`` decides. The
+latency run now repeats the following for each of the eight phase bins of the
+``out_ready`` edge against the core clock:
+
+- With ``out_ready`` low, LATENESS 0 and no idle flush, it sends 74 hits on
+  each of groups 0 to 6, one tick apart. The 518 hits fill the FIFO
+  (FIFO_PEAK 510) and leave the last few in the core. They come one a link
+  cycle, so each is read while the previous one is still in the path, and none
+  is measured.
+- It clears LATENCY and strobes a hit on group 7 five link cycles before
+  ``out_ready`` rises.
+- Once everything is out, it expects FIFO_PEAK of 508 to 512 and reads
+  LATENCY.
+
+We chose the offset by sweeping it on both copies, with the strobe 14 to 4
+link cycles before the rise, in all eight bins. With 73 hits on each group
+(511 hits, FIFO_PEAK 507) nothing was held and every trial gave 8 on both.
+
+.. list-table:: LATENCY after the hit on group 7, RTL / mutant
+   :header-rows: 1
+
+   * - Strobe before the rise
+     - Bins 0 to 3
+     - Bins 4 to 7
+   * - 14 to 6 link cycles
+     - 0 / 0
+     - 0 / 0
+   * - 5 link cycles
+     - 8 / 8
+     - 0 / 8
+   * - 4 link cycles
+     - 8 / 8
+     - 8 / 8
+
+At 6 link cycles or more the hit is read while held hits are still in the
+path, and at 4 after the last write. A probe on the RTL's ``q_rd_en[7]``,
+``fifo_wr_valid[0]`` and ``path_empty`` at 5 link cycles shows four held hits
+written on consecutive edges after the rise. In bins 0 to 3 the hit on group 7
+is read one edge after the last of them, with ``path_empty`` high, and written
+8 edges later. In bins 4 to 7 it is read on the edge of that write, with
+``path_empty`` low::
+
+    PROBE core 110490 write
+    PROBE core 110491 read7 path_empty 0
+    PROBE core 110491 write
+    PROBE core 110499 write
+    PROBE bin 4
+
+The check is therefore LATENCY 0 in bins 4 to 7 and 7 to 9 cycles in bins 0
+to 3. The sweep and the probe were copies of the bench, built only in
+build/hand, since the bench does not reach inside the design, and were not
+kept.
 
 Event bridge history (16)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,3 +349,70 @@ a survivor. The packer-level proof above is not fed to it.
 Not run: gatesim, coverage and the layout checks. The proof of 105 covers the
 packer alone, with free inputs, and that of 16 the event bridge with the two
 reset controllers. Neither is part of sign-off or fed to its draw.
+
+Runs for 104
+------------
+
+The bench of commit d686a5e was built twice with the bench's Verilator
+command (``-j 4``), once by ``make bench-build`` on ``rtl/`` and once in
+build/hand/m104 on build/hand/rtl104, and both were run with ``+test=latency
++period_ns=7.299``. The RTL passes, with 8 cycles in bins 0 to 3 and 0 in bins
+4 to 7. The mutant fails::
+
+    latency with a hit read behind a full FIFO (phase bin 4): 8 core cycles
+    BENCH FAIL: LATENCY with a hit read on the last write after a full FIFO (phase bin 4) is 8, expected 0 (824700000 ps, link cycle 41235)
+    ...
+    BENCH FAIL: LATENCY with a hit read on the last write after a full FIFO (phase bin 7) is 8, expected 0 (929180000 ps, link cycle 46459)
+    BENCH FAIL: 4 errors in run latency
+
+``make bench`` on commit d686a5e passed all 17 runs. The latency run grew
+from 0.59 s to 1.58 s, and the twelve runs of design.json took 12.6 s
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seconds
+   * - throughput, fullrate, latency, virus
+     - 1.44, 0.31, 1.58, 0.12
+   * - sparse, silence, backpressure, lateness
+     - 0.20, 0.32, 1.97, 0.22
+   * - registers, bist, resets (seed 1), review
+     - 3.42, 0.49, 0.68, 1.87
+   * - guard_stall, forced_count, forced_other, forced_node, merge_clear
+     - 0.48, 0.49, 0.23, 0.54, 0.31
+
+Sign-off's draw ran on commit d686a5e with ``signoff run signoff/cagayan.toml
+-j 4 --only design,bench,mutants --out build/so_mutants``. Design, bench (17
+of 17, 182 s) and mutants passed, and 104 is now caught by the latency run::
+
+    PASS  mutants      2 of 2 items passed, 353 s
+            note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 16 (all): rtl/event_bridge.sv:38: u_event_bridge.history is never reset
+            note: survivor 102 (control): rtl/sort_core.sv:59: u_sort_core.link_older_than_read stuck at 1
+            note: survivor 105 (control): rtl/record_packer.sv:80: u_packer.idle_count[0] stuck at 1 in 'idle_count <= idle_count + 5'd1;', in the logic of u_packer.idle_count (Yosys's $mux, pin A, bit 0 of 5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (eeb53ae)
+     - After (d686a5e)
+     - Survivors
+     - Bar
+   * - all
+     - 29 of 30
+     - 29 of 30
+     - 16
+     - 26 of 30
+   * - control
+     - 17 of 20
+     - 18 of 20
+     - 102, 105
+     - 14 of 20
+
+Not run: gatesim and coverage. The new check holds the run's timing to one
+core edge, so a change to the pipelines between the ports, the FIFO and the
+core moves the bins in which the hit is read on the write, and the check will
+then fail on the RTL until the offset is swept again.
