@@ -83,12 +83,15 @@ Open:
   ports, which are the kit's bond pads on TopMetal2. No routed signal wire
   is above Metal5 (wire-length figures), which the floorplan check holds.
   Because of this row the release bars fail and neither level is signed off.
-- Mutants that still survive sign-off's draw (both bars are met, 29 of 30
-  and 17 of 20): 16 and 105, which sign-off's own proof does not decide but
-  `make mutant-proofs` proves equivalent; 102, which needs a queue read and
-  a new R on one core edge, and a sweep of 144 trials at the specified clocks
-  never produced one (runs/22); 104, which the latency run does not reach
-  (runs/19).
+- Mutants that still survive sign-off's draw (both bars are met): 16 and
+  105, which sign-off's own proof does not decide but `make mutant-proofs`
+  proves equivalent, and 102, which needs a queue read and a new R on one
+  core edge; a sweep of 144 trials at the specified clocks never produced one
+  (runs/22). The release run's draw also left 104 (29 of 30, 17 of 20).
+  After the release, commit d686a5e added a full-FIFO case to the latency run
+  that catches 104 by hand and in the draw (control 18 of 20, runs/22). Its
+  bins depend on the exact core edge of the last write, so a change of one
+  cycle in the path will need the offset swept again.
 - Thin margins: core setup +0.028 ns and DDR hold +0.059 ns. Both are met.
 
 ## Documents
