@@ -412,7 +412,15 @@ of 17, 182 s) and mutants passed, and 104 is now caught by the latency run::
      - 102, 105
      - 14 of 20
 
-Not run: gatesim and coverage. The new check holds the run's timing to one
+After the merge, ``signoff run signoff/cagayan.toml -j 8 --only
+gatesim,coverage,bench`` on commit 12f8861, with the synthesized and final
+netlists of the release build, passed all three::
+
+    PASS  bench        17 of 17 items passed, 99 s
+    PASS  coverage     3 of 3 items passed, 101 s
+    PASS  gatesim      24 of 24 items passed, 262 s
+
+The new check holds the run's timing to one
 core edge, so a change to the pipelines between the ports, the FIFO and the
 core moves the bins in which the hit is read on the write, and the check will
 then fail on the RTL until the offset is swept again.
