@@ -17,7 +17,8 @@ delivered one, with 29. The only open row at either level is the top-layer
 count of the bond pads, a 'tool:' row (below). The release bars on the ECO
 layout (`signoff run signoff/cagayan_eco.toml --release`) give SIGNOFF FAIL
 on that row alone, with 30 checks passed. The chip is therefore not signed
-off, since only SIGNOFF PASS is.
+off, since only SIGNOFF PASS is. Commits after c18c634 add a bench check,
+two mutant proofs and records, and change no RTL or layout input.
 
 ## Targets
 
