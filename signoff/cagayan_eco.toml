@@ -10,6 +10,40 @@ design = "design.json"
 [vars]
 layout = "build/eco/cagayan"
 
+# ECO TARGETS
+# The virus map of the routed chip in the release build gives 2.113 mV on VDD
+# and 2.083 mV on VSS (runs/23_release.rst); the ECO layout gave 1.815 and
+# 1.965 mV. The worst drop of either net must end below both figures before
+# the ECO, so that this goal fails on the routed layout. The patch-by-patch
+# comparison (make eco-ir-picture) stays the finer check.
+[[goal]]
+figure = "ir_drop_mv"
+max = 2.0
+
+# The ECO works in supply metal and a few clock cells: no cell of the routed
+# chip is added, removed or resized.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Its timing must stay within 2 ps of the routed chip's worst ends
+# (+0.0278 ns setup, +0.0588 ns hold in the release run).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.026
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.057
+
 [files]
 synth = "build/synth/cagayan.v"
 def = "${layout}.def"
