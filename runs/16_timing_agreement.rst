@@ -66,10 +66,10 @@ worst DDR end at each corner (``out_data[15]`` setup at slow and
    * - Pad stubs read after the pad Liberty, as sign-off reads them
      - -0.330
      - -0.059
-   * - OpenROAD's extraction in place of laypnr's
+   * - OpenROAD's extraction in place of the router's
      - -0.301
      - -0.058
-   * - OpenROAD's timer in place of laypnr's
+   * - OpenROAD's timer in place of the router's timer
      - -0.314
      - -0.071
    * - Sign-off
@@ -87,19 +87,20 @@ worst DDR end at each corner (``out_data[15]`` setup at slow and
 - **Wire capacitance.** The results section read the nominal extraction at
   both corners. Sign-off scales it by 1.12 and 0.88. This cost 32 ps of
   setup and 14 ps of hold on the DDR ends.
-- **Extraction.** laypnr's extraction of the same layout annotates 37,789
+- **Extraction.** The router's extraction of the same layout annotates 37,789
   nets against OpenROAD's 37,717, and the pad-to-port nets as well. With its
   parasitics, core setup ends read up to 0.16 ns worse than sign-off's
   (36 ps on average). OpenROAD's extraction with the same rules and cut
   values gives sign-off's file byte for byte, apart from the date.
-- **Timer.** Given sign-off's own parasitics, laypnr's timer still read
+- **Timer.** Given sign-off's own parasitics, the router's timer still read
   core hold ends up to 51 ps away and the DDR ends up to 13 ps (setup) and
   48 ps (hold, slow). OpenROAD, with the same script, gives every end
   exactly. The final timing therefore runs in OpenROAD (see the tools
   notes).
-- **Corner mixing.** On this layout, loading both corners in one laypnr
-  session gave the same DDR figures as one corner per session. Each session
-  still loads one corner, so that a forwarded clock cannot mix them.
+- **Corner mixing.** On this layout, loading both corners in one session of
+  the router's timer gave the same DDR figures as one corner per session.
+  Each session still loads one corner, so that a forwarded clock cannot mix
+  them.
 
 CRPR, the derates (5% early and late, from the SDC) and propagated clocks
 were the same in both readings and needed no change. With OpenROAD and the
@@ -188,8 +189,8 @@ Open points
   and -0.010 ns (hold, fast). Listing the dummy library first would keep its
   corner cells and take the delays from the timed tables. We have not
   changed the sign-off configuration.
-- The routing stage still repairs and reports in laypnr with both corners
-  loaded and the timed pad tables, so its figures remain optimistic on the
-  DDR ends until the final timing step has run.
+- The routing stage still repairs and reports in the router's timer with
+  both corners loaded and the timed pad tables, so its figures remain
+  optimistic on the DDR ends until the final timing step has run.
 - The typical corner and the scan mode were run and compared (all ends
   equal) but are not tabled here.

@@ -1,4 +1,4 @@
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
+# Fault case of the views check: the abstract that make views wrote, with the port of one VSS bond pad taken out
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
