@@ -72,3 +72,27 @@ check-pinout-fault: $(PLACED_DEF)
 	grep -q '^FAIL pinout: .* differs from the layout in 2 pads: out_data\[0\], out_data\[1\]$$' $(CHECKS_DIR)/pinout_swapped.log \
 	  || { echo "check-pinout-fault: the swapped pads were not caught"; exit 1; }; \
 	echo "check-pinout-fault: the swapped pinout fails as it should"
+
+# MARGINS BY CLASS OF PATH
+# Reads the timing reports of a whole sign-off run of one level and writes the
+# worst setup and hold end of each class of path. The fixture with an end in
+# no known unit must fail.
+MARGINS_LEVEL ?= cagayan_eco
+REPORTS_DIR := build/reports
+
+.PHONY: margins margins-fault
+margins:
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/margins_by_class.py build/signoff/$(MARGINS_LEVEL) > $(REPORTS_DIR)/margins_$(MARGINS_LEVEL).rst \
+	  || { tail -1 $(REPORTS_DIR)/margins_$(MARGINS_LEVEL).rst; exit 1; }
+	@tail -1 $(REPORTS_DIR)/margins_$(MARGINS_LEVEL).rst
+
+margins-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/margins_by_class.py --modes func tests/cases/margins/good > $(CHECKS_DIR)/margins_good.log \
+	  || { cat $(CHECKS_DIR)/margins_good.log; echo "margins-fault: the good fixture failed"; exit 1; }
+	@python3 scripts/margins_by_class.py --modes func tests/cases/margins/unclassed > $(CHECKS_DIR)/margins_unclassed.log; \
+	status=$$?; cat $(CHECKS_DIR)/margins_unclassed.log; \
+	if [ $$status -ne 1 ]; then echo "margins-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q "^FAIL margins: no class for" $(CHECKS_DIR)/margins_unclassed.log || { echo "margins-fault: the unclassed end was not caught"; exit 1; }; \
+	echo "margins-fault: an end outside every class fails as it should"
