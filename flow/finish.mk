@@ -123,7 +123,8 @@ ir-picture:
 # filled GDS, and sign-off judges the routed chip. Its power-virus IR map
 # feeds the ECO, whose layout is judged by a whole run of its own and is the
 # one delivered: the own simulations, the clock report, the maps before and
-# after, the BIST run and the views are made from it. Everything runs even
+# after, the BIST run and the views are made from it. The margins of each
+# class of path come from both levels' timing reports. Everything runs even
 # when a step fails, and the target then fails with it. SIGNOFF_FLAGS takes
 # --record for the runs that are kept.
 SIGNOFF_FLAGS ?=
@@ -135,6 +136,8 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	$(MAKE) eco THREADS=$(THREADS) || status=1; \
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-ir-picture ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)_eco || status=1; \
+	$(MAKE) margins MARGINS_LEVEL=$(TOP) || status=1; \
+	$(MAKE) margins MARGINS_LEVEL=$(TOP)_eco || status=1; \
 	$(MAKE) scan-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
 	$(MAKE) x-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
 	$(MAKE) clock-report CLOCK_LAYOUT=$(ECO_LAYOUT).def || status=1; \
