@@ -776,56 +776,240 @@ module cagayan_tb;
     end
   endtask
 
-  // Out_ready held low fills the FIFO and leaves the last hits in the core. A hit
-  // on group 7 strobes 5 link cycles before out_ready rises, so that its queue
-  // read falls within an edge of the last of those hits' FIFO write. With the rise
-  // in phase bins 4 to 7 the read comes on or before that edge and the hit is not
-  // measured, so LATENCY stays cleared. In bins 0 to 3 it comes after it and
-  // enters an empty path.
-  task automatic latency_after_stall();
-    bit [15:0] t;
-    bit [15:0] value;
-    int        lead;
-    t = 16'h6000;
-    set_config(16'd0, 16'd0);
-    for (int rep = 0; rep < 8; rep++) begin
-      @(negedge clk_link);
-      out_ready = 1'b0;
-      stagger_offsets(1);
-      t = queue_traffic(8'h7F, 74, 8, 1.0, 0, t, 0);
-      wait_ports_idle();
-      link_wait(20);
-      reg_write(ADDR_LATENCY, 16'h0000);
+  // READ ON THE LAST WRITE
+  // A read starts a LATENCY measurement only while the path is empty and no
+  // record is being written, so a hit read on the edge of the last write is not
+  // measured and one read an edge later is. The reads are placed from LATENCY
+  // figures, not from the pipeline's depths. Hits whose last nibbles share a
+  // link cycle are read on one core edge, and a read follows the first core
+  // edge after a crossing that lags the last nibble by a time found below.
+  bit [15:0] place_reference;               // R, the newest hit so far
+  real       offset_from [$];               // arcs of fitting crossing offsets, in core periods
+  real       offset_to [$];
 
-      // the rise of out_ready in phase bin rep
-      lead = 0;
-      for (int l = 0; l < 40; l++) begin
-        if (int'($floor(edge_phase(link_cycle + 1 + 20 + l) * 8.0)) == rep) begin
-          lead = l;
-          break;
+  function automatic real wrapped(real value);
+    return value - $floor(value);
+  endfunction
+
+  function automatic real absolute(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic real gap_fraction(int gap);
+    return wrapped(real'(gap) * LINK_PERIOD / core_period);
+  endfunction
+
+  // Core edges between the reads of two hits whose last nibbles come in link
+  // cycles x and x + gap, for a crossing offset in core periods. It steps up
+  // where the offset puts x just past a core edge or x + gap just before one.
+  function automatic int read_distance(longint x, int gap, real offset);
+    real from;
+    from = edge_phase(x) + offset;
+    return int'($floor(from + real'(gap) * LINK_PERIOD / core_period) - $floor(from));
+  endfunction
+
+  // The distance of a placement, if it is the same for every fitting offset.
+  // A step at an arc's end is allowed only when its link edge has exactly the
+  // phase of the one that set the end, since the clocks are placed to 1 ps.
+  function automatic bit known_distance(longint x, int gap, output int distance);
+    real step [2];
+    real margin;
+    real near;
+    int  d;
+    step[0] = wrapped(-edge_phase(x));
+    step[1] = wrapped(1.0 - gap_fraction(gap) - edge_phase(x));
+    margin = 0.002 / core_period;
+    distance = -1;
+    foreach (offset_from[i]) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int turn = 0; turn < 2; turn++) begin
+          near = step[k] + real'(turn);
+          if (near > offset_from[i] - margin && near < offset_to[i] + margin &&
+              absolute(near - offset_from[i]) > 1.0e-6 && absolute(near - offset_to[i]) > 1.0e-6)
+            return 1'b0;
         end
       end
-      queue_idle(7, 20 + lead - 5);
-      queue_hit(7, {t + 16'd20, next_payload(7)});
-      link_wait(20 + lead);
-      out_ready = 1'b1;
-      wait_output(1000);
-      expect_out(7, t + 16'd20, 1'b0, 0, $sformatf("hit behind a full FIFO (phase bin %0d)", rep));
-
-      expect_reg(ADDR_FIFO_PEAK, FIFO_RECORDS - 4, FIFO_RECORDS, $sformatf("FIFO filled (phase bin %0d)", rep));
-      reg_write(ADDR_FIFO_PEAK, 16'h0);
-      reg_read(ADDR_LATENCY, value);
-      $display("latency with a hit read behind a full FIFO (phase bin %0d): %0d core cycles", rep, value);
-      if (rep >= 4 && value != 0)
-        fail($sformatf("LATENCY with a hit read on the last write after a full FIFO (phase bin %0d) is %0d, expected 0",
-                       rep, value));
-      if (rep < 4 && (value < LATENCY_PLAN || value > LATENCY_LIMIT))
-        fail($sformatf("LATENCY with a hit read after the last write after a full FIFO (phase bin %0d) is %0d, expected %0d to %0d",
-                       rep, value, LATENCY_PLAN, LATENCY_LIMIT));
-      t = t + 16'd100;
+      d = read_distance(x, gap, (offset_from[i] + offset_to[i]) / 2.0);
+      if (distance >= 0 && d != distance) return 1'b0;
+      distance = d;
     end
-    drain(200, "hits behind a full FIFO");
-    check_counters("hits behind a full FIFO");
+    return distance >= 0;
+  endfunction
+
+  // LATENESS 64 holds a hit newer than R. Returns just after a link edge, before
+  // the port driver takes the next slots.
+  task automatic place_start(output longint now);
+    reg_write(ADDR_LATENESS, 16'd64);
+    reg_write(ADDR_LATENCY, 16'h0000);
+    out_log.delete();
+    @(posedge clk_link);
+    #(1.0);
+    now = link_cycle;
+  endtask
+
+  function automatic void place_hit(int g, longint last_edge, bit [15:0] t);
+    queue_idle(g, int'(last_edge - link_cycle) - 8);
+    queue_hit(g, {t, next_payload(g)});
+  endfunction
+
+  // Late hits pass at once. The held hit waits until LATENESS drops to 0,
+  // which leaves R valid, so the next case needs no reference hit.
+  task automatic place_trial(bit [7:0] late_groups, longint late_edge, int held_group, longint held_edge,
+                             string what, output bit [15:0] value);
+    bit [15:0] held_time;
+    held_time = place_reference + 16'd10;
+    for (int g = 0; g < 8; g++)
+      if (late_groups[g]) place_hit(g, late_edge, place_reference - 16'd100 + 16'(g));
+    if (held_group >= 0) place_hit(held_group, held_edge, held_time);
+    wait_ports_idle();
+    link_wait(40);
+    if (held_group >= 0 && was_output(held_group, held_time))
+      fail($sformatf("%s: the held hit left inside LATENESS", what));
+    reg_write(ADDR_LATENESS, 16'h0000);
+    wait_output(200);
+    for (int g = 0; g < 8; g++)
+      if (late_groups[g] && !was_output(g, place_reference - 16'd100 + 16'(g)))
+        fail($sformatf("%s: the late hit on group %0d did not come out", what, g));
+    if (held_group >= 0) begin
+      if (!was_output(held_group, held_time)) fail($sformatf("%s: the held hit did not come out", what));
+      place_reference = held_time;
+    end
+    reg_read(ADDR_LATENCY, value);
+    $display("latency with %s: %0d core cycles", what, value);
+  endtask
+
+  task automatic latency_at_last_write();
+    longint    now;
+    longint    x;
+    longint    edges [8];
+    bit [15:0] value;
+    int        single;
+    int        pair;
+    int        gap;
+    int        distance [8];
+    bit        measured [8];
+    real       cuts [$];
+    real       middle;
+    real       best;
+    bit        fits;
+    int        found_gap;
+    int        found_groups;
+    longint    found_x;
+    int        groups;
+    int        d;
+    int        previous_groups [2];
+
+    set_config(16'd0, 16'd0);
+    place_reference = 16'h6000;
+    send_and_wait(6, place_reference, 40);
+
+    // latency of late hits
+    place_start(now);
+    place_trial(8'h80, now + 8, -1, 0, "one late hit on group 7", value);
+    single = value;
+    place_start(now);
+    place_trial(8'h03, now + 8, -1, 0, "late hits on groups 0 and 1 in one link cycle", value);
+    pair = value;
+    if (single < LATENCY_PLAN || single > LATENCY_LIMIT || pair < LATENCY_PLAN || pair > LATENCY_LIMIT)
+      fail($sformatf("LATENCY of late hits is %0d alone and %0d in a pair, expected %0d to %0d",
+                     single, pair, LATENCY_PLAN, LATENCY_LIMIT));
+
+    // read distance in eight phase bins
+    // The measurement starts at the held hit's read and ends at the late hit's
+    // write. The gap whose distance changes over half the phases tells most.
+    gap = 2;
+    best = 1.0;
+    for (int g = 2; g <= 6; g++) begin
+      if (absolute(gap_fraction(g) - 0.5) < best) begin
+        best = absolute(gap_fraction(g) - 0.5);
+        gap = g;
+      end
+    end
+    // Some periods put the link edges in fewer phases, and the bins they miss are skipped.
+    for (int bin = 0; bin < 8; bin++) begin
+      place_start(now);
+      x = -1;
+      for (int lead = 0; lead < 64 && x < 0; lead++)
+        if (int'($floor(edge_phase(now + 8 + lead) * 8.0)) == bin) x = now + 8 + lead;
+      measured[bin] = x >= 0;
+      if (!measured[bin]) continue;
+      edges[bin] = x;
+      place_trial(8'h80, x + gap, 0, x, $sformatf("a held hit and a late one %0d link cycles later (phase bin %0d)",
+                                                 gap, bin), value);
+      distance[bin] = int'(value) - single;
+      if (distance[bin] < int'($floor(real'(gap) * LINK_PERIOD / core_period)) ||
+          distance[bin] > int'($floor(real'(gap) * LINK_PERIOD / core_period)) + 1)
+        fail($sformatf("reads %0d link cycles apart (phase bin %0d) are %0d core edges apart", gap, bin,
+                       distance[bin]));
+    end
+
+    // arcs of crossing offsets that fit every distance
+    cuts.delete();
+    for (int bin = 0; bin < 8; bin++) begin
+      if (!measured[bin]) continue;
+      cuts.push_back(wrapped(-edge_phase(edges[bin])));
+      cuts.push_back(wrapped(1.0 - gap_fraction(gap) - edge_phase(edges[bin])));
+    end
+    cuts.sort();
+    offset_from.delete();
+    offset_to.delete();
+    foreach (cuts[i]) begin
+      middle = i + 1 < cuts.size() ? cuts[i + 1] : cuts[0] + 1.0;
+      if (middle - cuts[i] < 1.0e-6) continue;
+      fits = 1'b1;
+      for (int bin = 0; bin < 8; bin++)
+        if (measured[bin] && read_distance(edges[bin], gap, (cuts[i] + middle) / 2.0) != distance[bin])
+          fits = 1'b0;
+      if (fits) begin
+        offset_from.push_back(cuts[i]);
+        offset_to.push_back(middle);
+        $display("crossing offsets that fit the read distances: %0.3f to %0.3f core periods", cuts[i], middle);
+      end
+    end
+    if (offset_from.size() == 0) fail("no crossing offset fits the read distances of every phase bin");
+
+    // a held hit read on the last write of the late hits, then one edge after it
+    previous_groups = '{0, 0};
+    for (int trial = 0; trial < 4; trial++) begin
+      bit    on_write;
+      string where;
+      on_write = trial % 2 == 0;
+      if (on_write) where = "on";
+      else where = "one edge after";
+      place_start(now);
+
+      // a group count other than the last one of the same kind where one fits
+      found_groups = 0;
+      for (int pass = 0; pass < 2 && found_groups == 0; pass++) begin
+        for (int lead = 0; lead < 64 && found_groups == 0; lead++) begin
+          for (int g = 1; g <= 8; g++) begin
+            if (!known_distance(now + 8 + lead, g, d)) continue;
+            groups = d - pair + (on_write ? 1 : 0);
+            if (groups < 2 || groups > 6 || (pass == 0 && groups == previous_groups[on_write])) continue;
+            found_groups = groups;
+            found_gap = g;
+            found_x = now + 8 + lead;
+            break;
+          end
+        end
+      end
+      if (found_groups == 0) begin
+        fail($sformatf("no placement found for a held hit read %s the last write", where));
+        continue;
+      end
+      previous_groups[on_write] = found_groups;
+      place_trial(8'((1 << found_groups) - 1), found_x, 7, found_x + found_gap,
+                  $sformatf("a held hit read %s the write of the last of %0d late hits", where, found_groups),
+                  value);
+      if (on_write && value != pair)
+        fail($sformatf("LATENCY with a held hit read on the write of the last of %0d late hits is %0d, expected %0d",
+                       found_groups, value, pair));
+      if (!on_write && value < 128)
+        fail($sformatf("LATENCY with a held hit read one edge after the last of %0d late hits is %0d, expected its wait, 128 or more",
+                       found_groups, value));
+    end
+    drain(200, "held hits read at the last write");
+    check_counters("held hits read at the last write");
   endtask
 
   task automatic test_latency();
@@ -886,7 +1070,7 @@ module cagayan_tb;
     latency_behind_write();
     drain(200, "held hits behind late ones");
     check_counters("held hits behind late ones");
-    latency_after_stall();
+    latency_at_last_write();
   endtask
 
   // POWER VIRUS RUN
