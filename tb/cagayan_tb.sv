@@ -727,13 +727,14 @@ module cagayan_tb;
   endtask
 
   // Two late hits pass straight through, two link cycles apart, and a held hit
-  // strobes two link cycles after the second. The first late hit is measured. The
+  // strobes one link cycle after the second. The first late hit is measured. The
   // second is not, since it is read before the first is written. The held hit is
-  // 40 ns, less than 7 core cycles, behind the second, so it is read at the
-  // latest on the edge at which the second is written and never enters an empty
-  // path. LATENCY must keep the first late hit's figure, and not count the held
-  // hit's wait for the flush. Closer strobes would hold the first late hit at the
-  // root while the second is read, which is allowed and lengthens its figure.
+  // 20 ns behind the second, less than the second's 7 core cycles at any core
+  // period above 3 ns, so it is read before the second is written and never
+  // enters an empty path. LATENCY must keep the first late hit's figure, and not
+  // count the held hit's wait for the flush. Closer strobes would hold the first
+  // late hit at the root while the second is read, which is allowed and
+  // lengthens its figure.
   task automatic latency_behind_write();
     bit [15:0] t;
     bit [15:0] value;
@@ -759,7 +760,7 @@ module cagayan_tb;
       queue_hit(0, {t - 16'd100, next_payload(0)});
       queue_idle(3, lead + 2);
       queue_hit(3, {t - 16'd90, next_payload(3)});
-      queue_idle(7, lead + 4);
+      queue_idle(7, lead + 3);
       queue_hit(7, {t + 16'd5, next_payload(7)});
       wait_ports_idle();
       link_wait(40);
@@ -1060,7 +1061,9 @@ module cagayan_tb;
     link_wait(100);
     send_and_wait(6, 16'd2500, 150);
     expect_out(6, 16'd2500, 1'b1, 0, "held hit after an idle flush");
-    expect_reg(ADDR_LATENCY, 40 * 20 / 8, 40 * 20 / 7 + 40, "hit held for IDLE_TIMEOUT 40");
+    // The idle time, plus the flush's crossing and path, less the read's crossing
+    expect_reg(ADDR_LATENCY, int'((40.0 * LINK_PERIOD - 100.0) / core_period),
+               int'((40.0 * LINK_PERIOD + 300.0) / core_period), "hit held for IDLE_TIMEOUT 40");
     drain(200, "latency");
     expect_reg(ADDR_LATE, 2, 2, "latency");
     expect_reg(ADDR_ESCAPES, 6, 6, "latency");
