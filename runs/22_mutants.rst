@@ -39,9 +39,11 @@ Survivors
      - not caught, LATENCY equal to the RTL's in 144 trials
    * - 104
      - ``sort_core.sv:162``, ``~|fifo_wr_valid`` stuck at 0
-     - latency run: a hit read on the write of the last hit held by a full
-       FIFO is not measured (below)
-     - caught: LATENCY 8 in phase bins 4 to 7, 0 on the RTL
+     - latency run: a held hit read on the FIFO write of the last of a
+       group of late hits is not measured, and one read an edge later is
+       (below)
+     - caught: LATENCY 255 instead of the late hits' 7 in both trials on
+       the write, at 5.5 to 8.0 ns
    * - 16
      - ``event_bridge.sv:38``, ``history`` never reset
      - none possible, equivalent under the core reset controller (proof
@@ -127,72 +129,90 @@ not write a check for 102, and the sweep was taken out of the bench again.
 The probe was a copy of the bench, built only in build/hand, since the bench
 does not reach inside the design.
 
-Latency behind a full FIFO (104)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Latency behind the last write (104)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the draw's netlist the mutation holds the OR of ``fifo_wr_valid`` at 0, so
 ``path_empty`` and ``drained`` both lose the FIFO write. The copy in
 build/hand/rtl104 drops ``& ~|fifo_wr_valid`` from line 162, which does the
-same. The latency monitor starts a measurement only while it is idle, so the
-hit being written must itself be unmeasured, and the read of the next hit must
-fall on the edge of that write.
+same. On the RTL a hit read on the core edge of the last FIFO write in the
+path is not measured and one read an edge later is. On the mutant both are.
+The latency monitor starts a measurement only while it is idle, so the hit
+being written must itself be unmeasured.
 
-19_mutants.rst found no port timing for this, since both the read and the
-write follow link edges through fixed pipelines. A full FIFO lets the output
-side set the write instead. The coder accepts from the root only while the
-FIFO has room, and room returns a fixed number of core edges after the link
-side starts reading again, which the rise of ``out_ready`` decides. The
-latency run now repeats the following for each of the eight phase bins of the
-``out_ready`` edge against the core clock:
+The first check for this (commit d686a5e) filled the FIFO behind a low
+``out_ready`` and expected LATENCY 0 in phase bins 4 to 7 and 7 to 9 cycles
+in bins 0 to 3. Those bins hold only for the RTL's pipeline at 7.299 ns. On
+the real RTL that check fails at 6.0 ns (bins 0, 5, 6 and 7) and at 5.5 ns
+(bins 0 to 3), and at 7.299 ns it fails on a copy with one more register at
+the ports (bins 4 to 7 read 8).
 
-- With ``out_ready`` low, LATENESS 0 and no idle flush, it sends 74 hits on
-  each of groups 0 to 6, one tick apart. The 518 hits fill the FIFO
-  (FIFO_PEAK 510) and leave the last few in the core. They come one a link
-  cycle, so each is read while the previous one is still in the path, and none
-  is measured.
-- It clears LATENCY and strobes a hit on group 7 five link cycles before
-  ``out_ready`` rises.
-- Once everything is out, it expects FIFO_PEAK of 508 to 512 and reads
-  LATENCY.
+The latency run now places the reads from figures the bench measures itself
+(``latency_at_last_write``). Late hits pass at once under LATENESS 64, a hit
+newer than R waits in its window, and writing LATENESS 0 lets it go without
+an idle flush, so R stays valid from one trial to the next. Each trial clears
+LATENCY first and reads it after the held hit is out.
 
-We chose the offset by sweeping it on both copies, with the strobe 14 to 4
-link cycles before the rise, in all eight bins. With 73 hits on each group
-(511 hits, FIFO_PEAK 507) nothing was held and every trial gave 8 on both.
+- Latency of late hits: one on group 7 alone, and two on groups 0 and 1 whose
+  last nibbles share a link cycle (7 and 7 on the RTL).
+- Read distance: in each phase bin of the link edge against the core clock,
+  a held hit on group 0 and a late hit on group 7 some link cycles later
+  (2 at 7.299 ns, the gap whose distance changes over about half the
+  phases). The measurement starts at the held hit's read and ends at the late
+  hit's write, so LATENCY less the late hit's own latency is the number of
+  core edges between the two reads.
+- Crossing offset: a read follows the first core edge after a crossing that
+  lags the hit's last nibble by a fixed time. The bench computes the arcs of
+  that lag, in core periods, that give every measured distance.
+- Placement: for each trial the bench searches the next 64 link cycles and
+  gaps of 1 to 8 for a placement whose distance is the same over every
+  fitting offset, and chooses the number of late hits on groups 0 up to 5 so
+  that the held hit on group 7 is read on the last one's write, or one edge
+  after it. It runs two of each and expects LATENCY equal to the pair's
+  figure on the write and the held hit's wait (128 or more) after it.
 
-.. list-table:: LATENCY after the hit on group 7, RTL / mutant
-   :header-rows: 1
+The bench generates both clocks, so it knows the phase of every link edge.
+A probe on the RTL's ``q_rd_en``, ``fifo_wr_valid`` and ``path_empty`` during
+the first two placed trials at 7.299 ns (a copy of the bench in
+build/hand/probe, not kept) shows the late hits read on one core edge and
+written on consecutive edges, the first seven edges after the read, and the
+held hit read on the last write and one edge after it::
 
-   * - Strobe before the rise
-     - Bins 0 to 3
-     - Bins 4 to 7
-   * - 14 to 6 link cycles
-     - 0 / 0
-     - 0 / 0
-   * - 5 link cycles
-     - 8 / 8
-     - 0 / 8
-   * - 4 link cycles
-     - 8 / 8
-     - 8 / 8
+    PROBE core 111231 read 00000011 write 00 path_empty 1
+    PROBE core 111238 read 00000000 write 11 path_empty 0
+    PROBE core 111239 read 10000000 write 01 path_empty 0
+    latency with a held hit read on the write of the last of 2 late hits: 7 core cycles
+    PROBE core 113335 read 00001111 write 00 path_empty 1
+    PROBE core 113342 read 00000000 write 11 path_empty 0
+    ...
+    PROBE core 113345 read 00000000 write 01 path_empty 0
+    PROBE core 113346 read 10000000 write 00 path_empty 1
+    latency with a held hit read one edge after the write of the last of 4 late hits: 255 core cycles
 
-At 6 link cycles or more the hit is read while held hits are still in the
-path, and at 4 after the last write. A probe on the RTL's ``q_rd_en[7]``,
-``fifo_wr_valid[0]`` and ``path_empty`` at 5 link cycles shows four held hits
-written on consecutive edges after the rise. In bins 0 to 3 the hit on group 7
-is read one edge after the last of them, with ``path_empty`` high, and written
-8 edges later. In bins 4 to 7 it is read on the edge of that write, with
-``path_empty`` low::
+The check tolerates any change in the number of core edges from read to
+write, and any fixed lag from the last nibble to the read that is the same
+for every group, on the link side or the core side. It relies on the
+following, each of which the trials would show as a failure on the RTL:
 
-    PROBE core 110490 write
-    PROBE core 110491 read7 path_empty 0
-    PROBE core 110491 write
-    PROBE core 110499 write
-    PROBE bin 4
+- late hits on groups 0 to 5 whose last nibbles share a link cycle are read
+  on one core edge and written on consecutive core edges, the first after
+  as many edges as the first of a pair,
+- a held hit does not delay a late hit of another group, and a late hit on
+  group 7 takes as long as it does alone,
+- the lag of the read behind the last nibble is the same in every trial, as
+  in RTL and in zero-delay netlists,
+- LATENESS 0 releases a held hit, which then has waited at least one SPI
+  frame, so that the trial after the write reads 128 or more below a core
+  period of 25 ns.
 
-The check is therefore LATENCY 0 in bins 4 to 7 and 7 to 9 cycles in bins 0
-to 3. The sweep and the probe were copies of the bench, built only in
-build/hand, since the bench does not reach inside the design, and were not
-kept.
+It cannot tell a design whose own rule differs, for example a
+``path_empty`` that counts the write one edge later, from the mutant, and
+such a design fails it. An error in the placement shows as a failure of one
+of the two kinds of trial, since a read placed too early leaves the trial
+after the write unmeasured and one placed too late measures the trial on
+it. At 6.0 ns the link edges fall in only three phases of the core clock, so
+only three bins are measured and the fitting offsets span a third of a core
+period (0.550 to 0.883).
 
 Event bridge history (16)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,3 +444,174 @@ The new check holds the run's timing to one
 core edge, so a change to the pipelines between the ports, the FIFO and the
 core moves the bins in which the hit is read on the write, and the check will
 then fail on the RTL until the offset is swept again.
+
+Runs for 104 with placed reads
+------------------------------
+
+Commit 55f265c replaced the full-FIFO case with the placed reads above.
+Commit b4cb261 fixed two older checks of the latency run that held only near
+7.299 ns: the hold after an idle flush of 40 link cycles is now expected
+between 700 and 1100 ns in core cycles instead of 100 to 154 cycles (it read
+155 at 6.0 ns and 169 at 5.5 ns), and the held hit behind two late hits now
+strobes one link cycle behind the second instead of two, since at 5.5 ns
+40 ns is more than the second's 7 core cycles and the held hit was read
+after its write. Section "Latency behind a write (104)" of 19_mutants.rst
+describes the older spacing.
+
+Every copy below was built with the bench's Verilator command (``-j 4``) from
+the bench of commit b4cb261 and run with ``+test=latency +period_ns=P``::
+
+    make bench-build
+    make -f tb/bench.mk BENCH_DIR=build/hand/bA BENCH_RTL="$(ls build/hand/rtlA/*.sv)" bench-build
+    build/hand/bA/obj/Vcagayan_tb +test=latency +period_ns=6.0
+
+.. list-table:: Copies of ``rtl/``, in build/hand only
+   :header-rows: 1
+
+   * - Copy
+     - Change
+   * - rtl104
+     - ``& ~|fifo_wr_valid`` dropped from ``sort_core.sv`` line 162
+   * - rtlA
+     - one more merge node after the root, its other side empty and clear,
+       counted in the tree's ``empty``
+   * - rtlB
+     - one more register on ``fifo_wr_valid`` and both records between the
+       coder and the FIFO; ``path_empty`` covers both stages and the monitor
+       counts the later write
+   * - rtlC
+     - one more register on each port's data and strobe in the port receiver
+   * - rtlA104, rtlB104, rtlC104
+     - rtlA, rtlB and rtlC with ``path_empty`` losing its last write term
+
+.. list-table:: Latency run, placed reads (P is the late hits' latency)
+   :header-rows: 1
+
+   * - Copy
+     - P
+     - 5.5 ns
+     - 6.0 ns
+     - 6.5 ns
+     - 7.299 ns
+     - 8.0 ns
+   * - real RTL
+     - 7
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - rtl104
+     - 7
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+   * - rtlA
+     - 8
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - rtlA104
+     - 8
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+   * - rtlB
+     - 8
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - rtlB104
+     - 8
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+   * - rtlC
+     - 7
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - rtlC104
+     - 7
+     - fail
+     - fail
+     - fail
+     - fail
+     - fail
+
+Every failure is the two trials on the write reading 255 instead of P, and
+nothing else in the run. The real RTL and rtl104 were also run at 7.226 and
+7.372 ns (7.299 ns less and plus 1%), with the same result. At 7.299 ns the
+real RTL gives::
+
+    latency with a held hit and a late one 2 link cycles later (phase bin 0): 13 core cycles
+    ...
+    latency with a held hit and a late one 2 link cycles later (phase bin 7): 12 core cycles
+    crossing offsets that fit the read distances: 0.417 to 0.523 core periods
+    latency with a held hit read on the write of the last of 2 late hits: 7 core cycles
+    latency with a held hit read one edge after the write of the last of 4 late hits: 255 core cycles
+    latency with a held hit read on the write of the last of 5 late hits: 7 core cycles
+    latency with a held hit read one edge after the write of the last of 6 late hits: 255 core cycles
+
+and rtl104::
+
+    BENCH FAIL: LATENCY with a held hit read on the write of the last of 2 late hits is 255, expected 7 (819980000 ps, link cycle 40999)
+    BENCH FAIL: LATENCY with a held hit read on the write of the last of 5 late hits is 255, expected 7 (850720000 ps, link cycle 42536)
+    BENCH FAIL: 2 errors in run latency
+
+On rtlC the fitting offsets move to 0.181 to 0.279 core periods, which
+overlaps the RTL's arc moved by one link cycle of 2.740 core periods (0.157
+to 0.263). The bench of commit
+0f428c8, with the full-FIFO case, passes on rtlA and rtlB at 7.299 ns and
+fails on rtlC at 7.299 ns and on the real RTL at 6.0 and 5.5 ns.
+
+``make bench`` on commit b4cb261 passed all 17 runs, and so did the bench on
+rtlA, rtlB and rtlC at 7.299 ns. The times below are the least user seconds
+of four rounds, each running the twelve runs of design.json with the bench
+of 0f428c8 and then with that of b4cb261. The machine was shared and single
+times varied by up to 40%. The latency run now simulates 135,002 core cycles
+instead of 143,620, with 96 hits instead of 4,207.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (0f428c8)
+     - After (b4cb261)
+   * - throughput, fullrate, latency, virus
+     - 1.50, 0.26, 1.44, 0.10
+     - 1.53, 0.27, 0.95, 0.10
+   * - sparse, silence, backpressure, lateness
+     - 0.23, 0.34, 2.13, 0.21
+     - 0.24, 0.36, 2.18, 0.23
+   * - registers, bist, resets (seed 1), review
+     - 3.54, 0.47, 0.51, 1.86
+     - 3.71, 0.48, 0.52, 1.87
+   * - twelve runs together
+     - 12.6
+     - 12.4
+
+Sign-off's draw ran on commit b4cb261 with ``signoff run signoff/cagayan.toml
+-j 4 --only design,bench,mutants --out build/so_mutants``. Design, bench (17
+of 17, 121 s) and mutants (425 s) passed with the same survivors as after
+d686a5e (16; 102 and 105), all 29 of 30 and control 18 of 20. Its
+mutants.csv has::
+
+    104,control,caught,test=latency,"rtl/sort_core.sv:162: '~|fifo_wr_valid' stuck at 0 in '~|fifo_wr_valid', in the logic of u_sort_core.u_latency.path_empty"
+
+Not run: gatesim and coverage on the new bench, the other sixteen runs at
+periods other than 7.299 ns, and the copies with the mutation in sign-off's
+draw. The latency run no longer fills the FIFO; the throughput and
+backpressure runs still do.

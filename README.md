@@ -89,10 +89,11 @@ Open:
   proves equivalent, and 102, which needs a queue read and a new R on one
   core edge; a sweep of 144 trials at the specified clocks never produced one
   (runs/22). The release run's draw also left 104 (29 of 30, 17 of 20).
-  After the release, commit d686a5e added a full-FIFO case to the latency run
-  that catches 104 by hand and in the draw (control 18 of 20, runs/22). Its
-  bins depend on the exact core edge of the last write, so a change of one
-  cycle in the path will need the offset swept again.
+  After the release, a case in the latency run catches 104 by hand and in
+  the draw (control 18 of 20, runs/22). It places a held hit's read on the
+  last FIFO write from latencies and read distances that it measures, and
+  passes at 5.5 to 8.0 ns and with one more register in the merge tree,
+  before the FIFO or at the ports.
 - Thin margins: core setup +0.028 ns and DDR hold +0.059 ns. Both are met.
 
 ## Documents
