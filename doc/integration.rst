@@ -160,8 +160,9 @@ Supplies
 The corners run from -40 C (fast) to 125 C (slow). The core pads are the core's
 only supply entry, and each must be bonded. ``IOVDD`` and ``IOVSS`` return
 the output switching current, so bond both pairs with the shortest wires the
-package allows. The power-virus load of the release run drew 62.4 mW at the
-typical corner, with a static drop of 0.17% on ``VDD``.
+package allows. The power-virus load drew 74.3 mW at the typical corner in
+the release 1.0.1 run, with a static drop of 1.965 mV (0.164%) at the worst
+point of the delivered layout.
 
 Hand-off views
 --------------
@@ -174,12 +175,16 @@ pinout, which CI keeps equal to the layout.
 Open items
 ----------
 
-The release run of commit b5691a8 (runs/23_release.rst) left these open:
+The whole run of release 1.0.1 (runs/24_release_1_0_1.rst), whose layout is
+that of release 1.0, left these open:
 
 - Both the routed chip and the delivered ECO layout end SIGNOFF OPEN on one
   row: the sign-off command counts the 72 bond pads on TopMetal2 as signal
   routing above Metal5. No routed signal wire lies above Metal5. The release
   bars fail on that row alone.
-- The output eye is met with about 0.06 ns of hold and 0.1 ns of setup, and
-  the core's worst setup path with 0.028 ns, at the corners of the kit.
-
+- Margins by class of path, at the corners of the kit: the register
+  read-back mux +0.028 ns of setup, the DDR lanes +0.099 ns of setup and
+  +0.059 ns of hold, the SRAM reads +0.388 ns, the merge tree and windows
+  +0.855 ns; every class's hold is +0.059 ns or more (the plan, "Margins by
+  class"). The output eye therefore has little room for a board that departs
+  from the edges above.

@@ -133,6 +133,61 @@ than 2 ns of the 6.7 ns that remain after uncertainty and derate. The window
 keeps its "R test passed" flags in registers, so the head's valid flag that the
 node reads comes straight from a flip-flop.
 
+Margins by class
+~~~~~~~~~~~~~~~~
+
+Sign-off's timing reports of the delivered ECO layout in the whole run of
+release 1.0.1 (runs/24_release_1_0_1.rst, ``make margins``) give these worst
+ends, setup at the slow corner and hold at the fast one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of path
+     - Setup (ns)
+     - Hold (ns)
+   * - Register read-back, SPI address to the counter read mux
+     - +0.028
+     - +0.217
+   * - DDR lanes
+     - +0.099
+     - +0.059
+   * - SRAM reads, and the core reference from a queue read
+     - +0.388
+     - +0.186
+   * - SRAM inputs
+     - +0.501 (bist)
+     - +0.126
+   * - Port receivers and queue writes
+     - +0.740
+     - +0.184
+   * - BIST controller
+     - +0.817
+     - +0.169
+   * - Merge tree, windows and coder
+     - +0.855
+     - +0.179
+   * - Output FIFO, packer and link side
+     - +2.070
+     - +0.161
+   * - Crossings under their 7.299 ns bound
+     - +4.732
+     - none (no hold check)
+   * - Reset recovery and removal
+     - +1.177
+     - +0.361
+   * - Scan mode, shift and capture, 40 ns test clock
+     - +0.294
+     - +0.102
+
+The two paths that were expected to set the period, the SRAM read and the
+merge node, keep 0.39 and 0.86 ns. The worst end is the register read-back
+mux, which was not budgeted: ``reg_addr`` fans out through a chain of
+``buf_1`` fanout buffers into a ``nand4_1`` and a ``nor4_1`` at 1.25 and
+1.63 ns of slew, and the routing stage's last repair, which aims at zero
+slack, stopped at +0.028 ns. Any faster core clock has to restructure or
+register that mux first.
+
 Clock tree
 ----------
 
