@@ -46,12 +46,12 @@ comma := ,
 # BUILD
 BENCH_BIN = $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_VFLAGS = --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
-	--top-module $(BENCH_TOP) --timescale 1ns/1ps -DFUNCTIONAL \
-	-j 4 --Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP)
+	--top-module $(BENCH_TOP) --timescale 1ns/1ps -DFUNCTIONAL -j 4
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	$(VERILATOR) $(BENCH_VFLAGS) $(BENCH_KIT_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+	$(VERILATOR) $(BENCH_VFLAGS) --Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
+		$(BENCH_KIT_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
 		> $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
 .PHONY: bench bench-build
@@ -73,6 +73,43 @@ bench: $(BENCH_BIN)
 		then result=PASS; else result=FAIL; status=1; fi; \
 		figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ' -); \
 		printf '%-24s %-6s %8.2f  %s\n' $$run $$result $$(echo "$$end - $$start" | bc) "$$figures"; \
+	done; \
+	exit $$status
+
+# REFERENCE PROBE
+# The bench runs again with a probe bound into the sort core, outside the
+# sign-off bench since it reaches inside the design. Per run it counts the queue
+# reads, those that meet a valid or a new crossed R, and those on which a read
+# taken over a newer R would load an older core reference (take, diff). A run
+# without a probe line or without a read fails. PROBE_RTL may name a copy of
+# the RTL.
+PROBE_DIR ?= build/probe
+PROBE_RTL ?= $(BENCH_RTL)
+PROBE_RUNS ?= $(BENCH_RUNS)
+PROBE_BIN = $(PROBE_DIR)/obj/V$(BENCH_TOP)
+PROBE_SOURCES = $(BENCH_SOURCES) tb/probe/reference_probe.sv
+
+$(PROBE_BIN): $(PROBE_RTL) $(PROBE_SOURCES) tb/bench.mk
+	@mkdir -p $(PROBE_DIR)
+	$(VERILATOR) $(BENCH_VFLAGS) --Mdir $(PROBE_DIR)/obj -o V$(BENCH_TOP) \
+		$(BENCH_KIT_MODELS) $(PROBE_RTL) $(PROBE_SOURCES) \
+		> $(PROBE_DIR)/build.log 2>&1 || (tail -30 $(PROBE_DIR)/build.log; exit 1)
+
+.PHONY: reference-probe
+reference-probe: $(PROBE_BIN)
+	@status=0; \
+	printf '%-20s %-6s %9s %8s %8s %8s %8s %8s\n' run result edges reads with_r new_r take diff; \
+	for run in $(PROBE_RUNS); do \
+		log=$(PROBE_DIR)/$$(echo $$run | tr '=,' '_-').log; \
+		args="$$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+		timeout $(BENCH_TIMEOUT) $(PROBE_BIN) $$args > $$log 2>&1; \
+		last=$$(grep -v '^- ' $$log | grep -v '^REFERENCE PROBE' | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; \
+		then result=PASS; else result=FAIL; status=1; fi; \
+		counts=$$(grep '^REFERENCE PROBE' $$log | awk '{print $$5, $$7, $$9, $$11, $$13, $$15}'); \
+		if [ $$(grep -c '^REFERENCE PROBE' $$log) -ne 1 ] || [ "$$(echo $$counts | cut -d' ' -f2)" = 0 ]; \
+		then result=NOPROBE; status=1; counts="- - - - - -"; fi; \
+		printf '%-20s %-6s %9s %8s %8s %8s %8s %8s\n' $$run $$result $$counts; \
 	done; \
 	exit $$status
 
