@@ -1211,6 +1211,78 @@ module cagayan_tb;
     drain(1000, "LATENESS 40");
     $display("late hits: %0d", dec.escape_count[1]);
     check_counters("lateness");
+
+    reference_at_read();
+  endtask
+
+  // A read on the edge of a new R. Behind a stalled output, H (group 0) and a
+  // newer hit N (group 1) wait in their queues behind full windows, and as the
+  // FIFO drains H is read on the edge at which the R that carries N reaches the
+  // core. The core reference must take that R, which passes X (group 4, LATENESS
+  // behind N but not behind H) in the next cycle, one cycle before Z, queued
+  // behind the full window of group 5, makes that window's newer head releasable.
+  // A reference that took H passes X a cycle later, group 5's head leaves first
+  // and X comes out late. The case depends on the order of clock edges, which
+  // repeats every 7299 link cycles at the specified periods, so it resets the
+  // chip on a fixed link cycle of that pattern.
+  localparam int EDGE_PATTERN = 7299;
+
+  task automatic reference_at_read();
+    bit [15:0] last;
+    bit [15:0] top;
+    if (core_period < 7.2985 || core_period > 7.2995) begin
+      fail($sformatf("the read on the edge of a new R needs clk_core at 7.299 ns, not %0.4f ns", core_period));
+      return;
+    end
+    while (link_cycle % EDGE_PATTERN != 1524) @(posedge clk_link);
+    pulse_reset(1'b1, 1'b1, 10, 3.0);
+    link_wait(4);
+    set_config(16'd40, 16'd0);
+    reg_write(ADDR_LATE, 16'h0000);
+    out_log.delete();
+
+    // fill the FIFO from groups 0 to 3
+    @(negedge clk_link);
+    out_ready = 1'b0;
+    for (int g = 0; g < 4; g++) begin
+      queue_idle(g, g);
+      for (int k = 0; k < 137; k++) queue_hit(g, {16'h6000 + 16'(g + 8 * k), next_payload(g)});
+    end
+    last = 16'h6000 + 16'(3 + 8 * 136);
+    top = last + 16'd45;
+
+    // held windows: X and four newer hits on group 4, five hits newer than X on group 5
+    queue_idle(4, 137 * 8 - 40);
+    queue_hit(4, {top - 16'd30, next_payload(4)});
+    queue_hit(4, {top - 16'd20, next_payload(4)});
+    queue_hit(4, {top - 16'd15, next_payload(4)});
+    queue_hit(4, {top - 16'd10, next_payload(4)});
+    queue_hit(4, {top, next_payload(4)});
+    queue_idle(5, 137 * 8 - 40);
+    queue_hit(5, {top - 16'd28, next_payload(5)});
+    queue_hit(5, {top - 16'd25, next_payload(5)});
+    queue_hit(5, {top - 16'd22, next_payload(5)});
+    queue_hit(5, {top - 16'd18, next_payload(5)});
+    queue_hit(5, {top - 16'd12, next_payload(5)});
+    wait_ports_idle();
+    link_wait(20);
+
+    // H, N and Z, then out_ready rises two link cycles before H and N are complete
+    queue_idle(0, 20);
+    queue_hit(0, {top + 16'd1, next_payload(0)});
+    queue_idle(1, 20);
+    queue_hit(1, {top + 16'd11, next_payload(1)});
+    queue_idle(5, 26);
+    queue_hit(5, {top + 16'd2, next_payload(5)});
+    link_wait(26);
+    out_ready = 1'b1;
+    wait_output(1500);
+    expect_out(4, top - 16'd30, 1'b0, 0, "hit passed by the R that meets a read");
+    expect_order('{3'd4, 3'd5}, '{top - 16'd30, top - 16'd28}, "hit passed by the R that meets a read");
+
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    drain(500, "read on the edge of a new R");
+    check_counters("read on the edge of a new R");
   endtask
 
   // REGISTERS RUN
