@@ -124,6 +124,29 @@ bench-activity-fault: $(BENCH_BIN)
 	then echo "activity fault case: failed as expected"; grep '^BENCH FAIL' $$log; \
 	else echo "activity fault case: not rejected, see $$log"; exit 1; fi
 
+# MUTANT 102 BY HAND
+# The lateness run on a copy of the RTL whose core reference takes a read over a
+# newer R must fail on the held hit that the new R passes.
+MUTANT102_DIR := build/mutant102
+
+.PHONY: mutant-102
+mutant-102:
+	@mkdir -p $(MUTANT102_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT102_DIR)/$$f || cp $$f $(MUTANT102_DIR)/$$f; done
+	@sed 's/^  assign link_older_than_read = older(r_time, read_time);/  assign link_older_than_read = 1'"'"'b1;/' \
+	  rtl/sort_core.sv > $(MUTANT102_DIR)/sort_core.new
+	@grep -q "assign link_older_than_read = 1'b1;" $(MUTANT102_DIR)/sort_core.new || \
+	  { echo "mutant-102: the line to change is not in rtl/sort_core.sv"; exit 1; }
+	@cmp -s $(MUTANT102_DIR)/sort_core.new $(MUTANT102_DIR)/rtl/sort_core.sv || \
+	  mv $(MUTANT102_DIR)/sort_core.new $(MUTANT102_DIR)/rtl/sort_core.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT102_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT102_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT102_DIR)/lateness.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT102_DIR)/obj/V$(BENCH_TOP) +test=lateness +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: hit passed by the R that meets a read' $$log; \
+	then echo "mutant 102: lateness run failed as expected"; grep '^BENCH FAIL' $$log; \
+	else echo "mutant 102: not caught, see $$log"; exit 1; fi
+
 # MUTANT PROOFS
 .PHONY: mutant-proofs
 # Survivors that a proof shows equivalent. The scan and hold tasks are the
