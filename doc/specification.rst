@@ -100,7 +100,9 @@ a queue (one read a cycle, the lowest group). That hit was accepted, so R on
 the link side is at least as new, and every hit accepted in the same or an
 earlier link cycle is visible in its queue by the time the read data arrives.
 All windows judge against this one core reference; the clear rule below needs
-them to share it.
+them to share it. A read that a full window holds back, for example behind a
+stalled output, can reach the core on the same edge as a newer R, and the
+newer of the two is taken then too.
 
 Span guard
 ~~~~~~~~~~

@@ -14,7 +14,9 @@ four survivors as the draw in 19_mutants.rst::
 
 We looked at 105 and 102. No bench can catch 105, since it changes no output
 of the packer, which a proof now shows. 102 needs a queue read and a new R on
-the same core edge, and at the specified clocks our sweep never produced one.
+the same core edge. Our first sweep never produced one, but a read held back
+by a full window behind a stalled output does, and the lateness run now
+catches 102 (section "Core reference behind a new R (102)").
 No RTL was changed and the draw was not reseeded.
 
 Survivors
@@ -35,8 +37,9 @@ Survivors
        previous word
    * - 102
      - ``sort_core.sv:59``, ``link_older_than_read`` stuck at 1
-     - none, not reached at 7.299 ns and 20 ns (below)
-     - not caught, LATENCY equal to the RTL's in 144 trials
+     - lateness run: a held hit that the new R passes on the edge of a read
+       must leave ahead of a newer forced head (below)
+     - caught: the held hit leaves after the forced head, escaped as late
    * - 104
      - ``sort_core.sv:162``, ``~|fifo_wr_valid`` stuck at 0
      - latency run: a hit read on the write of the last hit held by a full
@@ -98,34 +101,113 @@ Core reference behind a new R (102)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant lets a queue read load the core reference even when the crossed
-R is newer, so it needs a read hit and a new R on the same core edge. We
-tried the case of 19_mutants.rst as a sweep in the latency run, on the RTL
-and on a copy with ``link_older_than_read`` tied high. A hit Y on group 0
-(t + 10) and a hit N on group 6 (t + 74) strobe in the same link cycle, with
-LATENESS 64, so that Y opens the measurement and waits for the R that N
-brings. A read hit H on group 4 (t + 42) strobes 2 link cycles before to 6
-after them. Each of the 8 phase bins and 9 delays ran once with H and once
-without, and LATENCY was read after each (18 to 32 core cycles). All 144
-readings were the same on the RTL and on the mutant.
+R is newer, so it needs a read hit and a new R on the same core edge, with
+the read hit newer than the reference held so far and older than the new R.
+The reference then lags by one cycle, until the crossed R is loaded on the
+next edge. Seen from the pins this is the RTL with that R one core edge
+later, so a check has to fix the edge at which R arrives.
 
-A probe on the RTL's ``q_rd_valid`` and ``r_time`` shows why. In the 54
-trials where H was read on its own edge, the new R came 1 to 24 core edges
-after that read, never on it::
+Our first attempt swept the case of the run record "Mutants that survived
+the draw" in the latency run. A hit Y on group 0 (t + 10) and a hit N on
+group 6 (t + 74) strobe in the same link cycle, with LATENESS 64, and a read
+hit H on group 4 (t + 42) strobes 2 link cycles before to 6 after them. All 144 LATENCY readings, over the 8 phase
+bins and 9 delays with and without H, were the same on the RTL and on the
+mutant, and a probe found the new R 1 to 24 core edges after H's read, never
+on it. A read that nothing holds up follows its queue write by a fixed
+number of core edges, and so does the R that covers it, and at 7.299 ns and
+20 ns the two never fall on one edge.
 
-    offset (core edges)  1  2  4  5   7  8  10  12  13  15  16  18  21  23  24
-    trials               3  9  2  2  10  2   3   4   5   2   1   6   2   1   2
+``make reference-probe`` now repeats the bench runs with a probe bound into
+``sort_core`` (tb/probe), outside the sign-off bench. It counts the queue
+reads, those with ``r_valid`` high, those on an edge where the crossed R
+changes, and the edges where the mutant's ``take_read`` differs from the
+RTL's (take) and would load a read older than R (diff). Before the new check
+(commit 27a6bd7), reads met a new R only in the two runs that stall the
+output, and never with a read newer than the held reference:
 
-A hit is read a fixed number of core edges after the first core edge past its
-queue write, and a new R reaches the core a fixed number of edges after the
-first core edge past the value bridge's load, both of which happen on link
-edges. Two different link edges lie at least two core edges apart (20 ns
-against 7.299 ns), and the offsets above fit fixed counts one edge apart, so
-the read and the new R never fall on the same edge. Only a read that the core
-itself delays, for example behind a full window, could close that gap, and we
-found no such case that also starts a measurement in an empty path. We did
-not write a check for 102, and the sweep was taken out of the bench again.
-The probe was a copy of the bench, built only in build/hand, since the bench
-does not reach inside the design.
+.. list-table:: ``make reference-probe`` on commit 27a6bd7
+   :header-rows: 1
+
+   * - Run
+     - Reads
+     - With R valid
+     - New R
+     - Take, diff
+   * - throughput
+     - 3617
+     - 3153
+     - 175
+     - 0, 0
+   * - backpressure
+     - 4708
+     - 2360
+     - 37
+     - 0, 0
+   * - the other 15
+     - 7 to 10794
+     - 0 to 10437
+     - 0
+     - 0, 0
+
+In both, the reads that meet a new R are of hits that waited in their queue
+for the stall, which the crossed R covered long before. A read meets the R
+that first covers its own hit only if the core holds it back by more than ten
+edges, with the hit still the newest read and every newer hit still unread.
+A full window does this. Its head leaves by force once the queue holds a hit,
+but behind a full FIFO only when the drain reaches it, so the read follows
+the FIFO and not the hit's own write.
+
+We searched for a case in copies of the bench built in build/hand102, with
+the probe and a trace of the merge tree, on the RTL and on a copy with
+``link_older_than_read`` tied high. Random ``out_ready`` toggling under
+traffic gave one edge where the choices differ in 300 trials (about 8 ms of
+simulated time), and the outputs of both copies were the same. Behind a full
+FIFO, with hits H and N queued behind full windows of groups 0 and 1, H's
+read met the new R in some phases of the link clock, but the outputs still
+matched, because in the cycle after the new
+R every pair node of the tree was full, so no node chose between a head that
+had just become releasable and a clear group. Giving group 4 the held hit X
+and leaving groups 4 to 7 otherwise idle kept X's pair node free. A hit
+queued on group 4 that arrives one edge after X leaves would make the
+mutant's later pop a forced one (``FORCED[4]``), but the queue's empty flag
+falls only on edges that follow link edges. Over ten strobe offsets in each
+of 32 settings (reset cycle, stall and fill) that met, ``FORCED[4]`` was the same on both copies in all
+320 runs, and in the one we traced the flag fell one edge early at one offset
+and two edges late at the next. A forced head on group 5, made releasable by
+a queued hit Z in the cycle in which X becomes releasable, works.
+
+The case is at the end of the lateness run (``reference_at_read``):
+
+- It waits for link cycle 1524 of the 7299-cycle period in which the edges
+  of the two clocks repeat, resets the core and link paths, and sets
+  LATENESS 40 and no idle flush, so that each run meets the same edge order.
+- With ``out_ready`` low, groups 0 to 3 send 137 hits each, which fill the
+  FIFO and the windows of these groups.
+- Group 4 sends X (LATENESS or more behind N, less behind H) and four newer
+  hits, and group 5 five hits newer than X, all within LATENESS of R.
+- H (group 0), N (group 1, 10 ticks newer) and Z (group 5) strobe, and
+  ``out_ready`` rises two link cycles before H and N are complete.
+- X must come out without an escape and ahead of group 5's oldest hit, then
+  a flush drains the rest and the counters are checked.
+
+On the RTL, H's read and the R carrying N reach the core on one edge, which
+the probe shows in the lateness run (commit f525a1c)::
+
+    [356463000 ps] reference probe: read 6471, R 647b (was 6470), held 6470
+    test=lateness        PASS       69820     2960     2949       33        1        1
+
+The tree trace, by core edge, with ``V`` a releasable head, ``C`` a clear
+group and ``P`` a pop, shows the RTL taking X (6452) from group 4 while
+group 5's forced head (6454) waits, and the mutant taking group 5's head in
+the same cycle, with group 4 still clear::
+
+    RTL     48839 ref 647b | g4:-C- 6452 g5:-C- 6454
+    RTL     48840 ref 647b | g4:V-P 6452 g5:V-- 6454
+    mutant  48839 ref 6471 | g4:-C- 6452 g5:-C- 6454
+    mutant  48840 ref 647b | g4:-C- 6452 g5:V-P 6454
+    mutant  48844 ref 647b | g4:V-P 6452 g5:-C- 6457
+
+The coder then codes X after a newer hit, and the lateness run fails.
 
 Latency behind a full FIFO (104)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,3 +506,85 @@ The new check holds the run's timing to one
 core edge, so a change to the pipelines between the ports, the FIFO and the
 core moves the bins in which the hit is read on the write, and the check will
 then fail on the RTL until the offset is swept again.
+
+Runs for 102
+------------
+
+``make reference-probe`` (commit 27a6bd7) built the bench with the probe in
+build/probe and passed all 17 runs, with the counts in the table above. A
+copy of the RTL with ``read_any`` renamed, given as ``PROBE_RTL``, stopped the
+build (``Signal definition not found ... 'read_any'``). Before the probe file
+set ``default_nettype none``, the same copy built, the bind made a new net and
+the virus run counted no reads, so the target now also fails a run without a
+read.
+
+``make mutant-102`` (commit 4f81839) copies ``rtl/`` to build/mutant102, ties
+``link_older_than_read`` high, builds the bench there and runs the lateness
+run, which must fail on the held hit::
+
+    mutant 102: lateness run failed as expected
+    BENCH FAIL: hit passed by the R that meets a read: hit 6452 on group 4 came out with escape 1 subtype 1, expected 0 0 (386260000 ps, link cycle 19313)
+    BENCH FAIL: hit passed by the R that meets a read: hit 6454 on group 5 left before the hit listed ahead of it (386260000 ps, link cycle 19313)
+    BENCH FAIL: 2 errors in run lateness
+
+``make bench`` on commit f525a1c passed all 17 runs. To compare times, the
+bench of commit 0f428c8 and that of f525a1c were built with the bench's
+Verilator command (``-j 4``) and the twelve runs of design.json ran one after
+the other on each. Only the lateness run grew, by the wait for its link cycle
+and the FIFO fill, and the twelve took 12.1 s against 11.9 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (0f428c8), s
+     - After (f525a1c), s
+   * - throughput, fullrate, latency, virus
+     - 1.42, 0.30, 1.40, 0.15
+     - 1.39, 0.25, 1.26, 0.14
+   * - sparse, silence, backpressure, lateness
+     - 0.21, 0.33, 1.89, 0.20
+     - 0.23, 0.35, 2.00, 0.49
+   * - registers, bist, resets (seed 1), review
+     - 3.25, 0.52, 0.47, 1.72
+     - 3.19, 0.46, 0.47, 1.86
+
+Sign-off's draw ran on commit 4f81839 with ``signoff run
+signoff/cagayan.toml -j 4 --only design,bench,mutants --out
+build/so_mutants``. Design, bench (17 of 17, 106 s) and mutants passed, and
+mutants/mutants.csv gives ``102,control,caught,test=lateness``::
+
+    PASS  mutants      2 of 2 items passed, 380 s
+            note: all: set aside by rule, without proof, and redrawn: 11. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 16 (all): rtl/event_bridge.sv:38: u_event_bridge.history is never reset
+            note: survivor 105 (control): rtl/record_packer.sv:80: u_packer.idle_count[0] stuck at 1 in 'idle_count <= idle_count + 5'd1;', in the logic of u_packer.idle_count (Yosys's $mux, pin A, bit 0 of 5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before (d686a5e)
+     - After (4f81839)
+     - Survivors
+     - Bar
+   * - all
+     - 29 of 30
+     - 29 of 30
+     - 16
+     - 26 of 30
+   * - control
+     - 18 of 20
+     - 19 of 20
+     - 105
+     - 14 of 20
+
+Not run: gatesim and coverage with the new case. Gatesim's cells have no
+delay, so the netlists should meet the same edge order, but this was not
+checked. The case holds the whole path from the ports through the queues,
+the R crossing, the FIFO and the tree to one core edge, and the clocks to
+their specified periods (the run fails at any other core period). A change of
+one cycle anywhere on that path moves the read off the edge of the new R.
+If the read then comes first, the RTL fails the check; if R comes first, the
+check passes and ``make mutant-102`` reports the mutant as not caught. The
+probe's diff count of 1 in the lateness run shows that the two still meet.
+The search copies of the bench in build/hand102 were not committed.

@@ -39,3 +39,4 @@ mutants_after_release,eeb53ae,5,-,mutant draw (sign-off design+bench+mutants),-,
 release_1.0_whole,b5691a8,5,functional+scan_paths,route+GDS+sign-off (cagayan),+0.028,0,+0.059,0,0 (sign-off),659113,160378,0.099,0.059,23_release.rst
 release_1.0_eco,b5691a8,5,functional+scan_paths,IR ECO+GDS+sign-off (cagayan_eco) and release bars,+0.028,0,+0.059,0,0 (sign-off),659113,-,0.099,0.059,23_release.rst
 mutant_104,d686a5e,5,-,mutant draw (sign-off design+bench+mutants),-,-,-,-,not run,-,-,-,-,22_mutants.rst
+mutant_102,4f81839,5,-,mutant draw (sign-off design+bench+mutants),-,-,-,-,not run,-,-,-,-,22_mutants.rst

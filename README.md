@@ -17,8 +17,9 @@ delivered one, with 29. The only open row at either level is the top-layer
 count of the bond pads, a 'tool:' row (below). The release bars on the ECO
 layout (`signoff run signoff/cagayan_eco.toml --release`) give SIGNOFF FAIL
 on that row alone, with 30 checks passed. The chip is therefore not signed
-off, since only SIGNOFF PASS is. Commits after c18c634 add a bench check,
-two mutant proofs and records, and change no RTL or layout input.
+off, since only SIGNOFF PASS is. Commits after c18c634 add two bench checks,
+a probe of the core reference, two mutant proofs and records, and change no
+RTL or layout input.
 
 ## Targets
 
@@ -86,13 +87,15 @@ Open:
   Because of this row the release bars fail and neither level is signed off.
 - Mutants that still survive sign-off's draw (both bars are met): 16 and
   105, which sign-off's own proof does not decide but `make mutant-proofs`
-  proves equivalent, and 102, which needs a queue read and a new R on one
-  core edge; a sweep of 144 trials at the specified clocks never produced one
-  (runs/22). The release run's draw also left 104 (29 of 30, 17 of 20).
-  After the release, commit d686a5e added a full-FIFO case to the latency run
-  that catches 104 by hand and in the draw (control 18 of 20, runs/22). Its
-  bins depend on the exact core edge of the last write, so a change of one
-  cycle in the path will need the offset swept again.
+  proves equivalent. The release run's draw also left 102 and 104 (29 of 30,
+  17 of 20). After the release, commit d686a5e added a full-FIFO case to the
+  latency run that catches 104, and commit f525a1c a case at the end of the
+  lateness run that catches 102, by hand and in the draw (control 19 of 20
+  on commit 4f81839, runs/22). Both depend on exact core edges: the 104 case
+  on the edge of the last write, the 102 case on a queue read and a new R
+  meeting on one edge after a reset on a fixed link cycle. A change of one
+  cycle in those paths will need them tuned again (`make reference-probe`
+  shows whether the read and R still meet).
 - Thin margins: core setup +0.028 ns and DDR hold +0.059 ns. Both are met.
 
 ## Documents
@@ -131,6 +134,8 @@ SymbiYosys (`sby`).
 | `make bench` | the bench runs in Verilator (`make sim` in the simulator) |
 | `make model` | the Murphi models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of mutants 16 and 105 and their broken cases (outside CI) |
+| `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (outside CI) |
+| `make mutant-102` | the lateness run on a copy of the RTL with mutant 102, which must fail (outside CI) |
 | `make eco-picture` | draws doc/layout.png from the ECO layout |
 | `make clock-report` | `clk_core` insertion delay and skew at every corner |
 | `make pinout` | writes doc/pinout.rst from the layout |
