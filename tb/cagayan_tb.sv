@@ -1411,14 +1411,15 @@ module cagayan_tb;
   // A reference that took H passes X a cycle later, group 5's head leaves first
   // and X comes out late. The case depends on the order of clock edges, which
   // repeats every 7299 link cycles at the specified periods, so it resets the
-  // chip on a fixed link cycle of that pattern.
+  // chip on a fixed link cycle of that pattern. At another core period the
+  // edges fall elsewhere and the case is not run; the run says so.
   localparam int EDGE_PATTERN = 7299;
 
   task automatic reference_at_read();
     bit [15:0] last;
     bit [15:0] top;
     if (core_period < 7.2985 || core_period > 7.2995) begin
-      fail($sformatf("the read on the edge of a new R needs clk_core at 7.299 ns, not %0.4f ns", core_period));
+      $display("NOT RUN: read on the edge of a new R, placed for clk_core at 7.299 ns, not %0.4f ns", core_period);
       return;
     end
     while (link_cycle % EDGE_PATTERN != 1524) @(posedge clk_link);
