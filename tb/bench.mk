@@ -147,6 +147,29 @@ mutant-102:
 	then echo "mutant 102: lateness run failed as expected"; grep '^BENCH FAIL' $$log; \
 	else echo "mutant 102: not caught, see $$log"; exit 1; fi
 
+# MUTANT 104 BY HAND
+# The latency run on a copy of the RTL whose path-empty flag leaves out the FIFO
+# write must fail on the held hit read on that write.
+MUTANT104_DIR := build/mutant104
+
+.PHONY: mutant-104
+mutant-104:
+	@mkdir -p $(MUTANT104_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT104_DIR)/$$f || cp $$f $(MUTANT104_DIR)/$$f; done
+	@sed 's/^  assign path_empty = &window_empty & tree_empty & ~|fifo_wr_valid;/  assign path_empty = \&window_empty \& tree_empty;/' \
+	  rtl/sort_core.sv > $(MUTANT104_DIR)/sort_core.new
+	@grep -q "assign path_empty = &window_empty & tree_empty;" $(MUTANT104_DIR)/sort_core.new || \
+	  { echo "mutant-104: the line to change is not in rtl/sort_core.sv"; exit 1; }
+	@cmp -s $(MUTANT104_DIR)/sort_core.new $(MUTANT104_DIR)/rtl/sort_core.sv || \
+	  mv $(MUTANT104_DIR)/sort_core.new $(MUTANT104_DIR)/rtl/sort_core.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT104_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT104_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT104_DIR)/latency.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT104_DIR)/obj/V$(BENCH_TOP) +test=latency +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: LATENCY with a held hit read on the write of the last' $$log; \
+	then echo "mutant 104: latency run failed as expected"; grep '^BENCH FAIL' $$log; \
+	else echo "mutant 104: not caught, see $$log"; exit 1; fi
+
 # MUTANT PROOFS
 .PHONY: mutant-proofs
 # Survivors that a proof shows equivalent. The scan and hold tasks are the
