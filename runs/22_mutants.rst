@@ -779,3 +779,20 @@ If the read then comes first, the RTL fails the check; if R comes first, the
 check passes and ``make mutant-102`` reports the mutant as not caught. The
 probe's diff count of 1 in the lateness run shows that the two still meet.
 The search copies of the bench in build/hand102 were not committed.
+
+Commit f7fe19b keeps the case from failing the RTL at another core period:
+below or above 7.299 ns it is not run, and the lateness run prints
+``NOT RUN: read on the edge of a new R, placed for clk_core at 7.299 ns``.
+``make bench BENCH_PERIOD_NS=6.5`` then passed all 17 runs, and the lateness
+and latency runs passed at 5.5 ns too. At such a period 102 is not caught by
+the bench; a faster speed grade needs the case placed again for its clocks.
+Commit d177e7d puts ``make mutant-102`` and a ``make mutant-104`` of the same
+form (the latency run on a copy whose ``path_empty`` leaves out the FIFO
+write, which must fail on the held hit read on that write) into ``make ci``,
+so that a change which moves either case off its mutant fails CI. On that
+commit::
+
+    mutant 102: lateness run failed as expected
+    BENCH FAIL: hit passed by the R that meets a read: hit 6452 on group 4 came out with escape 1 subtype 1, expected 0 0 (386260000 ps, link cycle 19313)
+    mutant 104: latency run failed as expected
+    BENCH FAIL: LATENCY with a held hit read on the write of the last of 2 late hits is 255, expected 7 (819980000 ps, link cycle 40999)
