@@ -9,92 +9,140 @@ SRAMs and a 137 MHz core clock.
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.0 is commit c18c634 (tag v1.0).** `make signoff` ran whole on a
-clean checkout of b5691a8, which differs from c18c634 only in the figures
-that run recorded (runs/23_release.rst). Both levels end **SIGNOFF OPEN**:
-the routed chip with 28 checks passed and the IR ECO layout, which is the
-delivered one, with 29. The only open row at either level is the top-layer
-count of the bond pads, a 'tool:' row (below). The release bars on the ECO
-layout (`signoff run signoff/cagayan_eco.toml --release`) give SIGNOFF FAIL
-on that row alone, with 30 checks passed. The chip is therefore not signed
-off, since only SIGNOFF PASS is. Commits after c18c634 add a bench check,
-two mutant proofs and records, and change no RTL or layout input.
+**Release 1.0.1 is commit RELEASE_COMMIT.** It changes no RTL or layout
+input of release 1.0: the netlist, the routed DEF and the ECO DEF of its
+whole run are byte for byte those of release 1.0. Both levels end **SIGNOFF
+OPEN**, the routed chip with 28 checks passed and the IR ECO layout, which is
+the delivered one, with 29; the only open row at either level is the
+top-layer count of the bond pads, a 'tool:' row (below). The chip is
+therefore not signed off, since only SIGNOFF PASS is.
+
+## Releases
+
+A release is named by its commit; the repository carries no tags.
+
+| Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | Release bars on the ECO layout | Run record |
+|---|---|---|---|---|---|
+| 1.0 | c18c634 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing | SIGNOFF FAIL on routing alone, 30 passed | runs/23_release.rst |
+| 1.0.1 | RELEASE_COMMIT | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | FINAL_RELEASE_BARS | runs/24_release_1_0_1.rst |
 
 ## Targets
 
-Figures come from the release run: `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of b5691a8 (runs/23_release.rst), which judged the routed chip
-(level `cagayan`) and the ECO layout built from it (level `cagayan_eco`, the
-delivered one). Timing by mode and corner is sign-off's. The flow's own final
-timing (`make timing-report`) and clock report were run on the same build's
-DEFs after the target. The flow's timing agrees with sign-off's
-(runs/16_timing_agreement.rst).
+Figures come from the whole run of release 1.0.1: `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of e42910a (runs/24), which
+judged the routed chip (level `cagayan`) and the ECO layout built from it
+(level `cagayan_eco`, the delivered one). Its figures equal release 1.0's
+(runs/23). Timing by mode and corner is sign-off's; the flow's timing agrees
+with it (runs/16_timing_agreement.rst). The routed chip's clock report comes
+from release 1.0's build, whose DEF is the same file.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup and hold, every mode, slow and fast | 137 MHz (7.299 ns) | setup +0.028 ns slow (func, bist), hold +0.059 ns fast; ECO layout +0.028 / +0.059 ns | release `slack`, both levels |
-| DDR output eye, `out_data` and `out_valid` | 3 ns setup, 1.5 ns hold at the receiver, 10 pF | setup +0.099 ns slow, hold +0.059 ns fast, both layouts | release `slack`; ends from `make timing-report` |
-| `clk_core` insertion delay from its pad | 3.5 ns | 2.480 / 1.645 / 1.174 ns (slow / typ / fast); after the ECO 2.503 / 1.659 / 1.184 | `make clock-report`, release build |
-| `clk_core` skew | 0.6 ns | 0.307 / 0.231 / 0.179 ns; after the ECO 0.302 / 0.228 / 0.179 | `make clock-report`, release build |
-| Static IR drop at the power-virus power (74.3 mW) | 1.6% (2% at 1.25 times) | before the ECO 2.113 mV (0.176%), after 1.965 mV (0.164%); every patch fell | release `ir`, both levels; `make eco-ir-picture` |
-| Latency, queue read to FIFO write | 9 core cycles | 8 | release `bench` |
-| Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s, every node swapping, 0.475 / 0.495 of tree / coder bits toggling a load | release `bench` |
+| Core clock, setup and hold, every mode, slow and fast | 137 MHz (7.299 ns) | setup +0.028 ns slow (func, bist), hold +0.059 ns fast, both layouts; by class below | 1.0.1 `slack`, both levels |
+| DDR output eye, `out_data` and `out_valid` | 3 ns setup, 1.5 ns hold at the receiver, 10 pF | setup +0.099 ns slow, hold +0.059 ns fast, both layouts | 1.0.1 `slack`, `make margins` |
+| `clk_core` insertion delay from its pad | 3.5 ns | 2.480 / 1.645 / 1.174 ns (slow / typ / fast); after the ECO 2.503 / 1.659 / 1.184 | `make clock-report`, 1.0 build (routed), 1.0.1 build (ECO) |
+| `clk_core` skew | 0.6 ns | 0.307 / 0.231 / 0.179 ns; after the ECO 0.302 / 0.228 / 0.179 | as above |
+| Static IR drop at the power-virus power (74.3 mW) | 1.6% (2% at 1.25 times) | before the ECO 2.113 mV (0.176%), after 1.965 mV (0.164%); every patch fell | 1.0.1 `ir`, both levels; `make eco-ir-picture` |
+| IR ECO's own targets | drop below the routed chip's 2.113 / 2.083 mV; no cell added, removed or resized; slack within 2 ps | ECO goals 9 of 9 pass (1.965 mV, 0, 0, 0, +0.0276 / +0.0588 ns); the drop goal fails on the routed layout (2.113 mV) | 1.0.1 `goals`, ECO level |
+| Latency, queue read to FIFO write | 9 core cycles | 8 | 1.0.1 `bench` |
+| Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s, every node swapping, 0.475 / 0.495 of tree / coder bits toggling a load | 1.0.1 `bench` |
 | Starting utilization | 52%, or the pad ring's minimum | 43.2% placed, 44.9% routed (the ring sets the 2.64 mm die) | release flow |
 | Size | about 31,000 instances | 33,110 placed at `WINDOW_DEPTH` 5 (31,143 at the freeze; the FIFO capture, span guard and lanes added the rest) | release flow |
-| Router DRC, antennas, kit DRC, LVS | none | 0, 0; DRC and LVS pass at both levels | release `routing`, `antenna`, `drc`, `lvs` |
-| Mutants, coverage, gate-level bench incl. BIST | the lock's bars | pass at both levels | release `mutants`, `coverage`, `gatesim` |
-| Own scripts on the ECO layout | pass | scan shift (8 chains), four-state (21 outputs), BIST at three corners with SDF, views | release `make signoff` |
+| Router DRC, antennas, kit DRC, LVS | none | 0, 0; DRC and LVS pass at both levels | 1.0.1 `routing`, `antenna`, `drc`, `lvs` |
+| Mutants, coverage, gate-level bench incl. BIST | the lock's bars | pass at both levels | 1.0.1 `mutants`, `coverage`, `gatesim` |
+| Own scripts on the ECO layout | pass | scan shift (8 chains), four-state (21 outputs), BIST at three corners with SDF, views | 1.0.1 `make signoff` |
+
+### Margins by class of path
+
+Worst ends of the delivered ECO layout from sign-off's timing reports of the
+1.0.1 whole run (`make margins`, runs/24): setup at the slow corner, hold at
+the fast one, over the func and bist modes unless named.
+
+| Class | Setup (ns) | Hold (ns) |
+|---|---|---|
+| Register read-back (SPI address to the counter read mux) | +0.028 | +0.217 |
+| DDR lanes | +0.099 | +0.059 |
+| SRAM reads (SRAM outputs and queue read registers) | +0.388 | +0.186 |
+| SRAM inputs | +0.501 (bist) | +0.126 |
+| Port receivers and queue writes | +0.740 | +0.184 |
+| BIST controller | +0.817 | +0.169 |
+| Merge tree, windows and coder | +0.855 | +0.179 |
+| Output FIFO, packer and link side | +2.070 | +0.161 |
+| Crossings under their 7.299 ns bound | +4.732 | no hold check |
+| Reset recovery and removal | +1.177 | +0.361 |
+| Scan mode, shift and capture (40 ns) | +0.294 | +0.102 |
+
+The worst end of the chip is the register read-back mux
+(`u_spi_port.reg_addr[2]` to `u_register_file.counter_value[5]`), whose
+repair stopped at zero slack: the routing stage's last repair aims at zero
+and left it at +0.028 ns, with a `nand4_1` and a `nor4_1` at 1.25 and
+1.63 ns of slew holding 3.1 ns of the path. Four more read-back ends follow
+at +0.07 to +0.48 ns. The DDR lanes are next; every other class has 0.39 ns
+or more of setup. A faster core clock needs this mux restructured first.
 
 ## Closed and open
 
-Closed in this release (runs/14 to runs/23):
+Closed in release 1.0.1 (runs/22 and runs/24):
 
-- Input pad slew and the pad timing: the pads' dummy Liberty, which defined
-  every pad with a flat 1 ns delay, is no longer read; a Liberty of the corner
-  cell alone stands in for it. Electrical and sdc pass.
-- DDR output eye: each lane is locked in front of its pad and its delay line
-  trimmed on the routed layout; a second pair delays `out_clk`'s rise
-  (runs/20_output_lanes.rst, doc/plan.rst "Output eye").
-- Flow timing agrees with sign-off to the picosecond (runs/16).
-- BIST-mode FIFO crossing: capture registers at the FIFO's read pins (runs/15).
-- Ordering span guard while B is invalid: guard reference and acknowledged
-  idle flush in the specification, RTL, bench and model; all 12 model runs
-  give their expected result (runs/14).
-- Virus activity figures with bounds, mutant tests (runs/19), pinout with its
-  CI check (doc/pinout.rst), views (`make views`, doc/handoff.rst), BIST on
-  the final netlist with SDF (runs/18), the IR ECO stage with maps before and
-  after on one scale (doc/ir_before.png, doc/ir_after.png, runs/17 and 21).
-- RTL changed after the freeze at d5ee902, each for a report or a failing
-  test: the FIFO read capture (sign-off's BIST crossing), the span guard and
-  FORCED count (the model's counterexample run), the DDR lane trim cells and
-  `out_clk` pairs (the release run's DDR ends).
-- Whole sign-off of the ECO layout, the release bars and the own scripts on
-  it, all in the release run (runs/23).
-- Latency beyond 9 cycles: the specification ("Data flow") now states that
-  the 9-cycle limit holds while every window holds a releasable hit, and
-  that a hit waiting at a node for another group's read in flight can read
-  9 to 13 cycles (runs/19).
-- Mutants 16 and 105 are proved equivalent by `make mutant-proofs`
-  (tb/formal, runs/22), and each proof fails on a broken input.
+- Margins by class of path from named runs: `make margins` reads sign-off's
+  timing reports of a level (fails on an unknown row or an end in no class;
+  its fixture fails in CI); the tables above, the plan ("Timing budgets")
+  and the integration notes give them.
+- The ECO's own targets are goals of the ECO level: the worst drop below
+  2.0 mV, no cell added, removed or resized, and slack within 2 ps of the
+  routed chip. They pass 9 of 9 in the whole run with `--record`, and the
+  drop goal fails on the routed layout of the same build (runs/24).
+- The latency run's check for mutant 104 no longer hangs on one edge: it
+  measures the path latency and the distances between reads from LATENCY,
+  works out where a read falls against the last FIFO write, and places a
+  held hit's read on that write and one edge after it. It catches 104 by
+  hand and in sign-off's draw, and passes from 5.5 to 8.0 ns and on copies
+  with one more register in the merge tree, before the FIFO or at the ports
+  (runs/22).
+- Survivor 102 is caught. A queue read that a full window holds back behind
+  a stalled output can meet a newer R on one core edge (`make
+  reference-probe` counts such edges in every run), and a case at the end of
+  the lateness run fails on the mutant by hand (`make mutant-102`) and in
+  sign-off's draw (control 19 of 20, all 29 of 30; runs/22). The
+  specification ("Chip-wide reference R") says why the compare is there.
+- Tool names stay in tools/: the timing agreement record speaks of the
+  router's extraction and timer, and the views fault case's abstract no
+  longer carries the tool's generated-by line.
+- Releases are named by commit in the table above.
+
+Closed in release 1.0 (runs/14 to runs/23): input pad slew and pad timing,
+the DDR output eye (lanes locked and trimmed, runs/20, doc/plan.rst "Output
+eye"), flow timing against sign-off (runs/16), the BIST-mode FIFO crossing
+(runs/15), the ordering span guard while B is invalid (runs/14), virus
+activity bounds, pinout, views, BIST with SDF (runs/18), the IR ECO with maps
+before and after (runs/17, 21), the latency statement of the specification
+("Data flow"), and the proofs of mutants 16 and 105 (`make mutant-proofs`).
+The RTL changed after the freeze at d5ee902 only for a report or a failing
+test: the FIFO read capture, the span guard and FORCED count, and the DDR
+lane trim cells and `out_clk` pairs.
 
 Open:
 
 - `routing:top_layer` (both levels): 'tool:' row, tried again with signoff
-  1.6d in the release run and unchanged. The check counts the 72 signal
-  ports, which are the kit's bond pads on TopMetal2. No routed signal wire
-  is above Metal5 (wire-length figures), which the floorplan check holds.
-  Because of this row the release bars fail and neither level is signed off.
-- Mutants that still survive sign-off's draw (both bars are met): 16 and
-  105, which sign-off's own proof does not decide but `make mutant-proofs`
-  proves equivalent, and 102, which needs a queue read and a new R on one
-  core edge; a sweep of 144 trials at the specified clocks never produced one
-  (runs/22). The release run's draw also left 104 (29 of 30, 17 of 20).
-  After the release, a case in the latency run catches 104 by hand and in
-  the draw (control 18 of 20, runs/22). It places a held hit's read on the
-  last FIFO write from latencies and read distances that it measures, and
-  passes at 5.5 to 8.0 ns and with one more register in the merge tree,
-  before the FIFO or at the ports.
-- Thin margins: core setup +0.028 ns and DDR hold +0.059 ns. Both are met.
+  1.6d in the 1.0.1 run and unchanged. The check counts the 72 signal ports,
+  which are the kit's bond pads on TopMetal2. No routed signal wire is above
+  Metal5 (wire-length figures), which the floorplan check holds. Because of
+  this row the release bars fail and neither level is signed off.
+- The 102 case is placed for the specified clocks: it needs one link cycle of
+  the 7,299-cycle pattern of clock edges and every pipeline length from the
+  ports to the tree as they are. At another core period it is not run and the
+  lateness run prints NOT RUN; a faster speed grade must place it again.
+  `make mutant-102` and `make mutant-104`, both in CI, fail if either case
+  stops catching its mutant at 7.299 ns.
+- Survivors 16 and 105 stay in sign-off's draw, which cannot decide them;
+  `make mutant-proofs` (outside CI) proves both equivalent and fails on its
+  broken inputs.
+- Thin but met margins: the read-back mux at +0.028 ns setup and the DDR
+  lanes at +0.059 ns hold (table above).
+- The latency run's 104 check rests on assumptions of the design that it
+  states (runs/22): a design whose own rule counts the write one edge later
+  cannot be told from the mutant, and it fails, not passes, if an
+  assumption breaks.
 
 ## Documents
 
@@ -132,6 +180,9 @@ SymbiYosys (`sby`).
 | `make bench` | the bench runs in Verilator (`make sim` in the simulator) |
 | `make model` | the Murphi models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of mutants 16 and 105 and their broken cases (outside CI) |
+| `make mutant-102`, `make mutant-104` | the lateness or latency run on a copy of the RTL with that mutant, which must fail (in CI) |
+| `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (RTL only, outside CI) |
 | `make eco-picture` | draws doc/layout.png from the ECO layout |
 | `make clock-report` | `clk_core` insertion delay and skew at every corner |
 | `make pinout` | writes doc/pinout.rst from the layout |
+| `make margins` | worst setup and hold end of each class of path from a whole sign-off run's timing reports (`MARGINS_LEVEL=cagayan` or `cagayan_eco`) |
