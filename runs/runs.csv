@@ -41,3 +41,5 @@ release_1.0_eco,b5691a8,5,functional+scan_paths,IR ECO+GDS+sign-off (cagayan_eco
 mutant_104,d686a5e,5,-,mutant draw (sign-off design+bench+mutants),-,-,-,-,not run,-,-,-,-,22_mutants.rst
 mutant_104_placed,b4cb261,5,-,mutant draw (sign-off design+bench+mutants),-,-,-,-,not run,-,-,-,-,22_mutants.rst
 mutant_102,4f81839,5,-,mutant draw (sign-off design+bench+mutants),-,-,-,-,not run,-,-,-,-,22_mutants.rst
+release_1.0.1_whole,e42910a,5,functional+scan_paths,route+GDS+sign-off (cagayan) and IR ECO+GDS+sign-off (cagayan_eco) with ECO goals,+0.028,0,+0.059,0,0 (sign-off),659113,-,0.099,0.059,24_release_1_0_1.rst
+release_1.0.1_check,3706e04,5,functional+scan_paths,sign-off (cagayan) and release bars (cagayan_eco) on the same build,+0.028,0,+0.059,0,0 (sign-off),659113,-,0.099,0.059,24_release_1_0_1.rst
