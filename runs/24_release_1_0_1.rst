@@ -205,4 +205,46 @@ signoff/cagayan_eco.toml --release -j 5``, side by side::
 
 At a release nothing may be open, so the 'tool:' row fails there.
 
-FINAL_RUNS
+Release commit
+--------------
+
+Release 1.0.1 is commit 229b0c4, which adds the 102 case, the by-hand mutant
+targets in CI and these records to the above. Both levels ran whole on it,
+on a copy of the same build, side by side with ``-j 5``::
+
+    signoff run signoff/cagayan.toml -j 5
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       29 of 29 items passed
+    SIGNOFF OPEN cagayan (not signed off): 29 passed; open: routing;
+    not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/cagayan_eco.toml --release -j 5
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  record       29 of 29 items passed
+    FAIL  routing      5 of 6 items passed
+    SIGNOFF FAIL cagayan_eco (not signed off): 30 passed; failed: routing;
+    not applicable: rebuilt, levels, faults
+
+The mutant draw at both levels caught 102 and 104 and left 16 (all) and 105
+(control): 29 of 30 and 19 of 20::
+
+    note: survivor 16 (all): rtl/event_bridge.sv:38: u_event_bridge.history is never reset
+    note: survivor 105 (control): rtl/record_packer.sv:80: u_packer.idle_count[0] stuck at 1 ...
+
+Both survivors are proved equivalent by ``make mutant-proofs`` (runs/22),
+which sign-off's own short proof does not decide. Setup +0.027579 ns and hold
++0.058762 ns on the ECO layout, drop 1.965 mV, latency 8 cycles, as recorded.
+
+``.ci/run`` with an empty HOME on a clean checkout of 229b0c4 passed, with
+``make ci`` taking 907 s; it now builds the two mutant copies of the bench
+(about two minutes each).
+
+Not run on 229b0c4: ``make signoff`` from a clean build (its layout inputs
+are those of e42910a, whose whole run is above), and ``make mutant-proofs``
+(last run on commit cbbee06, runs/22).

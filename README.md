@@ -9,13 +9,19 @@ SRAMs and a 137 MHz core clock.
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.0.1 is commit RELEASE_COMMIT.** It changes no RTL or layout
+**Release 1.0.1 is commit 229b0c4.** It changes no RTL or layout
 input of release 1.0: the netlist, the routed DEF and the ECO DEF of its
 whole run are byte for byte those of release 1.0. Both levels end **SIGNOFF
 OPEN**, the routed chip with 28 checks passed and the IR ECO layout, which is
 the delivered one, with 29; the only open row at either level is the
 top-layer count of the bond pads, a 'tool:' row (below). The chip is
-therefore not signed off, since only SIGNOFF PASS is.
+therefore not signed off, since only SIGNOFF PASS is. On 229b0c4 itself both
+levels ran again on that layout (the routed chip whole, the ECO layout with
+the release bars): `record` passes at both, the ECO goals pass 9 of 9, and
+sign-off's mutant draw leaves only 16 and 105, which `make mutant-proofs`
+proves equivalent. CI (`.ci/run`) passed on a clean checkout of 229b0c4 in
+907 s of `make ci`. Commits after 229b0c4 fill in these figures and change
+nothing else.
 
 ## Releases
 
@@ -24,7 +30,7 @@ A release is named by its commit; the repository carries no tags.
 | Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | Release bars on the ECO layout | Run record |
 |---|---|---|---|---|---|
 | 1.0 | c18c634 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing | SIGNOFF FAIL on routing alone, 30 passed | runs/23_release.rst |
-| 1.0.1 | RELEASE_COMMIT | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | FINAL_RELEASE_BARS | runs/24_release_1_0_1.rst |
+| 1.0.1 | 229b0c4 | SIGNOFF OPEN, 29 passed with `record`, open: routing | SIGNOFF OPEN, 29 passed, open: routing (whole run with `--record`); ECO goals 9 of 9 | SIGNOFF FAIL on routing alone, 30 passed; goals 9 of 9, `record` passes | runs/24_release_1_0_1.rst |
 
 ## Targets
 
