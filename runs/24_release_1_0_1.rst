@@ -245,6 +245,9 @@ which sign-off's own short proof does not decide. Setup +0.027579 ns and hold
 ``make ci`` taking 907 s; it now builds the two mutant copies of the bench
 (about two minutes each).
 
-Not run on 229b0c4: ``make signoff`` from a clean build (its layout inputs
-are those of e42910a, whose whole run is above), and ``make mutant-proofs``
-(last run on commit cbbee06, runs/22).
+``make mutant-proofs`` on 229b0c4 (tb/formal unchanged since cbbee06)::
+
+    mutant-proofs: 105 and 16 proved, both broken cases fail
+
+Not run on 229b0c4: ``make signoff`` from a clean build; its layout inputs
+are those of e42910a, whose whole run is above.
