@@ -167,9 +167,19 @@ ECO layout (the delivered one), from the whole run above:
      - +0.102
      - ``port4_data[0]`` to ``u_output_link.high_half[7]`` (SCD)
 
-The routed chip differs only where the ECO moved clock cells: SRAM reads
-+0.543 ns (bist), output FIFO +2.110, recovery +1.212, scan +0.280 / +0.125,
-port receivers +0.727; every other class within 6 ps of the table.
+The routed chip of the same run differs in these classes (routed / ECO,
+setup then hold, ns); the others are equal to the picosecond:
+
+- SRAM reads: +0.543 (bist) / +0.388 setup. The ECO moved 42 clock cells
+  out of its hot spots, and the clock of ``u_sort_core.reference_time`` now
+  arrives earlier against ``g_queue[7].u_queue.rd_data``: 0.155 ns or more of
+  that end's slack went to the ECO. It is still the third-worst class.
+- Output FIFO +2.110 / +2.070, recovery +1.212 / +1.177, port receivers
+  +0.727 / +0.740, merge tree +0.861 / +0.855, SRAM inputs +0.504 / +0.501
+  setup and +0.133 / +0.126 hold, other outputs +4.983 / +4.935, clock gate
+  enables +3.208 / +3.185 and +0.573 / +0.576, synchronizers +3.434 / +3.443,
+  input ports hold +2.647 / +2.650.
+- Scan mode: +0.280 / +0.294 setup and +0.125 / +0.102 hold.
 
 The worst end of the chip is a register read-back mux, and its repair
 stopped at zero slack. ``counter_value`` is the read-back of the counters
