@@ -170,10 +170,13 @@ ECO layout (the delivered one), from the whole run above:
 The routed chip of the same run differs in these classes (routed / ECO,
 setup then hold, ns); the others are equal to the picosecond:
 
-- SRAM reads: +0.543 (bist) / +0.388 setup. The ECO moved 42 clock cells
-  out of its hot spots, and the clock of ``u_sort_core.reference_time`` now
-  arrives earlier against ``g_queue[7].u_queue.rd_data``: 0.155 ns or more of
-  that end's slack went to the ECO. It is still the third-worst class.
+- SRAM reads: +0.543 (bist) / +0.388 setup. ``u_sort_core.reference_time[6]``
+  read +0.630 on the routed chip (from ``g_queue[2].u_queue.rd_valid``) and
+  +0.388 after the ECO (from ``g_queue[7].u_queue.rd_data[29]``). The clock
+  arrivals of that start and end moved together (2.387 / 2.370 ns routed,
+  2.450 / 2.433 ns after the ECO), so the loss lies in the data path, among
+  the 1,167 nets that the ECO routed again; it was not traced further. It is
+  still the third-worst class.
 - Output FIFO +2.110 / +2.070, recovery +1.212 / +1.177, port receivers
   +0.727 / +0.740, merge tree +0.861 / +0.855, SRAM inputs +0.504 / +0.501
   setup and +0.133 / +0.126 hold, other outputs +4.983 / +4.935, clock gate
