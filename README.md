@@ -144,7 +144,9 @@ Open:
   `make mutant-proofs` (outside CI) proves both equivalent and fails on its
   broken inputs.
 - Thin but met margins: the read-back mux at +0.028 ns setup and the DDR
-  lanes at +0.059 ns hold (table above).
+  lanes at +0.059 ns hold (table above). The IR ECO took 0.24 ns from the
+  core reference's end (+0.630 routed, +0.388 after; runs/24), in its data
+  path among the nets it routed again; not traced further.
 - The latency run's 104 check rests on assumptions of the design that it
   states (runs/22): a design whose own rule counts the write one edge later
   cannot be told from the mutant, and it fails, not passes, if an
