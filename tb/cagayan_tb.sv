@@ -13,7 +13,7 @@ module cagayan_tb;
   real         core_period = 7.299;
   int          max_errors = 4;
   bit          verbose = 1'b0;
-  real         watchdog_us = 10000.0;
+  real         watchdog_us = 40000.0;
   bench_random rng;
   chip_model   model;
   register_model regs;
@@ -1402,51 +1402,104 @@ module cagayan_tb;
     reference_at_read();
   endtask
 
-  // A read on the edge of a new R. Behind a stalled output, H (group 0) and a
-  // newer hit N (group 1) wait in their queues behind full windows, and as the
-  // FIFO drains H is read on the edge at which the R that carries N reaches the
-  // core. The core reference must take that R, which passes X (group 4, LATENESS
-  // behind N but not behind H) in the next cycle, one cycle before Z, queued
-  // behind the full window of group 5, makes that window's newer head releasable.
-  // A reference that took H passes X a cycle later, group 5's head leaves first
-  // and X comes out late. The case depends on the order of clock edges, which
-  // repeats every 7299 link cycles at the specified periods, so it resets the
-  // chip on a fixed link cycle of that pattern. At another core period the
-  // edges fall elsewhere and the case is not run; the run says so.
-  localparam int EDGE_PATTERN = 7299;
+  // READ ON THE EDGE OF A NEW R
+  // Behind a stalled output, H (group 0) waits in its queue behind a full
+  // window, and the R that carries N (group 1, same link cycle, 10 ticks newer)
+  // reaches the core about when the drain frees H's window. If H is read on the
+  // edge on which that R arrives, the core reference must take R, which passes
+  // X (group 4, LATENESS behind N, less behind H) in the next cycle. Z, queued
+  // behind the full window of group 5, forces that window's newer head out just
+  // after X. A reference that took H passes X a cycle late, so group 5's head
+  // leaves first and X comes out late.
+  //
+  // Neither edge is visible at the pins, so the case places itself in three steps:
+  //  1. With H' in place of H (as old as the held reference, so no reference
+  //     takes it), the smallest delay of Z at which X still leaves first.
+  //  2. With H* in place of H (new enough to pass X itself) and Z one link
+  //     cycle earlier, X leaves first only when H* is read some edges before
+  //     the new R. A binary search finds the shortest lead of out_ready over H
+  //     and N at which it does. H's read meets the new R one or two link cycles
+  //     below that lead, if at all.
+  //  3. The output link does not take a whole number of records per link
+  //     cycle, so the number of fill hits ahead of H moves its read by parts of
+  //     a link cycle. Seven fills give H's read enough positions that one meets
+  //     the new R, also at 6.667 ns, where three core cycles make one link cycle
+  //     and every link edge keeps its place among the core edges.
+  // At each fill, the runs with H at the two leads must give groups 4 and 5
+  // the order and flags of the run with H'. Every trial starts on the same link
+  // cycle of the pattern in which both clocks' edges repeat, so that the runs
+  // compared meet the same edge order.
+  localparam int RAR_FILL = 137;          // fill hits on groups 0 to 2
+  localparam int RAR_EXTRA = 3;           // group 3 sends RAR_FILL - RAR_EXTRA to RAR_FILL + RAR_EXTRA
+  localparam int RAR_HN_AT = 150;         // link cycles from the end of the fill to H's and N's last nibble
+  localparam int RAR_LEAD_MAX = 140;
+  localparam int RAR_SETUP = 600;         // link cycles from a trial's reset to its fill
 
-  task automatic reference_at_read();
-    bit [15:0] last;
-    bit [15:0] top;
-    if (core_period < 7.2985 || core_period > 7.2995) begin
-      $display("NOT RUN: read on the edge of a new R, placed for clk_core at 7.299 ns, not %0.4f ns", core_period);
-      return;
+  int     rar_pattern;
+  int     rar_place;
+  int     rar_trials;
+
+  // The number of link cycles after which both clocks' rising edges repeat,
+  // from the core period to 1 ps (the clocks are placed on whole picoseconds).
+  function automatic int edge_pattern();
+    longint core_ps;
+    longint link_ps;
+    longint a;
+    longint b;
+    longint t;
+    core_ps = longint'($rtoi(core_period * 1000.0 + 0.5));
+    link_ps = longint'($rtoi(LINK_PERIOD * 1000.0 + 0.5));
+    a = core_ps;
+    b = link_ps;
+    while (b != 0) begin
+      t = a % b;
+      a = b;
+      b = t;
     end
-    while (link_cycle % EDGE_PATTERN != 1524) @(posedge clk_link);
+    return int'(core_ps / a);
+  endfunction
+
+  // One trial: variant 0 is H', 1 is H, 2 is H*. x_first tells whether X left
+  // ahead of group 5's oldest hit; sig lists groups 4 and 5 in output order.
+  task automatic rar_trial(int extra, int lead, int zlag, int variant, output bit x_first, output string sig);
+    bit [15:0] top;
+    bit [15:0] h;
+    int        ix;
+    int        i5;
+    longint    reset_cycle;
+    rar_trials++;
+    do @(posedge clk_link); while (link_cycle % rar_pattern != rar_place);
+    reset_cycle = link_cycle;
     pulse_reset(1'b1, 1'b1, 10, 3.0);
     link_wait(4);
     set_config(16'd40, 16'd0);
     reg_write(ADDR_LATE, 16'h0000);
     out_log.delete();
 
-    // fill the FIFO from groups 0 to 3
-    @(negedge clk_link);
+    // fill the FIFO from groups 0 to 3; group 3's count varies, its last hit does not move.
+    // The register writes end on the SPI clock's own grid, so the fill waits for
+    // a fixed link cycle after the reset to keep every trial's edges in place.
+    if (link_cycle >= reset_cycle + RAR_SETUP)
+      fail($sformatf("read on the edge of a new R: setup took %0d link cycles, more than %0d", link_cycle - reset_cycle, RAR_SETUP));
+    while (link_cycle < reset_cycle + RAR_SETUP) @(negedge clk_link);
     out_ready = 1'b0;
-    for (int g = 0; g < 4; g++) begin
+    for (int g = 0; g < 3; g++) begin
       queue_idle(g, g);
-      for (int k = 0; k < 137; k++) queue_hit(g, {16'h6000 + 16'(g + 8 * k), next_payload(g)});
+      for (int k = 0; k < RAR_FILL; k++) queue_hit(g, {16'h6000 + 16'(g + 8 * k), next_payload(g)});
     end
-    last = 16'h6000 + 16'(3 + 8 * 136);
-    top = last + 16'd45;
+    queue_idle(3, 3 + 8 * (RAR_EXTRA - extra));
+    for (int k = 0; k < extra; k++) queue_hit(3, {16'h5FF0 + 16'(k), next_payload(3)});
+    for (int k = extra < 0 ? -extra : 0; k < RAR_FILL; k++) queue_hit(3, {16'h6000 + 16'(3 + 8 * k), next_payload(3)});
+    top = 16'h6000 + 16'(3 + 8 * (RAR_FILL - 1)) + 16'd45;
 
     // held windows: X and four newer hits on group 4, five hits newer than X on group 5
-    queue_idle(4, 137 * 8 - 40);
+    queue_idle(4, (RAR_FILL + RAR_EXTRA) * 8 - 40);
     queue_hit(4, {top - 16'd30, next_payload(4)});
     queue_hit(4, {top - 16'd20, next_payload(4)});
     queue_hit(4, {top - 16'd15, next_payload(4)});
     queue_hit(4, {top - 16'd10, next_payload(4)});
     queue_hit(4, {top, next_payload(4)});
-    queue_idle(5, 137 * 8 - 40);
+    queue_idle(5, (RAR_FILL + RAR_EXTRA) * 8 - 40);
     queue_hit(5, {top - 16'd28, next_payload(5)});
     queue_hit(5, {top - 16'd25, next_payload(5)});
     queue_hit(5, {top - 16'd22, next_payload(5)});
@@ -1455,18 +1508,141 @@ module cagayan_tb;
     wait_ports_idle();
     link_wait(20);
 
-    // H, N and Z, then out_ready rises two link cycles before H and N are complete
-    queue_idle(0, 20);
-    queue_hit(0, {top + 16'd1, next_payload(0)});
-    queue_idle(1, 20);
+    // H and N end RAR_HN_AT link cycles from here, Z zlag later, out_ready rises lead before them
+    case (variant)
+      0:       h = top;
+      1:       h = top + 16'd1;
+      default: h = top + 16'd10;
+    endcase
+    fork
+      begin
+        link_wait(RAR_HN_AT - lead);
+        out_ready = 1'b1;
+      end
+    join_none
+    queue_idle(0, RAR_HN_AT - 8);
+    queue_hit(0, {h, next_payload(0)});
+    queue_idle(1, RAR_HN_AT - 8);
     queue_hit(1, {top + 16'd11, next_payload(1)});
-    queue_idle(5, 26);
+    queue_idle(5, RAR_HN_AT - 8 + zlag);
     queue_hit(5, {top + 16'd2, next_payload(5)});
-    link_wait(26);
-    out_ready = 1'b1;
+    link_wait(RAR_HN_AT + 1);
     wait_output(1500);
-    expect_out(4, top - 16'd30, 1'b0, 0, "hit passed by the R that meets a read");
-    expect_order('{3'd4, 3'd5}, '{top - 16'd30, top - 16'd28}, "hit passed by the R that meets a read");
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    wait_output(500);
+
+    ix = output_index(4, top - 16'd30);
+    i5 = output_index(5, top - 16'd28);
+    if (ix < 0 || i5 < 0) fail($sformatf("read on the edge of a new R: X or group 5's oldest hit did not come out (fill %0d, lead %0d, Z %0d)",
+                                         RAR_FILL + extra, lead, zlag));
+    x_first = ix >= 0 && i5 >= 0 && ix < i5;
+    sig = "";
+    foreach (out_log[i])
+      if (out_log[i].group >= 3'd4)
+        sig = {sig, $sformatf(" %0d:%0d:%0d%0d", out_log[i].group, $signed(out_log[i].timestamp - top),
+                              out_log[i].escaped, out_log[i].subtype)};
+    if (verbose) note($sformatf("read on the edge of a new R: fill %0d, lead %0d, Z %0d, variant %0d, X first %0d:%s",
+                                RAR_FILL + extra, lead, zlag, variant, x_first, sig));
+  endtask
+
+  // The shortest lead of out_ready at which H* passes X first with Z one link
+  // cycle early, searched between lead_lo and lead_hi. Both outcomes must be
+  // seen, or the search is not bracketed.
+  task automatic rar_search(int extra, int zlag, int lead_lo, int lead_hi, output int found, output bit bracketed);
+    bit    x_first;
+    bit    seen_first;
+    bit    seen_second;
+    string sig;
+    int    lead_mid;
+    seen_first = 1'b0;
+    seen_second = 1'b0;
+    while (lead_hi - lead_lo > 1) begin
+      lead_mid = (lead_lo + lead_hi) / 2;
+      rar_trial(extra, lead_mid, zlag, 2, x_first, sig);
+      if (x_first) begin
+        lead_hi = lead_mid;
+        seen_first = 1'b1;
+      end else begin
+        lead_lo = lead_mid;
+        seen_second = 1'b1;
+      end
+    end
+    found = lead_hi;
+    bracketed = seen_first && seen_second;
+  endtask
+
+  task automatic reference_at_read();
+    bit    x_first;
+    bit    bracketed;
+    string sig;
+    string expected;
+    int    z_lo;
+    int    z_hi;
+    int    z_mid;
+    int    lead;
+    int    first_lead;
+    int    compared;
+    int    leads [$];
+
+    rar_pattern = edge_pattern();
+    rar_place = int'((link_cycle + 10) % rar_pattern);
+    rar_trials = 0;
+    $display("read on the edge of a new R: trials start on link cycle %0d of the %0d in which the clock edges repeat",
+             rar_place, rar_pattern);
+
+    // 1. the smallest Z delay at which X leaves first, with H'
+    z_lo = 0;
+    z_hi = 16;
+    rar_trial(0, 40, z_lo, 0, x_first, sig);
+    if (x_first) begin
+      fail("read on the edge of a new R: X left ahead of group 5 with Z at once, so no forced head comes first");
+      return;
+    end
+    rar_trial(0, 40, z_hi, 0, x_first, expected);
+    if (!x_first) begin
+      fail($sformatf("read on the edge of a new R: group 5's forced head came first with Z %0d link cycles late", z_hi));
+      return;
+    end
+    while (z_hi - z_lo > 1) begin
+      z_mid = (z_lo + z_hi) / 2;
+      rar_trial(0, 40, z_mid, 0, x_first, sig);
+      if (x_first) begin
+        z_hi = z_mid;
+        expected = sig;
+      end else begin
+        z_lo = z_mid;
+      end
+    end
+    $display("read on the edge of a new R: Z %0d link cycles behind H and N puts group 5's head just behind X", z_hi);
+
+    // 2. and 3. for each fill, the shortest lead at which H* passes X first with
+    // Z one cycle early, then H at the two leads below it. The first fill
+    // searches every lead, the others near the first one's.
+    compared = 0;
+    for (int extra = -RAR_EXTRA; extra <= RAR_EXTRA; extra++) begin
+      if (extra == -RAR_EXTRA) begin
+        rar_search(extra, z_hi - 1, 0, RAR_LEAD_MAX + 1, lead, bracketed);
+        first_lead = lead;
+      end else begin
+        rar_search(extra, z_hi - 1, first_lead - 7, first_lead + 7, lead, bracketed);
+        if (!bracketed) rar_search(extra, z_hi - 1, 0, RAR_LEAD_MAX + 1, lead, bracketed);
+      end
+      if (!bracketed) begin
+        fail($sformatf("read on the edge of a new R: fill %0d, no lead of out_ready from 1 to %0d turns H* from passing X first to not",
+                       RAR_FILL + extra, RAR_LEAD_MAX));
+        continue;
+      end
+      leads.push_back(lead);
+      for (int below = 2; below >= 1; below--) begin
+        rar_trial(extra, lead - below, z_hi, 1, x_first, sig);
+        compared++;
+        if (sig != expected) begin
+          fail($sformatf("hit passed by the R that meets a read: fill %0d, lead %0d: groups 4 and 5 came out as%s, with H' as%s",
+                         RAR_FILL + extra, lead - below, sig, expected));
+        end
+      end
+    end
+    $display("read on the edge of a new R: %0d placements compared in %0d trials, shortest leads %p", compared, rar_trials, leads);
 
     reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
     drain(500, "read on the edge of a new R");
