@@ -85,4 +85,4 @@ eco-picture: $(BUILD)/eco/$(TOP).def scripts/layout_picture.tcl
 model:
 	$(MAKE) -C model
 
-ci: check-tools check-quick place check-early check-floorplan check-noise check-equiv check-pinout views-fault bench-activity-fault margins-fault mutant-102 mutant-104
+ci: check-tools check-quick place check-early check-floorplan check-noise check-equiv check-pinout views-fault bench-activity-fault margins-fault bench mutant-102 mutant-104 bench-speed-grade mutants-speed-grade

@@ -53,28 +53,46 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
 	$(VERILATOR) $(BENCH_VFLAGS) --Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
 		$(BENCH_KIT_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
 		> $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)
+	@touch $@
 
 .PHONY: bench bench-build
 bench-build: $(BENCH_BIN)
 
-# A run passes when its last line is BENCH PASS and no line reports a failure. Lines
-# that start with "- " are the simulator's own report after $finish.
+# A run passes when its last line is BENCH PASS and no line reports a failure or
+# a case that was not run. Lines that start with "- " are the simulator's own
+# report after $finish.
+BENCH_LOG_DIR ?= $(BENCH_DIR)
+
 bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_LOG_DIR)
 	@status=0; \
 	printf '%-24s %-6s %8s  %s\n' run result seconds figures; \
 	for run in $(BENCH_RUNS); do \
-		log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '_-').log; \
+		log=$(BENCH_LOG_DIR)/$$(echo $$run | tr '=,' '_-').log; \
 		args="$$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
 		start=$$(date +%s.%N); \
 		timeout $(BENCH_TIMEOUT) $(BENCH_BIN) $$args > $$log 2>&1; \
 		end=$$(date +%s.%N); \
 		last=$$(grep -v '^- ' $$log | tail -n 1); \
-		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && ! grep -q '^NOT RUN' $$log; \
 		then result=PASS; else result=FAIL; status=1; fi; \
 		figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ' -); \
 		printf '%-24s %-6s %8.2f  %s\n' $$run $$result $$(echo "$$end - $$start" | bc) "$$figures"; \
 	done; \
 	exit $$status
+
+# SPEED GRADE
+# The bench and both mutants by hand with clk_core at the faster grade's period.
+SPEED_GRADE_PERIOD_NS ?= 6.667
+
+.PHONY: bench-speed-grade mutants-speed-grade
+bench-speed-grade: $(BENCH_BIN)
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench BENCH_PERIOD_NS=$(SPEED_GRADE_PERIOD_NS) \
+	  BENCH_LOG_DIR=$(BENCH_DIR)/speed_grade
+
+mutants-speed-grade:
+	@$(MAKE) -f tb/bench.mk --no-print-directory mutant-102 BENCH_PERIOD_NS=$(SPEED_GRADE_PERIOD_NS)
+	@$(MAKE) -f tb/bench.mk --no-print-directory mutant-104 BENCH_PERIOD_NS=$(SPEED_GRADE_PERIOD_NS)
 
 # REFERENCE PROBE
 # The bench runs again with a probe bound into the sort core, outside the
