@@ -698,6 +698,59 @@ module cagayan_tb;
     check_counters("full rate");
   endtask
 
+  // LINK EDGE PHASES
+  // A link edge's phase is its distance from the last core edge, in core
+  // periods, and a bin is an eighth of it. Near 6.667 ns, where three core
+  // periods make a link period, the edges keep their place for thousands of
+  // cycles, so a sweep waits for them to drift into the bins it still needs.
+  localparam int PHASE_SEARCH = 16000;      // link cycles, more than one drift at 6.667 ns
+
+  function automatic real edge_phase(longint edge_number);
+    real at;
+    at = LINK_PERIOD * real'(edge_number) - LINK_PERIOD / 2.0 - 1.3;
+    return (at - core_period * $floor(at / core_period)) / core_period;
+  endfunction
+
+  function automatic int phase_bin(longint edge_number);
+    int bin;
+    bin = int'($floor(edge_phase(edge_number) * 8.0));
+    return bin < 0 ? 0 : (bin > 7 ? 7 : bin);
+  endfunction
+
+  // The first edge from first_edge on in the least-visited bin that an edge
+  // reaches within PHASE_SEARCH, the soonest of those bins. Counts the visit.
+  function automatic longint next_bin_edge(longint first_edge, ref int visits [8], output int bin);
+    bit [7:0] left;
+    bit [7:0] wanted;
+    int       fewest;
+    left = 8'hFF;
+    bin = -1;
+    while (left != 0) begin
+      fewest = -1;
+      for (int b = 0; b < 8; b++)
+        if (left[b] && (fewest < 0 || visits[b] < fewest)) fewest = visits[b];
+      for (int b = 0; b < 8; b++) wanted[b] = left[b] && visits[b] == fewest;
+      for (longint e = first_edge; e < first_edge + PHASE_SEARCH; e++) begin
+        if (wanted[phase_bin(e)]) begin
+          bin = phase_bin(e);
+          visits[bin]++;
+          return e;
+        end
+      end
+      left &= ~wanted;
+    end
+    return -1;
+  endfunction
+
+  function automatic void report_bins(int visits [8], string what);
+    string missed;
+    missed = "";
+    for (int b = 0; b < 8; b++)
+      if (visits[b] == 0) missed = {missed, $sformatf(" %0d", b)};
+    if (missed != "")
+      $display("NOT RUN: %s in phase bins%s, which no link edge reaches at %0.3f ns", what, missed, core_period);
+  endfunction
+
   // LATENCY RUN
   task automatic read_latency(string what, ref int worst);
     bit [15:0] value;
@@ -726,55 +779,74 @@ module cagayan_tb;
                      what, fill_gap_last, FILL_IDLE - 2, FILL_IDLE + 2));
   endtask
 
-  // Two late hits pass straight through, two link cycles apart, and a held hit
-  // strobes one link cycle after the second. The first late hit is measured. The
-  // second is not, since it is read before the first is written. The held hit is
-  // 20 ns behind the second, less than the second's 7 core cycles at any core
-  // period above 3 ns, so it is read before the second is written and never
-  // enters an empty path. LATENCY must keep the first late hit's figure, and not
-  // count the held hit's wait for the flush. Closer strobes would hold the first
-  // late hit at the root while the second is read, which is allowed and
-  // lengthens its figure.
+  // Four late hits strobe in one link cycle, so they are read on one core edge
+  // and written on consecutive edges, and no merge node holds the first. The
+  // held hit strobes on group 7 some link cycles later, so that it is read after
+  // the first late hit has passed the root, two edges before its write, and no
+  // later than the last late hit's write. It never enters an empty path, and
+  // LATENCY must keep the late hits' own figure and not count the held hit's
+  // wait for the flush. The spacing comes from that figure, since late hits
+  // strobed apart would let a later one's read hold the first at a node, which
+  // is allowed and lengthens its figure by as much as the pipeline's depth.
+  task automatic behind_trial(bit [15:0] t, longint last_edge, int spacing, output bit [15:0] value);
+    for (int g = 0; g < 4; g++) place_hit(g, last_edge, t - 16'd100 + 16'(g));
+    if (spacing > 0) place_hit(7, last_edge + spacing, t + 16'd5);
+    wait_ports_idle();
+    link_wait(40);
+    expect_out(0, t - 16'd100, 1'b1, 1, "first of four late hits");
+    for (int g = 1; g < 4; g++)
+      if (!was_output(g, t - 16'd100 + 16'(g))) fail($sformatf("late hit on group %0d did not come out", g));
+    if (spacing > 0 && was_output(7, t + 16'd5)) fail("a hit inside LATENESS left without a flush");
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    wait_output(200);
+    reg_read(ADDR_LATENCY, value);
+  endtask
+
   task automatic latency_behind_write();
     bit [15:0] t;
     bit [15:0] value;
-    int        lead;
-    longint    edge_number;
+    longint    now;
+    longint    x;
+    int        figure;
+    int        spacing;
+    int        bin;
+    int        visits [8];
+
+    // the late hits alone
+    set_config(16'd0, 16'd0);
+    send_and_wait(2, 16'd3000, 40);
+    place_start(now);
+    behind_trial(16'd3000, now + 8, 0, value);
+    figure = value;
+    $display("latency of four late hits in one link cycle: %0d core cycles", figure);
+    if (figure < LATENCY_PLAN || figure > LATENCY_LIMIT)
+      fail($sformatf("LATENCY of four late hits in one link cycle is %0d, expected %0d to %0d", figure,
+                     LATENCY_PLAN, LATENCY_LIMIT));
+
+    // held hit read from figure - 1 to figure + 3 edges after the late hits
+    spacing = 1;
+    while (int'($floor(real'(spacing) * LINK_PERIOD / core_period)) < figure - 1) spacing++;
+    if (int'($floor(real'(spacing) * LINK_PERIOD / core_period)) > figure + 2) begin
+      fail($sformatf("no strobe spacing reads a held hit between the late hits' root and last write at %0.3f ns",
+                     core_period));
+      return;
+    end
+
+    visits = '{default: 0};
     for (int rep = 0; rep < 8; rep++) begin
       t = 16'(rep * 1000 + 4000);
       set_config(16'd0, 16'd0);
       send_and_wait(2, t, 40);
-      reg_write(ADDR_LATENESS, 16'd64);
-      reg_write(ADDR_LATENCY, 16'h0000);
-
-      // the second late hit's strobe edge in phase bin rep
-      lead = 0;
-      for (int l = 0; l < 40; l++) begin
-        edge_number = link_cycle + 3 + l;
-        if (int'($floor(edge_phase(edge_number) * 8.0)) == rep) begin
-          lead = l;
-          break;
-        end
-      end
-      queue_idle(0, lead);
-      queue_hit(0, {t - 16'd100, next_payload(0)});
-      queue_idle(3, lead + 2);
-      queue_hit(3, {t - 16'd90, next_payload(3)});
-      queue_idle(7, lead + 3);
-      queue_hit(7, {t + 16'd5, next_payload(7)});
-      wait_ports_idle();
-      link_wait(40);
-      expect_out(0, t - 16'd100, 1'b1, 1, "first late hit ahead of a held one");
-      expect_out(3, t - 16'd90, 1'b0, 0, "second late hit ahead of a held one");
-      if (was_output(7, t + 16'd5)) fail("a hit inside LATENESS left without a flush");
-      reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
-      wait_output(200);
-      reg_read(ADDR_LATENCY, value);
-      $display("latency with a held hit read behind two late ones (phase bin %0d): %0d core cycles", rep, value);
-      if (value < LATENCY_PLAN || value > LATENCY_LIMIT)
-        fail($sformatf("LATENCY with a held hit read behind two late ones (phase bin %0d) is %0d, expected %0d to %0d",
-                       rep, value, LATENCY_PLAN, LATENCY_LIMIT));
+      place_start(now);
+      x = next_bin_edge(now + 8, visits, bin);
+      behind_trial(t, x, spacing, value);
+      $display("latency with a held hit %0d link cycles behind four late ones (phase bin %0d): %0d core cycles",
+               spacing, bin, value);
+      if (value != figure)
+        fail($sformatf("LATENCY with a held hit %0d link cycles behind four late ones (phase bin %0d) is %0d, expected %0d",
+                       spacing, bin, value, figure));
     end
+    report_bins(visits, "a held hit behind four late ones");
   endtask
 
   // READ ON THE LAST WRITE
@@ -782,11 +854,18 @@ module cagayan_tb;
   // record is being written, so a hit read on the edge of the last write is not
   // measured and one read an edge later is. The reads are placed from LATENCY
   // figures, not from the pipeline's depths. Hits whose last nibbles share a
-  // link cycle are read on one core edge, and a read follows the first core
-  // edge after a crossing that lags the last nibble by a time found below.
+  // link cycle are read on one core edge. In a zero-delay simulation a crossing
+  // lags the last nibble by whole link half-cycles and whole core cycles, so a
+  // read follows the first core edge after the link edge that ends the lag. The
+  // bench keeps every lag of up to 16 link cycles that gives the distances it
+  // measures, and places a read only where all of them give one distance. Near
+  // 6.667 ns the distances cannot tell the lags apart, but the lags all agree
+  // except in the few link cycles where a rising or falling link edge passes a
+  // core edge, which the search steps over.
+  localparam int LAG_HALF_CYCLES = 32;
+
   bit [15:0] place_reference;               // R, the newest hit so far
-  real       offset_from [$];               // arcs of fitting crossing offsets, in core periods
-  real       offset_to [$];
+  int        lag_fits [$];                  // fitting lags, in link half-cycles
 
   function automatic real wrapped(real value);
     return value - $floor(value);
@@ -801,37 +880,31 @@ module cagayan_tb;
   endfunction
 
   // Core edges between the reads of two hits whose last nibbles come in link
-  // cycles x and x + gap, for a crossing offset in core periods. It steps up
-  // where the offset puts x just past a core edge or x + gap just before one.
-  function automatic int read_distance(longint x, int gap, real offset);
-    real from;
-    from = edge_phase(x) + offset;
-    return int'($floor(from + real'(gap) * LINK_PERIOD / core_period) - $floor(from));
+  // cycles x and x + gap, for a lag in link half-cycles, or -1 where either
+  // crossing falls within 2 ps of a core edge and the simulator's order of
+  // the two edges decides.
+  function automatic int read_distance(longint x, int gap, int lag);
+    real first;
+    real last;
+    real margin;
+    margin = 0.002 / core_period;
+    first = edge_phase(x) + real'(lag) * LINK_PERIOD / (2.0 * core_period);
+    last = first + real'(gap) * LINK_PERIOD / core_period;
+    if (absolute(first - $floor(first + 0.5)) < margin || absolute(last - $floor(last + 0.5)) < margin)
+      return -1;
+    return int'($floor(last) - $floor(first));
   endfunction
 
-  // The distance of a placement, if it is the same for every fitting offset.
-  // A step at an arc's end is allowed only when its link edge has exactly the
-  // phase of the one that set the end, since the clocks are placed to 1 ps.
+  // The distance of a placement, if every fitting lag gives it.
   function automatic bit known_distance(longint x, int gap, output int distance);
-    real step [2];
-    real margin;
-    real near;
-    int  d;
-    step[0] = wrapped(-edge_phase(x));
-    step[1] = wrapped(1.0 - gap_fraction(gap) - edge_phase(x));
-    margin = 0.002 / core_period;
+    int d;
     distance = -1;
-    foreach (offset_from[i]) begin
-      for (int k = 0; k < 2; k++) begin
-        for (int turn = 0; turn < 2; turn++) begin
-          near = step[k] + real'(turn);
-          if (near > offset_from[i] - margin && near < offset_to[i] + margin &&
-              absolute(near - offset_from[i]) > 1.0e-6 && absolute(near - offset_to[i]) > 1.0e-6)
-            return 1'b0;
-        end
+    foreach (lag_fits[i]) begin
+      d = read_distance(x, gap, lag_fits[i]);
+      if (d < 0 || (distance >= 0 && d != distance)) begin
+        distance = -1;
+        return 1'b0;
       end
-      d = read_distance(x, gap, (offset_from[i] + offset_to[i]) / 2.0);
-      if (distance >= 0 && d != distance) return 1'b0;
       distance = d;
     end
     return distance >= 0;
@@ -889,10 +962,11 @@ module cagayan_tb;
     int        gap;
     int        distance [8];
     bit        measured [8];
-    real       cuts [$];
-    real       middle;
+    int        visits [8];
+    int        bin;
     real       best;
     bit        fits;
+    string     lags;
     int        found_gap;
     int        found_groups;
     longint    found_x;
@@ -926,14 +1000,14 @@ module cagayan_tb;
         gap = g;
       end
     end
-    // Some periods put the link edges in fewer phases, and the bins they miss are skipped.
-    for (int bin = 0; bin < 8; bin++) begin
+    // Near 6.667 ns a bin can be a whole drift away, and at 8.0 ns only two are reached.
+    measured = '{default: 1'b0};
+    visits = '{default: 0};
+    for (int trial = 0; trial < 8; trial++) begin
       place_start(now);
-      x = -1;
-      for (int lead = 0; lead < 64 && x < 0; lead++)
-        if (int'($floor(edge_phase(now + 8 + lead) * 8.0)) == bin) x = now + 8 + lead;
-      measured[bin] = x >= 0;
-      if (!measured[bin]) continue;
+      x = next_bin_edge(now + 8, visits, bin);
+      if (measured[bin]) break;
+      measured[bin] = 1'b1;
       edges[bin] = x;
       place_trial(8'h80, x + gap, 0, x, $sformatf("a held hit and a late one %0d link cycles later (phase bin %0d)",
                                                  gap, bin), value);
@@ -943,31 +1017,25 @@ module cagayan_tb;
         fail($sformatf("reads %0d link cycles apart (phase bin %0d) are %0d core edges apart", gap, bin,
                        distance[bin]));
     end
+    report_bins(visits, "read distances");
 
-    // arcs of crossing offsets that fit every distance
-    cuts.delete();
-    for (int bin = 0; bin < 8; bin++) begin
-      if (!measured[bin]) continue;
-      cuts.push_back(wrapped(-edge_phase(edges[bin])));
-      cuts.push_back(wrapped(1.0 - gap_fraction(gap) - edge_phase(edges[bin])));
-    end
-    cuts.sort();
-    offset_from.delete();
-    offset_to.delete();
-    foreach (cuts[i]) begin
-      middle = i + 1 < cuts.size() ? cuts[i + 1] : cuts[0] + 1.0;
-      if (middle - cuts[i] < 1.0e-6) continue;
+    // lags that fit every distance
+    lag_fits.delete();
+    lags = "";
+    for (int lag = 0; lag < LAG_HALF_CYCLES; lag++) begin
       fits = 1'b1;
-      for (int bin = 0; bin < 8; bin++)
-        if (measured[bin] && read_distance(edges[bin], gap, (cuts[i] + middle) / 2.0) != distance[bin])
-          fits = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        if (!measured[b]) continue;
+        d = read_distance(edges[b], gap, lag);
+        if (d >= 0 && d != distance[b]) fits = 1'b0;
+      end
       if (fits) begin
-        offset_from.push_back(cuts[i]);
-        offset_to.push_back(middle);
-        $display("crossing offsets that fit the read distances: %0.3f to %0.3f core periods", cuts[i], middle);
+        lag_fits.push_back(lag);
+        lags = {lags, $sformatf(" %0.1f", real'(lag) / 2.0)};
       end
     end
-    if (offset_from.size() == 0) fail("no crossing offset fits the read distances of every phase bin");
+    $display("crossing lags that fit the read distances, in link cycles:%s", lags);
+    if (lag_fits.size() == 0) fail("no crossing lag fits the read distances of every phase bin");
 
     // a held hit read on the last write of the late hits, then one edge after it
     previous_groups = '{0, 0};
@@ -982,7 +1050,7 @@ module cagayan_tb;
       // a group count other than the last one of the same kind where one fits
       found_groups = 0;
       for (int pass = 0; pass < 2 && found_groups == 0; pass++) begin
-        for (int lead = 0; lead < 64 && found_groups == 0; lead++) begin
+        for (int lead = 0; lead < 256 && found_groups == 0; lead++) begin
           for (int g = 1; g <= 8; g++) begin
             if (!known_distance(now + 8 + lead, g, d)) continue;
             groups = d - pair + (on_write ? 1 : 0);
@@ -2140,33 +2208,33 @@ module cagayan_tb;
   endtask
 
   // (b) a head waits for an older hit of its own group that is still in the queue.
-  function automatic real edge_phase(longint edge_number);
-    real at;
-    at = LINK_PERIOD * real'(edge_number) - LINK_PERIOD / 2.0 - 1.3;
-    return (at - core_period * $floor(at / core_period)) / core_period;
-  endfunction
-
   task automatic review_own_queue();
     bit [15:0] base;
     int        lead;
     int        i100;
     int        i110;
+    int        bin;
+    int        visits [8];
     longint    edge_number;
     set_config(16'd64, 16'd150);
     link_wait(100);
+    visits = '{default: 0};
     for (int rep = 0; rep < 12; rep++) begin
       base = 16'(rep * 4000 + 7000);
       out_log.delete();
+
+      // Wait until the later hit's edge, 56 link cycles on, can fall in the next bin.
+      edge_number = next_bin_edge(link_cycle + 56, visits, bin);
+      link_wait(int'(edge_number - link_cycle) - 56);
       send_and_wait(0, base + 16'd110, 30);
 
-      // pick the idle lead that puts the later hit's edge in phase bin rep mod 8
-      lead = 0;
-      for (int l = 0; l < 40; l++) begin
-        edge_number = link_cycle + 1 + l + 8;
-        if (int'($floor(edge_phase(edge_number) * 8.0)) == rep % 8) begin
-          lead = l;
-          break;
-        end
+      // pick the idle lead that puts the later hit's edge in that bin
+      lead = -1;
+      for (int l = 0; l < 40 && lead < 0; l++)
+        if (phase_bin(link_cycle + 1 + l + 8) == bin) lead = l;
+      if (lead < 0) begin
+        fail($sformatf("repeat %0d: no link edge in phase bin %0d", rep, bin));
+        lead = 0;
       end
       queue_idle(0, lead);
       queue_hit(0, {base + 16'd100, next_payload(0)});
@@ -2179,11 +2247,11 @@ module cagayan_tb;
         foreach (out_log[i])
           note($sformatf("out %0d: group %0d t %04h escape %0d subtype %0d cycle %0d", i, out_log[i].group,
                          out_log[i].timestamp - base, out_log[i].escaped, out_log[i].subtype, out_log[i].cycle));
-        fail($sformatf("repeat %0d: hit 100 left after hit 110 of its own group (phase bin %0d)", rep, rep % 8));
+        fail($sformatf("repeat %0d: hit 100 left after hit 110 of its own group (phase bin %0d)", rep, bin));
       end
       link_wait(60);
     end
-    check_counters("own queue");
+    report_bins(visits, "a head and an older hit in its own queue");
   endtask
 
   // (c) counters stay whole through link resets while events stream in.
