@@ -742,13 +742,14 @@ module cagayan_tb;
     return -1;
   endfunction
 
+  // Some periods put the link edges in fewer bins, for example two at 8.0 ns.
   function automatic void report_bins(int visits [8], string what);
     string missed;
     missed = "";
     for (int b = 0; b < 8; b++)
       if (visits[b] == 0) missed = {missed, $sformatf(" %0d", b)};
     if (missed != "")
-      $display("NOT RUN: %s in phase bins%s, which no link edge reaches at %0.3f ns", what, missed, core_period);
+      $display("%s: no link edge falls in phase bins%s at %0.3f ns", what, missed, core_period);
   endfunction
 
   // LATENCY RUN
@@ -1000,7 +1001,7 @@ module cagayan_tb;
         gap = g;
       end
     end
-    // Near 6.667 ns a bin can be a whole drift away, and at 8.0 ns only two are reached.
+    // Near 6.667 ns a bin can be a whole drift away.
     measured = '{default: 1'b0};
     visits = '{default: 0};
     for (int trial = 0; trial < 8; trial++) begin
