@@ -43,3 +43,4 @@ mutant_104_placed,b4cb261,5,-,mutant draw (sign-off design+bench+mutants),-,-,-,
 mutant_102,4f81839,5,-,mutant draw (sign-off design+bench+mutants),-,-,-,-,not run,-,-,-,-,22_mutants.rst
 release_1.0.1_whole,e42910a,5,functional+scan_paths,route+GDS+sign-off (cagayan) and IR ECO+GDS+sign-off (cagayan_eco) with ECO goals,+0.028,0,+0.059,0,0 (sign-off),659113,-,0.099,0.059,24_release_1_0_1.rst
 release_1.0.1_check,3706e04,5,functional+scan_paths,sign-off (cagayan) and release bars (cagayan_eco) on the same build,+0.028,0,+0.059,0,0 (sign-off),659113,-,0.099,0.059,24_release_1_0_1.rst
+bench_speed_grade,7215291,5,-,mutant draw (sign-off mutants) and lateness run at 7.299/6.667/5.5/8.0 ns on RTL and a scratch copy,-,-,-,-,not run,-,-,-,-,25_release_1_0_2.rst

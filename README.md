@@ -9,19 +9,18 @@ SRAMs and a 137 MHz core clock.
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.0.1 is commit 229b0c4.** It changes no RTL or layout
-input of release 1.0: the netlist, the routed DEF and the ECO DEF of its
-whole run are byte for byte those of release 1.0. Both levels end **SIGNOFF
-OPEN**, the routed chip with 28 checks passed and the IR ECO layout, which is
-the delivered one, with 29; the only open row at either level is the
-top-layer count of the bond pads, a 'tool:' row (below). The chip is
-therefore not signed off, since only SIGNOFF PASS is. On 229b0c4 itself both
-levels ran again on that layout (the routed chip whole, the ECO layout with
-the release bars): `record` passes at both, the ECO goals pass 9 of 9, and
-sign-off's mutant draw leaves only 16 and 105, which `make mutant-proofs`
-proves equivalent. CI (`.ci/run`) passed on a clean checkout of 229b0c4 in
-907 s of `make ci`. Commits after 229b0c4 fill in these figures and change
-nothing else.
+**Release 1.0.2 is commit 64fc6c8.** It changes the testbench only, so
+that it can be held as it stands for a faster core clock (150 MHz, 6.667 ns):
+the case for mutant 102 places itself from what it sees at the pins, the
+latency run places its reads at 3:1 clocks, and CI runs the whole bench and
+both mutants by hand at 7.299 and 6.667 ns (runs/25, runs/26). The layout and
+its sign-off figures are those of release 1.0.1 (commit 229b0c4), whose
+netlist, routed DEF and ECO DEF equal release 1.0's byte for byte. Both
+levels end **SIGNOFF OPEN**, the routed chip with 28 checks passed and the IR
+ECO layout, which is the delivered one, with 29; the only open row at either
+level is the top-layer count of the bond pads, a 'tool:' row (below). The
+chip is therefore not signed off, since only SIGNOFF PASS is. Commits after
+64fc6c8 fill in the release's figures and change nothing else.
 
 ## Releases
 
@@ -31,6 +30,7 @@ A release is named by its commit; the repository carries no tags.
 |---|---|---|---|---|---|
 | 1.0 | c18c634 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing | SIGNOFF FAIL on routing alone, 30 passed | runs/23_release.rst |
 | 1.0.1 | 229b0c4 | SIGNOFF OPEN, 29 passed with `record`, open: routing | SIGNOFF OPEN, 29 passed, open: routing (whole run with `--record`); ECO goals 9 of 9 | SIGNOFF FAIL on routing alone, 30 passed; goals 9 of 9, `record` passes | runs/24_release_1_0_1.rst |
+| 1.0.2 | 64fc6c8 | bench only; layout and figures of 1.0.1; function checks below | as 1.0.1 | not run again | runs/25_release_1_0_2.rst |
 
 ## Targets
 
@@ -88,6 +88,22 @@ or more of setup. A faster core clock needs this mux restructured first.
 
 ## Closed and open
 
+Closed in release 1.0.2 (runs/25 and runs/26):
+
+- The case for mutant 102 no longer depends on one clock pattern. It finds
+  the Z delay, the stall's lead and seven fill counts from the pins, compares
+  a run with H against one with H', which no reference takes, and starts every
+  trial on one link cycle of the edge pattern. It passes on the RTL at 7.299,
+  6.667, 5.5 and 8.0 ns and on a scratch copy with one more register in the
+  queue read path; it fails the mutant by hand and in sign-off's draw at
+  7.299 ns and by hand at 6.667 ns, on both copies.
+- Every check that assumes the periods, their ratio or a pipeline length is
+  listed in runs/26 with its behaviour at 6.667 ns and on the scratch copy;
+  the latency run, which failed on both, now places its reads at 3:1 clocks,
+  and `make mutant-104` fails the mutant at both periods.
+- CI runs all 17 bench runs at both periods and both mutants by hand at both
+  periods, and a run that prints NOT RUN fails.
+
 Closed in release 1.0.1 (runs/22 and runs/24):
 
 - Margins by class of path from named runs: `make margins` reads sign-off's
@@ -134,12 +150,14 @@ Open:
   which are the kit's bond pads on TopMetal2. No routed signal wire is above
   Metal5 (wire-length figures), which the floorplan check holds. Because of
   this row the release bars fail and neither level is signed off.
-- The 102 case is placed for the specified clocks: it needs one link cycle of
-  the 7,299-cycle pattern of clock edges and every pipeline length from the
-  ports to the tree as they are. At another core period it is not run and the
-  lateness run prints NOT RUN; a faster speed grade must place it again.
-  `make mutant-102` and `make mutant-104`, both in CI, fail if either case
-  stops catching its mutant at 7.299 ns.
+- The 102 case catches its mutant at 7.299 and 6.667 ns, not at 5.5 or
+  8.0 ns: there H's read meets the new R, but Z's forced head, which also
+  arrives on a link edge, lands one core cycle too late to show the lag
+  (runs/25). At another speed grade it may need a finer observer.
+- The bench's own weaknesses found in runs/26: the held-hit latency case does
+  not catch a latency monitor that leaves the tree out of its empty test, the
+  ordering replays do not sweep the clock phase at 3:1, and the virus run's
+  cycle limit would fail a correct design below about 4.8 ns.
 - Survivors 16 and 105 stay in sign-off's draw, which cannot decide them;
   `make mutant-proofs` (outside CI) proves both equivalent and fails on its
   broken inputs.
@@ -189,6 +207,7 @@ SymbiYosys (`sby`).
 | `make model` | the Murphi models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of mutants 16 and 105 and their broken cases (outside CI) |
 | `make mutant-102`, `make mutant-104` | the lateness or latency run on a copy of the RTL with that mutant, which must fail (in CI) |
+| `make bench-speed-grade`, `make mutants-speed-grade` | every bench run, and both mutants by hand, with clk_core at 6.667 ns (in CI); `make bench` and these fail a run that prints NOT RUN |
 | `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (RTL only, outside CI) |
 | `make eco-picture` | draws doc/layout.png from the ECO layout |
 | `make clock-report` | `clk_core` insertion delay and skew at every corner |
