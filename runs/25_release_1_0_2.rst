@@ -102,3 +102,29 @@ CI
 (the same at 6.667 ns) and ``mutants-speed-grade`` (``mutant-102`` and
 ``mutant-104`` at 6.667 ns). ``make bench`` now fails a run that prints a
 line starting with NOT RUN; no run prints one at either period.
+
+Function checks on the routed chip
+----------------------------------
+
+``signoff run signoff/cagayan.toml -j 8 --only bench,mutants,coverage,gatesim,record
+--out build/signoff-function`` ran on a clone of d8d53d6 (the bench of this
+release less the reworded line of 64fc6c8) with a copy of the release 1.0.1
+build, so gatesim read its final netlist::
+
+    PASS  bench        17 of 17 items passed, 354 s
+    PASS  coverage     3 of 3 items passed, 361 s
+    PASS  gatesim      24 of 24 items passed, 636 s
+    PASS  mutants      2 of 2 items passed, 659 s
+        all: 29 of 30 caught (1 others proved equivalent, 1 set aside)
+        control: 19 of 20 caught (2 others proved equivalent)
+        survivors 16 and 105
+    PASS  record       14 of 14 items passed, 0 s
+
+The bench figures did not move (66.6 Mhit/s, latency 8 cycles, the virus
+shares), so runs/signoff.csv was not recorded again. The ECO level and whole
+runs were not made for this release; its layout is release 1.0.1's.
+
+CI (``.ci/run``) passed on a clean clone of d8d53d6 with an empty HOME:
+``make ci`` 1,415 s, including the bench at both periods and both mutants
+by hand at both periods. The later commits reword one bench line (64fc6c8)
+and add these records.

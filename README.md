@@ -30,7 +30,7 @@ A release is named by its commit; the repository carries no tags.
 |---|---|---|---|---|---|
 | 1.0 | c18c634 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing | SIGNOFF FAIL on routing alone, 30 passed | runs/23_release.rst |
 | 1.0.1 | 229b0c4 | SIGNOFF OPEN, 29 passed with `record`, open: routing | SIGNOFF OPEN, 29 passed, open: routing (whole run with `--record`); ECO goals 9 of 9 | SIGNOFF FAIL on routing alone, 30 passed; goals 9 of 9, `record` passes | runs/24_release_1_0_1.rst |
-| 1.0.2 | 64fc6c8 | bench only; layout and figures of 1.0.1; function checks below | as 1.0.1 | not run again | runs/25_release_1_0_2.rst |
+| 1.0.2 | 64fc6c8 | bench only, layout of 1.0.1; bench, coverage, gatesim, mutants (29 of 30, control 19 of 20) and `record` pass | as 1.0.1, not run again | not run again | runs/25_release_1_0_2.rst |
 
 ## Targets
 
