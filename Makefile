@@ -5,6 +5,15 @@ THREADS := 4
 # Chosen at the first synthesis to come nearest 31,000 placed instances.
 WINDOW_DEPTH := 5
 
+# SPEED GRADE
+# One layout serves both grades: the flow lays out and repairs against the
+# 150 MHz core clock, and sign-off judges the same layout at 137 MHz
+# (cagayan, cagayan_eco) and at 150 MHz (cagayan_150). The constraints read
+# the grade from these two variables.
+CORE_PERIOD_NS ?= 6.667
+CORE_SETUP_UNCERTAINTY_NS ?= 0.2
+export CORE_PERIOD_NS CORE_SETUP_UNCERTAINTY_NS
+
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME

@@ -1,5 +1,17 @@
+# SPEED GRADE
+# The core clock's period and setup uncertainty are the grade's: 7.299 and
+# 0.219 ns at 137 MHz, 6.667 and 0.2 ns at 150 MHz. Each sign-off level's
+# configuration and the flow set them; the constraints never guess a grade.
+foreach grade_variable {CORE_PERIOD_NS CORE_SETUP_UNCERTAINTY_NS} {
+  if {![info exists ::env($grade_variable)]} {
+    error "constraints: $grade_variable is not set; the level or the flow names the grade"
+  }
+}
+set core_period $::env(CORE_PERIOD_NS)
+set core_setup_uncertainty $::env(CORE_SETUP_UNCERTAINTY_NS)
+
 # CLOCKS
-create_clock -name clk_core -period 7.299 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_link -period 20.0 [get_ports clk_link]
 create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 
@@ -7,7 +19,7 @@ create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 # budgets count from the edge of out_clk at its own pin.
 create_generated_clock -name out_clk -source [get_ports clk_link] -divide_by 1 [get_ports out_clk]
 
-set_clock_uncertainty -setup 0.219 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6 [get_clocks {clk_link out_clk}]
 set_clock_uncertainty -setup 3.0 [get_clocks spi_sclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -70,14 +82,14 @@ set_multicycle_path -hold 1 -to $bist_outputs
 # CLOCK CROSSINGS
 # The three input clocks are asynchronous. Every crossing passes a
 # synchronizer, a handshake or a Gray pointer, so each is bounded to one core
-# period from register to register and has no hold check.
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+# period of the grade from register to register and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
-set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 
 # ASYNCHRONOUS INPUTS
@@ -87,7 +99,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 # stages a clocked start, which the bound then replaces.
 set async_inputs [get_ports {rst_core_n rst_link_n bist_en}]
 set_input_delay -clock clk_core 0.0 $async_inputs
-set_max_delay 7.299 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # DERATES

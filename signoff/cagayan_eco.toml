@@ -8,6 +8,9 @@ design = "design.json"
 # whole run of the same build; make signoff compares the two maps patch by
 # patch (eco-ir-picture) and fails otherwise.
 [vars]
+# The 137 MHz grade.
+core_period = "7.299"
+core_setup_uncertainty = "0.219"
 layout = "build/eco/cagayan"
 
 # ECO TARGETS

@@ -35,9 +35,13 @@ extra_lib = [
 ]
 
 # MODES
+# The functional and BIST constraints take the core clock's period and setup
+# uncertainty from each level's [vars] (core_period, core_setup_uncertainty),
+# so that one set of constraints serves both speed grades.
 [[mode]]
 name = "func"
 sdc = ["constraints/cagayan.sdc", "constraints/scan_paths.sdc"]
+vars = { CORE_PERIOD_NS = "${core_period}", CORE_SETUP_UNCERTAINTY_NS = "${core_setup_uncertainty}" }
 
 [[mode]]
 name = "scan"
@@ -46,6 +50,7 @@ sdc = ["constraints/scan.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc", "constraints/scan_paths.sdc"]
+vars = { CORE_PERIOD_NS = "${core_period}", CORE_SETUP_UNCERTAINTY_NS = "${core_setup_uncertainty}" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
