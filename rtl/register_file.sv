@@ -183,18 +183,22 @@ module register_file (
   end
 
   // READ
-  // The read takes two core cycles: the counter select and the select of the
-  // other registers are registered first, and one 2:1 select follows, so the
-  // 7-bit address, which fans out to every register, has a cycle of its own.
-  // The SPI side loads the value more than one SPI period later.
+  // A read takes three core cycles, so that no stage carries the 7-bit
+  // address to every bit of every counter:
+  //   1. the address is decoded once into a registered one-hot select of the
+  //      32 group counters, and the other registers are selected and taken;
+  //   2. each bit of the counter value is an AND-OR over the 32 counters,
+  //      driven by the one-hot select;
+  //   3. one 2:1 select between the counters and the other registers.
+  // The address is held from reg_read until the next access, and the SPI
+  // side loads reg_rdata eight SPI periods after the address arrives.
+  logic [31:0] counter_select;        // one-hot, counter 8 * kind + group at address 16 + that
+  logic [15:0] counter_next;
   logic [15:0] counter_value;
   logic [15:0] other_value;
   logic        counter_read;
-  logic        read_stage;
+  logic [1:2]  read_stage;
   logic [15:0] other_next;
-  logic [1:0]  counter_kind;
-
-  assign counter_kind = 2'(reg_addr[5:3] - 3'd2);
 
   always_comb begin
     case (reg_addr)
@@ -212,21 +216,38 @@ module register_file (
     endcase
   end
 
+  always_comb begin
+    counter_next = '0;
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int group = 0; group < 8; group++) begin
+        if (counter_select[8 * kind + group]) begin
+          counter_next = counter_next | group_count[kind][group];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counter_value <= '0;
-      other_value   <= '0;
-      counter_read  <= 1'b0;
-      read_stage    <= 1'b0;
-      reg_rdata     <= '0;
+      counter_select <= '0;
+      counter_value  <= '0;
+      other_value    <= '0;
+      counter_read   <= 1'b0;
+      read_stage     <= '0;
+      reg_rdata      <= '0;
     end else begin
-      read_stage <= reg_read;
+      read_stage <= {reg_read, read_stage[1]};
       if (reg_read) begin
-        counter_value <= group_count[counter_kind][reg_addr[2:0]];
-        other_value   <= other_next;
-        counter_read  <= reg_addr[6:4] == 3'b001 || reg_addr[6:4] == 3'b010;
+        for (int index = 0; index < 32; index++) begin
+          counter_select[index] <= reg_addr == 7'(16 + index);
+        end
+        other_value  <= other_next;
+        counter_read <= reg_addr[6:4] == 3'b001 || reg_addr[6:4] == 3'b010;
       end
-      if (read_stage) begin
+      if (read_stage[1]) begin
+        counter_value <= counter_next;
+      end
+      if (read_stage[2]) begin
         reg_rdata <= counter_read ? counter_value : other_value;
       end
     end

@@ -13,7 +13,7 @@ module spi_port (
   output logic        reg_write,
   output logic [6:0]  reg_addr,
   output logic [15:0] reg_wdata,
-  input  logic [15:0] reg_rdata       // held by the register file from the second cycle after reg_read
+  input  logic [15:0] reg_rdata       // held by the register file from the third cycle after reg_read
 );
 
   // FRAME RESET
