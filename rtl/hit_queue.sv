@@ -116,6 +116,10 @@ module hit_queue (
   );
 
   // EMPTY AND CAPTURE
+  // The memory's read port gives its data late in the cycle after the read,
+  // so rd_data takes it on every edge, with no load enable in front of the
+  // register. It is used only while rd_valid is high, the cycle after the
+  // read, and the memory holds its output between reads.
   logic read_pending;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -128,9 +132,7 @@ module hit_queue (
       empty        <= to_gray(read_next) == write_gray_core;
       read_pending <= read;
       rd_valid     <= read_pending;
-      if (read_pending) begin
-        rd_data <= memory_data;
-      end
+      rd_data      <= memory_data;
     end
   end
 
