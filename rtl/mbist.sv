@@ -154,6 +154,11 @@ module mbist (
         state      <= DRAIN;
         wait_count <= '0;
       end
+
+      // The memories' enables are held low whenever their test clock muxes
+      // select clk_core: bist_hold rises before the select and falls after
+      // it. The BIST timing mode relies on this and holds bist_hold high.
+      assert (!bist_clock_select || bist_hold) else $error("SRAM clock on clk_core without the memory enables held");
     end
   end
 

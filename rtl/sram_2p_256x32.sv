@@ -75,7 +75,7 @@ module sram_2p_256x32 #(
     .B_CLK      (clock_b),
     .B_MEN      (b_men & ~bist_hold),
     .B_WEN      (b_wen),
-    .B_REN      (b_ren),
+    .B_REN      (b_ren & ~bist_hold),
     .B_ADDR     (b_addr),
     .B_DIN      (b_din),
     .B_DLY      (1'b1),
