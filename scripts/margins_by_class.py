@@ -151,37 +151,49 @@ def classify(mode, check, end, start, sinks):
     raise Failure(f"no class for {start} -> {end} ({check}, {mode})")
 
 
+def build_table(folder, modes):
+    table = {}
+    seen = 0
+    for mode in modes.split(","):
+        paths = sorted(glob.glob(os.path.join(folder, "timing", mode, "*", "sta.tsv")))
+        if not paths:
+            raise Failure(f"no timing reports of mode {mode} under {folder}")
+        for path in paths:
+            corner = os.path.basename(os.path.dirname(path))
+            slacks, sinks, worst = read_tsv(path)
+            lowest = {"max": None, "min": None}
+            for kind, check, slack, end, start in slacks:
+                name = classify(mode, check, end, start, sinks)
+                side = "setup" if kind == "max" else "hold"
+                entry = table.setdefault(name, {})
+                best = entry.get(side)
+                if best is None or slack < best[0]:
+                    entry[side] = (slack, mode, corner, start, end)
+                entry.setdefault("count_" + side, set()).add(end)
+                if lowest[kind] is None or slack < lowest[kind]:
+                    lowest[kind] = slack
+                seen += 1
+            for kind in ("max", "min"):
+                if lowest[kind] is None or abs(lowest[kind] - worst[kind]) > 5e-7:
+                    raise Failure(f"{path}: worst {kind} {worst[kind]} is not the least end {lowest[kind]}")
+    return table, seen
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="sign-off output folder of one level, e.g. build/signoff/cagayan_eco")
     parser.add_argument("--modes", default="func,bist,scan")
+    parser.add_argument("--min-setup", type=float, default=None,
+                        help="fail where a class's worst setup end has less slack than this (ns)")
+    parser.add_argument("--against", default=None,
+                        help="another level's folder (e.g. the layout before an ECO); fail where a class "
+                             "has lost more than --tolerance of setup or hold against it")
+    parser.add_argument("--tolerance", type=float, default=0.002)
     args = parser.parse_args()
 
-    table = {}
-    seen = 0
     try:
-        for mode in args.modes.split(","):
-            paths = sorted(glob.glob(os.path.join(args.folder, "timing", mode, "*", "sta.tsv")))
-            if not paths:
-                raise Failure(f"no timing reports of mode {mode} under {args.folder}")
-            for path in paths:
-                corner = os.path.basename(os.path.dirname(path))
-                slacks, sinks, worst = read_tsv(path)
-                lowest = {"max": None, "min": None}
-                for kind, check, slack, end, start in slacks:
-                    name = classify(mode, check, end, start, sinks)
-                    side = "setup" if kind == "max" else "hold"
-                    entry = table.setdefault(name, {})
-                    best = entry.get(side)
-                    if best is None or slack < best[0]:
-                        entry[side] = (slack, mode, corner, start, end)
-                    entry.setdefault("count_" + side, set()).add(end)
-                    if lowest[kind] is None or slack < lowest[kind]:
-                        lowest[kind] = slack
-                    seen += 1
-                for kind in ("max", "min"):
-                    if lowest[kind] is None or abs(lowest[kind] - worst[kind]) > 5e-7:
-                        raise Failure(f"{path}: worst {kind} {worst[kind]} is not the least end {lowest[kind]}")
+        table, seen = build_table(args.folder, args.modes)
+        before = build_table(args.against, args.modes)[0] if args.against else None
     except Failure as error:
         print(f"FAIL margins: {error}")
         return 1
@@ -218,6 +230,35 @@ def main():
         for value in setup + hold:
             print(f"     - {value}")
     print()
+
+    failures = []
+    if args.min_setup is not None:
+        for name in CLASSES:
+            if name in table and "setup" in table[name] and table[name]["setup"][0] < args.min_setup - 5e-7:
+                failures.append(f"{name}: setup {table[name]['setup'][0]:+.4f} ns is below {args.min_setup:+.4f} ns")
+    if before is not None:
+        for name in CLASSES:
+            if name not in table and name not in before:
+                continue
+            if (name in table) != (name in before):
+                failures.append(f"{name}: in only one of the two levels")
+                continue
+            for side in ("setup", "hold"):
+                now = table[name].get(side)
+                was = before[name].get(side)
+                if (now is None) != (was is None):
+                    failures.append(f"{name}: {side} in only one of the two levels")
+                    continue
+                if now is None:
+                    continue
+                change = now[0] - was[0]
+                print(f"COMPARE {name}: {side} {was[0]:+.4f} -> {now[0]:+.4f} ns ({change:+.4f})")
+                if change < -args.tolerance - 5e-7:
+                    failures.append(f"{name}: {side} lost {-change:.4f} ns against {args.against}")
+    if failures:
+        for failure in failures:
+            print(f"FAIL margins: {failure}")
+        return 1
     print(f"PASS margins: {seen} timed ends in {len(table)} classes")
     return 0
 

@@ -78,14 +78,33 @@ check-pinout-fault: $(PLACED_DEF)
 # worst setup and hold end of each class of path. The fixture with an end in
 # no known unit must fail.
 MARGINS_LEVEL ?= cagayan_eco
+MARGINS_FLAGS ?=
 REPORTS_DIR := build/reports
 
-.PHONY: margins margins-fault
+# The 150 MHz levels must leave 1% of the period beyond the uncertainty in
+# every class, and the ECO layout may lose no more than 2 ps in any class
+# against the routed chip at either grade.
+MARGIN_150_NS := 0.067
+MARGIN_ECO_NS := 0.002
+
+.PHONY: margins margins-fault margins-levels
 margins:
 	@mkdir -p $(REPORTS_DIR)
-	python3 scripts/margins_by_class.py build/signoff/$(MARGINS_LEVEL) > $(REPORTS_DIR)/margins_$(MARGINS_LEVEL).rst \
-	  || { tail -1 $(REPORTS_DIR)/margins_$(MARGINS_LEVEL).rst; exit 1; }
+	python3 scripts/margins_by_class.py $(MARGINS_FLAGS) build/signoff/$(MARGINS_LEVEL) > $(REPORTS_DIR)/margins_$(MARGINS_LEVEL).rst \
+	  || { grep "^FAIL" $(REPORTS_DIR)/margins_$(MARGINS_LEVEL).rst; exit 1; }
 	@tail -1 $(REPORTS_DIR)/margins_$(MARGINS_LEVEL).rst
+
+# Every level of a whole run: the tables, the 150 MHz margin and the ECO's
+# loss against the routed chip at each grade.
+margins-levels:
+	@status=0; \
+	$(MAKE) --no-print-directory margins MARGINS_LEVEL=cagayan || status=1; \
+	$(MAKE) --no-print-directory margins MARGINS_LEVEL=cagayan_eco \
+	  MARGINS_FLAGS="--against build/signoff/cagayan --tolerance $(MARGIN_ECO_NS)" || status=1; \
+	$(MAKE) --no-print-directory margins MARGINS_LEVEL=cagayan_150_routed MARGINS_FLAGS="--min-setup $(MARGIN_150_NS)" || status=1; \
+	$(MAKE) --no-print-directory margins MARGINS_LEVEL=cagayan_150 \
+	  MARGINS_FLAGS="--min-setup $(MARGIN_150_NS) --against build/signoff/cagayan_150_routed --tolerance $(MARGIN_ECO_NS)" || status=1; \
+	exit $$status
 
 margins-fault:
 	@mkdir -p $(CHECKS_DIR)
@@ -96,3 +115,15 @@ margins-fault:
 	if [ $$status -ne 1 ]; then echo "margins-fault: exit $$status where 1 was expected"; exit 1; fi; \
 	grep -q "^FAIL margins: no class for" $(CHECKS_DIR)/margins_unclassed.log || { echo "margins-fault: the unclassed end was not caught"; exit 1; }; \
 	echo "margins-fault: an end outside every class fails as it should"
+	@python3 scripts/margins_by_class.py --modes func --against tests/cases/margins/good tests/cases/margins/good \
+	  > $(CHECKS_DIR)/margins_same.log || { cat $(CHECKS_DIR)/margins_same.log; echo "margins-fault: a level failed against itself"; exit 1; }
+	@python3 scripts/margins_by_class.py --modes func --against tests/cases/margins/good tests/cases/margins/eco_lost \
+	  > $(CHECKS_DIR)/margins_lost.log; status=$$?; grep "^FAIL" $(CHECKS_DIR)/margins_lost.log; \
+	if [ $$status -ne 1 ]; then echo "margins-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q "^FAIL margins: SRAM reads .*: setup lost 0.0100 ns" $(CHECKS_DIR)/margins_lost.log || { echo "margins-fault: the lost margin was not caught"; exit 1; }; \
+	echo "margins-fault: a class that lost 10 ps against the layout before fails as it should"
+	@python3 scripts/margins_by_class.py --modes func --min-setup $(MARGIN_150_NS) tests/cases/margins/good \
+	  > $(CHECKS_DIR)/margins_thin.log; status=$$?; grep "^FAIL" $(CHECKS_DIR)/margins_thin.log; \
+	if [ $$status -ne 1 ]; then echo "margins-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q "^FAIL margins: Register read-back .*: setup +0.0276 ns is below +0.0670 ns" $(CHECKS_DIR)/margins_thin.log || { echo "margins-fault: the thin margin was not caught"; exit 1; }; \
+	echo "margins-fault: a class under the 150 MHz margin fails as it should"
