@@ -454,6 +454,36 @@ proc clock_early {port} {
   puts "clock: [$register getName] clocked from [$root getName]"
 }
 
+# BIST READ CAPTURE
+# The BIST controller takes every SRAM's read data straight from its pins,
+# about 5.6 ns after the SRAM's clock at the slow corner, and compares it a
+# cycle later with 2.5 ns or more to spare. A tap whose sinks are all such
+# capture registers therefore gets delay buffers in front of it, after the
+# taps are balanced, so that the capture clock comes that much later.
+proc delay_capture_taps {roots pattern count} {
+  set delayed 0
+  foreach {tap ends} $roots {
+    set sinks [clock_sinks [lindex $ends 0]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set others [lmap iterm $sinks {
+      expr {[regexp $pattern [[$iterm getInst] getName]] ? [continue] : [[$iterm getInst] getName]}
+    }]
+    if {[llength $others] && [llength $others] < [llength $sinks]} {
+      puts "clock: tap $tap holds [llength $others] other sinks, such as [lindex $others 0]"
+    }
+    if {![llength $others]} {
+      delay_tap $tap [lindex $ends 0] $count
+      incr delayed
+    }
+  }
+  if {!$delayed} {
+    fail "no clock tap holds only the BIST read capture registers ($pattern)"
+  }
+  puts "clock: $delayed BIST read capture taps delayed by $count buffers"
+}
+
 # SRAM CLOCKS
 # SRAM read data leaves about 5.6 ns into the 7.3 ns cycle at the slow
 # corner. Each SRAM clock pin on a tree therefore moves up past its leaf,
@@ -501,6 +531,40 @@ proc early_sram_clocks {} {
     }
   }
   puts "clock: $moved SRAM clock pins moved above their leaves"
+}
+
+# BIST READ CLOCKS OF THE FIFO BANKS
+# In BIST the FIFO banks' read ports run on clk_core through their memory
+# clock muxes, and the controller takes their read data on its own tree.
+# The mux's clk_core input stands on a leaf of the FIFO tap, so the bank's
+# read clock comes a mux and a buffer after that tap's registers, and the
+# read data, 5.6 ns after it, misses the capture at 150 MHz. The input moves
+# up the tree by the given number of buffers, each net above taken only
+# where it has room under the fanout limit and keeps the polarity.
+proc early_memory_mux_clocks {levels} {
+  global clock
+  set moved 0
+  foreach name $clock(memory_muxes) {
+    set mux [[ord::get_db_block] findInst $name]
+    if {$mux == "NULL"} {
+      fail "no memory clock mux $name"
+    }
+    set iterm [$mux findITerm A1]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [[output_iterm_of_net [$iterm getNet]] getInst]
+      if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set above [[$driver findITerm A] getNet]
+      if {[llength [loads $above]] >= $clock(fanout)} {
+        break
+      }
+      $iterm disconnect
+      $iterm connect $above
+      incr moved
+    }
+  }
+  puts "clock: memory clock mux inputs moved up by $moved buffers in all"
 }
 
 # WIDE CLOCK NETS

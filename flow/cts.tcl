@@ -58,6 +58,7 @@ foreach port $clock(early_outputs) {
   clock_early $port
 }
 early_sram_clocks
+early_memory_mux_clocks $clock(memory_mux_lift)
 set clock_roots [list [pad_net clk_core p2c] [pad_net clk_link p2c] [pad_net spi_sclk p2c]]
 split_wide_clock_nets [clock_tree_nets $clock_roots]
 connect_supplies
@@ -70,6 +71,8 @@ foreach sdc [concat $::env(SDC_FILE) $::env(SCAN_SDC)] {
   read_constraints $sdc
 }
 balance_taps $roots
+delay_capture_taps $roots $clock(capture_registers) $clock(capture_delay)
+detailed_placement
 connect_supplies
 
 # TRUNK WIRES

@@ -79,11 +79,11 @@ report_timing $out/routed
 lassign $route(wire_scale) slow_scale fast_scale
 global_route -start_incremental
 read_scaled_spef $out/${top}_routed.spef $slow_scale
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $route(final_setup_margin)
 read_scaled_spef $out/${top}_routed.spef $fast_scale
 repair_timing -hold -hold_margin $clock(hold_margin)
 read_scaled_spef $out/${top}_routed.spef $slow_scale
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $route(final_setup_margin)
 detailed_placement -max_displacement $place(max_displacement)
 connect_supplies
 global_route -end_incremental

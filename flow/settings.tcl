@@ -83,6 +83,9 @@ set clock(trunk_layers) Metal4-Metal5
 set clock(test_muxes) {u_link_clock_mux.u_mux u_spi_clock_mux.u_mux}
 set clock(memory_muxes) {u_output_fifo.u_bank0.g_link_b.u_clock_mux.u_mux u_output_fifo.u_bank1.g_link_b.u_clock_mux.u_mux}
 set clock(ddr_muxes) u_output_link.*.u_mux
+set clock(memory_mux_lift) 2            ;# buffers by which a FIFO bank's BIST read clock moves up its tap
+set clock(capture_registers) {^u_mbist\.captured\\?\[}  ;# the BIST read capture (names as the database escapes them)
+set clock(capture_delay) 4              ;# delay buffers in front of its taps, about 0.5 ns at the slow corner
 set clock(early_outputs) {}             ;# none since spi_miso launches on the rising edge
 set clock(insertion_limit) 3.5
 set clock(skew_limit) 0.6
@@ -112,6 +115,10 @@ set route(layer_adjustment) 0.0         ;# the channel mouths overflow with any 
 # stage. More than this points at a floorplan fault.
 set route(crowded_edges) 8
 set route(setup_margin) 0.2             ;# detailed wiring took up to 0.14 ns from global-route slack
+# The last repair, on the extracted wires, aims above zero: sign-off asks
+# for 1% of the 150 MHz period beyond the uncertainty, and its extraction
+# reads up to 0.16 ns apart from the router's own.
+set route(final_setup_margin) 0.15
 set route(wire_scale) {1.12 0.88}       ;# wire capacitance at the slow and fast corners, as sign-off reads it
 set route(cut_ohms) {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set route(diode) sg13g2_antennanp
