@@ -512,6 +512,11 @@ proc early_sram_clocks {} {
       if {![string match *CLK [[$iterm getMTerm] getName]] || $net == "NULL"} {
         continue
       }
+      # A write-only port gains nothing from an early clock and would set
+      # the tree's earliest arrival, and so its skew.
+      if {[string match $clock(write_only_clocks) "[$inst getName]/[[$iterm getMTerm] getName]"]} {
+        continue
+      }
       set leaf [[output_iterm_of_net $net] getInst]
       set inverted 0
       while {[regexp {^sg13g2_(buf|inv)_} [[$leaf getMaster] getName] -> kind]} {

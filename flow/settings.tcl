@@ -85,7 +85,8 @@ set clock(memory_muxes) {u_output_fifo.u_bank0.g_link_b.u_clock_mux.u_mux u_outp
 set clock(ddr_muxes) u_output_link.*.u_mux
 set clock(memory_mux_lift) 2            ;# buffers by which a FIFO bank's BIST read clock moves up its tap
 set clock(capture_registers) {^u_mbist\.captured\\?\[}  ;# the BIST read capture (names as the database escapes them)
-set clock(capture_delay) 4              ;# delay buffers in front of its taps, about 0.5 ns at the slow corner
+set clock(capture_delay) 2              ;# delay buffers in front of its taps, about 0.25 ns at the slow corner
+set clock(write_only_clocks) {u_output_fifo.u_bank*.u_memory/A_CLK}  ;# SRAM clock pins left on their leaves
 set clock(early_outputs) {}             ;# none since spi_miso launches on the rising edge
 set clock(insertion_limit) 3.5
 set clock(skew_limit) 0.6
