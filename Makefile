@@ -1,6 +1,6 @@
 TOP := cagayan
 BUILD := build
-THREADS := 4
+THREADS := 8
 
 # Chosen at the first synthesis to come nearest 31,000 placed instances.
 WINDOW_DEPTH := 5
