@@ -16,7 +16,8 @@ Clocks
      - Frequency
      - Board requirement
    * - ``clk_core``
-     - 137 MHz at most (7.299 ns)
+     - 137 MHz at most (7.299 ns); 150 MHz at most (6.667 ns) for the
+       150 MHz grade
      - any phase to the other clocks
    * - ``clk_link``
      - 50 MHz at most (20 ns)
@@ -104,7 +105,7 @@ Memory BIST
 1. With both clocks running, raise ``bist_en``. The hit path is held in
    reset, and hits in flight are lost.
 2. Wait for ``bist_done``, which rises 2,575 core cycles later (18.8 us at
-   137 MHz). Keep ``bist_en`` high until then.
+   137 MHz, 17.2 us at 150 MHz). Keep ``bist_en`` high until then.
 3. Read ``bist_fail``, or ``BIST_RESULT`` over SPI, whose bit K names a
    failing SRAM (0 to 7 for the queues, 8 and 9 for the output FIFO banks).
    ``bist_done`` and ``bist_fail`` are held until ``bist_en`` falls, and the

@@ -26,7 +26,7 @@ timing at the pins holds only under these conditions.
      - in
      - (own)
      - south, SW corner
-     - core clock, 137 MHz
+     - core clock, 137 MHz (150 MHz grade: 150 MHz)
    * - ``clk_link``
      - in
      - (own)

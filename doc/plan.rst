@@ -18,7 +18,9 @@ Targets
    * - Target
      - Limit
    * - Core clock at the slow corner (1.08 V, 125 C)
-     - 137 MHz (7.299 ns), setup and hold met at slow and fast
+     - 137 MHz (7.299 ns), setup and hold met at slow and fast; the 150 MHz
+       grade (6.667 ns) of the same layout, with 1% of its period (0.067 ns)
+       of setup slack beyond the uncertainty in every class of path
    * - ``clk_core`` insertion delay from its pad
      - 3.5 ns at most
    * - ``clk_core`` skew
@@ -44,8 +46,8 @@ Clocks and modes
      - Setup uncertainty
    * - ``clk_core``
      - pad at the SW corner
-     - 7.299 ns
-     - 0.219 ns
+     - 7.299 ns (137 MHz), 6.667 ns (150 MHz grade)
+     - 0.219 ns, 0.2 ns (3% of the period)
    * - ``clk_link``
      - pad on the north edge, west end
      - 20 ns
@@ -61,7 +63,13 @@ Clocks and modes
 
 Hold uncertainty is 50 ps for every clock, and every cell and net carries a 5%
 early and late derate. The three input clocks are asynchronous; every crossing
-has a bound of one core period (7.299 ns) and no hold check.
+has a bound of one core period of the grade and no hold check.
+
+One layout serves both grades. The constraints take the core period and its
+setup uncertainty from two variables, which each sign-off level's
+configuration sets (``cagayan`` and ``cagayan_eco`` at 137 MHz,
+``cagayan_150`` at 150 MHz) and the flow sets to the faster grade, so that
+placement, the clock tree and every repair work against 6.667 ns.
 
 Modes are ``func``, ``scan`` (``test_mode`` = 1, one 25 MHz clock on
 ``clk_core`` through the test clock muxes) and ``bist`` (``bist_en`` = 1, the
@@ -117,9 +125,17 @@ in the queues on ``clk_core`` and in the output FIFO on the B port's own clock
 after its test clock mux. The FIFO's capture thus stays inside one clock in
 every mode, and in BIST only a flip-flop's clock to output and the packer's
 merge logic are left in the crossing to ``clk_link``.
-The SRAM's clock to output is 5.4 ns at the slow corner, which with 0.219 ns of
-uncertainty and 5% derate leaves about 1.3 ns for the wire and the capture
-flip-flop's setup. No logic stands between the pin and the capture flip-flop.
+The SRAM's clock to output is 5.25 ns at the slow corner at the least load
+(5.5 ns with the 5% derate, 5.65 ns as loaded in the layout). At 150 MHz,
+with 0.2 ns of uncertainty, that leaves about 0.8 ns for the wire and the
+capture flip-flop's setup (0.4 ns for a scan flop). No logic stands between
+the pin and the capture flip-flop: the queue's ``rd_data`` loads on every
+edge, with no load enable, and each SRAM clock pin of a read port hangs one
+buffer above its leaf, so that the SRAM is clocked before its capture
+register. The BIST controller takes every SRAM's read data straight from the
+pins into capture registers whose taps are delayed by two buffers after the
+taps are balanced, since a FIFO bank's BIST read clock comes through its
+memory clock mux and their compare stage has more than 2.5 ns to spare.
 
 Timing budgets
 --------------
@@ -216,7 +232,11 @@ bounded skew and a fanout of at most 8, the kit's limit.
    * - Total (limit 3.5)
      - 3.0
 
-The skew budget is 0.4 ns against the limit of 0.6 ns. ``clk_link`` is
+The skew budget is 0.4 ns against the limit of 0.6 ns, and 0.55 ns once the
+BIST capture taps are delayed for the 150 MHz grade: the skew counts every
+``clk_core`` sink, the SRAM clock pins and the delayed capture registers
+among them, so the write-only clock pins of the FIFO banks stay on their
+leaves. ``clk_link`` is
 balanced so that its port registers on the west, south and east edges lie
 within 0.6 ns of their mean arrival. The 18 DDR muxes hang on one ``clk_link``
 leaf.

@@ -20,7 +20,7 @@ SIGNAL_SUPPLY = "IOVDD (3.3 V)"
 
 # PORT FUNCTIONS
 FUNCTIONS = {
-    "clk_core": "core clock, 137 MHz",
+    "clk_core": "core clock, 137 MHz (150 MHz grade: 150 MHz)",
     "clk_link": "link clock, 50 MHz, forwarded as out_clk",
     "out_clk": "forwarded link clock, the board's capture clock",
     "out_valid": "half-word carries a link word",
