@@ -17,11 +17,30 @@ eco-layout: $(ECO_DEF)
 
 $(ECO_DIR)/$(TOP).v: $(ECO_DEF)
 
+# PROTECTED ENDS
+# Every end within the window of its class's worst, from sign-off's timing
+# of the routed layout at each grade (the whole 137 MHz run and the 150 MHz
+# timing run that make signoff makes first). The ECO keeps their paths'
+# wires and clock cells as they are.
+ECO_TIMING ?= $(SIGNOFF_OUT) $(SIGNOFF_150_ROUTED_OUT)
+ECO_PROTECT := $(ECO_DIR)/protect.txt
+ECO_PROTECT_WINDOW := 0.1
+
+$(ECO_PROTECT): scripts/margins_by_class.py $(foreach dir,$(ECO_TIMING),$(dir)/report.json)
+	@mkdir -p $(@D)
+	@rm -f $@.part
+	@for dir in $(ECO_TIMING); do \
+	  python3 scripts/margins_by_class.py $$dir --protect $@.$$(basename $$dir) --window $(ECO_PROTECT_WINDOW) \
+	    > $@.$$(basename $$dir).log || { grep "^FAIL" $@.$$(basename $$dir).log; exit 1; }; \
+	  grep "^PROTECT" $@.$$(basename $$dir).log; cat $@.$$(basename $$dir) >> $@.part; \
+	done
+	sort -u $@.part > $@; rm -f $@.part
+
 $(ECO_DEF): | $(ECO_START)
-$(ECO_DEF): eco/ir_eco.tcl $(ECO_IR)/VDD.voltage.csv $(ECO_IR)/VSS.voltage.csv
+$(ECO_DEF): eco/ir_eco.tcl $(ECO_IR)/VDD.voltage.csv $(ECO_IR)/VSS.voltage.csv $(ECO_PROTECT)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) ECO_START=$(ECO_START) ECO_IR=$(ECO_IR) \
-	  ECO_SUPPLY=$(IR_SUPPLY) SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" STAGE_DIR=$(@D) \
-	  $(PLACE_ROUTE) eco/ir_eco.tcl)
+	  ECO_PROTECT=$(ECO_PROTECT) ECO_SUPPLY=$(IR_SUPPLY) SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" \
+	  STAGE_DIR=$(@D) $(PLACE_ROUTE) eco/ir_eco.tcl)
 
 # The streamed and filled chip lands in build/gds/eco and is copied beside
 # the DEF, where the sign-off configuration reads it.

@@ -10,10 +10,16 @@ set eco(spot_share) 0.75               ;# of the net's worst drop, to count as a
 set eco(merge_distance) 100.0          ;# a VDD and a VSS spot this close share one patch
 set eco(reach) $grid(strap_pitch)      ;# half side of a patch
 set eco(spread_rows) 4                 ;# rows between two clock cells of a patch
-set eco(spread_reach) 8.0              ;# clock cells closer than this are spread
+set eco(spread_reach) 0.0              ;# clock cells closer than this are spread; none (see CLOCK CELLS)
 set eco(spread_zone) 40.0              ;# around each spot of a patch
 set eco(max_displacement) 30
 set eco(passive) {^sg13g2_(fill|decap|antenna)|tap}
+set eco(protect_setup) 0.4             ;# ns of setup slack at the slow corner, at the flow's grade
+set eco(protect_hold) 0.15             ;# ns of hold slack at the fast corner
+set eco(protect_paths) 20000           ;# paths read per scene and check
+set eco(protect_window) 0.1            ;# ns: other paths into a listed end kept when this close to its worst
+set eco(protect_fanin) 20              ;# such paths read per listed end
+set eco(protect_halo) 0.25             ;# um kept between new supply metal and a protected wire
 
 set out $::env(STAGE_DIR)
 file mkdir $out
@@ -230,6 +236,174 @@ foreach patch $patches {
 close $report
 puts [exec cat $out/hot_spots.rpt]
 
+# PROTECTED NETS
+# The ECO may not take margin from any class of path at either grade. The
+# routed layout is extracted and timed as the flow times it, at the faster
+# grade, in every mode. Each net on a path with less than the protect
+# margins of setup (slow corner) or hold (fast corner), or on a path that
+# ECO_PROTECT lists, is protected: no new via stack cuts its wires, so it
+# is not routed again for the ECO, and no clock cell that clocks a register
+# at either end of such a path moves.
+foreach {layer ohms} $route(cut_ohms) {
+  [$tech findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+write_spef $out/${top}_start.spef
+lassign $route(wire_scale) slow_scale fast_scale
+foreach mode [concat func [dict keys $::env(MODE_SDC)]] {
+  foreach corner {slow fast} scale $route(wire_scale) {
+    read_scaled_spef $out/${top}_start.spef $scale [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+  }
+}
+set protected_nets [dict create]
+set protected_registers [dict create]
+set critical_paths 0
+foreach mode [concat func [dict keys $::env(MODE_SDC)]] {
+  foreach {corner delay margin} [list slow max $eco(protect_setup) fast min $eco(protect_hold)] {
+    set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -slack_max $margin \
+                 -group_path_count $eco(protect_paths) -endpoint_path_count 1]
+    if {[llength $paths] >= $eco(protect_paths)} {
+      fail "more than $eco(protect_paths) paths within the protect margin in $scene; raise the count"
+    }
+    foreach path $paths {
+      incr critical_paths
+      set points [get_property $path points]
+      foreach point $points {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net ne ""} {
+          dict set protected_nets [get_full_name $net] 1
+        }
+      }
+      # The registers or memories at the two ends.
+      foreach point [list [lindex $points 0] [lindex $points end]] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port]} {
+          dict set protected_registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
+    }
+  }
+}
+puts "eco: $critical_paths paths within the protect margins of the flow's timing"
+
+# Sign-off's own worst ends of each class of path on the routed layout, at
+# both grades, and every end within a window of its class's worst
+# (ECO_PROTECT, one 'mode corner max|min start end' a line), are protected
+# the same way, so that no class's worst end can move.
+proc protect_object {name} {
+  if {[string first / $name] < 0} {
+    return [get_ports -quiet $name]
+  }
+  set slash [string last / $name]
+  set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+  return [get_pins -quiet "$inst/[string range $name [expr {$slash + 1}] end]"]
+}
+set listed 0
+set in [open $::env(ECO_PROTECT)]
+foreach line [split [read $in] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 5} {
+    fail "unread line in $::env(ECO_PROTECT): $line"
+  }
+  lassign $line mode corner delay from to
+  set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+  set from_object [protect_object $from]
+  set to_object [protect_object $to]
+  if {$from_object eq "" || $to_object eq ""} {
+    fail "no pin or port for the protected end: $line"
+  }
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -from $from_object -to $to_object -group_path_count 1]
+  if {![llength $paths]} {
+    fail "no timed path for the protected end: $line"
+  }
+  # The other paths into the same end that lie within the window of this
+  # one can become its worst once their wires change, so they are kept too.
+  set limit [expr {[get_property [lindex $paths 0] slack] + $eco(protect_window)}]
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -to $to_object -slack_max $limit \
+                  -group_path_count $eco(protect_fanin) -endpoint_path_count $eco(protect_fanin) -unique_paths_to_endpoint] {
+    lappend paths $path
+  }
+  foreach path $paths {
+    set points [get_property $path points]
+    foreach point $points {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        dict set protected_nets [get_full_name $net] 1
+      }
+    }
+    foreach point [list [lindex $points 0] [lindex $points end]] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        dict set protected_registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  incr listed
+}
+close $in
+if {!$listed} {
+  fail "no protected end in $::env(ECO_PROTECT)"
+}
+puts "eco: $listed ends of sign-off's classes protected; [dict size $protected_nets] nets and [dict size $protected_registers] registers protected in all"
+
+# Shapes of the protected nets' wires on the signal layers, by layer in 10 um
+# buckets.
+set protect_bucket 10.0
+set protect_shape [odb::dbShape]
+set protect_walk [odb::dbWireShapeItr]
+foreach name [dict keys $protected_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $protect_walk begin [$net getWire]
+  while {[$protect_walk next $protect_shape]} {
+    if {[$protect_shape isVia]} {
+      set via [$protect_shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$protect_shape getVia]
+      }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$protect_shape getTechLayer] getName]]
+    }
+    set box [list [um [$protect_shape xMin]] [um [$protect_shape yMin]] [um [$protect_shape xMax]] [um [$protect_shape yMax]]]
+    lassign $box bx0 by0 bx1 by1
+    foreach layer $layers {
+      for {set i [expr {int(floor(($bx0 - 1) / $protect_bucket))}]} {$i <= int(floor(($bx1 + 1) / $protect_bucket))} {incr i} {
+        for {set j [expr {int(floor(($by0 - 1) / $protect_bucket))}]} {$j <= int(floor(($by1 + 1) / $protect_bucket))} {incr j} {
+          lappend protected_shapes($layer,$i,$j) $box
+        }
+      }
+    }
+  }
+}
+
+# True where any of the boxes, each {layer box}, would cut a protected wire.
+proc cuts_protected {boxes} {
+  global protected_shapes protect_bucket eco
+  foreach item $boxes {
+    lassign $item layer box
+    lassign $box bx0 by0 bx1 by1
+    for {set i [expr {int(floor($bx0 / $protect_bucket))}]} {$i <= int(floor($bx1 / $protect_bucket))} {incr i} {
+      for {set j [expr {int(floor($by0 / $protect_bucket))}]} {$j <= int(floor($by1 / $protect_bucket))} {incr j} {
+        if {![info exists protected_shapes($layer,$i,$j)]} {
+          continue
+        }
+        foreach wire_box $protected_shapes($layer,$i,$j) {
+          if {[overlaps $box $wire_box $eco(protect_halo)]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # EXISTING GRID
 # Straps of the strap width on the two top metals, rails on Metal1, and
 # Metal5 straps over the SRAMs, by net.
@@ -404,6 +578,7 @@ proc add_via {net via x y} {
 set half [expr {$grid(strap_width) / 2.0}]
 set additions {}
 set skipped 0
+set protected_skips 0
 foreach patch $patches {
   lassign [dict get $patch box] x0 y0 x1 y1
   set name [dict get $patch name]
@@ -433,6 +608,10 @@ foreach patch $patches {
         incr skipped
         continue
       }
+      if {[cuts_protected $boxes]} {
+        incr protected_skips
+        continue
+      }
       set fresh 0
       foreach via $stack_vias {
         incr fresh [add_via $net $via $x $y]
@@ -450,6 +629,10 @@ foreach patch $patches {
       set boxes [via_boxes $sram_via $x $y]
       if {[clashes $net $boxes]} {
         incr skipped
+        continue
+      }
+      if {[cuts_protected $boxes]} {
+        incr protected_skips
         continue
       }
       if {![add_via $net $sram_via $x $y]} {
@@ -497,7 +680,7 @@ foreach patch $patches {
     }
   }
 }
-puts "eco: [llength $additions] straps, stacks and joints added in [llength $patches] patches, $skipped left out where the other net lies"
+puts "eco: [llength $additions] straps, stacks and joints added in [llength $patches] patches, $skipped left out where the other net lies, $protected_skips where a protected wire lies"
 
 # TRACK COST
 # Tracks of the signal layers that a new via stack's metal covers, and the
@@ -589,7 +772,10 @@ close $cost
 # CLOCK CELLS
 # Clock buffers and gates of a patch that stand within the spread reach of
 # another are pushed away from the patch's worst point by a few rows, and
-# legalized with every other cell locked.
+# legalized with every other cell locked. The reach is now zero, so none
+# moves: at the 150 MHz grade the moves changed the clock's arrival at
+# registers beyond those protected and took up to 53 ps from classes of
+# path whose worst ends they did not touch (runs/27).
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 proc clock_cell {inst} {
   set output ""
@@ -602,8 +788,42 @@ proc clock_cell {inst} {
                 && [[$inst getMaster] getType] eq "CORE"}]
 }
 
+# The registers and memories that a clock cell clocks, through buffers,
+# inverters and clock gates.
+proc clocked_insts {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set next [$load getInst]
+      if {[clock_cell $next]} {
+        lappend result {*}[clocked_insts $next]
+      } else {
+        lappend result [$next getName]
+      }
+    }
+  }
+  return $result
+}
+
+proc clocks_protected {inst} {
+  global protected_registers
+  foreach name [clocked_insts $inst] {
+    if {[dict exists $protected_registers $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved {}
 set movable {}
+set clock_protected 0
 foreach patch $patches {
   lassign [dict get $patch box] x0 y0 x1 y1
   set cx [dict get $patch x]
@@ -635,6 +855,11 @@ foreach patch $patches {
     }
     if {!$crowded} {
       lappend kept [list $ix $iy]
+      continue
+    }
+    if {[clocks_protected $inst]} {
+      lappend kept [list $ix $iy]
+      incr clock_protected
       continue
     }
     set step [expr {$eco(spread_rows) * $row_height * ($iy >= $cy ? 1 : -1)}]
@@ -670,7 +895,7 @@ foreach item $moved {
     $ix $iy [um $nx] [um $ny]]
 }
 close $moves
-puts "eco: [llength $moved] clock cells spread"
+puts "eco: [llength $moved] clock cells spread, $clock_protected kept where they clock a protected register"
 
 # The sign-off configuration of the ECO must list the moved cells under
 # [frozen] except; this is that list, to paste.
@@ -839,6 +1064,10 @@ set summary [open $out/eco.rpt w]
 puts $summary "patches [llength $patches]"
 puts $summary "additions [llength $additions]"
 puts $summary "left_out $skipped"
+puts $summary "protected_ends $listed"
+puts $summary "protected_nets [dict size $protected_nets]"
+puts $summary "left_out_protected $protected_skips"
+puts $summary "clock_cells_kept $clock_protected"
 puts $summary "clock_cells_moved [llength $moved]"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "route_drc $markers"
