@@ -166,6 +166,7 @@ def build_table(folder, modes):
                 name = classify(mode, check, end, start, sinks)
                 side = "setup" if kind == "max" else "hold"
                 entry = table.setdefault(name, {})
+                entry.setdefault("ends_" + side, []).append((slack, mode, corner, start, end))
                 best = entry.get(side)
                 if best is None or slack < best[0]:
                     entry[side] = (slack, mode, corner, start, end)
@@ -189,6 +190,10 @@ def main():
                         help="another level's folder (e.g. the layout before an ECO); fail where a class "
                              "has lost more than --tolerance of setup or hold against it")
     parser.add_argument("--tolerance", type=float, default=0.002)
+    parser.add_argument("--protect", default=None,
+                        help="write every end within --window of its class's worst, setup at the slow corner and "
+                             "hold at the fast one, as 'mode corner max|min start end' lines, for the ECO to keep")
+    parser.add_argument("--window", type=float, default=0.1)
     args = parser.parse_args()
 
     try:
@@ -230,6 +235,22 @@ def main():
         for value in setup + hold:
             print(f"     - {value}")
     print()
+
+    if args.protect:
+        lines = []
+        for name in CLASSES:
+            if name not in table:
+                continue
+            for side, kind, corner_word in (("setup", "max", "slow"), ("hold", "min", "fast")):
+                if side not in table[name]:
+                    continue
+                limit = table[name][side][0] + args.window
+                for slack, mode, corner, start, end in table[name]["ends_" + side]:
+                    if slack <= limit and corner.startswith(corner_word):
+                        lines.append(f"{mode} {corner_word} {kind} {start} {end}")
+        with open(args.protect, "w") as handle:
+            handle.write("\n".join(sorted(set(lines))) + "\n")
+        print(f"PROTECT {len(set(lines))} ends within {args.window} ns of their class's worst in {args.protect}")
 
     failures = []
     if args.min_setup is not None:
