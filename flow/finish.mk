@@ -120,24 +120,34 @@ ir-picture:
 
 # SIGN-OFF
 # Every stage is rebuilt as far as it is out of date, from synthesis to the
-# filled GDS, and sign-off judges the routed chip. Its power-virus IR map
-# feeds the ECO, whose layout is judged by a whole run of its own and is the
-# one delivered: the own simulations, the clock report, the maps before and
-# after, the BIST run and the views are made from it. The margins of each
-# class of path come from both levels' timing reports. Everything runs even
-# when a step fails, and the target then fails with it. SIGNOFF_FLAGS takes
-# --record for the runs that are kept.
+# filled GDS, and sign-off judges the routed chip at both grades: whole at
+# 137 MHz (cagayan), and for timing, power and IR at 150 MHz, which gives
+# the ECO's goals at that grade their reference. The 137 MHz power-virus IR
+# map feeds the ECO, whose layout is judged by a whole run at each grade
+# (cagayan_eco, cagayan_150) and is the one delivered: the own simulations,
+# the clock report, the maps before and after, the BIST run and the views
+# are made from it. The margins of each class of path come from every
+# level's timing reports. Two runs go side by side where neither needs the
+# other. Everything runs even when a step fails, and the target then fails
+# with it. SIGNOFF_FLAGS takes --record for the runs that are kept.
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT := $(BUILD)/eco/$(TOP)
+SIGNOFF_150 := signoff/$(TOP)_150.toml
+SIGNOFF_150_ROUTED_OUT := build/signoff/$(TOP)_150_routed
+
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	@status=0; \
+	signoff run $(SIGNOFF_150) -j $(SIGNOFF_CORES) --only slack,power,ir -D layout=$(BUILD)/final/$(TOP) \
+	  --out $(SIGNOFF_150_ROUTED_OUT) > $(BUILD)/signoff_150_routed.log 2>&1 & routed_150=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$routed_150 || status=1; tail -3 $(BUILD)/signoff_150_routed.log; \
 	$(IR_PICTURE) || status=1; \
 	$(MAKE) eco THREADS=$(THREADS) || status=1; \
+	signoff run $(SIGNOFF_150) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_150.log 2>&1 & eco_150=$$!; \
 	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$eco_150 || status=1; cat $(BUILD)/signoff_150.log; \
 	$(MAKE) eco-ir-picture ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)_eco || status=1; \
-	$(MAKE) margins MARGINS_LEVEL=$(TOP) || status=1; \
-	$(MAKE) margins MARGINS_LEVEL=$(TOP)_eco || status=1; \
+	$(MAKE) margins-levels || status=1; \
 	$(MAKE) scan-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
 	$(MAKE) x-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
 	$(MAKE) clock-report CLOCK_LAYOUT=$(ECO_LAYOUT).def || status=1; \

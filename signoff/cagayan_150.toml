@@ -18,9 +18,42 @@ synth = "build/synth/cagayan.v"
 def = "${layout}.def"
 gds = "${layout}.gds"
 
+# ECO TARGETS AT 150 MHZ
+# The ECO's own goals hold at this grade too. The drop must end below the
+# routed chip's at the 150 MHz virus (2.334 mV; the ECO layout gives
+# 2.320 mV), and timing within 2 ps of the routed chip's at this grade
+# (+0.1141 ns setup, +0.0607 ns hold). Both references come from this
+# configuration run on the routed layout of the same build (make signoff
+# runs it with -D layout=build/final/cagayan; runs/28).
+[[goal]]
+figure = "ir_drop_mv"
+max = 2.33
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.112
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0587
+
 # FROZEN
-# As for the ECO at 137 MHz: cells, connections, ports and the outline stay
-# as routed, and the clock cells that the ECO spreads may move.
+# The ECO adds supply metal and routes again the nets it cut. Cells,
+# connections, ports and the outline stay as routed. The ECO can spread the
+# clock cells of a hot spot (build/eco/clock_moves.rpt lists them), which
+# the exception allows; at the 150 MHz grade it moves none.
 [frozen]
 start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
