@@ -82,12 +82,13 @@ views-fault: $(PLACED_DEF)
 	echo "views-fault: the abstract without one pad port fails as it should"
 
 # BIST ON THE DELIVERED NETLIST
-# Each corner runs the BIST twice with the layout's delays: on good memories,
-# which must pass, and with one read bit of SRAM 3 stuck at 0, which must set
-# bist_fail and BIST_RESULT bit 3. Every run goes ahead, and any wrong
-# answer fails the target.
+# Each corner runs the BIST twice with the layout's delays at each speed
+# grade's core clock: on good memories, which must pass, and with one read
+# bit of SRAM 3 stuck at 0, which must set bist_fail and BIST_RESULT bit 3.
+# Every run goes ahead, and any wrong answer fails the target.
 BIST_DIR := $(BUILD)/bist
 BIST_CORNERS := slow typical fast
+BIST_PERIODS := 7.299 6.667
 BIST_DELAYS_slow := max
 BIST_DELAYS_typical := max
 BIST_DELAYS_fast := min
@@ -97,15 +98,18 @@ BIST_FAULT := 3
 bist-sim: $(HANDOFF_LAYOUT).v $(foreach corner,$(BIST_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf) bist-sim-fault
 	@mkdir -p $(BIST_DIR)
 	@status=0; \
+	for period in $(BIST_PERIODS); do \
 	for corner in $(BIST_CORNERS); do \
 	  case $$corner in slow) delays=$(BIST_DELAYS_slow);; typical) delays=$(BIST_DELAYS_typical);; *) delays=$(BIST_DELAYS_fast);; esac; \
 	  for run in good fault; do \
 	    fault=""; [ $$run = fault ] && fault="--fault $(BIST_FAULT)"; \
+	    name=$${corner}_$${run}_$$period; \
 	    python3 scripts/bist_sim --netlist $(HANDOFF_LAYOUT).v --top $(TOP) --models $(SIM_MODELS) \
 	      --simulator '$(NETLIST_SIMULATOR_SDF)' --sdf $(VIEWS_DIR)/$(TOP)_$$corner.sdf --sdf-delays $$delays $$fault \
-	      --work $(BIST_DIR)/$${corner}_$$run > $(BIST_DIR)/$${corner}_$$run.log 2>&1 || status=1; \
-	    echo "$$corner $$run: $$(tail -n 1 $(BIST_DIR)/$${corner}_$$run.log)"; \
+	      --core-period-ns $$period --work $(BIST_DIR)/$$name > $(BIST_DIR)/$$name.log 2>&1 || status=1; \
+	    echo "$$period ns $$corner $$run: $$(tail -n 1 $(BIST_DIR)/$$name.log)"; \
 	  done; \
+	done; \
 	done; \
 	exit $$status
 
