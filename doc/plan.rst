@@ -297,8 +297,13 @@ virus's own power, because static drop is linear in current: 17 mV on the
 1.08 V slow supply, or 19 mV at the 1.2 V typical corner that sign-off uses for
 power. The virus puts its current at the center, farthest from the pads and
 among the densest clock buffers. Hot spots from the first full sign-off are
-cleared by an ECO on the frozen routed database (straps, vias and spread clock
-buffers), keeping every timing target.
+lowered by an ECO on the frozen routed database (TopMetal straps and via
+stacks down to the rails), keeping every timing target. The ECO takes no
+margin from a class of path: it leaves out every via stack that would cut a
+wire of a path within 0.1 ns of its class's worst end at either grade, in
+sign-off's timing of the routed layout, and it moves no clock cell, since
+spreading the clock cells of a hot spot moved the clock's arrival at
+registers and took up to 53 ps from classes of path at 150 MHz (runs/27).
 
 Test
 ----
