@@ -221,9 +221,7 @@ scheme = "static"
 modes = ["bist"]
 from = [
   "u_reference.wr_valid", "u_reference.wr_data", "g_queue[*].u_queue.write_pointer",
-  "u_output_fifo.read_pointer", "u_output_fifo.read_gray", "u_output_fifo.rd_valid", "u_output_fifo.read_bank",
-  "u_output_fifo.u_write_sync.stage", "u_packer.fill", "u_packer.taken", "u_packer.idle_count", "u_packer.ready_sample",
-  "u_output_fifo.u_bank*.g_capture_b.read_data",
+  "u_output_fifo.read_pointer", "u_output_fifo.u_bank*.g_capture_b.read_data",
 ]
 to = ["g_queue[*].u_queue.u_sram.u_memory.A_*", "u_output_fifo.u_bank*.u_memory.B_*", "u_packer.buffer"]
-reason = "in BIST the hit path is held in reset, so the link-side pins of the SRAMs stand still while they run on clk_core, and the packer takes no read data"
+reason = "in BIST the hit path is held in reset, so the link-side pins of the SRAMs stand still while they run on clk_core, and the packer takes no read data; the FIFO's read logic reaches the banks only through enables that bist_hold holds low, which the BIST mode holds by case analysis"
