@@ -51,11 +51,9 @@ min = 0.0587
 
 # FROZEN
 # The ECO adds supply metal and routes again the nets it cut. Cells,
-# connections, ports and the outline stay as routed. The ECO can spread the
-# clock cells of a hot spot (build/eco/clock_moves.rpt lists them), which
-# the exception allows; at the 150 MHz grade it moves none.
+# connections, ports, placement, the clock tree and the outline stay as
+# routed: the ECO moves no cell.
 [frozen]
 start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["clock_*", "clkbuf_*"]
-reason = "the IR ECO spreads the clock cells that stood in a hot spot by a few rows and legalizes them"
+reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut"
