@@ -183,9 +183,10 @@ that of release 1.0, left these open:
   row: the sign-off command counts the 72 bond pads on TopMetal2 as signal
   routing above Metal5. No routed signal wire lies above Metal5. The release
   bars fail on that row alone.
-- Margins by class of path, at the corners of the kit: the register
-  read-back mux +0.028 ns of setup, the DDR lanes +0.099 ns of setup and
-  +0.059 ns of hold, the SRAM reads +0.388 ns, the merge tree and windows
-  +0.855 ns; every class's hold is +0.059 ns or more (the plan, "Margins by
-  class"). The output eye therefore has little room for a board that departs
-  from the edges above.
+- Margins by class of path, at the corners of the kit, on the delivered
+  layout of release 1.1: at 150 MHz every core class keeps +0.240 ns of
+  setup or more (SRAM reads), at 137 MHz +0.853 ns or more; the DDR lanes
+  keep +0.114 ns of setup and +0.061 ns of hold at either grade, and every
+  class's hold is +0.061 ns or more (README, "Margins by class of path").
+  The output eye therefore has little room for a board that departs from
+  the edges above.

@@ -153,56 +153,64 @@ Margins by class
 ~~~~~~~~~~~~~~~~
 
 Sign-off's timing reports of the delivered ECO layout in the whole run of
-release 1.0.1 (runs/24_release_1_0_1.rst, ``make margins``) give these worst
-ends, setup at the slow corner and hold at the fast one:
+release 1.1 (runs/28_release_1_1.rst, ``make margins-levels``) give these
+worst ends, setup at the slow corner and hold at the fast one:
 
 .. list-table::
    :header-rows: 1
 
    * - Class of path
-     - Setup (ns)
+     - Setup at 150 MHz (ns)
+     - Setup at 137 MHz (ns)
      - Hold (ns)
-   * - Register read-back, SPI address to the counter read mux
-     - +0.028
-     - +0.217
+   * - Register read-back
+     - +0.784
+     - +1.397
+     - +0.188
    * - DDR lanes
-     - +0.099
-     - +0.059
+     - +0.114
+     - +0.114
+     - +0.061
    * - SRAM reads, and the core reference from a queue read
-     - +0.388
-     - +0.186
-   * - SRAM inputs
-     - +0.501 (bist)
-     - +0.126
+     - +0.240
+     - +0.853
+     - +0.178
    * - Port receivers and queue writes
-     - +0.740
-     - +0.184
-   * - BIST controller
-     - +0.817
-     - +0.169
+     - +0.316
+     - +0.929
+     - +0.181
    * - Merge tree, windows and coder
-     - +0.855
-     - +0.179
-   * - Output FIFO, packer and link side
-     - +2.070
-     - +0.161
-   * - Crossings under their 7.299 ns bound
-     - +4.732
-     - none (no hold check)
+     - +0.497
+     - +1.110
+     - +0.181
+   * - BIST controller
+     - +0.629
+     - +1.242
+     - +0.177
    * - Reset recovery and removal
-     - +1.177
-     - +0.361
+     - +0.742
+     - +1.066
+     - +0.306
+   * - Output FIFO, packer and link side
+     - +1.591
+     - +2.204
+     - +0.159
+   * - SRAM inputs
+     - +1.708
+     - +2.321
+     - +0.129
    * - Scan mode, shift and capture, 40 ns test clock
-     - +0.294
-     - +0.102
+     - +2.807
+     - +2.807
+     - +0.094
+   * - Crossings under one core period of the grade
+     - +4.111
+     - +4.743
+     - none (no hold check)
 
-The two paths that were expected to set the period, the SRAM read and the
-merge node, keep 0.39 and 0.86 ns. The worst end is the register read-back
-mux, which was not budgeted: ``reg_addr`` fans out through a chain of
-``buf_1`` fanout buffers into a ``nand4_1`` and a ``nor4_1`` at 1.25 and
-1.63 ns of slew, and the routing stage's last repair, which aims at zero
-slack, stopped at +0.028 ns. Any faster core clock has to restructure or
-register that mux first.
+The SRAM read, at 5.5 ns of the 6.667 ns period, is the tightest core path
+at 150 MHz, as budgeted; the register read-back, which set the period in
+release 1.0.1, is registered in three stages now (runs/27).
 
 Clock tree
 ----------
