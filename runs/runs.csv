@@ -44,3 +44,9 @@ mutant_102,4f81839,5,-,mutant draw (sign-off design+bench+mutants),-,-,-,-,not r
 release_1.0.1_whole,e42910a,5,functional+scan_paths,route+GDS+sign-off (cagayan) and IR ECO+GDS+sign-off (cagayan_eco) with ECO goals,+0.028,0,+0.059,0,0 (sign-off),659113,-,0.099,0.059,24_release_1_0_1.rst
 release_1.0.1_check,3706e04,5,functional+scan_paths,sign-off (cagayan) and release bars (cagayan_eco) on the same build,+0.028,0,+0.059,0,0 (sign-off),659113,-,0.099,0.059,24_release_1_0_1.rst
 bench_speed_grade,7215291,5,-,mutant draw (sign-off mutants) and lateness run at 7.299/6.667/5.5/8.0 ns on RTL and a scratch copy,-,-,-,-,not run,-,-,-,-,25_release_1_0_2.rst
+baseline_150,9595036,5,functional+scan_paths,route at 6.667 ns (release 1.0.2 RTL); sign-off slack of cagayan_150,-0.137 (bist; func -0.061),-,+0.060,0,0 (router),667830,160643,0.079,0.060,27_speed_grade_margins.rst
+fixes_r1,b7ffb7d..9a9660f+flow,5,functional+scan_paths,route+trim at 6.667 ns; sign-off slack of cagayan_150,+0.014 (bist; func +0.132),-,+0.062,0,0 (router),-,-,0.107,0.062,27_speed_grade_margins.rst
+capture_delay_r2,3cfdab2,5,functional+scan_paths,route+trim at 6.667 ns; sign-off slack of cagayan_150; clock skew 0.843 ns over its limit,+0.091,-,+0.061,0,0 (router),658457,161565,0.091,0.061,27_speed_grade_margins.rst
+layout_r3,973c6e2,5,functional+scan_paths,route+trim at 6.667 ns; sign-off slack of both grades,+0.114,-,+0.061,0,0 (router),659641,162142,0.114,0.061,27_speed_grade_margins.rst
+eco_r6,aeb750d,5,functional+scan_paths,IR ECO on r3 (protected ends; no clock cell moved); sign-off slack and IR of both grades,+0.114,-,+0.061,-,0 (router),-,-,0.114,0.061,27_speed_grade_margins.rst
+release_1.1_whole,8a1f2a7+a0e3597,5,functional+scan_paths,route+GDS+sign-off of cagayan; cagayan_150 timing/power/IR on the routed chip; IR ECO+GDS+sign-off of cagayan_eco and cagayan_150,+0.114,0,+0.061,0,0 (sign-off),659641,-,0.114,0.061,28_release_1_1.rst

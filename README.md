@@ -4,89 +4,142 @@ Cagayan is a time-sorting hit concentrator for hybrid timing pixel modules.
 Eight front-end column groups send 32-bit hits on 4-bit ports; the chip puts
 every hit in time order across the groups and sends it to the board as 24-bit
 records on a 16-bit DDR link with a forwarded clock, at 50 Mhit/s sustained.
-It is one flat IHP SG13G2 chip of 2.64 mm square with 88 pads, ten two-port
-SRAMs and a 137 MHz core clock.
+It is one flat IHP SG13G2 chip of 2.64 mm square with 88 pads and ten
+two-port SRAMs. One layout serves two speed grades of the core clock:
+137 MHz, the specified one, and 150 MHz.
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.0.2 is commit 64fc6c8.** It changes the testbench only, so
-that it can be held as it stands for a faster core clock (150 MHz, 6.667 ns):
-the case for mutant 102 places itself from what it sees at the pins, the
-latency run places its reads at 3:1 clocks, and CI runs the whole bench and
-both mutants by hand at 7.299 and 6.667 ns (runs/25, runs/26). The layout and
-its sign-off figures are those of release 1.0.1 (commit 229b0c4), whose
-netlist, routed DEF and ECO DEF equal release 1.0's byte for byte. Both
-levels end **SIGNOFF OPEN**, the routed chip with 28 checks passed and the IR
-ECO layout, which is the delivered one, with 29; the only open row at either
-level is the top-layer count of the bond pads, a 'tool:' row (below). The
-chip is therefore not signed off, since only SIGNOFF PASS is. Commits after
-64fc6c8 fill in the release's figures and change nothing else.
+**Release 1.1 is commit a0e3597.** It lays the chip out against a 150 MHz
+core clock (6.667 ns) and signs the same layout off at 137 MHz (levels
+`cagayan`, the routed chip, and `cagayan_eco`, the delivered IR ECO layout)
+and at 150 MHz (`cagayan_150`, the delivered layout), in one whole run of
+one build (runs/28). All three levels end **SIGNOFF OPEN** on one row, the top-layer count of the bond pads, a 'tool:' row (below): the routed chip with 28 checks passed, each ECO level with 29 and its goals 9 of 9. The chip is therefore not signed off,
+since only SIGNOFF PASS is. The RTL changed in three places for the faster
+grade (register read-back, the queue's read data register, the BIST read
+enable), none of them seen at the pins (runs/27). CI (`.ci/run`) passed on
+a clean clone of 3d5292d in 1,604 s; later commits change no CI input but
+two sign-off configuration entries and the BIST script's clock option.
 
 ## Releases
 
 A release is named by its commit; the repository carries no tags.
 
-| Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | Release bars on the ECO layout | Run record |
-|---|---|---|---|---|---|
-| 1.0 | c18c634 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing | SIGNOFF FAIL on routing alone, 30 passed | runs/23_release.rst |
-| 1.0.1 | 229b0c4 | SIGNOFF OPEN, 29 passed with `record`, open: routing | SIGNOFF OPEN, 29 passed, open: routing (whole run with `--record`); ECO goals 9 of 9 | SIGNOFF FAIL on routing alone, 30 passed; goals 9 of 9, `record` passes | runs/24_release_1_0_1.rst |
-| 1.0.2 | 64fc6c8 | bench only, layout of 1.0.1; bench, coverage, gatesim, mutants (29 of 30, control 19 of 20) and `record` pass | as 1.0.1, not run again | not run again | runs/25_release_1_0_2.rst |
+| Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | 150 MHz grade (`cagayan_150`, delivered layout) | Release bars | Run record |
+|---|---|---|---|---|---|---|
+| 1.0 | c18c634 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing | - | ECO layout: SIGNOFF FAIL on routing alone, 30 passed | runs/23_release.rst |
+| 1.0.1 | 229b0c4 | SIGNOFF OPEN, 29 passed with `record`, open: routing | SIGNOFF OPEN, 29 passed, open: routing (whole run with `--record`); ECO goals 9 of 9 | - | ECO layout: SIGNOFF FAIL on routing alone, 30 passed; goals 9 of 9, `record` passes | runs/24_release_1_0_1.rst |
+| 1.0.2 | 64fc6c8 | bench only, layout of 1.0.1; bench, coverage, gatesim, mutants (29 of 30, control 19 of 20) and `record` pass | as 1.0.1, not run again | - | not run again | runs/25_release_1_0_2.rst |
+| 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: started, not finished at this commit (runs/28) | runs/28_release_1_1.rst |
+
+## Speed grades
+
+The constraints take the core period and its setup uncertainty from two
+variables (`CORE_PERIOD_NS`, `CORE_SETUP_UNCERTAINTY_NS`) that each level's
+configuration sets and the flow sets to the faster grade: placement, the
+clock tree and every repair work against 6.667 ns, and the last repair aims
+at +0.15 ns. The grade of each check:
+
+| Check | 137 MHz | 150 MHz |
+|---|---|---|
+| Sign-off's bench, coverage, mutants, gate-level bench, power virus (each level's design file) | `cagayan`, `cagayan_eco` (design.json) | `cagayan_150` (design_150.json, every run at `+period_ns=6.667`) |
+| Timing, clocks, electrical, sdc, constrained, exceptions | `cagayan`, `cagayan_eco` | `cagayan_150` (routed layout too, for timing) |
+| Power and IR | 137 MHz virus | 150 MHz virus |
+| `make ci`: all 17 bench runs, mutants 102 and 104 by hand | `make bench`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make mutants-speed-grade` |
+| Layout flow and its repairs, the ECO's own timing | - | 6.667 ns |
+| Clock report, scan shift, four-state run, views | grade-free (the four-state run at 137 MHz) | - |
+| BIST with layout delays at three corners | 7.299 ns | 6.667 ns |
+
+At 6.667 ns three core periods make one link period to 1 ps, so the ordering
+replays meet one clock phase for thousands of cycles (runs/26). The sweep
+over clock phases comes from the 137 MHz level, whose ratio is not whole, on
+the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 
 ## Targets
 
-Figures come from the whole run of release 1.0.1: `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of e42910a (runs/24), which
-judged the routed chip (level `cagayan`) and the ECO layout built from it
-(level `cagayan_eco`, the delivered one). Its figures equal release 1.0's
-(runs/23). Timing by mode and corner is sign-off's; the flow's timing agrees
-with it (runs/16_timing_agreement.rst). The routed chip's clock report comes
-from release 1.0's build, whose DEF is the same file.
+Figures come from the whole run of release 1.1, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 8a1f2a7, with a0e3597 in place before the ECO levels started (runs/28),
+unless named.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup and hold, every mode, slow and fast | 137 MHz (7.299 ns) | setup +0.028 ns slow (func, bist), hold +0.059 ns fast, both layouts; by class below | 1.0.1 `slack`, both levels |
-| DDR output eye, `out_data` and `out_valid` | 3 ns setup, 1.5 ns hold at the receiver, 10 pF | setup +0.099 ns slow, hold +0.059 ns fast, both layouts | 1.0.1 `slack`, `make margins` |
-| `clk_core` insertion delay from its pad | 3.5 ns | 2.480 / 1.645 / 1.174 ns (slow / typ / fast); after the ECO 2.503 / 1.659 / 1.184 | `make clock-report`, 1.0 build (routed), 1.0.1 build (ECO) |
-| `clk_core` skew | 0.6 ns | 0.307 / 0.231 / 0.179 ns; after the ECO 0.302 / 0.228 / 0.179 | as above |
-| Static IR drop at the power-virus power (74.3 mW) | 1.6% (2% at 1.25 times) | before the ECO 2.113 mV (0.176%), after 1.965 mV (0.164%); every patch fell | 1.0.1 `ir`, both levels; `make eco-ir-picture` |
-| IR ECO's own targets | drop below the routed chip's 2.113 / 2.083 mV; no cell added, removed or resized; slack within 2 ps | ECO goals 9 of 9 pass (1.965 mV, 0, 0, 0, +0.0276 / +0.0588 ns); the drop goal fails on the routed layout (2.113 mV) | 1.0.1 `goals`, ECO level |
-| Latency, queue read to FIFO write | 9 core cycles | 8 | 1.0.1 `bench` |
-| Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s, every node swapping, 0.475 / 0.495 of tree / coder bits toggling a load | 1.0.1 `bench` |
-| Starting utilization | 52%, or the pad ring's minimum | 43.2% placed, 44.9% routed (the ring sets the 2.64 mm die) | release flow |
-| Size | about 31,000 instances | 33,110 placed at `WINDOW_DEPTH` 5 (31,143 at the freeze; the FIFO capture, span guard and lanes added the rest) | release flow |
-| Router DRC, antennas, kit DRC, LVS | none | 0, 0; DRC and LVS pass at both levels | 1.0.1 `routing`, `antenna`, `drc`, `lvs` |
-| Mutants, coverage, gate-level bench incl. BIST | the lock's bars | pass at both levels | 1.0.1 `mutants`, `coverage`, `gatesim` |
-| Own scripts on the ECO layout | pass | scan shift (8 chains), four-state (21 outputs), BIST at three corners with SDF, views | 1.0.1 `make signoff` |
+| Target | Limit | 137 MHz | 150 MHz | Run |
+|---|---|---|---|---|
+| Core clock, setup at slow, every mode | 0 (137), +0.067 ns in every class (150) | +0.114 ns (DDR lanes); core classes +0.853 ns or more (ECO layout) | +0.114 ns (DDR lanes); core classes +0.240 ns or more (ECO layout) | `slack`, `make margins-levels` |
+| Hold at fast, every mode | 0 | +0.061 ns (DDR lanes), +0.094 ns (scan) | the same | as above |
+| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.114 / +0.061 ns | the same (`clk_link` only) | as above |
+| `clk_core` insertion | 3.5 ns | 2.775 / 1.835 / 1.306 ns (slow / typical / fast) | the same tree | `make clock-report`, runs/27 |
+| `clk_core` skew | 0.6 ns | 0.502 / 0.361 / 0.272 ns over every `clk_core` sink in the functional mode | the same tree | as above; sign-off's own `clock_skew_ns` figure, 0.893 ns, is its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux (its scan port skew, 0.722 ns, is within its 1.2 ns bound) |
+| Power at the virus | - | 74.16 mW | 76.61 mW | `power` |
+| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.165 mV (0.180%), ECO 2.153 mV (0.179%) | routed 2.334 mV (0.195%), ECO 2.320 mV (0.193%) | `ir`; `make eco-ir-picture` |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9: 2.153 mV (at most 2.16), 0 / 0 / 0 cells, +0.11405 / +0.060724 ns (at least 0.112 / 0.0587) | 9 of 9: 2.320 mV (at most 2.33), 0 / 0 / 0 cells, +0.11405 / +0.060724 ns (at least 0.112 / 0.0587) | `goals` |
+| Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
+| Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
+| Size | about 31,000 instances | 32,570 placed (release 1.0.1: 33,110); 26,216 cells synthesized, sign-off's count (26,553) | the same | flow |
+| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass at both levels | the same layout; drc and lvs pass | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
-Worst ends of the delivered ECO layout from sign-off's timing reports of the
-1.0.1 whole run (`make margins`, runs/24): setup at the slow corner, hold at
-the fast one, over the func and bist modes unless named.
+Worst ends of the delivered ECO layout, setup at the slow corner and hold
+at the fast one, over func, bist and scan (`make margins-levels`, runs/28).
+The 150 MHz column is judged against +0.067 ns; the ECO layout is judged
+against the routed chip at each grade, class by class.
 
-| Class | Setup (ns) | Hold (ns) |
-|---|---|---|
-| Register read-back (SPI address to the counter read mux) | +0.028 | +0.217 |
-| DDR lanes | +0.099 | +0.059 |
-| SRAM reads (SRAM outputs and queue read registers) | +0.388 | +0.186 |
-| SRAM inputs | +0.501 (bist) | +0.126 |
-| Port receivers and queue writes | +0.740 | +0.184 |
-| BIST controller | +0.817 | +0.169 |
-| Merge tree, windows and coder | +0.855 | +0.179 |
-| Output FIFO, packer and link side | +2.070 | +0.161 |
-| Crossings under their 7.299 ns bound | +4.732 | no hold check |
-| Reset recovery and removal | +1.177 | +0.361 |
-| Scan mode, shift and capture (40 ns) | +0.294 | +0.102 |
+| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz baseline, release 1.0.2 RTL (runs/27) |
+|---|---|---|---|---|
+| Register read-back | +0.784 | +1.397 | +0.188 | +0.017 |
+| DDR lanes (`clk_link`) | +0.114 | +0.114 | +0.061 | +0.079 |
+| SRAM reads | +0.240 | +0.853 | +0.178 | -0.137 (bist) |
+| Port receivers and queue writes | +0.316 | +0.929 | +0.181 | -0.061 |
+| Merge tree, windows and coder | +0.497 | +1.110 | +0.181 | +0.280 |
+| BIST controller | +0.629 | +1.242 | +0.177 | +0.444 |
+| Reset recovery and removal | +0.742 | +1.066 | +0.306 | +0.780 |
+| Input ports | +0.894 | +1.526 | +2.657 | +0.239 |
+| Output FIFO, packer and link side | +1.591 | +2.204 | +0.159 | +1.603 |
+| SRAM inputs | +1.708 | +2.321 | +0.129 | -0.061 (bist) |
+| Clock gate enables | +2.265 | +2.878 | +0.544 | - |
+| Scan mode (40 ns test clock) | +2.807 | +2.807 | +0.094 | +2.836 |
+| Other outputs (`spi_miso`, BIST flags) | +3.484 | +4.729 | +1.916 | +3.762 |
+| Synchronizers, bridges, resets | +3.499 | +4.112 | +0.152 | +3.933 |
+| Crossings under one core period | +4.111 | +4.743 | no hold check | +4.721 |
 
-The worst end of the chip is the register read-back mux
-(`u_spi_port.reg_addr[2]` to `u_register_file.counter_value[5]`), whose
-repair stopped at zero slack: the routing stage's last repair aims at zero
-and left it at +0.028 ns, with a `nand4_1` and a `nor4_1` at 1.25 and
-1.63 ns of slew holding 3.1 ns of the path. Four more read-back ends follow
-at +0.07 to +0.48 ns. The DDR lanes are next; every other class has 0.39 ns
-or more of setup. A faster core clock needs this mux restructured first.
+Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
++0.240 ns or more. The ECO layout equals the routed chip at each grade
+within 2 ps in every class but the output FIFO and packer class, -8.0 ps
+(open, below).
+
+What the 150 MHz grade cost (runs/27): the read-back registers a one-hot
+select of the 32 counters and takes one more core cycle (32 select
+registers and one stage register, no multicycle path); the queue's
+`rd_data` lost its load enable (one mux fewer per bit); each memory's
+`B_REN` gained an AND with `bist_hold`; four BIST capture taps gained two
+delay buffers each; the last repair aims at +0.15 ns. Routed cell area
+659,641 um2 against 659,113 in release 1.0.1. The ECO lowers the drop less
+than before (by 0.5 to 0.6%), since it now keeps the wires of every path
+near its class's worst end and moves no clock cell.
 
 ## Closed and open
+
+Closed in release 1.1 (runs/27 and runs/28):
+
+- One SDC family for both grades, the core period and uncertainty set by
+  each level and by the flow; the level `cagayan_150` with its own design
+  file (every bench run and the virus at 6.667 ns) judges the delivered
+  layout; the flow lays out and repairs against 6.667 ns.
+- The baseline at 6.667 ns of the release 1.0.2 RTL (runs/27) missed in
+  three classes and held +0.017 ns in the read-back; each was fixed at its
+  cause: the read-back decoded once into a registered one-hot select, the
+  queue's read data register without its load enable, the memories' read
+  enable held in BIST and the BIST mode timed so (with an assertion that
+  every bench run checks), the BIST capture taps delayed, and the last
+  repair aimed at +0.15 ns. Every class now keeps more than +0.067 ns at
+  150 MHz (table above).
+- The IR ECO's loss of margin, traced: the 0.24 ns that it took in
+  release 1.0.1 came from rerouted wires and moved clock cells. It now
+  keeps every path near a class's worst end and moves no clock cell; its
+  worst ends stay within 0.2 ps of the routed chip's at both grades, and
+  every class but one within 2 ps (the output FIFO class's 8.0 ps is open).
+- `make signoff` signs off the three levels in one run of one build, and
+  `make margins-levels` judges every class at both grades (its fixtures
+  fail a 10 ps loss and a class under +0.067 ns in CI).
 
 Closed in release 1.0.2 (runs/25 and runs/26):
 
@@ -145,26 +198,41 @@ lane trim cells and `out_clk` pairs.
 
 Open:
 
-- `routing:top_layer` (both levels): 'tool:' row, tried again with signoff
-  1.6d in the 1.0.1 run and unchanged. The check counts the 72 signal ports,
-  which are the kit's bond pads on TopMetal2. No routed signal wire is above
-  Metal5 (wire-length figures), which the floorplan check holds. Because of
-  this row the release bars fail and neither level is signed off.
+- `routing:top_layer` (all three levels): 'tool:' row, tried again with
+  signoff 1.6d in the 1.1 run and unchanged at all three levels. The check counts the 72 signal
+  ports, which are the kit's bond pads on TopMetal2. No routed signal wire
+  is above Metal5 (wire-length figures), which the floorplan check holds.
+  Because of this row the release bars fail and no level is signed off.
+- The ECO's class-by-class check (`make margins-levels`, 2 ps): the output
+  FIFO and packer class loses 8.0 ps at both grades (+1.599 to +1.591 ns at
+  150 MHz), on a path whose own wires the ECO leaves as they were; the
+  coupling of the wires around it changed. Every other class is within
+  2 ps, and the worst ends within 0.2 ps.
+- The ECO now lowers the drop by only 0.5% (137 MHz) and 0.6% (150 MHz),
+  below the routed chip's at every patch; more via stacks or clock-cell
+  moves took timing margin.
+- BIST with layout delays (`make bist-sim`, now at both grades): at
+  7.299 ns the slow and fast planted-fault runs fail on one `$setup`
+  timing check at `u_mbist.check`, whose scan input comes from the SPI
+  shift register on the scan chain and toggles while BIST_RESULT is read
+  out; the kit's model checks that pin whatever the scan enable is, and the
+  script's report does not name the pin. Their verdicts are right and the
+  other ten runs pass (runs/28). Because of it `make signoff` ends with
+  exit 2; the views were made by hand on the same build. The four-state
+  run uses a 137 MHz core clock only.
+- `make margins-levels` fails on the output FIFO class's 8.0 ps (above).
 - The 102 case catches its mutant at 7.299 and 6.667 ns, not at 5.5 or
-  8.0 ns: there H's read meets the new R, but Z's forced head, which also
-  arrives on a link edge, lands one core cycle too late to show the lag
-  (runs/25). At another speed grade it may need a finer observer.
+  8.0 ns (runs/25).
 - The bench's own weaknesses found in runs/26: the held-hit latency case does
   not catch a latency monitor that leaves the tree out of its empty test, the
-  ordering replays do not sweep the clock phase at 3:1, and the virus run's
-  cycle limit would fail a correct design below about 4.8 ns.
-- Survivors 16 and 105 stay in sign-off's draw, which cannot decide them;
-  `make mutant-proofs` (outside CI) proves both equivalent and fails on its
-  broken inputs.
-- Thin but met margins: the read-back mux at +0.028 ns setup and the DDR
-  lanes at +0.059 ns hold (table above). The IR ECO took 0.24 ns from the
-  core reference's end (+0.630 routed, +0.388 after; runs/24), in its data
-  path among the nets it routed again; not traced further.
+  ordering replays do not sweep the clock phase at 3:1 (the 137 MHz level
+  sweeps it on the same RTL), and the virus run's cycle limit would fail a
+  correct design below about 4.8 ns.
+- Survivors 16 and 105 stay in sign-off's draw at both grades, which cannot
+  decide them; `make mutant-proofs` (outside CI) proves both equivalent and
+  fails on its broken inputs. The draw found no other survivor on this RTL
+  (29 of 30, control 19 of 20, at 137 and 150 MHz).
+- Thin but met: DDR hold +0.061 ns at the fast corner, as in release 1.0.1.
 - The latency run's 104 check rests on assumptions of the design that it
   states (runs/22): a design whose own rule counts the write one edge later
   cannot be told from the mutant, and it fails, not passes, if an
@@ -198,7 +266,7 @@ SymbiYosys (`sby`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage, the flow through placement, the early sign-off run, floorplan, output-noise and pinout checks, equivalence of the placed netlist, and the own checks' fault cases |
-| `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, signs off the routed chip, runs the IR ECO from its power-virus map, signs off the ECO layout, and makes the scan-shift and four-state simulations, the clock report, the IR maps before and after, the BIST run and the views from the ECO layout |
+| `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, signs off the routed chip at 137 MHz (whole) and at 150 MHz (timing, power, IR), runs the IR ECO from its 137 MHz power-virus map, signs off the ECO layout whole at both grades, judges every class of path (`make margins-levels`), and makes the scan-shift and four-state simulations, the clock report, the IR maps before and after, the BIST run and the views from the ECO layout |
 | `make eco` | the IR ECO on the routed layout, from the IR map of a whole sign-off run of it |
 | `make final` | the routed, trimmed layout and its timing, one session for each mode and corner as sign-off reads it (`make -j 2 timing-report` alone) |
 | `make views` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode (doc/handoff.rst) |
@@ -212,4 +280,5 @@ SymbiYosys (`sby`).
 | `make eco-picture` | draws doc/layout.png from the ECO layout |
 | `make clock-report` | `clk_core` insertion delay and skew at every corner |
 | `make pinout` | writes doc/pinout.rst from the layout |
-| `make margins` | worst setup and hold end of each class of path from a whole sign-off run's timing reports (`MARGINS_LEVEL=cagayan` or `cagayan_eco`) |
+| `make margins` | worst setup and hold end of each class of path from a sign-off run's timing reports (`MARGINS_LEVEL=cagayan`, `cagayan_eco`, `cagayan_150` or `cagayan_150_routed`) |
+| `make margins-levels` | the four tables of a whole run, each 150 MHz class against +0.067 ns and the ECO layout against the routed chip at each grade, class by class, within 2 ps |
