@@ -122,15 +122,20 @@ Release bars
 ------------
 
 ``signoff run signoff/cagayan_eco.toml --release`` and ``signoff run
-signoff/cagayan_150.toml --release`` started on the same build, beside each
-other, once the whole run had written its records (separate ``--out``
-folders). They had not finished when this record was committed; a later
-commit adds their verdicts if they end in time.
+signoff/cagayan_150.toml --release`` on the same build, beside each other,
+once the whole run had written its records (separate ``--out`` folders),
+in the checkout of a0e3597 with the run's runs/signoff.csv::
+
+    SIGNOFF FAIL cagayan_eco (not signed off): 30 passed; failed: routing;
+    not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL cagayan_150 (not signed off): 30 passed; failed: routing;
+    not applicable: rebuilt, levels, faults
+
+Each fails on ``routing:top_layer`` alone; ``record`` passes (29 of 29
+items at 150 MHz) and the goals pass 9 of 9.
 
 CI
 --
 
-``.ci/run`` on a clean clone of 3d5292d, with an empty HOME: passed, make
-ci 1,604 s. The commits after it change configuration entries that no CI
-target reads (crossings, frozen), the BIST script's clock option, records
-and documents.
+``.ci/run`` on a clean clone with an empty HOME: passed on 3d5292d (make
+ci 1,604 s) and on 6333b37, the record commit (1,472 s).

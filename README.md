@@ -14,12 +14,14 @@ two-port SRAMs. One layout serves two speed grades of the core clock:
 core clock (6.667 ns) and signs the same layout off at 137 MHz (levels
 `cagayan`, the routed chip, and `cagayan_eco`, the delivered IR ECO layout)
 and at 150 MHz (`cagayan_150`, the delivered layout), in one whole run of
-one build (runs/28). All three levels end **SIGNOFF OPEN** on one row, the top-layer count of the bond pads, a 'tool:' row (below): the routed chip with 28 checks passed, each ECO level with 29 and its goals 9 of 9. The chip is therefore not signed off,
-since only SIGNOFF PASS is. The RTL changed in three places for the faster
+one build (runs/28). All three levels end **SIGNOFF OPEN** on one row,
+the top-layer count of the bond pads, a 'tool:' row (below): the routed
+chip with 28 checks passed, each ECO level with 29 and its goals 9 of 9.
+The release bars on the delivered layout fail on that row alone at both
+grades. The chip is therefore not signed off, since only SIGNOFF PASS is. The RTL changed in three places for the faster
 grade (register read-back, the queue's read data register, the BIST read
 enable), none of them seen at the pins (runs/27). CI (`.ci/run`) passed on
-a clean clone of 3d5292d in 1,604 s; later commits change no CI input but
-two sign-off configuration entries and the BIST script's clock option.
+a clean clone of 6333b37 in 1,472 s.
 
 ## Releases
 
@@ -30,7 +32,7 @@ A release is named by its commit; the repository carries no tags.
 | 1.0 | c18c634 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing | - | ECO layout: SIGNOFF FAIL on routing alone, 30 passed | runs/23_release.rst |
 | 1.0.1 | 229b0c4 | SIGNOFF OPEN, 29 passed with `record`, open: routing | SIGNOFF OPEN, 29 passed, open: routing (whole run with `--record`); ECO goals 9 of 9 | - | ECO layout: SIGNOFF FAIL on routing alone, 30 passed; goals 9 of 9, `record` passes | runs/24_release_1_0_1.rst |
 | 1.0.2 | 64fc6c8 | bench only, layout of 1.0.1; bench, coverage, gatesim, mutants (29 of 30, control 19 of 20) and `record` pass | as 1.0.1, not run again | - | not run again | runs/25_release_1_0_2.rst |
-| 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: started, not finished at this commit (runs/28) | runs/28_release_1_1.rst |
+| 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass | runs/28_release_1_1.rst |
 
 ## Speed grades
 
