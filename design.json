@@ -26,6 +26,7 @@
     "rtl/latency_monitor.sv",
     "rtl/sort_core.sv",
     "rtl/spi_port.sv",
+    "rtl/metal_option.sv",
     "rtl/register_file.sv",
     "rtl/mbist.sv",
     "rtl/cagayan.sv"

@@ -1,6 +1,7 @@
 // Cagayan chip top: pad ring, clocks, resets and the hit path between ports and output link.
 module cagayan #(
-  parameter int WINDOW_DEPTH = 5
+  parameter int WINDOW_DEPTH = 5,
+  parameter logic [3:0] METAL_REVISION = 4'h0  // set only by a metal-only change
 ) (
   input  wire        clk_core,
   input  wire        clk_link,
@@ -561,7 +562,9 @@ module cagayan #(
     .reg_rdata   (reg_rdata)
   );
 
-  register_file u_register_file (
+  register_file #(
+    .METAL_REVISION(METAL_REVISION)
+  ) u_register_file (
     .clk          (core_clock),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en_p2c),

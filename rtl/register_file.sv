@@ -1,5 +1,8 @@
 // Register file: configuration, status and event counters behind the SPI port.
-module register_file (
+module register_file #(
+  parameter logic [7:0] BASE_REVISION  = 8'h12,
+  parameter logic [3:0] METAL_REVISION = 4'h0
+) (
   input  logic        clk,            // clk_core
   input  logic        rst_n,          // core register reset
   input  logic        scan_en,
@@ -42,8 +45,22 @@ module register_file (
   localparam logic [6:0] ADDR_FIFO_PEAK    = 7'h07;
   localparam logic [6:0] ADDR_LATE         = 7'h08;
   localparam logic [6:0] ADDR_ESCAPES      = 7'h09;
+  localparam logic [6:0] ADDR_REVISION     = 7'h0A;
 
   localparam logic [15:0] CHIP_ID = 16'hCA61;
+
+  // REVISION
+  // The base field is set here with each new set of base layers. The metal
+  // field comes from tie pairs, so that a metal-only change can count it up.
+  logic [3:0] metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_metal_revision
+    metal_option #(
+      .VALUE(METAL_REVISION[bit_index])
+    ) u_option (
+      .value(metal_revision[bit_index])
+    );
+  end
 
   logic write_group_enable;
   logic write_lateness;
@@ -212,6 +229,7 @@ module register_file (
       ADDR_FIFO_PEAK:    other_next = {6'd0, fifo_peak};
       ADDR_LATE:         other_next = late_count;
       ADDR_ESCAPES:      other_next = escape_count;
+      ADDR_REVISION:     other_next = {BASE_REVISION, 4'd0, metal_revision};
       default:           other_next = '0;
     endcase
   end
