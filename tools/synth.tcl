@@ -42,6 +42,10 @@ set_keep_registers
 
 # DESIGN
 read_rtl -top $top -parameter WINDOW_DEPTH=$::env(WINDOW_DEPTH) {*}$::env(RTL_FILES)
+
+# The metal-programmable tie pairs stay whole, the unused side too.
+set_dont_touch [get_cells -hierarchical *g_metal_revision*u_option*]
+
 read_sdc -read_dir $::env(SIGNOFF_HELPERS) $::env(SDC_FILE)
 
 synthesize -stages $out/stages
