@@ -360,6 +360,11 @@ All registers are 16 bits; unused bits read as zero and ignore writes.
      - RC
      - 0
      - escape records of subtypes 0 to 2
+   * - 0x0A
+     - ``REVISION``
+     - RO
+     - 0x1200
+     - 15:8 base-layer revision, 3:0 metal revision
    * - 0x10 + N
      - ``HITS[N]``
      - RC
@@ -383,6 +388,14 @@ All registers are 16 bits; unused bits read as zero and ignore writes.
 
 RC registers are read-only and cleared by any write. Counters saturate at
 0xFFFF. An address not listed reads as zero and ignores writes.
+
+``REVISION`` tells which masks a part was made with. The base field (bits
+15:8) belongs to the base layers and is set in the RTL for each new set of
+them. Each bit of the metal field (bits 3:0) comes from a metal-programmable
+tie pair, a tie-low and a tie-high cell placed side by side, and the bit's net
+is joined to one of the two in metal. A metal-only revision moves those joints
+and increments the metal field, while the base field stays. Bits 7:4 read as
+zero. Release 1.2 reads 0x1200.
 
 Where two requests meet on one register:
 

@@ -188,6 +188,48 @@ mutant-104:
 	then echo "mutant 104: latency run failed as expected"; grep '^BENCH FAIL' $$log; \
 	else echo "mutant 104: not caught, see $$log"; exit 1; fi
 
+# REVISION FAULT CASE
+# The registers run on a copy of the RTL with base field 13 and metal field 5
+# must fail on the base field, and on the metal field only while
+# +metal_revision is left at 0.
+REVISION_FAULT_DIR := build/revision_fault
+
+.PHONY: revision-fault
+revision-fault:
+	@mkdir -p $(REVISION_FAULT_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(REVISION_FAULT_DIR)/$$f || cp $$f $(REVISION_FAULT_DIR)/$$f; done
+	@sed "s/^  parameter logic \[7:0\] BASE_REVISION  = 8'h12,/  parameter logic [7:0] BASE_REVISION  = 8'h13,/" \
+	  rtl/register_file.sv > $(REVISION_FAULT_DIR)/register_file.new
+	@sed "s/^  parameter logic \[3:0\] METAL_REVISION = 4'h0 /  parameter logic [3:0] METAL_REVISION = 4'h5 /" \
+	  rtl/cagayan.sv > $(REVISION_FAULT_DIR)/cagayan.new
+	@grep -q "BASE_REVISION  = 8'h13," $(REVISION_FAULT_DIR)/register_file.new || \
+	  { echo "revision-fault: the line to change is not in rtl/register_file.sv"; exit 1; }
+	@grep -q "METAL_REVISION = 4'h5 " $(REVISION_FAULT_DIR)/cagayan.new || \
+	  { echo "revision-fault: the line to change is not in rtl/cagayan.sv"; exit 1; }
+	@for f in register_file cagayan; do \
+	  cmp -s $(REVISION_FAULT_DIR)/$$f.new $(REVISION_FAULT_DIR)/rtl/$$f.sv || \
+	    mv $(REVISION_FAULT_DIR)/$$f.new $(REVISION_FAULT_DIR)/rtl/$$f.sv; \
+	done
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(REVISION_FAULT_DIR) \
+	  BENCH_RTL="$$(ls $(REVISION_FAULT_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@status=0; \
+	for metal in 0 5; do \
+	  log=$(REVISION_FAULT_DIR)/registers_metal$$metal.log; \
+	  timeout $(BENCH_TIMEOUT) $(REVISION_FAULT_DIR)/obj/V$(BENCH_TOP) +test=registers +metal_revision=$$metal \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  grep -q 'BENCH FAIL: .*REVISION .*base field 13, expected 12' $$log || \
+	    { echo "revision fault, metal $$metal: base field not caught, see $$log"; status=1; }; \
+	  if [ $$metal = 0 ]; then \
+	    grep -q 'BENCH FAIL: .*REVISION .*metal field 5, expected 0' $$log || \
+	      { echo "revision fault, metal 0: metal field not caught, see $$log"; status=1; }; \
+	  elif grep -q 'metal field' $$log; then \
+	    echo "revision fault, metal 5: the metal field fails although it matches, see $$log"; status=1; \
+	  fi; \
+	  grep '^BENCH FAIL' $$log | sed "s/^/metal $$metal: /"; \
+	done; \
+	if [ $$status = 0 ]; then echo "revision fault: registers run failed as expected"; fi; \
+	exit $$status
+
 # MUTANT PROOFS
 .PHONY: mutant-proofs
 # Survivors that a proof shows equivalent. The scan and hold tasks are the

@@ -12,12 +12,14 @@ package cagayan_model;
   localparam bit [6:0] ADDR_FIFO_PEAK    = 7'h07;
   localparam bit [6:0] ADDR_LATE         = 7'h08;
   localparam bit [6:0] ADDR_ESCAPES      = 7'h09;
+  localparam bit [6:0] ADDR_REVISION     = 7'h0A;
   localparam bit [6:0] ADDR_HITS         = 7'h10;
   localparam bit [6:0] ADDR_DROPS        = 7'h18;
   localparam bit [6:0] ADDR_FRAMING      = 7'h20;
   localparam bit [6:0] ADDR_FORCED       = 7'h28;
 
   localparam bit [15:0] CHIP_ID_VALUE = 16'hCA61;
+  localparam bit [7:0]  BASE_REVISION = 8'h12;   // base layers of release 1.2
 
   // CHIP CONSTANTS
   localparam int QUEUE_DEPTH   = 256;
@@ -57,7 +59,7 @@ package cagayan_model;
   endfunction
 
   function automatic bit is_listed(bit [6:0] addr);
-    return addr <= 7'h09 || (addr >= 7'h10 && addr <= 7'h2F);
+    return addr <= 7'h0A || (addr >= 7'h10 && addr <= 7'h2F);
   endfunction
 
   // Writable bits of each register, none for RO, RC and unlisted addresses
@@ -424,6 +426,10 @@ package cagayan_model;
     int        escape_unc;
     record_decoder dec;
 
+    // REVISION's metal field follows the top's METAL_REVISION, which a
+    // netlist no longer carries, so the bench takes it from +metal_revision.
+    static bit [3:0] metal_revision = 4'h0;
+
     function new(record_decoder stream);
       dec = stream;
       restore();
@@ -441,6 +447,7 @@ package cagayan_model;
         ADDR_FIFO_PEAK:    return "FIFO_PEAK";
         ADDR_LATE:         return "LATE";
         ADDR_ESCAPES:      return "ESCAPES";
+        ADDR_REVISION:     return "REVISION";
         default: begin
           case (addr[6:3])
             4'h2: return $sformatf("HITS[%0d]", addr[2:0]);
@@ -453,9 +460,14 @@ package cagayan_model;
       endcase
     endfunction
 
+    static function bit [15:0] revision_value();
+      return {BASE_REVISION, 4'h0, metal_revision};
+    endfunction
+
     static function bit [15:0] reset_value(bit [6:0] addr);
       case (addr)
         ADDR_CHIP_ID:      return CHIP_ID_VALUE;
+        ADDR_REVISION:     return revision_value();
         ADDR_GROUP_ENABLE: return 16'h00FF;
         ADDR_LATENESS:     return 16'h0040;
         ADDR_IDLE_TIMEOUT: return 16'h0400;
@@ -466,6 +478,7 @@ package cagayan_model;
     function bit [15:0] config_value(bit [6:0] addr);
       case (addr)
         ADDR_CHIP_ID:      return CHIP_ID_VALUE;
+        ADDR_REVISION:     return revision_value();
         ADDR_GROUP_ENABLE: return group_enable;
         ADDR_LATENESS:     return lateness;
         ADDR_IDLE_TIMEOUT: return idle_timeout;

@@ -12,6 +12,7 @@ module cagayan_tb;
   int unsigned seed = 1;
   real         core_period = 7.299;
   int          max_errors = 4;
+  int          metal_revision = 0;        // expected metal field of REVISION
   bit          verbose = 1'b0;
   real         watchdog_us = 40000.0;
   bench_random rng;
@@ -1725,6 +1726,20 @@ module cagayan_tb;
     expect_reg(ADDR_CHIP_ID, CHIP_ID_VALUE, CHIP_ID_VALUE, when);
     expect_reg(ADDR_STATUS, 0, 0, when);
     expect_reg(ADDR_BIST_RESULT, 0, 0, when);
+    check_revision(when);
+  endtask
+
+  task automatic check_revision(string when);
+    bit [15:0] value;
+    bit [15:0] expected;
+    expected = register_model::revision_value();
+    reg_read(ADDR_REVISION, value);
+    if (value[15:8] != expected[15:8])
+      fail($sformatf("REVISION %s: base field %02h, expected %02h", when, value[15:8], expected[15:8]));
+    if (value[7:4] != 4'h0)
+      fail($sformatf("REVISION %s: bits 7 to 4 read %01h, expected 0", when, value[7:4]));
+    if (value[3:0] != expected[3:0])
+      fail($sformatf("REVISION %s: metal field %01h, expected %01h", when, value[3:0], expected[3:0]));
   endtask
 
   // Hits, framing errors, span-guard drops, late and escaped hits and forced releases,
@@ -1824,9 +1839,10 @@ module cagayan_tb;
     reg_write(ADDR_LATENESS, 16'h2A5A);
     reg_write(ADDR_IDLE_TIMEOUT, 16'h1234);
     for (int a = 0; a < 128; a++)
-      if (!is_listed(7'(a)) || a == 0 || a == 4 || a == 5) reg_write(7'(a), 16'hFFFF);
+      if (!is_listed(7'(a)) || a == 0 || a == 4 || a == 5 || a == 10) reg_write(7'(a), 16'hFFFF);
     check_config("after writes to unlisted and read-only addresses");
     expect_reg(ADDR_CHIP_ID, CHIP_ID_VALUE, CHIP_ID_VALUE, "CHIP_ID after a write");
+    check_revision("after a write");
     reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
     link_wait(20);
 
@@ -1834,10 +1850,12 @@ module cagayan_tb;
     make_counter_events();
     check_listed("counters");
 
-    // unlisted addresses read zero and leave the counters alone
+    // writes to unlisted addresses and REVISION leave the counters alone, and unlisted addresses read zero
     for (int a = 0; a < 128; a++)
-      if (!is_listed(7'(a))) reg_write(7'(a), 16'h0000);
+      if (!is_listed(7'(a)) || a == 10) reg_write(7'(a), 16'h0000);
     check_listed("after writes to unlisted addresses");
+    for (int a = 11; a < 16; a++)
+      expect_reg(7'(a), 0, 0, "unlisted address");
     for (int a = 10; a < 128; a += 7)
       if (!is_listed(7'(a))) expect_reg(7'(a), 0, 0, "unlisted address");
 
@@ -2515,6 +2533,9 @@ module cagayan_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     verbose = $test$plusargs("verbose");
+    if ($value$plusargs("metal_revision=%d", metal_revision) && (metal_revision < 0 || metal_revision > 15))
+      fail($sformatf("+metal_revision=%0d is outside the metal field's 0 to 15", metal_revision));
+    register_model::metal_revision = 4'(metal_revision);
     rng = new(seed);
     lanes = new(rng);
     model = new();
@@ -2525,7 +2546,8 @@ module cagayan_tb;
       payload_count[g] = 16'(g * 1000);
       traffic_offset[g] = g;
     end
-    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    $display("run %s, seed %0d, clk_core period %0.3f ns, metal revision %0d", test_name, seed, core_period,
+             metal_revision);
     if (test_name == "resets") check_scan_ends();
     power_up();
 
