@@ -94,13 +94,22 @@ SIM_MODELS := $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_SRAM)/verilog/$(SRAM_MACRO).v \
   $(KIT_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-SCAN_SIM = python3 scripts/scan_shift_sim --netlist $(SIM_NETLIST) --top $(TOP) --models $(SIM_MODELS) \
-  --simulator '$(NETLIST_SIMULATOR)' --work $(SIMCHECK_DIR)/scan
+# The scan-shift runs take the layout's delays at every corner of the views
+# and judge every timing check, those of the scan inputs among them, which
+# the BIST runs leave out.
+SCAN_SIM = status=0; $(foreach corner,$(VIEWS_CORNERS),start=$$(date +%s); \
+  python3 scripts/scan_shift_sim --netlist $(SIM_NETLIST) --top $(TOP) --models $(SIM_MODELS) \
+  --simulator '$(NETLIST_SIMULATOR_SDF)' --sdf $(VIEWS_DIR)/$(TOP)_$(corner).sdf --sdf-delays $(SDF_DELAYS_$(corner)) \
+  --scan-sdc constraints/scan.sdc --work $(SIMCHECK_DIR)/scan_$(corner) > $(SIMCHECK_DIR)/scan_$(corner).log 2>&1 || status=1; \
+  echo "scan $(corner), $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(SIMCHECK_DIR)/scan_$(corner).log)";) \
+  exit $$status
+
 X_SIM = python3 scripts/x_sim --netlist $(SIM_NETLIST) --top $(TOP) --models $(SIM_MODELS) \
   --simulator '$(NETLIST_SIMULATOR)' --work $(SIMCHECK_DIR)/x
 
 scan-sim: $(SIM_NETLIST)
-	$(SCAN_SIM)
+	@mkdir -p $(SIMCHECK_DIR)
+	@$(SCAN_SIM)
 
 x-sim: $(SIM_NETLIST)
 	$(X_SIM)

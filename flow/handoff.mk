@@ -22,6 +22,9 @@ pinout: $(HANDOFF_LAYOUT).def
 # HAND-OFF VIEWS
 VIEWS_DIR := $(BUILD)/views
 VIEWS_CORNERS := slow typical fast
+SDF_DELAYS_slow := max
+SDF_DELAYS_typical := max
+SDF_DELAYS_fast := min
 VIEWS_WIRE_SCALE := slow 1.12 typical 1.0 fast 0.88
 VIEWS_RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS_MODES := func scan bist
@@ -89,25 +92,29 @@ views-fault: $(PLACED_DEF)
 BIST_DIR := $(BUILD)/bist
 BIST_CORNERS := slow typical fast
 BIST_PERIODS := 7.299 6.667
-BIST_DELAYS_slow := max
-BIST_DELAYS_typical := max
-BIST_DELAYS_fast := min
 BIST_FAULT := 3
 
-.PHONY: bist-sim bist-sim-fault
-bist-sim: $(HANDOFF_LAYOUT).v $(foreach corner,$(BIST_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf) bist-sim-fault
+# The timing checks of the scan data input are left out of the BIST runs and
+# judged by the scan-shift runs. A scan input takes its value only with SCE
+# high, and where a chain crosses clock domains it toggles asynchronously to
+# the flop it feeds. SCE stays in, since its level decides which input a flop
+# takes.
+BIST_SCAN_INPUTS := SCD
+
+.PHONY: bist-sim bist-sim-fault bist-sim-timing-fault scan-sim-timing-fault
+bist-sim: $(HANDOFF_LAYOUT).v $(foreach corner,$(BIST_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf) bist-sim-fault bist-sim-timing-fault
 	@mkdir -p $(BIST_DIR)
 	@status=0; \
 	for period in $(BIST_PERIODS); do \
 	for corner in $(BIST_CORNERS); do \
-	  case $$corner in slow) delays=$(BIST_DELAYS_slow);; typical) delays=$(BIST_DELAYS_typical);; *) delays=$(BIST_DELAYS_fast);; esac; \
+	  case $$corner in slow) delays=$(SDF_DELAYS_slow);; typical) delays=$(SDF_DELAYS_typical);; *) delays=$(SDF_DELAYS_fast);; esac; \
 	  for run in good fault; do \
 	    fault=""; [ $$run = fault ] && fault="--fault $(BIST_FAULT)"; \
-	    name=$${corner}_$${run}_$$period; \
+	    name=$${corner}_$${run}_$$period; start=$$(date +%s); \
 	    python3 scripts/bist_sim --netlist $(HANDOFF_LAYOUT).v --top $(TOP) --models $(SIM_MODELS) \
 	      --simulator '$(NETLIST_SIMULATOR_SDF)' --sdf $(VIEWS_DIR)/$(TOP)_$$corner.sdf --sdf-delays $$delays $$fault \
-	      --core-period-ns $$period --work $(BIST_DIR)/$$name > $(BIST_DIR)/$$name.log 2>&1 || status=1; \
-	    echo "$$period ns $$corner $$run: $$(tail -n 1 $(BIST_DIR)/$$name.log)"; \
+	      --scan-inputs $(BIST_SCAN_INPUTS) --core-period-ns $$period --work $(BIST_DIR)/$$name > $(BIST_DIR)/$$name.log 2>&1 || status=1; \
+	    echo "$$period ns $$corner $$run, $$(( $$(date +%s) - start )) s: $$(tail -n 1 $(BIST_DIR)/$$name.log)"; \
 	  done; \
 	done; \
 	done; \
@@ -126,3 +133,38 @@ bist-sim-fault: $(HANDOFF_LAYOUT).v
 	grep -q "^FAIL bist_sim: BIST_RESULT reads 0040, expected 0000$$" $(BIST_DIR)/hidden_fault.log \
 	  || { echo "bist-sim-fault: the hidden stuck bit was not caught"; exit 1; }; \
 	echo "bist-sim-fault: the hidden stuck bit fails the good run as it should"
+
+# TIMING CHECK FAULT CASES
+# Both plant a timing check on u_mbist.check, whose scan input comes from the
+# SPI clock domain. A good BIST run at the slow corner and 137 MHz must fail
+# on a D-pin setup of 7.2 ns, just under the core period, and name the pin.
+# The slow scan-shift run must fail on a 5 ns hold of its SCD pin, which
+# changes about 1 ns after the shift clock edge.
+TIMING_FAULT_DIR := $(BUILD)/timing-faults
+
+bist-sim-timing-fault: $(HANDOFF_LAYOUT).v $(VIEWS_DIR)/$(TOP)_slow.sdf
+	@mkdir -p $(TIMING_FAULT_DIR)
+	@python3 scripts/bist_sim --netlist $(HANDOFF_LAYOUT).v --top $(TOP) --models $(SIM_MODELS) \
+	  --simulator '$(NETLIST_SIMULATOR_SDF)' --sdf $(VIEWS_DIR)/$(TOP)_slow.sdf --sdf-delays $(SDF_DELAYS_slow) \
+	  --scan-inputs $(BIST_SCAN_INPUTS) --plant tests/cases/bist_check_d_setup.sdf --core-period-ns $(firstword $(BIST_PERIODS)) \
+	  --work $(TIMING_FAULT_DIR)/bist > $(TIMING_FAULT_DIR)/bist.log 2>&1; \
+	status=$$?; tail -n 1 $(TIMING_FAULT_DIR)/bist.log; \
+	if [ $$status -ne 1 ]; then echo "bist-sim-timing-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q '^FAIL bist_sim: [0-9]* timing check violations after reset, first u_mbist.check\$$_DFF_PN0_ pin D \$$setup at ' \
+	  $(TIMING_FAULT_DIR)/bist.log || { echo "bist-sim-timing-fault: the planted D-pin setup was not caught"; exit 1; }; \
+	echo "bist-sim-timing-fault: the planted D-pin setup fails the good run as it should"
+
+scan-sim-timing-fault: $(SIM_NETLIST) $(VIEWS_DIR)/$(TOP)_slow.sdf
+	@mkdir -p $(TIMING_FAULT_DIR)
+	@python3 scripts/scan_shift_sim --netlist $(SIM_NETLIST) --top $(TOP) --models $(SIM_MODELS) \
+	  --simulator '$(NETLIST_SIMULATOR_SDF)' --sdf $(VIEWS_DIR)/$(TOP)_slow.sdf --sdf-delays $(SDF_DELAYS_slow) \
+	  --scan-sdc constraints/scan.sdc --plant tests/cases/scan_check_scd_hold.sdf \
+	  --work $(TIMING_FAULT_DIR)/scan > $(TIMING_FAULT_DIR)/scan.log 2>&1; \
+	status=$$?; tail -n 1 $(TIMING_FAULT_DIR)/scan.log; \
+	if [ $$status -ne 1 ]; then echo "scan-sim-timing-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q '^FAIL scan_shift_sim: [0-9]* timing check violations, [0-9]* on scan inputs, first u_mbist.check\$$_DFF_PN0_ pin SCD \$$hold at ' \
+	  $(TIMING_FAULT_DIR)/scan.log || { echo "scan-sim-timing-fault: the planted SCD hold was not caught"; exit 1; }; \
+	echo "scan-sim-timing-fault: the planted SCD hold fails the scan-shift run as it should"
+
+# The scan-shift runs take the views' SDFs.
+scan-sim: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf) scan-sim-timing-fault
