@@ -9,3 +9,7 @@ NETLIST_SIMULATOR = poppy sim -nospecify --threads 4 --build-threads 4 --seed 1 
 NETLIST_SIM_THREADS ?= 4
 NETLIST_SIMULATOR_SDF = poppy sim --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) --seed 1 \
   +no_notifier -tchk_report {checks} -sdf {delays}:{scope}={sdf} -f {files} --top {top}
+
+# The line where the simulator gives its time unit in ps and its count of
+# timing check violations, which the netlist scripts read.
+export NETLIST_SIM_CHECK_SUMMARY := unit (\d+)ps\): (\d+) violation
