@@ -5,6 +5,9 @@ THREADS := 8
 # Chosen at the first synthesis to come nearest 31,000 placed instances.
 WINDOW_DEPTH := 5
 
+# The revision's metal field, which only a metal-only change sets.
+METAL_REVISION := 0
+
 # SPEED GRADE
 # One layout serves both grades: the flow lays out and repairs against the
 # 150 MHz core clock, and sign-off judges the same layout at 137 MHz
@@ -58,7 +61,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL) $(SDC_FILES) tools/synth.tcl
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) \
-	  WINDOW_DEPTH=$(WINDOW_DEPTH) RTL_FILES="$(RTL)" SDC_FILE=$(SDC) $(SYNTHESIZE))
+	  WINDOW_DEPTH=$(WINDOW_DEPTH) METAL_REVISION=$(METAL_REVISION) RTL_FILES="$(RTL)" SDC_FILE=$(SDC) $(SYNTHESIZE))
 
 # FLOORPLAN
 floorplan: $(FLOORPLAN_DEF)
@@ -94,4 +97,4 @@ eco-picture: $(BUILD)/eco/$(TOP).def scripts/layout_picture.tcl
 model:
 	$(MAKE) -C model
 
-ci: check-tools check-quick place check-early check-floorplan check-noise check-equiv check-pinout views-fault bench-activity-fault margins-fault bench mutant-102 mutant-104 bench-speed-grade mutants-speed-grade
+ci: check-tools check-quick place check-early check-floorplan check-noise check-equiv check-pinout views-fault bench-activity-fault margins-fault bench mutant-102 mutant-104 revision-fault bench-speed-grade mutants-speed-grade
