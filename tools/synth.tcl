@@ -41,7 +41,8 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $top -parameter WINDOW_DEPTH=$::env(WINDOW_DEPTH) {*}$::env(RTL_FILES)
+read_rtl -top $top -parameter WINDOW_DEPTH=$::env(WINDOW_DEPTH) -parameter METAL_REVISION=$::env(METAL_REVISION) \
+  {*}$::env(RTL_FILES)
 
 # The metal-programmable tie pairs stay whole, the unused side too.
 set_dont_touch [get_cells -hierarchical *g_metal_revision*u_option*]
