@@ -15,6 +15,7 @@ foreach sdc [concat $::env(SDC_FILE) $::env(SCAN_SDC)] {
   read_constraints $sdc
 }
 set_layer_values
+keep_spare_cells
 set start [clock seconds]
 
 # CLOCK TRUNK
@@ -117,6 +118,7 @@ check_supplies
 # RESULTS
 estimate_parasitics -placement
 report_figures $out/figures.rpt
+report_spare_cells $out/spares.rpt
 report_timing $out
 report_ddr_window $out
 report_modes $out/modes.rpt $::env(MODE_SDC)

@@ -12,6 +12,7 @@ read_views
 read_def $::env(FLOORPLAN_DEF)
 read_constraints $::env(SDC_FILE)
 set_layer_values
+keep_spare_cells
 
 # Synthesis buffers fan-out trees without places; repair builds them again
 # from the placement. The names are listed because remove_buffers without
@@ -49,6 +50,9 @@ foreach sdc $::env(SCAN_SDC) {
 check_constraints
 set driven [expr {$place(timing_driven) ? "-timing_driven" : ""}]
 global_placement -incremental {*}$driven -density $place(density) -random_seed $place(seed)
+insert_spare_cells
+keep_spare_cells
+pair_revision_cells
 connect_supplies
 write_def $out/${top}_global.def
 set global_seconds [expr {[clock seconds] - $start}]
@@ -57,6 +61,7 @@ set global_seconds [expr {[clock seconds] - $start}]
 estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement $place(max_displacement)
+add_spare_clusters $place(max_displacement)
 improve_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
@@ -67,12 +72,14 @@ if {[regexp {(?i)violat|overlap|illegal|not placed|unplaced} $legality]} {
   fail "placement is not legal:\n$legality"
 }
 release_read_capture
+lock_revision_cells
 check_supplies
 check_macros
 
 # RESULTS
 estimate_parasitics -placement
 report_figures $out/figures.rpt
+report_spare_cells $out/spares.rpt
 report_timing $out
 report_scan_enable $out/scan_enable.rpt
 write_def $out/$top.def

@@ -15,6 +15,7 @@ foreach sdc [concat $::env(SDC_FILE) $::env(SCAN_SDC)] {
 }
 read_modes $::env(MODE_SDC)
 set_layer_values
+keep_spare_cells
 foreach hook $::env(REPAIR_HOOK) {
   source $hook
 }
@@ -120,6 +121,7 @@ foreach mode [concat func [dict keys $::env(MODE_SDC)]] {
   }
 }
 report_figures $out/figures.rpt
+report_spare_cells $out/spares.rpt
 report_timing $out
 report_ddr_window $out
 report_modes $out/modes.rpt $::env(MODE_SDC)

@@ -126,3 +126,21 @@ set route(diode) sg13g2_antennanp
 set route(antenna_margin) 30            ;# percent kept below the antenna ratios
 set route(fillers) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route(seed) 1
+
+# SPARE CELLS
+# One cluster on every point of a square grid over the core, moved off the
+# SRAMs and their halos to the nearest free rows. A pitch of 200 um leaves
+# every logic cell within 141 um of a grid point.
+set spare(pitch) 200.0
+set spare(reach) 150.0                  ;# farthest logic cell from its nearest cluster
+set spare(search) 250.0                 ;# how far a cluster may move off its grid point
+set spare(row_width) 24.0               ;# cells of a cluster are stacked in rows this wide
+set spare(mix) {
+  sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_2 1
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_dfrbpq_1 2
+}
+set spare(tie_fanout) 8                 ;# loads of one tie cell, the cells' fanout limit
+set spare(high_pins) {RESET_B}          ;# tied high; every other input is tied low
+set spare(fill_reach) 135.0             ;# clusters added until placement leaves every cell this near one
+set spare(extra_max) 40

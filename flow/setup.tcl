@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/spares.tcl
 
 set top $::env(DESIGN_TOP)
 set_thread_count $::env(THREADS)

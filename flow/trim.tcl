@@ -9,6 +9,7 @@ file mkdir $out
 read_views
 read_def $::env(ROUTED_DEF)
 set_layer_values
+keep_spare_cells
 set_routing_layers -signal $kit(signal_layers) -clock $clock(trunk_layers)
 
 # LANE TRIM
@@ -165,6 +166,8 @@ if {[regexp {(?i)violat|overlap|illegal|not placed|unplaced} $legality]} {
 set antennas [check_antennas -report_file $out/antenna.rpt]
 drt::check_drc -output_file $out/drc.rpt
 set markers [count_congestion $out/drc.rpt]
+
+report_spare_cells $out/spares.rpt
 
 # RESULTS
 write_def $out/$top.def
