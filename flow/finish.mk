@@ -136,31 +136,45 @@ ir-picture:
 # (cagayan_eco, cagayan_150) and is the one delivered: the own simulations,
 # the clock report, the maps before and after, the BIST run and the views
 # are made from it. The margins of each class of path come from every
-# level's timing reports. Two runs go side by side where neither needs the
-# other. Everything runs even when a step fails, and the target then fails
-# with it. SIGNOFF_FLAGS takes --record for the runs that are kept.
+# level's timing reports, and the metal-only rehearsal starts from the
+# delivered layout. Runs go side by side where none needs another. Every
+# step runs even when one before it fails; each step's verdict and time go
+# to signoff_steps.rpt, and the target fails if any step failed.
+# SIGNOFF_FLAGS takes --record for the runs that are kept.
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT := $(BUILD)/eco/$(TOP)
 SIGNOFF_150 := signoff/$(TOP)_150.toml
 SIGNOFF_150_ROUTED_OUT := build/signoff/$(TOP)_150_routed
 
+SIGNOFF_STEPS := $(BUILD)/signoff_steps.rpt
+
 signoff: $(FINAL_GDS) $(FINAL_NETLIST)
-	@status=0; \
-	signoff run $(SIGNOFF_150) -j $(SIGNOFF_CORES) --only slack,power,ir -D layout=$(BUILD)/final/$(TOP) \
+	@status=0; mkdir -p $(BUILD); rm -f $(SIGNOFF_STEPS); \
+	step() { name=$$1; shift; start=$$(date +%s); "$$@"; code=$$?; \
+	  echo "$$([ $$code -eq 0 ] && echo PASS || echo FAIL) $$name, $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_STEPS); \
+	  return $$code; }; \
+	step cagayan_150_routed signoff run $(SIGNOFF_150) -j $(SIGNOFF_CORES) --only slack,power,ir -D layout=$(BUILD)/final/$(TOP) \
 	  --out $(SIGNOFF_150_ROUTED_OUT) > $(BUILD)/signoff_150_routed.log 2>&1 & routed_150=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	step cagayan signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$routed_150 || status=1; tail -3 $(BUILD)/signoff_150_routed.log; \
-	$(IR_PICTURE) || status=1; \
-	$(MAKE) eco THREADS=$(THREADS) || status=1; \
-	signoff run $(SIGNOFF_150) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_150.log 2>&1 & eco_150=$$!; \
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	step ir-picture $(IR_PICTURE) || status=1; \
+	step eco $(MAKE) eco THREADS=$(THREADS) || status=1; \
+	step cagayan_150 signoff run $(SIGNOFF_150) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_150.log 2>&1 & eco_150=$$!; \
+	step rehearsal $(MAKE) rehearsal THREADS=$(THREADS) > $(BUILD)/rehearsal.log 2>&1 & rehearsal=$$!; \
+	step cagayan_eco signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$eco_150 || status=1; cat $(BUILD)/signoff_150.log; \
-	$(MAKE) eco-ir-picture ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)_eco || status=1; \
-	$(MAKE) margins-levels || status=1; \
-	$(MAKE) scan-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
-	$(MAKE) x-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
-	$(MAKE) clock-report CLOCK_LAYOUT=$(ECO_LAYOUT).def || status=1; \
-	$(MAKE) bist-sim views HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	wait $$rehearsal || status=1; tail -5 $(BUILD)/rehearsal.log; \
+	step eco-ir-picture $(MAKE) eco-ir-picture ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)_eco || status=1; \
+	step margins-levels $(MAKE) margins-levels || status=1; \
+	step clock-report $(MAKE) clock-report CLOCK_LAYOUT=$(ECO_LAYOUT).def || status=1; \
+	step x-sim $(MAKE) x-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
+	step scan-sim-timing-fault $(MAKE) scan-sim-timing-fault SIM_NETLIST=$(ECO_LAYOUT).v HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	step scan-sim $(MAKE) scan-sim SIM_NETLIST=$(ECO_LAYOUT).v HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	step bist-sim-fault $(MAKE) bist-sim-fault HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	step bist-sim-timing-fault $(MAKE) bist-sim-timing-fault HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	step bist-sim $(MAKE) bist-sim HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	step views $(MAKE) views HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	echo "make signoff, every step:"; cat $(SIGNOFF_STEPS); \
 	exit $$status
 
 # FAULT CASES

@@ -102,7 +102,9 @@ BIST_FAULT := 3
 BIST_SCAN_INPUTS := SCD
 
 .PHONY: bist-sim bist-sim-fault bist-sim-timing-fault scan-sim-timing-fault
-bist-sim: $(HANDOFF_LAYOUT).v $(foreach corner,$(BIST_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf) bist-sim-fault bist-sim-timing-fault
+# Its fault cases, bist-sim-fault and bist-sim-timing-fault, run as steps of
+# their own in make signoff.
+bist-sim: $(HANDOFF_LAYOUT).v $(foreach corner,$(BIST_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf)
 	@mkdir -p $(BIST_DIR)
 	@status=0; \
 	for period in $(BIST_PERIODS); do \
@@ -166,5 +168,6 @@ scan-sim-timing-fault: $(SIM_NETLIST) $(VIEWS_DIR)/$(TOP)_slow.sdf
 	  $(TIMING_FAULT_DIR)/scan.log || { echo "scan-sim-timing-fault: the planted SCD hold was not caught"; exit 1; }; \
 	echo "scan-sim-timing-fault: the planted SCD hold fails the scan-shift run as it should"
 
-# The scan-shift runs take the views' SDFs.
-scan-sim: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf) scan-sim-timing-fault
+# The scan-shift runs take the views' SDFs. Their fault case runs as a step
+# of its own in make signoff.
+scan-sim: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf)
