@@ -101,11 +101,11 @@ foreach inverter [list $first $second] {
   lappend touched $tie_net
 }
 if {$high_net eq "NULL"} {
-  set high_net [odb::dbNet_create $block "${prefix}.value_high"]
+  set high_net [odb::dbNet_create $block "metal_revision_${bit}_high"]
   $high_pin connect $high_net
 }
 [pin_of $first A] connect $high_net
-set middle_net [odb::dbNet_create $block "${prefix}.value_inverted"]
+set middle_net [odb::dbNet_create $block "metal_revision_${bit}_inverted"]
 [pin_of $first Y] connect $middle_net
 [pin_of $second A] connect $middle_net
 $low_pin disconnect
@@ -144,11 +144,43 @@ if {$markers || $antennas} {
 
 write_def $out/$top.def
 write_verilog $out/$top.v
+
+# LAYERS
+# The metal and via layers of the touched nets' wires, before and after,
+# read from the two DEFs: the layers that this change needs.
+proc wire_layers {def names} {
+  set in [open $def]
+  set text [read $in]
+  close $in
+  set start [string first "\nNETS " $text]
+  set layers {}
+  foreach name $names {
+    set key "\n    - $name "
+    set from [string first $key $text $start]
+    if {$from < 0} {
+      continue
+    }
+    set to [string first " ;\n" $text $from]
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\w+)} [string range $text $from $to]] {
+      lappend layers $layer
+    }
+    foreach {match via} [regexp -all -inline {\) (Via\w+|TopVia\w+)} [string range $text $from $to]] {
+      lappend layers [lindex [split $via _] 0]
+    }
+  }
+  return [lsort -unique $layers]
+}
+set names [lmap net $touched {$net getName}]
+set layers_before [wire_layers $::env(REHEARSAL_START) $names]
+set layers_after [wire_layers $out/$top.def $names]
+
 set summary [open $out/rehearsal.rpt w]
 puts $summary "bit $bit"
 puts $summary "net [$bit_net getName]"
 puts $summary "cluster $cluster"
 puts $summary "inverters [$first getName] [$second getName]"
 puts $summary "nets_routed [llength $touched]"
+puts $summary "layers_before $layers_before"
+puts $summary "layers_after $layers_after"
 close $summary
 puts "rehearsal: bit $bit flipped through [$first getName] and [$second getName], [llength $touched] nets routed again"
