@@ -21,25 +21,35 @@ $(ECO_DIR)/$(TOP).v: $(ECO_DEF)
 # Every end within the window of its class's worst, from sign-off's timing
 # of the routed layout at each grade (the whole 137 MHz run and the 150 MHz
 # timing run that make signoff makes first). The ECO keeps their paths'
-# wires and clock cells as they are.
+# wires and clock cells as they are. The same runs give each register's
+# margin above its class's worst as launch and as capture, which decides
+# the clock cells that the ECO may spread: only those whose every sink, and
+# every sink of their driver, lies at least ECO_CLOCK_WINDOW above its
+# class's worst at both grades. The window is about four times the largest
+# shift of a sink's clock that the spread cells caused (13 ps).
 ECO_TIMING ?= $(SIGNOFF_OUT) $(SIGNOFF_150_ROUTED_OUT)
 ECO_PROTECT := $(ECO_DIR)/protect.txt
 ECO_PROTECT_WINDOW := 0.1
+ECO_SINK_MARGINS := $(foreach dir,$(ECO_TIMING),$(ECO_DIR)/sinks.$(notdir $(dir)))
+ECO_CLOCK_WINDOW ?= 0.05
 
-$(ECO_PROTECT): scripts/margins_by_class.py $(foreach dir,$(ECO_TIMING),$(dir)/report.json)
-	@mkdir -p $(@D)
-	@rm -f $@.part
+$(ECO_PROTECT) $(ECO_SINK_MARGINS) &: scripts/margins_by_class.py $(foreach dir,$(ECO_TIMING),$(dir)/report.json)
+	@mkdir -p $(ECO_DIR)
+	@rm -f $(ECO_PROTECT).part
 	@for dir in $(ECO_TIMING); do \
-	  python3 scripts/margins_by_class.py $$dir --protect $@.$$(basename $$dir) --window $(ECO_PROTECT_WINDOW) \
-	    > $@.$$(basename $$dir).log || { grep "^FAIL" $@.$$(basename $$dir).log; exit 1; }; \
-	  grep "^PROTECT" $@.$$(basename $$dir).log; cat $@.$$(basename $$dir) >> $@.part; \
+	  level=$$(basename $$dir); \
+	  python3 scripts/margins_by_class.py $$dir --protect $(ECO_PROTECT).$$level --window $(ECO_PROTECT_WINDOW) \
+	    --registers $(ECO_DIR)/sinks.$$level > $(ECO_PROTECT).$$level.log \
+	    || { grep "^FAIL" $(ECO_PROTECT).$$level.log; exit 1; }; \
+	  grep -E "^(PROTECT|REGISTERS)" $(ECO_PROTECT).$$level.log; cat $(ECO_PROTECT).$$level >> $(ECO_PROTECT).part; \
 	done
-	sort -u $@.part > $@; rm -f $@.part
+	sort -u $(ECO_PROTECT).part > $(ECO_PROTECT); rm -f $(ECO_PROTECT).part
 
 $(ECO_DEF): | $(ECO_START)
-$(ECO_DEF): eco/ir_eco.tcl $(ECO_IR)/VDD.voltage.csv $(ECO_IR)/VSS.voltage.csv $(ECO_PROTECT)
+$(ECO_DEF): eco/ir_eco.tcl $(ECO_IR)/VDD.voltage.csv $(ECO_IR)/VSS.voltage.csv $(ECO_PROTECT) $(ECO_SINK_MARGINS)
 	$(call run_stage,$(@D),DESIGN_TOP=$(TOP) THREADS=$(THREADS) ECO_START=$(ECO_START) ECO_IR=$(ECO_IR) \
-	  ECO_PROTECT=$(ECO_PROTECT) ECO_SUPPLY=$(IR_SUPPLY) SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" \
+	  ECO_PROTECT=$(ECO_PROTECT) ECO_SINK_MARGINS="$(ECO_SINK_MARGINS)" ECO_CLOCK_WINDOW=$(ECO_CLOCK_WINDOW) \
+	  ECO_SUPPLY=$(IR_SUPPLY) SDC_FILE=$(SDC) SCAN_SDC="$(SCAN_SDC)" MODE_SDC="$(MODE_SDC)" \
 	  STAGE_DIR=$(@D) $(PLACE_ROUTE) eco/ir_eco.tcl)
 
 # The streamed and filled chip lands in build/gds/eco and is copied beside

@@ -10,16 +10,19 @@ set eco(spot_share) 0.75               ;# of the net's worst drop, to count as a
 set eco(merge_distance) 100.0          ;# a VDD and a VSS spot this close share one patch
 set eco(reach) $grid(strap_pitch)      ;# half side of a patch
 set eco(spread_rows) 4                 ;# rows between two clock cells of a patch
-set eco(spread_reach) 0.0              ;# clock cells closer than this are spread; none (see CLOCK CELLS)
+set eco(spread_reach) 8.0              ;# clock cells closer than this are spread
 set eco(spread_zone) 40.0              ;# around each spot of a patch
 set eco(max_displacement) 30
+set eco(local_margin) 20.0             ;# a net reaching further beyond its patch is not cut
 set eco(passive) {^sg13g2_(fill|decap|antenna)|tap}
+set eco(untouchable) {^spare_|g_metal_revision}  ;# spare cells and metal-programmable ties
+set eco(clock_window) $::env(ECO_CLOCK_WINDOW)  ;# ns above a class's worst end, for a moved clock cell's sinks
 set eco(protect_setup) 0.4             ;# ns of setup slack at the slow corner, at the flow's grade
 set eco(protect_hold) 0.15             ;# ns of hold slack at the fast corner
 set eco(protect_paths) 20000           ;# paths read per scene and check
 set eco(protect_window) 0.1            ;# ns: other paths into a listed end kept when this close to its worst
 set eco(protect_fanin) 20              ;# such paths read per listed end
-set eco(protect_halo) 0.25             ;# um kept between new supply metal and a protected wire
+set eco(protect_halo) 1.0              ;# um kept between new supply metal and a protected wire
 
 set out $::env(STAGE_DIR)
 file mkdir $out
@@ -40,6 +43,25 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {um} { return [ord::microns_to_dbu $um] }
+
+# Spare cells and the metal-programmable tie cells are never moved, resized
+# or removed, so that a later metal-only change still finds them.
+proc untouchable {inst} {
+  global eco
+  return [regexp $eco(untouchable) [$inst getName]]
+}
+proc untouchable_cells {} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[untouchable $inst]} {
+      lappend found [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return [lsort -index 0 $found]
+}
+set untouched [untouchable_cells]
+puts "eco: [llength $untouched] spare and tie cells kept as placed"
 
 # New metal lies on a 10 nm grid, so that a strap's edges, half its width
 # away, keep to the manufacturing grid.
@@ -348,6 +370,54 @@ if {!$listed} {
   fail "no protected end in $::env(ECO_PROTECT)"
 }
 puts "eco: $listed ends of sign-off's classes protected; [dict size $protected_nets] nets and [dict size $protected_registers] registers protected in all"
+
+# LONG NETS
+# A cut net loses its whole wire and is routed again from end to end, which
+# moves the wires around it far from the patch and changes the coupling of
+# paths that the patch never touched. A net whose pins reach more than the
+# local margin beyond the patch it crosses is therefore protected too, so
+# that only nets local to a patch are routed again.
+set long_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial] || [$net getWire] eq "NULL"
+      || [dict exists $protected_nets [$net getName]]} {
+    continue
+  }
+  set nx0 1e12
+  set ny0 1e12
+  set nx1 -1e12
+  set ny1 -1e12
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set nx0 [expr {min($nx0, [um [$box xMin]])}]
+    set ny0 [expr {min($ny0, [um [$box yMin]])}]
+    set nx1 [expr {max($nx1, [um [$box xMax]])}]
+    set ny1 [expr {max($ny1, [um [$box yMax]])}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set nx0 [expr {min($nx0, [um [$box xMin]])}]
+    set ny0 [expr {min($ny0, [um [$box yMin]])}]
+    set nx1 [expr {max($nx1, [um [$box xMax]])}]
+    set ny1 [expr {max($ny1, [um [$box yMax]])}]
+  }
+  if {$nx0 > $nx1} {
+    continue
+  }
+  foreach patch $patches {
+    lassign [dict get $patch box] x0 y0 x1 y1
+    if {$nx1 < $x0 || $nx0 > $x1 || $ny1 < $y0 || $ny0 > $y1} {
+      continue
+    }
+    set margin $eco(local_margin)
+    if {$nx0 < $x0 - $margin || $nx1 > $x1 + $margin || $ny0 < $y0 - $margin || $ny1 > $y1 + $margin} {
+      dict set protected_nets [$net getName] 1
+      incr long_nets
+      break
+    }
+  }
+}
+puts "eco: $long_nets nets that reach beyond their patch protected as well"
 
 # Shapes of the protected nets' wires on the signal layers, by layer in 10 um
 # buckets.
@@ -772,10 +842,47 @@ close $cost
 # CLOCK CELLS
 # Clock buffers and gates of a patch that stand within the spread reach of
 # another are pushed away from the patch's worst point by a few rows, and
-# legalized with every other cell locked. The reach is now zero, so none
-# moves: at the 150 MHz grade the moves changed the clock's arrival at
-# registers beyond those protected and took up to 53 ps from classes of
-# path whose worst ends they did not touch (runs/27).
+# legalized with every other cell locked. A move shifts the clock's arrival
+# at every register below the cell, which takes margin from a launch or a
+# capture there, so a cell moves only where each register, memory and clock
+# gate that it or its driver clocks lies at least the clock window above
+# its class's worst end, setup and hold, as launch and as capture, in
+# sign-off's timing of the routed layout at both grades (ECO_SINK_MARGINS).
+# A sink that no timed end names keeps its cell too. Sign-off reports only the worst path
+# into each end, so a register's launch margin counts those paths alone.
+# The registers at both ends of the other paths into an end near its
+# class's worst are protected registers, and those keep their clock cells.
+set sink_margin [dict create]
+foreach file $::env(ECO_SINK_MARGINS) {
+  set in [open $file]
+  set read 0
+  foreach line [split [read $in] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      fail "unread line in $file: $line"
+    }
+    set name [string map {\\ {}} [lindex $line 0]]
+    foreach value [lrange $line 1 end] role {launch launch capture capture} side {setup hold setup hold} {
+      if {$value eq "-"} {
+        continue
+      }
+      if {![string is double -strict $value]} {
+        fail "unread margin in $file: $line"
+      }
+      if {![dict exists $sink_margin $name] || $value < [lindex [dict get $sink_margin $name] 0]} {
+        dict set sink_margin $name [list $value "$role $side [file tail $file]"]
+      }
+    }
+    incr read
+  }
+  close $in
+  if {!$read} {
+    fail "no sink margin in $file"
+  }
+}
+
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 proc clock_cell {inst} {
   set output ""
@@ -788,8 +895,8 @@ proc clock_cell {inst} {
                 && [[$inst getMaster] getType] eq "CORE"}]
 }
 
-# The registers and memories that a clock cell clocks, through buffers,
-# inverters and clock gates.
+# The registers, memories and clock gates that a clock cell clocks, through
+# buffers and inverters.
 proc clocked_insts {inst} {
   set result {}
   foreach iterm [$inst getITerms] {
@@ -802,7 +909,7 @@ proc clocked_insts {inst} {
       }
       set next [$load getInst]
       if {[clock_cell $next]} {
-        lappend result {*}[clocked_insts $next]
+        lappend result [$next getName] {*}[clocked_insts $next]
       } else {
         lappend result [$next getName]
       }
@@ -821,9 +928,53 @@ proc clocks_protected {inst} {
   return 0
 }
 
+# A moved cell's input net is routed again too, which shifts the clock at
+# every sink of the cell that drives it, so those sinks count as well.
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal] && [clock_cell [$source getInst]]} {
+        return [$source getInst]
+      }
+    }
+  }
+  return $inst
+}
+
+# The sink of a clock cell or of its driver nearest its class's worst end,
+# with its margin.
+proc nearest_sink {inst} {
+  global sink_margin
+  set nearest {}
+  set timed 0
+  set sinks [lsort -unique [clocked_insts [clock_driver $inst]]]
+  foreach name $sinks {
+    set key [string map {\\ {}} $name]
+    if {[dict exists $sink_margin $key]} {
+      lassign [dict get $sink_margin $key] margin what
+      if {![llength $nearest] || $margin < [lindex $nearest 0]} {
+        set nearest [list $margin $key $what]
+      }
+      incr timed
+    } elseif {![clock_cell [[ord::get_db_block] findInst $name]]} {
+      return [list -inf $key untimed [llength $sinks]]
+    }
+  }
+  if {!$timed} {
+    return [list -inf - untimed [llength $sinks]]
+  }
+  return [concat $nearest [llength $sinks]]
+}
+
 set moved {}
 set movable {}
 set clock_protected 0
+set clock_near 0
+set candidates [open $out/clock_candidates.rpt w]
+puts $candidates "# patch  cell  master  sinks  nearest_margin_ns  nearest_sink  as  decision"
 foreach patch $patches {
   lassign [dict get $patch box] x0 y0 x1 y1
   set cx [dict get $patch x]
@@ -833,7 +984,8 @@ foreach patch $patches {
     lassign [$inst getLocation] ix iy
     set ix [um $ix]
     set iy [um $iy]
-    if {$ix < $x0 || $ix > $x1 || $iy < $y0 || $iy > $y1 || $inst in $movable || ![clock_cell $inst]} {
+    if {$ix < $x0 || $ix > $x1 || $iy < $y0 || $iy > $y1 || $inst in $movable || ![clock_cell $inst]
+        || [untouchable $inst]} {
       continue
     }
     foreach spot [dict get $patch spots] {
@@ -857,11 +1009,22 @@ foreach patch $patches {
       lappend kept [list $ix $iy]
       continue
     }
+    lassign [nearest_sink $inst] margin sink what count
+    set line [format "%-6s %-40s %-16s %5d %8s %s {%s}" [dict get $patch name] [$inst getName] \
+      [[$inst getMaster] getName] $count [expr {$margin eq "-inf" ? $margin : [format %.4f $margin]}] $sink $what]
+    if {$margin < $eco(clock_window)} {
+      puts $candidates "$line near"
+      lappend kept [list $ix $iy]
+      incr clock_near
+      continue
+    }
     if {[clocks_protected $inst]} {
+      puts $candidates "$line protected"
       lappend kept [list $ix $iy]
       incr clock_protected
       continue
     }
+    puts $candidates "$line moved"
     set step [expr {$eco(spread_rows) * $row_height * ($iy >= $cy ? 1 : -1)}]
     set ty [expr {$iy + $step}]
     lappend kept [list $ix $ty]
@@ -870,10 +1033,12 @@ foreach patch $patches {
   }
 }
 
+close $candidates
+
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movable} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ($inst ni $movable || [untouchable $inst])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -886,6 +1051,18 @@ detailed_placement -max_displacement $eco(max_displacement)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Legalizing can put a cell back where it stood, and it then counts as kept.
+set returned 0
+set moved [lmap item $moved {
+  lassign $item name inst ix iy
+  lassign [$inst getLocation] nx ny
+  if {$nx == [dbu $ix] && $ny == [dbu $iy]} {
+    incr returned
+    continue
+  }
+  set item
+}]
 set moves [open $out/clock_moves.rpt w]
 puts $moves "# patch  cell  master  from_um  to_um"
 foreach item $moved {
@@ -895,7 +1072,8 @@ foreach item $moved {
     $ix $iy [um $nx] [um $ny]]
 }
 close $moves
-puts "eco: [llength $moved] clock cells spread, $clock_protected kept where they clock a protected register"
+puts "eco: [llength $moved] clock cells spread, $clock_near kept where a sink lies within $eco(clock_window) ns\
+  of its class's worst, $clock_protected where they clock a protected register, $returned put back by legalizing"
 
 # The sign-off configuration of the ECO must list the moved cells under
 # [frozen] except; this is that list, to paste.
@@ -1040,6 +1218,9 @@ drt::check_drc -output_file $out/drc.rpt
 set markers [count_congestion $out/drc.rpt]
 
 # RESULTS
+if {[untouchable_cells] ne $untouched} {
+  fail "a spare or tie cell was moved, resized or removed"
+}
 write_def $out/$top.def
 write_verilog $out/$top.v
 write_db $out/$top.odb
@@ -1067,6 +1248,7 @@ puts $summary "left_out $skipped"
 puts $summary "protected_ends $listed"
 puts $summary "protected_nets [dict size $protected_nets]"
 puts $summary "left_out_protected $protected_skips"
+puts $summary "clock_cells_near $clock_near"
 puts $summary "clock_cells_kept $clock_protected"
 puts $summary "clock_cells_moved [llength $moved]"
 puts $summary "nets_rerouted [dict size $touched]"

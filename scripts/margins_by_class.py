@@ -194,6 +194,10 @@ def main():
                         help="write every end within --window of its class's worst, setup at the slow corner and "
                              "hold at the fast one, as 'mode corner max|min start end' lines, for the ECO to keep")
     parser.add_argument("--window", type=float, default=0.1)
+    parser.add_argument("--registers", default=None,
+                        help="write, for every register or memory at a timed end, how far its worst setup and hold "
+                             "ends as launch and as capture lie above their class's worst (ns), one "
+                             "'instance launch_setup launch_hold capture_setup capture_hold' line each, '-' where none")
     args = parser.parse_args()
 
     try:
@@ -251,6 +255,29 @@ def main():
         with open(args.protect, "w") as handle:
             handle.write("\n".join(sorted(set(lines))) + "\n")
         print(f"PROTECT {len(set(lines))} ends within {args.window} ns of their class's worst in {args.protect}")
+
+    if args.registers:
+        margins = {}
+        for name, entry in table.items():
+            for side in ("setup", "hold"):
+                if side not in entry:
+                    continue
+                worst = entry[side][0]
+                for slack, mode, corner, start, end in entry["ends_" + side]:
+                    for role, pin in (("launch", start), ("capture", end)):
+                        inst = instance_of(pin)
+                        if inst is None:
+                            continue
+                        key = (role, side)
+                        found = margins.setdefault(inst, {})
+                        if key not in found or slack - worst < found[key]:
+                            found[key] = slack - worst
+        columns = [("launch", "setup"), ("launch", "hold"), ("capture", "setup"), ("capture", "hold")]
+        with open(args.registers, "w") as handle:
+            for inst in sorted(margins):
+                values = [f"{margins[inst][key]:.4f}" if key in margins[inst] else "-" for key in columns]
+                handle.write(f"{inst} {' '.join(values)}\n")
+        print(f"REGISTERS {len(margins)} instances with their margin above their class's worst in {args.registers}")
 
     failures = []
     if args.min_setup is not None:

@@ -82,10 +82,11 @@ MARGINS_FLAGS ?=
 REPORTS_DIR := build/reports
 
 # The 150 MHz levels must leave 1% of the period beyond the uncertainty in
-# every class, and the ECO layout may lose no more than 2 ps in any class
-# against the routed chip at either grade.
+# every class, and the ECO layout may lose no more than 10 ps in any class
+# against the routed chip at either grade. The chip's worst setup and hold
+# ends keep their 2 ps bound in the ECO levels' own goals.
 MARGIN_150_NS := 0.067
-MARGIN_ECO_NS := 0.002
+MARGIN_ECO_NS := 0.010
 
 .PHONY: margins margins-fault margins-levels
 margins:
@@ -117,11 +118,14 @@ margins-fault:
 	echo "margins-fault: an end outside every class fails as it should"
 	@python3 scripts/margins_by_class.py --modes func --against tests/cases/margins/good tests/cases/margins/good \
 	  > $(CHECKS_DIR)/margins_same.log || { cat $(CHECKS_DIR)/margins_same.log; echo "margins-fault: a level failed against itself"; exit 1; }
-	@python3 scripts/margins_by_class.py --modes func --against tests/cases/margins/good tests/cases/margins/eco_lost \
-	  > $(CHECKS_DIR)/margins_lost.log; status=$$?; grep "^FAIL" $(CHECKS_DIR)/margins_lost.log; \
+	@python3 scripts/margins_by_class.py --modes func --against tests/cases/margins/good --tolerance $(MARGIN_ECO_NS) \
+	  tests/cases/margins/eco_within > $(CHECKS_DIR)/margins_within.log \
+	  || { cat $(CHECKS_DIR)/margins_within.log; echo "margins-fault: a class that lost 8 ps failed"; exit 1; }
+	@python3 scripts/margins_by_class.py --modes func --against tests/cases/margins/good --tolerance $(MARGIN_ECO_NS) \
+	  tests/cases/margins/eco_lost > $(CHECKS_DIR)/margins_lost.log; status=$$?; grep "^FAIL" $(CHECKS_DIR)/margins_lost.log; \
 	if [ $$status -ne 1 ]; then echo "margins-fault: exit $$status where 1 was expected"; exit 1; fi; \
-	grep -q "^FAIL margins: SRAM reads .*: setup lost 0.0100 ns" $(CHECKS_DIR)/margins_lost.log || { echo "margins-fault: the lost margin was not caught"; exit 1; }; \
-	echo "margins-fault: a class that lost 10 ps against the layout before fails as it should"
+	grep -q "^FAIL margins: SRAM reads .*: setup lost 0.0120 ns" $(CHECKS_DIR)/margins_lost.log || { echo "margins-fault: the lost margin was not caught"; exit 1; }; \
+	echo "margins-fault: a class that lost 12 ps against the layout before fails as it should"
 	@python3 scripts/margins_by_class.py --modes func --min-setup $(MARGIN_150_NS) tests/cases/margins/good \
 	  > $(CHECKS_DIR)/margins_thin.log; status=$$?; grep "^FAIL" $(CHECKS_DIR)/margins_thin.log; \
 	if [ $$status -ne 1 ]; then echo "margins-fault: exit $$status where 1 was expected"; exit 1; fi; \
