@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. Rows R1 to R10
 come from the first review; rows S1 to S4 come from a second review of the plan.
-Rows M1 to M3 come from the ordering models, after the RTL freeze.
+Rows M1 to M3 come from the ordering models, after the RTL freeze. Rows P1 to
+P3 come from the findings on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,32 @@ Rows M1 to M3 come from the ordering models, after the RTL freeze.
        escaped and counted in ``LATE``.
      - bench runs ``forced_other``, ``forced_node`` and ``review`` (f, g);
        model runs ``ordering-interface``, ``merge-tree-forced``
+   * - P1
+     - The BIST run with layout delays failed at 137 MHz on a setup check of
+       ``u_mbist.check``, whose scan input comes from the SPI domain along
+       its chain and toggles while the core clock captures. The kit's model
+       checks the scan input whatever the scan enable is.
+     - minor
+     - The BIST runs set the scan-input checks aside by pin and count them;
+       the scan-shift runs judge them with layout delays at three corners.
+       Every other check of the BIST runs still fails them.
+     - ``make bist-sim``, ``make scan-sim``; fault cases
+       ``bist-sim-timing-fault`` and ``scan-sim-timing-fault``
+   * - P2
+     - A fix after tape-out needed new base layers: the chip had no spare
+       cells and no register that a metal-only change could count up.
+     - moderate
+     - Spare clusters on a 200 um grid, locked before the clock tree; a
+       ``REVISION`` register with a 4-bit metal field from tie pairs.
+     - ``make rehearsal`` (sign-off's ``frozen`` with the base layers kept
+       and ``equiv``); bench run ``registers``; ``revision-fault``
+   * - P3
+     - The IR ECO moved no clock cell, and its cut nets, routed again from
+       end to end, moved wires far from the hot spots and changed the
+       timing of paths that it never touched.
+     - minor
+     - Clock cells move only where every sink of theirs and of their driver
+       lies 50 ps or more above its class's worst end at both grades; only
+       nets local to a patch are cut.
+     - ``make margins-levels`` (10 ps a class at each grade); ECO goals
+

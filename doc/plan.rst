@@ -306,12 +306,20 @@ virus's own power, because static drop is linear in current: 17 mV on the
 power. The virus puts its current at the center, farthest from the pads and
 among the densest clock buffers. Hot spots from the first full sign-off are
 lowered by an ECO on the frozen routed database (TopMetal straps and via
-stacks down to the rails), keeping every timing target. The ECO takes no
-margin from a class of path: it leaves out every via stack that would cut a
-wire of a path within 0.1 ns of its class's worst end at either grade, in
-sign-off's timing of the routed layout, and it moves no clock cell, since
-spreading the clock cells of a hot spot moved the clock's arrival at
-registers and took up to 53 ps from classes of path at 150 MHz (runs/27).
+stacks down to the rails, and spread clock buffers), keeping every timing
+target. The ECO's budget: worst setup and hold ends within 2 ps of the
+routed chip, every class of path within 10 ps at each grade, and the clock
+within its insertion and skew limits. The ECO leaves out every via stack
+that would cut a wire of a path within 0.1 ns of its class's worst end at
+either grade, or come within 1 um of one, in sign-off's timing of the routed
+layout. It cuts no net whose pins reach more than 20 um beyond the patch,
+since a cut net is routed again from end to end and moves the wires around
+it far from the hot spot (in release 1.2 such reroutes took 16 ps from the
+BIST controller's worst path, whose own wires were never touched). A clock
+buffer of a hot spot moves a few rows only where every register it clocks,
+and every register its driver clocks, lies 50 ps or more above its class's
+worst end, as launch and as capture, at both grades, since a move shifts the
+clock at all of them (runs/27, runs/29).
 
 Test
 ----
@@ -322,6 +330,73 @@ become scan flip-flops after the floorplan and are stitched by location after a
 first global placement; no chain ends on a synchronizer's first stage. Clock
 gates are ``sg13g2_slgcp_1``, enabled in shift. The memory BIST runs March C-
 on all ten SRAMs at 137 MHz.
+
+Spare cells and metal revisions
+-------------------------------
+
+A later fix of some tens of gates and a few registers should cost the masks
+from Metal1 up and not a new base. We therefore place clusters of spare cells
+on a 200 um grid over the core before the clock tree, so that every logic
+cell has a cluster within 141 um at the grid's worst point. Where a grid
+point falls on an SRAM or its halo, its cluster moves to the nearest free
+rows, and more clusters go beside the farthest logic cells until each one is
+within 135 um of a cluster after legalization. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Serves
+   * - ``inv_1``, ``inv_4``, ``buf_2``
+     - 2, 1, 1
+     - polarity, a buffered or delayed copy of a net
+   * - ``nand2_1``, ``nor2_1``
+     - 2, 2
+     - a gated enable or a new decode term
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1, 1
+     - AND-OR and OR-AND terms of a mux or a set/clear
+   * - ``xor2_1``, ``xnor2_1``
+     - 1, 1
+     - a compare bit or a parity term
+   * - ``mux2_1``
+     - 1
+     - a select or a hold loop
+   * - ``dfrbpq_1``
+     - 2
+     - a register with reset
+   * - ``tielo``, ``tiehi``
+     - 4, 1
+     - the cluster's tie-offs, and constants for a change
+
+Every input is tied, low through the cluster's four tie-low cells (eight loads
+each, the cells' fanout limit) and the flops' ``RESET_B`` high; every output
+is open. The flops' clock pins are tied low, so the tree never sees them:
+they cost no clock power, insertion or skew. A change that uses one joins its
+clock pin to the nearest leaf net of the tree in metal, which adds one load
+to that leaf. The spare flops are plain flops outside the scan chains, so
+every functional flop stays on a chain. The spares themselves cannot be
+tested (inputs tied, outputs open), and their faults are outside the scan
+coverage.
+
+The spares are created after global placement, locked and kept dont_touch by
+every later stage, the IR ECO included, and fill goes round them. The flow
+reports them apart from the design at each stage (``spares.rpt``).
+
+The ``REVISION`` register (interface note) gives the base layers' revision
+from the RTL and a 4-bit metal field from four tie pairs, each a tie-low and a
+tie-high cell placed side by side beside the register read-back and locked.
+Each bit's net is joined to its tie-low cell in this release. A flip joins
+it to the tie-high cell a cell width away instead, which needs Metal1, Via1
+and Metal2; where the new value goes through spare cells, the router takes
+the nets up to whatever layer it needs (Metal5 in the rehearsal below).
+``make rehearsal`` shows this on a copy of the delivered layout: it routes
+bit 0 from its tie-high cell through the two small inverters of the nearest
+cluster to its load, in metal and vias alone, and sign-off's ``frozen`` check
+with the base layers kept and its ``equiv`` check against the RTL with the
+metal field at 1 judge the result under ``signoff/cagayan_metal.toml``,
+which stays for the next metal-only change.
 
 Throughput and sizes
 --------------------
