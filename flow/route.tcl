@@ -92,7 +92,9 @@ detailed_route -output_drc $out/route_drc.rpt -or_seed $route(seed)
 set repair_seconds [expr {[clock seconds] - $start}]
 
 # FILLERS
-# Plain fill cells only: the kit's decap cells break rule M1.b.
+# Plain fill cells only. The kit's Metal1 rules also pass with decap cells
+# in the gaps (runs/29), but the extra rules and LVS have not been run on a
+# chip filled with them.
 filler_placement $route(fillers)
 connect_supplies
 tee -variable legality "check_placement -verbose"
