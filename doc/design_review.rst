@@ -6,7 +6,7 @@ through it. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. Rows R1 to R10
 come from the first review; rows S1 to S4 come from a second review of the plan.
 Rows M1 to M3 come from the ordering models, after the RTL freeze. Rows P1 to
-P3 come from the findings on release 1.1.
+P3 come from the findings on release 1.1, and P4 from the release 1.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -169,4 +169,16 @@ P3 come from the findings on release 1.1.
        lies 50 ps or more above its class's worst end at both grades; only
        nets local to a patch are cut.
      - ``make margins-levels`` (10 ps a class at each grade); ECO goals
+   * - P4
+     - At entry to BIST, the write-port clock mux of each queue SRAM switches
+       from ``clk_link`` to ``clk_core`` on ``bist_en`` while both clocks
+       run. At 150 MHz and the slow corner the bench's phase gives a 0.34 ns
+       pulse on ``A_CLK`` of queues 4 to 7, under the memory model's 0.40 ns
+       width check. The memories are disabled then (``A_MEN`` and
+       ``A_BIST_MEN`` low), but the width rule is the memory's.
+     - moderate
+     - Open: a glitch-free switch of the memory clock mux (a base-layer
+       change), or a rule that ``bist_en`` changes only with ``clk_link``
+       stopped, agreed with the tester.
+     - ``make bist-sim`` (150 MHz, slow corner; fails)
 

@@ -113,6 +113,14 @@ Memory BIST
 4. Lower ``bist_en`` and keep it low for at least 10 ``clk_link`` cycles. Both
    outputs fall, and the stream restarts with an escaped hit.
 
+Note that ``bist_en`` switches the queue SRAMs' write-port clocks from
+``clk_link`` to ``clk_core`` through a plain clock mux. In release 1.2, with
+both clocks running, the BIST run with layout delays at 150 MHz and the slow
+corner saw a 0.34 ns pulse on those clock pins at the switch, under the
+memory's 0.40 ns width rule, while the memories were disabled (design review
+P4). Until that is settled, a tester that can stop ``clk_link`` while it
+raises and lowers ``bist_en`` should do so; this has not been simulated.
+
 Registers keep their values through BIST. The test was run on the routed
 netlist with the layout's delays at each corner, on good memories and with a
 stuck read bit (see the final-netlist BIST run record).
