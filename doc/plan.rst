@@ -321,6 +321,19 @@ and every register its driver clocks, lies 50 ps or more above its class's
 worst end, as launch and as capture, at both grades, since a move shifts the
 clock at all of them (runs/27, runs/29).
 
+Fill uses plain fill cells. The earlier reason, that the kit's decap cells
+break rule M1.b, did not hold on this layout: with every gap of the routed
+release 1.1 layout filled with decap cells after detailed routing (108,656
+``decap_8`` and 4,112 ``decap_4``, 1.41 mm2, about 3.9 nF), the kit's Metal1
+rules found nothing on the whole chip, and no router wire on Metal1 came
+within 0.18 um of a decap's Metal1; a wire planted 0.10 um from one does give
+M1.b markers in the same deck. Placed before detailed routing, 1,330 decap
+cells beside the clock buffers and over the virus's hot spot also routed
+with no violation and moved worst setup and hold by 0.03 ns at most
+(runs/29). We keep plain fill in release 1.2 because the deck's extra rules
+and LVS have not been run on a chip with decap cells, and because sign-off
+measures only static drop, which decap cells do not lower.
+
 Test
 ----
 

@@ -50,3 +50,8 @@ capture_delay_r2,3cfdab2,5,functional+scan_paths,route+trim at 6.667 ns; sign-of
 layout_r3,973c6e2,5,functional+scan_paths,route+trim at 6.667 ns; sign-off slack of both grades,+0.114,-,+0.061,0,0 (router),659641,162142,0.114,0.061,27_speed_grade_margins.rst
 eco_r6,aeb750d,5,functional+scan_paths,IR ECO on r3 (protected ends; no clock cell moved); sign-off slack and IR of both grades,+0.114,-,+0.061,-,0 (router),-,-,0.114,0.061,27_speed_grade_margins.rst
 release_1.1_whole,8a1f2a7+a0e3597,5,functional+scan_paths,route+GDS+sign-off of cagayan; cagayan_150 timing/power/IR on the routed chip; IR ECO+GDS+sign-off of cagayan_eco and cagayan_150,+0.114,0,+0.061,0,0 (sign-off),659641,-,0.114,0.061,28_release_1_1.rst
+spares_d1,f046852..7a893dc,5,functional+scan_paths,route+trim at 6.667 ns with 108 spare clusters; sign-off of the routed chip whole at 137 MHz and slack/power/IR at 150 MHz,+0.104,0,+0.060,0,0 (sign-off),683515,161425,0.104,0.060,29_release_1_2.rst
+eco_v1_d1,36f8fe8 (draft),5,functional+scan_paths,IR ECO on spares_d1 with the clock rule; cut nets routed whole; sign-off slack and IR of both grades,+0.104,-,+0.060,-,0 (router),-,-,0.104,0.060,29_release_1_2.rst
+eco_v2_d1,36f8fe8 (draft),5,functional+scan_paths,as v1 and no cut of nets reaching 20 um beyond their patch,+0.104,-,+0.060,-,0 (router),-,-,0.104,0.060,29_release_1_2.rst
+eco_v3_d1,36f8fe8,5,functional+scan_paths,as v2 and new metal 1 um from protected wires; the release ECO,+0.104,-,+0.060,-,0 (router),-,-,0.104,0.060,29_release_1_2.rst
+release_1.2_whole,f867cf4,5,functional+scan_paths,whole make signoff from an empty build: route+GDS+sign-off of cagayan; cagayan_150 timing/power/IR on the routed chip; IR ECO+GDS+sign-off of cagayan_eco and cagayan_150; rehearsal,+0.104,0,+0.060,0,0 (sign-off),683515,-,0.104,0.060,29_release_1_2.rst

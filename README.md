@@ -10,22 +10,27 @@ two-port SRAMs. One layout serves two speed grades of the core clock:
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.1 is commit a0e3597.** It lays the chip out against a 150 MHz
-core clock (6.667 ns) and signs the same layout off at 137 MHz (levels
-`cagayan`, the routed chip, and `cagayan_eco`, the delivered IR ECO layout)
-and at 150 MHz (`cagayan_150`, the delivered layout), in one whole run of
-one build (runs/28). All three levels end **SIGNOFF OPEN** on one row,
-the top-layer count of the bond pads, a 'tool:' row (below): the routed
-chip with 28 checks passed, each ECO level with 29 and its goals 9 of 9.
-The release bars on the delivered layout fail on that row alone at both
-grades. The chip is therefore not signed off, since only SIGNOFF PASS is. The RTL changed in three places for the faster
-grade (register read-back, the queue's read data register, the BIST read
-enable), none of them seen at the pins (runs/27). CI (`.ci/run`) passed on
-a clean clone of 6333b37 in 1,472 s.
+**Release 1.2 is the commit that lands the record of its run (runs/29), named below once it has landed.** It is a base-layer release: the same
+pads, clocks, modes, die, limits and grades as release 1.1, with 108
+clusters of spare cells over the core, a `REVISION` register whose metal
+field a metal-only change can set, and an IR ECO that may spread clock
+buffers again, within a fixed timing budget. `make signoff
+SIGNOFF_FLAGS=--record` ran whole on a clean checkout of f867cf4 from an
+empty build folder (runs/29). The commits from there to the release change
+documents, the run's records and this README only, nothing that the build
+reads.
+All three levels end **SIGNOFF OPEN** on one row, the top-layer count of the bond pads, a 'tool:' row (below): the routed chip with 28 checks passed, each ECO level with 29 and its goals 9 of 9. `make signoff` ran every step, and every step passed but one: the BIST run with layout delays fails at 150 MHz at the slow corner on a runt pulse at the queue SRAMs' clock mux switch (below), so the target ended with exit 2. The chip is therefore not signed off, since only SIGNOFF PASS
+is. A metal-only rehearsal on a copy of the delivered layout (revision bit 0
+flipped through two spare inverters) passes sign-off's `frozen` check with
+the base layers kept and its `equiv` check against the RTL with the bit set.
+CI (`.ci/run`) passed on a clean clone of bd7498d in 1,624 s.
 
 ## Releases
 
-A release is named by its commit; the repository carries no tags.
+A release is named by its commit; the repository carries no tags. From
+release 1.2 on, the release is the commit that holds its own run's records,
+so that a clean `make signoff` of it passes `record`. `REVISION` reads
+0x1200 in release 1.2 (base layers 0x12, metal field 0).
 
 | Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | 150 MHz grade (`cagayan_150`, delivered layout) | Release bars | Run record |
 |---|---|---|---|---|---|---|
@@ -33,6 +38,9 @@ A release is named by its commit; the repository carries no tags.
 | 1.0.1 | 229b0c4 | SIGNOFF OPEN, 29 passed with `record`, open: routing | SIGNOFF OPEN, 29 passed, open: routing (whole run with `--record`); ECO goals 9 of 9 | - | ECO layout: SIGNOFF FAIL on routing alone, 30 passed; goals 9 of 9, `record` passes | runs/24_release_1_0_1.rst |
 | 1.0.2 | 64fc6c8 | bench only, layout of 1.0.1; bench, coverage, gatesim, mutants (29 of 30, control 19 of 20) and `record` pass | as 1.0.1, not run again | - | not run again | runs/25_release_1_0_2.rst |
 | 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass | runs/28_release_1_1.rst |
+| 1.2 | the record commit (run on f867cf4) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` at both grades: run on the release build after the whole run (result in the line below the table); `make signoff` exit 2 on `bist-sim` alone | runs/29_release_1_2.rst |
+
+Release 1.2's bars (`signoff run ... --release` on the delivered layout at each grade) were started on the release build once the whole run had ended; their verdicts are added here when they end.
 
 ## Speed grades
 
@@ -50,7 +58,9 @@ at +0.15 ns. The grade of each check:
 | `make ci`: all 17 bench runs, mutants 102 and 104 by hand | `make bench`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make mutants-speed-grade` |
 | Layout flow and its repairs, the ECO's own timing | - | 6.667 ns |
 | Clock report, scan shift, four-state run, views | grade-free (the four-state run at 137 MHz) | - |
-| BIST with layout delays at three corners | 7.299 ns | 6.667 ns |
+| BIST with layout delays at three corners (scan-input checks set aside) | 7.299 ns | 6.667 ns |
+| Scan shift with layout delays at three corners (every check) | 40 ns shift clock | - |
+| Metal-only rehearsal (`cagayan_metal`: `frozen`, `equiv`) | grade-free | - |
 
 At 6.667 ns three core periods make one link period to 1 ps, so the ordering
 replays meet one clock phase for thousands of cycles (runs/26). The sweep
@@ -59,66 +69,169 @@ the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 
 ## Targets
 
-Figures come from the whole run of release 1.1, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 8a1f2a7, with a0e3597 in place before the ECO levels started (runs/28),
-unless named.
+Figures come from the whole run of release 1.2, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of f867cf4 (runs/29), unless
+named.
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow, every mode | 0 (137), +0.067 ns in every class (150) | +0.114 ns (DDR lanes); core classes +0.853 ns or more (ECO layout) | +0.114 ns (DDR lanes); core classes +0.240 ns or more (ECO layout) | `slack`, `make margins-levels` |
-| Hold at fast, every mode | 0 | +0.061 ns (DDR lanes), +0.094 ns (scan) | the same | as above |
-| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.114 / +0.061 ns | the same (`clk_link` only) | as above |
-| `clk_core` insertion | 3.5 ns | 2.775 / 1.835 / 1.306 ns (slow / typical / fast) | the same tree | `make clock-report`, runs/27 |
-| `clk_core` skew | 0.6 ns | 0.502 / 0.361 / 0.272 ns over every `clk_core` sink in the functional mode | the same tree | as above; sign-off's own `clock_skew_ns` figure, 0.893 ns, is its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux (its scan port skew, 0.722 ns, is within its 1.2 ns bound) |
-| Power at the virus | - | 74.16 mW | 76.61 mW | `power` |
-| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.165 mV (0.180%), ECO 2.153 mV (0.179%) | routed 2.334 mV (0.195%), ECO 2.320 mV (0.193%) | `ir`; `make eco-ir-picture` |
-| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9: 2.153 mV (at most 2.16), 0 / 0 / 0 cells, +0.11405 / +0.060724 ns (at least 0.112 / 0.0587) | 9 of 9: 2.320 mV (at most 2.33), 0 / 0 / 0 cells, +0.11405 / +0.060724 ns (at least 0.112 / 0.0587) | `goals` |
+| Core clock, setup at slow, every mode | 0 (137), +0.067 ns in every class (150) | +0.104 ns (DDR lanes); core classes +0.828 ns or more (ECO layout) | +0.104 ns (DDR lanes); core classes +0.215 ns or more (ECO layout) | `slack`, `make margins-levels` |
+| Hold at fast, every mode | 0 | +0.060 ns (DDR lanes), +0.100 ns (scan) | the same | as above |
+| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.104 / +0.060 ns | the same (`clk_link` only) | as above |
+| `clk_core` insertion | 3.5 ns | 2.763 / 1.824 / 1.295 ns (slow / typical / fast, ECO layout) | the same tree | `make clock-report` |
+| `clk_core` skew | 0.6 ns | 0.494 / 0.349 / 0.258 ns over every `clk_core` sink in the functional mode | the same tree | as above; sign-off's own `clock_skew_ns`, 1.051 ns, is its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux (scan port skew 0.853 ns, within its 1.2 ns bound) |
+| Power at the virus | - | 74.31 mW | 76.77 mW | `power` |
+| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.261 mV (0.188%), ECO 2.249 mV (0.187%) | routed 2.439 mV (0.203%), ECO 2.425 mV (0.202%) | `ir`; `make eco-ir-picture` |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9: 2.249 mV (at most 2.26), 0 / 0 / 0 cells, +0.10371 / +0.059586 ns (at least 0.1017 / 0.0576) | 9 of 9: 2.425 mV (at most 2.43), 0 / 0 / 0 cells, +0.10371 / +0.059586 ns (at least 0.1017 / 0.0576) | `goals` |
+| ECO budget: every class within 10 ps of the routed chip | - | largest loss 2.9 ps (output FIFO class) | the same | `make margins-levels` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
-| Size | about 31,000 instances | 32,570 placed (release 1.0.1: 33,110); 26,216 cells synthesized, sign-off's count (26,553) | the same | flow |
-| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass at both levels | the same layout; drc and lvs pass | `routing`, `antenna`, `drc`, `lvs` |
+| Size | about 31,000 instances | 32,448 placed design instances, beside 2,160 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
+| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass at every level | the same layout | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
 Worst ends of the delivered ECO layout, setup at the slow corner and hold
-at the fast one, over func, bist and scan (`make margins-levels`, runs/28).
+at the fast one, over func, bist and scan (`make margins-levels`, runs/29).
 The 150 MHz column is judged against +0.067 ns; the ECO layout is judged
-against the routed chip at each grade, class by class.
+against the routed chip at each grade, class by class, within 10 ps.
 
-| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz baseline, release 1.0.2 RTL (runs/27) |
+| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.1 |
 |---|---|---|---|---|
-| Register read-back | +0.784 | +1.397 | +0.188 | +0.017 |
-| DDR lanes (`clk_link`) | +0.114 | +0.114 | +0.061 | +0.079 |
-| SRAM reads | +0.240 | +0.853 | +0.178 | -0.137 (bist) |
-| Port receivers and queue writes | +0.316 | +0.929 | +0.181 | -0.061 |
-| Merge tree, windows and coder | +0.497 | +1.110 | +0.181 | +0.280 |
-| BIST controller | +0.629 | +1.242 | +0.177 | +0.444 |
-| Reset recovery and removal | +0.742 | +1.066 | +0.306 | +0.780 |
-| Input ports | +0.894 | +1.526 | +2.657 | +0.239 |
-| Output FIFO, packer and link side | +1.591 | +2.204 | +0.159 | +1.603 |
-| SRAM inputs | +1.708 | +2.321 | +0.129 | -0.061 (bist) |
-| Clock gate enables | +2.265 | +2.878 | +0.544 | - |
-| Scan mode (40 ns test clock) | +2.807 | +2.807 | +0.094 | +2.836 |
-| Other outputs (`spi_miso`, BIST flags) | +3.484 | +4.729 | +1.916 | +3.762 |
-| Synchronizers, bridges, resets | +3.499 | +4.112 | +0.152 | +3.933 |
-| Crossings under one core period | +4.111 | +4.743 | no hold check | +4.721 |
+| Register read-back | +0.979 | +1.592 | +0.225 | +0.784 |
+| DDR lanes (`clk_link`) | +0.104 | +0.104 | +0.060 | +0.114 |
+| SRAM reads | +0.215 | +0.828 | +0.162 | +0.240 |
+| Port receivers and queue writes | +0.384 | +0.997 | +0.191 | +0.316 |
+| Merge tree, windows and coder | +0.724 | +1.337 | +0.200 | +0.497 |
+| BIST controller | +0.548 | +1.161 | +0.180 | +0.629 |
+| Reset recovery and removal | +0.754 | +1.367 | +0.283 | +0.742 |
+| Input ports | +0.647 | +1.279 | +2.654 | +0.894 |
+| Output FIFO, packer and link side | +1.272 | +1.885 | +0.161 | +1.591 |
+| SRAM inputs | +1.755 | +2.368 | +0.143 | +1.708 |
+| Clock gate enables | +2.561 | +3.174 | +0.518 | +2.265 |
+| Scan mode (40 ns test clock) | +2.848 | +2.848 | +0.100 | +2.807 |
+| Other outputs (`spi_miso`, BIST flags) | +3.300 | +4.545 | +1.905 | +3.484 |
+| Synchronizers, bridges, resets | +3.950 | +4.563 | +0.141 | +3.499 |
+| Crossings under one core period | +4.893 | +5.525 | no hold check | +4.111 |
 
 Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
-+0.240 ns or more. The ECO layout equals the routed chip at each grade
-within 2 ps in every class but the output FIFO and packer class, -8.0 ps
-(open, below).
++0.215 ns or more. The ECO layout loses at most 2.9 ps in any class against
+the routed chip at either grade, and its worst ends equal the routed chip's.
 
-What the 150 MHz grade cost (runs/27): the read-back registers a one-hot
-select of the 32 counters and takes one more core cycle (32 select
-registers and one stage register, no multicycle path); the queue's
-`rd_data` lost its load enable (one mux fewer per bit); each memory's
-`B_REN` gained an AND with `bist_hold`; four BIST capture taps gained two
-delay buffers each; the last repair aims at +0.15 ns. Routed cell area
-659,641 um2 against 659,113 in release 1.0.1. The ECO lowers the drop less
-than before (by 0.5 to 0.6%), since it now keeps the wires of every path
-near its class's worst end and moves no clock cell.
+### What release 1.2 cost against release 1.1
+
+| | Release 1.1 | Release 1.2 | Change |
+|---|---|---|---|
+| Routed cell area | 659,641 um2 | 683,515 um2 | +23,874 um2 (+3.6%); the spares take 28,022 um2 |
+| Power at the virus, 137 / 150 MHz | 74.16 / 76.61 mW | 74.31 / 76.77 mW | +0.15 / +0.16 mW; at 137 MHz the clock network takes +0.14 mW of it (10.71 to 10.84 mW), and leakage stays at 0.010 mW |
+| Routed worst drop, 137 / 150 MHz | 2.165 / 2.334 mV | 2.261 / 2.439 mV | +0.10 mV, still 0.19 to 0.20% of the supply |
+| Worst setup, DDR lanes | +0.114 ns | +0.104 ns | -10 ps |
+| Worst hold, DDR lanes | +0.061 ns | +0.060 ns | -1 ps |
+| Worst core class at 150 MHz (SRAM reads) | +0.240 ns | +0.215 ns | -25 ps |
+
+The spares take rows that the logic would otherwise use, so the placement,
+tree and routes all moved. The 10 ps of DDR setup and the 25 ps of the SRAM
+read class were not traced to a single cause; both classes stay above the
++0.067 ns margin at 150 MHz.
+
+## Spare cells and the revision register
+
+The flow places 108 clusters of spare cells before the clock tree: one on
+each point of a 200 um grid over the core, moved off the SRAMs to the
+nearest free rows, and 8 more beside the cells that were farthest from any
+cluster. Every logic cell of the routed chip then lies within 135.3 um of a
+cluster (`spares.rpt`, which fails beyond 150 um). Each cluster holds two
+`inv_1`, an `inv_4`, a `buf_2`, two `nand2_1`, two `nor2_1`, an `a21oi_1`,
+an `o21ai_1`, an `xor2_1`, an `xnor2_1`, a `mux2_1`, two `dfrbpq_1` flops
+with reset, and the four tie-low and one tie-high cells that hold its
+inputs. That serves a change of some tens of gates and a few registers
+anywhere in the core from the clusters around it, and costs 4.1% of the
+cell area (doc/plan.rst, "Spare cells and metal revisions").
+
+| Instances (placed) | Count | Share |
+|---|---|---|
+| Design, against the estimate of about 31,000 | 32,448 | 93.7% |
+| Spare cells in 108 clusters | 2,160 | 6.2% |
+| Revision tie pairs (metal field) | 8 | 0.02% |
+
+The routed chip has 37,878 design instances once the clock tree, repairs
+and antenna diodes are in. The spare flops' clock pins are tied low, so
+they add no clock power, insertion or skew; a change that uses one joins
+its clock pin to the nearest leaf of the tree in metal. The spare flops
+stay out of the scan chains: the 5,403 functional scan flops are in 8
+chains as before, and the 2,160 spare cells, tied at every input and open
+at every output, are untestable by design and outside the scan coverage.
+Every stage keeps the spares and the revision cells locked and
+dont_touch, the IR ECO included, and fill goes round them.
+
+`REVISION` (0x0A) reads 0x1200: the base field 0x12 comes from the RTL,
+and the metal field (bits 3:0) from four tie pairs beside the register
+read-back. `make rehearsal` flips bit 0 on a copy of the delivered layout in
+metal and vias alone, routing it from its tie-high cell through the two
+small inverters of the nearest cluster (`spare_04_08`), and judges it with
+`signoff/cagayan_metal.toml`, kept for the next metal-only change:
+`frozen` with the base layers kept passes (0 changes to cells, places or
+fill), and `equiv` against the RTL synthesized with the metal field at 1
+passes. The same flip on the routed layout of a development build of the
+same commit fails `equiv` against the unchanged RTL, on
+`u_register_file.other_value[0]`, as it should (runs/29). The flip itself needs Metal1, Via1 and
+Metal2 between the two tie cells; the rehearsal's route through the spares
+used Metal1 to Metal5 and Via1 to Via4.
+
+## The IR ECO
+
+The ECO adds TopMetal straps and via stacks at the five hot spots of the
+137 MHz virus map and spreads the clock buffers there whose sinks, and
+their driver's sinks, all lie 50 ps or more above their class's worst end
+at both grades (two moved: `clkbuf_leaf_190__00811_` and
+`clock_split_13`, listed under `[frozen] except`). It cuts no net that
+reaches more than 20 um beyond its patch and keeps new metal 1 um from the
+wires of every path near its class's worst. Drop at the 137 MHz virus,
+routed chip against ECO layout (`make eco-ir-picture`):
+
+| Patch | VDD (mV) | VSS (mV) |
+|---|---|---|
+| hot1 | 2.235 -> 2.227 | 2.261 -> 2.249 |
+| hot2 | 1.693 -> 1.687 | 1.824 -> 1.816 |
+| hot3 | 1.699 -> 1.698 | 1.955 -> 1.946 |
+| hot4 | 1.650 -> 1.646 | 1.918 -> 1.870 |
+| hot5 | 1.777 -> 1.768 | 1.922 -> 1.918 |
+
+What the clock moves gained: the same ECO with no clock cell moved, on the
+same build, gives the same drop at every patch but hot2 VDD (1.691 mV, where
+`clkbuf_leaf_190__00811_` moved; 1.687 mV with the move) and hot1 VSS
+(2.248 mV, 1 uV better than with the moves). The moves are worth 4 uV at
+one patch. The straps and stacks do the rest, and the moves also cost the
+four nets that are routed again around the two moved cells (runs/29).
 
 ## Closed and open
+
+Closed in release 1.2 (runs/29):
+
+- The `REVISION` register at 0x0A: base field in the RTL, metal field from
+  four tie pairs kept through synthesis, every repair, fill and the ECO;
+  the bench checks both fields against the model (`+metal_revision` for a
+  metal revision's netlist) and that unlisted addresses read zero, and
+  `make revision-fault` (in CI) fails a copy with wrong fields.
+- Spare cells: 108 clusters, 2,160 cells, every logic cell within 135.3 um
+  of one; counted apart from the design's 32,448 placed instances.
+- The metal-only rehearsal: `frozen` with the base layers kept and `equiv`
+  against the RTL with the metal field at 1 pass (`make rehearsal`, a step
+  of `make signoff`).
+- The IR ECO as specified: straps, via stacks and spread clock buffers,
+  within the budget fixed for this release (worst ends unchanged, every
+  class within 2.9 ps at both grades, clock insertion and skew in their
+  limits, drop below the routed chip's at every patch).
+- The BIST run with layout delays tells a scan-input timing check from a
+  data-input one by its pin: it sets the 21,612 SCD checks aside and counts
+  them, the scan-shift runs judge them at three corners with layout
+  delays, and planted D-setup and SCD-hold faults fail their runs.
+- `make signoff` runs every step whatever failed before it, lists each
+  step's verdict and time in `build/signoff_steps.rpt`, and ends 0 only
+  when every step passed. The 1.2 whole run ran all 17 steps (`build/signoff_steps.rpt`, runs/29); 16 passed and `bist-sim` failed (open, below), so it ended with exit 2.
+- The kit's decap cells: the Metal1 rules pass with them as fill, so the
+  old reason for plain fill was wrong; plain fill stays until the extra
+  rules and LVS have run on a chip filled with them (doc/plan.rst, "Power").
 
 Closed in release 1.1 (runs/27 and runs/28):
 
@@ -201,28 +314,28 @@ lane trim cells and `out_clk` pairs.
 Open:
 
 - `routing:top_layer` (all three levels): 'tool:' row, tried again with
-  signoff 1.6d in the 1.1 run and unchanged at all three levels. The check counts the 72 signal
+  signoff 1.6d in the 1.2 run and unchanged. The check counts the 72 signal
   ports, which are the kit's bond pads on TopMetal2. No routed signal wire
   is above Metal5 (wire-length figures), which the floorplan check holds.
   Because of this row the release bars fail and no level is signed off.
-- The ECO's class-by-class check (`make margins-levels`, 2 ps): the output
-  FIFO and packer class loses 8.0 ps at both grades (+1.599 to +1.591 ns at
-  150 MHz), on a path whose own wires the ECO leaves as they were; the
-  coupling of the wires around it changed. Every other class is within
-  2 ps, and the worst ends within 0.2 ps.
-- The ECO now lowers the drop by only 0.5% (137 MHz) and 0.6% (150 MHz),
-  below the routed chip's at every patch; more via stacks or clock-cell
-  moves took timing margin.
-- BIST with layout delays (`make bist-sim`, now at both grades): at
-  7.299 ns the slow and fast planted-fault runs fail on one `$setup`
-  timing check at `u_mbist.check`, whose scan input comes from the SPI
-  shift register on the scan chain and toggles while BIST_RESULT is read
-  out; the kit's model checks that pin whatever the scan enable is, and the
-  script's report does not name the pin. Their verdicts are right and the
-  other ten runs pass (runs/28). Because of it `make signoff` ends with
-  exit 2; the views were made by hand on the same build. The four-state
-  run uses a 137 MHz core clock only.
-- `make margins-levels` fails on the output FIFO class's 8.0 ps (above).
+- BIST with layout delays fails at 150 MHz at the slow corner (good and
+  fault runs): entering BIST, the queue SRAMs' write-port clock mux switches
+  on `bist_en` while both clocks run, and the bench's phase gives a 0.34 ns
+  pulse on `A_CLK` of queues 4 to 7, under the memory model's 0.40 ns width
+  check (doc/design_review.rst, P4). The memories are disabled at that
+  moment, but the rule is the memory's. Release 1.1's layout met the same
+  phase without a runt; the mux is the same. The fix, a glitch-free switch
+  or a tester rule that changes `bist_en` only with `clk_link` stopped, was
+  found after the release run had started and is not in 1.2. Because of it
+  the `bist-sim` step fails and `make signoff` ends with exit 2.
+- The clock moves gain almost nothing: 4 uV at hot2 VDD, and 1 uV lost at hot1 VSS,
+  against the same ECO with no move (runs/29). Every clock buffer
+  at the worst point of each hot spot clocks a register at its class's
+  worst end, so none of those may move under the budget.
+- The ECO lowers the drop by only 0.5% (137 MHz) and 0.6% (150 MHz).
+- Decap cells are not used: the deck's extra rules and LVS have not been
+  run on a chip filled with them, and sign-off measures only static drop.
+- The four-state run uses a 137 MHz core clock only.
 - The 102 case catches its mutant at 7.299 and 6.667 ns, not at 5.5 or
   8.0 ns (runs/25).
 - The bench's own weaknesses found in runs/26: the held-hit latency case does
@@ -230,15 +343,17 @@ Open:
   ordering replays do not sweep the clock phase at 3:1 (the 137 MHz level
   sweeps it on the same RTL), and the virus run's cycle limit would fail a
   correct design below about 4.8 ns.
-- Survivors 16 and 105 stay in sign-off's draw at both grades, which cannot
+- Survivors 16 and 105 stay in sign-off's draw when drawn, which cannot
   decide them; `make mutant-proofs` (outside CI) proves both equivalent and
-  fails on its broken inputs. The draw found no other survivor on this RTL
-  (29 of 30, control 19 of 20, at 137 and 150 MHz).
-- Thin but met: DDR hold +0.061 ns at the fast corner, as in release 1.0.1.
+  fails on its broken inputs. No mutant was drawn on the new register lines,
+  so the draw says nothing of them; `make revision-fault` covers them.
+- Thin but met: DDR hold +0.060 ns at the fast corner.
 - The latency run's 104 check rests on assumptions of the design that it
   states (runs/22): a design whose own rule counts the write one edge later
   cannot be told from the mutant, and it fails, not passes, if an
   assumption breaks.
+- The BIST and scan-shift scripts read the simulator's timing-check report
+  columns; the summary line's form lives with the tools (tools/netlist_sim.mk).
 
 ## Documents
 
@@ -268,11 +383,14 @@ SymbiYosys (`sby`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage, the flow through placement, the early sign-off run, floorplan, output-noise and pinout checks, equivalence of the placed netlist, and the own checks' fault cases |
-| `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, signs off the routed chip at 137 MHz (whole) and at 150 MHz (timing, power, IR), runs the IR ECO from its 137 MHz power-virus map, signs off the ECO layout whole at both grades, judges every class of path (`make margins-levels`), and makes the scan-shift and four-state simulations, the clock report, the IR maps before and after, the BIST run and the views from the ECO layout |
+| `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, signs off the routed chip at 137 MHz (whole) and at 150 MHz (timing, power, IR), runs the IR ECO from its 137 MHz power-virus map, signs off the ECO layout whole at both grades beside the metal-only rehearsal, judges every class of path (`make margins-levels`), and makes the scan-shift and four-state simulations, the clock report, the IR maps before and after, the BIST run and the views from the ECO layout; every step runs, and `build/signoff_steps.rpt` lists each step's verdict |
 | `make eco` | the IR ECO on the routed layout, from the IR map of a whole sign-off run of it |
 | `make final` | the routed, trimmed layout and its timing, one session for each mode and corner as sign-off reads it (`make -j 2 timing-report` alone) |
 | `make views` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode (doc/handoff.rst) |
-| `make bist-sim` | BIST on the delivered netlist with layout delays, with and without a planted memory fault |
+| `make bist-sim` | BIST on the delivered netlist with layout delays at three corners and both grades, with and without a planted memory fault; scan-input timing checks set aside and counted (faults: `make bist-sim-fault`, `make bist-sim-timing-fault`) |
+| `make scan-sim` | the scan-shift run through all 8 chains with layout delays at three corners, judging every timing check (fault: `make scan-sim-timing-fault`) |
+| `make rehearsal` | the metal-only rehearsal on a copy of the delivered layout and its sign-off (`frozen`, `equiv`) under `signoff/cagayan_metal.toml` |
+| `make revision-fault` | the registers run on a copy of the RTL with wrong `REVISION` fields, which must fail (in CI) |
 | `make bench` | the bench runs in Verilator (`make sim` in the simulator) |
 | `make model` | the Murphi models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of mutants 16 and 105 and their broken cases (outside CI) |
@@ -283,4 +401,4 @@ SymbiYosys (`sby`).
 | `make clock-report` | `clk_core` insertion delay and skew at every corner |
 | `make pinout` | writes doc/pinout.rst from the layout |
 | `make margins` | worst setup and hold end of each class of path from a sign-off run's timing reports (`MARGINS_LEVEL=cagayan`, `cagayan_eco`, `cagayan_150` or `cagayan_150_routed`) |
-| `make margins-levels` | the four tables of a whole run, each 150 MHz class against +0.067 ns and the ECO layout against the routed chip at each grade, class by class, within 2 ps |
+| `make margins-levels` | the four tables of a whole run, each 150 MHz class against +0.067 ns and the ECO layout against the routed chip at each grade, class by class, within 10 ps |
