@@ -10,7 +10,7 @@ two-port SRAMs. One layout serves two speed grades of the core clock:
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.2 is the commit that lands the record of its run (runs/29), named below once it has landed.** It is a base-layer release: the same
+**Release 1.2 is commit 2423710**, which holds the record of its run (runs/29). It is a base-layer release: the same
 pads, clocks, modes, die, limits and grades as release 1.1, with 108
 clusters of spare cells over the core, a `REVISION` register whose metal
 field a metal-only change can set, and an IR ECO that may spread clock
@@ -23,7 +23,7 @@ All three levels end **SIGNOFF OPEN** on one row, the top-layer count of the bon
 is. A metal-only rehearsal on a copy of the delivered layout (revision bit 0
 flipped through two spare inverters) passes sign-off's `frozen` check with
 the base layers kept and its `equiv` check against the RTL with the bit set.
-CI (`.ci/run`) passed on a clean clone of bd7498d in 1,624 s.
+CI (`.ci/run`) passed on a clean clone of 2423710 in 1,808 s.
 
 ## Releases
 
@@ -38,9 +38,9 @@ so that a clean `make signoff` of it passes `record`. `REVISION` reads
 | 1.0.1 | 229b0c4 | SIGNOFF OPEN, 29 passed with `record`, open: routing | SIGNOFF OPEN, 29 passed, open: routing (whole run with `--record`); ECO goals 9 of 9 | - | ECO layout: SIGNOFF FAIL on routing alone, 30 passed; goals 9 of 9, `record` passes | runs/24_release_1_0_1.rst |
 | 1.0.2 | 64fc6c8 | bench only, layout of 1.0.1; bench, coverage, gatesim, mutants (29 of 30, control 19 of 20) and `record` pass | as 1.0.1, not run again | - | not run again | runs/25_release_1_0_2.rst |
 | 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass | runs/28_release_1_1.rst |
-| 1.2 | the record commit (run on f867cf4) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` at both grades: run on the release build after the whole run (result in the line below the table); `make signoff` exit 2 on `bist-sim` alone | runs/29_release_1_2.rst |
+| 1.2 | 2423710 (run on f867cf4) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; `make signoff` exit 2 on `bist-sim` alone | runs/29_release_1_2.rst |
 
-Release 1.2's bars (`signoff run ... --release` on the delivered layout at each grade) were started on the release build once the whole run had ended; their verdicts are added here when they end.
+Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
 ## Speed grades
 
