@@ -260,7 +260,19 @@ grades). Clock of the ECO layout: insertion 2.763 / 1.824 / 1.295 ns, skew
 development build's result (bit 0 through ``spare_04_08``; ``frozen`` and
 ``equiv`` pass).
 
-CI (``.ci/run``) passed on a clean clone of bd7498d in 1,624 s.
+Release bars on the release build after the run (``signoff run
+signoff/cagayan_eco.toml --release``, and the same for ``cagayan_150``)::
+
+    SIGNOFF FAIL cagayan_eco (not signed off): 30 passed; failed: routing
+    SIGNOFF FAIL cagayan_150 (not signed off): 30 passed; failed: routing
+
+The release is 2423710, which adds this record, ``runs/signoff.csv``, the
+pictures and the README to f867cf4's build, with the documents changed
+after f867cf4 (the plan, the review table, the integration notes and
+``tools/README.rst``); nothing that the build reads changed.
+
+CI (``.ci/run``) passed on clean clones of bd7498d (1,624 s) and of 2423710
+(1,808 s).
 
 Not run in this release: the full kit deck's extra rules and LVS on a chip
 filled with decap cells; a BIST bench with ``clk_link`` stopped around the
