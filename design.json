@@ -3,6 +3,7 @@
   "files": [
     "rtl/synchronizer.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_switch.sv",
     "rtl/clock_gate.sv",
     "rtl/delay_line.sv",
     "rtl/rise_delay.sv",

@@ -1,7 +1,8 @@
 # MODE
 # test_mode puts clk_core on every test clock mux, takes every reset from
 # rst_core_n and turns the chain ends onto the outputs. scan_en stays free, so
-# shift and capture are both timed.
+# shift and capture are both timed. It also opens both clock gates of each
+# SRAM's test clock switch, whose two sides then carry clk_core.
 set_case_analysis 1 [get_ports test_mode]
 
 # CLOCKS

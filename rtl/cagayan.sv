@@ -187,6 +187,8 @@ module cagayan #(
   // RESETS
   logic bist_active;
   logic bist_active_link;
+  logic memory_hold;                  // the memories' enables held (BIST bundle)
+  logic hit_path_hold;                // the hit path's link side held
   logic core_rst_n;                   // registers, SPI and BIST
   logic core_path_rst_n;
   logic core_ptr_rst_n;
@@ -202,7 +204,7 @@ module cagayan #(
     .scan_reset_n   (rst_core_n_p2c),
     .own_reset_n    (rst_core_n_p2c),
     .other_reset_n  (rst_link_n_p2c),
-    .hold           (bist_active),
+    .hold           (hit_path_hold),
     .own_rst_n      (core_rst_n),
     .path_rst_n     (core_path_rst_n),
     .ptr_rst_n      (core_ptr_rst_n),
@@ -214,7 +216,7 @@ module cagayan #(
   ) u_bist_active_sync (
     .clk  (link_clock),
     .rst_n(link_core_rst_n),
-    .d    (bist_active),
+    .d    (hit_path_hold),
     .q    (bist_active_link)
   );
 
@@ -346,15 +348,54 @@ module cagayan #(
   );
 
   // BIST BUNDLE
-  logic         bist_hold;
+  logic         bist_hold;            // the controller's hold
   logic         bist_enable;
-  logic         bist_clock_select;
+  logic         clock_select;         // the clock switch's select
+  logic         clock_on_core;        // every memory's link-side pin on clk_core
   logic         bist_men;
   logic         bist_wen;
   logic         bist_ren;
   logic [7:0]   bist_addr;
   logic [31:0]  bist_din;
   logic [319:0] bist_dout;            // SRAM k at [32*k +: 32]
+
+  // TEST CLOCK SWITCH
+  // One control for the ten memories' link-side clock pins (clock_switch.sv).
+  logic         link_run;
+  logic         core_run;
+  logic         clock_switch_busy;
+
+  clock_switch_control u_clock_switch (
+    .clk_core(core_clock),
+    .clk_link(link_clock),
+    .rst_n   (core_rst_n),
+    .select  (clock_select),
+    .link_run(link_run),
+    .core_run(core_run),
+    .busy    (clock_switch_busy)
+  );
+
+  assign clock_on_core = core_run;
+  assign memory_hold   = bist_hold || clock_switch_busy;
+
+  // The link side of the hit path leaves its BIST hold only once the
+  // memories are back on clk_link, so that no hit is written to a stopped or
+  // held memory, and the core side with it. bist_active and bist_hold rise
+  // and fall together.
+  always_ff @(posedge core_clock) begin
+    hit_path_hold <= memory_hold;
+  end
+
+  // The modes' constraints stop one side of the switch by case analysis:
+  // the core side in functional mode and the link side in BIST mode. These
+  // checks hold those cases to what the chip does, in every bench run.
+  always_ff @(posedge core_clock) begin
+    if (core_rst_n) begin
+      assert (!(link_run && core_run)) else $error("clock switch runs both clocks");
+      assert (!core_run || memory_hold) else $error("SRAMs on clk_core without the memory enables held");
+      assert (!bist_enable || (!link_run && core_run)) else $error("SRAM BIST enables high while the SRAMs are not on clk_core alone");
+    end
+  end
 
   // QUEUES
   logic [7:0]   queue_empty;
@@ -377,8 +418,10 @@ module cagayan #(
       .rd_valid         (queue_read_valid[group]),
       .rd_data          (queue_read_data[32*group +: 32]),
       .empty            (queue_empty[group]),
-      .bist_clock_select(bist_clock_select),
-      .bist_hold        (bist_hold),
+      .link_run         (link_run),
+      .core_run         (core_run),
+      .test_mode        (test_mode_p2c),
+      .bist_hold        (memory_hold),
       .bist_enable      (bist_enable),
       .bist_men         (bist_men),
       .bist_wen         (bist_wen),
@@ -455,8 +498,10 @@ module cagayan #(
     .rd_valid         (records_valid),
     .rd_rec0          (record0),
     .rd_rec1          (record1),
-    .bist_clock_select(bist_clock_select),
-    .bist_hold        (bist_hold),
+    .link_run         (link_run),
+    .core_run         (core_run),
+    .test_mode        (test_mode_p2c),
+    .bist_hold        (memory_hold),
     .bist_enable      (bist_enable),
     .bist_men         (bist_men),
     .bist_wen         (bist_wen),
@@ -603,7 +648,8 @@ module cagayan #(
     .bist_fail  (bist_fail_core),
     .bist_result(bist_result),
     .bist_hold  (bist_hold),
-    .bist_clock_select(bist_clock_select),
+    .clock_select (clock_select),
+    .clock_on_core(clock_on_core),
     .bist_enable(bist_enable),
     .bist_men   (bist_men),
     .bist_wen   (bist_wen),

@@ -11,7 +11,8 @@ module mbist (
   output logic [9:0]   bist_result,   // bit k: SRAM k failed
 
   output logic         bist_hold,
-  output logic         bist_clock_select,
+  output logic         clock_select,  // the memories' clock switch: 1 for clk_core
+  input  logic         clock_on_core, // the switch has put every memory on clk_core
   output logic         bist_enable,
   output logic         bist_men,
   output logic         bist_wen,
@@ -24,7 +25,13 @@ module mbist (
   localparam int SRAMS = 10;
 
   // REQUEST
+  // The clock switch moves on the synchronized request, and the sequence
+  // starts only once the switch has put every memory on clk_core. The
+  // controller's own select keeps the switch there until its exit sequence
+  // has lowered the memories' BIST enables.
+  logic request_sync;
   logic request;
+  logic bist_clock_select;
 
   synchronizer #(
     .STAGES      (2),
@@ -35,8 +42,11 @@ module mbist (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (bist_en),
-    .q     (request)
+    .q     (request_sync)
   );
+
+  assign clock_select = request_sync || bist_clock_select;
+  assign request      = request_sync && clock_on_core;
 
   // SEQUENCE
   // Every change of bist_enable has four cycles of low memory enables on each
@@ -93,8 +103,9 @@ module mbist (
           end
         end
 
-        // The SRAM test clock muxes switch halfway through the quiet time,
-        // while every memory enable is low.
+        // The clock switch already stands on clk_core here. The select
+        // rises halfway through the quiet time and keeps it there until the
+        // exit sequence has lowered the memories' BIST enables.
         ENTER: begin
           if (wait_count == 2'd1) begin
             bist_clock_select <= 1'b1;
@@ -155,9 +166,9 @@ module mbist (
         wait_count <= '0;
       end
 
-      // The memories' enables are held low whenever their test clock muxes
-      // select clk_core: bist_hold rises before the select and falls after
-      // it. The BIST timing mode relies on this and holds bist_hold high.
+      // bist_hold rises before the controller's select and falls after it;
+      // the hold at the memories also covers the clock switch's moves. The
+      // BIST timing mode relies on this and holds bist_hold high.
       assert (!bist_clock_select || bist_hold) else $error("SRAM clock on clk_core without the memory enables held");
     end
   end

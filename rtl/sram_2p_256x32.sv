@@ -1,4 +1,4 @@
-// Two-port 256 x 32 SRAM macro with its test clock mux and BIST hookup.
+// Two-port 256 x 32 SRAM macro with its test clock switch and BIST hookup.
 module sram_2p_256x32 #(
   parameter LINK_PORT = "A"
 ) (
@@ -17,7 +17,9 @@ module sram_2p_256x32 #(
   input  logic [31:0] b_din,
   output logic [31:0] b_dout,
   input  logic        clk_core,
-  input  logic        bist_clock_select,
+  input  logic        link_run,          // clock switch, shared, link domain
+  input  logic        core_run,          // clock switch, shared, core domain
+  input  logic        test_mode,
   input  logic        bist_hold,
   input  logic        bist_enable,
   input  logic        bist_men,
@@ -28,24 +30,30 @@ module sram_2p_256x32 #(
   output logic [31:0] bist_dout
 );
 
-  // TEST CLOCK MUX
+  // TEST CLOCK SWITCH
+  // The link-side pin passes a glitch-free switch between the link clock and
+  // clk_core (clock_switch.sv).
   logic clock_a;
   logic clock_b;
 
   if (LINK_PORT == "A") begin : g_link_a
-    clock_mux u_clock_mux (
-      .clk0   (clk_a),
-      .clk1   (clk_core),
-      .select (bist_clock_select),
-      .clk_out(clock_a)
+    clock_switch_gate u_switch (
+      .clk_link (clk_a),
+      .clk_core (clk_core),
+      .link_run (link_run),
+      .core_run (core_run),
+      .test_mode(test_mode),
+      .clk_out  (clock_a)
     );
     assign clock_b = clk_b;
   end else begin : g_link_b
-    clock_mux u_clock_mux (
-      .clk0   (clk_b),
-      .clk1   (clk_core),
-      .select (bist_clock_select),
-      .clk_out(clock_b)
+    clock_switch_gate u_switch (
+      .clk_link (clk_b),
+      .clk_core (clk_core),
+      .link_run (link_run),
+      .core_run (core_run),
+      .test_mode(test_mode),
+      .clk_out  (clock_b)
     );
     assign clock_a = clk_a;
   end

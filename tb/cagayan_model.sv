@@ -19,12 +19,12 @@ package cagayan_model;
   localparam bit [6:0] ADDR_FORCED       = 7'h28;
 
   localparam bit [15:0] CHIP_ID_VALUE = 16'hCA61;
-  localparam bit [7:0]  BASE_REVISION = 8'h12;   // base layers of release 1.2
+  localparam bit [7:0]  BASE_REVISION = 8'h13;   // base layers of release 1.3
 
   // CHIP CONSTANTS
   localparam int QUEUE_DEPTH   = 256;
   localparam int WINDOW_DEPTH  = 5;
-  localparam int BIST_CYCLES   = 2575;
+  localparam int BIST_CYCLES   = 2583;    // with the clock switch's entry, 2,580 to 2,587
   localparam int FIFO_RECORDS  = 512;
   localparam int SPAN_GUARD    = 16384;
   localparam int MAX_DELTA     = 30;

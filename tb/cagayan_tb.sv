@@ -1923,8 +1923,8 @@ module cagayan_tb;
     while (bist_done !== 1'b1 && core_cycle < limit) @(posedge clk_core);
     $display("BIST took %0d core cycles", core_cycle - start);
     if (bist_done !== 1'b1) fail("bist_done did not rise");
-    else if (core_cycle - start < BIST_CYCLES - 3 || core_cycle - start > BIST_CYCLES + 3)
-      fail($sformatf("BIST took %0d core cycles, expected %0d", core_cycle - start, BIST_CYCLES));
+    else if (core_cycle - start < BIST_CYCLES - 3 || core_cycle - start > BIST_CYCLES + 4)
+      fail($sformatf("BIST took %0d core cycles, expected %0d to %0d", core_cycle - start, BIST_CYCLES - 3, BIST_CYCLES + 4));
     if (bist_fail !== 1'b0) fail("bist_fail high after BIST of good memories");
     reg_read(ADDR_STATUS, value);
     if ((value & 16'hFFFB) != 16'h0009) fail($sformatf("STATUS after BIST reads %04h", value));
@@ -1966,9 +1966,9 @@ module cagayan_tb;
     while (bist_done !== 1'b1 && core_cycle < limit) @(posedge clk_core);
     $display("BIST after a core reset took %0d core cycles from the release", core_cycle - released);
     if (bist_done !== 1'b1) fail("bist_done did not rise after a core reset in BIST");
-    else if (core_cycle - released < BIST_CYCLES - 1 || core_cycle - released > BIST_CYCLES + 3)
+    else if (core_cycle - released < BIST_CYCLES - 3 || core_cycle - released > BIST_CYCLES + 6)
       fail($sformatf("BIST after a core reset took %0d core cycles from the release, expected %0d to %0d",
-                     core_cycle - released, BIST_CYCLES - 1, BIST_CYCLES + 3));
+                     core_cycle - released, BIST_CYCLES - 3, BIST_CYCLES + 6));
     if (bist_fail !== 1'b0) fail("bist_fail high after BIST restarted by a core reset");
     reg_read(ADDR_STATUS, value);
     if ((value & 16'hFFFB) != 16'h0009) fail($sformatf("STATUS after BIST restarted by a core reset reads %04h", value));
