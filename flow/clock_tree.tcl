@@ -89,7 +89,7 @@ proc sort_sinks {net} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[clock_gate [$iterm getInst]]} {
+    if {[clock_gate [$iterm getInst]] && ![string match $clock(switch_gates) [[$iterm getInst] getName]]} {
       lappend gates $iterm
       continue
     }
@@ -539,37 +539,40 @@ proc early_sram_clocks {} {
 }
 
 # BIST READ CLOCKS OF THE FIFO BANKS
-# In BIST the FIFO banks' read ports run on clk_core through their memory
-# clock muxes, and the controller takes their read data on its own tree.
-# The mux's clk_core input stands on a leaf of the FIFO tap, so the bank's
-# read clock comes a mux and a buffer after that tap's registers, and the
-# read data, 5.6 ns after it, misses the capture at 150 MHz. The input moves
-# up the tree by the given number of buffers, each net above taken only
-# where it has room under the fanout limit and keeps the polarity.
-proc early_memory_mux_clocks {levels} {
+# In BIST the FIFO banks' read ports run on clk_core through the core-side
+# gates of their test clock switches, and the controller takes their read
+# data on its own tree. The gate's clock stands on a leaf of the FIFO tap, so
+# the bank's read clock comes a gate, an OR and a buffer after that tap's
+# registers, and the read data, 5.6 ns after it, misses the capture at
+# 150 MHz. The gate's clock moves up the tree by up to the given number of
+# buffers and inverters, to each net above that has room under the fanout
+# limit and keeps the polarity.
+proc early_memory_gate_clocks {levels} {
   global clock
   set moved 0
-  foreach name $clock(memory_muxes) {
-    set mux [[ord::get_db_block] findInst $name]
-    if {$mux == "NULL"} {
-      fail "no memory clock mux $name"
+  foreach name $clock(memory_core_gates) {
+    set gate [[ord::get_db_block] findInst $name]
+    if {$gate == "NULL"} {
+      fail "no memory clock gate $name"
     }
-    set iterm [$mux findITerm A1]
+    set iterm [$gate findITerm CLK]
+    set net [$iterm getNet]
+    set inverted 0
     for {set level 0} {$level < $levels} {incr level} {
-      set driver [[output_iterm_of_net [$iterm getNet]] getInst]
-      if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      set driver [[output_iterm_of_net $net] getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
         break
       }
-      set above [[$driver findITerm A] getNet]
-      if {[llength [loads $above]] >= $clock(fanout)} {
-        break
+      set inverted [expr {$inverted ^ ($kind eq "inv")}]
+      set net [[$driver findITerm A] getNet]
+      if {!$inverted && [llength [loads $net]] < $clock(fanout)} {
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
       }
-      $iterm disconnect
-      $iterm connect $above
-      incr moved
     }
   }
-  puts "clock: memory clock mux inputs moved up by $moved buffers in all"
+  puts "clock: memory clock gates moved up $moved times in all"
 }
 
 # WIDE CLOCK NETS
@@ -608,7 +611,7 @@ proc split_wide_clock_nets {nets} {
 }
 
 # The nets of the clock networks from the given roots, through buffers,
-# inverters, clock gates and test clock muxes.
+# inverters, clock gates, test clock muxes and the FIFO banks' clock joins.
 proc clock_tree_nets {roots} {
   global clock
   set result {}
@@ -621,7 +624,7 @@ proc clock_tree_nets {roots} {
       set inst [$iterm getInst]
       if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
           || ([clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")
-          || ([$inst getName] in [concat $clock(test_muxes) $clock(memory_muxes)] && [[$iterm getMTerm] getName] ne "S")} {
+          || ([$inst getName] in [concat $clock(test_muxes) $clock(memory_joins)] && [[$iterm getMTerm] getName] ne "S")} {
         lappend nets [driven_net $inst]
       }
     }

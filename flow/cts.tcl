@@ -31,7 +31,7 @@ detailed_placement
 
 # TREES
 # The builder works below the taps, below the clock gates, below the test
-# clock muxes and below the FIFO banks' read clock muxes, which also clock
+# clock muxes and below the joins of the FIFO banks' clock switches, which also clock
 # the read capture, and keeps the trunk as it stands.
 set tree_nets {}
 foreach {tap ends} $roots {
@@ -45,10 +45,10 @@ foreach {tap ends} $roots {
     lappend tree_nets $net
   }
 }
-foreach name [concat $clock(test_muxes) $clock(memory_muxes)] {
+foreach name [concat $clock(test_muxes) $clock(memory_joins)] {
   set mux [$block findInst $name]
   if {$mux == "NULL"} {
-    fail "no clock mux $name"
+    fail "no clock mux or join $name"
   }
   lappend tree_nets [driven_net $mux]
 }
@@ -59,7 +59,7 @@ foreach port $clock(early_outputs) {
   clock_early $port
 }
 early_sram_clocks
-early_memory_mux_clocks $clock(memory_mux_lift)
+early_memory_gate_clocks $clock(memory_mux_lift)
 set clock_roots [list [pad_net clk_core p2c] [pad_net clk_link p2c] [pad_net spi_sclk p2c]]
 split_wide_clock_nets [clock_tree_nets $clock_roots]
 connect_supplies

@@ -41,10 +41,13 @@ repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
 connect_supplies
 
 # TIMING AT GLOBAL ROUTE
+# A long net behind a small driver can break the cells' slew limit once its
+# route is known, so the design rules are repaired here before timing.
 estimate_parasitics -global_routing
 file mkdir $out/global $out/repaired
 report_timing $out/global
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $clock(hold_margin)
 repair_timing -setup -skip_pin_swap -setup_margin $route(setup_margin)
@@ -80,6 +83,7 @@ report_timing $out/routed
 lassign $route(wire_scale) slow_scale fast_scale
 global_route -start_incremental
 read_scaled_spef $out/${top}_routed.spef $slow_scale
+repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $route(final_setup_margin)
 read_scaled_spef $out/${top}_routed.spef $fast_scale
 repair_timing -hold -hold_margin $clock(hold_margin)

@@ -44,7 +44,7 @@ set scan(swap) {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set scan(synchronizer) {^(.*\.stage)\[\d+\]}  ;# flops of a synchronizer, by their name
-set scan(plain) {^u_output_fifo\.u_bank\d\.g_capture_b\.}  ;# the FIFO's read capture, behind the BIST clock mux
+set scan(plain) {^u_output_fifo\.u_bank\d\.g_capture_b\.}  ;# the FIFO's read capture, behind the test clock switch
 
 # PLACEMENT
 set place(density) 0.60
@@ -81,9 +81,11 @@ set clock(trunk_width) *2               ;# times the layer's own
 set clock(trunk_spacing) *2
 set clock(trunk_layers) Metal4-Metal5
 set clock(test_muxes) {u_link_clock_mux.u_mux u_spi_clock_mux.u_mux}
-set clock(memory_muxes) {u_output_fifo.u_bank0.g_link_b.u_clock_mux.u_mux u_output_fifo.u_bank1.g_link_b.u_clock_mux.u_mux}
+set clock(memory_joins) {u_output_fifo.u_bank0.g_link_b.u_switch.u_join u_output_fifo.u_bank1.g_link_b.u_switch.u_join}  ;# the FIFO banks' read clocks, which also clock the read capture
+set clock(memory_core_gates) {u_output_fifo.u_bank0.g_link_b.u_switch.u_core_gate u_output_fifo.u_bank1.g_link_b.u_switch.u_core_gate}
+set clock(switch_gates) {*.u_switch.u_*_gate}  ;# the SRAMs' test clock switch gates, plain sinks of their trees
 set clock(ddr_muxes) u_output_link.*.u_mux
-set clock(memory_mux_lift) 2            ;# buffers by which a FIFO bank's BIST read clock moves up its tap
+set clock(memory_mux_lift) 3            ;# buffers and inverters by which a FIFO bank's BIST read clock may move up its tap
 set clock(capture_registers) {^u_mbist\.captured\\?\[}  ;# the BIST read capture (names as the database escapes them)
 set clock(capture_delay) 2              ;# delay buffers in front of its taps, about 0.25 ns at the slow corner
 set clock(write_only_clocks) {u_output_fifo.u_bank*.u_memory/A_CLK}  ;# SRAM clock pins left on their leaves

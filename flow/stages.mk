@@ -78,18 +78,27 @@ $(FINAL_DEF): $(TRIM_DEF) $(TRIM_NETLIST) $(TRIM_DIR)/lanes_after_slow.rpt $(TRI
 	cp $(TRIM_NETLIST) $(FINAL_NETLIST)
 
 # CLOCK MEASUREMENT
-# Insertion and skew of clk_core at each corner, one session a corner.
-# Every corner runs, and the target fails if any of them fails.
+# Insertion and skew of clk_core at each corner, one session a corner, in
+# functional mode and in BIST mode, where the SRAMs' link-side clock pins
+# also take clk_core. Every run goes ahead, and the target fails if any of
+# them fails.
+CLOCK_MODES := func bist
+clock_sdc_func = $(SDC) $(SCAN_SDC)
+clock_sdc_bist = constraints/bist.sdc $(SCAN_SDC)
+
 clock-report: $(CLOCK_LAYOUT) clock-report-fault
 	@mkdir -p $(CLOCK_DIR)
 	@status=0; \
+	for mode in $(CLOCK_MODES); do \
 	for corner in $(CLOCK_CORNERS); do \
-	  DESIGN_TOP=$(TOP) THREADS=$(THREADS) CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SDC="$(SDC) $(SCAN_SDC)" CLOCK_CORNER=$$corner CLOCK_DIR=$(CLOCK_DIR) \
-	    $(PLACE_ROUTE) scripts/clock_report.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 || status=1; \
-	  grep -E '^(clock:|FIGURE|PASS|FAIL|ERROR)' $(CLOCK_DIR)/$$corner.log \
-	    || { echo "clock-report: no result at $$corner, see $(CLOCK_DIR)/$$corner.log"; status=1; }; \
+	  case $$mode in func) sdc="$(clock_sdc_func)"; log=$$corner;; *) sdc="$(clock_sdc_bist)"; log=$${mode}_$$corner;; esac; \
+	  DESIGN_TOP=$(TOP) THREADS=$(THREADS) CLOCK_DEF=$(CLOCK_LAYOUT) CLOCK_SDC="$$sdc" CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    CLOCK_DIR=$(CLOCK_DIR) $(PLACE_ROUTE) scripts/clock_report.tcl > $(CLOCK_DIR)/$$log.log 2>&1 || status=1; \
+	  grep -E '^(clock:|FIGURE|PASS|FAIL|ERROR)' $(CLOCK_DIR)/$$log.log \
+	    || { echo "clock-report: no result at $$corner in $$mode mode, see $(CLOCK_DIR)/$$log.log"; status=1; }; \
 	done; \
-	grep -h '^FIGURE' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).log) | sort -u > $(CLOCK_DIR)/figures.rpt; \
+	done; \
+	grep -h '^FIGURE' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).log $(CLOCK_DIR)/bist_$(corner).log) | sort -u > $(CLOCK_DIR)/figures.rpt; \
 	exit $$status
 
 # The bad case puts eight delay cells in front of one of two registers, so

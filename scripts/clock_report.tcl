@@ -5,6 +5,14 @@ set layout $::env(CLOCK_DEF)
 set corner $::env(CLOCK_CORNER)
 set clock_name clk_core
 
+# In BIST mode the SRAMs' link-side clock pins run on clk_core too, behind
+# their test clock switches; their figures carry the mode's name.
+set mode func
+if {[info exists ::env(CLOCK_MODE)]} {
+  set mode $::env(CLOCK_MODE)
+}
+set label [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+
 # One corner a session, so that no latency mixes the libraries of two.
 set views [lsearch -inline -exact -index 0 [lmap {name cells pads} $clock(report_corners) {list $name $cells $pads}] $corner]
 if {$views eq ""} {
@@ -81,11 +89,11 @@ set insertion $latest
 set skew [expr {$latest - $earliest}]
 
 # REPORT
-puts [format "clock: %s at %s, %d sinks, %s parasitics" $clock_name $corner [llength $arrivals] $parasitics]
+puts [format "clock: %s at %s in %s mode, %d sinks, %s parasitics" $clock_name $corner $mode [llength $arrivals] $parasitics]
 puts [format "clock: earliest %.3f ns at %s" $earliest $earliest_pin]
 puts [format "clock: latest   %.3f ns at %s" $latest $latest_pin]
-puts [format "FIGURE clk_core_insertion_ns_%s %.3f" $corner $insertion]
-puts [format "FIGURE clk_core_skew_ns_%s %.3f" $corner $skew]
+puts [format "FIGURE clk_core_insertion_ns_%s %.3f" $label $insertion]
+puts [format "FIGURE clk_core_skew_ns_%s %.3f" $label $skew]
 
 set core [micron_box [[ord::get_db_block] getCoreArea]]
 lassign $core x0 y0 x1 y1
@@ -102,7 +110,7 @@ if {$skew > $clock(skew_limit)} {
   lappend failures [format "skew %.3f ns over %.1f ns" $skew $clock(skew_limit)]
 }
 if {[llength $failures]} {
-  puts "FAIL clock $corner: [join $failures {, }]"
+  puts "FAIL clock $label: [join $failures {, }]"
   exit 1
 }
-puts "PASS clock $corner"
+puts "PASS clock $label"

@@ -138,7 +138,9 @@ def classify(mode, check, end, start, sinks):
     end_unit = unit_of(end)
     if end_unit in ("u_register_file", "u_spi_port"):
         return CLASSES[0]
-    if end_unit == "u_mbist":
+    # The SRAM clock switch's control and the hit path's BIST hold belong
+    # to the BIST controller.
+    if end_unit in ("u_mbist", "u_clock_switch") or end.startswith("hit_path_hold"):
         return CLASSES[6]
     if end_unit == "u_sort_core":
         return CLASSES[5]

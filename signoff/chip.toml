@@ -185,8 +185,8 @@ reason = "one toggle per link event and group, edge-detected after a two-flop sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.group_enable", "u_mbist.bist_active"]
-reason = "configuration and BIST state into the link domain, a two-flop synchronizer per bit"
+from = ["u_register_file.group_enable", "hit_path_hold"]
+reason = "configuration and the hit path's BIST hold into the link domain, a two-flop synchronizer per bit"
 
 # CROSSINGS: SPI
 [[crossing]]
@@ -206,9 +206,15 @@ reason = "the core lifts the SPI frame clear for one cycle after its own reset, 
 
 # CROSSINGS: MEMORY BIST
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.link_request", "u_clock_switch.u_request_sync.stage[1]"]
+to = ["u_clock_switch.u_request_sync.stage[0]", "u_clock_switch.u_answer_sync.stage[0]"]
+reason = "the SRAM clock switch's request to the link side and the link side's answer to the core, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
 scheme = "other"
-from = ["u_mbist.bist_hold"]
-reason = "bist_hold holds the link-side memory enables low and changes only while the hit path is in reset, four core cycles away from each change of the memories' clock"
+from = ["u_mbist.bist_hold", "u_clock_switch.link_request", "u_clock_switch.u_answer_sync.stage[1]"]
+reason = "the memories' hold (bist_hold, or the clock switch's request or its answer) holds the link-side memory enables low from the switch's request until the link side runs again, so it changes only while the memory's link clock is stopped or the hit path is in reset"
 
 [[crossing]]
 scheme = "other"
