@@ -177,8 +177,22 @@ P3 come from the findings on release 1.1, and P4 from the release 1.2 run.
        width check. The memories are disabled then (``A_MEN`` and
        ``A_BIST_MEN`` low), but the width rule is the memory's.
      - moderate
-     - Open: a glitch-free switch of the memory clock mux (a base-layer
-       change), or a rule that ``bist_en`` changes only with ``clk_link``
-       stopped, agreed with the tester.
-     - ``make bist-sim`` (150 MHz, slow corner; fails)
-
+     - Release 1.3: a glitch-free switch on the link-side clock pin of all
+       ten SRAMs (two integrated clock gates and an OR for each, a shared
+       control with a two-flop synchronizer each way), which the BIST
+       controller waits for. A metal-only version on the 1.2 layout missed
+       the clock budget (runs/30).
+     - ``make bist-switch-sweep`` (BIST entry, exit and resets swept over the
+       phase of ``clk_link`` at three corners and both grades);
+       ``make bist-sim``
+   * - P5
+     - The first version of the switch lost hits sent just after BIST (the
+       bench's ``bist`` run at 137 MHz): the hit path left reset with
+       ``bist_active`` while the memories were still stopped or held by the
+       switch. Holding only the link side longer then counted a late hit at
+       150 MHz, since the two sides left reset out of their usual order.
+     - moderate
+     - The hit path stays in reset on both sides until the switch has put
+       the memories back on ``clk_link`` (``hit_path_hold``), the link side
+       through its synchronizer as before.
+     - bench run ``bist`` at both grades (``LATE`` and every hit checked)

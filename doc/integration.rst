@@ -103,23 +103,29 @@ Memory BIST
 -----------
 
 1. With both clocks running, raise ``bist_en``. The hit path is held in
-   reset, and hits in flight are lost.
-2. Wait for ``bist_done``, which rises 2,575 core cycles later (18.8 us at
-   137 MHz, 17.2 us at 150 MHz). Keep ``bist_en`` high until then.
+   reset, and hits in flight are lost. The SRAMs' link-side clock pins move
+   to ``clk_core`` through a glitch-free switch, which takes a few cycles of
+   each clock, and the test starts once they are there.
+2. Wait for ``bist_done``, which rises 2,580 to 2,587 core cycles later
+   (18.9 us at 137 MHz, 17.2 us at 150 MHz). Keep ``bist_en`` high until
+   then.
 3. Read ``bist_fail``, or ``BIST_RESULT`` over SPI, whose bit K names a
    failing SRAM (0 to 7 for the queues, 8 and 9 for the output FIFO banks).
    ``bist_done`` and ``bist_fail`` are held until ``bist_en`` falls, and the
    constraints give them two core cycles to settle at the pin.
 4. Lower ``bist_en`` and keep it low for at least 10 ``clk_link`` cycles. Both
-   outputs fall, and the stream restarts with an escaped hit.
+   outputs fall, the SRAMs return to ``clk_link``, and the stream restarts
+   with an escaped hit once they have.
 
-Note that ``bist_en`` switches the queue SRAMs' write-port clocks from
-``clk_link`` to ``clk_core`` through a plain clock mux. In release 1.2, with
-both clocks running, the BIST run with layout delays at 150 MHz and the slow
-corner saw a 0.34 ns pulse on those clock pins at the switch, under the
-memory's 0.40 ns width rule, while the memories were disabled (design review
-P4). Until that is settled, a tester that can stop ``clk_link`` while it
-raises and lowers ``bist_en`` should do so; this has not been simulated.
+Both clocks must keep running from the rise of ``bist_en`` until step 4 has
+ended. The switch stops the clock it leaves after a falling edge and starts
+the other only once the first has stopped, whatever the phase of the two
+clocks, and a reset of either domain or both during BIST or during a change
+leaves no short pulse on the SRAMs' clock pins. A stopped clock does not
+break this: the switch waits with the pins static, and the test does not
+start or the hit path does not restart until the clock runs again. A
+``bist_en`` pulse shorter than the switch's entry is allowed; the switch then
+turns back.
 
 Registers keep their values through BIST. The test was run on the routed
 netlist with the layout's delays at each corner, on good memories and with a
@@ -144,8 +150,9 @@ Scan test
   and the falling-edge registers that launch the outputs would otherwise be
   clocked too late against the others.
 - 48 flip-flops, the output FIFO's read capture, are not in the chains,
-  since their clock passes the BIST clock mux, whose select is itself in a
-  chain.
+  since their clock passes the SRAMs' test clock switch. ``test_mode`` opens
+  both gates of that switch, so the SRAMs' link-side pins then carry
+  ``clk_core`` as every other clock pin does.
 
 Supplies
 --------

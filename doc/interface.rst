@@ -363,7 +363,7 @@ All registers are 16 bits; unused bits read as zero and ignore writes.
    * - 0x0A
      - ``REVISION``
      - RO
-     - 0x1200
+     - 0x1300
      - 15:8 base-layer revision, 3:0 metal revision
    * - 0x10 + N
      - ``HITS[N]``
@@ -395,7 +395,7 @@ them. Each bit of the metal field (bits 3:0) comes from a metal-programmable
 tie pair, a tie-low and a tie-high cell placed side by side, and the bit's net
 is joined to one of the two in metal. A metal-only revision moves those joints
 and increments the metal field, while the base field stays. Bits 7:4 read as
-zero. Release 1.2 reads 0x1200.
+zero. Release 1.2 reads 0x1200 and release 1.3 reads 0x1300.
 
 Where two requests meet on one register:
 
@@ -448,12 +448,18 @@ part of the hit path is in reset, strobes are ignored and ``out_valid`` is low.
 Memory BIST
 -----------
 
-Raising ``bist_en`` holds the hit path in reset and starts a March C- test of
-all ten SRAMs at the core clock. ``bist_done`` rises when the test ends, with
-``bist_fail`` high if any SRAM failed; ``BIST_RESULT`` names the failing ones.
-The test takes 2,575 core cycles (19 us). Both outputs fall when ``bist_en``
-falls, and the hit path restarts from reset. ``bist_en`` must stay high until
-``bist_done`` rises and low for at least 10 ``clk_link`` cycles.
+Raising ``bist_en`` holds the hit path in reset, moves the link-side clock
+pins of all ten SRAMs from ``clk_link`` to ``clk_core`` and then starts a
+March C- test of the SRAMs at the core clock. ``bist_done`` rises when the
+test ends, with ``bist_fail`` high if any SRAM failed; ``BIST_RESULT`` names
+the failing ones. From the rise of ``bist_en`` the test takes 2,580 to 2,587
+core cycles (about 19 us), the spread coming from the phase of the two
+clocks at the clock switch. Both outputs fall when ``bist_en`` falls; the
+SRAMs then return to ``clk_link`` and the hit path restarts from reset.
+``bist_en`` must stay high until ``bist_done`` rises and low for at least 10
+``clk_link`` cycles. Both clocks must run while the SRAMs change clock; with
+either stopped the switch waits, its clock pins static, and the test does
+not start.
 
 Scan
 ----

@@ -122,7 +122,7 @@ the interface logic of both; a 40 um halo is kept on the other sides.
 
 Read data is captured in flip-flops placed under each SRAM's ``B_DOUT`` pins,
 in the queues on ``clk_core`` and in the output FIFO on the B port's own clock
-after its test clock mux. The FIFO's capture thus stays inside one clock in
+after its test clock switch. The FIFO's capture thus stays inside one clock in
 every mode, and in BIST only a flip-flop's clock to output and the packer's
 merge logic are left in the crossing to ``clk_link``.
 The SRAM's clock to output is 5.25 ns at the slow corner at the least load
@@ -135,7 +135,11 @@ buffer above its leaf, so that the SRAM is clocked before its capture
 register. The BIST controller takes every SRAM's read data straight from the
 pins into capture registers whose taps are delayed by two buffers after the
 taps are balanced, since a FIFO bank's BIST read clock comes through its
-memory clock mux and their compare stage has more than 2.5 ns to spare.
+test clock switch and their compare stage has more than 2.5 ns to spare. The
+core-side gate of each FIFO bank's switch takes its clock up to three
+buffers or inverters above its leaf, where the net has room and the
+polarity is kept, so that the bank's read clock and capture come early
+enough for the 150 MHz grade.
 
 Timing budgets
 --------------
@@ -244,10 +248,75 @@ The skew budget is 0.4 ns against the limit of 0.6 ns, and 0.55 ns once the
 BIST capture taps are delayed for the 150 MHz grade: the skew counts every
 ``clk_core`` sink, the SRAM clock pins and the delayed capture registers
 among them, so the write-only clock pins of the FIFO banks stay on their
-leaves. ``clk_link`` is
+leaves. The skew is measured in functional mode and in BIST mode, where the
+switched SRAM clock pins and the FIFO banks' read capture also take
+``clk_core``. ``clk_link`` is
 balanced so that its port registers on the west, south and east edges lie
 within 0.6 ns of their mean arrival. The 18 DDR muxes hang on one ``clk_link``
 leaf.
+
+SRAM test clock switch
+----------------------
+
+In BIST the link-side clock pin of each SRAM (port A of a queue, port B of
+an output FIFO bank) runs on ``clk_core``, so that the memory's own BIST
+clock mux only ever switches between two copies of ``clk_core``. Release 1.2
+switched that pin with a plain mux whose select, a register on ``clk_core``,
+reaches the mux inside the high phase of ``clk_core``; the mux then passes
+what is left of that phase, and it can cut a ``clk_link`` pulse too (design
+review P4). Release 1.3 replaces it by a glitch-free switch
+(``rtl/clock_switch.sv``).
+
+Each memory has its own gate: an integrated clock gate (``sg13g2_slgcp_1``)
+on its ``clk_link`` net and one on its ``clk_core`` net, and an OR of the two
+gated clocks onto the pin. A gate's latch takes its enable only while its
+clock is low, so the clock being left stops after its own falling edge, and
+the new one starts with a whole pulse. The ten memories share one control
+next to the BIST controller:
+
+- ``link_request``, a core register, asks the link side to stop. It takes
+  ``select or core_run`` only when the link side's answer equals it, so no
+  request is in flight when the core side starts, however often the select
+  moves.
+- A two-flop synchronizer on ``clk_link`` carries it to the link gates'
+  enable (``link_run`` is its inverse), and a two-flop synchronizer on
+  ``clk_core`` brings the link side's state back as the answer.
+- ``core_run``, a core register, starts the core side once the select, the
+  request and the answer all stand, and stops it on the first edge after the
+  select falls.
+
+The select is the BIST request out of its synchronizer or the controller's
+own select. The controller starts its sequence only once ``core_run`` is
+high, so the memories' BIST enables change only while the core side runs
+alone, and its select keeps the switch on ``clk_core`` until it has lowered
+them. The memories' enables stay held (``bist_hold``, or the request or the
+answer) from the request until the link side runs again, and the hit path
+stays in reset on both sides until then (``hit_path_hold``). BIST takes
+2,580 to 2,587 core cycles from the rise of ``bist_en`` (2,575 in release
+1.2); the bench runs at both grades saw 2,581 to 2,583.
+
+A reset of the core clears the select and the request at once; the core
+side stops on its next edge and the link side starts after the request has
+crossed, so the pins see no short pulse. The synchronizers and ``core_run``
+have no reset, so that no gate's enable changes except on its own clock; a
+link reset alone does not touch the switch. Both clocks must run for the
+switch to move. With one stopped it waits, its pins static, the test does
+not start and the hit path stays held.
+
+In scan mode ``test_mode`` opens both gates of every switch. The
+functional constraints hold ``core_run`` at 0 and the BIST constraints the
+link request's synchronizer output at 1 (link side stopped), so that each
+SRAM clock pin takes one clock in each mode; assertions in the RTL check
+those cases in every bench run. The gates' enable checks are timed in the
+mode where their enable is free: the link gates in ``func``, the core gates
+in ``bist``. The two new crossings are two-flop synchronizers (listed in the
+sign-off configuration); the memories' hold into the link-side enables is an
+``other`` crossing, since it changes only while the memory's link clock is
+stopped or the hit path is in reset.
+
+The change was first tried in metal alone on the release 1.2 layout, from
+its spare cells, and missed the clock budget by 0.77 ns of skew; runs/30
+has the figures.
 
 Output eye
 ----------

@@ -276,10 +276,15 @@ each side of the change of ``BIST_EN``, and runs March C- with solid patterns:
 up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0. Writes go through
 port A's BIST pins and reads through port B's. In BIST the link-side clock pin
 of each SRAM (A of a queue, B of a FIFO bank) is switched to ``clk_core`` by a
-test clock mux, and every BIST clock pin is on ``clk_core``, so all BIST
-accesses are timed at 137 MHz. The controller drives the mux select from a
-register that changes halfway through the quiet time on each side, while every
-memory enable is low.
+glitch-free test clock switch, and every BIST clock pin is on ``clk_core``, so
+all BIST accesses are timed at the core clock. The switch stops the clock it
+leaves after that clock's falling edge and starts the other only once the
+first has stopped, each enable passing a two-flop synchronizer of its own
+clock, and gives no short pulse at any phase of the two clocks or at any
+reset. Its select is the synchronized ``bist_en`` or the controller's own
+select; the controller starts only once every SRAM is on ``clk_core``, keeps
+its select high until it has lowered ``BIST_EN``, and the memory enables stay
+held until the SRAMs are back on ``clk_link``.
 
 Power-virus workload
 --------------------
@@ -417,12 +422,13 @@ reference after a flush); ``ref_time``, ``ref_valid`` (B);
 two banks.
 
 ``sram_2p_256x32`` wraps ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with A_DLY and
-B_DLY tied to 1 and a test clock mux on the link-side clock pin. Its BIST
-bundle: ``bist_clock_select`` (from ``bist_en``), ``bist_hold`` (forces both
+B_DLY tied to 1 and the gates of the test clock switch on the link-side clock
+pin (``link_run``, ``core_run`` and ``test_mode`` from the switch's shared
+control). Its BIST bundle: ``bist_hold`` (forces both
 functional memory enables low), ``bist_enable`` (both BIST_EN pins),
 ``bist_men``, ``bist_wen`` and ``bist_addr[7:0]``, ``bist_din[31:0]`` on port
 A, ``bist_ren`` and ``bist_addr`` on port B, ``bist_dout[31:0]`` from B_DOUT.
 Both BIST clock pins are on ``clk_core``. When the link-side port is B (the
 output FIFO banks), ``b_dout`` comes from capture registers on the port's own
-clock after the test clock mux, and ``bist_dout`` still comes straight from
-B_DOUT.
+clock after the test clock switch, and ``bist_dout`` still comes straight
+from B_DOUT.

@@ -20,14 +20,14 @@ gds = "${layout}.gds"
 
 # ECO TARGETS AT 150 MHZ
 # The ECO's own goals hold at this grade too. The drop must end below the
-# routed chip's at the 150 MHz virus (2.439 mV; the ECO layout gives
-# 2.425 mV), and timing within 2 ps of the routed chip's at this grade
-# (+0.1037 ns setup, +0.0596 ns hold). Both references come from this
+# routed chip's at the 150 MHz virus (2.653 mV; the ECO layout gives
+# 2.640 mV), and timing within 2 ps of the routed chip's at this grade
+# (+0.0571 ns setup, +0.0596 ns hold). Both references come from this
 # configuration run on the routed layout of the same build (make signoff
-# runs it with -D layout=build/final/cagayan; runs/29).
+# runs it with -D layout=build/final/cagayan; runs/31).
 [[goal]]
 figure = "ir_drop_mv"
-max = 2.43
+max = 2.645
 
 [[goal]]
 figure = "cells_added"
@@ -43,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.1017
+min = 0.0551
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -52,11 +52,10 @@ min = 0.0576
 # FROZEN
 # The ECO adds supply metal and routes again the nets it cut. Cells,
 # connections, ports, placement, the clock tree and the outline stay as
-# routed, except for the clock cells that the ECO spreads at the hot spots.
-# Those are listed here as the ECO writes them (build/eco/frozen_except.toml),
-# and the list changes whenever the ECO moves other cells.
+# routed. A clock cell that the ECO spreads at a hot spot would be listed
+# here under except, as the ECO writes them (build/eco/frozen_except.toml);
+# in this build it moves none.
 [frozen]
 start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["clkbuf_leaf_190__00811_", "clock_split_13"]
-reason = "the IR ECO adds supply metal, routes again the signal nets that its via stacks cut, and moves the listed clock cells of a hot spot a few rows apart; every register below each of them and below its driver lies at least 50 ps above its class's worst end at both grades"
+reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move clock cells of a hot spot a few rows apart only where every register below each of them and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves none"

@@ -14,13 +14,13 @@ core_setup_uncertainty = "0.219"
 layout = "build/eco/cagayan"
 
 # ECO TARGETS
-# The 137 MHz virus map of the routed chip in this build gives 2.261 mV at
-# worst, and the ECO layout 2.249 mV (runs/29). The worst drop must end
+# The 137 MHz virus map of the routed chip in this build gives 2.457 mV at
+# worst, and the ECO layout 2.445 mV (runs/31). The worst drop must end
 # below the routed chip's, so that this goal fails on the routed layout.
 # The patch-by-patch comparison (make eco-ir-picture) stays the finer check.
 [[goal]]
 figure = "ir_drop_mv"
-max = 2.26
+max = 2.45
 
 # The ECO works in supply metal and clock cell places alone: no cell of the
 # routed chip is added, removed or resized, and only the clock cells listed
@@ -38,10 +38,10 @@ figure = "cells_resized"
 max = 0
 
 # Its timing must stay within 2 ps of the routed chip's worst ends at this
-# grade (+0.1037 ns setup, +0.0596 ns hold in this build).
+# grade (+0.0571 ns setup, +0.0596 ns hold in this build).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.1017
+min = 0.0551
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -55,11 +55,10 @@ gds = "${layout}.gds"
 # FROZEN
 # The ECO adds supply metal and routes again the nets it cut. Cells,
 # connections, ports, placement, the clock tree and the outline stay as
-# routed, except for the clock cells that the ECO spreads at the hot spots.
-# Those are listed here as the ECO writes them (build/eco/frozen_except.toml),
-# and the list changes whenever the ECO moves other cells.
+# routed. A clock cell that the ECO spreads at a hot spot would be listed
+# here under except, as the ECO writes them (build/eco/frozen_except.toml);
+# in this build it moves none.
 [frozen]
 start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["clkbuf_leaf_190__00811_", "clock_split_13"]
-reason = "the IR ECO adds supply metal, routes again the signal nets that its via stacks cut, and moves the listed clock cells of a hot spot a few rows apart; every register below each of them and below its driver lies at least 50 ps above its class's worst end at both grades"
+reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move clock cells of a hot spot a few rows apart only where every register below each of them and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves none"
