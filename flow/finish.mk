@@ -173,6 +173,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	step bist-sim-fault $(MAKE) bist-sim-fault HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
 	step bist-sim-timing-fault $(MAKE) bist-sim-timing-fault HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
 	step bist-sim $(MAKE) bist-sim HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	step bist-switch-sweep $(MAKE) bist-switch-sweep HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
 	step views $(MAKE) views HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
 	echo "make signoff, every step:"; cat $(SIGNOFF_STEPS); \
 	exit $$status

@@ -171,3 +171,50 @@ scan-sim-timing-fault: $(SIM_NETLIST) $(VIEWS_DIR)/$(TOP)_slow.sdf
 # The scan-shift runs take the views' SDFs. Their fault case runs as a step
 # of its own in make signoff.
 scan-sim: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).sdf)
+
+# BIST SWITCH SWEEP
+# BIST entry and exit on the delivered netlist with the layout's delays, swept
+# over the phase of clk_link against clk_core at every corner and both grades,
+# also with either reset or both in the march and in each switch. The inputs
+# are no prerequisites, so that a sweep of another release never remakes its
+# views. Four runs go at once, each on one thread.
+SWEEP_DIR := $(BUILD)/bist-switch-sweep
+SWEEP_CORNERS ?= slow typical fast
+SWEEP_PERIODS ?= 7.299 6.667
+SWEEP_FIRST_STAGES ?=
+SWEEP_JOBS := 4
+
+sweep_args = --netlist $(1).v --top $(TOP) --models $(SIM_MODELS) \
+  --simulator '$(or $(NETLIST_SIMULATOR_SDF_CACHED),$(NETLIST_SIMULATOR_SDF))' \
+  --sdf $(foreach corner,$(3),$(corner):$(SDF_DELAYS_$(corner)):$(2)/$(TOP)_$(corner).sdf) \
+  --core-periods $(SWEEP_PERIODS) --scan-inputs $(BIST_SCAN_INPUTS) \
+  $(if $(SWEEP_FIRST_STAGES),--first-stages $(SWEEP_FIRST_STAGES)) --jobs $(SWEEP_JOBS)
+
+.PHONY: bist-switch-sweep bist-switch-sweep-fault
+bist-switch-sweep bist-switch-sweep-fault: NETLIST_SIM_THREADS = 1
+
+bist-switch-sweep:
+	@mkdir -p $(SWEEP_DIR)
+	@start=$$(date +%s); \
+	python3 scripts/bist_switch_sweep $(call sweep_args,$(HANDOFF_LAYOUT),$(VIEWS_DIR),$(SWEEP_CORNERS)) \
+	  --work $(SWEEP_DIR)/run > $(SWEEP_DIR)/sweep.log 2>&1; \
+	status=$$?; grep -E '^(grid: .* cycle:|[a-z]+ [0-9.]+ ns: [0-9]+ runs|sweep:|PASS|FAIL)' $(SWEEP_DIR)/sweep.log; \
+	echo "bist-switch-sweep: exit $$status after $$(( $$(date +%s) - start )) s, log $(SWEEP_DIR)/sweep.log"; \
+	exit $$status
+
+# Release 1.2 switches the SRAM clocks with a plain mux. Its sweep at the slow
+# corner must fail in both ways: on the remainder of a clk_core pulse at
+# 150 MHz and on a cut clk_link pulse at 137 MHz.
+bist-switch-sweep-fault:
+	@test -n "$(BASE_LAYOUT)" -a -n "$(BASE_VIEWS_DIR)" \
+	  || { echo "bist-switch-sweep-fault: BASE_LAYOUT and BASE_VIEWS_DIR must name the release 1.2 netlist and views"; exit 1; }
+	@mkdir -p $(SWEEP_DIR)
+	@python3 scripts/bist_switch_sweep $(call sweep_args,$(BASE_LAYOUT),$(BASE_VIEWS_DIR),slow) \
+	  --work $(SWEEP_DIR)/base > $(SWEEP_DIR)/base.log 2>&1; \
+	status=$$?; tail -n 1 $(SWEEP_DIR)/base.log; \
+	if [ $$status -ne 1 ]; then echo "bist-switch-sweep-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -m 1 -E '^violation: slow 6\.667 ns, cycle, .* pin A_CLK \$$width .*, cut clk_core pulse$$' $(SWEEP_DIR)/base.log \
+	  || { echo "bist-switch-sweep-fault: no cut clk_core pulse at 150 MHz"; exit 1; }; \
+	grep -m 1 -E '^violation: slow 7\.299 ns, .* \$$width .*cut clk_link pulse' $(SWEEP_DIR)/base.log \
+	  || { echo "bist-switch-sweep-fault: no cut clk_link pulse at 137 MHz"; exit 1; }; \
+	echo "bist-switch-sweep-fault: the release 1.2 sweep fails on both pulses as it should"
