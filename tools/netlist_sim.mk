@@ -13,3 +13,7 @@ NETLIST_SIMULATOR_SDF = poppy sim --threads $(NETLIST_SIM_THREADS) --build-threa
 # The line where the simulator gives its time unit in ps and its count of
 # timing check violations, which the netlist scripts read.
 export NETLIST_SIM_CHECK_SUMMARY := unit (\d+)ps\): (\d+) violation
+
+# The phase sweep builds once a corner and runs each phase from that build,
+# with the run's own settings as plusargs.
+NETLIST_SIMULATOR_SDF_CACHED = $(NETLIST_SIMULATOR_SDF) --cache {cache} {plusargs}
