@@ -188,6 +188,29 @@ mutant-104:
 	then echo "mutant 104: latency run failed as expected"; grep '^BENCH FAIL' $$log; \
 	else echo "mutant 104: not caught, see $$log"; exit 1; fi
 
+# The switch of queue 5 without its core side, as sign-off's draw made it
+# (its mutant 24 on release 1.3): the BIST run must see that SRAM's clock pin
+# stand still in the march.
+MUTANT_SWITCH_DIR := build/mutant_switch
+
+.PHONY: mutant-switch
+mutant-switch:
+	@mkdir -p $(MUTANT_SWITCH_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT_SWITCH_DIR)/$$f || cp $$f $(MUTANT_SWITCH_DIR)/$$f; done
+	@sed 's/^      \.core_run         (core_run),$$/      .core_run         (group == 5 ? 1'"'"'b0 : core_run),/' \
+	  rtl/cagayan.sv > $(MUTANT_SWITCH_DIR)/cagayan.new
+	@grep -q "(group == 5 ? 1'b0 : core_run)" $(MUTANT_SWITCH_DIR)/cagayan.new || \
+	  { echo "mutant-switch: the line to change is not in rtl/cagayan.sv"; exit 1; }
+	@cmp -s $(MUTANT_SWITCH_DIR)/cagayan.new $(MUTANT_SWITCH_DIR)/rtl/cagayan.sv || \
+	  mv $(MUTANT_SWITCH_DIR)/cagayan.new $(MUTANT_SWITCH_DIR)/rtl/cagayan.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT_SWITCH_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT_SWITCH_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT_SWITCH_DIR)/bist.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT_SWITCH_DIR)/obj/V$(BENCH_TOP) +test=bist +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: SRAM 5 link-side clock gave 0 edges in 200 clk_core cycles in the march' $$log; \
+	then echo "mutant switch: bist run failed as expected"; grep '^BENCH FAIL' $$log; \
+	else echo "mutant switch: not caught, see $$log"; exit 1; fi
+
 # REVISION FAULT CASE
 # The registers run on a copy of the RTL with base field 14 and metal field 5
 # must fail on the base field, and on the metal field only while
