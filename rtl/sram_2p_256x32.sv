@@ -58,6 +58,26 @@ module sram_2p_256x32 #(
     assign clock_a = clk_a;
   end
 
+  // While the memory's BIST enables are high its link-side pin must follow
+  // clk_core, so that the memory's own BIST clock mux switches between two
+  // copies of it. Checked in every bench run: a pulse in every clk_core cycle.
+  logic        link_side_clock;
+  int unsigned link_side_pulses = 0;
+  int unsigned link_side_seen = 0;
+
+  assign link_side_clock = LINK_PORT == "A" ? clock_a : clock_b;
+
+  always_ff @(posedge link_side_clock) begin
+    link_side_pulses <= link_side_pulses + 1;
+  end
+
+  always_ff @(negedge clk_core) begin
+    link_side_seen <= link_side_pulses;
+    if (bist_enable && $past(bist_enable)) begin
+      assert (link_side_pulses != link_side_seen) else $error("SRAM link-side clock stands still in BIST");
+    end
+  end
+
   // MACRO
   logic [31:0] data_a;
   logic [31:0] data_b;

@@ -189,8 +189,8 @@ mutant-104:
 	else echo "mutant 104: not caught, see $$log"; exit 1; fi
 
 # The switch of queue 5 without its core side, as sign-off's draw made it
-# (its mutant 24 on release 1.3): the BIST run must see that SRAM's clock pin
-# stand still in the march.
+# (its mutant 24 on release 1.3): the wrapper's check that the link-side pin
+# follows clk_core in BIST must fail the BIST run.
 MUTANT_SWITCH_DIR := build/mutant_switch
 
 .PHONY: mutant-switch
@@ -207,8 +207,8 @@ mutant-switch:
 	  BENCH_RTL="$$(ls $(MUTANT_SWITCH_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
 	@log=$(MUTANT_SWITCH_DIR)/bist.log; \
 	timeout $(BENCH_TIMEOUT) $(MUTANT_SWITCH_DIR)/obj/V$(BENCH_TOP) +test=bist +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	if grep -q 'BENCH FAIL: SRAM 5 link-side clock gave 0 edges in 200 clk_core cycles in the march' $$log; \
-	then echo "mutant switch: bist run failed as expected"; grep '^BENCH FAIL' $$log; \
+	if grep -q 'SRAM link-side clock stands still in BIST' $$log && grep -q 'BENCH FAIL\|Assertion failed' $$log; \
+	then echo "mutant switch: bist run failed as expected"; grep -m 2 'stands still' $$log; \
 	else echo "mutant switch: not caught, see $$log"; exit 1; fi
 
 # REVISION FAULT CASE

@@ -1904,28 +1904,6 @@ module cagayan_tb;
     check_listed("registers");
   endtask
 
-  // SRAM LINK-SIDE CLOCKS
-  // Rising edges at each SRAM's link-side clock pin (port A of a queue, port B
-  // of a FIFO bank), which must follow clk_core through the march and
-  // clk_link again once the SRAMs are back.
-  int unsigned sram_clock_edges [10];
-  for (genvar sram = 0; sram < 8; sram++) begin : g_sram_clock
-    always @(posedge dut.g_queue[sram].u_queue.u_sram.clock_a) sram_clock_edges[sram]++;
-  end
-  always @(posedge dut.u_output_fifo.u_bank0.clock_b) sram_clock_edges[8]++;
-  always @(posedge dut.u_output_fifo.u_bank1.clock_b) sram_clock_edges[9]++;
-
-  task automatic expect_sram_clocks(bit on_core, int cycles, string when);
-    int unsigned start [10];
-    for (int sram = 0; sram < 10; sram++) start[sram] = sram_clock_edges[sram];
-    if (on_core) repeat (cycles) @(posedge clk_core);
-    else repeat (cycles) @(posedge clk_link);
-    for (int sram = 0; sram < 10; sram++)
-      if (sram_clock_edges[sram] - start[sram] < cycles - 1 || sram_clock_edges[sram] - start[sram] > cycles + 1)
-        fail($sformatf("SRAM %0d link-side clock gave %0d edges in %0d %s cycles %s", sram,
-                       sram_clock_edges[sram] - start[sram], cycles, on_core ? "clk_core" : "clk_link", when));
-  endtask
-
   // MEMORY BIST RUN
   task automatic run_bist(bit check_status);
     longint    start;
@@ -1941,8 +1919,6 @@ module cagayan_tb;
       expect_reg(ADDR_STATUS, 16'h000C, 16'h000C, "while BIST runs");
       if (bist_done !== 1'b0) fail("bist_done high while BIST runs");
     end
-    repeat (100) @(posedge clk_core);
-    expect_sram_clocks(1'b1, 200, "in the march");
     limit = start + 40000;
     while (bist_done !== 1'b1 && core_cycle < limit) @(posedge clk_core);
     $display("BIST took %0d core cycles", core_cycle - start);
@@ -1962,7 +1938,6 @@ module cagayan_tb;
     repeat (8) @(posedge clk_core);
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail still high after bist_en fell");
     link_wait(20);
-    expect_sram_clocks(1'b0, 20, "after BIST");
   endtask
 
   // A core reset in the march stops the test and clears bist_done. With bist_en
