@@ -55,3 +55,6 @@ eco_v1_d1,36f8fe8 (draft),5,functional+scan_paths,IR ECO on spares_d1 with the c
 eco_v2_d1,36f8fe8 (draft),5,functional+scan_paths,as v1 and no cut of nets reaching 20 um beyond their patch,+0.104,-,+0.060,-,0 (router),-,-,0.104,0.060,29_release_1_2.rst
 eco_v3_d1,36f8fe8,5,functional+scan_paths,as v2 and new metal 1 um from protected wires; the release ECO,+0.104,-,+0.060,-,0 (router),-,-,0.104,0.060,29_release_1_2.rst
 release_1.2_whole,f867cf4,5,functional+scan_paths,whole make signoff from an empty build: route+GDS+sign-off of cagayan; cagayan_150 timing/power/IR on the routed chip; IR ECO+GDS+sign-off of cagayan_eco and cagayan_150; rehearsal,+0.104,0,+0.060,0,0 (sign-off),683515,-,0.104,0.060,29_release_1_2.rst
+switch_study_metal,cbb5ec9,5,cagayan+bist (study SDC),metal-only switch from 78 spares on the 1.2 delivered layout; own STA with extraction; BIST-mode clk_core skew 1.370 ns and insertion 3.514 ns at slow,-,-,-,-,0 (router),-,-,-,-,30_clock_switch_study.rst
+release_1.3_dev,ced0a9b,5,functional+scan_paths,development build to final with the switch in the base layers; sign-off slack/power/ir/clocks/electrical at both grades and logic checks at 137 MHz; layout byte-identical to the whole run,+0.057,0,+0.060,0,0 (router),698188,39583,0.057,0.060,31_release_1_3.rst
+release_1.3_whole,309ebf7,5,functional+scan_paths,whole make signoff from an empty build: route+GDS+sign-off of cagayan; cagayan_150 timing/power/IR on the routed chip; IR ECO+GDS+sign-off of cagayan_eco and cagayan_150; rehearsal; steps,+0.057,0,+0.060,0,0 (sign-off),698188,39583,0.057,0.060,31_release_1_3.rst

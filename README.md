@@ -10,27 +10,51 @@ two-port SRAMs. One layout serves two speed grades of the core clock:
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.2 is commit 2423710**, which holds the record of its run (runs/29). It is a base-layer release: the same
-pads, clocks, modes, die, limits and grades as release 1.1, with 108
-clusters of spare cells over the core, a `REVISION` register whose metal
-field a metal-only change can set, and an IR ECO that may spread clock
-buffers again, within a fixed timing budget. `make signoff
-SIGNOFF_FLAGS=--record` ran whole on a clean checkout of f867cf4 from an
-empty build folder (runs/29). The commits from there to the release change
-documents, the run's records and this README only, nothing that the build
-reads.
-All three levels end **SIGNOFF OPEN** on one row, the top-layer count of the bond pads, a 'tool:' row (below): the routed chip with 28 checks passed, each ECO level with 29 and its goals 9 of 9. `make signoff` ran every step, and every step passed but one: the BIST run with layout delays fails at 150 MHz at the slow corner on a runt pulse at the queue SRAMs' clock mux switch (below), so the target ended with exit 2. The chip is therefore not signed off, since only SIGNOFF PASS
-is. A metal-only rehearsal on a copy of the delivered layout (revision bit 0
-flipped through two spare inverters) passes sign-off's `frozen` check with
-the base layers kept and its `equiv` check against the RTL with the bit set.
-CI (`.ci/run`) passed on a clean clone of 2423710 in 1,808 s.
+**Release 1.3 is the commit that adds runs/31**, which holds the record of its run (runs/31). It is a
+base-layer release that removes the cause of release 1.2's failing BIST run: the
+link-side clock pins of the ten SRAMs now move between `clk_link` and
+`clk_core` through a glitch-free switch, which the BIST controller waits
+for (doc/plan.rst, "SRAM test clock switch"). Pads, clocks, modes, die,
+limits, grades, the spares and the IR ECO stay as in release 1.2. The change
+was first tried in metal alone on the 1.2 layout, from its spare cells, and
+missed the clock budget (runs/30), so it went into the base layers, and
+`REVISION` reads 0x1300. `make signoff SIGNOFF_FLAGS=--record` ran whole on
+a clean checkout of 309ebf7 from an empty build folder (runs/31). The commits
+from there to the release change test scripts, CI and one simulation-only
+assertion (listed below), the run's records, documents and this README; the
+synthesized netlist of the release's RTL is byte-identical to the run's,
+so the layout is the run's. The sign-off levels' bench, coverage and
+mutant draw read the RTL, in which only that assertion is new; they were
+not run again on the release.
+All three levels end **SIGNOFF OPEN** on one row, the top-layer count of the bond pads, a 'tool:' row (below): the routed chip with 28 checks passed, each ECO level with 29 and its goals 9 of 9. In `make signoff` the levels, the ECO, the rehearsal and the IR maps passed; `margins-levels` failed on the DDR lanes' 150 MHz margin and on the ECO's 10.7 ps loss in the output FIFO class, and the BIST run and the switch sweep failed on their own scripts' mistakes, since fixed (below), so the target did not end 0.
+The chip is not signed off, since only SIGNOFF PASS is.
+
+Four test fixes after the run, in the release (none changes the
+synthesized netlist or the layout):
+
+- The BIST run with layout delays expects 2,580 to 2,587 cycles; it still
+  expected release 1.2's 2,575 and so failed every run of the release
+  (`bist-sim` and its hidden-fault case). On the release layout it then
+  passes at three corners and both grades, good and with a planted stuck bit, and its hidden-fault case fails as it should (development build, whose layout is the run's).
+- The BIST switch sweep runs both clocks through the first reset, as the
+  interface asks, and passes on the release layout (below); the run's
+  version stopped the clocks in reset and failed in 25 s.
+- An assertion in the SRAM wrapper checks in every bench run that the
+  link-side pin follows `clk_core` while the memory's BIST enables are high.
+  It fails sign-off's surviving mutant 24 (queue 5's switch without its
+  core side) by hand (`make mutant-switch`, in CI).
+- The CI fault case of the revision register plants base field 0x14 (it
+  planted 0x13, which 1.3 reads, and so could not fail).
+
+CI (`.ci/run`) passed on a clean clone of 8fe44ee (`make ci`, 2,022 s on a loaded machine); the landing's own CI is in the stop record.
 
 ## Releases
 
 A release is named by its commit; the repository carries no tags. From
 release 1.2 on, the release is the commit that holds its own run's records,
 so that a clean `make signoff` of it passes `record`. `REVISION` reads
-0x1200 in release 1.2 (base layers 0x12, metal field 0).
+0x1200 in release 1.2 and 0x1300 in release 1.3 (base layers 0x12 and 0x13,
+metal field 0).
 
 | Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | 150 MHz grade (`cagayan_150`, delivered layout) | Release bars | Run record |
 |---|---|---|---|---|---|---|
@@ -39,6 +63,7 @@ so that a clean `make signoff` of it passes `record`. `REVISION` reads
 | 1.0.2 | 64fc6c8 | bench only, layout of 1.0.1; bench, coverage, gatesim, mutants (29 of 30, control 19 of 20) and `record` pass | as 1.0.1, not run again | - | not run again | runs/25_release_1_0_2.rst |
 | 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass | runs/28_release_1_1.rst |
 | 1.2 | 2423710 (run on f867cf4) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; `make signoff` exit 2 on `bist-sim` alone | runs/29_release_1_2.rst |
+| 1.3 | the commit adding runs/31 (run on 309ebf7) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/31_release_1_3.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
@@ -59,6 +84,7 @@ at +0.15 ns. The grade of each check:
 | Layout flow and its repairs, the ECO's own timing | - | 6.667 ns |
 | Clock report, scan shift, four-state run, views | grade-free (the four-state run at 137 MHz) | - |
 | BIST with layout delays at three corners (scan-input checks set aside) | 7.299 ns | 6.667 ns |
+| BIST switch sweep with layout delays at three corners | 7.299 ns | 6.667 ns |
 | Scan shift with layout delays at three corners (every check) | 40 ns shift clock | - |
 | Metal-only rehearsal (`cagayan_metal`: `frozen`, `equiv`) | grade-free | - |
 
@@ -75,72 +101,82 @@ named.
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow, every mode | 0 (137), +0.067 ns in every class (150) | +0.104 ns (DDR lanes); core classes +0.828 ns or more (ECO layout) | +0.104 ns (DDR lanes); core classes +0.215 ns or more (ECO layout) | `slack`, `make margins-levels` |
-| Hold at fast, every mode | 0 | +0.060 ns (DDR lanes), +0.100 ns (scan) | the same | as above |
-| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.104 / +0.060 ns | the same (`clk_link` only) | as above |
-| `clk_core` insertion | 3.5 ns | 2.763 / 1.824 / 1.295 ns (slow / typical / fast, ECO layout) | the same tree | `make clock-report` |
-| `clk_core` skew | 0.6 ns | 0.494 / 0.349 / 0.258 ns over every `clk_core` sink in the functional mode | the same tree | as above; sign-off's own `clock_skew_ns`, 1.051 ns, is its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux (scan port skew 0.853 ns, within its 1.2 ns bound) |
-| Power at the virus | - | 74.31 mW | 76.77 mW | `power` |
-| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.261 mV (0.188%), ECO 2.249 mV (0.187%) | routed 2.439 mV (0.203%), ECO 2.425 mV (0.202%) | `ir`; `make eco-ir-picture` |
-| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9: 2.249 mV (at most 2.26), 0 / 0 / 0 cells, +0.10371 / +0.059586 ns (at least 0.1017 / 0.0576) | 9 of 9: 2.425 mV (at most 2.43), 0 / 0 / 0 cells, +0.10371 / +0.059586 ns (at least 0.1017 / 0.0576) | `goals` |
-| ECO budget: every class within 10 ps of the routed chip | - | largest loss 2.9 ps (output FIFO class) | the same | `make margins-levels` |
+| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.057 ns (DDR lanes); core classes +0.933 ns or more (ECO layout) | +0.057 ns (DDR lanes); core classes +0.320 ns or more (ECO layout) | `slack`, `make margins-levels` |
+| Hold at fast, every mode | 0 | +0.060 ns (DDR lanes), +0.097 ns (scan) | the same | as above |
+| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.057 / +0.060 ns | the same (`clk_link` only) | as above |
+| `clk_core` insertion | 3.5 ns | 2.720 / 1.800 / 1.276 ns (slow / typical / fast, ECO layout, functional mode); 2.759 / 1.800 / 1.276 ns in BIST mode | the same tree | `make clock-report` |
+| `clk_core` skew | 0.6 ns | 0.471 / 0.331 / 0.245 ns over every `clk_core` sink in functional mode; 0.510 / 0.331 / 0.245 ns in BIST mode, the switched SRAM pins and the FIFO banks' read capture included | the same tree | as above; sign-off's own `clock_skew_ns` is its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
+| Power at the virus | - | 74.42 mW | 76.88 mW | `power` |
+| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.457 mV (0.205%), ECO 2.445 mV (0.204%) | routed 2.653 mV (0.221%), ECO 2.640 mV (0.220%) | `ir`; `make eco-ir-picture` |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9: 2.445 mV (at most 2.45), 0 / 0 / 0 cells, +0.057133 / +0.059591 ns (at least 0.0551 / 0.0576) | 9 of 9: 2.640 mV (at most 2.645), 0 / 0 / 0 cells, +0.057133 / +0.059591 ns (at least 0.0551 / 0.0576) | `goals` |
+| ECO budget: every class within 10 ps of the routed chip | - | largest loss 10.7 ps (output FIFO class, over the 10 ps; open) | the same | `make margins-levels` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
-| Size | about 31,000 instances | 32,448 placed design instances, beside 2,160 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
+| BIST length | - | 2,580 to 2,587 core cycles from the rise of `bist_en` (2,581 to 2,583 in the bench runs) | the same | `bench` |
+| Size | about 31,000 instances | 33,116 placed design instances, beside 2,200 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
 | Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass at every level | the same layout | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
 Worst ends of the delivered ECO layout, setup at the slow corner and hold
-at the fast one, over func, bist and scan (`make margins-levels`, runs/29).
+at the fast one, over func, bist and scan (`make margins-levels`, runs/31).
 The 150 MHz column is judged against +0.067 ns; the ECO layout is judged
 against the routed chip at each grade, class by class, within 10 ps.
 
-| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.1 |
+| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.2 |
 |---|---|---|---|---|
-| Register read-back | +0.979 | +1.592 | +0.225 | +0.784 |
-| DDR lanes (`clk_link`) | +0.104 | +0.104 | +0.060 | +0.114 |
-| SRAM reads | +0.215 | +0.828 | +0.162 | +0.240 |
-| Port receivers and queue writes | +0.384 | +0.997 | +0.191 | +0.316 |
-| Merge tree, windows and coder | +0.724 | +1.337 | +0.200 | +0.497 |
-| BIST controller | +0.548 | +1.161 | +0.180 | +0.629 |
-| Reset recovery and removal | +0.754 | +1.367 | +0.283 | +0.742 |
-| Input ports | +0.647 | +1.279 | +2.654 | +0.894 |
-| Output FIFO, packer and link side | +1.272 | +1.885 | +0.161 | +1.591 |
-| SRAM inputs | +1.755 | +2.368 | +0.143 | +1.708 |
-| Clock gate enables | +2.561 | +3.174 | +0.518 | +2.265 |
-| Scan mode (40 ns test clock) | +2.848 | +2.848 | +0.100 | +2.807 |
-| Other outputs (`spi_miso`, BIST flags) | +3.300 | +4.545 | +1.905 | +3.484 |
-| Synchronizers, bridges, resets | +3.950 | +4.563 | +0.141 | +3.499 |
-| Crossings under one core period | +4.893 | +5.525 | no hold check | +4.111 |
+| Register read-back | +0.876 | +1.489 | +0.195 | +0.979 |
+| DDR lanes (`clk_link`) | +0.057 | +0.057 | +0.060 | +0.104 |
+| SRAM reads | +0.320 | +0.933 | +0.171 | +0.215 |
+| Port receivers and queue writes | +0.740 | +1.353 | +0.172 | +0.384 |
+| Merge tree, windows and coder | +0.609 | +1.222 | +0.198 | +0.724 |
+| BIST controller | +0.730 | +1.343 | +0.174 | +0.548 |
+| Reset recovery and removal | +0.614 | +1.227 | +0.311 | +0.754 |
+| Input ports | +0.779 | +1.411 | +2.616 | +0.647 |
+| Output FIFO, packer and link side | +0.995 | +1.608 | +0.160 | +1.272 |
+| SRAM inputs | +1.530 | +2.143 | +0.136 | +1.755 |
+| Clock gate enables | +1.695 | +2.308 | +0.464 | +2.561 |
+| Scan mode (40 ns test clock) | +0.456 | +0.456 | +0.097 | +2.848 |
+| Other outputs (`spi_miso`, BIST flags) | +2.935 | +4.180 | +1.942 | +3.300 |
+| Synchronizers, bridges, resets | +4.071 | +4.684 | +0.144 | +3.950 |
+| Crossings under one core period | +4.334 | +4.966 | no hold check | +4.893 |
 
-Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
-+0.215 ns or more. The ECO layout loses at most 2.9 ps in any class against
-the routed chip at either grade, and its worst ends equal the routed chip's.
+Every class but the DDR lanes keeps more than +0.067 ns at 150 MHz, and
+the core classes keep +0.320 ns or more. The DDR lanes' +0.057 ns is under
+that margin (open, below). The scan class fell from +2.848 to +0.456 ns: its
+worst end is now the scan input of chain 4 (`port4_data[0]`) at a
+falling-edge register of the output link, which has half the 40 ns test
+period less the tester's 16 ns, and the new placement put that chain's
+first register farther from its pad. The ECO layout loses 10.7 ps in the output FIFO class against the routed chip at both grades, over the 10 ps that `make margins-levels` allows (open, below); its worst ends equal the routed chip's.
 
-### What release 1.2 cost against release 1.1
+### What release 1.3 cost against release 1.2
 
-| | Release 1.1 | Release 1.2 | Change |
+| | Release 1.2 | Release 1.3 | Change |
 |---|---|---|---|
-| Routed cell area | 659,641 um2 | 683,515 um2 | +23,874 um2 (+3.6%); the spares take 28,022 um2 |
-| Power at the virus, 137 / 150 MHz | 74.16 / 76.61 mW | 74.31 / 76.77 mW | +0.15 / +0.16 mW; at 137 MHz the clock network takes +0.14 mW of it (10.71 to 10.84 mW), and leakage stays at 0.010 mW |
-| Routed worst drop, 137 / 150 MHz | 2.165 / 2.334 mV | 2.261 / 2.439 mV | +0.10 mV, still 0.19 to 0.20% of the supply |
-| Worst setup, DDR lanes | +0.114 ns | +0.104 ns | -10 ps |
-| Worst hold, DDR lanes | +0.061 ns | +0.060 ns | -1 ps |
-| Worst core class at 150 MHz (SRAM reads) | +0.240 ns | +0.215 ns | -25 ps |
+| Routed cell area | 683,515 um2 | 698,188 um2 | +14,673 um2 (+2.1%) |
+| Design instances, placed / routed | 32,448 / 37,878 | 33,116 / 39,583 | +668 / +1,705; the switch itself is 30 cells and 7 flops, and the design-rule repair at global route adds most of the rest |
+| Power at the virus, 137 / 150 MHz | 74.31 / 76.77 mW | 74.42 / 76.88 mW | +0.11 mW each |
+| Routed worst drop, 137 / 150 MHz | 2.261 / 2.439 mV | 2.457 / 2.653 mV | +0.20 / +0.21 mV, 0.20 to 0.22% of the supply |
+| Worst setup, DDR lanes | +0.104 ns | +0.057 ns | -47 ps (lane 1) |
+| Worst hold, DDR lanes | +0.060 ns | +0.060 ns | 0 |
+| Worst core class at 150 MHz | +0.215 ns (SRAM reads) | +0.320 ns (SRAM reads) | +105 ps |
+| `clk_core` skew, slow, functional / BIST mode | 0.494 ns / not measured | 0.471 / 0.510 ns | BIST mode now measured |
+| BIST length | 2,575 core cycles | 2,580 to 2,587 | the switch's entry |
 
-The spares take rows that the logic would otherwise use, so the placement,
-tree and routes all moved. The 10 ps of DDR setup and the 25 ps of the SRAM
-read class were not traced to a single cause; both classes stay above the
-+0.067 ns margin at 150 MHz.
+The new placement put DDR lane 1's launch on a different leaf of the DDR
+clock than `out_clk`'s select, 50 ps later at the slow corner, and the lane
+trim cannot move a lane earlier than its shortest cells. Lane 1's setup is
+therefore +0.057 ns, under the project's own +0.067 ns class margin at
+150 MHz, which `make margins-levels` holds every class to (open, below).
 
 ## Spare cells and the revision register
 
-The flow places 108 clusters of spare cells before the clock tree: one on
+The flow places 110 clusters of spare cells before the clock tree: one on
 each point of a 200 um grid over the core, moved off the SRAMs to the
-nearest free rows, and 8 more beside the cells that were farthest from any
-cluster. Every logic cell of the routed chip then lies within 135.3 um of a
-cluster (`spares.rpt`, which fails beyond 150 um). Each cluster holds two
+nearest free rows, and 10 more beside the cells that were farthest from any
+cluster. Every logic cell of the routed chip then lies within 133.9 um of a
+cluster (`spares.rpt`, which fails beyond 150 um). Release 1.2 had 108
+clusters and 135.3 um. Each cluster holds two
 `inv_1`, an `inv_4`, a `buf_2`, two `nand2_1`, two `nor2_1`, an `a21oi_1`,
 an `o21ai_1`, an `xor2_1`, an `xnor2_1`, a `mux2_1`, two `dfrbpq_1` flops
 with reset, and the four tie-low and one tie-high cells that hold its
@@ -150,61 +186,79 @@ cell area (doc/plan.rst, "Spare cells and metal revisions").
 
 | Instances (placed) | Count | Share |
 |---|---|---|
-| Design, against the estimate of about 31,000 | 32,448 | 93.7% |
-| Spare cells in 108 clusters | 2,160 | 6.2% |
+| Design, against the estimate of about 31,000 | 33,116 | 93.7% |
+| Spare cells in 110 clusters | 2,200 | 6.2% |
 | Revision tie pairs (metal field) | 8 | 0.02% |
 
-The routed chip has 37,878 design instances once the clock tree, repairs
+The routed chip has 39,583 design instances once the clock tree, repairs
 and antenna diodes are in. The spare flops' clock pins are tied low, so
 they add no clock power, insertion or skew; a change that uses one joins
 its clock pin to the nearest leaf of the tree in metal. The spare flops
-stay out of the scan chains: the 5,403 functional scan flops are in 8
-chains as before, and the 2,160 spare cells, tied at every input and open
+stay out of the scan chains, and the 2,200 spare cells, tied at every input and open
 at every output, are untestable by design and outside the scan coverage.
 Every stage keeps the spares and the revision cells locked and
 dont_touch, the IR ECO included, and fill goes round them.
 
-`REVISION` (0x0A) reads 0x1200: the base field 0x12 comes from the RTL,
+`REVISION` (0x0A) reads 0x1300: the base field 0x13 comes from the RTL,
 and the metal field (bits 3:0) from four tie pairs beside the register
 read-back. `make rehearsal` flips bit 0 on a copy of the delivered layout in
 metal and vias alone, routing it from its tie-high cell through the two
-small inverters of the nearest cluster (`spare_04_08`), and judges it with
+small inverters of the nearest cluster, and judges it with
 `signoff/cagayan_metal.toml`, kept for the next metal-only change:
 `frozen` with the base layers kept passes (0 changes to cells, places or
 fill), and `equiv` against the RTL synthesized with the metal field at 1
-passes. The same flip on the routed layout of a development build of the
-same commit fails `equiv` against the unchanged RTL, on
-`u_register_file.other_value[0]`, as it should (runs/29). The flip itself needs Metal1, Via1 and
-Metal2 between the two tie cells; the rehearsal's route through the spares
-used Metal1 to Metal5 and Via1 to Via4.
+passes (whole run of release 1.3: bit 0 through `spare_04_08_inv_1_0` and `_1`, five nets routed again on Metal1 to Metal3 and Via1 to Via2; `frozen` 5 of 5 and `equiv` pass). In release 1.2 the same flip on a routed layout failed
+`equiv` against the unchanged RTL, on `u_register_file.other_value[0]`, as
+it should (runs/29).
 
 ## The IR ECO
 
 The ECO adds TopMetal straps and via stacks at the five hot spots of the
-137 MHz virus map and spreads the clock buffers there whose sinks, and
+137 MHz virus map. It may spread the clock buffers there whose sinks, and
 their driver's sinks, all lie 50 ps or more above their class's worst end
-at both grades (two moved: `clkbuf_leaf_190__00811_` and
-`clock_split_13`, listed under `[frozen] except`). It cuts no net that
-reaches more than 20 um beyond its patch and keeps new metal 1 um from the
-wires of every path near its class's worst. Drop at the 137 MHz virus,
-routed chip against ECO layout (`make eco-ir-picture`):
+at both grades; in release 1.3 none qualifies, so it moves no cell. It cuts
+no net that reaches more than 20 um beyond its patch and keeps new metal
+1 um from the wires of every path near its class's worst. Drop at the
+137 MHz virus, routed chip against ECO layout (`make eco-ir-picture`,
+runs/31):
 
 | Patch | VDD (mV) | VSS (mV) |
 |---|---|---|
-| hot1 | 2.235 -> 2.227 | 2.261 -> 2.249 |
-| hot2 | 1.693 -> 1.687 | 1.824 -> 1.816 |
-| hot3 | 1.699 -> 1.698 | 1.955 -> 1.946 |
-| hot4 | 1.650 -> 1.646 | 1.918 -> 1.870 |
-| hot5 | 1.777 -> 1.768 | 1.922 -> 1.918 |
+| hot1 | 2.136 -> 2.127 | 2.457 -> 2.445 |
+| hot2 | 1.752 -> 1.750 | 1.968 -> 1.939 |
+| hot3 | 1.700 -> 1.663 | 1.975 -> 1.969 |
+| hot4 | 1.687 -> 1.683 | 2.050 -> 2.040 |
+| hot5 | 1.709 -> 1.704 | 1.868 -> 1.855 |
 
-What the clock moves gained: the same ECO with no clock cell moved, on the
-same build, gives the same drop at every patch but hot2 VDD (1.691 mV, where
-`clkbuf_leaf_190__00811_` moved; 1.687 mV with the move) and hot1 VSS
-(2.248 mV, 1 uV better than with the moves). The moves are worth 4 uV at
-one patch. The straps and stacks do the rest, and the moves also cost the
-four nets that are routed again around the two moved cells (runs/29).
+The worst drop of the ECO layout, 2.445 mV, lies above the picture's scale
+top of 2.4 mV (kept from release 1.2), so its hottest point saturates.
 
 ## Closed and open
+
+Closed in release 1.3 (runs/30 and runs/31):
+
+- The SRAMs' test clock switch: each of the ten link-side clock pins now
+  passes two integrated clock gates and an OR, under a shared control that
+  moves one side only once the other has stopped and said so through a
+  two-flop synchronizer of the moving side's clock; the BIST controller
+  starts only once every SRAM is on `clk_core` and keeps its select until it
+  has lowered `BIST_EN`, and the memories and the hit path stay held until
+  the SRAMs are back on `clk_link`. The modes' constraints stop one side
+  each (assertions in every bench run), the gates' enables are timed in the
+  mode where they are free, and the two new crossings are synchronizers.
+- The metal-only study (runs/30): built from 78 spare cells on the 1.2
+  layout, the switch missed the budget (BIST-mode `clk_core` skew 1.370 ns,
+  insertion 3.514 ns at queue 0), so the change went into the base layers.
+- The BIST switch sweep (`make bist-switch-sweep`, a step of `make
+  signoff`): BIST entry and exit with layout delays at three corners and
+  both grades, swept over the phase of `clk_link` in steps of a quarter of
+  the SRAM's width rule within reach of every `clk_link` edge at the pins,
+  with a reset of the core, the link and both in the march and in each
+  switch. On the 1.2 netlist it fails on the `clk_core` remainder at
+  150 MHz and on cut `clk_link` pulses at 137 MHz (`make
+  bist-switch-sweep-fault`, 920 runs, 7 min). On the 1.3 layout it passes 2,706 runs with every timing check holding and no SRAM clock pulse under 4.24 ns high or 2.07 ns low (the sweep of 71af4fb on the development build, whose layout is byte-identical to the release run's; the run's own step, with the sweep of 309ebf7, failed, below).
+- `make clock-report` measures `clk_core` in BIST mode too, where the
+  switched pins and the FIFO banks' read capture take it.
 
 Closed in release 1.2 (runs/29):
 
@@ -314,25 +368,22 @@ lane trim cells and `out_clk` pairs.
 Open:
 
 - `routing:top_layer` (all three levels): 'tool:' row, tried again with
-  signoff 1.6d in the 1.2 run and unchanged. The check counts the 72 signal
+  signoff 1.6d in the 1.3 run and unchanged. The check counts the 72 signal
   ports, which are the kit's bond pads on TopMetal2. No routed signal wire
   is above Metal5 (wire-length figures), which the floorplan check holds.
   Because of this row the release bars fail and no level is signed off.
-- BIST with layout delays fails at 150 MHz at the slow corner (good and
-  fault runs): entering BIST, the queue SRAMs' write-port clock mux switches
-  on `bist_en` while both clocks run, and the bench's phase gives a 0.34 ns
-  pulse on `A_CLK` of queues 4 to 7, under the memory model's 0.40 ns width
-  check (doc/design_review.rst, P4). The memories are disabled at that
-  moment, but the rule is the memory's. Release 1.1's layout met the same
-  phase without a runt; the mux is the same. The fix, a glitch-free switch
-  or a tester rule that changes `bist_en` only with `clk_link` stopped, was
-  found after the release run had started and is not in 1.2. Because of it
-  the `bist-sim` step fails and `make signoff` ends with exit 2.
-- The clock moves gain almost nothing: 4 uV at hot2 VDD, and 1 uV lost at hot1 VSS,
-  against the same ECO with no move (runs/29). Every clock buffer
-  at the worst point of each hot spot clocks a register at its class's
-  worst end, so none of those may move under the budget.
-- The ECO lowers the drop by only 0.5% (137 MHz) and 0.6% (150 MHz).
+- `make signoff` of 309ebf7 did not end 0. Its steps (`build/signoff_steps.rpt`): the three levels, the ECO, the rehearsal, both IR maps, the clock report, the four-state and scan-shift runs passed; `margins-levels` failed on the DDR lanes' margin at 150 MHz and on the output FIFO class's 10.7 ps loss in the ECO (both below); `bist-sim` and its hidden-fault case failed because the script still expected release 1.2's BIST length, and the switch sweep because its bench stopped the clocks in reset (both fixed after the run and passed on the same layout, above). The hand-off views passed, and the whole run took 9,424 s. `--release` was not run on 1.3.
+- The IR ECO costs the output FIFO class 10.7 ps of setup at both grades (from +1.006 to +0.995 ns at 150 MHz), over the 10 ps budget of `make margins-levels`; not traced.
+- DDR lanes at +0.057 ns of setup (lane 1) are under the project's
+  +0.067 ns class margin at 150 MHz, so `make margins-levels` fails on that
+  class at both grades. Lane 1's launch stands on another leaf of the DDR
+  clock than `out_clk`'s select, 50 ps later; a fix would put the lanes and
+  `out_clk`'s select on leaves balanced to each other, in the DDR leaf
+  builder, and needs a new base-layer run.
+- The sweep's mid-run resets release at times chosen off both clocks'
+  edges, and each reset case asserts at one point of the `clk_core` cycle.
+- The IR ECO moves no clock cell in release 1.3 and lowers the drop by
+  only 0.5% at both grades.
 - Decap cells are not used: the deck's extra rules and LVS have not been
   run on a chip filled with them, and sign-off measures only static drop.
 - The four-state run uses a 137 MHz core clock only.
@@ -348,6 +399,8 @@ Open:
   fails on its broken inputs. No mutant was drawn on the new register lines,
   so the draw says nothing of them; `make revision-fault` covers them.
 - Thin but met: DDR hold +0.060 ns at the fast corner.
+- The switch's gates were left free to the repairs: four queues' ORs came
+  out as `or2_1` where the RTL has `or2_2`.
 - The latency run's 104 check rests on assumptions of the design that it
   states (runs/22): a design whose own rule counts the write one edge later
   cannot be told from the mutant, and it fails, not passes, if an
@@ -383,11 +436,13 @@ SymbiYosys (`sby`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage, the flow through placement, the early sign-off run, floorplan, output-noise and pinout checks, equivalence of the placed netlist, and the own checks' fault cases |
-| `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, signs off the routed chip at 137 MHz (whole) and at 150 MHz (timing, power, IR), runs the IR ECO from its 137 MHz power-virus map, signs off the ECO layout whole at both grades beside the metal-only rehearsal, judges every class of path (`make margins-levels`), and makes the scan-shift and four-state simulations, the clock report, the IR maps before and after, the BIST run and the views from the ECO layout; every step runs, and `build/signoff_steps.rpt` lists each step's verdict |
+| `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, signs off the routed chip at 137 MHz (whole) and at 150 MHz (timing, power, IR), runs the IR ECO from its 137 MHz power-virus map, signs off the ECO layout whole at both grades beside the metal-only rehearsal, judges every class of path (`make margins-levels`), and makes the scan-shift and four-state simulations, the clock report, the IR maps before and after, the BIST run, the BIST switch sweep and the views from the ECO layout; every step runs, and `build/signoff_steps.rpt` lists each step's verdict |
 | `make eco` | the IR ECO on the routed layout, from the IR map of a whole sign-off run of it |
 | `make final` | the routed, trimmed layout and its timing, one session for each mode and corner as sign-off reads it (`make -j 2 timing-report` alone) |
 | `make views` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode (doc/handoff.rst) |
 | `make bist-sim` | BIST on the delivered netlist with layout delays at three corners and both grades, with and without a planted memory fault; scan-input timing checks set aside and counted (faults: `make bist-sim-fault`, `make bist-sim-timing-fault`) |
+| `make bist-switch-sweep` | BIST entry and exit on the delivered netlist with layout delays at three corners and both grades, swept over the phase of `clk_link` and with resets in the march and in each switch; every memory timing check judged (fault: `make bist-switch-sweep-fault BASE_LAYOUT=... BASE_VIEWS_DIR=...` on a release 1.2 netlist and its views) |
+| `make switch-study SWITCH_START=...` | the metal-only switch study's stage on a release 1.2 delivered DEF (runs/30) |
 | `make scan-sim` | the scan-shift run through all 8 chains with layout delays at three corners, judging every timing check (fault: `make scan-sim-timing-fault`) |
 | `make rehearsal` | the metal-only rehearsal on a copy of the delivered layout and its sign-off (`frozen`, `equiv`) under `signoff/cagayan_metal.toml` |
 | `make revision-fault` | the registers run on a copy of the RTL with wrong `REVISION` fields, which must fail (in CI) |
@@ -398,7 +453,7 @@ SymbiYosys (`sby`).
 | `make bench-speed-grade`, `make mutants-speed-grade` | every bench run, and both mutants by hand, with clk_core at 6.667 ns (in CI); `make bench` and these fail a run that prints NOT RUN |
 | `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (RTL only, outside CI) |
 | `make eco-picture` | draws doc/layout.png from the ECO layout |
-| `make clock-report` | `clk_core` insertion delay and skew at every corner |
+| `make clock-report` | `clk_core` insertion delay and skew at every corner, in functional and in BIST mode |
 | `make pinout` | writes doc/pinout.rst from the layout |
 | `make margins` | worst setup and hold end of each class of path from a sign-off run's timing reports (`MARGINS_LEVEL=cagayan`, `cagayan_eco`, `cagayan_150` or `cagayan_150_routed`) |
 | `make margins-levels` | the four tables of a whole run, each 150 MHz class against +0.067 ns and the ECO layout against the routed chip at each grade, class by class, within 10 ps |
