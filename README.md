@@ -10,7 +10,7 @@ two-port SRAMs. One layout serves two speed grades of the core clock:
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.3 is the commit that adds runs/31**, which holds the record of its run (runs/31). It is a
+**Release 1.3 is commit b764521**, which holds the record of its run (runs/31). It is a
 base-layer release that removes the cause of release 1.2's failing BIST run: the
 link-side clock pins of the ten SRAMs now move between `clk_link` and
 `clk_core` through a glitch-free switch, which the BIST controller waits
@@ -63,7 +63,7 @@ metal field 0).
 | 1.0.2 | 64fc6c8 | bench only, layout of 1.0.1; bench, coverage, gatesim, mutants (29 of 30, control 19 of 20) and `record` pass | as 1.0.1, not run again | - | not run again | runs/25_release_1_0_2.rst |
 | 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass | runs/28_release_1_1.rst |
 | 1.2 | 2423710 (run on f867cf4) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; `make signoff` exit 2 on `bist-sim` alone | runs/29_release_1_2.rst |
-| 1.3 | the commit adding runs/31 (run on 309ebf7) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/31_release_1_3.rst |
+| 1.3 | b764521 (run on 309ebf7) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/31_release_1_3.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
