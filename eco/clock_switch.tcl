@@ -19,7 +19,7 @@ set_routing_layers -signal $kit(signal_layers) -clock $clock(trunk_layers)
 set block [ord::get_db_block]
 set fanout_limit $switch(fanout_limit)
 
-# NETLIST HELPERS
+# NETLIST PROCEDURES
 proc pin_of {inst name} {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] eq $name} {
