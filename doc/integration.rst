@@ -89,8 +89,9 @@ at any time. Each passes a synchronizer before the logic uses it.
    least 10 ``clk_link`` cycles (200 ns) with both clocks running. The two may
    be low together and in any order.
 2. Release them in any order. The hit path leaves reset within 4 cycles of
-   each clock after the later release, and the ports accept hits from the
-   fifth ``clk_link`` edge after that.
+   each clock after the later release. The ports accept a hit whose strobe
+   is on the fifth ``clk_link`` rising edge after the later release, or on
+   any later edge.
 3. Configure ``GROUP_ENABLE``, ``LATENESS`` and ``IDLE_TIMEOUT`` over SPI. The
    defaults enable every group with a lateness of 64 ticks.
 

@@ -151,7 +151,8 @@ link cycles.
   hit.
 - Nibbles with no strobe after a complete hit are ignored.
 - A group whose ``GROUP_ENABLE`` bit is low ignores its port entirely and
-  counts nothing.
+  counts nothing. A hit is taken only if its group is enabled from its strobe
+  to its eighth nibble; otherwise it is ignored and not counted.
 - While the link side is in reset (``rst_link_n`` low, ``rst_core_n`` low or
   BIST active), every port ignores its strobes and counts nothing.
 
@@ -178,7 +179,8 @@ eye (3 ns setup, 1.5 ns hold at the receiver, 10 pF per pin).
 ``out_ready`` is sampled on the rising edge of ``clk_link``. A word is started
 only in a cycle that follows an edge at which ``out_ready`` was high, so after
 ``out_ready`` is seen low at most one more word is sent. Words resume in the
-cycle after ``out_ready`` is seen high again.
+cycle after ``out_ready`` is seen high again. ``out_ready`` high at rising
+edge k allows the word shown from edge k+1 to edge k+2.
 
 Records are packed into words most significant bit first and run on across
 word boundaries. A record may start at bit 31, 23, 15 or 7 of a word.
@@ -224,8 +226,9 @@ ToT. Escape subtypes:
 
 A fill occupies all bits from a record boundary to the end of its word, so
 only its first 8 bits are fixed; the decoder skips to the next word. The chip
-fills a partial word only after the output FIFO has been empty for 16
-``clk_link`` cycles, so fill never takes link time while records wait.
+fills a partial word once the output FIFO has been empty for 16 ``clk_link``
+cycles. The filled word is sent when ``out_ready`` next allows it, even if
+records have arrived in the meantime.
 
 The link carries 32 bits a cycle, or 66.7 M records/s. A plain hit takes one
 record and an escaped hit two, so 50 Mhit/s holds while at most a third of the
@@ -283,8 +286,9 @@ most significant first, with ``spi_cs_n`` low throughout.
      - write data; for a read, the register's value is on ``spi_miso``
 
 ``spi_miso`` is low except in bits 15:0 of a read frame. A write takes effect
-within eight core cycles after ``spi_cs_n`` rises, and only if the frame had all
-32 bits. A read returns the value the register held at a core cycle after bit
+after its 32nd bit and at the latest eight core cycles after ``spi_cs_n``
+rises, and only if the frame had all 32 bits. Bits after the 32nd are
+ignored. A read returns the value the register held at a core cycle after bit
 24 and before bit 16 was shifted out. ``spi_cs_n`` must rise at least 50 ns
 after the last rising edge of ``spi_sclk`` and stay high for at least 200 ns.
 While ``spi_cs_n`` is high the frame logic is cleared, so a frame cut short has
@@ -293,6 +297,7 @@ no effect.
 While the core is in reset, a read returns zeros and a write has no effect.
 A frame whose first eight bits (write bit and address) end while the core is
 in reset is ignored as a whole, even if the core leaves reset before bit 16.
+A frame is also ignored if the core is reset after its first eight bits.
 Registers keep their values through ``rst_link_n`` and BIST; ``rst_core_n``
 sets them to their reset values.
 
@@ -333,8 +338,9 @@ All registers are 16 bits; unused bits read as zero and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``bist_done``, bit 1 ``bist_fail``, bit 2 BIST active, bit 3
-       hit path in reset
+     - bit 0 ``bist_done``, bit 1 ``bist_fail``, bit 2 BIST active, from the
+       start of the test until its exit after ``bist_en`` falls, bit 3 hit
+       path in reset
    * - 0x05
      - ``BIST_RESULT``
      - RO
@@ -344,7 +350,8 @@ All registers are 16 bits; unused bits read as zero and ignore writes.
      - ``LATENCY``
      - RC
      - 0
-     - 7:0, largest queue-read to FIFO-write latency in core cycles
+     - 7:0, largest queue-read to FIFO-write latency in core cycles;
+       saturates at 255
    * - 0x07
      - ``FIFO_PEAK``
      - RC
@@ -442,7 +449,8 @@ and output link. Hits in flight are lost. The first hit afterwards is escaped
 A reset must be held low for at least 10 ``clk_link`` cycles (200 ns) with
 both clocks running; both may be low together, in any order. The hit path
 leaves reset within 4 cycles of each clock after the later of the two rises.
-The ports accept hits from the fifth ``clk_link`` edge after that. While any
+The ports accept a hit whose strobe is on the fifth ``clk_link`` rising edge
+after the later release, or on any later edge. While any
 part of the hit path is in reset, strobes are ignored and ``out_valid`` is low.
 
 Memory BIST
@@ -459,7 +467,8 @@ SRAMs then return to ``clk_link`` and the hit path restarts from reset.
 ``bist_en`` must stay high until ``bist_done`` rises and low for at least 10
 ``clk_link`` cycles. Both clocks must run while the SRAMs change clock; with
 either stopped the switch waits, its clock pins static, and the test does
-not start.
+not start. A core reset abandons the test. If ``bist_en`` is still high, the
+test starts again once the core leaves reset.
 
 Scan
 ----

@@ -52,9 +52,11 @@ Data flow
      - core
      - March C- over all ten SRAMs
 
-A hit that passes straight through takes 7 core cycles from the queue's SRAM
-read to the output FIFO's SRAM write: read and capture (1), window insert (2),
-three merge levels (3 to 5), coder (6), FIFO write (7). The limit is 9. The
+A hit that passes straight through takes 8 core cycles from the queue's SRAM
+read to the output FIFO's SRAM write: capture of the read data (1), window
+insert and core reference (2), R test (3), three merge levels (4 to 6), coder
+(7), FIFO write (8). A hit that is already behind the core reference when it
+is read passes the R test on insert and takes 7. The limit is 9. The
 count is the number of core clock edges from the one at which the queue SRAM
 samples the read to the one at which the FIFO SRAM samples the write. The
 ``LATENCY`` register records the largest such count for hits that enter an
@@ -174,6 +176,7 @@ When no hit has been accepted on any group for ``IDLE_TIMEOUT`` link cycles,
 the link side makes R invalid and starts an idle flush by changing a request
 toggle that crosses with R. From then until the flush is acknowledged, the link
 side drops every completed hit (counted in ``DROPS[N]``) and keeps R invalid.
+An idle flush starts only while R is valid.
 
 The flush is in progress in the core from the arrival of the request until the
 core acknowledges it. Every head is releasable, so the windows drain in order.

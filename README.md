@@ -95,8 +95,8 @@ the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 
 ## Targets
 
-Figures come from the whole run of release 1.2, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of f867cf4 (runs/29), unless
+Figures come from the whole run of release 1.3, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 309ebf7 (runs/31), unless
 named.
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
