@@ -54,8 +54,13 @@ proc lane_cells {port} {
   return $cells
 }
 
-# Rows are taken by their distance from the pad's middle, and each is filled
-# from the core's east edge westward, at most output(lane_reach) deep.
+# Rows are taken by their distance from the pad's middle, at most
+# output(lane_reach) deep from the core's east edge. They are filled in turn
+# from the east edge westward and from the west end eastward, so that the
+# cells on either side of a row break stand a row or two apart, not a whole
+# row's length: a select chain of one-fold gates split across the lane's
+# width took about 1 fF more on each of its nets than the next lane's and
+# came out 65 ps slower at the slow corner.
 proc place_lane {pad_inst cells} {
   global kit output
   set block [ord::get_db_block]
@@ -78,24 +83,36 @@ proc place_lane {pad_inst cells} {
   set rows [lsort -integer -index 0 $rows]
 
   set index 0
+  set westward 1
   foreach entry $rows {
     set row [lindex $entry 1]
     set box [$row getBBox]
-    set cursor [expr {min($east, [$box xMax])}]
-    set limit [expr {max($west, [$box xMin])}]
+    set right [expr {min($east, [$box xMax])}]
+    set left [expr {max($west, [$box xMin])}]
+    set left [expr {$origin + (($left - $origin + $site_width - 1) / $site_width) * $site_width}]
+    set cursor [expr {$westward ? $right : $left}]
     while {$index < [llength $cells]} {
       set inst [lindex $cells $index]
       set width [[$inst getMaster] getWidth]
-      set x [expr {$origin + (($cursor - $width - $origin) / $site_width) * $site_width}]
-      if {$x < $limit || [sites_taken $x [$box yMin] $width]} {
-        break
+      if {$westward} {
+        set x [expr {$origin + (($cursor - $width - $origin) / $site_width) * $site_width}]
+        if {$x < $left || [sites_taken $x [$box yMin] $width]} {
+          break
+        }
+        set cursor $x
+      } else {
+        set x $cursor
+        if {$x + $width > $right || [sites_taken $x [$box yMin] $width]} {
+          break
+        }
+        set cursor [expr {$x + $width}]
       }
       $inst setOrient [$row getOrient]
       $inst setLocation $x [$box yMin]
       $inst setPlacementStatus LOCKED
-      set cursor $x
       incr index
     }
+    set westward [expr {!$westward}]
     if {$index == [llength $cells]} {
       return [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}]
     }
