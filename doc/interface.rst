@@ -370,7 +370,7 @@ All registers are 16 bits; unused bits read as zero and ignore writes.
    * - 0x0A
      - ``REVISION``
      - RO
-     - 0x1300
+     - 0x1400
      - 15:8 base-layer revision, 3:0 metal revision
    * - 0x10 + N
      - ``HITS[N]``
@@ -402,7 +402,7 @@ them. Each bit of the metal field (bits 3:0) comes from a metal-programmable
 tie pair, a tie-low and a tie-high cell placed side by side, and the bit's net
 is joined to one of the two in metal. A metal-only revision moves those joints
 and increments the metal field, while the base field stays. Bits 7:4 read as
-zero. Release 1.2 reads 0x1200 and release 1.3 reads 0x1300.
+zero. Release 1.3 reads 0x1300 and release 1.4 reads 0x1400.
 
 Where two requests meet on one register:
 

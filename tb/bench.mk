@@ -221,11 +221,11 @@ REVISION_FAULT_DIR := build/revision_fault
 revision-fault:
 	@mkdir -p $(REVISION_FAULT_DIR)/rtl
 	@for f in rtl/*.sv; do cmp -s $$f $(REVISION_FAULT_DIR)/$$f || cp $$f $(REVISION_FAULT_DIR)/$$f; done
-	@sed "s/^  parameter logic \[7:0\] BASE_REVISION  = 8'h13,/  parameter logic [7:0] BASE_REVISION  = 8'h14,/" \
+	@sed "s/^  parameter logic \[7:0\] BASE_REVISION  = 8'h14,/  parameter logic [7:0] BASE_REVISION  = 8'h15,/" \
 	  rtl/register_file.sv > $(REVISION_FAULT_DIR)/register_file.new
 	@sed "s/^  parameter logic \[3:0\] METAL_REVISION = 4'h0 /  parameter logic [3:0] METAL_REVISION = 4'h5 /" \
 	  rtl/cagayan.sv > $(REVISION_FAULT_DIR)/cagayan.new
-	@grep -q "BASE_REVISION  = 8'h14," $(REVISION_FAULT_DIR)/register_file.new || \
+	@grep -q "BASE_REVISION  = 8'h15," $(REVISION_FAULT_DIR)/register_file.new || \
 	  { echo "revision-fault: the line to change is not in rtl/register_file.sv"; exit 1; }
 	@grep -q "METAL_REVISION = 4'h5 " $(REVISION_FAULT_DIR)/cagayan.new || \
 	  { echo "revision-fault: the line to change is not in rtl/cagayan.sv"; exit 1; }
