@@ -13,20 +13,32 @@ keep_spare_cells
 set_routing_layers -signal $kit(signal_layers) -clock $clock(trunk_layers)
 
 # LANE TRIM
-# Each lane's delay line ends in cells of two lengths on one footprint. A
-# step turns one short cell into a long one, or back, and moves both of the
-# lane's windows later by the step's delay at each corner. The step count
-# that leaves the larger of the two least margins is taken, within what the
-# line holds. Setup is read at the slow corner and hold at the fast one.
+# Each lane's delay line ends in cells of two lengths on one footprint, and
+# a buffer of that footprint is faster than either. A long step turns one
+# short cell into a long one, or back, and moves both of the lane's windows
+# later by the step's delay at each corner; a fast step turns a short cell
+# into the buffer and moves them earlier. The two steps change the slow and
+# the fast corner in different ratios, so a long and a fast step together
+# move setup by about 20 ps and hold by 2 ps. The pair of step counts that
+# leaves the larger of the two least margins is taken, within the cells the
+# line holds, and of equal margins the one with fewer changes. Setup is read
+# at the slow corner and hold at the fast one.
 set slow [read_lane_slacks $::env(LANE_SLOW)]
 set fast [read_lane_slacks $::env(LANE_FAST)]
 lassign $output(trim_cells) short long
 set short_master [[ord::get_db] findMaster $short]
 set long_master [[ord::get_db] findMaster $long]
+set fast_master [[ord::get_db] findMaster $output(trim_fast_cell)]
+foreach master [list $short_master $long_master $fast_master] name [list $short $long $output(trim_fast_cell)] {
+  if {$master == "NULL"} {
+    fail "no cell $name for the lane trim"
+  }
+}
 lassign $output(trim_step) slow_step fast_step
+lassign $output(trim_fast_step) slow_gain fast_gain
 
 set plan [open $out/trim.rpt w]
-puts $plan "port setup_before hold_before steps setup_expected hold_expected"
+puts $plan "port setup_before hold_before long_steps fast_steps setup_expected hold_expected"
 set touched {}
 foreach port [dict keys $slow] {
   lassign [dict get $slow $port] high_setup low_setup
@@ -41,24 +53,39 @@ foreach port [dict keys $slow] {
       $short {lappend shorts $inst} \
       $long {lappend longs $inst}
   }
-  set best 0
+  set best {0 0}
   set best_margin -1e9
+  set best_changes 0
   for {set steps -[llength $longs]} {$steps <= [llength $shorts]} {incr steps} {
-    set margin [expr {min($setup - $steps * $slow_step, $hold + $steps * $fast_step)}]
-    if {$margin > $best_margin + 1e-6} {
-      set best $steps
-      set best_margin $margin
+    set free [expr {[llength $shorts] - max($steps, 0)}]
+    for {set gains 0} {$gains <= $free} {incr gains} {
+      set margin [expr {min($setup - $steps * $slow_step + $gains * $slow_gain,
+                            $hold + $steps * $fast_step - $gains * $fast_gain)}]
+      set changes [expr {abs($steps) + $gains}]
+      if {$margin > $best_margin + 1e-6 || (abs($margin - $best_margin) <= 1e-6 && $changes < $best_changes)} {
+        set best [list $steps $gains]
+        set best_margin $margin
+        set best_changes $changes
+      }
     }
   }
+  lassign $best steps gains
 
-  if {$best > 0} {
-    set swapped [lrange $shorts 0 [expr {$best - 1}]]
-    set master $long_master
-  } else {
-    set swapped [lrange $longs 0 [expr {-$best - 1}]]
-    set master $short_master
+  set swaps {}
+  if {$steps > 0} {
+    foreach inst [lrange $shorts 0 [expr {$steps - 1}]] {
+      lappend swaps $inst $long_master
+    }
+  } elseif {$steps < 0} {
+    foreach inst [lrange $longs 0 [expr {-$steps - 1}]] {
+      lappend swaps $inst $short_master
+    }
   }
-  foreach inst $swapped {
+  set first [expr {max($steps, 0)}]
+  foreach inst [lrange $shorts $first [expr {$first + $gains - 1}]] {
+    lappend swaps $inst $fast_master
+  }
+  foreach {inst master} $swaps {
     $inst swapMaster $master
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -66,8 +93,8 @@ foreach port [dict keys $slow] {
       }
     }
   }
-  puts $plan [format "%-12s %7.3f %7.3f %3d %7.3f %7.3f" $port $setup $hold $best \
-    [expr {$setup - $best * $slow_step}] [expr {$hold + $best * $fast_step}]]
+  puts $plan [format "%-12s %7.3f %7.3f %3d %3d %7.3f %7.3f" $port $setup $hold $steps $gains \
+    [expr {$setup - $steps * $slow_step + $gains * $slow_gain}] [expr {$hold + $steps * $fast_step - $gains * $fast_gain}]]
 }
 close $plan
 puts [exec cat $out/trim.rpt]
