@@ -207,9 +207,9 @@ reason = "the core lifts the SPI frame clear for one cycle after its own reset, 
 # CROSSINGS: MEMORY BIST
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_switch.link_request", "u_clock_switch.u_request_sync.stage[1]"]
+from = ["u_clock_switch.link_request", "u_clock_switch.link_gate_closed"]
 to = ["u_clock_switch.u_request_sync.stage[0]", "u_clock_switch.u_answer_sync.stage[0]"]
-reason = "the SRAM clock switch's request to the link side and the link side's answer to the core, each through a two-flop synchronizer of the receiving clock"
+reason = "the SRAM clock switch's request to the link side and the link side's answer to the core (taken once the link gates have stopped), each through a two-flop synchronizer of the receiving clock"
 
 [[crossing]]
 scheme = "other"
