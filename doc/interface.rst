@@ -461,6 +461,11 @@ SRAMs then return to ``clk_link`` and the hit path restarts from reset.
 either stopped the switch waits, its clock pins static, and the test does
 not start.
 
+After a whole test the ports accept hits from the 13th ``clk_link`` edge after
+the fall of ``bist_en``. A pulse on ``bist_en`` that ends before the switch has
+reached ``clk_core`` can still restart the hit path, empty, and the ports then
+accept hits from the 16th edge after its fall. Both hold at either speed grade.
+
 Scan
 ----
 

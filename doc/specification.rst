@@ -252,17 +252,34 @@ Resets
 
 Each domain (core and link) has a reset controller. The hit path in a domain is
 held in reset while its own reset, the other domain's reset (taken through a
-synchronizer in this domain) or BIST is active. Registers that feed a crossing
-(Gray pointers and handshake toggles) are cleared later than the rest: 12 core
-cycles, or 4 link cycles, after the path reset asserts. The other domain's path
-is then already in reset, so a pointer never jumps while the far side reads it.
-All path and pointer resets release together, on a clock edge, when every
-request has gone. Register-file counters never see a partial update: their
-event inputs come from flip-flops that are cleared on core clock edges.
+synchronizer in this domain) or the BIST hold is active. Registers that feed a
+crossing (the Gray pointers, and the R and B bridges with their flush toggles)
+have a pointer reset of their own. It asserts only while the other domain's
+path is in reset, so a pointer never jumps while the far side reads it, and
+neither side leaves reset before both sides have cleared these registers. A
+domain's path and pointer resets release together, on a clock edge.
 
-This sequencing sets the minimum reset length: 3 link cycles to reach the link
-side, 12 core cycles (88 ns) and 4 link cycles (80 ns) of pointer delay, which
-with margin is 10 link cycles (200 ns).
+For the pad resets a delay gives this order: the pointer reset asserts 12 core
+cycles, or 4 link cycles, after the path reset, when the other domain's path
+is already in reset. This sets the minimum reset length: 3 link cycles to
+reach the link side, 12 core cycles (88 ns) and 4 link cycles (80 ns) of
+pointer delay, which with margin is 10 link cycles (200 ns).
+
+The BIST hold has no minimum length, so the two controllers pass it on with a
+four-phase handshake:
+
+- The core holds its path and raises a request to the link side for every
+  hold, however short, once the link side's answer to the previous request has
+  gone.
+- The link side holds its path while it sees the request, and answers once its
+  pointer reset has asserted.
+- The core's pointer reset asserts only once it sees the answer. The request
+  falls once the hold has gone and the core's pointer reset has asserted.
+- The core leaves reset on the next edge, and the link side once it sees the
+  request fall.
+
+Register-file counters never see a partial update: their event inputs come
+from flip-flops that are cleared on core clock edges.
 
 In scan mode the synchronizers are bypassed and every reset is ``rst_core_n``.
 

@@ -186,9 +186,10 @@ module cagayan #(
 
   // RESETS
   logic bist_active;
-  logic bist_active_link;
   logic memory_hold;                  // the memories' enables held (BIST bundle)
-  logic hit_path_hold;                // the hit path's link side held
+  logic hit_path_hold;                // the hit path held on both sides
+  logic hold_request;                 // core domain: the link side must hold its path
+  logic hold_answer;                  // link domain: its path held, its pointers cleared
   logic core_rst_n;                   // registers, SPI and BIST
   logic core_path_rst_n;
   logic core_ptr_rst_n;
@@ -197,7 +198,8 @@ module cagayan #(
   logic link_core_rst_n;              // rst_core_n in the link domain
 
   reset_controller #(
-    .POINTER_DELAY(12)
+    .POINTER_DELAY(12),
+    .HOLD_LEAD    (1)
   ) u_core_reset (
     .clk            (core_clock),
     .test_mode      (test_mode_p2c),
@@ -205,30 +207,26 @@ module cagayan #(
     .own_reset_n    (rst_core_n_p2c),
     .other_reset_n  (rst_link_n_p2c),
     .hold           (hit_path_hold),
+    .handshake_in   (hold_answer),
+    .handshake_out  (hold_request),
     .own_rst_n      (core_rst_n),
     .path_rst_n     (core_path_rst_n),
     .ptr_rst_n      (core_ptr_rst_n),
     .core_rst_n_sync()
   );
 
-  synchronizer #(
-    .STAGES(2)
-  ) u_bist_active_sync (
-    .clk  (link_clock),
-    .rst_n(link_core_rst_n),
-    .d    (hit_path_hold),
-    .q    (bist_active_link)
-  );
-
   reset_controller #(
-    .POINTER_DELAY(4)
+    .POINTER_DELAY(4),
+    .HOLD_LEAD    (0)
   ) u_link_reset (
     .clk            (link_clock),
     .test_mode      (test_mode_p2c),
     .scan_reset_n   (rst_core_n_p2c),
     .own_reset_n    (rst_link_n_p2c),
     .other_reset_n  (rst_core_n_p2c),
-    .hold           (bist_active_link),
+    .hold           (1'b0),
+    .handshake_in   (hold_request),
+    .handshake_out  (hold_answer),
     .own_rst_n      (),
     .path_rst_n     (link_path_rst_n),
     .ptr_rst_n      (link_ptr_rst_n),
@@ -323,16 +321,19 @@ module cagayan #(
   );
 
   // R passes one more flip-flop than the queue pointers, so the core sees a
-  // new R no earlier than the hits it covers.
+  // new R no earlier than the hits it covers. Both bridges take the pointer
+  // resets, as their toggles and held values cross like the queue pointers.
+  // Between a side's path and pointer resets a bridge can still deliver, but
+  // only into a path that is in reset.
   value_bridge #(
     .WIDTH     (18),
     .DST_STAGES(3)
   ) u_r_bridge (
     .src_clk  (link_clock),
-    .src_rst_n(link_path_rst_n),
+    .src_rst_n(link_ptr_rst_n),
     .src_value({flush_request_link, r_valid_link, r_time_link}),
     .dst_clk  (core_clock),
-    .dst_rst_n(core_path_rst_n),
+    .dst_rst_n(core_ptr_rst_n),
     .dst_value({flush_request, r_valid, r_time})
   );
 
@@ -340,10 +341,10 @@ module cagayan #(
     .WIDTH(18)
   ) u_b_bridge (
     .src_clk  (core_clock),
-    .src_rst_n(core_path_rst_n),
+    .src_rst_n(core_ptr_rst_n),
     .src_value({flush_acknowledge, b_valid, b_time}),
     .dst_clk  (link_clock),
-    .dst_rst_n(link_path_rst_n),
+    .dst_rst_n(link_ptr_rst_n),
     .dst_value({flush_acknowledge_link, b_valid_link, b_time_link})
   );
 
@@ -378,10 +379,11 @@ module cagayan #(
   assign clock_on_core = core_run;
   assign memory_hold   = bist_hold || clock_switch_busy;
 
-  // The link side of the hit path leaves its BIST hold only once the
-  // memories are back on clk_link, so that no hit is written to a stopped or
-  // held memory, and the core side with it. bist_active and bist_hold rise
-  // and fall together.
+  // The hit path leaves its BIST hold only once the memories are back on
+  // clk_link, so that no hit is written to a stopped or held memory. The
+  // reset controllers turn the hold into a handshake, so that the link side
+  // has cleared its crossing registers before the core leaves reset, however
+  // short the hold. bist_active and bist_hold rise and fall together.
   always_ff @(posedge core_clock) begin
     hit_path_hold <= memory_hold;
   end

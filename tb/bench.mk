@@ -32,6 +32,7 @@ BENCH_RUNS = \
 	test=lateness \
 	test=registers \
 	test=bist \
+	test=bist_pulse \
 	test=resets,seed=1 \
 	test=review \
 	test=guard_stall \

@@ -25,6 +25,8 @@ package cagayan_model;
   localparam int QUEUE_DEPTH   = 256;
   localparam int WINDOW_DEPTH  = 5;
   localparam int BIST_CYCLES   = 2583;    // with the clock switch's entry, 2,580 to 2,587
+  localparam int BIST_ACCEPT_TEST  = 13;  // clk_link edge after the fall of bist_en from which ports take hits
+  localparam int BIST_ACCEPT_PULSE = 16;  // the same after a pulse shorter than the switch's entry
   localparam int FIFO_RECORDS  = 512;
   localparam int SPAN_GUARD    = 16384;
   localparam int MAX_DELTA     = 30;

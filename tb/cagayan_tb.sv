@@ -272,6 +272,8 @@ module cagayan_tb;
   longint   rate_to = 0;
   longint   rate_hits = 0;
   longint   fill_gap_last = 0;
+  bit       once_check_on = 1'b0;         // runs whose payloads never repeat
+  longint   first_left [bit [34:0]];
 
   initial begin : output_monitor
     longint      cycle;
@@ -349,6 +351,10 @@ module cagayan_tb;
     while (dec.hits.size() > 0) begin
       h = dec.hits.pop_front();
       hits_out++;
+      if (once_check_on && first_left.exists({h.group, h.timestamp, h.payload}))
+        fail($sformatf("hit %04h %04h on group %0d left again, first in link cycle %0d", h.timestamp, h.payload,
+                       h.group, first_left[{h.group, h.timestamp, h.payload}]));
+      else if (once_check_on) first_left[{h.group, h.timestamp, h.payload}] = h.cycle;
       if (h.escaped) escaped_out++;
       if (h.cycle >= rate_from && h.cycle < rate_to) rate_hits++;
       out_log.push_back(h);
@@ -1934,7 +1940,7 @@ module cagayan_tb;
     @(posedge clk_link);
     #(real'(rng.range(1, 19)));
     bist_en = 1'b0;
-    model.reset_finish(link_cycle, 1'b0, 12);
+    model.reset_finish(link_cycle, 1'b0, BIST_ACCEPT_TEST - 1);
     repeat (8) @(posedge clk_core);
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail still high after bist_en fell");
     link_wait(20);
@@ -1976,7 +1982,7 @@ module cagayan_tb;
     @(posedge clk_link);
     #(real'(rng.range(1, 19)));
     bist_en = 1'b0;
-    model.reset_finish(link_cycle, 1'b1, 12);
+    model.reset_finish(link_cycle, 1'b1, BIST_ACCEPT_TEST - 1);
     repeat (8) @(posedge clk_core);
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail still high after bist_en fell");
     link_wait(20);
@@ -2017,6 +2023,138 @@ module cagayan_tb;
     drain(2000, "after BIST under traffic");
     check_config("after BIST under traffic");
     check_counters("after BIST under traffic");
+  endtask
+
+  // BIST PULSE RUN
+  // A bist_en pulse shorter than the clock switch's entry may restart the hit
+  // path empty, and nothing sent before it may come out again. After each pulse
+  // and each whole test one hit per group strobes at the edges from
+  // accept_edge - 4 to accept_edge + 3 after the fall of bist_en. The model
+  // requires the last four, and the earliest edge from which every probe
+  // came out is reported for each kind.
+  int accept_seen_min [2] = '{1000, 1000};  // 0 after a pulse, 1 after a whole test
+  int accept_seen_max [2] = '{0, 0};
+
+  // Starts one edge after the fall, with reset_end already given to the model.
+  task automatic bist_probes(longint fall_cycle, int accept_edge, bit whole, string when);
+    int        first_edge;
+    int        edge_number [8];
+    bit [15:0] t [8];
+    int        earliest;
+    int        came_out;
+    longint    hits_before;
+    first_edge = accept_edge - 4;
+    if (fall_cycle + first_edge <= model.reset_end) first_edge = int'(model.reset_end - fall_cycle) + 1;
+    if (fall_cycle + first_edge <= link_cycle) fail($sformatf("%s: first probe edge %0d already passed", when, first_edge));
+    hits_before = hits_out;
+    for (int g = 0; g < 8; g++) begin
+      edge_number[g] = first_edge + g;
+      t[g] = 16'h4000 + 16'(4 * (link_cycle + g));
+      queue_idle(g, int'(fall_cycle + edge_number[g] - link_cycle - 1));
+      queue_hit(g, {t[g], next_payload(g)});
+    end
+    drain(800, when);
+
+    came_out = 0;
+    earliest = edge_number[7] + 1;
+    for (int g = 7; g >= 0; g--) begin
+      if (!was_output(g, t[g])) break;
+      earliest = edge_number[g];
+    end
+    for (int g = 0; g < 8; g++) if (was_output(g, t[g])) came_out++;
+    if (hits_out - hits_before != came_out)
+      fail($sformatf("%s: %0d hits came out that were sent before bist_en rose", when,
+                     hits_out - hits_before - came_out));
+    if (earliest <= edge_number[7]) begin
+      if (earliest < accept_seen_min[whole]) accept_seen_min[whole] = earliest;
+      if (earliest > accept_seen_max[whole]) accept_seen_max[whole] = earliest;
+    end
+    if (verbose) note($sformatf("%s: probes from edge %0d after the fall of bist_en came out", when, earliest));
+  endtask
+
+  // A pulse of width ns, or a whole test if width is 0, raised phase ns after a
+  // link edge and, for a whole test, lowered fall_phase ns after one.
+  task automatic bist_pulse(real width, real phase, real fall_phase, bit probes);
+    longint rise_cycle;
+    longint fall_cycle;
+    longint reset_end;
+    longint start;
+    int     accept_edge;
+    string  when;
+    accept_edge = width > 0.0 ? BIST_ACCEPT_PULSE : BIST_ACCEPT_TEST;
+    when = width > 0.0 ? $sformatf("bist_en pulse of %0.1f ns", width) : "whole BIST";
+    @(posedge clk_link);
+    #(phase);
+    rise_cycle = link_cycle;
+    model.reset_begin(link_cycle, 8);
+    bist_en = 1'b1;
+    if (width > 0.0) begin
+      #(width);
+    end else begin
+      start = core_cycle;
+      while (bist_done !== 1'b1 && core_cycle < start + 40000) @(posedge clk_core);
+      if (bist_done !== 1'b1) fail("bist_done did not rise");
+      else if (core_cycle - start < BIST_CYCLES - 3 || core_cycle - start > BIST_CYCLES + 4)
+        fail($sformatf("BIST took %0d core cycles, expected %0d to %0d", core_cycle - start, BIST_CYCLES - 3,
+                       BIST_CYCLES + 4));
+      if (verbose) note($sformatf("BIST took %0d core cycles", core_cycle - start));
+      @(posedge clk_link);
+      #(fall_phase);
+    end
+    bist_en = 1'b0;
+    fall_cycle = link_cycle;
+
+    // The model drops what was in flight only once the hit path has surely
+    // taken the hold, eight link edges after the rise.
+    reset_end = fall_cycle > rise_cycle + 8 ? fall_cycle : rise_cycle + 8;
+    do begin
+      @(posedge clk_link);
+      #(1.0);
+    end while (link_cycle < reset_end);
+    model.reset_finish(reset_end, 1'b0, int'(fall_cycle + accept_edge - 1 - reset_end));
+    if (probes) bist_probes(fall_cycle, accept_edge, width == 0.0, when);
+  endtask
+
+  task automatic test_bist_pulse();
+    real widths [12] = '{2.0, 11.3, 3.5, 5.0, 7.1, 8.6, 13.9, 17.2, 21.5, 24.8, 30.0, 2.7};
+    once_check_on = 1'b1;
+    set_config(16'd0, 16'd100);
+    link_wait(20);
+    stagger_offsets(1);
+    void'(queue_traffic(8'hFF, 18, 8, 4.0, 16, 16'h0100, 2));
+    drain(2000, "before the pulses");
+    link_wait(200);
+
+    // quiet pulses over the phase of both clocks
+    foreach (widths[i]) begin
+      bist_pulse(widths[i], 0.7 + 1.53 * i, 0.0, 1'b1);
+      link_wait(150);
+    end
+
+    // whole tests, lowered at two phases
+    bist_pulse(0.0, 4.1, 2.3, 1'b1);
+    link_wait(150);
+    bist_pulse(0.0, 15.6, 13.8, 1'b1);
+    link_wait(150);
+
+    // pulses amid traffic
+    reg_write(ADDR_LATENESS, 16'd16);
+    background_traffic(8'hFF, 16'h6000, 16);
+    link_wait(150);
+    bist_pulse(9.4, 6.2, 0.0, 1'b0);
+    link_wait(150);
+    bist_pulse(16.4, 17.9, 0.0, 1'b0);
+    link_wait(150);
+    bist_pulse(27.8, 1.1, 0.0, 1'b0);
+    link_wait(300);
+    background_on = 1'b0;
+    drain(2000, "after the pulses amid traffic");
+
+    once_check_on = 1'b0;
+    check_config("after the bist_en pulses");
+    check_counters("after the bist_en pulses");
+    $display("FIGURE accept_edge_pulse %0d to %0d accept_edge_test %0d to %0d", accept_seen_min[0],
+             accept_seen_max[0], accept_seen_min[1], accept_seen_max[1]);
   endtask
 
   // RESETS RUN
@@ -2562,6 +2700,7 @@ module cagayan_tb;
       "lateness":     test_lateness();
       "registers":    test_registers();
       "bist":         test_bist();
+      "bist_pulse":   test_bist_pulse();
       "resets":       test_resets();
       "review":       test_review();
       "guard_stall":  test_guard_stall();
