@@ -106,8 +106,8 @@ Memory BIST
    reset, and hits in flight are lost. The SRAMs' link-side clock pins move
    to ``clk_core`` through a glitch-free switch, which takes a few cycles of
    each clock, and the test starts once they are there.
-2. Wait for ``bist_done``, which rises 2,580 to 2,587 core cycles later
-   (18.9 us at 137 MHz, 17.2 us at 150 MHz). Keep ``bist_en`` high until
+2. Wait for ``bist_done``, which rises 2,583 to 2,590 core cycles later
+   (18.9 us at 137 MHz, 17.3 us at 150 MHz). Keep ``bist_en`` high until
    then.
 3. Read ``bist_fail``, or ``BIST_RESULT`` over SPI, whose bit K names a
    failing SRAM (0 to 7 for the queues, 8 and 9 for the output FIFO banks).

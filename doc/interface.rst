@@ -452,7 +452,7 @@ Raising ``bist_en`` holds the hit path in reset, moves the link-side clock
 pins of all ten SRAMs from ``clk_link`` to ``clk_core`` and then starts a
 March C- test of the SRAMs at the core clock. ``bist_done`` rises when the
 test ends, with ``bist_fail`` high if any SRAM failed; ``BIST_RESULT`` names
-the failing ones. From the rise of ``bist_en`` the test takes 2,580 to 2,587
+the failing ones. From the rise of ``bist_en`` the test takes 2,583 to 2,590
 core cycles (about 19 us), the spread coming from the phase of the two
 clocks at the clock switch. Both outputs fall when ``bist_en`` falls; the
 SRAMs then return to ``clk_link`` and the hit path restarts from reset.

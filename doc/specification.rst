@@ -298,10 +298,13 @@ all BIST accesses are timed at the core clock. The switch stops the clock it
 leaves after that clock's falling edge and starts the other only once the
 first has stopped, each enable passing a two-flop synchronizer of its own
 clock, and gives no short pulse at any phase of the two clocks or at any
-reset. Its select is the synchronized ``bist_en`` or the controller's own
-select; the controller starts only once every SRAM is on ``clk_core``, keeps
-its select high until it has lowered ``BIST_EN``, and the memory enables stay
-held until the SRAMs are back on ``clk_link``.
+reset. The link gates take the stop at a falling edge of ``clk_link``, and the
+link side answers from a register on the next rising edge, so a ``clk_link``
+stopped high before that falling edge holds the switch. Its select is the
+synchronized ``bist_en`` or the controller's own select; the controller starts
+only once every SRAM is on ``clk_core``, keeps its select high until it has
+lowered ``BIST_EN``, and the memory enables stay held until the SRAMs are back
+on ``clk_link``.
 
 Power-virus workload
 --------------------

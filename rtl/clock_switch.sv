@@ -47,8 +47,9 @@ endmodule
 // side has answered the last one, so that no request is in flight when the
 // core side starts, however the select moves. A reset clears the request
 // and the select, and the core side stops on its next edge; the
-// synchronizers and the core's run register have no reset, so that no
-// enable changes at a gate's latch other than on its own clock.
+// synchronizers, the link side's answer and the core's run register have no
+// reset, so that no enable changes at a gate's latch other than on its own
+// clock.
 module clock_switch_control (
   input  logic clk_core,
   input  logic clk_link,
@@ -76,6 +77,16 @@ module clock_switch_control (
 
   assign link_run = !link_stop;
 
+  // The link gates' latches take a new enable only while clk_link is low, so
+  // the answer leaves one rising edge after the synchronizer's output. A
+  // clk_link stopped high before the falling edge between then holds the
+  // answer, and the switch waits with the link gates still passing.
+  logic link_gate_closed;        // link domain: the link gates have taken the stop
+
+  always_ff @(posedge clk_link) begin
+    link_gate_closed <= link_stop;
+  end
+
   // CORE SIDE
   logic link_stopped;            // the link side's answer in the core
 
@@ -86,7 +97,7 @@ module clock_switch_control (
   ) u_answer_sync (
     .clk  (clk_core),
     .rst_n(1'b1),
-    .d    (link_stop),
+    .d    (link_gate_closed),
     .q    (link_stopped)
   );
 

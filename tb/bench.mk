@@ -33,6 +33,7 @@ BENCH_RUNS = \
 	test=registers \
 	test=bist \
 	test=bist_pulse \
+	test=bist_clock_stop \
 	test=resets,seed=1 \
 	test=review \
 	test=guard_stall \

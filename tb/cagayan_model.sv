@@ -24,7 +24,7 @@ package cagayan_model;
   // CHIP CONSTANTS
   localparam int QUEUE_DEPTH   = 256;
   localparam int WINDOW_DEPTH  = 5;
-  localparam int BIST_CYCLES   = 2583;    // with the clock switch's entry, 2,580 to 2,587
+  localparam int BIST_CYCLES   = 2586;    // with the clock switch's entry, 2,583 to 2,590
   localparam int BIST_ACCEPT_TEST  = 13;  // clk_link edge after the fall of bist_en from which ports take hits
   localparam int BIST_ACCEPT_PULSE = 16;  // the same after a pulse shorter than the switch's entry
   localparam int FIFO_RECORDS  = 512;

@@ -91,7 +91,10 @@ module cagayan_tb;
     end
   end
 
-  always #(LINK_PERIOD / 2.0) clk_link = ~clk_link;
+  // A run may stop clk_link high: the falling edges then wait until it is let go.
+  bit link_clock_held = 1'b0;
+
+  always #(LINK_PERIOD / 2.0) if (!(link_clock_held && clk_link)) clk_link = ~clk_link;
 
   longint link_cycle = 0;
   longint core_cycle = 0;
@@ -2157,6 +2160,85 @@ module cagayan_tb;
              accept_seen_max[0], accept_seen_min[1], accept_seen_max[1]);
   endtask
 
+  // BIST CLOCK STOP RUN
+  // clk_link stops high right after the rising edge at which the clock switch's
+  // request reaches the second stage of its link-side synchronizer: the third
+  // core edge after bist_en rises takes the request, and the second link edge
+  // after that passes it on. offset moves the stop by whole link edges. Up to
+  // that edge the link gates have not taken the stop, so the switch must wait
+  // and the test may start only once clk_link runs again; later stops find the
+  // switch already on clk_core.
+  task automatic clock_stop_trial(int offset, real stop_ns, real core_phase);
+    longint    start;
+    longint    stopped;
+    longint    resumed;
+    longint    taken;
+    longint    fall_cycle;
+    realtime   request_time;
+    int        edges;
+    bit [15:0] value;
+    string     when;
+    when = $sformatf("clk_link stopped %0.0f ns at edge %0d of the request", stop_ns, 2 + offset);
+    @(posedge clk_core);
+    #(core_period * core_phase);
+    model.reset_begin(link_cycle, 8);
+    bist_en = 1'b1;
+    start = core_cycle;
+    repeat (3) @(posedge clk_core);
+    request_time = $realtime;
+    edges = 0;
+    while (edges < 2 + offset) begin
+      @(posedge clk_link);
+      if ($realtime > request_time) edges++;
+    end
+    #(1.0);
+    link_clock_held = 1'b1;
+    stopped = core_cycle;
+    #(stop_ns);
+    if (bist_done !== 1'b0) fail($sformatf("%s: bist_done high while clk_link is stopped", when));
+    link_clock_held = 1'b0;
+    resumed = core_cycle;
+
+    while (bist_done !== 1'b1 && core_cycle < start + 40000) @(posedge clk_core);
+    taken = core_cycle - start;
+    $display("%s: BIST took %0d core cycles, %0d of them with clk_link stopped", when, taken, resumed - stopped);
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("%s: bist_done did not rise", when));
+    end else if (offset <= 0 && (taken - (resumed - stopped) < BIST_CYCLES - 3 ||
+                                 taken - (resumed - stopped) > BIST_CYCLES + 4)) begin
+      fail($sformatf("%s: BIST took %0d core cycles besides the stop, expected %0d to %0d, so it did not wait for clk_link",
+                     when, taken - (resumed - stopped), BIST_CYCLES - 3, BIST_CYCLES + 4));
+    end else if (offset > 0 && (taken < BIST_CYCLES - 3 || taken > BIST_CYCLES + 4)) begin
+      fail($sformatf("%s: BIST took %0d core cycles, expected %0d to %0d", when, taken, BIST_CYCLES - 3,
+                     BIST_CYCLES + 4));
+    end
+    if (bist_fail !== 1'b0) fail($sformatf("%s: bist_fail high after BIST of good memories", when));
+    reg_read(ADDR_BIST_RESULT, value);
+    if (value != 16'h0) fail($sformatf("%s: BIST_RESULT reads %04h", when, value));
+
+    @(posedge clk_link);
+    #(7.0);
+    bist_en = 1'b0;
+    fall_cycle = link_cycle;
+    @(posedge clk_link);
+    #(1.0);
+    model.reset_finish(fall_cycle, 1'b0, BIST_ACCEPT_TEST - 1);
+    bist_probes(fall_cycle, BIST_ACCEPT_TEST, 1'b1, when);
+  endtask
+
+  task automatic test_bist_clock_stop();
+    set_config(16'd16, 16'd32);
+    link_wait(20);
+    clock_stop_trial(0, 500.0, 0.5);
+    clock_stop_trial(0, 2000.0, 0.31);
+    clock_stop_trial(-1, 800.0, 0.62);
+    clock_stop_trial(0, 1200.0, 0.77);
+    clock_stop_trial(1, 1500.0, 0.44);
+    clock_stop_trial(2, 600.0, 0.23);
+    check_config("after the clock stops");
+    check_counters("after the clock stops");
+  endtask
+
   // RESETS RUN
   // After the release a read and a write start at once, and group 7 strobes at the
   // fifth link edge, the first at which the ports must accept hits.
@@ -2701,6 +2783,7 @@ module cagayan_tb;
       "registers":    test_registers();
       "bist":         test_bist();
       "bist_pulse":   test_bist_pulse();
+      "bist_clock_stop": test_bist_clock_stop();
       "resets":       test_resets();
       "review":       test_review();
       "guard_stall":  test_guard_stall();
