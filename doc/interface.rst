@@ -460,7 +460,7 @@ Raising ``bist_en`` holds the hit path in reset, moves the link-side clock
 pins of all ten SRAMs from ``clk_link`` to ``clk_core`` and then starts a
 March C- test of the SRAMs at the core clock. ``bist_done`` rises when the
 test ends, with ``bist_fail`` high if any SRAM failed; ``BIST_RESULT`` names
-the failing ones. From the rise of ``bist_en`` the test takes 2,580 to 2,587
+the failing ones. From the rise of ``bist_en`` the test takes 2,583 to 2,590
 core cycles (about 19 us), the spread coming from the phase of the two
 clocks at the clock switch. Both outputs fall when ``bist_en`` falls; the
 SRAMs then return to ``clk_link`` and the hit path restarts from reset.
@@ -469,6 +469,11 @@ SRAMs then return to ``clk_link`` and the hit path restarts from reset.
 either stopped the switch waits, its clock pins static, and the test does
 not start. A core reset abandons the test. If ``bist_en`` is still high, the
 test starts again once the core leaves reset.
+
+After a whole test the ports accept hits from the 13th ``clk_link`` edge after
+the fall of ``bist_en``. A pulse on ``bist_en`` that ends before the switch has
+reached ``clk_core`` can still restart the hit path, empty, and the ports then
+accept hits from the 16th edge after its fall. Both hold at either speed grade.
 
 Scan
 ----
