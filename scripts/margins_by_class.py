@@ -23,7 +23,7 @@ SYNC_STAGE = re.compile(r"_sync\.stage\[")
 READ_REGISTER = re.compile(r"^(g_queue\[\d+\]\.u_queue\.(rd_data|rd_valid|read_pending)|u_output_fifo\.u_bank\d\.g_capture_b\.)")
 BRIDGE_UNITS = {
     "u_b_bridge", "u_r_bridge", "u_event_bridge", "u_idle_timeout_bridge", "u_reference",
-    "u_core_reset", "u_link_reset", "u_bist_active_sync", "u_group_enable_sync",
+    "u_core_reset", "u_link_reset", "u_group_enable_sync",
 }
 
 SETUP_CHECKS = {"setup", "recovery", "output setup"}

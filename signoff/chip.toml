@@ -185,8 +185,8 @@ reason = "one toggle per link event and group, edge-detected after a two-flop sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.group_enable", "hit_path_hold"]
-reason = "configuration and the hit path's BIST hold into the link domain, a two-flop synchronizer per bit"
+from = ["u_register_file.group_enable", "u_core_reset.handshake_out", "u_link_reset.handshake_out"]
+reason = "configuration into the link domain, and the hit path's hold request to the link side and its answer to the core, a two-flop synchronizer per bit"
 
 # CROSSINGS: SPI
 [[crossing]]

@@ -5,16 +5,18 @@ module bridge_miter (
   input  logic        rst_link_n,
   input  logic        test_mode,
   input  logic        bist_active,
-  input  logic        bist_active_link,
   input  logic [23:0] link_event
 );
 
   // RESETS AS IN THE CHIP
   logic core_rst_n;
   logic link_core_rst_n;
+  logic hold_request;
+  logic hold_answer;
 
   reset_controller #(
-    .POINTER_DELAY(12)
+    .POINTER_DELAY(12),
+    .HOLD_LEAD    (1)
   ) u_core_reset (
     .clk            (core_clock),
     .test_mode      (test_mode),
@@ -22,6 +24,8 @@ module bridge_miter (
     .own_reset_n    (rst_core_n),
     .other_reset_n  (rst_link_n),
     .hold           (bist_active),
+    .handshake_in   (hold_answer),
+    .handshake_out  (hold_request),
     .own_rst_n      (core_rst_n),
     .path_rst_n     (),
     .ptr_rst_n      (),
@@ -29,14 +33,17 @@ module bridge_miter (
   );
 
   reset_controller #(
-    .POINTER_DELAY(4)
+    .POINTER_DELAY(4),
+    .HOLD_LEAD    (0)
   ) u_link_reset (
     .clk            (link_clock),
     .test_mode      (test_mode),
     .scan_reset_n   (rst_core_n),
     .own_reset_n    (rst_link_n),
     .other_reset_n  (rst_core_n),
-    .hold           (bist_active_link),
+    .hold           (1'b0),
+    .handshake_in   (hold_request),
+    .handshake_out  (hold_answer),
     .own_rst_n      (),
     .path_rst_n     (),
     .ptr_rst_n      (),
