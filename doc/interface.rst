@@ -464,8 +464,8 @@ the failing ones. From the rise of ``bist_en`` the test takes 2,583 to 2,590
 core cycles (about 19 us), the spread coming from the phase of the two
 clocks at the clock switch. Both outputs fall when ``bist_en`` falls; the
 SRAMs then return to ``clk_link`` and the hit path restarts from reset.
-``bist_en`` must stay high until ``bist_done`` rises and low for at least 10
-``clk_link`` cycles. Both clocks must run while the SRAMs change clock; with
+For a result, ``bist_en`` must stay high until ``bist_done`` rises; it must
+then stay low for at least 10 ``clk_link`` cycles. Both clocks must run while the SRAMs change clock; with
 either stopped the switch waits, its clock pins static, and the test does
 not start. A core reset abandons the test. If ``bist_en`` is still high, the
 test starts again once the core leaves reset.

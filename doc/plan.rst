@@ -279,8 +279,10 @@ next to the BIST controller:
   request is in flight when the core side starts, however often the select
   moves.
 - A two-flop synchronizer on ``clk_link`` carries it to the link gates'
-  enable (``link_run`` is its inverse), and a two-flop synchronizer on
-  ``clk_core`` brings the link side's state back as the answer.
+  enable (``link_run`` is its inverse). A link register one edge later
+  (``link_gate_closed``) marks that the gates' latches have taken it at the
+  falling edge between, and a two-flop synchronizer on ``clk_core`` brings
+  that back as the answer; a ``clk_link`` stopped high holds the answer.
 - ``core_run``, a core register, starts the core side once the select, the
   request and the answer all stand, and stops it on the first edge after the
   select falls.
@@ -291,9 +293,10 @@ high, so the memories' BIST enables change only while the core side runs
 alone, and its select keeps the switch on ``clk_core`` until it has lowered
 them. The memories' enables stay held (``bist_hold``, or the request or the
 answer) from the request until the link side runs again, and the hit path
-stays in reset on both sides until then (``hit_path_hold``). BIST takes
-2,580 to 2,587 core cycles from the rise of ``bist_en`` (2,575 in release
-1.2); the bench runs at both grades saw 2,581 to 2,583.
+stays in reset on both sides until then (``hit_path_hold``, passed to the
+link side by the reset controllers' hold handshake, specification
+"Resets"). BIST takes 2,583 to 2,590 core cycles from the rise of
+``bist_en``; the bench runs at both grades saw 2,583 to 2,586.
 
 A reset of the core clears the select and the request at once; the core
 side stops on its next edge and the link side starts after the request has
