@@ -159,9 +159,10 @@ A completed hit is accepted, dropped or counted as a framing error:
 
 - accepted: written to the group's queue and counted in ``HITS[N]``;
 - dropped, counted in ``DROPS[N]``: the queue is full, the hit's timestamp
-  lies 2^14 ticks or more away from the span guard's reference (the newest
-  timestamp coded, or after an idle flush the first hit accepted, see the
-  specification), or an idle flush has started and not yet ended.
+  lies 2^13 ticks or more ahead of the span guard's reference or more than
+  2^14 ticks behind it (the reference is the newest timestamp coded, or after
+  an idle flush the first hit accepted, see the specification), or an idle
+  flush has started and not yet ended.
 
 Output link
 -----------

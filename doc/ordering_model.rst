@@ -234,7 +234,8 @@ checks it:
 - The link side keeps its own guard reference G. A valid B that arrives and
   is newer than G replaces it, so a late hit never moves the guard back. While
   G is invalid, the first accepted hit loads it. A hit is accepted when G is
-  invalid or ``t - G`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14.
+  invalid or ``t - G``, signed modulo 2^16, is at least -2^14 and below
+  2^13.
 - An idle flush lasts in the core from its receipt of the invalid R until it
   acknowledges it, which it does once the windows, queues and tree are empty
   and B, now invalid, has reached the link side. From the idle timeout until
@@ -322,10 +323,10 @@ S1, guard open after a stalled flush (``ordering-stall``, bench run
 #. The idle flush starts 16 link cycles after the last hit. Let ``out_ready``
    take one word at a time until every held hit has been coded, then hold it
    low. The path drains and B becomes invalid.
-#. With ``out_ready`` still low, send T on port 1, T + 12,000 on port 2,
+#. With ``out_ready`` still low, send T on port 1, T + 6,000 on port 2,
    T + 24,000 on port 3 and T + 36,000 on port 4, all in one link cycle, so
    that R reaches T + 36,000 before the core has coded any of them.
-#. Raise ``out_ready``. As written, T loads G, T and T + 12,000 leave in that
+#. Raise ``out_ready``. As written, T loads G, T and T + 6,000 leave in that
    order, and the other two are dropped (one each in ``DROPS[3]`` and
    ``DROPS[4]``). With the frozen guard all four are accepted, the core
    reference stays at T, and T + 36,000 leaves first.

@@ -111,8 +111,12 @@ Under long backpressure, or when an idle flush meets a stalled output, new hits
 could move R more than 2^15 ticks away from hits still held in the chip, and
 modular compares would then misorder them. To avoid this, the link side keeps a
 guard reference G, and a completed hit with timestamp ``t`` is accepted only if
-``t - G`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14. Other hits are
-dropped and counted in ``DROPS[N]``.
+``t - G``, taken modulo 2^16 as a signed 16-bit number, is at least -2^14 and
+less than 2^13. Other hits are dropped and counted in ``DROPS[N]``. Every hit
+that a front end may send lies above the lower bound, because it is at most
+``LATENESS`` behind R, ``LATENESS`` is below 2^14 and G is never newer than R.
+A hit further behind is accepted down to G - 2^14 and sorted as a late arrival.
+A hit 2^13 ticks or more ahead of G is dropped.
 
 G follows the coder's last coded timestamp B, which is carried back to the link
 side (valid while the coder holds a reference). A valid B that is newer than G
@@ -122,8 +126,24 @@ While it is invalid, the first hit that can be written (the lowest group whose
 queue is not full) loads it, and the other hits completed in the same link
 cycle are judged against that hit.
 
-Every hit still held is at least ``G - LATENESS`` and less than ``G + 2^14``, so
-the held span stays below 2^14 + ``LATENESS``, which is less than 2^15.
+The bound is asymmetric because G can still move while a hit accepted at its
+lower edge is held. Let h0 be the earliest accepted hit still held and G0 the
+guard when it was accepted. Every held hit was accepted under a G no older than
+G0, so it is at least G0 - 2^14. G moves only to hits that leave ahead of h0.
+While h0 is in its queue, in a window with a releasable head or in the tree,
+its side of every merge node is not clear, so another group's item passes only
+if it is older than an item ahead of h0 on that side: h0 itself, an older hit
+of its window, or a forced head accepted before h0. Each of these is less than
+G0 + 2^13, so G stays below G0 + 2^13, every new hit is less than G0 + 2^14,
+and the held span stays below 2^15. A flush accepts nothing.
+
+The argument needs h0's group not to be clear. When h0 waits in its window for
+R with its queue empty, the group is clear, and items that pass it have left by
+the R test, which makes them older than h0, or by a forced release. A forced
+head of another group can lie up to 2^13 ahead of a G newer than G0, so in this
+case the span depends on the latencies of the R and B crossings (a coded hit
+reaching G no sooner than the R that covers it reaches the core), which no rule
+or bench run holds.
 
 Releasable heads
 ~~~~~~~~~~~~~~~~

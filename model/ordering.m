@@ -6,7 +6,7 @@ const
   FIFO_DEPTH: 2;            -- output records
   STAMPS: 16;               -- 4-bit timestamps
   HALF: 8;                  -- stands for 2^15
-  GUARD: 4;                 -- stands for 2^14
+  GUARD: 4;                 -- stands for 2^14, kept behind G; half of it ahead
   DELTA_MAX: 1;             -- stands for the 30-tick delta record
   LATENESS: 1;
   MAX_HELD: 3;              -- traffic bound: hits in the chip at once
@@ -105,7 +105,7 @@ function in_guard(t: stamp; b: stamp): boolean;
 var d: stamp;
 begin
   d := (t + STAMPS - b) % STAMPS;
-  return d < GUARD | d >= STAMPS - GUARD;
+  return d < GUARD / 2 | d >= STAMPS - GUARD;
 end;
 
 function same(a: reference; b: reference): boolean;

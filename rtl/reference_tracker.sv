@@ -40,7 +40,9 @@ module reference_tracker (
   // SPAN GUARD
   // G never moves back, so a late hit coded last cannot reopen the span. While
   // G is invalid the first hit that can be written (lowest group) stands in for
-  // it, and hits of the same cycle are judged against that hit.
+  // it, and hits of the same cycle are judged against that hit. The window is
+  // 2^14 behind G but only 2^13 ahead of it, because G can still move up to
+  // 2^13 while a hit accepted at its lower edge is held.
   logic [7:0]  writable;
   logic [15:0] first_time;
   logic [15:0] guard_time;
@@ -65,7 +67,7 @@ module reference_tracker (
   for (genvar group = 0; group < 8; group++) begin : g_guard
     logic [15:0] distance;
     assign distance = hit_data[32*group+16 +: 16] - guard_base;
-    assign in_span[group] = (distance < 16'd16384) | (distance >= 16'd49152);
+    assign in_span[group] = (distance < 16'd8192) | (distance >= 16'd49152);
   end
 
   assign accept = writable & in_span & {8{~flush_pending}};

@@ -52,7 +52,9 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   // already visible in its queue. One read a cycle is taken (the lowest group);
   // the others are covered when the crossed R arrives. Every window judges
   // against this one value, as the clear rule needs. The three compares run side
-  // by side to keep the path one adder deep.
+  // by side to keep the path one adder deep. They are modular, which is safe
+  // because the span guard keeps every held hit and R within 2^15 of one another,
+  // so a late arrival read from a queue never counts as newer than R.
   function automatic logic older(input logic [15:0] first, input logic [15:0] second);
     logic signed [15:0] difference;
     difference = first - second;

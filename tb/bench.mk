@@ -38,7 +38,9 @@ BENCH_RUNS = \
 	test=forced_count \
 	test=forced_other \
 	test=forced_node \
-	test=merge_clear
+	test=merge_clear \
+	test=span_late \
+	test=span_overload,seed=18
 
 bench_plusargs = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERIOD_NS)
 comma := ,

@@ -26,7 +26,8 @@ package cagayan_model;
   localparam int WINDOW_DEPTH  = 5;
   localparam int BIST_CYCLES   = 2583;    // with the clock switch's entry, 2,580 to 2,587
   localparam int FIFO_RECORDS  = 512;
-  localparam int SPAN_GUARD    = 16384;
+  localparam int SPAN_GUARD    = 16384;   // behind G
+  localparam int SPAN_AHEAD    = 8192;    // ahead of G
   localparam int MAX_DELTA     = 30;
   localparam int FILL_IDLE     = 16;
   localparam int LATENCY_LIMIT = 9;
@@ -41,9 +42,9 @@ package cagayan_model;
   endfunction
 
   function automatic bit in_span_guard(bit [15:0] t, bit [15:0] last_coded);
-    bit [15:0] d;
-    d = t - last_coded;
-    return d < 16'd16384 || d >= 16'd49152;
+    int d;
+    d = ts_diff(t, last_coded);
+    return d >= -SPAN_GUARD && d < SPAN_AHEAD;
   endfunction
 
   function automatic int saturate(int value);
@@ -589,6 +590,15 @@ package cagayan_model;
     // span guard G, known to lie between guard_time and R
     bit        guard_valid;
     bit [15:0] guard_time;
+    bit        guard_unknown;       // a run that cannot follow G: every hit may be kept or dropped
+
+    // Every judged hit gets the unwrapped time nearest to R, or after a flush or
+    // reset the next one forward. A record is late exactly when its hit is older
+    // than the one before it in that time.
+    longint    r_unwrapped;
+    longint    unwrapped [bit [34:0]];
+    bit        out_unwrapped_valid;
+    longint    out_unwrapped;
 
     // a group with a full window and a queued hit, which may release by force
     longint    crowded_last;
@@ -637,6 +647,10 @@ package cagayan_model;
       last_out_cycle = 0;
       guard_valid = 1'b0;
       guard_time = '0;
+      guard_unknown = 1'b0;
+      r_unwrapped = 0;
+      out_unwrapped_valid = 1'b0;
+      out_unwrapped = 0;
       crowded_last = -1;
       forced_ok = '0;
       drop_ok = '0;
@@ -767,33 +781,54 @@ package cagayan_model;
       bit        maybe [$];
       bit        inside_low;
       bit        inside_high;
+      bit        inside_first;
       int        lateness;
+      longint    base;
+      bit [15:0] forward;
+      longint    times [$];
+      longint    newest_unwrapped;
       lateness = int'(regs.lateness[13:0]);
 
       // span guard
       // While G is invalid the lowest group's hit loads it and the others of the
       // edge are judged against that hit. A valid G lies between guard_time and
       // R, so a hit inside the guard of both is kept and one outside both is
-      // dropped. During a flush every hit may be dropped.
+      // dropped. During a flush every hit may be dropped, and once the flush
+      // may have ended the edge's first hit may have loaded G.
       if (!guard_valid && !flush_open) begin
         guard_time = hits[0][31:16];
         guard_valid = 1'b1;
         if (!r_valid) r_time = guard_time;
       end
+
+      // unwrapped times
+      forward = hits[0][31:16] - r_unwrapped[15:0];
+      base = r_valid ? r_unwrapped : r_unwrapped + longint'(forward);
+      foreach (hits[i]) begin
+        times.push_back(base + longint'(ts_diff(hits[i][31:16], base[15:0])));
+        if (guard_unknown) unwrapped.delete({3'(groups[i]), hits[i]});
+        else unwrapped[{3'(groups[i]), hits[i]}] = times[i];
+      end
+
       found = 1'b0;
       newest = '0;
+      newest_unwrapped = 0;
       foreach (hits[i]) begin
         t = hits[i][31:16];
         inside_low = !guard_valid || in_span_guard(t, guard_time);
         inside_high = !guard_valid || in_span_guard(t, r_time);
-        kept.push_back(inside_low || inside_high);
-        maybe.push_back(flush_open || inside_low != inside_high);
+        inside_first = flush_open && in_span_guard(t, hits[0][31:16]);
+        kept.push_back(guard_unknown || inside_low || inside_high || inside_first);
+        maybe.push_back(guard_unknown || flush_open || inside_low != inside_high);
         if (!kept[i]) begin
           if (unsure[i]) regs.drops_unc[groups[i]]++;
           else regs.drops_def[groups[i]]++;
           continue;
         end
-        if (!found || ts_diff(t, newest) > 0) newest = t;
+        if (!found || ts_diff(t, newest) > 0) begin
+          newest = t;
+          newest_unwrapped = times[i];
+        end
         found = 1'b1;
       end
       if (!found) return;
@@ -805,7 +840,10 @@ package cagayan_model;
           if (kept[i] && unsure[i]) regs.hits_unc[groups[i]]++;
           else if (kept[i]) regs.hits_def[groups[i]]++;
         end
-        if (!r_valid || ts_diff(newest, r_time) > 0) r_time = newest;
+        if (!r_valid || ts_diff(newest, r_time) > 0) begin
+          r_time = newest;
+          r_unwrapped = newest_unwrapped;
+        end
         r_valid = 1'b1;
         last_accept = cycle;
         return;
@@ -816,7 +854,10 @@ package cagayan_model;
         epoch_required[epoch] = cycle - flush_cycle > 64 && sb.total() == 0;
         epoch_fresh = 1'b0;
       end
-      if (!r_valid || ts_diff(newest, r_time) > 0) r_time = newest;
+      if (!r_valid || ts_diff(newest, r_time) > 0) begin
+        r_time = newest;
+        r_unwrapped = newest_unwrapped;
+      end
       r_valid = 1'b1;
       last_accept = cycle;
       if (flush_r_valid && ts_diff(r_time, flush_r) > lateness) flush_r_valid = 1'b0;
@@ -827,7 +868,7 @@ package cagayan_model;
         if (!kept[i]) continue;
         g = groups[i];
         t = hits[i][31:16];
-        late = ts_diff(r_time, t) > lateness || forced_ok[g] ||
+        late = ts_diff(r_time, t) > lateness || forced_ok[g] || guard_unknown ||
                (flush_r_valid && ts_diff(flush_r, t) > 0 && ts_diff(flush_r, t) < SPAN_GUARD) ||
                full_window_younger(t);
         if (sb.group_total(g) >= WINDOW_DEPTH) regs.forced_unc[g]++;
@@ -869,6 +910,7 @@ package cagayan_model;
       flush_r_valid = 1'b0;
       flush_open = 1'b0;
       guard_valid = 1'b0;
+      out_unwrapped_valid = 1'b0;
       crowded_last = -1;
       if (registers_cleared) begin
         regs.restore();
@@ -883,9 +925,28 @@ package cagayan_model;
     function bit check_hit(out_hit_t h);
       expect_t   e;
       bit [31:0] hit;
+      bit [34:0] key;
+      bit        late;
       longint    latency;
       hit = {h.timestamp, h.payload};
+      key = {h.group, hit};
       if (crowded()) crowded_last = h.cycle;
+
+      // late in unwrapped time, hits the model dropped included
+      late = h.escaped && h.subtype == 3'd1;
+      if (h.escaped && h.subtype == 3'd0) out_unwrapped_valid = 1'b0;
+      if (unwrapped.exists(key)) begin
+        if (out_unwrapped_valid && late && unwrapped[key] >= out_unwrapped)
+          errors.push_back($sformatf("hit %08h on group %0d escaped as late, but it is %0d ticks newer than the hit before it",
+                                     hit, h.group, unwrapped[key] - out_unwrapped));
+        if (out_unwrapped_valid && !late && unwrapped[key] < out_unwrapped)
+          errors.push_back($sformatf("hit %08h on group %0d coded as newer than the hit before it, but it is %0d ticks older",
+                                     hit, h.group, out_unwrapped - unwrapped[key]));
+        out_unwrapped = unwrapped[key];
+        out_unwrapped_valid = 1'b1;
+      end else begin
+        out_unwrapped_valid = 1'b0;
+      end
       if (!sb.take(h.group, hit, e)) begin
         errors.push_back($sformatf("hit %08h on group %0d was never accepted (escape %0d, subtype %0d)",
                                    hit, h.group, h.escaped, h.subtype));

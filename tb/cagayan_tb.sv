@@ -1780,17 +1780,17 @@ module cagayan_tb;
     wait_ports_idle();
     link_wait(40);
 
-    // the guard drops 2^14 ahead and keeps 2^14 behind
-    send_and_wait(0, newest + 16'd16384, 40);
+    // the guard drops 2^13 ahead and keeps 2^14 behind
+    send_and_wait(0, newest + 16'd8192, 40);
     send_and_wait(1, newest - 16'd16385, 40);
-    send_and_wait(2, newest + 16'd16383, 60);
-    expect_out(2, newest + 16'd16383, 1'b1, 2, "hit 16383 ticks after the last coded one");
-    model.coded(newest + 16'd16383);
-    send_and_wait(3, newest - 16'd1, 60);
-    expect_out(3, newest - 16'd1, 1'b1, 1, "hit 16384 ticks before the last coded one");
+    send_and_wait(2, newest + 16'd8191, 60);
+    expect_out(2, newest + 16'd8191, 1'b1, 2, "hit 8191 ticks after the last coded one");
+    model.coded(newest + 16'd8191);
+    send_and_wait(3, newest - 16'd8193, 60);
+    expect_out(3, newest - 16'd8193, 1'b1, 1, "hit 16384 ticks before the last coded one");
     // a late hit coded last leaves G where it was
-    model.coded(newest - 16'd1);
-    send_and_wait(4, newest - 16'd16386, 40);
+    model.coded(newest - 16'd8193);
+    send_and_wait(4, newest - 16'd8194, 40);
 
     // forced releases on groups 2 and 6
     reg_write(ADDR_LATENESS, 16'd16383);
@@ -2202,7 +2202,7 @@ module cagayan_tb;
     wait_ports_idle();
     link_wait(50);
 
-    // group 1 runs R more than 2^15 ticks ahead of the held hit
+    // group 1 would run R more than 2^15 ticks ahead of the held hit
     model.coded(16'd936);
     for (int k = 0; k < 264; k++) queue_hit(1, {16'(1100 + 130 * k), next_payload(1)});
     wait_ports_idle();
@@ -2221,8 +2221,8 @@ module cagayan_tb;
         fail($sformatf("hit %04h of group %0d left after the held hit 1000", out_log[i].timestamp, out_log[i].group));
     end
     if (i1000 < 0) fail("held hit 1000 never came out");
-    if (kept != 125) fail($sformatf("group 1 kept %0d hits within the span guard, expected 125", kept));
-    expect_reg(ADDR_DROPS + 7'd1, 139, 139, "hits beyond the span guard");
+    if (kept != 62) fail($sformatf("group 1 kept %0d hits within the span guard, expected 62", kept));
+    expect_reg(ADDR_DROPS + 7'd1, 202, 202, "hits beyond the span guard");
     check_counters("long stall");
   endtask
 
@@ -2310,6 +2310,10 @@ module cagayan_tb;
     test_forced_node();
     note("review (h): hits that become releasable one cycle apart");
     test_merge_clear();
+    note("review (i): a late arrival and a hit at the top of the guard");
+    test_span_late();
+    note("review (j): an overload that wraps the front ends' time");
+    test_span_overload(18);
   endtask
 
   // ORDERING RUNS
@@ -2352,7 +2356,9 @@ module cagayan_tb;
 
   // S1: hits after an idle flush that meets a stalled output. The four hits come
   // in one link cycle, so that R covers the last previous the core codes any.
+  // The second lies within 2^13 of the first, the other two beyond it.
   task automatic test_guard_stall();
+    int        offsets [4] = '{0, 6000, 24000, 36000};
     bit [15:0] t;
     longint    limit;
     longint    hits_before;
@@ -2379,26 +2385,23 @@ module cagayan_tb;
     out_log.delete();
 
     t = 16'h2000;
-    queue_hit(1, {t, next_payload(1)});
-    queue_hit(2, {t + 16'd12000, next_payload(2)});
-    queue_hit(3, {t + 16'd24000, next_payload(3)});
-    queue_hit(4, {t + 16'd36000, next_payload(4)});
+    for (int i = 0; i < 4; i++) queue_hit(i + 1, {t + 16'(offsets[i]), next_payload(i + 1)});
     wait_ports_idle();
     link_wait(200);
     out_ready = 1'b1;
     wait_output(3000);
     if (verbose) list_output(t);
 
-    // G is loaded by T, so the two hits 2^14 or more ahead of it are dropped
-    expect_order('{3'd1, 3'd2}, '{t, t + 16'd12000}, "hits after a stalled flush");
+    // G is loaded by T, so the two hits 2^13 or more ahead of it are dropped
+    expect_order('{3'd1, 3'd2}, '{t, t + 16'd6000}, "hits after a stalled flush");
     if (was_output(3, t + 16'd24000) || was_output(4, t + 16'd36000))
-      fail("a hit 2^14 or more ahead of the hit that loaded the guard was accepted");
+      fail("a hit 2^13 or more ahead of the hit that loaded the guard was accepted");
     previous = -1;
     for (int i = 0; i < 4; i++) begin
-      index = output_index(i == 3 ? 4 : i + 1, t + 16'(12000 * i));
+      index = output_index(i + 1, t + 16'(offsets[i]));
       if (index < 0) continue;
       if (index < previous)
-        fail($sformatf("hit %04h left ahead of a hit sent before it", t + 16'(12000 * i)));
+        fail($sformatf("hit %04h left ahead of a hit sent before it", t + 16'(offsets[i])));
       previous = index;
     end
     expect_reg(ADDR_DROPS + 7'd3, 1, 1, "hit 24000 ahead of G");
@@ -2527,6 +2530,129 @@ module cagayan_tb;
     check_counters("registered clear");
   endtask
 
+  // SPAN AND FLUSH RUNS
+  // X loads G. A lies ahead of G, and B, behind X, completes five cycles after A,
+  // before G has moved to A. C then lies ahead of A. The coder must never code a
+  // hit against one 2^15 or more away.
+  task automatic span_case(bit [15:0] x, int ahead, int behind, int after, string what);
+    bit [15:0] a;
+    bit [15:0] c;
+    int        index;
+    a = x + 16'(ahead);
+    c = a + 16'(after);
+    out_log.delete();
+    send_and_wait(0, x, 60);
+    queue_hit(1, {a, next_payload(1)});
+    queue_idle(2, 5);
+    queue_hit(2, {x - 16'(behind), next_payload(2)});
+    wait_ports_idle();
+    link_wait(80);
+    if (was_output(1, a)) model.coded(a);
+    send_and_wait(3, c, 80);
+    if (verbose) list_output(x);
+    expect_out(2, x - 16'(behind), 1'b1, 1, $sformatf("%s: hit %0d behind G", what, behind));
+    index = output_index(3, c);
+    if (index >= 0 && out_log[index].escaped && out_log[index].subtype == 3'd1)
+      fail($sformatf("%s: hit %0d ahead of A escaped as late, coded against the hit %0d ticks before it",
+                     what, after, ahead + after + behind));
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    drain(500, what);
+    link_wait(100);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd0);
+    link_wait(20);
+  endtask
+
+  task automatic test_span_late();
+    ordering_start();
+    reg_write(ADDR_DROPS + 7'd1, 16'h0000);
+    set_config(16'd0, 16'd0);
+    link_wait(20);
+
+    // the case as found on release 1.3, which accepted A and C
+    span_case(16'h1000, 10000, 16000, 14000, "A 10000 ahead");
+    expect_reg(ADDR_DROPS + 7'd1, 1, 1, "A 10000 ahead of G");
+    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "C 24000 ahead of G");
+
+    // at the guard's edges every hit is kept, and C is a step 32766 after B
+    span_case(16'h6000, 8191, 16384, 8191, "A 8191 ahead");
+    expect_out(1, 16'h6000 + 16'd8191, 1'b1, 2, "A 8191 ahead of G");
+    expect_out(3, 16'h6000 + 16'd16382, 1'b1, 2, "C 8191 ahead of A");
+    check_counters("span late");
+  endtask
+
+  // Every port near full rate, mostly stepping ahead of the newest hit sent,
+  // against a link that cannot carry it. The guard and the full queues drop many
+  // hits, which the model cannot follow, so it takes every hit as maybe dropped.
+  // Every hit the chip counts in HITS must still leave once the input stops. The
+  // stimulus draws from its own generator, so that its seed alone chooses it.
+  task automatic test_span_overload(int unsigned stimulus);
+    bench_random draws;
+    bit [15:0] newest;
+    bit [15:0] t;
+    bit [15:0] value;
+    int        next_slot [8];
+    int        queued [8];
+    int        draw;
+    int        accepted;
+    int        sent;
+    longint    delivered;
+    longint    limit;
+    ordering_start();
+    for (int g = 0; g < 8; g++) reg_write(ADDR_HITS + 7'(g), 16'h0000);
+    set_config(16'd0, 16'd0);
+    link_wait(20);
+    model.guard_unknown = 1'b1;
+    delivered = hits_out;
+    draws = new(stimulus);
+
+    newest = 16'h0400;
+    sent = 0;
+    for (int g = 0; g < 8; g++) begin
+      next_slot[g] = g;
+      queued[g] = 0;
+    end
+    for (int slot = 0; slot < 3000; slot++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (next_slot[g] != slot) continue;
+        draw = draws.range(0, 9);
+        if (draw < 7) t = newest + 16'(draws.range(31, 300));
+        else if (draw < 8) t = newest - 16'(draws.range(0, 200));
+        else t = newest + 16'(draws.range(0, 30));
+        if (ts_diff(t, newest) > 0) newest = t;
+        if (slot > queued[g]) queue_idle(g, slot - queued[g]);
+        queue_hit(g, {t, next_payload(g)});
+        sent++;
+        queued[g] = slot + 8;
+        next_slot[g] = slot + 8 + draws.range(0, 1);
+      end
+    end
+
+    while (ports_busy()) begin
+      out_ready = 1'b0;
+      link_wait(draws.range(1, 30));
+      out_ready = 1'b1;
+      link_wait(draws.range(1, 30));
+    end
+    out_ready = 1'b1;
+
+    // every accepted hit must leave without an idle flush
+    limit = link_cycle + 20000;
+    while (link_cycle - last_word_cycle < 400 && link_cycle < limit) @(negedge clk_link);
+    drain(1000, "overload");
+    accepted = 0;
+    for (int g = 0; g < 8; g++) begin
+      reg_read(ADDR_HITS + 7'(g), value);
+      accepted += int'(value);
+    end
+    delivered = hits_out - delivered;
+    $display("overload: %0d hits sent, %0d accepted, %0d delivered", sent, accepted, delivered);
+    if (accepted != delivered)
+      fail($sformatf("overload: %0d hits accepted but %0d delivered, %0d held for good", accepted, delivered,
+                     accepted - delivered));
+    check_counters("overload");
+    model.guard_unknown = 1'b0;
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2569,6 +2695,8 @@ module cagayan_tb;
       "forced_other": test_forced_other();
       "forced_node":  test_forced_node();
       "merge_clear":  test_merge_clear();
+      "span_late":    test_span_late();
+      "span_overload": test_span_overload(seed);
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
 
