@@ -151,7 +151,8 @@ link cycles.
   hit.
 - Nibbles with no strobe after a complete hit are ignored.
 - A group whose ``GROUP_ENABLE`` bit is low ignores its port entirely and
-  counts nothing.
+  counts nothing. Hits that the group accepted before its bit was cleared are
+  still delivered, in time order with the other groups' hits.
 - While the link side is in reset (``rst_link_n`` low, ``rst_core_n`` low or
   BIST active), every port ignores its strobes and counts nothing.
 

@@ -135,7 +135,8 @@ its side of every merge node is not clear, so another group's item passes only
 if it is older than an item ahead of h0 on that side: h0 itself, an older hit
 of its window, or a forced head accepted before h0. Each of these is less than
 G0 + 2^13, so G stays below G0 + 2^13, every new hit is less than G0 + 2^14,
-and the held span stays below 2^15. A flush accepts nothing.
+and the held span stays below 2^15. A flush accepts nothing, and G is cleared
+only when every queue has drained.
 
 The argument needs h0's group not to be clear. When h0 waits in its window for
 R with its queue empty, the group is clear, and items that pass it have left by
@@ -168,8 +169,12 @@ it. A forced head can also be newer than hits of other groups that are within
 Every such hit is escaped as late and counted in ``LATE``.
 
 A group is clear when its window has no releasable head, its queue is empty, no
-read is in flight, and no forced release is pending; a disabled group is always
-clear. Everything a clear group can still deliver is at least ``R - LATENESS``.
+read is in flight, and no forced release is pending. Everything a clear group
+can still deliver is at least ``R - LATENESS``.
+
+``GROUP_ENABLE`` acts only on the ports. A disabled group's window reads its
+queue and releases its heads by the same rules as any other, so the hits it
+held when its bit was cleared leave in time order.
 
 Merge tree
 ~~~~~~~~~~
@@ -197,8 +202,8 @@ side drops every completed hit (counted in ``DROPS[N]``) and keeps R invalid.
 
 The flush is in progress in the core from the arrival of the request until the
 core acknowledges it. Every head is releasable, so the windows drain in order.
-Once the windows, the queues of enabled groups and the tree are empty, the
-coder drops its reference, and the acknowledge toggle changes on the same edge.
+Once the windows, all eight queues and the tree are empty, the coder drops its
+reference, and the acknowledge toggle changes on the same edge.
 It crosses in the same bundle as B, so the link side sees it together with the
 invalid B, and then clears G. Hits that arrive after that wait for the new R as
 after a reset: the next accepted hit loads R and G and is escaped with subtype
@@ -406,7 +411,7 @@ Resets are active low (``_n``) and asynchronous at the flip-flop. An item is
    * - ``q_empty``, ``q_rd_en``, ``q_rd_valid``, ``q_rd_data``
      - in/out
      - queue read side
-   * - ``enable``, ``lateness[13:0]``
+   * - ``lateness[13:0]``
      - in
      - configuration
    * - ``r_time[15:0]``, ``r_valid``

@@ -453,7 +453,6 @@ module cagayan #(
     .q_rd_en          (queue_read),
     .q_rd_valid       (queue_read_valid),
     .q_rd_data        (queue_read_data),
-    .group_enable     (group_enable),
     .lateness         (lateness),
     .r_time           (r_time),
     .r_valid          (r_valid),

@@ -9,7 +9,6 @@ module reorder_window #(
   output logic        q_rd_en,
   input  logic        q_rd_valid,
   input  logic [31:0] q_rd_data,
-  input  logic        enable,
   input  logic [13:0] lateness,
   input  logic [15:0] r_time,
   input  logic        r_valid,
@@ -74,7 +73,7 @@ module reorder_window #(
 
   assign in_flight = read_issued | read_arriving;
   assign room      = read_arriving ? ~occupied[DEPTH-2] : ~occupied[DEPTH-1];
-  assign q_rd_en   = enable & ~q_empty & ~read_issued & room;
+  assign q_rd_en   = ~q_empty & ~read_issued & room;
 
   // RELEASE
   logic full;
@@ -84,9 +83,7 @@ module reorder_window #(
   assign head_in_time = head_passed | flush;
 
   always_comb begin
-    if (!enable) begin
-      head_valid = occupied[0] & ~in_flight;
-    end else if (full) begin
+    if (full) begin
       head_valid = head_in_time | ~q_empty;
     end else begin
       head_valid = occupied[0] & head_in_time & q_empty & ~in_flight;
@@ -94,7 +91,7 @@ module reorder_window #(
   end
 
   assign head_item = {hits[0], GROUP};
-  assign clear     = ~in_flight & (~enable | (~head_valid & q_empty));
+  assign clear     = ~in_flight & ~head_valid & q_empty;
   assign empty     = ~occupied[0] & ~in_flight;
 
   // INSERT POSITION
@@ -182,7 +179,7 @@ module reorder_window #(
       head_passed   <= head_passed_next;
       read_issued   <= q_rd_en;
       read_arriving <= read_issued;
-      forced_event  <= head_pop & enable & full & ~q_empty;
+      forced_event  <= head_pop & full & ~q_empty;
 
       assert (&sorted) else $error("window out of order");
       assert (occupied == (occupied & {occupied[DEPTH-2:0], 1'b1})) else $error("window has a gap");

@@ -6,7 +6,6 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   output logic [7:0]   q_rd_en,         // per group: read one hit (only when q_empty is low)
   input  logic [7:0]   q_rd_valid,      // per group: captured hit valid, the second cycle after q_rd_en
   input  logic [255:0] q_rd_data,       // group g at [32*g +: 32]
-  input  logic [7:0]   group_enable,    // synchronized configuration
   input  logic [13:0]  lateness,
   input  logic [15:0]  r_time,          // chip-wide reference R in the core
   input  logic         r_valid,
@@ -125,7 +124,6 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
       .q_rd_en      (q_rd_en[group]),
       .q_rd_valid   (q_rd_valid[group]),
       .q_rd_data    (q_rd_data[32*group +: 32]),
-      .enable       (group_enable[group]),
       .lateness     (lateness),
       .r_time       (reference_time),
       .r_valid      (reference_valid),
@@ -159,10 +157,11 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   );
 
   // CODER
-  // The reference is dropped only once the queues of enabled groups are empty
-  // too, because a hit still in a queue may have been accepted against B.
+  // The reference is dropped only once every queue is empty too, that of a
+  // disabled group included, because a hit still in a queue may have been
+  // accepted against B.
   assign path_empty = &window_empty & tree_empty & ~|fifo_wr_valid;
-  assign drained    = path_empty & &(q_empty | ~group_enable);
+  assign drained    = path_empty & &q_empty;
 
   delta_coder u_coder (
     .clk          (clk),
@@ -195,9 +194,9 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
 
   // ORDER CHECK
   // A late record is only allowed after an exception that may reorder hits: a
-  // forced release, a pop during a flush or from a disabled group, a hit arriving
-  // behind R - LATENESS, or a new LATENESS. The exception is forgotten when the
-  // coder drops its reference. This logic feeds nothing but the assertion.
+  // forced release, a pop during a flush, a hit arriving behind R - LATENESS, or
+  // a new LATENESS. The exception is forgotten when the coder drops its
+  // reference. This logic feeds nothing but the assertion.
 
   logic [15:0] threshold;
   logic [7:0]  arrived_late;
@@ -213,8 +212,7 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
     end
   end
 
-  assign exception = |forced_event | (|head_pop & flush) | |arrived_late | |(head_pop & ~group_enable)
-                   | (lateness != lateness_before);
+  assign exception = |forced_event | (|head_pop & flush) | |arrived_late | (lateness != lateness_before);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -40,7 +40,8 @@ BENCH_RUNS = \
 	test=forced_node \
 	test=merge_clear \
 	test=span_late \
-	test=span_overload,seed=18
+	test=span_overload,seed=18 \
+	test=disable_held
 
 bench_plusargs = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERIOD_NS)
 comma := ,

@@ -2314,6 +2314,8 @@ module cagayan_tb;
     test_span_late();
     note("review (j): an overload that wraps the front ends' time");
     test_span_overload(18);
+    note("review (k): a group disabled with hits in its queue");
+    test_disable_held();
   endtask
 
   // ORDERING RUNS
@@ -2653,6 +2655,47 @@ module cagayan_tb;
     model.guard_unknown = 1'b0;
   endtask
 
+  // Group 3 holds hits in its queue when its GROUP_ENABLE bit is cleared during
+  // an idle flush. They must leave with the flush, in time order, before G is
+  // cleared and Y, more than 2^15 later, loads it.
+  task automatic test_disable_held();
+    bit [15:0] x;
+    bit [15:0] y;
+    int        index;
+    ordering_start();
+    set_config(16'd0, 16'd100);
+    link_wait(20);
+    @(negedge clk_link);
+    out_ready = 1'b0;
+    x = 16'h2000;
+    for (int g = 0; g < 8; g++) begin
+      queue_idle(g, g);
+      for (int k = 0; k < 100; k++) queue_hit(g, {x + 16'(k), next_payload(g)});
+    end
+    wait_ports_idle();
+    link_wait(150);
+
+    reg_write(ADDR_GROUP_ENABLE, 16'h00F7);
+    out_ready = 1'b1;
+    wait_output(3000);
+    link_wait(100);
+
+    y = x + 16'h8100;
+    send_and_wait(4, y, 40);
+    reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
+    link_wait(300);
+    for (int k = 1; k <= 5; k++) send_and_wait(4, y + 16'(10 * k), 20);
+    drain(3000, "group 3 disabled with held hits");
+    if (verbose) list_output(x);
+
+    for (int k = 1; k <= 5; k++) begin
+      index = output_index(4, y + 16'(10 * k));
+      if (index >= 0 && out_log[index].escaped && out_log[index].subtype == 3'd1)
+        fail($sformatf("hit Y + %0d escaped as late", 10 * k));
+    end
+    check_counters("group 3 disabled with held hits");
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2697,6 +2740,7 @@ module cagayan_tb;
       "merge_clear":  test_merge_clear();
       "span_late":    test_span_late();
       "span_overload": test_span_overload(seed);
+      "disable_held": test_disable_held();
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
 
