@@ -200,6 +200,16 @@ the link side makes R invalid and starts an idle flush by changing a request
 toggle that crosses with R. From then until the flush is acknowledged, the link
 side drops every completed hit (counted in ``DROPS[N]``) and keeps R invalid.
 
+Counting the ``clk_link`` edge at which the last accepted hit completed as edge
+0, a hit that completes at edge ``IDLE_TIMEOUT`` or earlier finds no flush and
+restarts the count, and one that completes at edge ``IDLE_TIMEOUT`` + 1 is
+dropped by the flush. An idle flush starts only while R is valid. The first
+hit accepted after a reset or a flush makes R valid five edges after it
+completes, so after such a hit alone the first dropped edge is
+``IDLE_TIMEOUT`` + 1 or 6, whichever is later. With ``IDLE_TIMEOUT`` of 4 or
+less the last hit can still be in the tracker's compare when the flush starts.
+It then leaves with the flush without moving R.
+
 The flush is in progress in the core from the arrival of the request until the
 core acknowledges it. Every head is releasable, so the windows drain in order.
 Once the windows, all eight queues and the tree are empty, the coder drops its

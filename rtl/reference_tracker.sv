@@ -142,10 +142,12 @@ module reference_tracker (
   end
 
   // REFERENCE
-  // The idle count includes the current cycle, so the compare needs no adder.
-  // A hit written just before the timeout may reach the compare tree during the
-  // flush, and then leaves with the flush without moving R.
-  logic [15:0] idle_count;   // link cycles without an accepted hit
+  // The idle count restarts on the accept itself, and no flush starts in a
+  // cycle with an accept, so every accepted hit holds the flush off for a full
+  // IDLE_TIMEOUT. R still follows the compare tree. With an IDLE_TIMEOUT of 4
+  // or less a hit can still be in the tree when the flush starts, and it then
+  // leaves with the flush without moving R.
+  logic [15:0] idle_count;   // link cycles since the last accept, this one included
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,17 +155,21 @@ module reference_tracker (
       r_valid       <= 1'b0;
       idle_count    <= '0;
       flush_request <= 1'b0;
-    end else if (latest[16] && !flush_pending) begin
-      if (!r_valid || $signed(latest[15:0] - r_time) >= 0) begin
-        r_time <= latest[15:0];
-      end
-      r_valid    <= 1'b1;
-      idle_count <= 16'd1;
     end else begin
-      if (idle_count != 16'hffff) begin
+      if (|accept) begin
+        idle_count <= 16'd1;
+      end else if (idle_count != 16'hffff) begin
         idle_count <= idle_count + 16'd1;
       end
-      if (r_valid && idle_timeout != 16'd0 && idle_count >= idle_timeout) begin
+
+      if (latest[16] && !flush_pending) begin
+        if (!r_valid || $signed(latest[15:0] - r_time) >= 0) begin
+          r_time <= latest[15:0];
+        end
+        r_valid <= 1'b1;
+      end
+
+      if (r_valid && !(|accept) && idle_timeout != 16'd0 && idle_count >= idle_timeout) begin
         r_valid       <= 1'b0;
         flush_request <= ~flush_request;
       end

@@ -41,7 +41,8 @@ BENCH_RUNS = \
 	test=merge_clear \
 	test=span_late \
 	test=span_overload,seed=18 \
-	test=disable_held
+	test=disable_held \
+	test=idle_edge
 
 bench_plusargs = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERIOD_NS)
 comma := ,

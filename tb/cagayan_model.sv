@@ -731,11 +731,14 @@ package cagayan_model;
       if (done_hit.size() > 0) accept(cycle, done_group, done_hit, done_unsure);
     endfunction
 
-    // R becomes invalid after IDLE_TIMEOUT link cycles without an accepted hit.
-    // The flush is acknowledged once the path has drained, which the pins show
-    // only once every hit has left; G is cleared then.
+    // R becomes invalid after IDLE_TIMEOUT link cycles without an accepted hit,
+    // so a hit that completes IDLE_TIMEOUT + 1 edges after the last accepted one
+    // is dropped. After a flush the chip's R becomes valid only five edges after
+    // the first hit, which can only delay the flush. The flush is acknowledged
+    // once the path has drained, which the pins show only once every hit has
+    // left; G is cleared then.
     function void idle_check(longint cycle);
-      if (r_valid && regs.idle_timeout != 0 && cycle - last_accept >= longint'(regs.idle_timeout) - 2) begin
+      if (r_valid && regs.idle_timeout != 0 && cycle - last_accept >= longint'(regs.idle_timeout) + 1) begin
         epoch++;
         epoch_required[epoch] = 1'b0;
         epoch_fresh = 1'b1;

@@ -2316,6 +2316,8 @@ module cagayan_tb;
     test_span_overload(18);
     note("review (k): a group disabled with hits in its queue");
     test_disable_held();
+    note("review (l): the edge from which an idle flush drops hits");
+    test_idle_edge();
   endtask
 
   // ORDERING RUNS
@@ -2696,6 +2698,99 @@ module cagayan_tb;
     check_counters("group 3 disabled with held hits");
   endtask
 
+  // IDLE EDGE
+  // In a chain, hits on groups 2 to 7 complete on six consecutive edges, the last
+  // at edge n, so that R is valid and the flush waits for IDLE_TIMEOUT alone.
+  // Otherwise a single hit at edge n loads R. Hit b on group 0 completes at n + k.
+  // After a chain, c on group 1 follows b by min(IDLE_TIMEOUT, 6) edges, and if b
+  // is accepted no flush may start before c.
+  task automatic idle_trial(int timeout, int k, bit chain, bit [15:0] base, output bit kept);
+    bit [15:0] b;
+    bit [15:0] c;
+    int        last;
+    int        gap;
+    int        index;
+    out_log.delete();
+    b = base + 16'd10;
+    c = base + 16'd20;
+    gap = timeout < 6 ? timeout : 6;
+    last = chain ? 12 : 7;
+    if (chain) begin
+      for (int g = 2; g < 8; g++) begin
+        queue_idle(g, g - 2);
+        queue_hit(g, {base + 16'(g - 2), next_payload(g)});
+      end
+      queue_idle(1, last + k + gap - 7);
+      queue_hit(1, {c, next_payload(1)});
+    end else begin
+      queue_hit(2, {base, next_payload(2)});
+    end
+    queue_idle(0, last + k - 7);
+    queue_hit(0, {b, next_payload(0)});
+    drain(timeout + 400, $sformatf("IDLE_TIMEOUT %0d, b at n + %0d", timeout, k));
+    link_wait(timeout + 80);
+
+    kept = was_output(0, b);
+    if (!chain || !kept) return;
+    index = output_index(1, c);
+    if (index < 0)
+      fail($sformatf("IDLE_TIMEOUT %0d: c dropped %0d edges after b, which was accepted at n + %0d", timeout,
+                     gap, k));
+    else if (out_log[index].escaped && out_log[index].subtype == 3'd0)
+      fail($sformatf("IDLE_TIMEOUT %0d: a flush came between b at n + %0d and c %0d edges later", timeout, k,
+                     gap));
+  endtask
+
+  function automatic string drop_edge(int first, int last);
+    if (first < 0) return $sformatf("no hit dropped up to n + %0d", last);
+    return $sformatf("first hit dropped at n + %0d", first);
+  endfunction
+
+  task automatic test_idle_edge();
+    int        timeouts [5] = '{1, 2, 3, 4, 42};
+    int        timeout;
+    int        first;
+    int        last;
+    int        expected;
+    bit        kept;
+    bit [15:0] base;
+    ordering_start();
+    set_config(16'd0, 16'd1);
+    base = 16'h1000;
+    foreach (timeouts[i]) begin
+      timeout = timeouts[i];
+      reg_write(ADDR_IDLE_TIMEOUT, 16'(timeout));
+      link_wait(200);
+
+      // R valid: the edge follows from IDLE_TIMEOUT
+      first = -1;
+      last = timeout + 6;
+      for (int k = timeout > 4 ? timeout - 2 : 1; k <= last; k++) begin
+        idle_trial(timeout, k, 1'b1, base, kept);
+        base += 16'd1000;
+        if (!kept && first < 0) first = k;
+      end
+      $display("IDLE_TIMEOUT %0d, R valid: %s", timeout, drop_edge(first, last));
+      if (first != timeout + 1)
+        fail($sformatf("IDLE_TIMEOUT %0d: %s, expected at n + %0d", timeout, drop_edge(first, last), timeout + 1));
+
+      // a single hit after a flush: R becomes valid five edges after it
+      expected = timeout + 1 > 6 ? timeout + 1 : 6;
+      first = -1;
+      last = expected + 2;
+      for (int k = expected > 6 ? expected - 2 : 1; k <= last; k++) begin
+        idle_trial(timeout, k, 1'b0, base, kept);
+        base += 16'd1000;
+        if (!kept && first < 0) first = k;
+      end
+      $display("IDLE_TIMEOUT %0d, single hit: %s", timeout, drop_edge(first, last));
+      if (first != expected)
+        fail($sformatf("IDLE_TIMEOUT %0d after a single hit: %s, expected at n + %0d", timeout,
+                       drop_edge(first, last), expected));
+    end
+    check_counters("idle edge");
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2741,6 +2836,7 @@ module cagayan_tb;
       "span_late":    test_span_late();
       "span_overload": test_span_overload(seed);
       "disable_held": test_disable_held();
+      "idle_edge":    test_idle_edge();
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
 
