@@ -152,7 +152,9 @@ link cycles.
 - Nibbles with no strobe after a complete hit are ignored.
 - A group whose ``GROUP_ENABLE`` bit is low ignores its port entirely and
   counts nothing. A hit is taken only if its group is enabled from its strobe
-  to its eighth nibble; otherwise it is ignored and not counted.
+  to its eighth nibble; otherwise it is ignored and not counted. Hits that
+  the group accepted before its bit was cleared are still delivered, in time
+  order with the other groups' hits.
 - While the link side is in reset (``rst_link_n`` low, ``rst_core_n`` low or
   BIST active), every port ignores its strobes and counts nothing.
 
@@ -160,9 +162,10 @@ A completed hit is accepted, dropped or counted as a framing error:
 
 - accepted: written to the group's queue and counted in ``HITS[N]``;
 - dropped, counted in ``DROPS[N]``: the queue is full, the hit's timestamp
-  lies 2^14 ticks or more away from the span guard's reference (the newest
-  timestamp coded, or after an idle flush the first hit accepted, see the
-  specification), or an idle flush has started and not yet ended.
+  lies 2^13 ticks or more ahead of the span guard's reference or more than
+  2^14 ticks behind it (the reference is the newest timestamp coded, or after
+  an idle flush the first hit accepted, see the specification), or an idle
+  flush has started and not yet ended.
 
 Output link
 -----------

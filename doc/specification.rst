@@ -113,8 +113,12 @@ Under long backpressure, or when an idle flush meets a stalled output, new hits
 could move R more than 2^15 ticks away from hits still held in the chip, and
 modular compares would then misorder them. To avoid this, the link side keeps a
 guard reference G, and a completed hit with timestamp ``t`` is accepted only if
-``t - G`` modulo 2^16 is below 2^14 or at least 2^16 - 2^14. Other hits are
-dropped and counted in ``DROPS[N]``.
+``t - G``, taken modulo 2^16 as a signed 16-bit number, is at least -2^14 and
+less than 2^13. Other hits are dropped and counted in ``DROPS[N]``. Every hit
+that a front end may send lies above the lower bound, because it is at most
+``LATENESS`` behind R, ``LATENESS`` is below 2^14 and G is never newer than R.
+A hit further behind is accepted down to G - 2^14 and sorted as a late arrival.
+A hit 2^13 ticks or more ahead of G is dropped.
 
 G follows the coder's last coded timestamp B, which is carried back to the link
 side (valid while the coder holds a reference). A valid B that is newer than G
@@ -124,8 +128,25 @@ While it is invalid, the first hit that can be written (the lowest group whose
 queue is not full) loads it, and the other hits completed in the same link
 cycle are judged against that hit.
 
-Every hit still held is at least ``G - LATENESS`` and less than ``G + 2^14``, so
-the held span stays below 2^14 + ``LATENESS``, which is less than 2^15.
+The bound is asymmetric because G can still move while a hit accepted at its
+lower edge is held. Let h0 be the earliest accepted hit still held and G0 the
+guard when it was accepted. Every held hit was accepted under a G no older than
+G0, so it is at least G0 - 2^14. G moves only to hits that leave ahead of h0.
+While h0 is in its queue, in a window with a releasable head or in the tree,
+its side of every merge node is not clear, so another group's item passes only
+if it is older than an item ahead of h0 on that side: h0 itself, an older hit
+of its window, or a forced head accepted before h0. Each of these is less than
+G0 + 2^13, so G stays below G0 + 2^13, every new hit is less than G0 + 2^14,
+and the held span stays below 2^15. A flush accepts nothing, and G is cleared
+only when every queue has drained.
+
+The argument needs h0's group not to be clear. When h0 waits in its window for
+R with its queue empty, the group is clear, and items that pass it have left by
+the R test, which makes them older than h0, or by a forced release. A forced
+head of another group can lie up to 2^13 ahead of a G newer than G0, so in this
+case the span depends on the latencies of the R and B crossings (a coded hit
+reaching G no sooner than the R that covers it reaches the core), which no rule
+or bench run holds.
 
 Releasable heads
 ~~~~~~~~~~~~~~~~
@@ -150,8 +171,12 @@ it. A forced head can also be newer than hits of other groups that are within
 Every such hit is escaped as late and counted in ``LATE``.
 
 A group is clear when its window has no releasable head, its queue is empty, no
-read is in flight, and no forced release is pending; a disabled group is always
-clear. Everything a clear group can still deliver is at least ``R - LATENESS``.
+read is in flight, and no forced release is pending. Everything a clear group
+can still deliver is at least ``R - LATENESS``.
+
+``GROUP_ENABLE`` acts only on the ports. A disabled group's window reads its
+queue and releases its heads by the same rules as any other, so the hits it
+held when its bit was cleared leave in time order.
 
 Merge tree
 ~~~~~~~~~~
@@ -176,12 +201,21 @@ When no hit has been accepted on any group for ``IDLE_TIMEOUT`` link cycles,
 the link side makes R invalid and starts an idle flush by changing a request
 toggle that crosses with R. From then until the flush is acknowledged, the link
 side drops every completed hit (counted in ``DROPS[N]``) and keeps R invalid.
-An idle flush starts only while R is valid.
+
+Counting the ``clk_link`` edge at which the last accepted hit completed as edge
+0, a hit that completes at edge ``IDLE_TIMEOUT`` or earlier finds no flush and
+restarts the count, and one that completes at edge ``IDLE_TIMEOUT`` + 1 is
+dropped by the flush. An idle flush starts only while R is valid. The first
+hit accepted after a reset or a flush makes R valid five edges after it
+completes, so after such a hit alone the first dropped edge is
+``IDLE_TIMEOUT`` + 1 or 6, whichever is later. With ``IDLE_TIMEOUT`` of 4 or
+less the last hit can still be in the tracker's compare when the flush starts.
+It then leaves with the flush without moving R.
 
 The flush is in progress in the core from the arrival of the request until the
 core acknowledges it. Every head is releasable, so the windows drain in order.
-Once the windows, the queues of enabled groups and the tree are empty, the
-coder drops its reference, and the acknowledge toggle changes on the same edge.
+Once the windows, all eight queues and the tree are empty, the coder drops its
+reference, and the acknowledge toggle changes on the same edge.
 It crosses in the same bundle as B, so the link side sees it together with the
 invalid B, and then clears G. Hits that arrive after that wait for the new R as
 after a reset: the next accepted hit loads R and G and is escaped with subtype
@@ -409,7 +443,7 @@ Resets are active low (``_n``) and asynchronous at the flip-flop. An item is
    * - ``q_empty``, ``q_rd_en``, ``q_rd_valid``, ``q_rd_data``
      - in/out
      - queue read side
-   * - ``enable``, ``lateness[13:0]``
+   * - ``lateness[13:0]``
      - in
      - configuration
    * - ``r_time[15:0]``, ``r_valid``
