@@ -6,7 +6,9 @@ through it. Each row gives the failing case, its severity, the fix now in the
 plan and the specification, and the test or run that covers it. Rows R1 to R10
 come from the first review; rows S1 to S4 come from a second review of the plan.
 Rows M1 to M3 come from the ordering models, after the RTL freeze. Rows P1 to
-P3 come from the findings on release 1.1, and P4 from the release 1.2 run.
+P3 come from the findings on release 1.1, P4 from the release 1.2 run, P5
+from the release 1.3 bench, and P6 to P9 from probing release 1.3 at its
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +195,51 @@ P3 come from the findings on release 1.1, and P4 from the release 1.2 run.
        150 MHz, since the two sides left reset out of their usual order.
      - moderate
      - The hit path stays in reset on both sides until the switch has put
-       the memories back on ``clk_link`` (``hit_path_hold``), the link side
-       through its synchronizer as before.
+       the memories back on ``clk_link`` (``hit_path_hold``); from release
+       1.4 it reaches the link side through the hold handshake (P6).
      - bench run ``bist`` at both grades (``LATE`` and every hit checked)
+   * - P6
+     - A ``bist_en`` pulse shorter than the switch's entry held the hit path
+       for the switch's ``busy`` alone. The core left reset with its copy of
+       the queue write pointer cleared before the link side had cleared its
+       own, and sent every hit written since the last clear again (226 hits
+       with no input).
+     - serious
+     - Release 1.4: a four-phase hold handshake between the reset
+       controllers. The core asks, the link side answers once its path is in
+       reset and its pointers are cleared, and neither side releases before
+       both have cleared their crossing registers; the R and B bridges take
+       the pointer resets on both sides.
+     - bench run ``bist_pulse`` at both grades (pulses of 2 to 150 ns at
+       many phases, and one amid traffic; every hit once)
+   * - P7
+     - The span guard accepted hits 2^14 behind G, and G could move on by
+       up to 2^14 while such a hit was held, so held hits spanned up to
+       3 x 2^14: a newest hit escaped as late, and under overload a stale
+       read froze the core reference and every window was held for good. A
+       group disabled while holding hits kept them through a flush.
+     - serious
+     - Release 1.4: the guard accepts from 2^14 behind G to 2^13 ahead; a
+       disabled group's window reads, releases and drains as an enabled one,
+       and the flush waits for every queue. One case rests on timing rather
+       than on the bound's argument (specification, "Span guard").
+     - bench runs ``span_late``, ``span_overload``, ``disable_held`` at both
+       grades
+   * - P8
+     - A hit accepted in the four link cycles before the idle timeout did not
+       stop the flush, which then dropped later hits.
+     - serious
+     - Release 1.4: the idle count restarts on the accept itself and no
+       flush starts in a cycle with an accept.
+     - bench run ``idle_edge`` at both grades (both sides of the drop edge)
+   * - P9
+     - With ``clk_link`` stopped high just after the switch's request
+       reached the link gates' enable, the core side started and BIST ran
+       while every SRAM's link-side pin stood at 1: the answer came from the
+       synchronizer's output, half a link cycle before the gate's latch took
+       the stop.
+     - moderate
+     - Release 1.4: the answer comes from a link register one edge later
+       (``link_gate_closed``), after the gates' latches have taken the stop.
+     - bench run ``bist_clock_stop`` at both grades (the wrapper's assertion
+       and the BIST length)
