@@ -63,9 +63,10 @@ set output(lane_ports) {
 set output(lane_reach) 36.0              ;# depth of a lane from the core's east edge, the strip beside the SRAMs
 set output(lane_cells_min) 4              ;# the forwarded clock's lane: scan mux, one pair and the copy
 set output(trim_cells) {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
-set output(trim_step) {0.090 0.037}        ;# one step's delay at the slow and fast corners, ns, as measured on a lane
+set output(trim_step) {0.093 0.039}        ;# one step's delay at the slow and fast corners, ns, as measured on the lanes
 set output(trim_fast_cell) sg13g2_buf_4   ;# same footprint as the trim cells, faster
 set output(trim_fast_step) {0.112 0.040}  ;# delay taken off by one fast step at the slow and fast corners, ns, as measured on a lane
+set output(trim_floor) {0.067 0.0}         ;# setup and hold margins that the trim counts from, ns
 set place(wide_net) 64                    ;# loads above which a net gets its own tree
 set place(fanout) 8                       ;# the cells' fanout limit
 set place(tree_buffer) sg13g2_buf_4

@@ -19,10 +19,13 @@ set_routing_layers -signal $kit(signal_layers) -clock $clock(trunk_layers)
 # later by the step's delay at each corner; a fast step turns a short cell
 # into the buffer and moves them earlier. The two steps change the slow and
 # the fast corner in different ratios, so a long and a fast step together
-# move setup by about 20 ps and hold by 2 ps. The pair of step counts that
-# leaves the larger of the two least margins is taken, within the cells the
-# line holds, and of equal margins the one with fewer changes. Setup is read
-# at the slow corner and hold at the fast one.
+# move setup by about 20 ps and hold by 2 ps. Each margin is counted beyond
+# its own floor (output(trim_floor)): setup beyond the class margin that
+# every class keeps at 150 MHz, hold beyond zero. The pair of step counts
+# that leaves the larger of the two is taken, within the cells the line
+# holds, and of equal margins the one with fewer changes; the estimates can
+# miss by 10 ps, since swapped nets are routed again. Setup is read at the
+# slow corner and hold at the fast one.
 set slow [read_lane_slacks $::env(LANE_SLOW)]
 set fast [read_lane_slacks $::env(LANE_FAST)]
 lassign $output(trim_cells) short long
@@ -36,6 +39,7 @@ foreach master [list $short_master $long_master $fast_master] name [list $short 
 }
 lassign $output(trim_step) slow_step fast_step
 lassign $output(trim_fast_step) slow_gain fast_gain
+lassign $output(trim_floor) setup_floor hold_floor
 
 set plan [open $out/trim.rpt w]
 puts $plan "port setup_before hold_before long_steps fast_steps setup_expected hold_expected"
@@ -59,8 +63,8 @@ foreach port [dict keys $slow] {
   for {set steps -[llength $longs]} {$steps <= [llength $shorts]} {incr steps} {
     set free [expr {[llength $shorts] - max($steps, 0)}]
     for {set gains 0} {$gains <= $free} {incr gains} {
-      set margin [expr {min($setup - $steps * $slow_step + $gains * $slow_gain,
-                            $hold + $steps * $fast_step - $gains * $fast_gain)}]
+      set margin [expr {min($setup - $steps * $slow_step + $gains * $slow_gain - $setup_floor,
+                            $hold + $steps * $fast_step - $gains * $fast_gain - $hold_floor)}]
       set changes [expr {abs($steps) + $gains}]
       if {$margin > $best_margin + 1e-6 || (abs($margin - $best_margin) <= 1e-6 && $changes < $best_changes)} {
         set best [list $steps $gains]
