@@ -20,14 +20,14 @@ gds = "${layout}.gds"
 
 # ECO TARGETS AT 150 MHZ
 # The ECO's own goals hold at this grade too. The drop must end below the
-# routed chip's at the 150 MHz virus (2.653 mV; the ECO layout gives
-# 2.640 mV), and timing within 2 ps of the routed chip's at this grade
-# (+0.0571 ns setup, +0.0596 ns hold). Both references come from this
+# routed chip's at the 150 MHz virus (2.377 mV; the ECO layout gives
+# 2.375 mV), and timing within 2 ps of the routed chip's at this grade
+# (+0.1410 ns setup, +0.0467 ns hold). Both references come from this
 # configuration run on the routed layout of the same build (make signoff
-# runs it with -D layout=build/final/cagayan; runs/31).
+# runs it with -D layout=build/final/cagayan; development build, runs/32).
 [[goal]]
 figure = "ir_drop_mv"
-max = 2.645
+max = 2.376
 
 [[goal]]
 figure = "cells_added"
@@ -43,11 +43,11 @@ max = 0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0551
+min = 0.1390
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0576
+min = 0.0446
 
 # FROZEN
 # The ECO adds supply metal and routes again the nets it cut. Cells,

@@ -14,13 +14,13 @@ core_setup_uncertainty = "0.219"
 layout = "build/eco/cagayan"
 
 # ECO TARGETS
-# The 137 MHz virus map of the routed chip in this build gives 2.457 mV at
-# worst, and the ECO layout 2.445 mV (runs/31). The worst drop must end
+# The 137 MHz virus map of the routed chip in this build gives 2.205 mV at
+# worst, and the ECO layout 2.203 mV (development build, runs/32). The worst drop must end
 # below the routed chip's, so that this goal fails on the routed layout.
 # The patch-by-patch comparison (make eco-ir-picture) stays the finer check.
 [[goal]]
 figure = "ir_drop_mv"
-max = 2.45
+max = 2.204
 
 # The ECO works in supply metal and clock cell places alone: no cell of the
 # routed chip is added, removed or resized, and only the clock cells listed
@@ -38,14 +38,14 @@ figure = "cells_resized"
 max = 0
 
 # Its timing must stay within 2 ps of the routed chip's worst ends at this
-# grade (+0.0571 ns setup, +0.0596 ns hold in this build).
+# grade (+0.1410 ns setup, +0.0467 ns hold in this build).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0551
+min = 0.1390
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0576
+min = 0.0446
 
 [files]
 synth = "build/synth/cagayan.v"
