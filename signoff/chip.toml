@@ -136,8 +136,8 @@ reason = "in scan mode the tester drives these pins on clk_core, and every reset
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_link_n"]
-to = ["u_core_reset.path_flop", "u_link_reset.path_flop"]
-reason = "the path reset asserts with the raw reset and releases on a clock edge, once the synchronized release reaches its D input"
+to = ["u_core_reset.path_flop", "u_link_reset.path_flop", "u_core_reset.handshake_out", "u_link_reset.handshake_out"]
+reason = "the path reset asserts with the raw reset and releases on a clock edge, once the synchronized release reaches its D input; the hold handshake's request and answer clear with the raw reset of their own domain and otherwise change only on their own clock edge, and each reaches the other domain through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
