@@ -218,7 +218,7 @@ mutant-switch:
 	else echo "mutant switch: not caught, see $$log"; exit 1; fi
 
 # REVISION FAULT CASE
-# The registers run on a copy of the RTL with base field 14 and metal field 5
+# The registers run on a copy of the RTL with base field 15 and metal field 5
 # must fail on the base field, and on the metal field only while
 # +metal_revision is left at 0.
 REVISION_FAULT_DIR := build/revision_fault
@@ -246,7 +246,7 @@ revision-fault:
 	  log=$(REVISION_FAULT_DIR)/registers_metal$$metal.log; \
 	  timeout $(BENCH_TIMEOUT) $(REVISION_FAULT_DIR)/obj/V$(BENCH_TOP) +test=registers +metal_revision=$$metal \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  grep -q 'BENCH FAIL: .*REVISION .*base field 14, expected 13' $$log || \
+	  grep -q 'BENCH FAIL: .*REVISION .*base field 15, expected 14' $$log || \
 	    { echo "revision fault, metal $$metal: base field not caught, see $$log"; status=1; }; \
 	  if [ $$metal = 0 ]; then \
 	    grep -q 'BENCH FAIL: .*REVISION .*metal field 5, expected 0' $$log || \
