@@ -485,3 +485,6 @@ With ``test_mode`` high, ``clk_link`` and ``spi_sclk`` logic is clocked from
 ``clk_core``, every reset comes from ``rst_core_n``, and eight scan chains run
 from ``portN_data[0]`` to ``out_data[N]``, shifted while ``scan_en`` is high at
 up to 25 MHz. ``test_mode`` is low in use.
+Lowering ``test_mode`` does not reset the chip, and the registers keep their
+values, which after a scan test are the last captured state, so a board must
+apply both resets after a scan test.

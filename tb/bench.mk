@@ -44,7 +44,8 @@ BENCH_RUNS = \
 	test=span_late \
 	test=span_overload,seed=18 \
 	test=disable_held \
-	test=idle_edge
+	test=idle_edge \
+	test=test_mode_exit
 
 bench_plusargs = $(addprefix +,$(subst $(comma), ,$(1))) +period_ns=$(BENCH_PERIOD_NS)
 comma := ,

@@ -3011,6 +3011,45 @@ module cagayan_tb;
     check_counters("idle edge");
   endtask
 
+  // TEST MODE EXIT
+  // test_mode rises and falls with both resets high and the clocks running. The
+  // registers must keep their values and the hit path must work on without a reset.
+  localparam int TEST_MODE_CYCLES = 64;     // core cycles
+
+  // Switched while clk_link and clk_core are both low, so that the test clock
+  // muxes add no edge to the link and SPI domains.
+  task automatic set_test_mode(bit value);
+    @(negedge clk_link);
+    if (clk_core) @(negedge clk_core);
+    #(0.1);
+    test_mode = value;
+  endtask
+
+  task automatic test_test_mode_exit();
+    bit [15:0] t;
+    set_config(16'h0155, 16'h0123);
+    reg_write(ADDR_GROUP_ENABLE, 16'h00BD);
+    link_wait(20);
+    check_config("before test_mode rose");
+
+    set_test_mode(1'b1);
+    repeat (TEST_MODE_CYCLES) @(posedge clk_core);
+    set_test_mode(1'b0);
+    link_wait(4);
+    check_config("after test_mode fell");
+    expect_reg(ADDR_STATUS, 0, 0, "after test_mode fell");
+
+    // hits on every group, groups 1 and 6 disabled
+    t = 16'h0400;
+    for (int g = 0; g < 8; g++) begin
+      queue_idle(g, g);
+      for (int k = 0; k < 4; k++) queue_hit(g, {t + 16'(8 * k + g), next_payload(g)});
+    end
+    drain(2000, "hits after test_mode fell");
+    if (hits_out != 24) fail($sformatf("%0d hits came out after test_mode fell, expected 24", hits_out));
+    check_counters("after test_mode fell");
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -3059,6 +3098,7 @@ module cagayan_tb;
       "span_overload": test_span_overload(seed);
       "disable_held": test_disable_held();
       "idle_edge":    test_idle_edge();
+      "test_mode_exit": test_test_mode_exit();
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase
 
