@@ -218,6 +218,31 @@ mutant-switch:
 	then echo "mutant switch: bist run failed as expected"; grep -m 2 'stands still' $$log; \
 	else echo "mutant switch: not caught, see $$log"; exit 1; fi
 
+# The core reset controller's own clear mux with its scan reset inverted, as
+# sign-off's mutation draw left it on the 1.4 RTL. The registers reset when
+# test_mode falls, so the test mode exit run must fail on a read-back.
+MUTANT_SCAN_RESET_DIR := build/mutant_scan_reset
+
+.PHONY: mutant-scan-reset
+mutant-scan-reset:
+	@mkdir -p $(MUTANT_SCAN_RESET_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT_SCAN_RESET_DIR)/$$f || cp $$f $(MUTANT_SCAN_RESET_DIR)/$$f; done
+	@sed '/^  reset_mux u_own_clear_mux (/,/^  );/ s/^    \.reset1_n(scan_reset_n),$$/    .reset1_n(~scan_reset_n),/' \
+	  rtl/reset_controller.sv > $(MUTANT_SCAN_RESET_DIR)/reset_controller.new
+	@grep -A 2 '^  reset_mux u_own_clear_mux (' $(MUTANT_SCAN_RESET_DIR)/reset_controller.new | \
+	  grep -q '\.reset1_n(~scan_reset_n),' && \
+	  [ $$(grep -c '~scan_reset_n' $(MUTANT_SCAN_RESET_DIR)/reset_controller.new) = 1 ] || \
+	  { echo "mutant-scan-reset: the line to change is not in rtl/reset_controller.sv"; exit 1; }
+	@cmp -s $(MUTANT_SCAN_RESET_DIR)/reset_controller.new $(MUTANT_SCAN_RESET_DIR)/rtl/reset_controller.sv || \
+	  mv $(MUTANT_SCAN_RESET_DIR)/reset_controller.new $(MUTANT_SCAN_RESET_DIR)/rtl/reset_controller.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT_SCAN_RESET_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT_SCAN_RESET_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT_SCAN_RESET_DIR)/test_mode_exit.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT_SCAN_RESET_DIR)/obj/V$(BENCH_TOP) +test=test_mode_exit +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: after test_mode fell: .* reads ' $$log; \
+	then echo "mutant scan reset: test mode exit run failed as expected"; grep -m 1 'BENCH FAIL: after test_mode fell' $$log; \
+	else echo "mutant scan reset: not caught, see $$log"; exit 1; fi
+
 # REVISION FAULT CASE
 # The registers run on a copy of the RTL with base field 15 and metal field 5
 # must fail on the base field, and on the metal field only while
