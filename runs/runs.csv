@@ -58,3 +58,6 @@ release_1.2_whole,f867cf4,5,functional+scan_paths,whole make signoff from an emp
 switch_study_metal,cbb5ec9,5,cagayan+bist (study SDC),metal-only switch from 78 spares on the 1.2 delivered layout; own STA with extraction; BIST-mode clk_core skew 1.370 ns and insertion 3.514 ns at slow,-,-,-,-,0 (router),-,-,-,-,30_clock_switch_study.rst
 release_1.3_dev,ced0a9b,5,functional+scan_paths,development build to final with the switch in the base layers; sign-off slack/power/ir/clocks/electrical at both grades and logic checks at 137 MHz; layout byte-identical to the whole run,+0.057,0,+0.060,0,0 (router),698188,39583,0.057,0.060,31_release_1_3.rst
 release_1.3_whole,309ebf7,5,functional+scan_paths,whole make signoff from an empty build: route+GDS+sign-off of cagayan; cagayan_150 timing/power/IR on the routed chip; IR ECO+GDS+sign-off of cagayan_eco and cagayan_150; rehearsal; steps,+0.057,0,+0.060,0,0 (sign-off),698188,39583,0.057,0.060,31_release_1_3.rst
+ddr_lanes_serpentine,53fa88d,5,functional+scan_paths,development build to the trim on the 1.3 RTL with each lane's rows filled westward and eastward in turn; lane trim with one step kind,+0.068,0,+0.063,0,0 (router),-,-,0.068,0.063,32_release_1_4.rst
+release_1.4_dev,3319f74,5,functional+scan_paths,development build to final of the 1.4 RTL with the trim counting each margin from its floor; sign-off slack/power/ir on the routed chip and the ECO layout at both grades; layout byte-identical to the whole run,+0.141,0,+0.047,0,0 (router),686964,37886,0.141,0.047,32_release_1_4.rst
+release_1.4_whole,62f302e,5,functional+scan_paths,whole make signoff from an empty build; stopped during the ECO levels: cagayan SIGNOFF OPEN 28 passed; cagayan_150_routed timing/power/IR; ECO built; rehearsal; eco step failed on the BIST-mode clock skew; layout byte-identical to the development build,+0.141,0,+0.047,0,0 (sign-off),686964,37886,0.141,0.047,32_release_1_4.rst

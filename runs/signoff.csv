@@ -12,20 +12,20 @@ cagayan,bench_swap_share_quad1,1
 cagayan,bench_swap_share_root,1
 cagayan,bench_tree_toggle_share,0.475
 cagayan,bench_virus_mhits_per_s,50.02
-cagayan,cell_area_um2,698188
+cagayan,cell_area_um2,686964
 cagayan,core_area_um2,3.61599e+06
 cagayan,die_area_um2,6.9696e+06
-cagayan,excepted_endpoints,1992
+cagayan,excepted_endpoints,2036
 cagayan,exceptions,24
-cagayan,hold_slack_ns,0.059591
+cagayan,hold_slack_ns,0.04665
 cagayan,max_delays_ns,7.299
 cagayan,multicycles,3
 cagayan,period_ns,7.299
-cagayan,power_mw,74.4194
-cagayan,setup_slack_ns,0.057133
-cagayan,synth_cells,26169
-cagayan,timed_endpoints,45977
-cagayan,wire_length_um,2.72045e+06
+cagayan,power_mw,74.3803
+cagayan,setup_slack_ns,0.141023
+cagayan,synth_cells,26184
+cagayan,timed_endpoints,46015
+cagayan,wire_length_um,2.58251e+06
 cagayan_150,bench_coder_toggle_share,0.495
 cagayan_150,bench_escape_share,0.125
 cagayan_150,bench_latency_cycles,8

@@ -10,51 +10,65 @@ two-port SRAMs. One layout serves two speed grades of the core clock:
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.3 is commit b764521**, which holds the record of its run (runs/31). It is a
-base-layer release that removes the cause of release 1.2's failing BIST run: the
-link-side clock pins of the ten SRAMs now move between `clk_link` and
-`clk_core` through a glitch-free switch, which the BIST controller waits
-for (doc/plan.rst, "SRAM test clock switch"). Pads, clocks, modes, die,
-limits, grades, the spares and the IR ECO stay as in release 1.2. The change
-was first tried in metal alone on the 1.2 layout, from its spare cells, and
-missed the clock budget (runs/30), so it went into the base layers, and
-`REVISION` reads 0x1300. `make signoff SIGNOFF_FLAGS=--record` ran whole on
-a clean checkout of 309ebf7 from an empty build folder (runs/31). The commits
-from there to the release change test scripts, CI and one simulation-only
-assertion (listed below), the run's records, documents and this README; the
-synthesized netlist of the release's RTL is byte-identical to the run's,
-so the layout is the run's. The sign-off levels' bench, coverage and
-mutant draw read the RTL, in which only that assertion is new; they were
-not run again on the release.
-All three levels end **SIGNOFF OPEN** on one row, the top-layer count of the bond pads, a 'tool:' row (below): the routed chip with 28 checks passed, each ECO level with 29 and its goals 9 of 9. In `make signoff` the levels, the ECO, the rehearsal and the IR maps passed; `margins-levels` failed on the DDR lanes' 150 MHz margin and on the ECO's 10.7 ps loss in the output FIFO class, and the BIST run and the switch sweep failed on their own scripts' mistakes, since fixed (below), so the target did not end 0.
-The chip is not signed off, since only SIGNOFF PASS is.
+**Release 1.4 is the commit that adds runs/32** (its hash is in the
+releases table below), run as `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of 62f302e from an empty build folder. It is a base-layer
+release that mends four faults of release 1.3, each found at the pins and
+each with a bench run that fails on 1.3 and passes on 1.4 at both grades
+(design review P6 to P9, runs/32):
 
-Four test fixes after the run, in the release (none changes the
-synthesized netlist or the layout):
+- a `bist_en` pulse shorter than the clock switch's entry made the chip
+  send delivered hits again: the two reset controllers now hold the hit
+  path through a four-phase handshake, so that neither side leaves reset
+  before both have cleared their crossing registers (`bist_pulse`);
+- the span rule broke: the guard now accepts from 2^14 behind G to 2^13
+  ahead of it, and a disabled group's held hits leave in time order and
+  are drained by a flush (`span_late`, `span_overload`, `disable_held`);
+- a hit accepted in the last link cycles before the idle timeout did not
+  stop the flush: the accept itself now restarts the idle count
+  (`idle_edge`);
+- with `clk_link` stopped high during the switch's entry, BIST started with
+  the SRAMs' link-side pins standing still: the link side now answers from
+  a register after its gates have taken the stop (`bist_clock_stop`).
 
-- The BIST run with layout delays expects 2,580 to 2,587 cycles; it still
-  expected release 1.2's 2,575 and so failed every run of the release
-  (`bist-sim` and its hidden-fault case). On the release layout it then
-  passes at three corners and both grades, good and with a planted stuck bit, and its hidden-fault case fails as it should (development build, whose layout is the run's).
-- The BIST switch sweep runs both clocks through the first reset, as the
-  interface asks, and passes on the release layout (below); the run's
-  version stopped the clocks in reset and failed in 25 s.
-- An assertion in the SRAM wrapper checks in every bench run that the
-  link-side pin follows `clk_core` while the memory's BIST enables are high.
-  It fails sign-off's surviving mutant 24 (queue 5's switch without its
-  core side) by hand (`make mutant-switch`, in CI).
-- The CI fault case of the revision register plants base field 0x14 (it
-  planted 0x13, which 1.3 reads, and so could not fail).
+The same layout takes the DDR output stage's fixes (each lane's rows filled
+in turn westward and eastward, so that a row break no longer stretches a
+select chain's nets, and a trim that counts each margin from its own
+floor), which lift the worst DDR setup from +0.057 to +0.141 ns, and
+`REVISION` reads 0x1400.
 
-CI (`.ci/run`) passed on a clean clone of 8fe44ee (`make ci`, 2,022 s on a loaded machine); the landing's own CI is in the stop record.
+The whole run of 62f302e was stopped before it ended, to land this
+release in time. By then the routed chip had passed its whole sign-off
+(`cagayan`: SIGNOFF OPEN, 28 checks passed, open on the routing 'tool:'
+row alone), as had the 150 MHz timing, power and IR of the routed chip, its
+IR map, the ECO layout and its GDS, and the metal-only rehearsal. The ECO
+levels were part way: `cagayan_150` had passed 24 checks (slack, clocks,
+electrical, IR, frozen and crossings among them) and `cagayan_eco` 14
+(LVS, frozen and IR among them); none had failed, and `cagayan_eco` was
+open on the routing row. The `eco` step failed on its clock report alone: `clk_core`
+skew in BIST mode is 0.644 ns at the slow corner, over the 0.6 ns limit
+(open, below; sign-off's `clocks` passes). The ECO layout is byte-identical
+to that of the development build of 3319f74, on which sign-off's slack,
+power and IR passed at both grades and `make margins-levels`, `make
+eco-ir-picture`, the BIST run with layout delays (2,586 to 2,587 cycles)
+and the BIST switch sweep (2,449 runs) passed (runs/32). `--release` was
+not run, and `runs/signoff.csv` keeps release 1.3's figures for the ECO
+levels. The chip is not signed off, since only SIGNOFF PASS is.
+
+`make ci` on a clean clone of 3319f74 passed every target but
+`revision-fault`, whose expected lines still named release 1.3's fields;
+07a1d27 corrects them, and the target then passes by hand. The commits
+after the run add the bench run `test_mode_exit` and its mutant target,
+this record, and a flow change that is not in the release's layout
+(below).
 
 ## Releases
 
 A release is named by its commit; the repository carries no tags. From
 release 1.2 on, the release is the commit that holds its own run's records,
 so that a clean `make signoff` of it passes `record`. `REVISION` reads
-0x1200 in release 1.2 and 0x1300 in release 1.3 (base layers 0x12 and 0x13,
-metal field 0).
+0x1200, 0x1300 and 0x1400 in releases 1.2, 1.3 and 1.4 (base layers 0x12,
+0x13 and 0x14, metal field 0).
 
 | Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | 150 MHz grade (`cagayan_150`, delivered layout) | Release bars | Run record |
 |---|---|---|---|---|---|---|
@@ -64,6 +78,7 @@ metal field 0).
 | 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass | runs/28_release_1_1.rst |
 | 1.2 | 2423710 (run on f867cf4) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; `make signoff` exit 2 on `bist-sim` alone | runs/29_release_1_2.rst |
 | 1.3 | b764521 (run on 309ebf7) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/31_release_1_3.rst |
+| 1.4 | the commit adding runs/32 (run on 62f302e) | SIGNOFF OPEN, 28 passed, open: routing | stopped part way: 14 passed, open: routing, none failed; goals not judged | stopped part way: 24 passed, none failed; goals not judged | not run | runs/32_release_1_4.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
@@ -80,7 +95,7 @@ at +0.15 ns. The grade of each check:
 | Sign-off's bench, coverage, mutants, gate-level bench, power virus (each level's design file) | `cagayan`, `cagayan_eco` (design.json) | `cagayan_150` (design_150.json, every run at `+period_ns=6.667`) |
 | Timing, clocks, electrical, sdc, constrained, exceptions | `cagayan`, `cagayan_eco` | `cagayan_150` (routed layout too, for timing) |
 | Power and IR | 137 MHz virus | 150 MHz virus |
-| `make ci`: all 17 bench runs, mutants 102 and 104 by hand | `make bench`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make mutants-speed-grade` |
+| `make ci`: all 24 bench runs, mutants 102 and 104 by hand | `make bench`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make mutants-speed-grade` |
 | Layout flow and its repairs, the ECO's own timing | - | 6.667 ns |
 | Clock report, scan shift, four-state run, views | grade-free (the four-state run at 137 MHz) | - |
 | BIST with layout delays at three corners (scan-input checks set aside) | 7.299 ns | 6.667 ns |
@@ -95,111 +110,105 @@ the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 
 ## Targets
 
-Figures come from the whole run of release 1.3, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 309ebf7 (runs/31), unless
+Figures come from the whole run of release 1.4, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 62f302e (runs/32), unless
 named.
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.057 ns (DDR lanes); core classes +0.933 ns or more (ECO layout) | +0.057 ns (DDR lanes); core classes +0.320 ns or more (ECO layout) | `slack`, `make margins-levels` |
-| Hold at fast, every mode | 0 | +0.060 ns (DDR lanes), +0.097 ns (scan) | the same | as above |
-| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.057 / +0.060 ns | the same (`clk_link` only) | as above |
-| `clk_core` insertion | 3.5 ns | 2.720 / 1.800 / 1.276 ns (slow / typical / fast, ECO layout, functional mode); 2.759 / 1.800 / 1.276 ns in BIST mode | the same tree | `make clock-report` |
-| `clk_core` skew | 0.6 ns | 0.471 / 0.331 / 0.245 ns over every `clk_core` sink in functional mode; 0.510 / 0.331 / 0.245 ns in BIST mode, the switched SRAM pins and the FIFO banks' read capture included | the same tree | as above; sign-off's own `clock_skew_ns` is its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
-| Power at the virus | - | 74.42 mW | 76.88 mW | `power` |
-| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.457 mV (0.205%), ECO 2.445 mV (0.204%) | routed 2.653 mV (0.221%), ECO 2.640 mV (0.220%) | `ir`; `make eco-ir-picture` |
-| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9: 2.445 mV (at most 2.45), 0 / 0 / 0 cells, +0.057133 / +0.059591 ns (at least 0.0551 / 0.0576) | 9 of 9: 2.640 mV (at most 2.645), 0 / 0 / 0 cells, +0.057133 / +0.059591 ns (at least 0.0551 / 0.0576) | `goals` |
-| ECO budget: every class within 10 ps of the routed chip | - | largest loss 10.7 ps (output FIFO class, over the 10 ps; open) | the same | `make margins-levels` |
+| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.141 ns (DDR lanes); core classes +0.936 ns or more (ECO layout) | +0.141 ns (DDR lanes); core classes +0.323 ns or more (ECO layout) | `slack`, `make margins-levels` |
+| Hold at fast, every mode | 0 | +0.047 ns (DDR lanes), +0.094 ns (scan) | the same | as above |
+| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.141 / +0.047 ns | the same (`clk_link` only) | as above |
+| `clk_core` insertion | 3.5 ns | 2.758 / 1.819 / 1.292 ns (slow / typical / fast, ECO layout, functional mode); 2.878 / 1.865 / 1.295 ns in BIST mode | the same tree | `make clock-report` |
+| `clk_core` skew | 0.6 ns | 0.524 / 0.353 / 0.255 ns over every `clk_core` sink in functional mode; **0.644** / 0.399 / 0.258 ns in BIST mode, the switched SRAM pins and the FIFO banks' read capture included (over the limit at slow; open, below) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
+| Power at the virus | - | 74.38 mW routed (whole run), 74.39 mW ECO layout (development build) | 76.83 mW routed (whole run), 76.84 mW ECO layout (development build) | `power` |
+| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.205 mV (0.184%, whole run), ECO 2.203 mV (0.184%, development build) | routed 2.377 mV (0.198%, whole run), ECO 2.375 mV (0.198%, development build) | `ir`; `make eco-ir-picture` |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | not judged: the ECO levels did not finish; on the development build the ECO layout gives 2.203 mV (at most 2.204), +0.141023 / +0.04665 ns (at least 0.1390 / 0.0446), and `frozen` passed in the whole run | 2.375 mV (at most 2.376), the same slack; not judged | `goals` |
+| ECO budget: every class within 10 ps of the routed chip | - | largest loss 6 ps (output FIFO class) | the same | `make margins-levels` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
-| BIST length | - | 2,580 to 2,587 core cycles from the rise of `bist_en` (2,581 to 2,583 in the bench runs) | the same | `bench` |
-| Size | about 31,000 instances | 33,116 placed design instances, beside 2,200 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
-| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass at every level | the same layout | `routing`, `antenna`, `drc`, `lvs` |
+| BIST length | - | 2,583 to 2,590 core cycles from the rise of `bist_en` (2,583 to 2,586 in the bench runs, 2,586 to 2,587 with layout delays) | the same | `bench`, `make bist-sim` |
+| Size | about 31,000 instances | 32,531 placed design instances, beside 2,020 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
+| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass on the routed chip; LVS passes on the ECO layout, its DRC had not run when the run stopped | the same layout | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
 Worst ends of the delivered ECO layout, setup at the slow corner and hold
-at the fast one, over func, bist and scan (`make margins-levels`, runs/31).
+at the fast one, over func, bist and scan (`make margins-levels`, runs/32).
 The 150 MHz column is judged against +0.067 ns; the ECO layout is judged
 against the routed chip at each grade, class by class, within 10 ps.
 
-| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.2 |
+| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.3 |
 |---|---|---|---|---|
-| Register read-back | +0.876 | +1.489 | +0.195 | +0.979 |
-| DDR lanes (`clk_link`) | +0.057 | +0.057 | +0.060 | +0.104 |
-| SRAM reads | +0.320 | +0.933 | +0.171 | +0.215 |
-| Port receivers and queue writes | +0.740 | +1.353 | +0.172 | +0.384 |
-| Merge tree, windows and coder | +0.609 | +1.222 | +0.198 | +0.724 |
-| BIST controller | +0.730 | +1.343 | +0.174 | +0.548 |
-| Reset recovery and removal | +0.614 | +1.227 | +0.311 | +0.754 |
-| Input ports | +0.779 | +1.411 | +2.616 | +0.647 |
-| Output FIFO, packer and link side | +0.995 | +1.608 | +0.160 | +1.272 |
-| SRAM inputs | +1.530 | +2.143 | +0.136 | +1.755 |
-| Clock gate enables | +1.695 | +2.308 | +0.464 | +2.561 |
-| Scan mode (40 ns test clock) | +0.456 | +0.456 | +0.097 | +2.848 |
-| Other outputs (`spi_miso`, BIST flags) | +2.935 | +4.180 | +1.942 | +3.300 |
-| Synchronizers, bridges, resets | +4.071 | +4.684 | +0.144 | +3.950 |
-| Crossings under one core period | +4.334 | +4.966 | no hold check | +4.893 |
+| Register read-back | +1.031 | +1.644 | +0.226 | +0.876 |
+| DDR lanes (`clk_link`) | +0.141 | +0.141 | +0.047 | +0.057 |
+| SRAM reads | +0.323 | +0.936 | +0.177 | +0.320 |
+| Port receivers and queue writes | +0.840 | +1.453 | +0.164 | +0.740 |
+| Merge tree, windows and coder | +0.541 | +1.154 | +0.198 | +0.609 |
+| BIST controller | +0.340 | +0.953 | +0.179 | +0.730 |
+| Reset recovery and removal | +1.166 | +1.779 | +0.285 | +0.614 |
+| Input ports | +0.541 | +1.173 | +2.615 | +0.779 |
+| Output FIFO, packer and link side | +1.010 | +1.623 | +0.145 | +0.995 |
+| SRAM inputs | +2.010 | +2.623 | +0.143 | +1.530 |
+| Clock gate enables | +1.353 | +1.966 | +0.437 | +1.695 |
+| Scan mode (40 ns test clock) | +0.330 | +0.330 | +0.094 | +0.456 |
+| Other outputs (`spi_miso`, BIST flags) | +3.080 | +4.325 | +1.897 | +2.935 |
+| Synchronizers, bridges, resets | +3.827 | +4.440 | +0.145 | +4.071 |
+| Crossings under one core period | +4.078 | +4.710 | no hold check | +4.334 |
 
-Every class but the DDR lanes keeps more than +0.067 ns at 150 MHz, and
-the core classes keep +0.320 ns or more. The DDR lanes' +0.057 ns is under
-that margin (open, below). The scan class fell from +2.848 to +0.456 ns: its
-worst end is now the scan input of chain 4 (`port4_data[0]`) at a
-falling-edge register of the output link, which has half the 40 ns test
-period less the tester's 16 ns, and the new placement put that chain's
-first register farther from its pad. The ECO layout loses 10.7 ps in the output FIFO class against the routed chip at both grades, over the 10 ps that `make margins-levels` allows (open, below); its worst ends equal the routed chip's.
+Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
++0.323 ns or more, and the DDR lanes +0.141 ns. The DDR lanes' hold, at
++0.047 ns, is the chip's thinnest hold margin: the trim now leaves most
+lanes untrimmed, since their setup stands well above the class margin and
+each step costs hold. The ECO layout loses at most 6 ps in any class
+against the routed chip at either grade (the output FIFO class).
 
-### What release 1.3 cost against release 1.2
+### What release 1.4 changed against release 1.3
 
-| | Release 1.2 | Release 1.3 | Change |
+| | Release 1.3 | Release 1.4 | Change |
 |---|---|---|---|
-| Routed cell area | 683,515 um2 | 698,188 um2 | +14,673 um2 (+2.1%) |
-| Design instances, placed / routed | 32,448 / 37,878 | 33,116 / 39,583 | +668 / +1,705; the switch itself is 30 cells and 7 flops, and the design-rule repair at global route adds most of the rest |
-| Power at the virus, 137 / 150 MHz | 74.31 / 76.77 mW | 74.42 / 76.88 mW | +0.11 mW each |
-| Routed worst drop, 137 / 150 MHz | 2.261 / 2.439 mV | 2.457 / 2.653 mV | +0.20 / +0.21 mV, 0.20 to 0.22% of the supply |
-| Worst setup, DDR lanes | +0.104 ns | +0.057 ns | -47 ps (lane 1) |
-| Worst hold, DDR lanes | +0.060 ns | +0.060 ns | 0 |
-| Worst core class at 150 MHz | +0.215 ns (SRAM reads) | +0.320 ns (SRAM reads) | +105 ps |
-| `clk_core` skew, slow, functional / BIST mode | 0.494 ns / not measured | 0.471 / 0.510 ns | BIST mode now measured |
-| BIST length | 2,575 core cycles | 2,580 to 2,587 | the switch's entry |
-
-The new placement put DDR lane 1's launch on a different leaf of the DDR
-clock than `out_clk`'s select, 50 ps later at the slow corner, and the lane
-trim cannot move a lane earlier than its shortest cells. Lane 1's setup is
-therefore +0.057 ns, under the project's own +0.067 ns class margin at
-150 MHz, which `make margins-levels` holds every class to (open, below).
+| Routed cell area | 698,188 um2 | 686,964 um2 | -11,224 um2 (-1.6%) |
+| Design instances, placed / routed | 33,116 / 39,583 | 32,531 / 37,886 | -585 / -1,697 |
+| Spare clusters, farthest logic cell | 110, 133.9 um | 101, 140.1 um | the grid's clusters fall on a new placement |
+| Power at the virus, 137 / 150 MHz | 74.42 / 76.88 mW | 74.38 / 76.83 mW (routed) | -0.04 / -0.05 mW |
+| Routed worst drop, 137 / 150 MHz | 2.457 / 2.653 mV | 2.205 / 2.377 mV | -0.252 / -0.276 mV |
+| Worst setup, DDR lanes | +0.057 ns | +0.141 ns | +84 ps |
+| Worst hold, DDR lanes | +0.060 ns | +0.047 ns | -13 ps (the trim's choice, above) |
+| Worst core class at 150 MHz | +0.320 ns (SRAM reads) | +0.323 ns (SRAM reads) | +3 ps |
+| `clk_core` skew, slow, functional / BIST mode | 0.471 / 0.510 ns | 0.524 / 0.644 ns | BIST mode over 0.6 ns (open) |
+| BIST length | 2,580 to 2,587 | 2,583 to 2,590 | the switch's answer, one link cycle |
 
 ## Spare cells and the revision register
 
-The flow places 110 clusters of spare cells before the clock tree: one on
+The flow places 101 clusters of spare cells before the clock tree: one on
 each point of a 200 um grid over the core, moved off the SRAMs to the
-nearest free rows, and 10 more beside the cells that were farthest from any
-cluster. Every logic cell of the routed chip then lies within 133.9 um of a
-cluster (`spares.rpt`, which fails beyond 150 um). Release 1.2 had 108
-clusters and 135.3 um. Each cluster holds two
+nearest free rows, and more beside the cells that were farthest from any
+cluster. Every logic cell of the routed chip then lies within 140.1 um of a
+cluster (`spares.rpt`, which fails beyond 150 um). Release 1.3 had 110
+clusters and 133.9 um. Each cluster holds two
 `inv_1`, an `inv_4`, a `buf_2`, two `nand2_1`, two `nor2_1`, an `a21oi_1`,
 an `o21ai_1`, an `xor2_1`, an `xnor2_1`, a `mux2_1`, two `dfrbpq_1` flops
 with reset, and the four tie-low and one tie-high cells that hold its
 inputs. That serves a change of some tens of gates and a few registers
-anywhere in the core from the clusters around it, and costs 4.1% of the
-cell area (doc/plan.rst, "Spare cells and metal revisions").
+anywhere in the core from the clusters around it, and costs 3.8% of the
+routed cell area (26,205 um2) (doc/plan.rst, "Spare cells and metal revisions").
 
 | Instances (placed) | Count | Share |
 |---|---|---|
-| Design, against the estimate of about 31,000 | 33,116 | 93.7% |
-| Spare cells in 110 clusters | 2,200 | 6.2% |
+| Design, against the estimate of about 31,000 | 32,531 | 94.1% |
+| Spare cells in 101 clusters | 2,020 | 5.8% |
 | Revision tie pairs (metal field) | 8 | 0.02% |
 
-The routed chip has 39,583 design instances once the clock tree, repairs
+The routed chip has 37,886 design instances once the clock tree, repairs
 and antenna diodes are in. The spare flops' clock pins are tied low, so
 they add no clock power, insertion or skew; a change that uses one joins
 its clock pin to the nearest leaf of the tree in metal. The spare flops
-stay out of the scan chains, and the 2,200 spare cells, tied at every input and open
+stay out of the scan chains, and the 2,020 spare cells, tied at every input and open
 at every output, are untestable by design and outside the scan coverage.
 Every stage keeps the spares and the revision cells locked and
 dont_touch, the IR ECO included, and fill goes round them.
 
-`REVISION` (0x0A) reads 0x1300: the base field 0x13 comes from the RTL,
+`REVISION` (0x0A) reads 0x1400: the base field 0x14 comes from the RTL,
 and the metal field (bits 3:0) from four tie pairs beside the register
 read-back. `make rehearsal` flips bit 0 on a copy of the delivered layout in
 metal and vias alone, routing it from its tie-high cell through the two
@@ -207,33 +216,71 @@ small inverters of the nearest cluster, and judges it with
 `signoff/cagayan_metal.toml`, kept for the next metal-only change:
 `frozen` with the base layers kept passes (0 changes to cells, places or
 fill), and `equiv` against the RTL synthesized with the metal field at 1
-passes (whole run of release 1.3: bit 0 through `spare_04_08_inv_1_0` and `_1`, five nets routed again on Metal1 to Metal3 and Via1 to Via2; `frozen` 5 of 5 and `equiv` pass). In release 1.2 the same flip on a routed layout failed
+passes (whole run of 62f302e: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
 `equiv` against the unchanged RTL, on `u_register_file.other_value[0]`, as
 it should (runs/29).
 
 ## The IR ECO
 
-The ECO adds TopMetal straps and via stacks at the five hot spots of the
+The ECO adds TopMetal straps and via stacks at the four hot spots of the
 137 MHz virus map. It may spread the clock buffers there whose sinks, and
 their driver's sinks, all lie 50 ps or more above their class's worst end
-at both grades; in release 1.3 none qualifies, so it moves no cell. It cuts
+at both grades; in release 1.4 none qualifies, so it moves no cell. It cuts
 no net that reaches more than 20 um beyond its patch and keeps new metal
 1 um from the wires of every path near its class's worst. Drop at the
 137 MHz virus, routed chip against ECO layout (`make eco-ir-picture`,
-runs/31):
+runs/32):
 
 | Patch | VDD (mV) | VSS (mV) |
 |---|---|---|
-| hot1 | 2.136 -> 2.127 | 2.457 -> 2.445 |
-| hot2 | 1.752 -> 1.750 | 1.968 -> 1.939 |
-| hot3 | 1.700 -> 1.663 | 1.975 -> 1.969 |
-| hot4 | 1.687 -> 1.683 | 2.050 -> 2.040 |
-| hot5 | 1.709 -> 1.704 | 1.868 -> 1.855 |
+| hot1 | 1.956 -> 1.955 | 2.205 -> 2.203 |
+| hot2 | 1.817 -> 1.811 | 1.989 -> 1.973 |
+| hot3 | 1.788 -> 1.756 | 1.897 -> 1.888 |
+| hot4 | 1.808 -> 1.799 | 1.923 -> 1.908 |
 
-The worst drop of the ECO layout, 2.445 mV, lies above the picture's scale
-top of 2.4 mV (kept from release 1.2), so its hottest point saturates.
+The ECO lowers the worst drop by only 2 uV at either grade; the routed
+chip's worst drop is 0.18% of the supply at 137 MHz, against 0.20% in
+release 1.3. Why the new placement drops less was not traced.
 
 ## Closed and open
+
+Closed in release 1.4 (runs/32):
+
+- A `bist_en` pulse shorter than the switch's entry no longer replays
+  delivered hits: the hold handshake clears both sides' crossing registers
+  before either side leaves reset, at any pulse length (`bist_pulse`, 398
+  pulses of 2 to 150 ns a grade). The interface gives the first edge at
+  which the ports take hits: the 13th `clk_link` edge after a whole test,
+  the 16th after a short pulse.
+- The span rule: the guard's asymmetric bound keeps the held span below
+  2^15 in the cases its argument covers (one case is open, below); a
+  disabled group's held hits leave in time order, and a flush drains every
+  queue (`span_late`, `span_overload`, `disable_held`).
+- The idle flush: a hit that completes `IDLE_TIMEOUT` edges after the last
+  accepted one is accepted and holds the flush off, one edge later it is
+  dropped (`idle_edge`; specification, "Idle flush").
+- The switch's answer comes from after the link gates have stopped, so a
+  `clk_link` stopped high holds the switch (`bist_clock_stop`).
+- DDR lanes: +0.141 ns setup at 150 MHz (was +0.057 ns), over the
+  +0.067 ns class margin. Release 1.3's worst lane was not on another
+  clock leaf, as its record supposed: a row break split its select chain
+  of one-fold gates across the lane's width (runs/32).
+- The ECO's loss in any class is 6 ps at most (10.7 ps in the output FIFO
+  class in release 1.3); not traced, since the layout changed.
+- The scan reset inverted at the core's own clear mux, a survivor of
+  sign-off's draw on the 1.4 RTL: the interface now says that lowering
+  `test_mode` does not reset the chip, and the bench run `test_mode_exit`
+  checks it; on the mutant it fails with "GROUP_ENABLE reads 00ff, expected
+  00bd" (`make mutant-scan-reset`, in CI). It came after the run, which
+  drew its mutants from the run's bench.
+- Documents (7b33b9d): the fill word is sent when `out_ready` next allows
+  it, a lone hit takes 8 core cycles from queue read to FIFO write, and
+  this README names its run; the interface and specification now settle
+  when an SPI write takes effect, which `out_ready` edge governs a word,
+  `STATUS` bit 2, `LATENCY` saturating, a core reset during BIST or after a
+  frame's first byte, the first edge that takes a hit after a reset, the
+  idle flush needing a valid R, and a hit's group enable from strobe to
+  eighth nibble.
 
 Closed in release 1.3 (runs/30 and runs/31):
 
@@ -368,22 +415,46 @@ lane trim cells and `out_clk` pairs.
 Open:
 
 - `routing:top_layer` (all three levels): 'tool:' row, tried again with
-  signoff 1.6d in the 1.3 run and unchanged. The check counts the 72 signal
+  signoff 1.6d in the 1.4 run and unchanged. The check counts the 72 signal
   ports, which are the kit's bond pads on TopMetal2. No routed signal wire
   is above Metal5 (wire-length figures), which the floorplan check holds.
   Because of this row the release bars fail and no level is signed off.
-- `make signoff` of 309ebf7 did not end 0. Its steps (`build/signoff_steps.rpt`): the three levels, the ECO, the rehearsal, both IR maps, the clock report, the four-state and scan-shift runs passed; `margins-levels` failed on the DDR lanes' margin at 150 MHz and on the output FIFO class's 10.7 ps loss in the ECO (both below); `bist-sim` and its hidden-fault case failed because the script still expected release 1.2's BIST length, and the switch sweep because its bench stopped the clocks in reset (both fixed after the run and passed on the same layout, above). The hand-off views passed, and the whole run took 9,424 s. `--release` was not run on 1.3.
-- The IR ECO costs the output FIFO class 10.7 ps of setup at both grades (from +1.006 to +0.995 ns at 150 MHz), over the 10 ps budget of `make margins-levels`; not traced.
-- DDR lanes at +0.057 ns of setup (lane 1) are under the project's
-  +0.067 ns class margin at 150 MHz, so `make margins-levels` fails on that
-  class at both grades. Lane 1's launch stands on another leaf of the DDR
-  clock than `out_clk`'s select, 50 ps later; a fix would put the lanes and
-  `out_clk`'s select on leaves balanced to each other, in the DDR leaf
-  builder, and needs a new base-layer run.
+- `clk_core` skew in BIST mode at the slow corner, 0.644 ns over the
+  0.6 ns limit (`make clock-report`; sign-off's `clocks` passes). The FIFO
+  banks' BIST read capture comes last: balancing put eight delay buffers in
+  front of the banks' tap, above the point where their core gates hang.
+  Letting the gates climb two more levels once the taps are balanced gave
+  0.520 ns in a development build (`clock(memory_gate_relift)`, the flow
+  change committed after the release); it needs a new base-layer run.
+- `make signoff` of 62f302e did not end: it was stopped while the ECO
+  levels ran, so the four-state and scan-shift runs, the BIST run, the
+  switch sweep and the views of its own build did not run (the last two
+  passed on the byte-identical ECO layout of the development build), and
+  its `eco` step had failed on the clock report (above).
+- The span bound's argument does not cover one case: when the earliest
+  held hit waits in its window for R with its queue empty, its group is
+  clear and a forced head of another group can pass it; the bound then
+  rests on the latencies of the R and B crossings, which no rule or bench
+  run holds (specification, "Span guard"). No failing case was built.
+- Survivors in sign-off's draw on the 1.4 RTL (CI's `check-quick` on
+  3319f74): the event bridge's history left unreset (proved equivalent by
+  `make mutant-proofs`, outside CI) and queue 5's switch without its core
+  side (caught by the SRAM wrapper's assertion, `make mutant-switch` in
+  CI); sign-off's own draw still lists them, as it cannot decide them. A
+  third survivor, the scan reset inverted at the core's own clear mux, is
+  caught since the run by the bench run `test_mode_exit` (`make
+  mutant-scan-reset` in CI, below).
+- With `IDLE_TIMEOUT` 0 a silence of 2^13 ticks (was 2^14) leaves the
+  guard behind, and later hits are dropped until the time stamps come
+  round.
+- After a short `bist_en` pulse the ports take no hit before the 16th
+  `clk_link` edge; if `rst_link_n` is still low when a BIST hold ends, both
+  sides leave reset 6 to 7 link cycles after its release, not within 4.
+  The first edges stated in the interface were measured in RTL, not with
+  layout delays.
 - The sweep's mid-run resets release at times chosen off both clocks'
   edges, and each reset case asserts at one point of the `clk_core` cycle.
-- The IR ECO moves no clock cell in release 1.3 and lowers the drop by
-  only 0.5% at both grades.
+- The IR ECO moves no clock cell and lowers the drop by 2 uV.
 - Decap cells are not used: the deck's extra rules and LVS have not been
   run on a chip filled with them, and sign-off measures only static drop.
 - The four-state run uses a 137 MHz core clock only.
@@ -394,19 +465,16 @@ Open:
   ordering replays do not sweep the clock phase at 3:1 (the 137 MHz level
   sweeps it on the same RTL), and the virus run's cycle limit would fail a
   correct design below about 4.8 ns.
-- Survivors 16 and 105 stay in sign-off's draw when drawn, which cannot
-  decide them; `make mutant-proofs` (outside CI) proves both equivalent and
-  fails on its broken inputs. No mutant was drawn on the new register lines,
-  so the draw says nothing of them; `make revision-fault` covers them.
-- Thin but met: DDR hold +0.060 ns at the fast corner.
-- The switch's gates were left free to the repairs: four queues' ORs came
-  out as `or2_1` where the RTL has `or2_2`.
+- The switch's gates are left free to the repairs: three of the ten ORs come out as
+  `or2_1` where the RTL has `or2_2`.
 - The latency run's 104 check rests on assumptions of the design that it
   states (runs/22): a design whose own rule counts the write one edge later
   cannot be told from the mutant, and it fails, not passes, if an
   assumption breaks.
 - The BIST and scan-shift scripts read the simulator's timing-check report
   columns; the summary line's form lives with the tools (tools/netlist_sim.mk).
+- `make model` was not run on the changed guard (the Murphi tool is not
+  installed on this machine).
 
 ## Documents
 
@@ -450,6 +518,7 @@ SymbiYosys (`sby`).
 | `make model` | the Murphi models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of mutants 16 and 105 and their broken cases (outside CI) |
 | `make mutant-102`, `make mutant-104` | the lateness or latency run on a copy of the RTL with that mutant, which must fail (in CI) |
+| `make mutant-switch`, `make mutant-scan-reset` | the BIST run on a copy with queue 5's switch lacking its core side, and the `test_mode_exit` run on a copy with the core's scan reset inverted at its own clear mux; each must fail (in CI) |
 | `make bench-speed-grade`, `make mutants-speed-grade` | every bench run, and both mutants by hand, with clk_core at 6.667 ns (in CI); `make bench` and these fail a run that prints NOT RUN |
 | `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (RTL only, outside CI) |
 | `make eco-picture` | draws doc/layout.png from the ECO layout |
