@@ -73,6 +73,11 @@ foreach sdc [concat $::env(SDC_FILE) $::env(SCAN_SDC)] {
 }
 balance_taps $roots
 delay_capture_taps $roots $clock(capture_registers) $clock(capture_delay)
+# Balancing puts delay buffers in front of the FIFO banks' tap, near the
+# trunk, and the banks' BIST read clock below that tap then came last of
+# every clk_core sink in BIST mode. Its gates climb again, past the tap's
+# own buffers.
+early_memory_gate_clocks $clock(memory_gate_relift)
 detailed_placement
 connect_supplies
 
