@@ -10,8 +10,8 @@ two-port SRAMs. One layout serves two speed grades of the core clock:
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.4 is the commit that adds runs/32** (its hash is in the
-releases table below), run as `make signoff SIGNOFF_FLAGS=--record` on a
+**Release 1.4 is commit be0871d**, which holds the record of its run
+(runs/32), run as `make signoff SIGNOFF_FLAGS=--record` on a
 clean checkout of 62f302e from an empty build folder. It is a base-layer
 release that mends four faults of release 1.3, each found at the pins and
 each with a bench run that fails on 1.3 and passes on 1.4 at both grades
@@ -78,7 +78,7 @@ so that a clean `make signoff` of it passes `record`. `REVISION` reads
 | 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass | runs/28_release_1_1.rst |
 | 1.2 | 2423710 (run on f867cf4) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; `make signoff` exit 2 on `bist-sim` alone | runs/29_release_1_2.rst |
 | 1.3 | b764521 (run on 309ebf7) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/31_release_1_3.rst |
-| 1.4 | the commit adding runs/32 (run on 62f302e) | SIGNOFF OPEN, 28 passed, open: routing | stopped part way: 14 passed, open: routing, none failed; goals not judged | stopped part way: 24 passed, none failed; goals not judged | not run | runs/32_release_1_4.rst |
+| 1.4 | be0871d (run on 62f302e) | SIGNOFF OPEN, 28 passed, open: routing | stopped part way: 14 passed, open: routing, none failed; goals not judged | stopped part way: 24 passed, none failed; goals not judged | not run | runs/32_release_1_4.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
