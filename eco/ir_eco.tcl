@@ -969,10 +969,25 @@ proc nearest_sink {inst} {
   return [concat $nearest [llength $sinks]]
 }
 
+# Patches can overlap. A cell pushed out of one patch into another adds its
+# current there (release 1.4's first build raised the next patch's worst
+# drop by 1 uV that way), so such a cell keeps its place.
+proc toward_patch {own x y} {
+  global patches
+  foreach patch $patches {
+    if {[dict get $patch name] ne [dict get $own name]
+        && [overlaps [dict get $patch box] [list $x $y $x $y]]} {
+      return [dict get $patch name]
+    }
+  }
+  return ""
+}
+
 set moved {}
 set movable {}
 set clock_protected 0
 set clock_near 0
+set clock_toward 0
 set candidates [open $out/clock_candidates.rpt w]
 puts $candidates "# patch  cell  master  sinks  nearest_margin_ns  nearest_sink  as  decision"
 foreach patch $patches {
@@ -1024,9 +1039,16 @@ foreach patch $patches {
       incr clock_protected
       continue
     }
-    puts $candidates "$line moved"
     set step [expr {$eco(spread_rows) * $row_height * ($iy >= $cy ? 1 : -1)}]
     set ty [expr {$iy + $step}]
+    set toward [toward_patch $patch $ix $ty]
+    if {$toward ne ""} {
+      puts $candidates "$line toward $toward"
+      lappend kept [list $ix $iy]
+      incr clock_toward
+      continue
+    }
+    puts $candidates "$line moved"
     lappend kept [list $ix $ty]
     lappend moved [list [dict get $patch name] $inst $ix $iy $ty]
     lappend movable $inst
@@ -1073,7 +1095,8 @@ foreach item $moved {
 }
 close $moves
 puts "eco: [llength $moved] clock cells spread, $clock_near kept where a sink lies within $eco(clock_window) ns\
-  of its class's worst, $clock_protected where they clock a protected register, $returned put back by legalizing"
+  of its class's worst, $clock_protected where they clock a protected register, $clock_toward that would enter\
+  another patch, $returned put back by legalizing"
 
 # The sign-off configuration of the ECO must list the moved cells under
 # [frozen] except; this is that list, to paste.
@@ -1250,6 +1273,7 @@ puts $summary "protected_nets [dict size $protected_nets]"
 puts $summary "left_out_protected $protected_skips"
 puts $summary "clock_cells_near $clock_near"
 puts $summary "clock_cells_kept $clock_protected"
+puts $summary "clock_cells_toward $clock_toward"
 puts $summary "clock_cells_moved [llength $moved]"
 puts $summary "nets_rerouted [dict size $touched]"
 puts $summary "route_drc $markers"
