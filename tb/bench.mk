@@ -97,9 +97,9 @@ bench-speed-grade: $(BENCH_BIN)
 	@$(MAKE) -f tb/bench.mk --no-print-directory bench BENCH_PERIOD_NS=$(SPEED_GRADE_PERIOD_NS) \
 	  BENCH_LOG_DIR=$(BENCH_DIR)/speed_grade
 
-mutants-speed-grade:
-	@$(MAKE) -f tb/bench.mk --no-print-directory mutant-102 BENCH_PERIOD_NS=$(SPEED_GRADE_PERIOD_NS)
-	@$(MAKE) -f tb/bench.mk --no-print-directory mutant-104 BENCH_PERIOD_NS=$(SPEED_GRADE_PERIOD_NS)
+# Each mutant runs from the one build that its first grade uses, and logs to
+# speed_grade/ beside it, so both grades can run side by side under make -j.
+mutants-speed-grade: mutant-102-speed-grade mutant-104-speed-grade
 
 # REFERENCE PROBE
 # The bench runs again with a probe bound into the sort core, outside the
@@ -154,8 +154,8 @@ bench-activity-fault: $(BENCH_BIN)
 # newer R must fail on the held hit that the new R passes.
 MUTANT102_DIR := build/mutant102
 
-.PHONY: mutant-102
-mutant-102:
+.PHONY: mutant-102 mutant-102-build mutant-102-speed-grade
+mutant-102-build:
 	@mkdir -p $(MUTANT102_DIR)/rtl
 	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT102_DIR)/$$f || cp $$f $(MUTANT102_DIR)/$$f; done
 	@sed 's/^  assign link_older_than_read = older(r_time, read_time);/  assign link_older_than_read = 1'"'"'b1;/' \
@@ -166,19 +166,26 @@ mutant-102:
 	  mv $(MUTANT102_DIR)/sort_core.new $(MUTANT102_DIR)/rtl/sort_core.sv
 	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT102_DIR) \
 	  BENCH_RTL="$$(ls $(MUTANT102_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
-	@log=$(MUTANT102_DIR)/lateness.log; \
-	timeout $(BENCH_TIMEOUT) $(MUTANT102_DIR)/obj/V$(BENCH_TOP) +test=lateness +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+
+mutant_102_run = mkdir -p $(1); log=$(1)/lateness.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT102_DIR)/obj/V$(BENCH_TOP) +test=lateness +period_ns=$(2) > $$log 2>&1; \
 	if grep -q 'BENCH FAIL: hit passed by the R that meets a read' $$log; \
-	then echo "mutant 102: lateness run failed as expected"; grep '^BENCH FAIL' $$log; \
-	else echo "mutant 102: not caught, see $$log"; exit 1; fi
+	then echo "mutant 102: lateness run at $(2) ns failed as expected"; grep '^BENCH FAIL' $$log; \
+	else echo "mutant 102: not caught at $(2) ns, see $$log"; exit 1; fi
+
+mutant-102: mutant-102-build
+	@$(call mutant_102_run,$(MUTANT102_DIR),$(BENCH_PERIOD_NS))
+
+mutant-102-speed-grade: mutant-102-build
+	@$(call mutant_102_run,$(MUTANT102_DIR)/speed_grade,$(SPEED_GRADE_PERIOD_NS))
 
 # MUTANT 104 BY HAND
 # The latency run on a copy of the RTL whose path-empty flag leaves out the FIFO
 # write must fail on the held hit read on that write.
 MUTANT104_DIR := build/mutant104
 
-.PHONY: mutant-104
-mutant-104:
+.PHONY: mutant-104 mutant-104-build mutant-104-speed-grade
+mutant-104-build:
 	@mkdir -p $(MUTANT104_DIR)/rtl
 	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT104_DIR)/$$f || cp $$f $(MUTANT104_DIR)/$$f; done
 	@sed 's/^  assign path_empty = &window_empty & tree_empty & ~|fifo_wr_valid;/  assign path_empty = \&window_empty \& tree_empty;/' \
@@ -189,11 +196,18 @@ mutant-104:
 	  mv $(MUTANT104_DIR)/sort_core.new $(MUTANT104_DIR)/rtl/sort_core.sv
 	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT104_DIR) \
 	  BENCH_RTL="$$(ls $(MUTANT104_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
-	@log=$(MUTANT104_DIR)/latency.log; \
-	timeout $(BENCH_TIMEOUT) $(MUTANT104_DIR)/obj/V$(BENCH_TOP) +test=latency +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+
+mutant_104_run = mkdir -p $(1); log=$(1)/latency.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT104_DIR)/obj/V$(BENCH_TOP) +test=latency +period_ns=$(2) > $$log 2>&1; \
 	if grep -q 'BENCH FAIL: LATENCY with a held hit read on the write of the last' $$log; \
-	then echo "mutant 104: latency run failed as expected"; grep '^BENCH FAIL' $$log; \
-	else echo "mutant 104: not caught, see $$log"; exit 1; fi
+	then echo "mutant 104: latency run at $(2) ns failed as expected"; grep '^BENCH FAIL' $$log; \
+	else echo "mutant 104: not caught at $(2) ns, see $$log"; exit 1; fi
+
+mutant-104: mutant-104-build
+	@$(call mutant_104_run,$(MUTANT104_DIR),$(BENCH_PERIOD_NS))
+
+mutant-104-speed-grade: mutant-104-build
+	@$(call mutant_104_run,$(MUTANT104_DIR)/speed_grade,$(SPEED_GRADE_PERIOD_NS))
 
 # The switch of queue 5 without its core side, as sign-off's draw made it
 # (its mutant 24 on release 1.3): the wrapper's check that the link-side pin
