@@ -73,6 +73,7 @@ BENCH_LOG_DIR ?= $(BENCH_DIR)
 bench: $(BENCH_BIN)
 	@mkdir -p $(BENCH_LOG_DIR)
 	@status=0; \
+	echo "bench at $(BENCH_PERIOD_NS) ns, logs in $(BENCH_LOG_DIR)"; \
 	printf '%-24s %-6s %8s  %s\n' run result seconds figures; \
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_LOG_DIR)/$$(echo $$run | tr '=,' '_-').log; \
