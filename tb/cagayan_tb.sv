@@ -2538,6 +2538,9 @@ module cagayan_tb;
     test_disable_held();
     note("review (l): the edge from which an idle flush drops hits");
     test_idle_edge();
+    note("review (m): registers kept through a scan test");
+    ordering_start();
+    test_test_mode_exit();
   endtask
 
   // ORDERING RUNS
@@ -3027,6 +3030,8 @@ module cagayan_tb;
 
   task automatic test_test_mode_exit();
     bit [15:0] t;
+    int hits_before;
+    hits_before = hits_out;
     set_config(16'h0155, 16'h0123);
     reg_write(ADDR_GROUP_ENABLE, 16'h00BD);
     link_wait(20);
@@ -3046,7 +3051,8 @@ module cagayan_tb;
       for (int k = 0; k < 4; k++) queue_hit(g, {t + 16'(8 * k + g), next_payload(g)});
     end
     drain(2000, "hits after test_mode fell");
-    if (hits_out != 24) fail($sformatf("%0d hits came out after test_mode fell, expected 24", hits_out));
+    if (hits_out - hits_before != 24)
+      fail($sformatf("%0d hits came out after test_mode fell, expected 24", hits_out - hits_before));
     check_counters("after test_mode fell");
   endtask
 
