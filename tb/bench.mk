@@ -316,4 +316,34 @@ mutant-proofs:
 	  fi; \
 	  grep -q "DONE (FAIL" $(PROOF_DIR)/event_bridge_history_$$task/logfile.txt || { echo "mutant-proofs: the $$task case did not fail its assertion"; exit 1; }; \
 	done
+	@$(MAKE) -f tb/bench.mk --no-print-directory window-margin-proof
 	@echo "mutant-proofs: 105 and 16 proved, both broken cases fail"
+
+# The window's R test reads only the sign of its 17-bit margin, so a stuck
+# low bit of the margin changes nothing: sign-off's draw on the ECO level
+# of release 1.4 kept bit 3 stuck at 1 as a survivor. The proof forces that
+# bit in every use of the test and must pass; the broken case forces the
+# sign bit low and must fail.
+WINDOW_MUTANT_DIR := build/formal/window_mutants
+
+.PHONY: window-margin-proof
+window-margin-proof:
+	@mkdir -p $(WINDOW_MUTANT_DIR)
+	@for kind in bit3 sign; do \
+	  case $$kind in \
+	    bit3) margin='{margin[16:4], 1'"'"'b1, margin[2:0]}';; \
+	    sign) margin='{1'"'"'b0, margin[15:0]}';; \
+	  esac; \
+	  sed -e 's/^module reorder_window #(/module reorder_window_mutant #(/' \
+	      -e "s/^    return margin >= 0;/    return \$$signed($$margin) >= 0;/" \
+	      rtl/reorder_window.sv > $(WINDOW_MUTANT_DIR)/reorder_window_$$kind.sv; \
+	  [ $$(grep -c 'signed({' $(WINDOW_MUTANT_DIR)/reorder_window_$$kind.sv) = 1 ] \
+	    || { echo "window-margin-proof: the line to change is not in rtl/reorder_window.sv"; exit 1; }; \
+	done
+	cd tb/formal && sby -f -d $(PROOF_DIR)/window_margin_proof window_margin.sby proof > /dev/null
+	@if (cd tb/formal && sby -f -d $(PROOF_DIR)/window_margin_sign window_margin.sby sign > /dev/null); then \
+	  echo "window-margin-proof: the sign case passed"; exit 1; \
+	fi; \
+	grep -q "DONE (FAIL" $(PROOF_DIR)/window_margin_sign/logfile.txt \
+	  || { echo "window-margin-proof: the sign case did not fail its assertion"; exit 1; }
+	@echo "window-margin-proof: the margin's bit 3 stuck at 1 proved equivalent, the sign bit stuck low fails"
