@@ -10,12 +10,13 @@ two-port SRAMs. One layout serves two speed grades of the core clock:
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.4 is commit be0871d**, which holds the record of its run
-(runs/32), run as `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of 62f302e from an empty build folder. It is a base-layer
-release that mends four faults of release 1.3, each found at the pins and
-each with a bench run that fails on 1.3 and passes on 1.4 at both grades
-(design review P6 to P9, runs/32):
+**Release 1.4 is the commit that adds runs/33**, which holds the record of its run
+(runs/33), run as `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
+of e7ea957 from an empty build folder (the checkout moved to b1c11fc during
+the run, whose only change is the BIST switch sweep's script, read by the
+sweep step alone). It is a base-layer release that mends four faults of
+release 1.3, each found at the pins and each with a bench run that fails on
+1.3 and passes on 1.4 at both grades (design review P6 to P9, runs/32):
 
 - a `bist_en` pulse shorter than the clock switch's entry made the chip
   send delivered hits again: the two reset controllers now hold the hit
@@ -31,36 +32,34 @@ each with a bench run that fails on 1.3 and passes on 1.4 at both grades
   the SRAMs' link-side pins standing still: the link side now answers from
   a register after its gates have taken the stop (`bist_clock_stop`).
 
-The same layout takes the DDR output stage's fixes (each lane's rows filled
-in turn westward and eastward, so that a row break no longer stretches a
-select chain's nets, and a trim that counts each margin from its own
-floor), which lift the worst DDR setup from +0.057 to +0.141 ns, and
-`REVISION` reads 0x1400.
+The layout also takes the DDR output stage's fixes (each lane's rows filled
+in turn westward and eastward, and a trim that counts each margin from its
+own floor), and `REVISION` reads 0x1400. It is release 1.4's second layout.
+The first (be0871d, run on 62f302e) failed its `eco` step on the BIST-mode
+`clk_core` skew, 0.644 ns at slow against the 0.6 ns limit, and its whole
+run was stopped part way; no part was made from it, so the base field
+still names one set of base layers. This layout lets the FIFO banks' core
+gates climb above the balancing buffers of their tap (BIST-mode skew 0.522
+ns), keeps the IR ECO from pushing clock cells into another patch, and
+widens the BIST switch sweep's window for checks at a raw reset's release
+(runs/33).
 
-The whole run of 62f302e was stopped before it ended, to land this
-release in time. By then the routed chip had passed its whole sign-off
-(`cagayan`: SIGNOFF OPEN, 28 checks passed, open on the routing 'tool:'
-row alone), as had the 150 MHz timing, power and IR of the routed chip, its
-IR map, the ECO layout and its GDS, and the metal-only rehearsal. The ECO
-levels were part way: `cagayan_150` had passed 24 checks (slack, clocks,
-electrical, IR, frozen and crossings among them) and `cagayan_eco` 14
-(LVS, frozen and IR among them); none had failed, and `cagayan_eco` was
-open on the routing row. The `eco` step failed on its clock report alone: `clk_core`
-skew in BIST mode is 0.644 ns at the slow corner, over the 0.6 ns limit
-(open, below; sign-off's `clocks` passes). The ECO layout is byte-identical
-to that of the development build of 3319f74, on which sign-off's slack,
-power and IR passed at both grades and `make margins-levels`, `make
-eco-ir-picture`, the BIST run with layout delays (2,586 to 2,587 cycles)
-and the BIST switch sweep (2,449 runs) passed (runs/32). `--release` was
-not run, and `runs/signoff.csv` keeps release 1.3's figures for the ECO
-levels. The chip is not signed off, since only SIGNOFF PASS is.
+The whole run passed every step in 3 h 51 min (`build/signoff_steps.rpt`,
+runs/33): the routed chip (`cagayan`) SIGNOFF OPEN with 27 checks passed,
+open on the routing 'tool:' row alone; the ECO layout (`cagayan_eco`) and
+its 150 MHz level (`cagayan_150`) SIGNOFF OPEN with 29 passed each, open on
+the same row, ECO goals 9 of 9 each; the routed chip's 150 MHz timing,
+power and IR, the IR maps before and after, the margins of every class,
+the clock report, the metal-only rehearsal, the four-state and scan-shift
+runs, BIST with layout delays, the BIST switch sweep (2,427 runs) and the
+views. `lock` was not applicable in the routed level's run (below).
+`--release` was not run. The chip is not signed off, since only SIGNOFF
+PASS is.
 
-`make ci` on a clean clone of 3319f74 passed every target but
-`revision-fault`, whose expected lines still named release 1.3's fields;
-07a1d27 corrects them, and the target then passes by hand. The commits
-after the run add the bench run `test_mode_exit` and its mutant target,
-this record, and a flow change that is not in the release's layout
-(below).
+Commits after the run and not in it: the parallel `make ci` (9f6ab3a), the
+`review` run's scan-test case (be21d50), the proof of the window margin's
+survivor (cfb503b) and the record. `make ci` on a clean clone of be21d50
+passed in 1,603 s (six jobs, at low priority beside the run).
 
 ## Releases
 
@@ -78,7 +77,8 @@ so that a clean `make signoff` of it passes `record`. `REVISION` reads
 | 1.1 | a0e3597 | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass | runs/28_release_1_1.rst |
 | 1.2 | 2423710 (run on f867cf4) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; `make signoff` exit 2 on `bist-sim` alone | runs/29_release_1_2.rst |
 | 1.3 | b764521 (run on 309ebf7) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/31_release_1_3.rst |
-| 1.4 | be0871d (run on 62f302e) | SIGNOFF OPEN, 28 passed, open: routing | stopped part way: 14 passed, open: routing, none failed; goals not judged | stopped part way: 24 passed, none failed; goals not judged | not run | runs/32_release_1_4.rst |
+| 1.4, first layout (withdrawn) | be0871d (run on 62f302e) | SIGNOFF OPEN, 28 passed, open: routing | stopped part way: 14 passed, open: routing, none failed; goals not judged | stopped part way: 24 passed, none failed; goals not judged | not run; `eco` step failed on the BIST-mode clock skew | runs/32_release_1_4.rst |
+| 1.4 | the commit that adds runs/33 (run on e7ea957, moved to b1c11fc during the run) | SIGNOFF OPEN, 27 passed, open: routing; `lock` not applicable in the run (passed alone after it) | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/33_release_1_4_layout.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
@@ -111,71 +111,72 @@ the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 ## Targets
 
 Figures come from the whole run of release 1.4, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 62f302e (runs/32), unless
+SIGNOFF_FLAGS=--record` on a clean checkout of e7ea957 (runs/33), unless
 named.
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.141 ns (DDR lanes); core classes +0.936 ns or more (ECO layout) | +0.141 ns (DDR lanes); core classes +0.323 ns or more (ECO layout) | `slack`, `make margins-levels` |
-| Hold at fast, every mode | 0 | +0.047 ns (DDR lanes), +0.094 ns (scan) | the same | as above |
-| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.141 / +0.047 ns | the same (`clk_link` only) | as above |
-| `clk_core` insertion | 3.5 ns | 2.758 / 1.819 / 1.292 ns (slow / typical / fast, ECO layout, functional mode); 2.878 / 1.865 / 1.295 ns in BIST mode | the same tree | `make clock-report` |
-| `clk_core` skew | 0.6 ns | 0.524 / 0.353 / 0.255 ns over every `clk_core` sink in functional mode; **0.644** / 0.399 / 0.258 ns in BIST mode, the switched SRAM pins and the FIFO banks' read capture included (over the limit at slow; open, below) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
-| Power at the virus | - | 74.38 mW routed (whole run), 74.39 mW ECO layout (development build) | 76.83 mW routed (whole run), 76.84 mW ECO layout (development build) | `power` |
-| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.205 mV (0.184%, whole run), ECO 2.203 mV (0.184%, development build) | routed 2.377 mV (0.198%, whole run), ECO 2.375 mV (0.198%, development build) | `ir`; `make eco-ir-picture` |
-| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | not judged: the ECO levels did not finish; on the development build the ECO layout gives 2.203 mV (at most 2.204), +0.141023 / +0.04665 ns (at least 0.1390 / 0.0446), and `frozen` passed in the whole run | 2.375 mV (at most 2.376), the same slack; not judged | `goals` |
+| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.118 ns (DDR lanes); core classes +0.838 ns or more (ECO layout) | +0.118 ns (DDR lanes); core classes +0.225 ns or more (ECO layout) | `slack`, `make margins-levels` |
+| Hold at fast, every mode | 0 | +0.051 ns (DDR lanes), +0.099 ns (scan) | the same | as above |
+| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.118 / +0.051 ns | the same (`clk_link` only) | as above |
+| `clk_core` insertion | 3.5 ns | 2.753 / 1.803 / 1.276 ns (slow / typical / fast, ECO layout), the same in functional and BIST mode | the same tree | `make clock-report` |
+| `clk_core` skew | 0.6 ns | 0.522 / 0.337 / 0.239 ns over every `clk_core` sink, the same in functional and BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
+| Power at the virus | - | 74.39 mW routed, 74.40 mW ECO layout | 76.84 mW routed, 76.85 mW ECO layout | `power` |
+| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.195 mV (0.183%), ECO 2.193 mV (0.183%) | routed 2.366 mV (0.197%), ECO 2.363 mV (0.197%) | `ir`; `make eco-ir-picture` |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.193 mV (at most 2.194), no cell added, removed or resized, +0.11756 / +0.05069 ns (at least 0.1156 / 0.0487) | 9 of 9 pass in `cagayan_150`: 2.363 mV (at most 2.365), the same cells and slack | `goals` |
 | ECO budget: every class within 10 ps of the routed chip | - | largest loss 6 ps (output FIFO class) | the same | `make margins-levels` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
 | BIST length | - | 2,583 to 2,590 core cycles from the rise of `bist_en` (2,583 to 2,586 in the bench runs, 2,586 to 2,587 with layout delays) | the same | `bench`, `make bist-sim` |
 | Size | about 31,000 instances | 32,531 placed design instances, beside 2,020 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
-| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass on the routed chip; LVS passes on the ECO layout, its DRC had not run when the run stopped | the same layout | `routing`, `antenna`, `drc`, `lvs` |
+| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass on the routed chip and on the ECO layout | the same layout | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
 Worst ends of the delivered ECO layout, setup at the slow corner and hold
-at the fast one, over func, bist and scan (`make margins-levels`, runs/32).
+at the fast one, over func, bist and scan (`make margins-levels`, runs/33).
 The 150 MHz column is judged against +0.067 ns; the ECO layout is judged
 against the routed chip at each grade, class by class, within 10 ps.
 
 | Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.3 |
 |---|---|---|---|---|
-| Register read-back | +1.031 | +1.644 | +0.226 | +0.876 |
-| DDR lanes (`clk_link`) | +0.141 | +0.141 | +0.047 | +0.057 |
-| SRAM reads | +0.323 | +0.936 | +0.177 | +0.320 |
-| Port receivers and queue writes | +0.840 | +1.453 | +0.164 | +0.740 |
-| Merge tree, windows and coder | +0.541 | +1.154 | +0.198 | +0.609 |
-| BIST controller | +0.340 | +0.953 | +0.179 | +0.730 |
-| Reset recovery and removal | +1.166 | +1.779 | +0.285 | +0.614 |
-| Input ports | +0.541 | +1.173 | +2.615 | +0.779 |
-| Output FIFO, packer and link side | +1.010 | +1.623 | +0.145 | +0.995 |
-| SRAM inputs | +2.010 | +2.623 | +0.143 | +1.530 |
-| Clock gate enables | +1.353 | +1.966 | +0.437 | +1.695 |
-| Scan mode (40 ns test clock) | +0.330 | +0.330 | +0.094 | +0.456 |
-| Other outputs (`spi_miso`, BIST flags) | +3.080 | +4.325 | +1.897 | +2.935 |
-| Synchronizers, bridges, resets | +3.827 | +4.440 | +0.145 | +4.071 |
-| Crossings under one core period | +4.078 | +4.710 | no hold check | +4.334 |
+| Register read-back | +0.890 | +1.503 | +0.218 | +0.876 |
+| DDR lanes (`clk_link`) | +0.118 | +0.118 | +0.051 | +0.057 |
+| SRAM reads | +0.225 | +0.838 | +0.178 | +0.320 |
+| Port receivers and queue writes | +0.683 | +1.296 | +0.169 | +0.740 |
+| Merge tree, windows and coder | +0.395 | +1.008 | +0.199 | +0.609 |
+| BIST controller | +0.639 | +1.252 | +0.165 | +0.730 |
+| Reset recovery and removal | +0.814 | +1.427 | +0.357 | +0.614 |
+| Input ports | +0.530 | +1.162 | +2.631 | +0.779 |
+| Output FIFO, packer and link side | +1.114 | +1.727 | +0.166 | +0.995 |
+| SRAM inputs | +2.265 | +2.878 | +0.145 | +1.530 |
+| Clock gate enables | +1.587 | +2.200 | +0.465 | +1.695 |
+| Scan mode (40 ns test clock) | +0.369 | +0.369 | +0.099 | +0.456 |
+| Other outputs (`spi_miso`, BIST flags) | +3.108 | +4.353 | +1.899 | +2.935 |
+| Synchronizers, bridges, resets | +3.820 | +4.433 | +0.141 | +4.071 |
+| Crossings under one core period | +4.062 | +4.694 | no hold check | +4.334 |
 
 Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
-+0.323 ns or more, and the DDR lanes +0.141 ns. The DDR lanes' hold, at
-+0.047 ns, is the chip's thinnest hold margin: the trim now leaves most
-lanes untrimmed, since their setup stands well above the class margin and
-each step costs hold. The ECO layout loses at most 6 ps in any class
-against the routed chip at either grade (the output FIFO class).
++0.225 ns or more (SRAM reads, 95 ps less than in release 1.3: the clock
+tree changed, not traced further), and the DDR lanes +0.118 ns. The DDR
+lanes' hold, at +0.051 ns, is the chip's thinnest hold margin: the trim
+leaves most lanes untrimmed, since their setup stands well above the class
+margin and each step costs hold. The ECO layout loses at most 6 ps in any
+class against the routed chip at either grade (the output FIFO class).
 
 ### What release 1.4 changed against release 1.3
 
 | | Release 1.3 | Release 1.4 | Change |
 |---|---|---|---|
-| Routed cell area | 698,188 um2 | 686,964 um2 | -11,224 um2 (-1.6%) |
-| Design instances, placed / routed | 33,116 / 39,583 | 32,531 / 37,886 | -585 / -1,697 |
-| Spare clusters, farthest logic cell | 110, 133.9 um | 101, 140.1 um | the grid's clusters fall on a new placement |
-| Power at the virus, 137 / 150 MHz | 74.42 / 76.88 mW | 74.38 / 76.83 mW (routed) | -0.04 / -0.05 mW |
-| Routed worst drop, 137 / 150 MHz | 2.457 / 2.653 mV | 2.205 / 2.377 mV | -0.252 / -0.276 mV |
-| Worst setup, DDR lanes | +0.057 ns | +0.141 ns | +84 ps |
-| Worst hold, DDR lanes | +0.060 ns | +0.047 ns | -13 ps (the trim's choice, above) |
-| Worst core class at 150 MHz | +0.320 ns (SRAM reads) | +0.323 ns (SRAM reads) | +3 ps |
-| `clk_core` skew, slow, functional / BIST mode | 0.471 / 0.510 ns | 0.524 / 0.644 ns | BIST mode over 0.6 ns (open) |
+| Routed cell area | 698,188 um2 | 683,457 um2 | -14,731 um2 (-2.1%) |
+| Design instances, placed / routed | 33,116 / 39,583 | 32,531 / 37,781 | -585 / -1,802 |
+| Spare clusters, farthest logic cell | 110, 133.9 um | 101, 140.6 um | the grid's clusters fall on a new placement |
+| Power at the virus, 137 / 150 MHz | 74.42 / 76.88 mW | 74.39 / 76.84 mW (routed) | -0.03 / -0.04 mW |
+| Routed worst drop, 137 / 150 MHz | 2.457 / 2.653 mV | 2.195 / 2.366 mV | -0.262 / -0.287 mV |
+| Worst setup, DDR lanes | +0.057 ns | +0.118 ns | +61 ps |
+| Worst hold, DDR lanes | +0.060 ns | +0.051 ns | -9 ps (the trim's choice, above) |
+| Worst core class at 150 MHz | +0.320 ns (SRAM reads) | +0.225 ns (SRAM reads) | -95 ps |
+| `clk_core` skew, slow, functional / BIST mode | 0.471 / 0.510 ns | 0.522 / 0.522 ns | +51 / +12 ps, within 0.6 ns |
 | BIST length | 2,580 to 2,587 | 2,583 to 2,590 | the switch's answer, one link cycle |
 
 ## Spare cells and the revision register
@@ -183,7 +184,7 @@ against the routed chip at either grade (the output FIFO class).
 The flow places 101 clusters of spare cells before the clock tree: one on
 each point of a 200 um grid over the core, moved off the SRAMs to the
 nearest free rows, and more beside the cells that were farthest from any
-cluster. Every logic cell of the routed chip then lies within 140.1 um of a
+cluster. Every logic cell of the routed chip then lies within 140.6 um of a
 cluster (`spares.rpt`, which fails beyond 150 um). Release 1.3 had 110
 clusters and 133.9 um. Each cluster holds two
 `inv_1`, an `inv_4`, a `buf_2`, two `nand2_1`, two `nor2_1`, an `a21oi_1`,
@@ -199,7 +200,7 @@ routed cell area (26,205 um2) (doc/plan.rst, "Spare cells and metal revisions").
 | Spare cells in 101 clusters | 2,020 | 5.8% |
 | Revision tie pairs (metal field) | 8 | 0.02% |
 
-The routed chip has 37,886 design instances once the clock tree, repairs
+The routed chip has 37,781 design instances once the clock tree, repairs
 and antenna diodes are in. The spare flops' clock pins are tied low, so
 they add no clock power, insertion or skew; a change that uses one joins
 its clock pin to the nearest leaf of the tree in metal. The spare flops
@@ -216,35 +217,41 @@ small inverters of the nearest cluster, and judges it with
 `signoff/cagayan_metal.toml`, kept for the next metal-only change:
 `frozen` with the base layers kept passes (0 changes to cells, places or
 fill), and `equiv` against the RTL synthesized with the metal field at 1
-passes (whole run of 62f302e: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
+passes (whole run of e7ea957: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
 `equiv` against the unchanged RTL, on `u_register_file.other_value[0]`, as
 it should (runs/29).
 
 ## The IR ECO
 
-The ECO adds TopMetal straps and via stacks at the four hot spots of the
-137 MHz virus map. It may spread the clock buffers there whose sinks, and
-their driver's sinks, all lie 50 ps or more above their class's worst end
-at both grades; in release 1.4 none qualifies, so it moves no cell. It cuts
-no net that reaches more than 20 um beyond its patch and keeps new metal
-1 um from the wires of every path near its class's worst. Drop at the
-137 MHz virus, routed chip against ECO layout (`make eco-ir-picture`,
-runs/32):
+The ECO adds TopMetal straps and via stacks at the seven patches of the
+137 MHz virus map's hot spots. It may spread the clock buffers there whose
+sinks, and their driver's sinks, all lie 50 ps or more above their class's
+worst end at both grades, unless the move would take a buffer into another
+patch; in release 1.4 it moves three buffers of the first patch by 8 to
+24 um, and keeps four that would have entered the fifth. It cuts no net
+that reaches more than 20 um beyond its patch and keeps new metal 1 um from
+the wires of every path near its class's worst. Drop at the 137 MHz virus,
+routed chip against ECO layout (`make eco-ir-picture`, runs/33):
 
 | Patch | VDD (mV) | VSS (mV) |
 |---|---|---|
-| hot1 | 1.956 -> 1.955 | 2.205 -> 2.203 |
-| hot2 | 1.817 -> 1.811 | 1.989 -> 1.973 |
-| hot3 | 1.788 -> 1.756 | 1.897 -> 1.888 |
-| hot4 | 1.808 -> 1.799 | 1.923 -> 1.908 |
+| hot1 | 1.955 -> 1.937 | 2.038 -> 2.022 |
+| hot2 | 1.810 -> 1.793 | 1.870 -> 1.855 |
+| hot3 | 1.727 -> 1.676 | 1.881 -> 1.849 |
+| hot4 | 1.714 -> 1.714 | 1.833 -> 1.805 |
+| hot5 | 1.909 -> 1.903 | 2.195 -> 2.193 |
+| hot6 | 1.871 -> 1.853 | 1.996 -> 1.979 |
+| hot7 | 1.781 -> 1.743 | 1.854 -> 1.841 |
 
-The ECO lowers the worst drop by only 2 uV at either grade; the routed
-chip's worst drop is 0.18% of the supply at 137 MHz, against 0.20% in
-release 1.3. Why the new placement drops less was not traced.
+The worst point, hot5 VSS, falls by only 2 uV at 137 MHz and 3 uV at
+150 MHz. The ECO leaves out every via stack that would cut a wire of a
+path near its class's worst (587 over the seven patches); how many of
+those lie at hot5 was not counted. The routed chip's
+worst drop is 0.18% of the supply at 137 MHz, against 0.20% in release 1.3.
 
 ## Closed and open
 
-Closed in release 1.4 (runs/32):
+Closed in release 1.4 (runs/32 and runs/33):
 
 - A `bist_en` pulse shorter than the switch's entry no longer replays
   delivered hits: the hold handshake clears both sides' crossing registers
@@ -261,18 +268,29 @@ Closed in release 1.4 (runs/32):
   dropped (`idle_edge`; specification, "Idle flush").
 - The switch's answer comes from after the link gates have stopped, so a
   `clk_link` stopped high holds the switch (`bist_clock_stop`).
-- DDR lanes: +0.141 ns setup at 150 MHz (was +0.057 ns), over the
+- DDR lanes: +0.118 ns setup at 150 MHz (was +0.057 ns), over the
   +0.067 ns class margin. Release 1.3's worst lane was not on another
   clock leaf, as its record supposed: a row break split its select chain
   of one-fold gates across the lane's width (runs/32).
+- `clk_core` skew in BIST mode: 0.522 ns at slow on the ECO layout (0.644
+  in the first layout), the same as in functional mode. The FIFO banks'
+  core gates now climb above the balancing buffers of their tap
+  (runs/33).
+- The IR ECO no longer pushes a clock buffer into another patch, which had
+  raised the fifth patch's worst drop on this layout (runs/33).
+- The BIST switch sweep sets aside checks at a raw reset's release within
+  10 ns of it (was 5 ns, which the slow corner's reset path filled): one
+  run of 2,427 had failed on the link reset controller's eight flops, which
+  take that release asynchronously by design (runs/33).
 - The ECO's loss in any class is 6 ps at most (10.7 ps in the output FIFO
   class in release 1.3); not traced, since the layout changed.
 - The scan reset inverted at the core's own clear mux, a survivor of
   sign-off's draw on the 1.4 RTL: the interface now says that lowering
   `test_mode` does not reset the chip, and the bench run `test_mode_exit`
   checks it; on the mutant it fails with "GROUP_ENABLE reads 00ff, expected
-  00bd" (`make mutant-scan-reset`, in CI). It came after the run, which
-  drew its mutants from the run's bench.
+  00bd" (`make mutant-scan-reset`, in CI).
+- `make ci` runs its targets eight at a time, and each mutant is built once
+  for both grades: 81 min to 36 min on a clean clone held to four cores.
 - Documents (7b33b9d): the fill word is sent when `out_ready` next allows
   it, a lone hit takes 8 core cycles from queue read to FIFO write, and
   this README names its run; the interface and specification now settle
@@ -415,35 +433,31 @@ lane trim cells and `out_clk` pairs.
 Open:
 
 - `routing:top_layer` (all three levels): 'tool:' row, tried again with
-  signoff 1.6d in the 1.4 run and unchanged. The check counts the 72 signal
-  ports, which are the kit's bond pads on TopMetal2. No routed signal wire
-  is above Metal5 (wire-length figures), which the floorplan check holds.
-  Because of this row the release bars fail and no level is signed off.
-- `clk_core` skew in BIST mode at the slow corner, 0.644 ns over the
-  0.6 ns limit (`make clock-report`; sign-off's `clocks` passes). The FIFO
-  banks' BIST read capture comes last: balancing put eight delay buffers in
-  front of the banks' tap, above the point where their core gates hang.
-  Letting the gates climb two more levels once the taps are balanced gave
-  0.520 ns in a development build (`clock(memory_gate_relift)`, the flow
-  change committed after the release); it needs a new base-layer run.
-- `make signoff` of 62f302e did not end: it was stopped while the ECO
-  levels ran, so the four-state and scan-shift runs, the BIST run, the
-  switch sweep and the views of its own build did not run (the last two
-  passed on the byte-identical ECO layout of the development build), and
-  its `eco` step had failed on the clock report (above).
+  signoff 1.6d in this release's run and unchanged. The check counts the 72
+  signal ports, which are the kit's bond pads on TopMetal2. No routed signal
+  wire is above Metal5 (wire-length figures), which the floorplan check
+  holds. Because of this row the release bars fail and no level is signed
+  off.
+- `lock` was not applicable in the routed level's run: the locked files
+  were not reachable from the checkout's folder when it started. It passed
+  in a run of its own on the same checkout (`signoff run
+  signoff/cagayan.toml --only lock`) and in both ECO levels' runs.
 - The span bound's argument does not cover one case: when the earliest
   held hit waits in its window for R with its queue empty, its group is
   clear and a forced head of another group can pass it; the bound then
   rests on the latencies of the R and B crossings, which no rule or bench
   run holds (specification, "Span guard"). No failing case was built.
-- Survivors in sign-off's draw on the 1.4 RTL (CI's `check-quick` on
-  3319f74): the event bridge's history left unreset (proved equivalent by
-  `make mutant-proofs`, outside CI) and queue 5's switch without its core
-  side (caught by the SRAM wrapper's assertion, `make mutant-switch` in
-  CI); sign-off's own draw still lists them, as it cannot decide them. A
-  third survivor, the scan reset inverted at the core's own clear mux, is
-  caught since the run by the bench run `test_mode_exit` (`make
-  mutant-scan-reset` in CI, below).
+- Survivors in sign-off's draws of release 1.4's run: at all three levels
+  the event bridge's history left unreset (proved equivalent by `make
+  mutant-proofs`, outside CI), queue 5's switch without its core side
+  (caught by the SRAM wrapper's assertion, `make mutant-switch` in CI) and
+  the scan reset inverted at the core's own clear mux (caught since the run
+  by the `review` run's case (m) and by `test_mode_exit`, `make
+  mutant-scan-reset` in CI; CI's `check-quick` on be21d50 no longer lists
+  it); at the ECO level also bit 3 of a window's R-test margin stuck at 1,
+  which the test never reads (proved equivalent by `make
+  window-margin-proof`, in `make mutant-proofs`, after the run). Sign-off's
+  own draw still lists the proved ones, as it cannot decide them.
 - With `IDLE_TIMEOUT` 0 a silence of 2^13 ticks (was 2^14) leaves the
   guard behind, and later hits are dropped until the time stamps come
   round.
@@ -454,7 +468,7 @@ Open:
   layout delays.
 - The sweep's mid-run resets release at times chosen off both clocks'
   edges, and each reset case asserts at one point of the `clk_core` cycle.
-- The IR ECO moves no clock cell and lowers the drop by 2 uV.
+- The IR ECO lowers the worst drop by 2 uV at 137 MHz and 3 uV at 150 MHz.
 - Decap cells are not used: the deck's extra rules and LVS have not been
   run on a chip filled with them, and sign-off measures only static drop.
 - The four-state run uses a 137 MHz core clock only.
@@ -516,7 +530,7 @@ SymbiYosys (`sby`).
 | `make revision-fault` | the registers run on a copy of the RTL with wrong `REVISION` fields, which must fail (in CI) |
 | `make bench` | the bench runs in Verilator (`make sim` in the simulator) |
 | `make model` | the Murphi models (outside CI) |
-| `make mutant-proofs` | the equivalence proofs of mutants 16 and 105 and their broken cases (outside CI) |
+| `make mutant-proofs` | the equivalence proofs of the event bridge's and the packer's survivors and of the window margin's stuck bit (`make window-margin-proof`), each with its broken case (outside CI) |
 | `make mutant-102`, `make mutant-104` | the lateness or latency run on a copy of the RTL with that mutant, which must fail (in CI) |
 | `make mutant-switch`, `make mutant-scan-reset` | the BIST run on a copy with queue 5's switch lacking its core side, and the `test_mode_exit` run on a copy with the core's scan reset inverted at its own clear mux; each must fail (in CI) |
 | `make bench-speed-grade`, `make mutants-speed-grade` | every bench run, and both mutants by hand, with clk_core at 6.667 ns (in CI); `make bench` and these fail a run that prints NOT RUN |
