@@ -10,7 +10,7 @@ two-port SRAMs. One layout serves two speed grades of the core clock:
 
 ![Delivered chip after the IR ECO](doc/layout.png)
 
-**Release 1.4 is the commit that adds runs/33**, which holds the record of its run
+**Release 1.4 is commit bdaeecf**, which holds the record of its run
 (runs/33), run as `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
 of e7ea957 from an empty build folder (the checkout moved to b1c11fc during
 the run, whose only change is the BIST switch sweep's script, read by the
@@ -78,7 +78,7 @@ so that a clean `make signoff` of it passes `record`. `REVISION` reads
 | 1.2 | 2423710 (run on f867cf4) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; `make signoff` exit 2 on `bist-sim` alone | runs/29_release_1_2.rst |
 | 1.3 | b764521 (run on 309ebf7) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/31_release_1_3.rst |
 | 1.4, first layout (withdrawn) | be0871d (run on 62f302e) | SIGNOFF OPEN, 28 passed, open: routing | stopped part way: 14 passed, open: routing, none failed; goals not judged | stopped part way: 24 passed, none failed; goals not judged | not run; `eco` step failed on the BIST-mode clock skew | runs/32_release_1_4.rst |
-| 1.4 | the commit that adds runs/33 (run on e7ea957, moved to b1c11fc during the run) | SIGNOFF OPEN, 27 passed, open: routing; `lock` not applicable in the run (passed alone after it) | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/33_release_1_4_layout.rst |
+| 1.4 | bdaeecf (run on e7ea957, moved to b1c11fc during the run) | SIGNOFF OPEN, 27 passed, open: routing; `lock` not applicable in the run (passed alone after it) | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/33_release_1_4_layout.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
