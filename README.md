@@ -58,8 +58,9 @@ PASS is.
 
 Commits after the run and not in it: the parallel `make ci` (9f6ab3a), the
 `review` run's scan-test case (be21d50), the proof of the window margin's
-survivor (cfb503b) and the record. `make ci` on a clean clone of be21d50
-passed in 1,603 s (six jobs, at low priority beside the run).
+survivor (cfb503b) and the record. `make ci` passed on clean clones of
+be21d50 in 1,603 s (six jobs, at low priority beside the run) and of
+4189832 in 1,416 s (`.ci/run`, eight jobs, the machine otherwise idle).
 
 ## Releases
 
@@ -290,7 +291,9 @@ Closed in release 1.4 (runs/32 and runs/33):
   checks it; on the mutant it fails with "GROUP_ENABLE reads 00ff, expected
   00bd" (`make mutant-scan-reset`, in CI).
 - `make ci` runs its targets eight at a time, and each mutant is built once
-  for both grades: 81 min to 36 min on a clean clone held to four cores.
+  for both grades: 81 min to 36 min on a clean clone held to four cores,
+  and 24 min (1,416 s) through `.ci/run` on 4189832 with the machine
+  otherwise idle.
 - Documents (7b33b9d): the fill word is sent when `out_ready` next allows
   it, a lone hit takes 8 core cycles from queue read to FIFO write, and
   this README names its run; the interface and specification now settle
