@@ -25,6 +25,7 @@
     "rtl/merge_tree.sv",
     "rtl/delta_coder.sv",
     "rtl/latency_monitor.sv",
+    "rtl/span_floor.sv",
     "rtl/sort_core.sv",
     "rtl/spi_port.sv",
     "rtl/metal_option.sv",

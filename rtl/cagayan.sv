@@ -259,6 +259,7 @@ module cagayan #(
     .src_clk  (core_clock),
     .src_rst_n(core_rst_n),
     .src_value(idle_timeout),
+    .src_held (),
     .dst_clk  (link_clock),
     .dst_rst_n(link_core_rst_n),
     .dst_value(idle_timeout_link)
@@ -284,10 +285,17 @@ module cagayan #(
 
   // REFERENCE R AND SPAN GUARD
   logic [7:0]   queue_full;
-  logic [15:0]  b_time;
-  logic         b_valid;
-  logic [15:0]  b_time_link;
-  logic         b_valid_link;
+  logic [15:0]  floor_time;
+  logic         floor_valid;
+  logic         all_consumed;
+  logic         round_answer;
+  logic [15:0]  floor_time_link;
+  logic         floor_valid_link;
+  logic         all_consumed_link;
+  logic         round_answer_link;
+  logic         round_request_link;
+  logic         round_request;
+  logic [18:0]  r_sent;
   logic         flush_request_link;
   logic         flush_request;
   logic         flush_acknowledge;
@@ -307,8 +315,12 @@ module cagayan #(
     .hit_valid        (hit_valid),
     .hit_data         (hit_data),
     .queue_full       (queue_full),
-    .b_time           (b_time_link),
-    .b_valid          (b_valid_link),
+    .floor_time       (floor_time_link),
+    .floor_valid      (floor_valid_link),
+    .all_consumed     (all_consumed_link),
+    .round_answer     (round_answer_link),
+    .r_sent_time      (r_sent[15:0]),
+    .r_sent_valid     (r_sent[16]),
     .flush_acknowledge(flush_acknowledge_link),
     .idle_timeout     (idle_timeout_link),
     .wr_valid         (queue_write),
@@ -317,35 +329,38 @@ module cagayan #(
     .drop_event       (drop_event),
     .r_time           (r_time_link),
     .r_valid          (r_valid_link),
-    .flush_request    (flush_request_link)
+    .flush_request    (flush_request_link),
+    .round_request    (round_request_link)
   );
 
-  // R passes one more flip-flop than the queue pointers, so the core sees a
-  // new R no earlier than the hits it covers. Both bridges take the pointer
-  // resets, as their toggles and held values cross like the queue pointers.
-  // Between a side's path and pointer resets a bridge can still deliver, but
-  // only into a path that is in reset.
+  // R and the round toggle pass one more flip-flop than the queue pointers, so
+  // the core sees them no earlier than the hits they cover. Both bridges take
+  // the pointer resets, as their toggles and held values cross like the queue
+  // pointers. Between a side's path and pointer resets a bridge can still
+  // deliver, but only into a path that is in reset.
   value_bridge #(
-    .WIDTH     (18),
+    .WIDTH     (19),
     .DST_STAGES(3)
   ) u_r_bridge (
     .src_clk  (link_clock),
     .src_rst_n(link_ptr_rst_n),
-    .src_value({flush_request_link, r_valid_link, r_time_link}),
+    .src_value({round_request_link, flush_request_link, r_valid_link, r_time_link}),
+    .src_held (r_sent),
     .dst_clk  (core_clock),
     .dst_rst_n(core_ptr_rst_n),
-    .dst_value({flush_request, r_valid, r_time})
+    .dst_value({round_request, flush_request, r_valid, r_time})
   );
 
   value_bridge #(
-    .WIDTH(18)
-  ) u_b_bridge (
+    .WIDTH(20)
+  ) u_floor_bridge (
     .src_clk  (core_clock),
     .src_rst_n(core_ptr_rst_n),
-    .src_value({flush_acknowledge, b_valid, b_time}),
+    .src_value({flush_acknowledge, round_answer, all_consumed, floor_valid, floor_time}),
+    .src_held (),
     .dst_clk  (link_clock),
     .dst_rst_n(link_ptr_rst_n),
-    .dst_value({flush_acknowledge_link, b_valid_link, b_time_link})
+    .dst_value({flush_acknowledge_link, round_answer_link, all_consumed_link, floor_valid_link, floor_time_link})
   );
 
   // BIST BUNDLE
@@ -404,6 +419,7 @@ module cagayan #(
   logic [7:0]   queue_read;
   logic [7:0]   queue_read_valid;
   logic [255:0] queue_read_data;
+  logic [71:0]  queue_backlog;
 
   for (genvar group = 0; group < 8; group++) begin : g_queue
     hit_queue u_queue (
@@ -420,6 +436,7 @@ module cagayan #(
       .rd_valid         (queue_read_valid[group]),
       .rd_data          (queue_read_data[32*group +: 32]),
       .empty            (queue_empty[group]),
+      .backlog          (queue_backlog[9*group +: 9]),
       .link_run         (link_run),
       .core_run         (core_run),
       .test_mode        (test_mode_p2c),
@@ -463,8 +480,12 @@ module cagayan #(
     .fifo_wr_rec0     (fifo_record0),
     .fifo_wr_rec1     (fifo_record1),
     .fifo_room        (fifo_room),
-    .b_time           (b_time),
-    .b_valid          (b_valid),
+    .q_backlog        (queue_backlog),
+    .round_request    (round_request),
+    .floor_time       (floor_time),
+    .floor_valid      (floor_valid),
+    .all_consumed     (all_consumed),
+    .round_answer     (round_answer),
     .flush_acknowledge(flush_acknowledge),
     .forced_event     (forced_event),
     .late_event       (late_event),

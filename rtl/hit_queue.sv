@@ -13,6 +13,7 @@ module hit_queue (
   output logic        rd_valid,
   output logic [31:0] rd_data,
   output logic        empty,
+  output logic [8:0]  backlog,      // hits seen written and not yet in the window
   input  logic        link_run,
   input  logic        core_run,
   input  logic        test_mode,
@@ -137,6 +138,11 @@ module hit_queue (
       rd_data      <= memory_data;
     end
   end
+
+  // BACKLOG
+  // A hit counts until the edge that puts it in the window, so the span floor
+  // can tell when every hit it saw written has reached a place it watches.
+  assign backlog = to_binary(write_gray_core) - read_pointer + {8'd0, read_pending} + {8'd0, rd_valid};
 
   // MEMORY
   sram_2p_256x32 #(

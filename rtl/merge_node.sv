@@ -13,7 +13,9 @@ module merge_node (
   output logic        out_valid,
   output logic [34:0] out_item,
   output logic        out_clear,
-  input  logic        out_ready     // the parent takes out_item this cycle
+  input  logic        out_ready,    // the parent takes out_item this cycle
+  output logic [1:0]  held_valid,   // buffer entries, for the span floor
+  output logic [31:0] held_time
 );
 
   function automatic logic older(input logic [15:0] first, input logic [15:0] second);
@@ -55,6 +57,9 @@ module merge_node (
   assign out_valid = first_full;
   assign out_item  = first_item;
   assign out_clear = ~first_full & a_clear & b_clear;
+
+  assign held_valid = {second_full, first_full};
+  assign held_time  = {second_item[34:19], first_item[34:19]};
 
   // BUFFER
   logic [34:0] taken_item;

@@ -9,7 +9,9 @@ module merge_tree (
   output logic         out_valid,
   output logic [34:0]  out_item,
   input  logic         out_ready,
-  output logic         empty         // no item held in any node
+  output logic         empty,        // no item held in any node
+  output logic [13:0]  held_valid,   // node k's buffer entries at [2*k +: 2]
+  output logic [223:0] held_time
 );
 
   // LEAF LEVEL
@@ -33,7 +35,9 @@ module merge_tree (
       .out_valid (pair_valid[node]),
       .out_item  (pair_item[35*node +: 35]),
       .out_clear (pair_clear[node]),
-      .out_ready (pair_ready[node])
+      .out_ready (pair_ready[node]),
+      .held_valid(held_valid[2*node +: 2]),
+      .held_time (held_time[32*node +: 32])
     );
   end
 
@@ -58,7 +62,9 @@ module merge_tree (
       .out_valid (quad_valid[node]),
       .out_item  (quad_item[35*node +: 35]),
       .out_clear (quad_clear[node]),
-      .out_ready (quad_ready[node])
+      .out_ready (quad_ready[node]),
+      .held_valid(held_valid[2*(node+4) +: 2]),
+      .held_time (held_time[32*(node+4) +: 32])
     );
   end
 
@@ -77,7 +83,9 @@ module merge_tree (
     .out_valid (out_valid),
     .out_item  (out_item),
     .out_clear (),
-    .out_ready (out_ready)
+    .out_ready (out_ready),
+    .held_valid(held_valid[13:12]),
+    .held_time (held_time[223:192])
   );
 
   assign empty = ~|{pair_valid, quad_valid, out_valid};

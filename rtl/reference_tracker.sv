@@ -5,9 +5,13 @@ module reference_tracker (
   input  logic [7:0]   hit_valid,
   input  logic [255:0] hit_data,
   input  logic [7:0]   queue_full,
-  input  logic [15:0]  b_time,
-  input  logic         b_valid,
-  input  logic         flush_acknowledge,    // toggle from the core, crossed with B
+  input  logic [15:0]  floor_time,           // the core's span floor answer
+  input  logic         floor_valid,
+  input  logic         all_consumed,
+  input  logic         round_answer,
+  input  logic [15:0]  r_sent_time,          // R now crossing to the core
+  input  logic         r_sent_valid,
+  input  logic         flush_acknowledge,    // toggle from the core, crossed with the floor
   input  logic [15:0]  idle_timeout,
   output logic [7:0]   wr_valid,
   output logic [255:0] wr_data,
@@ -15,7 +19,8 @@ module reference_tracker (
   output logic [7:0]   drop_event,
   output logic [15:0]  r_time,
   output logic         r_valid,
-  output logic         flush_request         // toggle to the core, crossed with R
+  output logic         flush_request,        // toggle to the core, crossed with R
+  output logic         round_request         // toggle to the core, crossed with R
 );
 
   // Candidates are {valid, timestamp}. Of two valid ones the later in modular
@@ -38,18 +43,23 @@ module reference_tracker (
   assign flush_pending = flush_request ^ flush_acknowledge;
 
   // SPAN GUARD
-  // G never moves back, so a late hit coded last cannot reopen the span. While
-  // G is invalid the first hit that can be written (lowest group) stands in for
-  // it, and hits of the same cycle are judged against that hit. The window is
-  // 2^14 behind G but only 2^13 ahead of it, because G can still move up to
-  // 2^13 while a hit accepted at its lower edge is held.
+  // Every timestamp the chip holds (hits until they are coded, B, and R on
+  // both sides) lies less than 2^15 ahead of the floor F, so every compare in
+  // the chip is right, and a hit is accepted only inside that span. F rises
+  // only to a value that nothing held is older than: the core's answer for a
+  // round, the hits that may still be queued and R on its way to the core.
+  // Until the first answer F stands in as 2^13 below the first hit, with a
+  // span of 2^14, so that no hit lies 2^15 - LATENESS ahead of the core's R.
   logic [7:0]  writable;
   logic [15:0] first_time;
-  logic [15:0] guard_time;
+  logic [15:0] guard_time;      // F
   logic        guard_valid;
+  logic        guard_settled;   // F has taken a core answer
   logic [15:0] guard_base;
   logic [7:0]  in_span;
   logic [7:0]  accept;
+
+  logic [7:0][15:0] distance;
 
   assign writable = hit_valid & ~queue_full;
 
@@ -62,29 +72,122 @@ module reference_tracker (
     end
   end
 
-  assign guard_base = guard_valid ? guard_time : first_time;
+  assign guard_base = guard_valid ? guard_time : first_time - 16'h2000;
 
   for (genvar group = 0; group < 8; group++) begin : g_guard
-    logic [15:0] distance;
-    assign distance = hit_data[32*group+16 +: 16] - guard_base;
-    assign in_span[group] = (distance < 16'd8192) | (distance >= 16'd49152);
+    assign distance[group] = hit_data[32*group+16 +: 16] - guard_base;
+    assign in_span[group]  = guard_settled ? ~distance[group][15] : (distance[group] < 16'h4000);
   end
 
   assign accept = writable & in_span & {8{~flush_pending}};
 
+  // ROUNDS
+  // Offsets from a base are kept with bit 15 set for none, so the smaller of
+  // two is a plain compare. Hits accepted since the request are "since", those
+  // of the round before it "before", and those of earlier rounds that may
+  // still be queued "queued". Each answer says whether every hit that the core
+  // saw queued at the round before has entered its window.
+  function automatic logic [15:0] smaller(input logic [15:0] first, input logic [15:0] second);
+    return (second < first) ? second : first;
+  endfunction
+
+  function automatic logic [15:0] offset(input logic present, input logic [15:0] value,
+                                         input logic [15:0] base);
+    return present ? value - base : 16'h8000;
+  endfunction
+
+  logic [15:0] since_time;
+  logic        since_valid;
+  logic [15:0] before_time;
+  logic        before_valid;
+  logic [15:0] queued_time;
+  logic        queued_valid;
+  logic        round_open;
+  logic        answer;
+  logic [15:0] accepted_offset;
+  logic [15:0] since_offset;
+  logic [15:0] queued_offset;
+  logic [15:0] candidate_base;
+  logic [15:0] candidate_offset;
+
+  logic [3:0][15:0] accepted_pair;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      accepted_pair[index] = smaller(accept[2*index] ? distance[2*index] : 16'h8000,
+                                     accept[2*index+1] ? distance[2*index+1] : 16'h8000);
+    end
+  end
+
+  assign accepted_offset = smaller(smaller(accepted_pair[0], accepted_pair[1]),
+                                   smaller(accepted_pair[2], accepted_pair[3]));
+  assign since_offset    = smaller(offset(since_valid, since_time, guard_base), accepted_offset);
+  assign queued_offset   = all_consumed ? offset(before_valid, before_time, guard_base)
+                                        : smaller(offset(queued_valid, queued_time, guard_base),
+                                                  offset(before_valid, before_time, guard_base));
+
+  assign answer = round_open & (round_answer == round_request);
+
+  // The first answer may set F below the stand-in, since R in the core can
+  // be 2^14 behind it. Every candidate then lies less than 2^15 ahead of
+  // F - 2^14.
+  assign candidate_base   = guard_settled ? guard_time : guard_time - 16'h4000;
+  assign candidate_offset = smaller(smaller(offset(floor_valid, floor_time, candidate_base),
+                                            offset(r_sent_valid, r_sent_time, candidate_base)),
+                                    smaller(queued_offset[15] ? 16'h8000 : queued_offset + guard_base - candidate_base,
+                                            since_offset[15] ? 16'h8000 : since_offset + guard_base - candidate_base));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      guard_time  <= '0;
-      guard_valid <= 1'b0;
-    end else if (flush_pending) begin
-      guard_valid <= 1'b0;
-    end else if (!guard_valid) begin
-      if (|accept) begin
-        guard_time  <= first_time;
-        guard_valid <= 1'b1;
+      guard_time    <= '0;
+      guard_valid   <= 1'b0;
+      guard_settled <= 1'b0;
+      since_time    <= '0;
+      since_valid   <= 1'b0;
+      before_time   <= '0;
+      before_valid  <= 1'b0;
+      queued_time   <= '0;
+      queued_valid  <= 1'b0;
+      round_request <= 1'b0;
+      round_open    <= 1'b0;
+    end else begin
+      if (!round_open || answer) begin
+        round_request <= ~round_request;
+        round_open    <= 1'b1;
       end
-    end else if (b_valid && $signed(b_time - guard_time) > 0) begin
-      guard_time <= b_time;
+
+      if (flush_pending) begin
+        guard_valid   <= 1'b0;
+        guard_settled <= 1'b0;
+        since_valid   <= 1'b0;
+        before_valid  <= 1'b0;
+        queued_valid  <= 1'b0;
+      end else begin
+        if (!guard_valid && |accept) begin
+          guard_time  <= guard_base;
+          guard_valid <= 1'b1;
+        end
+
+        if (!round_open || answer) begin
+          before_time  <= guard_base + since_offset;
+          before_valid <= ~since_offset[15];
+          since_valid  <= 1'b0;
+        end else begin
+          since_time  <= guard_base + since_offset;
+          since_valid <= ~since_offset[15];
+        end
+
+        if (answer) begin
+          queued_time  <= guard_base + queued_offset;
+          queued_valid <= ~queued_offset[15];
+          if (guard_valid && (guard_settled || floor_valid) && !candidate_offset[15]) begin
+            guard_time <= candidate_base + candidate_offset;
+          end
+          if (guard_valid && floor_valid) begin
+            guard_settled <= 1'b1;
+          end
+        end
+      end
     end
   end
 

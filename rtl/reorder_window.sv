@@ -18,6 +18,7 @@ module reorder_window #(
   input  logic        head_pop,
   output logic        clear,
   output logic        empty,        // no hit held and no read in flight
+  output logic        head_held,    // the window holds a hit, releasable or not
   output logic        forced_event
 );
 
@@ -93,6 +94,7 @@ module reorder_window #(
   assign head_item = {hits[0], GROUP};
   assign clear     = ~in_flight & ~head_valid & q_empty;
   assign empty     = ~occupied[0] & ~in_flight;
+  assign head_held = occupied[0];
 
   // INSERT POSITION
   // A hit goes behind every entry that is not younger, so equal timestamps keep

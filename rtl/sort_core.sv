@@ -14,9 +14,13 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   output logic [23:0]  fifo_wr_rec0,    // earlier record
   output logic [23:0]  fifo_wr_rec1,
   input  logic         fifo_room,       // the output FIFO has at least two free entries (registered)
-  output logic [15:0]  b_time,          // coder reference B, for the span guard on the link side
-  output logic         b_valid,
-  output logic         flush_acknowledge, // toggle back with B once the path has drained
+  input  logic [71:0]  q_backlog,       // per group: hits seen queued and not yet in the window
+  input  logic         round_request,   // toggle from the link side: span floor round
+  output logic [15:0]  floor_time,      // span floor answer, for the guard on the link side
+  output logic         floor_valid,
+  output logic         all_consumed,
+  output logic         round_answer,
+  output logic         flush_acknowledge, // toggle back with the floor once the path has drained
   output logic [7:0]   forced_event,    // one-cycle pulses
   output logic         late_event,
   output logic         escape_event,    // an escape record of subtype 0, 1 or 2 was written
@@ -28,8 +32,9 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   // IDLE FLUSH
   // A flush lasts from the request until the path has drained. The acknowledge
   // changes on the same edge as the coder drops B and crosses in the same
-  // bundle, so the link side never sees it ahead of the invalid B. Outside a
-  // flush an invalid R holds every head, as after a reset.
+  // bundle as the floor, so every answer the link side takes after it was made
+  // from a drained path. Outside a flush an invalid R holds every head, as
+  // after a reset.
   logic drained;
   logic flush;
 
@@ -52,8 +57,8 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   // the others are covered when the crossed R arrives. Every window judges
   // against this one value, as the clear rule needs. The three compares run side
   // by side to keep the path one adder deep. They are modular, which is safe
-  // because the span guard keeps every held hit and R within 2^15 of one another,
-  // so a late arrival read from a queue never counts as newer than R.
+  // because the span guard keeps every held hit and R less than 2^15 ahead of
+  // its floor, so a late arrival read from a queue never counts as newer than R.
   function automatic logic older(input logic [15:0] first, input logic [15:0] second);
     logic signed [15:0] difference;
     difference = first - second;
@@ -112,6 +117,8 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   logic [7:0]   head_pop;
   logic [7:0]   group_clear;
   logic [7:0]   window_empty;
+  logic [7:0]   head_held;
+  logic [127:0] head_time;
 
   for (genvar group = 0; group < 8; group++) begin : g_window
     reorder_window #(
@@ -133,8 +140,11 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
       .head_pop     (head_pop[group]),
       .clear        (group_clear[group]),
       .empty        (window_empty[group]),
+      .head_held    (head_held[group]),
       .forced_event (forced_event[group])
     );
+
+    assign head_time[16*group +: 16] = head_item[35*group+19 +: 16];
   end
 
   // MERGE TREE
@@ -142,6 +152,8 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   logic [34:0] root_item;
   logic        root_ready;
   logic        tree_empty;
+  logic [13:0]  tree_held;
+  logic [223:0] tree_time;
 
   merge_tree u_tree (
     .clk        (clk),
@@ -153,7 +165,9 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
     .out_valid  (root_valid),
     .out_item   (root_item),
     .out_ready  (root_ready),
-    .empty      (tree_empty)
+    .empty      (tree_empty),
+    .held_valid (tree_held),
+    .held_time  (tree_time)
   );
 
   // CODER
@@ -162,6 +176,9 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   // accepted against B.
   assign path_empty = &window_empty & tree_empty & ~|fifo_wr_valid;
   assign drained    = path_empty & &q_empty;
+
+  logic [15:0] b_time;
+  logic        b_valid;
 
   delta_coder u_coder (
     .clk          (clk),
@@ -179,6 +196,28 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
     .ref_valid    (b_valid),
     .late_event   (late_event),
     .escape_event (escape_event)
+  );
+
+  // SPAN FLOOR
+  span_floor u_floor (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .r_time       (reference_time),
+    .r_valid      (reference_valid),
+    .flush        (flush),
+    .b_time       (b_time),
+    .b_valid      (b_valid),
+    .head_held    (head_held),
+    .head_time    (head_time),
+    .tree_held    (tree_held),
+    .tree_time    (tree_time),
+    .backlog      (q_backlog),
+    .q_rd_valid   (q_rd_valid),
+    .round_request(round_request),
+    .floor_time   (floor_time),
+    .floor_valid  (floor_valid),
+    .all_consumed (all_consumed),
+    .round_answer (round_answer)
   );
 
   // LATENCY

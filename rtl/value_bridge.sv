@@ -6,6 +6,7 @@ module value_bridge #(
   input  logic             src_clk,
   input  logic             src_rst_n,
   input  logic [WIDTH-1:0] src_value,
+  output logic [WIDTH-1:0] src_held,    // the value now on its way
   input  logic             dst_clk,
   input  logic             dst_rst_n,
   output logic [WIDTH-1:0] dst_value
@@ -18,6 +19,8 @@ module value_bridge #(
   logic             acknowledge_seen;
 
   // SOURCE
+  assign src_held = held;
+
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       held    <= '0;

@@ -1,0 +1,147 @@
+// Span floor: a lower bound of every timestamp the core holds, answered to each round of the link side.
+module span_floor (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [15:0]  r_time,          // core reference
+  input  logic         r_valid,
+  input  logic         flush,
+  input  logic [15:0]  b_time,          // coder reference
+  input  logic         b_valid,
+  input  logic [7:0]   head_held,
+  input  logic [127:0] head_time,       // group g at [16*g +: 16]
+  input  logic [13:0]  tree_held,
+  input  logic [223:0] tree_time,
+  input  logic [71:0]  backlog,         // group g at [9*g +: 9]
+  input  logic [7:0]   q_rd_valid,
+  input  logic         round_request,   // toggle from the link side, crossed with R
+  output logic [15:0]  floor_time,
+  output logic         floor_valid,
+  output logic         all_consumed,    // every hit seen queued at the round before has reached the core
+  output logic         round_answer     // the round that floor_time answers
+);
+
+  localparam int CANDIDATES = 24;
+
+  // ROUND ARRIVAL
+  // At each round the count of queued hits starts again from the backlog now
+  // seen. The next round's answer says whether all of them have since entered
+  // their windows, where the snapshot sees them.
+  logic       round_seen;
+  logic       arrival;
+  logic [7:0] drained;
+  logic       consumed_now;
+  logic       consumed;
+
+  logic [7:0][8:0] pending;
+
+  assign arrival = round_request != round_seen;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      drained[group] = pending[group] == '0;
+    end
+  end
+
+  assign consumed_now = arrival ? &drained : consumed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_seen <= 1'b0;
+      consumed   <= 1'b0;
+      pending    <= '0;
+    end else begin
+      round_seen <= round_request;
+      consumed   <= consumed_now;
+      for (int group = 0; group < 8; group++) begin
+        if (arrival) begin
+          pending[group] <= backlog[9*group +: 9] - {8'd0, q_rd_valid[group]};
+        end else if (q_rd_valid[group] && !drained[group]) begin
+          pending[group] <= pending[group] - 9'd1;
+        end
+      end
+    end
+  end
+
+  // SNAPSHOT
+  // Each held timestamp becomes its distance behind R. One ahead of R (a read
+  // of a higher group in the same cycle) cannot be the oldest and is left out.
+  // R - 2^14 always takes part, so the floor is at least 2^14 behind R.
+  logic [CANDIDATES-1:0] held;
+  logic [CANDIDATES-1:0][15:0] held_time;
+  logic [CANDIDATES-1:0][14:0] distance;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      held[group]      = head_held[group];
+      held_time[group] = head_time[16*group +: 16];
+    end
+    for (int entry = 0; entry < 14; entry++) begin
+      held[8+entry]      = tree_held[entry];
+      held_time[8+entry] = tree_time[16*entry +: 16];
+    end
+    held[22]      = b_valid;
+    held_time[22] = b_time;
+    held[23]      = 1'b1;
+    held_time[23] = r_time - 16'h4000;
+  end
+
+  always_comb begin
+    for (int index = 0; index < CANDIDATES; index++) begin
+      logic [15:0] behind;
+      behind          = r_time - held_time[index];
+      distance[index] = (held[index] && !behind[15]) ? behind[14:0] : '0;
+    end
+  end
+
+  function automatic logic [14:0] larger(input logic [14:0] first, input logic [14:0] second);
+    return (second > first) ? second : first;
+  endfunction
+
+  // FIRST STAGE
+  // Twenty-four distances to six.
+  logic [5:0][14:0] stage_distance;
+  logic [15:0]      stage_time;
+  logic             stage_valid;
+  logic             stage_round;
+  logic             stage_consumed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_distance <= '0;
+      stage_time     <= '0;
+      stage_valid    <= 1'b0;
+      stage_round    <= 1'b0;
+      stage_consumed <= 1'b0;
+    end else begin
+      for (int index = 0; index < 6; index++) begin
+        stage_distance[index] <= larger(larger(distance[4*index], distance[4*index+1]),
+                                        larger(distance[4*index+2], distance[4*index+3]));
+      end
+      stage_time     <= r_time;
+      stage_valid    <= r_valid & ~flush;
+      stage_round    <= round_request;
+      stage_consumed <= consumed_now;
+    end
+  end
+
+  // ANSWER
+  logic [14:0] oldest;
+
+  assign oldest = larger(larger(larger(stage_distance[0], stage_distance[1]), stage_distance[2]),
+                         larger(larger(stage_distance[3], stage_distance[4]), stage_distance[5]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_time   <= '0;
+      floor_valid  <= 1'b0;
+      all_consumed <= 1'b0;
+      round_answer <= 1'b0;
+    end else begin
+      floor_time   <= stage_time - {1'b0, oldest};
+      floor_valid  <= stage_valid;
+      all_consumed <= stage_consumed;
+      round_answer <= stage_round;
+    end
+  end
+
+endmodule
