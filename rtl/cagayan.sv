@@ -419,7 +419,7 @@ module cagayan #(
   logic [7:0]   queue_read;
   logic [7:0]   queue_read_valid;
   logic [255:0] queue_read_data;
-  logic [71:0]  queue_backlog;
+  logic [7:0]   queue_idle;
 
   for (genvar group = 0; group < 8; group++) begin : g_queue
     hit_queue u_queue (
@@ -436,7 +436,7 @@ module cagayan #(
       .rd_valid         (queue_read_valid[group]),
       .rd_data          (queue_read_data[32*group +: 32]),
       .empty            (queue_empty[group]),
-      .backlog          (queue_backlog[9*group +: 9]),
+      .idle             (queue_idle[group]),
       .link_run         (link_run),
       .core_run         (core_run),
       .test_mode        (test_mode_p2c),
@@ -480,7 +480,7 @@ module cagayan #(
     .fifo_wr_rec0     (fifo_record0),
     .fifo_wr_rec1     (fifo_record1),
     .fifo_room        (fifo_room),
-    .q_backlog        (queue_backlog),
+    .q_idle           (queue_idle),
     .round_request    (round_request),
     .floor_time       (floor_time),
     .floor_valid      (floor_valid),

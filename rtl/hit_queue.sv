@@ -13,7 +13,7 @@ module hit_queue (
   output logic        rd_valid,
   output logic [31:0] rd_data,
   output logic        empty,
-  output logic [8:0]  backlog,      // hits seen written and not yet in the window
+  output logic        idle,         // core view: empty, no read in flight and nothing captured
   input  logic        link_run,
   input  logic        core_run,
   input  logic        test_mode,
@@ -139,10 +139,10 @@ module hit_queue (
     end
   end
 
-  // BACKLOG
-  // A hit counts until the edge that puts it in the window, so the span floor
-  // can tell when every hit it saw written has reached a place it watches.
-  assign backlog = to_binary(write_gray_core) - read_pointer + {8'd0, read_pending} + {8'd0, rd_valid};
+  // IDLE
+  // With the queue empty and no read pending or captured, every hit that the
+  // core saw written before this cycle has entered its window.
+  assign idle = empty & ~read_pending & ~rd_valid;
 
   // MEMORY
   sram_2p_256x32 #(

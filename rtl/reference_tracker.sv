@@ -48,18 +48,20 @@ module reference_tracker (
   // the chip is right, and a hit is accepted only inside that span. F rises
   // only to a value that nothing held is older than: the core's answer for a
   // round, the hits that may still be queued and R on its way to the core.
-  // Until the first answer F stands in as 2^13 below the first hit, with a
-  // span of 2^14, so that no hit lies 2^15 - LATENESS ahead of the core's R.
+  // Until the first answer F stands in 2^13 below the first hit, with a span
+  // of 2^14, so that no hit lies 2^15 - LATENESS ahead of the core's R.
+  // F and the kept minimums are in steps of 1,024 ticks, rounded down, so a
+  // hit is placed against F by its top six bits.
   logic [7:0]  writable;
   logic [15:0] first_time;
-  logic [15:0] guard_time;      // F
+  logic [5:0]  guard_step;      // F, in steps
   logic        guard_valid;
   logic        guard_settled;   // F has taken a core answer
-  logic [15:0] guard_base;
+  logic [5:0]  guard_base;
   logic [7:0]  in_span;
   logic [7:0]  accept;
 
-  logic [7:0][15:0] distance;
+  logic [7:0][5:0] distance;
 
   assign writable = hit_valid & ~queue_full;
 
@@ -72,81 +74,87 @@ module reference_tracker (
     end
   end
 
-  assign guard_base = guard_valid ? guard_time : first_time - 16'h2000;
+  assign guard_base = guard_valid ? guard_step : first_time[15:10] - 6'd8;
 
   for (genvar group = 0; group < 8; group++) begin : g_guard
-    assign distance[group] = hit_data[32*group+16 +: 16] - guard_base;
-    assign in_span[group]  = guard_settled ? ~distance[group][15] : (distance[group] < 16'h4000);
+    assign distance[group] = hit_data[32*group+26 +: 6] - guard_base;
+    assign in_span[group]  = guard_settled ? ~distance[group][5] : (distance[group] < 6'd16);
   end
 
   assign accept = writable & in_span & {8{~flush_pending}};
 
   // ROUNDS
-  // Offsets from a base are kept with bit 15 set for none, so the smaller of
+  // Offsets from a base are kept with bit 5 set for none, so the smaller of
   // two is a plain compare. Hits accepted since the request are "since", those
   // of the round before it "before", and those of earlier rounds that may
-  // still be queued "queued". Each answer says whether every hit that the core
-  // saw queued at the round before has entered its window.
-  function automatic logic [15:0] smaller(input logic [15:0] first, input logic [15:0] second);
+  // still be queued "queued". Each answer says whether every queue has been
+  // idle since the round before, so that all they held then is in the core.
+  function automatic logic [5:0] smaller(input logic [5:0] first, input logic [5:0] second);
     return (second < first) ? second : first;
   endfunction
 
-  function automatic logic [15:0] offset(input logic present, input logic [15:0] value,
-                                         input logic [15:0] base);
-    return present ? value - base : 16'h8000;
+  // A value behind the base (only ever by the floor's rounding) counts as at
+  // the base, so that F then stays where it is.
+  function automatic logic [5:0] offset(input logic present, input logic [5:0] value, input logic [5:0] base);
+    logic [5:0] difference;
+    difference = value - base;
+    if (!present) begin
+      return 6'd32;
+    end
+    return difference[5] ? 6'd0 : difference;
   endfunction
 
-  logic [15:0] since_time;
-  logic        since_valid;
-  logic [15:0] before_time;
-  logic        before_valid;
-  logic [15:0] queued_time;
-  logic        queued_valid;
-  logic        round_open;
-  logic        answer;
-  logic [15:0] accepted_offset;
-  logic [15:0] since_offset;
-  logic [15:0] queued_offset;
-  logic [15:0] candidate_base;
-  logic [15:0] candidate_offset;
+  logic [5:0] since_step;
+  logic       since_valid;
+  logic [5:0] before_step;
+  logic       before_valid;
+  logic [5:0] queued_step;
+  logic       queued_valid;
+  logic       round_open;
+  logic       answer;
+  logic [5:0] accepted_offset;
+  logic [5:0] since_offset;
+  logic [5:0] queued_offset;
+  logic [5:0] candidate_base;
+  logic [5:0] candidate_offset;
 
-  logic [3:0][15:0] accepted_pair;
+  logic [3:0][5:0] accepted_pair;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      accepted_pair[index] = smaller(accept[2*index] ? distance[2*index] : 16'h8000,
-                                     accept[2*index+1] ? distance[2*index+1] : 16'h8000);
+      accepted_pair[index] = smaller(accept[2*index] ? distance[2*index] : 6'd32,
+                                     accept[2*index+1] ? distance[2*index+1] : 6'd32);
     end
   end
 
   assign accepted_offset = smaller(smaller(accepted_pair[0], accepted_pair[1]),
                                    smaller(accepted_pair[2], accepted_pair[3]));
-  assign since_offset    = smaller(offset(since_valid, since_time, guard_base), accepted_offset);
-  assign queued_offset   = all_consumed ? offset(before_valid, before_time, guard_base)
-                                        : smaller(offset(queued_valid, queued_time, guard_base),
-                                                  offset(before_valid, before_time, guard_base));
+  assign since_offset    = smaller(offset(since_valid, since_step, guard_base), accepted_offset);
+  assign queued_offset   = all_consumed ? offset(before_valid, before_step, guard_base)
+                                        : smaller(offset(queued_valid, queued_step, guard_base),
+                                                  offset(before_valid, before_step, guard_base));
 
   assign answer = round_open & (round_answer == round_request);
 
   // The first answer may set F below the stand-in, since R in the core can
   // be 2^14 behind it. Every candidate then lies less than 2^15 ahead of
   // F - 2^14.
-  assign candidate_base   = guard_settled ? guard_time : guard_time - 16'h4000;
-  assign candidate_offset = smaller(smaller(offset(floor_valid, floor_time, candidate_base),
-                                            offset(r_sent_valid, r_sent_time, candidate_base)),
-                                    smaller(queued_offset[15] ? 16'h8000 : queued_offset + guard_base - candidate_base,
-                                            since_offset[15] ? 16'h8000 : since_offset + guard_base - candidate_base));
+  assign candidate_base   = guard_settled ? guard_step : guard_step - 6'd16;
+  assign candidate_offset = smaller(smaller(offset(floor_valid, floor_time[15:10], candidate_base),
+                                            offset(r_sent_valid, r_sent_time[15:10], candidate_base)),
+                                    smaller(offset(~queued_offset[5], guard_base + queued_offset, candidate_base),
+                                            offset(~since_offset[5], guard_base + since_offset, candidate_base)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      guard_time    <= '0;
+      guard_step    <= '0;
       guard_valid   <= 1'b0;
       guard_settled <= 1'b0;
-      since_time    <= '0;
+      since_step    <= '0;
       since_valid   <= 1'b0;
-      before_time   <= '0;
+      before_step   <= '0;
       before_valid  <= 1'b0;
-      queued_time   <= '0;
+      queued_step   <= '0;
       queued_valid  <= 1'b0;
       round_request <= 1'b0;
       round_open    <= 1'b0;
@@ -164,24 +172,24 @@ module reference_tracker (
         queued_valid  <= 1'b0;
       end else begin
         if (!guard_valid && |accept) begin
-          guard_time  <= guard_base;
+          guard_step  <= guard_base;
           guard_valid <= 1'b1;
         end
 
         if (!round_open || answer) begin
-          before_time  <= guard_base + since_offset;
-          before_valid <= ~since_offset[15];
+          before_step  <= guard_base + since_offset;
+          before_valid <= ~since_offset[5];
           since_valid  <= 1'b0;
         end else begin
-          since_time  <= guard_base + since_offset;
-          since_valid <= ~since_offset[15];
+          since_step  <= guard_base + since_offset;
+          since_valid <= ~since_offset[5];
         end
 
         if (answer) begin
-          queued_time  <= guard_base + queued_offset;
-          queued_valid <= ~queued_offset[15];
-          if (guard_valid && (guard_settled || floor_valid) && !candidate_offset[15]) begin
-            guard_time <= candidate_base + candidate_offset;
+          queued_step  <= guard_base + queued_offset;
+          queued_valid <= ~queued_offset[5];
+          if (guard_valid && (guard_settled || floor_valid) && !candidate_offset[5]) begin
+            guard_step <= candidate_base + candidate_offset;
           end
           if (guard_valid && floor_valid) begin
             guard_settled <= 1'b1;

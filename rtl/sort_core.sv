@@ -14,7 +14,7 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   output logic [23:0]  fifo_wr_rec0,    // earlier record
   output logic [23:0]  fifo_wr_rec1,
   input  logic         fifo_room,       // the output FIFO has at least two free entries (registered)
-  input  logic [71:0]  q_backlog,       // per group: hits seen queued and not yet in the window
+  input  logic [7:0]   q_idle,          // per group: queue empty, no read in flight, nothing captured
   input  logic         round_request,   // toggle from the link side: span floor round
   output logic [15:0]  floor_time,      // span floor answer, for the guard on the link side
   output logic         floor_valid,
@@ -211,8 +211,7 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
     .head_time    (head_time),
     .tree_held    (tree_held),
     .tree_time    (tree_time),
-    .backlog      (q_backlog),
-    .q_rd_valid   (q_rd_valid),
+    .queue_idle   (q_idle),
     .round_request(round_request),
     .floor_time   (floor_time),
     .floor_valid  (floor_valid),

@@ -11,8 +11,7 @@ module span_floor (
   input  logic [127:0] head_time,       // group g at [16*g +: 16]
   input  logic [13:0]  tree_held,
   input  logic [223:0] tree_time,
-  input  logic [71:0]  backlog,         // group g at [9*g +: 9]
-  input  logic [7:0]   q_rd_valid,
+  input  logic [7:0]   queue_idle,      // queue empty, no read in flight and nothing captured
   input  logic         round_request,   // toggle from the link side, crossed with R
   output logic [15:0]  floor_time,
   output logic         floor_valid,
@@ -23,52 +22,39 @@ module span_floor (
   localparam int CANDIDATES = 24;
 
   // ROUND ARRIVAL
-  // At each round the count of queued hits starts again from the backlog now
-  // seen. The next round's answer says whether all of them have since entered
-  // their windows, where the snapshot sees them.
+  // Every hit that a queue showed at a round has entered its window, where the
+  // snapshot sees it, once that queue has been idle since. The next round's
+  // answer says whether every queue has.
   logic       round_seen;
   logic       arrival;
-  logic [7:0] drained;
+  logic [7:0] waiting;
   logic       consumed_now;
   logic       consumed;
 
-  logic [7:0][8:0] pending;
-
-  assign arrival = round_request != round_seen;
-
-  always_comb begin
-    for (int group = 0; group < 8; group++) begin
-      drained[group] = pending[group] == '0;
-    end
-  end
-
-  assign consumed_now = arrival ? &drained : consumed;
+  assign arrival      = round_request != round_seen;
+  assign consumed_now = arrival ? ~|waiting : consumed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_seen <= 1'b0;
       consumed   <= 1'b0;
-      pending    <= '0;
+      waiting    <= '0;
     end else begin
       round_seen <= round_request;
       consumed   <= consumed_now;
-      for (int group = 0; group < 8; group++) begin
-        if (arrival) begin
-          pending[group] <= backlog[9*group +: 9] - {8'd0, q_rd_valid[group]};
-        end else if (q_rd_valid[group] && !drained[group]) begin
-          pending[group] <= pending[group] - 9'd1;
-        end
-      end
+      waiting    <= arrival ? 8'hFF : waiting & ~queue_idle;
     end
   end
 
   // SNAPSHOT
-  // Each held timestamp becomes its distance behind R. One ahead of R (a read
-  // of a higher group in the same cycle) cannot be the oldest and is left out.
-  // R - 2^14 always takes part, so the floor is at least 2^14 behind R.
-  logic [CANDIDATES-1:0] held;
-  logic [CANDIDATES-1:0][15:0] held_time;
-  logic [CANDIDATES-1:0][14:0] distance;
+  // Each held timestamp becomes its distance behind R, counted in steps of 1,024
+  // ticks and rounded up, so the floor can only come out lower than exact.
+  // One ahead of R (a read of a higher group in the same cycle) cannot be the
+  // oldest and is left out. R - 2^14 always takes part, so the floor is at
+  // least 2^14 behind R.
+  logic [CANDIDATES-2:0] held;
+  logic [CANDIDATES-2:0][15:0] held_time;
+  logic [CANDIDATES-1:0][5:0] distance;
 
   always_comb begin
     for (int group = 0; group < 8; group++) begin
@@ -81,29 +67,28 @@ module span_floor (
     end
     held[22]      = b_valid;
     held_time[22] = b_time;
-    held[23]      = 1'b1;
-    held_time[23] = r_time - 16'h4000;
   end
 
   always_comb begin
-    for (int index = 0; index < CANDIDATES; index++) begin
-      logic [15:0] behind;
-      behind          = r_time - held_time[index];
-      distance[index] = (held[index] && !behind[15]) ? behind[14:0] : '0;
+    for (int index = 0; index < CANDIDATES - 1; index++) begin
+      logic [5:0] behind;
+      behind          = r_time[15:10] - held_time[index][15:10];
+      distance[index] = (held[index] && !behind[5]) ? behind + 6'd1 : '0;
     end
+    distance[CANDIDATES-1] = 6'd16;
   end
 
-  function automatic logic [14:0] larger(input logic [14:0] first, input logic [14:0] second);
+  function automatic logic [5:0] larger(input logic [5:0] first, input logic [5:0] second);
     return (second > first) ? second : first;
   endfunction
 
   // FIRST STAGE
   // Twenty-four distances to six.
-  logic [5:0][14:0] stage_distance;
-  logic [15:0]      stage_time;
-  logic             stage_valid;
-  logic             stage_round;
-  logic             stage_consumed;
+  logic [5:0][5:0] stage_distance;
+  logic [15:0]     stage_time;
+  logic            stage_valid;
+  logic            stage_round;
+  logic            stage_consumed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,7 +110,7 @@ module span_floor (
   end
 
   // ANSWER
-  logic [14:0] oldest;
+  logic [5:0] oldest;
 
   assign oldest = larger(larger(larger(stage_distance[0], stage_distance[1]), stage_distance[2]),
                          larger(larger(stage_distance[3], stage_distance[4]), stage_distance[5]));
@@ -137,7 +122,7 @@ module span_floor (
       all_consumed <= 1'b0;
       round_answer <= 1'b0;
     end else begin
-      floor_time   <= stage_time - {1'b0, oldest};
+      floor_time   <= stage_time - {oldest, 10'd0};
       floor_valid  <= stage_valid;
       all_consumed <= stage_consumed;
       round_answer <= stage_round;
