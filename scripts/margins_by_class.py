@@ -22,7 +22,7 @@ KNOWN_ROWS = {
 SYNC_STAGE = re.compile(r"_sync\.stage\[")
 READ_REGISTER = re.compile(r"^(g_queue\[\d+\]\.u_queue\.(rd_data|rd_valid|read_pending)|u_output_fifo\.u_bank\d\.g_capture_b\.)")
 BRIDGE_UNITS = {
-    "u_b_bridge", "u_r_bridge", "u_event_bridge", "u_idle_timeout_bridge", "u_reference",
+    "u_floor_bridge", "u_r_bridge", "u_event_bridge", "u_idle_timeout_bridge", "u_reference",
     "u_core_reset", "u_link_reset", "u_group_enable_sync",
 }
 

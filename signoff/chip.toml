@@ -170,12 +170,12 @@ reason = "R's request passes three flip-flops, one more than the queue pointers,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_r_bridge.acknowledge", "u_b_bridge.request", "u_b_bridge.acknowledge", "u_idle_timeout_bridge.request", "u_idle_timeout_bridge.acknowledge"]
+from = ["u_r_bridge.acknowledge", "u_floor_bridge.request", "u_floor_bridge.acknowledge", "u_idle_timeout_bridge.request", "u_idle_timeout_bridge.acknowledge"]
 reason = "request and acknowledge toggles of the value handshakes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_r_bridge.held", "u_b_bridge.held", "u_idle_timeout_bridge.held"]
+from = ["u_r_bridge.held", "u_floor_bridge.held", "u_idle_timeout_bridge.held"]
 reason = "values held in the source register while the request toggles, loaded when the synchronized request changes"
 
 [[crossing]]
