@@ -1,12 +1,12 @@
 # IR ECO
 # Clears the power virus's hot spots on the frozen routed layout, from the IR
-# map of a whole sign-off run on that layout: straps and via stacks over each
+# map of sign-off's 137 MHz timing, power and IR run on that layout: straps and via stacks over each
 # spot, clock cells there spread apart, and only the cut or moved nets routed
 # again. The stage never rebuilds what it starts from.
 ECO_DIR := $(BUILD)/eco
 ECO_DEF := $(ECO_DIR)/$(TOP).def
 ECO_START ?= $(FINAL_DEF)
-ECO_IR ?= $(SIGNOFF_OUT)/ir
+ECO_IR ?= $(SIGNOFF_ROUTED_OUT)/ir
 ECO_SIGNOFF := signoff/$(TOP)_eco.toml
 
 .PHONY: eco eco-layout eco-gds eco-clock eco-signoff
@@ -19,15 +19,15 @@ $(ECO_DIR)/$(TOP).v: $(ECO_DEF)
 
 # PROTECTED ENDS
 # Every end within the window of its class's worst, from sign-off's timing
-# of the routed layout at each grade (the whole 137 MHz run and the 150 MHz
-# timing run that make signoff makes first). The ECO keeps their paths'
+# of the routed layout at each grade (the timing, power and IR runs that
+# make signoff makes first). The ECO keeps their paths'
 # wires and clock cells as they are. The same runs give each register's
 # margin above its class's worst as launch and as capture, which decides
 # the clock cells that the ECO may spread: only those whose every sink, and
 # every sink of their driver, lies at least ECO_CLOCK_WINDOW above its
 # class's worst at both grades. The window is about four times the largest
 # shift of a sink's clock that the spread cells caused (13 ps).
-ECO_TIMING ?= $(SIGNOFF_OUT) $(SIGNOFF_150_ROUTED_OUT)
+ECO_TIMING ?= $(SIGNOFF_ROUTED_OUT) $(SIGNOFF_150_ROUTED_OUT)
 ECO_PROTECT := $(ECO_DIR)/protect.txt
 ECO_PROTECT_WINDOW := 0.1
 ECO_SINK_MARGINS := $(foreach dir,$(ECO_TIMING),$(ECO_DIR)/sinks.$(notdir $(dir)))

@@ -129,21 +129,21 @@ ir-picture:
 
 # SIGN-OFF
 # Every stage is rebuilt as far as it is out of date, from synthesis to the
-# filled GDS, and sign-off judges the routed chip at both grades: whole at
-# 137 MHz (cagayan), and for timing, power and IR at 150 MHz, which gives
-# the ECO's goals at that grade their reference. The 137 MHz power-virus IR
-# map feeds the ECO, whose layout is judged by a whole run at each grade
-# (cagayan_eco, cagayan_150) and is the one delivered: the own simulations,
-# the clock report, the maps before and after, the BIST run and the views
-# are made from it. The margins of each class of path come from every
-# level's timing reports, and the metal-only rehearsal starts from the
-# delivered layout. Runs go side by side where none needs another. Every
-# step runs even when one before it fails; each step's verdict and time go
-# to signoff_steps.rpt, and the target fails if any step failed.
-# SIGNOFF_FLAGS takes --record for the runs that are kept.
+# filled GDS. Sign-off first judges the routed chip for timing, power and IR
+# at both grades, which gives the ECO its power-virus IR map, its protected
+# ends and the reference of its goals. The ECO's layout is the one delivered:
+# the whole runs at each grade (cagayan_eco, cagayan_150), the own
+# simulations, the clock report, the maps before and after, the BIST run and
+# the views are made from it, while the whole 137 MHz run of the routed chip
+# (cagayan) goes on beside them. The margins of each class of path come from
+# every level's timing reports, and the metal-only rehearsal starts from the
+# delivered layout. Every step runs even when one before it fails; each
+# step's verdict and time go to signoff_steps.rpt, and the target fails if
+# any step failed. SIGNOFF_FLAGS takes --record for the runs that are kept.
 SIGNOFF_FLAGS ?=
 ECO_LAYOUT := $(BUILD)/eco/$(TOP)
 SIGNOFF_150 := signoff/$(TOP)_150.toml
+SIGNOFF_ROUTED_OUT := build/signoff/$(TOP)_routed
 SIGNOFF_150_ROUTED_OUT := build/signoff/$(TOP)_150_routed
 
 SIGNOFF_STEPS := $(BUILD)/signoff_steps.rpt
@@ -155,17 +155,14 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	  return $$code; }; \
 	step cagayan_150_routed signoff run $(SIGNOFF_150) -j $(SIGNOFF_CORES) --only slack,power,ir -D layout=$(BUILD)/final/$(TOP) \
 	  --out $(SIGNOFF_150_ROUTED_OUT) > $(BUILD)/signoff_150_routed.log 2>&1 & routed_150=$$!; \
-	step cagayan signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$routed_150 || status=1; tail -3 $(BUILD)/signoff_150_routed.log; \
-	step ir-picture $(IR_PICTURE) || status=1; \
+	step cagayan_routed signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,power,ir \
+	  --out $(SIGNOFF_ROUTED_OUT) > $(BUILD)/signoff_routed.log 2>&1 || status=1; \
+	wait $$routed_150 || status=1; tail -3 $(BUILD)/signoff_routed.log $(BUILD)/signoff_150_routed.log; \
 	step eco $(MAKE) eco THREADS=$(THREADS) || status=1; \
+	step cagayan signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & routed=$$!; \
 	step cagayan_150 signoff run $(SIGNOFF_150) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_150.log 2>&1 & eco_150=$$!; \
+	step cagayan_eco signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco.log 2>&1 & eco_137=$$!; \
 	step rehearsal $(MAKE) rehearsal THREADS=$(THREADS) > $(BUILD)/rehearsal.log 2>&1 & rehearsal=$$!; \
-	step cagayan_eco signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$eco_150 || status=1; cat $(BUILD)/signoff_150.log; \
-	wait $$rehearsal || status=1; tail -5 $(BUILD)/rehearsal.log; \
-	step eco-ir-picture $(MAKE) eco-ir-picture ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)_eco || status=1; \
-	step margins-levels $(MAKE) margins-levels || status=1; \
 	step clock-report $(MAKE) clock-report CLOCK_LAYOUT=$(ECO_LAYOUT).def || status=1; \
 	step x-sim $(MAKE) x-sim SIM_NETLIST=$(ECO_LAYOUT).v || status=1; \
 	step scan-sim-timing-fault $(MAKE) scan-sim-timing-fault SIM_NETLIST=$(ECO_LAYOUT).v HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
@@ -175,6 +172,13 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	step bist-sim $(MAKE) bist-sim HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
 	step bist-switch-sweep $(MAKE) bist-switch-sweep HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
 	step views $(MAKE) views HANDOFF_LAYOUT=$(ECO_LAYOUT) || status=1; \
+	wait $$routed || status=1; tail -3 $(BUILD)/signoff.log; \
+	wait $$eco_150 || status=1; tail -5 $(BUILD)/signoff_150.log; \
+	wait $$eco_137 || status=1; tail -5 $(BUILD)/signoff_eco.log; \
+	wait $$rehearsal || status=1; tail -5 $(BUILD)/rehearsal.log; \
+	step ir-picture $(IR_PICTURE) || status=1; \
+	step eco-ir-picture $(MAKE) eco-ir-picture ECO_SIGNOFF_OUT=$(SIGNOFF_OUT)_eco || status=1; \
+	step margins-levels $(MAKE) margins-levels || status=1; \
 	echo "make signoff, every step:"; cat $(SIGNOFF_STEPS); \
 	exit $$status
 
