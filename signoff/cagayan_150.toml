@@ -20,14 +20,14 @@ gds = "${layout}.gds"
 
 # ECO TARGETS AT 150 MHZ
 # The ECO's own goals hold at this grade too. The drop must end below the
-# routed chip's at the 150 MHz virus (2.366 mV; the ECO layout gives
-# 2.363 mV), and timing within 2 ps of the routed chip's at this grade
-# (+0.1176 ns setup, +0.0507 ns hold). Both references come from this
+# routed chip's at the 150 MHz virus (2.442 mV; the ECO layout gives
+# 2.428 mV), and timing within 2 ps of the routed chip's at this grade
+# (+0.0991 ns setup, +0.0449 ns hold). Both references come from this
 # configuration run on the routed layout of the same build (make signoff
-# runs it with -D layout=build/final/cagayan; development build, runs/33).
+# runs it with -D layout=build/final/cagayan; development build, runs/34).
 [[goal]]
 figure = "ir_drop_mv"
-max = 2.365
+max = 2.441
 
 [[goal]]
 figure = "cells_added"
@@ -43,25 +43,23 @@ max = 0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.1156
+min = 0.0970
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0487
+min = 0.0428
 
 # FROZEN
 # The ECO adds supply metal and routes again the nets it cut. Cells,
 # connections, ports, placement, the clock tree and the outline stay as
 # routed. A clock cell that the ECO spreads at a hot spot would be listed
 # here under except, as the ECO writes them (build/eco/frozen_except.toml).
-# In this build it moves three clock buffers of the west banks' trunk at
-# the first hot spot, by 8 to 24 um (build/eco/clock_moves.rpt).
+# In this build it moves one clock inverter at the first hot spot, by 4 um
+# (build/eco/clock_moves.rpt).
 [frozen]
 start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = [
-  "clock_delay_clock_gate_0_west_lower_59",
-  "clock_gate_0_west_lower_0",
-  "clock_gate_0_west_upper_0",
+  "clkbuf_leaf_220_clock_tap_centre_1_out",
 ]
-reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move clock cells of a hot spot a few rows apart only where every register below each of them and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves three"
+reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move clock cells of a hot spot a few rows apart only where every register below each of them and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves one"

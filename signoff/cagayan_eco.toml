@@ -14,13 +14,13 @@ core_setup_uncertainty = "0.219"
 layout = "build/eco/cagayan"
 
 # ECO TARGETS
-# The 137 MHz virus map of the routed chip in this build gives 2.195 mV at
-# worst, and the ECO layout 2.193 mV (development build, runs/33). The worst drop must end
+# The 137 MHz virus map of the routed chip in this build gives 2.266 mV at
+# worst, and the ECO layout 2.253 mV (development build, runs/34). The worst drop must end
 # below the routed chip's, so that this goal fails on the routed layout.
 # The patch-by-patch comparison (make eco-ir-picture) stays the finer check.
 [[goal]]
 figure = "ir_drop_mv"
-max = 2.194
+max = 2.265
 
 # The ECO works in supply metal and clock cell places alone: no cell of the
 # routed chip is added, removed or resized, and only the clock cells listed
@@ -38,14 +38,14 @@ figure = "cells_resized"
 max = 0
 
 # Its timing must stay within 2 ps of the routed chip's worst ends at this
-# grade (+0.1176 ns setup, +0.0507 ns hold in this build).
+# grade (+0.0991 ns setup, +0.0449 ns hold in this build).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.1156
+min = 0.0970
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0487
+min = 0.0428
 
 [files]
 synth = "build/synth/cagayan.v"
@@ -57,14 +57,12 @@ gds = "${layout}.gds"
 # connections, ports, placement, the clock tree and the outline stay as
 # routed. A clock cell that the ECO spreads at a hot spot would be listed
 # here under except, as the ECO writes them (build/eco/frozen_except.toml).
-# In this build it moves three clock buffers of the west banks' trunk at
-# the first hot spot, by 8 to 24 um (build/eco/clock_moves.rpt).
+# In this build it moves one clock inverter at the first hot spot, by 4 um
+# (build/eco/clock_moves.rpt).
 [frozen]
 start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = [
-  "clock_delay_clock_gate_0_west_lower_59",
-  "clock_gate_0_west_lower_0",
-  "clock_gate_0_west_upper_0",
+  "clkbuf_leaf_220_clock_tap_centre_1_out",
 ]
-reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move clock cells of a hot spot a few rows apart only where every register below each of them and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves three"
+reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move clock cells of a hot spot a few rows apart only where every register below each of them and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves one"
