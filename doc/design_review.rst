@@ -7,8 +7,8 @@ plan and the specification, and the test or run that covers it. Rows R1 to R10
 come from the first review; rows S1 to S4 come from a second review of the plan.
 Rows M1 to M3 come from the ordering models, after the RTL freeze. Rows P1 to
 P3 come from the findings on release 1.1, P4 from the release 1.2 run, P5
-from the release 1.3 bench, and P6 to P9 from probing release 1.3 at its
-pins.
+from the release 1.3 bench, P6 to P9 from probing release 1.3 at its
+pins, and P10 from probing release 1.4 at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -219,10 +219,9 @@ pins.
        read froze the core reference and every window was held for good. A
        group disabled while holding hits kept them through a flush.
      - serious
-     - Release 1.4: the guard accepts from 2^14 behind G to 2^13 ahead; a
-       disabled group's window reads, releases and drains as an enabled one,
-       and the flush waits for every queue. One case rests on timing rather
-       than on the bound's argument (specification, "Span guard").
+     - Release 1.4: a tighter bound on G (replaced in release 1.5, row
+       P10); a disabled group's window reads, releases and drains as an
+       enabled one, and the flush waits for every queue.
      - bench runs ``span_late``, ``span_overload``, ``disable_held`` at both
        grades
    * - P8
@@ -243,3 +242,15 @@ pins.
        (``link_gate_closed``), after the gates' latches have taken the stop.
      - bench run ``bist_clock_stop`` at both grades (the wrapper's assertion
        and the BIST length)
+   * - P10
+     - With ``LATENESS`` above about 2^13, hits sent in time order were
+       dropped: G, the newest coded timestamp, trails the newest hit by
+       ``LATENESS`` plus the step between hits, and release 1.4 accepted hits
+       only less than 2^13 ahead of G.
+     - serious
+     - Release 1.5: the guard keeps a floor F that nothing held is older
+       than, from the core's answers in rounds and the hits still queued,
+       and accepts a hit less than 2^15 ahead of it (specification, "Span
+       guard").
+     - bench run ``inorder_lateness`` at ``LATENESS`` 9,774 and 16,383, at
+       both grades and at window depths 5 and 12

@@ -161,11 +161,27 @@ link cycles.
 A completed hit is accepted, dropped or counted as a framing error:
 
 - accepted: written to the group's queue and counted in ``HITS[N]``;
-- dropped, counted in ``DROPS[N]``: the queue is full, the hit's timestamp
-  lies 2^13 ticks or more ahead of the span guard's reference or more than
-  2^14 ticks behind it (the reference is the newest timestamp coded, or after
-  an idle flush the first hit accepted, see the specification), or an idle
-  flush has started and not yet ended.
+- dropped, counted in ``DROPS[N]``: the queue is full, an idle flush has
+  started and not yet ended, or the span guard rejects the hit.
+
+The span guard keeps a floor F that no timestamp held in the chip is older
+than, and rejects a hit whose timestamp ``t`` gives ``t - F``, modulo 2^16, of
+2^15 or more: a hit older than F or 2^15 ticks or more ahead of it. F rises
+as the chip drains, and it always lies at least 2^14 ticks behind R as the
+core sees it. After a reset, BIST or an idle flush, until the core first
+answers (within 22 link cycles in the bench runs), F stands about 2^13
+ticks below the
+first hit accepted and hits 2^13 ticks or more ahead of that hit are rejected
+too. The specification ("Span guard") gives the rule in full. So:
+
+- a hit at most 2^14 ticks behind R (as the core sees it) is never rejected;
+- while ``out_ready`` lets every word go, a front end that sends its hits in
+  time order loses none at any ``LATENESS`` from 0 to 16383, as long as the
+  larger of 2^14 and ``LATENESS + s``, plus ``s``, 3,072 and the ticks by
+  which R moves in 64 link cycles, stays below 2^15 (``s`` is the largest
+  step between successive hits);
+- while the output is stalled, hits are kept only less than 2^15 ahead of the
+  oldest hit accepted since the stall began.
 
 Output link
 -----------

@@ -8,6 +8,11 @@ follows hits as messages from the ports to the coder. The second steps the
 merge tree cycle by cycle. Both run at the smallest sizes at which requests
 collide, with 4-bit timestamps in which 8 stands for 2^15 and 4 for 2^14.
 
+The message-level model's span guard is the one with its own reference G
+(below). Release 1.5 replaced it with the floor F of the specification ("Span
+guard"), which the model does not describe; it has not been changed or run
+for that guard.
+
 The models are in ``model/`` and run with ``make model`` (or ``make -C
 model``). Each run has a five-minute limit and an expected result: either no
 error, or a named counterexample that the run must find. The target fails if

@@ -493,6 +493,7 @@ Throughput and sizes
   limit.
 - The output FIFO holds 512 records: 10 us of link time at 50 Mhit/s.
 - Each queue holds 256 hits: 41 us of one group at its full 6.25 Mhit/s.
-- The span guard accepts hits from 2^14 behind its reference to 2^13 ahead
-  of it and keeps held timestamps within 2^15 of each other. A timely hit
-  must lie inside the lower bound, so ``LATENESS`` is at most 16,383 ticks.
+- The span guard keeps every held timestamp less than 2^15 ahead of its
+  floor, which stays at least 2^14 behind R in the core. A hit read into a
+  window then lies less than 2^15 - ``LATENESS`` ahead of R, where the R test
+  is right, so ``LATENESS`` is at most 16,383 ticks.

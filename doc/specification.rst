@@ -89,8 +89,8 @@ link cycle the newest counts. R is invalid after reset, BIST and an idle flush,
 and the next accepted hit loads it.
 
 A front end may send a hit at most ``LATENESS`` ticks behind R. ``LATENESS`` is
-0 to 16383 (2^14 - 1). A hit further behind is still sorted, but may come out
-late.
+0 to 16383 (2^14 - 1). A hit further behind is still sorted if the span guard
+keeps it, but may come out late.
 
 R reaches the core through a handshake whose request passes three core
 flip-flops, one more than the queue pointers pass. A new value of R is
@@ -111,42 +111,74 @@ Span guard
 
 Under long backpressure, or when an idle flush meets a stalled output, new hits
 could move R more than 2^15 ticks away from hits still held in the chip, and
-modular compares would then misorder them. To avoid this, the link side keeps a
-guard reference G, and a completed hit with timestamp ``t`` is accepted only if
-``t - G``, taken modulo 2^16 as a signed 16-bit number, is at least -2^14 and
-less than 2^13. Other hits are dropped and counted in ``DROPS[N]``. Every hit
-that a front end may send lies above the lower bound, because it is at most
-``LATENESS`` behind R, ``LATENESS`` is below 2^14 and G is never newer than R.
-A hit further behind is accepted down to G - 2^14 and sorted as a late arrival.
-A hit 2^13 ticks or more ahead of G is dropped.
+modular compares would then misorder them. The link side therefore keeps a
+floor F, a timestamp that nothing held in the chip is older than: no accepted
+hit before it is coded, not B and not R on either side. A completed hit with
+timestamp ``t`` is accepted only if ``t - F``, taken modulo 2^16, is less than
+2^15. Other hits are dropped and counted in ``DROPS[N]``. Every held timestamp
+then lies in the span from F to F + 2^15 - 1, so every pair that the chip
+compares lies less than 2^15 apart, whatever the input.
 
-G follows the coder's last coded timestamp B, which is carried back to the link
-side (valid while the coder holds a reference). A valid B that is newer than G
-replaces it, and an older one is ignored, so a late hit coded last never moves
-the guard back. G is invalid after reset and BIST and during an idle flush.
-While it is invalid, the first hit that can be written (the lowest group whose
-queue is not full) loads it, and the other hits completed in the same link
-cycle are judged against that hit.
+F rises in rounds. The link side starts a round by changing a request toggle
+that crosses with R. When the core sees the new request it takes the smallest
+of these, measured back from its R:
 
-The bound is asymmetric because G can still move while a hit accepted at its
-lower edge is held. Let h0 be the earliest accepted hit still held and G0 the
-guard when it was accepted. Every held hit was accepted under a G no older than
-G0, so it is at least G0 - 2^14. G moves only to hits that leave ahead of h0.
-While h0 is in its queue, in a window with a releasable head or in the tree,
-its side of every merge node is not clear, so another group's item passes only
-if it is older than an item ahead of h0 on that side: h0 itself, an older hit
-of its window, or a forced head accepted before h0. Each of these is less than
-G0 + 2^13, so G stays below G0 + 2^13, every new hit is less than G0 + 2^14,
-and the held span stays below 2^15. A flush accepts nothing, and G is cleared
-only when every queue has drained.
+- R - 2^14;
+- B;
+- each window's head (the oldest hit of its window);
+- each item held in the merge tree.
 
-The argument needs h0's group not to be clear. When h0 waits in its window for
-R with its queue empty, the group is clear, and items that pass it have left by
-the R test, which makes them older than h0, or by a forced release. A forced
-head of another group can lie up to 2^13 ahead of a G newer than G0, so in this
-case the span depends on the latencies of the R and B crossings (a coded hit
-reaching G no sooner than the R that covers it reaches the core), which no rule
-or bench run holds.
+Distances are counted in steps of 1,024 ticks and rounded up, so the core
+floor can only come out lower than the oldest. The core answers with it, in
+the bundle that also carries the flush acknowledge, together with a flag that
+is set when every queue has been idle (empty, with no read in flight) at some
+cycle since the round before. A hit that a queue held at that round has then
+entered its window.
+
+Hits still in a queue are not in the core floor, so the link side keeps the
+smallest timestamp it accepted since the request, the smallest of the round
+before it, and the smallest of earlier rounds whose hits may still be
+queued. A set flag clears the last of these. On each answer F becomes the
+smallest of the core floor, those kept minimums and the R now crossing to the
+core, all rounded down to a step, and a new round starts. F never moves back.
+A round takes at most 22 link cycles in the bench runs, outside resets and
+BIST.
+
+The request toggle passes one flip-flop more than the queue pointers, so
+every hit accepted before the request is visible in its queue when the core
+sees it. A queue is idle only once the last hit read from it is in its
+window. The floor therefore never passes a held hit, and the argument rests on
+flip-flop counts alone, not on crossing latencies.
+
+R - 2^14 keeps F at least 2^14 behind R in the core. A hit read into a window
+then lies less than 2^15 - ``LATENESS`` ahead of R, the range in which the R
+test is right, and every hit that is at most 2^14 behind R in the core is
+accepted.
+
+F is invalid after reset and BIST and during an idle flush. While it is
+invalid, the first hit that can be written (the lowest group whose queue is
+not full) gives a stand-in F 2^13 below its timestamp, rounded down to a
+step, and until an answer
+with a valid core floor arrives only hits less than 2^14 ahead of the stand-in
+are accepted. The hits completed in the same link cycle are judged against
+that stand-in. The first such answer sets F, which may then lie below the
+stand-in.
+
+What the guard keeps and drops:
+
+- In steady flow of a stream in time order (the output takes every word and
+  every queue is idle at least once a round) F trails R by at most the larger
+  of 2^14 and ``LATENESS + s``, plus 3,072 ticks of rounding and the ticks by
+  which R moves in 64 link cycles, where ``s`` is the largest step between
+  successive hits. B trails R by at most ``LATENESS + s``, and a window's
+  head by less than ``LATENESS``. A new hit lies at most ``s`` ahead of R,
+  so while that sum plus ``s`` stays below 2^15 no hit is dropped, at any
+  ``LATENESS`` from 0 to 16383.
+- A hit at most 2^14 ticks behind R in the core is kept, and one older than F
+  is dropped.
+- While a queue is never idle for a round, for example behind a stalled
+  output, F keeps the smallest timestamp accepted since, so new hits are kept
+  only less than 2^15 ahead of it.
 
 Releasable heads
 ~~~~~~~~~~~~~~~~
@@ -216,12 +248,12 @@ The flush is in progress in the core from the arrival of the request until the
 core acknowledges it. Every head is releasable, so the windows drain in order.
 Once the windows, all eight queues and the tree are empty, the coder drops its
 reference, and the acknowledge toggle changes on the same edge.
-It crosses in the same bundle as B, so the link side sees it together with the
-invalid B, and then clears G. Hits that arrive after that wait for the new R as
-after a reset: the next accepted hit loads R and G and is escaped with subtype
-0.
+It crosses in the same bundle as the core floor, so every answer that the link
+side takes after it was made from the drained path. The link side then clears
+F. Hits that arrive after that wait for the new R as after a reset: the next
+accepted hit loads R and the stand-in F and is escaped with subtype 0.
 
-The acknowledgement is needed because G may be cleared only when no hit
+The acknowledgement is needed because F may be cleared only when no hit
 accepted under it is still held. While the output is stalled the flush cannot
 end, so every hit that arrives in that time is dropped.
 
@@ -268,8 +300,8 @@ Clock-domain crossings
      - Scheme
    * - queue and FIFO pointers
      - Gray code, two-flop synchronizers
-   * - R and the flush request to the core; B, the flush acknowledge and
-       ``IDLE_TIMEOUT`` to the link side
+   * - R, the flush request and the round request to the core; the core
+       floor, the flush acknowledge and ``IDLE_TIMEOUT`` to the link side
      - value held in a register, request and acknowledge toggles through
        synchronizers (three flops for R)
    * - link events (hit, drop, framing) to the counters
@@ -428,6 +460,9 @@ Resets are active low (``_n``) and asynchronous at the flip-flop. An item is
    * - ``empty``
      - out
      - core view, registered
+   * - ``idle``
+     - out
+     - core view: empty, no read pending and no hit captured
    * - ``bist_*``
      - in/out
      - BIST bundle, see ``sram_2p_256x32``
@@ -461,12 +496,22 @@ Resets are active low (``_n``) and asynchronous at the flip-flop. An item is
    * - ``clear``, ``empty``
      - out
      - group clear; window and queue empty, nothing in flight
+   * - ``head_held``
+     - out
+     - the window holds a hit (its head is in ``head_item``)
    * - ``forced_event``
      - out
      - one-cycle pulse per release from a full window with a queued hit
 
 ``merge_node``: ``a_valid``, ``a_item``, ``a_clear``, ``a_ready`` and the same
-for ``b``; ``out_valid``, ``out_item``, ``out_clear``, ``out_ready``.
+for ``b``; ``out_valid``, ``out_item``, ``out_clear``, ``out_ready``;
+``held_valid[1:0]`` and ``held_time[31:0]`` (the two buffer entries, for the
+span floor).
+
+``span_floor``: R and B of the core, each window's ``head_held`` and head,
+the tree's buffer entries, each queue's ``idle`` and the round request in;
+``floor_time[15:0]``, ``floor_valid``, ``all_consumed`` and ``round_answer``
+out, two core cycles after the snapshot.
 
 ``delta_coder``: ``in_valid``, ``in_item``, ``in_ready``; ``rec_valid[1:0]``,
 ``rec0[23:0]``, ``rec1[23:0]`` (``rec0`` is the earlier record);
