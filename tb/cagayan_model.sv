@@ -1,4 +1,11 @@
 // Reference model of the Cagayan record stream, hit scoreboard and register map.
+
+// The bench sets the chip's window depth here, so that the model and the RTL
+// it instantiates take the same value.
+`ifndef BENCH_WINDOW_DEPTH
+`define BENCH_WINDOW_DEPTH 5
+`endif
+
 package cagayan_model;
 
   // REGISTER MAP
@@ -23,7 +30,7 @@ package cagayan_model;
 
   // CHIP CONSTANTS
   localparam int QUEUE_DEPTH   = 256;
-  localparam int WINDOW_DEPTH  = 5;
+  localparam int WINDOW_DEPTH  = `BENCH_WINDOW_DEPTH;
   localparam int BIST_CYCLES   = 2586;    // with the clock switch's entry, 2,583 to 2,590
   localparam int BIST_ACCEPT_TEST  = 13;  // clk_link edge after the fall of bist_en from which ports take hits
   localparam int BIST_ACCEPT_PULSE = 16;  // the same after a pulse shorter than the switch's entry
