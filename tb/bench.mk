@@ -42,6 +42,8 @@ BENCH_RUNS = \
 	test=forced_node \
 	test=merge_clear \
 	test=span_late \
+	test=inorder_lateness,lateness=9774 \
+	test=inorder_lateness,lateness=16383 \
 	test=span_overload,seed=18 \
 	test=disable_held \
 	test=idle_edge \
@@ -67,26 +69,52 @@ bench-build: $(BENCH_BIN)
 
 # A run passes when its last line is BENCH PASS and no line reports a failure or
 # a case that was not run. Lines that start with "- " are the simulator's own
-# report after $finish.
+# report after $finish. bench_loop runs the runs $(2) of binary $(1) at core
+# period $(3) with logs in $(4), and sets status to 1 on a failed run.
 BENCH_LOG_DIR ?= $(BENCH_DIR)
 
-bench: $(BENCH_BIN)
-	@mkdir -p $(BENCH_LOG_DIR)
-	@status=0; \
-	echo "bench at $(BENCH_PERIOD_NS) ns, logs in $(BENCH_LOG_DIR)"; \
-	printf '%-24s %-6s %8s  %s\n' run result seconds figures; \
-	for run in $(BENCH_RUNS); do \
-		log=$(BENCH_LOG_DIR)/$$(echo $$run | tr '=,' '_-').log; \
-		args="$$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+bench_loop = mkdir -p $(4); \
+	echo "bench at $(3) ns, logs in $(4)"; \
+	printf '%-36s %-6s %8s  %s\n' run result seconds figures; \
+	for run in $(2); do \
+		log=$(4)/$$(echo $$run | tr '=,' '_-').log; \
+		args="$$(echo +$$run | sed 's/,/ +/g') +period_ns=$(3)"; \
 		start=$$(date +%s.%N); \
-		timeout $(BENCH_TIMEOUT) $(BENCH_BIN) $$args > $$log 2>&1; \
+		timeout $(BENCH_TIMEOUT) $(1) $$args > $$log 2>&1; \
 		end=$$(date +%s.%N); \
 		last=$$(grep -v '^- ' $$log | tail -n 1); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && ! grep -q '^NOT RUN' $$log; \
 		then result=PASS; else result=FAIL; status=1; fi; \
 		figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | paste -sd' ' -); \
-		printf '%-24s %-6s %8.2f  %s\n' $$run $$result $$(echo "$$end - $$start" | bc) "$$figures"; \
-	done; \
+		printf '%-36s %-6s %8.2f  %s\n' $$run $$result $$(echo "$$end - $$start" | bc) "$$figures"; \
+	done
+
+bench: $(BENCH_BIN)
+	@status=0; \
+	$(call bench_loop,$(BENCH_BIN),$(BENCH_RUNS),$(BENCH_PERIOD_NS),$(BENCH_LOG_DIR)); \
+	exit $$status
+
+# WINDOW DEPTH 12
+# The in-order runs again on a second build whose RTL and model both take a
+# window of 12, at both grades' core periods.
+DEPTH12_DIR = $(BENCH_DIR)/depth12
+DEPTH12_BIN = $(DEPTH12_DIR)/obj/V$(BENCH_TOP)
+DEPTH12_RUNS = \
+	test=inorder_lateness,lateness=9774 \
+	test=inorder_lateness,lateness=16383
+
+$(DEPTH12_BIN): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
+	@mkdir -p $(DEPTH12_DIR)
+	$(VERILATOR) $(BENCH_VFLAGS) -DBENCH_WINDOW_DEPTH=12 --Mdir $(DEPTH12_DIR)/obj -o V$(BENCH_TOP) \
+		$(BENCH_KIT_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+		> $(DEPTH12_DIR)/build.log 2>&1 || (tail -30 $(DEPTH12_DIR)/build.log; exit 1)
+	@touch $@
+
+.PHONY: bench-depth12
+bench-depth12: $(DEPTH12_BIN)
+	@status=0; \
+	$(call bench_loop,$(DEPTH12_BIN),$(DEPTH12_RUNS),$(BENCH_PERIOD_NS),$(DEPTH12_DIR)); \
+	$(call bench_loop,$(DEPTH12_BIN),$(DEPTH12_RUNS),$(SPEED_GRADE_PERIOD_NS),$(DEPTH12_DIR)/speed_grade); \
 	exit $$status
 
 # SPEED GRADE

@@ -2807,6 +2807,100 @@ module cagayan_tb;
     check_counters("span late");
   endtask
 
+  // IN-ORDER STREAM AT A HIGH LATENESS
+  // One hit every 250 link cycles, its timestamp one tick a cycle ahead of the
+  // last, the groups taken in turn, so that each group sees one hit every 2,000
+  // ticks. At any LATENESS the guard must keep every hit, and all must leave in
+  // time order without a late escape.
+  localparam int INORDER_HITS = 160;
+  localparam int INORDER_GAP = 250;
+
+  task automatic test_inorder_lateness();
+    int        lateness;
+    bit [15:0] x;
+    bit [15:0] value;
+    int        index [INORDER_HITS];
+    int        lost [$];
+    int        late [$];
+    int        misordered [$];
+    int        previous;
+    int        drop_total;
+    int        hit_total;
+    string     lost_list;
+    string     drop_list;
+    string     hit_list;
+
+    if (!$value$plusargs("lateness=%d", lateness) || lateness < 0 || lateness > 16383) begin
+      fail("inorder_lateness needs +lateness=N with N from 0 to 16383");
+      return;
+    end
+
+    // both domains from reset, LATENESS alone written
+    pulse_reset(1'b1, 1'b1, 10, 3.0);
+    link_wait(4);
+    reg_write(ADDR_LATENESS, 16'(lateness));
+    out_ready = 1'b1;
+    out_log.delete();
+    link_wait(1200);
+
+    // hit k on group k mod 8, strobed 250 k cycles after the first
+    x = 16'h1000;
+    for (int g = 0; g < 8; g++) begin
+      queue_idle(g, INORDER_GAP * g);
+      for (int k = g; k < INORDER_HITS; k += 8) begin
+        if (k > g) queue_idle(g, 8 * INORDER_GAP - 8);
+        queue_hit(g, {x + 16'(INORDER_GAP * k), next_payload(g)});
+      end
+    end
+    wait_ports_idle();
+    link_wait(1400);
+
+    // delivery, order and escapes
+    previous = -1;
+    foreach (index[k]) begin
+      index[k] = output_index(k % 8, x + 16'(INORDER_GAP * k));
+      if (index[k] < 0) begin
+        lost.push_back(k);
+        continue;
+      end
+      if (index[k] < previous) misordered.push_back(k);
+      previous = index[k];
+      if (out_log[index[k]].escaped && out_log[index[k]].subtype == 3'd1) late.push_back(k);
+    end
+    $display("FIGURE inorder_kept %0d", INORDER_HITS - lost.size());
+    if (lost.size() > 0) begin
+      lost_list = "";
+      foreach (lost[i]) if (i < 24) lost_list = {lost_list, $sformatf(" %0d", lost[i])};
+      if (lost.size() > 24) lost_list = {lost_list, " ..."};
+      fail($sformatf("LATENESS %0d: %0d of %0d hits in time order lost, the first hit %04h on group %0d, k =%s",
+                     lateness, lost.size(), INORDER_HITS, x + 16'(INORDER_GAP * lost[0]), lost[0] % 8,
+                     lost_list));
+    end
+    if (misordered.size() > 0 || late.size() > 0)
+      fail($sformatf("LATENESS %0d: %0d hits left out of time order (first k = %0d), %0d escaped as late (first k = %0d)",
+                     lateness, misordered.size(), misordered.size() > 0 ? misordered[0] : -1, late.size(),
+                     late.size() > 0 ? late[0] : -1));
+
+    // counters
+    drop_total = 0;
+    hit_total = 0;
+    drop_list = "";
+    hit_list = "";
+    for (int g = 0; g < 8; g++) begin
+      reg_read(ADDR_DROPS + 7'(g), value);
+      drop_total += int'(value);
+      drop_list = {drop_list, $sformatf(" %0d", value)};
+      reg_read(ADDR_HITS + 7'(g), value);
+      hit_total += int'(value);
+      hit_list = {hit_list, $sformatf(" %0d", value)};
+    end
+    if (drop_total != 0 || hit_total != INORDER_HITS)
+      fail($sformatf("LATENESS %0d: DROPS reads%s and HITS%s on groups 0 to 7, expected no drop and %0d hits",
+                     lateness, drop_list, hit_list, INORDER_HITS));
+    drain(1000, "hits in time order");
+    check_counters("hits in time order");
+  endtask
+
   // Every port near full rate, mostly stepping ahead of the newest hit sent,
   // against a link that cannot carry it. The guard and the full queues drop many
   // hits, which the model cannot follow, so it takes every hit as maybe dropped.
@@ -3101,6 +3195,7 @@ module cagayan_tb;
       "forced_node":  test_forced_node();
       "merge_clear":  test_merge_clear();
       "span_late":    test_span_late();
+      "inorder_lateness": test_inorder_lateness();
       "span_overload": test_span_overload(seed);
       "disable_held": test_disable_held();
       "idle_edge":    test_idle_edge();
