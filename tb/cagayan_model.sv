@@ -35,8 +35,11 @@ package cagayan_model;
   localparam int BIST_ACCEPT_TEST  = 13;  // clk_link edge after the fall of bist_en from which ports take hits
   localparam int BIST_ACCEPT_PULSE = 16;  // the same after a pulse shorter than the switch's entry
   localparam int FIFO_RECORDS  = 512;
-  localparam int SPAN_GUARD    = 16384;   // behind G
-  localparam int SPAN_AHEAD    = 8192;    // ahead of G
+  localparam longint FLOOR_SPAN   = 32768;  // window above a settled floor F
+  localparam longint STANDIN_SPAN = 16384;  // window above a stand-in F
+  localparam longint STANDIN_LEAD = 8192;   // stand-in F below the hit that loads it
+  localparam longint FLOOR_BELOW_R = 16384; // F never passes R - 2^14
+  localparam int     FLOOR_MEMORY = 256;    // link cycles
   localparam int MAX_DELTA     = 30;
   localparam int FILL_IDLE     = 16;
   localparam int LATENCY_LIMIT = 9;
@@ -48,12 +51,6 @@ package cagayan_model;
     bit [15:0] d;
     d = a - b;
     return int'($signed(d));
-  endfunction
-
-  function automatic bit in_span_guard(bit [15:0] t, bit [15:0] last_coded);
-    int d;
-    d = ts_diff(t, last_coded);
-    return d >= -SPAN_GUARD && d < SPAN_AHEAD;
   endfunction
 
   function automatic int saturate(int value);
@@ -596,10 +593,32 @@ package cagayan_model;
     bit        flush_open;          // idle flush not yet known to be acknowledged
     longint    last_out_cycle;
 
-    // span guard G, known to lie between guard_time and R
-    bit        guard_valid;
-    bit [15:0] guard_time;
-    bit        guard_unknown;       // a run that cannot follow G: every hit may be kept or dropped
+    // Span guard floor F. After a stand-in loads it, F may stay the stand-in
+    // or be set from the core's answer for FLOOR_MEMORY cycles. A settled F
+    // lies between floor_low() and floor_high().
+    bit        floor_valid;
+    longint    standin_time;
+    longint    standin_cycle;
+    bit        floor_doubt;         // a hit may have loaded F during a flush the pins cannot place
+    longint    flush_loaders [$];   // hits that may have loaded F since the flush began
+    bit        guard_unknown;       // a run that cannot follow F: every hit may be kept or dropped
+    int        guard_sure;          // hits whose fate at the guard the model knows
+    int        guard_unsure;
+
+    // Values F may have been set from, each with the link cycle up to which it
+    // could be taken. While a queue may hold a backlog they are kept as a running
+    // minimum until every group has held at most WINDOW_DEPTH hits for FLOOR_MEMORY cycles.
+    longint    floor_history [$];
+    longint    floor_history_cycle [$];
+    bit        backlog;
+    longint    backlog_low;
+    longint    calm_since;
+
+    // unwrapped times of the hits held, and of the last one out
+    int        held_times [longint];
+    longint    held_at [bit [34:0]][$];
+    bit        last_out_valid;
+    longint    last_out_time;
 
     // Every judged hit gets the unwrapped time nearest to R, or after a flush or
     // reset the next one forward. A record is late exactly when its hit is older
@@ -654,9 +673,18 @@ package cagayan_model;
       flush_r = '0;
       flush_open = 1'b0;
       last_out_cycle = 0;
-      guard_valid = 1'b0;
-      guard_time = '0;
+      floor_valid = 1'b0;
+      standin_time = 0;
+      standin_cycle = 0;
+      floor_doubt = 1'b0;
       guard_unknown = 1'b0;
+      guard_sure = 0;
+      guard_unsure = 0;
+      backlog = 1'b0;
+      backlog_low = 0;
+      calm_since = 0;
+      last_out_valid = 1'b0;
+      last_out_time = 0;
       r_unwrapped = 0;
       out_unwrapped_valid = 1'b0;
       out_unwrapped = 0;
@@ -737,6 +765,7 @@ package cagayan_model;
         end
       end
       idle_check(cycle);
+      floor_memory(cycle);
       if (done_hit.size() > 0) accept(cycle, done_group, done_hit, done_unsure);
     endfunction
 
@@ -745,7 +774,8 @@ package cagayan_model;
     // is dropped. After a flush the chip's R becomes valid only five edges after
     // the first hit, which can only delay the flush. The flush is acknowledged
     // once the path has drained, which the pins show only once every hit has
-    // left; G is cleared then.
+    // left. F is invalid from the flush on, unless a hit taken while the flush
+    // was open may have loaded it again.
     function void idle_check(longint cycle);
       if (r_valid && regs.idle_timeout != 0 && cycle - last_accept >= longint'(regs.idle_timeout) + 1) begin
         epoch++;
@@ -756,18 +786,100 @@ package cagayan_model;
         flush_r_valid = 1'b1;
         flush_open = 1'b1;
         r_valid = 1'b0;
+        floor_valid = 1'b0;
+        floor_doubt = 1'b0;
+        flush_loaders.delete();
       end
       if (flush_open && sb.total() == 0 && cycle - last_out_cycle > 40 && cycle - flush_cycle > 40) begin
         flush_open = 1'b0;
-        guard_valid = 1'b0;
+        floor_doubt = flush_loaders.size() > 0;
+        flush_loaders.delete();
       end
     endfunction
 
-    // A run announces that every hit up to t has been coded and that B = t has
-    // reached the link side. G takes it only if it is newer.
-    function void coded(bit [15:0] t);
-      if (!guard_valid || ts_diff(t, guard_time) > 0) guard_time = t;
-      guard_valid = 1'b1;
+    // FLOOR BOUNDS
+    function void floor_note(longint value, longint cycle);
+      floor_history.push_back(value);
+      floor_history_cycle.push_back(cycle);
+    endfunction
+
+    function void floor_forget();
+      floor_history.delete();
+      floor_history_cycle.delete();
+      backlog = 1'b0;
+      calm_since = -1;
+    endfunction
+
+    // Ages the values F may have been set from and follows the backlog.
+    function void floor_memory(longint cycle);
+      if (crowded()) begin
+        if (!backlog) begin
+          backlog = 1'b1;
+          backlog_low = longint'(1) << 62;
+        end
+        calm_since = -1;
+      end else if (calm_since < 0) begin
+        calm_since = cycle;
+      end else if (backlog && cycle - calm_since >= FLOOR_MEMORY) begin
+        backlog = 1'b0;
+      end
+      while (floor_history.size() > 0 && floor_history_cycle[0] < cycle - FLOOR_MEMORY) begin
+        if (backlog && floor_history[0] < backlog_low) backlog_low = floor_history[0];
+        void'(floor_history.pop_front());
+        void'(floor_history_cycle.pop_front());
+      end
+    endfunction
+
+    // F is at least the lowest value it can have been set from lately.
+    function longint floor_low();
+      longint low;
+      longint lowest;
+      low = r_valid ? r_unwrapped - FLOOR_BELOW_R : longint'(1) << 62;
+      if (last_out_valid && last_out_time < low) low = last_out_time;
+      if (held_times.first(lowest) && lowest < low) low = lowest;
+      foreach (floor_history[i]) if (floor_history[i] < low) low = floor_history[i];
+      if (backlog && backlog_low < low) low = backlog_low;
+      return low;
+    endfunction
+
+    // F lies 2^14 or more below R, and at or below the coder reference B. B is
+    // the last hit coded, so either a hit still held or the last one out.
+    function longint floor_high();
+      longint high;
+      longint coded;
+      longint highest;
+      high = r_valid ? r_unwrapped - FLOOR_BELOW_R : longint'(1) << 62;
+      coded = last_out_valid ? last_out_time : -(longint'(1) << 62);
+      if (held_times.last(highest) && highest > coded) coded = highest;
+      if ((last_out_valid || held_times.size() > 0) && coded < high) high = coded;
+      return high;
+    endfunction
+
+    function void held_add(bit [34:0] key, longint time_value);
+      held_at[key].push_back(time_value);
+      if (held_times.exists(time_value)) held_times[time_value]++;
+      else held_times[time_value] = 1;
+    endfunction
+
+    function void held_remove(bit [34:0] key);
+      longint time_value;
+      if (!held_at.exists(key) || held_at[key].size() == 0) return;
+      time_value = held_at[key].pop_front();
+      if (held_at[key].size() == 0) held_at.delete(key);
+      if (held_times.exists(time_value)) begin
+        held_times[time_value]--;
+        if (held_times[time_value] <= 0) held_times.delete(time_value);
+      end
+    endfunction
+
+    // after the scoreboard let hits go without their leaving the pins
+    function void held_follow();
+      bit [34:0] keys [$];
+      foreach (held_at[key]) keys.push_back(key);
+      foreach (keys[i]) begin
+        if (!sb.pending.exists(keys[i])) while (held_at.exists(keys[i])) held_remove(keys[i]);
+        else while (held_at[keys[i]].size() > sb.pending[keys[i]].count) held_remove(keys[i]);
+      end
     endfunction
 
     function bit crowded();
@@ -791,27 +903,19 @@ package cagayan_model;
       int        g;
       bit        kept [$];
       bit        maybe [$];
-      bit        inside_low;
-      bit        inside_high;
-      bit        inside_first;
+      bit        load;
+      bit        settling;
+      bit        in_standin;
+      bit        sure_kept;
+      bit        sure_dropped;
+      longint    low;
+      longint    high;
       int        lateness;
       longint    base;
       bit [15:0] forward;
       longint    times [$];
       longint    newest_unwrapped;
       lateness = int'(regs.lateness[13:0]);
-
-      // span guard
-      // While G is invalid the lowest group's hit loads it and the others of the
-      // edge are judged against that hit. A valid G lies between guard_time and
-      // R, so a hit inside the guard of both is kept and one outside both is
-      // dropped. During a flush every hit may be dropped, and once the flush
-      // may have ended the edge's first hit may have loaded G.
-      if (!guard_valid && !flush_open) begin
-        guard_time = hits[0][31:16];
-        guard_valid = 1'b1;
-        if (!r_valid) r_time = guard_time;
-      end
 
       // unwrapped times
       forward = hits[0][31:16] - r_unwrapped[15:0];
@@ -822,16 +926,54 @@ package cagayan_model;
         else unwrapped[{3'(groups[i]), hits[i]}] = times[i];
       end
 
+      // span guard
+      // While F is invalid the lowest group's hit loads a stand-in 2^13 below
+      // itself, against which the hits of its edge are judged. For FLOOR_MEMORY
+      // cycles after that F may still be the stand-in or may have been set from
+      // the core, so a hit is sure only if both agree. While a flush may be
+      // open every hit may be dropped, and the edge's first hit may load F if
+      // no earlier one has.
+      if (guard_unknown) floor_doubt = 1'b1;
+      load = !floor_valid && !flush_open && !floor_doubt;
+      if (load) begin
+        floor_forget();
+        standin_time = times[0] - STANDIN_LEAD;
+        standin_cycle = cycle;
+        floor_valid = 1'b1;
+        floor_note(standin_time, cycle);
+        last_out_valid = 1'b0;
+      end
+      low = floor_low();
+      high = floor_high();
+      settling = cycle - standin_cycle < FLOOR_MEMORY;
+
       found = 1'b0;
       newest = '0;
       newest_unwrapped = 0;
       foreach (hits[i]) begin
         t = hits[i][31:16];
-        inside_low = !guard_valid || in_span_guard(t, guard_time);
-        inside_high = !guard_valid || in_span_guard(t, r_time);
-        inside_first = flush_open && in_span_guard(t, hits[0][31:16]);
-        kept.push_back(guard_unknown || inside_low || inside_high || inside_first);
-        maybe.push_back(guard_unknown || flush_open || inside_low != inside_high);
+        in_standin = times[i] >= standin_time && times[i] < standin_time + STANDIN_SPAN;
+        if (floor_doubt || (flush_open && flush_loaders.size() > 0)) begin
+          sure_kept = 1'b0;
+          sure_dropped = 1'b0;
+        end else if (flush_open) begin
+          sure_kept = 1'b0;
+          sure_dropped = times[i] < times[0] - STANDIN_LEAD || times[i] >= times[0] - STANDIN_LEAD + STANDIN_SPAN;
+        end else if (load) begin
+          sure_kept = in_standin;
+          sure_dropped = !in_standin;
+        end else begin
+          sure_kept = times[i] >= high && times[i] < low + FLOOR_SPAN;
+          sure_dropped = times[i] < low || times[i] >= high + FLOOR_SPAN;
+          if (settling) begin
+            sure_kept &= in_standin;
+            sure_dropped &= !in_standin;
+          end
+        end
+        kept.push_back(!sure_dropped);
+        maybe.push_back(!sure_kept && !sure_dropped);
+        if (maybe[i]) guard_unsure++;
+        else guard_sure++;
         if (!kept[i]) begin
           if (unsure[i]) regs.drops_unc[groups[i]]++;
           else regs.drops_def[groups[i]]++;
@@ -842,17 +984,21 @@ package cagayan_model;
           newest_unwrapped = times[i];
         end
         found = 1'b1;
+        floor_note(times[i], cycle);
       end
+      if (flush_open) flush_loaders.push_back(times[0]);
       if (!found) return;
       // Hits that the chip takes after an unseen acknowledgement start a new R,
       // and their own idle flush must count as one.
       if (flush_open) begin
         foreach (hits[i]) begin
           if (kept[i]) sb.add(groups[i], hits[i], 1'b1, 1'b1, unsure[i], epoch, cycle);
+          if (kept[i]) held_add({3'(groups[i]), hits[i]}, times[i]);
           if (kept[i] && unsure[i]) regs.hits_unc[groups[i]]++;
           else if (kept[i]) regs.hits_def[groups[i]]++;
         end
         if (!r_valid || ts_diff(newest, r_time) > 0) begin
+          if (r_valid) floor_note(r_unwrapped - FLOOR_BELOW_R, cycle);
           r_time = newest;
           r_unwrapped = newest_unwrapped;
         end
@@ -867,6 +1013,7 @@ package cagayan_model;
         epoch_fresh = 1'b0;
       end
       if (!r_valid || ts_diff(newest, r_time) > 0) begin
+        if (r_valid) floor_note(r_unwrapped - FLOOR_BELOW_R, cycle);
         r_time = newest;
         r_unwrapped = newest_unwrapped;
       end
@@ -881,10 +1028,11 @@ package cagayan_model;
         g = groups[i];
         t = hits[i][31:16];
         late = ts_diff(r_time, t) > lateness || forced_ok[g] || guard_unknown ||
-               (flush_r_valid && ts_diff(flush_r, t) > 0 && ts_diff(flush_r, t) < SPAN_GUARD) ||
+               (flush_r_valid && ts_diff(flush_r, t) > 0) ||
                full_window_younger(t);
         if (sb.group_total(g) >= WINDOW_DEPTH) regs.forced_unc[g]++;
         sb.add(g, hits[i], late, drop_ok[g] | maybe[i], unsure[i], epoch, cycle);
+        held_add({3'(g), hits[i]}, times[i]);
         if (unsure[i]) regs.hits_unc[g]++;
         else regs.hits_def[g]++;
       end
@@ -921,7 +1069,13 @@ package cagayan_model;
       r_valid = 1'b0;
       flush_r_valid = 1'b0;
       flush_open = 1'b0;
-      guard_valid = 1'b0;
+      floor_valid = 1'b0;
+      floor_doubt = 1'b0;
+      flush_loaders.delete();
+      floor_forget();
+      held_at.delete();
+      held_times.delete();
+      last_out_valid = 1'b0;
       out_unwrapped_valid = 1'b0;
       crowded_last = -1;
       if (registers_cleared) begin
@@ -966,6 +1120,10 @@ package cagayan_model;
       end
       last_match_accept = e.accept_cycle;
       last_out_cycle = h.cycle;
+      if (last_out_valid) floor_note(last_out_time, h.cycle);
+      last_out_valid = held_at.exists(key);
+      if (last_out_valid) last_out_time = held_at[key][0];
+      held_remove(key);
 
       // order
       // A forced release can make hits of any group late that were in the chip
@@ -992,6 +1150,7 @@ package cagayan_model;
     function void settle_drops();
       int dropped [8];
       sb.settle_drops(dropped);
+      held_follow();
       for (int g = 0; g < 8; g++) begin
         regs.hits_def[g] -= dropped[g];
         regs.drops_def[g] += dropped[g];

@@ -1779,27 +1779,26 @@ module cagayan_tb;
     send_and_wait(6, newest, 40);
     wait_output(200);
 
-    // span-guard drops, with every hit coded so that the last coded timestamp is newest
-    model.coded(newest);
+    // Span-guard drops, with every hit coded so that F settles 2^14 below R.
+    // The waits of 300 cycles outlast the model's FLOOR_MEMORY, so that it
+    // knows F exactly at each edge case.
     for (int g = 0; g < 8; g++)
       for (int k = 0; k < (g % 3) + 1; k++) begin
         send_hit(g, newest + 16'd20000 + 16'(k));
         queue_idle(g, 4);
       end
     wait_ports_idle();
-    link_wait(40);
+    link_wait(300);
 
-    // the guard drops 2^13 ahead and keeps 2^14 behind
-    send_and_wait(0, newest + 16'd8192, 40);
+    // the guard keeps 2^14 either side of R, and F follows R once it has moved
+    send_and_wait(0, newest + 16'd16384, 40);
     send_and_wait(1, newest - 16'd16385, 40);
-    send_and_wait(2, newest + 16'd8191, 60);
-    expect_out(2, newest + 16'd8191, 1'b1, 2, "hit 8191 ticks after the last coded one");
-    model.coded(newest + 16'd8191);
-    send_and_wait(3, newest - 16'd8193, 60);
-    expect_out(3, newest - 16'd8193, 1'b1, 1, "hit 16384 ticks before the last coded one");
-    // a late hit coded last leaves G where it was
-    model.coded(newest - 16'd8193);
-    send_and_wait(4, newest - 16'd8194, 40);
+    send_and_wait(2, newest + 16'd16383, 60);
+    expect_out(2, newest + 16'd16383, 1'b1, 2, "hit 16383 ticks after R");
+    link_wait(300);
+    send_and_wait(3, newest - 16'd1, 60);
+    expect_out(3, newest - 16'd1, 1'b1, 1, "hit 16384 ticks behind R");
+    send_and_wait(4, newest - 16'd2, 40);
 
     // forced releases on groups 2 and 6
     reg_write(ADDR_LATENESS, 16'd16383);
@@ -2422,8 +2421,9 @@ module cagayan_tb;
     wait_ports_idle();
     link_wait(50);
 
-    // group 1 would run R more than 2^15 ticks ahead of the held hit
-    model.coded(16'd936);
+    // Group 1 would run R more than 2^15 ticks ahead of the held hit. B stays
+    // at 936 through the stall and holds F there, so group 1 keeps the hits up
+    // to 1100 + 130 * 250, the last one less than 2^15 above 936.
     for (int k = 0; k < 264; k++) queue_hit(1, {16'(1100 + 130 * k), next_payload(1)});
     wait_ports_idle();
     link_wait(50);
@@ -2441,8 +2441,8 @@ module cagayan_tb;
         fail($sformatf("hit %04h of group %0d left after the held hit 1000", out_log[i].timestamp, out_log[i].group));
     end
     if (i1000 < 0) fail("held hit 1000 never came out");
-    if (kept != 62) fail($sformatf("group 1 kept %0d hits within the span guard, expected 62", kept));
-    expect_reg(ADDR_DROPS + 7'd1, 202, 202, "hits beyond the span guard");
+    if (kept != 251) fail($sformatf("group 1 kept %0d hits within the span guard, expected 251", kept));
+    expect_reg(ADDR_DROPS + 7'd1, 13, 13, "hits beyond the span guard");
     check_counters("long stall");
   endtask
 
@@ -2619,7 +2619,8 @@ module cagayan_tb;
     wait_output(3000);
     if (verbose) list_output(t);
 
-    // G is loaded by T, so the two hits 2^13 or more ahead of it are dropped
+    // T loads a stand-in F 2^13 below itself, so the two hits 2^13 or more
+    // ahead of T are dropped
     expect_order('{3'd1, 3'd2}, '{t, t + 16'd6000}, "hits after a stalled flush");
     if (was_output(3, t + 16'd24000) || was_output(4, t + 16'd36000))
       fail("a hit 2^13 or more ahead of the hit that loaded the guard was accepted");
@@ -2631,8 +2632,8 @@ module cagayan_tb;
         fail($sformatf("hit %04h left ahead of a hit sent before it", t + 16'(offsets[i])));
       previous = index;
     end
-    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "hit 24000 ahead of G");
-    expect_reg(ADDR_DROPS + 7'd4, 1, 1, "hit 36000 ahead of G");
+    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "hit 24000 ahead of T");
+    expect_reg(ADDR_DROPS + 7'd4, 1, 1, "hit 36000 ahead of T");
     drain(1000, "guard after a stalled flush");
     check_counters("guard after a stalled flush");
   endtask
@@ -2758,9 +2759,9 @@ module cagayan_tb;
   endtask
 
   // SPAN AND FLUSH RUNS
-  // X loads G. A lies ahead of G, and B, behind X, completes five cycles after A,
-  // before G has moved to A. C then lies ahead of A. The coder must never code a
-  // hit against one 2^15 or more away.
+  // X loads F. A lies ahead of X, and B, behind X, completes five cycles after A,
+  // before F has moved up to follow A. C then lies ahead of A. The coder must
+  // never code a hit against one 2^15 or more away.
   task automatic span_case(bit [15:0] x, int ahead, int behind, int after, string what);
     bit [15:0] a;
     bit [15:0] c;
@@ -2774,10 +2775,9 @@ module cagayan_tb;
     queue_hit(2, {x - 16'(behind), next_payload(2)});
     wait_ports_idle();
     link_wait(80);
-    if (was_output(1, a)) model.coded(a);
     send_and_wait(3, c, 80);
     if (verbose) list_output(x);
-    expect_out(2, x - 16'(behind), 1'b1, 1, $sformatf("%s: hit %0d behind G", what, behind));
+    expect_out(2, x - 16'(behind), 1'b1, 1, $sformatf("%s: hit %0d behind X", what, behind));
     index = output_index(3, c);
     if (index >= 0 && out_log[index].escaped && out_log[index].subtype == 3'd1)
       fail($sformatf("%s: hit %0d ahead of A escaped as late, coded against the hit %0d ticks before it",
@@ -2795,14 +2795,16 @@ module cagayan_tb;
     set_config(16'd0, 16'd0);
     link_wait(20);
 
-    // the case as found on release 1.3, which accepted A and C
+    // The case as found on release 1.3, which accepted A and C. A now lies
+    // within F + 2^15, but B is coded last and holds F, so C is dropped.
     span_case(16'h1000, 10000, 16000, 14000, "A 10000 ahead");
-    expect_reg(ADDR_DROPS + 7'd1, 1, 1, "A 10000 ahead of G");
-    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "C 24000 ahead of G");
+    expect_out(1, 16'h1000 + 16'd10000, 1'b1, 2, "A 10000 ahead of X");
+    expect_reg(ADDR_DROPS + 7'd1, 0, 0, "A 10000 ahead of X");
+    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "C 40000 ahead of B");
 
     // at the guard's edges every hit is kept, and C is a step 32766 after B
     span_case(16'h6000, 8191, 16384, 8191, "A 8191 ahead");
-    expect_out(1, 16'h6000 + 16'd8191, 1'b1, 2, "A 8191 ahead of G");
+    expect_out(1, 16'h6000 + 16'd8191, 1'b1, 2, "A 8191 ahead of X");
     expect_out(3, 16'h6000 + 16'd16382, 1'b1, 2, "C 8191 ahead of A");
     check_counters("span late");
   endtask
@@ -2975,7 +2977,7 @@ module cagayan_tb;
   endtask
 
   // Group 3 holds hits in its queue when its GROUP_ENABLE bit is cleared during
-  // an idle flush. They must leave with the flush, in time order, before G is
+  // an idle flush. They must leave with the flush, in time order, before F is
   // cleared and Y, more than 2^15 later, loads it.
   task automatic test_disable_held();
     bit [15:0] x;
@@ -3205,6 +3207,7 @@ module cagayan_tb;
 
     $display("run %s: %0d hits out, %0d words, largest pin latency %0d link cycles, %0d core cycles",
              test_name, hits_out, words_out, model.pin_latency_max, core_cycle);
+    $display("span guard: %0d hits judged sure, %0d unsure", model.guard_sure, model.guard_unsure);
     finish_run();
   end
 
