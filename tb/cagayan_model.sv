@@ -39,6 +39,7 @@ package cagayan_model;
   localparam longint STANDIN_SPAN = 16384;  // window above a stand-in F
   localparam longint STANDIN_LEAD = 8192;   // stand-in F below the hit that loads it
   localparam longint FLOOR_BELOW_R = 16384; // F never passes R - 2^14
+  localparam longint FLOOR_STEP   = 1024;   // F and its candidates are kept in steps
   localparam int     FLOOR_MEMORY = 256;    // link cycles
   localparam int MAX_DELTA     = 30;
   localparam int FILL_IDLE     = 16;
@@ -51,6 +52,11 @@ package cagayan_model;
     bit [15:0] d;
     d = a - b;
     return int'($signed(d));
+  endfunction
+
+  // the step of the span guard floor that holds t
+  function automatic longint floor_step(longint t);
+    return t & ~(FLOOR_STEP - 1);
   endfunction
 
   function automatic int saturate(int value);
@@ -604,15 +610,21 @@ package cagayan_model;
     bit        guard_unknown;       // a run that cannot follow F: every hit may be kept or dropped
     int        guard_sure;          // hits whose fate at the guard the model knows
     int        guard_unsure;
+    bit        verbose;             // list every hit left unsure
 
     // Values F may have been set from, each with the link cycle up to which it
     // could be taken. While a queue may hold a backlog they are kept as a running
     // minimum until every group has held at most WINDOW_DEPTH hits for FLOOR_MEMORY cycles.
+    // The core rounds a held hit's distance behind R up to whole steps, so a hit
+    // h can set F as low as floor_step(h) - FLOOR_STEP, and R as low as
+    // floor_step(R) - 2^14.
     longint    floor_history [$];
     longint    floor_history_cycle [$];
     bit        backlog;
     longint    backlog_low;
     longint    calm_since;
+    bit        floor_kept_valid;    // a settled F never moves down, so a bound once found holds
+    longint    floor_kept;
 
     // unwrapped times of the hits held, and of the last one out
     int        held_times [longint];
@@ -680,9 +692,12 @@ package cagayan_model;
       guard_unknown = 1'b0;
       guard_sure = 0;
       guard_unsure = 0;
+      verbose = 1'b0;
       backlog = 1'b0;
       backlog_low = 0;
       calm_since = 0;
+      floor_kept_valid = 1'b0;
+      floor_kept = 0;
       last_out_valid = 1'b0;
       last_out_time = 0;
       r_unwrapped = 0;
@@ -789,6 +804,7 @@ package cagayan_model;
         floor_valid = 1'b0;
         floor_doubt = 1'b0;
         flush_loaders.delete();
+        floor_forget();
       end
       if (flush_open && sb.total() == 0 && cycle - last_out_cycle > 40 && cycle - flush_cycle > 40) begin
         flush_open = 1'b0;
@@ -808,6 +824,7 @@ package cagayan_model;
       floor_history_cycle.delete();
       backlog = 1'b0;
       calm_since = -1;
+      floor_kept_valid = 1'b0;
     endfunction
 
     // Ages the values F may have been set from and follows the backlog.
@@ -830,20 +847,29 @@ package cagayan_model;
       end
     endfunction
 
+    function longint hit_floor(longint t);
+      return floor_step(t) - FLOOR_STEP;
+    endfunction
+
+    function longint r_floor(longint r);
+      return floor_step(r) - FLOOR_BELOW_R;
+    endfunction
+
     // F is at least the lowest value it can have been set from lately.
     function longint floor_low();
       longint low;
       longint lowest;
-      low = r_valid ? r_unwrapped - FLOOR_BELOW_R : longint'(1) << 62;
-      if (last_out_valid && last_out_time < low) low = last_out_time;
-      if (held_times.first(lowest) && lowest < low) low = lowest;
+      low = r_valid ? r_floor(r_unwrapped) : longint'(1) << 62;
+      if (last_out_valid && hit_floor(last_out_time) < low) low = hit_floor(last_out_time);
+      if (held_times.first(lowest) && hit_floor(lowest) < low) low = hit_floor(lowest);
       foreach (floor_history[i]) if (floor_history[i] < low) low = floor_history[i];
       if (backlog && backlog_low < low) low = backlog_low;
       return low;
     endfunction
 
-    // F lies 2^14 or more below R, and at or below the coder reference B. B is
-    // the last hit coded, so either a hit still held or the last one out.
+    // F lies 2^14 or more below R, and at or below the coder reference B, on a
+    // whole step. B is the last hit coded, so either a hit still held or the
+    // last one out.
     function longint floor_high();
       longint high;
       longint coded;
@@ -852,7 +878,7 @@ package cagayan_model;
       coded = last_out_valid ? last_out_time : -(longint'(1) << 62);
       if (held_times.last(highest) && highest > coded) coded = highest;
       if ((last_out_valid || held_times.size() > 0) && coded < high) high = coded;
-      return high;
+      return floor_step(high);
     endfunction
 
     function void held_add(bit [34:0] key, longint time_value);
@@ -928,7 +954,7 @@ package cagayan_model;
 
       // span guard
       // While F is invalid the lowest group's hit loads a stand-in 2^13 below
-      // itself, against which the hits of its edge are judged. For FLOOR_MEMORY
+      // its step, against which the hits of its edge are judged. For FLOOR_MEMORY
       // cycles after that F may still be the stand-in or may have been set from
       // the core, so a hit is sure only if both agree. While a flush may be
       // open every hit may be dropped, and the edge's first hit may load F if
@@ -937,7 +963,7 @@ package cagayan_model;
       load = !floor_valid && !flush_open && !floor_doubt;
       if (load) begin
         floor_forget();
-        standin_time = times[0] - STANDIN_LEAD;
+        standin_time = floor_step(times[0]) - STANDIN_LEAD;
         standin_cycle = cycle;
         floor_valid = 1'b1;
         floor_note(standin_time, cycle);
@@ -946,6 +972,11 @@ package cagayan_model;
       low = floor_low();
       high = floor_high();
       settling = cycle - standin_cycle < FLOOR_MEMORY;
+      if (floor_valid && !settling && !load && !flush_open && !floor_doubt) begin
+        if (floor_kept_valid && floor_kept > low) low = floor_kept;
+        floor_kept = low;
+        floor_kept_valid = 1'b1;
+      end
 
       found = 1'b0;
       newest = '0;
@@ -958,7 +989,8 @@ package cagayan_model;
           sure_dropped = 1'b0;
         end else if (flush_open) begin
           sure_kept = 1'b0;
-          sure_dropped = times[i] < times[0] - STANDIN_LEAD || times[i] >= times[0] - STANDIN_LEAD + STANDIN_SPAN;
+          sure_dropped = times[i] < floor_step(times[0]) - STANDIN_LEAD ||
+                         times[i] >= floor_step(times[0]) - STANDIN_LEAD + STANDIN_SPAN;
         end else if (load) begin
           sure_kept = in_standin;
           sure_dropped = !in_standin;
@@ -974,6 +1006,11 @@ package cagayan_model;
         maybe.push_back(!sure_kept && !sure_dropped);
         if (maybe[i]) guard_unsure++;
         else guard_sure++;
+        if (maybe[i] && verbose)
+          $display("span guard: hit %08h on group %0d in link cycle %0d unsure, F from %0d to %0d, stand-in %0d%s%s%s%s",
+                   hits[i], groups[i], cycle, low - r_unwrapped, high - r_unwrapped, standin_time - r_unwrapped,
+                   settling ? " settling" : "", flush_open ? " flush" : "", floor_doubt ? " doubt" : "",
+                   backlog ? " backlog" : "");
         if (!kept[i]) begin
           if (unsure[i]) regs.drops_unc[groups[i]]++;
           else regs.drops_def[groups[i]]++;
@@ -984,7 +1021,7 @@ package cagayan_model;
           newest_unwrapped = times[i];
         end
         found = 1'b1;
-        floor_note(times[i], cycle);
+        floor_note(hit_floor(times[i]), cycle);
       end
       if (flush_open) flush_loaders.push_back(times[0]);
       if (!found) return;
@@ -998,7 +1035,7 @@ package cagayan_model;
           else if (kept[i]) regs.hits_def[groups[i]]++;
         end
         if (!r_valid || ts_diff(newest, r_time) > 0) begin
-          if (r_valid) floor_note(r_unwrapped - FLOOR_BELOW_R, cycle);
+          if (r_valid) floor_note(r_floor(r_unwrapped), cycle);
           r_time = newest;
           r_unwrapped = newest_unwrapped;
         end
@@ -1013,7 +1050,7 @@ package cagayan_model;
         epoch_fresh = 1'b0;
       end
       if (!r_valid || ts_diff(newest, r_time) > 0) begin
-        if (r_valid) floor_note(r_unwrapped - FLOOR_BELOW_R, cycle);
+        if (r_valid) floor_note(r_floor(r_unwrapped), cycle);
         r_time = newest;
         r_unwrapped = newest_unwrapped;
       end
@@ -1120,7 +1157,7 @@ package cagayan_model;
       end
       last_match_accept = e.accept_cycle;
       last_out_cycle = h.cycle;
-      if (last_out_valid) floor_note(last_out_time, h.cycle);
+      if (last_out_valid) floor_note(hit_floor(last_out_time), h.cycle);
       last_out_valid = held_at.exists(key);
       if (last_out_valid) last_out_time = held_at[key][0];
       held_remove(key);

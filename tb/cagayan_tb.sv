@@ -1756,6 +1756,7 @@ module cagayan_tb;
   task automatic make_counter_events();
     bit [15:0] t;
     bit [15:0] newest;
+    bit [15:0] step;
     longint    hits_before;
     set_config(16'd0, 16'd0);
     t = 16'h0800;
@@ -1779,9 +1780,9 @@ module cagayan_tb;
     send_and_wait(6, newest, 40);
     wait_output(200);
 
-    // Span-guard drops, with every hit coded so that F settles 2^14 below R.
-    // The waits of 300 cycles outlast the model's FLOOR_MEMORY, so that it
-    // knows F exactly at each edge case.
+    // Span-guard drops, with every hit coded so that F settles 2^14 below the
+    // step of 1,024 ticks that holds R. The waits of 300 cycles outlast the
+    // model's FLOOR_MEMORY, so that it knows F exactly at each edge case.
     for (int g = 0; g < 8; g++)
       for (int k = 0; k < (g % 3) + 1; k++) begin
         send_hit(g, newest + 16'd20000 + 16'(k));
@@ -1790,15 +1791,16 @@ module cagayan_tb;
     wait_ports_idle();
     link_wait(300);
 
-    // the guard keeps 2^14 either side of R, and F follows R once it has moved
-    send_and_wait(0, newest + 16'd16384, 40);
-    send_and_wait(1, newest - 16'd16385, 40);
-    send_and_wait(2, newest + 16'd16383, 60);
-    expect_out(2, newest + 16'd16383, 1'b1, 2, "hit 16383 ticks after R");
+    // the guard keeps 2^14 either side of R's step, and F follows R once it has moved
+    step = newest & 16'hFC00;
+    send_and_wait(0, step + 16'd16384, 40);
+    send_and_wait(1, step - 16'd16385, 40);
+    send_and_wait(2, step + 16'd16383, 60);
+    expect_out(2, step + 16'd16383, 1'b1, 2, "hit 16383 ticks after R's step");
     link_wait(300);
-    send_and_wait(3, newest - 16'd1, 60);
-    expect_out(3, newest - 16'd1, 1'b1, 1, "hit 16384 ticks behind R");
-    send_and_wait(4, newest - 16'd2, 40);
+    send_and_wait(3, step - 16'd1024, 60);
+    expect_out(3, step - 16'd1024, 1'b1, 1, "hit at the step 2^14 below the new R's");
+    send_and_wait(4, step - 16'd1025, 40);
 
     // forced releases on groups 2 and 6
     reg_write(ADDR_LATENESS, 16'd16383);
@@ -2422,8 +2424,9 @@ module cagayan_tb;
     link_wait(50);
 
     // Group 1 would run R more than 2^15 ticks ahead of the held hit. B stays
-    // at 936 through the stall and holds F there, so group 1 keeps the hits up
-    // to 1100 + 130 * 250, the last one less than 2^15 above 936.
+    // at 936 through the stall, which holds F on the step below 936's (-1024),
+    // so group 1 keeps the hits up to 1100 + 130 * 235, the last whose step lies
+    // less than 2^15 above F.
     for (int k = 0; k < 264; k++) queue_hit(1, {16'(1100 + 130 * k), next_payload(1)});
     wait_ports_idle();
     link_wait(50);
@@ -2441,8 +2444,8 @@ module cagayan_tb;
         fail($sformatf("hit %04h of group %0d left after the held hit 1000", out_log[i].timestamp, out_log[i].group));
     end
     if (i1000 < 0) fail("held hit 1000 never came out");
-    if (kept != 251) fail($sformatf("group 1 kept %0d hits within the span guard, expected 251", kept));
-    expect_reg(ADDR_DROPS + 7'd1, 13, 13, "hits beyond the span guard");
+    if (kept != 236) fail($sformatf("group 1 kept %0d hits within the span guard, expected 236", kept));
+    expect_reg(ADDR_DROPS + 7'd1, 28, 28, "hits beyond the span guard");
     check_counters("long stall");
   endtask
 
@@ -3166,6 +3169,7 @@ module cagayan_tb;
     model = new();
     regs = model.regs;
     sb = model.sb;
+    model.verbose = verbose;
     dec = model.dec;
     for (int g = 0; g < 8; g++) begin
       payload_count[g] = 16'(g * 1000);
