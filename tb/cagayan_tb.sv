@@ -42,7 +42,7 @@ module cagayan_tb;
   wire         bist_done;
   wire         bist_fail;
 
-  cagayan dut (
+  cagayan #(.WINDOW_DEPTH(WINDOW_DEPTH)) dut (
     .clk_core     (clk_core),
     .clk_link     (clk_link),
     .port0_data   (port_data[0]),
@@ -1756,6 +1756,7 @@ module cagayan_tb;
   task automatic make_counter_events();
     bit [15:0] t;
     bit [15:0] newest;
+    bit [15:0] step;
     longint    hits_before;
     set_config(16'd0, 16'd0);
     t = 16'h0800;
@@ -1779,27 +1780,27 @@ module cagayan_tb;
     send_and_wait(6, newest, 40);
     wait_output(200);
 
-    // span-guard drops, with every hit coded so that the last coded timestamp is newest
-    model.coded(newest);
+    // Span-guard drops, with every hit coded so that F settles 2^14 below the
+    // step of 1,024 ticks that holds R. The waits of 300 cycles outlast the
+    // model's FLOOR_MEMORY, so that it knows F exactly at each edge case.
     for (int g = 0; g < 8; g++)
       for (int k = 0; k < (g % 3) + 1; k++) begin
         send_hit(g, newest + 16'd20000 + 16'(k));
         queue_idle(g, 4);
       end
     wait_ports_idle();
-    link_wait(40);
+    link_wait(300);
 
-    // the guard drops 2^13 ahead and keeps 2^14 behind
-    send_and_wait(0, newest + 16'd8192, 40);
-    send_and_wait(1, newest - 16'd16385, 40);
-    send_and_wait(2, newest + 16'd8191, 60);
-    expect_out(2, newest + 16'd8191, 1'b1, 2, "hit 8191 ticks after the last coded one");
-    model.coded(newest + 16'd8191);
-    send_and_wait(3, newest - 16'd8193, 60);
-    expect_out(3, newest - 16'd8193, 1'b1, 1, "hit 16384 ticks before the last coded one");
-    // a late hit coded last leaves G where it was
-    model.coded(newest - 16'd8193);
-    send_and_wait(4, newest - 16'd8194, 40);
+    // the guard keeps 2^14 either side of R's step, and F follows R once it has moved
+    step = newest & 16'hFC00;
+    send_and_wait(0, step + 16'd16384, 40);
+    send_and_wait(1, step - 16'd16385, 40);
+    send_and_wait(2, step + 16'd16383, 60);
+    expect_out(2, step + 16'd16383, 1'b1, 2, "hit 16383 ticks after R's step");
+    link_wait(300);
+    send_and_wait(3, step - 16'd1024, 60);
+    expect_out(3, step - 16'd1024, 1'b1, 1, "hit at the step 2^14 below the new R's");
+    send_and_wait(4, step - 16'd1025, 40);
 
     // forced releases on groups 2 and 6
     reg_write(ADDR_LATENESS, 16'd16383);
@@ -2422,8 +2423,10 @@ module cagayan_tb;
     wait_ports_idle();
     link_wait(50);
 
-    // group 1 would run R more than 2^15 ticks ahead of the held hit
-    model.coded(16'd936);
+    // Group 1 would run R more than 2^15 ticks ahead of the held hit. B stays
+    // at 936 through the stall, which holds F on the step below 936's (-1024),
+    // so group 1 keeps the hits up to 1100 + 130 * 235, the last whose step lies
+    // less than 2^15 above F.
     for (int k = 0; k < 264; k++) queue_hit(1, {16'(1100 + 130 * k), next_payload(1)});
     wait_ports_idle();
     link_wait(50);
@@ -2441,8 +2444,8 @@ module cagayan_tb;
         fail($sformatf("hit %04h of group %0d left after the held hit 1000", out_log[i].timestamp, out_log[i].group));
     end
     if (i1000 < 0) fail("held hit 1000 never came out");
-    if (kept != 62) fail($sformatf("group 1 kept %0d hits within the span guard, expected 62", kept));
-    expect_reg(ADDR_DROPS + 7'd1, 202, 202, "hits beyond the span guard");
+    if (kept != 236) fail($sformatf("group 1 kept %0d hits within the span guard, expected 236", kept));
+    expect_reg(ADDR_DROPS + 7'd1, 28, 28, "hits beyond the span guard");
     check_counters("long stall");
   endtask
 
@@ -2619,7 +2622,8 @@ module cagayan_tb;
     wait_output(3000);
     if (verbose) list_output(t);
 
-    // G is loaded by T, so the two hits 2^13 or more ahead of it are dropped
+    // T loads a stand-in F 2^13 below itself, so the two hits 2^13 or more
+    // ahead of T are dropped
     expect_order('{3'd1, 3'd2}, '{t, t + 16'd6000}, "hits after a stalled flush");
     if (was_output(3, t + 16'd24000) || was_output(4, t + 16'd36000))
       fail("a hit 2^13 or more ahead of the hit that loaded the guard was accepted");
@@ -2631,8 +2635,8 @@ module cagayan_tb;
         fail($sformatf("hit %04h left ahead of a hit sent before it", t + 16'(offsets[i])));
       previous = index;
     end
-    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "hit 24000 ahead of G");
-    expect_reg(ADDR_DROPS + 7'd4, 1, 1, "hit 36000 ahead of G");
+    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "hit 24000 ahead of T");
+    expect_reg(ADDR_DROPS + 7'd4, 1, 1, "hit 36000 ahead of T");
     drain(1000, "guard after a stalled flush");
     check_counters("guard after a stalled flush");
   endtask
@@ -2758,9 +2762,9 @@ module cagayan_tb;
   endtask
 
   // SPAN AND FLUSH RUNS
-  // X loads G. A lies ahead of G, and B, behind X, completes five cycles after A,
-  // before G has moved to A. C then lies ahead of A. The coder must never code a
-  // hit against one 2^15 or more away.
+  // X loads F. A lies ahead of X, and B, behind X, completes five cycles after A,
+  // before F has moved up to follow A. C then lies ahead of A. The coder must
+  // never code a hit against one 2^15 or more away.
   task automatic span_case(bit [15:0] x, int ahead, int behind, int after, string what);
     bit [15:0] a;
     bit [15:0] c;
@@ -2774,10 +2778,9 @@ module cagayan_tb;
     queue_hit(2, {x - 16'(behind), next_payload(2)});
     wait_ports_idle();
     link_wait(80);
-    if (was_output(1, a)) model.coded(a);
     send_and_wait(3, c, 80);
     if (verbose) list_output(x);
-    expect_out(2, x - 16'(behind), 1'b1, 1, $sformatf("%s: hit %0d behind G", what, behind));
+    expect_out(2, x - 16'(behind), 1'b1, 1, $sformatf("%s: hit %0d behind X", what, behind));
     index = output_index(3, c);
     if (index >= 0 && out_log[index].escaped && out_log[index].subtype == 3'd1)
       fail($sformatf("%s: hit %0d ahead of A escaped as late, coded against the hit %0d ticks before it",
@@ -2795,16 +2798,112 @@ module cagayan_tb;
     set_config(16'd0, 16'd0);
     link_wait(20);
 
-    // the case as found on release 1.3, which accepted A and C
+    // The case as found on release 1.3, which accepted A and C. A now lies
+    // within F + 2^15, but B is coded last and holds F, so C is dropped.
     span_case(16'h1000, 10000, 16000, 14000, "A 10000 ahead");
-    expect_reg(ADDR_DROPS + 7'd1, 1, 1, "A 10000 ahead of G");
-    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "C 24000 ahead of G");
+    expect_out(1, 16'h1000 + 16'd10000, 1'b1, 2, "A 10000 ahead of X");
+    expect_reg(ADDR_DROPS + 7'd1, 0, 0, "A 10000 ahead of X");
+    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "C 40000 ahead of B");
 
     // at the guard's edges every hit is kept, and C is a step 32766 after B
     span_case(16'h6000, 8191, 16384, 8191, "A 8191 ahead");
-    expect_out(1, 16'h6000 + 16'd8191, 1'b1, 2, "A 8191 ahead of G");
+    expect_out(1, 16'h6000 + 16'd8191, 1'b1, 2, "A 8191 ahead of X");
     expect_out(3, 16'h6000 + 16'd16382, 1'b1, 2, "C 8191 ahead of A");
     check_counters("span late");
+  endtask
+
+  // IN-ORDER STREAM AT A HIGH LATENESS
+  // One hit every 250 link cycles, its timestamp one tick a cycle ahead of the
+  // last, the groups taken in turn, so that each group sees one hit every 2,000
+  // ticks. At any LATENESS the guard must keep every hit, and all must leave in
+  // time order without a late escape.
+  localparam int INORDER_HITS = 160;
+  localparam int INORDER_GAP = 250;
+
+  task automatic test_inorder_lateness();
+    int        lateness;
+    bit [15:0] x;
+    bit [15:0] value;
+    int        index [INORDER_HITS];
+    int        lost [$];
+    int        late [$];
+    int        misordered [$];
+    int        previous;
+    int        drop_total;
+    int        hit_total;
+    string     lost_list;
+    string     drop_list;
+    string     hit_list;
+
+    if (!$value$plusargs("lateness=%d", lateness) || lateness < 0 || lateness > 16383) begin
+      fail("inorder_lateness needs +lateness=N with N from 0 to 16383");
+      return;
+    end
+
+    // both domains from reset, LATENESS alone written
+    pulse_reset(1'b1, 1'b1, 10, 3.0);
+    link_wait(4);
+    reg_write(ADDR_LATENESS, 16'(lateness));
+    out_ready = 1'b1;
+    out_log.delete();
+    link_wait(1200);
+
+    // hit k on group k mod 8, strobed 250 k cycles after the first
+    x = 16'h1000;
+    for (int g = 0; g < 8; g++) begin
+      queue_idle(g, INORDER_GAP * g);
+      for (int k = g; k < INORDER_HITS; k += 8) begin
+        if (k > g) queue_idle(g, 8 * INORDER_GAP - 8);
+        queue_hit(g, {x + 16'(INORDER_GAP * k), next_payload(g)});
+      end
+    end
+    wait_ports_idle();
+    link_wait(1400);
+
+    // delivery, order and escapes
+    previous = -1;
+    foreach (index[k]) begin
+      index[k] = output_index(k % 8, x + 16'(INORDER_GAP * k));
+      if (index[k] < 0) begin
+        lost.push_back(k);
+        continue;
+      end
+      if (index[k] < previous) misordered.push_back(k);
+      previous = index[k];
+      if (out_log[index[k]].escaped && out_log[index[k]].subtype == 3'd1) late.push_back(k);
+    end
+    $display("FIGURE inorder_kept %0d", INORDER_HITS - lost.size());
+    if (lost.size() > 0) begin
+      lost_list = "";
+      foreach (lost[i]) if (i < 24) lost_list = {lost_list, $sformatf(" %0d", lost[i])};
+      if (lost.size() > 24) lost_list = {lost_list, " ..."};
+      fail($sformatf("LATENESS %0d: %0d of %0d hits in time order lost, the first hit %04h on group %0d, k =%s",
+                     lateness, lost.size(), INORDER_HITS, x + 16'(INORDER_GAP * lost[0]), lost[0] % 8,
+                     lost_list));
+    end
+    if (misordered.size() > 0 || late.size() > 0)
+      fail($sformatf("LATENESS %0d: %0d hits left out of time order (first k = %0d), %0d escaped as late (first k = %0d)",
+                     lateness, misordered.size(), misordered.size() > 0 ? misordered[0] : -1, late.size(),
+                     late.size() > 0 ? late[0] : -1));
+
+    // counters
+    drop_total = 0;
+    hit_total = 0;
+    drop_list = "";
+    hit_list = "";
+    for (int g = 0; g < 8; g++) begin
+      reg_read(ADDR_DROPS + 7'(g), value);
+      drop_total += int'(value);
+      drop_list = {drop_list, $sformatf(" %0d", value)};
+      reg_read(ADDR_HITS + 7'(g), value);
+      hit_total += int'(value);
+      hit_list = {hit_list, $sformatf(" %0d", value)};
+    end
+    if (drop_total != 0 || hit_total != INORDER_HITS)
+      fail($sformatf("LATENESS %0d: DROPS reads%s and HITS%s on groups 0 to 7, expected no drop and %0d hits",
+                     lateness, drop_list, hit_list, INORDER_HITS));
+    drain(1000, "hits in time order");
+    check_counters("hits in time order");
   endtask
 
   // Every port near full rate, mostly stepping ahead of the newest hit sent,
@@ -2881,7 +2980,7 @@ module cagayan_tb;
   endtask
 
   // Group 3 holds hits in its queue when its GROUP_ENABLE bit is cleared during
-  // an idle flush. They must leave with the flush, in time order, before G is
+  // an idle flush. They must leave with the flush, in time order, before F is
   // cleared and Y, more than 2^15 later, loads it.
   task automatic test_disable_held();
     bit [15:0] x;
@@ -3070,6 +3169,7 @@ module cagayan_tb;
     model = new();
     regs = model.regs;
     sb = model.sb;
+    model.verbose = verbose;
     dec = model.dec;
     for (int g = 0; g < 8; g++) begin
       payload_count[g] = 16'(g * 1000);
@@ -3101,6 +3201,7 @@ module cagayan_tb;
       "forced_node":  test_forced_node();
       "merge_clear":  test_merge_clear();
       "span_late":    test_span_late();
+      "inorder_lateness": test_inorder_lateness();
       "span_overload": test_span_overload(seed);
       "disable_held": test_disable_held();
       "idle_edge":    test_idle_edge();
@@ -3110,6 +3211,7 @@ module cagayan_tb;
 
     $display("run %s: %0d hits out, %0d words, largest pin latency %0d link cycles, %0d core cycles",
              test_name, hits_out, words_out, model.pin_latency_max, core_cycle);
+    $display("span guard: %0d hits judged sure, %0d unsure", model.guard_sure, model.guard_unsure);
     finish_run();
   end
 
