@@ -96,17 +96,27 @@ bench: $(BENCH_BIN)
 
 # WINDOW DEPTH 12
 # The in-order runs again on a second build whose RTL and model both take a
-# window of 12, at both grades' core periods.
+# window of 12, at both grades' core periods. The bench instance takes the
+# chip's own parameter, so the depth is changed in a copy of the top.
 DEPTH12_DIR = $(BENCH_DIR)/depth12
 DEPTH12_BIN = $(DEPTH12_DIR)/obj/V$(BENCH_TOP)
+DEPTH12_TOP = $(DEPTH12_DIR)/cagayan.sv
+DEPTH12_RTL = $(filter-out rtl/cagayan.sv,$(BENCH_RTL)) $(DEPTH12_TOP)
 DEPTH12_RUNS = \
 	test=inorder_lateness,lateness=9774 \
 	test=inorder_lateness,lateness=16383
 
-$(DEPTH12_BIN): $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
+$(DEPTH12_TOP): rtl/cagayan.sv tb/bench.mk
+	@mkdir -p $(DEPTH12_DIR)
+	@sed 's/^  parameter int WINDOW_DEPTH = 5,/  parameter int WINDOW_DEPTH = 12,/' rtl/cagayan.sv > $@.new
+	@grep -q "^  parameter int WINDOW_DEPTH = 12," $@.new || \
+	  { echo "bench-depth12: the line to change is not in rtl/cagayan.sv"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(DEPTH12_BIN): $(DEPTH12_RTL) $(BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(DEPTH12_DIR)
 	$(VERILATOR) $(BENCH_VFLAGS) -DBENCH_WINDOW_DEPTH=12 --Mdir $(DEPTH12_DIR)/obj -o V$(BENCH_TOP) \
-		$(BENCH_KIT_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+		$(BENCH_KIT_MODELS) $(DEPTH12_RTL) $(BENCH_SOURCES) \
 		> $(DEPTH12_DIR)/build.log 2>&1 || (tail -30 $(DEPTH12_DIR)/build.log; exit 1)
 	@touch $@
 

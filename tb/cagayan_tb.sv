@@ -42,7 +42,7 @@ module cagayan_tb;
   wire         bist_done;
   wire         bist_fail;
 
-  cagayan #(.WINDOW_DEPTH(WINDOW_DEPTH)) dut (
+  cagayan dut (
     .clk_core     (clk_core),
     .clk_link     (clk_link),
     .port0_data   (port_data[0]),
