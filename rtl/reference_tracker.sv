@@ -199,6 +199,28 @@ module reference_tracker (
     end
   end
 
+  // ROUND CHECK
+  // One round at a time: the request changes only once the core has answered
+  // the last one. This logic feeds nothing but the assertion.
+  logic round_before;
+  logic round_sent;
+  logic round_answered;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_before   <= 1'b0;
+      round_sent     <= 1'b0;
+      round_answered <= 1'b0;
+    end else begin
+      round_before   <= round_request;
+      round_answered <= round_answer == round_request;
+      if (round_request != round_before) begin
+        round_sent <= 1'b1;
+        assert (!round_sent || round_answered) else $error("span guard round started before the last was answered");
+      end
+    end
+  end
+
   // QUEUE WRITE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -129,4 +129,28 @@ module span_floor (
     end
   end
 
+  // CHECKS
+  // The oldest distance again by a plain search, a cycle behind the snapshot
+  // as the tree's result is. This logic feeds nothing but the assertion.
+  logic [5:0] search_oldest;
+  logic [5:0] search_before;
+
+  always_comb begin
+    search_oldest = '0;
+    for (int index = 0; index < CANDIDATES; index++) begin
+      if (distance[index] > search_oldest) begin
+        search_oldest = distance[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_before <= '0;
+    end else begin
+      search_before <= search_oldest;
+      assert (oldest == search_before) else $error("span floor above a held timestamp");
+    end
+  end
+
 endmodule

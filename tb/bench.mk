@@ -296,6 +296,48 @@ mutant-scan-reset:
 	then echo "mutant scan reset: test mode exit run failed as expected"; grep -m 1 'BENCH FAIL: after test_mode fell' $$log; \
 	else echo "mutant scan reset: not caught, see $$log"; exit 1; fi
 
+# Two survivors of sign-off's draw on the span guard floor's RTL, each now
+# caught by an assertion of the RTL that feeds no logic. The floor's compare
+# of two distances with bit 2 of one inverted must fail the plain search of
+# the floor, and a round started every cycle the one-round check.
+MUTANT_FLOOR_DIR := build/mutant_floor
+MUTANT_ROUND_DIR := build/mutant_round
+
+.PHONY: mutant-floor mutant-round
+mutant-floor:
+	@mkdir -p $(MUTANT_FLOOR_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT_FLOOR_DIR)/$$f || cp $$f $(MUTANT_FLOOR_DIR)/$$f; done
+	@sed 's/^    return (second > first) ? second : first;$$/    return ({second[5:3], ~second[2], second[1:0]} > first) ? second : first;/' \
+	  rtl/span_floor.sv > $(MUTANT_FLOOR_DIR)/span_floor.new
+	@grep -q '~second\[2\]' $(MUTANT_FLOOR_DIR)/span_floor.new || \
+	  { echo "mutant-floor: the line to change is not in rtl/span_floor.sv"; exit 1; }
+	@cmp -s $(MUTANT_FLOOR_DIR)/span_floor.new $(MUTANT_FLOOR_DIR)/rtl/span_floor.sv || \
+	  mv $(MUTANT_FLOOR_DIR)/span_floor.new $(MUTANT_FLOOR_DIR)/rtl/span_floor.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT_FLOOR_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT_FLOOR_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT_FLOOR_DIR)/lateness.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT_FLOOR_DIR)/obj/V$(BENCH_TOP) +test=lateness +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'span floor above a held timestamp' $$log; \
+	then echo "mutant floor: lateness run failed as expected"; grep -m 1 'span floor above' $$log; \
+	else echo "mutant floor: not caught, see $$log"; exit 1; fi
+
+mutant-round:
+	@mkdir -p $(MUTANT_ROUND_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT_ROUND_DIR)/$$f || cp $$f $(MUTANT_ROUND_DIR)/$$f; done
+	@sed '0,/^      if (!round_open || answer) begin$$/ s//      if (1'"'"'b1 || answer) begin/' \
+	  rtl/reference_tracker.sv > $(MUTANT_ROUND_DIR)/reference_tracker.new
+	@[ $$(grep -c "if (1'b1 || answer) begin" $(MUTANT_ROUND_DIR)/reference_tracker.new) = 1 ] || \
+	  { echo "mutant-round: the line to change is not in rtl/reference_tracker.sv"; exit 1; }
+	@cmp -s $(MUTANT_ROUND_DIR)/reference_tracker.new $(MUTANT_ROUND_DIR)/rtl/reference_tracker.sv || \
+	  mv $(MUTANT_ROUND_DIR)/reference_tracker.new $(MUTANT_ROUND_DIR)/rtl/reference_tracker.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT_ROUND_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT_ROUND_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT_ROUND_DIR)/fullrate.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT_ROUND_DIR)/obj/V$(BENCH_TOP) +test=fullrate +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'span guard round started before the last was answered' $$log; \
+	then echo "mutant round: full-rate run failed as expected"; grep -m 1 'span guard round started' $$log; \
+	else echo "mutant round: not caught, see $$log"; exit 1; fi
+
 # REVISION FAULT CASE
 # The registers run on a copy of the RTL with base field 16 and metal field 5
 # must fail on the base field, and on the metal field only while
