@@ -322,8 +322,8 @@ Resets
 Each domain (core and link) has a reset controller. The hit path in a domain is
 held in reset while its own reset, the other domain's reset (taken through a
 synchronizer in this domain) or the BIST hold is active. Registers that feed a
-crossing (the Gray pointers, and the R and B bridges with their flush toggles)
-have a pointer reset of their own. It asserts only while the other domain's
+crossing (the Gray pointers, and the R and floor bridges with their flush
+toggles) have a pointer reset of their own. It asserts only while the other domain's
 path is in reset, so a pointer never jumps while the far side reads it, and
 neither side leaves reset before both sides have cleared these registers. A
 domain's path and pointer resets release together, on a clock edge.
