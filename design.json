@@ -60,7 +60,8 @@
       "+test=registers",
       "+test=bist",
       "+test=resets +seed=1",
-      "+test=review"
+      "+test=review",
+      "+test=inorder_lateness +lateness=16383"
     ]
   },
   "spec": "doc/specification.rst",
