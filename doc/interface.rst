@@ -421,7 +421,7 @@ them. Each bit of the metal field (bits 3:0) comes from a metal-programmable
 tie pair, a tie-low and a tie-high cell placed side by side, and the bit's net
 is joined to one of the two in metal. A metal-only revision moves those joints
 and increments the metal field, while the base field stays. Bits 7:4 read as
-zero. Release 1.3 reads 0x1300 and release 1.4 reads 0x1400.
+zero. Releases 1.3, 1.4 and 1.5 read 0x1300, 0x1400 and 0x1500.
 
 Where two requests meet on one register:
 

@@ -284,17 +284,21 @@ module cagayan_tb;
     logic        valid_low;
     logic [15:0] data_high;
     logic [15:0] data_low;
+    logic        scan;
     forever begin
       @(posedge out_clk);
       #(LINK_PERIOD / 4.0);
       cycle = link_cycle;
       valid_high = out_valid;
       data_high = out_data;
+      scan = test_mode;
       @(negedge out_clk);
       #(LINK_PERIOD / 4.0);
       valid_low = out_valid;
       data_low = out_data;
-      if (monitor_on) take_word(cycle, valid_high, valid_low, data_high, data_low);
+      scan = scan | test_mode;
+      // In scan mode out_data carries the scan chains' outputs, not words.
+      if (monitor_on && !scan) take_word(cycle, valid_high, valid_low, data_high, data_low);
     end
   end
 
