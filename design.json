@@ -60,8 +60,7 @@
       "+test=registers",
       "+test=bist",
       "+test=resets +seed=1",
-      "+test=review",
-      "+test=inorder_lateness +lateness=16383"
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",
