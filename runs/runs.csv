@@ -63,3 +63,6 @@ release_1.4_dev,3319f74,5,functional+scan_paths,development build to final of th
 release_1.4_whole,62f302e,5,functional+scan_paths,whole make signoff from an empty build; stopped during the ECO levels: cagayan SIGNOFF OPEN 28 passed; cagayan_150_routed timing/power/IR; ECO built; rehearsal; eco step failed on the BIST-mode clock skew; layout byte-identical to the development build,+0.141,0,+0.047,0,0 (sign-off),686964,37886,0.141,0.047,32_release_1_4.rst
 release_1.4_layout2_dev,5b94a0d (ECO of 3c2a048),5,functional+scan_paths,development build to final with the FIFO banks' gates lifted above their tap's balancing buffers; ECO with and without clock moves into another patch; sign-off slack/power/ir/clocks on the routed chip and both ECO layouts at both grades; clock report; BIST run and switch sweep on the ECO layout; final and ECO DEF byte-identical to the whole run,+0.118,0,+0.051,0,0 (router),683457,37781,0.118,0.051,33_release_1_4_layout.rst
 release_1.4_layout2_whole,e7ea957 (b1c11fc from 04:28),5,functional+scan_paths,whole make signoff from an empty build: route+GDS+sign-off of cagayan; cagayan_150 timing/power/IR on the routed chip; IR ECO+GDS+sign-off of cagayan_eco and cagayan_150; rehearsal; margins; clock report; four-state; scan shift; BIST; switch sweep; views; every step passed,+0.118,0,+0.051,0,0 (sign-off),683457,37781,0.118,0.051,33_release_1_4_layout.rst
+release_1.5_floor16,026cb13,5,functional+scan_paths,development build to final with the span guard floor in full 16 bits; 34385 cells at synthesis; the fill failed Metal2 (23.41%) and Metal3 (24.29%) in the 800 um window at (800 800); not signed off; cell area and instances at placement,-,-,-,-,not run,731283,43910,-,-,34_release_1_5.rst
+release_1.5_dev,9b81e51,5,functional+scan_paths,development build to final with the floor in steps of 1024 ticks and the FIFO gates' four-step climb; sign-off slack/power/ir on the routed chip and the ECO layout at both grades; clock report; final and ECO DEF byte-identical to the whole run,+0.099,0,+0.045,0,0 (router),720311,40618,0.099,0.045,34_release_1_5.rst
+release_1.5_whole,718acae (a530d42 from 11:30),5,functional+scan_paths,whole make signoff from an empty build with the levels side by side: 16 of 19 steps passed; cagayan cagayan_eco cagayan_150 failed gatesim (bench case review (m) on the final netlist); eco-ir-picture failed at hot1 and hot5 VDD; exit 2 after 7657 s,+0.099,0,+0.045,0,0 (sign-off),720311,40618,0.099,0.045,34_release_1_5.rst

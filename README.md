@@ -8,67 +8,69 @@ It is one flat IHP SG13G2 chip of 2.64 mm square with 88 pads and ten
 two-port SRAMs. One layout serves two speed grades of the core clock:
 137 MHz, the specified one, and 150 MHz.
 
-![Delivered chip after the IR ECO](doc/layout.png)
+![Release 1.5's layout after the IR ECO (whole run of 718acae)](doc/layout.png)
 
-**Release 1.4 is commit bdaeecf**, which holds the record of its run
-(runs/33), run as `make signoff SIGNOFF_FLAGS=--record` on a clean checkout
-of e7ea957 from an empty build folder (the checkout moved to b1c11fc during
-the run, whose only change is the BIST switch sweep's script, read by the
-sweep step alone). It is a base-layer release that mends four faults of
-release 1.3, each found at the pins and each with a bench run that fails on
-1.3 and passes on 1.4 at both grades (design review P6 to P9, runs/32):
+**Release 1.5 is not delivered yet.** Its RTL, bench, flow and documents
+are in this tree, and its layout was built and judged by `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 718acae from an empty build
+folder (moved to a530d42, a bench-only fix, before its levels started;
+runs/34). That run failed four steps, the three levels on one bench case
+and the IR ECO's patch comparison (below), so no layout of release 1.5 is
+signed off as release 1.4's was. It is a base-layer release that mends
+release 1.4's span guard, which dropped hits sent in time order once
+`LATENESS` passed about 2^13 (design review P10):
 
-- a `bist_en` pulse shorter than the clock switch's entry made the chip
-  send delivered hits again: the two reset controllers now hold the hit
-  path through a four-phase handshake, so that neither side leaves reset
-  before both have cleared their crossing registers (`bist_pulse`);
-- the span rule broke: the guard now accepts from 2^14 behind G to 2^13
-  ahead of it, and a disabled group's held hits leave in time order and
-  are drained by a flush (`span_late`, `span_overload`, `disable_held`);
-- a hit accepted in the last link cycles before the idle timeout did not
-  stop the flush: the accept itself now restarts the idle count
-  (`idle_edge`);
-- with `clk_link` stopped high during the switch's entry, BIST started with
-  the SRAMs' link-side pins standing still: the link side now answers from
-  a register after its gates have taken the stop (`bist_clock_stop`).
+- the guard keeps a floor F that nothing held in the chip is older than,
+  and accepts a hit less than 2^15 ahead of it; F rises in rounds from the
+  core's answer and the hits that may still be queued (specification,
+  "Span guard"), so the held span stays below 2^15 for any input by an
+  argument on flip-flop counts alone, and a stream in time order keeps
+  every hit at any `LATENESS` from 0 to 16,383;
+- the bench run `inorder_lateness` sends 160 hits in time order, one every
+  250 link cycles, at `LATENESS` 9,774 and 16,383: release 1.4 loses 16 of
+  them at both values, release 1.5 none, at both grades and at window
+  depths 5 and 12 (`make bench-depth12`).
 
-The layout also takes the DDR output stage's fixes (each lane's rows filled
-in turn westward and eastward, and a trim that counts each margin from its
-own floor), and `REVISION` reads 0x1400. It is release 1.4's second layout.
-The first (be0871d, run on 62f302e) failed its `eco` step on the BIST-mode
-`clk_core` skew, 0.644 ns at slow against the 0.6 ns limit, and its whole
-run was stopped part way; no part was made from it, so the base field
-still names one set of base layers. This layout lets the FIFO banks' core
-gates climb above the balancing buffers of their tap (BIST-mode skew 0.522
-ns), keeps the IR ECO from pushing clock cells into another patch, and
-widens the BIST switch sweep's window for checks at a raw reset's release
-(runs/33).
+`REVISION` reads 0x1500. The floor costs 1,727 cells at synthesis (27,941
+against 26,214) once it counts in steps of 1,024 ticks; the first form, in
+full 16 bits, cost 8,171 and left the middle of the core too crowded for
+the Metal2 fill (runs/34). The clock tree's FIFO gates now climb past a
+tap's two inverter levels (BIST-mode skew 0.471 ns at slow), and `make
+signoff` runs the three levels side by side.
 
-The whole run passed every step in 3 h 51 min (`build/signoff_steps.rpt`,
-runs/33): the routed chip (`cagayan`) SIGNOFF OPEN with 27 checks passed,
-open on the routing 'tool:' row alone; the ECO layout (`cagayan_eco`) and
-its 150 MHz level (`cagayan_150`) SIGNOFF OPEN with 29 passed each, open on
-the same row, ECO goals 9 of 9 each; the routed chip's 150 MHz timing,
-power and IR, the IR maps before and after, the margins of every class,
-the clock report, the metal-only rehearsal, the four-state and scan-shift
-runs, BIST with layout delays, the BIST switch sweep (2,427 runs) and the
-views. `lock` was not applicable in the routed level's run (below).
-`--release` was not run. The chip is not signed off, since only SIGNOFF
-PASS is.
+Its whole run ended with exit 2 after 7,657 s (2 h 8 min, the three levels
+side by side; runs/34). 15 of its 19 steps passed: the routed chip's timing,
+power and IR at both grades, the ECO, the clock report, the four-state,
+scan-shift and BIST runs with layout delays, the BIST switch sweep (2,482
+runs), the views, the rehearsal, the IR picture and the margins of every
+class. The three levels failed, each on `gatesim` alone besides the
+routing 'tool:' row:
 
-Commits after the run and not in it: the parallel `make ci` (9f6ab3a), the
-`review` run's scan-test case (be21d50), the proof of the window margin's
-survivor (cfb503b) and the record. `make ci` passed on clean clones of
-be21d50 in 1,603 s (six jobs, at low priority beside the run) and of
-4189832 in 1,416 s (`.ci/run`, eight jobs, the machine otherwise idle).
+- `cagayan` SIGNOFF FAIL, 27 passed; `cagayan_eco` and `cagayan_150` SIGNOFF
+  FAIL, 28 passed each, ECO goals 9 of 9 each. `gatesim` failed the
+  `review` run on the final netlist: in its scan-test case, added after
+  release 1.4's run, the bench's word monitor took the scan chains' outputs
+  on `out_data` for a word. The monitor now takes no word in scan mode
+  (d5a78b5). Sign-off's `gatesim` alone, run again on the same build
+  from a checkout of 632c2d8, passed 24 of 24 at every level.
+- `eco-ir-picture`: the ECO lowers the worst drop (2.266 to 2.253 mV at
+  137 MHz, 2.442 to 2.428 mV at 150 MHz) but raises the VDD drop at two of
+  its six patches, by 12 uV at hot1 and 1 uV at hot5. Open: the one clock
+  inverter that the ECO moves at hot1 lowers hot1's VSS drop (2.262 mV
+  without the move, 2.253 with it) but raises its VDD drop (1.974 mV
+  without, 1.993 with), and hot5's VDD drop rises by 1 uV with the ECO's
+  metal alone; no ECO layout that passes was built.
+
+Release 1.4 (bdaeecf) remains the last layout whose whole run passed every
+step.
 
 ## Releases
 
 A release is named by its commit; the repository carries no tags. From
 release 1.2 on, the release is the commit that holds its own run's records,
 so that a clean `make signoff` of it passes `record`. `REVISION` reads
-0x1200, 0x1300 and 0x1400 in releases 1.2, 1.3 and 1.4 (base layers 0x12,
-0x13 and 0x14, metal field 0).
+0x1200, 0x1300, 0x1400 and 0x1500 in releases 1.2, 1.3, 1.4 and 1.5 (base
+layers 0x12 to 0x15, metal field 0).
 
 | Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | 150 MHz grade (`cagayan_150`, delivered layout) | Release bars | Run record |
 |---|---|---|---|---|---|---|
@@ -80,6 +82,7 @@ so that a clean `make signoff` of it passes `record`. `REVISION` reads
 | 1.3 | b764521 (run on 309ebf7) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/31_release_1_3.rst |
 | 1.4, first layout (withdrawn) | be0871d (run on 62f302e) | SIGNOFF OPEN, 28 passed, open: routing | stopped part way: 14 passed, open: routing, none failed; goals not judged | stopped part way: 24 passed, none failed; goals not judged | not run; `eco` step failed on the BIST-mode clock skew | runs/32_release_1_4.rst |
 | 1.4 | bdaeecf (run on e7ea957, moved to b1c11fc during the run) | SIGNOFF OPEN, 27 passed, open: routing; `lock` not applicable in the run (passed alone after it) | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/33_release_1_4_layout.rst |
+| 1.5 (not delivered) | this tree (run on 718acae, moved to a530d42 during the run) | SIGNOFF FAIL, 27 passed, failed: gatesim (a bench case, since mended), open: routing | SIGNOFF FAIL, 28 passed, failed: gatesim, open: routing; ECO goals 9 of 9 | SIGNOFF FAIL, 28 passed, failed: gatesim, open: routing; ECO goals 9 of 9 | not run; `eco-ir-picture` failed at two patches | runs/34_release_1_5.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
@@ -96,7 +99,7 @@ at +0.15 ns. The grade of each check:
 | Sign-off's bench, coverage, mutants, gate-level bench, power virus (each level's design file) | `cagayan`, `cagayan_eco` (design.json) | `cagayan_150` (design_150.json, every run at `+period_ns=6.667`) |
 | Timing, clocks, electrical, sdc, constrained, exceptions | `cagayan`, `cagayan_eco` | `cagayan_150` (routed layout too, for timing) |
 | Power and IR | 137 MHz virus | 150 MHz virus |
-| `make ci`: all 24 bench runs, mutants 102 and 104 by hand | `make bench`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make mutants-speed-grade` |
+| `make ci`: all 26 bench runs, the in-order runs at window depth 12, mutants 102 and 104 by hand | `make bench`, `make bench-depth12`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make bench-depth12`, `make mutants-speed-grade` |
 | Layout flow and its repairs, the ECO's own timing | - | 6.667 ns |
 | Clock report, scan shift, four-state run, views | grade-free (the four-state run at 137 MHz) | - |
 | BIST with layout delays at three corners (scan-input checks set aside) | 7.299 ns | 6.667 ns |
@@ -111,106 +114,107 @@ the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 
 ## Targets
 
-Figures come from the whole run of release 1.4, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of e7ea957 (runs/33), unless
-named.
+Figures come from the whole run of release 1.5, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 718acae (runs/34), unless
+named. That run failed `gatesim` at every level and `eco-ir-picture` (see
+"Closed and open").
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.118 ns (DDR lanes); core classes +0.838 ns or more (ECO layout) | +0.118 ns (DDR lanes); core classes +0.225 ns or more (ECO layout) | `slack`, `make margins-levels` |
-| Hold at fast, every mode | 0 | +0.051 ns (DDR lanes), +0.099 ns (scan) | the same | as above |
-| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.118 / +0.051 ns | the same (`clk_link` only) | as above |
-| `clk_core` insertion | 3.5 ns | 2.753 / 1.803 / 1.276 ns (slow / typical / fast, ECO layout), the same in functional and BIST mode | the same tree | `make clock-report` |
-| `clk_core` skew | 0.6 ns | 0.522 / 0.337 / 0.239 ns over every `clk_core` sink, the same in functional and BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
-| Power at the virus | - | 74.39 mW routed, 74.40 mW ECO layout | 76.84 mW routed, 76.85 mW ECO layout | `power` |
-| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.195 mV (0.183%), ECO 2.193 mV (0.183%) | routed 2.366 mV (0.197%), ECO 2.363 mV (0.197%) | `ir`; `make eco-ir-picture` |
-| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.193 mV (at most 2.194), no cell added, removed or resized, +0.11756 / +0.05069 ns (at least 0.1156 / 0.0487) | 9 of 9 pass in `cagayan_150`: 2.363 mV (at most 2.365), the same cells and slack | `goals` |
-| ECO budget: every class within 10 ps of the routed chip | - | largest loss 6 ps (output FIFO class) | the same | `make margins-levels` |
+| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.099 ns (DDR lanes); core classes +0.835 ns or more (ECO layout) | +0.099 ns (DDR lanes); core classes +0.222 ns or more (ECO layout) | `slack`, `make margins-levels` |
+| Hold at fast, every mode | 0 | +0.045 ns (DDR lanes), +0.101 ns (scan) | the same | as above |
+| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.099 / +0.045 ns | the same (`clk_link` only) | as above |
+| `clk_core` insertion | 3.5 ns | 2.753 / 1.829 / 1.303 ns (slow / typical / fast, ECO layout), the same in functional and BIST mode | the same tree | `make clock-report` |
+| `clk_core` skew | 0.6 ns | 0.471 / 0.333 / 0.250 ns over every `clk_core` sink, the same in functional and BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
+| Power at the virus | - | 74.76 mW routed and ECO layout | 77.22 mW routed, 77.23 mW ECO layout | `power` |
+| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.266 mV (0.189%), ECO 2.253 mV (0.188%) | routed 2.442 mV (0.204%), ECO 2.428 mV (0.202%) | `ir`; `make eco-ir-picture` fails at two patches (below) |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.253 mV (at most 2.265), no cell added, removed or resized, +0.0991 / +0.0449 ns (at least 0.0970 / 0.0428) | 9 of 9 pass in `cagayan_150`: 2.428 mV (at most 2.441), the same cells and slack | `goals` |
+| ECO budget: every class within 10 ps of the routed chip | - | largest loss 3.7 ps (output FIFO class) | the same | `make margins-levels` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
-| BIST length | - | 2,583 to 2,590 core cycles from the rise of `bist_en` (2,583 to 2,586 in the bench runs, 2,586 to 2,587 with layout delays) | the same | `bench`, `make bist-sim` |
-| Size | about 31,000 instances | 32,531 placed design instances, beside 2,020 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
+| BIST length | - | 2,586 to 2,587 core cycles with layout delays | the same | `make bist-sim` |
+| Size | about 31,000 instances | 34,458 placed design instances, beside 2,260 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
 | Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass on the routed chip and on the ECO layout | the same layout | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
-Worst ends of the delivered ECO layout, setup at the slow corner and hold
-at the fast one, over func, bist and scan (`make margins-levels`, runs/33).
-The 150 MHz column is judged against +0.067 ns; the ECO layout is judged
-against the routed chip at each grade, class by class, within 10 ps.
+Worst ends of the ECO layout, setup at the slow corner and hold at the fast
+one, over func, bist and scan (`make margins-levels`, runs/34). The 150 MHz
+column is judged against +0.067 ns; the ECO layout is judged against the
+routed chip at each grade, class by class, within 10 ps.
 
-| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.3 |
+| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.4 |
 |---|---|---|---|---|
-| Register read-back | +0.890 | +1.503 | +0.218 | +0.876 |
-| DDR lanes (`clk_link`) | +0.118 | +0.118 | +0.051 | +0.057 |
-| SRAM reads | +0.225 | +0.838 | +0.178 | +0.320 |
-| Port receivers and queue writes | +0.683 | +1.296 | +0.169 | +0.740 |
-| Merge tree, windows and coder | +0.395 | +1.008 | +0.199 | +0.609 |
-| BIST controller | +0.639 | +1.252 | +0.165 | +0.730 |
-| Reset recovery and removal | +0.814 | +1.427 | +0.357 | +0.614 |
-| Input ports | +0.530 | +1.162 | +2.631 | +0.779 |
-| Output FIFO, packer and link side | +1.114 | +1.727 | +0.166 | +0.995 |
-| SRAM inputs | +2.265 | +2.878 | +0.145 | +1.530 |
-| Clock gate enables | +1.587 | +2.200 | +0.465 | +1.695 |
-| Scan mode (40 ns test clock) | +0.369 | +0.369 | +0.099 | +0.456 |
-| Other outputs (`spi_miso`, BIST flags) | +3.108 | +4.353 | +1.899 | +2.935 |
-| Synchronizers, bridges, resets | +3.820 | +4.433 | +0.141 | +4.071 |
-| Crossings under one core period | +4.062 | +4.694 | no hold check | +4.334 |
+| Register read-back | +1.072 | +1.685 | +0.236 | +0.890 |
+| DDR lanes (`clk_link`) | +0.099 | +0.099 | +0.045 | +0.118 |
+| SRAM reads | +0.257 | +0.870 | +0.181 | +0.225 |
+| Port receivers and queue writes | +0.648 | +1.261 | +0.181 | +0.683 |
+| Merge tree, windows and coder | +0.392 | +1.005 | +0.176 | +0.395 |
+| BIST controller | +0.222 | +0.835 | +0.178 | +0.639 |
+| Reset recovery and removal | +0.674 | +1.287 | +0.294 | +0.814 |
+| Input ports | +0.658 | +1.290 | +2.650 | +0.530 |
+| Output FIFO, packer and link side | +1.368 | +1.981 | +0.173 | +1.114 |
+| SRAM inputs | +0.728 | +1.341 | +0.142 | +2.265 |
+| Clock gate enables | +1.869 | +2.482 | +0.451 | +1.587 |
+| Scan mode (40 ns test clock) | +0.284 | +0.284 | +0.101 | +0.369 |
+| Other outputs (`spi_miso`, BIST flags) | +3.314 | +4.559 | +1.907 | +3.108 |
+| Synchronizers, bridges, resets | +1.595 | +1.595 | +0.152 | +3.820 |
+| Crossings under one core period | +4.687 | +5.319 | no hold check | +4.062 |
 
 Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
-+0.225 ns or more (SRAM reads, 95 ps less than in release 1.3: the clock
-tree changed, not traced further), and the DDR lanes +0.118 ns. The DDR
-lanes' hold, at +0.051 ns, is the chip's thinnest hold margin: the trim
-leaves most lanes untrimmed, since their setup stands well above the class
-margin and each step costs hold. The ECO layout loses at most 6 ps in any
-class against the routed chip at either grade (the output FIFO class).
++0.222 ns or more (the BIST controller, 417 ps less than in release 1.4:
+the layout changed, not traced), and the DDR lanes +0.099 ns. The DDR
+lanes' hold, at +0.045 ns, is the chip's thinnest hold margin. The
+synchronizers, bridges and tracker class holds +1.595 ns, the span guard's
+link-side logic among it (release 1.4: +3.820 ns). The ECO layout loses at
+most 3.7 ps in any class against the routed chip at either grade (the
+output FIFO class).
 
-### What release 1.4 changed against release 1.3
+### What release 1.5 changed against release 1.4
 
-| | Release 1.3 | Release 1.4 | Change |
+| | Release 1.4 | Release 1.5 | Change |
 |---|---|---|---|
-| Routed cell area | 698,188 um2 | 683,457 um2 | -14,731 um2 (-2.1%) |
-| Design instances, placed / routed | 33,116 / 39,583 | 32,531 / 37,781 | -585 / -1,802 |
-| Spare clusters, farthest logic cell | 110, 133.9 um | 101, 140.6 um | the grid's clusters fall on a new placement |
-| Power at the virus, 137 / 150 MHz | 74.42 / 76.88 mW | 74.39 / 76.84 mW (routed) | -0.03 / -0.04 mW |
-| Routed worst drop, 137 / 150 MHz | 2.457 / 2.653 mV | 2.195 / 2.366 mV | -0.262 / -0.287 mV |
-| Worst setup, DDR lanes | +0.057 ns | +0.118 ns | +61 ps |
-| Worst hold, DDR lanes | +0.060 ns | +0.051 ns | -9 ps (the trim's choice, above) |
-| Worst core class at 150 MHz | +0.320 ns (SRAM reads) | +0.225 ns (SRAM reads) | -95 ps |
-| `clk_core` skew, slow, functional / BIST mode | 0.471 / 0.510 ns | 0.522 / 0.522 ns | +51 / +12 ps, within 0.6 ns |
-| BIST length | 2,580 to 2,587 | 2,583 to 2,590 | the switch's answer, one link cycle |
+| Cells at synthesis | 26,214 | 27,941 | +1,727 (+6.6%), the span guard floor |
+| Routed cell area | 683,457 um2 | 720,311 um2 | +36,854 um2 (+5.4%) |
+| Design instances, placed / routed | 32,531 / 37,781 | 34,458 / 40,618 | +1,927 / +2,837 |
+| Spare clusters, farthest logic cell | 101, 140.6 um | 113, 137.0 um | the grid's clusters fall on a new placement |
+| Power at the virus, 137 / 150 MHz (routed) | 74.39 / 76.84 mW | 74.76 / 77.22 mW | +0.37 / +0.38 mW |
+| Routed worst drop, 137 / 150 MHz | 2.195 / 2.366 mV | 2.266 / 2.442 mV | +0.071 / +0.076 mV |
+| Worst setup, DDR lanes | +0.118 ns | +0.099 ns | -19 ps |
+| Worst hold, DDR lanes | +0.051 ns | +0.045 ns | -6 ps |
+| `clk_core` skew, slow, functional / BIST mode | 0.522 / 0.522 ns | 0.471 / 0.471 ns | -51 ps |
 
 ## Spare cells and the revision register
 
-The flow places 101 clusters of spare cells before the clock tree: one on
+The flow places 113 clusters of spare cells before the clock tree: one on
 each point of a 200 um grid over the core, moved off the SRAMs to the
 nearest free rows, and more beside the cells that were farthest from any
-cluster. Every logic cell of the routed chip then lies within 140.6 um of a
-cluster (`spares.rpt`, which fails beyond 150 um). Release 1.3 had 110
-clusters and 133.9 um. Each cluster holds two
+cluster. Every logic cell of the routed chip then lies within 137.0 um of a
+cluster (`spares.rpt`, which fails beyond 150 um). Release 1.4 had 101
+clusters and 140.6 um. Each cluster holds two
 `inv_1`, an `inv_4`, a `buf_2`, two `nand2_1`, two `nor2_1`, an `a21oi_1`,
 an `o21ai_1`, an `xor2_1`, an `xnor2_1`, a `mux2_1`, two `dfrbpq_1` flops
 with reset, and the four tie-low and one tie-high cells that hold its
 inputs. That serves a change of some tens of gates and a few registers
-anywhere in the core from the clusters around it, and costs 3.8% of the
-routed cell area (26,205 um2) (doc/plan.rst, "Spare cells and metal revisions").
+anywhere in the core from the clusters around it, and costs 4.1% of the
+routed cell area (29,318 um2) (doc/plan.rst, "Spare cells and metal revisions").
 
 | Instances (placed) | Count | Share |
 |---|---|---|
-| Design, against the estimate of about 31,000 | 32,531 | 94.1% |
-| Spare cells in 101 clusters | 2,020 | 5.8% |
+| Design, against the estimate of about 31,000 | 34,458 | 93.8% |
+| Spare cells in 113 clusters | 2,260 | 6.2% |
 | Revision tie pairs (metal field) | 8 | 0.02% |
 
-The routed chip has 37,781 design instances once the clock tree, repairs
+The routed chip has 40,618 design instances once the clock tree, repairs
 and antenna diodes are in. The spare flops' clock pins are tied low, so
 they add no clock power, insertion or skew; a change that uses one joins
 its clock pin to the nearest leaf of the tree in metal. The spare flops
-stay out of the scan chains, and the 2,020 spare cells, tied at every input and open
+stay out of the scan chains, and the 2,260 spare cells, tied at every input and open
 at every output, are untestable by design and outside the scan coverage.
 Every stage keeps the spares and the revision cells locked and
 dont_touch, the IR ECO included, and fill goes round them.
 
-`REVISION` (0x0A) reads 0x1400: the base field 0x14 comes from the RTL,
+`REVISION` (0x0A) reads 0x1500: the base field 0x15 comes from the RTL,
 and the metal field (bits 3:0) from four tie pairs beside the register
 read-back. `make rehearsal` flips bit 0 on a copy of the delivered layout in
 metal and vias alone, routing it from its tie-high cell through the two
@@ -218,39 +222,58 @@ small inverters of the nearest cluster, and judges it with
 `signoff/cagayan_metal.toml`, kept for the next metal-only change:
 `frozen` with the base layers kept passes (0 changes to cells, places or
 fill), and `equiv` against the RTL synthesized with the metal field at 1
-passes (whole run of e7ea957: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
+passes (whole run of 718acae: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
 `equiv` against the unchanged RTL, on `u_register_file.other_value[0]`, as
 it should (runs/29).
 
 ## The IR ECO
 
-The ECO adds TopMetal straps and via stacks at the seven patches of the
-137 MHz virus map's hot spots. It may spread the clock buffers there whose
-sinks, and their driver's sinks, all lie 50 ps or more above their class's
-worst end at both grades, unless the move would take a buffer into another
-patch; in release 1.4 it moves three buffers of the first patch by 8 to
-24 um, and keeps four that would have entered the fifth. It cuts no net
-that reaches more than 20 um beyond its patch and keeps new metal 1 um from
-the wires of every path near its class's worst. Drop at the 137 MHz virus,
-routed chip against ECO layout (`make eco-ir-picture`, runs/33):
+The ECO adds TopMetal straps and via stacks at the patches of the 137 MHz
+virus map's hot spots, six on release 1.5's layout. It may spread the clock
+buffers there whose sinks, and their driver's sinks, all lie 50 ps or more
+above their class's worst end at both grades, unless the move would take a
+buffer into another patch; on this layout it moves one inverter of the
+first patch by 4 um. It cuts no net that reaches more than 20 um beyond its
+patch and keeps new metal 1 um from the wires of every path near its
+class's worst. Drop at the 137 MHz virus, routed chip against ECO layout
+(`make eco-ir-picture`, whole run of 718acae, runs/34):
 
 | Patch | VDD (mV) | VSS (mV) |
 |---|---|---|
-| hot1 | 1.955 -> 1.937 | 2.038 -> 2.022 |
-| hot2 | 1.810 -> 1.793 | 1.870 -> 1.855 |
-| hot3 | 1.727 -> 1.676 | 1.881 -> 1.849 |
-| hot4 | 1.714 -> 1.714 | 1.833 -> 1.805 |
-| hot5 | 1.909 -> 1.903 | 2.195 -> 2.193 |
-| hot6 | 1.871 -> 1.853 | 1.996 -> 1.979 |
-| hot7 | 1.781 -> 1.743 | 1.854 -> 1.841 |
+| hot1 | 1.981 -> **1.993** | 2.266 -> 2.253 |
+| hot2 | 1.822 -> 1.783 | 1.819 -> 1.814 |
+| hot3 | 1.749 -> 1.742 | 1.911 -> 1.906 |
+| hot4 | 1.701 -> 1.692 | 1.902 -> 1.869 |
+| hot5 | 1.650 -> **1.651** | 1.924 -> 1.895 |
+| hot6 | 1.693 -> 1.691 | 1.877 -> 1.869 |
 
-The worst point, hot5 VSS, falls by only 2 uV at 137 MHz and 3 uV at
-150 MHz. The ECO leaves out every via stack that would cut a wire of a
-path near its class's worst (587 over the seven patches); how many of
-those lie at hot5 was not counted. The routed chip's
-worst drop is 0.18% of the supply at 137 MHz, against 0.20% in release 1.3.
+The worst point, hot1 VSS, falls by 13 uV at 137 MHz and 14 uV at
+150 MHz, but the VDD drop rises at hot1 and hot5, so the comparison fails
+(open, below). The routed chip's worst drop is 0.19% of the supply at
+137 MHz (0.18% in release 1.4).
 
 ## Closed and open
+
+Closed in release 1.5 (runs/34):
+
+- Hits sent in time order are no longer dropped at a large `LATENESS`: the
+  span guard's floor F trails the stream by the larger of 2^14 and
+  `LATENESS` plus a step, not by `LATENESS` plus a step against a bound of
+  2^13 (`inorder_lateness` at 9,774 and 16,383, both grades, window depths
+  5 and 12). Release 1.4 lost 16 of 160 hits at both values.
+- The span bound holds for every input by an argument on flip-flop counts
+  alone; release 1.4's open case (a clear group's earliest held hit passed
+  by another group's forced head, resting on crossing latencies) is gone,
+  since F is never above any held hit, whatever passes whom.
+- The sign-off bench model follows the floor with bounds on F: a hit
+  inside the guard at both bounds must come out, one outside both must be
+  dropped, and one between them may do either. The `span_late`,
+  `registers` and `review` expectations moved with the rule, each listed
+  in the bench's commits (fa38bc1, e3c603b); `span_late`'s check that no
+  hit escapes as late against one 2^15 or more away is unchanged.
+- `make signoff` runs the routed chip's whole 137 MHz level beside the ECO
+  levels, the rehearsal and the own simulations, the ECO starting from
+  sign-off's timing, power and IR runs of the routed chip at both grades.
 
 Closed in release 1.4 (runs/32 and runs/33):
 
@@ -260,10 +283,9 @@ Closed in release 1.4 (runs/32 and runs/33):
   pulses of 2 to 150 ns a grade). The interface gives the first edge at
   which the ports take hits: the 13th `clk_link` edge after a whole test,
   the 16th after a short pulse.
-- The span rule: the guard's asymmetric bound keeps the held span below
-  2^15 in the cases its argument covers (one case is open, below); a
-  disabled group's held hits leave in time order, and a flush drains every
-  queue (`span_late`, `span_overload`, `disable_held`).
+- The span rule: a disabled group's held hits leave in time order, and a
+  flush drains every queue (`span_late`, `span_overload`, `disable_held`);
+  its bound is release 1.5's.
 - The idle flush: a hit that completes `IDLE_TIMEOUT` edges after the last
   accepted one is accepted and holds the flush off, one edge later it is
   dropped (`idle_edge`; specification, "Idle flush").
@@ -435,35 +457,50 @@ lane trim cells and `out_clk` pairs.
 
 Open:
 
+- Release 1.5's whole run failed `gatesim` at all three levels on one bench
+  case (the `review` run's scan-test case on the final netlist), which the
+  bench now passes by taking no word in scan mode (d5a78b5). `gatesim` alone
+  then passed 24 of 24 at every level on the same build (checkout of
+  632c2d8); the levels were not run whole again.
+- Release 1.5's IR ECO raises the VDD drop at hot1 (1.981 to 1.993 mV) and
+  hot5 (1.650 to 1.651 mV) while it lowers the worst drop, so `make
+  eco-ir-picture` fails. Built again without the clock move (development
+  build, not signed off), hot1's VDD drop falls to 1.974 mV but its VSS
+  drop only to 2.262 mV, and hot5's VDD drop still rises by 1 uV. The ECO
+  must weigh a move's effect on both supplies, and leave out metal that
+  gains nothing at a patch; neither is done, so release 1.5 has no
+  delivered layout.
 - `routing:top_layer` (all three levels): 'tool:' row, tried again with
-  signoff 1.6d in this release's run and unchanged. The check counts the 72
+  signoff 1.6d in release 1.5's run and unchanged. The check counts the 72
   signal ports, which are the kit's bond pads on TopMetal2. No routed signal
   wire is above Metal5 (wire-length figures), which the floorplan check
   holds. Because of this row the release bars fail and no level is signed
   off.
-- `lock` was not applicable in the routed level's run: the locked files
-  were not reachable from the checkout's folder when it started. It passed
-  in a run of its own on the same checkout (`signoff run
-  signoff/cagayan.toml --only lock`) and in both ECO levels' runs.
-- The span bound's argument does not cover one case: when the earliest
-  held hit waits in its window for R with its queue empty, its group is
-  clear and a forced head of another group can pass it; the bound then
-  rests on the latencies of the R and B crossings, which no rule or bench
-  run holds (specification, "Span guard"). No failing case was built.
-- Survivors in sign-off's draws of release 1.4's run: at all three levels
+- Survivors in sign-off's draws of release 1.5's run, at all three levels:
   the event bridge's history left unreset (proved equivalent by `make
   mutant-proofs`, outside CI), queue 5's switch without its core side
-  (caught by the SRAM wrapper's assertion, `make mutant-switch` in CI) and
-  the scan reset inverted at the core's own clear mux (caught since the run
-  by the `review` run's case (m) and by `test_mode_exit`, `make
-  mutant-scan-reset` in CI; CI's `check-quick` on be21d50 no longer lists
-  it); at the ECO level also bit 3 of a window's R-test margin stuck at 1,
-  which the test never reads (proved equivalent by `make
-  window-margin-proof`, in `make mutant-proofs`, after the run). Sign-off's
-  own draw still lists the proved ones, as it cannot decide them.
-- With `IDLE_TIMEOUT` 0 a silence of 2^13 ticks (was 2^14) leaves the
-  guard behind, and later hits are dropped until the time stamps come
-  round.
+  (caught by the SRAM wrapper's assertion, `make mutant-switch` in CI), and
+  three in the span floor: a distance compare with bit 2 of one side
+  inverted (caught since the run by the floor's own search assertion, `make
+  mutant-floor` in CI), one distance's bit 5 inverted at the compare, which
+  only holds F for a round (an RTL copy fails the same assertion, by hand),
+  and a round started every cycle (control draw; caught by the one-round
+  assertion, `make mutant-round` in CI). Sign-off mutates the netlist, where
+  the RTL's assertions are gone, so its draw still lists them.
+- The guard keeps every hit of a stream in time order only while the
+  larger of 2^14 and `LATENESS` plus the largest step, plus that step,
+  3,072 ticks of rounding and R's movement in 64 link cycles, stays below
+  2^15 (interface, "Hits"); a sparser stream at a large `LATENESS` can still
+  lose hits. The 64 link cycles rest on the longest round seen in the bench
+  runs (22 link cycles), not on a bound worked out from the bridges.
+- While a queue is never idle for a whole round, F keeps the oldest hit
+  accepted since, so a long backlog narrows what the guard accepts until it
+  drains. The bench model leaves hits unsure while any group holds more
+  than `WINDOW_DEPTH` hits (57 of the 160 in each depth-5 `inorder_lateness`
+  run, whose own checks stay strict).
+- With `IDLE_TIMEOUT` 0 a silence whose next hit lies 2^15 ticks or more
+  ahead of F (about 2^14 ahead of R at a small `LATENESS`) leaves the guard
+  behind, and later hits are dropped until the time stamps come round.
 - After a short `bist_en` pulse the ports take no hit before the 16th
   `clk_link` edge; if `rst_link_n` is still low when a BIST hold ends, both
   sides leave reset 6 to 7 link cycles after its release, not within 4.
@@ -491,7 +528,8 @@ Open:
 - The BIST and scan-shift scripts read the simulator's timing-check report
   columns; the summary line's form lives with the tools (tools/netlist_sim.mk).
 - `make model` was not run on the changed guard (the Murphi tool is not
-  installed on this machine).
+  installed on this machine), and the message-level model still describes
+  release 1.4's guard G, not the floor F.
 
 ## Documents
 
@@ -526,8 +564,8 @@ SymbiYosys (`sby`).
 | `make final` | the routed, trimmed layout and its timing, one session for each mode and corner as sign-off reads it (`make -j 2 timing-report` alone) |
 | `make views` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode (doc/handoff.rst) |
 | `make bist-sim` | BIST on the delivered netlist with layout delays at three corners and both grades, with and without a planted memory fault; scan-input timing checks set aside and counted (faults: `make bist-sim-fault`, `make bist-sim-timing-fault`) |
-| `make bist-switch-sweep` | BIST entry and exit on the delivered netlist with layout delays at three corners and both grades, swept over the phase of `clk_link` and with resets in the march and in each switch; every memory timing check judged (fault: `make bist-switch-sweep-fault BASE_LAYOUT=... BASE_VIEWS_DIR=...` on a release 1.2 netlist and its views) |
-| `make switch-study SWITCH_START=...` | the metal-only switch study's stage on a release 1.2 delivered DEF (runs/30) |
+| `make bist-switch-sweep` | BIST entry and exit on the delivered netlist with layout delays at three corners and both grades, swept over the phase of `clk_link` and with resets in the march and in each switch; every memory timing check judged (fault: `make bist-switch-sweep-fault BASE_LAYOUT=... BASE_VIEWS_DIR=...` on the netlist and views of release 1.2, commit 2423710) |
+| `make switch-study SWITCH_START=...` | the metal-only switch study's stage on the delivered DEF of release 1.2 (commit 2423710), not in CI or `make signoff` (runs/30) |
 | `make scan-sim` | the scan-shift run through all 8 chains with layout delays at three corners, judging every timing check (fault: `make scan-sim-timing-fault`) |
 | `make rehearsal` | the metal-only rehearsal on a copy of the delivered layout and its sign-off (`frozen`, `equiv`) under `signoff/cagayan_metal.toml` |
 | `make revision-fault` | the registers run on a copy of the RTL with wrong `REVISION` fields, which must fail (in CI) |
@@ -536,6 +574,8 @@ SymbiYosys (`sby`).
 | `make mutant-proofs` | the equivalence proofs of the event bridge's and the packer's survivors and of the window margin's stuck bit (`make window-margin-proof`), each with its broken case (outside CI) |
 | `make mutant-102`, `make mutant-104` | the lateness or latency run on a copy of the RTL with that mutant, which must fail (in CI) |
 | `make mutant-switch`, `make mutant-scan-reset` | the BIST run on a copy with queue 5's switch lacking its core side, and the `test_mode_exit` run on a copy with the core's scan reset inverted at its own clear mux; each must fail (in CI) |
+| `make bench-depth12` | the two `inorder_lateness` runs on a build whose RTL and model take a window of 12, at both grades (in CI) |
+| `make mutant-floor`, `make mutant-round` | the `lateness` run on a copy whose span floor compares one distance with bit 2 inverted, and the full-rate run on a copy that starts a guard round every cycle; each must fail on the RTL's own assertion (in CI) |
 | `make bench-speed-grade`, `make mutants-speed-grade` | every bench run, and both mutants by hand, with clk_core at 6.667 ns (in CI); `make bench` and these fail a run that prints NOT RUN |
 | `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (RTL only, outside CI) |
 | `make eco-picture` | draws doc/layout.png from the ECO layout |
