@@ -140,7 +140,8 @@ smallest timestamp it accepted since the request, the smallest of the round
 before it, and the smallest of earlier rounds whose hits may still be
 queued. A set flag clears the last of these. On each answer F becomes the
 smallest of the core floor, those kept minimums and the R now crossing to the
-core, all rounded down to a step, and a new round starts. F never moves back.
+core, all rounded down to a step, and a new round starts. Once the core's
+first answer has set it, F never moves back.
 A round takes at most 22 link cycles in the bench runs, outside resets and
 BIST.
 

@@ -64,6 +64,12 @@ routing 'tool:' row:
 Release 1.4 (bdaeecf) remains the last layout whose whole run passed every
 step.
 
+Commits after the run and not in it: the span floor's and the rounds'
+assertions (6d19e3c, netlist unchanged), the bench's scan-mode fix
+(d5a78b5), sign-off's bench kept at twelve runs (632c2d8), a specification
+wording fix and the record. `make ci` passed on a clean clone of ea464cd in
+1,510 s (`.ci/run`, eight jobs, the machine otherwise idle).
+
 ## Releases
 
 A release is named by its commit; the repository carries no tags. From
