@@ -287,15 +287,17 @@ module cagayan #(
   logic [7:0]   queue_full;
   logic [15:0]  floor_time;
   logic         floor_valid;
-  logic         all_consumed;
+  logic [7:0]   consumed;
+  logic [31:0]  taken_block;
   logic         round_answer;
   logic [15:0]  floor_time_link;
   logic         floor_valid_link;
-  logic         all_consumed_link;
+  logic [7:0]   consumed_link;
+  logic [31:0]  taken_block_link;
   logic         round_answer_link;
   logic         round_request_link;
   logic         round_request;
-  logic [18:0]  r_sent;
+  logic [31:0]  write_block;
   logic         flush_request_link;
   logic         flush_request;
   logic         flush_acknowledge;
@@ -317,10 +319,10 @@ module cagayan #(
     .queue_full       (queue_full),
     .floor_time       (floor_time_link),
     .floor_valid      (floor_valid_link),
-    .all_consumed     (all_consumed_link),
+    .consumed         (consumed_link),
+    .taken_block      (taken_block_link),
     .round_answer     (round_answer_link),
-    .r_sent_time      (r_sent[15:0]),
-    .r_sent_valid     (r_sent[16]),
+    .write_block      (write_block),
     .flush_acknowledge(flush_acknowledge_link),
     .idle_timeout     (idle_timeout_link),
     .wr_valid         (queue_write),
@@ -345,22 +347,23 @@ module cagayan #(
     .src_clk  (link_clock),
     .src_rst_n(link_ptr_rst_n),
     .src_value({round_request_link, flush_request_link, r_valid_link, r_time_link}),
-    .src_held (r_sent),
+    .src_held (),
     .dst_clk  (core_clock),
     .dst_rst_n(core_ptr_rst_n),
     .dst_value({round_request, flush_request, r_valid, r_time})
   );
 
   value_bridge #(
-    .WIDTH(20)
+    .WIDTH(59)
   ) u_floor_bridge (
     .src_clk  (core_clock),
     .src_rst_n(core_ptr_rst_n),
-    .src_value({flush_acknowledge, round_answer, all_consumed, floor_valid, floor_time}),
+    .src_value({flush_acknowledge, round_answer, consumed, taken_block, floor_valid, floor_time}),
     .src_held (),
     .dst_clk  (link_clock),
     .dst_rst_n(link_ptr_rst_n),
-    .dst_value({flush_acknowledge_link, round_answer_link, all_consumed_link, floor_valid_link, floor_time_link})
+    .dst_value({flush_acknowledge_link, round_answer_link, consumed_link, taken_block_link, floor_valid_link,
+                floor_time_link})
   );
 
   // BIST BUNDLE
@@ -420,6 +423,7 @@ module cagayan #(
   logic [7:0]   queue_read_valid;
   logic [255:0] queue_read_data;
   logic [7:0]   queue_idle;
+  logic [31:0]  queue_taken;
 
   for (genvar group = 0; group < 8; group++) begin : g_queue
     hit_queue u_queue (
@@ -429,6 +433,7 @@ module cagayan #(
       .wr_valid         (queue_write[group]),
       .wr_data          (queue_data[32*group +: 32]),
       .full             (queue_full[group]),
+      .write_block      (write_block[4*group +: 4]),
       .clk_core         (core_clock),
       .core_rst_n       (core_path_rst_n),
       .core_ptr_rst_n   (core_ptr_rst_n),
@@ -437,6 +442,7 @@ module cagayan #(
       .rd_data          (queue_read_data[32*group +: 32]),
       .empty            (queue_empty[group]),
       .idle             (queue_idle[group]),
+      .taken_block      (queue_taken[4*group +: 4]),
       .link_run         (link_run),
       .core_run         (core_run),
       .test_mode        (test_mode_p2c),
@@ -481,10 +487,12 @@ module cagayan #(
     .fifo_wr_rec1     (fifo_record1),
     .fifo_room        (fifo_room),
     .q_idle           (queue_idle),
+    .q_taken          (queue_taken),
     .round_request    (round_request),
     .floor_time       (floor_time),
     .floor_valid      (floor_valid),
-    .all_consumed     (all_consumed),
+    .consumed         (consumed),
+    .taken_block      (taken_block),
     .round_answer     (round_answer),
     .flush_acknowledge(flush_acknowledge),
     .forced_event     (forced_event),

@@ -7,10 +7,10 @@ module reference_tracker (
   input  logic [7:0]   queue_full,
   input  logic [15:0]  floor_time,           // the core's span floor answer
   input  logic         floor_valid,
-  input  logic         all_consumed,
+  input  logic [7:0]   consumed,             // per queue: idle since the round before
+  input  logic [31:0]  taken_block,          // per queue: block of the oldest entry not taken in
   input  logic         round_answer,
-  input  logic [15:0]  r_sent_time,          // R now crossing to the core
-  input  logic         r_sent_valid,
+  input  logic [31:0]  write_block,          // per queue: block of the next entry written
   input  logic         flush_acknowledge,    // toggle from the core, crossed with the floor
   input  logic [15:0]  idle_timeout,
   output logic [7:0]   wr_valid,
@@ -45,50 +45,68 @@ module reference_tracker (
   // SPAN GUARD
   // Every timestamp the chip holds (hits until they are coded, B, and R on
   // both sides) lies less than 2^15 ahead of the floor F, so every compare in
-  // the chip is right, and a hit is accepted only inside that span. F rises
-  // only to a value that nothing held is older than: the core's answer for a
-  // round, the hits that may still be queued and R on its way to the core.
-  // Until the first answer F stands in 2^13 below the first hit, with a span
-  // of 2^14, so that no hit lies 2^15 - LATENESS ahead of the core's R.
-  // F and the kept minimums are in steps of 1,024 ticks, rounded down, so a
-  // hit is placed against F by its top six bits.
-  logic [7:0]  writable;
-  logic [15:0] first_time;
-  logic [5:0]  guard_step;      // F, in steps
-  logic        guard_valid;
-  logic        guard_settled;   // F has taken a core answer
-  logic [5:0]  guard_base;
-  logic [7:0]  in_span;
-  logic [7:0]  accept;
+  // the chip is right, and a hit is accepted only inside that span. F stays at
+  // least 2^14 behind R, so a hit at most LATENESS behind R is always kept.
+  // While F is invalid the newest hit that can be written sets it 2^14 below
+  // itself, and the hits of that cycle are judged against it. Afterwards F
+  // rises only to a value that nothing held is older than: the core's answer
+  // for a round, the hits accepted in the last two rounds and those of a queue
+  // that has not been idle since the round before. F and the kept minimums
+  // are in steps of 1,024 ticks, rounded down, so a hit is placed against F by
+  // its top six bits.
+  function automatic logic [6:0] newer_step(input logic [6:0] first, input logic [6:0] second);
+    logic [5:0] difference;
+    difference = second[5:0] - first[5:0];
+    if (!second[6]) begin
+      return first;
+    end else if (!first[6]) begin
+      return second;
+    end
+    return difference[5] ? first : second;
+  endfunction
+
+  logic [7:0]      writable;
+  logic [7:0][5:0] step;
+  logic [3:0][6:0] newest_pair;
+  logic [6:0]      newest_step;
+  logic [5:0]      guard_step;      // F, in steps
+  logic            guard_valid;
+  logic [5:0]      guard_base;
+  logic [7:0]      accept;
 
   logic [7:0][5:0] distance;
 
   assign writable = hit_valid & ~queue_full;
 
   always_comb begin
-    first_time = '0;
-    for (int group = 7; group >= 0; group--) begin
-      if (writable[group]) begin
-        first_time = hit_data[32*group+16 +: 16];
-      end
+    for (int group = 0; group < 8; group++) begin
+      step[group] = hit_data[32*group+26 +: 6];
+    end
+    for (int index = 0; index < 4; index++) begin
+      newest_pair[index] = newer_step({writable[2*index], step[2*index]},
+                                      {writable[2*index+1], step[2*index+1]});
+    end
+    newest_step = newer_step(newer_step(newest_pair[0], newest_pair[1]),
+                             newer_step(newest_pair[2], newest_pair[3]));
+  end
+
+  assign guard_base = guard_valid ? guard_step : newest_step[5:0] - 6'd16;
+
+  for (genvar group = 0; group < 8; group++) begin : g_guard
+    assign distance[group] = step[group] - guard_base;
+  end
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      accept[group] = writable[group] & ~distance[group][5] & ~flush_pending;
     end
   end
 
-  assign guard_base = guard_valid ? guard_step : first_time[15:10] - 6'd8;
-
-  for (genvar group = 0; group < 8; group++) begin : g_guard
-    assign distance[group] = hit_data[32*group+26 +: 6] - guard_base;
-    assign in_span[group]  = guard_settled ? ~distance[group][5] : (distance[group] < 6'd16);
-  end
-
-  assign accept = writable & in_span & {8{~flush_pending}};
-
   // ROUNDS
-  // Offsets from a base are kept with bit 5 set for none, so the smaller of
-  // two is a plain compare. Hits accepted since the request are "since", those
-  // of the round before it "before", and those of earlier rounds that may
-  // still be queued "queued". Each answer says whether every queue has been
-  // idle since the round before, so that all they held then is in the core.
+  // Offsets from F are kept with bit 5 set for none, so the smaller of two is
+  // a plain compare. Hits accepted since the request are "since" and those of
+  // the round before it "before". Each answer says which queues have been idle
+  // since the round before, so that all they held then is in the core.
   function automatic logic [5:0] smaller(input logic [5:0] first, input logic [5:0] second);
     return (second < first) ? second : first;
   endfunction
@@ -108,14 +126,12 @@ module reference_tracker (
   logic       since_valid;
   logic [5:0] before_step;
   logic       before_valid;
-  logic [5:0] queued_step;
-  logic       queued_valid;
   logic       round_open;
   logic       answer;
   logic [5:0] accepted_offset;
   logic [5:0] since_offset;
+  logic [5:0] recent_offset;
   logic [5:0] queued_offset;
-  logic [5:0] candidate_base;
   logic [5:0] candidate_offset;
 
   logic [3:0][5:0] accepted_pair;
@@ -130,32 +146,86 @@ module reference_tracker (
   assign accepted_offset = smaller(smaller(accepted_pair[0], accepted_pair[1]),
                                    smaller(accepted_pair[2], accepted_pair[3]));
   assign since_offset    = smaller(offset(since_valid, since_step, guard_base), accepted_offset);
-  assign queued_offset   = all_consumed ? offset(before_valid, before_step, guard_base)
-                                        : smaller(offset(queued_valid, queued_step, guard_base),
-                                                  offset(before_valid, before_step, guard_base));
+  assign recent_offset   = smaller(offset(before_valid, before_step, guard_base), since_offset);
 
   assign answer = round_open & (round_answer == round_request);
 
-  // The first answer may set F below the stand-in, since R in the core can
-  // be 2^14 behind it. Every candidate then lies less than 2^15 ahead of
-  // F - 2^14.
-  assign candidate_base   = guard_settled ? guard_step : guard_step - 6'd16;
-  assign candidate_offset = smaller(smaller(offset(floor_valid, floor_time[15:10], candidate_base),
-                                            offset(r_sent_valid, r_sent_time[15:10], candidate_base)),
-                                    smaller(offset(~queued_offset[5], guard_base + queued_offset, candidate_base),
-                                            offset(~since_offset[5], guard_base + since_offset, candidate_base)));
+  // QUEUE BLOCKS
+  // Each queue's 256 entries form eight blocks of 32, and each block keeps the
+  // smallest step written into it. An answer gives the block of the oldest
+  // entry that the core had not taken in when it made its floor, and every
+  // block from there to the one now written may still hold a queued hit. Only
+  // a queue that has not been idle since the round before adds its blocks to
+  // the candidates, so a block's older entries, already taken in, hold F back
+  // only while that queue has a backlog.
+  logic [7:0][7:0][5:0] block_step;
+  logic [7:0][7:0]      block_valid;
+  logic [7:0][7:0]      block_live;
+  logic [7:0][3:0]      block_span;
+  logic [7:0][5:0]      group_offset;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      block_span[group] = write_block[4*group +: 4] - taken_block[4*group +: 4];
+      for (int block = 0; block < 8; block++) begin
+        logic [2:0] from_taken;
+        from_taken = 3'(block) - taken_block[4*group +: 3];
+        block_live[group][block] = block_valid[group][block] & (~answer | ({1'b0, from_taken} <= block_span[group]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      group_offset[group] = 6'd32;
+      if (!consumed[group]) begin
+        for (int block = 0; block < 8; block++) begin
+          group_offset[group] = smaller(group_offset[group],
+                                        offset(block_live[group][block], block_step[group][block], guard_base));
+        end
+      end
+    end
+    queued_offset = 6'd32;
+    for (int group = 0; group < 8; group++) begin
+      queued_offset = smaller(queued_offset, group_offset[group]);
+    end
+  end
+
+  assign candidate_offset = smaller(smaller(offset(floor_valid, floor_time[15:10], guard_base), recent_offset),
+                                    queued_offset);
+
+  for (genvar group = 0; group < 8; group++) begin : g_block
+    for (genvar block = 0; block < 8; block++) begin : g_entry
+      logic       write_here;
+      logic [5:0] rise;
+
+      assign write_here = accept[group] & (write_block[4*group +: 3] == 3'(block));
+      assign rise       = step[group] - block_step[group][block];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          block_step[group][block]  <= '0;
+          block_valid[group][block] <= 1'b0;
+        end else if (flush_pending) begin
+          block_valid[group][block] <= 1'b0;
+        end else begin
+          block_valid[group][block] <= block_live[group][block] | write_here;
+          if (write_here && !(block_live[group][block] && !rise[5])) begin
+            block_step[group][block] <= step[group];
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       guard_step    <= '0;
       guard_valid   <= 1'b0;
-      guard_settled <= 1'b0;
       since_step    <= '0;
       since_valid   <= 1'b0;
       before_step   <= '0;
       before_valid  <= 1'b0;
-      queued_step   <= '0;
-      queued_valid  <= 1'b0;
       round_request <= 1'b0;
       round_open    <= 1'b0;
     end else begin
@@ -165,11 +235,9 @@ module reference_tracker (
       end
 
       if (flush_pending) begin
-        guard_valid   <= 1'b0;
-        guard_settled <= 1'b0;
-        since_valid   <= 1'b0;
-        before_valid  <= 1'b0;
-        queued_valid  <= 1'b0;
+        guard_valid  <= 1'b0;
+        since_valid  <= 1'b0;
+        before_valid <= 1'b0;
       end else begin
         if (!guard_valid && |accept) begin
           guard_step  <= guard_base;
@@ -185,15 +253,8 @@ module reference_tracker (
           since_valid <= ~since_offset[5];
         end
 
-        if (answer) begin
-          queued_step  <= guard_base + queued_offset;
-          queued_valid <= ~queued_offset[5];
-          if (guard_valid && (guard_settled || floor_valid) && !candidate_offset[5]) begin
-            guard_step <= candidate_base + candidate_offset;
-          end
-          if (guard_valid && floor_valid) begin
-            guard_settled <= 1'b1;
-          end
+        if (answer && guard_valid && floor_valid && !candidate_offset[5]) begin
+          guard_step <= guard_step + candidate_offset;
         end
       end
     end

@@ -38,8 +38,8 @@ module reorder_window #(
   // Only the entry that will be the head next cycle is tested, straight from the
   // current R, so that a head is held for at most one cycle after R becomes valid.
   // The test (R - LATENESS) - t >= 0 agrees with R - t >= LATENESS while the hit
-  // lies less than 2^15 - LATENESS ahead of R, as the span guard keeps it. The
-  // three terms are reduced carry-save to keep the test one adder deep.
+  // lies less than 2^15 - LATENESS ahead of R. The three terms are reduced
+  // carry-save to keep the test one adder deep.
   function automatic logic passes(input logic [15:0] reference, input logic [13:0] late,
                                   input logic [15:0] time_stamp);
     logic [15:0]        minus_late;
@@ -56,13 +56,23 @@ module reorder_window #(
     return margin >= 0;
   endfunction
 
+  // A hit whose top six bits lie 1 to 31 steps of 1,024 ticks ahead of R's is
+  // held back outright. Before the span guard's first answer after a reset or
+  // flush, R in the core can be a late hit read first, and a held hit up to
+  // 2^15 ahead of it would wrap the test above.
+  function automatic logic ahead(input logic [15:0] reference, input logic [15:0] time_stamp);
+    logic [5:0] difference;
+    difference = time_stamp[15:10] - reference[15:10];
+    return !difference[5] && difference != 6'd0;
+  endfunction
+
   logic test_head;
   logic test_second;
   logic test_incoming;
 
-  assign test_head     = r_valid & passes(r_time, lateness, hits[0][31:16]);
-  assign test_second   = r_valid & passes(r_time, lateness, hits[1][31:16]);
-  assign test_incoming = r_valid & passes(r_time, lateness, q_rd_data[31:16]);
+  assign test_head     = r_valid & passes(r_time, lateness, hits[0][31:16]) & ~ahead(r_time, hits[0][31:16]);
+  assign test_second   = r_valid & passes(r_time, lateness, hits[1][31:16]) & ~ahead(r_time, hits[1][31:16]);
+  assign test_incoming = r_valid & passes(r_time, lateness, q_rd_data[31:16]) & ~ahead(r_time, q_rd_data[31:16]);
 
   // QUEUE READS
   // At most one read is outstanding, so q_empty has caught up with the last read

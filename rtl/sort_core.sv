@@ -15,10 +15,12 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   output logic [23:0]  fifo_wr_rec1,
   input  logic         fifo_room,       // the output FIFO has at least two free entries (registered)
   input  logic [7:0]   q_idle,          // per group: queue empty, no read in flight, nothing captured
+  input  logic [31:0]  q_taken,         // per group: block of the oldest entry not yet in its window
   input  logic         round_request,   // toggle from the link side: span floor round
   output logic [15:0]  floor_time,      // span floor answer, for the guard on the link side
   output logic         floor_valid,
-  output logic         all_consumed,
+  output logic [7:0]   consumed,
+  output logic [31:0]  taken_block,
   output logic         round_answer,
   output logic         flush_acknowledge, // toggle back with the floor once the path has drained
   output logic [7:0]   forced_event,    // one-cycle pulses
@@ -212,10 +214,12 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
     .tree_held    (tree_held),
     .tree_time    (tree_time),
     .queue_idle   (q_idle),
+    .queue_taken  (q_taken),
     .round_request(round_request),
     .floor_time   (floor_time),
     .floor_valid  (floor_valid),
-    .all_consumed (all_consumed),
+    .consumed     (consumed),
+    .taken_block  (taken_block),
     .round_answer (round_answer)
   );
 

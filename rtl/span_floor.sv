@@ -12,10 +12,12 @@ module span_floor (
   input  logic [13:0]  tree_held,
   input  logic [223:0] tree_time,
   input  logic [7:0]   queue_idle,      // queue empty, no read in flight and nothing captured
+  input  logic [31:0]  queue_taken,     // per queue: block of the oldest entry not yet in its window
   input  logic         round_request,   // toggle from the link side, crossed with R
   output logic [15:0]  floor_time,
   output logic         floor_valid,
-  output logic         all_consumed,    // every hit seen queued at the round before has reached the core
+  output logic [7:0]   consumed,        // per queue: every hit it showed at the round before is in the core
+  output logic [31:0]  taken_block,     // queue_taken at the snapshot
   output logic         round_answer     // the round that floor_time answers
 );
 
@@ -24,25 +26,25 @@ module span_floor (
   // ROUND ARRIVAL
   // Every hit that a queue showed at a round has entered its window, where the
   // snapshot sees it, once that queue has been idle since. The next round's
-  // answer says whether every queue has.
+  // answer says which queues have.
   logic       round_seen;
   logic       arrival;
   logic [7:0] waiting;
-  logic       consumed_now;
-  logic       consumed;
+  logic [7:0] consumed_now;
+  logic [7:0] consumed_held;
 
   assign arrival      = round_request != round_seen;
-  assign consumed_now = arrival ? ~|waiting : consumed;
+  assign consumed_now = arrival ? ~waiting : consumed_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      round_seen <= 1'b0;
-      consumed   <= 1'b0;
-      waiting    <= '0;
+      round_seen    <= 1'b0;
+      consumed_held <= '0;
+      waiting       <= '0;
     end else begin
-      round_seen <= round_request;
-      consumed   <= consumed_now;
-      waiting    <= arrival ? 8'hFF : waiting & ~queue_idle;
+      round_seen    <= round_request;
+      consumed_held <= consumed_now;
+      waiting       <= arrival ? 8'hFF : waiting & ~queue_idle;
     end
   end
 
@@ -88,7 +90,8 @@ module span_floor (
   logic [15:0]     stage_time;
   logic            stage_valid;
   logic            stage_round;
-  logic            stage_consumed;
+  logic [7:0]      stage_consumed;
+  logic [31:0]     stage_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,7 +99,8 @@ module span_floor (
       stage_time     <= '0;
       stage_valid    <= 1'b0;
       stage_round    <= 1'b0;
-      stage_consumed <= 1'b0;
+      stage_consumed <= '0;
+      stage_taken    <= '0;
     end else begin
       for (int index = 0; index < 6; index++) begin
         stage_distance[index] <= larger(larger(distance[4*index], distance[4*index+1]),
@@ -106,6 +110,7 @@ module span_floor (
       stage_valid    <= r_valid & ~flush;
       stage_round    <= round_request;
       stage_consumed <= consumed_now;
+      stage_taken    <= queue_taken;
     end
   end
 
@@ -119,12 +124,14 @@ module span_floor (
     if (!rst_n) begin
       floor_time   <= '0;
       floor_valid  <= 1'b0;
-      all_consumed <= 1'b0;
+      consumed     <= '0;
+      taken_block  <= '0;
       round_answer <= 1'b0;
     end else begin
       floor_time   <= stage_time - {oldest, 10'd0};
       floor_valid  <= stage_valid;
-      all_consumed <= stage_consumed;
+      consumed     <= stage_consumed;
+      taken_block  <= stage_taken;
       round_answer <= stage_round;
     end
   end
