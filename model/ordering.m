@@ -62,7 +62,6 @@ var
   b_link: reference;
   guard_ref: reference;
   floor_ref: reference;     -- F: no held hit is older
-  floor_settled: boolean;   -- a round has answered since the stand-in was set
   l_flush: boolean;         -- idle flush not yet acknowledged
 
   -- CROSSINGS
@@ -420,7 +419,6 @@ begin
   clear_reference(b_link);
   clear_reference(guard_ref);
   clear_reference(floor_ref);
-  floor_settled := false;
   l_flush := false;
   r_busy := false;
   r_flush := false;
@@ -475,7 +473,7 @@ ruleset g: group_id; d: offset do
     if SPAN_FLOOR then
       if floor_ref.valid then
         above := (t + STAMPS - floor_ref.v) % STAMPS;
-        accept := above < (floor_settled ? HALF : GUARD);
+        accept := above < HALF;
       else
         accept := true;
       end;
@@ -504,10 +502,9 @@ ruleset g: group_id; d: offset do
       if GUARD_REFERENCE & !guard_ref.valid then
         set_reference(guard_ref, t);
       end;
-      -- the stand-in floor lies half the narrow span below the first hit
+      -- the first hit sets the floor 2^14 below itself
       if SPAN_FLOOR & !floor_ref.valid then
-        set_reference(floor_ref, (t + STAMPS - GUARD / 2) % STAMPS);
-        floor_settled := false;
+        set_reference(floor_ref, (t + STAMPS - GUARD) % STAMPS);
       end;
       queue[g][q_count[g]].ts := t;
       queue[g][q_count[g]].late := r_front.valid & diff(t, r_front.v) < -LATENESS;
@@ -616,7 +613,6 @@ begin
   r_busy := false;
   clear_reference(guard_ref);
   clear_reference(floor_ref);
-  floor_settled := false;
   l_flush := false;
 end;
 
@@ -689,7 +685,6 @@ begin
   if low > 0 then
     floor_ref.v := (floor_ref.v + low) % STAMPS;
   end;
-  floor_settled := true;
 end;
 
 

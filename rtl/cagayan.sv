@@ -288,16 +288,16 @@ module cagayan #(
   logic [15:0]  floor_time;
   logic         floor_valid;
   logic [7:0]   consumed;
-  logic [31:0]  taken_block;
+  logic [23:0]  taken_block;
   logic         round_answer;
   logic [15:0]  floor_time_link;
   logic         floor_valid_link;
   logic [7:0]   consumed_link;
-  logic [31:0]  taken_block_link;
+  logic [23:0]  taken_block_link;
   logic         round_answer_link;
   logic         round_request_link;
   logic         round_request;
-  logic [31:0]  write_block;
+  logic [23:0]  write_block;
   logic         flush_request_link;
   logic         flush_request;
   logic         flush_acknowledge;
@@ -354,7 +354,7 @@ module cagayan #(
   );
 
   value_bridge #(
-    .WIDTH(59)
+    .WIDTH(51)
   ) u_floor_bridge (
     .src_clk  (core_clock),
     .src_rst_n(core_ptr_rst_n),
@@ -423,7 +423,7 @@ module cagayan #(
   logic [7:0]   queue_read_valid;
   logic [255:0] queue_read_data;
   logic [7:0]   queue_idle;
-  logic [31:0]  queue_taken;
+  logic [23:0]  queue_taken;
 
   for (genvar group = 0; group < 8; group++) begin : g_queue
     hit_queue u_queue (
@@ -433,7 +433,7 @@ module cagayan #(
       .wr_valid         (queue_write[group]),
       .wr_data          (queue_data[32*group +: 32]),
       .full             (queue_full[group]),
-      .write_block      (write_block[4*group +: 4]),
+      .write_block      (write_block[3*group +: 3]),
       .clk_core         (core_clock),
       .core_rst_n       (core_path_rst_n),
       .core_ptr_rst_n   (core_ptr_rst_n),
@@ -442,7 +442,7 @@ module cagayan #(
       .rd_data          (queue_read_data[32*group +: 32]),
       .empty            (queue_empty[group]),
       .idle             (queue_idle[group]),
-      .taken_block      (queue_taken[4*group +: 4]),
+      .taken_block      (queue_taken[3*group +: 3]),
       .link_run         (link_run),
       .core_run         (core_run),
       .test_mode        (test_mode_p2c),

@@ -6,7 +6,7 @@ module hit_queue (
   input  logic        wr_valid,
   input  logic [31:0] wr_data,
   output logic        full,
-  output logic [3:0]  write_block,  // block of the next entry written, with the wrap bit
+  output logic [2:0]  write_block,  // block of the next entry written, with the wrap bit
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        core_ptr_rst_n,
@@ -15,7 +15,7 @@ module hit_queue (
   output logic [31:0] rd_data,
   output logic        empty,
   output logic        idle,         // core view: empty, no read in flight and nothing captured
-  output logic [3:0]  taken_block,  // block of the oldest entry not yet in the window, with the wrap bit
+  output logic [2:0]  taken_block,  // block of the oldest entry not yet in the window, with the wrap bit
   input  logic        link_run,
   input  logic        core_run,
   input  logic        test_mode,
@@ -53,7 +53,7 @@ module hit_queue (
   logic [8:0] write_next;
 
   assign write_next  = write_pointer + {8'd0, wr_valid};
-  assign write_block = write_next[8:5];
+  assign write_block = write_next[8:6];
 
   always_ff @(posedge clk_link or negedge link_ptr_rst_n) begin
     if (!link_ptr_rst_n) begin
@@ -152,7 +152,7 @@ module hit_queue (
   logic [8:0] taken_pointer;
 
   assign taken_pointer = read_pointer - {8'd0, read_pending} - {8'd0, rd_valid};
-  assign taken_block   = taken_pointer[8:5];
+  assign taken_block   = taken_pointer[8:6];
 
   // MEMORY
   sram_2p_256x32 #(

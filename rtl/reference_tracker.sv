@@ -8,9 +8,9 @@ module reference_tracker (
   input  logic [15:0]  floor_time,           // the core's span floor answer
   input  logic         floor_valid,
   input  logic [7:0]   consumed,             // per queue: idle since the round before
-  input  logic [31:0]  taken_block,          // per queue: block of the oldest entry not taken in
+  input  logic [23:0]  taken_block,          // per queue: block of the oldest entry not taken in
   input  logic         round_answer,
-  input  logic [31:0]  write_block,          // per queue: block of the next entry written
+  input  logic [23:0]  write_block,          // per queue: block of the next entry written
   input  logic         flush_acknowledge,    // toggle from the core, crossed with the floor
   input  logic [15:0]  idle_timeout,
   output logic [7:0]   wr_valid,
@@ -151,56 +151,76 @@ module reference_tracker (
   assign answer = round_open & (round_answer == round_request);
 
   // QUEUE BLOCKS
-  // Each queue's 256 entries form eight blocks of 32, and each block keeps the
+  // Each queue's 256 entries form four blocks of 64, and each block keeps the
   // smallest step written into it. An answer gives the block of the oldest
   // entry that the core had not taken in when it made its floor, and every
-  // block from there to the one now written may still hold a queued hit. Only
-  // a queue that has not been idle since the round before adds its blocks to
-  // the candidates, so a block's older entries, already taken in, hold F back
-  // only while that queue has a backlog.
-  logic [7:0][7:0][5:0] block_step;
-  logic [7:0][7:0]      block_valid;
-  logic [7:0][7:0]      block_live;
-  logic [7:0][3:0]      block_span;
-  logic [7:0][5:0]      group_offset;
+  // block from there to the one now written may still hold a queued hit. A
+  // queue that has not been idle since the round before adds those blocks to
+  // the candidates. In a queue that has, every entry not taken in is a hit of
+  // the last two rounds, so its blocks take the smallest of those instead.
+  // Every block then stays at or above F, and blocks are compared by the sign
+  // of their difference.
+  function automatic logic [6:0] older_step(input logic [6:0] first, input logic [6:0] second);
+    logic [5:0] difference;
+    difference = second[5:0] - first[5:0];
+    if (!second[6]) begin
+      return first;
+    end else if (!first[6]) begin
+      return second;
+    end
+    return difference[5] ? second : first;
+  endfunction
+
+  logic [7:0][3:0][5:0] block_step;
+  logic [7:0][3:0]      block_valid;
+  logic [7:0][3:0]      block_live;
+  logic [7:0][3:0]      block_base_valid;
+  logic [7:0][3:0][5:0] block_base;
+  logic [7:0]           block_keep;
+  logic [7:0][6:0]      group_oldest;
+  logic [6:0]           queued_oldest;
+  logic [5:0]           recent_step;
+
+  assign recent_step = guard_base + recent_offset;
 
   always_comb begin
     for (int group = 0; group < 8; group++) begin
-      block_span[group] = write_block[4*group +: 4] - taken_block[4*group +: 4];
-      for (int block = 0; block < 8; block++) begin
-        logic [2:0] from_taken;
-        from_taken = 3'(block) - taken_block[4*group +: 3];
-        block_live[group][block] = block_valid[group][block] & (~answer | ({1'b0, from_taken} <= block_span[group]));
+      logic [2:0] span;
+      logic [1:0] written;
+      logic [5:0] rise;
+      logic       reseed;
+      span    = write_block[3*group +: 3] - taken_block[3*group +: 3];
+      written = write_block[3*group +: 2];
+      reseed  = answer & consumed[group];
+      for (int block = 0; block < 4; block++) begin
+        logic [1:0] from_taken;
+        from_taken = 2'(block) - taken_block[3*group +: 2];
+        block_live[group][block]       = block_valid[group][block] & (~answer | ({1'b0, from_taken} <= span));
+        block_base_valid[group][block] = block_live[group][block] & (~reseed | ~recent_offset[5]);
+        block_base[group][block]       = reseed ? recent_step : block_step[group][block];
       end
+      rise = step[group] - block_base[group][written];
+      block_keep[group] = block_base_valid[group][written] & ~rise[5];
+      group_oldest[group] = older_step(older_step({block_live[group][0] & ~consumed[group], block_step[group][0]},
+                                                  {block_live[group][1] & ~consumed[group], block_step[group][1]}),
+                                       older_step({block_live[group][2] & ~consumed[group], block_step[group][2]},
+                                                  {block_live[group][3] & ~consumed[group], block_step[group][3]}));
     end
+    queued_oldest = older_step(older_step(older_step(group_oldest[0], group_oldest[1]),
+                                          older_step(group_oldest[2], group_oldest[3])),
+                               older_step(older_step(group_oldest[4], group_oldest[5]),
+                                          older_step(group_oldest[6], group_oldest[7])));
   end
 
-  always_comb begin
-    for (int group = 0; group < 8; group++) begin
-      group_offset[group] = 6'd32;
-      if (!consumed[group]) begin
-        for (int block = 0; block < 8; block++) begin
-          group_offset[group] = smaller(group_offset[group],
-                                        offset(block_live[group][block], block_step[group][block], guard_base));
-        end
-      end
-    end
-    queued_offset = 6'd32;
-    for (int group = 0; group < 8; group++) begin
-      queued_offset = smaller(queued_offset, group_offset[group]);
-    end
-  end
-
+  assign queued_offset    = offset(queued_oldest[6], queued_oldest[5:0], guard_base);
   assign candidate_offset = smaller(smaller(offset(floor_valid, floor_time[15:10], guard_base), recent_offset),
                                     queued_offset);
 
   for (genvar group = 0; group < 8; group++) begin : g_block
-    for (genvar block = 0; block < 8; block++) begin : g_entry
-      logic       write_here;
-      logic [5:0] rise;
+    for (genvar block = 0; block < 4; block++) begin : g_entry
+      logic write_here;
 
-      assign write_here = accept[group] & (write_block[4*group +: 3] == 3'(block));
-      assign rise       = step[group] - block_step[group][block];
+      assign write_here = accept[group] & (write_block[3*group +: 2] == 2'(block));
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -209,9 +229,11 @@ module reference_tracker (
         end else if (flush_pending) begin
           block_valid[group][block] <= 1'b0;
         end else begin
-          block_valid[group][block] <= block_live[group][block] | write_here;
-          if (write_here && !(block_live[group][block] && !rise[5])) begin
+          block_valid[group][block] <= block_base_valid[group][block] | write_here;
+          if (write_here && !block_keep[group]) begin
             block_step[group][block] <= step[group];
+          end else begin
+            block_step[group][block] <= block_base[group][block];
           end
         end
       end

@@ -15,12 +15,12 @@ module sort_core #(parameter int WINDOW_DEPTH = 8) (
   output logic [23:0]  fifo_wr_rec1,
   input  logic         fifo_room,       // the output FIFO has at least two free entries (registered)
   input  logic [7:0]   q_idle,          // per group: queue empty, no read in flight, nothing captured
-  input  logic [31:0]  q_taken,         // per group: block of the oldest entry not yet in its window
+  input  logic [23:0]  q_taken,         // per group: block of the oldest entry not yet in its window
   input  logic         round_request,   // toggle from the link side: span floor round
   output logic [15:0]  floor_time,      // span floor answer, for the guard on the link side
   output logic         floor_valid,
   output logic [7:0]   consumed,
-  output logic [31:0]  taken_block,
+  output logic [23:0]  taken_block,
   output logic         round_answer,
   output logic         flush_acknowledge, // toggle back with the floor once the path has drained
   output logic [7:0]   forced_event,    // one-cycle pulses

@@ -12,12 +12,12 @@ module span_floor (
   input  logic [13:0]  tree_held,
   input  logic [223:0] tree_time,
   input  logic [7:0]   queue_idle,      // queue empty, no read in flight and nothing captured
-  input  logic [31:0]  queue_taken,     // per queue: block of the oldest entry not yet in its window
+  input  logic [23:0]  queue_taken,     // per queue: block of the oldest entry not yet in its window
   input  logic         round_request,   // toggle from the link side, crossed with R
   output logic [15:0]  floor_time,
   output logic         floor_valid,
   output logic [7:0]   consumed,        // per queue: every hit it showed at the round before is in the core
-  output logic [31:0]  taken_block,     // queue_taken at the snapshot
+  output logic [23:0]  taken_block,     // queue_taken at the snapshot
   output logic         round_answer     // the round that floor_time answers
 );
 
@@ -91,7 +91,7 @@ module span_floor (
   logic            stage_valid;
   logic            stage_round;
   logic [7:0]      stage_consumed;
-  logic [31:0]     stage_taken;
+  logic [23:0]     stage_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
