@@ -8,7 +8,8 @@ come from the first review; rows S1 to S4 come from a second review of the plan.
 Rows M1 to M3 come from the ordering models, after the RTL freeze. Rows P1 to
 P3 come from the findings on release 1.1, P4 from the release 1.2 run, P5
 from the release 1.3 bench, P6 to P9 from probing release 1.3 at its
-pins, and P10 from probing release 1.4 at its pins.
+pins, P10 from probing release 1.4 at its pins, and P11 and P12 from
+probing release 1.5 at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +255,30 @@ pins, and P10 from probing release 1.4 at its pins.
        guard").
      - bench run ``inorder_lateness`` at ``LATENESS`` 9,774 and 16,383, at
        both grades and at window depths 5 and 12
+   * - P11
+     - A late hit at the start of a stream was dropped. Until the core's first
+       answer after a reset, BIST or idle flush, the stand-in F lay 2^13
+       below the lowest writable group's hit with a span of 2^14, so a hit
+       more than about 2^13 behind the first one, or the newest of one cycle
+       on a higher group, was rejected although it lay within ``LATENESS``
+       of R.
+     - serious
+     - Release 1.6: the newest hit of the cycle sets F 2^14 below it with the
+       full 2^15 span, and the window's R test holds back a hit whose top six
+       bits lie ahead of R's, which keeps that test right while R in the core
+       is a late hit read first.
+     - bench run ``late_start`` at both grades and at window depths 5 and 12
+   * - P12
+     - Hits sent in time order were dropped while a backlog drained. The link
+       side kept the smallest timestamp of every round whose hits might still
+       be queued until every queue had been idle since the round before,
+       which never happens during a drain, so F stayed below the first hit of
+       the backlog until the chip had emptied.
+     - serious
+     - Release 1.6: the core's answer gives, per queue, whether it has been
+       idle and the block of its oldest entry not yet in its window. The link
+       side keeps the smallest step written into each 64-entry block of each
+       queue and counts only the blocks that a backlogged queue may still
+       hold (specification, "Span guard").
+     - bench run ``backlog_drain`` at 7 to 11 ticks a link cycle, at both
+       grades and at window depths 5 and 12

@@ -166,22 +166,28 @@ A completed hit is accepted, dropped or counted as a framing error:
 
 The span guard keeps a floor F that no timestamp held in the chip is older
 than, and rejects a hit whose timestamp ``t`` gives ``t - F``, modulo 2^16, of
-2^15 or more: a hit older than F or 2^15 ticks or more ahead of it. F rises
-as the chip drains, and it always lies at least 2^14 ticks behind R as the
-core sees it. After a reset, BIST or an idle flush, until the core first
-answers (within 22 link cycles in the bench runs), F stands about 2^13
-ticks below the
-first hit accepted and hits 2^13 ticks or more ahead of that hit are rejected
-too. The specification ("Span guard") gives the rule in full. So:
+2^15 or more: a hit older than F or 2^15 ticks or more ahead of it. F always
+lies at least 2^14 ticks behind R. After a reset, BIST or an idle flush, the
+newest hit of the first link cycle with hits sets F 2^14 below it, rounded
+down to 1,024 ticks. F then rises as the chip drains, in rounds of at most 22
+link cycles in the bench runs, to the oldest timestamp still held, queued hits
+included, less up to 3,072 ticks of rounding. For a queue that holds a
+backlog, the up to 63 hits written before its oldest queued hit in the same
+64-entry block count too. The specification ("Span guard") gives the rule in
+full. So:
 
-- a hit at most 2^14 ticks behind R (as the core sees it) is never rejected;
+- a hit at most 2^14 ticks behind R (of several hits in one link cycle the
+  newest counts) is never rejected;
 - while ``out_ready`` lets every word go, a front end that sends its hits in
   time order loses none at any ``LATENESS`` from 0 to 16383, as long as the
   larger of 2^14 and ``LATENESS + s``, plus ``s``, 3,072 and the ticks by
   which R moves in 64 link cycles, stays below 2^15 (``s`` is the largest
   step between successive hits);
-- while the output is stalled, hits are kept only less than 2^15 ahead of the
-  oldest hit accepted since the stall began.
+- once the output has stalled and a backlog drains, hits sent in time order
+  are still all kept as long as the span from the oldest hit that the chip
+  held 64 link cycles earlier to the new hit, plus ``63 s1`` and 3,072 ticks,
+  stays below 2^15, where ``s1`` is the largest step between successive hits
+  of one group.
 
 Output link
 -----------
@@ -389,7 +395,7 @@ All registers are 16 bits; unused bits read as zero and ignore writes.
    * - 0x0A
      - ``REVISION``
      - RO
-     - 0x1400
+     - 0x1600
      - 15:8 base-layer revision, 3:0 metal revision
    * - 0x10 + N
      - ``HITS[N]``
@@ -421,7 +427,8 @@ them. Each bit of the metal field (bits 3:0) comes from a metal-programmable
 tie pair, a tie-low and a tie-high cell placed side by side, and the bit's net
 is joined to one of the two in metal. A metal-only revision moves those joints
 and increments the metal field, while the base field stays. Bits 7:4 read as
-zero. Releases 1.3, 1.4 and 1.5 read 0x1300, 0x1400 and 0x1500.
+zero. Releases 1.3, 1.4, 1.5 and 1.6 read 0x1300, 0x1400, 0x1500 and
+0x1600.
 
 Where two requests meet on one register:
 

@@ -9,15 +9,15 @@ merge tree cycle by cycle. Both run at the smallest sizes at which requests
 collide, with 4-bit timestamps in which 8 stands for 2^15 and 4 for 2^14.
 
 The message-level model's span guard is the floor F of the specification
-("Span guard"). A hit is accepted when it lies less than 2^15 above F, or
-2^14 above the stand-in F that the first hit after a flush sets. A round is
-one step of the model: F rises to the oldest of R - 2^14, B, every hit in the
+("Span guard"). A hit is accepted when it lies less than 2^15 above F, and
+the first hit after a reset or flush sets F 2^14 below itself. A round is one
+step of the model: F rises to the oldest of R - 2^14, B, every hit in the
 queues, reads, windows and merge tree, and R on its way, and never moves
-back. The crossings of a round, the link side's minima kept while it runs and
-the steps of 1,024 ticks are left out, since the specification's bound covers
-them, and so is the in-order promise itself: the model does not check that a
-hit sent in time order is accepted, which the bench run ``inorder_lateness``
-does. With the floor the link side reads only whether B is valid. Release
+back. The crossings of a round, the link side's minima and queue blocks kept
+while it runs and the steps of 1,024 ticks are left out, since they only keep
+F lower, and so is the in-order promise itself: the model does not check that
+a hit sent in time order is accepted, which the bench runs
+``inorder_lateness``, ``late_start`` and ``backlog_drain`` do. With the floor the link side reads only whether B is valid. Release
 1.4's guard with its own reference G (below) stays as the run
 ``ordering-guard``.
 

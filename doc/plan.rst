@@ -510,4 +510,6 @@ Throughput and sizes
 - The span guard keeps every held timestamp less than 2^15 ahead of its
   floor, which stays at least 2^14 behind R in the core. A hit read into a
   window then lies less than 2^15 - ``LATENESS`` ahead of R, where the R test
-  is right, so ``LATENESS`` is at most 16,383 ticks.
+  is right, so ``LATENESS`` is at most 16,383 ticks. Before the guard's first
+  answer after a flush, the R test also holds back a hit whose top six bits
+  lie ahead of R's.

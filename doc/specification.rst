@@ -117,7 +117,14 @@ hit before it is coded, not B and not R on either side. A completed hit with
 timestamp ``t`` is accepted only if ``t - F``, taken modulo 2^16, is less than
 2^15. Other hits are dropped and counted in ``DROPS[N]``. Every held timestamp
 then lies in the span from F to F + 2^15 - 1, so every pair that the chip
-compares lies less than 2^15 apart, whatever the input.
+compares lies less than 2^15 apart, whatever the input. F and the minimums
+below are kept in steps of 1,024 ticks, rounded down, so a hit is placed
+against F by its top six bits.
+
+F is invalid after reset and BIST and during an idle flush. While it is
+invalid, the newest of the hits that complete in one link cycle and can be
+written (their queue is not full) sets F 2^14 below its own step, and every
+hit of that cycle is judged against it. F then lies at least 2^14 behind R.
 
 F rises in rounds. The link side starts a round by changing a request toggle
 that crosses with R. When the core sees the new request it takes the smallest
@@ -130,43 +137,46 @@ of these, measured back from its R:
 
 Distances are counted in steps of 1,024 ticks and rounded up, so the core
 floor can only come out lower than the oldest. The core answers with it, in
-the bundle that also carries the flush acknowledge, together with a flag that
-is set when every queue has been idle (empty, with no read in flight) at some
-cycle since the round before. A hit that a queue held at that round has then
-entered its window.
+the bundle that also carries the flush acknowledge, and adds two things for
+each queue: a flag that is set when the queue has been idle (empty, with no
+read in flight) at some cycle since the round before, and the block of its
+oldest entry that has not yet entered its window.
 
 Hits still in a queue are not in the core floor, so the link side keeps the
-smallest timestamp it accepted since the request, the smallest of the round
-before it, and the smallest of earlier rounds whose hits may still be
-queued. A set flag clears the last of these. On each answer F becomes the
-smallest of the core floor, those kept minimums and the R now crossing to the
-core, all rounded down to a step, and a new round starts. Once the core's
-first answer has set it, F never moves back.
-A round takes at most 22 link cycles in the bench runs, outside resets and
-BIST.
+smallest timestamp it accepted since the request and the smallest of the
+round before it. Each queue's 256 entries also form four blocks of 64, and
+for each block the link side keeps the smallest step written into it. On each
+answer:
+
+- a queue whose flag is set holds no entry older than the two rounds' hits,
+  so each of its blocks that is still in use takes their minimum;
+- for any other queue, the blocks from the one that holds its oldest entry
+  not yet in its window to the one being written are candidates, and its
+  other blocks are cleared;
+- F becomes the larger of itself and the smallest of the core floor, the two
+  rounds' minimums and the candidate blocks, and a new round starts.
+
+F never moves back until it is cleared. A round takes at most 22 link cycles
+in the bench runs, outside resets and BIST.
 
 The request toggle passes one flip-flop more than the queue pointers, so
 every hit accepted before the request is visible in its queue when the core
 sees it. A queue is idle only once the last hit read from it is in its
-window. The floor therefore never passes a held hit, and the argument rests on
-flip-flop counts alone, not on crossing latencies.
+window, and an entry counts as taken in only once it is in its window. The
+floor therefore never passes a held hit, and the argument rests on flip-flop
+counts alone, not on crossing latencies.
 
-R - 2^14 keeps F at least 2^14 behind R in the core. A hit read into a window
-then lies less than 2^15 - ``LATENESS`` ahead of R, the range in which the R
-test is right, and every hit that is at most 2^14 behind R in the core is
-accepted.
-
-F is invalid after reset and BIST and during an idle flush. While it is
-invalid, the first hit that can be written (the lowest group whose queue is
-not full) gives a stand-in F 2^13 below its timestamp, rounded down to a
-step, and until an answer
-with a valid core floor arrives only hits less than 2^14 ahead of the stand-in
-are accepted. The hits completed in the same link cycle are judged against
-that stand-in. The first such answer sets F, which may then lie below the
-stand-in.
+R - 2^14 keeps F at least 2^14 behind R in the core after the first answer.
+A hit read into a window then lies less than 2^15 - ``LATENESS`` ahead of R,
+the range in which the R test is right. Before the first answer, R in the
+core can be a late hit read ahead of newer ones, so the R test also holds
+back every hit whose top six bits lie 1 to 31 steps ahead of R's. With every
+held timestamp and R between F and F + 2^15, that test alone is right.
 
 What the guard keeps and drops:
 
+- A hit at most 2^14 ticks behind R (the newest hit accepted, its own cycle
+  included) is never dropped by the guard, before the first answer too.
 - In steady flow of a stream in time order (the output takes every word and
   every queue is idle at least once a round) F trails R by at most the larger
   of 2^14 and ``LATENESS + s``, plus 3,072 ticks of rounding and the ticks by
@@ -175,11 +185,16 @@ What the guard keeps and drops:
   head by less than ``LATENESS``. A new hit lies at most ``s`` ahead of R,
   so while that sum plus ``s`` stays below 2^15 no hit is dropped, at any
   ``LATENESS`` from 0 to 16383.
-- A hit at most 2^14 ticks behind R in the core is kept, and one older than F
-  is dropped.
-- While a queue is never idle for a round, for example behind a stalled
-  output, F keeps the smallest timestamp accepted since, so new hits are kept
-  only less than 2^15 ahead of it.
+- While a queue holds a backlog, for example behind a stalled output, F lies
+  at most 3,072 ticks below the oldest of the following, as they stood 64 link
+  cycles earlier: R - 2^14, the hits accepted in the two rounds before, every
+  hit held in the chip, and, in a queue that has not been idle for a round,
+  the up to 63 entries written before its oldest entry in the same block. For
+  a stream in time order whose successive hits on one group are at most
+  ``s1`` apart, no hit is dropped while the span from the oldest hit that the
+  chip held 64 link cycles earlier to the new hit, plus ``63 s1`` and 3,072,
+  stays below 2^15.
+- A hit older than F is dropped.
 
 Releasable heads
 ~~~~~~~~~~~~~~~~
@@ -251,8 +266,9 @@ Once the windows, all eight queues and the tree are empty, the coder drops its
 reference, and the acknowledge toggle changes on the same edge.
 It crosses in the same bundle as the core floor, so every answer that the link
 side takes after it was made from the drained path. The link side then clears
-F. Hits that arrive after that wait for the new R as after a reset: the next
-accepted hit loads R and the stand-in F and is escaped with subtype 0.
+F. Hits that arrive after that wait for the new R as after a reset: the first
+cycle with hits loads R and F, and the first hit coded after the flush is
+escaped with subtype 0.
 
 The acknowledgement is needed because F may be cleared only when no hit
 accepted under it is still held. While the output is stalled the flush cannot
