@@ -46,6 +46,7 @@ BENCH_RUNS = \
 	test=inorder_lateness,lateness=16383 \
 	test=span_overload,seed=18 \
 	test=disable_held \
+	test=late_start \
 	test=idle_edge \
 	test=test_mode_exit
 
@@ -95,16 +96,17 @@ bench: $(BENCH_BIN)
 	exit $$status
 
 # WINDOW DEPTH 12
-# The in-order runs again on a second build whose RTL and model both take a
-# window of 12, at both grades' core periods. The bench instance takes the
-# chip's own parameter, so the depth is changed in a copy of the top.
+# The in-order and span guard runs again on a second build whose RTL and model
+# both take a window of 12, at both grades' core periods. The bench instance
+# takes the chip's own parameter, so the depth is changed in a copy of the top.
 DEPTH12_DIR = $(BENCH_DIR)/depth12
 DEPTH12_BIN = $(DEPTH12_DIR)/obj/V$(BENCH_TOP)
 DEPTH12_TOP = $(DEPTH12_DIR)/cagayan.sv
 DEPTH12_RTL = $(filter-out rtl/cagayan.sv,$(BENCH_RTL)) $(DEPTH12_TOP)
 DEPTH12_RUNS = \
 	test=inorder_lateness,lateness=9774 \
-	test=inorder_lateness,lateness=16383
+	test=inorder_lateness,lateness=16383 \
+	test=late_start
 
 $(DEPTH12_TOP): rtl/cagayan.sv tb/bench.mk
 	@mkdir -p $(DEPTH12_DIR)

@@ -3024,6 +3024,158 @@ module cagayan_tb;
     check_counters("group 3 disabled with held hits");
   endtask
 
+  // LATE HIT AT THE START OF A STREAM
+  // With R invalid, group A sends X and group B, k link cycles later, a hit d
+  // ticks behind X. Both lie within LATENESS of R, so the guard must keep both,
+  // and the idle flush that ends the trial lets them out, the older first. The
+  // flush also leaves R invalid and the chip empty for the next trial.
+  localparam int LATE_START_WAIT = 400;     // link cycles after the last strobe
+  localparam int LATE_START_K = 40;
+
+  task automatic late_start_trial(bit [15:0] x, int d, int k, int first_group, int late_group,
+                                  output bit late_kept, output bit first_kept, output string problem);
+    bit [15:0] y;
+    int        first_index;
+    int        late_index;
+    y = x - 16'(d);
+    problem = "";
+    if (model.r_valid) problem = " R valid at the start,";
+    out_log.delete();
+    queue_hit(first_group, {x, next_payload(first_group)});
+    queue_idle(late_group, k);
+    queue_hit(late_group, {y, next_payload(late_group)});
+    wait_ports_idle();
+    link_wait(LATE_START_WAIT);
+    model.settle_drops();
+
+    first_index = output_index(first_group, x);
+    late_index = output_index(late_group, y);
+    late_kept = late_index >= 0;
+    first_kept = first_index >= 0;
+    if (!late_kept) problem = {problem, " older hit lost,"};
+    if (!first_kept) problem = {problem, " newer hit lost,"};
+    if (late_kept && first_kept && late_index > first_index) problem = {problem, " newer hit left first,"};
+    foreach (out_log[i])
+      if (out_log[i].escaped && out_log[i].subtype == 3'd1) problem = {problem, " late escape,"};
+    if (out_log.size() > 2) problem = {problem, $sformatf(" %0d hits out,", out_log.size())};
+    if (problem == "") return;
+    problem = $sformatf("%04h on group %0d, %04h (%0d behind) on group %0d at e0 + %0d:%s", x, first_group, y, d,
+                        late_group, k, problem.substr(0, problem.len() - 2));
+  endtask
+
+  task automatic test_late_start();
+    bit [15:0] starts [5] = '{16'h3988, 16'h4B56, 16'h0400, 16'hC3FF, 16'h7C01};
+    int        distances [7] = '{9300, 10502, 12000, 12169, 14000, 16000, 16383};
+    int        first_groups [2] = '{0, 5};
+    int        late_groups [2] = '{4, 2};
+    int        trials;
+    int        kept;
+    int        sent [8];
+    int        lost [8];
+    int        failed [2];
+    int        failed_at [LATE_START_K + 1];
+    string     first_failure [2];
+    int        late_lost;
+    int        first_lost;
+    bit        late_kept;
+    bit        first_kept;
+    bit        counts_wrong;
+    bit [15:0] value;
+    string     problem;
+    string     k_list;
+    string     drop_list;
+    string     hit_list;
+    string     lost_list;
+
+    pulse_reset(1'b1, 1'b1, 10, 3.0);
+    link_wait(4);
+    set_config(16'd16383, 16'h0100);
+    reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
+    out_ready = 1'b1;
+    link_wait(400);
+
+    // The model judges the hits of a stand-in's first edge against the
+    // stand-in's span of 2^14, which drops hits that this run must see kept.
+    // It takes every hit as maybe dropped instead, and the run checks delivery.
+    model.guard_unknown = 1'b1;
+
+    // older hit on the higher group, then on the lower
+    trials = 0;
+    kept = 0;
+    late_lost = 0;
+    first_lost = 0;
+    foreach (sent[g]) begin
+      sent[g] = 0;
+      lost[g] = 0;
+    end
+    foreach (failed[order]) begin
+      failed[order] = 0;
+      first_failure[order] = "";
+    end
+    foreach (failed_at[k]) failed_at[k] = 0;
+    foreach (starts[s]) begin
+      foreach (distances[i]) begin
+        foreach (first_groups[order]) begin
+          for (int k = 0; k <= LATE_START_K; k++) begin
+            late_start_trial(starts[s], distances[i], k, first_groups[order], late_groups[order], late_kept,
+                             first_kept, problem);
+            trials++;
+            sent[first_groups[order]]++;
+            sent[late_groups[order]]++;
+            kept += int'(late_kept) + int'(first_kept);
+            if (!late_kept) begin
+              late_lost++;
+              lost[late_groups[order]]++;
+            end
+            if (!first_kept) begin
+              first_lost++;
+              lost[first_groups[order]]++;
+            end
+            if (problem == "") continue;
+            if (verbose) note(problem);
+            if (failed[order] == 0) first_failure[order] = problem;
+            failed[order]++;
+            failed_at[k]++;
+          end
+        end
+      end
+    end
+    model.guard_unknown = 1'b0;
+    drain(1000, "late hit at the start");
+
+    // counters
+    counts_wrong = 1'b0;
+    drop_list = "";
+    hit_list = "";
+    lost_list = "";
+    for (int g = 0; g < 8; g++) begin
+      reg_read(ADDR_DROPS + 7'(g), value);
+      if (value != 0) counts_wrong = 1'b1;
+      drop_list = {drop_list, $sformatf(" %0d", value)};
+      reg_read(ADDR_HITS + 7'(g), value);
+      if (int'(value) != sent[g]) counts_wrong = 1'b1;
+      hit_list = {hit_list, $sformatf(" %0d", value)};
+      lost_list = {lost_list, $sformatf(" %0d", lost[g])};
+    end
+    k_list = "";
+    foreach (failed_at[k]) if (failed_at[k] > 0) k_list = {k_list, $sformatf(" %0d:%0d", k, failed_at[k])};
+    $display("late start: %0d trials, %0d of %0d hits out; on groups 0 to 7 lost%s, DROPS%s, HITS%s", trials, kept,
+             2 * trials, lost_list, drop_list, hit_list);
+    if (k_list != "") $display("late start: failed trials by k:%s", k_list);
+    $display("FIGURE late_start_kept %0d", kept);
+    $display("FIGURE late_start_failed %0d", failed[0] + failed[1]);
+
+    foreach (first_failure[order])
+      if (first_failure[order] != "") fail($sformatf("late start: %s", first_failure[order]));
+    if (failed[0] + failed[1] > 0)
+      fail($sformatf("late start: %0d of %0d trials failed (%0d with the older hit on the higher group, %0d on the lower), %0d older and %0d newer hits lost",
+                     failed[0] + failed[1], trials, failed[0], failed[1], late_lost, first_lost));
+    if (counts_wrong)
+      fail($sformatf("late start: DROPS reads%s and HITS%s on groups 0 to 7, expected no drop and every hit sent",
+                     drop_list, hit_list));
+    check_counters("late hit at the start");
+  endtask
+
   // IDLE EDGE
   // In a chain, hits on groups 2 to 7 complete on six consecutive edges, the last
   // at edge n, so that R is valid and the flush waits for IDLE_TIMEOUT alone.
@@ -3208,6 +3360,7 @@ module cagayan_tb;
       "inorder_lateness": test_inorder_lateness();
       "span_overload": test_span_overload(seed);
       "disable_held": test_disable_held();
+      "late_start":   test_late_start();
       "idle_edge":    test_idle_edge();
       "test_mode_exit": test_test_mode_exit();
       default:        fail($sformatf("unknown run '%s'", test_name));
