@@ -47,6 +47,7 @@ BENCH_RUNS = \
 	test=span_overload,seed=18 \
 	test=disable_held \
 	test=late_start \
+	test=backlog_drain \
 	test=idle_edge \
 	test=test_mode_exit
 
@@ -106,7 +107,8 @@ DEPTH12_RTL = $(filter-out rtl/cagayan.sv,$(BENCH_RTL)) $(DEPTH12_TOP)
 DEPTH12_RUNS = \
 	test=inorder_lateness,lateness=9774 \
 	test=inorder_lateness,lateness=16383 \
-	test=late_start
+	test=late_start \
+	test=backlog_drain
 
 $(DEPTH12_TOP): rtl/cagayan.sv tb/bench.mk
 	@mkdir -p $(DEPTH12_DIR)

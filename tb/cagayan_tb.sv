@@ -3176,6 +3176,150 @@ module cagayan_tb;
     check_counters("late hit at the start");
   endtask
 
+  // BACKLOG DRAIN
+  // Every port at full rate, port g one link cycle behind port g - 1, so that a
+  // hit completes every link cycle. A hit strobed in link cycle t carries
+  // X + v t, so the stream is in time order. out_ready falls for 1,800 cycles
+  // and the backlog drains while the ports go on. Every hit must leave, in
+  // the order sent and without a late escape.
+  localparam int BACKLOG_BEFORE = 400;      // link cycles of each out_ready phase
+  localparam int BACKLOG_STALL = 1800;
+  localparam int BACKLOG_AFTER = 6600;
+  localparam int BACKLOG_CYCLES = BACKLOG_BEFORE + BACKLOG_STALL + BACKLOG_AFTER;
+
+  task automatic backlog_trial(int ticks, output int lost, output string problem);
+    bit [15:0] x;
+    bit [15:0] payload;
+    bit [15:0] value;
+    int        slot_of [bit [18:0]];
+    bit [15:0] time_of [int];
+    bit        seen [int];
+    int        slot;
+    int        sent;
+    int        previous;
+    int        misordered;
+    int        late;
+    int        unsent;
+    int        first_lost;
+    int        last_lost;
+    bit        counts_wrong;
+    string     drop_list;
+    string     hit_list;
+
+    pulse_reset(1'b1, 1'b1, 10, 3.0);
+    link_wait(4);
+    set_config(16'd0, 16'd0);
+    reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
+    out_ready = 1'b1;
+    out_log.delete();
+    link_wait(40);
+
+    // the whole stream, slots counted from the first strobe
+    x = 16'h1000;
+    sent = 0;
+    for (int g = 0; g < 8; g++) begin
+      if (g > 0) queue_idle(g, g);
+      for (slot = g; slot < BACKLOG_CYCLES; slot += 8) begin
+        payload = next_payload(g);
+        slot_of[{3'(g), payload}] = slot;
+        time_of[slot] = x + 16'(ticks * slot);
+        queue_hit(g, {time_of[slot], payload});
+        sent++;
+      end
+    end
+
+    link_wait(BACKLOG_BEFORE);
+    out_ready = 1'b0;
+    link_wait(BACKLOG_STALL);
+    out_ready = 1'b1;
+    link_wait(BACKLOG_AFTER);
+    drain(4000, $sformatf("backlog at %0d ticks a cycle", ticks));
+
+    // delivery, order and escapes
+    previous = -1;
+    misordered = 0;
+    late = 0;
+    unsent = 0;
+    foreach (out_log[i]) begin
+      if (!slot_of.exists({out_log[i].group, out_log[i].payload}) ||
+          time_of[slot_of[{out_log[i].group, out_log[i].payload}]] != out_log[i].timestamp) begin
+        unsent++;
+        continue;
+      end
+      slot = slot_of[{out_log[i].group, out_log[i].payload}];
+      seen[slot] = 1'b1;
+      if (slot < previous) misordered++;
+      previous = slot;
+      if (out_log[i].escaped && out_log[i].subtype == 3'd1) late++;
+    end
+    lost = 0;
+    first_lost = -1;
+    last_lost = -1;
+    for (slot = 0; slot < BACKLOG_CYCLES; slot++) begin
+      if (seen.exists(slot)) continue;
+      lost++;
+      if (first_lost < 0) first_lost = slot;
+      last_lost = slot;
+    end
+
+    // counters
+    counts_wrong = 1'b0;
+    drop_list = "";
+    hit_list = "";
+    for (int g = 0; g < 8; g++) begin
+      reg_read(ADDR_DROPS + 7'(g), value);
+      if (value != 0) counts_wrong = 1'b1;
+      drop_list = {drop_list, $sformatf(" %0d", value)};
+      reg_read(ADDR_HITS + 7'(g), value);
+      if (int'(value) != BACKLOG_CYCLES / 8) counts_wrong = 1'b1;
+      hit_list = {hit_list, $sformatf(" %0d", value)};
+    end
+    $display("backlog at %0d ticks a cycle: %0d hits sent, %0d lost, strobed from link cycle %0d to %0d (out_ready rose at %0d)",
+             ticks, sent, lost, first_lost, last_lost, BACKLOG_BEFORE + BACKLOG_STALL);
+    $display("backlog at %0d ticks a cycle: DROPS reads%s, HITS%s", ticks, drop_list, hit_list);
+    $display("FIGURE backlog_sent_v%0d %0d", ticks, sent);
+    $display("FIGURE backlog_lost_v%0d %0d", ticks, lost);
+
+    problem = "";
+    if (lost > 0 || misordered > 0 || late > 0 || unsent > 0 || counts_wrong)
+      problem = $sformatf("%0d ticks a cycle: %0d of %0d hits lost, %0d out of order, %0d late escapes, %0d never sent, DROPS%s, HITS%s",
+                          ticks, lost, sent, misordered, late, unsent, drop_list, hit_list);
+    check_counters($sformatf("backlog at %0d ticks a cycle", ticks));
+  endtask
+
+  task automatic test_backlog_drain();
+    int    ticks;
+    int    first;
+    int    last;
+    int    lost;
+    string problem;
+    string problems [$];
+    string lost_list;
+    first = 7;
+    last = 11;
+    if ($value$plusargs("ticks=%d", ticks)) begin
+      if (ticks < 7 || ticks > 11) begin
+        fail("backlog_drain takes +ticks=V with V from 7 to 11");
+        return;
+      end
+      first = ticks;
+      last = ticks;
+    end
+
+    // a reset between speeds, since R and F follow each stream
+    lost_list = "";
+    for (ticks = first; ticks <= last; ticks++) begin
+      backlog_trial(ticks, lost, problem);
+      if (problem != "") problems.push_back(problem);
+      lost_list = {lost_list, $sformatf(" %0d", lost)};
+    end
+
+    if (problems.size() > 0) fail($sformatf("backlog drain at %s", problems[0]));
+    if (problems.size() > 1)
+      fail($sformatf("backlog drain: %0d of %0d speeds failed, hits lost at %0d to %0d ticks a cycle:%s",
+                     problems.size(), last - first + 1, first, last, lost_list));
+  endtask
+
   // IDLE EDGE
   // In a chain, hits on groups 2 to 7 complete on six consecutive edges, the last
   // at edge n, so that R is valid and the flush waits for IDLE_TIMEOUT alone.
@@ -3361,6 +3505,7 @@ module cagayan_tb;
       "span_overload": test_span_overload(seed);
       "disable_held": test_disable_held();
       "late_start":   test_late_start();
+      "backlog_drain": test_backlog_drain();
       "idle_edge":    test_idle_edge();
       "test_mode_exit": test_test_mode_exit();
       default:        fail($sformatf("unknown run '%s'", test_name));
