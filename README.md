@@ -97,7 +97,7 @@ at +0.15 ns. The grade of each check:
 | Sign-off's bench, coverage, mutants, gate-level bench, power virus (each level's design file) | `cagayan`, `cagayan_eco` (design.json) | `cagayan_150` (design_150.json, every run at `+period_ns=6.667`) |
 | Timing, clocks, electrical, sdc, constrained, exceptions | `cagayan`, `cagayan_eco` | `cagayan_150` (routed layout too, for timing) |
 | Power and IR | 137 MHz virus | 150 MHz virus |
-| `make ci`: all 26 bench runs, the in-order runs at window depth 12, mutants 102 and 104 by hand | `make bench`, `make bench-depth12`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make bench-depth12`, `make mutants-speed-grade` |
+| `make ci`: all 28 bench runs, the in-order, `late_start` and `backlog_drain` runs at window depth 12, mutants 102 and 104 by hand | `make bench`, `make bench-depth12`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make bench-depth12`, `make mutants-speed-grade` |
 | Layout flow and its repairs, the ECO's own timing | - | 6.667 ns |
 | Clock report, scan shift, four-state run, views | grade-free (the four-state run at 137 MHz) | - |
 | BIST with layout delays at three corners (scan-input checks set aside) | 7.299 ns | 6.667 ns |
@@ -499,6 +499,14 @@ Open:
   drains. The bench model leaves hits unsure while any group holds more
   than `WINDOW_DEPTH` hits (57 of the 160 in each depth-5 `inorder_lateness`
   run, whose own checks stay strict).
+- `late_start` and `backlog_drain` fail on release 1.5's RTL at both grades
+  and both window depths, so `make bench` and `make ci` fail until the span
+  guard is mended. After an idle flush at `LATENESS` 16,383, a hit 9,300 to
+  16,383 ticks behind the first one and sent up to 19 link cycles after it
+  is dropped by the stand-in's span (974 of 2,870 trials at 7.299 ns). A
+  backlog left by 1,800 link cycles of low `out_ready` under a stream in
+  time order loses 110 to 524 of 8,800 hits as it drains, at 7 to 11 ticks
+  a link cycle.
 - With `IDLE_TIMEOUT` 0 a silence whose next hit lies 2^15 ticks or more
   ahead of F (about 2^14 ahead of R at a small `LATENESS`) leaves the guard
   behind, and later hits are dropped until the time stamps come round.
@@ -580,7 +588,7 @@ SymbiYosys (`sby`).
 | `make mutant-proofs` | the equivalence proofs of the event bridge's and the packer's survivors and of the window margin's stuck bit (`make window-margin-proof`), each with its broken case (outside CI) |
 | `make mutant-102`, `make mutant-104` | the lateness or latency run on a copy of the RTL with that mutant, which must fail (in CI) |
 | `make mutant-switch`, `make mutant-scan-reset` | the BIST run on a copy with queue 5's switch lacking its core side, and the `test_mode_exit` run on a copy with the core's scan reset inverted at its own clear mux; each must fail (in CI) |
-| `make bench-depth12` | the two `inorder_lateness` runs on a build whose RTL and model take a window of 12, at both grades (in CI) |
+| `make bench-depth12` | the two `inorder_lateness` runs, `late_start` and `backlog_drain` on a build whose RTL and model take a window of 12, at both grades (in CI) |
 | `make mutant-floor`, `make mutant-round` | the `lateness` run on a copy whose span floor compares one distance with bit 2 inverted, and the full-rate run on a copy that starts a guard round every cycle; each must fail on the RTL's own assertion (in CI) |
 | `make bench-speed-grade`, `make mutants-speed-grade` | every bench run, and both mutants by hand, with clk_core at 6.667 ns (in CI); `make bench` and these fail a run that prints NOT RUN |
 | `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (RTL only, outside CI) |
