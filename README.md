@@ -258,6 +258,17 @@ drop is 0.19% of the supply at 137 MHz (0.18% in release 1.4).
 
 ## Closed and open
 
+Closed after release 1.5, in the RTL only (no release run yet):
+
+- A late hit at the start of a stream and a draining backlog no longer
+  lose hits. The bench runs `late_start` (2,870 trials after an idle flush
+  at `LATENESS` 16,383) and `backlog_drain` (a backlog of 1,800 link cycles
+  under a stream in time order, at 7 to 11 ticks a link cycle) pass on the
+  span guard of df8ed7d and acabb84 at both grades and window depths 5 and
+  12. On release 1.5's RTL, at 7.299 ns and depth 5, 974 of the 2,870
+  trials lost a hit sent up to 19 link cycles after the first one, and the
+  backlog lost 110 to 524 of 8,800 hits as it drained.
+
 Closed in release 1.5 (runs/34 and runs/35):
 
 - Hits sent in time order are no longer dropped at a large `LATENESS`: the
@@ -499,14 +510,13 @@ Open:
   drains. The bench model leaves hits unsure while any group holds more
   than `WINDOW_DEPTH` hits (57 of the 160 in each depth-5 `inorder_lateness`
   run, whose own checks stay strict).
-- `late_start` and `backlog_drain` fail on release 1.5's RTL at both grades
-  and both window depths, so `make bench` and `make ci` fail until the span
-  guard is mended. After an idle flush at `LATENESS` 16,383, a hit 9,300 to
-  16,383 ticks behind the first one and sent up to 19 link cycles after it
-  is dropped by the stand-in's span (974 of 2,870 trials at 7.299 ns). A
-  backlog left by 1,800 link cycles of low `out_ready` under a stream in
-  time order loses 110 to 524 of 8,800 hits as it drains, at 7 to 11 ticks
-  a link cycle.
+- On the span guard of df8ed7d and acabb84 the bench runs `registers`,
+  `review` and `guard_stall` fail at both grades. The bench model still
+  judges the first hits after a flush against release 1.5's stand-in (2^13
+  below the lowest group's hit, with a span of 2^14), so it reports hits
+  that the chip now keeps as never accepted, and `guard_stall` expects that
+  stand-in's drops. `late_start` leaves the guard to its own checks for the
+  same reason.
 - With `IDLE_TIMEOUT` 0 a silence whose next hit lies 2^15 ticks or more
   ahead of F (about 2^14 ahead of R at a small `LATENESS`) leaves the guard
   behind, and later hits are dropped until the time stamps come round.
