@@ -75,8 +75,9 @@ balance_taps $roots
 delay_capture_taps $roots $clock(capture_registers) $clock(capture_delay)
 # Balancing puts delay buffers in front of the FIFO banks' tap, near the
 # trunk, and the banks' BIST read clock below that tap then came last of
-# every clk_core sink in BIST mode. Its gates climb again, past the tap's
-# own buffers.
+# every clk_core sink in BIST mode. Its gates climb again by one step only:
+# four steps took them past the tap's own levels on another placement, and
+# the banks' B port clock then came 0.86 ns ahead of the latest sink.
 early_memory_gate_clocks $clock(memory_gate_relift)
 detailed_placement
 connect_supplies

@@ -89,7 +89,7 @@ set clock(memory_core_gates) {u_output_fifo.u_bank0.g_link_b.u_switch.u_core_gat
 set clock(switch_gates) {*.u_switch.u_*_gate}  ;# the SRAMs' test clock switch gates, plain sinks of their trees
 set clock(ddr_muxes) u_output_link.*.u_mux
 set clock(memory_mux_lift) 3            ;# buffers and inverters by which a FIFO bank's BIST read clock may move up its tap
-set clock(memory_gate_relift) 4          ;# the same once the taps are balanced, past a tap's own two levels
+set clock(memory_gate_relift) 1          ;# the same once the taps are balanced
 set clock(capture_registers) {^u_mbist\.captured\\?\[}  ;# the BIST read capture (names as the database escapes them)
 set clock(capture_delay) 2              ;# delay buffers in front of its taps, about 0.25 ns at the slow corner
 set clock(write_only_clocks) {u_output_fifo.u_bank*.u_memory/A_CLK}  ;# SRAM clock pins left on their leaves
