@@ -40,10 +40,9 @@ POLY_BARS = (0.4, 2.4)         # across the Activ square, as the kit's own fill 
 POLY_END = 0.4                 # beyond the Activ square, above GFil.j
 METAL_SPACE = 0.6              # fill to drawn metal, above MFil.c
 # Metal1 leaves room for a bar between the rails of a row of fill cells, and
-# Metal2 between the short vertical wires of pin access. Metal3 takes the
-# same, since its routes in the middle of the core otherwise leave the 800 um
-# window there below 25%.
-METAL_SPACE_LOWER = {"Metal1": 0.5, "Metal2": 0.5, "Metal3": 0.5}
+# Metal2 and Metal3 between the wires of pin access and routing in the middle
+# of the core, whose 800 um window otherwise falls below 25%.
+METAL_SPACE_LOWER = {"Metal1": 0.5, "Metal2": 0.45, "Metal3": 0.5}
 METAL_GAP = 1.0                # between fill squares, above MFil.b
 METAL_TARGET = 0.5             # global density aimed at, between Mn.j and Mn.k
 METAL_CEILING = 0.56           # global density that the first pass must not pass
