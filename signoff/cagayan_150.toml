@@ -20,14 +20,14 @@ gds = "${layout}.gds"
 
 # ECO TARGETS AT 150 MHZ
 # The ECO's own goals hold at this grade too. The drop must end below the
-# routed chip's at the 150 MHz virus (2.442 mV; the ECO layout gives
-# 2.419 mV), and timing within 2 ps of the routed chip's at this grade
-# (+0.0991 ns setup, +0.0449 ns hold). Both references come from this
+# routed chip's at the 150 MHz virus (2.542 mV; the ECO layout gives
+# 2.531 mV), and timing within 2 ps of the routed chip's at this grade
+# (+0.1122 ns setup, +0.0491 ns hold). Both references come from this
 # configuration run on the routed layout of the same build (make signoff
-# runs it with -D layout=build/final/cagayan; development build, runs/34).
+# runs it with -D layout=build/final/cagayan; development build, runs/36).
 [[goal]]
 figure = "ir_drop_mv"
-max = 2.441
+max = 2.541
 
 [[goal]]
 figure = "cells_added"
@@ -43,24 +43,25 @@ max = 0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0970
+min = 0.1101
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0428
+min = 0.0470
 
 # FROZEN
 # The ECO adds supply metal and routes again the nets it cut. Cells,
 # connections, ports, placement, the clock tree and the outline stay as
 # routed. A clock cell that the ECO spreads at a hot spot would be listed
 # here under except, as the ECO writes them (build/eco/frozen_except.toml).
-# In this build it moves one clock inverter at the first hot spot, by 25.9 um
-# to a free site where the routed chip's drop is lower on both nets
-# (build/eco/clock_moves.rpt).
+# In this build it moves two clock inverters at the first hot spot, by 18.6
+# and 25.7 um, to free sites where the routed chip's drop is lower on both
+# nets (build/eco/clock_moves.rpt).
 [frozen]
 start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = [
-  "clkbuf_leaf_220_clock_tap_centre_1_out",
+  "clkbuf_leaf_243_clock_tap_centre_1_out",
+  "clkbuf_leaf_245_clock_tap_centre_1_out",
 ]
-reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move a clock cell of a hot spot to a free site nearby whose drop is lower on both nets, only where every register below it and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves one"
+reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move a clock cell of a hot spot to a free site nearby whose drop is lower on both nets, only where every register below it and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves two"

@@ -14,13 +14,14 @@ core_setup_uncertainty = "0.219"
 layout = "build/eco/cagayan"
 
 # ECO TARGETS
-# The 137 MHz virus map of the routed chip in this build gives 2.266 mV at
-# worst, and the ECO layout 2.245 mV (development build, runs/35). The worst drop must end
-# below the routed chip's, so that this goal fails on the routed layout.
+# The 137 MHz virus map of the routed chip in this build gives 2.359 mV at
+# worst, and the ECO layout 2.348 mV (development build, runs/36). The worst
+# drop must end below the routed chip's, so that this goal fails on the
+# routed layout.
 # The patch-by-patch comparison (make eco-ir-picture) stays the finer check.
 [[goal]]
 figure = "ir_drop_mv"
-max = 2.265
+max = 2.358
 
 # The ECO works in supply metal and clock cell places alone: no cell of the
 # routed chip is added, removed or resized, and only the clock cells listed
@@ -38,14 +39,14 @@ figure = "cells_resized"
 max = 0
 
 # Its timing must stay within 2 ps of the routed chip's worst ends at this
-# grade (+0.0991 ns setup, +0.0449 ns hold in this build).
+# grade (+0.1122 ns setup, +0.0491 ns hold in this build).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0970
+min = 0.1101
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0428
+min = 0.0470
 
 [files]
 synth = "build/synth/cagayan.v"
@@ -57,13 +58,14 @@ gds = "${layout}.gds"
 # connections, ports, placement, the clock tree and the outline stay as
 # routed. A clock cell that the ECO spreads at a hot spot would be listed
 # here under except, as the ECO writes them (build/eco/frozen_except.toml).
-# In this build it moves one clock inverter at the first hot spot, by 25.9 um
-# to a free site where the routed chip's drop is lower on both nets
-# (build/eco/clock_moves.rpt).
+# In this build it moves two clock inverters at the first hot spot, by 18.6
+# and 25.7 um, to free sites where the routed chip's drop is lower on both
+# nets (build/eco/clock_moves.rpt).
 [frozen]
 start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = [
-  "clkbuf_leaf_220_clock_tap_centre_1_out",
+  "clkbuf_leaf_243_clock_tap_centre_1_out",
+  "clkbuf_leaf_245_clock_tap_centre_1_out",
 ]
-reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move a clock cell of a hot spot to a free site nearby whose drop is lower on both nets, only where every register below it and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves one"
+reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move a clock cell of a hot spot to a free site nearby whose drop is lower on both nets, only where every register below it and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves two"
