@@ -35,10 +35,8 @@ package cagayan_model;
   localparam int BIST_ACCEPT_TEST  = 13;  // clk_link edge after the fall of bist_en from which ports take hits
   localparam int BIST_ACCEPT_PULSE = 16;  // the same after a pulse shorter than the switch's entry
   localparam int FIFO_RECORDS  = 512;
-  localparam longint FLOOR_SPAN   = 32768;  // window above a settled floor F
-  localparam longint STANDIN_SPAN = 16384;  // window above a stand-in F
-  localparam longint STANDIN_LEAD = 8192;   // stand-in F below the hit that loads it
-  localparam longint FLOOR_BELOW_R = 16384; // F never passes R - 2^14
+  localparam longint FLOOR_SPAN   = 32768;  // window above the floor F
+  localparam longint FLOOR_BELOW_R = 16384; // F never passes R - 2^14, and loads this far below its hit
   localparam longint FLOOR_STEP   = 1024;   // F and its candidates are kept in steps
   localparam int     FLOOR_MEMORY = 256;    // link cycles
   localparam int MAX_DELTA     = 30;
@@ -599,12 +597,10 @@ package cagayan_model;
     bit        flush_open;          // idle flush not yet known to be acknowledged
     longint    last_out_cycle;
 
-    // Span guard floor F. After a stand-in loads it, F may stay the stand-in
-    // or be set from the core's answer for FLOOR_MEMORY cycles. A settled F
-    // lies between floor_low() and floor_high().
+    // Span guard floor F. It loads 2^14 below the step of the newest hit of its
+    // edge and never moves down until the next flush or reset, so it lies
+    // between the larger of floor_low() and that load, and floor_high().
     bit        floor_valid;
-    longint    standin_time;
-    longint    standin_cycle;
     bit        floor_doubt;         // a hit may have loaded F during a flush the pins cannot place
     longint    flush_loaders [$];   // hits that may have loaded F since the flush began
     bit        guard_unknown;       // a run that cannot follow F: every hit may be kept or dropped
@@ -623,7 +619,7 @@ package cagayan_model;
     bit        backlog;
     longint    backlog_low;
     longint    calm_since;
-    bit        floor_kept_valid;    // a settled F never moves down, so a bound once found holds
+    bit        floor_kept_valid;    // F never moves down, so a bound once found holds
     longint    floor_kept;
 
     // unwrapped times of the hits held, and of the last one out
@@ -633,8 +629,9 @@ package cagayan_model;
     longint    last_out_time;
 
     // Every judged hit gets the unwrapped time nearest to R, or after a flush or
-    // reset the next one forward. A record is late exactly when its hit is older
-    // than the one before it in that time.
+    // reset nearest to the hit that loads F, itself the next one forward. A
+    // record is late exactly when its hit is older than the one before it in
+    // that time.
     longint    r_unwrapped;
     longint    unwrapped [bit [34:0]];
     bit        out_unwrapped_valid;
@@ -686,8 +683,6 @@ package cagayan_model;
       flush_open = 1'b0;
       last_out_cycle = 0;
       floor_valid = 1'b0;
-      standin_time = 0;
-      standin_cycle = 0;
       floor_doubt = 1'b0;
       guard_unknown = 1'b0;
       guard_sure = 0;
@@ -920,6 +915,44 @@ package cagayan_model;
       return 1'b0;
     endfunction
 
+    // GUARD DECISIONS
+    // The guard's tree over the groups in pairs, then pairs of pairs: of two
+    // hits the one whose step lies 0 to 31 steps ahead of the other's, a tie
+    // keeping the higher group. Gives the index into hits.
+    function int newer_hit(bit [31:0] hits [$], int first, int second);
+      bit [5:0] difference;
+      if (second < 0) return first;
+      if (first < 0) return second;
+      difference = hits[second][31:26] - hits[first][31:26];
+      return difference[5] ? first : second;
+    endfunction
+
+    function int newest_loader(int groups [$], bit [31:0] hits [$]);
+      int node [8];
+      foreach (node[g]) node[g] = -1;
+      foreach (hits[i]) node[groups[i]] = i;
+      for (int width = 8; width > 1; width /= 2)
+        for (int k = 0; k < width / 2; k++) node[k] = newer_hit(hits, node[2 * k], node[2 * k + 1]);
+      return node[0];
+    endfunction
+
+    // Less than 32 steps above F keeps a hit, counted modulo 64 as the chip does.
+    function bit guard_keeps(bit [15:0] t, longint floor);
+      bit [5:0] distance;
+      distance = t[15:10] - 6'(floor / FLOOR_STEP);
+      return !distance[5];
+    endfunction
+
+    // Whether every F from low to high keeps t, and whether none does.
+    function void guard_range(bit [15:0] t, longint low, longint high, output bit every, output bit none);
+      every = low <= high && high - low < 64 * FLOOR_STEP;
+      none = every;
+      for (longint floor = low; floor <= high && (every || none); floor += FLOOR_STEP) begin
+        if (guard_keeps(t, floor)) none = 1'b0;
+        else every = 1'b0;
+      end
+    endfunction
+
     // Hits completed at one edge: R follows the newest, then each hit is judged against it.
     function void accept(longint cycle, int groups [$], bit [31:0] hits [$], bit unsure [$]);
       bit        found;
@@ -930,8 +963,8 @@ package cagayan_model;
       bit        kept [$];
       bit        maybe [$];
       bit        load;
-      bit        settling;
-      bit        in_standin;
+      int        loader;
+      longint    floor_load;
       bit        sure_kept;
       bit        sure_dropped;
       longint    low;
@@ -944,7 +977,8 @@ package cagayan_model;
       lateness = int'(regs.lateness[13:0]);
 
       // unwrapped times
-      forward = hits[0][31:16] - r_unwrapped[15:0];
+      loader = newest_loader(groups, hits);
+      forward = hits[loader][31:16] - r_unwrapped[15:0];
       base = r_valid ? r_unwrapped : r_unwrapped + longint'(forward);
       foreach (hits[i]) begin
         times.push_back(base + longint'(ts_diff(hits[i][31:16], base[15:0])));
@@ -953,29 +987,27 @@ package cagayan_model;
       end
 
       // span guard
-      // While F is invalid the lowest group's hit loads a stand-in 2^13 below
-      // its step, against which the hits of its edge are judged. For FLOOR_MEMORY
-      // cycles after that F may still be the stand-in or may have been set from
-      // the core, so a hit is sure only if both agree. While a flush may be
-      // open every hit may be dropped, and the edge's first hit may load F if
-      // no earlier one has.
+      // While F is invalid the edge's newest hit loads it 2^14 below its step,
+      // and the hits of that edge are judged against it. Afterwards F lies
+      // between the bounds, and a hit is sure only if every F there agrees.
+      // While a flush may be open every hit may be dropped, and the edge may
+      // load F if no earlier one has.
       if (guard_unknown) floor_doubt = 1'b1;
       load = !floor_valid && !flush_open && !floor_doubt;
+      floor_load = floor_step(times[loader]) - FLOOR_BELOW_R;
       if (load) begin
         floor_forget();
-        standin_time = floor_step(times[0]) - STANDIN_LEAD;
-        standin_cycle = cycle;
         floor_valid = 1'b1;
-        floor_note(standin_time, cycle);
+        floor_note(floor_load, cycle);
+        floor_kept = floor_load;
+        floor_kept_valid = 1'b1;
         last_out_valid = 1'b0;
       end
       low = floor_low();
       high = floor_high();
-      settling = cycle - standin_cycle < FLOOR_MEMORY;
-      if (floor_valid && !settling && !load && !flush_open && !floor_doubt) begin
+      if (floor_valid && !load && !flush_open && !floor_doubt) begin
         if (floor_kept_valid && floor_kept > low) low = floor_kept;
         floor_kept = low;
-        floor_kept_valid = 1'b1;
       end
 
       found = 1'b0;
@@ -983,34 +1015,26 @@ package cagayan_model;
       newest_unwrapped = 0;
       foreach (hits[i]) begin
         t = hits[i][31:16];
-        in_standin = times[i] >= standin_time && times[i] < standin_time + STANDIN_SPAN;
         if (floor_doubt || (flush_open && flush_loaders.size() > 0)) begin
           sure_kept = 1'b0;
           sure_dropped = 1'b0;
         end else if (flush_open) begin
           sure_kept = 1'b0;
-          sure_dropped = times[i] < floor_step(times[0]) - STANDIN_LEAD ||
-                         times[i] >= floor_step(times[0]) - STANDIN_LEAD + STANDIN_SPAN;
+          sure_dropped = !guard_keeps(t, floor_load);
         end else if (load) begin
-          sure_kept = in_standin;
-          sure_dropped = !in_standin;
+          sure_kept = guard_keeps(t, floor_load);
+          sure_dropped = !sure_kept;
         end else begin
-          sure_kept = times[i] >= high && times[i] < low + FLOOR_SPAN;
-          sure_dropped = times[i] < low || times[i] >= high + FLOOR_SPAN;
-          if (settling) begin
-            sure_kept &= in_standin;
-            sure_dropped &= !in_standin;
-          end
+          guard_range(t, low, high, sure_kept, sure_dropped);
         end
         kept.push_back(!sure_dropped);
         maybe.push_back(!sure_kept && !sure_dropped);
         if (maybe[i]) guard_unsure++;
         else guard_sure++;
         if (maybe[i] && verbose)
-          $display("span guard: hit %08h on group %0d in link cycle %0d unsure, F from %0d to %0d, stand-in %0d%s%s%s%s",
-                   hits[i], groups[i], cycle, low - r_unwrapped, high - r_unwrapped, standin_time - r_unwrapped,
-                   settling ? " settling" : "", flush_open ? " flush" : "", floor_doubt ? " doubt" : "",
-                   backlog ? " backlog" : "");
+          $display("span guard: hit %08h on group %0d in link cycle %0d unsure, F from %0d to %0d, load %0d%s%s%s",
+                   hits[i], groups[i], cycle, low - r_unwrapped, high - r_unwrapped, floor_load - r_unwrapped,
+                   flush_open ? " flush" : "", floor_doubt ? " doubt" : "", backlog ? " backlog" : "");
         if (!kept[i]) begin
           if (unsure[i]) regs.drops_unc[groups[i]]++;
           else regs.drops_def[groups[i]]++;
@@ -1023,7 +1047,7 @@ package cagayan_model;
         found = 1'b1;
         floor_note(hit_floor(times[i]), cycle);
       end
-      if (flush_open) flush_loaders.push_back(times[0]);
+      if (flush_open) flush_loaders.push_back(times[loader]);
       if (!found) return;
       // Hits that the chip takes after an unseen acknowledgement start a new R,
       // and their own idle flush must count as one.
