@@ -1905,6 +1905,10 @@ module cagayan_tb;
       fail($sformatf("FRAMING[3] read under a stream of errors gives %0d, expected %0d to %0d", value,
                      spi_bit24_cycle - clear_cycle - 9, spi_bit16_cycle - clear_cycle + 5));
     link_wait(20);
+
+    // The last strobes start a random hit on every group, all completed in one
+    // link cycle long after the idle flush. The newest of them loads F, and
+    // HITS and DROPS follow from it.
     flood = 8'h00;
     stop_cycle = link_cycle;
     link_wait(20);
@@ -2590,15 +2594,21 @@ module cagayan_tb;
 
   // S1: hits after an idle flush that meets a stalled output. The four hits come
   // in one link cycle, so that R covers the last previous the core codes any.
-  // The second lies within 2^13 of the first, the other two beyond it.
+  // The newest, 36000 ahead of the first, loads F 2^14 below the start of its
+  // step. Two more hits in the same cycle lie on either side of that F.
   task automatic test_guard_stall();
     int        offsets [4] = '{0, 6000, 24000, 36000};
     bit [15:0] t;
+    bit [15:0] floor_edge;
     longint    limit;
     longint    hits_before;
     int        index;
     int        previous;
     ordering_start();
+    reg_write(ADDR_DROPS + 7'd1, 16'h0000);
+    reg_write(ADDR_DROPS + 7'd2, 16'h0000);
+    reg_write(ADDR_DROPS + 7'd5, 16'h0000);
+    reg_write(ADDR_DROPS + 7'd6, 16'h0000);
     set_config(16'd64, 16'd16);
     @(negedge clk_link);
     out_ready = 1'b0;
@@ -2619,18 +2629,24 @@ module cagayan_tb;
     out_log.delete();
 
     t = 16'h2000;
+    floor_edge = ((t + 16'd36000) & 16'hFC00) - 16'd16384;
     for (int i = 0; i < 4; i++) queue_hit(i + 1, {t + 16'(offsets[i]), next_payload(i + 1)});
+    queue_hit(5, {floor_edge, next_payload(5)});
+    queue_hit(6, {floor_edge - 16'd1, next_payload(6)});
     wait_ports_idle();
     link_wait(200);
     out_ready = 1'b1;
     wait_output(3000);
     if (verbose) list_output(t);
 
-    // T loads a stand-in F 2^13 below itself, so the two hits 2^13 or more
-    // ahead of T are dropped
-    expect_order('{3'd1, 3'd2}, '{t, t + 16'd6000}, "hits after a stalled flush");
-    if (was_output(3, t + 16'd24000) || was_output(4, t + 16'd36000))
-      fail("a hit 2^13 or more ahead of the hit that loaded the guard was accepted");
+    // T + 36000 loads F 2^14 below its step. T and T + 6000 lie further behind
+    // and are dropped. T + 24000 and the hit at F pass the R test once R
+    // reaches the core, and T + 36000 waits for the flush.
+    expect_order('{3'd3, 3'd4}, '{t + 16'd24000, t + 16'd36000}, "hits after a stalled flush");
+    if (was_output(1, t) || was_output(2, t + 16'd6000))
+      fail("a hit more than 2^14 behind the hit that loaded the guard was accepted");
+    expect_order('{3'd5, 3'd4}, '{floor_edge, t + 16'd36000}, "hit at the loaded F");
+    if (was_output(6, floor_edge - 16'd1)) fail("a hit one tick below the loaded F was accepted");
     previous = -1;
     for (int i = 0; i < 4; i++) begin
       index = output_index(i + 1, t + 16'(offsets[i]));
@@ -2639,8 +2655,12 @@ module cagayan_tb;
         fail($sformatf("hit %04h left ahead of a hit sent before it", t + 16'(offsets[i])));
       previous = index;
     end
-    expect_reg(ADDR_DROPS + 7'd3, 1, 1, "hit 24000 ahead of T");
-    expect_reg(ADDR_DROPS + 7'd4, 1, 1, "hit 36000 ahead of T");
+    expect_reg(ADDR_DROPS + 7'd1, 1, 1, "hit T, 36000 behind the newest");
+    expect_reg(ADDR_DROPS + 7'd2, 1, 1, "hit 30000 behind the newest");
+    expect_reg(ADDR_DROPS + 7'd3, 0, 0, "hit 12000 behind the newest");
+    expect_reg(ADDR_DROPS + 7'd4, 0, 0, "newest hit, which loads the guard");
+    expect_reg(ADDR_DROPS + 7'd5, 0, 0, "hit at the loaded F");
+    expect_reg(ADDR_DROPS + 7'd6, 1, 1, "hit one tick below the loaded F");
     drain(1000, "guard after a stalled flush");
     check_counters("guard after a stalled flush");
   endtask
