@@ -599,8 +599,13 @@ package cagayan_model;
 
     // Span guard floor F. It loads 2^14 below the step of the newest hit of its
     // edge and never moves down until the next flush or reset, so it lies
-    // between the larger of floor_low() and that load, and floor_high().
+    // between the larger of floor_low() and that load, and floor_high(). While
+    // the chip may have missed every hit since F became invalid, F may load
+    // again, and the lowest load counts.
     bit        floor_valid;
+    bit        floor_unloaded;      // F may still be invalid although floor_valid is set
+    longint    load_edge_low [$];   // lowest load of each edge that may have loaded F
+    int        load_edge_of [bit [34:0]];  // the edge of each unsure hit among them
     bit        floor_doubt;         // a hit may have loaded F during a flush the pins cannot place
     longint    flush_loaders [$];   // hits that may have loaded F since the flush began
     bit        guard_unknown;       // a run that cannot follow F: every hit may be kept or dropped
@@ -683,6 +688,7 @@ package cagayan_model;
       flush_open = 1'b0;
       last_out_cycle = 0;
       floor_valid = 1'b0;
+      floor_unloaded = 1'b0;
       floor_doubt = 1'b0;
       guard_unknown = 1'b0;
       guard_sure = 0;
@@ -820,6 +826,19 @@ package cagayan_model;
       backlog = 1'b0;
       calm_since = -1;
       floor_kept_valid = 1'b0;
+      load_edge_low.delete();
+      load_edge_of.delete();
+    endfunction
+
+    // An unsure hit of a loading edge has reached the pins, so the chip had
+    // loaded F by that edge, and the later edges drop out.
+    function void floor_received(int edge_index);
+      longint lowest;
+      lowest = load_edge_low[0];
+      for (int e = 1; e <= edge_index; e++) if (load_edge_low[e] < lowest) lowest = load_edge_low[e];
+      if (floor_kept_valid && lowest > floor_kept) floor_kept = lowest;
+      floor_unloaded = 1'b0;
+      while (load_edge_low.size() > edge_index + 1) void'(load_edge_low.pop_back());
     endfunction
 
     // Ages the values F may have been set from and follows the backlog.
@@ -936,6 +955,38 @@ package cagayan_model;
       return node[0];
     endfunction
 
+    // F as the edge would load it from each set of its hits that the chip may
+    // have received, every sure hit among them. none tells that the chip may
+    // have received no hit at all.
+    function void edge_loads(int groups [$], bit [31:0] hits [$], bit unsure [$], longint times [$],
+                             output longint loads [$], output bit none);
+      int        chance [$];
+      int        set_groups [$];
+      bit [31:0] set_hits [$];
+      longint    set_times [$];
+      bit        present;
+      longint    load;
+      foreach (unsure[i]) if (unsure[i]) chance.push_back(i);
+      none = chance.size() == hits.size();
+      loads.delete();
+      for (int mask = 0; mask < (1 << chance.size()); mask++) begin
+        set_groups.delete();
+        set_hits.delete();
+        set_times.delete();
+        foreach (hits[i]) begin
+          present = !unsure[i];
+          foreach (chance[j]) if (chance[j] == i) present = mask[j];
+          if (!present) continue;
+          set_groups.push_back(groups[i]);
+          set_hits.push_back(hits[i]);
+          set_times.push_back(times[i]);
+        end
+        if (set_hits.size() == 0) continue;
+        load = floor_step(set_times[newest_loader(set_groups, set_hits)]) - FLOOR_BELOW_R;
+        if (!(load inside {loads})) loads.push_back(load);
+      end
+    endfunction
+
     // Less than 32 steps above F keeps a hit, counted modulo 64 as the chip does.
     function bit guard_keeps(bit [15:0] t, longint floor);
       bit [5:0] distance;
@@ -963,10 +1014,15 @@ package cagayan_model;
       bit        kept [$];
       bit        maybe [$];
       bit        load;
+      bit        loaded;
+      bit        doubtful;
+      bit        none;
       int        loader;
-      longint    floor_load;
+      longint    loads [$];
       bit        sure_kept;
       bit        sure_dropped;
+      bit        every;
+      bit        never;
       longint    low;
       longint    high;
       int        lateness;
@@ -980,34 +1036,45 @@ package cagayan_model;
       loader = newest_loader(groups, hits);
       forward = hits[loader][31:16] - r_unwrapped[15:0];
       base = r_valid ? r_unwrapped : r_unwrapped + longint'(forward);
-      foreach (hits[i]) begin
-        times.push_back(base + longint'(ts_diff(hits[i][31:16], base[15:0])));
-        if (guard_unknown) unwrapped.delete({3'(groups[i]), hits[i]});
-        else unwrapped[{3'(groups[i]), hits[i]}] = times[i];
-      end
+      foreach (hits[i]) times.push_back(base + longint'(ts_diff(hits[i][31:16], base[15:0])));
 
       // span guard
       // While F is invalid the edge's newest hit loads it 2^14 below its step,
       // and the hits of that edge are judged against it. Afterwards F lies
-      // between the bounds, and a hit is sure only if every F there agrees.
-      // While a flush may be open every hit may be dropped, and the edge may
-      // load F if no earlier one has.
+      // between the bounds. A hit is sure only if every F that the chip may
+      // have agrees. While a flush may be open every hit may be dropped, and
+      // the edge may load F if no earlier one has.
       if (guard_unknown) floor_doubt = 1'b1;
-      load = !floor_valid && !flush_open && !floor_doubt;
-      floor_load = floor_step(times[loader]) - FLOOR_BELOW_R;
+      doubtful = 1'b0;
+      foreach (unsure[i]) doubtful |= unsure[i];
+      edge_loads(groups, hits, unsure, times, loads, none);
+      loaded = floor_valid;
+      load = (!floor_valid || floor_unloaded) && !flush_open && !floor_doubt;
       if (load) begin
-        floor_forget();
-        floor_valid = 1'b1;
-        floor_note(floor_load, cycle);
-        floor_kept = floor_load;
+        if (!loaded) begin
+          floor_forget();
+          floor_kept = loads[0];
+          last_out_valid = 1'b0;
+        end
+        load_edge_low.push_back(loads[0]);
+        foreach (loads[k]) begin
+          floor_note(loads[k], cycle);
+          if (loads[k] < floor_kept) floor_kept = loads[k];
+          if (loads[k] < load_edge_low[$]) load_edge_low[$] = loads[k];
+        end
         floor_kept_valid = 1'b1;
-        last_out_valid = 1'b0;
+        floor_unloaded = none && (floor_unloaded || !loaded);
+        floor_valid = 1'b1;
       end
       low = floor_low();
       high = floor_high();
-      if (floor_valid && !load && !flush_open && !floor_doubt) begin
-        if (floor_kept_valid && floor_kept > low) low = floor_kept;
-        floor_kept = low;
+      if (floor_kept_valid && floor_kept > low) low = floor_kept;
+      if (loaded && !load && !flush_open && !floor_doubt) floor_kept = low;
+      foreach (hits[i]) begin
+        if (guard_unknown || (!r_valid && doubtful)) unwrapped.delete({3'(groups[i]), hits[i]});
+        else unwrapped[{3'(groups[i]), hits[i]}] = times[i];
+        if (load_edge_of.exists({3'(groups[i]), hits[i]})) load_edge_of[{3'(groups[i]), hits[i]}] = -1;
+        else if (load && unsure[i]) load_edge_of[{3'(groups[i]), hits[i]}] = load_edge_low.size() - 1;
       end
 
       found = 1'b0;
@@ -1015,25 +1082,29 @@ package cagayan_model;
       newest_unwrapped = 0;
       foreach (hits[i]) begin
         t = hits[i][31:16];
+        sure_kept = !flush_open;
+        sure_dropped = 1'b1;
         if (floor_doubt || (flush_open && flush_loaders.size() > 0)) begin
           sure_kept = 1'b0;
           sure_dropped = 1'b0;
-        end else if (flush_open) begin
-          sure_kept = 1'b0;
-          sure_dropped = !guard_keeps(t, floor_load);
-        end else if (load) begin
-          sure_kept = guard_keeps(t, floor_load);
-          sure_dropped = !sure_kept;
-        end else begin
-          guard_range(t, low, high, sure_kept, sure_dropped);
+        end else if (flush_open || load) begin
+          foreach (loads[k]) begin
+            sure_kept &= guard_keeps(t, loads[k]);
+            sure_dropped &= !guard_keeps(t, loads[k]);
+          end
+        end
+        if (loaded && !flush_open && !floor_doubt) begin
+          guard_range(t, low, high, every, never);
+          sure_kept &= every;
+          sure_dropped &= never;
         end
         kept.push_back(!sure_dropped);
         maybe.push_back(!sure_kept && !sure_dropped);
         if (maybe[i]) guard_unsure++;
         else guard_sure++;
         if (maybe[i] && verbose)
-          $display("span guard: hit %08h on group %0d in link cycle %0d unsure, F from %0d to %0d, load %0d%s%s%s",
-                   hits[i], groups[i], cycle, low - r_unwrapped, high - r_unwrapped, floor_load - r_unwrapped,
+          $display("span guard: hit %08h on group %0d in link cycle %0d unsure, F from %0d to %0d, %0d loads%s%s%s",
+                   hits[i], groups[i], cycle, low - r_unwrapped, high - r_unwrapped, load ? loads.size() : 0,
                    flush_open ? " flush" : "", floor_doubt ? " doubt" : "", backlog ? " backlog" : "");
         if (!kept[i]) begin
           if (unsure[i]) regs.drops_unc[groups[i]]++;
@@ -1185,6 +1256,8 @@ package cagayan_model;
       last_out_valid = held_at.exists(key);
       if (last_out_valid) last_out_time = held_at[key][0];
       held_remove(key);
+      if (load_edge_of.exists(key) && load_edge_of[key] >= 0 && load_edge_of[key] < load_edge_low.size())
+        floor_received(load_edge_of[key]);
 
       // order
       // A forced release can make hits of any group late that were in the chip
