@@ -586,6 +586,8 @@ package cagayan_model;
     // reference R and idle flushes
     bit        r_valid;
     bit [15:0] r_time;
+    bit        r_sure_valid;        // newest hit surely accepted, unwrapped, which the chip's R is not behind
+    longint    r_sure;
     longint    last_accept;
     int        epoch;
     int        out_epoch;
@@ -678,6 +680,8 @@ package cagayan_model;
       release_grace = 4;
       r_valid = 1'b0;
       r_time = '0;
+      r_sure_valid = 1'b0;
+      r_sure = 0;
       last_accept = 0;
       epoch = 0;
       out_epoch = 0;
@@ -826,6 +830,7 @@ package cagayan_model;
       backlog = 1'b0;
       calm_since = -1;
       floor_kept_valid = 1'b0;
+      r_sure_valid = 1'b0;
       load_edge_low.delete();
       load_edge_of.delete();
     endfunction
@@ -869,11 +874,14 @@ package cagayan_model;
       return floor_step(r) - FLOOR_BELOW_R;
     endfunction
 
-    // F is at least the lowest value it can have been set from lately.
+    // F is at least the lowest value it can have been set from lately. A hit
+    // that may have been dropped may have run the model's R ahead of the chip's,
+    // so R's part comes from the newest hit surely accepted.
     function longint floor_low();
       longint low;
       longint lowest;
-      low = r_valid ? r_floor(r_unwrapped) : longint'(1) << 62;
+      if (r_sure_valid) low = r_floor(r_sure);
+      else low = r_valid ? -(longint'(1) << 62) : longint'(1) << 62;
       if (last_out_valid && hit_floor(last_out_time) < low) low = hit_floor(last_out_time);
       if (held_times.first(lowest) && hit_floor(lowest) < low) low = hit_floor(lowest);
       foreach (floor_history[i]) if (floor_history[i] < low) low = floor_history[i];
@@ -1106,6 +1114,11 @@ package cagayan_model;
           $display("span guard: hit %08h on group %0d in link cycle %0d unsure, F from %0d to %0d, %0d loads%s%s%s",
                    hits[i], groups[i], cycle, low - r_unwrapped, high - r_unwrapped, load ? loads.size() : 0,
                    flush_open ? " flush" : "", floor_doubt ? " doubt" : "", backlog ? " backlog" : "");
+        if (sure_kept && !unsure[i] && !drop_ok[groups[i]] && (!r_sure_valid || times[i] > r_sure)) begin
+          if (r_sure_valid) floor_note(r_floor(r_sure), cycle);
+          r_sure = times[i];
+          r_sure_valid = 1'b1;
+        end
         if (!kept[i]) begin
           if (unsure[i]) regs.drops_unc[groups[i]]++;
           else regs.drops_def[groups[i]]++;
@@ -1145,7 +1158,6 @@ package cagayan_model;
         epoch_fresh = 1'b0;
       end
       if (!r_valid || ts_diff(newest, r_time) > 0) begin
-        if (r_valid) floor_note(r_floor(r_unwrapped), cycle);
         r_time = newest;
         r_unwrapped = newest_unwrapped;
       end
