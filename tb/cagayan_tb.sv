@@ -3114,10 +3114,6 @@ module cagayan_tb;
     out_ready = 1'b1;
     link_wait(400);
 
-    // The model judges the hits of a stand-in's first edge against the
-    // stand-in's span of 2^14, which drops hits that this run must see kept.
-    // It takes every hit as maybe dropped instead, and the run checks delivery.
-    model.guard_unknown = 1'b1;
 
     // older hit on the higher group, then on the lower
     trials = 0;
@@ -3160,7 +3156,6 @@ module cagayan_tb;
         end
       end
     end
-    model.guard_unknown = 1'b0;
     drain(1000, "late hit at the start");
 
     // counters
