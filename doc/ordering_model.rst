@@ -118,20 +118,20 @@ Results
      - as written, with the floor
      - no error
      - no error
-     - 2,359,379
-     - 182 s
+     - 1,259,578
+     - 76 s
    * - ``ordering-floor-tree``
      - as written, a round that leaves out the merge tree
      - hit below the floor
      - found
-     - 50,242
-     - 13 s
+     - 71,886
+     - 12 s
    * - ``ordering-guard``
      - release 1.4's guard with its own reference G
      - no error
      - no error
      - 128,274
-     - 10 s
+     - 7 s
    * - ``ordering-stall``
      - guard and flush before G, hits one at a time while B is invalid and
        the FIFO has room
@@ -149,32 +149,32 @@ Results
      - as written, late senders, no idle flush
      - no error
      - no error
-     - 2,812,190
-     - 93 s
+     - 1,565,298
+     - 42 s
    * - ``ordering-narrow``
      - guard G, forced counted only when the R test fails, four hits
      - late hit not excused
      - found
      - 232,872
-     - 33 s
+     - 27 s
    * - ``ordering-interface``
      - as written, a forced release excuses only its own group's queued hits
      - late hit not excused
      - found
-     - 65,194
-     - 16 s
+     - 54,463
+     - 10 s
    * - ``merge-tree``
      - four leaves
      - no error
      - no error
      - 1,193,936
-     - 197 s
+     - 163 s
    * - ``merge-tree-throughput``
      - three leaves, five items, R follows the newest hit
      - no error
      - no error
      - 1,986,592
-     - 166 s
+     - 132 s
    * - ``merge-tree-throughput-cover``
      - as above, stops at the first full run
      - full run reached
@@ -186,21 +186,21 @@ Results
      - item out of order
      - found
      - 55,374
-     - 17 s
+     - 14 s
    * - ``merge-tree-registered-balanced``
      - four leaves, registered node clear, no drain check
      - no error
      - no error
      - 1,205,869
-     - 165 s
+     - 133 s
    * - ``merge-tree-forced``
      - three leaves, five items, forced releases
      - item out of order
      - found
      - 609,645
      - 159 s
-
-``ordering-narrow`` runs with G: with the floor and four hits its search on
+     - 609,645
+     - 134 s``ordering-narrow`` runs with G: with the floor and four hits its search on
 one thread had not found its counterexample after five minutes, and the
 reading it rules out concerns forced releases, not the guard.
 
@@ -210,8 +210,8 @@ their traces at the level of single cycles. The counterexample runs search on
 one thread so that their traces repeat, and the traces found are kept in
 ``model/counterexamples/``. The other runs use four (``MODEL_THREADS`` sets
 the number), which gives the same counts when no error is found. The figures
-above come from one ``make model`` on 2e0e9b7, in which all fourteen runs
-passed. The throughput
+above come from one ``make model`` on 45fd795, in which all fourteen runs
+passed, beside a whole sign-off run. The throughput
 cover shows that the throughput check is reached, not only vacuously true.
 
 What the models leave out
