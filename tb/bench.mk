@@ -342,6 +342,50 @@ mutant-round:
 	then echo "mutant round: full-rate run failed as expected"; grep -m 1 'span guard round started' $$log; \
 	else echo "mutant round: not caught, see $$log"; exit 1; fi
 
+# MUTANTS OF THE QUEUE BLOCKS AND THE STEP TEST
+# Survivors of sign-off's draw on release 1.6, whose bench has no overload or
+# late-start run. Queue blocks that always take the last two rounds' minimum
+# must fail the overload run, on hits held for good; a window whose incoming
+# hit skips the step test must fail late_start, on a hit ahead of X that
+# leaves before it.
+MUTANT_RESEED_DIR := build/mutant_reseed
+MUTANT_AHEAD_DIR := build/mutant_ahead
+
+.PHONY: mutant-reseed mutant-ahead
+mutant-reseed:
+	@mkdir -p $(MUTANT_RESEED_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT_RESEED_DIR)/$$f || cp $$f $(MUTANT_RESEED_DIR)/$$f; done
+	@sed 's/^        block_base\[group\]\[block\]       = reseed ? recent_step/        block_base[group][block]       = 1'"'"'b1 ? recent_step/' \
+	  rtl/reference_tracker.sv > $(MUTANT_RESEED_DIR)/reference_tracker.new
+	@[ $$(grep -c "= 1'b1 ? recent_step" $(MUTANT_RESEED_DIR)/reference_tracker.new) = 1 ] || \
+	  { echo "mutant-reseed: the line to change is not in rtl/reference_tracker.sv"; exit 1; }
+	@cmp -s $(MUTANT_RESEED_DIR)/reference_tracker.new $(MUTANT_RESEED_DIR)/rtl/reference_tracker.sv || \
+	  mv $(MUTANT_RESEED_DIR)/reference_tracker.new $(MUTANT_RESEED_DIR)/rtl/reference_tracker.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT_RESEED_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT_RESEED_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT_RESEED_DIR)/span_overload.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT_RESEED_DIR)/obj/V$(BENCH_TOP) +test=span_overload +seed=18 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: overload: .* held for good' $$log; \
+	then echo "mutant reseed: overload run failed as expected"; grep -m 1 'held for good' $$log; \
+	else echo "mutant reseed: not caught, see $$log"; exit 1; fi
+
+mutant-ahead:
+	@mkdir -p $(MUTANT_AHEAD_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT_AHEAD_DIR)/$$f || cp $$f $(MUTANT_AHEAD_DIR)/$$f; done
+	@sed 's/^\(  assign test_incoming = r_valid & passes(r_time, lateness, q_rd_data\[31:16\])\) & ~ahead(r_time, q_rd_data\[31:16\]);/\1;/' \
+	  rtl/reorder_window.sv > $(MUTANT_AHEAD_DIR)/reorder_window.new
+	@[ $$(grep -c "assign test_incoming = r_valid & passes(r_time, lateness, q_rd_data\[31:16\]);" $(MUTANT_AHEAD_DIR)/reorder_window.new) = 1 ] || \
+	  { echo "mutant-ahead: the line to change is not in rtl/reorder_window.sv"; exit 1; }
+	@cmp -s $(MUTANT_AHEAD_DIR)/reorder_window.new $(MUTANT_AHEAD_DIR)/rtl/reorder_window.sv || \
+	  mv $(MUTANT_AHEAD_DIR)/reorder_window.new $(MUTANT_AHEAD_DIR)/rtl/reorder_window.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT_AHEAD_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT_AHEAD_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT_AHEAD_DIR)/late_start.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT_AHEAD_DIR)/obj/V$(BENCH_TOP) +test=late_start +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: late start: .* with a hit ahead failed' $$log; \
+	then echo "mutant ahead: late_start run failed as expected"; grep -m 1 'with a hit ahead failed' $$log; \
+	else echo "mutant ahead: not caught, see $$log"; exit 1; fi
+
 # REVISION FAULT CASE
 # The registers run on a copy of the RTL with base field 17 and metal field 5
 # must fail on the base field, and on the metal field only while

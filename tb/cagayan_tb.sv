@@ -3083,9 +3083,46 @@ module cagayan_tb;
                         late_group, k, problem.substr(0, problem.len() - 2));
   endtask
 
+  // A late hit and X complete in one cycle on groups 0 and 3, so that R in the
+  // core is the late hit until the crossed R arrives. A hit ahead of X that
+  // a window reads in that time lies more than 2^15 - LATENESS ahead of that
+  // R, and must still wait for its turn.
+  task automatic late_start_ahead_trial(bit [15:0] x, int d, int ahead, int j, output string problem);
+    bit [15:0] y;
+    bit [15:0] z;
+    int        index [3];
+    y = x - 16'(d);
+    z = x + 16'(ahead);
+    problem = "";
+    out_log.delete();
+    queue_hit(0, {y, next_payload(0)});
+    queue_hit(3, {x, next_payload(3)});
+    queue_idle(5, j);
+    queue_hit(5, {z, next_payload(5)});
+    wait_ports_idle();
+    link_wait(LATE_START_WAIT);
+    model.settle_drops();
+
+    index[0] = output_index(0, y);
+    index[1] = output_index(3, x);
+    index[2] = output_index(5, z);
+    foreach (index[i]) if (index[i] < 0) problem = {problem, $sformatf(" hit %0d of 3 lost,", i + 1)};
+    if (index[0] >= 0 && index[1] >= 0 && index[2] >= 0 && !(index[0] < index[1] && index[1] < index[2]))
+      problem = {problem, " out of time order,"};
+    foreach (out_log[i])
+      if (out_log[i].escaped && out_log[i].subtype == 3'd1) problem = {problem, " late escape,"};
+    if (problem == "") return;
+    problem = $sformatf("%04h on group 0 and %04h on group 3 at e0, %04h on group 5 at e0 + %0d:%s", y, x, z, j,
+                        problem.substr(0, problem.len() - 2));
+  endtask
+
   task automatic test_late_start();
     bit [15:0] starts [5] = '{16'h3988, 16'h4B56, 16'h0400, 16'hC3FF, 16'h7C01};
     int        distances [7] = '{9300, 10502, 12000, 12169, 14000, 16000, 16383};
+    int        aheads [3] = '{1500, 4000, 8000};
+    int        ahead_trials;
+    int        ahead_failed;
+    string     ahead_failure;
     int        first_groups [2] = '{0, 5};
     int        late_groups [2] = '{4, 2};
     int        trials;
@@ -3156,6 +3193,28 @@ module cagayan_tb;
         end
       end
     end
+    // a hit ahead of X read while R in the core is the late hit
+    ahead_trials = 0;
+    ahead_failed = 0;
+    foreach (starts[s]) begin
+      foreach (aheads[i]) begin
+        for (int j = 1; j <= 4; j++) begin
+          late_start_ahead_trial(starts[s], 16300, aheads[i], j, problem);
+          ahead_trials++;
+          sent[0]++;
+          sent[3]++;
+          sent[5]++;
+          if (problem == "") continue;
+          if (verbose) note(problem);
+          if (ahead_failed == 0) ahead_failure = problem;
+          ahead_failed++;
+        end
+      end
+    end
+    $display("late start: %0d trials with a third hit ahead, %0d failed", ahead_trials, ahead_failed);
+    if (ahead_failed > 0)
+      fail($sformatf("late start: %0d of %0d trials with a hit ahead failed, the first %s", ahead_failed,
+                     ahead_trials, ahead_failure));
     drain(1000, "late hit at the start");
 
     // counters
