@@ -68,3 +68,6 @@ release_1.5_dev,9b81e51,5,functional+scan_paths,development build to final with 
 release_1.5_whole,718acae (a530d42 from 11:30),5,functional+scan_paths,whole make signoff from an empty build with the levels side by side: 16 of 19 steps passed; cagayan cagayan_eco cagayan_150 failed gatesim (bench case review (m) on the final netlist); eco-ir-picture failed at hot1 and hot5 VDD; exit 2 after 7657 s,+0.099,0,+0.045,0,0 (sign-off),720311,40618,0.099,0.045,34_release_1_5.rst
 release_1.5_eco_dev,d530d5f,5,functional+scan_paths,development build: the reworked IR ECO on the first run's routed chip; sign-off slack/power/ir/frozen on the ECO layout at both grades; eco-ir-picture passes; ECO worst drop 2.245 mV (137 MHz) and 2.419 mV (150 MHz),+0.099,0,+0.045,0,0 (router),720311,40618,0.099,0.045,35_release_1_5_eco.rst
 release_1.5_whole_2,d530d5f,5,functional+scan_paths,whole make signoff from an empty build with the levels side by side: 19 of 19 steps passed; cagayan SIGNOFF OPEN (28 passed) and cagayan_eco and cagayan_150 SIGNOFF OPEN (29 passed each) open only on the routing tool row; ECO goals 9 of 9; exit 0 after 7788 s,+0.099,0,+0.045,0,0 (sign-off),720311,40618,0.099,0.045,35_release_1_5_eco.rst
+release_1.6_first,acabb84,5,functional+scan_paths,whole make signoff from an empty build stopped at the fill: the 800 um window at (800 800) um held 24.83% of Metal3 against 25%; exit 2 after 622 s,-,-,-,-,0 (router),-,162431,-,-,36_release_1_6.rst
+release_1.6_dev,76a06db,5,functional+scan_paths,development build: one climb step for the FIFO banks' clock gates and 0.45/0.5 um Metal2/Metal3 fill spacing; sign-off slack/power/ir on the routed and ECO layouts at both grades; ECO worst drop 2.348 mV (137 MHz) and 2.531 mV (150 MHz),+0.112,0,+0.049,0,0 (router),758323,43039,0.112,0.049,36_release_1_6.rst
+release_1.6_whole,9fb4eac (45fd795 from 08:57),5,functional+scan_paths,whole make signoff from an empty build with the levels side by side: 19 of 19 steps passed; cagayan SIGNOFF OPEN (28 passed) and cagayan_eco and cagayan_150 SIGNOFF OPEN (29 passed each) open only on the routing tool row; ECO goals 9 of 9; exit 0 after 7519 s,+0.112,0,+0.049,0,0 (sign-off),758323,43039,0.112,0.049,36_release_1_6.rst

@@ -12,20 +12,20 @@ cagayan,bench_swap_share_quad1,1
 cagayan,bench_swap_share_root,1
 cagayan,bench_tree_toggle_share,0.475
 cagayan,bench_virus_mhits_per_s,50.02
-cagayan,cell_area_um2,720311
+cagayan,cell_area_um2,758323
 cagayan,core_area_um2,3.61599e+06
 cagayan,die_area_um2,6.9696e+06
-cagayan,excepted_endpoints,2004
+cagayan,excepted_endpoints,2132
 cagayan,exceptions,24
-cagayan,hold_slack_ns,0.044877
+cagayan,hold_slack_ns,0.049074
 cagayan,max_delays_ns,7.299
 cagayan,multicycles,3
 cagayan,period_ns,7.299
-cagayan,power_mw,74.7578
-cagayan,setup_slack_ns,0.099085
-cagayan,synth_cells,27911
-cagayan,timed_endpoints,46522
-cagayan,wire_length_um,2.74133e+06
+cagayan,power_mw,76.5259
+cagayan,setup_slack_ns,0.112159
+cagayan,synth_cells,30881
+cagayan,timed_endpoints,49300
+cagayan,wire_length_um,2.86964e+06
 cagayan_150,bench_coder_toggle_share,0.495
 cagayan_150,bench_escape_share,0.125
 cagayan_150,bench_latency_cycles,8
@@ -39,20 +39,20 @@ cagayan_150,bench_swap_share_quad1,1
 cagayan_150,bench_swap_share_root,1
 cagayan_150,bench_tree_toggle_share,0.475
 cagayan_150,bench_virus_mhits_per_s,50.02
-cagayan_150,cell_area_um2,720311
+cagayan_150,cell_area_um2,758323
 cagayan_150,core_area_um2,3.61599e+06
 cagayan_150,die_area_um2,6.9696e+06
-cagayan_150,excepted_endpoints,2004
+cagayan_150,excepted_endpoints,2132
 cagayan_150,exceptions,24
-cagayan_150,hold_slack_ns,0.044877
+cagayan_150,hold_slack_ns,0.049074
 cagayan_150,max_delays_ns,6.667
 cagayan_150,multicycles,3
 cagayan_150,period_ns,6.667
-cagayan_150,power_mw,77.229
-cagayan_150,setup_slack_ns,0.099085
-cagayan_150,synth_cells,27911
-cagayan_150,timed_endpoints,46522
-cagayan_150,wire_length_um,2.74138e+06
+cagayan_150,power_mw,79.092
+cagayan_150,setup_slack_ns,0.112159
+cagayan_150,synth_cells,30881
+cagayan_150,timed_endpoints,49300
+cagayan_150,wire_length_um,2.86972e+06
 cagayan_eco,bench_coder_toggle_share,0.495
 cagayan_eco,bench_escape_share,0.125
 cagayan_eco,bench_latency_cycles,8
@@ -66,17 +66,17 @@ cagayan_eco,bench_swap_share_quad1,1
 cagayan_eco,bench_swap_share_root,1
 cagayan_eco,bench_tree_toggle_share,0.475
 cagayan_eco,bench_virus_mhits_per_s,50.02
-cagayan_eco,cell_area_um2,720311
+cagayan_eco,cell_area_um2,758323
 cagayan_eco,core_area_um2,3.61599e+06
 cagayan_eco,die_area_um2,6.9696e+06
-cagayan_eco,excepted_endpoints,2004
+cagayan_eco,excepted_endpoints,2132
 cagayan_eco,exceptions,24
-cagayan_eco,hold_slack_ns,0.044877
+cagayan_eco,hold_slack_ns,0.049074
 cagayan_eco,max_delays_ns,7.299
 cagayan_eco,multicycles,3
 cagayan_eco,period_ns,7.299
-cagayan_eco,power_mw,74.7641
-cagayan_eco,setup_slack_ns,0.099085
-cagayan_eco,synth_cells,27911
-cagayan_eco,timed_endpoints,46522
-cagayan_eco,wire_length_um,2.74138e+06
+cagayan_eco,power_mw,76.5308
+cagayan_eco,setup_slack_ns,0.112159
+cagayan_eco,synth_cells,30881
+cagayan_eco,timed_endpoints,49300
+cagayan_eco,wire_length_um,2.86972e+06

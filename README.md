@@ -8,66 +8,57 @@ It is one flat IHP SG13G2 chip of 2.64 mm square with 88 pads and ten
 two-port SRAMs. One layout serves two speed grades of the core clock:
 137 MHz, the specified one, and 150 MHz.
 
-![Release 1.5's layout after the IR ECO (whole run of d530d5f)](doc/layout.png)
+![Release 1.6's layout after the IR ECO (whole run of 9fb4eac)](doc/layout.png)
 
-**Release 1.5** was built and judged by `make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout of d530d5f from an empty build folder (runs/35). The run
-ended with exit 0 after 7,788 s (2 h 10 min, the three levels side by side),
-and all 19 of its steps passed. `cagayan` is SIGNOFF OPEN with 28 checks
-passed, and `cagayan_eco` and `cagayan_150` are SIGNOFF OPEN with 29 each,
-their ECO goals 9 of 9. At every level the one open item is the routing
-'tool:' row (below), so no level is signed off, as in release 1.4.
+**Release 1.6** was built and judged by `make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout of 9fb4eac from an empty build folder, moved to 45fd795
+(bench model and expectations only) at 08:57, before the sign-off levels
+read the bench (runs/36). The run ended with exit 0 after 7,519 s (2 h
+5 min, the three levels side by side), and all 19 of its steps passed.
+`cagayan` is SIGNOFF OPEN with 28 checks passed, and `cagayan_eco` and
+`cagayan_150` are SIGNOFF OPEN with 29 each, their ECO goals 9 of 9. At
+every level the one open item is the routing 'tool:' row (below), so no
+level is signed off, as in releases 1.4 and 1.5.
 
-It is a base-layer release that mends release 1.4's span guard, which
-dropped hits sent in time order once `LATENESS` passed about 2^13 (design
-review P10):
+It is a base-layer release that mends two ways in which release 1.5's span
+guard dropped hits that the interface accepts (design review P11 and P12):
 
-- the guard keeps a floor F that nothing held in the chip is older than,
-  and accepts a hit less than 2^15 ahead of it; F rises in rounds from the
-  core's answer and the hits that may still be queued (specification,
-  "Span guard"), so the held span stays below 2^15 for any input by an
-  argument on flip-flop counts alone, and a stream in time order keeps
-  every hit at any `LATENESS` from 0 to 16,383;
-- the bench run `inorder_lateness` sends 160 hits in time order, one every
-  250 link cycles, at `LATENESS` 9,774 and 16,383: release 1.4 loses 16 of
-  them at both values, release 1.5 none, at both grades and at window
-  depths 5 and 12 (`make bench-depth12`).
+- a late hit at the start of a stream: the newest hit of the first cycle
+  after a reset, BIST or idle flush now sets F 2^14 below it with the full
+  2^15 span, so every hit at most `LATENESS` behind R is kept before the
+  core's first answer too, whatever the group order; the window's R test
+  holds back a hit whose top six bits lie ahead of R's, which keeps it
+  right while R in the core is a late hit read first;
+- hits in time order while a backlog drains: the core's answer gives each
+  queue's idle flag and the block of its oldest entry not yet in its
+  window, the link side keeps the smallest step written into each of four
+  64-entry blocks per queue, and F follows the oldest hit still held,
+  queued hits included (specification, "Span guard");
+- the bench runs `late_start` (2,870 trials at `LATENESS` 16,383) and
+  `backlog_drain` (a 1,800-cycle stall under a stream in time order at 7 to
+  11 ticks a link cycle) fail on release 1.5 and pass on 1.6 at both grades
+  and window depths 5 and 12; the table is in runs/36.
 
-`REVISION` reads 0x1500. The floor costs about 1,700 cells at synthesis
-(sign-off counts 27,911 against release 1.4's 26,214) once it counts in
-steps of 1,024 ticks; the first form, in full 16 bits, cost 8,171 and left
-the middle of the core too crowded for the Metal2 fill (runs/34). The clock
-tree's FIFO gates now climb past a tap's two inverter levels (BIST-mode
-skew 0.471 ns at slow).
+`REVISION` reads 0x1600. Synthesis gives 30,881 cells (release 1.5:
+27,911). The layout needed two flow changes, both in runs/36: Metal2 and
+Metal3 fill now keep 0.45 and 0.5 um from drawn metal (the kit's rule is
+0.42 um), since the middle of the core had fallen to 24.8% in its 800 um
+window, and the FIFO banks' core clock gates climb one step after the taps
+are balanced, since four steps put their BIST-mode clock 0.858 ns ahead of
+the latest sink.
 
-The first whole run of release 1.5 (718acae, runs/34) failed two things,
-both mended before this run:
-
-- `gatesim` at every level, on the `review` run's scan-test case, in which
-  the bench's word monitor took the scan chains' outputs on `out_data` for
-  a word. The monitor takes no word in scan mode (d5a78b5).
-- `eco-ir-picture`: the one clock inverter that the IR ECO moved at hot1
-  landed on the row of the patch's worst VDD pins and raised hot1's VDD
-  drop by 12 uV. The ECO now puts a spread clock cell on a free site where
-  the routed chip's drop is lower on both nets, judges only the nets that
-  have a hot spot in a patch, and analyses its own layout before sign-off
-  (d530d5f, runs/35, "The IR ECO" below).
-
-Commits after the run and not in it: the ordering model with the floor
-(2e0e9b7, `make model` 14 of 14) and the record. `make ci` passed on a
-clean clone of 2e0e9b7 in 1,623 s (`.ci/run`, eight jobs, with `make model`
-running beside it for most of that time). `--release` at both grades, run
-on the whole run's build after it with the record's figures: SIGNOFF FAIL
-on `routing` alone, 30 checks passed each, `record` (29 of 29) and the
-goals (9 of 9) among them.
+Commits after the run and not in it: `late_start` with the model's guard
+checks (2dff259), the ordering model's figures (458162d, `make model` 14 of
+14) and the record. `make ci` passed on a clean clone of 458162d (`.ci/run`,
+figure below). `--release` was not run for release 1.6.
 
 ## Releases
 
 A release is named by its commit; the repository carries no tags. From
 release 1.2 on, the release is the commit that holds its own run's records,
 so that a clean `make signoff` of it passes `record`. `REVISION` reads
-0x1200, 0x1300, 0x1400 and 0x1500 in releases 1.2, 1.3, 1.4 and 1.5 (base
-layers 0x12 to 0x15, metal field 0).
+0x1200, 0x1300, 0x1400, 0x1500 and 0x1600 in releases 1.2 to 1.6 (base
+layers 0x12 to 0x16, metal field 0).
 
 | Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | 150 MHz grade (`cagayan_150`, delivered layout) | Release bars | Run record |
 |---|---|---|---|---|---|---|
@@ -80,7 +71,8 @@ layers 0x12 to 0x15, metal field 0).
 | 1.4, first layout (withdrawn) | be0871d (run on 62f302e) | SIGNOFF OPEN, 28 passed, open: routing | stopped part way: 14 passed, open: routing, none failed; goals not judged | stopped part way: 24 passed, none failed; goals not judged | not run; `eco` step failed on the BIST-mode clock skew | runs/32_release_1_4.rst |
 | 1.4 | bdaeecf (run on e7ea957, moved to b1c11fc during the run) | SIGNOFF OPEN, 27 passed, open: routing; `lock` not applicable in the run (passed alone after it) | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/33_release_1_4_layout.rst |
 | 1.5, first run (not delivered) | run on 718acae, moved to a530d42 during the run | SIGNOFF FAIL, 27 passed, failed: gatesim (a bench case, since mended), open: routing | SIGNOFF FAIL, 28 passed, failed: gatesim, open: routing; ECO goals 9 of 9 | SIGNOFF FAIL, 28 passed, failed: gatesim, open: routing; ECO goals 9 of 9 | not run; `eco-ir-picture` failed at two patches | runs/34_release_1_5.rst |
-| 1.5 | this tree's record commit (run on d530d5f) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades, on the run's build: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; all 19 steps of `make signoff` pass | runs/35_release_1_5_eco.rst |
+| 1.5 | 2411d8f (run on d530d5f) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades, on the run's build: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; all 19 steps of `make signoff` pass | runs/35_release_1_5_eco.rst |
+| 1.6 | this tree's record commit (run on 9fb4eac, moved to 45fd795 during the run) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; all 19 steps of `make signoff` pass | runs/36_release_1_6.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
@@ -112,107 +104,105 @@ the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 
 ## Targets
 
-Figures come from the whole run of release 1.5, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of d530d5f (runs/35), unless
-named. Its routed chip is byte-identical to that of the first run of
-release 1.5 (runs/34).
+Figures come from the whole run of release 1.6, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 9fb4eac moved to 45fd795
+(runs/36), unless named. Its routed chip and ECO layout are byte-identical
+to those of the development build (runs/36).
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.099 ns (DDR lanes); core classes +0.835 ns or more (ECO layout) | +0.099 ns (DDR lanes); core classes +0.222 ns or more (ECO layout) | `slack`, `make margins-levels` |
-| Hold at fast, every mode | 0 | +0.045 ns (DDR lanes), +0.101 ns (scan) | the same | as above |
-| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.099 / +0.045 ns | the same (`clk_link` only) | as above |
-| `clk_core` insertion | 3.5 ns | 2.753 / 1.829 / 1.303 ns (slow / typical / fast, ECO layout), the same in functional and BIST mode | the same tree | `make clock-report` |
-| `clk_core` skew | 0.6 ns | 0.471 / 0.333 / 0.250 ns over every `clk_core` sink, the same in functional and BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
-| Power at the virus | - | 74.76 mW routed and ECO layout | 77.22 mW routed, 77.23 mW ECO layout | `power` |
-| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.266 mV (0.189%), ECO 2.245 mV (0.187%) | routed 2.442 mV (0.204%), ECO 2.419 mV (0.202%) | `ir`; `make eco-ir-picture` passes (below) |
-| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.245 mV (at most 2.265), no cell added, removed or resized, +0.0991 / +0.0449 ns (at least 0.0970 / 0.0428) | 9 of 9 pass in `cagayan_150`: 2.419 mV (at most 2.441), the same cells and slack | `goals` |
-| ECO budget: every class within 10 ps of the routed chip | - | largest loss 3 ps (output FIFO class, +1.984 to +1.981 ns) | 3 ps (the same class, +1.371 to +1.368 ns) | `make margins-levels` |
+| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.112 ns (DDR lanes); core classes +0.860 ns or more (ECO layout) | +0.112 ns (DDR lanes); core classes +0.247 ns or more (ECO layout) | `slack`, `make margins-levels` |
+| Hold at fast, every mode | 0 | +0.049 ns (DDR lanes), +0.109 ns (scan) | the same | as above |
+| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.112 / +0.049 ns | the same (`clk_link` only) | as above |
+| `clk_core` insertion | 3.5 ns | 2.729 / 1.812 / 1.292 ns (slow / typical / fast, ECO layout), the same in functional and BIST mode | the same tree | `make clock-report` |
+| `clk_core` skew | 0.6 ns | 0.471 / 0.335 / 0.249 ns over every `clk_core` sink in functional mode, 0.471 / 0.335 / 0.264 ns in BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
+| Power at the virus | - | 76.53 mW routed and ECO layout | 79.09 mW routed and ECO layout | `power` |
+| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.359 mV (0.197%), ECO 2.348 mV (0.196%) | routed 2.542 mV (0.212%), ECO 2.531 mV (0.211%) | `ir`; `make eco-ir-picture` passes (below) |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.348 mV (at most 2.358), no cell added, removed or resized, +0.1122 / +0.0491 ns (at least 0.1101 / 0.0470) | 9 of 9 pass in `cagayan_150`: 2.531 mV (at most 2.541), the same cells and slack | `goals` |
+| ECO budget: every class within 10 ps of the routed chip | - | `make margins-levels` passes | the same | `make margins-levels` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
-| BIST length | - | 2,586 to 2,587 core cycles with layout delays | the same | `make bist-sim` |
-| Size | about 31,000 instances | 34,458 placed design instances, beside 2,260 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
+| BIST length | - | 2,583 to 2,586 core cycles with layout delays | the same | `make bist-sim` |
+| Size | about 31,000 instances | 37,724 placed design instances, beside 2,020 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
 | Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass on the routed chip and on the ECO layout | the same layout | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
 Worst ends of the ECO layout, setup at the slow corner and hold at the fast
-one, over func, bist and scan (`make margins-levels`, runs/35). The 150 MHz
+one, over func, bist and scan (`make margins-levels`, runs/36). The 150 MHz
 column is judged against +0.067 ns; the ECO layout is judged against the
 routed chip at each grade, class by class, within 10 ps.
 
-| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.4 |
+| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.5 |
 |---|---|---|---|---|
-| Register read-back | +1.072 | +1.685 | +0.236 | +0.890 |
-| DDR lanes (`clk_link`) | +0.099 | +0.099 | +0.045 | +0.118 |
-| SRAM reads | +0.257 | +0.870 | +0.181 | +0.225 |
-| Port receivers and queue writes | +0.648 | +1.261 | +0.181 | +0.683 |
-| Merge tree, windows and coder | +0.392 | +1.005 | +0.176 | +0.395 |
-| BIST controller | +0.222 | +0.835 | +0.178 | +0.639 |
-| Reset recovery and removal | +0.674 | +1.287 | +0.294 | +0.814 |
-| Input ports | +0.658 | +1.290 | +2.650 | +0.530 |
-| Output FIFO, packer and link side | +1.368 | +1.981 | +0.173 | +1.114 |
-| SRAM inputs | +0.728 | +1.341 | +0.142 | +2.265 |
-| Clock gate enables | +1.869 | +2.482 | +0.451 | +1.587 |
-| Scan mode (40 ns test clock) | +0.284 | +0.284 | +0.101 | +0.369 |
-| Other outputs (`spi_miso`, BIST flags) | +3.314 | +4.559 | +1.907 | +3.108 |
-| Synchronizers, bridges, resets | +1.595 | +1.595 | +0.152 | +3.820 |
-| Crossings under one core period | +4.687 | +5.319 | no hold check | +4.062 |
+| Register read-back | +0.944 | +1.557 | +0.218 | +1.072 |
+| DDR lanes (`clk_link`) | +0.112 | +0.112 | +0.049 | +0.099 |
+| SRAM reads | +0.247 | +0.860 | +0.189 | +0.257 |
+| Port receivers and queue writes | +0.445 | +1.058 | +0.159 | +0.648 |
+| Merge tree, windows and coder | +0.391 | +1.004 | +0.150 | +0.392 |
+| BIST controller | +0.400 | +1.013 | +0.177 | +0.222 |
+| Reset recovery and removal | +1.292 | +1.905 | +0.279 | +0.674 |
+| Input ports | +0.784 | +1.416 | +2.741 | +0.658 |
+| Output FIFO, packer and link side | +0.712 | +1.325 | +0.173 | +1.368 |
+| SRAM inputs | +1.527 | +2.140 | +0.141 | +0.728 |
+| Clock gate enables | +1.484 | +2.097 | +0.484 | +1.869 |
+| Scan mode (40 ns test clock) | +0.334 | +0.334 | +0.109 | +0.284 |
+| Other outputs (`spi_miso`, BIST flags) | +3.278 | +4.523 | +1.927 | +3.314 |
+| Synchronizers, bridges, reference tracker and resets | +1.362 | +1.362 | +0.147 | +1.595 |
+| Crossings under one core period | +4.311 | +4.943 | no hold check | +4.687 |
 
 Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
-+0.222 ns or more (the BIST controller, 417 ps less than in release 1.4:
-the layout changed, not traced), and the DDR lanes +0.099 ns. The DDR
-lanes' hold, at +0.045 ns, is the chip's thinnest hold margin. The
-synchronizers, bridges and tracker class holds +1.595 ns, the span guard's
-link-side logic among it (release 1.4: +3.820 ns). The ECO layout loses at
-most 3 ps in any class against the routed chip at either grade (the
-output FIFO class).
++0.247 ns or more (the SRAM reads), and the DDR lanes +0.112 ns. The DDR
+lanes' hold, at +0.049 ns, is the chip's thinnest hold margin. The class
+that holds the span guard's link-side logic keeps +1.362 ns (release 1.5:
++1.595 ns).
 
-### What release 1.5 changed against release 1.4
+### What release 1.6 changed against release 1.5
 
-| | Release 1.4 | Release 1.5 | Change |
+| | Release 1.5 | Release 1.6 | Change |
 |---|---|---|---|
-| Cells at synthesis | 26,214 | 27,941 | +1,727 (+6.6%), the span guard floor |
-| Routed cell area | 683,457 um2 | 720,311 um2 | +36,854 um2 (+5.4%) |
-| Design instances, placed / routed | 32,531 / 37,781 | 34,458 / 40,618 | +1,927 / +2,837 |
-| Spare clusters, farthest logic cell | 101, 140.6 um | 113, 137.0 um | the grid's clusters fall on a new placement |
-| Power at the virus, 137 / 150 MHz (routed) | 74.39 / 76.84 mW | 74.76 / 77.22 mW | +0.37 / +0.38 mW |
-| Routed worst drop, 137 / 150 MHz | 2.195 / 2.366 mV | 2.266 / 2.442 mV | +0.071 / +0.076 mV |
-| Worst setup, DDR lanes | +0.118 ns | +0.099 ns | -19 ps |
-| Worst hold, DDR lanes | +0.051 ns | +0.045 ns | -6 ps |
-| `clk_core` skew, slow, functional / BIST mode | 0.522 / 0.522 ns | 0.471 / 0.471 ns | -51 ps |
+| Cells at synthesis (sign-off's count) | 27,911 | 30,881 | +2,970 (+10.6%), the queue blocks of the span guard |
+| Routed cell area | 720,311 um2 | 758,323 um2 | +38,012 um2 (+5.3%) |
+| Design instances, placed / routed | 34,458 / 40,618 | 37,724 / 43,039 | +3,266 / +2,421 |
+| Spare clusters, farthest logic cell | 113, 137.0 um | 101, 140.5 um | the grid's clusters fall on a new placement |
+| Power at the virus, 137 / 150 MHz (routed) | 74.76 / 77.22 mW | 76.53 / 79.09 mW | +1.77 / +1.87 mW |
+| Routed worst drop, 137 / 150 MHz | 2.266 / 2.442 mV | 2.359 / 2.542 mV | +0.093 / +0.100 mV |
+| Worst setup, DDR lanes | +0.099 ns | +0.112 ns | +13 ps |
+| Worst hold, DDR lanes | +0.045 ns | +0.049 ns | +4 ps |
+| `clk_core` skew, slow, functional / BIST mode | 0.471 / 0.471 ns | 0.471 / 0.471 ns | none |
 
 ## Spare cells and the revision register
 
-The flow places 113 clusters of spare cells before the clock tree: one on
+The flow places 101 clusters of spare cells before the clock tree: one on
 each point of a 200 um grid over the core, moved off the SRAMs to the
 nearest free rows, and more beside the cells that were farthest from any
-cluster. Every logic cell of the routed chip then lies within 137.0 um of a
-cluster (`spares.rpt`, which fails beyond 150 um). Release 1.4 had 101
-clusters and 140.6 um. Each cluster holds two
+cluster. Every logic cell of the routed chip then lies within 140.5 um of a
+cluster (`spares.rpt`, which fails beyond 150 um). Release 1.5 had 113
+clusters and 137.0 um. Each cluster holds two
 `inv_1`, an `inv_4`, a `buf_2`, two `nand2_1`, two `nor2_1`, an `a21oi_1`,
 an `o21ai_1`, an `xor2_1`, an `xnor2_1`, a `mux2_1`, two `dfrbpq_1` flops
 with reset, and the four tie-low and one tie-high cells that hold its
 inputs. That serves a change of some tens of gates and a few registers
-anywhere in the core from the clusters around it, and costs 4.1% of the
-routed cell area (29,318 um2) (doc/plan.rst, "Spare cells and metal revisions").
+anywhere in the core from the clusters around it, and takes 4.48% of the
+placed instances' share that `spares.rpt` gives (doc/plan.rst, "Spare cells
+and metal revisions").
 
 | Instances (placed) | Count | Share |
 |---|---|---|
-| Design, against the estimate of about 31,000 | 34,458 | 93.8% |
-| Spare cells in 113 clusters | 2,260 | 6.2% |
+| Design, against the estimate of about 31,000 | 37,724 | 94.9% |
+| Spare cells in 101 clusters | 2,020 | 5.1% |
 | Revision tie pairs (metal field) | 8 | 0.02% |
 
-The routed chip has 40,618 design instances once the clock tree, repairs
+The routed chip has 43,039 design instances once the clock tree, repairs
 and antenna diodes are in. The spare flops' clock pins are tied low, so
 they add no clock power, insertion or skew; a change that uses one joins
 its clock pin to the nearest leaf of the tree in metal. The spare flops
-stay out of the scan chains, and the 2,260 spare cells, tied at every input and open
+stay out of the scan chains, and the 2,020 spare cells, tied at every input and open
 at every output, are untestable by design and outside the scan coverage.
 Every stage keeps the spares and the revision cells locked and
 dont_touch, the IR ECO included, and fill goes round them.
 
-`REVISION` (0x0A) reads 0x1500: the base field 0x15 comes from the RTL,
+`REVISION` (0x0A) reads 0x1600: the base field 0x16 comes from the RTL,
 and the metal field (bits 3:0) from four tie pairs beside the register
 read-back. `make rehearsal` flips bit 0 on a copy of the delivered layout in
 metal and vias alone, routing it from its tie-high cell through the two
@@ -220,54 +210,69 @@ small inverters of the nearest cluster, and judges it with
 `signoff/cagayan_metal.toml`, kept for the next metal-only change:
 `frozen` with the base layers kept passes (0 changes to cells, places or
 fill), and `equiv` against the RTL synthesized with the metal field at 1
-passes (whole run of d530d5f: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
+passes (whole run of 9fb4eac: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
 `equiv` against the unchanged RTL, on `u_register_file.other_value[0]`, as
 it should (runs/29).
 
 ## The IR ECO
 
 The ECO adds TopMetal straps and via stacks of both nets at the patches of
-the 137 MHz virus map's hot spots, six on release 1.5's layout. A patch's
+the 137 MHz virus map's hot spots, five on release 1.6's layout. A patch's
 patched nets are those with a hot spot in it. The ECO may spread the clock
 buffers there whose sinks, and their driver's sinks, all lie 50 ps or more
 above their class's worst end at both grades. Such a buffer goes to a free
 site within 20 um, outside every other patch, where the routed chip's drop
-is lower than at its own place on both nets; on this layout it moves one
-inverter of the first patch by 25.9 um. It cuts no net that reaches more
-than 20 um beyond its patch and keeps new metal 1 um from the wires of
-every path near its class's worst. Before sign-off, `make eco-estimate`
-analyses the ECO layout as sign-off does, from the routed chip's cell
-powers, and needs every patched net 2 uV or more below its drop before.
-Drop at the 137 MHz virus, routed chip against ECO layout (`make
-eco-ir-picture`, whole run of d530d5f, runs/35):
+is lower than at its own place on both nets; on this layout it moves two
+inverters of the first patch, by 18.6 and 25.7 um. It cuts no net that
+reaches more than 20 um beyond its patch and keeps new metal 1 um from the
+wires of every path near its class's worst. Before sign-off, `make
+eco-estimate` analyses the ECO layout as sign-off does, from the routed
+chip's cell powers, and needs every patched net 2 uV or more below its drop
+before. Drop at the 137 MHz virus, routed chip against ECO layout (`make
+eco-ir-picture`, whole run of 9fb4eac, runs/36):
 
 | Patch | VDD (mV) | VSS (mV) |
 |---|---|---|
-| hot1 | 1.981 -> 1.974 | 2.266 -> 2.245 |
-| hot2 | 1.822 -> 1.783 | 1.819 -> 1.814 (not patched) |
-| hot3 | 1.749 -> 1.742 | 1.911 -> 1.906 |
-| hot4 | 1.701 -> 1.692 | 1.902 -> 1.869 (not patched) |
-| hot5 | 1.650 -> 1.651 (not patched) | 1.924 -> 1.895 |
-| hot6 | 1.693 -> 1.691 (not patched) | 1.877 -> 1.869 |
+| hot1 | 2.165 -> 2.155 | 2.359 -> 2.348 |
+| hot2 | 1.954 -> 1.929 | 1.838 -> 1.835 (not patched) |
+| hot3 | 1.816 -> 1.807 | 2.011 -> 2.004 |
+| hot4 | 1.811 -> 1.808 | 2.037 -> 2.027 |
+| hot5 | 1.841 -> 1.833 (not patched) | 2.122 -> 2.103 |
 
-Every patched net falls, by 5 to 39 uV. The worst point, hot1 VSS, falls
-by 21 uV at 137 MHz and the worst drop at 150 MHz by 23 uV (2.442 to 2.419
-mV). hot5's VDD, which has no hot spot, reads 1 uV higher, from the new
-straps' coupling to the clock wires below them. The routed chip's worst
-drop is 0.19% of the supply at 137 MHz (0.18% in release 1.4).
+Every patched net falls, by 3 to 25 uV, and both unpatched nets fall too.
+The worst point, hot1 VSS, falls by 11 uV at 137 MHz, and the worst drop
+at 150 MHz by 11 uV (2.542 to 2.531 mV). The routed chip's worst drop is
+0.20% of the supply at 137 MHz (0.19% in release 1.5).
 
 ## Closed and open
 
-Closed after release 1.5, in the RTL only (no release run yet):
+Closed in release 1.6 (runs/36):
 
-- A late hit at the start of a stream and a draining backlog no longer
-  lose hits. The bench runs `late_start` (2,870 trials after an idle flush
-  at `LATENESS` 16,383) and `backlog_drain` (a backlog of 1,800 link cycles
-  under a stream in time order, at 7 to 11 ticks a link cycle) pass on the
-  span guard of df8ed7d and acabb84 at both grades and window depths 5 and
-  12. On release 1.5's RTL, at 7.299 ns and depth 5, 974 of the 2,870
-  trials lost a hit sent up to 19 link cycles after the first one, and the
-  backlog lost 110 to 524 of 8,800 hits as it drained.
+- A late hit at the start of a stream is kept: the newest hit of the first
+  cycle with hits after a reset, BIST or idle flush sets F 2^14 below it
+  with the full span, so every hit at most `LATENESS` behind R is accepted
+  before the core's first answer too, on either group order. `late_start`
+  (2,870 trials at `LATENESS` 16,383, d from 9,300 to 16,383, k from 0 to
+  40) lost a hit in 974 trials on release 1.5 at 7.299 ns and in none on
+  1.6, at both grades and window depths 5 and 12.
+- Hits in time order are kept while a backlog drains: F follows the oldest
+  hit still held, queued hits included, from the core's per-queue idle flag
+  and taken block and the link side's four 64-entry blocks per queue.
+  `backlog_drain` (1,800-cycle stall, 7 to 11 ticks a link cycle) lost 110
+  to 524 of 8,800 hits on release 1.5 and none on 1.6, at both grades and
+  depths 5 and 12. The specification ("Span guard") and the interface
+  ("Hits") state the bound under a backlog.
+- The window's R test holds back a hit whose top six bits lie ahead of R's,
+  which keeps it right while R in the core is a late hit read before the
+  guard's first answer; `late_start`'s 60 trials with a hit ahead of X fail
+  without it (`make mutant-ahead`, in CI).
+- The bench model loads F from the newest hit of the loading edge with the
+  chip's own pairwise choice, and `guard_stall` expects the new edges
+  (f4488dc to c503211, merged in 45fd795).
+- Metal2 and Metal3 fill keep 0.45 and 0.5 um from drawn metal, which lifts
+  the emptiest 800 um window to 25.48% and 26.03% on the ECO layout.
+- The FIFO banks' core clock gates climb one step after the taps are
+  balanced; BIST-mode skew 0.471 ns at slow (0.858 ns with four steps).
 
 Closed in release 1.5 (runs/34 and runs/35):
 
@@ -482,41 +487,42 @@ lane trim cells and `out_clk` pairs.
 
 Open:
 
-- `routing:top_layer` (all three levels): 'tool:' row, tried again with
-  signoff 1.6d in release 1.5's second run and unchanged. The check counts the 72
+- `routing:top_layer` (all three levels): 'tool:' row, unchanged in release 1.6's
+  run. The check counts the 72
   signal ports, which are the kit's bond pads on TopMetal2. No routed signal
   wire is above Metal5 (wire-length figures), which the floorplan check
   holds. Because of this row the release bars fail and no level is signed
   off.
-- Survivors in sign-off's draws of release 1.5's runs, at all three levels:
-  the event bridge's history left unreset (proved equivalent by `make
-  mutant-proofs`, outside CI), queue 5's switch without its core side
-  (caught by the SRAM wrapper's assertion, `make mutant-switch` in CI), and
-  three in the span floor: a distance compare with bit 2 of one side
-  inverted (caught since the run by the floor's own search assertion, `make
-  mutant-floor` in CI), one distance's bit 5 inverted at the compare, which
-  only holds F for a round (an RTL copy fails the same assertion, by hand),
-  and a round started every cycle (control draw; caught by the one-round
-  assertion, `make mutant-round` in CI). Sign-off mutates the netlist, where
-  the RTL's assertions are gone, so its draw still lists them.
+- Survivors in sign-off's draws of release 1.6's run, at all three levels
+  (26 of 31 caught in the draw over all logic and 16 or 17 of 22 in the
+  control draw): the event bridge's history left unreset (proved equivalent
+  by `make mutant-proofs`, outside CI), queue 5's switch without its core
+  side (caught by the SRAM wrapper's assertion, `make mutant-switch`), the
+  span floor's distance compare with bit 2 inverted (caught by the floor's
+  own search assertion, `make mutant-floor`), a guard round started every
+  cycle (caught by the one-round assertion, `make mutant-round`), the queue
+  blocks always taking the last two rounds' minimum (caught by the overload
+  run, `make mutant-reseed`), the incoming hit's step test left out or
+  inverted (left out: caught by `late_start`, `make mutant-ahead`;
+  inverted: not caught, since it only delays a release by one cycle), and
+  the queue blocks set valid during a flush (not caught: stale blocks only
+  hold F lower until the first answers clear them). Sign-off's bench has
+  neither the overload nor the late-start run, and sign-off mutates the
+  netlist, where the RTL's assertions are gone, so its draw still lists
+  them.
 - The guard keeps every hit of a stream in time order only while the
   larger of 2^14 and `LATENESS` plus the largest step, plus that step,
   3,072 ticks of rounding and R's movement in 64 link cycles, stays below
   2^15 (interface, "Hits"); a sparser stream at a large `LATENESS` can still
   lose hits. The 64 link cycles rest on the longest round seen in the bench
   runs (22 link cycles), not on a bound worked out from the bridges.
-- While a queue is never idle for a whole round, F keeps the oldest hit
-  accepted since, so a long backlog narrows what the guard accepts until it
-  drains. The bench model leaves hits unsure while any group holds more
-  than `WINDOW_DEPTH` hits (57 of the 160 in each depth-5 `inorder_lateness`
-  run, whose own checks stay strict).
-- On the span guard of df8ed7d and acabb84 the bench runs `registers`,
-  `review` and `guard_stall` fail at both grades. The bench model still
-  judges the first hits after a flush against release 1.5's stand-in (2^13
-  below the lowest group's hit, with a span of 2^14), so it reports hits
-  that the chip now keeps as never accepted, and `guard_stall` expects that
-  stand-in's drops. `late_start` leaves the guard to its own checks for the
-  same reason.
+- Under a backlog F may lie below the oldest hit held by up to 3,072 ticks
+  and the span of the 63 entries before it in its queue's 64-entry block,
+  so a backlog that, with that margin, spans 2^15 ticks loses hits. The
+  bench model bounds F under a backlog by the smallest hit since it began,
+  which is safe but loose: it leaves hits unsure while any group holds more
+  than `WINDOW_DEPTH` hits (57 of the 160 in each depth-5
+  `inorder_lateness` run, whose own checks stay strict).
 - With `IDLE_TIMEOUT` 0 a silence whose next hit lies 2^15 ticks or more
   ahead of F (about 2^14 ahead of R at a small `LATENESS`) leaves the guard
   behind, and later hits are dropped until the time stamps come round.
@@ -527,10 +533,12 @@ Open:
   layout delays.
 - The sweep's mid-run resets release at times chosen off both clocks'
   edges, and each reset case asserts at one point of the `clk_core` cycle.
-- The IR ECO lowers the worst drop by 21 uV at 137 MHz and 23 uV at
-  150 MHz. The drop of a patch's other net, which has no hot spot there, is
-  printed but not judged: at hot5 the VDD drop reads 1 uV above the routed
-  chip's, from the new straps' coupling to the clock wires below them.
+- The IR ECO lowers the worst drop by 11 uV at both grades. The drop of a
+  patch's other net, which has no hot spot there, is printed but not
+  judged (both fall on this layout). hot4's VDD falls by 3 uV only, where
+  the estimate's margin is 2 uV.
+- The Metal2 fill's emptiest 800 um window is 25.48% on the ECO layout,
+  0.48% above the kit's 25%.
 - `ordering-narrow` runs with release 1.4's guard G, since with the floor
   its one-thread search passed five minutes. The ordering model takes a
   round as one step and does not check that a hit sent in time order is
