@@ -47,10 +47,12 @@ window, and the FIFO banks' core clock gates climb one step after the taps
 are balanced, since four steps put their BIST-mode clock 0.858 ns ahead of
 the latest sink.
 
-Commits after the run and not in it: `late_start` with the model's guard
-checks (2dff259), the ordering model's figures (458162d, `make model` 14 of
-14) and the record. `make ci` passed on a clean clone of 458162d (`.ci/run`,
-figure below). `--release` was not run for release 1.6.
+Commits after the run and not in it, bench and documents only:
+`late_start` with the model's guard checks (2dff259), the ordering model's
+figures (458162d, `make model` 14 of 14), `late_start`'s trials with a hit
+ahead and the mutant targets `mutant-reseed` and `mutant-ahead` (e1e6831),
+and the record. `make ci` passed on a clean clone of 458162d in 1,450 s
+(`.ci/run`, eight jobs). `--release` was not run for release 1.6.
 
 ## Releases
 
@@ -608,6 +610,7 @@ SymbiYosys (`sby`).
 | `make mutant-switch`, `make mutant-scan-reset` | the BIST run on a copy with queue 5's switch lacking its core side, and the `test_mode_exit` run on a copy with the core's scan reset inverted at its own clear mux; each must fail (in CI) |
 | `make bench-depth12` | the two `inorder_lateness` runs, `late_start` and `backlog_drain` on a build whose RTL and model take a window of 12, at both grades (in CI) |
 | `make mutant-floor`, `make mutant-round` | the `lateness` run on a copy whose span floor compares one distance with bit 2 inverted, and the full-rate run on a copy that starts a guard round every cycle; each must fail on the RTL's own assertion (in CI) |
+| `make mutant-reseed`, `make mutant-ahead` | the overload run on a copy whose queue blocks always take the last two rounds' minimum, and `late_start` on a copy whose windows skip the step test of an incoming hit; each must fail (in CI) |
 | `make bench-speed-grade`, `make mutants-speed-grade` | every bench run, and both mutants by hand, with clk_core at 6.667 ns (in CI); `make bench` and these fail a run that prints NOT RUN |
 | `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (RTL only, outside CI) |
 | `make eco-picture` | draws doc/layout.png from the ECO layout |
