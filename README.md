@@ -51,8 +51,8 @@ Commits after the run and not in it, bench and documents only:
 `late_start` with the model's guard checks (2dff259), the ordering model's
 figures (458162d, `make model` 14 of 14), `late_start`'s trials with a hit
 ahead and the mutant targets `mutant-reseed` and `mutant-ahead` (e1e6831),
-and the record. `make ci` passed on a clean clone of 458162d in 1,450 s
-(`.ci/run`, eight jobs). `--release` was not run for release 1.6.
+and the record. `make ci` passed on clean clones of 458162d in 1,450 s
+and of e1e6831 in 1,467 s (`.ci/run`, eight jobs). `--release` was not run for release 1.6.
 
 ## Releases
 
