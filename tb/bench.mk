@@ -42,6 +42,7 @@ BENCH_RUNS = \
 	test=forced_node \
 	test=merge_clear \
 	test=span_late \
+	test=tree_floor \
 	test=inorder_lateness,lateness=9774 \
 	test=inorder_lateness,lateness=16383 \
 	test=span_overload,seed=18 \
@@ -108,7 +109,8 @@ DEPTH12_RUNS = \
 	test=inorder_lateness,lateness=9774 \
 	test=inorder_lateness,lateness=16383 \
 	test=late_start \
-	test=backlog_drain
+	test=backlog_drain \
+	test=tree_floor
 
 $(DEPTH12_TOP): rtl/cagayan.sv tb/bench.mk
 	@mkdir -p $(DEPTH12_DIR)
@@ -385,6 +387,32 @@ mutant-ahead:
 	if grep -q 'BENCH FAIL: late start: .* with a hit ahead failed' $$log; \
 	then echo "mutant ahead: late_start run failed as expected"; grep -m 1 'with a hit ahead failed' $$log; \
 	else echo "mutant ahead: not caught, see $$log"; exit 1; fi
+
+# MUTANT OF THE FLOOR'S MERGE TREE ENTRIES
+# The floor without the merge tree's buffer entries among its candidates: the
+# floor's own search assertion reads the same candidates and cannot see it.
+# The tree_floor run must fail at the pins, on a hit that the guard should
+# drop while a late hit waits in the tree.
+MUTANT_TREE_DIR := build/mutant_tree
+
+.PHONY: mutant-tree
+mutant-tree:
+	@mkdir -p $(MUTANT_TREE_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT_TREE_DIR)/$$f || cp $$f $(MUTANT_TREE_DIR)/$$f; done
+	@sed 's/^      held\[8+entry\]      = tree_held\[entry\];$$/      ;/' \
+	  rtl/span_floor.sv > $(MUTANT_TREE_DIR)/span_floor.new
+	@[ $$(grep -c 'tree_held\[entry\]' $(MUTANT_TREE_DIR)/span_floor.new) = 0 ] && \
+	  [ $$(grep -c 'tree_held\[entry\]' rtl/span_floor.sv) = 1 ] || \
+	  { echo "mutant-tree: the line to change is not in rtl/span_floor.sv"; exit 1; }
+	@cmp -s $(MUTANT_TREE_DIR)/span_floor.new $(MUTANT_TREE_DIR)/rtl/span_floor.sv || \
+	  mv $(MUTANT_TREE_DIR)/span_floor.new $(MUTANT_TREE_DIR)/rtl/span_floor.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT_TREE_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT_TREE_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT_TREE_DIR)/tree_floor.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT_TREE_DIR)/obj/V$(BENCH_TOP) +test=tree_floor +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: .*tree floor: hit 33768 ahead of X held in the merge tree' $$log; \
+	then echo "mutant tree: tree_floor run failed as expected"; grep -m 1 'tree floor: hit 33768' $$log; \
+	else echo "mutant tree: not caught, see $$log"; exit 1; fi
 
 # REVISION FAULT CASE
 # The registers run on a copy of the RTL with base field 17 and metal field 5

@@ -2836,6 +2836,62 @@ module cagayan_tb;
     check_counters("span late");
   endtask
 
+  // A LATE HIT HELD IN THE MERGE TREE
+  // With LATENESS 0, group 1 fills the FIFO and the buffers above it while
+  // out_ready is low. X, sent on group 2 about 14,000 ticks behind R, passes
+  // its R test at once and waits in the merge tree, under the full node above
+  // groups 0 to 3: B and every window head are then newer than X, and once
+  // X's queue has been idle for some rounds the link side keeps nothing as old.
+  // Groups 4 to 7 then move R on to 19,384 ticks ahead of X, so that only the
+  // merge tree's entry holds F at or below X. A hit 33,768 ticks ahead of X,
+  // 14,384 ahead of R, lies 2^15 or more above F and must be dropped; X leaves
+  // as a late escape once the output takes words again.
+  task automatic test_tree_floor();
+    bit [15:0] t;
+    bit [15:0] x;
+    bit [15:0] r_start;
+    bit [15:0] r_end;
+    bit [15:0] c;
+    bit [15:0] times [16];
+    bit [2:0]  groups [16];
+    ordering_start();
+    reg_write(ADDR_DROPS + 7'd5, 16'h0000);
+    set_config(16'd0, 16'd0);
+    @(negedge clk_link);
+    out_ready = 1'b0;
+    t = 16'h3000;
+    for (int k = 0; k < 560; k++) send_hit(1, t + 16'(k));
+    wait_ports_idle();
+    link_wait(50);
+    r_start = t + 16'd559;
+    x = r_start - 16'd14000;
+    send_and_wait(2, x, 40);
+    r_end = x + 16'd19384;
+    for (int i = 0; i < 16; i++) begin
+      groups[i] = 3'(4 + i % 4);
+      times[i] = r_start + 16'(((int'(r_end - r_start)) * (i + 1)) / 16);
+      queue_idle(int'(groups[i]), 2 * (i / 4));
+      queue_hit(int'(groups[i]), {times[i], next_payload(int'(groups[i]))});
+    end
+    wait_ports_idle();
+    link_wait(300);
+    c = x + 16'd33768;
+    send_and_wait(5, c, 300);
+    out_ready = 1'b1;
+    wait_output(3000);
+    reg_write(ADDR_IDLE_TIMEOUT, 16'd16);
+    wait_output(1000);
+    if (verbose) list_output(x);
+
+    expect_out(2, x, 1'b1, 1, "tree floor: hit X held in the merge tree");
+    expect_order(groups, times, "tree floor: hits that move R");
+    if (was_output(5, c))
+      fail($sformatf("tree floor: hit %04h, 33768 ahead of X held in the merge tree, was accepted", c));
+    expect_reg(ADDR_DROPS + 7'd5, 1, 1, "tree floor: hit 33768 ahead of X held in the merge tree");
+    drain(1000, "tree floor");
+    check_counters("tree floor");
+  endtask
+
   // IN-ORDER STREAM AT A HIGH LATENESS
   // One hit every 250 link cycles, its timestamp one tick a cycle ahead of the
   // last, the groups taken in turn, so that each group sees one hit every 2,000
@@ -3575,6 +3631,7 @@ module cagayan_tb;
       "forced_node":  test_forced_node();
       "merge_clear":  test_merge_clear();
       "span_late":    test_span_late();
+      "tree_floor":   test_tree_floor();
       "inorder_lateness": test_inorder_lateness();
       "span_overload": test_span_overload(seed);
       "disable_held": test_disable_held();
