@@ -14,7 +14,7 @@ set floorplan(corner) sg13g2_Corner
 set floorplan(pad) sg13g2_IOPadIn
 set floorplan(io_fillers) {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set floorplan(supply_gap_filler) sg13g2_Filler200
-set floorplan(ring_clearance) 17.0        ;# core ring to the pads' inner edge
+set floorplan(ring_clearance) 16.0        ;# core ring to the pads' inner edge
 set floorplan(tracks) {
   Metal1 0.48 0.42 Metal2 0.48 0.42 Metal3 0.48 0.42 Metal4 0.48 0.42 Metal5 0.48 0.42
   TopMetal1 2.28 2.28 TopMetal2 4.0 4.0
@@ -26,7 +26,7 @@ set macros(channel) 80.0                  ;# between the pin edges of a facing p
 
 # POWER GRID
 set grid(ring_width) 10.0
-set grid(ring_spacing) 4.0
+set grid(ring_spacing) 5.0            ;# the kit's TM2.bR: 5 um beside a TopMetal2 line wider than 5 um, over a run of more than 50 um
 set grid(ring_offset) 6.0
 set grid(rail_width) 0.44
 set grid(strap_width) 6.0

@@ -20,11 +20,11 @@ gds = "${layout}.gds"
 
 # ECO TARGETS AT 150 MHZ
 # The ECO's own goals hold at this grade too. The drop must end below the
-# routed chip's at the 150 MHz virus (2.542 mV; the ECO layout gives
-# 2.531 mV), and timing within 2 ps of the routed chip's at this grade
-# (+0.1122 ns setup, +0.0491 ns hold). Both references come from this
-# configuration run on the routed layout of the same build (make signoff
-# runs it with -D layout=build/final/cagayan; development build, runs/36).
+# routed chip's at the 150 MHz virus (2.542 mV), and timing within 2 ps of
+# the routed chip's at this grade (+0.11155 ns setup, +0.04908 ns hold).
+# Both references come from this configuration run on the routed layout of
+# the same build (make signoff runs it with -D layout=build/final/cagayan;
+# development build, runs/37).
 [[goal]]
 figure = "ir_drop_mv"
 max = 2.541
@@ -43,11 +43,11 @@ max = 0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.1101
+min = 0.1096
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0470
+min = 0.0471
 
 # FROZEN
 # The ECO adds supply metal and routes again the nets it cut. Cells,

@@ -15,9 +15,8 @@ layout = "build/eco/cagayan"
 
 # ECO TARGETS
 # The 137 MHz virus map of the routed chip in this build gives 2.359 mV at
-# worst, and the ECO layout 2.348 mV (development build, runs/36). The worst
-# drop must end below the routed chip's, so that this goal fails on the
-# routed layout.
+# worst (development build, runs/37). The worst drop must end below the
+# routed chip's, so that this goal fails on the routed layout.
 # The patch-by-patch comparison (make eco-ir-picture) stays the finer check.
 [[goal]]
 figure = "ir_drop_mv"
@@ -39,14 +38,14 @@ figure = "cells_resized"
 max = 0
 
 # Its timing must stay within 2 ps of the routed chip's worst ends at this
-# grade (+0.1122 ns setup, +0.0491 ns hold in this build).
+# grade (+0.11155 ns setup, +0.04908 ns hold in this build).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.1101
+min = 0.1096
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0470
+min = 0.0471
 
 [files]
 synth = "build/synth/cagayan.v"

@@ -110,12 +110,12 @@ reason = "the board load of 10 pF lies above the pad's 2.6 pF limit and inside i
 workload = "test=virus"
 mode = "func"
 sources.VDD = [
-  ["TopMetal1", 342.2, 1810.0],
-  ["TopMetal2", 1398.0, 345.44],
-  ["TopMetal1", 2297.8, 440.0],
-  ["TopMetal2", 716.0, 2293.0],
-  ["TopMetal2", 1370.0, 2293.0],
-  ["TopMetal2", 1915.0, 2293.0],
+  ["TopMetal1", 341.2, 1810.0],
+  ["TopMetal2", 1398.0, 344.44],
+  ["TopMetal1", 2298.8, 440.0],
+  ["TopMetal2", 716.0, 2294.0],
+  ["TopMetal2", 1370.0, 2294.0],
+  ["TopMetal2", 1915.0, 2294.0],
 ]
 sources.VSS = [
   ["TopMetal1", 356.2, 820.0],
