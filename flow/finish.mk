@@ -185,7 +185,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 # FAULT CASES
 # Each own check runs once on a broken input and must fail for the planted
 # reason.
-finish-faults: gds-fault fill-fault scan-sim-fault x-sim-fault ir-picture-fault eco-ir-fault eco-ir-margin-fault
+finish-faults: gds-fault fill-fault wide-space-fault scan-sim-fault x-sim-fault ir-picture-fault eco-ir-fault eco-ir-margin-fault
 	@echo "finish-faults: every planted fault was caught"
 
 # The broken cases take seconds, so CI shows on every run that the checks
@@ -213,6 +213,19 @@ fill-fault:
 	  --output $(FAULT_DIR)/solid_metal1.gds --threads $(GDS_THREADS),"^Metal1 .* FAIL ")
 	$(call expect_failure,fill-fault-deck,python3 $(KIT_DRC) --path=$(FAULT_DIR)/solid_metal1.gds --topcell=$(TOP) \
 	  --density_only --density_thr=$(GDS_THREADS) --run_dir=$(FAULT_DIR)/solid_metal1_density,"Violated rules are.*'M1.k'")
+
+# The own wide-line spacing deck, which sign-off's drc runs beside the kit's,
+# on a drawn case: pairs of two wide lines closer than the kit's rule, which
+# the kit's deck does not report, and pairs at the rule.
+WIDE_SPACE_DECK := signoff/decks/wide_space.drc
+
+wide-space-fault:
+	@mkdir -p $(FAULT_DIR)
+	@python3 scripts/wide_space_case.py --draw $(FAULT_DIR)/wide_space_case.gds
+	@klayout -b -r $(WIDE_SPACE_DECK) -rd input=$(FAULT_DIR)/wide_space_case.gds -rd top_cell=wide_space_case \
+	  -rd report=$(FAULT_DIR)/wide_space_case.lyrdb > $(FAULT_DIR)/wide_space_case.log 2>&1 \
+	  || { cat $(FAULT_DIR)/wide_space_case.log; echo "$@: the deck stopped"; exit 1; }
+	@python3 scripts/wide_space_case.py --judge $(FAULT_DIR)/wide_space_case.lyrdb
 
 scan-sim-fault:
 	$(call expect_failure,$@,python3 scripts/scan_shift_sim --netlist tests/cases/scan_chain_broken.v --top $(TOP) \

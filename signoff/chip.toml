@@ -104,6 +104,12 @@ name = [
 ]
 reason = "the board load of 10 pF lies above the pad's 2.6 pF limit and inside its delay tables, which reach 30 pF"
 
+# OWN DECKS
+# The kit's wide-line spacing rules, measured so that a pair of two wide
+# lines is reported too (the deck's header says why).
+[decks]
+own = ["signoff/decks/wide_space.drc"]
+
 # POWER
 # The grid is fed where each core supply pad meets the core ring.
 [power]
