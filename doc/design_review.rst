@@ -8,8 +8,9 @@ come from the first review; rows S1 to S4 come from a second review of the plan.
 Rows M1 to M3 come from the ordering models, after the RTL freeze. Rows P1 to
 P3 come from the findings on release 1.1, P4 from the release 1.2 run, P5
 from the release 1.3 bench, P6 to P9 from probing release 1.3 at its
-pins, P10 from probing release 1.4 at its pins, and P11 and P12 from
-probing release 1.5 at its pins.
+pins, P10 from probing release 1.4 at its pins, P11 and P12 from
+probing release 1.5 at its pins, and P13 from a check of release 1.6's
+layout against the kit's rules.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +283,16 @@ probing release 1.5 at its pins.
        hold (specification, "Span guard").
      - bench run ``backlog_drain`` at 7 to 11 ticks a link cycle, at both
        grades and at window depths 5 and 12
+   * - P13
+     - The two loops of the core ring, each 10 um wide, lay 4 um apart along
+       the south and north edges, where the kit asks for 5 um beside a
+       TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR).
+       The kit's deck, and so sign-off's ``drc``, did not report it: its
+       shielded separation hides a wide line beside another.
+     - moderate
+     - Release 1.6.1: the loops lie 5 um apart and the outer loop 16 um from
+       the pads, so the core and every cell keep their places; sign-off's
+       ``drc`` also runs the project's deck ``signoff/decks/wide_space.drc``,
+       which measures the kit's wide-line rules transparently.
+     - sign-off's ``drc`` at every level (items ``own/wide_space/RULE``);
+       ``make wide-space-fault``

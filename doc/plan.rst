@@ -370,6 +370,17 @@ Power
 -----
 
 A core ring on TopMetal1 and TopMetal2 joins the twelve core supply pads.
+Its two loops are 10 um wide and 5 um apart, the kit's space beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR), and
+the outer loop keeps 16 um from the pads' inner edge. The kit's deck
+measures that rule, and its
+Metal1 to Metal5 rules of the same form (M1.e, M1.f, Mn.e, Mn.f), against
+each metal's own wide part with a shielded separation, in which the edge of
+one wide line hides a second beside it, so two wide lines too close are
+never reported; sign-off's ``drc`` therefore also runs the project's deck
+``signoff/decks/wide_space.drc``, which measures the same separations
+transparently with the kit's values (``make wide-space-fault`` draws a case
+that the kit's deck passes and this deck fails).
 TopMetal1 straps run north-south and TopMetal2 straps east-west over the core,
 with via stacks to the Metal1 rails; Metal5 straps cross each SRAM's Metal4
 supply pins. The drop limit of 2% at 1.25 times the virus power is 1.6% at the
