@@ -219,13 +219,18 @@ fill-fault:
 # the kit's deck does not report, and pairs at the rule.
 WIDE_SPACE_DECK := signoff/decks/wide_space.drc
 
+# KLayout takes a relative report path from the layout's folder, so both
+# paths are absolute.
+WIDE_SPACE_CASE := $(abspath $(FAULT_DIR))/wide_space_case
+
 wide-space-fault:
 	@mkdir -p $(FAULT_DIR)
-	@python3 scripts/wide_space_case.py --draw $(FAULT_DIR)/wide_space_case.gds
-	@klayout -b -r $(WIDE_SPACE_DECK) -rd input=$(FAULT_DIR)/wide_space_case.gds -rd top_cell=wide_space_case \
-	  -rd report=$(FAULT_DIR)/wide_space_case.lyrdb > $(FAULT_DIR)/wide_space_case.log 2>&1 \
-	  || { cat $(FAULT_DIR)/wide_space_case.log; echo "$@: the deck stopped"; exit 1; }
-	@python3 scripts/wide_space_case.py --judge $(FAULT_DIR)/wide_space_case.lyrdb
+	@rm -f $(WIDE_SPACE_CASE).gds $(WIDE_SPACE_CASE).lyrdb
+	@python3 scripts/wide_space_case.py --draw $(WIDE_SPACE_CASE).gds
+	@klayout -b -r $(WIDE_SPACE_DECK) -rd input=$(WIDE_SPACE_CASE).gds -rd top_cell=wide_space_case \
+	  -rd report=$(WIDE_SPACE_CASE).lyrdb > $(WIDE_SPACE_CASE).log 2>&1 \
+	  || { cat $(WIDE_SPACE_CASE).log; echo "$@: the deck stopped"; exit 1; }
+	@python3 scripts/wide_space_case.py --judge $(WIDE_SPACE_CASE).lyrdb
 
 scan-sim-fault:
 	$(call expect_failure,$@,python3 scripts/scan_shift_sim --netlist tests/cases/scan_chain_broken.v --top $(TOP) \
