@@ -428,7 +428,9 @@ tie pair, a tie-low and a tie-high cell placed side by side, and the bit's net
 is joined to one of the two in metal. A metal-only revision moves those joints
 and increments the metal field, while the base field stays. Bits 7:4 read as
 zero. Releases 1.3, 1.4, 1.5 and 1.6 read 0x1300, 0x1400, 0x1500 and
-0x1600.
+0x1600. Release 1.6.1 keeps release 1.6's base layers and changes only
+metal and via layers, before any part was made with release 1.6's, and reads
+0x1600 as well.
 
 Where two requests meet on one register:
 

@@ -71,3 +71,5 @@ release_1.5_whole_2,d530d5f,5,functional+scan_paths,whole make signoff from an e
 release_1.6_first,acabb84,5,functional+scan_paths,whole make signoff from an empty build stopped at the fill: the 800 um window at (800 800) um held 24.83% of Metal3 against 25%; exit 2 after 622 s,-,-,-,-,0 (router),-,162431,-,-,36_release_1_6.rst
 release_1.6_dev,76a06db,5,functional+scan_paths,development build: one climb step for the FIFO banks' clock gates and 0.45/0.5 um Metal2/Metal3 fill spacing; sign-off slack/power/ir on the routed and ECO layouts at both grades; ECO worst drop 2.348 mV (137 MHz) and 2.531 mV (150 MHz),+0.112,0,+0.049,0,0 (router),758323,43039,0.112,0.049,36_release_1_6.rst
 release_1.6_whole,9fb4eac (45fd795 from 08:57),5,functional+scan_paths,whole make signoff from an empty build with the levels side by side: 19 of 19 steps passed; cagayan SIGNOFF OPEN (28 passed) and cagayan_eco and cagayan_150 SIGNOFF OPEN (29 passed each) open only on the routing tool row; ECO goals 9 of 9; exit 0 after 7519 s,+0.112,0,+0.049,0,0 (sign-off),758323,43039,0.112,0.049,36_release_1_6.rst
+release_1.6.1_dev,fbec302,5,functional+scan_paths,development build: core ring loops 5 um apart and 16 um from the pads; placed and routed components as release 1.6's; sign-off slack/power/ir on the routed layout at both grades; 0 wide-line pairs on the ECO GDS (2 on release 1.6's),+0.112,0,+0.049,0,0 (router),758323,43039,0.112,0.049,37_release_1_6_1.rst
+release_1.6.1_whole,29d65e3,5,functional+scan_paths,whole make signoff from an empty build with the levels side by side: 19 of 19 steps passed; cagayan SIGNOFF OPEN (28 passed) and cagayan_eco and cagayan_150 SIGNOFF OPEN (29 passed each) open only on the routing tool row; drc with the own wide-line deck passes at every level; ECO goals 9 of 9; exit 0 after 8720 s,+0.112,0,+0.049,0,0 (sign-off),758323,43039,0.112,0.049,37_release_1_6_1.rst

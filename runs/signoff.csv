@@ -17,12 +17,12 @@ cagayan,core_area_um2,3.61599e+06
 cagayan,die_area_um2,6.9696e+06
 cagayan,excepted_endpoints,2132
 cagayan,exceptions,24
-cagayan,hold_slack_ns,0.049074
+cagayan,hold_slack_ns,0.049077
 cagayan,max_delays_ns,7.299
 cagayan,multicycles,3
 cagayan,period_ns,7.299
-cagayan,power_mw,76.5259
-cagayan,setup_slack_ns,0.112159
+cagayan,power_mw,76.5258
+cagayan,setup_slack_ns,0.11155
 cagayan,synth_cells,30881
 cagayan,timed_endpoints,49300
 cagayan,wire_length_um,2.86964e+06
@@ -44,12 +44,12 @@ cagayan_150,core_area_um2,3.61599e+06
 cagayan_150,die_area_um2,6.9696e+06
 cagayan_150,excepted_endpoints,2132
 cagayan_150,exceptions,24
-cagayan_150,hold_slack_ns,0.049074
+cagayan_150,hold_slack_ns,0.049077
 cagayan_150,max_delays_ns,6.667
 cagayan_150,multicycles,3
 cagayan_150,period_ns,6.667
-cagayan_150,power_mw,79.092
-cagayan_150,setup_slack_ns,0.112159
+cagayan_150,power_mw,79.0919
+cagayan_150,setup_slack_ns,0.11155
 cagayan_150,synth_cells,30881
 cagayan_150,timed_endpoints,49300
 cagayan_150,wire_length_um,2.86972e+06
@@ -71,12 +71,12 @@ cagayan_eco,core_area_um2,3.61599e+06
 cagayan_eco,die_area_um2,6.9696e+06
 cagayan_eco,excepted_endpoints,2132
 cagayan_eco,exceptions,24
-cagayan_eco,hold_slack_ns,0.049074
+cagayan_eco,hold_slack_ns,0.049077
 cagayan_eco,max_delays_ns,7.299
 cagayan_eco,multicycles,3
 cagayan_eco,period_ns,7.299
 cagayan_eco,power_mw,76.5308
-cagayan_eco,setup_slack_ns,0.112159
+cagayan_eco,setup_slack_ns,0.11155
 cagayan_eco,synth_cells,30881
 cagayan_eco,timed_endpoints,49300
 cagayan_eco,wire_length_um,2.86972e+06

@@ -8,20 +8,59 @@ It is one flat IHP SG13G2 chip of 2.64 mm square with 88 pads and ten
 two-port SRAMs. One layout serves two speed grades of the core clock:
 137 MHz, the specified one, and 150 MHz.
 
-![Release 1.6's layout after the IR ECO (whole run of 9fb4eac)](doc/layout.png)
+![Release 1.6.1's layout after the IR ECO (whole run of 29d65e3)](doc/layout.png)
 
-**Release 1.6** was built and judged by `make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout of 9fb4eac from an empty build folder, moved to 45fd795
-(bench model and expectations only) at 08:57, before the sign-off levels
-read the bench (runs/36). The run ended with exit 0 after 7,519 s (2 h
-5 min, the three levels side by side), and all 19 of its steps passed.
-`cagayan` is SIGNOFF OPEN with 28 checks passed, and `cagayan_eco` and
-`cagayan_150` are SIGNOFF OPEN with 29 each, their ECO goals 9 of 9. At
-every level the one open item is the routing 'tool:' row (below), so no
-level is signed off, as in releases 1.4 and 1.5.
+**Release 1.6.1** was built and judged by `make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout of 29d65e3 from an empty build folder (runs/37). The
+run ended with exit 0 after 8,720 s (2 h 25 min, the three levels side by
+side), and all 19 of its steps passed. `cagayan` is SIGNOFF OPEN with 28
+checks passed, and `cagayan_eco` and `cagayan_150` are SIGNOFF OPEN with 29
+each, their ECO goals 9 of 9. At every level the one open item is the
+routing 'tool:' row (below), so no level is signed off, as in releases 1.4
+to 1.6.
 
-It is a base-layer release that mends two ways in which release 1.5's span
-guard dropped hits that the interface accepts (design review P11 and P12):
+It keeps release 1.6's RTL, netlist and base layers and changes the core
+ring alone (design review P13):
+
+- The ring's two loops, each 10 um wide, now lie 5 um apart, the space that
+  the kit's rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a
+  run of more than 50 um. In release 1.6 they lay 4 um apart along the
+  south and north edges, two pairs at (1320.00, 352.44) and
+  (1320.00, 2286.00), which neither the kit's deck nor sign-off's `drc`
+  reported. The outer loop keeps 16 um from the pads (17 before), so the
+  core is unchanged: the routed and ECO layouts have the same cells in the
+  same places as release 1.6's, and the ECO makes the same two clock moves.
+  Against release 1.6's ECO GDS only metal, via and metal fill layers
+  differ; every front-end layer, its fill included, and the seal ring are
+  the same (runs/37).
+- Sign-off's `drc` now also runs the project's deck of the kit's wide-line
+  spacing rules (`signoff/decks/wide_space.drc`, M1.e, M1.f, Mn.e, Mn.f,
+  TM2.bR), which measures pairs of two wide lines that the kit's shielded
+  check hides. On release 1.6's ECO layout sign-off's `drc` fails on
+  `own/wide_space/TM2.bR` with those two pairs; on this layout it passes.
+  `make wide-space-fault` (in CI) draws a case that the kit's deck passes
+  and this deck must fail.
+
+`REVISION` reads 0x1600, as in release 1.6: no part was made with release
+1.6's layout, and this one keeps its base layers (interface, "Registers").
+
+The bench gains `tree_floor`, a late hit held in the merge tree behind a
+stalled output while R moves 19,384 ticks past it, and a hit 33,768 ticks
+ahead of it, which the guard must drop. On the RTL it is dropped at both
+grades and window depths 5 and 12; with the merge tree's entries left out of
+the span floor's candidates (`rtl/span_floor.sv`, `held[8+entry]` left
+unset) it is accepted and counted in `HITS`, not `DROPS` (`make
+mutant-tree`, in CI). That mutant had passed every test: the floor's own
+search assertion reads the same candidates. No RTL changed.
+
+Commits after the run and not in it: absolute paths in `make
+wide-space-fault`, which had failed from a relative build folder (f56a4df),
+and the record. `make ci` passed on a clean clone of f56a4df in 1,788 s
+(`.ci/run`, eight jobs). `--release` was not run for release 1.6.1.
+
+Release 1.6 (run of 9fb4eac, record 7dbd1eb, runs/36) mended two ways in
+which release 1.5's span guard dropped hits that the interface accepts
+(design review P11 and P12); its RTL is this release's:
 
 - a late hit at the start of a stream: the newest hit of the first cycle
   after a reset, BIST or idle flush now sets F 2^14 below it with the full
@@ -39,20 +78,12 @@ guard dropped hits that the interface accepts (design review P11 and P12):
   11 ticks a link cycle) fail on release 1.5 and pass on 1.6 at both grades
   and window depths 5 and 12; the table is in runs/36.
 
-`REVISION` reads 0x1600. Synthesis gives 30,881 cells (release 1.5:
-27,911). The layout needed two flow changes, both in runs/36: Metal2 and
-Metal3 fill now keep 0.45 and 0.5 um from drawn metal (the kit's rule is
-0.42 um), since the middle of the core had fallen to 24.8% in its 800 um
-window, and the FIFO banks' core clock gates climb one step after the taps
-are balanced, since four steps put their BIST-mode clock 0.858 ns ahead of
-the latest sink.
-
-Commits after the run and not in it, bench and documents only:
-`late_start` with the model's guard checks (2dff259), the ordering model's
-figures (458162d, `make model` 14 of 14), `late_start`'s trials with a hit
-ahead and the mutant targets `mutant-reseed` and `mutant-ahead` (e1e6831),
-and the record. `make ci` passed on clean clones of 458162d in 1,450 s
-and of e1e6831 in 1,467 s (`.ci/run`, eight jobs). `--release` was not run for release 1.6.
+Synthesis gives 30,881 cells (release 1.5: 27,911). Metal2 and Metal3 fill
+keep 0.45 and 0.5 um from drawn metal (the kit's rule is 0.42 um), since the
+middle of the core had fallen to 24.8% in its 800 um window, and the FIFO
+banks' core clock gates climb one step after the taps are balanced, since
+four steps put their BIST-mode clock 0.858 ns ahead of the latest sink.
+Release 1.6's layout is withdrawn: it breaks TM2.bR.
 
 ## Releases
 
@@ -60,7 +91,8 @@ A release is named by its commit; the repository carries no tags. From
 release 1.2 on, the release is the commit that holds its own run's records,
 so that a clean `make signoff` of it passes `record`. `REVISION` reads
 0x1200, 0x1300, 0x1400, 0x1500 and 0x1600 in releases 1.2 to 1.6 (base
-layers 0x12 to 0x16, metal field 0).
+layers 0x12 to 0x16, metal field 0), and 0x1600 in release 1.6.1, which
+keeps release 1.6's base layers.
 
 | Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | 150 MHz grade (`cagayan_150`, delivered layout) | Release bars | Run record |
 |---|---|---|---|---|---|---|
@@ -74,7 +106,8 @@ layers 0x12 to 0x16, metal field 0).
 | 1.4 | bdaeecf (run on e7ea957, moved to b1c11fc during the run) | SIGNOFF OPEN, 27 passed, open: routing; `lock` not applicable in the run (passed alone after it) | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run | runs/33_release_1_4_layout.rst |
 | 1.5, first run (not delivered) | run on 718acae, moved to a530d42 during the run | SIGNOFF FAIL, 27 passed, failed: gatesim (a bench case, since mended), open: routing | SIGNOFF FAIL, 28 passed, failed: gatesim, open: routing; ECO goals 9 of 9 | SIGNOFF FAIL, 28 passed, failed: gatesim, open: routing; ECO goals 9 of 9 | not run; `eco-ir-picture` failed at two patches | runs/34_release_1_5.rst |
 | 1.5 | 2411d8f (run on d530d5f) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades, on the run's build: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; all 19 steps of `make signoff` pass | runs/35_release_1_5_eco.rst |
-| 1.6 | this tree's record commit (run on 9fb4eac, moved to 45fd795 during the run) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; all 19 steps of `make signoff` pass | runs/36_release_1_6.rst |
+| 1.6 | 7dbd1eb (run on 9fb4eac, moved to 45fd795 during the run); layout withdrawn, it breaks TM2.bR | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; all 19 steps of `make signoff` pass | runs/36_release_1_6.rst |
+| 1.6.1 | this tree's record commit (run on 29d65e3) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; all 19 steps of `make signoff` pass | runs/37_release_1_6_1.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
@@ -91,7 +124,7 @@ at +0.15 ns. The grade of each check:
 | Sign-off's bench, coverage, mutants, gate-level bench, power virus (each level's design file) | `cagayan`, `cagayan_eco` (design.json) | `cagayan_150` (design_150.json, every run at `+period_ns=6.667`) |
 | Timing, clocks, electrical, sdc, constrained, exceptions | `cagayan`, `cagayan_eco` | `cagayan_150` (routed layout too, for timing) |
 | Power and IR | 137 MHz virus | 150 MHz virus |
-| `make ci`: all 28 bench runs, the in-order, `late_start` and `backlog_drain` runs at window depth 12, mutants 102 and 104 by hand | `make bench`, `make bench-depth12`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make bench-depth12`, `make mutants-speed-grade` |
+| `make ci`: all 29 bench runs, the in-order, `late_start`, `backlog_drain` and `tree_floor` runs at window depth 12, mutants 102 and 104 by hand | `make bench`, `make bench-depth12`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make bench-depth12`, `make mutants-speed-grade` |
 | Layout flow and its repairs, the ECO's own timing | - | 6.667 ns |
 | Clock report, scan shift, four-state run, views | grade-free (the four-state run at 137 MHz) | - |
 | BIST with layout delays at three corners (scan-input checks set aside) | 7.299 ns | 6.667 ns |
@@ -106,10 +139,12 @@ the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 
 ## Targets
 
-Figures come from the whole run of release 1.6, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 9fb4eac moved to 45fd795
-(runs/36), unless named. Its routed chip and ECO layout are byte-identical
-to those of the development build (runs/36).
+Figures come from the whole run of release 1.6.1, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 29d65e3 (runs/37), unless
+named. Its routed chip and ECO layout have the same cells in the same places
+as release 1.6's, and its figures are release 1.6's but for the DDR lanes'
+setup, 0.6 ps lower (+0.11155 ns, was +0.11216 ns), and a BIST length of 2,587
+core cycles at one corner.
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
 |---|---|---|---|---|
@@ -120,18 +155,19 @@ to those of the development build (runs/36).
 | `clk_core` skew | 0.6 ns | 0.471 / 0.335 / 0.249 ns over every `clk_core` sink in functional mode, 0.471 / 0.335 / 0.264 ns in BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
 | Power at the virus | - | 76.53 mW routed and ECO layout | 79.09 mW routed and ECO layout | `power` |
 | Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.359 mV (0.197%), ECO 2.348 mV (0.196%) | routed 2.542 mV (0.212%), ECO 2.531 mV (0.211%) | `ir`; `make eco-ir-picture` passes (below) |
-| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.348 mV (at most 2.358), no cell added, removed or resized, +0.1122 / +0.0491 ns (at least 0.1101 / 0.0470) | 9 of 9 pass in `cagayan_150`: 2.531 mV (at most 2.541), the same cells and slack | `goals` |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.348 mV (at most 2.358), no cell added, removed or resized, +0.1116 / +0.0491 ns (at least 0.1096 / 0.0471) | 9 of 9 pass in `cagayan_150`: 2.531 mV (at most 2.541), the same cells and slack | `goals` |
 | ECO budget: every class within 10 ps of the routed chip | - | `make margins-levels` passes | the same | `make margins-levels` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
-| BIST length | - | 2,583 to 2,586 core cycles with layout delays | the same | `make bist-sim` |
+| BIST length | - | 2,583 to 2,587 core cycles with layout delays | the same | `make bist-sim` |
 | Size | about 31,000 instances | 37,724 placed design instances, beside 2,020 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
-| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC and LVS pass on the routed chip and on the ECO layout | the same layout | `routing`, `antenna`, `drc`, `lvs` |
+| Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC, the own wide-line deck and LVS pass on the routed chip and on the ECO layout | the same layout | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
 Worst ends of the ECO layout, setup at the slow corner and hold at the fast
-one, over func, bist and scan (`make margins-levels`, runs/36). The 150 MHz
+one, over func, bist and scan (`make margins-levels`, runs/37; the same
+to 1 ps as release 1.6's). The 150 MHz
 column is judged against +0.067 ns; the ECO layout is judged against the
 routed chip at each grade, class by class, within 10 ps.
 
@@ -158,6 +194,18 @@ Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
 lanes' hold, at +0.049 ns, is the chip's thinnest hold margin. The class
 that holds the span guard's link-side logic keeps +1.362 ns (release 1.5:
 +1.595 ns).
+
+### What release 1.6.1 changed against release 1.6
+
+| | Release 1.6 | Release 1.6.1 |
+|---|---|---|
+| Core ring: loop spacing, outer loop to the pads | 4 um, 17 um | 5 um, 16 um |
+| TM2.bR pairs on the ECO layout (own deck) | 2 | 0 |
+| Cells and their places, routed and ECO layouts | - | the same |
+| Worst setup / hold, DDR lanes | +0.11216 / +0.04907 ns | +0.11155 / +0.04908 ns |
+| Power, worst drop (routed and ECO, both grades) | 76.53 / 79.09 mW, 2.359 -> 2.348 / 2.542 -> 2.531 mV | the same |
+| BIST length with layout delays | 2,583 to 2,586 core cycles | 2,583 to 2,587 |
+| BIST switch sweep | 2,554 runs pass | 2,500 runs pass |
 
 ### What release 1.6 changed against release 1.5
 
@@ -212,14 +260,14 @@ small inverters of the nearest cluster, and judges it with
 `signoff/cagayan_metal.toml`, kept for the next metal-only change:
 `frozen` with the base layers kept passes (0 changes to cells, places or
 fill), and `equiv` against the RTL synthesized with the metal field at 1
-passes (whole run of 9fb4eac: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
+passes (whole run of 29d65e3: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
 `equiv` against the unchanged RTL, on `u_register_file.other_value[0]`, as
 it should (runs/29).
 
 ## The IR ECO
 
 The ECO adds TopMetal straps and via stacks of both nets at the patches of
-the 137 MHz virus map's hot spots, five on release 1.6's layout. A patch's
+the 137 MHz virus map's hot spots, five on release 1.6.1's layout. A patch's
 patched nets are those with a hot spot in it. The ECO may spread the clock
 buffers there whose sinks, and their driver's sinks, all lie 50 ps or more
 above their class's worst end at both grades. Such a buffer goes to a free
@@ -231,15 +279,15 @@ wires of every path near its class's worst. Before sign-off, `make
 eco-estimate` analyses the ECO layout as sign-off does, from the routed
 chip's cell powers, and needs every patched net 2 uV or more below its drop
 before. Drop at the 137 MHz virus, routed chip against ECO layout (`make
-eco-ir-picture`, whole run of 9fb4eac, runs/36):
+eco-ir-picture`, whole run of 29d65e3, runs/37):
 
 | Patch | VDD (mV) | VSS (mV) |
 |---|---|---|
-| hot1 | 2.165 -> 2.155 | 2.359 -> 2.348 |
-| hot2 | 1.954 -> 1.929 | 1.838 -> 1.835 (not patched) |
-| hot3 | 1.816 -> 1.807 | 2.011 -> 2.004 |
-| hot4 | 1.811 -> 1.808 | 2.037 -> 2.027 |
-| hot5 | 1.841 -> 1.833 (not patched) | 2.122 -> 2.103 |
+| hot1 | 2.167 -> 2.157 | 2.359 -> 2.348 |
+| hot2 | 1.956 -> 1.931 | 1.839 -> 1.835 (not patched) |
+| hot3 | 1.818 -> 1.809 | 2.012 -> 2.005 |
+| hot4 | 1.813 -> 1.810 | 2.037 -> 2.028 |
+| hot5 | 1.843 -> 1.835 (not patched) | 2.123 -> 2.103 |
 
 Every patched net falls, by 3 to 25 uV, and both unpatched nets fall too.
 The worst point, hot1 VSS, falls by 11 uV at 137 MHz, and the worst drop
@@ -247,6 +295,20 @@ at 150 MHz by 11 uV (2.542 to 2.531 mV). The routed chip's worst drop is
 0.20% of the supply at 137 MHz (0.19% in release 1.5).
 
 ## Closed and open
+
+Closed in release 1.6.1 (runs/37):
+
+- TM2.bR, the kit's recommended 5 um beside a TopMetal2 line wider than
+  5 um over a run of more than 50 um: the core ring's loops lie 5 um apart.
+  Release 1.6's two pairs, at (1320.00, 352.44) and (1320.00, 2286.00), are
+  gone, and sign-off's `drc`, which now runs the own wide-line deck, finds
+  no marker at any level.
+- The kit's wide-line spacing rules are judged on pairs of two wide lines
+  too: sign-off's `drc` runs `signoff/decks/wide_space.drc` at every level,
+  and on release 1.6's ECO layout it fails with exactly the two TM2.bR
+  pairs (`own/wide_space/TM2.bR`, runs/37); `make wide-space-fault` in CI.
+- The span floor's merge tree entries are tested at the pins: `tree_floor`
+  fails the mutant that leaves them out (`make mutant-tree`, in CI).
 
 Closed in release 1.6 (runs/36):
 
@@ -489,15 +551,22 @@ lane trim cells and `out_clk` pairs.
 
 Open:
 
-- `routing:top_layer` (all three levels): 'tool:' row, unchanged in release 1.6's
+- `routing:top_layer` (all three levels): 'tool:' row, unchanged in release 1.6.1's
   run. The check counts the 72
   signal ports, which are the kit's bond pads on TopMetal2. No routed signal
   wire is above Metal5 (wire-length figures), which the floorplan check
   holds. Because of this row the release bars fail and no level is signed
   off.
-- Survivors in sign-off's draws of release 1.6's run, at all three levels
-  (26 of 31 caught in the draw over all logic and 16 or 17 of 22 in the
-  control draw): the event bridge's history left unreset (proved equivalent
+- The own wide-line deck covers M1.e, M1.f, Mn.e, Mn.f and TM2.bR. The
+  kit's 45-degree rules M1.i and Mn.i also measure a layer against a part of
+  itself and are not in it (no drawn case was tried on them), and the kit's
+  other two-layer checks were not surveyed for the same blind spot. The
+  kit's deck itself still passes two wide lines too close: in sign-off's
+  `drc` its `rule/TM2.bR` reported neither of release 1.6's pairs, which
+  only `own/wide_space/TM2.bR` finds.
+- Survivors in sign-off's draws of release 1.6.1's run, the same as in
+  release 1.6's, at all three levels (26 of 30 caught in the draw over all
+  logic and 16, or 17 at 150 MHz, of 20 in the control draw): the event bridge's history left unreset (proved equivalent
   by `make mutant-proofs`, outside CI), queue 5's switch without its core
   side (caught by the SRAM wrapper's assertion, `make mutant-switch`), the
   span floor's distance compare with bit 2 inverted (caught by the floor's
@@ -608,9 +677,11 @@ SymbiYosys (`sby`).
 | `make mutant-proofs` | the equivalence proofs of the event bridge's and the packer's survivors and of the window margin's stuck bit (`make window-margin-proof`), each with its broken case (outside CI) |
 | `make mutant-102`, `make mutant-104` | the lateness or latency run on a copy of the RTL with that mutant, which must fail (in CI) |
 | `make mutant-switch`, `make mutant-scan-reset` | the BIST run on a copy with queue 5's switch lacking its core side, and the `test_mode_exit` run on a copy with the core's scan reset inverted at its own clear mux; each must fail (in CI) |
-| `make bench-depth12` | the two `inorder_lateness` runs, `late_start` and `backlog_drain` on a build whose RTL and model take a window of 12, at both grades (in CI) |
+| `make bench-depth12` | the two `inorder_lateness` runs, `late_start`, `backlog_drain` and `tree_floor` on a build whose RTL and model take a window of 12, at both grades (in CI) |
 | `make mutant-floor`, `make mutant-round` | the `lateness` run on a copy whose span floor compares one distance with bit 2 inverted, and the full-rate run on a copy that starts a guard round every cycle; each must fail on the RTL's own assertion (in CI) |
 | `make mutant-reseed`, `make mutant-ahead` | the overload run on a copy whose queue blocks always take the last two rounds' minimum, and `late_start` on a copy whose windows skip the step test of an incoming hit; each must fail (in CI) |
+| `make mutant-tree` | `tree_floor` on a copy whose span floor leaves out the merge tree's entries; it must fail on the hit that the guard should drop (in CI) |
+| `make wide-space-fault` | the own wide-line spacing deck on a drawn case of two wide lines too close on TopMetal2 and on Metal2, which must give exactly those two pairs (in CI, with the other own checks' fault cases) |
 | `make bench-speed-grade`, `make mutants-speed-grade` | every bench run, and both mutants by hand, with clk_core at 6.667 ns (in CI); `make bench` and these fail a run that prints NOT RUN |
 | `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (RTL only, outside CI) |
 | `make eco-picture` | draws doc/layout.png from the ECO layout |
