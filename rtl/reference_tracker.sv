@@ -151,10 +151,16 @@ module reference_tracker (
   assign answer = round_open & (round_answer == round_request);
 
   // QUEUE BLOCKS
-  // Each queue's 256 entries form four blocks of 64, and each block keeps the
-  // smallest step written into it. An answer gives the block of the oldest
-  // entry that the core had not taken in when it made its floor, and every
-  // block from there to the one now written may still hold a queued hit. A
+  // Each queue's entries form blocks of 64, numbered with the pointers' wrap
+  // bit, so the 256 entries give eight blocks over two laps of the write
+  // pointer. Each block keeps the smallest step written into it in its own
+  // lap: a block that the write pointer enters again a lap later is another
+  // block, and starts its own minimum while the lap before may still be
+  // queued. An answer gives the block of the oldest entry that the core had
+  // not taken in when it made its floor, and every block from there to the one
+  // now written may still hold a queued hit; the others are cleared. A queue
+  // holds at most 256 entries and takes a few more writes during a round, so
+  // those blocks are at most six of the eight, each of one lap alone. A
   // queue that has not been idle since the round before adds those blocks to
   // the candidates. In a queue that has, every entry not taken in is a hit of
   // the last two rounds, so its blocks take the smallest of those instead.
@@ -171,11 +177,11 @@ module reference_tracker (
     return difference[5] ? second : first;
   endfunction
 
-  logic [7:0][3:0][5:0] block_step;
-  logic [7:0][3:0]      block_valid;
-  logic [7:0][3:0]      block_live;
-  logic [7:0][3:0]      block_base_valid;
-  logic [7:0][3:0][5:0] block_base;
+  logic [7:0][7:0][5:0] block_step;
+  logic [7:0][7:0]      block_valid;
+  logic [7:0][7:0]      block_live;
+  logic [7:0][7:0]      block_base_valid;
+  logic [7:0][7:0][5:0] block_base;
   logic [7:0]           block_keep;
   logic [7:0][6:0]      group_oldest;
   logic [6:0]           queued_oldest;
@@ -186,25 +192,29 @@ module reference_tracker (
   always_comb begin
     for (int group = 0; group < 8; group++) begin
       logic [2:0] span;
-      logic [1:0] written;
+      logic [2:0] written;
       logic [5:0] rise;
       logic       reseed;
+      logic [7:0][6:0] block_queued;
       span    = write_block[3*group +: 3] - taken_block[3*group +: 3];
-      written = write_block[3*group +: 2];
+      written = write_block[3*group +: 3];
       reseed  = answer & consumed[group];
-      for (int block = 0; block < 4; block++) begin
-        logic [1:0] from_taken;
-        from_taken = 2'(block) - taken_block[3*group +: 2];
-        block_live[group][block]       = block_valid[group][block] & (~answer | ({1'b0, from_taken} <= span));
+      for (int block = 0; block < 8; block++) begin
+        logic [2:0] from_taken;
+        from_taken = 3'(block) - taken_block[3*group +: 3];
+        block_live[group][block]       = block_valid[group][block] & (~answer | (from_taken <= span));
         block_base_valid[group][block] = block_live[group][block] & (~reseed | ~recent_offset[5]);
         block_base[group][block]       = reseed ? recent_step : block_step[group][block];
       end
       rise = step[group] - block_base[group][written];
       block_keep[group] = block_base_valid[group][written] & ~rise[5];
-      group_oldest[group] = older_step(older_step({block_live[group][0] & ~consumed[group], block_step[group][0]},
-                                                  {block_live[group][1] & ~consumed[group], block_step[group][1]}),
-                                       older_step({block_live[group][2] & ~consumed[group], block_step[group][2]},
-                                                  {block_live[group][3] & ~consumed[group], block_step[group][3]}));
+      for (int block = 0; block < 8; block++) begin
+        block_queued[block] = {block_live[group][block] & ~consumed[group], block_step[group][block]};
+      end
+      group_oldest[group] = older_step(older_step(older_step(block_queued[0], block_queued[1]),
+                                                  older_step(block_queued[2], block_queued[3])),
+                                       older_step(older_step(block_queued[4], block_queued[5]),
+                                                  older_step(block_queued[6], block_queued[7])));
     end
     queued_oldest = older_step(older_step(older_step(group_oldest[0], group_oldest[1]),
                                           older_step(group_oldest[2], group_oldest[3])),
@@ -217,10 +227,10 @@ module reference_tracker (
                                     queued_offset);
 
   for (genvar group = 0; group < 8; group++) begin : g_block
-    for (genvar block = 0; block < 4; block++) begin : g_entry
+    for (genvar block = 0; block < 8; block++) begin : g_entry
       logic write_here;
 
-      assign write_here = accept[group] & (write_block[3*group +: 2] == 2'(block));
+      assign write_here = accept[group] & (write_block[3*group +: 3] == 3'(block));
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -49,6 +49,7 @@ BENCH_RUNS = \
 	test=disable_held \
 	test=late_start \
 	test=backlog_drain \
+	test=deep_backlog \
 	test=idle_edge \
 	test=test_mode_exit
 
@@ -110,6 +111,7 @@ DEPTH12_RUNS = \
 	test=inorder_lateness,lateness=16383 \
 	test=late_start \
 	test=backlog_drain \
+	test=deep_backlog \
 	test=tree_floor
 
 $(DEPTH12_TOP): rtl/cagayan.sv tb/bench.mk
@@ -413,6 +415,34 @@ mutant-tree:
 	if grep -q 'BENCH FAIL: .*tree floor: hit 33768 ahead of X held in the merge tree' $$log; \
 	then echo "mutant tree: tree_floor run failed as expected"; grep -m 1 'tree floor: hit 33768' $$log; \
 	else echo "mutant tree: not caught, see $$log"; exit 1; fi
+
+# MUTANT OF THE QUEUE BLOCKS' LAP
+# The queue blocks numbered without the pointers' wrap bit, as in release
+# 1.6.1: four blocks a queue, each keeping one minimum across laps of the
+# write pointer. The deep_backlog run must fail on hits lost while a deep
+# backlog drains.
+MUTANT_LAP_DIR := build/mutant_lap
+
+.PHONY: mutant-lap
+mutant-lap:
+	@mkdir -p $(MUTANT_LAP_DIR)/rtl
+	@for f in rtl/*.sv; do cmp -s $$f $(MUTANT_LAP_DIR)/$$f || cp $$f $(MUTANT_LAP_DIR)/$$f; done
+	@sed -e 's/^      written = write_block\[3\*group +: 3\];$$/      written = {1'"'"'b0, write_block[3*group +: 2]};/' \
+	  -e 's/^        from_taken = 3'"'"'(block) - taken_block\[3\*group +: 3\];$$/        from_taken = {1'"'"'b0, 2'"'"'(block) - taken_block[3*group +: 2]};/' \
+	  -e 's/^      assign write_here = accept\[group\] & (write_block\[3\*group +: 3\] == 3'"'"'(block));$$/      assign write_here = accept[group] \& ({1'"'"'b0, write_block[3*group +: 2]} == 3'"'"'(block));/' \
+	  rtl/reference_tracker.sv > $(MUTANT_LAP_DIR)/reference_tracker.new
+	@[ $$(grep -c "{1'b0, write_block\[3\*group +: 2\]}" $(MUTANT_LAP_DIR)/reference_tracker.new) = 2 ] && \
+	  [ $$(grep -c "{1'b0, 2'(block) - taken_block\[3\*group +: 2\]}" $(MUTANT_LAP_DIR)/reference_tracker.new) = 1 ] || \
+	  { echo "mutant-lap: the lines to change are not in rtl/reference_tracker.sv"; exit 1; }
+	@cmp -s $(MUTANT_LAP_DIR)/reference_tracker.new $(MUTANT_LAP_DIR)/rtl/reference_tracker.sv || \
+	  mv $(MUTANT_LAP_DIR)/reference_tracker.new $(MUTANT_LAP_DIR)/rtl/reference_tracker.sv
+	@$(MAKE) -f tb/bench.mk --no-print-directory bench-build BENCH_DIR=$(MUTANT_LAP_DIR) \
+	  BENCH_RTL="$$(ls $(MUTANT_LAP_DIR)/rtl/*.sv | sort | tr '\n' ' ')"
+	@log=$(MUTANT_LAP_DIR)/deep_backlog.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT_LAP_DIR)/obj/V$(BENCH_TOP) +test=deep_backlog +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: deep backlog: [0-9]* of [0-9]* trials failed' $$log; \
+	then echo "mutant lap: deep_backlog run failed as expected"; grep -m 2 'BENCH FAIL: deep backlog' $$log; \
+	else echo "mutant lap: not caught, see $$log"; exit 1; fi
 
 # REVISION FAULT CASE
 # The registers run on a copy of the RTL with base field 17 and metal field 5

@@ -3315,9 +3315,8 @@ module cagayan_tb;
   localparam int BACKLOG_BEFORE = 400;      // link cycles of each out_ready phase
   localparam int BACKLOG_STALL = 1800;
   localparam int BACKLOG_AFTER = 6600;
-  localparam int BACKLOG_CYCLES = BACKLOG_BEFORE + BACKLOG_STALL + BACKLOG_AFTER;
 
-  task automatic backlog_trial(int ticks, output int lost, output string problem);
+  task automatic backlog_trial(int ticks, int stall, int after, string tag, output int lost, output string problem);
     bit [15:0] x;
     bit [15:0] payload;
     bit [15:0] value;
@@ -3335,6 +3334,10 @@ module cagayan_tb;
     bit        counts_wrong;
     string     drop_list;
     string     hit_list;
+    string     label;
+    int        cycles;
+    cycles = BACKLOG_BEFORE + stall + after;
+    label = $sformatf("%0d ticks a cycle, stall %0d", ticks, stall);
 
     pulse_reset(1'b1, 1'b1, 10, 3.0);
     link_wait(4);
@@ -3349,7 +3352,7 @@ module cagayan_tb;
     sent = 0;
     for (int g = 0; g < 8; g++) begin
       if (g > 0) queue_idle(g, g);
-      for (slot = g; slot < BACKLOG_CYCLES; slot += 8) begin
+      for (slot = g; slot < cycles; slot += 8) begin
         payload = next_payload(g);
         slot_of[{3'(g), payload}] = slot;
         time_of[slot] = x + 16'(ticks * slot);
@@ -3360,10 +3363,10 @@ module cagayan_tb;
 
     link_wait(BACKLOG_BEFORE);
     out_ready = 1'b0;
-    link_wait(BACKLOG_STALL);
+    link_wait(stall);
     out_ready = 1'b1;
-    link_wait(BACKLOG_AFTER);
-    drain(4000, $sformatf("backlog at %0d ticks a cycle", ticks));
+    link_wait(after);
+    drain(4000, $sformatf("backlog at %s", label));
 
     // delivery, order and escapes
     previous = -1;
@@ -3385,7 +3388,7 @@ module cagayan_tb;
     lost = 0;
     first_lost = -1;
     last_lost = -1;
-    for (slot = 0; slot < BACKLOG_CYCLES; slot++) begin
+    for (slot = 0; slot < cycles; slot++) begin
       if (seen.exists(slot)) continue;
       lost++;
       if (first_lost < 0) first_lost = slot;
@@ -3401,20 +3404,20 @@ module cagayan_tb;
       if (value != 0) counts_wrong = 1'b1;
       drop_list = {drop_list, $sformatf(" %0d", value)};
       reg_read(ADDR_HITS + 7'(g), value);
-      if (int'(value) != BACKLOG_CYCLES / 8) counts_wrong = 1'b1;
+      if (int'(value) != (cycles - g + 7) / 8) counts_wrong = 1'b1;
       hit_list = {hit_list, $sformatf(" %0d", value)};
     end
-    $display("backlog at %0d ticks a cycle: %0d hits sent, %0d lost, strobed from link cycle %0d to %0d (out_ready rose at %0d)",
-             ticks, sent, lost, first_lost, last_lost, BACKLOG_BEFORE + BACKLOG_STALL);
-    $display("backlog at %0d ticks a cycle: DROPS reads%s, HITS%s", ticks, drop_list, hit_list);
-    $display("FIGURE backlog_sent_v%0d %0d", ticks, sent);
-    $display("FIGURE backlog_lost_v%0d %0d", ticks, lost);
+    $display("backlog at %s: %0d hits sent, %0d lost, strobed from link cycle %0d to %0d (out_ready rose at %0d)",
+             label, sent, lost, first_lost, last_lost, BACKLOG_BEFORE + stall);
+    $display("backlog at %s: DROPS reads%s, HITS%s", label, drop_list, hit_list);
+    $display("FIGURE backlog_sent%s %0d", tag, sent);
+    $display("FIGURE backlog_lost%s %0d", tag, lost);
 
     problem = "";
     if (lost > 0 || misordered > 0 || late > 0 || unsent > 0 || counts_wrong)
-      problem = $sformatf("%0d ticks a cycle: %0d of %0d hits lost, %0d out of order, %0d late escapes, %0d never sent, DROPS%s, HITS%s",
-                          ticks, lost, sent, misordered, late, unsent, drop_list, hit_list);
-    check_counters($sformatf("backlog at %0d ticks a cycle", ticks));
+      problem = $sformatf("%s: %0d of %0d hits lost, %0d out of order, %0d late escapes, %0d never sent, DROPS%s, HITS%s",
+                          label, lost, sent, misordered, late, unsent, drop_list, hit_list);
+    check_counters($sformatf("backlog at %s", label));
   endtask
 
   task automatic test_backlog_drain();
@@ -3439,7 +3442,7 @@ module cagayan_tb;
     // a reset between speeds, since R and F follow each stream
     lost_list = "";
     for (ticks = first; ticks <= last; ticks++) begin
-      backlog_trial(ticks, lost, problem);
+      backlog_trial(ticks, BACKLOG_STALL, BACKLOG_AFTER, $sformatf("_v%0d", ticks), lost, problem);
       if (problem != "") problems.push_back(problem);
       lost_list = {lost_list, $sformatf(" %0d", lost)};
     end
@@ -3448,6 +3451,70 @@ module cagayan_tb;
     if (problems.size() > 1)
       fail($sformatf("backlog drain: %0d of %0d speeds failed, hits lost at %0d to %0d ticks a cycle:%s",
                      problems.size(), last - first + 1, first, last, lost_list));
+  endtask
+
+  // DEEP BACKLOG
+  // The backlog drain stream behind longer stalls, up to DEEP_BACKLOG_STALL,
+  // 20 link cycles short of the first stall at which a queue fills at window
+  // depth 5. Each queue then fills to nearly all its 256 entries, and as its
+  // oldest entries leave a block the write pointer has already entered that
+  // block again a lap later. The guard's floor must follow the oldest hit
+  // still held, so no hit may be lost and every hit must leave in the order
+  // sent, without a late escape.
+  localparam int DEEP_BACKLOG_STALL = 2560;
+  localparam int DEEP_BACKLOG_AFTER = 8300;
+
+  task automatic test_deep_backlog();
+    int    trial_ticks [$];
+    int    trial_stall [$];
+    int    ticks;
+    int    stall;
+    int    lost;
+    string problem;
+    string problems [$];
+    string lost_list;
+    if ($value$plusargs("ticks=%d", ticks)) begin
+      if (ticks < 7 || ticks > 11) begin
+        fail("deep_backlog takes +ticks=V with V from 7 to 11");
+        return;
+      end
+      if (!$value$plusargs("stall=%d", stall)) stall = DEEP_BACKLOG_STALL;
+      if (stall < 0 || stall > DEEP_BACKLOG_STALL) begin
+        fail($sformatf("deep_backlog takes +stall=S with S from 0 to %0d", DEEP_BACKLOG_STALL));
+        return;
+      end
+      trial_ticks.push_back(ticks);
+      trial_stall.push_back(stall);
+    end else begin
+      // the deepest stall at every speed, and shorter ones at which release
+      // 1.6.1 lost hits at 9, 10 and 11 ticks a cycle
+      for (ticks = 7; ticks <= 11; ticks++) begin
+        trial_ticks.push_back(ticks);
+        trial_stall.push_back(DEEP_BACKLOG_STALL);
+      end
+      trial_ticks.push_back(10);
+      trial_stall.push_back(2371);
+      trial_ticks.push_back(9);
+      trial_stall.push_back(2292);
+      trial_ticks.push_back(10);
+      trial_stall.push_back(2200);
+      trial_ticks.push_back(11);
+      trial_stall.push_back(2208);
+    end
+
+    // a reset between trials, since R and F follow each stream
+    lost_list = "";
+    foreach (trial_ticks[i]) begin
+      backlog_trial(trial_ticks[i], trial_stall[i], DEEP_BACKLOG_AFTER,
+                    $sformatf("_v%0d_s%0d", trial_ticks[i], trial_stall[i]), lost, problem);
+      if (problem != "") problems.push_back(problem);
+      lost_list = {lost_list, $sformatf(" %0d", lost)};
+    end
+
+    if (problems.size() > 0) fail($sformatf("deep backlog at %s", problems[0]));
+    if (problems.size() > 1)
+      fail($sformatf("deep backlog: %0d of %0d trials failed, hits lost:%s", problems.size(), trial_ticks.size(),
+                     lost_list));
   endtask
 
   // IDLE EDGE
@@ -3637,6 +3704,7 @@ module cagayan_tb;
       "disable_held": test_disable_held();
       "late_start":   test_late_start();
       "backlog_drain": test_backlog_drain();
+      "deep_backlog": test_deep_backlog();
       "idle_edge":    test_idle_edge();
       "test_mode_exit": test_test_mode_exit();
       default:        fail($sformatf("unknown run '%s'", test_name));
