@@ -1,6 +1,6 @@
 // Register file: configuration, status and event counters behind the SPI port.
 module register_file #(
-  parameter logic [7:0] BASE_REVISION  = 8'h16,
+  parameter logic [7:0] BASE_REVISION  = 8'h17,
   parameter logic [3:0] METAL_REVISION = 4'h0
 ) (
   input  logic        clk,            // clk_core

@@ -445,7 +445,7 @@ mutant-lap:
 	else echo "mutant lap: not caught, see $$log"; exit 1; fi
 
 # REVISION FAULT CASE
-# The registers run on a copy of the RTL with base field 17 and metal field 5
+# The registers run on a copy of the RTL with base field 18 and metal field 5
 # must fail on the base field, and on the metal field only while
 # +metal_revision is left at 0.
 REVISION_FAULT_DIR := build/revision_fault
@@ -454,11 +454,11 @@ REVISION_FAULT_DIR := build/revision_fault
 revision-fault:
 	@mkdir -p $(REVISION_FAULT_DIR)/rtl
 	@for f in rtl/*.sv; do cmp -s $$f $(REVISION_FAULT_DIR)/$$f || cp $$f $(REVISION_FAULT_DIR)/$$f; done
-	@sed "s/^  parameter logic \[7:0\] BASE_REVISION  = 8'h16,/  parameter logic [7:0] BASE_REVISION  = 8'h17,/" \
+	@sed "s/^  parameter logic \[7:0\] BASE_REVISION  = 8'h17,/  parameter logic [7:0] BASE_REVISION  = 8'h18,/" \
 	  rtl/register_file.sv > $(REVISION_FAULT_DIR)/register_file.new
 	@sed "s/^  parameter logic \[3:0\] METAL_REVISION = 4'h0 /  parameter logic [3:0] METAL_REVISION = 4'h5 /" \
 	  rtl/cagayan.sv > $(REVISION_FAULT_DIR)/cagayan.new
-	@grep -q "BASE_REVISION  = 8'h17," $(REVISION_FAULT_DIR)/register_file.new || \
+	@grep -q "BASE_REVISION  = 8'h18," $(REVISION_FAULT_DIR)/register_file.new || \
 	  { echo "revision-fault: the line to change is not in rtl/register_file.sv"; exit 1; }
 	@grep -q "METAL_REVISION = 4'h5 " $(REVISION_FAULT_DIR)/cagayan.new || \
 	  { echo "revision-fault: the line to change is not in rtl/cagayan.sv"; exit 1; }
@@ -473,7 +473,7 @@ revision-fault:
 	  log=$(REVISION_FAULT_DIR)/registers_metal$$metal.log; \
 	  timeout $(BENCH_TIMEOUT) $(REVISION_FAULT_DIR)/obj/V$(BENCH_TOP) +test=registers +metal_revision=$$metal \
 	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  grep -q 'BENCH FAIL: .*REVISION .*base field 17, expected 16' $$log || \
+	  grep -q 'BENCH FAIL: .*REVISION .*base field 18, expected 17' $$log || \
 	    { echo "revision fault, metal $$metal: base field not caught, see $$log"; status=1; }; \
 	  if [ $$metal = 0 ]; then \
 	    grep -q 'BENCH FAIL: .*REVISION .*metal field 5, expected 0' $$log || \

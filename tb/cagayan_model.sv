@@ -26,7 +26,7 @@ package cagayan_model;
   localparam bit [6:0] ADDR_FORCED       = 7'h28;
 
   localparam bit [15:0] CHIP_ID_VALUE = 16'hCA61;
-  localparam bit [7:0]  BASE_REVISION = 8'h16;   // base layers with the queue blocks of the span guard
+  localparam bit [7:0]  BASE_REVISION = 8'h17;   // base layers with the queue blocks numbered over two laps
 
   // CHIP CONSTANTS
   localparam int QUEUE_DEPTH   = 256;
