@@ -9,8 +9,9 @@ Rows M1 to M3 come from the ordering models, after the RTL freeze. Rows P1 to
 P3 come from the findings on release 1.1, P4 from the release 1.2 run, P5
 from the release 1.3 bench, P6 to P9 from probing release 1.3 at its
 pins, P10 from probing release 1.4 at its pins, P11 and P12 from
-probing release 1.5 at its pins, and P13 from a check of release 1.6's
-layout against the kit's rules.
+probing release 1.5 at its pins, P13 from a check of release 1.6's
+layout against the kit's rules, and P14 from probing release 1.6.1 at its
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +297,18 @@ layout against the kit's rules.
        which measures the kit's wide-line rules transparently.
      - sign-off's ``drc`` at every level (items ``own/wide_space/RULE``);
        ``make wide-space-fault``
+   * - P14
+     - Hits sent in time order were dropped while a deep backlog drained,
+       within the interface's backlog bound and with room in their queues.
+       Each queue's four 64-entry blocks kept one minimum across laps of the
+       write pointer: with about 190 entries or more queued, the write
+       pointer entered a block again before the answer showed it taken, so
+       the block kept the minimum of entries that had left a lap earlier and
+       F trailed the oldest held hit by up to a lap of the queue.
+     - serious
+     - Release 1.7: the blocks are numbered with the pointers' wrap bit,
+       eight a queue over two laps, so a block's kept minimum stands only for
+       entries of its own lap (specification, "Span guard").
+     - bench run ``deep_backlog`` (stalls up to the deepest that leaves room
+       in the queues, 7 to 11 ticks a link cycle) at both grades and at
+       window depths 5 and 12

@@ -172,9 +172,9 @@ newest hit of the first link cycle with hits sets F 2^14 below it, rounded
 down to 1,024 ticks. F then rises as the chip drains, in rounds of at most 22
 link cycles in the bench runs, to the oldest timestamp still held, queued hits
 included, less up to 3,072 ticks of rounding. For a queue that holds a
-backlog, the up to 63 hits written before its oldest queued hit in the same
-64-entry block count too. The specification ("Span guard") gives the rule in
-full. So:
+backlog, however full, the up to 63 hits written before its oldest queued hit
+in the same 64-entry block, in the same lap of the queue, count too. The
+specification ("Span guard") gives the rule in full. So:
 
 - a hit at most 2^14 ticks behind R (of several hits in one link cycle the
   newest counts) is never rejected;
@@ -186,8 +186,8 @@ full. So:
 - once the output has stalled and a backlog drains, hits sent in time order
   are still all kept as long as the span from the oldest hit that the chip
   held 64 link cycles earlier to the new hit, plus ``63 s1`` and 3,072 ticks,
-  stays below 2^15, where ``s1`` is the largest step between successive hits
-  of one group.
+  stays below 2^15 and the group's queue is not full, where ``s1`` is the
+  largest step between successive hits of one group.
 
 Output link
 -----------
@@ -395,7 +395,7 @@ All registers are 16 bits; unused bits read as zero and ignore writes.
    * - 0x0A
      - ``REVISION``
      - RO
-     - 0x1600
+     - 0x1700
      - 15:8 base-layer revision, 3:0 metal revision
    * - 0x10 + N
      - ``HITS[N]``
@@ -427,10 +427,10 @@ them. Each bit of the metal field (bits 3:0) comes from a metal-programmable
 tie pair, a tie-low and a tie-high cell placed side by side, and the bit's net
 is joined to one of the two in metal. A metal-only revision moves those joints
 and increments the metal field, while the base field stays. Bits 7:4 read as
-zero. Releases 1.3, 1.4, 1.5 and 1.6 read 0x1300, 0x1400, 0x1500 and
-0x1600. Release 1.6.1 keeps release 1.6's base layers and changes only
-metal and via layers, before any part was made with release 1.6's, and reads
-0x1600 as well.
+zero. Releases 1.3, 1.4, 1.5, 1.6 and 1.7 read 0x1300, 0x1400, 0x1500,
+0x1600 and 0x1700. Release 1.6.1 keeps release 1.6's base layers and changes
+only metal and via layers, before any part was made with release 1.6's, and
+reads 0x1600 as well.
 
 Where two requests meet on one register:
 

@@ -144,9 +144,15 @@ oldest entry that has not yet entered its window.
 
 Hits still in a queue are not in the core floor, so the link side keeps the
 smallest timestamp it accepted since the request and the smallest of the
-round before it. Each queue's 256 entries also form four blocks of 64, and
-for each block the link side keeps the smallest step written into it. On each
-answer:
+round before it. Each queue's entries also form blocks of 64, numbered with
+the queue pointers' wrap bit: eight blocks over two laps of the write pointer,
+so that a queue's at most 256 entries lie in at most five of them, each block
+holding entries of one lap alone. For each block the link side keeps the
+smallest step written into it in its lap. A block that the write pointer
+enters again a lap later is another block and starts a minimum of its own,
+while entries of the lap before may still be queued, so a kept minimum
+stands only for entries written in the same lap, however full the queue is.
+On each answer:
 
 - a queue whose flag is set holds no entry older than the two rounds' hits,
   so each of its blocks that is still in use takes their minimum;
@@ -189,11 +195,12 @@ What the guard keeps and drops:
   at most 3,072 ticks below the oldest of the following, as they stood 64 link
   cycles earlier: R - 2^14, the hits accepted in the two rounds before, every
   hit held in the chip, and, in a queue that has not been idle for a round,
-  the up to 63 entries written before its oldest entry in the same block. For
+  the up to 63 entries written before its oldest entry in the same block of
+  the same lap, however full the queue. For
   a stream in time order whose successive hits on one group are at most
   ``s1`` apart, no hit is dropped while the span from the oldest hit that the
   chip held 64 link cycles earlier to the new hit, plus ``63 s1`` and 3,072,
-  stays below 2^15.
+  stays below 2^15 and the hit's queue is not full.
 - A hit older than F is dropped.
 
 Releasable heads
