@@ -411,10 +411,10 @@ landed on the VDD spot's row and raised that patch's VDD drop by 12 uV.
 
 Each patch gets new straps of both nets, because a net's straps in one patch
 also lower its drop in the next. Its patched nets are those with a hot spot
-in it, and only their drops must fall. Before the layout goes to sign-off,
-the ECO's own estimate analyses its grid as sign-off does, from the cells'
-power of sign-off's run on the routed chip, and each patched net must fall
-by 2 uV or more. New metal adds coupling to the clock wires below it, so
+in it, and only their drops must fall. The ECO's own estimate, a step of
+``make signoff`` after the ECO, analyses its grid as sign-off does, from the
+cells' power of sign-off's run on the routed chip, and each patched net must
+fall by 2 uV or more; it builds nothing that sign-off reads. New metal adds coupling to the clock wires below it, so
 sign-off's power of the ECO layout reads slightly higher and its drop at a
 patch 1 to 2 uV above the estimate.
 

@@ -11,7 +11,9 @@ ECO_SIGNOFF := signoff/$(TOP)_eco.toml
 
 .PHONY: eco eco-layout eco-gds eco-clock eco-signoff
 
-eco: eco-layout eco-estimate eco-gds eco-clock
+# The estimate (below) judges the ECO's layout and builds nothing that sign-off
+# reads, so make signoff runs it as a step of its own after this one.
+eco: eco-layout eco-gds eco-clock
 
 eco-layout: $(ECO_DEF)
 

@@ -159,6 +159,7 @@ signoff: $(FINAL_GDS) $(FINAL_NETLIST)
 	  --out $(SIGNOFF_ROUTED_OUT) > $(BUILD)/signoff_routed.log 2>&1 || status=1; \
 	wait $$routed_150 || status=1; tail -3 $(BUILD)/signoff_routed.log $(BUILD)/signoff_150_routed.log; \
 	step eco $(MAKE) eco THREADS=$(THREADS) || status=1; \
+	step eco-estimate $(MAKE) eco-estimate THREADS=$(THREADS) || status=1; \
 	step cagayan signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 & routed=$$!; \
 	step cagayan_150 signoff run $(SIGNOFF_150) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_150.log 2>&1 & eco_150=$$!; \
 	step cagayan_eco signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_eco.log 2>&1 & eco_137=$$!; \
