@@ -20,14 +20,14 @@ gds = "${layout}.gds"
 
 # ECO TARGETS AT 150 MHZ
 # The ECO's own goals hold at this grade too. The drop must end below the
-# routed chip's at the 150 MHz virus (2.542 mV), and timing within 2 ps of
-# the routed chip's at this grade (+0.11155 ns setup, +0.04908 ns hold).
+# routed chip's at the 150 MHz virus (2.467 mV), and timing within 2 ps of
+# the routed chip's at this grade (+0.11571 ns setup, +0.04961 ns hold).
 # Both references come from this configuration run on the routed layout of
 # the same build (make signoff runs it with -D layout=build/final/cagayan;
-# development build, runs/37).
+# development build, runs/38).
 [[goal]]
 figure = "ir_drop_mv"
-max = 2.541
+max = 2.466
 
 [[goal]]
 figure = "cells_added"
@@ -43,25 +43,24 @@ max = 0
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.1096
+min = 0.1138
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0471
+min = 0.0477
 
 # FROZEN
 # The ECO adds supply metal and routes again the nets it cut. Cells,
 # connections, ports, placement, the clock tree and the outline stay as
 # routed. A clock cell that the ECO spreads at a hot spot would be listed
 # here under except, as the ECO writes them (build/eco/frozen_except.toml).
-# In this build it moves two clock inverters at the first hot spot, by 18.6
-# and 25.7 um, to free sites where the routed chip's drop is lower on both
-# nets (build/eco/clock_moves.rpt).
+# In this build it moves one clock buffer at the third hot spot, by 16.3 um,
+# to a free site where the routed chip's drop is lower on both nets
+# (build/eco/clock_moves.rpt).
 [frozen]
 start = "build/final/cagayan.def"
 keep = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = [
-  "clkbuf_leaf_243_clock_tap_centre_1_out",
-  "clkbuf_leaf_245_clock_tap_centre_1_out",
+  "clkbuf_4_11__f_clock_tap_fifo_1_out",
 ]
-reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move a clock cell of a hot spot to a free site nearby whose drop is lower on both nets, only where every register below it and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves two"
+reason = "the IR ECO adds supply metal and routes again the signal nets that its via stacks cut; it may move a clock cell of a hot spot to a free site nearby whose drop is lower on both nets, only where every register below it and below its driver lies at least 50 ps above its class's worst end at both grades, and in this build it moves one"
