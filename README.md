@@ -8,91 +8,74 @@ It is one flat IHP SG13G2 chip of 2.64 mm square with 88 pads and ten
 two-port SRAMs. One layout serves two speed grades of the core clock:
 137 MHz, the specified one, and 150 MHz.
 
-![Release 1.6.1's layout after the IR ECO (whole run of 29d65e3)](doc/layout.png)
+![Release 1.7's layout after the IR ECO (whole run of db97222)](doc/layout.png)
 
-**Release 1.6.1** was built and judged by `make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout of 29d65e3 from an empty build folder (runs/37). The
-run ended with exit 0 after 8,720 s (2 h 25 min, the three levels side by
-side), and all 19 of its steps passed. `cagayan` is SIGNOFF OPEN with 28
-checks passed, and `cagayan_eco` and `cagayan_150` are SIGNOFF OPEN with 29
-each, their ECO goals 9 of 9. At every level the one open item is the
-routing 'tool:' row (below), so no level is signed off, as in releases 1.4
-to 1.6.
+**Release 1.7** was built and judged by `make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout of db97222 from an empty build folder (runs/38).
+The run ended with exit 2 after 7,897 s (2 h 12 min, the three levels side
+by side): 18 of its 20 steps passed, and the IR ECO's own estimate and its
+map comparison failed (below). `cagayan` is SIGNOFF OPEN with 28 checks
+passed, and `cagayan_eco` and `cagayan_150` are SIGNOFF OPEN with 29 each,
+their ECO goals 9 of 9. At every level the one open item is the routing
+'tool:' row (below), so no level is signed off, as in releases 1.4 to
+1.6.1. `make ci` passed on a clean clone of db97222 in 2,786 s (`.ci/run`,
+four jobs, beside the whole run).
 
-It keeps release 1.6's RTL, netlist and base layers and changes the core
-ring alone (design review P13):
+It mends the span guard (design review P14). Release 1.6.1 dropped hits
+sent in time order while a deep backlog drained, within the interface's
+backlog bound and with room in their queues: each queue's four 64-entry
+blocks kept one minimum across laps of the write pointer, so once about 190
+entries or more were queued a block kept the minimum of entries that had
+left a lap earlier, and F trailed the oldest hit held by up to a lap of the
+queue.
 
-- The ring's two loops, each 10 um wide, now lie 5 um apart, the space that
-  the kit's rule TM2.bR asks beside a TopMetal2 line wider than 5 um over a
-  run of more than 50 um. In release 1.6 they lay 4 um apart along the
-  south and north edges, two pairs at (1320.00, 352.44) and
-  (1320.00, 2286.00), which neither the kit's deck nor sign-off's `drc`
-  reported. The outer loop keeps 16 um from the pads (17 before), so the
-  core is unchanged: the routed and ECO layouts have the same cells in the
-  same places as release 1.6's, and the ECO makes the same two clock moves.
-  Against release 1.6's ECO GDS only metal, via and metal fill layers
-  differ; every front-end layer, its fill included, and the seal ring are
-  the same (runs/37).
-- Sign-off's `drc` now also runs the project's deck of the kit's wide-line
-  spacing rules (`signoff/decks/wide_space.drc`, M1.e, M1.f, Mn.e, Mn.f,
-  TM2.bR), which measures pairs of two wide lines that the kit's shielded
-  check hides. On release 1.6's ECO layout sign-off's `drc` fails on
-  `own/wide_space/TM2.bR` with those two pairs; on this layout it passes.
-  `make wide-space-fault` (in CI) draws a case that the kit's deck passes
-  and this deck must fail.
+- The link side now numbers the blocks with the queue pointers' wrap bit,
+  eight a queue over two laps, so a block that the write pointer enters
+  again a lap later starts a minimum of its own and a kept minimum stands
+  only for entries of its own lap (`rtl/reference_tracker.sv`;
+  specification, "Span guard"; interface, "Hits").
+- The bench run `deep_backlog` sends the `backlog_drain` stream behind
+  stalls up to 2,560 link cycles, 20 short of the first that fills a queue,
+  at 7 to 11 ticks a link cycle: release 1.6.1 loses up to 1,311 hits in
+  seven of its nine trials, release 1.7 none, at both grades and window
+  depths 5 and 12. `make mutant-lap` (in CI) numbers the blocks without
+  the wrap bit again and must fail it.
+- Synthesis gives 33,567 cells by sign-off's count (release 1.6.1:
+  30,881): 224 flip-flops more and the wider compare trees. The layout is
+  new in every layer; `REVISION` reads 0x1700 (interface, "Registers").
 
-`REVISION` reads 0x1600, as in release 1.6: no part was made with release
-1.6's layout, and this one keeps its base layers (interface, "Registers").
+The IR ECO lowers the worst drop by 5 uV at 137 MHz (2.291 to 2.286 mV)
+and 6 uV at 150 MHz (2.467 to 2.461 mV), but misses its own per-patch
+checks on this layout: its estimate (`make eco-estimate`, now a step of
+`make signoff` of its own, so that the ECO levels run whatever it finds)
+has hot3's and hot4's VDD drops falling by 2 and 0 uV against a margin of
+2 uV, and sign-off's map after the ECO has hot4's VDD drop 2 uV higher
+(`make eco-ir-picture`). The new VDD straps in those two patches reach no
+Metal1 rail (below, "The IR ECO"). The ECO and the metal-only rehearsal
+run on this layout; the one metal-only script that it does not use, the
+SRAM clock switch study, stays in the tree outside the build and CI and
+runs at release 1.2's commit 2423710 (`make switch-study`, runs/30).
 
-The bench gains `tree_floor`, a late hit held in the merge tree behind a
-stalled output while R moves 19,384 ticks past it, and a hit 33,768 ticks
-ahead of it, which the guard must drop. On the RTL it is dropped at both
-grades and window depths 5 and 12; with the merge tree's entries left out of
-the span floor's candidates (`rtl/span_floor.sv`, `held[8+entry]` left
-unset) it is accepted and counted in `HITS`, not `DROPS` (`make
-mutant-tree`, in CI). That mutant had passed every test: the floor's own
-search assertion reads the same candidates. No RTL changed.
+The record commit after the run adds only this README, runs/38, the run
+table rows, sign-off's recorded figures (`runs/signoff.csv`) and the
+pictures.
 
-Commits after the run and not in it: absolute paths in `make
-wide-space-fault`, which had failed from a relative build folder (f56a4df),
-and the record. `make ci` passed on a clean clone of f56a4df in 1,788 s
-(`.ci/run`, eight jobs). `--release` was not run for release 1.6.1.
-
-Release 1.6 (run of 9fb4eac, record 7dbd1eb, runs/36) mended two ways in
-which release 1.5's span guard dropped hits that the interface accepts
-(design review P11 and P12); its RTL is this release's:
-
-- a late hit at the start of a stream: the newest hit of the first cycle
-  after a reset, BIST or idle flush now sets F 2^14 below it with the full
-  2^15 span, so every hit at most `LATENESS` behind R is kept before the
-  core's first answer too, whatever the group order; the window's R test
-  holds back a hit whose top six bits lie ahead of R's, which keeps it
-  right while R in the core is a late hit read first;
-- hits in time order while a backlog drains: the core's answer gives each
-  queue's idle flag and the block of its oldest entry not yet in its
-  window, the link side keeps the smallest step written into each of four
-  64-entry blocks per queue, and F follows the oldest hit still held,
-  queued hits included (specification, "Span guard");
-- the bench runs `late_start` (2,870 trials at `LATENESS` 16,383) and
-  `backlog_drain` (a 1,800-cycle stall under a stream in time order at 7 to
-  11 ticks a link cycle) fail on release 1.5 and pass on 1.6 at both grades
-  and window depths 5 and 12; the table is in runs/36.
-
-Synthesis gives 30,881 cells (release 1.5: 27,911). Metal2 and Metal3 fill
-keep 0.45 and 0.5 um from drawn metal (the kit's rule is 0.42 um), since the
-middle of the core had fallen to 24.8% in its 800 um window, and the FIFO
-banks' core clock gates climb one step after the taps are balanced, since
-four steps put their BIST-mode clock 0.858 ns ahead of the latest sink.
-Release 1.6's layout is withdrawn: it breaks TM2.bR.
+Release 1.6.1 (run of 29d65e3, record 98e84f2, runs/37) kept release 1.6's
+RTL and base layers and laid the core ring's loops 5 um apart for the kit's
+TM2.bR (design review P13); sign-off's `drc` has since run the project's
+wide-line deck (`signoff/decks/wide_space.drc`), which fails release 1.6's
+layout on `own/wide_space/TM2.bR` and passes release 1.6.1's and this one.
+Release 1.6 (run of 9fb4eac, record 7dbd1eb, runs/36) mended the guard's
+start and its first backlog case (P11, P12); its layout is withdrawn.
 
 ## Releases
 
 A release is named by its commit; the repository carries no tags. From
 release 1.2 on, the release is the commit that holds its own run's records,
 so that a clean `make signoff` of it passes `record`. `REVISION` reads
-0x1200, 0x1300, 0x1400, 0x1500 and 0x1600 in releases 1.2 to 1.6 (base
-layers 0x12 to 0x16, metal field 0), and 0x1600 in release 1.6.1, which
-keeps release 1.6's base layers.
+0x1200, 0x1300, 0x1400, 0x1500, 0x1600 and 0x1700 in releases 1.2 to 1.7
+(base layers 0x12 to 0x17, metal field 0), and 0x1600 in release 1.6.1,
+which keeps release 1.6's base layers.
 
 | Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | 150 MHz grade (`cagayan_150`, delivered layout) | Release bars | Run record |
 |---|---|---|---|---|---|---|
@@ -107,7 +90,8 @@ keeps release 1.6's base layers.
 | 1.5, first run (not delivered) | run on 718acae, moved to a530d42 during the run | SIGNOFF FAIL, 27 passed, failed: gatesim (a bench case, since mended), open: routing | SIGNOFF FAIL, 28 passed, failed: gatesim, open: routing; ECO goals 9 of 9 | SIGNOFF FAIL, 28 passed, failed: gatesim, open: routing; ECO goals 9 of 9 | not run; `eco-ir-picture` failed at two patches | runs/34_release_1_5.rst |
 | 1.5 | 2411d8f (run on d530d5f) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades, on the run's build: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; all 19 steps of `make signoff` pass | runs/35_release_1_5_eco.rst |
 | 1.6 | 7dbd1eb (run on 9fb4eac, moved to 45fd795 during the run); layout withdrawn, it breaks TM2.bR | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; all 19 steps of `make signoff` pass | runs/36_release_1_6.rst |
-| 1.6.1 | this tree's record commit (run on 29d65e3) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; all 19 steps of `make signoff` pass | runs/37_release_1_6_1.rst |
+| 1.6.1 | 98e84f2 (run on 29d65e3) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; all 19 steps of `make signoff` pass | runs/37_release_1_6_1.rst |
+| 1.7 | this tree's record commit (run on db97222) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; 18 of 20 steps of `make signoff` pass, `eco-estimate` and `eco-ir-picture` fail | runs/38_release_1_7.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
@@ -124,7 +108,7 @@ at +0.15 ns. The grade of each check:
 | Sign-off's bench, coverage, mutants, gate-level bench, power virus (each level's design file) | `cagayan`, `cagayan_eco` (design.json) | `cagayan_150` (design_150.json, every run at `+period_ns=6.667`) |
 | Timing, clocks, electrical, sdc, constrained, exceptions | `cagayan`, `cagayan_eco` | `cagayan_150` (routed layout too, for timing) |
 | Power and IR | 137 MHz virus | 150 MHz virus |
-| `make ci`: all 29 bench runs, the in-order, `late_start`, `backlog_drain` and `tree_floor` runs at window depth 12, mutants 102 and 104 by hand | `make bench`, `make bench-depth12`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make bench-depth12`, `make mutants-speed-grade` |
+| `make ci`: all 30 bench runs, the in-order, `late_start`, `backlog_drain`, `deep_backlog` and `tree_floor` runs at window depth 12, mutants 102 and 104 by hand | `make bench`, `make bench-depth12`, `make mutant-102`, `make mutant-104` | `make bench-speed-grade`, `make bench-depth12`, `make mutants-speed-grade` |
 | Layout flow and its repairs, the ECO's own timing | - | 6.667 ns |
 | Clock report, scan shift, four-state run, views | grade-free (the four-state run at 137 MHz) | - |
 | BIST with layout delays at three corners (scan-input checks set aside) | 7.299 ns | 6.667 ns |
@@ -139,61 +123,76 @@ the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 
 ## Targets
 
-Figures come from the whole run of release 1.6.1, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 29d65e3 (runs/37), unless
-named. Its routed chip and ECO layout have the same cells in the same places
-as release 1.6's, and its figures are release 1.6's but for the DDR lanes'
-setup, 0.6 ps lower (+0.11155 ns, was +0.11216 ns), and a BIST length of 2,587
-core cycles at one corner.
+Figures come from the whole run of release 1.7, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of db97222 (runs/38), unless
+named.
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.112 ns (DDR lanes); core classes +0.860 ns or more (ECO layout) | +0.112 ns (DDR lanes); core classes +0.247 ns or more (ECO layout) | `slack`, `make margins-levels` |
-| Hold at fast, every mode | 0 | +0.049 ns (DDR lanes), +0.109 ns (scan) | the same | as above |
-| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.112 / +0.049 ns | the same (`clk_link` only) | as above |
-| `clk_core` insertion | 3.5 ns | 2.729 / 1.812 / 1.292 ns (slow / typical / fast, ECO layout), the same in functional and BIST mode | the same tree | `make clock-report` |
-| `clk_core` skew | 0.6 ns | 0.471 / 0.335 / 0.249 ns over every `clk_core` sink in functional mode, 0.471 / 0.335 / 0.264 ns in BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
-| Power at the virus | - | 76.53 mW routed and ECO layout | 79.09 mW routed and ECO layout | `power` |
-| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.359 mV (0.197%), ECO 2.348 mV (0.196%) | routed 2.542 mV (0.212%), ECO 2.531 mV (0.211%) | `ir`; `make eco-ir-picture` passes (below) |
-| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.348 mV (at most 2.358), no cell added, removed or resized, +0.1116 / +0.0491 ns (at least 0.1096 / 0.0471) | 9 of 9 pass in `cagayan_150`: 2.531 mV (at most 2.541), the same cells and slack | `goals` |
-| ECO budget: every class within 10 ps of the routed chip | - | `make margins-levels` passes | the same | `make margins-levels` |
+| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.116 ns (DDR lanes); core classes +0.853 ns or more (ECO layout) | +0.116 ns (DDR lanes); core classes +0.240 ns or more (ECO layout) | `slack`, `make margins-levels` |
+| Hold at fast, every mode | 0 | +0.050 ns (DDR lanes), +0.102 ns (scan) | the same | as above |
+| DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.116 / +0.050 ns | the same (`clk_link` only) | as above |
+| `clk_core` insertion | 3.5 ns | 2.653 / 1.757 / 1.247 ns (slow / typical / fast, ECO layout) in functional mode, 2.663 / 1.757 / 1.247 ns in BIST mode | the same tree | `make clock-report` |
+| `clk_core` skew | 0.6 ns | 0.490 / 0.345 / 0.254 ns over every `clk_core` sink in functional mode, 0.500 / 0.345 / 0.254 ns in BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
+| Power at the virus | - | 77.36 mW routed and ECO layout | 79.94 mW routed and ECO layout | `power` |
+| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.291 mV (0.191%), ECO 2.286 mV (0.191%) | routed 2.467 mV (0.206%), ECO 2.461 mV (0.205%) | `ir`; `make eco-ir-picture` fails at hot4 VDD (below) |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.286 mV (at most 2.290), no cell added, removed or resized, +0.1157 / +0.0496 ns (at least 0.1138 / 0.0477) | 9 of 9 pass in `cagayan_150`: 2.461 mV (at most 2.466), the same cells and slack | `goals` |
+| ECO budget: every class within 10 ps of the routed chip | - | `make margins-levels` passes; largest loss 8.7 ps (output FIFO class) | the same | `make margins-levels` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
-| BIST length | - | 2,583 to 2,587 core cycles with layout delays | the same | `make bist-sim` |
-| Size | about 31,000 instances | 37,724 placed design instances, beside 2,020 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
+| BIST length | - | 2,586 to 2,587 core cycles with layout delays | the same | `make bist-sim` |
+| Size | about 31,000 instances | 40,703 placed design instances, beside 2,280 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
 | Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC, the own wide-line deck and LVS pass on the routed chip and on the ECO layout | the same layout | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
 Worst ends of the ECO layout, setup at the slow corner and hold at the fast
-one, over func, bist and scan (`make margins-levels`, runs/37; the same
-to 1 ps as release 1.6's). The 150 MHz
+one, over func, bist and scan (`make margins-levels`, runs/38). The 150 MHz
 column is judged against +0.067 ns; the ECO layout is judged against the
 routed chip at each grade, class by class, within 10 ps.
 
-| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.5 |
+| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.6.1 |
 |---|---|---|---|---|
-| Register read-back | +0.944 | +1.557 | +0.218 | +1.072 |
-| DDR lanes (`clk_link`) | +0.112 | +0.112 | +0.049 | +0.099 |
-| SRAM reads | +0.247 | +0.860 | +0.189 | +0.257 |
-| Port receivers and queue writes | +0.445 | +1.058 | +0.159 | +0.648 |
-| Merge tree, windows and coder | +0.391 | +1.004 | +0.150 | +0.392 |
-| BIST controller | +0.400 | +1.013 | +0.177 | +0.222 |
-| Reset recovery and removal | +1.292 | +1.905 | +0.279 | +0.674 |
-| Input ports | +0.784 | +1.416 | +2.741 | +0.658 |
-| Output FIFO, packer and link side | +0.712 | +1.325 | +0.173 | +1.368 |
-| SRAM inputs | +1.527 | +2.140 | +0.141 | +0.728 |
-| Clock gate enables | +1.484 | +2.097 | +0.484 | +1.869 |
-| Scan mode (40 ns test clock) | +0.334 | +0.334 | +0.109 | +0.284 |
-| Other outputs (`spi_miso`, BIST flags) | +3.278 | +4.523 | +1.927 | +3.314 |
-| Synchronizers, bridges, reference tracker and resets | +1.362 | +1.362 | +0.147 | +1.595 |
-| Crossings under one core period | +4.311 | +4.943 | no hold check | +4.687 |
+| Register read-back | +0.870 | +1.483 | +0.203 | +0.944 |
+| DDR lanes (`clk_link`) | +0.116 | +0.116 | +0.050 | +0.112 |
+| SRAM reads | +0.253 | +0.866 | +0.180 | +0.247 |
+| Port receivers and queue writes | +0.375 | +0.988 | +0.177 | +0.445 |
+| Merge tree, windows and coder | +0.240 | +0.853 | +0.158 | +0.391 |
+| BIST controller | +0.335 | +0.948 | +0.177 | +0.400 |
+| Reset recovery and removal | +0.295 | +0.908 | +0.330 | +1.292 |
+| Input ports | +0.441 | +1.073 | +2.740 | +0.784 |
+| Output FIFO, packer and link side | +1.004 | +1.617 | +0.147 | +0.712 |
+| SRAM inputs | +1.325 | +1.938 | +0.152 | +1.527 |
+| Clock gate enables | +1.962 | +2.575 | +0.456 | +1.484 |
+| Scan mode (40 ns test clock) | +2.857 | +2.857 | +0.102 | +0.334 |
+| Other outputs (`spi_miso`, BIST flags) | +3.368 | +4.613 | +1.958 | +3.278 |
+| Synchronizers, bridges, reference tracker and resets | +0.547 | +0.547 | +0.143 | +1.362 |
+| Crossings under one core period | +4.637 | +5.269 | no hold check | +4.311 |
 
 Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
-+0.247 ns or more (the SRAM reads), and the DDR lanes +0.112 ns. The DDR
-lanes' hold, at +0.049 ns, is the chip's thinnest hold margin. The class
-that holds the span guard's link-side logic keeps +1.362 ns (release 1.5:
-+1.595 ns).
++0.240 ns or more (the merge tree, windows and coder), and the DDR lanes
++0.116 ns. The DDR lanes' hold, at +0.050 ns, is the chip's thinnest hold
+margin. The class that holds the span guard's link-side logic keeps
++0.547 ns (release 1.6.1: +1.362 ns): its compare trees over eight blocks a
+queue are one level deeper.
+
+### What release 1.7 changed against release 1.6.1
+
+| | Release 1.6.1 | Release 1.7 |
+|---|---|---|
+| Span guard queue blocks | four a queue, one minimum across laps | eight a queue, one per block and lap |
+| `deep_backlog` (nine trials, both grades, depths 5 and 12) | up to 1,311 hits lost, seven trials fail | none lost |
+| Cells at synthesis (sign-off's count) | 30,881 | 33,567 |
+| Routed cell area | 758,323 um2 | 807,359 um2 |
+| Design instances, placed / routed | 37,724 / 43,039 | 40,703 / 46,524 |
+| Spare clusters, farthest logic cell | 101, 140.5 um | 114, 139.2 um |
+| Power at the virus, 137 / 150 MHz (routed) | 76.53 / 79.09 mW | 77.36 / 79.94 mW |
+| Worst drop, routed -> ECO, 137 / 150 MHz | 2.359 -> 2.348 / 2.542 -> 2.531 mV | 2.291 -> 2.286 / 2.467 -> 2.461 mV |
+| Worst setup / hold, DDR lanes | +0.11155 / +0.04908 ns | +0.11571 / +0.04961 ns |
+| `clk_core` skew, slow, functional / BIST mode | 0.471 / 0.471 ns | 0.490 / 0.500 ns |
+| BIST length with layout delays | 2,583 to 2,587 core cycles | 2,586 to 2,587 |
+| BIST switch sweep | 2,500 runs pass | 2,451 runs pass |
+| `REVISION` | 0x1600 | 0x1700 |
 
 ### What release 1.6.1 changed against release 1.6
 
@@ -223,36 +222,36 @@ that holds the span guard's link-side logic keeps +1.362 ns (release 1.5:
 
 ## Spare cells and the revision register
 
-The flow places 101 clusters of spare cells before the clock tree: one on
+The flow places 114 clusters of spare cells before the clock tree: one on
 each point of a 200 um grid over the core, moved off the SRAMs to the
 nearest free rows, and more beside the cells that were farthest from any
-cluster. Every logic cell of the routed chip then lies within 140.5 um of a
-cluster (`spares.rpt`, which fails beyond 150 um). Release 1.5 had 113
-clusters and 137.0 um. Each cluster holds two
+cluster. Every logic cell of the routed chip then lies within 139.2 um of a
+cluster (`spares.rpt`, which fails beyond 150 um). Release 1.6.1 had 101
+clusters and 140.5 um. Each cluster holds two
 `inv_1`, an `inv_4`, a `buf_2`, two `nand2_1`, two `nor2_1`, an `a21oi_1`,
 an `o21ai_1`, an `xor2_1`, an `xnor2_1`, a `mux2_1`, two `dfrbpq_1` flops
 with reset, and the four tie-low and one tie-high cells that hold its
 inputs. That serves a change of some tens of gates and a few registers
-anywhere in the core from the clusters around it, and takes 4.48% of the
+anywhere in the core from the clusters around it, and takes 5.30% of the
 placed instances' share that `spares.rpt` gives (doc/plan.rst, "Spare cells
 and metal revisions").
 
 | Instances (placed) | Count | Share |
 |---|---|---|
-| Design, against the estimate of about 31,000 | 37,724 | 94.9% |
-| Spare cells in 101 clusters | 2,020 | 5.1% |
+| Design, against the estimate of about 31,000 | 40,703 | 94.7% |
+| Spare cells in 114 clusters | 2,280 | 5.3% |
 | Revision tie pairs (metal field) | 8 | 0.02% |
 
-The routed chip has 43,039 design instances once the clock tree, repairs
+The routed chip has 46,524 design instances once the clock tree, repairs
 and antenna diodes are in. The spare flops' clock pins are tied low, so
 they add no clock power, insertion or skew; a change that uses one joins
 its clock pin to the nearest leaf of the tree in metal. The spare flops
-stay out of the scan chains, and the 2,020 spare cells, tied at every input and open
+stay out of the scan chains, and the 2,280 spare cells, tied at every input and open
 at every output, are untestable by design and outside the scan coverage.
 Every stage keeps the spares and the revision cells locked and
 dont_touch, the IR ECO included, and fill goes round them.
 
-`REVISION` (0x0A) reads 0x1600: the base field 0x16 comes from the RTL,
+`REVISION` (0x0A) reads 0x1700: the base field 0x17 comes from the RTL,
 and the metal field (bits 3:0) from four tie pairs beside the register
 read-back. `make rehearsal` flips bit 0 on a copy of the delivered layout in
 metal and vias alone, routing it from its tie-high cell through the two
@@ -260,41 +259,64 @@ small inverters of the nearest cluster, and judges it with
 `signoff/cagayan_metal.toml`, kept for the next metal-only change:
 `frozen` with the base layers kept passes (0 changes to cells, places or
 fill), and `equiv` against the RTL synthesized with the metal field at 1
-passes (whole run of 29d65e3: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
+passes (whole run of db97222: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
 `equiv` against the unchanged RTL, on `u_register_file.other_value[0]`, as
 it should (runs/29).
 
 ## The IR ECO
 
 The ECO adds TopMetal straps and via stacks of both nets at the patches of
-the 137 MHz virus map's hot spots, five on release 1.6.1's layout. A patch's
+the 137 MHz virus map's hot spots, five on release 1.7's layout. A patch's
 patched nets are those with a hot spot in it. The ECO may spread the clock
 buffers there whose sinks, and their driver's sinks, all lie 50 ps or more
 above their class's worst end at both grades. Such a buffer goes to a free
 site within 20 um, outside every other patch, where the routed chip's drop
-is lower than at its own place on both nets; on this layout it moves two
-inverters of the first patch, by 18.6 and 25.7 um. It cuts no net that
-reaches more than 20 um beyond its patch and keeps new metal 1 um from the
-wires of every path near its class's worst. Before sign-off, `make
-eco-estimate` analyses the ECO layout as sign-off does, from the routed
+is lower than at its own place on both nets; on this layout it moves one
+buffer of the third patch by 16.3 um. It cuts no net that reaches more than
+20 um beyond its patch and keeps new metal 1 um from the wires of every
+path near its class's worst. `make eco-estimate`, a step of `make signoff`
+after the ECO, analyses the ECO layout as sign-off does, from the routed
 chip's cell powers, and needs every patched net 2 uV or more below its drop
 before. Drop at the 137 MHz virus, routed chip against ECO layout (`make
-eco-ir-picture`, whole run of 29d65e3, runs/37):
+eco-ir-picture`, whole run of db97222, runs/38):
 
 | Patch | VDD (mV) | VSS (mV) |
 |---|---|---|
-| hot1 | 2.167 -> 2.157 | 2.359 -> 2.348 |
-| hot2 | 1.956 -> 1.931 | 1.839 -> 1.835 (not patched) |
-| hot3 | 1.818 -> 1.809 | 2.012 -> 2.005 |
-| hot4 | 1.813 -> 1.810 | 2.037 -> 2.028 |
-| hot5 | 1.843 -> 1.835 (not patched) | 2.123 -> 2.103 |
+| hot1 | 2.101 -> 2.097 | 2.291 -> 2.286 |
+| hot2 | 1.942 -> 1.937 | 2.260 -> 2.255 |
+| hot3 | 1.870 -> 1.869 | 2.066 -> 2.062 |
+| hot4 | 1.796 -> 1.798 | 1.894 -> 1.895 (not patched) |
+| hot5 | 1.574 -> 1.566 (not patched) | 2.034 -> 1.885 |
 
-Every patched net falls, by 3 to 25 uV, and both unpatched nets fall too.
-The worst point, hot1 VSS, falls by 11 uV at 137 MHz, and the worst drop
-at 150 MHz by 11 uV (2.542 to 2.531 mV). The routed chip's worst drop is
-0.20% of the supply at 137 MHz (0.19% in release 1.5).
+The worst point, hot1 VSS, falls by 5 uV at 137 MHz, and the worst drop at
+150 MHz by 6 uV (2.467 to 2.461 mV); the ECO levels' goals pass. But hot3's
+VDD falls by 1 uV and hot4's rises by 2 uV, so `make eco-ir-picture` fails
+on hot4 VDD, and the estimate (2 and 0 uV) fails on hot3 and hot4 VDD.
+Release 1.7's new VDD straps in those two patches reach no Metal1 rail:
+every via stack at hot4 would cut a protected wire (on the development
+build also at every offset up to 8.64 um from the strap's midpoint, a
+change left out), and at hot3 they meet only the Metal5 straps over an
+SRAM. hot4's worst pin is the clock buffer
+`clkbuf_4_7_0_clock_tap_centre_1_out`, which the ECO keeps in place, since
+a sink below it lies within 50 ps of its class's worst. The routed chip's
+worst drop is 0.19% of the supply at 137 MHz, against the limit of 1.6%.
 
 ## Closed and open
+
+Closed in release 1.7 (runs/38):
+
+- Hits sent in time order are kept while a deep backlog drains, however
+  full the queues: the span guard's queue blocks are numbered with the
+  pointers' wrap bit, so a kept minimum stands only for entries of its own
+  lap and F follows the oldest hit held. `deep_backlog` (stalls up to 2,560
+  link cycles, 7 to 11 ticks a link cycle, nine trials) lost up to 1,311
+  hits in seven trials on release 1.6.1 and none on 1.7, at both grades and
+  window depths 5 and 12; `make mutant-lap` (in CI) fails as release 1.6.1
+  does. The specification ("Span guard") and the interface ("Hits") say
+  what the guard keeps.
+- `make eco` no longer stops on its estimate: `make signoff` runs `make
+  eco-estimate` as a step of its own, and the ECO levels run whatever it
+  finds.
 
 Closed in release 1.6.1 (runs/37):
 
@@ -551,8 +573,8 @@ lane trim cells and `out_clk` pairs.
 
 Open:
 
-- `routing:top_layer` (all three levels): 'tool:' row, unchanged in release 1.6.1's
-  run. The check counts the 72
+- `routing:top_layer` (all three levels): 'tool:' row, unchanged in release 1.7's
+  run, and again when tried alone on the routed layout (runs/38). The check counts the 72
   signal ports, which are the kit's bond pads on TopMetal2. No routed signal
   wire is above Metal5 (wire-length figures), which the floorplan check
   holds. Because of this row the release bars fail and no level is signed
@@ -564,23 +586,25 @@ Open:
   kit's deck itself still passes two wide lines too close: in sign-off's
   `drc` its `rule/TM2.bR` reported neither of release 1.6's pairs, which
   only `own/wide_space/TM2.bR` finds.
-- Survivors in sign-off's draws of release 1.6.1's run, the same as in
-  release 1.6's, at all three levels (26 of 30 caught in the draw over all
-  logic and 16, or 17 at 150 MHz, of 20 in the control draw): the event bridge's history left unreset (proved equivalent
-  by `make mutant-proofs`, outside CI), queue 5's switch without its core
-  side (caught by the SRAM wrapper's assertion, `make mutant-switch`), the
+- Survivors in sign-off's draws of release 1.7's run, the same kinds as in
+  releases 1.6 and 1.6.1, at all three levels (26 of 30 caught in the draw
+  over all logic and 15, or 16 at 150 MHz, of 20 in the control draw): the
   span floor's distance compare with bit 2 inverted (caught by the floor's
-  own search assertion, `make mutant-floor`), a guard round started every
-  cycle (caught by the one-round assertion, `make mutant-round`), the queue
-  blocks always taking the last two rounds' minimum (caught by the overload
-  run, `make mutant-reseed`), the incoming hit's step test left out or
-  inverted (left out: caught by `late_start`, `make mutant-ahead`;
-  inverted: not caught, since it only delays a release by one cycle), and
-  the queue blocks set valid during a flush (not caught: stale blocks only
-  hold F lower until the first answers clear them). Sign-off's bench has
-  neither the overload nor the late-start run, and sign-off mutates the
-  netlist, where the RTL's assertions are gone, so its draw still lists
-  them.
+  own search assertion, `make mutant-floor`), the queue blocks set valid
+  during a flush (not caught: stale blocks only hold F lower until the
+  first answers clear them), the event bridge's history left unreset
+  (proved equivalent by `make mutant-proofs`, outside CI), queue 5's switch
+  without its core side (caught by the SRAM wrapper's assertion, `make
+  mutant-switch`), the queue blocks always taking the last two rounds'
+  minimum (twice; caught by the overload run, `make mutant-reseed`), the
+  incoming hit's step test left out (caught by `late_start`, `make
+  mutant-ahead`) or inverted (caught at 150 MHz by `latency`; otherwise
+  not caught, since it only delays a release by one cycle), and a guard
+  round started every cycle (caught by the one-round assertion, `make
+  mutant-round`). Sign-off's bench has neither the overload nor the
+  late-start run, and sign-off mutates the netlist, where the RTL's
+  assertions are gone, so its draw still lists them. Its draw held no
+  mutant of the queue blocks' lap numbering.
 - The guard keeps every hit of a stream in time order only while the
   larger of 2^14 and `LATENESS` plus the largest step, plus that step,
   3,072 ticks of rounding and R's movement in 64 link cycles, stays below
@@ -588,12 +612,18 @@ Open:
   lose hits. The 64 link cycles rest on the longest round seen in the bench
   runs (22 link cycles), not on a bound worked out from the bridges.
 - Under a backlog F may lie below the oldest hit held by up to 3,072 ticks
-  and the span of the 63 entries before it in its queue's 64-entry block,
+  and the span of the 63 entries before it in its queue's 64-entry block
+  of the same lap,
   so a backlog that, with that margin, spans 2^15 ticks loses hits. The
   bench model bounds F under a backlog by the smallest hit since it began,
   which is safe but loose: it leaves hits unsure while any group holds more
   than `WINDOW_DEPTH` hits (57 of the 160 in each depth-5
   `inorder_lateness` run, whose own checks stay strict).
+- `deep_backlog`'s deepest stall, 2,560 link cycles, was set from a probe
+  of the queues' full flags at window depth 5 and 10 ticks a link cycle
+  (first full at 2,580); at depth 12 the windows hold more and the stall
+  that first fills a queue was not measured. Sign-off's own bench
+  (design.json) runs neither `deep_backlog` nor `tree_floor`.
 - With `IDLE_TIMEOUT` 0 a silence whose next hit lies 2^15 ticks or more
   ahead of F (about 2^14 ahead of R at a small `LATENESS`) leaves the guard
   behind, and later hits are dropped until the time stamps come round.
@@ -604,12 +634,19 @@ Open:
   layout delays.
 - The sweep's mid-run resets release at times chosen off both clocks'
   edges, and each reset case asserts at one point of the `clk_core` cycle.
-- The IR ECO lowers the worst drop by 11 uV at both grades. The drop of a
-  patch's other net, which has no hot spot there, is printed but not
-  judged (both fall on this layout). hot4's VDD falls by 3 uV only, where
-  the estimate's margin is 2 uV.
-- The Metal2 fill's emptiest 800 um window is 25.48% on the ECO layout,
-  0.48% above the kit's 25%.
+- The IR ECO misses its own estimate on release 1.7's layout: hot3's and
+  hot4's VDD drops fall by 2 and 0 uV, against its margin of 2 uV (`make
+  eco-estimate` fails). Its new VDD straps there reach no Metal1 rail, since
+  every via stack would cut a protected wire (hot4) or they meet only the
+  Metal5 straps over an SRAM (hot3), and hot4's worst pin is a clock buffer
+  that the ECO keeps in place for its sinks' margins. Setting the new
+  straps off their midpoints did not help (runs/38). In sign-off's map
+  hot4's VDD drop rises by 2 uV and `make eco-ir-picture` fails; the ECO
+  levels' goals, on the worst drop, pass.
+  The drop of a patch's other net, which has no hot spot there, is printed
+  but not judged.
+- The emptiest 800 um windows of Metal2 and Metal3 fill are 26.43% and
+  26.34% on release 1.7's ECO layout, 1.3 to 1.4% above the kit's 25%.
 - `ordering-narrow` runs with release 1.4's guard G, since with the floor
   its one-thread search passed five minutes. The ordering model takes a
   round as one step and does not check that a hit sent in time order is
@@ -662,8 +699,8 @@ SymbiYosys (`sby`).
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage, the flow through placement, the early sign-off run, floorplan, output-noise and pinout checks, equivalence of the placed netlist, and the own checks' fault cases; CI runs it as `make -k -j 8 --output-sync=target ci` |
 | `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, signs off the routed chip at 137 MHz (whole) and at 150 MHz (timing, power, IR), runs the IR ECO from its 137 MHz power-virus map, signs off the ECO layout whole at both grades beside the metal-only rehearsal, judges every class of path (`make margins-levels`), and makes the scan-shift and four-state simulations, the clock report, the IR maps before and after, the BIST run, the BIST switch sweep and the views from the ECO layout; every step runs, and `build/signoff_steps.rpt` lists each step's verdict |
-| `make eco` | the IR ECO on the routed layout, from the IR map of a whole sign-off run of it |
-| `make eco-estimate` | the IR ECO's own analysis of its layout, from the routed chip's cell powers in sign-off's power run; each patched net must fall 2 uV or more (fault: `make eco-ir-margin-fault`, in CI) |
+| `make eco` | the IR ECO on the routed layout, from the IR map of a whole sign-off run of it: the layout, its GDS and its clock report |
+| `make eco-estimate` | the IR ECO's own analysis of its layout, from the routed chip's cell powers in sign-off's power run; each patched net must fall 2 uV or more (fault: `make eco-ir-margin-fault`, in CI); a step of `make signoff` of its own after `make eco` |
 | `make final` | the routed, trimmed layout and its timing, one session for each mode and corner as sign-off reads it (`make -j 2 timing-report` alone) |
 | `make views` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners and the SDC of each mode (doc/handoff.rst) |
 | `make bist-sim` | BIST on the delivered netlist with layout delays at three corners and both grades, with and without a planted memory fault; scan-input timing checks set aside and counted (faults: `make bist-sim-fault`, `make bist-sim-timing-fault`) |
@@ -677,10 +714,11 @@ SymbiYosys (`sby`).
 | `make mutant-proofs` | the equivalence proofs of the event bridge's and the packer's survivors and of the window margin's stuck bit (`make window-margin-proof`), each with its broken case (outside CI) |
 | `make mutant-102`, `make mutant-104` | the lateness or latency run on a copy of the RTL with that mutant, which must fail (in CI) |
 | `make mutant-switch`, `make mutant-scan-reset` | the BIST run on a copy with queue 5's switch lacking its core side, and the `test_mode_exit` run on a copy with the core's scan reset inverted at its own clear mux; each must fail (in CI) |
-| `make bench-depth12` | the two `inorder_lateness` runs, `late_start`, `backlog_drain` and `tree_floor` on a build whose RTL and model take a window of 12, at both grades (in CI) |
+| `make bench-depth12` | the two `inorder_lateness` runs, `late_start`, `backlog_drain`, `deep_backlog` and `tree_floor` on a build whose RTL and model take a window of 12, at both grades (in CI) |
 | `make mutant-floor`, `make mutant-round` | the `lateness` run on a copy whose span floor compares one distance with bit 2 inverted, and the full-rate run on a copy that starts a guard round every cycle; each must fail on the RTL's own assertion (in CI) |
 | `make mutant-reseed`, `make mutant-ahead` | the overload run on a copy whose queue blocks always take the last two rounds' minimum, and `late_start` on a copy whose windows skip the step test of an incoming hit; each must fail (in CI) |
 | `make mutant-tree` | `tree_floor` on a copy whose span floor leaves out the merge tree's entries; it must fail on the hit that the guard should drop (in CI) |
+| `make mutant-lap` | `deep_backlog` on a copy whose queue blocks are numbered without the pointers' wrap bit, as in release 1.6.1; it must fail on hits lost while the backlog drains (in CI) |
 | `make wide-space-fault` | the own wide-line spacing deck on a drawn case of two wide lines too close on TopMetal2 and on Metal2, which must give exactly those two pairs (in CI, with the other own checks' fault cases) |
 | `make bench-speed-grade`, `make mutants-speed-grade` | every bench run, and both mutants by hand, with clk_core at 6.667 ns (in CI); `make bench` and these fail a run that prints NOT RUN |
 | `make reference-probe` | the bench runs with a probe in the sort core that counts queue reads meeting a new R (RTL only, outside CI) |
