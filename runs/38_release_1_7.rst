@@ -292,7 +292,25 @@ Open
 - The IR ECO's own checks fail on this layout (``eco-estimate`` at hot3 and
   hot4 VDD, ``eco-ir-picture`` at hot4 VDD); the worst drop still falls and
   the goals pass.
-- ``deep_backlog``'s deepest stall was set at window depth 5; the stall
-  that first fills a queue at depth 12 was not measured.
+- ``deep_backlog`` stops at 2,560 link cycles; the stalls up to the last
+  that leaves room (2,570 at depth 5, 2,630 at depth 12) were run with the
+  probe only (below).
 - Survivor 6 and the inverted step test (104 at 137 MHz) have no catching
   test.
+
+After the run
+-------------
+
+The queue-full probe (a scratch copy of the bench reading
+``dut.queue_full``, outside the project) on release 1.7's RTL, one trial
+each at 7.299 ns:
+
+- window depth 5, a stall of 2,570 link cycles at 7, 8, 9, 10 and 11 ticks
+  a link cycle: no queue full, no hit lost;
+- window depth 12, 10 ticks a link cycle: 2,560 to 2,630 no queue full and
+  no hit lost; 2,640 every queue full and 4 hits lost (``DROPS`` 0 0 1 1 0
+  0 1 1), 2,680 44 lost, and 40 more for each further 40 link cycles up to
+  3,000; a stall of 2,630 at 7 to 11 ticks a link cycle and of 2,600 at 7
+  and 11: no queue full, no hit lost.
+
+Every loss seen with the probe came with a full queue.

@@ -620,10 +620,12 @@ Open:
   than `WINDOW_DEPTH` hits (57 of the 160 in each depth-5
   `inorder_lateness` run, whose own checks stay strict).
 - `deep_backlog`'s deepest stall, 2,560 link cycles, was set from a probe
-  of the queues' full flags at window depth 5 and 10 ticks a link cycle
-  (first full at 2,580); at depth 12 the windows hold more and the stall
-  that first fills a queue was not measured. Sign-off's own bench
-  (design.json) runs neither `deep_backlog` nor `tree_floor`.
+  of the queues' full flags outside the bench at window depth 5 (first full
+  at 2,580, 10 ticks a link cycle). With the probe, stalls up to the last
+  that leaves room lost no hit at 7 to 11 ticks a link cycle: 2,570 at
+  depth 5, and 2,630 at depth 12, where 2,640 fills the queues and loses 4
+  hits to them (runs/38). The bench itself stops at 2,560. Sign-off's own
+  bench (design.json) runs neither `deep_backlog` nor `tree_floor`.
 - With `IDLE_TIMEOUT` 0 a silence whose next hit lies 2^15 ticks or more
   ahead of F (about 2^14 ahead of R at a small `LATENESS`) leaves the guard
   behind, and later hits are dropped until the time stamps come round.
