@@ -56,7 +56,7 @@ run on this layout; the one metal-only script that it does not use, the
 SRAM clock switch study, stays in the tree outside the build and CI and
 runs at release 1.2's commit 2423710 (`make switch-study`, runs/30).
 
-The record commit after the run adds only this README, runs/38, the run
+The commits after the run add only this README, runs/38, the run
 table rows, sign-off's recorded figures (`runs/signoff.csv`) and the
 pictures.
 
