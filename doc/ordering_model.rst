@@ -198,9 +198,9 @@ Results
      - item out of order
      - found
      - 609,645
-     - 159 s
-     - 609,645
-     - 134 s``ordering-narrow`` runs with G: with the floor and four hits its search on
+     - 134 s
+
+``ordering-narrow`` runs with G: with the floor and four hits its search on
 one thread had not found its counterexample after five minutes, and the
 reading it rules out concerns forced releases, not the guard.
 
