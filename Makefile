@@ -97,4 +97,4 @@ eco-picture: $(BUILD)/eco/$(TOP).def scripts/layout_picture.tcl
 model:
 	$(MAKE) -C model
 
-ci: check-tools check-quick place check-early check-floorplan check-noise check-equiv check-pinout views-fault bench-activity-fault margins-fault bench bench-depth12 mutant-102 mutant-104 mutant-switch mutant-scan-reset mutant-floor mutant-round mutant-reseed mutant-ahead mutant-tree mutant-lap revision-fault bench-speed-grade mutants-speed-grade
+ci: check-tools check-docs check-quick place check-early check-floorplan check-noise check-equiv check-pinout views-fault bench-activity-fault margins-fault bench bench-depth12 mutant-102 mutant-104 mutant-switch mutant-scan-reset mutant-floor mutant-round mutant-reseed mutant-ahead mutant-tree mutant-lap revision-fault bench-speed-grade mutants-speed-grade

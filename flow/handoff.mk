@@ -218,3 +218,22 @@ bist-switch-sweep-fault:
 	grep -m 1 -E '^violation: slow 7\.299 ns, .* \$$width .*cut clk_link pulse' $(SWEEP_DIR)/base.log \
 	  || { echo "bist-switch-sweep-fault: no cut clk_link pulse at 137 MHz"; exit 1; }; \
 	echo "bist-switch-sweep-fault: the release 1.2 sweep fails on both pulses as it should"
+
+# DOCUMENTS
+# Every document must parse without a warning, or the rendered page may lose a
+# table. The bad case is a list-table whose last row has more cells than its
+# header.
+DOCS := $(sort $(wildcard doc/*.rst)) tools/README.rst
+
+.PHONY: check-docs check-docs-fault
+check-docs: check-docs-fault
+	python3 scripts/check_docs.py $(DOCS)
+
+check-docs-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_docs.py tests/cases/docs_bad_table.rst > $(CHECKS_DIR)/docs_bad_table.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(CHECKS_DIR)/docs_bad_table.log; echo "check-docs-fault: exit $$status where 1 was expected"; exit 1; fi; \
+	grep -q 'row 3 does not contain the same number of items as row 1 (5 vs 3)' $(CHECKS_DIR)/docs_bad_table.log \
+	  || { cat $(CHECKS_DIR)/docs_bad_table.log; echo "check-docs-fault: the uneven row was not caught"; exit 1; }; \
+	echo "check-docs-fault: the table with an uneven row fails as it should"

@@ -682,6 +682,8 @@ Open:
 - `doc/pinout.rst`: the 88 pads, generated from the layout and checked in CI
 - `doc/handoff.rst`: the hand-off views that `make views` builds
 - `doc/ordering_model.rst`: the Murphi models of the ordering rules
+- every document above and `tools/README.rst` must parse without a docutils
+  warning (`make check-docs`, in CI; its bad case is a table with an uneven row)
 - `runs/`: the run table (`runs/runs.csv`), sign-off's recorded figures
   (`runs/signoff.csv`) and a record of each run that decided something
 - `tools/README.rst`: which tool runs each step, and their versions
@@ -699,7 +701,7 @@ SymbiYosys (`sby`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage, the flow through placement, the early sign-off run, floorplan, output-noise and pinout checks, equivalence of the placed netlist, and the own checks' fault cases; CI runs it as `make -k -j 8 --output-sync=target ci` |
+| `make ci` | the test command: bench, mutants and coverage, the flow through placement, the early sign-off run, floorplan, output-noise and pinout checks, the documents' parse, equivalence of the placed netlist, and the own checks' fault cases; CI runs it as `make -k -j 8 --output-sync=target ci` |
 | `make signoff` | rebuilds every stage from a clean checkout to the filled GDS, signs off the routed chip at 137 MHz (whole) and at 150 MHz (timing, power, IR), runs the IR ECO from its 137 MHz power-virus map, signs off the ECO layout whole at both grades beside the metal-only rehearsal, judges every class of path (`make margins-levels`), and makes the scan-shift and four-state simulations, the clock report, the IR maps before and after, the BIST run, the BIST switch sweep and the views from the ECO layout; every step runs, and `build/signoff_steps.rpt` lists each step's verdict |
 | `make eco` | the IR ECO on the routed layout, from the IR map of a whole sign-off run of it: the layout, its GDS and its clock report |
 | `make eco-estimate` | the IR ECO's own analysis of its layout, from the routed chip's cell powers in sign-off's power run; each patched net must fall 2 uV or more (fault: `make eco-ir-margin-fault`, in CI); a step of `make signoff` of its own after `make eco` |
