@@ -2552,6 +2552,9 @@ module cagayan_tb;
     note("review (m): registers kept through a scan test");
     ordering_start();
     test_test_mode_exit();
+    note("review (n): a hit held in the merge tree below a hit far ahead");
+    reg_write(ADDR_GROUP_ENABLE, 16'h00FF);
+    test_tree_floor();
   endtask
 
   // ORDERING RUNS
