@@ -428,9 +428,9 @@ tie pair, a tie-low and a tie-high cell placed side by side, and the bit's net
 is joined to one of the two in metal. A metal-only revision moves those joints
 and increments the metal field, while the base field stays. Bits 7:4 read as
 zero. Releases 1.3, 1.4, 1.5, 1.6 and 1.7 read 0x1300, 0x1400, 0x1500,
-0x1600 and 0x1700. Release 1.6.1 keeps release 1.6's base layers and changes
-only metal and via layers, before any part was made with release 1.6's, and
-reads 0x1600 as well.
+0x1600 and 0x1700. Releases 1.6.1 and 1.7.1 keep the base layers of
+releases 1.6 and 1.7 and change only metal and via layers, before any part
+was made with the release before, and read 0x1600 and 0x1700 as well.
 
 Where two requests meet on one register:
 
