@@ -393,8 +393,9 @@ mutant-ahead:
 # MUTANT OF THE FLOOR'S MERGE TREE ENTRIES
 # The floor without the merge tree's buffer entries among its candidates: the
 # floor's own search assertion reads the same candidates and cannot see it.
-# The tree_floor run must fail at the pins, on a hit that the guard should
-# drop while a late hit waits in the tree.
+# The tree_floor run, and the review run in its case (n), must fail at the
+# pins, on a hit that the guard should drop while a late hit waits in the
+# tree.
 MUTANT_TREE_DIR := build/mutant_tree
 
 .PHONY: mutant-tree
@@ -415,6 +416,11 @@ mutant-tree:
 	if grep -q 'BENCH FAIL: .*tree floor: hit 33768 ahead of X held in the merge tree' $$log; \
 	then echo "mutant tree: tree_floor run failed as expected"; grep -m 1 'tree floor: hit 33768' $$log; \
 	else echo "mutant tree: not caught, see $$log"; exit 1; fi
+	@log=$(MUTANT_TREE_DIR)/review.log; \
+	timeout $(BENCH_TIMEOUT) $(MUTANT_TREE_DIR)/obj/V$(BENCH_TOP) +test=review +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL: .*tree floor: hit 33768 ahead of X held in the merge tree' $$log; \
+	then echo "mutant tree: review run failed as expected, in case (n)"; \
+	else echo "mutant tree: not caught by the review run, see $$log"; exit 1; fi
 
 # MUTANT OF THE QUEUE BLOCKS' LAP
 # The queue blocks numbered without the pointers' wrap bit, as in release
