@@ -75,3 +75,5 @@ release_1.6.1_dev,fbec302,5,functional+scan_paths,development build: core ring l
 release_1.6.1_whole,29d65e3,5,functional+scan_paths,whole make signoff from an empty build with the levels side by side: 19 of 19 steps passed; cagayan SIGNOFF OPEN (28 passed) and cagayan_eco and cagayan_150 SIGNOFF OPEN (29 passed each) open only on the routing tool row; drc with the own wide-line deck passes at every level; ECO goals 9 of 9; exit 0 after 8720 s,+0.112,0,+0.049,0,0 (sign-off),758323,43039,0.112,0.049,37_release_1_6_1.rst
 release_1.7_dev,f0b9ea9 tree (flow of db97222),5,functional+scan_paths,development build: span guard queue blocks over two laps; sign-off slack/power/ir on the routed and ECO layouts at both grades; ECO estimate fails at hot3 and hot4 VDD (2 and 0 uV),+0.116,0,+0.050,0,0 (router),807359,46524,0.116,0.050,38_release_1_7.rst
 release_1.7_whole,db97222,5,functional+scan_paths,whole make signoff from an empty build with the levels side by side: 18 of 20 steps passed (eco-estimate and eco-ir-picture failed); cagayan SIGNOFF OPEN (28 passed) and cagayan_eco and cagayan_150 SIGNOFF OPEN (29 passed each) open only on the routing tool row; ECO goals 9 of 9; exit 2 after 7897 s,+0.116,0,+0.050,0,0 (sign-off),807359,46524,0.116,0.050,38_release_1_7.rst
+release_1.7.1_dev,6e8fd2d (routed layout of release 1.7),5,functional+scan_paths,development build: IR ECO with narrow stacks and moved straps and a 0.3 um halo; estimate passes with every patched net 6 to 149 uV lower; 161 nets routed again,+0.116,0,+0.050,0,0 (router),807359,46524,0.116,0.050,39_release_1_7_1.rst
+release_1.7.1_whole,a04f15e,5,functional+scan_paths,whole make signoff from an empty build with the levels side by side: 19 of 20 steps passed (margins-levels failed on a 19.5 ps class loss); cagayan SIGNOFF OPEN (28 passed) and cagayan_eco and cagayan_150 SIGNOFF OPEN (29 passed each) open only on the routing tool row; ECO goals 9 of 9; exit 2 after 9595 s,+0.116,0,+0.050,0,0 (sign-off),807359,46524,0.116,0.050,39_release_1_7_1.rst

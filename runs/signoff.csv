@@ -44,15 +44,15 @@ cagayan_150,core_area_um2,3.61599e+06
 cagayan_150,die_area_um2,6.9696e+06
 cagayan_150,excepted_endpoints,2128
 cagayan_150,exceptions,24
-cagayan_150,hold_slack_ns,0.049607
+cagayan_150,hold_slack_ns,0.049601
 cagayan_150,max_delays_ns,6.667
 cagayan_150,multicycles,3
 cagayan_150,period_ns,6.667
-cagayan_150,power_mw,79.9432
-cagayan_150,setup_slack_ns,0.115708
+cagayan_150,power_mw,79.9467
+cagayan_150,setup_slack_ns,0.115712
 cagayan_150,synth_cells,33567
 cagayan_150,timed_endpoints,51090
-cagayan_150,wire_length_um,3.05892e+06
+cagayan_150,wire_length_um,3.05929e+06
 cagayan_eco,bench_coder_toggle_share,0.495
 cagayan_eco,bench_escape_share,0.125
 cagayan_eco,bench_latency_cycles,8
@@ -71,12 +71,12 @@ cagayan_eco,core_area_um2,3.61599e+06
 cagayan_eco,die_area_um2,6.9696e+06
 cagayan_eco,excepted_endpoints,2128
 cagayan_eco,exceptions,24
-cagayan_eco,hold_slack_ns,0.049607
+cagayan_eco,hold_slack_ns,0.049601
 cagayan_eco,max_delays_ns,7.299
 cagayan_eco,multicycles,3
 cagayan_eco,period_ns,7.299
-cagayan_eco,power_mw,77.3606
-cagayan_eco,setup_slack_ns,0.115708
+cagayan_eco,power_mw,77.3638
+cagayan_eco,setup_slack_ns,0.115712
 cagayan_eco,synth_cells,33567
 cagayan_eco,timed_endpoints,51090
-cagayan_eco,wire_length_um,3.05892e+06
+cagayan_eco,wire_length_um,3.05929e+06

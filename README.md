@@ -8,57 +8,54 @@ It is one flat IHP SG13G2 chip of 2.64 mm square with 88 pads and ten
 two-port SRAMs. One layout serves two speed grades of the core clock:
 137 MHz, the specified one, and 150 MHz.
 
-![Release 1.7's layout after the IR ECO (whole run of db97222)](doc/layout.png)
+![Release 1.7.1's layout after the IR ECO (whole run of a04f15e)](doc/layout.png)
 
-**Release 1.7** was built and judged by `make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout of db97222 from an empty build folder (runs/38).
-The run ended with exit 2 after 7,897 s (2 h 12 min, the three levels side
-by side): 18 of its 20 steps passed, and the IR ECO's own estimate and its
-map comparison failed (below). `cagayan` is SIGNOFF OPEN with 28 checks
+**Release 1.7.1** was built and judged by `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of a04f15e from an empty build
+folder (runs/39). The run ended with exit 2 after 9,595 s (2 h 40 min, the
+three levels side by side): 19 of its 20 steps passed, and `make
+margins-levels` failed (below). `cagayan` is SIGNOFF OPEN with 28 checks
 passed, and `cagayan_eco` and `cagayan_150` are SIGNOFF OPEN with 29 each,
 their ECO goals 9 of 9. At every level the one open item is the routing
-'tool:' row (below), so no level is signed off, as in releases 1.4 to
-1.6.1. `make ci` passed on a clean clone of db97222 in 2,786 s (`.ci/run`,
-four jobs, beside the whole run).
+'tool:' row (below), so no level is signed off, as in releases 1.4 to 1.7.
+`make ci` passed on a clean clone of 1da6a48 in 4,324 s (`.ci/run`, four
+jobs, beside the whole run).
 
-It mends the span guard (design review P14). Release 1.6.1 dropped hits
-sent in time order while a deep backlog drained, within the interface's
-backlog bound and with room in their queues: each queue's four 64-entry
-blocks kept one minimum across laps of the write pointer, so once about 190
-entries or more were queued a block kept the minimum of entries that had
-left a lap earlier, and F trailed the oldest hit held by up to a lap of the
-queue.
+Release 1.7.1 keeps release 1.7's RTL, synthesis and routed layout, which
+the run rebuilt byte for byte, and builds the IR ECO again (`REVISION`
+still reads 0x1700). Release 1.7's ECO missed its own per-patch checks at
+hot3 and hot4 VDD, since its new straps there reached no Metal1 rail near
+the hot cells. The ECO now narrows a via stack, or moves its strap up to
+12 um, to pass the protected wires, and keeps 0.3 um from them in place of
+1 um (below, "The IR ECO").
 
-- The link side now numbers the blocks with the queue pointers' wrap bit,
-  eight a queue over two laps, so a block that the write pointer enters
-  again a lap later starts a minimum of its own and a kept minimum stands
-  only for entries of its own lap (`rtl/reference_tracker.sv`;
-  specification, "Span guard"; interface, "Hits").
-- The bench run `deep_backlog` sends the `backlog_drain` stream behind
-  stalls up to 2,560 link cycles, 20 short of the first that fills a queue,
-  at 7 to 11 ticks a link cycle: release 1.6.1 loses up to 1,311 hits in
-  seven of its nine trials, release 1.7 none, at both grades and window
-  depths 5 and 12. `make mutant-lap` (in CI) numbers the blocks without
-  the wrap bit again and must fail it.
-- Synthesis gives 33,567 cells by sign-off's count (release 1.6.1:
-  30,881): 224 flip-flops more and the wider compare trees. The layout is
-  new in every layer; `REVISION` reads 0x1700 (interface, "Registers").
+- Worst drop at the virus, routed chip to ECO layout: 2.291 to 2.260 mV at
+  137 MHz and 2.467 to 2.433 mV at 150 MHz (release 1.7: 2.286 and 2.461).
+  Every patched net falls, by 4 to 148 uV in sign-off's map, and `make
+  eco-estimate` and `make eco-ir-picture` pass.
+- The ECO takes 19.5 ps from the merge tree, windows and coder class at
+  both grades, against its budget of 10 ps, so `make margins-levels` fails.
+  The class keeps +0.840 ns at 137 MHz and +0.227 ns at 150 MHz. This is a
+  listed miss (below, "Closed and open").
+- Sign-off's bench now holds the `tree_floor` case, at the end of the
+  review run.
+- Documents: the ordering model's results table parses again, and `make
+  check-docs` (in CI) fails any document that docutils cannot parse
+  without a warning.
 
-The IR ECO lowers the worst drop by 5 uV at 137 MHz (2.291 to 2.286 mV)
-and 6 uV at 150 MHz (2.467 to 2.461 mV), but misses its own per-patch
-checks on this layout: its estimate (`make eco-estimate`, now a step of
-`make signoff` of its own, so that the ECO levels run whatever it finds)
-has hot3's and hot4's VDD drops falling by 2 and 0 uV against a margin of
-2 uV, and sign-off's map after the ECO has hot4's VDD drop 2 uV higher
-(`make eco-ir-picture`). The new VDD straps in those two patches reach no
-Metal1 rail (below, "The IR ECO"). The ECO and the metal-only rehearsal
-run on this layout; the one metal-only script that it does not use, the
-SRAM clock switch study, stays in the tree outside the build and CI and
-runs at release 1.2's commit 2423710 (`make switch-study`, runs/30).
+The ECO and the metal-only rehearsal run on this layout. The one
+metal-only script that it does not use, the SRAM clock switch study, stays
+in the tree outside the build and CI and runs at release 1.2's commit
+2423710 (`make switch-study`, runs/30).
 
-The commits after the run add only this README, runs/38, the run
-table rows, sign-off's recorded figures (`runs/signoff.csv`) and the
-pictures.
+The commits after the run add only this README, runs/39, the run table
+rows, sign-off's recorded figures (`runs/signoff.csv`) and the pictures.
+
+Release 1.7 (run of db97222, record ddc5331, runs/38) mended the span guard
+(design review P14): each queue's blocks are numbered with the pointers'
+wrap bit, eight a queue over two laps, so hits sent in time order are kept
+while a deep backlog drains. `deep_backlog` loses up to 1,311 hits on
+release 1.6.1 and none since, and `make mutant-lap` (in CI) must fail it.
 
 Release 1.6.1 (run of 29d65e3, record 98e84f2, runs/37) kept release 1.6's
 RTL and base layers and laid the core ring's loops 5 um apart for the kit's
@@ -74,8 +71,8 @@ A release is named by its commit; the repository carries no tags. From
 release 1.2 on, the release is the commit that holds its own run's records,
 so that a clean `make signoff` of it passes `record`. `REVISION` reads
 0x1200, 0x1300, 0x1400, 0x1500, 0x1600 and 0x1700 in releases 1.2 to 1.7
-(base layers 0x12 to 0x17, metal field 0), and 0x1600 in release 1.6.1,
-which keeps release 1.6's base layers.
+(base layers 0x12 to 0x17, metal field 0), and 0x1600 and 0x1700 in
+releases 1.6.1 and 1.7.1, which keep the base layers before them.
 
 | Version | Commit | Routed chip (`cagayan`) | ECO layout (`cagayan_eco`, delivered) | 150 MHz grade (`cagayan_150`, delivered layout) | Release bars | Run record |
 |---|---|---|---|---|---|---|
@@ -91,7 +88,8 @@ which keeps release 1.6's base layers.
 | 1.5 | 2411d8f (run on d530d5f) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | `--release` on the delivered layout at both grades, on the run's build: SIGNOFF FAIL on routing alone, 30 passed each; `record` and goals pass; all 19 steps of `make signoff` pass | runs/35_release_1_5_eco.rst |
 | 1.6 | 7dbd1eb (run on 9fb4eac, moved to 45fd795 during the run); layout withdrawn, it breaks TM2.bR | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; all 19 steps of `make signoff` pass | runs/36_release_1_6.rst |
 | 1.6.1 | 98e84f2 (run on 29d65e3) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; all 19 steps of `make signoff` pass | runs/37_release_1_6_1.rst |
-| 1.7 | this tree's record commit (run on db97222) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; 18 of 20 steps of `make signoff` pass, `eco-estimate` and `eco-ir-picture` fail | runs/38_release_1_7.rst |
+| 1.7 | ddc5331 (run on db97222) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; 18 of 20 steps of `make signoff` pass, `eco-estimate` and `eco-ir-picture` fail | runs/38_release_1_7.rst |
+| 1.7.1 | this tree's record commit (run on a04f15e) | SIGNOFF OPEN, 28 passed, open: routing | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | SIGNOFF OPEN, 29 passed, open: routing; ECO goals 9 of 9 | not run; 19 of 20 steps of `make signoff` pass, `margins-levels` fails | runs/39_release_1_7_1.rst |
 
 Release 1.2's bars ran on the release build once its whole run had ended (`signoff run signoff/cagayan_eco.toml --release` and the same for `cagayan_150`): SIGNOFF FAIL at each grade on `routing` alone, 30 checks passed, `record` among them.
 
@@ -123,58 +121,73 @@ the same RTL. Every bench run passes at 6.667 ns on this RTL (runs/27).
 
 ## Targets
 
-Figures come from the whole run of release 1.7, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of db97222 (runs/38), unless
+Figures come from the whole run of release 1.7.1, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of a04f15e (runs/39), unless
 named.
 
 | Target | Limit | 137 MHz | 150 MHz | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.116 ns (DDR lanes); core classes +0.853 ns or more (ECO layout) | +0.116 ns (DDR lanes); core classes +0.240 ns or more (ECO layout) | `slack`, `make margins-levels` |
+| Core clock, setup at slow, every mode | 0 (137), positive in every class (150) | +0.116 ns (DDR lanes); core classes +0.840 ns or more (ECO layout) | +0.116 ns (DDR lanes); core classes +0.227 ns or more (ECO layout) | `slack`, `make margins-levels` |
 | Hold at fast, every mode | 0 | +0.050 ns (DDR lanes), +0.102 ns (scan) | the same | as above |
 | DDR output eye | 3 ns setup, 1.5 ns hold, 10 pF | +0.116 / +0.050 ns | the same (`clk_link` only) | as above |
-| `clk_core` insertion | 3.5 ns | 2.653 / 1.757 / 1.247 ns (slow / typical / fast, ECO layout) in functional mode, 2.663 / 1.757 / 1.247 ns in BIST mode | the same tree | `make clock-report` |
-| `clk_core` skew | 0.6 ns | 0.490 / 0.345 / 0.254 ns over every `clk_core` sink in functional mode, 0.500 / 0.345 / 0.254 ns in BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
-| Power at the virus | - | 77.36 mW routed and ECO layout | 79.94 mW routed and ECO layout | `power` |
-| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.291 mV (0.191%), ECO 2.286 mV (0.191%) | routed 2.467 mV (0.206%), ECO 2.461 mV (0.205%) | `ir`; `make eco-ir-picture` fails at hot4 VDD (below) |
-| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.286 mV (at most 2.290), no cell added, removed or resized, +0.1157 / +0.0496 ns (at least 0.1138 / 0.0477) | 9 of 9 pass in `cagayan_150`: 2.461 mV (at most 2.466), the same cells and slack | `goals` |
-| ECO budget: every class within 10 ps of the routed chip | - | `make margins-levels` passes; largest loss 8.7 ps (output FIFO class) | the same | `make margins-levels` |
+| `clk_core` insertion | 3.5 ns | 2.661 / 1.764 / 1.252 ns (slow / typical / fast, ECO layout) in functional mode, 2.663 / 1.764 / 1.252 ns in BIST mode | the same tree | `make clock-report` |
+| `clk_core` skew | 0.6 ns | 0.498 / 0.352 / 0.259 ns over every `clk_core` sink in functional mode, 0.500 / 0.352 / 0.259 ns in BIST mode (the switched SRAM pins and the FIFO banks' read capture included) | the same tree | as above; sign-off's `clocks` passes, its `clock_skew_ns` being its widest spread over all modes, scan's among them, where `clk_core` reaches the link registers through their test clock mux |
+| Power at the virus | - | 77.36 mW routed and ECO layout | 79.94 mW routed, 79.95 mW ECO layout | `power` |
+| Static IR drop at the virus | 1.6% (2% at 1.25 times) | routed 2.291 mV (0.191%), ECO 2.260 mV (0.188%) | routed 2.467 mV (0.206%), ECO 2.433 mV (0.203%) | `ir`, `make eco-ir-picture` |
+| ECO goals: drop below the routed chip's, no cell added, removed or resized, slack within 2 ps | - | 9 of 9 pass in `cagayan_eco`: 2.260 mV (at most 2.290), no cell added, removed or resized, +0.1157 / +0.0496 ns (at least 0.1138 / 0.0477) | 9 of 9 pass in `cagayan_150`: 2.433 mV (at most 2.466), the same cells and slack | `goals` |
+| ECO budget: every class within 10 ps of the routed chip | - | `make margins-levels` fails: the merge tree, windows and coder class loses 19.5 ps; every other class less than 5 ps | the same | `make margins-levels` |
 | Latency, queue read to FIFO write | 9 core cycles | 8 | 8 | `bench` |
 | Throughput | 50 Mhit/s | 66.6 Mhit/s backlogged; virus 50.0 Mhit/s | the same | `bench` |
-| BIST length | - | 2,586 to 2,587 core cycles with layout delays | the same | `make bist-sim` |
+| BIST length | - | 2,586 to 2,587 core cycles with layout delays (runs/38; release 1.7.1's run passes at three corners and both grades) | the same | `make bist-sim` |
 | Size | about 31,000 instances | 40,703 placed design instances, beside 2,280 spare and 8 revision cells (below) | the same | flow (`spares.rpt`) |
 | Router DRC, antennas, kit DRC, LVS | none | 0 router markers, 0 antennas; kit DRC, the own wide-line deck and LVS pass on the routed chip and on the ECO layout | the same layout | `routing`, `antenna`, `drc`, `lvs` |
 
 ### Margins by class of path
 
 Worst ends of the ECO layout, setup at the slow corner and hold at the fast
-one, over func, bist and scan (`make margins-levels`, runs/38). The 150 MHz
+one, over func, bist and scan (`make margins-levels`, runs/39). The 150 MHz
 column is judged against +0.067 ns; the ECO layout is judged against the
 routed chip at each grade, class by class, within 10 ps.
 
-| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.6.1 |
+| Class | Setup 150 MHz (ns) | Setup 137 MHz (ns) | Hold (ns) | 150 MHz, release 1.7 |
 |---|---|---|---|---|
-| Register read-back | +0.870 | +1.483 | +0.203 | +0.944 |
-| DDR lanes (`clk_link`) | +0.116 | +0.116 | +0.050 | +0.112 |
-| SRAM reads | +0.253 | +0.866 | +0.180 | +0.247 |
-| Port receivers and queue writes | +0.375 | +0.988 | +0.177 | +0.445 |
-| Merge tree, windows and coder | +0.240 | +0.853 | +0.158 | +0.391 |
-| BIST controller | +0.335 | +0.948 | +0.177 | +0.400 |
-| Reset recovery and removal | +0.295 | +0.908 | +0.330 | +1.292 |
-| Input ports | +0.441 | +1.073 | +2.740 | +0.784 |
-| Output FIFO, packer and link side | +1.004 | +1.617 | +0.147 | +0.712 |
-| SRAM inputs | +1.325 | +1.938 | +0.152 | +1.527 |
-| Clock gate enables | +1.962 | +2.575 | +0.456 | +1.484 |
-| Scan mode (40 ns test clock) | +2.857 | +2.857 | +0.102 | +0.334 |
-| Other outputs (`spi_miso`, BIST flags) | +3.368 | +4.613 | +1.958 | +3.278 |
-| Synchronizers, bridges, reference tracker and resets | +0.547 | +0.547 | +0.143 | +1.362 |
-| Crossings under one core period | +4.637 | +5.269 | no hold check | +4.311 |
+| Register read-back | +0.870 | +1.483 | +0.203 | +0.870 |
+| DDR lanes (`clk_link`) | +0.116 | +0.116 | +0.050 | +0.116 |
+| SRAM reads | +0.253 | +0.866 | +0.180 | +0.253 |
+| Port receivers and queue writes | +0.375 | +0.988 | +0.177 | +0.375 |
+| Merge tree, windows and coder | +0.227 | +0.840 | +0.158 | +0.240 |
+| BIST controller | +0.335 | +0.948 | +0.177 | +0.335 |
+| Reset recovery and removal | +0.295 | +0.908 | +0.325 | +0.295 |
+| Input ports | +0.441 | +1.073 | +2.740 | +0.441 |
+| Output FIFO, packer and link side | +1.044 | +1.657 | +0.147 | +1.004 |
+| SRAM inputs | +1.325 | +1.938 | +0.152 | +1.325 |
+| Clock gate enables | +1.962 | +2.575 | +0.456 | +1.962 |
+| Scan mode (40 ns test clock) | +2.857 | +2.857 | +0.102 | +2.857 |
+| Other outputs (`spi_miso`, BIST flags) | +3.369 | +4.614 | +1.958 | +3.368 |
+| Synchronizers, bridges, reference tracker and resets | +0.547 | +0.547 | +0.143 | +0.547 |
+| Crossings under one core period | +4.658 | +5.290 | no hold check | +4.637 |
 
-Every class keeps more than +0.067 ns at 150 MHz; the core classes keep
-+0.240 ns or more (the merge tree, windows and coder), and the DDR lanes
-+0.116 ns. The DDR lanes' hold, at +0.050 ns, is the chip's thinnest hold
-margin. The class that holds the span guard's link-side logic keeps
-+0.547 ns (release 1.6.1: +1.362 ns): its compare trees over eight blocks a
-queue are one level deeper.
+Every class keeps more than +0.067 ns at 150 MHz. The core classes keep
++0.227 ns or more (the merge tree, windows and coder, 13 ps less than in
+release 1.7's ECO layout, since the new ECO takes 19.5 ps there), and the
+DDR lanes +0.116 ns. The DDR lanes' hold, at +0.050 ns, is the chip's
+thinnest hold margin. The class that holds the span guard's link-side logic
+keeps +0.547 ns (release 1.6.1: +1.362 ns): its compare trees over eight
+blocks a queue are one level deeper since release 1.7.
+
+### What release 1.7.1 changed against release 1.7
+
+| | Release 1.7 | Release 1.7.1 |
+|---|---|---|
+| RTL, synthesis, routed layout | - | the same, byte for byte |
+| IR ECO: rail stacks past protected wires | grid stack only, 1 um halo | narrow stacks, straps moved up to 12 um, 0.3 um halo |
+| ECO stacks narrowed / left out at protected wires | 0 / 367 | 159 / 195 |
+| Nets routed again by the ECO | 9 | 161 |
+| Worst drop, routed -> ECO, 137 / 150 MHz | 2.291 -> 2.286 / 2.467 -> 2.461 mV | 2.291 -> 2.260 / 2.467 -> 2.433 mV |
+| `make eco-estimate`, `make eco-ir-picture` | fail at hot3 and hot4 VDD | pass |
+| Largest class loss to the ECO | 8.7 ps (output FIFO class) | 19.5 ps (merge tree class), `make margins-levels` fails |
+| `clk_core` skew, slow, functional / BIST mode | 0.490 / 0.500 ns | 0.498 / 0.500 ns |
+| BIST switch sweep | 2,451 runs pass | 2,361 runs pass |
 
 ### What release 1.7 changed against release 1.6.1
 
@@ -259,7 +272,7 @@ small inverters of the nearest cluster, and judges it with
 `signoff/cagayan_metal.toml`, kept for the next metal-only change:
 `frozen` with the base layers kept passes (0 changes to cells, places or
 fill), and `equiv` against the RTL synthesized with the metal field at 1
-passes (whole run of db97222: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
+passes (whole run of a04f15e: `frozen` and `equiv` pass). In release 1.2 the same flip on a routed layout failed
 `equiv` against the unchanged RTL, on `u_register_file.other_value[0]`, as
 it should (runs/29).
 
@@ -267,41 +280,49 @@ it should (runs/29).
 
 The ECO adds TopMetal straps and via stacks of both nets at the patches of
 the 137 MHz virus map's hot spots, five on release 1.7's layout. A patch's
-patched nets are those with a hot spot in it. The ECO may spread the clock
-buffers there whose sinks, and their driver's sinks, all lie 50 ps or more
-above their class's worst end at both grades. Such a buffer goes to a free
-site within 20 um, outside every other patch, where the routed chip's drop
-is lower than at its own place on both nets; on this layout it moves one
-buffer of the third patch by 16.3 um. It cuts no net that reaches more than
-20 um beyond its patch and keeps new metal 1 um from the wires of every
-path near its class's worst. `make eco-estimate`, a step of `make signoff`
-after the ECO, analyses the ECO layout as sign-off does, from the routed
-chip's cell powers, and needs every patched net 2 uV or more below its drop
-before. Drop at the 137 MHz virus, routed chip against ECO layout (`make
-eco-ir-picture`, whole run of db97222, runs/38):
+patched nets are those with a hot spot in it. The drop peaks along the
+Metal1 rails that feed the hot cells, so a new strap helps only through
+stacks on those rails. Where the grid's 6 um stack would cut a protected
+wire, the ECO tries a narrow one of six or three cuts a level, slid across
+the strap, and it moves a patched net's strap up to 12 um off its midpoint
+to where the most rails near the spot take a stack. It keeps new metal
+0.3 um from protected wires and cuts no net that reaches more than 20 um
+beyond its patch. It may spread the clock buffers there whose sinks, and
+their driver's sinks, all lie 50 ps or more above their class's worst end
+at both grades; on this layout it moves one buffer of the third patch by
+16.3 um. `make eco-estimate`, a step of `make signoff` after the ECO,
+analyses the ECO layout as sign-off does, from the routed chip's cell
+powers, and needs every patched net 2 uV or more below its drop before.
+Drop at the 137 MHz virus, routed chip against ECO layout (`make
+eco-ir-picture`, whole run of a04f15e, runs/39):
 
 | Patch | VDD (mV) | VSS (mV) |
 |---|---|---|
-| hot1 | 2.101 -> 2.097 | 2.291 -> 2.286 |
-| hot2 | 1.942 -> 1.937 | 2.260 -> 2.255 |
-| hot3 | 1.870 -> 1.869 | 2.066 -> 2.062 |
-| hot4 | 1.796 -> 1.798 | 1.894 -> 1.895 (not patched) |
-| hot5 | 1.574 -> 1.566 (not patched) | 2.034 -> 1.885 |
+| hot1 | 2.101 -> 2.069 | 2.291 -> 2.260 |
+| hot2 | 1.942 -> 1.927 | 2.260 -> 2.256 |
+| hot3 | 1.870 -> 1.860 | 2.066 -> 2.056 |
+| hot4 | 1.796 -> 1.790 | 1.894 -> 1.869 (not patched) |
+| hot5 | 1.574 -> 1.535 (not patched) | 2.034 -> 1.886 |
 
-The worst point, hot1 VSS, falls by 5 uV at 137 MHz, and the worst drop at
-150 MHz by 6 uV (2.467 to 2.461 mV); the ECO levels' goals pass. But hot3's
-VDD falls by 1 uV and hot4's rises by 2 uV, so `make eco-ir-picture` fails
-on hot4 VDD, and the estimate (2 and 0 uV) fails on hot3 and hot4 VDD.
-Release 1.7's new VDD straps in those two patches reach no Metal1 rail:
-every via stack at hot4 would cut a protected wire (on the development
-build also at every offset up to 8.64 um from the strap's midpoint, a
-change left out), and at hot3 they meet only the Metal5 straps over an
-SRAM. hot4's worst pin is the clock buffer
-`clkbuf_4_7_0_clock_tap_centre_1_out`, which the ECO keeps in place, since
-a sink below it lies within 50 ps of its class's worst. The routed chip's
-worst drop is 0.19% of the supply at 137 MHz, against the limit of 1.6%.
+The worst point, hot1 VSS, falls by 31 uV at 137 MHz, and the worst drop
+at 150 MHz by 34 uV (2.467 to 2.433 mV); the ECO levels' goals pass. The
+ECO routes 161 nets again (release 1.7: 9), and the merge tree, windows
+and coder class loses 19.5 ps at both grades, so `make margins-levels`
+fails (runs/39). The routed chip's worst drop is 0.19% of the supply at
+137 MHz, against the limit of 1.6%.
 
 ## Closed and open
+
+Closed in release 1.7.1 (runs/39):
+
+- The IR ECO's own checks pass: every patched net falls, by 4 to 148 uV in
+  sign-off's map (`make eco-estimate`, `make eco-ir-picture`), where
+  release 1.7's ECO left hot3's and hot4's VDD at 1 uV lower and 2 uV
+  higher.
+- Sign-off's bench runs `tree_floor`, as case (n) of the review run; `make
+  mutant-tree` (in CI) needs the review run to fail on that mutant too.
+- The ordering model's results table parses again, and `make check-docs`
+  (in CI) fails a document that docutils cannot parse without a warning.
 
 Closed in release 1.7 (runs/38):
 
@@ -573,12 +594,12 @@ lane trim cells and `out_clk` pairs.
 
 Open:
 
-- `routing:top_layer` (all three levels): 'tool:' row, unchanged in release 1.7's
-  run, and again when tried alone on the routed layout (runs/38). The check counts the 72
+- `routing:top_layer` (all three levels): 'tool:' row, unchanged in release 1.7.1's
+  run, and again when tried alone on the routed layout before it (runs/39). The check counts the 72
   signal ports, which are the kit's bond pads on TopMetal2. No routed signal
   wire is above Metal5 (wire-length figures), which the floorplan check
   holds. Because of this row the release bars fail and no level is signed
-  off.
+  off. `--release` was not run on release 1.7.1.
 - The own wide-line deck covers M1.e, M1.f, Mn.e, Mn.f and TM2.bR. The
   kit's 45-degree rules M1.i and Mn.i also measure a layer against a part of
   itself and are not in it (no drawn case was tried on them), and the kit's
@@ -586,13 +607,15 @@ Open:
   kit's deck itself still passes two wide lines too close: in sign-off's
   `drc` its `rule/TM2.bR` reported neither of release 1.6's pairs, which
   only `own/wide_space/TM2.bR` finds.
-- Survivors in sign-off's draws of release 1.7's run, the same kinds as in
+- Survivors in sign-off's draws of releases 1.7 and 1.7.1, the same kinds as in
   releases 1.6 and 1.6.1, at all three levels (26 of 30 caught in the draw
   over all logic and 15, or 16 at 150 MHz, of 20 in the control draw): the
   span floor's distance compare with bit 2 inverted (caught by the floor's
   own search assertion, `make mutant-floor`), the queue blocks set valid
   during a flush (not caught: stale blocks only hold F lower until the
-  first answers clear them), the event bridge's history left unreset
+  first answer after the flush reseeds or clears them, by reasoning; a
+  stream restarted after a flush lost nothing on a copy with the mutant,
+  runs/39), the event bridge's history left unreset
   (proved equivalent by `make mutant-proofs`, outside CI), queue 5's switch
   without its core side (caught by the SRAM wrapper's assertion, `make
   mutant-switch`), the queue blocks always taking the last two rounds'
@@ -625,7 +648,8 @@ Open:
   that leaves room lost no hit at 7 to 11 ticks a link cycle: 2,570 at
   depth 5, and 2,630 at depth 12, where 2,640 fills the queues and loses 4
   hits to them (runs/38). The bench itself stops at 2,560. Sign-off's own
-  bench (design.json) runs neither `deep_backlog` nor `tree_floor`.
+  bench (design.json) does not run `deep_backlog`, which alone takes 37 s
+  of the 40 s that sign-off allows all runs together.
 - With `IDLE_TIMEOUT` 0 a silence whose next hit lies 2^15 ticks or more
   ahead of F (about 2^14 ahead of R at a small `LATENESS`) leaves the guard
   behind, and later hits are dropped until the time stamps come round.
@@ -636,17 +660,15 @@ Open:
   layout delays.
 - The sweep's mid-run resets release at times chosen off both clocks'
   edges, and each reset case asserts at one point of the `clk_core` cycle.
-- The IR ECO misses its own estimate on release 1.7's layout: hot3's and
-  hot4's VDD drops fall by 2 and 0 uV, against its margin of 2 uV (`make
-  eco-estimate` fails). Its new VDD straps there reach no Metal1 rail, since
-  every via stack would cut a protected wire (hot4) or they meet only the
-  Metal5 straps over an SRAM (hot3), and hot4's worst pin is a clock buffer
-  that the ECO keeps in place for its sinks' margins. Setting the new
-  straps off their midpoints did not help (runs/38). In sign-off's map
-  hot4's VDD drop rises by 2 uV and `make eco-ir-picture` fails; the ECO
-  levels' goals, on the worst drop, pass.
-  The drop of a patch's other net, which has no hot spot there, is printed
-  but not judged.
+- `make margins-levels` fails on release 1.7.1: the ECO takes 19.5 ps from
+  the merge tree, windows and coder class at both grades, against its
+  budget of 10 ps. The class's worst path is protected and was not routed
+  again, but its loads grew a little at many stages, which we read as
+  coupling to the new stack bars and the 161 nets routed again. Keeping
+  1 um again from the wires of paths near their class's worst did not mend
+  it on the development build (runs/39). The class keeps +0.227 ns at
+  150 MHz. The drop of a patch's other net, which has no hot spot there, is
+  printed but not judged.
 - The emptiest 800 um windows of Metal2 and Metal3 fill are 26.43% and
   26.34% on release 1.7's ECO layout, 1.3 to 1.4% above the kit's 25%.
 - `ordering-narrow` runs with release 1.4's guard G, since with the floor
