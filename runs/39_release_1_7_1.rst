@@ -163,10 +163,13 @@ The class's worst end is the same before and after, from
 protected, so none was cut or routed again, but the loss is spread along
 the path: the load of ``_43080_`` grew by 2.3 fF (5 ps with the slew it
 gives ``fanout5697``), most other stages by 0.1 to 0.5 ps, and the launch
-clock by 3 ps. We read this as coupling: new stack bars may now lie 0.3 um
-from protected wires, where release 1.7 kept 1 um, and 161 nets were routed
-again near them (9 in release 1.7). The wires beside the path were not
-traced one by one. The
+clock by 3 ps. It is coupling to the nets routed again (161, where release
+1.7 routed 9): after the run, a look at the ECO layout found, for each of
+the three stages that lost most (the nets driven by ``_43080_``,
+``_43020_`` and ``_43072_``), a net routed again within 0.6 um on one
+layer (``net6826`` on Metal5, ``_16174_`` on Metal3, and the clock net
+``clknet_leaf_158_clock_tap_centre_1_out`` on Metal3), and no narrow stack
+within 2 um. The other stages were not traced. The
 class keeps +0.840 ns at 137 MHz and +0.227 ns at 150 MHz, above the
 +0.067 ns asked of every class there; the worst core class at 150 MHz is
 now this one. Every other class moved by less than 5 ps or gained.
@@ -178,8 +181,8 @@ drop 2.291 -> 2.285 mV, 125 stacks narrowed, 129 nets routed again), but
 sign-off's slack on it, judged against this run's routed levels, still
 failed the budget in the same class (16.3 ps) and in the output FIFO,
 packer and link side class (22.3 ps) at both grades. So the halo alone is
-not the cause, and the nets routed again are the next suspect; the classes'
-neighbouring wires were not traced.
+not the cause. A next ECO must keep the nets it routes again away from
+the protected wires, or cut fewer of them.
 
 Other figures: power 77.36 / 79.95 mW (ECO layout, 137 / 150 MHz); DDR
 lanes +0.116 / +0.050 ns; ``clk_core`` insertion 2.661 / 1.764 / 1.252 ns

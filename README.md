@@ -663,11 +663,11 @@ Open:
 - `make margins-levels` fails on release 1.7.1: the ECO takes 19.5 ps from
   the merge tree, windows and coder class at both grades, against its
   budget of 10 ps. The class's worst path is protected and was not routed
-  again, but its loads grew a little at many stages, which we read as
-  coupling to the new stack bars and the 161 nets routed again. Keeping
-  1 um again from the wires of paths near their class's worst did not mend
-  it on the development build (runs/39). The class keeps +0.227 ns at
-  150 MHz. The drop of a patch's other net, which has no hot spot there, is
+  again, but its loads grew at many stages: the stages that lost most each
+  have one of the 161 nets routed again within 0.6 um, and no new stack
+  near. Keeping 1 um again between new metal and the wires of paths near
+  their class's worst did not mend it on the development build (runs/39).
+  The class keeps +0.227 ns at 150 MHz. The drop of a patch's other net, which has no hot spot there, is
   printed but not judged.
 - The emptiest 800 um windows of Metal2 and Metal3 fill are 26.43% and
   26.34% on release 1.7's ECO layout, 1.3 to 1.4% above the kit's 25%.
