@@ -181,8 +181,14 @@ drop 2.291 -> 2.285 mV, 125 stacks narrowed, 129 nets routed again), but
 sign-off's slack on it, judged against this run's routed levels, still
 failed the budget in the same class (16.3 ps) and in the output FIFO,
 packer and link side class (22.3 ps) at both grades. So the halo alone is
-not the cause. A next ECO must keep the nets it routes again away from
-the protected wires, or cut fewer of them.
+not the cause. A second trial gave the 161 nets routed again twice the
+layers' spacing (a non-default rule on each that had none), with the
+release's halo. Its estimate matched this release's (worst 2.291 -> 2.258
+mV) and it routed without violation, but it still failed the budget, in the
+merge tree class (14.9 ps) and the SRAM inputs class (18.3 ps), at both
+grades. It was left out too. A next ECO must cut fewer nets near the
+critical classes' paths, for example by treating the nets beside a
+protected wire as protected as well.
 
 Other figures: power 77.36 / 79.95 mW (ECO layout, 137 / 150 MHz); DDR
 lanes +0.116 / +0.050 ns; ``clk_core`` insertion 2.661 / 1.764 / 1.252 ns

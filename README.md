@@ -666,7 +666,8 @@ Open:
   again, but its loads grew at many stages: the stages that lost most each
   have one of the 161 nets routed again within 0.6 um, and no new stack
   near. Keeping 1 um again between new metal and the wires of paths near
-  their class's worst did not mend it on the development build (runs/39).
+  their class's worst, or routing the cut nets at twice the spacing, did
+  not mend it on the development build (runs/39).
   The class keeps +0.227 ns at 150 MHz. The drop of a patch's other net, which has no hot spot there, is
   printed but not judged.
 - The emptiest 800 um windows of Metal2 and Metal3 fill are 26.43% and
